@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading alone, for faults in normal operation,
+at limits, at errors and at mode changes, and against the budgets. A second reading of the plan added cases C1 to C4.
+Each finding below is stated with the case that fails, its severity, the fix now in the specification, and the bench
+run or flow run that covers it. Bench runs are named by their ``+test`` argument (test plan, "Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Draw N (strip limit 32, streamout on) is still arriving when draw N+1's packet (limit 4, streamout off) is
+       decoded. A slice with 4 free beats takes a 32-beat strip into the ring and overwrites 28 unread beats, and the
+       streamout copy stops halfway through draw N.
+     - high
+     - Merger and AXI settings are state tokens in the order queue and apply when popped. Slice settings apply at the
+       slice's next dispatched invocation. Spill regions change only when idle.
+     - ``draws``
+   * - R2
+     - With nothing spilled a slice is written about one beat in four and read every cycle. If the write goes first,
+       two banks give 0.75 beat per cycle and four banks 0.92.
+     - high
+     - The read goes first and the write waits in a one-beat hold register; the held beat and the next lie in
+       different banks and are written together.
+     - ``pattern`` at the built bank count; the slice unit bench at two and four banks
+   * - R3
+     - Granting a strip only after its descriptor arrives makes an unspilled beat take nine cycles, and each station
+       between slice and merger cost three.
+     - high
+     - The merger grants the token's slice when it pops the token and sends read allowances before the beat arrives;
+       the path is six cycles.
+     - ``latency`` (``latency_cycles``)
+   * - R4
+     - The rasterizer stops taking beats in mid-strip; beats already read from the ring have no credit and no place,
+       and are lost or overrun the receiver.
+     - high
+     - Every read allowance holds a rasterizer credit, and a streamout slot where streamout is on, until its beat
+       leaves or is known not to come.
+     - ``stalls``
+   * - R5
+     - For the length of the reset pipeline after ``rst_n`` falls, AXI valids stay high into an interconnect in reset
+       and ``emit_ready`` and ``cmd_ready`` accept beats that are then lost.
+     - high
+     - Each port's valid and ready outputs are gated by an enable that ``rst_n`` clears asynchronously and that is set
+       one cycle after the last reset stage behind the port.
+     - ``reset``
+   * - R6
+     - A register behind a clock gate whose enable is a push sees no edge during reset and keeps a stale value.
+     - high
+     - The clock gate wrapper is open while its local reset is asserted; the minimum reset length includes one edge
+       through every gate.
+     - ``reset`` (random start, minimum length)
+   * - R7
+     - With streamout on and nothing spilled the W channel must carry a beat every cycle; an idle W cycle at every
+       switch between spill and streamout bursts gives about 0.67 beat per cycle.
+     - high
+     - Both rates hold with streamout on and off; odd last beats are one-beat bursts with strobes; the arbiter
+       switches bursts without an idle cycle; the streamout copy has an eight-beat buffer.
+     - ``workload``, ``workload_so``
+   * - R8
+     - With eight readback lines per slice and a 100-cycle read, a spilled strip longer than 16 beats stalls about 70
+       cycles, giving about 0.65 beat per cycle.
+     - high
+     - A lookahead assigns the 32 shared lines to spilled strips at least 128 beats of merger work ahead.
+     - ``workload`` (spilled rate)
+   * - R9
+     - The sensor's ground was shared with the core beside about 26 mW of SRAMs, and the IR split gave the slice 1% and
+       the top 2%.
+     - high
+     - ``VDD_TS`` and ``VSS`` bumps over the sensor with their own straps; drop plus rise at its pins within 1%; core
+       split 0.5% in the slice and 2.5% in the top.
+     - the top's IR run (not yet run)
+   * - R10
+     - A circular streamout buffer of 128 beats is overwritten by a draw of 150 vertices, with nothing reported.
+     - medium
+     - Linear buffer with base, size and offset; the copy stops at the first whole primitive that does not fit,
+       counts dropped primitives and reports count and offset.
+     - ``so_overflow``
+   * - R11
+     - The ``emit_ready`` output budget computed with clock insertion added gives between +39 and -33 ps.
+     - none
+     - Not a fault: port budgets count from the mean clock arrival at the port registers, leaving 420 ps for about
+       140 ps of output and wire delay.
+     - placed and routed port timing at each level
+   * - C1
+     - A ``SLICE_LIMIT`` raising the limit waits behind a full order queue while the shader core already emits the
+       invocation after it. The slice decides with the old, shorter limit, sends a 32-beat strip to a ring with 10
+       free beats, and overwrites unread beats.
+     - high
+     - The slice receives the count of its decoded invocations on the same ordered path as its settings, and holds
+       ``emit_ready`` low at the first beat of any invocation whose token has not been decoded.
+     - ``draws`` (limit behind a full queue)
+   * - C2
+     - A spill region packet waits for idle while an invocation dispatched behind it fills a ring; that ring can only
+       drain under the invocation's token, which waits behind the packet, so the subsystem hangs.
+     - high
+     - The same emit gating keeps every invocation behind the packet out of the rings.
+     - ``draws`` (spill region change under load)
+   * - C3
+     - The shader cores' emit ports were not reset with ``rst_n``; after a reset the remaining vertices of an old
+       invocation are matched to the first new token, and every later invocation of that slice is one token late.
+     - high
+     - The emit ports and the invocations running in them are reset with ``rst_n``, like the other ports' far sides.
+     - ``reset`` (reset in mid-invocation)
+   * - C4
+     - Streamout must drop a strip that does not fit, but a cut-through strip is forwarded before its count is known.
+     - medium
+     - An open strip is written provisionally within the buffer's bounds; the offset advances only when it closes
+       and fits; bytes beyond the final offset are undefined.
+     - ``so_overflow`` (cut-through strip)
