@@ -1,0 +1,92 @@
+module gsr_emit_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic         in_cut,
+  input  logic         in_end,
+  input  logic         in_empty,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [255:0] out_data,
+  output logic         out_cut,
+  output logic         out_end,
+  output logic         out_empty
+);
+
+  localparam int WIDTH = 259;
+
+  logic [WIDTH-1:0] in_word;
+  logic [WIDTH-1:0] main_word;
+  logic [WIDTH-1:0] skid_word;
+  logic             main_valid;
+  logic             skid_valid;
+  logic             ready;
+  logic             accept;
+  logic             pop;
+  logic             main_free;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_valid_next;
+  logic             skid_valid_next;
+  logic             main_clk;
+  logic             skid_clk;
+
+  assign in_word = {in_empty, in_end, in_cut, in_data};
+
+  // handshake
+  assign accept = in_valid & ready;
+  assign pop = main_valid & out_ready;
+  assign main_free = ~main_valid | pop;
+  assign main_load = main_free & (skid_valid | accept);
+  assign skid_load = accept & ~main_free;
+  assign main_valid_next = ~main_free | skid_valid | accept;
+  assign skid_valid_next = ~main_free & (skid_valid | accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready <= 1'b1;
+    end else begin
+      main_valid <= main_valid_next;
+      skid_valid <= skid_valid_next;
+      ready <= ~skid_valid_next;
+    end
+  end
+
+  // beat registers
+  gsr_clock_gate u_main_gate (
+    .clk          (clk),
+    .enable       (main_load),
+    .reset_active (~rst_n),
+    .scan_en      (scan_en),
+    .gclk         (main_clk)
+  );
+
+  gsr_clock_gate u_skid_gate (
+    .clk          (clk),
+    .enable       (skid_load),
+    .reset_active (~rst_n),
+    .scan_en      (scan_en),
+    .gclk         (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_word <= skid_valid ? skid_word : in_word;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= in_word;
+  end
+
+  assign in_ready = ready;
+  assign out_valid = main_valid;
+  assign out_data = main_word[255:0];
+  assign out_cut = main_word[256];
+  assign out_end = main_word[257];
+  assign out_empty = main_word[258];
+
+endmodule
