@@ -1,0 +1,182 @@
+library (thermal_sensor_tt) {
+  comment : "thermal_sensor at TT, 0.70 V, 25 C, written from the sensor statement as an estimate";
+  revision : 1.0;
+  technology (cmos);
+  delay_model : table_lookup;
+
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1uA";
+  leakage_power_unit : "1uW";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1, pf);
+
+  nom_process : 1.0;
+  nom_voltage : 0.70;
+  nom_temperature : 25.0;
+  operating_conditions (PVT_0P7V_25C) {
+    process : 1.0;
+    voltage : 0.70;
+    temperature : 25.0;
+    tree_type : balanced_tree;
+  }
+  default_operating_conditions : PVT_0P7V_25C;
+
+  default_max_transition : 0.320;
+  default_input_pin_cap : 0.001;
+  default_output_pin_cap : 0.0;
+  default_inout_pin_cap : 0.001;
+  default_fanout_load : 1.0;
+  default_cell_leakage_power : 0.0;
+
+  input_threshold_pct_rise : 50.0;
+  input_threshold_pct_fall : 50.0;
+  output_threshold_pct_rise : 50.0;
+  output_threshold_pct_fall : 50.0;
+  slew_lower_threshold_pct_rise : 10.0;
+  slew_upper_threshold_pct_rise : 90.0;
+  slew_lower_threshold_pct_fall : 10.0;
+  slew_upper_threshold_pct_fall : 90.0;
+  slew_derate_from_library : 1.0;
+
+  lu_table_template (sensor_output_load) {
+    variable_1 : total_output_net_capacitance;
+    index_1 ("0.0, 0.00288, 0.00576, 0.01152, 0.02304, 0.04608");
+  }
+
+  type (sensor_trim_bus) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 8;
+    bit_from : 7;
+    bit_to : 0;
+    downto : true;
+  }
+
+  type (sensor_reading_bus) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 12;
+    bit_from : 11;
+    bit_to : 0;
+    downto : true;
+  }
+
+  cell (thermal_sensor) {
+    area : 482.42304;
+    is_macro_cell : true;
+    dont_touch : true;
+    dont_use : true;
+    interface_timing : true;
+
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 0.001;
+      max_transition : 0.320;
+    }
+
+    pin (enable) {
+      direction : input;
+      capacitance : 0.001;
+      max_transition : 0.320;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("0.150");
+        }
+        fall_constraint (scalar) {
+          values ("0.150");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("0.040");
+        }
+        fall_constraint (scalar) {
+          values ("0.040");
+        }
+      }
+    }
+
+    bus (trim) {
+      bus_type : sensor_trim_bus;
+      direction : input;
+      capacitance : 0.001;
+      max_transition : 0.320;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("0.150");
+        }
+        fall_constraint (scalar) {
+          values ("0.150");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("0.040");
+        }
+        fall_constraint (scalar) {
+          values ("0.040");
+        }
+      }
+    }
+
+    pin (conv_clk) {
+      direction : output;
+      max_capacitance : 0.04608;
+    }
+
+    bus (reading) {
+      bus_type : sensor_reading_bus;
+      direction : output;
+      max_capacitance : 0.04608;
+      timing () {
+        related_pin : "conv_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_output_load) {
+          values ("2.0000, 2.0000, 2.0038, 2.0103, 2.0223, 2.0455");
+        }
+        rise_transition (sensor_output_load) {
+          values ("0.0076, 0.0137, 0.0198, 0.0320, 0.0569, 0.1076");
+        }
+        cell_fall (sensor_output_load) {
+          values ("2.0000, 2.0000, 2.0036, 2.0096, 2.0199, 2.0391");
+        }
+        fall_transition (sensor_output_load) {
+          values ("0.0083, 0.0131, 0.0180, 0.0273, 0.0461, 0.0843");
+        }
+      }
+    }
+
+    pin (valid) {
+      direction : output;
+      max_capacitance : 0.04608;
+      timing () {
+        related_pin : "conv_clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (sensor_output_load) {
+          values ("2.0000, 2.0000, 2.0038, 2.0103, 2.0223, 2.0455");
+        }
+        rise_transition (sensor_output_load) {
+          values ("0.0076, 0.0137, 0.0198, 0.0320, 0.0569, 0.1076");
+        }
+        cell_fall (sensor_output_load) {
+          values ("2.0000, 2.0000, 2.0036, 2.0096, 2.0199, 2.0391");
+        }
+        fall_transition (sensor_output_load) {
+          values ("0.0083, 0.0131, 0.0180, 0.0273, 0.0461, 0.0843");
+        }
+      }
+    }
+  }
+}
