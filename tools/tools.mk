@@ -1,0 +1,13 @@
+# command lines of the synthesis, layout and equivalence tools; the Makefile names only these variables
+
+SYNTHESIZE = gatesyn $(TOOLS)/synth.tcl
+SYNTHESIS_VERSION = $(shell gatesyn --version)
+
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT_VERSION = $(shell laypnr -version)
+
+EQUIVALENCE = eqcheck
+EQUIVALENCE_VERSION = $(shell eqcheck --version)
+
+# equivalence of a netlist with the RTL: folder, top, netlist, synthesis stages, libraries, sources
+EQUIVALENCE_CHECK = THREADS=$(THREADS) $(TOOLS)/equivalence.sh
