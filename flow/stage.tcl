@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] load.tcl]
+
+foreach step $::env(STEPS) {
+  source [file join [file dirname [info script]] $step.tcl]
+}
+
+write_db $::env(DB_OUT)
+if {[info exists ::env(DEF_OUT)] && $::env(DEF_OUT) ne ""} {
+  write_def $::env(DEF_OUT)
+}

@@ -1,0 +1,71 @@
+include = "signoff/gsr_slice.limits.toml"
+design = "designs/gsr_slice.json"
+
+[files]
+synth = "build/flow/gsr_slice/1_synth.v"
+def = "build/flow/gsr_slice/6_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# port budgets, derived in the budgets reference from the top floorplan
+[[timing.port]]
+name = ["emit_valid", "emit_data*", "emit_cut", "emit_end", "emit_empty", "mrg_*", "spl_credit", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["emit_ready", "out_*", "desc_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_kind", "cfg_data*", "stat_sel*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cfg_ready", "stat_value*", "stat_idle"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
