@@ -42,7 +42,6 @@ module gsr_order_queue (
 
   logic        look_wait;
   logic [7:0]  look_address;
-  logic [7:0]  look_pending_address;
   logic [7:0]  look_target;
   logic        look_issue;
   logic        look_pending;
@@ -134,10 +133,9 @@ module gsr_order_queue (
     assign slot_data[i] = word;
   end
 
-  // lookahead reads take a register file that the prefetch leaves free
+  // lookahead requests are held with their absolute position and read in a cycle the prefetch leaves free
   assign look_address = read_pointer[7:0] + look_index;
-  assign look_target = look_wait ? look_pending_address : look_address;
-  assign look_issue = (look_req | look_wait) && !(fetch_issue && (fetch_pointer[0] == look_target[0]));
+  assign look_issue = look_wait && !(fetch_issue && (fetch_pointer[0] == look_target[0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,15 +143,15 @@ module gsr_order_queue (
       look_pending <= 1'b0;
       look_result <= 1'b0;
     end else begin
-      look_wait <= (look_req | look_wait) & ~look_issue;
+      look_wait <= look_req | (look_wait & ~look_issue);
       look_pending <= look_issue;
       look_result <= look_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (look_req && !look_wait) begin
-      look_pending_address <= look_address;
+    if (look_req) begin
+      look_target <= look_address;
     end
     if (look_issue) begin
       look_bank <= look_target[0];

@@ -1,0 +1,269 @@
+module gsr_merger_issuer
+  import gsr_merger_pkg::*;
+#(
+  parameter int RAST_CREDITS = 16,
+  parameter int SO_SLOTS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        item_push,
+  input  item_t       item,
+  output logic        item_room,
+
+  input  logic [3:0]  rb_ready,
+  input  logic        credit_return,
+  input  logic        so_free,
+
+  input  logic        drop,
+  input  logic        speculative_done,
+  input  logic        credit_release,
+  input  logic        slot_release,
+  input  logic        report_done,
+
+  output logic [3:0]  mrg_grant,
+  output logic [11:0] mrg_count,
+  output logic [3:0]  mrg_read,
+  output logic [3:0]  mrg_skip,
+  output logic        rb_req,
+  output logic [1:0]  rb_slice,
+  output logic        rb_last,
+  output slot_tag_t   tag,
+  output logic        issuer_idle
+);
+
+  localparam int DEPTH = 4;
+  localparam int CREDIT_BITS = $clog2(RAST_CREDITS + 1);
+  localparam int SLOT_BITS = $clog2(SO_SLOTS + 1);
+
+  // work items
+  item_t       items [DEPTH];
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
+  logic [2:0]  held;
+  item_t       first_item;
+  item_t       second_item;
+  logic        have_first;
+  logic        have_second;
+  logic [2:0]  taken;
+
+  // current item
+  logic        current;
+  item_kind_t  kind;
+  logic [1:0]  slice;
+  logic signed [7:0] budget;
+  logic        open;
+  logic [2:0]  in_flight;
+  logic        grant_due;
+  logic [11:0] invocations;
+  logic        rast_enable;
+  logic        so_enable;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [SLOT_BITS-1:0] slots;
+  logic        report_busy;
+
+  logic        ring;
+  logic        spill_item;
+  logic        extend;
+  logic        place;
+  logic        positive;
+  logic        budget_zero;
+  logic        budget_one;
+  logic        issue_ring;
+  logic        issue_spill;
+  logic        issue;
+  logic        speculative;
+  logic        skip_now;
+  logic        finish;
+  logic        take_state;
+  item_t       next_item;
+  logic        next_have;
+  logic        load;
+  logic        conflict;
+  logic        grant_now;
+  logic        grant_late;
+  logic signed [7:0] budget_step;
+
+  assign first_item = items[read_pointer];
+  assign second_item = items[read_pointer + 2'd1];
+  assign have_first = held != 3'd0;
+  assign have_second = held > 3'd1;
+
+  // issue for the current item
+  assign ring = current && (kind == ITEM_RING);
+  assign spill_item = current && (kind == ITEM_SPILL);
+  assign positive = !budget[7] && (budget != 8'sd0);
+  assign budget_zero = budget == 8'sd0;
+  assign budget_one = budget == 8'sd1;
+  assign place = (!rast_enable || (credits != '0)) && (!so_enable || (slots != '0));
+
+  assign extend = ring && have_first && (budget < 8'sd64)
+                && ((first_item.kind == ITEM_CLOSE)
+                    || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
+
+  assign issue_ring = ring && !grant_due && (positive || open) && place;
+  assign issue_spill = spill_item && !grant_due && rb_ready[slice] && place;
+  assign issue = issue_ring || issue_spill;
+  assign speculative = issue_ring && !positive;
+  assign skip_now = (current && (kind == ITEM_SKIP) && !grant_due) || (issue_spill && budget_one);
+
+  // a ring run ends only when no allowance of it can still come back unused
+  always_comb begin
+    if (!current) begin
+      finish = 1'b1;
+    end else if (kind == ITEM_RING) begin
+      finish = !open && !extend && (in_flight == 3'd0) && (budget_zero || (budget_one && issue_ring));
+    end else if (kind == ITEM_SPILL) begin
+      finish = issue_spill && budget_one;
+    end else begin
+      finish = !grant_due;
+    end
+  end
+
+  // state items are taken together with the item behind them
+  assign take_state = finish && have_first && (first_item.kind == ITEM_STATE)
+                    && !(first_item.report && report_busy);
+  assign next_item = take_state ? second_item : first_item;
+  assign next_have = take_state ? (have_second && (second_item.kind != ITEM_STATE))
+                                : (have_first && (first_item.kind != ITEM_STATE));
+  assign load = finish && next_have;
+  assign taken = extend ? 3'd1 : (3'(take_state) + 3'(load));
+
+  // a grant never shares a cycle with a read or skip to the same slice
+  assign conflict = (issue_ring || skip_now) && (slice == next_item.slice);
+  assign grant_now = load && next_item.grant && !conflict;
+  assign grant_late = current && grant_due;
+
+  // item queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      held <= 3'd0;
+    end else begin
+      read_pointer <= read_pointer + 2'(taken);
+      if (item_push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      held <= held + 3'(item_push) - taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_push) begin
+      items[write_pointer] <= item;
+    end
+  end
+
+  // current item and run budget
+  always_comb begin
+    budget_step = budget;
+    if (issue) begin
+      budget_step = budget_step - 8'sd1;
+    end
+    if (ring && drop) begin
+      budget_step = budget_step + 8'sd1;
+    end
+    if (extend) begin
+      budget_step = budget_step + $signed({2'b00, first_item.count});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current <= 1'b0;
+      kind <= ITEM_GRANT;
+      slice <= 2'd0;
+      budget <= 8'sd0;
+      open <= 1'b0;
+      grant_due <= 1'b0;
+      invocations <= 12'd0;
+    end else begin
+      if (finish) begin
+        current <= load;
+      end
+      if (load) begin
+        kind <= next_item.kind;
+        slice <= next_item.slice;
+        budget <= (next_item.open || (next_item.kind == ITEM_SKIP) || (next_item.kind == ITEM_GRANT))
+                ? 8'sd0 : $signed({2'b00, next_item.count});
+        open <= next_item.open;
+        grant_due <= next_item.grant && conflict;
+        invocations <= next_item.invocations;
+      end else begin
+        budget <= budget_step;
+        if (extend) begin
+          open <= (first_item.kind == ITEM_RING) && first_item.open;
+        end
+        if (grant_late) begin
+          grant_due <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // places, speculative allowances and settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 3'd0;
+      credits <= CREDIT_BITS'(RAST_CREDITS);
+      slots <= SLOT_BITS'(SO_SLOTS);
+      rast_enable <= 1'b1;
+      so_enable <= 1'b0;
+      report_busy <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 3'(speculative) - 3'(speculative_done);
+      credits <= credits - CREDIT_BITS'(issue && rast_enable) + CREDIT_BITS'(credit_release) + CREDIT_BITS'(credit_return);
+      slots <= slots - SLOT_BITS'(issue && so_enable) + SLOT_BITS'(slot_release) + SLOT_BITS'(so_free);
+      if (take_state && first_item.control) begin
+        rast_enable <= first_item.rast_enable;
+        so_enable <= first_item.so_enable;
+      end
+      if (take_state && first_item.report) begin
+        report_busy <= 1'b1;
+      end else if (report_done) begin
+        report_busy <= 1'b0;
+      end
+    end
+  end
+
+  // slice and readback requests, registered toward the slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mrg_grant <= 4'd0;
+      mrg_read <= 4'd0;
+      mrg_skip <= 4'd0;
+      rb_req <= 1'b0;
+      tag <= '0;
+    end else begin
+      mrg_grant <= (grant_now ? (4'b0001 << next_item.slice) : 4'd0)
+                 | (grant_late ? (4'b0001 << slice) : 4'd0);
+      mrg_read <= issue_ring ? (4'b0001 << slice) : 4'd0;
+      mrg_skip <= skip_now ? (4'b0001 << slice) : 4'd0;
+      rb_req <= issue_spill;
+      tag.valid <= issue;
+      tag.source <= issue_spill ? 5'b10000 : (issue_ring ? (5'b00001 << slice) : 5'd0);
+      tag.speculative <= speculative;
+      tag.credit <= issue && rast_enable;
+      tag.slot <= issue && so_enable;
+      tag.spill_last <= issue_spill && budget_one;
+      tag.marker <= take_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_now) begin
+      mrg_count <= next_item.invocations;
+    end else if (grant_late) begin
+      mrg_count <= invocations;
+    end
+    if (issue_spill) begin
+      rb_slice <= slice;
+      rb_last <= budget_one;
+    end
+  end
+
+  assign item_room = held != 3'(DEPTH);
+  assign issuer_idle = !current && (held == 3'd0) && (in_flight == 3'd0) && !report_busy;
+
+endmodule

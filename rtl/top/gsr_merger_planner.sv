@@ -1,0 +1,241 @@
+module gsr_merger_planner
+  import gsr_merger_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             head_valid,
+  input  logic [63:0]      head_data,
+  output logic             pop,
+  output logic [7:0]       grant_index,
+
+  input  logic [3:0]       record_present,
+  input  logic [3:0]       record_closed,
+  input  logic [3:0]       record_spill,
+  input  logic [3:0]       record_cut,
+  input  logic [23:0]      record_count,
+  output logic [3:0]       record_take,
+
+  input  logic             item_room,
+  output logic             item_push,
+  output item_t            item,
+
+  input  logic             settings_room,
+  output logic             settings_push,
+  output settings_t        settings,
+
+  output logic             plan_active,
+  output logic [1:0]       plan_slice,
+  output logic [11:0]      plan_left,
+  output logic             plan_spill,
+  output logic [1:0]       plan_spill_slice,
+  output logic [4:0]       plan_spill_lines,
+  output logic             planner_idle
+);
+
+  logic [3:0]  op;
+  logic        is_order;
+  logic        is_field;
+  logic        is_report;
+  logic [11:0] order_count;
+
+  logic        active;
+  logic [1:0]  slice;
+  logic [11:0] left;
+  logic        grant_pending;
+  logic        open_sent;
+  logic [7:0]  popped;
+
+  settings_t   group;
+  logic        group_open;
+  logic        group_close;
+  logic        group_field;
+
+  logic        present;
+  logic        closed;
+  logic        spilled;
+  logic        cut;
+  logic [5:0]  count;
+  logic        send_open;
+  logic        retire;
+  logic        last_record;
+  logic        emit;
+  item_kind_t  emit_kind;
+  logic [11:0] granted;
+
+  logic        token_pop;
+  logic        token_start;
+
+  // token decode
+  assign op = head_data[63:60];
+  assign is_order = op == OP_ORDER;
+  assign is_field = (op >= OP_SO_BASE) && (op <= OP_DRAW_CTRL);
+  assign is_report = op == OP_SO_REPORT;
+  assign order_count = head_data[11:0];
+
+  // a group of state tokens closes before the next order token, or with its report
+  assign group_close = !active && head_valid
+                     && ((is_order && group_open) || is_report)
+                     && item_room && settings_room;
+  assign group_field = !active && head_valid && is_field;
+  assign token_start = !active && head_valid && is_order && !group_open;
+  assign token_pop = token_start || group_field || (group_close && is_report)
+                   || (!active && head_valid && !is_order && !is_field && !is_report);
+
+  // head record of the token's slice
+  assign present = record_present[slice];
+  assign closed = record_closed[slice];
+  assign spilled = record_spill[slice];
+  assign cut = record_cut[slice];
+  assign count = record_count[slice * 6 +: 6];
+
+  assign send_open = active && present && !closed && !spilled && !open_sent && item_room;
+  assign retire = active && present && closed && item_room;
+  assign last_record = !cut && (left == 12'd1);
+
+  // what a retired record sends
+  always_comb begin
+    emit = 1'b0;
+    emit_kind = ITEM_RING;
+    if (send_open) begin
+      emit = 1'b1;
+      emit_kind = ITEM_RING;
+    end else if (retire) begin
+      if (spilled) begin
+        emit = 1'b1;
+        emit_kind = (count == 6'd0) ? ITEM_SKIP : ITEM_SPILL;
+      end else if (open_sent) begin
+        emit = 1'b1;
+        emit_kind = ITEM_CLOSE;
+      end else if (count != 6'd0) begin
+        emit = 1'b1;
+        emit_kind = ITEM_RING;
+      end else if (last_record && grant_pending) begin
+        emit = 1'b1;
+        emit_kind = ITEM_GRANT;
+      end
+    end
+  end
+
+  // item to the issuer
+  always_comb begin
+    item = '0;
+    if (group_close) begin
+      item.kind = ITEM_STATE;
+      item.control = group.control;
+      item.so_enable = group.so_enable;
+      item.rast_enable = group.rast_enable;
+      item.report = is_report;
+    end else begin
+      item.kind = emit_kind;
+      item.slice = slice;
+      item.count = send_open ? 6'd0 : count;
+      item.open = send_open;
+      item.grant = grant_pending;
+      item.invocations = granted;
+    end
+  end
+
+  assign item_push = group_close || emit;
+
+  // token and record sequencing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      slice <= 2'd0;
+      left <= 12'd0;
+      granted <= 12'd0;
+      grant_pending <= 1'b0;
+      open_sent <= 1'b0;
+      popped <= 8'd0;
+    end else begin
+      if (token_pop) begin
+        popped <= popped + 8'd1;
+      end
+      if (token_start) begin
+        active <= order_count != 12'd0;
+        slice <= head_data[57:56];
+        left <= order_count;
+        granted <= order_count;
+        grant_pending <= 1'b1;
+        open_sent <= 1'b0;
+      end else begin
+        if (send_open) begin
+          open_sent <= 1'b1;
+          grant_pending <= 1'b0;
+        end
+        if (retire) begin
+          open_sent <= 1'b0;
+          if (emit) begin
+            grant_pending <= 1'b0;
+          end
+          if (!cut) begin
+            left <= left - 12'd1;
+          end
+          if (last_record) begin
+            active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // state token group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_open <= 1'b0;
+    end else if (group_close) begin
+      group_open <= 1'b0;
+    end else if (group_field) begin
+      group_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_field && !group_open) begin
+      group <= '0;
+    end
+    if (group_field) begin
+      case (op)
+        OP_SO_BASE: begin
+          group.base_set <= 1'b1;
+          group.base <= head_data[39:5];
+          group.clear <= 1'b1;
+        end
+        OP_SO_SIZE: begin
+          group.size_set <= 1'b1;
+          group.size <= head_data[31:5];
+          group.clear <= 1'b1;
+        end
+        OP_SO_OFFSET: begin
+          group.offset_set <= 1'b1;
+          group.offset <= head_data[31:5];
+          group.clear <= 1'b1;
+        end
+        default: begin
+          group.control <= 1'b1;
+          group.so_enable <= head_data[0];
+          group.rast_enable <= head_data[1];
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    settings = group_open ? group : '0;
+    settings.report = is_report;
+  end
+
+  assign settings_push = group_close;
+  assign pop = token_pop;
+  assign grant_index = popped;
+  assign record_take = {4{retire}} & (4'b0001 << slice);
+  assign plan_active = active;
+  assign plan_slice = slice;
+  assign plan_left = left;
+  assign plan_spill = retire && spilled && (count != 6'd0);
+  assign plan_spill_slice = slice;
+  assign plan_spill_lines = 5'((7'(count) + 7'd1) >> 1);
+  assign planner_idle = !active && !group_open;
+
+endmodule

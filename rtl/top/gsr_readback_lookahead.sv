@@ -1,0 +1,178 @@
+module gsr_readback_lookahead #(
+  parameter int WINDOW_BEATS = 256
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic        look_req,
+  output logic [7:0]  look_index,
+  input  logic        look_valid,
+  input  logic [63:0] look_data,
+  input  logic [8:0]  queue_count,
+  input  logic [7:0]  grant_index,
+
+  output logic [1:0]  record_slice,
+  output logic [5:0]  record_index,
+  input  logic [8:0]  record_entry,
+  input  logic [27:0] record_fill,
+  input  logic [27:0] record_first,
+
+  input  logic        plan_active,
+  input  logic [1:0]  plan_slice,
+  input  logic [11:0] plan_left,
+
+  output logic [23:0] quota
+);
+
+  // one walk sums the beats ahead of the planner, token by token and strip by strip, and the spilled lines
+  // of each slice among them; the sums become the slices' shared line quotas when the walk stops
+  typedef enum logic [2:0] {
+    WALK_START,
+    WALK_TOKEN,
+    WALK_WAIT,
+    WALK_READ,
+    WALK_USE,
+    WALK_PUBLISH
+  } walk_t;
+
+  walk_t       state;
+  logic [7:0]  position;
+  logic [1:0]  slice;
+  logic [11:0] left;
+  logic [6:0]  pointer [4];
+  logic [9:0]  beats;
+  logic [5:0]  lines [4];
+  logic [5:0]  published [4];
+  logic [8:0]  entry;
+
+  logic [7:0]  distance;
+  logic [6:0]  relative;
+  logic        beyond;
+  logic        is_order;
+  logic [11:0] order_count;
+  logic        entry_closed;
+  logic        entry_spill;
+  logic        entry_cut;
+  logic [5:0]  entry_count;
+  logic [4:0]  entry_lines;
+  logic [6:0]  lines_sum;
+
+  // token position relative to the queue head, and record position relative to the record head
+  assign distance = position - grant_index;
+  assign relative = pointer[slice] - record_first[slice * 7 +: 7];
+  assign beyond = relative >= record_fill[slice * 7 +: 7];
+
+  assign is_order = look_data[63:60] == 4'd1;
+  assign order_count = look_data[11:0];
+
+  assign entry_closed = entry[8];
+  assign entry_spill = entry[7];
+  assign entry_cut = entry[6];
+  assign entry_count = entry[5:0];
+  assign entry_lines = 5'((7'(entry_count) + 7'd1) >> 1);
+  assign lines_sum = 7'(lines[slice]) + 7'(entry_lines);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WALK_START;
+      position <= 8'd0;
+      slice <= 2'd0;
+      left <= 12'd0;
+      beats <= 10'd0;
+      for (int n = 0; n < 4; n++) begin
+        pointer[n] <= 7'd0;
+        lines[n] <= 6'd0;
+        published[n] <= 6'd0;
+      end
+    end else begin
+      case (state)
+        WALK_START: begin
+          position <= grant_index;
+          slice <= plan_slice;
+          left <= plan_left;
+          beats <= 10'd0;
+          for (int n = 0; n < 4; n++) begin
+            pointer[n] <= record_first[n * 7 +: 7];
+            lines[n] <= 6'd0;
+          end
+          state <= plan_active ? WALK_READ : WALK_TOKEN;
+        end
+
+        WALK_TOKEN: begin
+          if (9'(distance) >= queue_count) begin
+            state <= WALK_PUBLISH;
+          end else begin
+            state <= WALK_WAIT;
+          end
+        end
+
+        WALK_WAIT: begin
+          if (look_valid) begin
+            position <= position + 8'd1;
+            if (is_order && order_count != 12'd0) begin
+              slice <= look_data[57:56];
+              left <= order_count;
+              state <= WALK_READ;
+            end else begin
+              state <= WALK_TOKEN;
+            end
+          end
+        end
+
+        WALK_READ: begin
+          if (beyond) begin
+            state <= WALK_PUBLISH;
+          end else begin
+            state <= WALK_USE;
+          end
+        end
+
+        WALK_USE: begin
+          if (!entry_closed) begin
+            state <= WALK_PUBLISH;
+          end else begin
+            pointer[slice] <= pointer[slice] + 7'd1;
+            beats <= beats + 10'(entry_count);
+            if (entry_spill) begin
+              lines[slice] <= (lines_sum > 7'd63) ? 6'd63 : 6'(lines_sum);
+            end
+            if (!entry_cut) begin
+              left <= left - 12'd1;
+            end
+            if (beats + 10'(entry_count) >= 10'(WINDOW_BEATS)) begin
+              state <= WALK_PUBLISH;
+            end else if (!entry_cut && left == 12'd1) begin
+              state <= WALK_TOKEN;
+            end else begin
+              state <= WALK_READ;
+            end
+          end
+        end
+
+        default: begin
+          for (int n = 0; n < 4; n++) begin
+            published[n] <= lines[n];
+          end
+          state <= WALK_START;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WALK_READ) begin
+      entry <= record_entry;
+    end
+  end
+
+  // the order queue adds its head position back in the request cycle
+  assign look_req = (state == WALK_TOKEN) && (9'(distance) < queue_count);
+  assign look_index = distance;
+  assign record_slice = slice;
+  assign record_index = 6'(relative);
+
+  for (genvar n = 0; n < 4; n++) begin : g_quota
+    assign quota[n * 6 +: 6] = published[n];
+  end
+
+endmodule
