@@ -1,0 +1,133 @@
+module gsr_shader_group
+  import gsr_bench_pkg::*;
+  import gsr_ref_model_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         valid,
+  input  logic         ready,
+  output logic [255:0] data,
+  output logic         cut,
+  output logic         emit_end,
+  output logic         empty
+);
+
+  int invocation;
+  int strip;
+  int vertex;
+  longint unsigned next_offer;
+
+  function automatic bit pace_allows();
+    if (cycle < next_offer)
+      return 0;
+    case (emit_mode[SLICE])
+      EMIT_HOLD: return 0;
+      EMIT_RANDOM: return rand_percent(emit_percent[SLICE]);
+      EMIT_ONE_IN_FOUR: return int'(cycle % 4) == SLICE;
+      default: return 1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || !ports_live) begin
+      valid <= 0;
+      cut <= 0;
+      emit_end <= 0;
+      empty <= 0;
+      invocation = 0;
+      strip = 0;
+      vertex = 0;
+      next_offer = 0;
+    end
+    else begin
+
+      // transfer of the offered beat
+      if (valid && ready) begin
+        gsr_invocation inv;
+        bit last_vertex;
+        bit last_strip;
+        inv = model.invocations[SLICE][invocation];
+        last_vertex = inv.empty || vertex == inv.strip_length[strip] - 1;
+        last_strip = inv.empty || strip == inv.strip_length.size() - 1;
+        if (record_emit_cycles && !inv.empty) begin
+          vertex_id_t id;
+          id.epoch = 8'(model.epoch);
+          id.slice = 2'(SLICE);
+          id.invocation = 20'(invocation);
+          id.strip = 12'(strip);
+          id.vertex = 8'(vertex);
+          emit_cycle[64'(id)] = cycle;
+        end
+        model.on_emit(SLICE, invocation, strip == 0 && vertex == 0, last_vertex && last_strip);
+        if (inv.empty)
+          trigger(TRIGGER_EMIT_EMPTY);
+        else if (last_vertex && last_strip)
+          trigger(TRIGGER_EMIT_END);
+        else if (last_vertex)
+          trigger(TRIGGER_EMIT_CUT);
+        else if (vertex == 0)
+          trigger(TRIGGER_EMIT_FIRST);
+        else if (vertex == 1)
+          trigger(TRIGGER_EMIT_SECOND);
+        if (!inv.empty)
+          emit_beats[SLICE]++;
+        if (last_vertex && last_strip) begin
+          invocation++;
+          strip = 0;
+          vertex = 0;
+        end
+        else if (last_vertex) begin
+          strip++;
+          vertex = 0;
+        end
+        else
+          vertex++;
+        if (emit_slow_vertex[SLICE] > 0)
+          next_offer = cycle + longint'(emit_slow_vertex[SLICE]);
+      end
+
+      emit_position[SLICE] = invocation;
+
+      // next offer, held until taken
+      if (!valid || ready) begin
+        if (invocation < model.invocations[SLICE].size() && pace_allows()) begin
+          gsr_invocation inv;
+          vertex_id_t id;
+          bit last_vertex;
+          bit last_strip;
+          inv = model.invocations[SLICE][invocation];
+          valid <= 1;
+          if (inv.empty) begin
+            data <= {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+            cut <= 0;
+            emit_end <= 1;
+            empty <= 1;
+          end
+          else begin
+            id.epoch = 8'(model.epoch);
+            id.slice = 2'(SLICE);
+            id.invocation = 20'(invocation);
+            id.strip = 12'(strip);
+            id.vertex = 8'(vertex);
+            last_vertex = vertex == inv.strip_length[strip] - 1;
+            last_strip = strip == inv.strip_length.size() - 1;
+            data <= vertex_data(id);
+            cut <= last_vertex && (!last_strip || inv.end_kind == 1);
+            emit_end <= last_vertex && last_strip && inv.end_kind != 2;
+            empty <= last_vertex && last_strip && inv.end_kind == 2;
+          end
+        end
+        else begin
+          valid <= 0;
+          cut <= 0;
+          emit_end <= 0;
+          empty <= 0;
+        end
+      end
+      emit_offering[SLICE] = valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1035 @@
+module gsr_tests
+  import gsr_bench_pkg::*;
+  import gsr_ref_model_pkg::*;
+(
+  input  logic clk,
+  output logic rst_n
+);
+
+  string test_name;
+  int unsigned seed;
+  longint unsigned cycle_limit;
+  int watchdog_cycles;
+  int drain_limit;
+  bit feeding;
+  int feed_count;
+  int last_slice;
+  longint unsigned last_progress_cycle;
+  longint progress_mark;
+
+  // invocation shape of generated traffic
+  int shape_min_length;
+  int shape_max_length;
+  int shape_max_strips;
+  int shape_empty_percent;
+  int shape_error_percent;
+  int shape_max_count;
+
+  // memory map of the bench
+  localparam longint unsigned SO_BUFFER = 64'h10_0000_0000 >> 5;
+  localparam longint unsigned SO_LARGE = 64'd1 << 22;
+
+  function automatic longint unsigned region_line(int s);
+    return (64'h20_0000_0000 >> 6) + 64'(s) * 64'h10_0000;
+  endfunction
+
+  // timing
+  task automatic quarter();
+    #(period_ns * 0.25 * 1ns);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // traffic generation
+  function automatic int next_slice();
+    last_slice = (last_slice + rand_range(1, SLICES - 1)) % SLICES;
+    return last_slice;
+  endfunction
+
+  function automatic gsr_invocation new_invocation(int s);
+    int lengths[$];
+    int end_kind;
+    end_kind = 0;
+    if (!rand_percent(shape_empty_percent)) begin
+      int strips;
+      strips = rand_range(1, shape_max_strips);
+      repeat (strips)
+        lengths.push_back(rand_range(shape_min_length, shape_max_length));
+      if (rand_percent(shape_error_percent))
+        end_kind = rand_range(1, 2);
+    end
+    return model.add_invocation(s, lengths, end_kind);
+  endfunction
+
+  function automatic gsr_invocation fixed_invocation(int s, int lengths[$]);
+    return model.add_invocation(s, lengths, 0);
+  endfunction
+
+  function automatic void send(logic [63:0] word);
+    cmd_queue.push_back(word);
+  endfunction
+
+  function automatic void traffic_tokens(int tokens);
+    repeat (tokens) begin
+      int s;
+      int count;
+      s = next_slice();
+      count = rand_range(1, shape_max_count);
+      repeat (count)
+        void'(new_invocation(s));
+      send(cmd_order(s, count));
+    end
+  endfunction
+
+  // keeps the queued work near the given number of beats, so a run drains quickly
+  int feed_backlog;
+
+  always @(posedge clk)
+    if (feeding && rst_n && cmd_queue.size() < 24 && model.rast_expect.size() < feed_backlog) begin
+      traffic_tokens(8);
+      feed_count += 8;
+    end
+
+  function automatic void set_shape(int min_length, int max_length, int max_strips, int empty_percent,
+                                    int error_percent, int max_count);
+    shape_min_length = min_length;
+    shape_max_length = max_length;
+    shape_max_strips = max_strips;
+    shape_empty_percent = empty_percent;
+    shape_error_percent = error_percent;
+    shape_max_count = max_count;
+  endfunction
+
+  function automatic void set_emit(emit_mode_t mode, int percent);
+    for (int s = 0; s < SLICES; s++) begin
+      emit_mode[s] = mode;
+      emit_percent[s] = percent;
+    end
+  endfunction
+
+  function automatic void streamout_setup(bit enable, longint unsigned base, longint unsigned size,
+                                          longint unsigned offset);
+    send(cmd_draw_ctrl(enable, 1));
+    send(cmd_so_base(base));
+    send(cmd_so_size(size));
+    send(cmd_so_offset(offset));
+  endfunction
+
+  function automatic void spill_regions(int lines[SLICES]);
+    for (int s = 0; s < SLICES; s++) begin
+      send(cmd_spill_base(s, region_line(s)));
+      send(cmd_spill_size(s, lines[s]));
+    end
+  endfunction
+
+  // resets
+  task automatic reset_assert();
+    rst_n = 0;
+    ports_live = 1;
+    in_reset = 1;
+    feeding = 0;
+    model.reset();
+    cmd_queue.delete();
+    reg_values.delete();
+    last_reading_count = 0;
+    last_reading_word_count = 0;
+    reading_words_since_reset = 0;
+    axi_errors_injected = 0;
+    first_cmd_pending = 0;
+  endtask
+
+  task automatic reset_release(int length);
+    repeat (length) @(posedge clk);
+    quarter();
+    rst_n = 1;
+    in_reset = 0;
+    release_cycle = cycle + 1;
+    first_cmd_pending = cmd_queue.size() > 0;
+  endtask
+
+  // first reset from whatever state the simulator started in
+  task automatic start_run();
+    logic [31:0] values[$];
+    int addresses[$];
+    rst_n = 1;
+    wait_cycles(3);
+    quarter();
+    reset_assert();
+    send(cmd_reg_read(REG_IDLE));
+    reset_release(RESET_MIN_CYCLES);
+    wait_registers(1, values);
+    if (values.size() == 1 && values[0] != 32'hFF)
+      bench_error($sformatf("register idle reads %h after reset, expected 000000ff", values[0]));
+  endtask
+
+  // everything sent has arrived
+  function automatic bit quiet();
+    if (cmd_queue.size() != 0)
+      return 0;
+    for (int s = 0; s < SLICES; s++)
+      if (model.ended_invocations[s] != model.invocations[s].size())
+        return 0;
+    if (model.rast_expect.size() != 0 || model.so_required_pending != 0 || l2_outstanding != 0)
+      return 0;
+    if (model.decoder_status_expect.size() != 0 || model.so_status_expect.size() != 0)
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void report_pending();
+    string text;
+    text = $sformatf("commands %0d, rasterizer beats %0d, streamout copies %0d, AXI %0d, status %0d+%0d",
+                     cmd_queue.size(), model.rast_expect.size(), model.so_required_pending, l2_outstanding,
+                     model.decoder_status_expect.size(), model.so_status_expect.size());
+    for (int s = 0; s < SLICES; s++)
+      text = {text, $sformatf(", slice %0d invocations %0d of %0d (%0d dispatched)", s, model.ended_invocations[s],
+                              model.invocations[s].size(), model.dispatched[s])};
+    if (model.rast_expect.size() != 0)
+      text = {text, ", next beat ", vertex_name(model.rast_expect[0].id)};
+    bench_note(text);
+  endfunction
+
+  task automatic drain(string what);
+    longint unsigned start;
+    start = cycle;
+    while (!quiet()) begin
+      @(posedge clk);
+      if (cycle - start > longint'(drain_limit)) begin
+        report_pending();
+        bench_error($sformatf("%s did not drain in %0d cycles", what, drain_limit));
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // register reads
+  task automatic wait_registers(int count, output logic [31:0] values[$]);
+    longint unsigned start;
+    start = cycle;
+    values.delete();
+    while (reg_values.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        bench_error("register reads not answered");
+        return;
+      end
+    end
+    for (int i = 0; i < count; i++)
+      values.push_back(reg_values[i].value);
+    reg_values.delete();
+  endtask
+
+  task automatic read_registers(int addresses[$], output logic [31:0] values[$]);
+    reg_values.delete();
+    foreach (addresses[i])
+      send(cmd_reg_read(addresses[i]));
+    wait_registers(addresses.size(), values);
+  endtask
+
+  task automatic check_registers();
+    int addresses[$];
+    logic [31:0] values[$];
+    for (int s = 0; s < SLICES; s++)
+      for (int r = 0; r < 4; r++)
+        addresses.push_back(4 * s + r);
+    for (int a = REG_RAST_BEATS; a <= REG_IDLE; a++)
+      addresses.push_back(a);
+    addresses.push_back(8'h17);
+    addresses.push_back(8'h40);
+    addresses.push_back(8'hFF);
+    read_registers(addresses, values);
+    if (values.size() != addresses.size())
+      return;
+    for (int s = 0; s < SLICES; s++) begin
+      int done;
+      int pieces;
+      int empties;
+      int splits;
+      int split_strips;
+      int ring;
+      int spill;
+      model.slice_totals(s, done, pieces, empties, splits, split_strips);
+      ring = int'(values[4 * s]);
+      spill = int'(values[4 * s + 1]);
+      if (int'(values[4 * s + 3]) != done)
+        bench_error($sformatf("slice_invocations of slice %0d reads %0d, expected %0d", s, values[4 * s + 3], done));
+      if (ring + spill != pieces + empties)
+        bench_error($sformatf("slice %0d ring strips %0d and spilled strips %0d, expected %0d strips in all", s, ring,
+                              spill, pieces + empties));
+      if (spill < model.spilled_pieces[s] || spill > model.spilled_pieces[s] + empties)
+        bench_error($sformatf("slice_spill_strips of slice %0d reads %0d, %0d strips seen in its region", s, spill,
+                              model.spilled_pieces[s]));
+      if (int'(values[4 * s + 2]) != splits && int'(values[4 * s + 2]) != split_strips)
+        bench_error($sformatf("slice_overlong of slice %0d reads %0d, expected %0d", s, values[4 * s + 2], splits));
+      bench_note($sformatf("slice %0d: %0d invocations, %0d ring strips, %0d spilled strips, %0d overlong", s, done,
+                           ring, spill, values[4 * s + 2]));
+    end
+    if (longint'(values[16]) != model.rast_received)
+      bench_error($sformatf("rast_beats reads %0d, expected %0d", values[16], model.rast_received));
+    if (int'(values[17]) != model.so_dropped_after_draw && int'(values[17]) != model.so_dropped_before_draw)
+      bench_error($sformatf("so_dropped reads %0d, expected %0d", values[17], model.so_dropped_after_draw));
+    if (values[18] != model.so_offset[31:0])
+      bench_error($sformatf("so_offset reads %0d, expected %0d", values[18], model.so_offset));
+    if (int'(values[19]) != axi_errors_injected)
+      bench_error($sformatf("axi_errors reads %0d, expected %0d", values[19], axi_errors_injected));
+    if (int'(values[20]) != model.cmd_errors)
+      bench_error($sformatf("cmd_errors reads %0d, expected %0d", values[20], model.cmd_errors));
+    if (values[22] != 32'hFF)
+      bench_error($sformatf("idle reads %h when quiet, expected 000000ff", values[22]));
+    for (int i = 23; i < 26; i++)
+      if (values[i] != 0)
+        bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
+    bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
+                         values[16], values[17], values[18], values[19], values[20]));
+  endtask
+
+  // rate over a window of cycles
+  task automatic measure(int warmup, int window, output real rate, output real share);
+    longint beats;
+    longint spilled;
+    wait_cycles(warmup);
+    beats = rast_total;
+    spilled = rast_spilled;
+    wait_cycles(window);
+    beats = rast_total - beats;
+    spilled = rast_spilled - spilled;
+    rate = real'(beats) * 1000.0 / real'(window);
+    share = beats > 0 ? real'(spilled) * 100.0 / real'(beats) : 0.0;
+    bench_note($sformatf("window of %0d cycles: %0d beats, %0d spilled", window, beats, spilled));
+  endtask
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.1f", name, value);
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    longint mark;
+    mark = rast_total + cmd_words + l2_w_beats + l2_reads + status_words;
+    for (int s = 0; s < SLICES; s++)
+      mark += emit_beats[s];
+    if (mark != progress_mark || in_reset) begin
+      progress_mark = mark;
+      last_progress_cycle = cycle;
+    end
+    else if (!finished && cycle - last_progress_cycle > longint'(watchdog_cycles) && !quiet()) begin
+      report_pending();
+      bench_error($sformatf("watchdog: no transfer for %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (!finished && cycle > cycle_limit) begin
+      report_pending();
+      bench_error($sformatf("watchdog: run exceeds %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    bench_note($sformatf("%0d cycles, %0d rasterizer beats (%0d spilled), %0d AXI writes, %0d reads, %0d commands",
+                         cycle, rast_total, rast_spilled, l2_writes, l2_reads, cmd_words));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // runs
+  // sustained workload, first with spilling disabled, then with regions sized for about a quarter spilled
+  task automatic run_workload(bit streamout);
+    real unspilled_rate;
+    real unspilled_share;
+    real spilled_rate;
+    real spilled_share;
+    int lines[SLICES];
+    int warmup;
+    int window;
+    int spilled_warmup;
+    int spill_lines;
+    if (!$value$plusargs("warmup=%d", warmup))
+      warmup = 2500;
+    if (!$value$plusargs("window=%d", window))
+      window = 3000;
+    if (!$value$plusargs("spilled_warmup=%d", spilled_warmup))
+      spilled_warmup = 4000;
+    if (!$value$plusargs("spill_lines=%d", spill_lines))
+      spill_lines = 192;
+    start_run();
+    if (streamout)
+      streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
+    set_shape(3, 32, 3, 5, 0, 1);
+    feeding = 1;
+    measure(warmup, window, unspilled_rate, unspilled_share);
+    feeding = 0;
+    drain("unspilled phase");
+    for (int s = 0; s < SLICES; s++)
+      lines[s] = spill_lines;
+    spill_regions(lines);
+    feeding = 1;
+    measure(spilled_warmup, window, spilled_rate, spilled_share);
+    feeding = 0;
+    drain("spilled phase");
+    if (streamout)
+      model.check_so_memory();
+    check_registers();
+    figure("unspilled_beats_per_kcycle", unspilled_rate);
+    figure("spilled_beats_per_kcycle", spilled_rate);
+    figure("spilled_share_pct", spilled_share);
+  endtask
+
+  // uncontended beats on each slice under a standing grant
+  task automatic run_latency();
+    int worst;
+    int lengths[$];
+    start_run();
+    record_emit_cycles = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      emit_mode[s] = EMIT_HOLD;
+      lengths = {1};
+      void'(fixed_invocation(s, lengths));
+      lengths = {5, 3};
+      void'(fixed_invocation(s, lengths));
+      lengths = {32};
+      void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, 3));
+      wait_cycles(40);
+      emit_mode[s] = EMIT_FULL;
+      drain("latency probe");
+    end
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      bench_note($sformatf("slice %0d: worst latency %0d cycles", s, latency_worst[s]));
+      if (latency_worst[s] > worst)
+        worst = latency_worst[s];
+    end
+    if (latency_beats != 4 * 41)
+      bench_error($sformatf("latency measured on %0d beats, expected %0d", latency_beats, 4 * 41));
+    check_registers();
+    figure("latency_cycles", real'(worst));
+  endtask
+
+  // rings backlogged, each slice written one beat in four while the merger reads at full rate
+  task automatic run_pattern();
+    real rate;
+    real share;
+    int window;
+    if (!$value$plusargs("window=%d", window))
+      window = 3000;
+    start_run();
+    set_shape(3, 32, 3, 5, 0, 1);
+    rast_hold = 1;
+    feeding = 1;
+    wait_cycles(1300);
+    set_emit(EMIT_ONE_IN_FOUR, 100);
+    rast_hold = 0;
+    measure(200, window, rate, share);
+    feeding = 0;
+    set_emit(EMIT_FULL, 100);
+    drain("pattern");
+    check_registers();
+    figure("unspilled_beats_per_kcycle", rate);
+  endtask
+
+  // draws that change strip limit, streamout and raster settings behind each other
+  task automatic run_draws();
+    int lines[SLICES];
+    int limits[8];
+    lines = '{96, 96, 96, 96};
+    limits = '{32, 4, 16, 7, 1, 24, 32, 12};
+    start_run();
+    spill_regions(lines);
+    set_shape(1, 48, 4, 8, 10, 3);
+    set_emit(EMIT_RANDOM, 70);
+    for (int d = 0; d < 8; d++) begin
+      send(cmd_draw_ctrl((d % 3) != 1, d != 5));
+      send(cmd_so_base(SO_BUFFER + 64'(d) * 8192));
+      send(cmd_so_size(d == 2 ? 150 : 8000));
+      send(cmd_so_offset(64'(d % 2) * 10));
+      for (int s = 0; s < SLICES; s++)
+        if (rand_percent(70))
+          send(cmd_slice_limit(s, limits[(d + s) % 8]));
+      traffic_tokens(10);
+      if (d == 3) begin
+        send(cmd_simple(4'd0));
+        send(cmd_simple(4'd13));
+      end
+      if (d == 6) begin
+        send(cmd_simple(4'd14));
+        send(cmd_simple(4'd15));
+      end
+      send(cmd_simple(OP_SO_REPORT));
+    end
+    drain("back-to-back draws");
+    model.check_so_memory();
+    check_registers();
+    set_emit(EMIT_FULL, 100);
+    draws_limit_behind_full_queue();
+    draws_region_behind_emitting();
+    check_registers();
+  endtask
+
+  // a raised strip limit waits behind a full order queue while slice 1 already offers the invocation after it
+  task automatic draws_limit_behind_full_queue();
+    int lengths[$];
+    int target;
+    longint unsigned start;
+    bit stuck;
+    for (int s = 0; s < SLICES; s++)
+      send(cmd_slice_limit(s, 32));
+    send(cmd_spill_size(1, 0));
+    send(cmd_draw_ctrl(0, 1));
+    send(cmd_slice_limit(1, 16));
+    emit_mode[0] = EMIT_HOLD;
+    lengths = {5};
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {16};
+    repeat (63)
+      void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 63));
+    lengths = {3};
+    for (int i = 0; i < 300; i++) begin
+      void'(fixed_invocation(2 + i % 2, lengths));
+      send(cmd_order(2 + i % 2, 1));
+    end
+    send(cmd_slice_limit(1, 32));
+    target = model.invocations[1].size();
+    lengths = {32, 20};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {4};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    start = cycle;
+    while (!(emit_position[1] == target && emit_offering[1]) && cycle - start < 3000)
+      @(posedge clk);
+    wait_cycles(200);
+    stuck = 0;
+    foreach (cmd_queue[i])
+      if (cmd_queue[i] == cmd_slice_limit(1, 32))
+        stuck = 1;
+    if (emit_position[1] != target || !emit_offering[1] || !stuck)
+      bench_error("strip limit behind a full order queue not reached");
+    else
+      bench_note("strip limit 32 waits behind a full order queue while slice 1 offers the next invocation");
+    emit_mode[0] = EMIT_FULL;
+    drain("strip limit behind a full order queue");
+  endtask
+
+  // a spill region change waits for idle while slice 2 already offers the invocation after it
+  task automatic draws_region_behind_emitting();
+    int long_strips[$];
+    int short_strip[$];
+    int lengths[$];
+    int target;
+    bit reached;
+    longint unsigned start;
+    long_strips = {32, 32, 32, 32};
+    short_strip = {20};
+    send(cmd_spill_size(1, 96));
+    send(cmd_draw_ctrl(1, 1));
+    send(cmd_so_base(SO_BUFFER + 64'd200000));
+    send(cmd_so_size(SO_LARGE));
+    send(cmd_so_offset(0));
+    for (int i = 0; i < 8; i++) begin
+      void'(fixed_invocation(2, long_strips));
+      send(cmd_order(2, 1));
+      void'(fixed_invocation(3, short_strip));
+      send(cmd_order(3, 1));
+    end
+    send(cmd_spill_base(2, region_line(2) + 4096));
+    send(cmd_spill_size(2, 32));
+    target = model.invocations[2].size();
+    lengths = {32, 32, 32};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    void'(fixed_invocation(0, short_strip));
+    send(cmd_order(0, 1));
+    void'(fixed_invocation(1, short_strip));
+    send(cmd_order(1, 1));
+    rast_stall_percent = 10;
+    rast_stall_cycles = 30;
+    reached = 0;
+    start = cycle;
+    while (!quiet() && cycle - start < longint'(drain_limit)) begin
+      @(posedge clk);
+      if (emit_position[2] == target && emit_offering[2] && cmd_queue.size() > 0 &&
+          cmd_queue[0][63:60] == OP_SPILL_BASE)
+        reached = 1;
+    end
+    rast_stall_percent = 0;
+    drain("spill region behind an emitting invocation");
+    if (!reached)
+      bench_error("spill region change behind an emitting invocation not reached");
+    else
+      bench_note("spill region change waited for idle while slice 2 offered the next invocation");
+  endtask
+
+  // rasterizer credit starvation and W stalls in mid-strip, on every slice and on readback
+  task automatic run_stalls();
+    int lines[SLICES];
+    int cycles;
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 8000;
+    lines = '{128, 128, 128, 128};
+    start_run();
+    spill_regions(lines);
+    streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
+    set_shape(3, 32, 3, 5, 0, 2);
+    rast_stall_percent = 2;
+    rast_stall_cycles = 40;
+    axi_w_stall_percent = 10;
+    axi_aw_stall_percent = 10;
+    axi_ar_stall_percent = 10;
+    stall_directed = 1;
+    stall_directed_cycles = 60;
+    feeding = 1;
+    wait_cycles(cycles);
+    feeding = 0;
+    stall_directed = 0;
+    rast_stall_percent = 0;
+    drain("stalls");
+    axi_w_stall_percent = 0;
+    axi_aw_stall_percent = 0;
+    axi_ar_stall_percent = 0;
+    for (int c = 0; c <= SLICES; c++) begin
+      string source;
+      source = c == SLICES ? "readback" : $sformatf("slice %0d", c);
+      if (stall_fired[c] == 0 || w_hold_fired[c] == 0)
+        bench_error($sformatf("mid-strip stalls on %s not reached (%0d credit, %0d W)", source, stall_fired[c],
+                              w_hold_fired[c]));
+      else
+        bench_note($sformatf("mid-strip stalls on %s: %0d credit, %0d W", source, stall_fired[c], w_hold_fired[c]));
+    end
+    model.check_so_memory();
+    check_registers();
+  endtask
+
+  // streamout buffer overflow, a strip that fits exactly, and a cut-through strip that does not fit
+  task automatic run_so_overflow();
+    int lengths[$];
+    gsr_invocation open_strip;
+    longint beats_before;
+    bit early;
+    start_run();
+    streamout_setup(1, SO_BUFFER, 100, 0);
+    set_shape(3, 12, 2, 0, 0, 1);
+    traffic_tokens(16);
+    send(cmd_simple(OP_SO_REPORT));
+    drain("overflowing draw");
+    if (model.so_dropped_after_draw == 0)
+      bench_error("overflowing draw did not overflow");
+
+    send(cmd_so_base(SO_BUFFER + 1000));
+    send(cmd_so_size(24));
+    send(cmd_so_offset(4));
+    lengths = {20};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {1};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    send(cmd_simple(OP_SO_REPORT));
+    drain("exactly fitting strip");
+
+    send(cmd_so_base(SO_BUFFER + 2000));
+    send(cmd_so_size(40));
+    send(cmd_so_offset(30));
+    emit_mode[2] = EMIT_HOLD;
+    lengths = {25};
+    open_strip = fixed_invocation(2, lengths);
+    lengths = {5};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 2));
+    wait_cycles(60);
+    beats_before = rast_total;
+    emit_slow_vertex[2] = 12;
+    emit_mode[2] = EMIT_FULL;
+    early = 0;
+    while (!open_strip.ended) begin
+      @(posedge clk);
+      if (rast_total > beats_before)
+        early = 1;
+    end
+    emit_slow_vertex[2] = 0;
+    if (!early)
+      bench_error("cut-through strip was not forwarded before its last vertex");
+    else
+      bench_note("cut-through strip forwarded before its length was known");
+    send(cmd_simple(OP_SO_REPORT));
+    send(cmd_draw_ctrl(1, 1));
+    lengths = {6};
+    void'(fixed_invocation(3, lengths));
+    send(cmd_order(3, 1));
+    lengths = {4};
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {1};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    send(cmd_simple(OP_SO_REPORT));
+    drain("cut-through strip");
+    if (model.so_offset != 40)
+      bench_error($sformatf("model offset %0d after the cut-through case, bench expected 40", model.so_offset));
+
+    set_shape(3, 32, 3, 5, 0, 2);
+    send(cmd_draw_ctrl(0, 1));
+    traffic_tokens(4);
+    send(cmd_draw_ctrl(1, 0));
+    send(cmd_so_base(SO_BUFFER + 3000));
+    send(cmd_so_size(4000));
+    send(cmd_so_offset(0));
+    traffic_tokens(6);
+    send(cmd_simple(OP_SO_REPORT));
+    send(cmd_draw_ctrl(1, 1));
+    traffic_tokens(4);
+    send(cmd_simple(OP_SO_REPORT));
+    drain("streamout and raster switched");
+    model.check_so_memory();
+    check_registers();
+  endtask
+
+  // short_strip regions that fill and wrap, one slice without a region
+  task automatic run_spill_full();
+    int lines[SLICES];
+    int cycles;
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 6000;
+    lines = '{8, 12, 40, 0};
+    start_run();
+    spill_regions(lines);
+    set_shape(3, 32, 3, 5, 0, 2);
+    rast_stall_percent = 3;
+    rast_stall_cycles = 60;
+    feeding = 1;
+    wait_cycles(cycles);
+    feeding = 0;
+    rast_stall_percent = 0;
+    drain("full regions");
+    for (int s = 0; s < SLICES - 1; s++)
+      if (model.spill_lines_slice[s] <= 2 * lines[s])
+        bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, lines[s],
+                              model.spill_lines_slice[s]));
+      else
+        bench_note($sformatf("region of slice %0d (%0d lines) took %0d line writes", s, lines[s],
+                             model.spill_lines_slice[s]));
+    check_registers();
+  endtask
+
+  // status link held off while reports, register reads and readings queue up
+  task automatic run_status();
+    int lines[SLICES];
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 24;
+    lines = '{64, 64, 64, 64};
+    start_run();
+    spill_regions(lines);
+    streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
+    axi_error_every = 7;
+    thermal_sensor_pkg::temperature_code = 1500;
+    sensor_expect = {1500};
+    send(cmd_sensor(1, 0, 1));
+    set_shape(3, 32, 2, 5, 0, 1);
+    rast_stall_percent = 2;
+    rast_stall_cycles = 40;
+    for (int round = 0; round < rounds; round++) begin
+      traffic_tokens(5);
+      send(cmd_simple(OP_SO_REPORT));
+      send(cmd_reg_read(REG_RAST_BEATS));
+      send(cmd_reg_read(4 * (round % SLICES) + REG_INVOCATIONS));
+      if (round % 3 == 0)
+        send(cmd_simple(OP_SENSOR_READ));
+      sts_hold = (round % 4) != 3;
+      wait_cycles(rand_range(100, 400));
+      sts_hold = 0;
+      wait_cycles(rand_range(10, 60));
+    end
+    drain("status held off");
+    rast_stall_percent = 0;
+    if (readings_seen == 0)
+      bench_error("no sensor reading arrived");
+    check_registers();
+    axi_error_every = 0;
+  endtask
+
+  // readings, trim, clamping, reporting, dropped readings, and resets across the reading's crossing
+  task automatic wait_readings(int count);
+    int target;
+    longint unsigned start;
+    target = reading_words_since_reset + count;
+    start = cycle;
+    while (reading_words_since_reset < target) begin
+      @(posedge clk);
+      if (cycle - start > longint'(count) * 1600 + 400) begin
+        bench_error($sformatf("%0d sensor readings did not arrive", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic sensor_read(output int reading, output int count);
+    int addresses[$];
+    logic [31:0] values[$];
+    addresses = {REG_SENSOR_READING};
+    read_registers(addresses, values);
+    reading = values.size() > 0 ? int'(values[0][11:0]) : -1;
+    count = values.size() > 0 ? int'(values[0][31:16]) : -1;
+  endtask
+
+  task automatic run_sensor();
+    int reading;
+    int count;
+    int count_before;
+    int words;
+    int steps;
+    int conversion;
+    int arrival;
+    if (!$value$plusargs("steps=%d", steps))
+      steps = 10;
+    start_run();
+    thermal_sensor_pkg::temperature_code = 1600;
+    sensor_expect = {1605};
+    send(cmd_sensor(1, 5, 1));
+    wait_readings(2);
+    send(cmd_simple(OP_SENSOR_READ));
+    sensor_read(reading, count);
+    if (count < 2)
+      bench_error($sformatf("sensor_reading counts %0d readings after two were reported", count));
+
+    thermal_sensor_pkg::temperature_code = 2100;
+    sensor_expect = {1605, 2105};
+    wait_readings(1);
+    sensor_expect = {2105};
+    wait_readings(1);
+
+    send(cmd_sensor(1, 8'hEC, 1));
+    sensor_expect = {2105, 2080};
+    wait_readings(1);
+    sensor_expect = {2080};
+    wait_readings(1);
+
+    thermal_sensor_pkg::temperature_code = 4090;
+    send(cmd_sensor(1, 20, 1));
+    sensor_expect = {2080, 4070, 2120, 4095};
+    wait_readings(1);
+    sensor_expect = {4095};
+    wait_readings(1);
+
+    send(cmd_sensor(1, 20, 0));
+    wait_cycles(100);
+    words = reading_words_since_reset;
+    sensor_read(reading, count_before);
+    wait_cycles(1400);
+    if (reading_words_since_reset != words)
+      bench_error("READING words sent with reporting off");
+    sensor_read(reading, count);
+    if (count <= count_before)
+      bench_error("no reading captured in 1400 cycles with the sensor enabled");
+
+    send(cmd_sensor(1, 20, 1));
+    wait_readings(1);
+    reading_gap = 0;
+    sts_hold = 1;
+    for (int i = 0; i < 4; i++)
+      send(cmd_reg_read(REG_RAST_BEATS));
+    wait_cycles(2700);
+    sts_hold = 0;
+    wait_cycles(50);
+    reg_values.delete();
+    wait_readings(1);
+    if (!reading_gap)
+      bench_error("no reading was dropped while the status link was held with its queue full");
+
+    send(cmd_sensor(0, 20, 0));
+    wait_cycles(60);
+    sensor_read(reading, count_before);
+    wait_cycles(2700);
+    sensor_read(reading, count);
+    if (count != count_before)
+      bench_error($sformatf("readings counted %0d to %0d with the sensor disabled", count_before, count));
+
+    // resets placed cycle by cycle before the arrival of a reading
+    conversion = int'(20.0 / period_ns + 0.5);
+    arrival = 0;
+    for (int step = 0; step <= steps; step++) begin
+      longint unsigned aligned;
+      wait_cycles(1);
+      while ((cycle + 1) % conversion != 0)
+        @(posedge clk);
+      quarter();
+      reset_assert();
+      thermal_sensor_pkg::temperature_code = 1000 + step;
+      sensor_expect = {1000 + step};
+      send(cmd_sensor(1, 0, 1));
+      reset_release(RESET_MIN_CYCLES);
+      aligned = release_cycle;
+      if (step == 0) begin
+        wait_readings(1);
+        arrival = int'(cycle - aligned);
+        bench_note($sformatf("first reading %0d cycles after release", arrival));
+      end
+      else begin
+        while (cycle < aligned + longint'(arrival - step))
+          @(posedge clk);
+        quarter();
+        reset_assert();
+        thermal_sensor_pkg::temperature_code = 1000 + step;
+        sensor_expect = {1000 + step};
+        send(cmd_simple(OP_SENSOR_READ));
+        reset_release(RESET_MIN_CYCLES + step % 3);
+        wait_cycles(40);
+        if (last_reading_count > 1)
+          bench_error($sformatf("%0d readings counted right after a reset", last_reading_count));
+      end
+    end
+    sensor_read(reading, count);
+    check_registers();
+  endtask
+
+  // reset alone at each beat of AXI bursts, emit strips and command words
+  task automatic reset_setup(trigger_t kind);
+    int lines[SLICES];
+    lines = '{32, 32, 32, 32};
+    set_shape(3, 32, 3, kind == TRIGGER_EMIT_EMPTY ? 40 : 5, 0, 2);
+    spill_regions(lines);
+    streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
+    send(cmd_slice_limit(rand_range(0, 3), rand_range(8, 32)));
+    rast_hold = kind inside {TRIGGER_AW_SPILL, TRIGGER_W_SPILL_FIRST, TRIGGER_AR, TRIGGER_R_FIRST, TRIGGER_R_LAST};
+    axi_w_hold = 0;
+    traffic_tokens(8);
+    if (kind == TRIGGER_SPILL_WAITING)
+      send(cmd_spill_size(rand_range(0, 3), 48));
+  endtask
+
+  task automatic run_reset();
+    trigger_t kinds[$];
+    int length;
+    kinds = {TRIGGER_CMD_ORDER, TRIGGER_AW_STREAMOUT, TRIGGER_W_FIRST, TRIGGER_W_LAST, TRIGGER_B, TRIGGER_EMIT_FIRST,
+             TRIGGER_EMIT_SECOND, TRIGGER_EMIT_CUT, TRIGGER_EMIT_END, TRIGGER_EMIT_EMPTY, TRIGGER_CMD_LIMIT,
+             TRIGGER_CMD_STATE, TRIGGER_CMD_OFFERED, TRIGGER_W_STALLED, TRIGGER_SPILL_WAITING, TRIGGER_AW_SPILL,
+             TRIGGER_W_SPILL_FIRST, TRIGGER_AR, TRIGGER_R_FIRST, TRIGGER_R_LAST};
+    start_run();
+    reset_setup(kinds[0]);
+    foreach (kinds[i]) begin
+      longint unsigned deadline;
+      trigger_kind = kinds[i];
+      trigger_hit = 0;
+      feeding = 1;
+      if (kinds[i] == TRIGGER_W_STALLED)
+        axi_w_stall_percent = 30;
+      deadline = cycle + 4000;
+      wait (trigger_hit || cycle >= deadline);
+      if (!trigger_hit)
+        bench_error($sformatf("reset case %s not reached", kinds[i].name()));
+      quarter();
+      reset_assert();
+      trigger_kind = TRIGGER_NONE;
+      axi_w_stall_percent = 0;
+      length = (i % 2) == 0 ? RESET_MIN_CYCLES : rand_range(RESET_MIN_CYCLES + 1, 40);
+      bench_note($sformatf("reset at %s for %0d cycles", kinds[i].name(), length));
+      reset_setup(i + 1 < kinds.size() ? kinds[i + 1] : TRIGGER_NONE);
+      reset_release(length);
+    end
+    rast_hold = 0;
+    feeding = 1;
+    wait_cycles(1500);
+    feeding = 0;
+    drain("traffic after the last reset");
+    model.check_so_memory();
+    check_registers();
+  endtask
+
+  // random settings, rates and stalls
+  task automatic run_mixed();
+    int lines[SLICES];
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 8;
+    start_run();
+    for (int s = 0; s < SLICES; s++)
+      lines[s] = rand_percent(15) ? 0 : rand_range(8, 160);
+    spill_regions(lines);
+    streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
+    rast_stall_percent = 2;
+    rast_stall_cycles = 30;
+    axi_w_stall_percent = 5;
+    axi_aw_stall_percent = 5;
+    axi_ar_stall_percent = 5;
+    sts_stall_percent = 20;
+    axi_error_every = 11;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        emit_mode[s] = emit_mode_t'(rand_range(0, 2));
+        emit_percent[s] = rand_range(20, 100);
+        if (rand_percent(40))
+          send(cmd_slice_limit(s, rand_range(1, 32)));
+      end
+      set_shape(1, rand_range(3, 60), rand_range(1, 5), rand_range(0, 20), 5, rand_range(1, 4));
+      case (rand_range(0, 3))
+        0: send(cmd_draw_ctrl(rand_percent(70), rand_percent(85)));
+        1: begin
+          send(cmd_so_base(SO_BUFFER + 64'(round) * 16384));
+          send(cmd_so_size(rand_percent(30) ? 64'(rand_range(0, 600)) : 64'd16000));
+        end
+        2: send(cmd_so_offset(64'(rand_range(0, 100))));
+        default: ;
+      endcase
+      traffic_tokens(rand_range(10, 25));
+      send(cmd_simple(OP_SO_REPORT));
+      if (rand_percent(50))
+        send(cmd_reg_read(rand_range(0, 8'h16)));
+      wait_cycles(rand_range(200, 1200));
+    end
+    drain("mixed traffic");
+    rast_stall_percent = 0;
+    axi_w_stall_percent = 0;
+    axi_aw_stall_percent = 0;
+    axi_ar_stall_percent = 0;
+    sts_stall_percent = 0;
+    reg_values.delete();
+    model.check_so_memory();
+    check_registers();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_seed(seed);
+    model = new();
+    cycle_limit = 200000;
+    if (!$value$plusargs("backlog=%d", feed_backlog))
+      feed_backlog = 6000;
+    watchdog_cycles = 3000;
+    drain_limit = 20000;
+    last_slice = 0;
+    set_shape(3, 32, 3, 5, 0, 1);
+    set_emit(EMIT_FULL, 100);
+    bench_note($sformatf("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns));
+    case (test_name)
+      "workload": run_workload(0);
+      "workload_so": run_workload(1);
+      "latency": run_latency();
+      "pattern": run_pattern();
+      "draws": run_draws();
+      "stalls": run_stalls();
+      "so_overflow": run_so_overflow();
+      "spill_full": run_spill_full();
+      "status": run_status();
+      "sensor": run_sensor();
+      "reset": run_reset();
+      "mixed": run_mixed();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
