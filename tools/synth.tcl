@@ -11,9 +11,10 @@ set_register_policy keep
 set_keep_registers
 if {$::env(RESET_INPUTS) ne ""} { set_reset_inputs $::env(RESET_INPUTS) }
 
-set parameters {}
-foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $assignment }
-read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+set options {}
+foreach assignment $::env(SYNTH_PARAMETERS) { lappend options -parameter $assignment }
+foreach module $::env(SYNTH_BLACKBOXES) { lappend options -blackbox $module }
+read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages -removed $out/removed.txt
