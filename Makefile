@@ -59,7 +59,7 @@ $(SLICE)/1_synth.stamp: FORCE
 $(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
 	rm -rf $(SLICE)/synth && mkdir -p $(SLICE)/synth
 	$(slice_env) SYNTH_DIR=$(SLICE)/synth RTL_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) \
-	  SYNTH_PARAMETERS="$(SLICE_PARAMETERS)" RESET_INPUTS=rst_n \
+	  SYNTH_PARAMETERS="$(SLICE_PARAMETERS)" SYNTH_BLACKBOXES= RESET_INPUTS=rst_n \
 	  $(SYNTHESIZE) > $(SLICE)/synth/log.txt 2>&1
 	cp $(SLICE)/synth/synth.v $@
 
@@ -104,3 +104,33 @@ eq-slice: $(SLICE)/eq.pass
 .PHONY: early-slice
 early-slice: $(SLICE)/6_place.def
 	signoff run signoff/gsr_slice.toml --early $< --out build/signoff/gsr_slice.early -j $(THREADS)
+
+# top, synthesized around the slices as black boxes until their views exist
+
+TOP_DIR := $(BUILD)/gsr_top
+TOP_RTL ?= $(call design_files,designs/gsr_top.json)
+TOP_SDC := constraints/gsr_top_func.sdc
+TOP_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/thermal_sensor_ss.lib
+TOP_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) views/thermal_sensor.lef
+
+top_env = TOP=gsr_top LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
+
+$(TOP_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS)/synth.tcl views/thermal_sensor_ss.lib views/thermal_sensor.lef,$(top_env) $(SYNTHESIS_VERSION))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
+	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
+	$(top_env) SYNTH_DIR=$(TOP_DIR)/synth RTL_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_PARAMETERS= SYNTH_BLACKBOXES=gsr_slice RESET_INPUTS=rst_n \
+	  $(SYNTHESIZE) > $(TOP_DIR)/synth/log.txt 2>&1 || { tail -20 $(TOP_DIR)/synth/log.txt; exit 1; }
+	cp $(TOP_DIR)/synth/synth.v $@
+
+.PHONY: synth-top early-top
+synth-top: $(TOP_DIR)/1_synth.v
+early-top: $(TOP_DIR)/1_synth.v
+	signoff run signoff/gsr_top.toml --early $< --out build/signoff/gsr_top.early -j $(THREADS)
+
+# what CI runs: the slice through placement, its equivalence and placed-design checks, and the early
+# sign-off runs of both levels (the top on its synthesized netlist until it is placed)
+.PHONY: ci-flow
+ci-flow: place-slice eq-slice check-slice early-slice early-top
