@@ -14,6 +14,7 @@ proc fail_unless_constrained {} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
   set text [string trim [utl::teeStringEnd]]
   if {$text ne ""} {
+    puts $text
     utl::error FLW 2 "timing checks are not complete"
   }
 }

@@ -4,6 +4,9 @@ estimate_parasitics -placement
 fail_unless_constrained
 fail_on_illegal_macros
 fail_on_open_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 report_worst_slack -max -digits 1 > $reports/wns.txt
 report_tns -digits 1 > $reports/tns.txt
