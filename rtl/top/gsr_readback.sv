@@ -62,10 +62,16 @@ module gsr_readback #(
   logic [5:0]   fill [4];
   logic [5:0]   tail [4];
   logic [5:0]   allocated [4];
+  logic [5:0]   linked [4];
   logic [5:0]   complete [4];
   logic         half [4];
   logic [6:0]   planned [4];
   logic [23:0]  quota;
+  logic         publish;
+  logic [27:0]  planned_flat;
+  logic [6:0]   walked [4];
+  logic [6:0]   since [4];
+  logic [6:0]   remaining [4];
 
   logic [5:0]   head_slot;
   logic         consume;
@@ -75,6 +81,8 @@ module gsr_readback #(
   logic [5:0]   fill_following;
 
   logic [3:0]   eligible;
+  logic [3:0]   urgent;
+  logic [3:0]   candidate;
   logic [3:0]   own_free;
   logic [3:0]   shared_ok;
   logic [7:0]   target [4];
@@ -88,7 +96,8 @@ module gsr_readback #(
   logic [2:0]   own_first [4];
   logic [4:0]   shared_first;
   logic         request_free;
-  logic         allocate;
+  logic         pick;
+  logic         commit;
 
   logic         arrive_valid;
   logic         arrive_high;
@@ -139,8 +148,38 @@ module gsr_readback #(
     .plan_active  (plan_active),
     .plan_slice   (plan_slice),
     .plan_left    (plan_left),
-    .quota        (quota)
+    .planned      (planned_flat),
+    .quota        (quota),
+    .publish      (publish)
   );
+
+  // a slice may hold lines for its planned strips and for the rest of its quota; strips planned since the
+  // published walk began are in both, so they are taken off the quota
+  for (genvar n = 0; n < 4; n++) begin : g_planned
+    assign planned_flat[n * 7 +: 7] = planned[n];
+    assign remaining[n] = (7'(quota[n * 6 +: 6]) > since[n]) ? 7'(quota[n * 6 +: 6]) - since[n] : 7'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        walked[n] <= 7'd0;
+        since[n] <= 7'd0;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        logic [6:0] step;
+        step = (plan_spill && plan_spill_slice == 2'(n)) ? 7'(plan_spill_lines) : 7'd0;
+        if (publish) begin
+          since[n] <= walked[n] + step;
+          walked[n] <= 7'd0;
+        end else begin
+          since[n] <= (since[n] > 7'd100) ? since[n] : since[n] + step;
+          walked[n] <= (walked[n] > 7'd100) ? walked[n] : walked[n] + step;
+        end
+      end
+    end
+  end
 
   // merger requests: the line is consumed by its high beat, or by a strip's last beat in the low half
   assign head_slot = head[rb_slice];
@@ -166,13 +205,15 @@ module gsr_readback #(
     assign rb_ready[n] = enough && !(rdat_valid && (rdat_last == next_high));
   end
 
-  // slot choice from registered state; the allocation follows in a later cycle
+  // slot choice from registered counts: slices whose planned strips still lack lines go first; the counts and
+  // the free mask change when a slot is picked, the slot list and the read request follow in the next cycle
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      target[n] = 8'(planned[n]) + 8'(quota[n * 6 +: 6]);
+      target[n] = 8'(planned[n]) + 8'(remaining[n]);
       own_free[n] = free[n * 8 +: 8] != 8'd0;
       shared_ok[n] = (free[63:32] != 32'd0) && (8'(allocated[n]) < target[n]);
       eligible[n] = (written[n] != 17'd0) && (own_free[n] || shared_ok[n]);
+      urgent[n] = eligible[n] && (7'(allocated[n]) < planned[n]);
       own_first[n] = 3'd0;
       for (int i = 7; i >= 0; i--) begin
         if (free[n * 8 + i]) begin
@@ -186,10 +227,11 @@ module gsr_readback #(
         shared_first = 5'(i);
       end
     end
+    candidate = (urgent != 4'd0) ? urgent : eligible;
     choice = 2'd0;
     choice_valid = 1'b0;
     for (int k = 3; k >= 0; k--) begin
-      if (eligible[2'(rotate + 2'(k))]) begin
+      if (candidate[2'(rotate + 2'(k))]) begin
         choice = rotate + 2'(k);
         choice_valid = 1'b1;
       end
@@ -198,22 +240,25 @@ module gsr_readback #(
   end
 
   assign request_free = !rd_valid || rd_ready;
-  assign allocate = pick_valid && request_free;
+  assign commit = pick_valid && request_free;
+  assign pick = choice_valid && (!pick_valid || commit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       rotate <= 2'd0;
-    end else if (allocate) begin
-      pick_valid <= 1'b0;
-    end else if (!pick_valid && choice_valid) begin
-      pick_valid <= 1'b1;
-      rotate <= choice + 2'd1;
+    end else begin
+      if (pick) begin
+        pick_valid <= 1'b1;
+        rotate <= choice + 2'd1;
+      end else if (commit) begin
+        pick_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pick_valid) begin
+    if (pick) begin
       pick_slice <= choice;
       pick_slot <= choice_slot;
     end
@@ -223,7 +268,7 @@ module gsr_readback #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
-    end else if (allocate) begin
+    end else if (commit) begin
       rd_valid <= 1'b1;
     end else if (rd_ready) begin
       rd_valid <= 1'b0;
@@ -231,7 +276,7 @@ module gsr_readback #(
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (commit) begin
       rd_slice <= pick_slice;
       rd_addr <= line_address[pick_slice];
     end
@@ -246,25 +291,28 @@ module gsr_readback #(
         line_address[n] <= 34'd0;
         written[n] <= 17'd0;
         allocated[n] <= 6'd0;
+        linked[n] <= 6'd0;
         complete[n] <= 6'd0;
         half[n] <= 1'b0;
         planned[n] <= 7'd0;
       end
     end else begin
-      if (allocate) begin
-        free[pick_slot] <= 1'b0;
+      if (pick) begin
+        free[choice_slot] <= 1'b0;
       end
       if (consume) begin
         free[head_slot] <= 1'b1;
       end
       for (int n = 0; n < 4; n++) begin
-        logic allocate_here;
+        logic pick_here;
+        logic commit_here;
         logic consume_here;
         logic finish_here;
         logic request_here;
         logic planned_here;
 
-        allocate_here = allocate && (pick_slice == 2'(n));
+        pick_here = pick && (choice == 2'(n));
+        commit_here = commit && (pick_slice == 2'(n));
         consume_here = consume && (rb_slice == 2'(n));
         finish_here = finished && (rdat_slice == 2'(n));
         request_here = rb_req && (rb_slice == 2'(n));
@@ -273,7 +321,7 @@ module gsr_readback #(
         if (spill_update) begin
           line_index[n] <= 16'd0;
           line_address[n] <= spill_base[n * 34 +: 34];
-        end else if (allocate_here) begin
+        end else if (commit_here) begin
           if (line_index[n] + 16'd1 == spill_size[n * 16 +: 16]) begin
             line_index[n] <= 16'd0;
             line_address[n] <= spill_base[n * 34 +: 34];
@@ -283,8 +331,9 @@ module gsr_readback #(
           end
         end
 
-        written[n] <= written[n] + 17'(spill_done[n]) - 17'(allocate_here);
-        allocated[n] <= allocated[n] + 6'(allocate_here) - 6'(consume_here);
+        written[n] <= written[n] + 17'(spill_done[n]) - 17'(pick_here);
+        allocated[n] <= allocated[n] + 6'(pick_here) - 6'(consume_here);
+        linked[n] <= linked[n] + 6'(commit_here) - 6'(consume_here);
         complete[n] <= complete[n] + 6'(finish_here) - 6'(consume_here);
 
         if (consume_here) begin
@@ -305,34 +354,34 @@ module gsr_readback #(
   // slot lists: head is the line being read, fill the next line to receive data, tail the newest
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      logic allocate_here;
+      logic commit_here;
       logic consume_here;
       logic finish_here;
 
-      allocate_here = allocate && (pick_slice == 2'(n));
+      commit_here = commit && (pick_slice == 2'(n));
       consume_here = consume && (rb_slice == 2'(n));
       finish_here = finished && (rdat_slice == 2'(n));
 
-      if (allocated[n] == 6'(consume_here)) begin
+      if (linked[n] == 6'(consume_here)) begin
         head[n] <= pick_slot;
       end else if (consume_here) begin
         head[n] <= head_following;
       end
 
-      if ((allocated[n] - complete[n]) == 6'(finish_here)) begin
+      if ((linked[n] - complete[n]) == 6'(finish_here)) begin
         fill[n] <= pick_slot;
       end else if (finish_here) begin
         fill[n] <= fill_following;
       end
 
-      if (allocate_here) begin
+      if (commit_here) begin
         tail[n] <= pick_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (allocate && allocated[pick_slice] != 6'd0) begin
+    if (commit && linked[pick_slice] != 6'd0) begin
       next_slot[tail[pick_slice]] <= pick_slot;
     end
   end

@@ -20,12 +20,17 @@ module gsr_readback_lookahead #(
   input  logic        plan_active,
   input  logic [1:0]  plan_slice,
   input  logic [11:0] plan_left,
+  input  logic [27:0] planned,
 
-  output logic [23:0] quota
+  output logic [23:0] quota,
+  output logic        publish
 );
 
-  // one walk sums the beats ahead of the planner, token by token and strip by strip, and the spilled lines
-  // of each slice among them; the sums become the slices' shared line quotas when the walk stops
+  // one walk sums the beats ahead of the planner, token by token and strip by strip, and the spilled lines of
+  // each slice among them; the sums become the slices' line quotas when the walk stops. Lines beyond a slice's
+  // eight reserved ones come from the shared pool, which is handed out in merger order and never oversubscribed.
+  localparam int RESERVED = 8;
+  localparam int SHARED = 32;
   typedef enum logic [2:0] {
     WALK_START,
     WALK_TOKEN,
@@ -56,6 +61,12 @@ module gsr_readback_lookahead #(
   logic [5:0]  entry_count;
   logic [4:0]  entry_lines;
   logic [6:0]  lines_sum;
+  logic [6:0]  pool;
+  logic [6:0]  pool_start;
+  logic [6:0]  pool_next;
+  logic [7:0]  demand_old;
+  logic [7:0]  demand_new;
+  logic [6:0]  held [4];
 
   // token position relative to the queue head, and record position relative to the record head
   assign distance = position - grant_index;
@@ -71,6 +82,22 @@ module gsr_readback_lookahead #(
   assign entry_count = entry[5:0];
   assign entry_lines = 5'((7'(entry_count) + 7'd1) >> 1);
   assign lines_sum = 7'(lines[slice]) + 7'(entry_lines);
+
+  // shared lines wanted by the planned strips, and by a slice with this strip added
+  always_comb begin
+    pool_start = 7'd0;
+    for (int n = 0; n < 4; n++) begin
+      held[n] = planned[n * 7 +: 7];
+      if (held[n] > 7'(RESERVED)) begin
+        pool_start = pool_start + held[n] - 7'(RESERVED);
+      end
+    end
+    demand_old = 8'(held[slice]) + 8'(lines[slice]);
+    demand_new = demand_old + 8'(entry_lines);
+    demand_old = (demand_old > 8'(RESERVED)) ? demand_old - 8'(RESERVED) : 8'd0;
+    demand_new = (demand_new > 8'(RESERVED)) ? demand_new - 8'(RESERVED) : 8'd0;
+    pool_next = 7'(8'(pool) + demand_new - demand_old);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,6 +118,7 @@ module gsr_readback_lookahead #(
           slice <= plan_slice;
           left <= plan_left;
           beats <= 10'd0;
+          pool <= pool_start;
           for (int n = 0; n < 4; n++) begin
             pointer[n] <= record_first[n * 7 +: 7];
             lines[n] <= 6'd0;
@@ -128,13 +156,14 @@ module gsr_readback_lookahead #(
         end
 
         WALK_USE: begin
-          if (!entry_closed) begin
+          if (!entry_closed || (entry_spill && pool_next > 7'(SHARED))) begin
             state <= WALK_PUBLISH;
           end else begin
             pointer[slice] <= pointer[slice] + 7'd1;
             beats <= beats + 10'(entry_count);
             if (entry_spill) begin
               lines[slice] <= (lines_sum > 7'd63) ? 6'd63 : 6'(lines_sum);
+              pool <= pool_next;
             end
             if (!entry_cut) begin
               left <= left - 12'd1;
@@ -166,6 +195,7 @@ module gsr_readback_lookahead #(
   end
 
   // the order queue adds its head position back in the request cycle
+  assign publish = state == WALK_PUBLISH;
   assign look_req = (state == WALK_TOKEN) && (9'(distance) < queue_count);
   assign look_index = distance;
   assign record_slice = slice;

@@ -468,6 +468,8 @@ module tb_order_path;
   // rasterizer: credits, stalls and the order check
   int            rast_credits = CREDITS;
   int            credit_owed = 0;
+  int unsigned   credit_latency = 0;
+  int unsigned   credit_due [$];
   int            stall_left = 0;
   int unsigned   rast_seen = 0;
 
@@ -477,6 +479,7 @@ module tb_order_path;
       check(rast_credits > 0, "rasterizer beat without a credit");
       rast_credits--;
       credit_owed++;
+      credit_due.push_back(cycle + credit_latency);
       rast_seen++;
       if (expected_rast.size() == 0) begin
         check(1'b0, "rasterizer beat beyond the expected stream");
@@ -495,8 +498,9 @@ module tb_order_path;
       stall_left--;
     end else if (credit_stall > 0 && $urandom_range(999) < 3) begin
       stall_left = $urandom_range(credit_stall, 1);
-    end else if (credit_owed > 0 && $urandom_range(99) < credit_percent) begin
+    end else if (credit_owed > 0 && credit_due[0] <= cycle && $urandom_range(99) < credit_percent) begin
       rast_credit = 1'b1;
+      void'(credit_due.pop_front());
       credit_owed--;
       rast_credits++;
     end
@@ -629,6 +633,8 @@ module tb_order_path;
           done_due[n].push_back(cycle + L2_WRITE);
         end
         if (line_free[n]) begin
+          void'(ar_time[n].pop_front());
+          void'(ar_done[n].pop_front());
           line_freed[n]++;
           region_room[n]++;
           check(line_freed[n] <= line_read[n], "line freed before it was read");
@@ -641,6 +647,8 @@ module tb_order_path;
         check(rd_addr == region_base[n] + 34'(line_read[n] % REGION_LINES),
               $sformatf("slice %0d line read out of region order", n));
         line_read[n]++;
+        ar_time[n].push_back(cycle);
+        ar_done[n].push_back(done_time[n].pop_front());
         response_line.push_back(rd_addr);
         response_slice.push_back(rd_slice);
         response_due.push_back(cycle + L2_READ);
@@ -657,6 +665,7 @@ module tb_order_path;
         void'(done_due[n].pop_front());
         spill_done[n] = 1'b1;
         line_done[n]++;
+        done_time[n].push_back(cycle);
       end
     end
     rd_ready = $urandom_range(99) < ar_percent;
@@ -746,6 +755,74 @@ module tb_order_path;
       seen_blocked += int'(u_readback.g_ready[1].enough && !dut_rb_ready[1]);
       seen_blocked += int'(u_readback.g_ready[2].enough && !dut_rb_ready[2]);
       seen_blocked += int'(u_readback.g_ready[3].enough && !dut_rb_ready[3]);
+    end
+  end
+
+  int unsigned   lost_nothing = 0;
+  int unsigned   lost_spill_data = 0;
+  int unsigned   lost_spill_blocked = 0;
+  int unsigned   lost_ring = 0;
+  int unsigned   lost_place = 0;
+  int unsigned   lost_other = 0;
+  int unsigned   lost_requested = 0;
+  int unsigned   ar_time [4][$];
+  int unsigned   ar_done [4][$];
+  int unsigned   done_time [4][$];
+  int unsigned   lost_not_requested = 0;
+  int unsigned   lost_write = 0;
+  int unsigned   lost_not_spilled = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= measure_from && cycle < measure_to && !u_merger.u_issuer.issue) begin
+      if (!u_merger.u_issuer.current) begin
+        lost_nothing++;
+      end else if (!u_merger.u_issuer.place) begin
+        lost_place++;
+      end else if (u_merger.u_issuer.spill_item) begin
+        if (u_readback.complete[u_merger.u_issuer.slice] == 0) begin
+          int n;
+          n = int'(u_merger.u_issuer.slice);
+          lost_spill_data++;
+          if (u_readback.allocated[n] != 0) begin
+            lost_requested++;
+          end
+          else if (u_readback.written[n] != 0) lost_not_requested++;
+          else if (line_written[n] > line_done[n]) lost_write++;
+          else lost_not_spilled++;
+        end else begin
+          lost_spill_blocked++;
+        end
+      end else if (u_merger.u_issuer.ring) begin
+        lost_ring++;
+      end else begin
+        lost_other++;
+      end
+    end
+  end
+
+  int unsigned   walks = 0;
+  int unsigned   walk_cycles = 0;
+  int unsigned   walk_beats = 0;
+  int unsigned   walk_by_window = 0;
+  int unsigned   walk_by_queue = 0;
+  int unsigned   walk_by_record = 0;
+
+  always @(posedge clk) begin
+    if (cycle >= measure_from && cycle < measure_to) begin
+      walk_cycles++;
+      if (u_readback.u_lookahead.state == 3'd5) begin
+        walks++;
+        walk_beats += u_readback.u_lookahead.beats;
+      end
+      if (u_readback.u_lookahead.state == 3'd1 && 9'(u_readback.u_lookahead.distance) >= queue_count) walk_by_queue++;
+      if (u_readback.u_lookahead.state == 3'd3 && u_readback.u_lookahead.beyond) walk_by_record++;
+    end
+  end
+
+  int unsigned   open_items [4];
+  always @(posedge clk) begin
+    if (rst_n && u_merger.u_planner.item_push && u_merger.u_planner.item.open) begin
+      open_items[u_merger.u_planner.item.slice]++;
     end
   end
 
@@ -864,10 +941,17 @@ module tb_order_path;
         add_draw(1'b1, 1'b1, 3000, 0, 300, 3, 3, 1, 32, 15, 1'b1);
         add_draw(1'b0, 1'b1, 100, 0, 100, 2, 2, 1, 4, 15, 1'b1);
       end
-      "cut_through": begin
-        for (int n = 0; n < 4; n++) begin
-          g_slice_knobs(n, 20, 10, 1, n % 2);
+      "cut_through", "cut_stalls": begin
+        if (test == "cut_stalls") begin
+          credit_latency = 40;
+          so_percent = 60;
         end
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, test == "cut_stalls" ? 6 : 20, 10, 1, n % 2);
+        end
+        g_slice[0].u_slice.read_delay = 5;
+        g_slice[0].u_slice.emit_percent = test == "cut_stalls" ? 3 : 10;
+        g_slice[3].u_slice.read_delay = 2;
         add_draw(1'b1, 1'b1, 400, 0, 120, 2, 3, 1, 32, 5, 1'b1);
       end
       default: begin
@@ -956,6 +1040,14 @@ module tb_order_path;
                 + g_slice[2].u_slice.ring_beats + g_slice[3].u_slice.ring_beats;
     $display("test %s: %0d cycles, %0d beats, %0d spilled (%0d%%), %0d streamout writes", test, cycle, beats_total,
              spilled_total, beats_total == 0 ? 0 : spilled_total * 100 / beats_total, so_written);
+    $display("lost cycles: no item %0d, no place %0d, spill data %0d, spill blocked %0d, ring %0d, other %0d",
+             lost_nothing, lost_place, lost_spill_data, lost_spill_blocked, lost_ring, lost_other);
+    $display("spill data: requested %0d, not requested %0d, write pending %0d, not spilled %0d", lost_requested,
+             lost_not_requested, lost_write, lost_not_spilled);
+    $display("walks %0d, %0d cycles and %0d beats each, stopped by queue end %0d, by record %0d", walks,
+             walks == 0 ? 0 : walk_cycles / walks, walks == 0 ? 0 : walk_beats / walks, walk_by_queue, walk_by_record);
+    $display("open items %0d %0d %0d %0d", open_items[0], open_items[1], open_items[2], open_items[3]);
+    $display("slice drops %0d %0d %0d %0d, ring beats %0d %0d %0d %0d", g_slice[0].u_slice.drops, g_slice[1].u_slice.drops, g_slice[2].u_slice.drops, g_slice[3].u_slice.drops, g_slice[0].u_slice.ring_beats, g_slice[1].u_slice.ring_beats, g_slice[2].u_slice.ring_beats, g_slice[3].u_slice.ring_beats);
     $display("cases: speculative %0d, unused %0d, overrun %0d, extend %0d, state %0d, late grant %0d, skip %0d, grant %0d, close %0d, readback blocked %0d, no credit %0d",
              seen_speculative, seen_drop, seen_overrun, seen_extend, seen_state, seen_grant_late, seen_skip_item,
              seen_grant_item, seen_close_item, seen_blocked, seen_credit_empty);

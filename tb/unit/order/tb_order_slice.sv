@@ -37,6 +37,7 @@ module tb_order_slice #(
   int unsigned desc_delay = 0;
   bit          hold_emit = 1'b0;
   bit          empty_spill = 1'b0;
+  int unsigned read_delay = 0;
 
   // strips in dispatch order
   int          started = 0;
@@ -57,6 +58,9 @@ module tb_order_slice #(
   int unsigned spill_beats = 0;
   int unsigned spill_strips = 0;
   int unsigned ring_strips = 0;
+  int unsigned now = 0;
+  int          pending_strip [$];
+  int unsigned pending_time [$];
 
   // captured merger messages
   logic        held_grant = 1'b0;
@@ -158,9 +162,14 @@ module tb_order_slice #(
       held_read <= mrg_read;
       held_skip <= mrg_skip;
 
-      // beats written in earlier cycles become readable
+      // beats written in earlier cycles become readable, later still with a read delay
+      now++;
+      while (pending_time.size() > 0 && pending_time[0] + read_delay < now) begin
+        visible[pending_strip[0]]++;
+        void'(pending_strip.pop_front());
+        void'(pending_time.pop_front());
+      end
       for (int i = head; i < started; i++) begin
-        visible[i] = written[i];
         closed_visible[i] = closed[i];
       end
 
@@ -210,6 +219,8 @@ module tb_order_slice #(
           index = started - 1;
           if (strip_count[SLICE][index] != 0) begin
             written[index]++;
+            pending_strip.push_back(index);
+            pending_time.push_back(now);
             if (spilled[index]) begin
               spill_beats++;
             end else begin
