@@ -110,6 +110,7 @@ early-slice: $(SLICE)/6_place.def
 TOP_DIR := $(BUILD)/gsr_top
 TOP_RTL ?= $(call design_files,designs/gsr_top.json)
 TOP_SDC := constraints/gsr_top_func.sdc
+TOP_SCAN_EXCLUDE := *_sync.* *.u_enable.*
 TOP_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/thermal_sensor_ss.lib
 TOP_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) views/thermal_sensor.lef
 
@@ -134,3 +135,4 @@ early-top: $(TOP_DIR)/1_synth.v
 # sign-off runs of both levels (the top on its synthesized netlist until it is placed)
 .PHONY: ci-flow
 ci-flow: place-slice eq-slice check-slice early-slice early-top
+include flow/top.mk

@@ -78,6 +78,10 @@ Each stage check and the placed-design check was run once on a damaged input.
        widths, unfixed macros, cells in halos, pin layer, side and track, output bus end, broken chain and
        unbalanced chains)
 
+The equivalence check failed (exit 1, not equivalent) on a netlist synthesized with ``RING_BANKS`` = 2
+against the RTL at its default of 4, naming the descriptor write enable and five ring registers without
+a partner.
+
 The first version of the placed-design check itself failed on a correct design: placement had put
 inverter pairs between some flops and the next scan input, and the check followed buffers only. The chain
 trace now follows buffers and inverters, since both keep the shift path.

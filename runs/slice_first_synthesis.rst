@@ -40,7 +40,20 @@ The rule for the bank count takes the value whose slice cell count lies nearest 
 Both counts lie far below it, and ``RING_BANKS`` = 2 is the nearer by four cells, so 2 is the value to set
 as the RTL default. The requirements accept two to four banks and the rates hold at either count, since the
 read goes first and the write waits in the hold register. The floorplan keeps the eight SRAMs as four pairs
-at both counts.
+at both counts, and both placed with the same outline and met timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RING_BANKS``
+     - WNS at placement
+     - worst endpoint
+   * - 4
+     - +37.0 ps
+     - ``u_output.out_data[158]`` from ``u_ring.taken_pair[1]``
+   * - 2
+     - +56.3 ps
+     - ``u_output.out_data[130]`` from ``u_ring.taken_pair[0]``
 
 Size against the plan
 ---------------------
