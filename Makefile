@@ -94,7 +94,7 @@ $(SLICE)/check_placed.log: $(SLICE)/6_place.odb flow/check_placed.tcl flow/scan.
 .PHONY: check-slice
 check-slice: $(SLICE)/check_placed.log
 
-$(SLICE)/eq.pass: $(SLICE)/6_place.v $(SLICE)/1_synth.v $(TOOLS)/equivalence.sh $(TOOLS)/drop_port.py
+$(SLICE)/eq.pass: $(SLICE)/6_place.v $(SLICE)/1_synth.v $(SLICE_RTL) $(TOOLS)/equivalence.sh $(TOOLS)/drop_port.py
 	$(EQUIVALENCE_CHECK) $(SLICE)/eq gsr_slice $(SLICE)/6_place.v $(SLICE)/synth/stages "$(SLICE_LIBS)" "$(SLICE_RTL)"
 	touch $@
 

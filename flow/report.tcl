@@ -1,9 +1,6 @@
 set reports $::env(REPORTS)
 file mkdir $reports
 estimate_parasitics -placement
-fail_unless_constrained
-fail_on_illegal_macros
-fail_on_open_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -44,6 +44,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $in_port connect $net
   }
   foreach inst $members {
+    [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {

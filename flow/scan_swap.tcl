@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] scan.tcl]
 
-# plain flops become scan flops with the same output; shift enable from scan_en, scan input left for the stitch
+# plain flops become scan flops with the same output and shift enable from scan_en. Until the chains are
+# stitched by place, each scan input takes its own flop's output, so that no data pin is left untimed.
 set block [ord::get_db_block]
 set scan_port [$block findBTerm scan_en]
 set scan_enable [$scan_port getNet]
@@ -27,6 +28,12 @@ foreach inst [$block getInsts] {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
   dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
   [$inst findITerm SE] connect $scan_enable
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan"]
+    [$inst findITerm QN] connect $output
+  }
+  [$inst findITerm SI] connect $output
   incr swapped
 }
 puts "scan swap: $swapped flops swapped, [llength $kept] sequential cells kept"

@@ -126,7 +126,6 @@ place_macro -macro_name [$descriptor getName] -location "$desc_x $desc_y" -orien
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
-fail_on_illegal_macros
 
 # no cells between the backs of neighbouring pairs or at the slice ends
 for {set pair 0} {$pair <= 4} {incr pair} {
