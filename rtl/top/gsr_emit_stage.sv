@@ -8,6 +8,8 @@ module gsr_emit_stage (
   input  logic         in_cut,
   input  logic         in_end,
   input  logic         in_empty,
+  input  logic         dispatch_valid,
+  input  logic [11:0]  dispatch_count,
   output logic         out_valid,
   input  logic         out_ready,
   output logic [255:0] out_data,
@@ -33,6 +35,16 @@ module gsr_emit_stage (
   logic             skid_valid_next;
   logic             main_clk;
   logic             skid_clk;
+  logic             add_valid;
+  logic [11:0]      add_count;
+  logic [23:0]      credit;
+  logic [23:0]      credit_next;
+  logic             credit_many;
+  logic             credit_one;
+  logic             boundary;
+  logic             boundary_next;
+  logic             start;
+  logic             credit_next_nonzero;
 
   assign in_word = {in_empty, in_end, in_cut, in_data};
 
@@ -45,15 +57,45 @@ module gsr_emit_stage (
   assign main_valid_next = ~main_free | skid_valid | accept;
   assign skid_valid_next = ~main_free & (skid_valid | accept);
 
+  // invocations dispatched to the slice and not yet started here; the first beat of an invocation waits at the
+  // port until its order token has been decoded
+  assign start = accept & boundary;
+  // a beat with empty but without end is taken as the end of its invocation
+  assign boundary_next = accept ? (in_end | in_empty) : boundary;
+  assign credit_next = credit + {12'd0, add_count & {12{add_valid}}} - {23'd0, start};
+  assign credit_next_nonzero = add_valid | credit_many | (credit_one & ~start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= dispatch_valid & (dispatch_count != 12'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch_valid) begin
+      add_count <= dispatch_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready <= 1'b1;
+      ready <= 1'b0;
+      boundary <= 1'b1;
+      credit <= 24'd0;
+      credit_many <= 1'b0;
+      credit_one <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      ready <= ~skid_valid_next;
+      ready <= ~skid_valid_next & (~boundary_next | credit_next_nonzero);
+      boundary <= boundary_next;
+      credit <= credit_next;
+      credit_many <= |credit_next[23:1];
+      credit_one <= credit_next == 24'd1;
     end
   end
 

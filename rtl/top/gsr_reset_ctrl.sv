@@ -1,7 +1,7 @@
 module gsr_reset_ctrl #(
   parameter int UNITS = 13,
   parameter int PORTS = 8,
-  parameter int SLICE_STAGES = 2
+  parameter int SLICE_INNER_STAGES = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,11 +11,14 @@ module gsr_reset_ctrl #(
   output logic [PORTS-1:0] port_enable
 );
 
+  // four distribution stages after the synchronizer to every register, the slices' own stages included
+  localparam int STAGES = 4;
+  localparam int SLICE_STAGES = STAGES - 1 - SLICE_INNER_STAGES;
+
   logic                    synchronized;
   logic                    first;
-  logic [3:0]              slice_stage;
-  logic                    top_stage;
-  logic [SLICE_STAGES-2:0] chain;
+  logic [SLICE_STAGES-1:0] slice_stage [4];
+  logic [STAGES-3:0]       top_stage;
   logic [UNITS-1:0]        unit_stage;
   logic                    released;
 
@@ -26,21 +29,23 @@ module gsr_reset_ctrl #(
     .rst_n_sync (synchronized)
   );
 
-  // two stages in the top to every slice
   always_ff @(posedge clk) begin
     first <= synchronized;
-    slice_stage <= {4{first}};
-    top_stage <= first;
   end
 
-  // the top's own units follow as many further stages as the slice has inside, so every unit leaves reset in the
-  // same cycle as the slices
-  always_ff @(posedge clk) begin
-    chain[0] <= top_stage;
-    for (int stage = 1; stage < SLICE_STAGES - 1; stage++) begin
-      chain[stage] <= chain[stage - 1];
+  // each slice's own copy, the last stage beside its pins
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    always_ff @(posedge clk) begin
+      slice_stage[slice] <= {slice_stage[slice][SLICE_STAGES-2:0], first};
     end
-    unit_stage <= {UNITS{chain[SLICE_STAGES - 2]}};
+
+    assign slice_rst_n[slice] = slice_stage[slice][SLICE_STAGES-1];
+  end
+
+  // the top's units, with the last stage copied for each unit
+  always_ff @(posedge clk) begin
+    top_stage <= {top_stage[STAGES-4:0], first};
+    unit_stage <= {UNITS{top_stage[STAGES-3]}};
   end
 
   assign released = &unit_stage;
@@ -54,7 +59,6 @@ module gsr_reset_ctrl #(
     );
   end
 
-  assign slice_rst_n = slice_stage;
   assign unit_rst_n = unit_stage;
 
 endmodule

@@ -10,6 +10,8 @@ module tb_emit_stage;
   logic         in_cut = 1'b0;
   logic         in_end = 1'b0;
   logic         in_empty = 1'b0;
+  logic         dispatch_valid = 1'b0;
+  logic [11:0]  dispatch_count = '0;
   logic         out_valid;
   logic         out_ready = 1'b0;
   logic [255:0] out_data;
@@ -24,24 +26,34 @@ module tb_emit_stage;
   int unsigned  cycle = 0;
   int unsigned  in_percent = 100;
   int unsigned  out_percent = 100;
+  int unsigned  dispatch_percent = 100;
+
+  // invocations dispatched by the decoder and started at the port
+  longint       dispatched = 0;
+  longint       dispatched_seen = 0;
+  longint       started = 0;
+  bit           boundary = 1'b1;
+  int unsigned  starts = 0;
   logic [258:0] expected [$];
 
   gsr_emit_stage dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   (in_data),
-    .in_cut    (in_cut),
-    .in_end    (in_end),
-    .in_empty  (in_empty),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_cut   (out_cut),
-    .out_end   (out_end),
-    .out_empty (out_empty)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_cut         (in_cut),
+    .in_end         (in_end),
+    .in_empty       (in_empty),
+    .dispatch_valid (dispatch_valid),
+    .dispatch_count (dispatch_count),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_cut        (out_cut),
+    .out_end        (out_end),
+    .out_empty      (out_empty)
   );
 
   always #0.5 clk = ~clk;
@@ -60,7 +72,16 @@ module tb_emit_stage;
     for (int part = 0; part < 8; part++) begin
       word[part * 32 +: 32] = index * 32'h9e3779b9 + part;
     end
-    word[258:256] = 3'(index % 7);
+    word[258:256] = 3'd0;
+    if ($urandom_range(9) == 0) begin
+      word[258:256] = 3'b110;
+    end else if ($urandom_range(3) == 0) begin
+      word[258:256] = 3'b010;
+    end else if ($urandom_range(5) == 0) begin
+      word[258:256] = 3'b001;
+    end else if ($urandom_range(50) == 0) begin
+      word[258:256] = 3'b100;
+    end
     return word;
   endfunction
 
@@ -70,6 +91,20 @@ module tb_emit_stage;
       if (in_valid && in_ready) begin
         expected.push_back({in_empty, in_end, in_cut, in_data});
         sent++;
+        if (boundary) begin
+          check(started < dispatched_seen, "first beat of an invocation taken before it was dispatched");
+          started++;
+          starts++;
+        end
+        boundary = in_end || in_empty;
+      end
+      // a dispatch is seen by the ready register two cycles after its message
+      if (!in_ready && expected.size() < 2) begin
+        check(boundary && started >= dispatched_seen, "ready low with a free place and a dispatched invocation");
+      end
+      dispatched_seen = dispatched;
+      if (dispatch_valid) begin
+        dispatched += dispatch_count;
       end
       if (out_valid && out_ready) begin
         check(expected.size() > 0, "beat out without beat in");
@@ -87,7 +122,7 @@ module tb_emit_stage;
     if (rst_n) begin
       check(out_valid == (expected.size() > 0), "offer does not match the beats held");
       check(expected.size() <= 2, "more than two beats held");
-      check(in_ready == (expected.size() < 2), "ready does not match the free places");
+      check(!in_ready || expected.size() < 2, "ready with no free place");
     end
   end
 
@@ -107,6 +142,11 @@ module tb_emit_stage;
       end
     end
     out_ready <= $urandom_range(99) < out_percent;
+    dispatch_valid <= 1'b0;
+    if (dispatched - started < 3 && $urandom_range(99) < dispatch_percent) begin
+      dispatch_valid <= 1'b1;
+      dispatch_count <= 12'($urandom_range(3, 1));
+    end
   end
 
   initial begin
@@ -129,6 +169,11 @@ module tb_emit_stage;
     check(sent - start_sent == cycle - start_cycle, $sformatf("full rate accepted %0d beats in %0d cycles",
           sent - start_sent, cycle - start_cycle));
 
+    // invocations waiting for their dispatch
+    dispatch_percent = 2;
+    repeat (3000) @(negedge clk);
+    dispatch_percent = 100;
+
     // random stalls on both sides
     in_percent = 70;
     out_percent = 60;
@@ -147,7 +192,8 @@ module tb_emit_stage;
     check(expected.size() == 0, "beats left in the stage");
     check(!out_valid, "valid after drain");
     check(in_ready, "ready after drain");
-    $display("emit_stage: %0d beats", received);
+    check(starts > 500, "too few invocations started");
+    $display("emit_stage: %0d beats, %0d invocations", received, starts);
     $display("emit_stage: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);

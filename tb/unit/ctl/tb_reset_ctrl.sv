@@ -41,14 +41,10 @@ module tb_reset_ctrl;
     end
   endtask
 
-  // each slice adds two stages of its own
-  logic [3:0] slice_inner;
+  // the slices use their rst_n without stages of their own
   logic [3:0] slice_last;
 
-  always @(posedge clk) begin
-    slice_inner <= slice_rst_n;
-    slice_last <= slice_inner;
-  end
+  assign slice_last = slice_rst_n;
 
   // the registers that each reset stage resets, and whether each has been reset since rst_n last fell
   logic [UNITS+3:0] last_stage;
@@ -77,14 +73,12 @@ module tb_reset_ctrl;
   // edges from the rise of rst_n until each output is released
   int unsigned edges = 0;
   int unsigned slice_release = 0;
-  int unsigned inner_release = 0;
   int unsigned unit_release = 0;
   int unsigned enable_release = 0;
 
   always @(posedge rst_n) begin
     edges = 0;
     slice_release = 0;
-    inner_release = 0;
     unit_release = 0;
     enable_release = 0;
   end
@@ -93,7 +87,6 @@ module tb_reset_ctrl;
     #0.1;
     edges++;
     if (slice_release == 0 && slice_rst_n == '1) slice_release = edges;
-    if (inner_release == 0 && slice_last == '1) inner_release = edges;
     if (unit_release == 0 && unit_rst_n == '1) unit_release = edges;
     if (enable_release == 0 && port_enable == '1) enable_release = edges;
   end
@@ -131,8 +124,7 @@ module tb_reset_ctrl;
 
     // release timing
     pulse(8, 0.3);
-    check(slice_release == 4, $sformatf("slice rst_n released %0d cycles after rst_n, not 4", slice_release));
-    check(inner_release == 6, $sformatf("slice inner stage released after %0d cycles, not 6", inner_release));
+    check(slice_release == 6, $sformatf("slice rst_n released %0d cycles after rst_n, not 6", slice_release));
     check(unit_release == 6, $sformatf("top units released after %0d cycles, not 6", unit_release));
     check(enable_release == 7, $sformatf("port enables set %0d cycles after rst_n, not 7", enable_release));
     check(violations == 0, "port enabled while logic behind it was in reset");
@@ -162,7 +154,7 @@ module tb_reset_ctrl;
     // test mode bypasses the synchronizer
     test_mode = 1'b1;
     pulse(8, 0.3);
-    check(slice_release == 2, $sformatf("test mode: slice rst_n released after %0d cycles, not 2", slice_release));
+    check(slice_release == 4, $sformatf("test mode: slice rst_n released after %0d cycles, not 4", slice_release));
     check(unit_release == 4, $sformatf("test mode: units released after %0d cycles, not 4", unit_release));
     check(enable_release == 5, $sformatf("test mode: enables set after %0d cycles, not 5", enable_release));
     check(violations == 0, "test mode: port enabled while logic behind it was in reset");
