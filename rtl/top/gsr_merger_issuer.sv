@@ -12,6 +12,9 @@ module gsr_merger_issuer
   output logic        item_room,
 
   input  logic [3:0]  rb_ready,
+  input  logic [3:0]  rb_ready_two,
+  input  logic [3:0]  rb_half,
+  input  logic [1:0]  rb_busy,
   input  logic        credit_return,
   input  logic        so_free,
 
@@ -71,6 +74,10 @@ module gsr_merger_issuer
   logic        budget_one;
   logic        issue_ring;
   logic        issue_spill;
+  logic        spill_requested;
+  logic        spill_consumed;
+  logic        spill_high;
+  logic        spill_ready;
   logic        issue;
   logic        speculative;
   logic        skip_now;
@@ -102,7 +109,12 @@ module gsr_merger_issuer
                     || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
 
   assign issue_ring = ring && !grant_due && (positive || open) && place;
-  assign issue_spill = spill_item && !grant_due && rb_ready[slice] && place;
+  // readback line status is one request behind; the request now on rb_req is this issuer's own
+  assign spill_requested = rb_req && (rb_slice == slice);
+  assign spill_consumed = spill_requested && (rb_half[slice] || rb_last);
+  assign spill_high = spill_requested ? (!rb_half[slice] && !rb_last) : rb_half[slice];
+  assign spill_ready = (spill_consumed ? rb_ready_two[slice] : rb_ready[slice]) && !rb_busy[spill_high];
+  assign issue_spill = spill_item && !grant_due && spill_ready && place;
   assign issue = issue_ring || issue_spill;
   assign speculative = issue_ring && !positive;
   assign skip_now = (current && (kind == ITEM_SKIP) && !grant_due) || (issue_spill && budget_one);

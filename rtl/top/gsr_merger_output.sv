@@ -75,7 +75,7 @@ module gsr_merger_output
   logic         output_clk;
   logic         report_valid;
   logic [26:0]  report_offset;
-  logic [31:0]  report_dropped;
+  logic [23:0]  report_dropped;
   logic [31:0]  beats_sent;
 
   // allowance pipeline, aligned with the slices' read latency
@@ -203,7 +203,7 @@ module gsr_merger_output
   always_ff @(posedge clk) begin
     if (apply && pending.report) begin
       report_offset <= offset_next;
-      report_dropped <= dropped_next;
+      report_dropped <= dropped_next[23:0];
     end
   end
 
@@ -277,7 +277,7 @@ module gsr_merger_output
   assign so_data = select_data;
   assign so_rep_valid = report_valid;
   assign so_rep_offset = {5'd0, report_offset};
-  assign so_rep_dropped = report_dropped[23:0];
+  assign so_rep_dropped = report_dropped;
   assign report_done = report_valid && so_rep_ready;
   assign rast_beats = beats_sent;
   assign so_dropped = dropped;

@@ -16,13 +16,13 @@ module gsr_merger_records (
   output logic       head_cut,
   output logic [5:0] head_count,
 
-  input  logic [5:0] read_index,
+  input  logic [3:0] read_index,
   output logic [8:0] read_entry,
   output logic [6:0] fill,
   output logic [6:0] first
 );
 
-  // entry 0 is the oldest strip; a take shifts every entry down by one
+  // entry 0 is the oldest strip; a take shifts every entry down by one. The lookahead reads the oldest sixteen.
   localparam int DEPTH = 64;
 
   logic [7:0] entry [DEPTH];
@@ -33,7 +33,7 @@ module gsr_merger_records (
   logic [6:0] write_position;
   logic [6:0] close_position;
   logic       close_alone;
-  logic [5:0] last_position;
+  logic [6:0] last_position;
 
   assign write_position = used - 7'(take);
   assign close_position = used - 7'd1 - 7'(take);
@@ -102,8 +102,8 @@ module gsr_merger_records (
   assign head_count = entry[0][5:0];
 
   // lookahead read
-  assign last_position = 6'(used - 7'd1);
-  assign read_entry = {~(newest_open && (read_index == last_position)), entry[read_index]};
+  assign last_position = used - 7'd1;
+  assign read_entry = {~(newest_open && (7'(read_index) == last_position)), entry[{2'b00, read_index}]};
   assign fill = used;
   assign first = sequence_first;
 

@@ -41,7 +41,8 @@ module gsr_order_queue (
   logic        head_present;
 
   logic        look_wait;
-  logic [7:0]  look_address;
+  logic [7:0]  look_base;
+  logic [7:0]  look_offset;
   logic [7:0]  look_target;
   logic        look_issue;
   logic        look_pending;
@@ -133,8 +134,8 @@ module gsr_order_queue (
     assign slot_data[i] = word;
   end
 
-  // lookahead requests are held with their absolute position and read in a cycle the prefetch leaves free
-  assign look_address = read_pointer[7:0] + look_index;
+  // lookahead requests are held with the head position of their cycle, then read in a cycle the prefetch leaves free
+  assign look_target = look_base + look_offset;
   assign look_issue = look_wait && !(fetch_issue && (fetch_pointer[0] == look_target[0]));
 
   always_ff @(posedge clk) begin
@@ -151,7 +152,8 @@ module gsr_order_queue (
 
   always_ff @(posedge clk) begin
     if (look_req) begin
-      look_target <= look_address;
+      look_base <= read_pointer[7:0];
+      look_offset <= look_index;
     end
     if (look_issue) begin
       look_bank <= look_target[0];

@@ -23,6 +23,9 @@ module gsr_readback #(
   input  logic [1:0]   rb_slice,
   input  logic         rb_last,
   output logic [3:0]   rb_ready,
+  output logic [3:0]   rb_ready_two,
+  output logic [3:0]   rb_half,
+  output logic [1:0]   rb_busy,
   output logic         rb_valid,
   output logic [255:0] rb_data,
   output logic [3:0]   line_free,
@@ -34,7 +37,7 @@ module gsr_readback #(
   input  logic [8:0]   queue_count,
   input  logic [7:0]   grant_index,
   output logic [1:0]   record_slice,
-  output logic [5:0]   record_index,
+  output logic [3:0]   record_index,
   input  logic [8:0]   record_entry,
   input  logic [27:0]  record_fill,
   input  logic [27:0]  record_first,
@@ -191,19 +194,15 @@ module gsr_readback #(
   assign finished = rdat_valid && rdat_last;
   assign fill_following = next_slot[fill_slot];
 
-  // a request decided now reads its memory two cycles later, when the beat on rdat is written there
+  // line status for the merger, which adds its own request of this cycle: a request decided now reads its memory
+  // two cycles later, in the cycle that the beat now on rdat is written there
   for (genvar n = 0; n < 4; n++) begin : g_ready
-    logic requested;
-    logic consumed;
-    logic next_high;
-    logic enough;
-
-    assign requested = rb_req && (rb_slice == 2'(n));
-    assign consumed = requested && (half[n] || rb_last);
-    assign next_high = requested ? (!half[n] && !rb_last) : half[n];
-    assign enough = consumed ? (complete[n] > 6'd1) : (complete[n] != 6'd0);
-    assign rb_ready[n] = enough && !(rdat_valid && (rdat_last == next_high));
+    assign rb_ready[n] = complete[n] != 6'd0;
+    assign rb_ready_two[n] = complete[n] > 6'd1;
+    assign rb_half[n] = half[n];
   end
+
+  assign rb_busy = {rdat_valid && rdat_last, rdat_valid && !rdat_last};
 
   // slot choice from registered counts: slices whose planned strips still lack lines go first; the counts and
   // the free mask change when a slot is picked, the slot list and the read request follow in the next cycle

@@ -12,7 +12,7 @@ module gsr_readback_lookahead #(
   input  logic [7:0]  grant_index,
 
   output logic [1:0]  record_slice,
-  output logic [5:0]  record_index,
+  output logic [3:0]  record_index,
   input  logic [8:0]  record_entry,
   input  logic [27:0] record_fill,
   input  logic [27:0] record_first,
@@ -30,10 +30,12 @@ module gsr_readback_lookahead #(
   // each slice among them; the sums become the slices' line quotas when the walk stops. Lines beyond a slice's
   // eight reserved ones come from the shared pool, which is handed out in merger order and never oversubscribed.
   localparam int RESERVED = 8;
+  localparam int READABLE = 16;
   localparam int SHARED = 32;
   typedef enum logic [2:0] {
     WALK_START,
     WALK_TOKEN,
+    WALK_ASK,
     WALK_WAIT,
     WALK_READ,
     WALK_USE,
@@ -71,7 +73,7 @@ module gsr_readback_lookahead #(
   // token position relative to the queue head, and record position relative to the record head
   assign distance = position - grant_index;
   assign relative = pointer[slice] - record_first[slice * 7 +: 7];
-  assign beyond = relative >= record_fill[slice * 7 +: 7];
+  assign beyond = (relative >= record_fill[slice * 7 +: 7]) || (relative >= 7'(READABLE));
 
   assign is_order = look_data[63:60] == 4'd1;
   assign order_count = look_data[11:0];
@@ -130,8 +132,12 @@ module gsr_readback_lookahead #(
           if (9'(distance) >= queue_count) begin
             state <= WALK_PUBLISH;
           end else begin
-            state <= WALK_WAIT;
+            state <= WALK_ASK;
           end
+        end
+
+        WALK_ASK: begin
+          state <= WALK_WAIT;
         end
 
         WALK_WAIT: begin
@@ -199,7 +205,7 @@ module gsr_readback_lookahead #(
   assign look_req = (state == WALK_TOKEN) && (9'(distance) < queue_count);
   assign look_index = distance;
   assign record_slice = slice;
-  assign record_index = 6'(relative);
+  assign record_index = 4'(relative);
 
   for (genvar n = 0; n < 4; n++) begin : g_quota
     assign quota[n * 6 +: 6] = published[n];

@@ -48,6 +48,14 @@ module tb_order_path;
   logic [1:0]    rb_slice;
   logic          rb_last;
   logic [3:0]    rb_ready;
+  logic [3:0]    rb_ready_two;
+  logic [3:0]    rb_half;
+  logic [1:0]    rb_busy;
+  logic [3:0]    dut_rb_ready_two;
+  logic [3:0]    dut_rb_half;
+  logic [1:0]    dut_rb_busy;
+  logic [3:0]    stub_rb_ready_two = '0;
+  logic [3:0]    stub_rb_half = '0;
   logic          rb_valid;
   logic [255:0]  rb_data;
   logic [3:0]    dut_rb_ready;
@@ -57,7 +65,7 @@ module tb_order_path;
   logic          stub_rb_valid;
   logic [255:0]  stub_rb_data;
   logic [1:0]    record_slice;
-  logic [5:0]    record_index;
+  logic [3:0]    record_index;
   logic [8:0]    record_entry;
   logic [27:0]   record_fill;
   logic [27:0]   record_first;
@@ -177,6 +185,9 @@ module tb_order_path;
     .rb_slice         (rb_slice),
     .rb_last          (rb_last),
     .rb_ready         (rb_ready),
+    .rb_ready_two     (rb_ready_two),
+    .rb_half          (rb_half),
+    .rb_busy          (rb_busy),
     .rb_valid         (rb_valid),
     .rb_data          (rb_data),
     .record_slice     (record_slice),
@@ -228,6 +239,9 @@ module tb_order_path;
     .rb_slice         (rb_slice),
     .rb_last          (rb_last),
     .rb_ready         (dut_rb_ready),
+    .rb_ready_two     (dut_rb_ready_two),
+    .rb_half          (dut_rb_half),
+    .rb_busy          (dut_rb_busy),
     .rb_valid         (dut_rb_valid),
     .rb_data          (dut_rb_data),
     .line_free        (line_free),
@@ -252,6 +266,9 @@ module tb_order_path;
   );
 
   assign rb_ready = use_stub ? stub_rb_ready : dut_rb_ready;
+  assign rb_ready_two = use_stub ? stub_rb_ready_two : dut_rb_ready_two;
+  assign rb_half = use_stub ? stub_rb_half : dut_rb_half;
+  assign rb_busy = use_stub ? 2'b00 : dut_rb_busy;
   assign rb_valid = use_stub ? stub_rb_valid : dut_rb_valid;
   assign rb_data = use_stub ? stub_rb_data : dut_rb_data;
 
@@ -588,18 +605,24 @@ module tb_order_path;
   assign stub_rb_valid = stub_pipe_valid[2];
   assign stub_rb_data = stub_pipe[2][255:0];
 
+  // stub line status as of the requests of earlier cycles: the stream is whole lines, a pad ends an odd strip
+  int            stub_taken [4];
+
+  always @(posedge clk) begin
+    if (rst_n && use_stub && rb_req) begin
+      stub_taken[rb_slice] = stub_taken[rb_slice] + ((rb_last && stub_taken[rb_slice] % 2 == 0) ? 2 : 1);
+    end
+  end
+
   always @(negedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      int skip;
-      skip = 0;
-      if (rb_req && int'(rb_slice) == n) begin
-        skip = 1;
-        if (rb_last && spill_stream[n].size() > 1 && spill_stream[n][1][257]) begin
-          skip = 2;
-        end
-      end
-      stub_rb_ready[n] = use_stub && (spill_stream[n].size() > skip) && !spill_stream[n][skip][257]
-                         && ($urandom_range(99) < rb_percent);
+      bit open;
+      int line_left;
+      open = $urandom_range(99) < rb_percent;
+      line_left = (stub_taken[n] % 2 == 0) ? 2 : 1;
+      stub_rb_half[n] = stub_taken[n] % 2 == 1;
+      stub_rb_ready[n] = use_stub && open && spill_stream[n].size() >= line_left;
+      stub_rb_ready_two[n] = use_stub && open && spill_stream[n].size() >= line_left + 2;
     end
   end
 
@@ -751,10 +774,9 @@ module tb_order_path;
         seen_grant_item += int'(u_merger.u_planner.item.kind == gsr_merger_pkg::ITEM_GRANT);
         seen_close_item += int'(u_merger.u_planner.item.kind == gsr_merger_pkg::ITEM_CLOSE);
       end
-      seen_blocked += int'(u_readback.g_ready[0].enough && !dut_rb_ready[0]);
-      seen_blocked += int'(u_readback.g_ready[1].enough && !dut_rb_ready[1]);
-      seen_blocked += int'(u_readback.g_ready[2].enough && !dut_rb_ready[2]);
-      seen_blocked += int'(u_readback.g_ready[3].enough && !dut_rb_ready[3]);
+      seen_blocked += int'(u_merger.u_issuer.spill_item && !u_merger.u_issuer.spill_ready
+                           && (u_merger.u_issuer.spill_consumed ? rb_ready_two[u_merger.u_issuer.slice]
+                                                                : rb_ready[u_merger.u_issuer.slice]));
     end
   end
 
@@ -810,12 +832,12 @@ module tb_order_path;
   always @(posedge clk) begin
     if (cycle >= measure_from && cycle < measure_to) begin
       walk_cycles++;
-      if (u_readback.u_lookahead.state == 3'd5) begin
+      if (u_readback.u_lookahead.state == 3'd6) begin
         walks++;
         walk_beats += u_readback.u_lookahead.beats;
       end
       if (u_readback.u_lookahead.state == 3'd1 && 9'(u_readback.u_lookahead.distance) >= queue_count) walk_by_queue++;
-      if (u_readback.u_lookahead.state == 3'd3 && u_readback.u_lookahead.beyond) walk_by_record++;
+      if (u_readback.u_lookahead.state == 3'd4 && u_readback.u_lookahead.beyond) walk_by_record++;
     end
   end
 
