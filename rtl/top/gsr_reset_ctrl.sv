@@ -36,7 +36,10 @@ module gsr_reset_ctrl #(
   // each slice's own copy, the last stage beside its pins
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     always_ff @(posedge clk) begin
-      slice_stage[slice] <= {slice_stage[slice][SLICE_STAGES-2:0], first};
+      slice_stage[slice][0] <= first;
+      for (int stage = 1; stage < SLICE_STAGES; stage++) begin
+        slice_stage[slice][stage] <= slice_stage[slice][stage - 1];
+      end
     end
 
     assign slice_rst_n[slice] = slice_stage[slice][SLICE_STAGES-1];
