@@ -86,9 +86,15 @@ module tb_reset_ctrl;
   always @(posedge clk) begin
     #0.1;
     edges++;
-    if (slice_release == 0 && slice_rst_n == '1) slice_release = edges;
-    if (unit_release == 0 && unit_rst_n == '1) unit_release = edges;
-    if (enable_release == 0 && port_enable == '1) enable_release = edges;
+    if (slice_release == 0 && slice_rst_n == '1) begin
+      slice_release = edges;
+    end
+    if (unit_release == 0 && unit_rst_n == '1) begin
+      unit_release = edges;
+    end
+    if (enable_release == 0 && port_enable == '1) begin
+      enable_release = edges;
+    end
   end
 
   // rst_n low for a number of cycles, falling and rising between clock edges
