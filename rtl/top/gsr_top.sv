@@ -179,6 +179,9 @@ module gsr_top (
   logic [1:0]       rb_slice;
   logic             rb_last;
   logic [3:0]       rb_ready;
+  logic [3:0]       rb_ready_two;
+  logic [3:0]       rb_half;
+  logic [1:0]       rb_busy;
   logic             rb_valid;
   logic [255:0]     rb_data;
   logic [1:0]       record_slice;
@@ -628,6 +631,9 @@ module gsr_top (
     .rb_slice         (rb_slice),
     .rb_last          (rb_last),
     .rb_ready         (rb_ready),
+    .rb_ready_two     (rb_ready_two),
+    .rb_half          (rb_half),
+    .rb_busy          (rb_busy),
     .rb_valid         (rb_valid),
     .rb_data          (rb_data),
     .record_slice     (record_slice),
@@ -681,6 +687,9 @@ module gsr_top (
     .rb_slice         (rb_slice),
     .rb_last          (rb_last),
     .rb_ready         (rb_ready),
+    .rb_ready_two     (rb_ready_two),
+    .rb_half          (rb_half),
+    .rb_busy          (rb_busy),
     .rb_valid         (rb_valid),
     .rb_data          (rb_data),
     .look_req         (look_req),
