@@ -1,0 +1,78 @@
+# top layout around the four hardened slices; synthesis (synth-top) stands in the Makefile
+
+# slice views: abstract and timing model at each corner, from the slice's placed database
+SLICE_VIEW_STAGE ?= 6_place
+SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEWS := $(TOP_DIR)/views
+corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
+
+$(SLICE_VIEWS)/views.stamp: $(SLICE_VIEW_DB) FORCE
+	$(call stamp,$(SLICE_VIEW_DB) $(SLICE_SDC) flow/top_slice_views.tcl flow/checks.tcl,$(SLICE_VIEW_STAGE) $(CELL_LIBS) $(LAYOUT_VERSION))
+
+$(SLICE_VIEWS)/slice_views.sdc: $(SLICE_VIEWS)/views.stamp
+	grep -v set_driving_cell $(SLICE_SDC) > $@
+
+# each corner in a session of its own, from the slice constraints without their driving cell, which
+# the model would otherwise count into every arc; the slow session also writes the abstract
+define slice_view
+$(SLICE_VIEWS)/gsr_slice_$(1).lib: $(SLICE_VIEWS)/slice_views.sdc
+	DB_IN=$(SLICE_VIEW_DB) CORNER=$(1) VIEWS=$(SLICE_VIEWS) VIEW_SDC=$$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	  WRITE_LEF=$(3) LIB_FILES="$$(call corner_libs,$(2))" \
+	  $$(LAYOUT) flow/top_slice_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call slice_view,ss,SS,1))
+$(eval $(call slice_view,tt,TT,0))
+$(eval $(call slice_view,ff,FF,0))
+
+$(SLICE_VIEWS)/gsr_slice.lef: $(SLICE_VIEWS)/gsr_slice_ss.lib $(SLICE_VIEWS)/gsr_slice_tt.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS)/gsr_slice.lef
+
+# layout stages of the top, with the slice as a macro
+TOP_PLACE_LIBS := $(TOP_LIBS) $(SLICE_VIEWS)/gsr_slice_ss.lib
+TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef
+TOP_SCAN_CHAINS := 8 9 10 11
+TOP_PLACE_DENSITY ?= 0.60
+
+top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLACE_LEFS)" DONT_USE="$(DONT_USE)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+  SCAN_CHAINS="$(TOP_SCAN_CHAINS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+# stage: name, steps, input
+define top_stage
+$(TOP_DIR)/$(1).stamp: $(3) $(SLICE_VIEWS)/gsr_slice.lef FORCE
+	$$(call stamp,$(3) $(SLICE_VIEWS)/gsr_slice.lef $(SLICE_VIEWS)/gsr_slice_ss.lib $(foreach s,load checks stage scan $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $$(LAYOUT_VERSION))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	$$(top_layout_env) STEPS="$(2)" $(if $(filter %.v,$(3)),NETLIST=$(3),DB_IN=$(3)) DB_OUT=$$@ \
+	  DEF_OUT=$$(if $$(filter 6_%,$(1)),$(TOP_DIR)/$(1).def) REPORTS=$(TOP_DIR)/reports \
+	  $$(LAYOUT) flow/stage.tcl > $(TOP_DIR)/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_stage,2_floorplan,top_floorplan top_pins top_pdn,$(TOP_DIR)/1_synth.v))
+$(eval $(call top_stage,3_scan,scan_swap,$(TOP_DIR)/2_floorplan.odb))
+$(eval $(call top_stage,4_global_place,global_place,$(TOP_DIR)/3_scan.odb))
+$(eval $(call top_stage,5_stitch,top_scan_stitch,$(TOP_DIR)/4_global_place.odb))
+$(eval $(call top_stage,6_place,place report write_netlist,$(TOP_DIR)/5_stitch.odb))
+
+$(TOP_DIR)/6_place.def $(TOP_DIR)/6_place.v: $(TOP_DIR)/6_place.odb
+
+.PHONY: floorplan-top place-top early-top-placed
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+place-top: $(TOP_DIR)/6_place.odb
+
+early-top-placed: $(TOP_DIR)/6_place.def
+	signoff run signoff/gsr_top.toml --early $< --out build/signoff/gsr_top.early -j $(THREADS)
+
+# layout pictures for the documents
+doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png: $(TOP_DIR)/6_place.def $(SLICE)/6_place.def flow/top_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/6_place.def LEF_FILES="$(TOP_PLACE_LEFS)" IMAGE=doc/images/gsr_top_placed.png \
+	  openroad -no_splash -no_init -gui flow/top_image.tcl > $(TOP_DIR)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/6_place.def LEF_FILES="$(SLICE_LEFS)" IMAGE=doc/images/gsr_slice_placed.png \
+	  openroad -no_splash -no_init -gui flow/top_image.tcl > $(SLICE)/image.log 2>&1
+
+.PHONY: images
+images: doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+proc dbu {value} { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc snap {value grid} { expr {$grid * round($value / $grid)} }
+proc snap_up {value grid} { expr {$grid * ceil($value / $grid - 1e-6)} }
+
+# instances of one master, in name order
+proc instances_of {master_name count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 50 "expected $count instances of $master_name, found [llength $found]"
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 51 "no instance $name" }
+  return $inst
+}
+set slices [instances_of gsr_slice 4]
+set sensor [lindex [instances_of thermal_sensor 1] 0]
+set rams [instances_of fakeram7_64x256 4]
+set queues [instances_of fakeregfile_128x64 2]
+
+# grids: placement sites and rows, M5 and M6 pin tracks, and the sensor's own placement grid
+set site_width 0.054
+set row_height 0.270
+set block_grid 0.432
+set sensor_x_grid 0.432
+set sensor_y_grid 2.160
+
+# outline from the slice abstract: two rows of two slices around the spine, a plain channel between the two
+# slices of a row, and an edge strip for the ports' buffers and the end of the rows
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set spine_plan 60.0
+set channel_plan 10.0
+set channel_limit 12.0
+set edge 4.32
+set spine [snap $spine_plan $row_height]
+set west_x $edge
+set east_x [snap_up [expr {$west_x + $slice_width + $channel_plan}] $block_grid]
+set channel [expr {$east_x - $west_x - $slice_width}]
+if {$channel > $channel_limit} {
+  utl::error FLW 52 [format "channel of %.3f um is wider than %.1f um" $channel $channel_limit]
+}
+set south_y $edge
+set spine_low [expr {$south_y + $slice_height}]
+set spine_high [expr {$spine_low + $spine}]
+set north_y $spine_high
+set width [snap_up [expr {$east_x + $slice_width + $edge}] $site_width]
+set height [snap_up [expr {$north_y + $slice_height + $edge}] $row_height]
+set centre_x [expr {$west_x + $slice_width + $channel / 2.0}]
+set centre_y [expr {($spine_low + $spine_high) / 2.0}]
+puts [format "die %.3f x %.3f um, slices %.3f x %.3f um, spine %.2f um, channel %.3f um" \
+  $width $height $slice_width $slice_height $spine $channel]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# sensor at the die centre in the spine, on its own grid so that its M5 pins sit on tracks; the
+# statement's 4 um halo keeps cells off, and M1 to M4 stay closed over its body
+set sensor_master [$sensor getMaster]
+set sensor_width [um [$sensor_master getWidth]]
+set sensor_height [um [$sensor_master getHeight]]
+set sensor_halo 4.0
+set sensor_x [snap [expr {$centre_x - $sensor_width / 2.0}] $sensor_x_grid]
+set sensor_y [snap [expr {$centre_y - $sensor_height / 2.0}] $sensor_y_grid]
+place_macro -macro_name [$sensor getName] -location "$sensor_x $sensor_y" -orientation R0 -exact
+$sensor setPlacementStatus FIRM
+set sensor_box [$sensor getBBox]
+foreach layer_name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]
+}
+cut_rows -halo_width_x $sensor_halo -halo_width_y $sensor_halo
+
+# slices: every pin edge faces the spine and every output bus ends near the centre
+set placement [list \
+  u_slice0 $west_x $north_y MX \
+  u_slice1 $west_x $south_y R0 \
+  u_slice2 $east_x $north_y R180 \
+  u_slice3 $east_x $south_y MY]
+foreach {name x y orientation} $placement {
+  place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
+  [instance $name] setPlacementStatus FIRM
+}
+
+# the slice abstract must close M1 to M6 over each slice, since a third of M6 there belongs to the chip
+set closed {}
+foreach obstruction [$slice_master getObstructions] {
+  set layer [$obstruction getTechLayer]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+  if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 &&
+      [$obstruction xMax] >= [$slice_master getWidth] && [$obstruction yMax] >= [$slice_master getHeight]} {
+    lappend closed [$layer getName]
+  }
+}
+set pin_depth 0.2
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  if {$layer_name in $closed} continue
+  puts "the slice abstract leaves $layer_name open: blocked over each slice"
+  foreach slice $slices {
+    set box [$slice getBBox]
+    set low [$box yMin]
+    set high [$box yMax]
+    if {$layer_name eq "M6"} {
+      if {[um $low] >= $spine_high - 0.01} { set low [expr {$low + [dbu $pin_depth]}] } else { set high [expr {$high - [dbu $pin_depth]}] }
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [$box xMin] $low [$box xMax] $high
+  }
+}
+
+# top SRAMs east and south-east of the sensor, each pair facing a channel of its own logic: the order
+# queue beside the merger, then the readback buffer, then the combiner; pins are on the west edge
+# in R0, so the western macro of a pair is mirrored
+set ram_halo 1.0
+set pair_gap 4.32
+proc place_pair {pair x y channel} {
+  set left [lindex $pair 0]
+  set right [lindex $pair 1]
+  set master_width [um [[$left getMaster] getWidth]]
+  set x [snap $x $::site_width]
+  set right_x [snap [expr {$x + $master_width + $channel}] $::site_width]
+  place_macro -macro_name [$left getName] -location "$x $y" -orientation MY -exact
+  place_macro -macro_name [$right getName] -location "$right_x $y" -orientation R0 -exact
+  $left setPlacementStatus FIRM
+  $right setPlacementStatus FIRM
+  return [um [[$right getBBox] xMax]]
+}
+set queue_channel 10.8
+set ram_channel 12.96
+set queue_height [um [[[lindex $queues 0] getMaster] getHeight]]
+set ram_height [um [[[lindex $rams 0] getMaster] getHeight]]
+set x [expr {$sensor_x + $sensor_width + $sensor_halo + $pair_gap}]
+set x [place_pair $queues $x [snap [expr {$spine_low + ($spine - $queue_height) / 4.0}] $sensor_y_grid] $queue_channel]
+set ram_y [snap [expr {$centre_y - $ram_height / 2.0}] $sensor_y_grid]
+set readback [lmap name {u_readback.u_readback_ram_low.u_macro u_readback.u_readback_ram_high.u_macro} { instance $name }]
+set combiner [lmap name {u_combiner.u_combiner_ram0.u_macro u_combiner.u_combiner_ram1.u_macro} { instance $name }]
+set x [place_pair $readback [expr {$x + $pair_gap}] $ram_y $ram_channel]
+set x [place_pair $combiner [expr {$x + $pair_gap}] $ram_y $ram_channel]
+if {$x > $width - 1.0} {
+  utl::error FLW 53 [format "the top SRAMs end at x %.2f, past the die" $x]
+}
+fail_on_illegal_macros
+
+# cells of the top lie only in the spine and the channels, none in the edge strips beyond the slices
+set north_edge [dbu [expr {$north_y + $slice_height}]]
+set south_edge [dbu $south_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_edge || [$box yMax] <= $south_edge} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $ram_halo -halo_width_y $ram_halo -row_min_width 6
+
+# free area for the top's cells after the scan swap
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![scan_excluded [$inst getName]]} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set scan_growth [expr {$scan_growth + [um [$twin_master getWidth]] * $row_height - $area}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+puts [format "cells %.0f um2 with %.0f um2 for scan, rows %.0f um2, utilization %.1f%%" \
+  $cell_area $scan_growth $row_area [expr {100.0 * ($cell_area + $scan_growth) / $row_area}]]

@@ -1,0 +1,156 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_TS -inst_pattern {^u_sensor$} -pin_pattern {^VDD_TS$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TS
+
+# bumps: each rail on a 50 um square pitch, VSS columns midway between VDD columns and half a pitch
+# apart in y, with a VSS column through the sensor; each bump stands on a pair of M9 straps of its net
+set sensor [$block findInst u_sensor]
+set sensor_box [$sensor getBBox]
+set centre_x [expr {([um [$sensor_box xMin]] + [um [$sensor_box xMax]]) / 2.0}]
+set centre_y [expr {([um [$sensor_box yMin]] + [um [$sensor_box yMax]]) / 2.0}]
+set die [$block getDieArea]
+set width [um [$die xMax]]
+set height [um [$die yMax]]
+set bump_pitch 50.0
+set bump_size 7.2
+set m9_width 1.6
+set m9_pair 4.0
+set vss_column [expr {$centre_x + 4.4}]
+set vdd_ts_column [expr {$centre_x - 4.4}]
+proc first_position {position pitch} { expr {$position - $pitch * floor($position / $pitch)} }
+set vss_offset [first_position [expr {$vss_column - $m9_pair / 2.0 - $m9_width / 2.0}] $bump_pitch]
+set vdd_offset [first_position [expr {$vss_column + $bump_pitch / 2.0 - $m9_pair / 2.0 - $m9_width / 2.0}] $bump_pitch]
+
+# core grid: rails, M5 and M6 straps where the top has cells, M7 over everything (it meets the slices'
+# M6 supply straps), then the M8 and M9 mesh
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -nets {VDD VSS}
+foreach {net offset} [list VSS $vss_offset VDD $vdd_offset] {
+  foreach side {0 1} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
+      -offset [expr {$offset + $side * $m9_pair}]
+  }
+}
+# the sensor's own supply: a pair of straps over its west half, cut back to the sensor below
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pair - $m9_width}] -pitch $width \
+  -offset [expr {$vdd_ts_column - $m9_pair / 2.0 - $m9_width / 2.0}] -number_of_straps 1 -nets VDD_TS
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pair - $m9_width}] -pitch $width \
+  -offset [expr {$vdd_ts_column + $m9_pair / 2.0 - $m9_width / 2.0}] -number_of_straps 1 -nets VDD_TS
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their M6 supply straps meet the M7 straps
+define_pdn_grid -name slices -macro -cells {^gsr_slice$} -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: supply pins on M4 across each macro, met by M5 straps over it
+define_pdn_grid -name rams -macro -cells {^fakeram7_64x256$ ^fakeregfile_128x64$} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08 -nets {VDD VSS}
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+# sensor: M8 straps of both nets across its M5 stripes, with via stacks down to them and up to the
+# M9 straps above; the core's M5 to M8 stay off its body
+define_pdn_grid -name sensor -macro -instances {^u_sensor$} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.6 -nets {VDD_TS VSS}
+add_pdn_connect -grid sensor -layers {M5 M8}
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# the VDD_TS straps end at the sensor grid's edge
+set keep_low [expr {[$sensor_box yMin] - round(1.0 * $dbu)}]
+set keep_high [expr {[$sensor_box yMax] + round(1.0 * $dbu)}]
+set m9 [$tech findLayer M9]
+foreach swire [[$block findNet VDD_TS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+    odb::dbSBox_destroy $box
+    lassign $shape x0 y0 x1 y1 type
+    odb::dbSBox_create $swire $m9 $x0 [expr {max($y0, $keep_low)}] $x1 [expr {min($y1, $keep_high)}] $type
+  }
+}
+set bterm [$block findBTerm VDD_TS]
+foreach pin [$bterm getBPins] {
+  set boxes [lmap box [$pin getBoxes] { list [$box xMin] [expr {max([$box yMin], $keep_low)}] [$box xMax] [expr {min([$box yMax], $keep_high)}] }]
+  odb::dbBPin_destroy $pin
+  set pin [odb::dbBPin_create $bterm]
+  foreach box $boxes { odb::dbBox_create $pin $m9 {*}$box }
+  $pin setPlacementStatus FIRM
+}
+
+# bump table and the source points on the straps under each bump, for the IR analysis
+set sources [dict create VDD {} VSS {} VDD_TS {}]
+proc straps_under {net x y half} {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      set middle [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {abs($middle - $x) < $half && [um [$box yMin]] <= $y - $half && [um [$box yMax]] >= $y + $half} {
+        lappend found $middle
+      }
+    }
+  }
+  return [lsort -real -unique $found]
+}
+set bumps {}
+for {set column [expr {int(ceil((0 - $vss_column) / ($bump_pitch / 2)))}]} \
+    {$vss_column + $column * $bump_pitch / 2 < $width} {incr column} {
+  set x [expr {$vss_column + $column * $bump_pitch / 2}]
+  set net [expr {$column % 2 ? "VDD" : "VSS"}]
+  set phase [expr {$column % 2 ? $bump_pitch / 2 : 0.0}]
+  for {set row [expr {int(floor((0 - $centre_y - $phase) / $bump_pitch))}]} \
+      {$centre_y + $phase + $row * $bump_pitch < $height} {incr row} {
+    set y [expr {$centre_y + $phase + $row * $bump_pitch}]
+    if {$x - $bump_size / 2 < 0 || $x + $bump_size / 2 > $width || $y - $bump_size / 2 < 0 || $y + $bump_size / 2 > $height} continue
+    lappend bumps [list $net $x $y]
+  }
+}
+lappend bumps [list VDD_TS $vdd_ts_column $centre_y]
+set reports $::env(REPORTS)
+file mkdir $reports
+set table [open $reports/bumps.txt w]
+foreach bump $bumps {
+  lassign $bump net x y
+  set straps [straps_under $net $x $y [expr {$bump_size / 2}]]
+  if {[llength $straps] != 2} {
+    utl::error FLW 70 [format "bump %s at %.2f %.2f stands on %d straps of its net" $net $x $y [llength $straps]]
+  }
+  puts $table [format "%-6s %8.3f %8.3f" $net $x $y]
+  foreach strap $straps {
+    foreach dy {-2.4 0.0 2.4} {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+    }
+  }
+}
+close $table
+set toml [open $reports/power_sources.toml w]
+puts $toml "\[power\]"
+dict for {net points} $sources {
+  puts $toml "sources.$net = \[[join $points {, }]\]"
+}
+close $toml
+puts "[llength $bumps] bumps, [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VSS]] VSS and [llength [dict get $sources VDD_TS]] VDD_TS source points"
+
+fail_on_open_supplies
+foreach net {VDD VSS VDD_TS} {
+  check_power_grid -net $net
+}
