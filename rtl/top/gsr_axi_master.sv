@@ -98,9 +98,6 @@ module gsr_axi_master (
   logic        aw_room;
   logic        aw_load;
   logic        aw_from_queue;
-  logic        aw_bypass;
-  logic        aw_store;
-  logic [39:0] aw_command;
 
   // write data stage
   logic         w_valid;
@@ -169,16 +166,13 @@ module gsr_axi_master (
     end
   end
 
-  // write address queue behind the output register
+  // write address queue in front of the output register; awready only loads the output register
   assign aw_load = ~axi_awvalid | axi_awready;
   assign aw_from_queue = aw_load & (aw_count != 3'd0);
-  assign aw_bypass = aw_load & (aw_count == 3'd0) & start;
-  assign aw_store = start & ~aw_bypass;
   assign aw_room = (aw_count < 3'(AW_DEPTH));
-  assign aw_command = aw_from_queue ? aw_entry[aw_head] : start_command;
 
   always_ff @(posedge clk) begin
-    if (aw_store) begin
+    if (start) begin
       aw_entry[aw_tail] <= start_command;
     end
   end
@@ -190,24 +184,24 @@ module gsr_axi_master (
       aw_count <= 3'd0;
       axi_awvalid <= 1'b0;
     end else begin
-      if (aw_store) begin
+      if (start) begin
         aw_tail <= aw_tail + 2'd1;
       end
       if (aw_from_queue) begin
         aw_head <= aw_head + 2'd1;
       end
-      aw_count <= aw_count + {2'd0, aw_store} - {2'd0, aw_from_queue};
+      aw_count <= aw_count + {2'd0, start} - {2'd0, aw_from_queue};
       if (aw_load) begin
-        axi_awvalid <= aw_from_queue | aw_bypass;
+        axi_awvalid <= (aw_count != 3'd0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      axi_awid <= aw_command[39:36];
-      axi_awlen <= {7'd0, aw_command[35]};
-      axi_awaddr <= {aw_command[34:0], 5'd0};
+      axi_awid <= aw_entry[aw_head][39:36];
+      axi_awlen <= {7'd0, aw_entry[aw_head][35]};
+      axi_awaddr <= {aw_entry[aw_head][34:0], 5'd0};
     end
   end
 

@@ -43,6 +43,7 @@ module gsr_spill_combiner #(
 
   // overflow register
   logic              ov_valid;
+  logic [SLICES-1:0] ov_owner;
   logic [1:0]        ov_slice;
   logic              ov_last;
   logic [255:0]      ov_data;
@@ -60,8 +61,12 @@ module gsr_spill_combiner #(
   logic [LINES-1:0]  line_two [SLICES];
 
   // spill region pointers
-  logic [15:0]       region_index [SLICES];
+  logic [15:0]       region_left [SLICES];
   logic [33:0]       region_addr [SLICES];
+  logic [SLICES-1:0] region_clk;
+  logic [33:0]       next_addr;
+  logic [15:0]       next_left;
+  logic              region_wrap;
   logic [15:0]       region_size [SLICES];
   logic [33:0]       region_base [SLICES];
   logic              updating;
@@ -70,11 +75,14 @@ module gsr_spill_combiner #(
   // credit accounting
   logic [3:0]        pend [SLICES];
   logic [4:0]        held [SLICES];
-  logic [15:0]       region_held [SLICES];
+  logic [15:0]       region_free [SLICES];
   logic [1:0]        done_beats [SLICES];
   logic [SLICES-1:0] done_high;
   logic [SLICES-1:0] credit_next;
   logic [SLICES-1:0] cap_ok;
+  logic [SLICES-1:0] held_ok;
+  logic [SLICES-1:0] free_ok;
+  logic [1:0]        free_step [SLICES];
   logic [SLICES-1:0] release_line;
 
   // lead slices
@@ -141,6 +149,7 @@ module gsr_spill_combiner #(
   logic [SLICES-1:0] is_cand;
   logic [4:0]        base_ptr [SLICES];
   logic [SLICES-1:0] select_ready;
+  logic [SLICES-1:0] base_two;
   logic [2:0]        read_pick;
   logic [1:0]        pick_slice;
   logic [3:0]        pick_index;
@@ -170,6 +179,8 @@ module gsr_spill_combiner #(
   logic [2:0]        header_count;
   logic              beat;
   logic              beat_macro;
+  logic [1:0]        header_next;
+  logic              beat_next;
   logic [1:0]        pop_macro;
   logic              take;
   logic              line_done;
@@ -230,15 +241,17 @@ module gsr_spill_combiner #(
   end
 
   // where each waiting beat goes
+  assign own = ov_owner;
+  assign ov_valid = (ov_owner != 4'd0);
+
   always_comb begin
     for (int n = 0; n < SLICES; n++) begin
-      own[n] = ov_valid & (ov_slice == 2'(n));
       target[n] = wpar[n] ^ own[n];
       beat_index[n] = close_ptr[n][3:0] + {3'd0, own[n] & (open[n] | ov_last)};
     end
   end
 
-  assign ov_macro = wpar[ov_slice];
+  assign ov_macro = ((ov_owner & wpar) != 4'd0);
   assign ov_index = close_ptr[ov_slice][3:0];
   assign ov_use = {ov_valid & ov_macro, ov_valid & ~ov_macro};
   assign on_macro[0] = ~target;
@@ -354,10 +367,10 @@ module gsr_spill_combiner #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ov_valid <= 1'b0;
+      ov_owner <= 4'd0;
       turn <= 2'd0;
     end else begin
-      ov_valid <= (absorb != 4'd0);
+      ov_owner <= absorb;
       turn <= turn + 2'd1;
     end
   end
@@ -425,13 +438,14 @@ module gsr_spill_combiner #(
       is_cand[n] = cand_valid & (cand_slice == 2'(n));
       base_ptr[n] = is_cand[n] ? (send_ptr[n] + 5'd1) : send_ptr[n];
       select_ready[n] = (close_ptr[n] != base_ptr[n]);
+      base_two[n] = is_cand[n] ? line_two[n][send_ptr[n][3:0] + 4'd1] : line_two[n][send_ptr[n][3:0]];
     end
   end
 
   assign read_pick = round_robin(select_ready, read_rr);
   assign pick_slice = read_pick[1:0];
   assign pick_index = base_ptr[pick_slice][3:0];
-  assign pick_two = line_two[pick_slice][pick_index];
+  assign pick_two = base_two[pick_slice];
   assign pick_swap = is_cand[pick_slice] ? (send_swap[pick_slice] ^ ~cand_two) : send_swap[pick_slice];
 
   always_ff @(posedge clk) begin
@@ -483,21 +497,35 @@ module gsr_spill_combiner #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (spill_update | update_delayed) begin
-        region_index[n] <= 16'd0;
-        region_addr[n] <= region_base[n];
-      end else if (read_here) begin
-        if (region_index[n] == region_size[n] - 16'd1) begin
-          region_index[n] <= 16'd0;
-          region_addr[n] <= region_base[n];
-        end else begin
-          region_index[n] <= region_index[n] + 16'd1;
-          region_addr[n] <= region_addr[n] + 34'd1;
-        end
+    gsr_clock_gate u_region_gate (
+      .clk          (clk),
+      .enable       (spill_update | update_delayed | read_here),
+      .reset_active (~rst_n),
+      .scan_en      (scan_en),
+      .gclk         (region_clk[n])
+    );
+
+    logic [33:0] addr_q;
+    logic [15:0] left_q;
+
+    always_ff @(posedge region_clk[n]) begin
+      if (spill_update | update_delayed | region_wrap) begin
+        addr_q <= region_base[n];
+        left_q <= region_size[n];
+      end else begin
+        addr_q <= next_addr;
+        left_q <= next_left;
       end
     end
+
+    assign region_addr[n] = addr_q;
+    assign region_left[n] = left_q;
   end
+
+  // next line of the region being read; it wraps to the base after the last line
+  assign region_wrap = (region_left[cand_slice] == 16'd1);
+  assign next_addr = region_addr[cand_slice] + 34'd1;
+  assign next_left = region_left[cand_slice] - 16'd1;
 
   // the first read of a line takes its header place and a place in the queue of each macro it uses
   assign line_room = (header_count != 3'd4) & (queue_count[cand_swap] != 2'd2) &
@@ -558,8 +586,8 @@ module gsr_spill_combiner #(
     end
   end
 
-  // a burst is offered once all its beats are in
-  assign beat_macro = header_swap[header_read] ^ beat;
+  // a burst is offered once all its beats are in; the macro of the beat on offer is kept in a register
+
   assign spw_valid = beat ? queue_full[~header_swap[header_read]][queue_read[~header_swap[header_read]]] :
                      (queue_full[header_swap[header_read]][queue_read[header_swap[header_read]]] &
                       (~header_two[header_read] | queue_full[~header_swap[header_read]][queue_read[~header_swap[header_read]]]));
@@ -572,6 +600,8 @@ module gsr_spill_combiner #(
   assign take = spw_valid & spw_ready;
   assign line_done = take & spw_last;
   assign pop_macro = {take & beat_macro, take & ~beat_macro};
+  assign header_next = line_done ? (header_read + 2'd1) : header_read;
+  assign beat_next = ~line_done & (beat | take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -579,15 +609,17 @@ module gsr_spill_combiner #(
       header_read <= 2'd0;
       header_count <= 3'd0;
       beat <= 1'b0;
+      beat_macro <= 1'b0;
     end else begin
       if (allocate != 2'b00) begin
         header_write <= header_write + 2'd1;
       end
-      if (line_done) begin
-        header_read <= header_read + 2'd1;
-        beat <= 1'b0;
-      end else if (take) begin
-        beat <= 1'b1;
+      header_read <= header_next;
+      beat <= beat_next;
+      if ((allocate != 2'b00) & (header_write == header_next)) begin
+        beat_macro <= cand_swap;
+      end else begin
+        beat_macro <= header_swap[header_next] ^ beat_next;
       end
       header_count <= header_count + {2'd0, allocate != 2'b00} - {2'd0, line_done};
     end
@@ -615,9 +647,13 @@ module gsr_spill_combiner #(
     end
     for (int n = 0; n < SLICES; n++) begin
       topup[n] = ~contested | (tenure[n] != 6'd0);
-      demote[n] = lead[n] & ~topup[n] & (pend[n] <= 4'd1) & ~in_valid[n] & ~own[n];
-      cap_ok[n] = (lead[n] & topup[n]) ? (pend[n] < 4'(LEAD_CREDITS)) : (pend[n] == 4'd0);
-      credit_next[n] = ~updating & cap_ok[n] & (held[n] < 5'(LINES)) & (region_held[n] < region_size[n]);
+      demote[n] = lead[n] & ~topup[n] & ((pend[n] == 4'd0) | ((pend[n] == 4'd1) & ~spl_credit[n])) & ~in_valid[n] &
+                  ~own[n];
+      cap_ok[n] = (lead[n] & topup[n]) ? (pend[n] < 4'(LEAD_CREDITS) - {3'd0, spl_credit[n]}) :
+                  ((pend[n] == 4'd0) & ~spl_credit[n]);
+      held_ok[n] = (held[n] < 5'(LINES - 1)) | ((held[n] == 5'(LINES - 1)) & ~spl_credit[n]);
+      free_ok[n] = (region_free[n] != 16'd0) & ~(spl_credit[n] & (region_free[n] == 16'd1));
+      credit_next[n] = ~updating & cap_ok[n] & held_ok[n] & free_ok[n];
     end
   end
 
@@ -645,11 +681,22 @@ module gsr_spill_combiner #(
   end
 
   for (genvar n = 0; n < SLICES; n++) begin : g_count
+    assign free_step[n] = {1'b0, done_high[n]} + {1'b0, line_free[n]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        region_free[n] <= 16'd0;
+      end else if (spill_update | update_delayed) begin
+        region_free[n] <= region_size[n];
+      end else begin
+        region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, spl_credit[n]};
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n | spill_update) begin
         pend[n] <= 4'd0;
         held[n] <= 5'd0;
-        region_held[n] <= 16'd0;
         active[n] <= 4'd0;
         tenure[n] <= 6'd0;
       end else begin
@@ -658,9 +705,8 @@ module gsr_spill_combiner #(
         end else if (tenure[n] != 6'd0) begin
           tenure[n] <= tenure[n] - 6'd1;
         end
-        pend[n] <= pend[n] + {3'd0, credit_next[n]} - {2'd0, done_beats[n]};
-        held[n] <= held[n] + {4'd0, credit_next[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
-        region_held[n] <= region_held[n] + {15'd0, credit_next[n]} - {15'd0, done_high[n]} - {15'd0, line_free[n]};
+        pend[n] <= pend[n] + {3'd0, spl_credit[n]} - {2'd0, done_beats[n]};
+        held[n] <= held[n] + {4'd0, spl_credit[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
         if (in_fresh[n]) begin
           active[n] <= 4'(ACTIVE_CYCLES);
         end else if (active[n] != 4'd0) begin

@@ -78,7 +78,7 @@ module gsr_streamout_buffer (
 
   // burst offered at the head
   assign head_next = head + 3'd1;
-  assign pair_head = (count >= 4'd2) & slot_pair[head_next] & ~slot_addr[head][0];
+  assign pair_head = (count >= 4'd2) & slot_pair[head_next];
 
   assign sob_valid = (count != 4'd0);
   assign sob_addr = slot_addr[head];
