@@ -91,7 +91,7 @@ module gsr_merger_output
     end
   end
 
-  // beat stage: was the allowance used, and which source holds the beat
+  // beat stage, the allowance's use and its source
   assign slice_hit = |(stage[4].source[3:0] & out_valid & ~out_spill);
   assign used = stage[4].valid && (stage[4].source[4] ? rb_valid : slice_hit);
   assign last = stage[4].source[4] ? stage[4].spill_last : |(stage[4].source[3:0] & out_last);
@@ -103,7 +103,7 @@ module gsr_merger_output
     end
   end
 
-  // streamout copy: provisional writes within the buffer, offset advanced when a strip closes and fits
+  // streamout copy, written within the buffer and kept when the strip closes and fits
   assign fits = !overflow && (position < {1'b0, size});
   assign write = so_enable && fits;
   assign copy = used && so_enable;

@@ -51,8 +51,8 @@ module gsr_readback #(
   output logic         readback_idle
 );
 
-  // line slot s holds vertex 2k of its line in the low memory and 2k+1 in the high memory, both at address s;
-  // slots 8n to 8n+7 are reserved for slice n and slots 32 to 63 are shared
+  // Line slot s holds vertex 2k of its line in the low memory and 2k+1 in the high memory, both at address s.
+  // Slots 8n to 8n+7 are reserved for slice n, and slots 32 to 63 are shared.
   localparam int SLOTS = 64;
 
   logic [5:0]   next_slot [SLOTS];
@@ -156,8 +156,8 @@ module gsr_readback #(
     .publish      (publish)
   );
 
-  // a slice may hold lines for its planned strips and for the rest of its quota; strips planned since the
-  // published walk began are in both, so they are taken off the quota
+  // A slice may hold lines for its planned strips and for the rest of its quota. Strips planned since the
+  // published walk began are in both, so they are taken off the quota.
   for (genvar n = 0; n < 4; n++) begin : g_planned
     assign planned_flat[n * 7 +: 7] = planned[n];
     assign remaining[n] = (7'(quota[n * 6 +: 6]) > since[n]) ? 7'(quota[n * 6 +: 6]) - since[n] : 7'd0;
@@ -184,18 +184,18 @@ module gsr_readback #(
     end
   end
 
-  // merger requests: the line is consumed by its high beat, or by a strip's last beat in the low half
+  // a request consumes its line with the high beat, or with a strip's last beat in the low half
   assign head_slot = head[rb_slice];
   assign consume = rb_req && (half[rb_slice] || rb_last);
   assign head_following = next_slot[head_slot];
 
-  // read data: a line is complete with its second beat
+  // read data, a line complete with its second beat
   assign fill_slot = fill[rdat_slice];
   assign finished = rdat_valid && rdat_last;
   assign fill_following = next_slot[fill_slot];
 
-  // line status for the merger, which adds its own request of this cycle: a request decided now reads its memory
-  // two cycles later, in the cycle that the beat now on rdat is written there
+  // Line status for the merger, which adds its own request of this cycle. A request decided now reads its memory
+  // two cycles later, in the cycle that the beat now on rdat is written there.
   for (genvar n = 0; n < 4; n++) begin : g_ready
     assign rb_ready[n] = complete[n] != 6'd0;
     assign rb_ready_two[n] = complete[n] > 6'd1;
@@ -204,8 +204,8 @@ module gsr_readback #(
 
   assign rb_busy = {rdat_valid && rdat_last, rdat_valid && !rdat_last};
 
-  // slot choice from registered counts: slices whose planned strips still lack lines go first; the counts and
-  // the free mask change when a slot is picked, the slot list and the read request follow in the next cycle
+  // Slots are chosen from registered counts, and slices whose planned strips still lack lines go first. The
+  // counts and the free mask change when a slot is picked, the slot list and the read request in the next cycle.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       target[n] = 8'(planned[n]) + 8'(remaining[n]);
@@ -350,7 +350,7 @@ module gsr_readback #(
     end
   end
 
-  // slot lists: head is the line being read, fill the next line to receive data, tail the newest
+  // slot lists, with head the line being read, fill the next line to receive data and tail the newest
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       logic commit_here;
@@ -424,7 +424,7 @@ module gsr_readback #(
     store_slot <= arrive_slot;
   end
 
-  // merger reads: slot and half in the cycle of the request, memory in the next, output register after it
+  // merger reads, with slot and half in the request cycle, memory in the next and the output register after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;

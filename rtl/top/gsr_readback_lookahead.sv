@@ -26,9 +26,9 @@ module gsr_readback_lookahead #(
   output logic        publish
 );
 
-  // one walk sums the beats ahead of the planner, token by token and strip by strip, and the spilled lines of
-  // each slice among them; the sums become the slices' line quotas when the walk stops. Lines beyond a slice's
-  // eight reserved ones come from the shared pool, which is handed out in merger order and never oversubscribed.
+  // A walk sums the beats ahead of the planner, token by token and strip by strip, and the spilled lines of each
+  // slice among them, which become the slices' line quotas when the walk stops. Lines beyond a slice's eight
+  // reserved ones come from the shared pool, which is handed out in merger order and never oversubscribed.
   localparam int RESERVED = 8;
   localparam int READABLE = 16;
   localparam int SHARED = 32;
@@ -200,9 +200,9 @@ module gsr_readback_lookahead #(
     end
   end
 
-  // the order queue adds its head position back in the request cycle
+  // a token found in the queue stays there until popped, and the queue adds its head position back
   assign publish = state == WALK_PUBLISH;
-  assign look_req = (state == WALK_TOKEN) && (9'(distance) < queue_count);
+  assign look_req = state == WALK_ASK;
   assign look_index = distance;
   assign record_slice = slice;
   assign record_index = 4'(relative);

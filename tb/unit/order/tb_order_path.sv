@@ -527,6 +527,7 @@ module tb_order_path;
   int            so_held = 0;
   int unsigned   so_written = 0;
   int unsigned   so_release [$];
+  int unsigned   so_latency = 2;
 
   always @(posedge clk) begin
     if (rst_n && so_valid) begin
@@ -542,7 +543,7 @@ module tb_order_path;
       so_held++;
       so_written++;
       so_memory[so_addr] = so_data;
-      so_release.push_back(cycle + 2);
+      so_release.push_back(cycle + so_latency);
     end
   end
 
@@ -759,6 +760,8 @@ module tb_order_path;
   int unsigned   seen_close_item = 0;
   int unsigned   seen_blocked = 0;
   int unsigned   seen_credit_empty = 0;
+  int unsigned   seen_overflow_close = 0;
+  int unsigned   seen_provisional = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -769,6 +772,10 @@ module tb_order_path;
       seen_state += int'(u_merger.u_issuer.take_state);
       seen_grant_late += int'(u_merger.u_issuer.grant_late);
       seen_credit_empty += int'(u_merger.u_issuer.ring && u_merger.u_issuer.credits == 0);
+      seen_overflow_close += int'(u_merger.u_output.copy && u_merger.u_output.last && !u_merger.u_output.overflow
+                                  && !u_merger.u_output.fits);
+      seen_provisional += int'(u_merger.u_output.copy && !u_merger.u_output.overflow && u_merger.u_output.write
+                               && u_merger.u_issuer.open);
       if (u_merger.u_planner.item_push) begin
         seen_skip_item += int'(u_merger.u_planner.item.kind == gsr_merger_pkg::ITEM_SKIP);
         seen_grant_item += int'(u_merger.u_planner.item.kind == gsr_merger_pkg::ITEM_GRANT);
@@ -880,6 +887,7 @@ module tb_order_path;
       void'($urandom(seed));
     end
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("so_latency=%d", so_latency));
     for (int n = 0; n < 4; n++) begin
       region_room[n] = REGION_LINES;
       region_base[n] = 34'(n + 1) << 20;
@@ -963,6 +971,13 @@ module tb_order_path;
         add_draw(1'b1, 1'b1, 3000, 0, 300, 3, 3, 1, 32, 15, 1'b1);
         add_draw(1'b0, 1'b1, 100, 0, 100, 2, 2, 1, 4, 15, 1'b1);
       end
+      "reset": begin
+        interleave = 1'b1;
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 70, 25, 1, 1);
+        end
+        add_draw(1'b1, 1'b1, 6000, 0, 300, 3, 3, 1, 32, 5, 1'b1);
+      end
       "cut_through", "cut_stalls": begin
         if (test == "cut_stalls") begin
           credit_latency = 40;
@@ -1031,6 +1046,40 @@ module tb_order_path;
     #0.2;
     spill_update = 1'b0;
 
+    // reset in mid-traffic: every control output idle from the second cycle of reset, and still after it
+    if (test == "reset") begin
+      repeat (3000) @(posedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        done_due[n].delete();
+        g_slice_knobs(n, 0, 0, 0, 0);
+      end
+      response_line.delete();
+      response_slice.delete();
+      response_due.delete();
+      response_beat.delete();
+      @(posedge clk);
+      for (int i = 0; i < 12; i++) begin
+        @(negedge clk);
+        check(mrg_grant == '0 && mrg_read == '0 && mrg_skip == '0 && !rb_req, "merger requests idle in reset");
+        check(!rast_valid && !so_valid && !so_rep_valid, "merger outputs idle in reset");
+        check(!rd_valid && line_free == '0 && !look_req, $sformatf("readback outputs idle in reset: %0d %b %0d", rd_valid, line_free, look_req));
+        check(!head_valid && queue_empty && tok_ready, "order queue empty in reset");
+        if (i == 7) begin
+          rst_n = 1'b1;
+        end
+      end
+      check(rast_beats == 0 && so_dropped == 0 && so_offset == 0, "counters cleared by reset");
+      repeat (20) @(negedge clk);
+      check(merger_idle && readback_idle, "idle after reset");
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) begin
+        $fatal(1, "order path bench failed");
+      end
+      $finish;
+    end
+
     // run until every beat has left and the path is idle
     while (expected_rast.size() > 0 || token_next < tokens.size() || !merger_idle || !queue_empty
            || (!use_stub && !readback_idle) || so_held > 0 || expected_report.size() > 0 || credit_owed > 0) begin
@@ -1070,9 +1119,9 @@ module tb_order_path;
              walks == 0 ? 0 : walk_cycles / walks, walks == 0 ? 0 : walk_beats / walks, walk_by_queue, walk_by_record);
     $display("open items %0d %0d %0d %0d", open_items[0], open_items[1], open_items[2], open_items[3]);
     $display("slice drops %0d %0d %0d %0d, ring beats %0d %0d %0d %0d", g_slice[0].u_slice.drops, g_slice[1].u_slice.drops, g_slice[2].u_slice.drops, g_slice[3].u_slice.drops, g_slice[0].u_slice.ring_beats, g_slice[1].u_slice.ring_beats, g_slice[2].u_slice.ring_beats, g_slice[3].u_slice.ring_beats);
-    $display("cases: speculative %0d, unused %0d, overrun %0d, extend %0d, state %0d, late grant %0d, skip %0d, grant %0d, close %0d, readback blocked %0d, no credit %0d",
+    $display("cases: speculative %0d, unused %0d, overrun %0d, extend %0d, state %0d, late grant %0d, skip %0d, grant %0d, close %0d, readback blocked %0d, no credit %0d, strips closed beyond the buffer %0d, beats copied while a strip is open %0d",
              seen_speculative, seen_drop, seen_overrun, seen_extend, seen_state, seen_grant_late, seen_skip_item,
-             seen_grant_item, seen_close_item, seen_blocked, seen_credit_empty);
+             seen_grant_item, seen_close_item, seen_blocked, seen_credit_empty, seen_overflow_close, seen_provisional);
     if (measure_to > 0) begin
       $display("RATE %s %0d beats per 1000 cycles, lowest of %0d windows", test, window_lowest, windows);
       check(windows > 0 && window_lowest >= minimum_rate,
