@@ -199,6 +199,7 @@ module gsr_merger
     .speculative_done (speculative_done),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
+    .report_ready     (so_rep_ready),
     .report_done      (report_done),
     .mrg_grant        (mrg_grant),
     .mrg_count        (grant_count),

@@ -22,6 +22,7 @@ module gsr_merger_issuer
   input  logic        speculative_done,
   input  logic        credit_release,
   input  logic        slot_release,
+  input  logic        report_ready,
   input  logic        report_done,
 
   output logic [3:0]  mrg_grant,
@@ -132,9 +133,9 @@ module gsr_merger_issuer
     end
   end
 
-  // state items are taken together with the item behind them
+  // state items are taken together with the item behind them, a report only when the status encoder can take it
   assign take_state = finish && have_first && (first_item.kind == ITEM_STATE)
-                    && !(first_item.report && report_busy);
+                    && !(first_item.report && (report_busy || !report_ready));
   assign next_item = take_state ? second_item : first_item;
   assign next_have = take_state ? (have_second && (second_item.kind != ITEM_STATE))
                                 : (have_first && (first_item.kind != ITEM_STATE));
