@@ -110,6 +110,7 @@ module gsr_merger_issuer
                     || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
 
   assign issue_ring = ring && !grant_due && (positive || open) && place;
+
   // readback line status lags by the request now on rb_req, which is this issuer's own
   assign spill_requested = rb_req && (rb_slice == slice);
   assign spill_consumed = spill_requested && (rb_half[slice] || rb_last);
