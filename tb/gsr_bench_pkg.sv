@@ -218,6 +218,7 @@ package gsr_bench_pkg;
   beat_t l2_memory[longint unsigned];
 
   // run state
+  bit verbose;
   longint unsigned cycle;
   int errors;
   int error_limit = 20;
@@ -267,6 +268,7 @@ package gsr_bench_pkg;
   int axi_error_every;
   int axi_errors_injected;
   int l2_outstanding;
+  string l2_state;
   longint l2_reads;
   longint l2_writes;
   longint l2_w_beats;

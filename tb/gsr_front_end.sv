@@ -113,8 +113,10 @@ module gsr_front_end
                                   cycle - release_cycle + 1, PORT_ENABLE_CYCLES + 1));
         end
         if (word[63:60] == OP_SPILL_BASE || word[63:60] == OP_SPILL_SIZE) begin
+          if (verbose)
+            bench_note($sformatf("spill region word %h taken", word));
           if (l2_outstanding != 0)
-            bench_error("spill region setting taken with AXI transactions outstanding");
+            bench_error($sformatf("spill region setting %h taken with AXI transactions outstanding", word));
           if (model.so_required_pending != 0)
             bench_error("spill region setting taken with streamout writes pending");
           for (int s = 0; s < SLICES; s++)

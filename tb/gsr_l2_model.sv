@@ -297,6 +297,8 @@ module gsr_l2_model
       end
     end
     l2_outstanding = aw_queue.size() + w_queue.size() + b_queue.size() + r_queue.size() + burst_beats;
+    l2_state = $sformatf("AW %0d, W %0d, B %0d, R %0d, burst beat %0d", aw_queue.size(), w_queue.size(), b_queue.size(),
+                         r_queue.size(), burst_beats);
   end
 
 endmodule

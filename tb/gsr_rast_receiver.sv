@@ -62,6 +62,8 @@ module gsr_rast_receiver
           latency = int'(cycle - emit_cycle[64'(id)]) - 1;
           if (latency > latency_worst[id.slice])
             latency_worst[id.slice] = latency;
+          if (verbose)
+            bench_note($sformatf("latency of %s: %0d cycles", vertex_name(id), latency));
           latency_beats++;
         end
         if (known && stall_directed && strip_position == 2 && stall_left == 0)

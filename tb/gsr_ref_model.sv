@@ -391,6 +391,21 @@ package gsr_ref_model_pkg;
       end
     endfunction
 
+    function string describe(vertex_id_t id);
+      gsr_invocation inv;
+      int piece;
+      int position;
+      int count;
+      if (int'(id.invocation) >= invocations[id.slice].size())
+        return "unknown invocation";
+      inv = invocations[id.slice][id.invocation];
+      if (!locate(id, piece, position, count))
+        return $sformatf("invocation with strips %p, not dispatched", inv.strip_length);
+      return $sformatf("invocation with strips %p, limit %0d, end kind %0d, strip %0d of the slice (%0d of %0d)%s",
+                       inv.strip_length, inv.limit, inv.end_kind, piece, position, count,
+                       piece_spilled[id.slice].exists(piece) ? ", spilled" : "");
+    endfunction
+
     // rasterizer beat
     function bit on_rast(beat_t data, bit last);
       rast_expect_t expected;
@@ -405,8 +420,16 @@ package gsr_ref_model_pkg;
         return 0;
       end
       expected = rast_expect.pop_front();
-      if (data != vertex_data(expected.id))
+      if (verbose)
+        bench_note($sformatf("rasterizer %s last %0b", beat_name(data), last));
+      if (data != vertex_data(expected.id)) begin
         bench_error($sformatf("rasterizer beat %s, expected %s", beat_name(data), vertex_name(expected.id)));
+        if (errors == 1) begin
+          if (vertex_decode(data, id))
+            bench_note($sformatf("%s: %s", vertex_name(id), describe(id)));
+          bench_note($sformatf("%s: %s", vertex_name(expected.id), describe(expected.id)));
+        end
+      end
       else if (last != expected.last)
         bench_error($sformatf("rasterizer beat %s has rast_last %0b, expected %0b", vertex_name(expected.id), last,
                               expected.last));
@@ -468,6 +491,8 @@ package gsr_ref_model_pkg;
         if (piece <= spill_last_piece[s] || position != 0)
           bench_error($sformatf("spill write of slice %0d starts with %s (strip %0d, position %0d) after strip %0d",
                                 s, vertex_name(id), piece, position, spill_last_piece[s]));
+        if (verbose)
+          bench_note($sformatf("spill of slice %0d strip %0d from %s at line %0d", s, piece, vertex_name(id), relative));
         spill_open_piece[s] = piece;
         spill_open_lines[s] = (count + 1) / 2;
         spill_open_next[s] = 0;

@@ -1,0 +1,166 @@
+Test plan
+=========
+
+The top-level testbench ``gsr_tb`` drives ``gsr_top`` (instance ``dut``, no parameter override) from its ports alone,
+as the interface reference describes them. It is written from the interface reference and the specification, without
+the RTL's internals, and checks every beat that leaves the design against a SystemVerilog reference model. Each run is
+selected by ``+test=NAME`` (and ``+seed=N``, 1 by default), receives ``+period_ns`` last and drives ``clk`` with that
+period. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after its errors, and stops at 20 errors, when no
+transfer happens for 3000 cycles while work is pending, or at 200,000 cycles.
+
+Bench models
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - model
+     - behaviour
+   * - shader groups (four)
+     - Emit the invocations of their slice in dispatch order: strips of 1 to 48 vertices as a run needs (3 to 32 in
+       the workload), cuts, invocation ends, empty invocations and the two emit protocol errors. Each group offers
+       its next invocation at once, before its ``ORDER`` word, at full rate, at a random rate, in the one-in-four
+       pattern (slice n offers when the cycle number is n modulo 4) or not at all. Vertex data encodes epoch, slice,
+       invocation, strip and vertex, with the other 192 bits a hash of these, so every beat is identified and checked.
+   * - front end
+     - Sends command words in order and holds each until ``cmd_ready``. The status sink takes words at once, at
+       random, or holds ``sts_ready`` low.
+   * - rasterizer
+     - Counts 16 credits after reset, takes every beat into a queue and returns one credit for each beat it consumes,
+       one a cycle, unless told to stall.
+   * - L2
+     - AXI slave with a byte memory that is kept across ``rst_n``. It accepts one beat a cycle on AW, W and AR,
+       answers B 50 cycles after a burst's last W beat and R 100 cycles after AR, one beat a cycle, and drops its port
+       state in reset. It can stall each ready, hold W for a given number of cycles, and answer SLVERR on every nth
+       response.
+   * - sensor
+     - The behavioural sensor model inside ``dut``; the bench sets ``thermal_sensor_pkg::temperature_code``.
+
+Checks
+------
+
+The reference model takes each command word when it is transferred and expands every ``ORDER`` token into the
+rasterizer beats of its invocations, with the strip limit of the slice at that invocation, and into the streamout
+copies of the draw settings in force at that point of API order. The tier of a strip depends on timing, so the model
+accepts either tier for each strip and checks consistency: the rasterizer stream is the same for both, and a strip
+whose first spill line appears must appear whole, in its region, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - port
+     - checked
+   * - rasterizer
+     - Every beat against the next expected beat (all 256 bits and ``rast_last``); no beat without a credit; no beat
+       while ``rast_valid`` should be idle.
+   * - AXI writes, ID 0 to 3
+     - Only while the slice's region is enabled, only inside it, at its write pointer, on a line that has been read
+       back since its last write; two beats for two vertices of one strip (vertex 2k low, 2k+1 high), one beat only
+       for a strip's odd last vertex; each strip starts a new line; strips of a slice in order; full strobes.
+   * - AXI reads
+     - ID 0 to 3, two beats, one line, inside the region, at the region's read pointer, only after the B response of
+       the line's write.
+   * - AXI writes, ID 4
+     - Each beat at base + 32 x offset for its vertex, only for vertices that have a copy (a fitting strip, or a
+       dropped strip up to the buffer's end), at most once; every copy of a fitting strip arrives; at the end of a
+       run the buffer holds the fitting vertices.
+   * - AXI protocol
+     - Size 32 bytes, INCR, one or two beats, never across a 64-byte line, ``wlast`` on the last beat, W in AW order,
+       payload stable until ready, ``bready`` and ``rready`` high when a response is offered.
+   * - status link
+     - ``REG`` and ``READING`` answers in command order; ``SO_STATUS`` offset and dropped count in API order;
+       readings equal the sensor's conversion of the set temperature and trim, with counts that never fall; no
+       ``READING`` word with reporting off; words stable until ``sts_ready``.
+   * - registers
+     - Read when the subsystem is quiet: invocations, overlong strips, ring and spilled strips (their sum equals the
+       slice's strips, and the spilled count matches the strips seen in its region), ``rast_beats``, ``so_dropped``,
+       ``so_offset``, ``axi_errors``, ``cmd_errors``, ``idle`` (0xff) and unused addresses (0). ``rast_beats`` and
+       ``slice_invocations`` never run ahead of what has been seen when read in traffic.
+   * - emit ports
+     - The first beat of an invocation is never taken before its ``ORDER`` word.
+   * - command link
+     - A spill region word is taken only with no AXI transaction outstanding, no streamout copy pending, every
+       dispatched invocation ended and every earlier beat at the rasterizer within four cycles.
+   * - reset
+     - Every port valid and ready low at each edge while ``rst_n`` is low and in the first seven cycles after its
+       release; a command word offered from the release is taken in the eighth cycle; no beat of an invocation from
+       before the reset arrives after it.
+
+Figures
+-------
+
+Rates are rasterizer beats per thousand cycles over a window of 8000 cycles (3000 in ``pattern``) after a warm-up.
+``spilled_share_pct`` is the share of the window's beats whose strip was written to its spill region. The unspilled
+rate is measured with every spill region of size 0 and all four shader groups at full rate, so every ring stays full;
+the spilled rate with regions of 256 lines. With strip lengths spread evenly over 3 to 32 the 64-entry descriptor
+queue holds few spilled strips beside a full ring, so the spilled phase draws half of its strips (a third with
+streamout on, which also carries the streamout copies on W) from 24 to 32 vertices, to bring the spilled share near
+30%. Each invocation of the workload goes to another slice than the one before.
+
+``latency_cycles`` counts clock edges from the edge at which the emit port transfer happens (the emit input
+register captures the beat) to the edge at which the rasterizer output register captures it, which is one edge before
+the bench first sees ``rast_valid`` with the beat. The pipeline of the specification gives 6. It is measured on
+every beat of three invocations per slice sent under a grant that already stands, with the rasterizer free and no
+other slice active, and the worst over the four slices is printed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Sustained traffic, streamout off: rate with nothing spilled, then rate and share with about a quarter spilled.
+       Its activity is the power workload.
+     - R2, R7, R8; unspilled and spilled figures
+   * - ``workload_so``
+     - The same with streamout on into one large buffer, checked beat by beat and in memory.
+     - R7, R8
+   * - ``latency``
+     - Uncontended latency on each slice.
+     - R3; ``latency_cycles``
+   * - ``pattern``
+     - Rings filled while the rasterizer holds its credits, then each slice written one beat in four while the merger
+       reads at full rate; strips of random length start at every bank phase.
+     - R2; unspilled figure
+   * - ``draws``
+     - Eight draws sent back to back with different strip limits (1 to 32), streamout enables, buffers, offsets and
+       raster enables, strips longer than the limit, emit protocol errors and unknown operations. Then a
+       ``SLICE_LIMIT`` behind a full order queue while slice 1 offers the next invocation, and a spill region change
+       waiting for idle while slice 2 offers the next invocation.
+     - R1, C1, C2
+   * - ``stalls``
+     - Random rasterizer and W, AW, AR stalls, and stalls in mid-strip on each slice and on readback strips, alternately
+       of rasterizer credits and of W, with streamout on and strips spilled.
+     - R4
+   * - ``so_overflow``
+     - A draw that overflows its buffer, a strip that fits exactly, a cut-through strip forwarded before its length is
+       known that does not fit (provisional copies inside the buffer only, offset kept, drop counted), the overflow
+       state until ``DRAW_CTRL``, draws with streamout or raster off; memory, ``SO_STATUS`` and registers.
+     - R10, C4
+   * - ``spill_full``
+     - Regions of 8, 12 and 40 lines that fill and wrap, and one slice without a region.
+     - spill credit at a full region
+   * - ``status``
+     - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported
+       readings queue; SLVERR responses counted in ``axi_errors``.
+     - status order, no loss
+   * - ``sensor``
+     - Readings with trim, a temperature change, clamping, reporting on and off, a reading dropped at a full status
+       queue, no readings while disabled; then resets placed cycle by cycle across the crossing of one reading.
+     - sensor, reset across the crossing
+   * - ``reset +seed=3 +verilator+rand+reset+2``
+     - From a random start state, reset alone in mid-traffic at each beat of AXI bursts (AW, both W beats, B, AR, both
+       R beats, a stalled W), of emit strips (first, second, cut, end and empty beats) and of command words (order,
+       slice setting, state token, a word waiting, a spill region word waiting for idle), at the minimum length of 8
+       cycles and longer; every restart offers its first command and emit beats from the release.
+     - R5, R6, C3
+   * - ``mixed +seed=5``
+     - Random settings, emit rates, strip shapes, stalls and SLVERR responses.
+     - regression
