@@ -218,11 +218,11 @@ package gsr_bench_pkg;
   beat_t l2_memory[longint unsigned];
 
   // run state
-  bit verbose;
-  longint unsigned cycle;
-  int errors;
+  bit verbose = 0;
+  longint unsigned cycle = 0;
+  int errors = 0;
   int error_limit = 20;
-  bit finished;
+  bit finished = 0;
 
   function automatic void bench_error(string message);
     errors++;
@@ -250,63 +250,63 @@ package gsr_bench_pkg;
   int emit_percent[SLICES] = '{100, 100, 100, 100};
   int emit_slow_vertex[SLICES] = '{0, 0, 0, 0};
 
-  longint emit_beats[SLICES];
-  int emit_position[SLICES];
-  bit emit_offering[SLICES];
-  bit record_emit_cycles;
+  longint emit_beats[SLICES] = '{default: 0};
+  int emit_position[SLICES] = '{default: 0};
+  bit emit_offering[SLICES] = '{default: 0};
+  bit record_emit_cycles = 0;
   longint unsigned emit_cycle[longint unsigned];
 
-  int rast_stall_percent;
-  int rast_stall_cycles;
-  bit rast_hold;
+  int rast_stall_percent = 0;
+  int rast_stall_cycles = 0;
+  bit rast_hold = 0;
 
-  int axi_aw_stall_percent;
-  int axi_w_stall_percent;
-  int axi_ar_stall_percent;
-  int axi_w_hold_cycles;
-  bit axi_w_hold;
-  int axi_error_every;
-  int axi_errors_injected;
-  int l2_outstanding;
-  string l2_state;
-  longint l2_reads;
-  longint l2_writes;
-  longint l2_w_beats;
-  bit ports_live;
+  int axi_aw_stall_percent = 0;
+  int axi_w_stall_percent = 0;
+  int axi_ar_stall_percent = 0;
+  int axi_w_hold_cycles = 0;
+  bit axi_w_hold = 0;
+  int axi_error_every = 0;
+  int axi_errors_injected = 0;
+  int l2_outstanding = 0;
+  string l2_state = "";
+  longint l2_reads = 0;
+  longint l2_writes = 0;
+  longint l2_w_beats = 0;
+  bit ports_live = 0;
 
-  int sts_stall_percent;
-  bit sts_hold;
-  bit cmd_hold;
+  int sts_stall_percent = 0;
+  bit sts_hold = 0;
+  bit cmd_hold = 0;
 
   // front end queues
   logic [63:0] cmd_queue[$];
-  longint cmd_words;
-  longint unsigned last_cmd_cycle;
+  longint cmd_words = 0;
+  longint unsigned last_cmd_cycle = 0;
   typedef struct {
     int address;
     logic [31:0] value;
   } reg_value_t;
   reg_value_t reg_values[$];
-  int readings_seen;
-  int reading_words_since_reset;
-  logic [11:0] last_reading;
-  int last_reading_count;
-  int last_reading_word_count;
-  bit reading_gap;
+  int readings_seen = 0;
+  int reading_words_since_reset = 0;
+  logic [11:0] last_reading = 0;
+  int last_reading_count = 0;
+  int last_reading_word_count = 0;
+  bit reading_gap = 0;
   int sensor_expect[$];
-  longint status_words;
-  int status_checked;
+  longint status_words = 0;
+  int status_checked = 0;
 
   // rasterizer side
-  longint rast_total;
-  longint rast_spilled;
-  longint unsigned last_rast_cycle;
-  int latency_worst[SLICES];
-  int latency_beats;
-  bit stall_directed;
-  int stall_directed_cycles;
-  int stall_fired[SLICES + 1];
-  int w_hold_fired[SLICES + 1];
+  longint rast_total = 0;
+  longint rast_spilled = 0;
+  longint unsigned last_rast_cycle = 0;
+  int latency_worst[SLICES] = '{default: 0};
+  int latency_beats = 0;
+  bit stall_directed = 0;
+  int stall_directed_cycles = 0;
+  int stall_fired[SLICES + 1] = '{default: 0};
+  int w_hold_fired[SLICES + 1] = '{default: 0};
 
   // reset triggers
   typedef enum int {
@@ -333,8 +333,8 @@ package gsr_bench_pkg;
     TRIGGER_SPILL_WAITING
   } trigger_t;
 
-  trigger_t trigger_kind;
-  bit trigger_hit;
+  trigger_t trigger_kind = TRIGGER_NONE;
+  bit trigger_hit = 0;
 
   function automatic void trigger(trigger_t kind);
     if (trigger_kind == kind)
@@ -345,8 +345,8 @@ package gsr_bench_pkg;
   real period_ns = 1.0;
 
   // reset tracking
-  longint unsigned release_cycle;
-  bit in_reset;
-  bit first_cmd_pending;
+  longint unsigned release_cycle = 0;
+  bit in_reset = 0;
+  bit first_cmd_pending = 0;
 
 endpackage

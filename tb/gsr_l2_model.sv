@@ -62,7 +62,7 @@ module gsr_l2_model
   int burst_beats;
   beat_t burst_data[2];
   logic [31:0] burst_strobe[2];
-  int response_serial;
+  int response_serial = 0;
   int w_hold_left;
 
   // handshake stability

@@ -14,7 +14,7 @@ module gsr_rast_receiver
   int pending;
   int stall_left;
   int strip_position;
-  longint unsigned next_stall[SLICES + 1];
+  longint unsigned next_stall[SLICES + 1] = '{default: 0};
 
   // stalls in mid-strip for each source, rasterizer credits and W channel in turn
   function automatic void directed_stall(vertex_id_t id, bit spilled);

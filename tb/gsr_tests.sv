@@ -7,24 +7,24 @@ module gsr_tests
 );
 
   string test_name;
-  int unsigned seed;
-  longint unsigned cycle_limit;
-  int watchdog_cycles;
-  int drain_limit;
-  bit feeding;
-  int feed_count;
-  int last_slice;
-  longint unsigned last_progress_cycle;
-  longint progress_mark;
+  int unsigned seed = 0;
+  longint unsigned cycle_limit = 200000;
+  int watchdog_cycles = 3000;
+  int drain_limit = 20000;
+  bit feeding = 0;
+  int feed_count = 0;
+  int last_slice = 0;
+  longint unsigned last_progress_cycle = 0;
+  longint progress_mark = 0;
 
   // invocation shape of generated traffic
-  int shape_min_length;
-  int shape_max_length;
-  int shape_max_strips;
-  int shape_empty_percent;
-  int shape_error_percent;
-  int shape_max_count;
-  int shape_long_percent;
+  int shape_min_length = 0;
+  int shape_max_length = 0;
+  int shape_max_strips = 0;
+  int shape_empty_percent = 0;
+  int shape_error_percent = 0;
+  int shape_max_count = 0;
+  int shape_long_percent = 0;
 
   // memory map of the bench
   localparam longint unsigned SO_BUFFER = 64'h10_0000_0000 >> 5;
@@ -88,7 +88,7 @@ module gsr_tests
   endfunction
 
   // keeps the queued work near the given number of beats, so a run drains quickly
-  int feed_backlog;
+  int feed_backlog = 6000;
 
   always @(posedge clk)
     if (feeding && rst_n && cmd_queue.size() < 24 && model.rast_expect.size() < feed_backlog) begin
@@ -311,8 +311,8 @@ module gsr_tests
   endfunction
 
   // rate trace for tuning
-  longint trace_beats;
-  longint trace_spilled;
+  longint trace_beats = 0;
+  longint trace_spilled = 0;
 
   always @(posedge clk)
     if (verbose && cycle % 500 == 0) begin
