@@ -1,5 +1,5 @@
 module gsr_spill_combiner #(
-  parameter int LEAD_CREDITS = 14,
+  parameter int LEAD_CREDITS = 8,
   parameter int ACTIVE_CYCLES = 15,
   parameter int TENURE_CYCLES = 63
 ) (
@@ -73,10 +73,9 @@ module gsr_spill_combiner #(
   logic              update_delayed;
 
   // credit accounting
-  logic [3:0]        pend [SLICES];
+  logic [3:0]        owed [SLICES];
   logic [4:0]        held [SLICES];
   logic [15:0]       region_free [SLICES];
-  logic [1:0]        done_beats [SLICES];
   logic [SLICES-1:0] done_high;
   logic [SLICES-1:0] credit_next;
   logic [SLICES-1:0] cap_ok;
@@ -129,7 +128,7 @@ module gsr_spill_combiner #(
   logic [2:0]        wait_pick [2];
   logic [2:0]        fresh_pick [2];
   logic [1:0]        other_room;
-  logic [1:0]        write_slice [2];
+  logic [5:0]        write_addr [2];
   logic [SLICES-1:0] written;
   logic [SLICES-1:0] absorb;
   logic [1:0]        turn;
@@ -179,6 +178,12 @@ module gsr_spill_combiner #(
   logic [2:0]        header_count;
   logic              beat;
   logic              beat_macro;
+  logic [1:0]        head_full;
+  logic              macro_next;
+  logic [3:0]        out_select;
+  logic              head_two;
+  logic [1:0]        full_next [2];
+  logic [1:0]        read_next;
   logic [1:0]        header_next;
   logic              beat_next;
   logic [1:0]        pop_macro;
@@ -275,7 +280,8 @@ module gsr_spill_combiner #(
     assign wait_on[m] = ((wait_beat & on_macro[m]) != 4'd0);
   end
 
-  // each half of a line is read when no beat that must be written needs its macro
+  // each half of a line is read when no beat that must be written needs its macro; a lone lead beat on that
+  // macro moves to the overflow register instead
   assign pending_half = {cand_two, 1'b1} & ~cand_done;
   assign pending_macro = cand_swap ? {pending_half[0], pending_half[1]} : pending_half;
   assign cand_first = (cand_done == 2'b00);
@@ -303,7 +309,6 @@ module gsr_spill_combiner #(
     end
 
     assign in_select[m] = keep_select[m] | lose_select[m] | other_select[m];
-    assign write_slice[m] = encode(in_select[m][3:1]);
   end
 
   assign written = (in_select[0] & {SLICES{~read_use[0]}}) | (in_select[1] & {SLICES{~read_use[1]}});
@@ -315,13 +320,11 @@ module gsr_spill_combiner #(
     assign ram_we[m] = ~read_use[m];
 
     always_comb begin
-      if (read_use[m]) begin
-        ram_addr[m] = {cand_slice, cand_index};
-      end else if (ov_use[m]) begin
-        ram_addr[m] = {ov_slice, ov_index};
-      end else begin
-        ram_addr[m] = {write_slice[m], beat_index[write_slice[m]]};
+      write_addr[m] = {6{ov_use[m]}} & {ov_slice, ov_index};
+      for (int n = 0; n < SLICES; n++) begin
+        write_addr[m] = write_addr[m] | ({6{in_select[m][n]}} & {2'(n), beat_index[n]});
       end
+      ram_addr[m] = read_use[m] ? {cand_slice, cand_index} : write_addr[m];
     end
 
     always_comb begin
@@ -406,7 +409,6 @@ module gsr_spill_combiner #(
         wpar[n] <= 1'b0;
         open[n] <= 1'b0;
         close_ptr[n] <= 5'd0;
-        done_beats[n] <= 2'd0;
         done_high[n] <= 1'b0;
       end else begin
         wpar[n] <= wpar[n] ^ first ^ second;
@@ -416,7 +418,6 @@ module gsr_spill_combiner #(
         end else if (close_first | close_second) begin
           close_ptr[n] <= ptr_plus1;
         end
-        done_beats[n] <= {1'b0, first} + {1'b0, second};
         done_high[n] <= high_first | high_second;
       end
     end
@@ -560,6 +561,10 @@ module gsr_spill_combiner #(
       assign queue_data[m][k] = data_q;
     end
 
+    assign full_next[m] = (queue_full[m] | ({1'b0, flight_valid[m]} << flight_pos[m])) &
+                          ~({1'b0, pop_macro[m]} << queue_read[m]);
+    assign read_next[m] = queue_read[m] ^ pop_macro[m];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_full[m] <= 2'b00;
@@ -568,14 +573,11 @@ module gsr_spill_combiner #(
         queue_count[m] <= 2'd0;
         flight_valid[m] <= 1'b0;
         flight_pos[m] <= 1'b0;
+        head_full[m] <= 1'b0;
       end else begin
-        if (flight_valid[m]) begin
-          queue_full[m][flight_pos[m]] <= 1'b1;
-        end
-        if (pop_macro[m]) begin
-          queue_full[m][queue_read[m]] <= 1'b0;
-          queue_read[m] <= ~queue_read[m];
-        end
+        queue_full[m] <= full_next[m];
+        queue_read[m] <= read_next[m];
+        head_full[m] <= full_next[m][read_next[m]];
         if (allocate[m]) begin
           queue_write[m] <= ~queue_write[m];
         end
@@ -586,22 +588,22 @@ module gsr_spill_combiner #(
     end
   end
 
-  // a burst is offered once all its beats are in; the macro of the beat on offer is kept in a register
-
-  assign spw_valid = beat ? queue_full[~header_swap[header_read]][queue_read[~header_swap[header_read]]] :
-                     (queue_full[header_swap[header_read]][queue_read[header_swap[header_read]]] &
-                      (~header_two[header_read] | queue_full[~header_swap[header_read]][queue_read[~header_swap[header_read]]]));
+  // a burst is offered once all its beats are in; the state of the burst on offer is kept in registers
+  assign spw_valid = head_full[beat_macro] & (beat | ~head_two | head_full[~beat_macro]);
   assign spw_slice = header_slice[header_read];
   assign spw_addr = {header_addr[header_read], 1'b0};
-  assign spw_len = header_two[header_read];
-  assign spw_last = ~header_two[header_read] | beat;
-  assign spw_data = queue_data[beat_macro][queue_read[beat_macro]];
+  assign spw_len = head_two;
+  assign spw_last = ~head_two | beat;
+  assign spw_data = ({256{out_select[0]}} & queue_data[0][0]) | ({256{out_select[1]}} & queue_data[0][1]) |
+                    ({256{out_select[2]}} & queue_data[1][0]) | ({256{out_select[3]}} & queue_data[1][1]);
   assign spw_strb = 32'hffff_ffff;
   assign take = spw_valid & spw_ready;
   assign line_done = take & spw_last;
   assign pop_macro = {take & beat_macro, take & ~beat_macro};
   assign header_next = line_done ? (header_read + 2'd1) : header_read;
   assign beat_next = ~line_done & (beat | take);
+  assign macro_next = ((allocate != 2'b00) & (header_write == header_next)) ? cand_swap :
+                      (header_swap[header_next] ^ beat_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -610,16 +612,20 @@ module gsr_spill_combiner #(
       header_count <= 3'd0;
       beat <= 1'b0;
       beat_macro <= 1'b0;
+      head_two <= 1'b0;
+      out_select <= 4'b0001;
     end else begin
       if (allocate != 2'b00) begin
         header_write <= header_write + 2'd1;
       end
       header_read <= header_next;
       beat <= beat_next;
+      beat_macro <= macro_next;
+      out_select <= 4'b0001 << {macro_next, read_next[macro_next]};
       if ((allocate != 2'b00) & (header_write == header_next)) begin
-        beat_macro <= cand_swap;
+        head_two <= cand_two;
       end else begin
-        beat_macro <= header_swap[header_next] ^ beat_next;
+        head_two <= header_two[header_next];
       end
       header_count <= header_count + {2'd0, allocate != 2'b00} - {2'd0, line_done};
     end
@@ -647,10 +653,10 @@ module gsr_spill_combiner #(
     end
     for (int n = 0; n < SLICES; n++) begin
       topup[n] = ~contested | (tenure[n] != 6'd0);
-      demote[n] = lead[n] & ~topup[n] & ((pend[n] == 4'd0) | ((pend[n] == 4'd1) & ~spl_credit[n])) & ~in_valid[n] &
+      demote[n] = lead[n] & ~topup[n] & ((owed[n] == 4'd0) | ((owed[n] == 4'd1) & ~spl_credit[n])) & ~in_valid[n] &
                   ~own[n];
-      cap_ok[n] = (lead[n] & topup[n]) ? (pend[n] < 4'(LEAD_CREDITS) - {3'd0, spl_credit[n]}) :
-                  ((pend[n] == 4'd0) & ~spl_credit[n]);
+      cap_ok[n] = (lead[n] & topup[n]) ? (owed[n] < 4'(LEAD_CREDITS) - {3'd0, spl_credit[n]}) :
+                  ((owed[n] == 4'd0) & ~spl_credit[n] & ~in_valid[n]);
       held_ok[n] = (held[n] < 5'(LINES - 1)) | ((held[n] == 5'(LINES - 1)) & ~spl_credit[n]);
       free_ok[n] = (region_free[n] != 16'd0) & ~(spl_credit[n] & (region_free[n] == 16'd1));
       credit_next[n] = ~updating & cap_ok[n] & held_ok[n] & free_ok[n];
@@ -669,11 +675,7 @@ module gsr_spill_combiner #(
     end else begin
       update_delayed <= spill_update;
       spl_credit <= credit_next;
-      if (spill_update) begin
-        lead <= 4'd0;
-      end else begin
-        lead <= (lead & ~demote) | promote;
-      end
+      lead <= (lead & ~demote) | promote;
       if (promote != 4'd0) begin
         promote_rr <= promote_pick[1:0] + 2'd1;
       end
@@ -681,21 +683,25 @@ module gsr_spill_combiner #(
   end
 
   for (genvar n = 0; n < SLICES; n++) begin : g_count
-    assign free_step[n] = {1'b0, done_high[n]} + {1'b0, line_free[n]};
+    logic [15:0] outstanding;
 
+    assign free_step[n] = {1'b0, done_high[n]} + {1'b0, line_free[n]};
+    assign outstanding = {12'd0, owed[n]} + {15'd0, spl_credit[n]};
+
+    // a slice keeps its credit over a region setting, so the new region starts with those lines taken
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         region_free[n] <= 16'd0;
       end else if (spill_update | update_delayed) begin
-        region_free[n] <= region_size[n];
+        region_free[n] <= (region_size[n] > outstanding) ? (region_size[n] - outstanding) : 16'd0;
       end else begin
         region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, spl_credit[n]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n | spill_update) begin
-        pend[n] <= 4'd0;
+      if (!rst_n) begin
+        owed[n] <= 4'd0;
         held[n] <= 5'd0;
         active[n] <= 4'd0;
         tenure[n] <= 6'd0;
@@ -705,7 +711,7 @@ module gsr_spill_combiner #(
         end else if (tenure[n] != 6'd0) begin
           tenure[n] <= tenure[n] - 6'd1;
         end
-        pend[n] <= pend[n] + {3'd0, spl_credit[n]} - {2'd0, done_beats[n]};
+        owed[n] <= owed[n] + {3'd0, spl_credit[n]} - {3'd0, in_fresh[n]};
         held[n] <= held[n] + {4'd0, spl_credit[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
         if (in_fresh[n]) begin
           active[n] <= 4'(ACTIVE_CYCLES);

@@ -46,7 +46,7 @@ module tb_axi_path;
     longint       due;
   } r_t;
 
-  localparam int SLICE_LATENCY_DEFAULT = 3;
+  localparam int CREDIT_TO_BEAT_DEFAULT = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -228,7 +228,7 @@ module tb_axi_path;
   always #0.5 clk = ~clk;
 
   // bench settings, changed by the test sequence
-  int           slice_latency = SLICE_LATENCY_DEFAULT;
+  int           credit_to_beat = CREDIT_TO_BEAT_DEFAULT;
   int           accept_pct [4] = '{100, 100, 100, 100};
   int           ring_pct [4] = '{0, 0, 0, 0};
   int           strip_min = 1;
@@ -358,8 +358,6 @@ module tb_axi_path;
       region_size[n] = int'(spill_size[n*16 +: 16]);
       line_count[n] = 0;
       line_open[n] = 1'b0;
-      credit[n] = 0;
-      credit_q[n] = 1'b0;
       spill_b[n] = 0;
       reads_issued[n] = 0;
       check(allocated[n] == 0, $sformatf("slice %0d region update with %0d lines held", n, allocated[n]));
@@ -421,19 +419,14 @@ module tb_axi_path;
   task automatic slice_models();
     for (int n = 0; n < 4; n++) begin
       int held_credit;
-      // credit input register; a clear in the cycle of a pulse voids the pulse
-      if (spill_update) begin
-        credit[n] = 0;
-        credit_q[n] = 1'b0;
-      end else begin
-        credit[n] += int'(credit_q[n]);
-        credit_q[n] = spl_credit[n];
-      end
+      // credit input register; credit is kept over a region setting
+      credit[n] += int'(credit_q[n]);
+      credit_q[n] = spl_credit[n];
 
       // spill credit never exceeds the free region lines
       held_credit = credit[n] + int'(credit_q[n]) + pipe[n].size();
-      if (rst_n && !spill_update) begin
-        check(allocated[n] + held_credit <= region_size[n] || (held_credit == 0 && allocated[n] <= region_size[n]),
+      if (rst_n && !spill_update && region_size[n] > 0) begin
+        check(allocated[n] + held_credit <= region_size[n],
               $sformatf("slice %0d holds %0d credits with %0d of %0d lines in use", n, held_credit, allocated[n],
               region_size[n]));
         if (region_size[n] > 0 && allocated[n] + held_credit == region_size[n] && todo[n].size() > 0) begin
@@ -448,7 +441,7 @@ module tb_axi_path;
       if (credit[n] > 0 && todo[n].size() > 0 && $urandom_range(99) < accept_pct[n]) begin
         spill_beat_t b;
         b = todo[n].pop_front();
-        b.due = cycle + slice_latency;
+        b.due = cycle + credit_to_beat - 1;
         pipe[n].push_back(b);
         credit[n]--;
       end
@@ -938,8 +931,8 @@ module tb_axi_path;
       r_last_due[n] = 0;
       rx_beat[n] = 0;
     end
-    if (!$value$plusargs("latency=%d", slice_latency)) begin
-      slice_latency = SLICE_LATENCY_DEFAULT;
+    if (!$value$plusargs("credit_to_beat=%d", credit_to_beat)) begin
+      credit_to_beat = CREDIT_TO_BEAT_DEFAULT;
     end
 
     repeat (8) @(posedge clk);
@@ -1012,7 +1005,7 @@ module tb_axi_path;
       end
       so_pct = pick(0, 90);
       short_pct = pick(0, 60);
-      slice_latency = pick(1, 6);
+      credit_to_beat = pick(2, 7);
       free_delay_max = pick(2, 200);
       run(4000);
       if (phase % 4 == 3) begin
@@ -1027,12 +1020,12 @@ module tb_axi_path;
     drain();
     check(axi_errors == 32'(errors_sent), $sformatf("%0d error responses counted, %0d sent", axi_errors, errors_sent));
 
-    // a region of size zero receives no credit after the update
+    // a region of size zero receives no new credit; the slice keeps what it held, so it does not spill here
     error_pct = 0;
     set_region(2, 34'h400000, 0);
     update_regions();
     for (int n = 0; n < 4; n++) begin
-      spill_on[n] = 1'b1;
+      spill_on[n] = (n != 2);
       ring_pct[n] = 0;
       accept_pct[n] = 100;
     end
@@ -1041,12 +1034,10 @@ module tb_axi_path;
       seen = 0;
       for (int i = 0; i < 3000; i++) begin
         @(posedge clk);
-        seen += int'(spl_credit[2]) + credit[2];
+        seen += int'(spl_credit[2]);
       end
       check(seen == 0, "credit for a slice without a spill region");
     end
-    spill_on[2] = 1'b0;
-    todo[2].delete();
     drain();
 
     // coverage of the cases the checks rely on
