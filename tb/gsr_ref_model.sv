@@ -163,19 +163,19 @@ package gsr_ref_model_pkg;
 
     // test side: a new invocation for shader group s
     function gsr_invocation add_invocation(int s, int lengths[$], int end_kind);
-      gsr_invocation inv;
-      inv = new();
-      inv.slice = s;
-      inv.index = invocations[s].size();
-      inv.empty = lengths.size() == 0;
-      inv.strip_length = lengths;
-      inv.end_kind = end_kind;
-      inv.limit = 0;
-      inv.vertices = 0;
+      gsr_invocation record;
+      record = new();
+      record.slice = s;
+      record.index = invocations[s].size();
+      record.empty = lengths.size() == 0;
+      record.strip_length = lengths;
+      record.end_kind = end_kind;
+      record.limit = 0;
+      record.vertices = 0;
       foreach (lengths[j])
-        inv.vertices += lengths[j];
-      invocations[s].push_back(inv);
-      return inv;
+        record.vertices += lengths[j];
+      invocations[s].push_back(record);
+      return record;
     endfunction
 
     function int undispatched(int s);
@@ -267,46 +267,46 @@ package gsr_ref_model_pkg;
 
     // the next invocation of slice s enters API order
     function void dispatch(int s);
-      gsr_invocation inv;
+      gsr_invocation record;
       if (dispatched[s] >= invocations[s].size()) begin
         bench_error($sformatf("bench dispatched slice %0d beyond its invocations", s));
         return;
       end
-      inv = invocations[s][dispatched[s]];
+      record = invocations[s][dispatched[s]];
       dispatched[s]++;
-      inv.dispatched = 1;
-      inv.limit = slice_limit[s];
-      inv.piece_base = pieces_total[s];
-      inv.pieces = 0;
-      inv.splits = 0;
-      inv.split_strips = 0;
-      foreach (inv.strip_length[j]) begin
+      record.dispatched = 1;
+      record.limit = slice_limit[s];
+      record.piece_base = pieces_total[s];
+      record.pieces = 0;
+      record.splits = 0;
+      record.split_strips = 0;
+      foreach (record.strip_length[j]) begin
         int length;
         int parts;
-        length = inv.strip_length[j];
-        parts = (length + inv.limit - 1) / inv.limit;
-        inv.strip_piece_base.push_back(inv.pieces);
+        length = record.strip_length[j];
+        parts = (length + record.limit - 1) / record.limit;
+        record.strip_piece_base.push_back(record.pieces);
         for (int p = 0; p < parts; p++) begin
           int count;
-          count = length - p * inv.limit;
-          if (count > inv.limit)
-            count = inv.limit;
-          add_piece(inv, j, p * inv.limit, count);
+          count = length - p * record.limit;
+          if (count > record.limit)
+            count = record.limit;
+          add_piece(record, j, p * record.limit, count);
         end
-        inv.pieces += parts;
-        inv.splits += parts - 1;
+        record.pieces += parts;
+        record.splits += parts - 1;
         if (parts > 1)
-          inv.split_strips++;
+          record.split_strips++;
       end
-      pieces_total[s] += inv.pieces;
+      pieces_total[s] += record.pieces;
     endfunction
 
-    function void add_piece(gsr_invocation inv, int strip, int first, int count);
+    function void add_piece(gsr_invocation record, int strip, int first, int count);
       vertex_id_t id;
       bit fits;
       id.epoch = 8'(epoch);
-      id.slice = 2'(inv.slice);
-      id.invocation = 20'(inv.index);
+      id.slice = 2'(record.slice);
+      id.invocation = 20'(record.index);
       id.strip = 12'(strip);
       if (so_enable && !so_overflow && so_offset + longint'(count) <= so_size)
         fits = 1;
@@ -349,7 +349,7 @@ package gsr_ref_model_pkg;
 
     // where a vertex lies among its slice's strips
     function bit locate(vertex_id_t id, output int piece, output int position, output int count);
-      gsr_invocation inv;
+      gsr_invocation record;
       int s;
       int strip;
       int part;
@@ -361,48 +361,48 @@ package gsr_ref_model_pkg;
         return 0;
       if (int'(id.invocation) >= invocations[s].size())
         return 0;
-      inv = invocations[s][id.invocation];
+      record = invocations[s][id.invocation];
       strip = int'(id.strip);
-      if (!inv.dispatched || strip >= inv.strip_length.size())
+      if (!record.dispatched || strip >= record.strip_length.size())
         return 0;
-      if (int'(id.vertex) >= inv.strip_length[strip])
+      if (int'(id.vertex) >= record.strip_length[strip])
         return 0;
-      part = int'(id.vertex) / inv.limit;
-      piece = inv.piece_base + inv.strip_piece_base[strip] + part;
-      position = int'(id.vertex) % inv.limit;
-      count = inv.strip_length[strip] - part * inv.limit;
-      if (count > inv.limit)
-        count = inv.limit;
+      part = int'(id.vertex) / record.limit;
+      piece = record.piece_base + record.strip_piece_base[strip] + part;
+      position = int'(id.vertex) % record.limit;
+      count = record.strip_length[strip] - part * record.limit;
+      if (count > record.limit)
+        count = record.limit;
       return 1;
     endfunction
 
     // emit port transfer
     function void on_emit(int s, int index, bit first, bit last);
-      gsr_invocation inv;
-      inv = invocations[s][index];
+      gsr_invocation record;
+      record = invocations[s][index];
       if (first) begin
-        inv.started = 1;
+        record.started = 1;
         if (index >= dispatched[s])
           bench_error($sformatf("slice %0d took the first beat of invocation %0d before its ORDER word", s, index));
       end
       if (last) begin
-        inv.ended = 1;
+        record.ended = 1;
         ended_invocations[s]++;
       end
     endfunction
 
     function string describe(vertex_id_t id);
-      gsr_invocation inv;
+      gsr_invocation record;
       int piece;
       int position;
       int count;
       if (int'(id.invocation) >= invocations[id.slice].size())
         return "unknown invocation";
-      inv = invocations[id.slice][id.invocation];
+      record = invocations[id.slice][id.invocation];
       if (!locate(id, piece, position, count))
-        return $sformatf("invocation with strips %p, not dispatched", inv.strip_length);
+        return $sformatf("invocation with strips %p, not dispatched", record.strip_length);
       return $sformatf("invocation with strips %p, limit %0d, end kind %0d, strip %0d of the slice (%0d of %0d)%s",
-                       inv.strip_length, inv.limit, inv.end_kind, piece, position, count,
+                       record.strip_length, record.limit, record.end_kind, piece, position, count,
                        piece_spilled[id.slice].exists(piece) ? ", spilled" : "");
     endfunction
 

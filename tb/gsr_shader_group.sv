@@ -45,13 +45,13 @@ module gsr_shader_group
 
       // transfer of the offered beat
       if (valid && ready) begin
-        gsr_invocation inv;
+        gsr_invocation record;
         bit last_vertex;
         bit last_strip;
-        inv = model.invocations[SLICE][invocation];
-        last_vertex = inv.empty || vertex == inv.strip_length[strip] - 1;
-        last_strip = inv.empty || strip == inv.strip_length.size() - 1;
-        if (record_emit_cycles && !inv.empty) begin
+        record = model.invocations[SLICE][invocation];
+        last_vertex = record.empty || vertex == record.strip_length[strip] - 1;
+        last_strip = record.empty || strip == record.strip_length.size() - 1;
+        if (record_emit_cycles && !record.empty) begin
           vertex_id_t id;
           id.epoch = 8'(model.epoch);
           id.slice = 2'(SLICE);
@@ -61,7 +61,7 @@ module gsr_shader_group
           emit_cycle[64'(id)] = cycle;
         end
         model.on_emit(SLICE, invocation, strip == 0 && vertex == 0, last_vertex && last_strip);
-        if (inv.empty)
+        if (record.empty)
           trigger(TRIGGER_EMIT_EMPTY);
         else if (last_vertex && last_strip)
           trigger(TRIGGER_EMIT_END);
@@ -71,7 +71,7 @@ module gsr_shader_group
           trigger(TRIGGER_EMIT_FIRST);
         else if (vertex == 1)
           trigger(TRIGGER_EMIT_SECOND);
-        if (!inv.empty)
+        if (!record.empty)
           emit_beats[SLICE]++;
         if (last_vertex && last_strip) begin
           invocation++;
@@ -93,13 +93,13 @@ module gsr_shader_group
       // next offer, held until taken
       if (!valid || ready) begin
         if (invocation < model.invocations[SLICE].size() && pace_allows()) begin
-          gsr_invocation inv;
+          gsr_invocation record;
           vertex_id_t id;
           bit last_vertex;
           bit last_strip;
-          inv = model.invocations[SLICE][invocation];
+          record = model.invocations[SLICE][invocation];
           valid <= 1;
-          if (inv.empty) begin
+          if (record.empty) begin
             data <= {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
             cut <= 0;
             emit_end <= 1;
@@ -111,12 +111,12 @@ module gsr_shader_group
             id.invocation = 20'(invocation);
             id.strip = 12'(strip);
             id.vertex = 8'(vertex);
-            last_vertex = vertex == inv.strip_length[strip] - 1;
-            last_strip = strip == inv.strip_length.size() - 1;
+            last_vertex = vertex == record.strip_length[strip] - 1;
+            last_strip = strip == record.strip_length.size() - 1;
             data <= vertex_data(id);
-            cut <= last_vertex && (!last_strip || inv.end_kind == 1);
-            emit_end <= last_vertex && last_strip && inv.end_kind != 2;
-            empty <= last_vertex && last_strip && inv.end_kind == 2;
+            cut <= last_vertex && (!last_strip || record.end_kind == 1);
+            emit_end <= last_vertex && last_strip && record.end_kind != 2;
+            empty <= last_vertex && last_strip && record.end_kind == 2;
           end
         end
         else begin

@@ -725,7 +725,7 @@ module gsr_tests
     check_registers();
   endtask
 
-  // short_strip regions that fill and wrap, one slice without a region
+  // small regions that fill and wrap, one slice without a region
   task automatic run_spill_full();
     int lines[SLICES];
     int cycles;
