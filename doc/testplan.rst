@@ -84,9 +84,9 @@ whose first spill line appears must appear whole, in its region, in order.
      - A spill region word is taken only with no AXI transaction outstanding, no streamout copy pending, every
        dispatched invocation ended and every earlier beat at the rasterizer within four cycles.
    * - reset
-     - Every port valid and ready low at each edge while ``rst_n`` is low and in the first seven cycles after its
-       release; a command word offered from the release is taken in the eighth cycle; no beat of an invocation from
-       before the reset arrives after it.
+     - Every port valid and ready low at each edge while ``rst_n`` is low and, with ``test_mode`` low, in the first
+       seven cycles after its release; a command word offered from the release is then taken in the eighth cycle; no
+       beat of an invocation from before the reset arrives after it.
 
 Figures
 -------
@@ -159,7 +159,8 @@ Runs
      - From a random start state, reset alone in mid-traffic at each beat of AXI bursts (AW, both W beats, B, AR, both
        R beats, a stalled W), of emit strips (first, second, cut, end and empty beats) and of command words (order,
        slice setting, state token, a word waiting, a spill region word waiting for idle), at the minimum length of 8
-       cycles and longer; every restart offers its first command and emit beats from the release.
+       cycles and longer; every restart offers its first command and emit beats from the release. Last, traffic with
+       ``test_mode`` high, the reset synchronizer bypassed.
      - R5, R6, C3
    * - ``mixed +seed=5``
      - Random settings, emit rates, strip shapes, stalls and SLVERR responses.

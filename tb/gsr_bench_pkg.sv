@@ -348,5 +348,6 @@ package gsr_bench_pkg;
   longint unsigned release_cycle = 0;
   bit in_reset = 0;
   bit first_cmd_pending = 0;
+  bit bench_test_mode = 0;
 
 endpackage

@@ -108,7 +108,7 @@ module gsr_front_end
         word = cmd_queue.pop_front();
         if (first_cmd_pending) begin
           first_cmd_pending = 0;
-          if (cycle != release_cycle + PORT_ENABLE_CYCLES)
+          if (!bench_test_mode && cycle != release_cycle + PORT_ENABLE_CYCLES)
             bench_error($sformatf("first command word after reset taken %0d cycles after release, expected %0d",
                                   cycle - release_cycle + 1, PORT_ENABLE_CYCLES + 1));
         end

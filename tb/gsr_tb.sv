@@ -220,7 +220,7 @@ module gsr_tb;
   always @(negedge clk)
     cycle++;
 
-  assign test_mode = 1'b0;
+  assign test_mode = bench_test_mode;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
@@ -237,7 +237,7 @@ module gsr_tb;
   always @(posedge clk) begin
     if (ports_live && !rst_n && port_active())
       bench_error("a port valid or ready is high while rst_n is low");
-    if (ports_live && rst_n && cycle < release_cycle + PORT_ENABLE_CYCLES && port_active())
+    if (ports_live && rst_n && !bench_test_mode && cycle < release_cycle + PORT_ENABLE_CYCLES && port_active())
       bench_error($sformatf("a port valid or ready is high %0d cycles after reset release", cycle - release_cycle + 1));
   end
 

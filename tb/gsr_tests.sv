@@ -974,6 +974,19 @@ module gsr_tests
     drain("traffic after the last reset");
     model.check_so_memory();
     check_registers();
+
+    // reset controlled from rst_n with the synchronizer bypassed
+    quarter();
+    reset_assert();
+    bench_test_mode = 1;
+    reset_setup(TRIGGER_NONE);
+    reset_release(RESET_MIN_CYCLES);
+    feeding = 1;
+    wait_cycles(1000);
+    feeding = 0;
+    drain("traffic in test mode");
+    model.check_so_memory();
+    check_registers();
   endtask
 
   // random settings, rates and stalls
