@@ -218,7 +218,7 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
      - spill region setting, applied when the subsystem is idle
    * - 4
      - ``SPILL_SIZE``
-     - [57:56] slice, [15:0] size in 64-byte lines (0, or 8 to 65535)
+     - [57:56] slice, [15:0] size in 64-byte lines (0, or 16 to 65535)
      - spill region setting, applied when idle; 0 disables spilling for the slice
    * - 5
      - ``SO_BASE``
@@ -361,7 +361,8 @@ Slice n's spill region is a circular buffer of ``SPILL_SIZE`` lines from ``SPILL
 takes ceil(c / 2) lines from the region's write pointer, vertex 2k in the low half of line k and 2k+1 in the high half.
 The next spilled strip starts on a new line. A line is free again once the merger has taken its vertices from the
 readback buffer. The slice receives spill credit only while its region has a free line for each beat that credit
-covers; with ``SPILL_SIZE`` 0 a slice never spills and waits for ring space. Memory outside the regions and the
+covers; with ``SPILL_SIZE`` 0 a slice never spills and waits for ring space. A region holds at least 16 lines, so a
+strip of the maximum length always fits an empty region and can complete; a size from 1 to 15 is taken as 16. Memory outside the regions and the
 streamout buffer is never written.
 
 Requests that meet
