@@ -132,6 +132,7 @@ module gsr_axi_master (
   logic [255:0] r_data;
   logic         r_clk;
   logic [1:0]   error_count;
+  logic [1:0]   error_step;
 
   // burst selection
   assign write_limit = (writes_open == 8'hff);
@@ -337,7 +338,7 @@ module gsr_axi_master (
   assign rdat_data = r_data;
   assign rdat_last = r_last;
 
-  // error count and outstanding transactions
+  // error count, a cycle after the response, and outstanding transactions
   assign error_count = {1'b0, b_valid & (b_resp != 2'b00)} + {1'b0, r_valid & (r_resp != 2'b00)};
   assign writes_open_next = writes_open + {7'd0, start} - {7'd0, b_valid};
   assign reads_open_next = reads_open + {7'd0, rd_accept} - {7'd0, r_valid & r_last};
@@ -345,11 +346,13 @@ module gsr_axi_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_errors <= 32'd0;
+      error_step <= 2'd0;
       writes_open <= 8'd0;
       reads_open <= 8'd0;
       axi_idle <= 1'b1;
     end else begin
-      axi_errors <= axi_errors + {30'd0, error_count};
+      error_step <= error_count;
+      axi_errors <= axi_errors + {30'd0, error_step};
       writes_open <= writes_open_next;
       reads_open <= reads_open_next;
       axi_idle <= (writes_open_next == 8'd0) & (reads_open_next == 8'd0);

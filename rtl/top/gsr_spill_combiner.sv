@@ -484,7 +484,9 @@ module gsr_spill_combiner #(
 
   // read pointers and spill region addresses
   for (genvar n = 0; n < SLICES; n++) begin : g_send
-    logic read_here;
+    logic        read_here;
+    logic [33:0] addr_q;
+    logic [15:0] left_q;
 
     assign read_here = consume & (cand_slice == 2'(n));
 
@@ -505,9 +507,6 @@ module gsr_spill_combiner #(
       .scan_en      (scan_en),
       .gclk         (region_clk[n])
     );
-
-    logic [33:0] addr_q;
-    logic [15:0] left_q;
 
     always_ff @(posedge region_clk[n]) begin
       if (spill_update | update_delayed | region_wrap) begin
