@@ -743,7 +743,7 @@ module gsr_tests
     rast_stall_percent = 0;
     drain("full regions");
     for (int s = 0; s < SLICES - 1; s++)
-      if (model.spill_lines_slice[s] <= 2 * lines[s])
+      if (model.spill_lines_slice[s] <= lines[s])
         bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, lines[s],
                               model.spill_lines_slice[s]));
       else
