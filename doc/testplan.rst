@@ -35,7 +35,7 @@ Bench models
        state in reset. It can stall each ready, hold W for a given number of cycles, and answer SLVERR on every nth
        response.
    * - sensor
-     - The behavioural sensor model inside ``dut``; the bench sets ``thermal_sensor_pkg::temperature_code``.
+     - The behavioural sensor model inside ``dut``. The bench sets ``thermal_sensor_pkg::temperature_code``.
 
 Checks
 ------
@@ -53,26 +53,27 @@ whose first spill line appears must appear whole, in its region, in order.
    * - port
      - checked
    * - rasterizer
-     - Every beat against the next expected beat (all 256 bits and ``rast_last``); no beat without a credit; no beat
-       while ``rast_valid`` should be idle.
+     - Every beat is compared with the next expected beat, all 256 bits and ``rast_last``. No beat may use a credit
+       that the rasterizer has not returned.
    * - AXI writes, ID 0 to 3
-     - Only while the slice's region is enabled, only inside it, at its write pointer, on a line that has been read
-       back since its last write; two beats for two vertices of one strip (vertex 2k low, 2k+1 high), one beat only
-       for a strip's odd last vertex; each strip starts a new line; strips of a slice in order; full strobes.
+     - A spill line is written only while the slice's region is enabled, inside it and at its write pointer, and only
+       once its previous contents have been read back. A full line carries vertices 2k and 2k+1 of one strip, and a
+       one-beat burst only a strip's odd last vertex. Each strip starts a new line, the strips of a slice come in
+       order, and every strobe is set.
    * - AXI reads
-     - ID 0 to 3, two beats, one line, inside the region, at the region's read pointer, only after the B response of
-       the line's write.
+     - Each read fetches one line of its slice's region (ID 0 to 3, two beats) at the region's read pointer, after
+       the B response of the line's write.
    * - AXI writes, ID 4
-     - Each beat at base + 32 x offset for its vertex, only for vertices that have a copy (a fitting strip, or a
-       dropped strip up to the buffer's end), at most once; every copy of a fitting strip arrives; at the end of a
-       run the buffer holds the fitting vertices.
+     - Each beat lies at base + 32 x offset of its vertex, and only vertices of a fitting strip or of a dropped strip
+       up to the buffer's end are written, each at most once. Every vertex of a fitting strip arrives, and at the end
+       of a run the buffer holds them.
    * - AXI protocol
      - Size 32 bytes, INCR, one or two beats, never across a 64-byte line, ``wlast`` on the last beat, W in AW order,
        payload stable until ready, ``bready`` and ``rready`` high when a response is offered.
    * - status link
-     - ``REG`` and ``READING`` answers in command order; ``SO_STATUS`` offset and dropped count in API order;
-       readings equal the sensor's conversion of the set temperature and trim, with counts that never fall; no
-       ``READING`` word with reporting off; words stable until ``sts_ready``.
+     - ``REG`` and ``READING`` answers come in command order, and ``SO_STATUS`` words in API order with the expected
+       offset and dropped count. Readings equal the sensor's conversion of the set temperature and trim, their count
+       never falls, and no ``READING`` word comes unasked with reporting off. A word stays until ``sts_ready``.
    * - registers
      - Read when the subsystem is quiet: invocations, overlong strips, ring and spilled strips (their sum equals the
        slice's strips, and the spilled count matches the strips seen in its region), ``rast_beats``, ``so_dropped``,
@@ -84,8 +85,8 @@ whose first spill line appears must appear whole, in its region, in order.
      - A spill region word is taken only with no AXI transaction outstanding, no streamout copy pending, every
        dispatched invocation ended and every earlier beat at the rasterizer within four cycles.
    * - reset
-     - Every port valid and ready low at each edge while ``rst_n`` is low and, with ``test_mode`` low, in the first
-       seven cycles after its release; a command word offered from the release is then taken in the eighth cycle; no
+     - Every port valid and ready is low at each edge while ``rst_n`` is low and, with ``test_mode`` low, in the first
+       seven cycles after the release. A command word offered from the release is then taken in the eighth cycle. No
        beat of an invocation from before the reset arrives after it.
 
 Figures
@@ -93,8 +94,8 @@ Figures
 
 Rates are rasterizer beats per thousand cycles over a window of 8000 cycles (3000 in ``pattern``) after a warm-up.
 ``spilled_share_pct`` is the share of the window's beats whose strip was written to its spill region. The unspilled
-rate is measured with every spill region of size 0 and all four shader groups at full rate, so every ring stays full;
-the spilled rate with regions of 256 lines. With strip lengths spread evenly over 3 to 32 the 64-entry descriptor
+rate is measured with every spill region of size 0 and all four shader groups at full rate, so every ring stays full,
+and the spilled rate with regions of 256 lines. With strip lengths spread evenly over 3 to 32 the 64-entry descriptor
 queue holds few spilled strips beside a full ring, so the spilled phase draws half of its strips (a third with
 streamout on, which also carries the streamout copies on W) from 24 to 32 vertices, to bring the spilled share near
 30%. Each invocation of the workload goes to another slice than the one before.
@@ -118,17 +119,17 @@ Runs
    * - ``workload``
      - Sustained traffic, streamout off: rate with nothing spilled, then rate and share with about a quarter spilled.
        Its activity is the power workload.
-     - R2, R7, R8; unspilled and spilled figures
+     - R2, R7, R8, unspilled and spilled figures
    * - ``workload_so``
      - The same with streamout on into one large buffer, checked beat by beat and in memory.
      - R7, R8
    * - ``latency``
      - Uncontended latency on each slice.
-     - R3; ``latency_cycles``
+     - R3, ``latency_cycles``
    * - ``pattern``
      - Rings filled while the rasterizer holds its credits, then each slice written one beat in four while the merger
-       reads at full rate; strips of random length start at every bank phase.
-     - R2; unspilled figure
+       reads at full rate. Strips of random length start at every bank phase.
+     - R2, unspilled figure
    * - ``draws``
      - Eight draws sent back to back with different strip limits (1 to 32), streamout enables, buffers, offsets and
        raster enables, strips longer than the limit, emit protocol errors and unknown operations. Then a
@@ -142,24 +143,25 @@ Runs
    * - ``so_overflow``
      - A draw that overflows its buffer, a strip that fits exactly, a cut-through strip forwarded before its length is
        known that does not fit (provisional copies inside the buffer only, offset kept, drop counted), the overflow
-       state until ``DRAW_CTRL``, draws with streamout or raster off; memory, ``SO_STATUS`` and registers.
+       state until ``DRAW_CTRL``, and draws with streamout or raster off. Memory, ``SO_STATUS`` and registers are
+       checked.
      - R10, C4
    * - ``spill_full``
      - Regions of 8, 12 and 40 lines that fill and wrap, and one slice without a region.
      - spill credit at a full region
    * - ``status``
      - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported
-       readings queue; SLVERR responses counted in ``axi_errors``.
+       readings queue, and SLVERR responses counted in ``axi_errors``.
      - status order, no loss
    * - ``sensor``
      - Readings with trim, a temperature change, clamping, reporting on and off, a reading dropped at a full status
-       queue, no readings while disabled; then resets placed cycle by cycle across the crossing of one reading.
+       queue, no readings while disabled. Then resets are placed cycle by cycle across the crossing of one reading.
      - sensor, reset across the crossing
    * - ``reset +seed=3 +verilator+rand+reset+2``
      - From a random start state, reset alone in mid-traffic at each beat of AXI bursts (AW, both W beats, B, AR, both
        R beats, a stalled W), of emit strips (first, second, cut, end and empty beats) and of command words (order,
        slice setting, state token, a word waiting, a spill region word waiting for idle), at the minimum length of 8
-       cycles and longer; every restart offers its first command and emit beats from the release. Last, traffic with
+       cycles and longer. Every restart offers its first command and emit beats from the release. Last, traffic with
        ``test_mode`` high, the reset synchronizer bypassed.
      - R5, R6, C3
    * - ``mixed +seed=5``
