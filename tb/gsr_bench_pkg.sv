@@ -264,7 +264,6 @@ package gsr_bench_pkg;
   int axi_w_stall_percent = 0;
   int axi_ar_stall_percent = 0;
   int axi_w_hold_cycles = 0;
-  bit axi_w_hold = 0;
   int axi_error_every = 0;
   int axi_errors_injected = 0;
   int l2_outstanding = 0;
@@ -276,12 +275,10 @@ package gsr_bench_pkg;
 
   int sts_stall_percent = 0;
   bit sts_hold = 0;
-  bit cmd_hold = 0;
 
   // front end queues
   logic [63:0] cmd_queue[$];
   longint cmd_words = 0;
-  longint unsigned last_cmd_cycle = 0;
   typedef struct {
     int address;
     logic [31:0] value;
@@ -289,18 +286,15 @@ package gsr_bench_pkg;
   reg_value_t reg_values[$];
   int readings_seen = 0;
   int reading_words_since_reset = 0;
-  logic [11:0] last_reading = 0;
   int last_reading_count = 0;
   int last_reading_word_count = 0;
   bit reading_gap = 0;
   int sensor_expect[$];
   longint status_words = 0;
-  int status_checked = 0;
 
   // rasterizer side
   longint rast_total = 0;
   longint rast_spilled = 0;
-  longint unsigned last_rast_cycle = 0;
   int latency_worst[SLICES] = '{default: 0};
   int latency_beats = 0;
   bit stall_directed = 0;

@@ -30,7 +30,6 @@ module gsr_front_end
         known = 1;
     if (!known)
       bench_error($sformatf("%s gives reading %0d, expected one of %p", source, reading, sensor_expect));
-    last_reading = reading;
   endfunction
 
   function automatic void status_word(logic [63:0] word);
@@ -81,7 +80,6 @@ module gsr_front_end
               (int'(word[55:32]) != expected.dropped_after_draw && int'(word[55:32]) != expected.dropped_before_draw))
             bench_error($sformatf("SO_STATUS offset %0d dropped %0d, expected offset %0d dropped %0d", word[31:0],
                                   word[55:32], expected.offset, expected.dropped_after_draw));
-          status_checked++;
         end
       end
       default: bench_error($sformatf("status word %h of unknown kind", word));
@@ -133,7 +131,6 @@ module gsr_front_end
         endcase
         model.on_command(word);
         cmd_words++;
-        last_cmd_cycle = cycle;
       end
       if (spill_check_countdown > 0) begin
         spill_check_countdown--;
@@ -152,7 +149,7 @@ module gsr_front_end
 
       // next command word, held until taken
       if (!cmd_valid || cmd_ready) begin
-        if (cmd_queue.size() > 0 && !cmd_hold) begin
+        if (cmd_queue.size() > 0) begin
           cmd_valid <= 1;
           cmd_data <= cmd_queue[0];
         end

@@ -264,7 +264,7 @@ module gsr_l2_model
         w_hold_left = axi_w_hold_cycles;
         axi_w_hold_cycles = 0;
       end
-      wready <= w_hold_left == 0 && !axi_w_hold && !rand_percent(axi_w_stall_percent);
+      wready <= w_hold_left == 0 && !rand_percent(axi_w_stall_percent);
 
       // responses
       if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin

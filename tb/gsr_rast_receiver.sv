@@ -55,7 +55,6 @@ module gsr_rast_receiver
         rast_total++;
         if (spilled)
           rast_spilled++;
-        last_rast_cycle = cycle;
         known = vertex_decode(rast_data, id);
         if (known && record_emit_cycles && emit_cycle.exists(64'(id))) begin
           int latency;

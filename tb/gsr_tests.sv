@@ -12,7 +12,6 @@ module gsr_tests
   int watchdog_cycles = 3000;
   int drain_limit = 20000;
   bit feeding = 0;
-  int feed_count = 0;
   int last_slice = 0;
   longint unsigned last_progress_cycle = 0;
   longint progress_mark = 0;
@@ -91,10 +90,8 @@ module gsr_tests
   int feed_backlog = 6000;
 
   always @(posedge clk)
-    if (feeding && rst_n && cmd_queue.size() < 24 && model.rast_expect.size() < feed_backlog) begin
+    if (feeding && rst_n && cmd_queue.size() < 24 && model.rast_expect.size() < feed_backlog)
       traffic_tokens(8);
-      feed_count += 8;
-    end
 
   function automatic void set_shape(int min_length, int max_length, int max_strips, int empty_percent,
                                     int error_percent, int max_count);
@@ -932,7 +929,6 @@ module gsr_tests
     streamout_setup(1, SO_BUFFER, SO_LARGE, 0);
     send(cmd_slice_limit(rand_range(0, 3), rand_range(8, 32)));
     rast_hold = kind inside {TRIGGER_AW_SPILL, TRIGGER_W_SPILL_FIRST, TRIGGER_AR, TRIGGER_R_FIRST, TRIGGER_R_LAST};
-    axi_w_hold = 0;
     traffic_tokens(8);
     if (kind == TRIGGER_SPILL_WAITING)
       send(cmd_spill_size(rand_range(0, 3), 48));
