@@ -34,7 +34,7 @@ views-slice: $(SLICE_VIEWS)/gsr_slice.lef
 TOP_PLACE_LIBS := $(TOP_LIBS) $(SLICE_VIEWS)/gsr_slice_ss.lib
 TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef
 TOP_SCAN_CHAINS := 8 9 10 11
-TOP_PLACE_DENSITY ?= 0.60
+TOP_PLACE_DENSITY ?= 0.85
 
 top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLACE_LEFS)" DONT_USE="$(DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
@@ -55,7 +55,7 @@ $(eval $(call top_stage,2_floorplan,top_floorplan top_pins top_pdn,$(TOP_DIR)/1_
 $(eval $(call top_stage,3_scan,scan_swap,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,top_scan_stitch,$(TOP_DIR)/4_global_place.odb))
-$(eval $(call top_stage,6_place,place report write_netlist,$(TOP_DIR)/5_stitch.odb))
+$(eval $(call top_stage,6_place,top_place report write_netlist,$(TOP_DIR)/5_stitch.odb))
 
 $(TOP_DIR)/6_place.def $(TOP_DIR)/6_place.v: $(TOP_DIR)/6_place.odb
 
@@ -76,3 +76,13 @@ doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png: $(TOP_DIR)/6_plac
 
 .PHONY: images
 images: doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png
+
+# trial global route of the placed top, for congestion
+$(TOP_DIR)/route_trial.log: $(TOP_DIR)/6_place.odb flow/top_route_trial.tcl
+	$(top_layout_env) DB_IN=$< REPORTS=$(TOP_DIR)/reports $(LAYOUT) flow/top_route_trial.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep -A12 "Final congestion report" $@.new | tail -11
+	grep "trial route timing" $@.new
+	mv $@.new $@
+
+.PHONY: route-trial-top
+route-trial-top: $(TOP_DIR)/route_trial.log

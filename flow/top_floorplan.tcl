@@ -37,11 +37,13 @@ set sensor_x_grid 0.432
 set sensor_y_grid 2.160
 
 # outline from the slice abstract: two rows of two slices around the spine, a plain channel between the two
-# slices of a row, and an edge strip for the ports' buffers and the end of the rows
+# slices of a row, and an edge strip beyond the slices. The spine is 84 um rather than the planned 60: the
+# top's logic is three times its estimate, and a trial global route of the placed top overflowed 56,000
+# gcell edges at 60 um and 8,000 at 72 um, against none at 84 um.
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
-set spine_plan 60.0
+set spine_plan 84.0
 set channel_plan 10.0
 set channel_limit 12.0
 set edge 4.32
@@ -142,23 +144,24 @@ set ram_channel 12.96
 set queue_height [um [[[lindex $queues 0] getMaster] getHeight]]
 set ram_height [um [[[lindex $rams 0] getMaster] getHeight]]
 set x [expr {$sensor_x + $sensor_width + $sensor_halo + $pair_gap}]
-set x [place_pair $queues $x [snap [expr {$spine_low + ($spine - $queue_height) / 4.0}] $sensor_y_grid] $queue_channel]
 set ram_y [snap [expr {$centre_y - $ram_height / 2.0}] $sensor_y_grid]
 set readback [lmap name {u_readback.u_readback_ram_low.u_macro u_readback.u_readback_ram_high.u_macro} { instance $name }]
 set combiner [lmap name {u_combiner.u_combiner_ram0.u_macro u_combiner.u_combiner_ram1.u_macro} { instance $name }]
+set x [place_pair $combiner $x $ram_y $ram_channel]
 set x [place_pair $readback [expr {$x + $pair_gap}] $ram_y $ram_channel]
-set x [place_pair $combiner [expr {$x + $pair_gap}] $ram_y $ram_channel]
+set x [place_pair $queues [expr {$x + $pair_gap}] [snap [expr {$centre_y - $queue_height / 2.0}] $sensor_y_grid] $queue_channel]
 if {$x > $width - 1.0} {
   utl::error FLW 53 [format "the top SRAMs end at x %.2f, past the die" $x]
 }
 fail_on_illegal_macros
 
-# cells of the top lie only in the spine and the channels, none in the edge strips beyond the slices
-set north_edge [dbu [expr {$north_y + $slice_height}]]
-set south_edge [dbu $south_y]
+# cells of the top lie only in the spine: the channels between the slices stay plain, and the edge
+# strips beyond the slices carry no rows
+set spine_bottom [dbu $spine_low]
+set spine_top [dbu $spine_high]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $north_edge || [$box yMax] <= $south_edge} {
+  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
     odb::dbRow_destroy $row
   }
 }

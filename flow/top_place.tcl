@@ -1,0 +1,10 @@
+# placement of the top: the slices' ports and the edge ports pull the top's units apart, so setup is
+# repaired here already, ahead of the clock tree
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
