@@ -147,7 +147,8 @@ Runs
        checked.
      - R10, C4
    * - ``spill_full``
-     - Regions of 8, 12 and 40 lines that fill and wrap, and one slice without a region.
+     - Regions of 16 and 40 lines that fill and wrap, one asked for 8 lines and taken as 16, and one slice without a
+       region.
      - spill credit at a full region
    * - ``status``
      - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported

@@ -201,6 +201,8 @@ package gsr_ref_model_pkg;
         OP_SPILL_SIZE: begin
           region_setting(s);
           spill_size[s] = int'(word[15:0]);
+          if (spill_size[s] > 0 && spill_size[s] < 16)
+            spill_size[s] = 16;
         end
         OP_SO_BASE: begin
           so_base = {24'd0, word[39:5], 5'd0};

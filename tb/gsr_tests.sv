@@ -722,13 +722,13 @@ module gsr_tests
     check_registers();
   endtask
 
-  // small regions that fill and wrap, one slice without a region
+  // small regions that fill and wrap, one asked for 8 lines and given 16, one slice without a region
   task automatic run_spill_full();
     int lines[SLICES];
     int cycles;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 6000;
-    lines = '{8, 12, 40, 0};
+    lines = '{8, 16, 40, 0};
     start_run();
     spill_regions(lines);
     set_shape(3, 32, 3, 5, 0, 2);
@@ -740,11 +740,11 @@ module gsr_tests
     rast_stall_percent = 0;
     drain("full regions");
     for (int s = 0; s < SLICES - 1; s++)
-      if (model.spill_lines_slice[s] <= lines[s])
-        bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, lines[s],
+      if (model.spill_lines_slice[s] <= model.spill_size[s])
+        bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, model.spill_size[s],
                               model.spill_lines_slice[s]));
       else
-        bench_note($sformatf("region of slice %0d (%0d lines) took %0d line writes", s, lines[s],
+        bench_note($sformatf("region of slice %0d (%0d lines) took %0d line writes", s, model.spill_size[s],
                              model.spill_lines_slice[s]));
     check_registers();
   endtask
