@@ -84,7 +84,6 @@ module gsr_slice #(
   logic [1:0]   window_spill;
   logic [1:0]   window_closed;
   logic [1:0]   window_cut;
-  logic [1:0]   window_skipped;
   logic [1:0]   window_readable;
   logic [1:0]   window_one_left;
   logic         descriptor_room;
@@ -207,7 +206,6 @@ module gsr_slice #(
     .open_spill      (open_spill),
     .open_start      (open_start),
     .open_count      (open_count),
-    .skip_request    (skip_request),
     .read_fire       (read_fire),
     .read_next       (read_next),
     .retire          (retire),
@@ -215,7 +213,6 @@ module gsr_slice #(
     .head_spill      (window_spill),
     .head_closed     (window_closed),
     .head_cut        (window_cut),
-    .head_skipped    (window_skipped),
     .head_readable   (window_readable),
     .head_one_left   (window_one_left),
     .descriptor_room (descriptor_room),
@@ -232,8 +229,7 @@ module gsr_slice #(
     .head_valid    (window_valid),
     .head_spill    (window_spill),
     .head_closed   (window_closed),
-    .head_cut      (window_cut),
-    .head_skipped  (window_skipped),
+    .head_cut      (window_cut[0]),
     .head_readable (window_readable),
     .head_one_left (window_one_left),
     .read_fire     (read_fire),

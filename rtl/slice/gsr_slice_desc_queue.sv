@@ -11,7 +11,6 @@ module gsr_slice_desc_queue (
   input  logic       open_spill,
   input  logic [9:0] open_start,
   input  logic [5:0] open_count,
-  input  logic       skip_request,
   input  logic       read_fire,
   input  logic       read_next,
   input  logic       retire,
@@ -19,7 +18,6 @@ module gsr_slice_desc_queue (
   output logic [1:0] head_spill,
   output logic [1:0] head_closed,
   output logic [1:0] head_cut,
-  output logic [1:0] head_skipped,
   output logic [1:0] head_readable,
   output logic [1:0] head_one_left,
   output logic       descriptor_room,
@@ -31,14 +29,12 @@ module gsr_slice_desc_queue (
   logic [2:0]  window_spill;
   logic [2:0]  window_closed;
   logic [2:0]  window_cut;
-  logic [1:0]  window_skipped;
   logic [5:0]  window_avail [3];
 
   logic [3:0]  updated_valid;
   logic [3:0]  updated_spill;
   logic [3:0]  updated_closed;
   logic [3:0]  updated_cut;
-  logic [3:0]  updated_skipped;
   logic [5:0]  updated_avail [4];
   logic [2:0]  open_slot;
   logic [2:0]  grow_slot;
@@ -73,8 +69,6 @@ module gsr_slice_desc_queue (
   logic        read_issue;
   logic        existing_close;
   logic        existing_write;
-  logic        skip_head;
-  logic        skip_next;
   logic        load;
   logic        load_spill;
   logic        load_closed;
@@ -156,10 +150,6 @@ module gsr_slice_desc_queue (
   assign existing_close = strip_close & ~strip_start;
   assign existing_write = ring_write & ~strip_start;
 
-  // a skip belongs to the first strip not yet finished
-  assign skip_head = skip_request & window_valid[0] & window_spill[0];
-  assign skip_next = skip_request & ~window_spill[0] & window_closed[0] & (window_avail[0] == 6'd0) & window_valid[1] & window_spill[1];
-
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       open_slot[slot] = window_valid[slot] & ~window_closed[slot];
@@ -177,10 +167,6 @@ module gsr_slice_desc_queue (
         updated_avail[slot] = window_avail[slot] - 6'd1;
       end
     end
-    updated_skipped[0] = window_skipped[0] | skip_head;
-    updated_skipped[1] = window_skipped[1] | skip_next;
-    updated_skipped[2] = 1'b0;
-    updated_skipped[3] = 1'b0;
     updated_valid[3] = 1'b0;
     updated_spill[3] = 1'b0;
     updated_closed[3] = 1'b0;
@@ -192,7 +178,6 @@ module gsr_slice_desc_queue (
       updated_closed[window_count] = load_closed;
       updated_cut[window_count] = load_cut;
       updated_avail[window_count] = load_avail;
-      updated_skipped[window_count] = 1'b0;
     end
   end
 
@@ -202,7 +187,6 @@ module gsr_slice_desc_queue (
       window_spill <= '0;
       window_closed <= '0;
       window_cut <= '0;
-      window_skipped <= '0;
       for (int slot = 0; slot < 3; slot++) begin
         window_avail[slot] <= '0;
       end
@@ -213,9 +197,6 @@ module gsr_slice_desc_queue (
         window_closed[slot] <= retire ? updated_closed[slot + 1] : updated_closed[slot];
         window_cut[slot] <= retire ? updated_cut[slot + 1] : updated_cut[slot];
         window_avail[slot] <= retire ? updated_avail[slot + 1] : updated_avail[slot];
-      end
-      for (int slot = 0; slot < 2; slot++) begin
-        window_skipped[slot] <= retire ? updated_skipped[slot + 1] : updated_skipped[slot];
       end
     end
   end
@@ -299,7 +280,6 @@ module gsr_slice_desc_queue (
       head_spill[slot] = window_spill[slot];
       head_closed[slot] = window_closed[slot];
       head_cut[slot] = window_cut[slot];
-      head_skipped[slot] = window_skipped[slot];
       head_readable[slot] = (window_avail[slot] != 6'd0);
       head_one_left[slot] = (window_avail[slot] == 6'd1);
     end

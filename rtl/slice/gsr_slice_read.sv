@@ -8,8 +8,7 @@ module gsr_slice_read (
   input  logic [1:0]  head_valid,
   input  logic [1:0]  head_spill,
   input  logic [1:0]  head_closed,
-  input  logic [1:0]  head_cut,
-  input  logic [1:0]  head_skipped,
+  input  logic        head_cut,
   input  logic [1:0]  head_readable,
   input  logic [1:0]  head_one_left,
   output logic        read_fire,
@@ -19,13 +18,17 @@ module gsr_slice_read (
   output logic [9:0]  read_address
 );
 
-  // invocations granted and not finished, and one grant that arrived before the current one ended
-  logic [11:0] grant_left;
-  logic        pending_valid;
-  logic [11:0] pending_count;
+  // invocations granted and finished, counted modulo 8192; at most 4095 plus one queue of strips are open
+  logic [12:0] granted_total;
+  logic [12:0] finished_total;
+  logic [12:0] finished_plus_one;
+
+  // skips taken by the merger and not yet matched to a spilled head strip
+  logic [5:0]  skip_count;
+  logic        skip_available;
 
   logic        left_nonzero;
-  logic        left_one;
+  logic        left_two;
   logic        count_one;
   logic        granted_one;
   logic        granted_two;
@@ -36,22 +39,19 @@ module gsr_slice_read (
   logic        target_readable;
   logic        target_granted;
   logic        finish;
-  logic [11:0] active_count;
-  logic        active_one;
-  logic        queued_valid;
-  logic [11:0] queued_count;
 
-  assign left_nonzero = (grant_left != 12'd0);
-  assign left_one = (grant_left == 12'd1);
+  assign left_nonzero = (granted_total != finished_total);
+  assign left_two = left_nonzero & (granted_total != finished_plus_one);
   assign count_one = (grant_count == 12'd1);
 
   // at least one or two invocations under the grant, counting a grant that arrives now
   assign granted_one = left_nonzero | grant_request;
-  assign granted_two = (left_nonzero & ~left_one) | pending_valid | (left_nonzero & grant_request) | (grant_request & ~count_one);
+  assign granted_two = left_two | (left_nonzero & grant_request) | (grant_request & ~count_one);
 
-  // a finished head is passed over in the same cycle
-  assign head_done = head_valid[0] & head_closed[0] & granted_one & (head_spill[0] ? (skip_request | head_skipped[0]) : ~head_readable[0]);
-  assign next_granted = head_cut[0] ? granted_one : granted_two;
+  // a finished head is passed over in the same cycle; skips apply to spilled strips in order
+  assign skip_available = skip_request | (skip_count != 6'd0);
+  assign head_done = head_valid[0] & head_closed[0] & granted_one & (head_spill[0] ? skip_available : ~head_readable[0]);
+  assign next_granted = head_cut ? granted_one : granted_two;
 
   assign read_next = head_done;
   assign target_valid = head_done ? head_valid[1] : head_valid[0];
@@ -62,7 +62,7 @@ module gsr_slice_read (
 
   assign read_fire = read_request & target_valid & ~target_spill & target_readable & target_granted;
   assign retire = head_done | (read_fire & ~head_done & read_last);
-  assign finish = retire & ~head_cut[0];
+  assign finish = retire & ~head_cut;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,29 +72,29 @@ module gsr_slice_read (
     end
   end
 
-  // grant bookkeeping
-  assign active_count = left_nonzero ? grant_left : grant_count;
-  assign active_one = left_nonzero ? left_one : count_one;
-  assign queued_valid = left_nonzero & (pending_valid | grant_request);
-  assign queued_count = pending_valid ? pending_count : grant_count;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_left <= '0;
-      pending_valid <= 1'b0;
-      pending_count <= '0;
+      skip_count <= '0;
+    end else if (skip_request & ~(head_done & head_spill[0])) begin
+      skip_count <= skip_count + 6'd1;
+    end else if (~skip_request & head_done & head_spill[0]) begin
+      skip_count <= skip_count - 6'd1;
+    end
+  end
+
+  // grant bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_total <= '0;
+      finished_total <= '0;
+      finished_plus_one <= 13'd1;
     end else begin
-      if (finish & active_one) begin
-        grant_left <= queued_valid ? queued_count : 12'd0;
-        pending_valid <= 1'b0;
-      end else if (finish) begin
-        grant_left <= active_count - 12'd1;
-        pending_valid <= queued_valid;
-        pending_count <= queued_count;
-      end else begin
-        grant_left <= left_nonzero ? grant_left : (grant_request ? grant_count : 12'd0);
-        pending_valid <= queued_valid;
-        pending_count <= queued_count;
+      if (grant_request) begin
+        granted_total <= granted_total + {1'b0, grant_count};
+      end
+      if (finish) begin
+        finished_total <= finished_plus_one;
+        finished_plus_one <= finished_plus_one + 13'd1;
       end
     end
   end

@@ -103,6 +103,7 @@ module tb_gsr_slice;
   int          credit_start;
   int          skip_delay_max;
   int          grant_early;     // grant the next token while one is still open
+  int          grant_start;
   bit          check_timing;
   bit          check_ready;
   int          cfg_delay_max;
@@ -414,7 +415,7 @@ module tb_gsr_slice;
     int previous;
     merger_advance();
     grant = 1'b0;
-    if (token_next < token_count.size()) begin
+    if ((token_next < token_count.size()) & (cycle >= grant_start)) begin
       previous = (token_next == 0) ? 0 : token_count[token_next - 1];
       if (grant_early == 1) begin
         grant = (finished >= granted - previous) & (cycle > last_grant_cycle + 1);
@@ -665,7 +666,8 @@ module tb_gsr_slice;
       fail($sformatf("%s: invocation counter %0d, expected %0d", name, value, invocations));
     end
     if (~stat_idle) begin
-      fail($sformatf("%s: slice not idle at the end", name));
+      fail($sformatf("%s: slice not idle at the end (input %0d, strip open %0d, queue empty %0d, ring empty %0d)", name,
+        dut.input_drained, dut.strip_open, dut.queue_empty, dut.ring_empty));
     end
   endtask
 
@@ -681,6 +683,7 @@ module tb_gsr_slice;
     credit_start = 0;
     skip_delay_max = 4;
     grant_early = 1;
+    grant_start = 0;
     check_timing = 1'b0;
     check_ready = 1'b0;
     cfg_delay_max = 0;
@@ -713,6 +716,7 @@ module tb_gsr_slice;
     emit_mode = mode;
     emit_hold_until = cycle + 20;
     allow_start = cycle + 600;
+    grant_start = allow_start;
     for (int token = 0; token < 16; token++) begin
       add_token(32, 1'b0, 4, 2, length_min, length_max, 0);
     end
@@ -724,17 +728,76 @@ module tb_gsr_slice;
     default_settings();
     reset_slice(8);
     clear_progress();
-    credit_percent = 60;
-    credit_start = 0;
+    credit_percent = 10;
+    credit_start = cycle + 1300;
     emit_hold_until = cycle + 20;
-    allow_start = cycle + 1500;
+    allow_start = cycle + 2500;
     for (int token = 0; token < 40; token++) begin
-      add_token(32, 1'b0, 3, 3, 4, 32, 5);
+      add_token(32, 1'b0, 3, 3, 24, 32, 5);
     end
-    run_until_done("spill", 60000);
+    run_until_done("spill", 80000);
     if (spill_beats == 0) begin
       fail("spill: nothing was spilled");
     end
+  endtask
+
+  task automatic add_count(int count);
+    cfg_kind_list.push_back(0);
+    cfg_data_list.push_back(count);
+    token_count.push_back(count);
+  endtask
+
+  // runs of empty invocations ahead of spilled strips, taken when the grant arrives late
+  task automatic empty_run_test();
+    clear_reference();
+    default_settings();
+    reset_slice(8);
+    clear_progress();
+    credit_percent = 80;
+    skip_delay_max = 0;
+    emit_hold_until = cycle + 20;
+    allow_start = cycle + 2500;
+    grant_start = allow_start;
+    for (int token = 0; token < 34; token++) begin
+      add_count(1);
+      add_invocation(current_limit, 1, 32, 32, 0);
+    end
+    for (int group = 0; group < 6; group++) begin
+      add_count(group + 1);
+      for (int index = 0; index < group; index++) begin
+        add_invocation(current_limit, 1, 1, 1, 100);
+      end
+      add_invocation(current_limit, 1, 1, 3, 0);
+    end
+    run_until_done("empty runs", 20000);
+    if (spill_beats == 0) begin
+      fail("empty runs: nothing was spilled");
+    end
+  endtask
+
+  // 64 strips fill the descriptor queue and hold the emit port until reads start
+  task automatic full_queue_test();
+    int started;
+    clear_reference();
+    default_settings();
+    reset_slice(8);
+    clear_progress();
+    credit_percent = 0;
+    emit_hold_until = cycle + 20;
+    allow_start = cycle + 800;
+    grant_start = allow_start;
+    for (int token = 0; token < 20; token++) begin
+      add_token(32, 1'b0, 5, 1, 1, 1, 0);
+    end
+    running = 1'b1;
+    while (cycle < allow_start + 1) begin
+      @(negedge clk);
+    end
+    started = desc_start_next;
+    if (started != 64) begin
+      fail($sformatf("full queue: %0d strips taken before any was read, expected 64", started));
+    end
+    run_until_done("full queue", 20000);
   endtask
 
   task automatic config_test();
@@ -840,6 +903,8 @@ module tb_gsr_slice;
     backlog_test("one in four", 1, 1, 9);
     backlog_test("one in four long", 1, 2, 32);
     spill_test();
+    empty_run_test();
+    full_queue_test();
     config_test();
     reset_test();
     for (int index = 0; index < runs; index++) begin
