@@ -36,6 +36,9 @@ module gsr_slice #(
   output logic         stat_idle
 );
 
+  // last stage of the reset distribution, inside the slice
+  logic         rst_n_stage;
+
   // merger and combiner inputs
   logic         grant_request;
   logic [11:0]  grant_count;
@@ -103,7 +106,11 @@ module gsr_slice #(
   assign scan_out = 2'b00;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_n_stage <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_stage) begin
       grant_request <= 1'b0;
       grant_count <= '0;
       read_request <= 1'b0;
@@ -120,7 +127,7 @@ module gsr_slice #(
 
   gsr_slice_input u_input (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_stage),
     .scan_en    (scan_en),
     .emit_valid (emit_valid),
     .emit_data  (emit_data),
@@ -139,7 +146,7 @@ module gsr_slice #(
 
   gsr_slice_config u_config (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_stage),
     .cfg_valid        (cfg_valid),
     .cfg_kind         (cfg_kind),
     .cfg_data         (cfg_data),
@@ -153,7 +160,7 @@ module gsr_slice #(
 
   gsr_slice_write u_write (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_stage),
     .head_valid        (head_valid),
     .head_cut          (head_cut),
     .head_end          (head_end),
@@ -195,7 +202,7 @@ module gsr_slice #(
 
   gsr_slice_desc_queue u_desc_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_stage),
     .strip_start     (strip_start),
     .start_spill     (start_spill),
     .strip_close     (strip_close),
@@ -221,7 +228,7 @@ module gsr_slice #(
 
   gsr_slice_read u_read (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_stage),
     .read_request  (read_request),
     .skip_request  (skip_request),
     .grant_request (grant_request),
@@ -243,7 +250,7 @@ module gsr_slice #(
     .RING_BANKS (RING_BANKS)
   ) u_ring (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_stage),
     .scan_en       (scan_en),
     .write_valid   (ring_write),
     .write_address (write_address),
@@ -256,7 +263,7 @@ module gsr_slice #(
 
   gsr_slice_output u_output (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_stage),
     .scan_en        (scan_en),
     .read_fire      (read_fire),
     .read_last      (read_last),
@@ -273,7 +280,7 @@ module gsr_slice #(
 
   gsr_slice_stats u_stats (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_stage),
     .event_ring_strip  (event_ring_strip),
     .event_spill_strip (event_spill_strip),
     .event_overlong    (event_overlong),
@@ -284,7 +291,7 @@ module gsr_slice #(
 
   // idle for spill region settings
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_stage) begin
       stat_idle <= 1'b0;
     end else begin
       stat_idle <= input_drained & ~strip_open & queue_empty & ring_empty & ~hold_valid & ~ring_beat_next & ~read_fire;
