@@ -63,7 +63,7 @@ $(TOP_DIR)/6_place.def $(TOP_DIR)/6_place.v: $(TOP_DIR)/6_place.odb
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/6_place.odb
 
-early-top-placed: $(TOP_DIR)/6_place.def
+early-top-placed: $(TOP_DIR)/6_place.def check-power-top
 	signoff run signoff/gsr_top.toml --early $< --out build/signoff/gsr_top.early -j $(THREADS)
 
 # layout pictures for the documents
@@ -86,3 +86,13 @@ $(TOP_DIR)/route_trial.log: $(TOP_DIR)/6_place.odb flow/top_route_trial.tcl
 
 .PHONY: route-trial-top
 route-trial-top: $(TOP_DIR)/route_trial.log
+
+# the bump source points in the sign-off configuration must be those of the grid
+.PHONY: check-power-top
+check-power-top: $(TOP_DIR)/2_floorplan.odb
+	@cmp -s $(TOP_DIR)/reports/power_sources.toml signoff/gsr_top_power.toml || \
+	  { echo "signoff/gsr_top_power.toml differs from the grid: copy $(TOP_DIR)/reports/power_sources.toml there"; exit 1; }
+	@echo "sign-off source points match the grid"
+
+# the top's sign-off configuration names the slice views
+early-top: $(SLICE_VIEWS)/gsr_slice.lef

@@ -143,6 +143,7 @@ foreach bump $bumps {
 }
 close $table
 set toml [open $reports/power_sources.toml w]
+puts $toml "# source points on the M9 straps under each bump, written by flow/top_pdn.tcl"
 puts $toml "\[power\]"
 dict for {net points} $sources {
   puts $toml "sources.$net = \[[join $points {, }]\]"

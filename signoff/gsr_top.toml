@@ -1,8 +1,9 @@
-include = "signoff/gsr_top.limits.toml"
+include = ["signoff/gsr_top.limits.toml", "signoff/gsr_top_power.toml"]
 design = "designs/gsr_top.json"
 
 [files]
 synth = "build/flow/gsr_top/1_synth.v"
+def = "build/flow/gsr_top/6_place.def"
 
 [[mode]]
 name = "func"
@@ -12,8 +13,11 @@ sdc = ["constraints/gsr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gsr_top_shift.sdc"]
 
+# the slice's abstract and timing views, written from its placed database
 [[macro]]
 name = "gsr_slice"
+lef = "build/flow/gsr_top/views/gsr_slice.lef"
+lib = { slow = "build/flow/gsr_top/views/gsr_slice_ss.lib", typical = "build/flow/gsr_top/views/gsr_slice_tt.lib", fast = "build/flow/gsr_top/views/gsr_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
