@@ -136,3 +136,12 @@ early-top: $(TOP_DIR)/1_synth.v
 .PHONY: ci-flow
 ci-flow: place-slice eq-slice check-slice early-slice early-top
 include flow/top.mk
+
+# the test command that CI runs: bench, design and lock checks of both levels, then the flow
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-bench
+ci-bench:
+	signoff run signoff/gsr_slice.toml --only lock,design,bench --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/gsr_top.toml --only lock,design,bench --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
+
+ci: ci-bench ci-flow

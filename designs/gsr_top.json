@@ -53,14 +53,39 @@
   },
   "bench": {
     "top": "gsr_tb",
-    "files": [],
+    "files": [
+      "tb/gsr_bench_pkg.sv",
+      "tb/gsr_ref_model.sv",
+      "tb/gsr_l2_model.sv",
+      "tb/gsr_shader_group.sv",
+      "tb/gsr_front_end.sv",
+      "tb/gsr_rast_receiver.sv",
+      "tb/gsr_tests.sv",
+      "tb/gsr_tb.sv"
+    ],
     "inc": [],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_so",
+      "+test=latency",
+      "+test=pattern",
+      "+test=draws",
+      "+test=stalls",
+      "+test=so_overflow",
+      "+test=spill_full",
+      "+test=status",
+      "+test=sensor",
+      "+test=reset +seed=3 +verilator+rand+reset+2",
+      "+test=mixed +seed=5"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/gsr_ref_model.sv",
   "macros": [
     "gsr_slice",
+    "fakeram_256x128",
+    "fakeram7_64x28",
     "fakeram7_64x256",
     "fakeregfile_128x64",
     "thermal_sensor"

@@ -21,6 +21,19 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# macros of the rest of the top, which the top-level bench simulates around the slice
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "thermal_sensor"
+model = ["models/thermal_sensor_pkg.sv", "models/thermal_sensor.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
