@@ -96,3 +96,12 @@ check-power-top: $(TOP_DIR)/2_floorplan.odb
 
 # the top's sign-off configuration names the slice views
 early-top: $(SLICE_VIEWS)/gsr_slice.lef
+
+# the placed top against its floorplan and scan targets
+$(TOP_DIR)/check_placed.log: $(TOP_DIR)/6_place.odb flow/top_check_placed.tcl
+	DB_IN=$< $(LAYOUT) flow/top_check_placed.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep -v "^read " $@
+
+.PHONY: check-top
+check-top: $(TOP_DIR)/check_placed.log
