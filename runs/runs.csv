@@ -4,3 +4,11 @@ slice_first_synthesis_rb2,gsr_slice,synthesis,,,,,,11987,slice_first_synthesis.r
 top_first_synthesis,gsr_top,synthesis,,,,,,14849,slice_first_synthesis.rst
 slice_first_placement,gsr_slice,placement,37.0,0.0,-7.7,,,12562,slice_first_placement.rst
 slice_first_placement_rb2,gsr_slice,placement,56.3,0.0,-8.0,,,12558,slice_first_synthesis.rst
+top_first_placement,gsr_top,placement,-619.1,-100823.6,-9.0,,,109047,top_first_placement.rst
+top_spine60_e85,gsr_top,placement,-242.8,-8747.0,3.4,128032,,,top_first_placement.rst
+top_spine60_s60,gsr_top,placement,-183.6,-5904.4,-5.2,101314,,,top_first_placement.rst
+top_spine84_s84,gsr_top,placement,-54.1,-301.7,1.0,8620,,,top_first_placement.rst
+top_spine60_t60,gsr_top,placement,-163.9,-4185.6,-7.7,55934,,,top_first_placement.rst
+top_spine72_t72,gsr_top,placement,-11.5,-37.9,1.9,8173,,,top_first_placement.rst
+top_spine84_t84,gsr_top,placement,-58.0,-346.3,8.9,2,,,top_first_placement.rst
+top_placement,gsr_top,placement,-39.2,-90.2,7.6,2,,108578,top_first_placement.rst
