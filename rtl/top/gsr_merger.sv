@@ -76,6 +76,8 @@ module gsr_merger
   logic [23:0] count;
   logic [3:0]  cut;
   logic        credit_return;
+  logic [3:0]  short_recent;
+  logic [4:0]  short_timer [4];
 
   logic [3:0]  record_present;
   logic [3:0]  record_closed;
@@ -98,7 +100,8 @@ module gsr_merger
   logic        issuer_idle;
 
   logic        drop;
-  logic        speculative_done;
+  logic        tracked_done;
+  logic        surprise;
   logic        credit_release;
   logic        slot_release;
   logic        report_done;
@@ -116,6 +119,27 @@ module gsr_merger
       close <= desc_close;
       credit_return <= rast_credit;
     end
+  end
+
+  // slices that closed strips of one or two beats lately
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        short_timer[n] <= 5'd0;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (close[n] && (count[n * 6 +: 6] != 6'd0) && (count[n * 6 +: 6] < 6'd3)) begin
+          short_timer[n] <= 5'd31;
+        end else if (short_timer[n] != 5'd0) begin
+          short_timer[n] <= short_timer[n] - 5'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_short
+    assign short_recent[n] = short_timer[n] != 5'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -195,8 +219,10 @@ module gsr_merger
     .rb_busy          (rb_busy),
     .credit_return    (credit_return),
     .so_free          (so_free),
+    .short_recent     (short_recent),
     .drop             (drop),
-    .speculative_done (speculative_done),
+    .tracked_done     (tracked_done),
+    .surprise         (surprise),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .report_ready     (so_rep_ready),
@@ -230,7 +256,8 @@ module gsr_merger
     .settings         (settings),
     .settings_room    (settings_room),
     .drop             (drop),
-    .speculative_done (speculative_done),
+    .tracked_done     (tracked_done),
+    .surprise         (surprise),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .rast_valid       (rast_valid),

@@ -17,9 +17,11 @@ module gsr_merger_issuer
   input  logic [1:0]  rb_busy,
   input  logic        credit_return,
   input  logic        so_free,
+  input  logic [3:0]  short_recent,
 
   input  logic        drop,
-  input  logic        speculative_done,
+  input  logic        tracked_done,
+  input  logic        surprise,
   input  logic        credit_release,
   input  logic        slot_release,
   input  logic        report_ready,
@@ -57,9 +59,9 @@ module gsr_merger_issuer
   logic [1:0]  slice;
   logic signed [7:0] budget;
   logic        open;
+  logic        track_all;
   logic [2:0]  in_flight;
-  logic        grant_due;
-  logic [11:0] invocations;
+  logic [6:0]  careful;
   logic        rast_enable;
   logic        so_enable;
   logic [CREDIT_BITS-1:0] credits;
@@ -69,10 +71,12 @@ module gsr_merger_issuer
   logic        ring;
   logic        spill_item;
   logic        extend;
+  logic        pass;
   logic        place;
   logic        positive;
   logic        budget_zero;
   logic        budget_one;
+  logic        budget_more;
   logic        issue_ring;
   logic        issue_spill;
   logic        spill_requested;
@@ -80,16 +84,14 @@ module gsr_merger_issuer
   logic        spill_high;
   logic        spill_ready;
   logic        issue;
-  logic        speculative;
+  logic        tracked;
   logic        skip_now;
   logic        finish;
   logic        take_state;
   item_t       next_item;
   logic        next_have;
   logic        load;
-  logic        conflict;
   logic        grant_now;
-  logic        grant_late;
   logic signed [7:0] budget_step;
 
   assign first_item = items[read_pointer];
@@ -103,36 +105,45 @@ module gsr_merger_issuer
   assign positive = !budget[7] && (budget != 8'sd0);
   assign budget_zero = budget == 8'sd0;
   assign budget_one = budget == 8'sd1;
+  assign budget_more = !budget[7] && (budget > 8'sd1);
   assign place = (!rast_enable || (credits != '0)) && (!so_enable || (slots != '0));
 
   assign extend = ring && have_first && (budget < 8'sd64)
                 && ((first_item.kind == ITEM_CLOSE)
                     || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
 
-  assign issue_ring = ring && !grant_due && (positive || open) && place;
+  // The run reads while beats are known, and past them while it is open. An allowance past the known beats is
+  // tracked until its beat is seen, and so is every allowance where strips of one or two beats, or several strips
+  // without beats, can leave a slice's strip window behind its reads.
+  assign issue_ring = ring && (positive || open) && place;
+  assign tracked = issue_ring && (!positive || track_all || short_recent[slice] || (careful != 7'd0));
 
   // readback line status lags by the request now on rb_req, which is this issuer's own
   assign spill_requested = rb_req && (rb_slice == slice);
   assign spill_consumed = spill_requested && (rb_half[slice] || rb_last);
   assign spill_high = spill_requested ? (!rb_half[slice] && !rb_last) : rb_half[slice];
   assign spill_ready = (spill_consumed ? rb_ready_two[slice] : rb_ready[slice]) && !rb_busy[spill_high];
-  assign issue_spill = spill_item && !grant_due && spill_ready && place;
+  assign issue_spill = spill_item && spill_ready && place;
   assign issue = issue_ring || issue_spill;
-  assign speculative = issue_ring && !positive;
-  assign skip_now = (current && (kind == ITEM_SKIP) && !grant_due) || (issue_spill && budget_one);
+  assign skip_now = (current && (kind == ITEM_SKIP)) || (issue_spill && budget_one);
 
   // a ring run ends only when no allowance of it can still come back unused
   always_comb begin
     if (!current) begin
       finish = 1'b1;
     end else if (kind == ITEM_RING) begin
-      finish = !open && !extend && (in_flight == 3'd0) && (budget_zero || (budget_one && issue_ring));
+      finish = !open && !extend && (in_flight == 3'd0)
+             && (budget_zero || (budget_one && issue_ring && !tracked));
     end else if (kind == ITEM_SPILL) begin
       finish = issue_spill && budget_one;
     end else begin
-      finish = !grant_due;
+      finish = 1'b1;
     end
   end
+
+  // a grant for invocations without beats goes out while the current item surely goes on
+  assign pass = have_first && (first_item.kind == ITEM_GRANT)
+              && ((ring && (open || budget_more)) || (spill_item && budget_more));
 
   // state items are taken together with the item behind them, a report only when the status encoder can take it
   assign take_state = finish && have_first && (first_item.kind == ITEM_STATE)
@@ -141,12 +152,8 @@ module gsr_merger_issuer
   assign next_have = take_state ? (have_second && (second_item.kind != ITEM_STATE))
                                 : (have_first && (first_item.kind != ITEM_STATE));
   assign load = finish && next_have;
-  assign taken = extend ? 3'd1 : (3'(take_state) + 3'(load));
-
-  // a grant never shares a cycle with a read or skip to the same slice
-  assign conflict = (issue_ring || skip_now) && (slice == next_item.slice);
-  assign grant_now = load && next_item.grant && !conflict;
-  assign grant_late = current && grant_due;
+  assign taken = (extend || pass) ? 3'd1 : (3'(take_state) + 3'(load));
+  assign grant_now = load && next_item.grant;
 
   // item queue
   always_ff @(posedge clk) begin
@@ -190,8 +197,7 @@ module gsr_merger_issuer
       slice <= 2'd0;
       budget <= 8'sd0;
       open <= 1'b0;
-      grant_due <= 1'b0;
-      invocations <= 12'd0;
+      track_all <= 1'b0;
     end else begin
       if (finish) begin
         current <= load;
@@ -199,34 +205,36 @@ module gsr_merger_issuer
       if (load) begin
         kind <= next_item.kind;
         slice <= next_item.slice;
-        budget <= (next_item.open || (next_item.kind == ITEM_SKIP) || (next_item.kind == ITEM_GRANT))
-                ? 8'sd0 : $signed({2'b00, next_item.count});
+        budget <= $signed({2'b00, next_item.count});
         open <= next_item.open;
-        grant_due <= next_item.grant && conflict;
-        invocations <= next_item.invocations;
+        track_all <= next_item.risky;
       end else begin
         budget <= budget_step;
         if (extend) begin
-          open <= (first_item.kind == ITEM_RING) && first_item.open;
-        end
-        if (grant_late) begin
-          grant_due <= 1'b0;
+          open <= first_item.open;
+          track_all <= track_all || first_item.risky;
         end
       end
     end
   end
 
-  // places, speculative allowances and settings
+  // places, tracked allowances, settings, and a spell of care after a slice dropped an allowance for a known beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 3'd0;
+      careful <= 7'd0;
       credits <= CREDIT_BITS'(RAST_CREDITS);
       slots <= SLOT_BITS'(SO_SLOTS);
       rast_enable <= 1'b1;
       so_enable <= 1'b0;
       report_busy <= 1'b0;
     end else begin
-      in_flight <= in_flight + 3'(speculative) - 3'(speculative_done);
+      in_flight <= in_flight + 3'(tracked) - 3'(tracked_done);
+      if (surprise) begin
+        careful <= 7'd127;
+      end else if (careful != 7'd0) begin
+        careful <= careful - 7'd1;
+      end
       credits <= credits - CREDIT_BITS'(issue && rast_enable) + CREDIT_BITS'(credit_release) + CREDIT_BITS'(credit_return);
       slots <= slots - SLOT_BITS'(issue && so_enable) + SLOT_BITS'(slot_release) + SLOT_BITS'(so_free);
       if (take_state && first_item.control) begin
@@ -250,14 +258,14 @@ module gsr_merger_issuer
       rb_req <= 1'b0;
       tag <= '0;
     end else begin
-      mrg_grant <= (grant_now ? (4'b0001 << next_item.slice) : 4'd0)
-                 | (grant_late ? (4'b0001 << slice) : 4'd0);
+      mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : (pass ? (4'b0001 << first_item.slice) : 4'd0);
       mrg_read <= issue_ring ? (4'b0001 << slice) : 4'd0;
       mrg_skip <= skip_now ? (4'b0001 << slice) : 4'd0;
       rb_req <= issue_spill;
       tag.valid <= issue;
       tag.source <= issue_spill ? 5'b10000 : (issue_ring ? (5'b00001 << slice) : 5'd0);
-      tag.speculative <= speculative;
+      tag.tracked <= tracked;
+      tag.expected <= issue_ring && positive;
       tag.credit <= issue && rast_enable;
       tag.slot <= issue && so_enable;
       tag.spill_last <= issue_spill && budget_one;
@@ -268,8 +276,8 @@ module gsr_merger_issuer
   always_ff @(posedge clk) begin
     if (grant_now) begin
       mrg_count <= next_item.invocations;
-    end else if (grant_late) begin
-      mrg_count <= invocations;
+    end else if (pass) begin
+      mrg_count <= first_item.invocations;
     end
     if (issue_spill) begin
       rb_slice <= slice;
@@ -278,6 +286,7 @@ module gsr_merger_issuer
   end
 
   assign item_room = held != 3'(DEPTH);
-  assign issuer_idle = !current && (held == 3'd0) && (in_flight == 3'd0) && !report_busy;
+  // idle once every streamout slot is back, so that no copy waits in the streamout buffer
+  assign issuer_idle = !current && (held == 3'd0) && (in_flight == 3'd0) && !report_busy && (slots == SLOT_BITS'(SO_SLOTS));
 
 endmodule

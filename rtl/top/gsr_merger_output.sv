@@ -18,7 +18,8 @@ module gsr_merger_output
   output logic          settings_room,
 
   output logic          drop,
-  output logic          speculative_done,
+  output logic          tracked_done,
+  output logic          surprise,
   output logic          credit_release,
   output logic          slot_release,
 
@@ -228,14 +229,16 @@ module gsr_merger_output
       select_rast <= 1'b0;
       so_valid <= 1'b0;
       drop <= 1'b0;
-      speculative_done <= 1'b0;
+      tracked_done <= 1'b0;
+      surprise <= 1'b0;
       credit_release <= 1'b0;
       slot_release <= 1'b0;
     end else begin
       select_rast <= used && rast_enable;
       so_valid <= used && write;
       drop <= stage[4].valid && !used;
-      speculative_done <= stage[4].valid && stage[4].speculative;
+      tracked_done <= stage[4].valid && stage[4].tracked;
+      surprise <= stage[4].expected && !used;
       credit_release <= stage[4].credit && !(used && rast_enable);
       slot_release <= stage[4].slot && !(used && write);
     end

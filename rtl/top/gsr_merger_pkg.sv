@@ -16,6 +16,7 @@ package gsr_merger_pkg;
     logic [5:0]  count;
     logic        open;
     logic        grant;
+    logic        risky;
     logic [11:0] invocations;
     logic        control;
     logic        so_enable;
@@ -42,7 +43,8 @@ package gsr_merger_pkg;
   typedef struct packed {
     logic       valid;
     logic [4:0] source;
-    logic       speculative;
+    logic       tracked;
+    logic       expected;
     logic       credit;
     logic       slot;
     logic       spill_last;

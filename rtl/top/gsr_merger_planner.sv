@@ -43,8 +43,9 @@ module gsr_merger_planner
   logic [1:0]  slice;
   logic [11:0] left;
   logic        grant_pending;
-  logic        open_sent;
+  logic        run_open;
   logic [7:0]  popped;
+  logic [1:0]  passes [4];
 
   settings_t   group;
   logic        group_open;
@@ -56,11 +57,15 @@ module gsr_merger_planner
   logic        spilled;
   logic        cut;
   logic [5:0]  count;
+  logic        empty;
   logic        send_open;
+  logic        end_run;
   logic        retire;
   logic        last_record;
+  logic        more;
   logic        emit;
   item_kind_t  emit_kind;
+  logic        emit_open;
   logic [11:0] granted;
 
   logic        token_pop;
@@ -89,27 +94,39 @@ module gsr_merger_planner
   assign cut = record_cut[slice];
   assign count = record_count[slice * 6 +: 6];
 
-  assign send_open = active && present && !closed && !spilled && !open_sent && item_room;
-  assign retire = active && present && closed && item_room;
+  assign empty = count == 6'd0;
   assign last_record = !cut && (left == 12'd1);
+  assign more = !last_record;
+
+  // A standing grant keeps the run open while the token's next strip is not known to be spilled or the last.
+  // An open run ends with an item of no beats before a spilled strip is taken.
+  assign send_open = active && !run_open && (!present || (!closed && !spilled)) && item_room;
+  assign end_run = active && run_open && present && spilled && item_room;
+  assign retire = active && present && closed && !(spilled && run_open) && item_room;
 
   // what a retired record sends
   always_comb begin
     emit = 1'b0;
     emit_kind = ITEM_RING;
+    emit_open = 1'b1;
     if (send_open) begin
       emit = 1'b1;
-      emit_kind = ITEM_RING;
+    end else if (end_run) begin
+      emit = 1'b1;
+      emit_kind = ITEM_CLOSE;
+      emit_open = 1'b0;
     end else if (retire) begin
+      emit_open = 1'b0;
       if (spilled) begin
         emit = 1'b1;
-        emit_kind = (count == 6'd0) ? ITEM_SKIP : ITEM_SPILL;
-      end else if (open_sent) begin
+        emit_kind = empty ? ITEM_SKIP : ITEM_SPILL;
+      end else if (!empty) begin
+        emit = 1'b1;
+        emit_kind = run_open ? ITEM_CLOSE : ITEM_RING;
+        emit_open = more;
+      end else if (last_record && run_open) begin
         emit = 1'b1;
         emit_kind = ITEM_CLOSE;
-      end else if (count != 6'd0) begin
-        emit = 1'b1;
-        emit_kind = ITEM_RING;
       end else if (last_record && grant_pending) begin
         emit = 1'b1;
         emit_kind = ITEM_GRANT;
@@ -129,9 +146,10 @@ module gsr_merger_planner
     end else begin
       item.kind = emit_kind;
       item.slice = slice;
-      item.count = send_open ? 6'd0 : count;
-      item.open = send_open;
+      item.count = (send_open || end_run) ? 6'd0 : count;
+      item.open = emit_open;
       item.grant = grant_pending;
+      item.risky = (passes[slice] == 2'd2) || (!empty && (count < 6'd3));
       item.invocations = granted;
     end
   end
@@ -146,7 +164,7 @@ module gsr_merger_planner
       left <= 12'd0;
       granted <= 12'd0;
       grant_pending <= 1'b0;
-      open_sent <= 1'b0;
+      run_open <= 1'b0;
       popped <= 8'd0;
     end else begin
       if (token_pop) begin
@@ -158,23 +176,41 @@ module gsr_merger_planner
         left <= order_count;
         granted <= order_count;
         grant_pending <= 1'b1;
-        open_sent <= 1'b0;
+        run_open <= 1'b0;
       end else begin
-        if (send_open) begin
-          open_sent <= 1'b1;
+        if (emit) begin
           grant_pending <= 1'b0;
+          run_open <= emit_open;
         end
         if (retire) begin
-          open_sent <= 1'b0;
-          if (emit) begin
-            grant_pending <= 1'b0;
-          end
           if (!cut) begin
             left <= left - 12'd1;
           end
           if (last_record) begin
             active <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // Strips without beats that a slice may still have to pass when its next beat item comes. A slice passes one
+  // a cycle, so that two of them met together lose an allowance; beats of another slice in between give it time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        passes[n] <= 2'd0;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (retire && (slice == 2'(n))) begin
+          if (!empty) begin
+            passes[n] <= 2'd0;
+          end else if (!spilled && (passes[n] != 2'd2)) begin
+            passes[n] <= passes[n] + 2'd1;
+          end
+        end else if (retire && !empty && (count > 6'd2)) begin
+          passes[n] <= 2'd0;
         end
       end
     end

@@ -749,12 +749,12 @@ module tb_order_path;
   end
 
   // coverage of the merger's less common cases
-  int unsigned   seen_speculative = 0;
+  int unsigned   seen_tracked = 0;
   int unsigned   seen_drop = 0;
   int unsigned   seen_overrun = 0;
   int unsigned   seen_extend = 0;
   int unsigned   seen_state = 0;
-  int unsigned   seen_grant_late = 0;
+  int unsigned   seen_grant_passed = 0;
   int unsigned   seen_skip_item = 0;
   int unsigned   seen_grant_item = 0;
   int unsigned   seen_close_item = 0;
@@ -765,12 +765,12 @@ module tb_order_path;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      seen_speculative += int'(u_merger.u_issuer.speculative);
+      seen_tracked += int'(u_merger.u_issuer.tracked);
       seen_drop += int'(u_merger.u_issuer.drop);
       seen_overrun += int'(u_merger.u_issuer.ring && u_merger.u_issuer.budget < 0);
       seen_extend += int'(u_merger.u_issuer.extend);
       seen_state += int'(u_merger.u_issuer.take_state);
-      seen_grant_late += int'(u_merger.u_issuer.grant_late);
+      seen_grant_passed += int'(u_merger.u_issuer.pass);
       seen_credit_empty += int'(u_merger.u_issuer.ring && u_merger.u_issuer.credits == 0);
       seen_overflow_close += int'(u_merger.u_output.copy && u_merger.u_output.last && !u_merger.u_output.overflow
                                   && !u_merger.u_output.fits);
@@ -929,6 +929,16 @@ module tb_order_path;
         measure_to = 11000;
         minimum_rate = 1000;
       end
+      "empties": begin
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 100, 0, 0, 0);
+        end
+        g_slice_pass_one();
+        add_draw(1'b1, 1'b1, 1 << 20, 0, 1200, 1, 3, 3, 32, 8, 1'b1);
+        measure_from = 3000;
+        measure_to = 11000;
+        minimum_rate = 1000;
+      end
       "spilled", "spilled_so": begin
         interleave = 1'b1;
         for (int n = 0; n < 4; n++) begin
@@ -968,6 +978,7 @@ module tb_order_path;
         end
         g_slice[0].u_slice.empty_spill = 1'b1;
         g_slice[2].u_slice.empty_spill = 1'b1;
+        g_slice_pass_one();
         add_draw(1'b1, 1'b1, 3000, 0, 300, 3, 3, 1, 32, 15, 1'b1);
         add_draw(1'b0, 1'b1, 100, 0, 100, 2, 2, 1, 4, 15, 1'b1);
       end
@@ -1025,6 +1036,14 @@ module tb_order_path;
         g_slice[3].u_slice.desc_delay = delay;
       end
     endcase
+  endtask
+
+  // slices that pass one finished strip a cycle
+  task automatic g_slice_pass_one();
+    g_slice[0].u_slice.pass_one = 1'b1;
+    g_slice[1].u_slice.pass_one = 1'b1;
+    g_slice[2].u_slice.pass_one = 1'b1;
+    g_slice[3].u_slice.pass_one = 1'b1;
   endtask
 
   int unsigned spilled_total;
@@ -1119,8 +1138,8 @@ module tb_order_path;
              walks == 0 ? 0 : walk_cycles / walks, walks == 0 ? 0 : walk_beats / walks, walk_by_queue, walk_by_record);
     $display("open items %0d %0d %0d %0d", open_items[0], open_items[1], open_items[2], open_items[3]);
     $display("slice drops %0d %0d %0d %0d, ring beats %0d %0d %0d %0d", g_slice[0].u_slice.drops, g_slice[1].u_slice.drops, g_slice[2].u_slice.drops, g_slice[3].u_slice.drops, g_slice[0].u_slice.ring_beats, g_slice[1].u_slice.ring_beats, g_slice[2].u_slice.ring_beats, g_slice[3].u_slice.ring_beats);
-    $display("cases: speculative %0d, unused %0d, overrun %0d, extend %0d, state %0d, late grant %0d, skip %0d, grant %0d, close %0d, readback blocked %0d, no credit %0d, strips closed beyond the buffer %0d, beats copied while a strip is open %0d",
-             seen_speculative, seen_drop, seen_overrun, seen_extend, seen_state, seen_grant_late, seen_skip_item,
+    $display("cases: tracked %0d, unused %0d, overrun %0d, extend %0d, state %0d, grant passed %0d, skip %0d, grant %0d, close %0d, readback blocked %0d, no credit %0d, strips closed beyond the buffer %0d, beats copied while a strip is open %0d",
+             seen_tracked, seen_drop, seen_overrun, seen_extend, seen_state, seen_grant_passed, seen_skip_item,
              seen_grant_item, seen_close_item, seen_blocked, seen_credit_empty, seen_overflow_close, seen_provisional);
     if (measure_to > 0) begin
       $display("RATE %s %0d beats per 1000 cycles, lowest of %0d windows", test, window_lowest, windows);

@@ -38,6 +38,7 @@ module tb_order_slice #(
   bit          hold_emit = 1'b0;
   bit          empty_spill = 1'b0;
   int unsigned read_delay = 0;
+  bit          pass_one = 1'b0;
 
   // strips in dispatch order
   int          started = 0;
@@ -90,9 +91,13 @@ module tb_order_slice #(
     return reads[index] == strip_count[SLICE][index];
   endfunction
 
+  // strips that leave the head this cycle; with pass_one at most one, as the slice's read control does
+  int          left_now = 0;
+
   task automatic advance();
-    while (head < started && finished(head)) begin
+    while (head < started && finished(head) && !(pass_one && left_now > 0)) begin
       head++;
+      left_now++;
     end
   endtask
 
@@ -131,6 +136,7 @@ module tb_order_slice #(
 
       // messages captured in the previous cycle, in the order grant, skip, read
       read_valid <= 1'b0;
+      left_now = 0;
       if (held_grant) begin
         granted_end += int'(held_count);
       end
@@ -141,6 +147,7 @@ module tb_order_slice #(
         end else begin
           reads[head] = strip_count[SLICE][head];
           head++;
+          left_now++;
         end
       end
       advance();
