@@ -10,6 +10,10 @@ module tb_order_path;
   localparam int L2_WRITE = 50;
   localparam int REGION_LINES = 4096;
 
+  // region size given to the readback, and the size it is taken as
+  int unsigned   region_setting = REGION_LINES;
+  int unsigned   region_lines = REGION_LINES;
+
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
 
@@ -650,7 +654,7 @@ module tb_order_path;
           logic [33:0]  line;
           low = spill_stream[n].pop_front();
           high = spill_stream[n].pop_front();
-          line = region_base[n] + 34'(line_written[n] % REGION_LINES);
+          line = region_base[n] + 34'(line_written[n] % region_lines);
           l2_low[line] = low[255:0];
           l2_high[line] = high[255:0];
           line_written[n]++;
@@ -668,7 +672,7 @@ module tb_order_path;
         int n;
         n = int'(rd_slice);
         check(line_read[n] < line_done[n], $sformatf("slice %0d line read before its write response", n));
-        check(rd_addr == region_base[n] + 34'(line_read[n] % REGION_LINES),
+        check(rd_addr == region_base[n] + 34'(line_read[n] % region_lines),
               $sformatf("slice %0d line read out of region order", n));
         line_read[n]++;
         ar_time[n].push_back(cycle);
@@ -889,7 +893,7 @@ module tb_order_path;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("so_latency=%d", so_latency));
     for (int n = 0; n < 4; n++) begin
-      region_room[n] = REGION_LINES;
+      region_room[n] = region_lines;
       region_base[n] = 34'(n + 1) << 20;
     end
 
@@ -938,6 +942,16 @@ module tb_order_path;
         measure_from = 3000;
         measure_to = 11000;
         minimum_rate = 1000;
+      end
+      "small_region": begin
+        interleave = 1'b1;
+        region_setting = 8;
+        region_lines = 16;
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 80, 40, 1, 0);
+          region_room[n] = region_lines;
+        end
+        add_draw(1'b0, 1'b1, 100, 0, 200, 2, 3, 1, 32, 5, 1'b1);
       end
       "spilled", "spilled_so": begin
         interleave = 1'b1;
@@ -1053,7 +1067,7 @@ module tb_order_path;
     setup();
     for (int n = 0; n < 4; n++) begin
       spill_base[n * 34 +: 34] = region_base[n];
-      spill_size[n * 16 +: 16] = 16'(REGION_LINES);
+      spill_size[n * 16 +: 16] = 16'(region_setting);
     end
     repeat (8) @(posedge clk);
     #0.2;
