@@ -40,7 +40,7 @@ Four threads, from an empty top folder with the slice already placed.
      - 2 min 19 s
 
 From a fresh clone, ``make place-top check-top early-top-placed`` built the slice through placement, its
-views and the top, and ran both checks and the early run, in 3 min 30 s; the top placed there at WNS
+views and the top, and ran both checks and the early run, in 3 min 30 s, and the top placed there at WNS
 -29.8 ps and TNS -103.8 ps.
 
 Synthesis
