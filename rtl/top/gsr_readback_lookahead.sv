@@ -205,7 +205,7 @@ module gsr_readback_lookahead #(
   assign look_req = state == WALK_ASK;
   assign look_index = distance;
   assign record_slice = slice;
-  assign record_index = 4'(relative);
+  assign record_index = pointer[slice][3:0];
 
   for (genvar n = 0; n < 4; n++) begin : g_quota
     assign quota[n * 6 +: 6] = published[n];
