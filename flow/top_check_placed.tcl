@@ -47,22 +47,29 @@ set spine_high [um [[[inst u_slice0] getBBox] yMin]]
 puts [format "die %.3f x %.3f um, spine %.2f um, channel %.3f um" [um [$die dx]] [um [$die dy]] \
   [expr {$spine_high - $spine_low}] [um [expr {[[[inst u_slice2] getBBox] xMin] - [[[inst u_slice0] getBBox] xMax]}]]]
 
-# slice bodies closed to the top on M1 to M6, by the abstract or by blockages
+# slice bodies closed to the top on M1 to M6 inside the margin that keeps their pins, by the abstract or
+# by blockages
+set pin_margin [expr {round(1.0 * $dbu)}]
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set slice [inst $name]
   set master [$slice getMaster]
+  set body [$slice getBBox]
   foreach layer_name $slice_closed_layers {
     set closed 0
     foreach obstruction [$master getObstructions] {
       if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne $layer_name} continue
-      if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 &&
-          [$obstruction xMax] >= [$master getWidth] && [$obstruction yMax] >= [$master getHeight]} { set closed 1 }
+      if {[$obstruction xMin] <= $pin_margin && [$obstruction yMin] <= $pin_margin &&
+          [$obstruction xMax] >= [$master getWidth] - $pin_margin && [$obstruction yMax] >= [$master getHeight] - $pin_margin} {
+        set closed 1
+      }
     }
     foreach blockage [$block getObstructions] {
       set box [$blockage getBBox]
       if {[[$box getTechLayer] getName] ne $layer_name} continue
-      set body [$slice getBBox]
-      if {[$box xMin] <= [$body xMin] && [$box xMax] >= [$body xMax]} { set closed 1 }
+      if {[$box xMin] <= [$body xMin] + $pin_margin && [$box yMin] <= [$body yMin] + $pin_margin &&
+          [$box xMax] >= [$body xMax] - $pin_margin && [$box yMax] >= [$body yMax] - $pin_margin} {
+        set closed 1
+      }
     }
     if {!$closed} { fault "$layer_name is open over $name" }
   }

@@ -97,28 +97,26 @@ foreach {name x y orientation} $placement {
   [instance $name] setPlacementStatus FIRM
 }
 
-# the slice abstract must close M1 to M6 over each slice, since a third of M6 there belongs to the chip
+# the slice abstract must close M1 to M6 over each slice inside the margin where it keeps its pins, since
+# a third of M6 there belongs to the chip; a layer left open is blocked here
+set pin_margin 1.0
+set inset [dbu $pin_margin]
 set closed {}
 foreach obstruction [$slice_master getObstructions] {
   set layer [$obstruction getTechLayer]
   if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-  if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 &&
-      [$obstruction xMax] >= [$slice_master getWidth] && [$obstruction yMax] >= [$slice_master getHeight]} {
+  if {[$obstruction xMin] <= $inset && [$obstruction yMin] <= $inset &&
+      [$obstruction xMax] >= [$slice_master getWidth] - $inset && [$obstruction yMax] >= [$slice_master getHeight] - $inset} {
     lappend closed [$layer getName]
   }
 }
-set pin_depth 0.2
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   if {$layer_name in $closed} continue
   puts "the slice abstract leaves $layer_name open: blocked over each slice"
   foreach slice $slices {
     set box [$slice getBBox]
-    set low [$box yMin]
-    set high [$box yMax]
-    if {$layer_name eq "M6"} {
-      if {[um $low] >= $spine_high - 0.01} { set low [expr {$low + [dbu $pin_depth]}] } else { set high [expr {$high - [dbu $pin_depth]}] }
-    }
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] [$box xMin] $low [$box xMax] $high
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }
 

@@ -72,7 +72,18 @@ add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset
 add_pdn_connect -grid sensor -layers {M5 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
+# the slice abstract keeps the edges of each slice open for its pins, so the core grid is kept off the
+# slice bodies by blockages that stand while it is built
+set tech [ord::get_db_tech]
+set keep_off {}
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set body [[$block findInst $name] getBBox]
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    lappend keep_off [odb::dbObstruction_create $block [$tech findLayer $layer_name] [$body xMin] [$body yMin] [$body xMax] [$body yMax]]
+  }
+}
 pdngen
+foreach obstruction $keep_off { odb::dbObstruction_destroy $obstruction }
 
 # the VDD_TS straps end at the sensor grid's edge
 set keep_low [expr {[$sensor_box yMin] - round(1.0 * $dbu)}]

@@ -35,10 +35,12 @@ proc remove_dangling {net} {
   }
 }
 
-set per_chain [expr {int(ceil([llength $ordered] / double([llength $chain_ports])))}]
+set first 0
 set index 0
 foreach chain $chain_ports {
-  set members [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+  set last [expr {([llength $ordered] * ($index + 1)) / [llength $chain_ports] - 1}]
+  set members [lrange $ordered $first $last]
+  set first [expr {$last + 1}]
   incr index
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]

@@ -10,7 +10,8 @@ estimate_parasitics -placement
 set corner [string tolower $::env(CORNER)]
 write_timing_model -library_name gsr_slice_$corner -cell_name gsr_slice $::env(VIEWS)/gsr_slice_$corner.lib
 
-# every layer that the slice uses is closed over its whole body, so the top routes over it on M7 alone
+# the slice's layers are closed over its body but for a 1 um margin at its edges, which keeps its real
+# shapes so that the top can reach its pins; a body closed to the edge left no access point on any pin
 if {$::env(WRITE_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/gsr_slice.lef
+  write_abstract_lef -edge_detail 1.0 $::env(VIEWS)/gsr_slice.lef
 }
