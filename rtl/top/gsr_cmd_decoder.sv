@@ -93,6 +93,8 @@ module gsr_cmd_decoder (
 
   logic [33:0] base [4];
   logic [15:0] size [4];
+  logic        size_small;
+  logic [15:0] size_value;
   logic        spill_load;
   logic        spill_clk;
   logic        update;
@@ -233,8 +235,10 @@ module gsr_cmd_decoder (
 
   assign quiet = flags_idle & ~token_valid & ~(|message_busy);
 
-  // spill region settings
+  // spill region settings, at least 16 lines a region
   assign spill_load = consume & need_idle;
+  assign size_small = (word[15:4] == 12'd0) & (word[3:0] != 4'd0);
+  assign size_value = {word[15:5], word[4] | size_small, word[3:0] & ~{4{size_small}}};
 
   gsr_clock_gate u_spill_gate (
     .clk          (clk),
@@ -254,7 +258,7 @@ module gsr_cmd_decoder (
           base[n] <= word[39:6];
         end
         if (is_spill_size) begin
-          size[n] <= word[15:0];
+          size[n] <= size_value;
         end
       end
     end

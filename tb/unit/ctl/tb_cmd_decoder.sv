@@ -105,6 +105,7 @@ module tb_cmd_decoder;
   int unsigned  room_percent = 80;
   int unsigned  handoff_percent = 30;
   int unsigned  spill_weight = 2;
+  int unsigned  small_sizes = 0;
 
   // units behind the idle flags: the true state, and each flag showing it a fixed number of cycles late; work
   // finished in one unit may pass to another in the same cycle
@@ -161,6 +162,9 @@ module tb_cmd_decoder;
       word[11:0] = 12'($urandom_range(4095, 1));
     end else begin
       word[63:60] = 4'($urandom_range(4, 3));
+      if (word[63:60] == 4'd4 && $urandom_range(3) == 0) begin
+        word[15:0] = 16'($urandom_range(17));
+      end
     end
     return word;
   endfunction
@@ -205,6 +209,9 @@ module tb_cmd_decoder;
           word = expected_spill.pop_front();
           if (word[63:60] == 4'd3) begin
             model_base[word[57:56]] = word[39:6];
+          end else if (word[15:0] != 16'd0 && word[15:0] < 16'd16) begin
+            model_size[word[57:56]] = 16'd16;
+            small_sizes++;
           end else begin
             model_size[word[57:56]] = word[15:0];
           end
@@ -422,8 +429,9 @@ module tb_cmd_decoder;
     check(expected_spill.size() == 0, "spill updates missing");
     check(expected_request.size() == 0, "status requests missing");
     check(cmd_errors == expected_errors, "final cmd_errors");
-    $display("cmd_decoder: %0d words, %0d tokens, %0d slice messages, %0d spill updates, %0d status requests",
-             words_sent, tokens_seen, messages_seen, spills_seen, requests_seen);
+    check(small_sizes > 0, "no spill size below 16 lines applied");
+    $display("cmd_decoder: %0d words, %0d tokens, %0d slice messages, %0d spill updates (%0d below 16 lines), %0d status requests",
+             words_sent, tokens_seen, messages_seen, spills_seen, small_sizes, requests_seen);
     $display("cmd_decoder: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
