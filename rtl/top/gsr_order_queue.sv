@@ -19,7 +19,9 @@ module gsr_order_queue (
   output logic [63:0] look_data
 );
 
-  // token a lives in register file a[0], row a[7:1], so consecutive tokens alternate files
+  // Token a lives in register file a[0], row a[7:1], so consecutive tokens alternate files. The head keeps the
+  // fields the merger reads (operation, slice, and bits 39 to 0), the lookahead those the walk reads (operation,
+  // slice, count); the other bits read as zero.
   localparam int PREFETCH = 3;
 
   logic [8:0]  write_pointer;
@@ -35,7 +37,8 @@ module gsr_order_queue (
   logic        fetch_bank;
   logic        fetch_issue;
   logic [1:0]  fetch_slot;
-  logic [63:0] slot_data [PREFETCH];
+  logic [45:0] slot_data [PREFETCH];
+  logic [45:0] fetch_word [2];
   logic [PREFETCH-1:0] slot_load;
   logic [PREFETCH-1:0] slot_clk;
   logic        head_present;
@@ -49,7 +52,7 @@ module gsr_order_queue (
   logic        look_bank;
   logic        look_result;
   logic        look_clk;
-  logic [63:0] look_word;
+  logic [17:0] look_word;
 
   logic [1:0]  bank_write;
   logic [1:0]  bank_read;
@@ -104,8 +107,12 @@ module gsr_order_queue (
     end
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_fields
+    assign fetch_word[b] = {bank_data[b][63:60], bank_data[b][57:56], bank_data[b][39:0]};
+  end
+
   for (genvar i = 0; i < PREFETCH; i++) begin : g_slot
-    logic [63:0] word;
+    logic [45:0] word;
 
     assign slot_load[i] = take | (fetch_pending & (fetch_slot == 2'(i)));
 
@@ -120,14 +127,14 @@ module gsr_order_queue (
     if (i < PREFETCH - 1) begin : g_shift
       always_ff @(posedge slot_clk[i]) begin
         if (fetch_pending && fetch_slot == 2'(i)) begin
-          word <= bank_data[fetch_bank];
+          word <= fetch_word[fetch_bank];
         end else begin
           word <= slot_data[i + 1];
         end
       end
     end else begin : g_last
       always_ff @(posedge slot_clk[i]) begin
-        word <= bank_data[fetch_bank];
+        word <= fetch_word[fetch_bank];
       end
     end
 
@@ -169,7 +176,7 @@ module gsr_order_queue (
   );
 
   always_ff @(posedge look_clk) begin
-    look_word <= bank_data[look_bank];
+    look_word <= {bank_data[look_bank][63:60], bank_data[look_bank][57:56], bank_data[look_bank][11:0]};
   end
 
   // register files
@@ -191,10 +198,10 @@ module gsr_order_queue (
 
   assign tok_ready = ~full;
   assign head_valid = head_present;
-  assign head_data = slot_data[0];
+  assign head_data = {slot_data[0][45:42], 2'b00, slot_data[0][41:40], 16'd0, slot_data[0][39:0]};
   assign queue_empty = count == 9'd0;
   assign queue_count = count;
   assign look_valid = look_result;
-  assign look_data = look_word;
+  assign look_data = {look_word[17:14], 2'b00, look_word[13:12], 44'd0, look_word[11:0]};
 
 endmodule

@@ -32,6 +32,10 @@ module tb_order_queue;
   int unsigned bubbles = 0;
   logic [63:0] serial = 64'd1;
 
+  // fields the queue keeps at its head and for the lookahead
+  localparam logic [63:0] HEAD_FIELDS = 64'hF300_00FF_FFFF_FFFF;
+  localparam logic [63:0] LOOK_FIELDS = 64'hF300_0000_0000_0FFF;
+
   gsr_order_queue dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -79,7 +83,7 @@ module tb_order_queue;
     check(queue_empty == (model.size() == 0), "empty flag");
     check(tok_ready == (model.size() < 256), "ready against fullness");
     if (head_valid) begin
-      check(model.size() > 0 && head_data == model[0], "head data in order");
+      check(model.size() > 0 && head_data == (model[0] & HEAD_FIELDS), "head data in order");
     end
 
     if (look_valid) begin
@@ -104,7 +108,7 @@ module tb_order_queue;
     look_req = do_look;
     if (do_look) begin
       look_index = 8'($urandom_range(model.size() - 1));
-      look_expected = model[look_index];
+      look_expected = model[look_index] & LOOK_FIELDS;
       look_busy = 1'b1;
       look_age = 0;
     end
