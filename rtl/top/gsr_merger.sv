@@ -90,8 +90,7 @@ module gsr_merger
   logic        item_room;
   logic        item_push;
   item_t       item;
-  logic        settings_room;
-  logic        settings_push;
+  logic        settings_applied;
   settings_t   settings;
   logic        planner_idle;
 
@@ -191,8 +190,7 @@ module gsr_merger
     .item_room        (item_room),
     .item_push        (item_push),
     .item             (item),
-    .settings_room    (settings_room),
-    .settings_push    (settings_push),
+    .settings_applied (settings_applied),
     .settings         (settings),
     .plan_active      (plan_active),
     .plan_slice       (plan_slice),
@@ -252,9 +250,8 @@ module gsr_merger
     .out_data         (out_data),
     .rb_valid         (rb_valid),
     .rb_data          (rb_data),
-    .settings_push    (settings_push),
     .settings         (settings),
-    .settings_room    (settings_room),
+    .settings_applied (settings_applied),
     .drop             (drop),
     .tracked_done     (tracked_done),
     .surprise         (surprise),

@@ -13,9 +13,8 @@ module gsr_merger_output
   input  logic          rb_valid,
   input  logic [255:0]  rb_data,
 
-  input  logic          settings_push,
   input  settings_t     settings,
-  output logic          settings_room,
+  output logic          settings_applied,
 
   output logic          drop,
   output logic          tracked_done,
@@ -50,8 +49,6 @@ module gsr_merger_output
   logic         last;
   logic [255:0] beat;
 
-  settings_t    pending;
-  logic         pending_valid;
   logic         apply;
 
   logic         so_enable;
@@ -119,10 +116,10 @@ module gsr_merger_output
         dropped_next = dropped + 32'd1;
       end
     end
-    if (apply && pending.offset_set) begin
-      offset_next = pending.offset;
+    if (apply && settings.offset_set) begin
+      offset_next = settings.offset;
     end
-    if (apply && pending.clear) begin
+    if (apply && settings.clear) begin
       dropped_next = 32'd0;
     end
   end
@@ -153,40 +150,23 @@ module gsr_merger_output
         end
       end
       if (apply) begin
-        if (pending.base_set) begin
-          base <= pending.base;
+        if (settings.base_set) begin
+          base <= settings.base;
         end
-        if (pending.size_set) begin
-          size <= pending.size;
+        if (settings.size_set) begin
+          size <= settings.size;
         end
-        if (pending.offset_set) begin
-          position <= {1'b0, pending.offset};
+        if (settings.offset_set) begin
+          position <= {1'b0, settings.offset};
         end
-        if (pending.control) begin
-          so_enable <= pending.so_enable;
-          rast_enable <= pending.rast_enable;
+        if (settings.control) begin
+          so_enable <= settings.so_enable;
+          rast_enable <= settings.rast_enable;
         end
-        if (pending.base_set || pending.size_set || pending.offset_set || pending.control) begin
+        if (settings.base_set || settings.size_set || settings.offset_set || settings.control) begin
           overflow <= 1'b0;
         end
       end
-    end
-  end
-
-  // settings waiting for their place in the beat order
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-    end else if (settings_push) begin
-      pending_valid <= 1'b1;
-    end else if (apply) begin
-      pending_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (settings_push) begin
-      pending <= settings;
     end
   end
 
@@ -194,7 +174,7 @@ module gsr_merger_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
-    end else if (apply && pending.report) begin
+    end else if (apply && settings.report) begin
       report_valid <= 1'b1;
     end else if (so_rep_ready) begin
       report_valid <= 1'b0;
@@ -202,7 +182,7 @@ module gsr_merger_output
   end
 
   always_ff @(posedge clk) begin
-    if (apply && pending.report) begin
+    if (apply && settings.report) begin
       report_offset <= offset_next;
       report_dropped <= dropped_next[23:0];
     end
@@ -276,7 +256,7 @@ module gsr_merger_output
     end
   end
 
-  assign settings_room = !pending_valid;
+  assign settings_applied = apply;
   assign so_data = select_data;
   assign so_rep_valid = report_valid;
   assign so_rep_offset = {5'd0, report_offset};
@@ -287,6 +267,6 @@ module gsr_merger_output
   assign so_offset = {5'd0, offset};
   assign output_idle = !stage[2].valid && !stage[3].valid && !stage[4].valid
                      && !stage[2].marker && !stage[3].marker && !stage[4].marker
-                     && !select_rast && !rast_valid && !so_valid && !pending_valid && !report_valid;
+                     && !select_rast && !rast_valid && !so_valid && !report_valid;
 
 endmodule

@@ -20,8 +20,7 @@ module gsr_merger_planner
   output logic             item_push,
   output item_t            item,
 
-  input  logic             settings_room,
-  output logic             settings_push,
+  input  logic             settings_applied,
   output settings_t        settings,
 
   output logic             plan_active,
@@ -49,6 +48,7 @@ module gsr_merger_planner
 
   settings_t   group;
   logic        group_open;
+  logic        group_pending;
   logic        group_close;
   logic        group_field;
 
@@ -81,8 +81,8 @@ module gsr_merger_planner
   // a group of state tokens closes before the next order token, or with its report
   assign group_close = !active && head_valid
                      && ((is_order && group_open) || is_report)
-                     && item_room && settings_room;
-  assign group_field = !active && head_valid && is_field;
+                     && item_room && !group_pending;
+  assign group_field = !active && head_valid && is_field && (group_open || !group_pending);
   assign token_start = !active && head_valid && is_order && !group_open;
   assign token_pop = token_start || group_field || (group_close && is_report)
                    || (!active && head_valid && !is_order && !is_field && !is_report);
@@ -139,7 +139,7 @@ module gsr_merger_planner
     item = '0;
     if (group_close) begin
       item.kind = ITEM_STATE;
-      item.control = group.control;
+      item.control = group_open && group.control;
       item.so_enable = group.so_enable;
       item.rast_enable = group.rast_enable;
       item.report = is_report;
@@ -216,20 +216,32 @@ module gsr_merger_planner
     end
   end
 
-  // state token group
+  // State token group, held here until the beat stage applies it in beat order. A report alone carries no
+  // setting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_open <= 1'b0;
-    end else if (group_close) begin
-      group_open <= 1'b0;
-    end else if (group_field) begin
-      group_open <= 1'b1;
+      group_pending <= 1'b0;
+    end else begin
+      if (group_close) begin
+        group_open <= 1'b0;
+      end else if (group_field) begin
+        group_open <= 1'b1;
+      end
+      if (group_close) begin
+        group_pending <= 1'b1;
+      end else if (settings_applied) begin
+        group_pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_field && !group_open) begin
+    if ((group_field || group_close) && !group_open) begin
       group <= '0;
+    end
+    if (group_close) begin
+      group.report <= is_report;
     end
     if (group_field) begin
       case (op)
@@ -257,12 +269,7 @@ module gsr_merger_planner
     end
   end
 
-  always_comb begin
-    settings = group_open ? group : '0;
-    settings.report = is_report;
-  end
-
-  assign settings_push = group_close;
+  assign settings = group;
   assign pop = token_pop;
   assign grant_index = popped;
   assign record_take = {4{retire}} & (4'b0001 << slice);
@@ -272,6 +279,6 @@ module gsr_merger_planner
   assign plan_spill = retire && spilled && (count != 6'd0);
   assign plan_spill_slice = slice;
   assign plan_spill_lines = 5'((7'(count) + 7'd1) >> 1);
-  assign planner_idle = !active && !group_open;
+  assign planner_idle = !active && !group_open && !group_pending;
 
 endmodule
