@@ -4,8 +4,9 @@ LUARCA-GSR specification
 LUARCA-GSR collects geometry-shader output from four groups of shader cores, holds it in on-chip rings, spills what
 does not fit to the L2 over AXI4, and sends the vertices to the rasterizer in API order, with an optional streamout
 copy to memory. It runs at 1.0 GHz in ASAP7. The top level ``gsr_top`` holds four copies of the hardened slice
-``gsr_slice``, the top's own logic, six SRAMs and the thermal sensor macro. The ports, packets and registers seen from
-outside are given in the interface reference (doc/interface.rst); this document gives the structure behind them.
+``gsr_slice``, the top's own logic, six SRAMs and the thermal sensor macro. What is seen at the ports and registers
+is given in the interface reference. This document gives the structure behind it, the signals between the units of
+the top, the floorplan and the clocking.
 
 Sizes
 -----
@@ -15,59 +16,49 @@ Sizes
 
    * - item
      - value
-     - derivation
+     - basis
    * - beat
-     - 256 bits
-     - one vertex, the width of every data path
+     - 256 bits, one vertex
+     -
    * - ring
-     - 1024 beats per slice
-     - eight 256x128 SRAMs, paired to 256 bits, 32 KB
+     - 1024 beats (32 KB) in each slice, eight 256x128 SRAMs paired to 256 bits
+     - `Slice`_
    * - ring banks
-     - ``RING_BANKS``, 4 (2 allowed)
-     - beat address a lives in bank a mod ``RING_BANKS``
+     - ``RING_BANKS`` = 4 as built, 2 allowed
+     - `Slice`_
    * - descriptor queue
-     - 64 strips per slice
-     - one 64x28 SRAM; 18 of 28 bits used
+     - 64 strips in each slice
+     - one 64x28 SRAM
    * - maximum strip length
-     - 1 to 32, default 32
-     - ``SLICE_LIMIT``; 6-bit counts
-   * - order queue
-     - 256 tokens of 64 bits
-     - two 128x64 register files, one read and one write a cycle
-   * - spill line
-     - 64 bytes, two beats
-     - the combiner's and readback buffer's SRAM word is one line (two 64x256 SRAMs side by side)
-   * - combiner lines
-     - 64
-     - 16 for each slice
-   * - readback lines
-     - 64
-     - 8 reserved for each slice, 32 shared
+     - 1 to 32 vertices, 32 after reset
+     - 6-bit counts
+   * - primitive-order queue
+     - 256 tokens of 64 bits in two 128x64 register files
+     - `Primitive-order queue`_
+   * - strip records in the merger
+     - 64 for each slice
+     - `Order merger`_
    * - rasterizer credits
      - 16
-     - covers the 9-cycle credit loop (allowance, slice, select, output, receiver, credit input)
+     - `Read allowances and places`_
    * - streamout buffer
      - 8 beats
-     - four lines between the merger and the W channel
-
-Descriptor
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 9:0
-     - start pointer in the ring
-   * - 15:10
-     - vertex count (0 for an empty invocation)
-   * - 16
-     - cut: the strip ended with a cut and its invocation continues
-   * - 17
-     - spill: the strip was spilled
-   * - 27:18
-     - zero
+     - `Read allowances and places`_
+   * - spill line
+     - 64 bytes, two beats
+     -
+   * - spill write combiner
+     - 64 lines, 16 for each slice, in two 64x256 SRAMs
+     - `Spill write combiner`_
+   * - spill credit
+     - 1 for a slice, 8 for a lead slice, at most two lead slices
+     - `Spill write combiner`_
+   * - spill readback buffer
+     - 64 lines in two 64x256 SRAMs, 8 reserved for each slice and 32 shared
+     - `Spill readback buffer`_
+   * - status queue
+     - 4 words
+     - shift queue with ``sts_data`` as its head
 
 Pipeline and latency
 --------------------
@@ -79,19 +70,19 @@ Pipeline and latency
      - register
      - place
    * - 0
-     - top emit input register (skid pair, registered ready)
+     - top emit input register (``u_emitN``, skid pair with registered ready)
      - spine, under the emit port's column
    * - 1
-     - slice input register
+     - slice input queue, from which the beat is written into its ring SRAM pair
      - slice, at its pin edge
    * - 2
-     - ring write into the bank of the beat's address
+     - ring read issued for the beat
      - slice bank channel
    * - 3
-     - ring read of the same beat, at the earliest
+     - ring SRAM output
      - slice bank channel
    * - 4
-     - slice output register
+     - slice output register (``out_``)
      - slice, at its pin edge
    * - 5
      - merger select register, one of five sources
@@ -100,31 +91,35 @@ Pipeline and latency
      - rasterizer output register
      - spine, east end
 
-An unspilled beat without contention reaches the rasterizer output register six cycles after the emit input register,
-against the limit of 11. The merger issues read allowances to the granted slice before the beat arrives, so the
-grant and the descriptor do not add to the path. No station has been added.
+An unspilled beat without contention reaches the rasterizer output register six cycles after the top emit input
+register captured it, against the limit of 11. The merger grants a slice when it takes the slice's order token and
+keeps read allowances standing while the token's next strip is not yet known, so the allowance that reads the beat
+is on its way before the beat arrives. No station has been added between the slices and the merger. A station there
+would add one cycle to this path, one cycle to the allowance loop and one stage to the merger's tag pipeline.
 
-Read allowances
----------------
+Read allowances and places
+--------------------------
 
-The merger grants a slice when it pops the slice's order token, and from then on sends it one read allowance
-(``mrg_read``) in each cycle in which a place is reserved for a beat. An allowance sent in cycle t is captured by the
-slice in cycle t+1, the ring read is issued in t+2, the beat is in the slice output register in t+3 and in the merger
-select register in t+4. The merger therefore knows in cycle t+3 whether the allowance was used, and releases the place
-of an unused one then. A place is a rasterizer credit (unless the rasterizer is disabled) and, for a draw with
-streamout on, a slot of the streamout buffer. Since every allowance holds a place until its beat leaves or is known not
-to come, no source sends a beat without a place.
+The merger reads a slice by read allowances (``mrg_read``) and the readback buffer by requests (``rb_req``). Both
+are registered in the merger, and both sources answer in the same cycle. For an allowance on ``mrg_read`` in cycle
+T, the slice issues the ring read in T+1, the SRAM output is valid in T+2 and the beat is in the slice output
+register in T+3. A readback request on ``rb_req`` in T puts its beat on ``rb_data`` in T+3. The merger's tag for the
+allowance reaches its beat stage in T+3, the beat enters the select register in T+4 and the rasterizer output
+register in T+5, and the streamout copy is offered to the streamout buffer in T+4.
 
-The merger keeps, for each slice, the strips that have started and not finished (tier, and count once closed), as the
-slice reports them on ``desc_``. It knows when the current strip ends: a closed ring strip needs exactly as many more
-allowances as it has unread beats, since all its beats are written. It then switches, in the next cycle, to the next
-source: the readback buffer for a spilled strip, or the slice of the next order token. The readback buffer's read path
-has the same four-cycle latency as the slice's, so beats from the two sources meet the select register without a gap.
-After the last beat of a spilled strip is requested from the readback buffer, the merger sends ``mrg_skip`` to the
-slice, together with the next allowance.
+A place is a rasterizer credit, while the rasterizer is enabled, and a streamout slot, while streamout is enabled.
+The issuer takes the places of an allowance in the cycle it decides it (T-1), so no source sends a beat without a
+place. The beat stage returns them in T+4 when the allowance finds no beat, and the issuer can use them again in T+5.
 
-The slice reads only strips of the invocations under the current grant, so a stale allowance never reads a beat of a
-later token.
+The rasterizer credit loop is nine cycles. A credit taken in T-1 is used by a beat in the rasterizer output register
+in T+5, a rasterizer that returns it at once drives ``rast_credit`` in T+6, the merger captures it in T+7 and can
+spend it in T+8. One beat per cycle therefore needs nine credits, and the 16 credits leave seven cycles for the
+rasterizer's own return delay.
+
+The streamout loop is eight cycles. A slot taken in T-1 is written into the streamout buffer at the end of T+4, the
+AXI master can take the beat in T+5, ``so_free`` follows in T+6 and the slot can be spent again in T+7. The eight
+slots hold one beat per cycle while the master takes each streamout beat in the first cycle it is offered, so any
+wait on the W channel slows the merger while streamout is on.
 
 Slice
 -----
@@ -133,31 +128,93 @@ Slice
    :header-rows: 1
 
    * - unit
+     - module
      - function
+   * - port registers
+     - ``gsr_slice``
+     - ``mrg_``, ``spl_credit`` and ``rst_n`` input registers, idle flag
    * - emit input
-     - input register, strip and invocation framing, ready generation, the decoded-invocation count
+     - ``gsr_slice_input``
+     - two-entry queue behind a registered ``emit_ready``
+   * - configuration
+     - ``gsr_slice_config``
+     - ``cfg_`` messages, decoded-invocation count, pending setting
    * - ring write control
-     - write pointer, free space, tier decision, bank selection, write hold register
-   * - ring banks
-     - ``RING_BANKS`` banks over the eight 256x128 SRAMs, two macros side by side for 256 bits
+     - ``gsr_slice_write``
+     - framing, tier decision, overlong split, write pointer, free space, spill credit, ``desc_`` outputs
    * - descriptor queue
-     - 64x28 SRAM of strip descriptors with head and tail pointers
+     - ``gsr_slice_desc_queue``
+     - register window over the 64x28 SRAM (``u_desc``)
    * - ring read control
-     - cut-through read of the head strip under the grant, bank conflict arbitration
+     - ``gsr_slice_read``
+     - allowances, grants, skips, read pointer
+   * - ring banks
+     - ``gsr_slice_ring``
+     - hold register and the eight 256x128 SRAMs (``u_pairP_lo``, ``u_pairP_hi``, P = 0 to 3)
    * - output stage
-     - one 256-bit output bus shared by ring reads and spilled beats
-   * - configuration and counters
-     - the ``cfg_`` message queue, the pending setting, event counters
+     - ``gsr_slice_output``
+     - output register, ring beats before spilled beats
+   * - counters
+     - ``gsr_slice_stats``
+     - four 32-bit event counters and the counter select
 
-The tier of a strip is decided when its first beat is accepted. The strip goes to the ring if the free ring space is
-at least the maximum strip length; otherwise it is spilled if the slice has spill credit; otherwise the first beat
-waits. Only one strip is open at a time, and an open ring strip holds its reservation of the maximum strip length until
-it closes, so a ring strip can never overwrite unread beats.
+Every input is captured in a register before use. The valid inputs ``emit_valid`` and ``cfg_valid`` meet only the
+slice's own registered ready on the way. ``rst_n`` is registered once inside the slice, and this register is the last
+stage of the reset distribution.
 
-A slice setting received on ``cfg_`` waits in the slice's pending register, tagged with the number of invocations
-decoded so far, and is applied when that many invocations have ended at the emit port. ``cfg_ready`` is low while a
-setting is pending. The decoded-invocation count also gates the start of every invocation (interface reference,
-"Emit ports").
+**Emit input.** A two-entry queue stands behind a registered ``emit_ready``, which is high for the next cycle only if
+the queue will be empty after this cycle. A beat in flight therefore always finds a place. The queue streams one beat
+per cycle, and after a stall one cycle passes without a transfer.
+
+**Configuration.** An invocation count message is added to the decoded-invocation count (24 bits) one byte a cycle
+over three cycles, so ``cfg_ready`` accepts at most one message every four cycles. The first beat of an invocation is
+taken only while the decoded count exceeds the count of invocations started. A ``SLICE_LIMIT`` setting waits in the
+pending register with ``cfg_ready`` low, and is applied once no decoded invocation is waiting or open. The decoded
+count is frozen while the setting waits, so this is the moment at which every invocation dispatched before it has
+ended.
+
+**Ring write control.** The tier of a strip is decided at its first beat from registered state. The strip goes to the
+ring if the free ring space is at least the maximum strip length, otherwise it is spilled if the slice holds spill
+credit, and otherwise the beat waits. Only one strip is open at a time and an open ring strip never writes more than
+the length that it found free, so no reservation register is needed. An empty invocation is a ring strip of count 0
+that takes no ring space. Reads and writes both advance sequentially through the 1024 ring addresses. A spilled beat
+is taken from the queue only when the slice holds credit and no ring beat is loaded into the output register in the
+same cycle. The ``desc_``
+outputs are registered in the cycle after the beat that starts or closes the strip is taken from the queue, which is
+the first cycle in which that beat can be read.
+
+**Ring banks.** The eight SRAMs form four pairs of 256 bits. With ``RING_BANKS`` = 4 pair P is bank P and holds beat
+address a in pair a[1:0], entry a[9:2]. With ``RING_BANKS`` = 2 beat address a lies in pair {a[9], a[0]}, entry
+a[8:1]. Instance names do not change with the bank count. The read goes first. A write that meets the read in its pair
+waits in the one-beat hold register and is written in the next cycle. Because both pointers are sequential, the next
+read lies in another pair and the read pointer reaches the held address two cycles later at the earliest, so a held
+beat is never read from the hold register and the hold register has no read path. At two banks a read and a write to
+one bank but different pairs both proceed. The first synthesis placed both counts at the same outline (run record
+"First synthesis and the ring bank count").
+
+**Descriptor queue.** Strips are kept in start order, at most 64 in the slice, in a window of registers for the oldest
+strips and the 64x28 SRAM for the rest. A strip enters the window at its start when nothing older waits outside it,
+so a strip is read while it is still being written. A strip that closes outside the window passes through a staging
+register into the SRAM, and the window refills from the SRAM. The SRAM takes one access a cycle. With strips of one
+beat, a backlog and new strips closing in the same cycles, the SRAM would need more than one access a cycle and the
+read side loses cycles. Strips of two beats or more keep one beat per cycle.
+
+**Ring read control.** An allowance reads the next beat of the head strip when that strip is a ring strip of a
+granted invocation and holds a written, unread beat. Otherwise the allowance is dropped. Grants are cumulative. The
+slice adds up the invocations granted, and a strip is granted while its invocation lies within that total, counted
+from the cycle in which the grant is captured. A granted, closed, spilled strip at the head is passed over in the same
+cycle when a skip is available, and the allowance of that cycle reads the strip behind it. Skips are counted (6 bits)
+and matched to spilled strips in read order, since the merger may skip a spilled strip before the slice reaches it.
+
+**Output stage.** A read issued in cycle x owns the output register at the end of x+1. Spilled beats take the cycles
+that ring reads leave free. The output data register is loaded through a clock gate.
+
+**Counters.** Each counter event is registered and then counted, so an event of cycle x is in the counter from x+2.
+``stat_value`` shows, two cycles after ``stat_sel``, the counter selected one cycle after ``stat_sel``. Empty
+invocations count in no strip counter.
+
+**Idle.** ``stat_idle`` is registered and high when the input queue is empty, no strip is open, the descriptor queue,
+the ring and the hold register are empty and no read is in flight.
 
 Top
 ---
@@ -166,197 +223,557 @@ Top
    :header-rows: 1
 
    * - unit
-     - module
+     - instance and module
      - function
    * - emit input stage
-     - ``gsr_emit_stage`` (four)
-     - emit input register as a skid pair with registered ready
+     - ``u_emit0`` to ``u_emit3``, ``gsr_emit_stage``
+     - emit input register as a skid pair with registered ready, invocation gate
    * - command decoder
-     - ``gsr_cmd_decoder``
-     - command words to tokens, slice messages, spill region and sensor settings, read requests
+     - ``u_decoder``, ``gsr_cmd_decoder``
+     - command words to tokens, slice messages, spill region and sensor settings and status requests
    * - status encoder
-     - ``gsr_status_encoder``
+     - ``u_status``, ``gsr_status_encoder``
      - status queue, register read multiplexer
    * - primitive-order queue
-     - ``gsr_order_queue``
-     - 256 tokens in two 128x64 register files, pop port and lookahead port
+     - ``u_order``, ``gsr_order_queue``
+     - 256 tokens, pop port and lookahead port
    * - order merger
-     - ``gsr_merger``
-     - grants, allowances, five-source select, credits, streamout copy and overflow count
+     - ``u_merger``, ``gsr_merger``
+     - strip records, planner, issuer, beat stage with the five-source select, streamout copy
    * - spill readback buffer
-     - ``gsr_readback``
-     - prefetch of each slice's spill region after its B responses, lookahead over the order queue
+     - ``u_readback``, ``gsr_readback``
+     - line slots, reads after the B responses, lookahead
    * - spill write combiner
-     - ``gsr_spill_combiner``
-     - line assembly in two 64x256 SRAMs, spill credit, spill region write pointers
+     - ``u_combiner``, ``gsr_spill_combiner``
+     - spill credit, line assembly in two 64x256 SRAMs, spill region write pointers
    * - streamout buffer
-     - ``gsr_streamout_buffer``
+     - ``u_streamout``, ``gsr_streamout_buffer``
      - eight beats between the merger and the AXI master
    * - AXI4 master
-     - ``gsr_axi_master``
-     - write arbitration, read issue, response routing
+     - ``u_axi``, ``gsr_axi_master``
+     - write arbitration, write address queue, read issue, response routing
    * - sensor interface
-     - ``gsr_sensor_if``
+     - ``u_sensor_if``, ``gsr_sensor_if``
      - enable and trim registers, reading capture
-   * - reset and test control
-     - ``gsr_reset_ctrl``
+   * - reset control
+     - ``u_reset``, ``gsr_reset_ctrl``
      - reset synchronizer, distribution pipeline, port enables
+   * - thermal sensor
+     - ``u_sensor``, ``thermal_sensor``
+     - hard macro
+
+Emit input stage
+~~~~~~~~~~~~~~~~
+
+The emit input register is a skid pair, a main and a skid register behind clock gates, with a registered ready, and
+passes one beat per cycle. A beat is offered to the slice in the cycle after it is taken. The stage also keeps the
+port's ready low at an invocation boundary while no dispatched invocation waits. It counts the invocation counts that
+its slice takes on ``cfg_`` (the dispatch snoop) less the invocations started at the stage, in 24 bits. The slice
+applies the same rule, but the skid pair can take two beats ahead of the slice, so the port needs the rule of its own.
+
+Command decoder
+~~~~~~~~~~~~~~~
+
+The decoder holds one command word in a register and takes a word only when ``cmd_ready``, a register, is high. A word
+is consumed when every destination that it needs can take it in the same cycle. An ``ORDER`` word loads the token
+register towards the order queue and the message register of its slice together, so the token and the invocation
+count are passed on as one. Each slice has one message register, which keeps that slice's messages in order. Unused
+fields pass unchanged in ``tok_data``.
+
+A spill region word is applied after four consecutive cycles in which the registered AND of the idle flags is high
+and the decoder's own token and message registers are empty. The four cycles cover idle flags whose delays differ
+by up to three cycles, so the idle flag of every unit must cover its input registers and must rise within three
+cycles of the flag of the unit that hands it the last work. ``spill_update`` pulses in the first cycle that shows the
+new values.
+
+Primitive-order queue
+~~~~~~~~~~~~~~~~~~~~~
+
+Token a lies in register file a[0], row a[7:1], so consecutive tokens alternate files. Three prefetch registers are
+refilled from registered counts, so the merger can pop a token every cycle. A token's row is free again when it is
+popped, so 256 tokens fit. The lookahead port reads the token ``look_index`` places behind the head of the cycle in
+which ``look_req`` is high. The request waits for a cycle in which the prefetch leaves that file free, and the
+answer comes on ``look_valid`` three cycles after the request at the earliest.
+
+Order merger
+~~~~~~~~~~~~
+
+The merger consists of four strip record stores, the planner, a four-entry item queue, the issuer and the beat stage.
+
+**Strip records.** Each slice has 64 records, enough for every strip that its descriptor queue can hold. The
+``desc_`` messages are captured in registers, and record q of a slice lies in entry q mod 64, written when the strip
+starts and again when it closes, with its tier, cut flag and count. The planner takes the oldest record. The lookahead
+of the readback buffer reads any of the sixteen oldest.
+
+**Planner.** The planner pops tokens and turns each order token into work items for the issuer. An order token
+activates its slice with its invocation count, and the planner walks that slice's records until the token's last
+invocation. While the token's next strip is unknown, or is a ring strip still open, it sends an open ring item that
+starts a run of standing allowances. A closed ring strip adds its count to the run, a spilled strip ends the run and
+becomes a spill item with its count, and a token whose invocations carry no beats becomes a grant item. Consecutive
+state tokens are merged into one group, which closes at the next order token or at an ``SO_REPORT`` and travels as a
+state item. One group waits at a time. The planner also reports its position to the lookahead (``plan_``).
+
+**Issuer.** The issuer works on one item at a time. The item that carries a token's grant sends ``mrg_grant`` and
+``mrg_count`` as it is loaded, one cycle before its first allowance. A grant item goes out beside the current run.
+
+A ring item opens a run with a budget, the beats known to be written less the allowances sent, plus the allowances
+found unused. A run takes in the next item when that is a close or a ring item of the same slice without a new
+grant, so the strips of one slice under one grant are read back to back. While the run is open the issuer sends
+allowances past the known beats (speculative allowances). An allowance is tracked until the beat stage has seen it
+when it is speculative, when the slice closed a strip of one or two beats in the last 31 cycles, when the run passed
+several strips without beats, or for 127 cycles after an allowance for a known beat came back unused. A run ends
+only when its budget is zero and no tracked allowance is in flight, so no allowance of a finished run can still read
+a beat.
+
+A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback
+line status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with
+the strip's last request. A state item is taken together with the item behind it, and updates the issuer's own
+rasterizer and streamout enables, which decide the places. A state item with a report is taken only while
+``so_rep_ready`` is high and no earlier report is outstanding.
+
+**Beat stage.** The tag of each allowance (source, tracked, expected, place flags, last spill beat, settings marker)
+passes through stages 2 to 4 and meets its beat in the cycle the beat is in the slice output register or on
+``rb_data``. The allowance is used when its source holds a ring beat (``out_valid`` high, ``out_spill`` low) or
+``rb_valid`` is high. A used beat is loaded into the select register through a clock gate and then into the
+rasterizer output register. The streamout state lives here as well. A beat is written while its position (offset plus
+beat index of the draw) is below the size and no overflow is set, and at a strip's last beat the offset advances if the
+strip fits, otherwise the primitive is counted as dropped and the overflow state is set. A settings marker applies the
+state group in beat order. Unused allowances, tracked allowances seen, unexpected drops and released places are
+reported to the issuer from registers. An ``SO_REPORT`` is captured here and held until ``so_rep_ready``.
+
+``merger_idle`` is registered and high when no token is active and no state group is open, the issuer holds no item,
+no tracked allowance and no report and has every streamout slot back, the beat stage is empty and the queue shows no
+head token.
+
+Spill readback buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+**Slots.** Line slot s holds the low beat of its line in ``u_readback_ram_low`` and the high beat in
+``u_readback_ram_high``, both at address s. Slots 8n to 8n+7 are reserved for slice n and slots 32 to 63 are shared.
+Each slice keeps its slots in a linked list, with a head (the line that the merger reads), a fill pointer (the next
+line to receive data) and a tail.
+
+**Reads.** A slot is picked every cycle for a slice that has a written line, counted from its B responses
+(``spill_done``), and either a free reserved slot or room in its share of the shared slots. Slices whose planned
+strips still lack lines go first, in turn. The line read is requested in the next cycle at the slice's region read
+address, which wraps at the region size. Read data is written into the line memories two cycles after it arrives, and
+``rb_busy`` tells the merger which memory is written two cycles ahead. A merger request reads a memory in the cycle
+after the request, and its beat is on ``rb_data`` in the third cycle after the request. A request frees its line with
+the high beat, or with the low beat when ``rb_last`` ends the strip, and ``line_free`` follows one cycle later.
+
+**Lookahead.** The lookahead walks from the planner's token through the order queue (lookahead port) and the strip
+records (the sixteen oldest of each slice), up to 256 beats of merger work, and adds up the spilled lines of each
+slice. The shared lines are handed out in merger order and never oversubscribed, because the walk stops before the
+32 shared lines would be exceeded. When the walk stops, the sums become the slices' quotas. A slice may hold lines for
+its planned strips plus its quota, less the lines of strips planned since the walk began.
+
+**Sizes.** A read takes 100 cycles in the L2 of the bench, and a spilled strip of up to 32 vertices needs 16 lines.
+The eight reserved lines of a slice let the line that the merger needs next always be fetched, so the buffer never
+fills with lines of other slices. The shared lines cover the read latency. The walk reaches 256 beats of merger work,
+more than twice the 100-cycle read, and with a quarter of the beats spilled those 256 beats hold about 64 spilled
+beats, which is the 32 shared lines. A spilled strip always has close to a full ring of beats ahead of it in its
+slice, so its lines are written long before the walk reaches it.
+
+Spill write combiner
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice has an input register for one spilled beat. Ring beats on ``out_`` are ignored. Slice n owns SRAM words
+16n to 16n+15 in both macros, and line i of slice n lies at word 16n+i. The beats of a slice alternate between the two
+macros, so one slice writing every cycle leaves the other macro free for reads, and the low half of a line lies in
+either macro. Lines are read by halves into two queues of two beats, one for each macro, and a burst is offered on
+``spw_`` when all its beats are in. A buffer line is free again when its burst's last beat is taken by the AXI master.
+
+The two single-port SRAMs cannot take four slices' beats every cycle, and the slices' output bus has no back-pressure.
+Safety comes from the credit rules.
+
+- A slice that is not a lead slice holds one credit at a time, and receives none while a beat of it waits in its
+  input register.
+- At most two lead slices hold up to eight credits each. A lead beat is written in the cycle it arrives or moves into
+  the one overflow register, which is written with top priority in the next cycle. With two lead slices at most one
+  lead beat a cycle misses its macro, so one overflow register suffices.
+- A slice that spilled in the last 15 cycles becomes a lead slice when a lead place is free. When two lead slices
+  exist and a third slice spills, the lead slices stop taking new credit after a tenure of 63 cycles and are demoted
+  once they hold at most one credit.
+- Each macro port serves first the overflow beat, then one of two lead beats that arrive together, then a half-line
+  read, then a lone lead beat, which otherwise moves into the overflow register, then waiting and then newly arrived
+  beats of other slices. The first half of a line is not read while a waiting beat of another slice needs the macro.
+- A credit reserves one of the slice's 16 buffer lines and one line of its spill region. A beat that fills the high
+  half of a line returns the reservation, a burst's last beat taken by the master frees the buffer line, and
+  ``line_free`` frees the region line.
+
+The credit loop is six cycles with the slice's three cycles from ``spl_credit`` to the beat on ``out_``. A credit
+sent in cycle c reaches ``out_`` in c+3 and the input register in c+4, frees the count at the end of c+4, and a new
+credit goes out in c+6. Eight credits keep a lead slice at one beat per cycle with two cycles to spare. A slice that
+takes up to five cycles from credit to beat still spills at one beat per cycle.
+
+On ``spill_update`` and in the cycle after it no credit is sent, and every region address returns to its base. A
+slice keeps the credit that it holds over a region setting, and the combiner keeps counting it, so the new region
+starts with those lines taken. A slice holds at most eight credits and a region at least 16 lines, so the credit
+never exceeds a region of non-zero size. A region of size 0 set while a slice holds credit is an open point of the
+interface reference ("Spill regions"). ``spill_idle`` ignores credit held by a slice, since every slice holds credit
+while its region has room.
+
+Streamout buffer
+~~~~~~~~~~~~~~~~
+
+The buffer holds eight beats in clock-gated slots. A beat is marked as the pair of the one before it when it is the
+high half of the line whose low half was written just before. At the head a two-beat burst is offered when the next
+slot holds the head beat's pair, otherwise a one-beat burst. ``so_free`` is a registered pulse for each beat that the
+AXI master takes.
+
+AXI4 master
+~~~~~~~~~~~
+
+Writes are arbitrated by whole bursts, in turn between the combiner and the streamout buffer when both offer one. A
+burst starts only when its first beat is offered, and each source offers a burst only with all its beats present. The
+next burst starts in the cycle after the previous last beat, so the W channel never idles while a burst waits.
+
+The W channel has an output register and a skid register. ``axi_wready``, ``axi_awready`` and ``axi_arready`` only
+load the output registers, so a source's ready depends only on the skid register, the address queue and the count of
+outstanding writes. Write addresses pass a four-entry queue in front
+of the AW register, so the W data of up to five bursts may lead their addresses, as AXI4 allows. At most 255 writes
+are outstanding. Reads pass an AR register with a skid register, each a line (ARLEN 1) with the slice as ID. B and R
+responses are captured in registers first, and ``spill_done`` and ``rdat_`` are decoded from those registers.
+``axi_bready`` and ``axi_rready`` are high from the first cycle after the unit's reset. The error count adds one
+registered step after the capture.
+
+Status encoder
+~~~~~~~~~~~~~~
+
+A ``REG_READ`` or ``SENSOR_READ`` request passes a four-stage pipeline. ``stat_sel`` is registered in the cycle after
+the request, ``stat_value`` and the top's registers are sampled two cycles later, and the word enters the queue one
+cycle after that. The queue of four is a shift queue whose entry 0 is the ``sts_data`` register. ``sts_room`` is high
+while at most two of the four places are occupied or reserved, and a request reserves its place in the cycle it
+arrives. One ``SO_STATUS`` word waits in a holding register and enters the queue when a place is free beyond the
+reservations, so the merger waits only while that register is full. ``READING`` words for reporting have the lowest
+priority, carry the newest reading, and are dropped when no unreserved place is free.
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+``enable`` and ``trim`` are registered on ``clk`` beside the sensor, which captures them with 150 ps setup and 40 ps
+hold. The sensor's ``valid`` passes the two-flop synchronizer ``gsr_sync``, and ``reading`` is captured on the rising
+edge of the synchronized strobe, because the reading is held between strobes. The previous strobe value resets to 1,
+so a strobe that is already high when reset ends is not taken as a new reading. Reading and count reset to 0.
+
+Reset control
+~~~~~~~~~~~~~
+
+``gsr_reset_sync`` synchronizes ``rst_n`` in two flops that ``rst_n`` clears asynchronously. With ``test_mode`` high
+the synchronizer is bypassed and ``rst_n`` is used directly. Four distribution stages follow for every register. The
+first stage is shared. Each top unit then has two shared stages and a copy of the fourth beside it. Each slice has its
+own copy of stages two and three in the top, and the fourth is the slice's register on its ``rst_n`` pin, so
+``gsr_reset_ctrl`` is built with ``SLICE_INNER_STAGES`` = 1. Every other register that needs a reset is reset
+synchronously.
+
+Each port enable is a flop that ``rst_n`` clears asynchronously and that is set one cycle after the last stage of
+every unit has released. After ``rst_n`` rises the synchronizer releases in two cycles, the distribution in four more
+and the port enables one cycle later, seven cycles in all (five with ``test_mode`` high). ``rst_n`` must stay low
+until the reset has reached the last stage, or a port enable could sample a stale released state. That needs four
+cycles. The minimum of 8 cycles in the interface reference leaves a margin of four and gives every clock gate, which
+is held open while its local reset is asserted, at least one edge.
 
 Internal interfaces of the top
 ------------------------------
 
-Signals are named from the producer's side. Every valid/ready pair transfers when both are high. Flattened arrays keep
-slice n at bits [n*W +: W].
+Signals are named as in ``gsr_top``. Every valid/ready pair transfers when both are high, and every pulse lasts one
+cycle. Flattened arrays keep slice n at bits [n*W +: W]. Beat addresses are byte addresses divided by 32, and line
+addresses byte addresses divided by 64.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 34 42
 
    * - from
      - to
      - signals
      - meaning
+   * - reset control
+     - top units
+     - ``unit_rst_n[12:0]``
+     - synchronous reset, low active, of the decoder (0), status encoder (1), order queue (2), merger (3), readback
+       buffer (4), combiner (5), streamout buffer (6), AXI master (7), sensor interface (8) and emit stages 0 to 3
+       (9 to 12)
+   * - reset control
+     - slices
+     - ``slice_rst_n[3:0]``
+     - each slice's ``rst_n``, one stage before the slice's own
+   * - reset control
+     - port gating in ``gsr_top``
+     - ``port_enable[7:0]``
+     - enables of the emit ports (0 to 3), rasterizer (4), AXI (5), command (6) and status (7) ports. Each is ANDed
+       with every valid and ready output of its port and with every handshake input of it, ``rast_credit`` included,
+       so each unit sees exactly the transfers at the pins
+   * - emit stage
+     - slice
+     - ``stage_valid``, ``slice_emit_ready``, ``stage_data[255:0]``, ``stage_cut``, ``stage_end``, ``stage_empty``
+     - the slice's ``emit_`` port
+   * - decoder
+     - emit stages
+     - ``dispatch_valid[3:0]``, ``cfg_data[47:0]``
+     - dispatch snoop, ``cfg_valid & cfg_ready & ~cfg_kind``, with its invocation count ``cfg_data[n*12 +: 12]``
    * - decoder
      - order queue
      - ``tok_valid``, ``tok_ready``, ``tok_data[63:0]``
-     - the command word of every ``ORDER`` and state token, unchanged
+     - the command word of every ``ORDER`` and state token, unchanged. ``tok_ready`` is low while the queue is full
    * - decoder
      - slices
      - ``cfg_valid[3:0]``, ``cfg_ready[3:0]``, ``cfg_kind[3:0]``, ``cfg_data[47:0]``
-     - slice messages
+     - slice messages, kind 0 an invocation count and kind 1 a maximum strip length in ``cfg_data[5:0]``
    * - decoder
-     - combiner, readback
-     - ``spill_base[135:0]`` (34 bits a slice), ``spill_size[63:0]`` (16), ``spill_update``
-     - region settings; ``spill_update`` pulses in the cycle they change, and resets the region pointers
+     - combiner, readback buffer
+     - ``spill_base[135:0]`` (34 bits a slice, line address), ``spill_size[63:0]`` (16 bits a slice, lines),
+       ``spill_update``
+     - spill region settings, with a size of 1 to 15 lines already taken as 16. ``spill_update`` pulses in the first
+       cycle that shows new values and returns every region pointer to its base
    * - decoder
      - sensor interface
-     - ``sensor_enable``, ``sensor_trim[7:0]``, ``sensor_report``
+     - ``sensor_enable``, ``sensor_trim[7:0]``
      - sensor settings
    * - decoder
      - status encoder
-     - ``reg_rd_valid``, ``reg_rd_addr[7:0]``, ``reading_rd_valid``
-     - one status word each; sent only while ``sts_room`` is high
+     - ``sensor_report``, ``reg_rd_valid``, ``reg_rd_addr[7:0]``, ``reading_rd_valid``, ``cmd_errors[31:0]``
+     - reporting of new readings, register and reading requests (each sent only while ``sts_room`` is high), error
+       count
    * - status encoder
      - decoder
      - ``sts_room``
-     - the status queue has two free entries
+     - at most two of the four queue places are occupied or reserved
    * - order queue
      - merger
-     - ``head_valid``, ``head_data[63:0]``, ``pop``
-     - the oldest token, shown until popped; ``queue_empty``
+     - ``head_valid``, ``head_data[63:0]``
+     - the oldest token, shown until popped
+   * - merger
+     - order queue
+     - ``pop``
+     - the head token is taken in this cycle
    * - order queue
-     - readback
-     - ``look_req``, ``look_index[7:0]``, ``look_valid``, ``look_data[63:0]``
-     - read of the token ``look_index`` places behind the head, answered two cycles later in a cycle without a pop
-       read
+     - decoder, status encoder
+     - ``queue_empty``
+     - no token in the queue
+   * - readback buffer
+     - order queue
+     - ``look_req``, ``look_index[7:0]``
+     - read of the token ``look_index`` places behind the head of this cycle
+   * - order queue
+     - readback buffer
+     - ``look_valid``, ``look_data[63:0]``
+     - the token read, three cycles after ``look_req`` at the earliest
+   * - order queue
+     - readback buffer
+     - ``queue_count[8:0]``
+     - tokens in the queue, 0 to 256
    * - merger
-     - status encoder
-     - ``so_rep_valid``, ``so_rep_ready``, ``so_rep_offset[31:0]``, ``so_rep_dropped[23:0]``
-     - an ``SO_REPORT`` popped
+     - readback buffer
+     - ``grant_index[7:0]``
+     - tokens popped since reset, modulo 256, the queue position of the head token
+   * - readback buffer
+     - merger
+     - ``record_slice[1:0]``, ``record_index[3:0]``
+     - record read, by slice and by the low four bits of the sequence number of one of its sixteen oldest records
    * - merger
-     - readback
+     - readback buffer
+     - ``record_entry[8:0]``, ``record_fill[27:0]``, ``record_first[27:0]``
+     - the record read in the same cycle (bit 8 closed, 7 spilled, 6 cut, 5:0 count, which is 0 while open), and for
+       each slice the records held and the sequence number of the oldest, 7 bits a slice
+   * - merger
+     - readback buffer
+     - ``plan_active``, ``plan_slice[1:0]``, ``plan_left[11:0]``
+     - the planner holds an order token of this slice with this many invocations not yet planned
+   * - merger
+     - readback buffer
+     - ``plan_spill``, ``plan_spill_slice[1:0]``, ``plan_spill_lines[4:0]``
+     - pulse when the planner takes a spilled strip with vertices, with its slice and the lines it needs,
+       (count + 1) / 2
+   * - merger
+     - slices
+     - ``mrg_grant[3:0]``, ``mrg_count[47:0]``
+     - grant pulse to slice n with its invocation count. One count is driven to all four slices, and only the granted
+       slice uses it
+   * - merger
+     - slices
+     - ``mrg_read[3:0]``
+     - one read allowance
+   * - merger
+     - slices
+     - ``mrg_skip[3:0]``
+     - pulse, the merger has taken the spilled strip next in the slice's read order
+   * - slices
+     - merger
+     - ``desc_start[3:0]``, ``desc_spill[3:0]``, ``desc_close[3:0]``, ``desc_count[23:0]``, ``desc_cut[3:0]``
+     - strip start with its tier, strip close with its count and cut flag. A start and a close in one cycle describe
+       one strip
+   * - slices
+     - merger, combiner
+     - ``out_valid[3:0]``, ``out_spill[3:0]``, ``out_last[3:0]``, ``out_data[1023:0]``
+     - the slices' output buses, ring beats for the merger and spilled beats for the combiner
+   * - combiner
+     - slices
+     - ``spl_credit[3:0]``
+     - pulse, one beat of spill credit
+   * - merger
+     - readback buffer
      - ``rb_req``, ``rb_slice[1:0]``, ``rb_last``
-     - take the next beat of the slice's spill stream; ``rb_last`` ends the strip, which drops the rest of its line
-   * - readback
+     - take the next beat of the slice's spill stream. ``rb_last`` ends the strip and frees its line at a low beat
+   * - readback buffer
      - merger
-     - ``rb_ready[3:0]``, ``rb_data[255:0]``, ``rb_valid``
-     - ``rb_ready[n]``: the next beat of slice n is held; ``rb_data`` is valid in the third cycle after ``rb_req``, as ``out_`` is after ``mrg_read``
-   * - merger
-     - readback
-     - ``desc_*`` copies, ``grant_index``
-     - the strips reported by the slices and the position of the merger in the order queue, for the lookahead
+     - ``rb_ready[3:0]``
+     - at least one whole line of slice n is held, from a register that leaves out the request now on ``rb_req``
+   * - readback buffer
+     - merger
+     - ``rb_ready_two[3:0]``
+     - at least two whole lines of slice n are held, likewise
+   * - readback buffer
+     - merger
+     - ``rb_half[3:0]``
+     - the next beat of slice n is the high half of its head line
+   * - readback buffer
+     - merger
+     - ``rb_busy[1:0]``
+     - read data now arriving is written into the low (bit 0) or high (bit 1) line memory two cycles later, so a
+       request decided now must not read that memory
+   * - readback buffer
+     - merger
+     - ``rb_valid``, ``rb_data[255:0]``
+     - the beat of the request on ``rb_req`` three cycles earlier
+   * - readback buffer
+     - combiner
+     - ``line_free[3:0]``
+     - pulse, one line of slice n's region has been taken by the merger
    * - merger
      - streamout buffer
      - ``so_valid``, ``so_addr[34:0]``, ``so_data[255:0]``
-     - one streamout beat at beat address ``so_addr``; a slot was reserved for it
+     - one streamout beat at beat address ``so_addr``, for which a slot was reserved
    * - streamout buffer
      - merger
      - ``so_free``
-     - one slot freed
+     - pulse, one slot freed
    * - streamout buffer
      - AXI master
      - ``sob_valid``, ``sob_ready``, ``sob_addr[34:0]``, ``sob_len``, ``sob_data[255:0]``, ``sob_last``
-     - a burst of one or two beats (``sob_len`` 0 or 1), the address with the first beat
+     - a burst of one or two beats (``sob_len`` 0 or 1), the beat address with the first beat
    * - combiner
      - AXI master
      - ``spw_valid``, ``spw_ready``, ``spw_slice[1:0]``, ``spw_addr[34:0]``, ``spw_len``, ``spw_data[255:0]``,
        ``spw_strb[31:0]``, ``spw_last``
-     - a spill burst, the address with the first beat
+     - a spill burst, the beat address of the line with the first beat. Every strobe is set
    * - AXI master
-     - readback
+     - readback buffer
      - ``spill_done[3:0]``
      - the B response of one spill burst of slice n has arrived
-   * - readback
+   * - readback buffer
      - AXI master
      - ``rd_valid``, ``rd_ready``, ``rd_slice[1:0]``, ``rd_addr[33:0]``
-     - read one line
+     - read one line at line address ``rd_addr``
    * - AXI master
-     - readback
+     - readback buffer
      - ``rdat_valid``, ``rdat_slice[1:0]``, ``rdat_data[255:0]``, ``rdat_last``
-     - read data, by ID
-   * - readback
-     - combiner
-     - ``line_free[3:0]``
-     - one line of slice n's region has been taken by the merger
-   * - each unit
-     - decoder and status
-     - ``queue_empty``, ``merger_idle``, ``stat_idle[3:0]``, ``spill_idle``, ``axi_idle``
-     - idle flags for spill region settings and register ``idle``
-   * - each unit
+     - read data of ID 0 to 3, ``rdat_last`` on the line's high beat
+   * - merger
      - status encoder
-     - ``rast_beats``, ``so_dropped``, ``so_offset``, ``axi_errors``, ``cmd_errors``, ``reading``,
-       ``reading_count``, ``reading_new``
+     - ``so_rep_valid``, ``so_rep_ready``, ``so_rep_offset[31:0]``, ``so_rep_dropped[23:0]``
+     - an ``SO_REPORT`` reached the beat stage. ``so_rep_ready`` is a register
+   * - status encoder
+     - slices
+     - ``stat_sel[1:0]``
+     - counter select, shared by the four slices
+   * - slices
+     - status encoder
+     - ``stat_value[127:0]``
+     - the selected counter of each slice
+   * - units
+     - decoder, status encoder
+     - ``queue_empty``, ``merger_idle``, ``stat_idle[3:0]``, ``spill_idle``, ``axi_idle``
+     - idle flags. ``spill_idle`` is the combiner's idle flag ANDed with ``readback_idle`` in ``gsr_top``
+   * - merger, AXI master
+     - status encoder
+     - ``rast_beats[31:0]``, ``so_dropped[31:0]``, ``so_offset[31:0]``, ``axi_errors[31:0]``
      - register values
+   * - sensor interface
+     - thermal sensor
+     - ``ts_enable``, ``ts_trim[7:0]``
+     - registered on ``clk``
+   * - thermal sensor
+     - sensor interface
+     - ``ts_reading[11:0]``, ``ts_valid``
+     - launched on the conversion clock, asynchronous to ``clk``. ``conv_clk`` drives no logic
+   * - sensor interface
+     - status encoder
+     - ``reading[11:0]``, ``reading_count[15:0]``, ``reading_new``
+     - last captured reading, readings captured since reset, pulse for a new reading
+   * - ports
+     - every unit with clock gates, slices
+     - ``scan_en``, ``test_mode``
+     - ``scan_en`` opens every clock gate. ``test_mode`` goes to the reset control and the slices
 
-Clocks, resets and test
------------------------
+Clocks and test
+---------------
 
-There is one clock, ``clk``: 1.000 ns in mode ``func`` and 10.000 ns in mode ``shift``. The sensor's conversion clock
-``ts_clk`` (20 ns, on the sensor's ``conv_clk`` pin) is asynchronous to it. The sensor's ``valid`` passes a two-flop
-synchronizer, and ``reading`` is captured when the synchronized strobe rises, since the reading is held between
-strobes.
+There is one clock, ``clk``, at 1.000 ns in mode ``func`` and 10.000 ns in mode ``shift``. The sensor's conversion
+clock ``ts_clk`` (20 ns, declared on the sensor's ``conv_clk`` pin) is asynchronous to it. Its two crossings are the
+synchronized valid strobe and the reading, which is held between strobes. Both are bounded by a maximum delay of
+3 ns, the 2 ns launch and one ``clk`` period.
 
-``gsr_reset_ctrl`` synchronizes ``rst_n`` in two flops that ``rst_n`` clears asynchronously, and distributes the result
-through a pipeline of two stages in the top and two more to and inside each slice. The port enables are flops cleared
-asynchronously by ``rst_n`` and set one cycle after the last stage. With ``test_mode`` high the synchronizer is
-bypassed. Clock gates are the kit's ICG cell behind ``gsr_clock_gate``, which is open while its local reset is asserted
-and while ``scan_en`` is high.
-
-Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement. Mode ``shift`` holds
-``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds both at 0. The synchronizer flops and the port enables are
-not scanned.
+Clock gates are the kit's ICG cell behind ``gsr_clock_gate``, which is open while its local reset is asserted and
+while ``scan_en`` is high. Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by
+placement after global placement, in two chains in each slice and four in the top. Mode ``shift`` holds ``scan_en``
+and ``test_mode`` at 1, and mode ``func`` holds both at 0. The reset synchronizer, the port enables and the sensor's
+valid synchronizer are not scanned.
 
 Floorplan
 ---------
 
-Each slice is about 220 um by 122 um. Its signal pins are on one long edge, the pin edge, with the output bus at the
-end nearest the spine centre and the clock pin in the middle. The eight ring SRAMs stand in a row along the far edge as
-four bank pairs, one macro mirrored and one not, with their pin edges facing an 18 um channel that holds the bank's
-logic. The rest of the logic and the descriptor SRAM lie in a strip of about 34 um along the pin edge. One third of the
-M6 tracks is left free in bands across the slice's whole width.
+**Slice.** The first placement of the slice gives an outline of 206.280 x 110.700 um (1.86:1) at 55.0% utilization
+(run record "First placement of the slice"). At 54% and 1.8:1 the synthesized area would give 203 um, narrower than
+the row of four SRAM pairs around 18 um channels, so the ring row sets the width and the utilization the height. The
+eight ring SRAMs stand along the far edge as four bank pairs, one macro mirrored (MY) and one not, with their pin
+edges facing the bank channel. The descriptor SRAM sits at the foot of the 25.7 um pin-edge strip, midway along the
+slice, on a supply strap. All signal pins are on M6 on the pin edge. The emit port is at one end, the
+configuration, counter, reset and scan pins lie between it and the clock pin in the middle, the merger's pins lie
+beyond the clock pin, and the output bus is at the other end, which lies nearest the spine centre. The slice routes on M2 to M6 and leaves 10 bands of 64
+M6 tracks (640 of 1,730) free across its whole length for the chip. Its supply pins are M6 straps between the bands.
+The slice's port budgets are derived in Slice timing budgets.
 
-The top is about 462 um by 314 um. The slices sit in two rows around a horizontal spine about 60 um tall, two on each
-side, with a 10 um channel between the two slices of a row.
+**Top.** The first placement of the top gives a die of 431.352 x 314.010 um (run record "First placement of the
+top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
+10.152 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
+logic came to about 49,000 cells, three times its estimate. At 60 um a trial global route of the placed top overflowed
+56,000 gcell edges, at 72 um 8,000 and at 84 um none. Rows stand only in the spine, since cells in the channels and
+edge strips pulled port registers below the slices, where no horizontal track is free.
 
 .. list-table::
    :header-rows: 1
 
-   * - slice
-     - position
+   * - instance
+     - lower-left corner (um)
      - orientation
-   * - ``u_slice0``
-     - north-west
+   * - ``u_slice0`` (north-west)
+     - 4.320, 198.990
      - MX
-   * - ``u_slice1``
-     - south-west
+   * - ``u_slice1`` (south-west)
+     - 4.320, 4.320
      - R0
-   * - ``u_slice2``
-     - north-east
+   * - ``u_slice2`` (north-east)
+     - 220.752, 198.990
      - R180
-   * - ``u_slice3``
-     - south-east
+   * - ``u_slice3`` (south-east)
+     - 220.752, 4.320
      - MY
+   * - ``u_sensor``
+     - 205.632, 144.720
+     - R0
+   * - combiner SRAMs
+     - 234.252 and 280.476, 133.920
+     - MY, R0
+   * - readback SRAMs
+     - 318.060 and 364.284, 133.920
+     - MY, R0
+   * - order queue register files
+     - 401.868 and 421.038, 140.400
+     - MY, R0
 
-The sensor sits at the die centre in the spine, with a 4 um halo and an M1 to M4 routing blockage over its body. The
-merger, order queue, combiner, readback buffer and AXI master lie east and south-east of the sensor, the command decoder
-and status encoder at the west end, and the rasterizer output register at the east end. Emit ports are on the north
-edge in slice order, the rasterizer port east, AXI south, command and status west.
+Every slice's pin edge faces the spine, and every output bus ends near the centre. The sensor sits at the die centre
+in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its body. The SRAM pairs stand east of the
+sensor, each pair facing a channel of its own logic, with the combiner beside the sensor and the order queue at the
+east end beside the merger. The top routes signals on M2 to M7, over the slices on M7 alone. M8 and M9 carry power
+only. Pin sides, supplies and bumps are given in the integration notes.
