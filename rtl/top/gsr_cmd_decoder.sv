@@ -53,6 +53,13 @@ module gsr_cmd_decoder (
 
   logic        held;
   logic        ready;
+  logic        ready_next;
+  logic        held_next;
+  logic        port_valid;
+  logic [3:0]  port_op;
+  logic [1:0]  port_slice;
+  logic        port_free;
+  logic        port_ok;
   logic [63:0] word;
   logic        word_clk;
   logic        accept;
@@ -75,7 +82,6 @@ module gsr_cmd_decoder (
   logic        need_room;
 
   logic        token_free;
-  logic        message_free;
   logic        idle_ok;
   logic        dispatch_ok;
 
@@ -129,17 +135,44 @@ module gsr_cmd_decoder (
   assign need_idle = is_spill_base | is_spill_size;
   assign need_room = is_sensor_read | is_reg_read;
 
-  // every destination of the word must take it in the same cycle
+  // the token and message registers were free when the word was taken, and nothing else loads them
   assign token_free = ~token_valid | tok_ready;
-  assign message_free = ~message_busy[slice] | cfg_ready[slice];
   assign idle_ok = idle_run == IDLE_CYCLES;
-  assign dispatch_ok = (~need_token | token_free)
-                     & (~need_message | message_free)
-                     & (~need_idle | idle_ok)
-                     & (~need_room | sts_room);
+  assign dispatch_ok = (~need_idle | idle_ok) & (~need_room | sts_room);
 
   assign accept = cmd_valid & ready;
   assign consume = held & dispatch_ok;
+  assign held_next = accept | (held & ~consume);
+
+  // the operation waiting at the port, captured without taking the word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_op <= cmd_data[63:60];
+    port_slice <= cmd_data[57:56];
+  end
+
+  // A word stays at the port until what it needs is free, so a spill region word waits there for idle. Since
+  // cmd_ready comes from a register, a word is taken only after its operation has been seen at the port. Only
+  // the first word after reset is taken at once, when everything is free.
+  always_comb begin
+    case (port_op)
+      OP_ORDER: port_free = token_free & (~message_busy[port_slice] | cfg_ready[port_slice]);
+      OP_SLICE_LIMIT: port_free = ~message_busy[port_slice] | cfg_ready[port_slice];
+      OP_SPILL_BASE, OP_SPILL_SIZE: port_free = quiet & idle_ok;
+      OP_SENSOR_READ, OP_REG_READ: port_free = sts_room;
+      default: port_free = ~((port_op >= OP_SO_BASE) & (port_op <= OP_SO_REPORT)) | token_free;
+    endcase
+  end
+
+  assign port_ok = port_valid & ~held & port_free;
+  assign ready_next = ~held_next & (ready | port_ok);
 
   // command word register
   always_ff @(posedge clk) begin
@@ -147,8 +180,8 @@ module gsr_cmd_decoder (
       held <= 1'b0;
       ready <= 1'b1;
     end else begin
-      held <= accept | (held & ~consume);
-      ready <= ~(accept | (held & ~consume));
+      held <= held_next;
+      ready <= ready_next;
     end
   end
 

@@ -105,6 +105,7 @@ module tb_cmd_decoder;
   int unsigned  room_percent = 80;
   int unsigned  handoff_percent = 30;
   int unsigned  spill_weight = 2;
+  int unsigned  word_mix = 0;
   int unsigned  small_sizes = 0;
 
   // units behind the idle flags: the true state, and each flag showing it a fixed number of cycles late; work
@@ -142,6 +143,11 @@ module tb_cmd_decoder;
       word[39:0] = {8'($urandom_range(255)), 32'($urandom)};
     end
     choice = $urandom_range(19 + 2 * spill_weight);
+    if (word_mix == 1) begin
+      choice = ($urandom_range(2) == 0) ? 13 : 16 + $urandom_range(1);
+    end else if (word_mix == 2) begin
+      choice = 0;
+    end
     if (choice < 6) begin
       word[63:60] = 4'd1;
       word[11:0] = 12'($urandom_range(4095, 1));
@@ -237,6 +243,19 @@ module tb_cmd_decoder;
       transfer_last = cmd_valid && cmd_ready;
       if (cmd_valid && cmd_ready) begin
         check(!spill_waiting, "word taken while a spill region setting waits");
+        // a word stays at the port until what it needs is free, a spill region word until the units are idle
+        case (cmd_data[63:60])
+          4'd1: check(expected_token.size() == 0 && expected_message[cmd_data[57:56]].size() == 0,
+                      "ORDER taken while a token or a message of its slice waits");
+          4'd2: check(expected_message[cmd_data[57:56]].size() == 0, "SLICE_LIMIT taken while its slice's message waits");
+          4'd3, 4'd4: check(idle_cycles >= 4 && world_history.size() > 1 &&
+                            world_history[world_history.size() - 1] == 8'hff &&
+                            world_history[world_history.size() - 2] == 8'hff && expected_token.size() == 0,
+                            "spill region word taken while a unit is busy");
+          4'd5, 4'd6, 4'd7, 4'd8, 4'd9: check(expected_token.size() == 0, "state token taken while a token waits");
+          4'd11, 4'd12: check(room_last || words_sent == 0, "status request taken without sts_room");
+          default: ;
+        endcase
         expect_word(cmd_data);
         words_sent++;
       end
@@ -375,22 +394,34 @@ module tb_cmd_decoder;
     check(cmd_ready && !tok_valid && cfg_valid == 4'd0 && !spill_update, "state after reset");
     check({sensor_report, sensor_trim, sensor_enable} == 10'd0 && cmd_errors == 32'd0, "settings after reset");
 
-    // every destination free: one word every two cycles
+    // every destination free and the units idle: each word is seen at the port before it is taken, one word
+    // every three cycles
     handoff_percent = 0;
     token_percent = 100;
     message_percent = 100;
     room_percent = 100;
     spill_weight = 0;
     valid_percent = 100;
+    word_mix = 1;
     words_limit = 100000;
     repeat (20) @(negedge clk);
     start_sent = words_sent;
     start_cycle = cycle;
     repeat (400) @(negedge clk);
-    check(words_sent - start_sent == (cycle - start_cycle) / 2, $sformatf("rate of %0d words in %0d cycles",
+    check(words_sent - start_sent == (cycle - start_cycle) / 3, $sformatf("idle rate of %0d words in %0d cycles",
           words_sent - start_sent, cycle - start_cycle));
+
+    // the same with the units busy
+    word_mix = 2;
+    repeat (20) @(negedge clk);
+    start_sent = words_sent;
+    start_cycle = cycle;
+    repeat (600) @(negedge clk);
+    check(words_sent - start_sent == (cycle - start_cycle) / 3, $sformatf("busy rate of %0d words in %0d cycles",
+          words_sent - start_sent, cycle - start_cycle));
+    word_mix = 0;
     words_limit = words_sent;
-    repeat (50) @(negedge clk);
+    repeat (100) @(negedge clk);
 
     // random back-pressure everywhere
     spill_weight = 2;
