@@ -60,7 +60,6 @@ module gsr_readback #(
 
   logic [15:0]  region_lines [4];
   logic [15:0]  line_index [4];
-  logic [33:0]  line_address [4];
   logic [16:0]  written [4];
   logic [5:0]   head [4];
   logic [5:0]   fill [4];
@@ -284,7 +283,7 @@ module gsr_readback #(
   always_ff @(posedge clk) begin
     if (commit) begin
       rd_slice <= pick_slice;
-      rd_addr <= line_address[pick_slice];
+      rd_addr <= spill_base[pick_slice * 34 +: 34] + 34'(line_index[pick_slice]);
     end
   end
 
@@ -294,7 +293,6 @@ module gsr_readback #(
       free <= {64{1'b1}};
       for (int n = 0; n < 4; n++) begin
         line_index[n] <= 16'd0;
-        line_address[n] <= 34'd0;
         written[n] <= 17'd0;
         allocated[n] <= 6'd0;
         linked[n] <= 6'd0;
@@ -326,14 +324,11 @@ module gsr_readback #(
 
         if (spill_update) begin
           line_index[n] <= 16'd0;
-          line_address[n] <= spill_base[n * 34 +: 34];
         end else if (commit_here) begin
           if (line_index[n] + 16'd1 == region_lines[n]) begin
             line_index[n] <= 16'd0;
-            line_address[n] <= spill_base[n * 34 +: 34];
           end else begin
             line_index[n] <= line_index[n] + 16'd1;
-            line_address[n] <= line_address[n] + 34'd1;
           end
         end
 
