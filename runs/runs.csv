@@ -11,4 +11,4 @@ top_spine84_s84,gsr_top,placement,-54.1,-301.7,1.0,8620,,,top_first_placement.rs
 top_spine60_t60,gsr_top,placement,-163.9,-4185.6,-7.7,55934,,,top_first_placement.rst
 top_spine72_t72,gsr_top,placement,-11.5,-37.9,1.9,8173,,,top_first_placement.rst
 top_spine84_t84,gsr_top,placement,-58.0,-346.3,8.9,2,,,top_first_placement.rst
-top_placement,gsr_top,placement,-39.2,-90.2,7.6,2,,108578,top_first_placement.rst
+top_placement,gsr_top,placement,-14.2,-17.1,1.3,0,,108282,top_first_placement.rst

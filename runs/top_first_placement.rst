@@ -46,11 +46,12 @@ views and the top, and ran both checks and the early run, in 3 min 30 s, and the
 Synthesis
 ---------
 
-The top's own logic came to 49,352 cells, 15,364 of them registers, against the estimate of about 16,000
-cells. The largest register counts are the merger (3,444), the spill write combiner (2,996), the streamout
+The top's own logic came to 45,046 cells, 15,315 of them registers, against the estimate of about 16,000
+cells. The largest register counts are the merger (3,400), the spill write combiner (2,996), the streamout
 buffer (2,384, its eight beats are flops), the readback buffer (1,923) and the AXI master (1,200). After
-scan, repair and placement the top holds 60,121 cells of 9,864 um2 besides taps. The locked limit of
-32,000 cells for the top is therefore exceeded.
+scan, repair and placement the top holds 55,676 cells of 9,569 um2 besides taps. The locked limit of
+32,000 cells for the top is therefore exceeded. The RTL changed during these runs, and the figures below
+are those of the last run unless a table says otherwise.
 
 Outline and positions
 ---------------------
@@ -184,9 +185,9 @@ spine height.
      - 84
      - none
      - as t84, scan_en buffered, second slew repair
-     - -39
-     - -90
-     - 2
+     - -14
+     - -17
+     - 0
 
 At 84 um the die height equals the planned 314 um, and the rows are 37% full after placement.
 Between runs the RTL changed, so results of one setting vary by about 40 ps.
@@ -204,15 +205,15 @@ slice timing model at SS.
      - TNS
      - failing endpoints
      - trial route WNS
-   * - -39.2 ps
-     - -90.2 ps
+   * - -14.2 ps
+     - -17.1 ps
      - 4
-     - -30.9 ps
+     - -0.8 ps
 
-Every failing endpoint is a credit flag of an emit stage (``u_emitN.credit_one``, ``credit_many``, worst
--39.2 ps on ``u_emit2``), reached from ``emitN_valid`` through the 24-bit credit adder. Earlier netlists of
-the same hour missed by up to 75 ps there, and by 3 ps on the readback lookahead and 2 ps on
-``emit3_ready``. A typical credit path::
+Two of the four failing endpoints are credit flags of an emit stage (``u_emit1.credit_many``, -14.2 ps),
+reached from ``emitN_valid`` through the 24-bit credit adder. The other two miss by 2.3 ps (merger records
+into the readback buffer) and 0.6 ps (combiner). Earlier netlists of the same hour missed by up to 75 ps on
+the credit flags of all four emit stages. A typical credit path::
 
   emitN_valid (550 ps input delay)        574.8
   port buffer over the slice              657.5
@@ -225,15 +226,26 @@ credit results ahead and selecting them with ``start`` would leave one multiplex
 other path fails. Aiming setup repair 20 ps beyond zero made WNS worse (-66.5 ps), and a higher repair
 effort gained 5 ps.
 
-The early sign-off run on a placed DEF of the same hour passed lock, placement (taps of all 60,155 cells), exceptions,
-constrained and sdc in both modes (SIGNOFF PARTIAL, 68,183 timed endpoints). ``check-top`` passes, with
-four chains of 3,838 flops, and was seen to fail on a copy with a cell in the sensor halo, an
+The early sign-off run on the placed DEF passed lock, placement (taps of all 55,676 cells), exceptions,
+constrained and sdc in both modes (SIGNOFF PARTIAL, 67,987 timed endpoints). ``check-top`` passes, with
+four chains of 3,825 and 3,826 flops, and was seen to fail on a copy with a cell in the sensor halo, an
 emit pin on the west edge and a scan link cut. ``check-power-top`` was seen to fail on a source point
 moved by 0.1 um.
+
+Pin access
+----------
+
+``route-trial-top`` runs the detailed router's pin access before the global route. The first abstract,
+closed on M1 to M6 over the whole slice, left no access point on any slice pin. The abstract is now closed
+only inside a 1 um margin at the slice's edges, where it keeps the slice's real shapes, and the core grid
+is kept off the slice bodies while it is built. The slice's signal pins, 0.032 um wide stubs on M6 at the
+pin edge, still get no access point (2,416 instance pins, DRT-0073). In a copy of the abstract with the
+same rectangles on M5 every pin got one (59,313 access points, none missing). ``route-trial-top`` therefore
+fails until the slice's pins move to M5; its global route, run before the failure is raised, overflowed
+no gcell edge.
 
 Not checked
 -----------
 
 Hold, clock tree, detailed routing, IR drop and the sensor's 1% limit were not run. The slice views come
-from a placed slice without a clock tree, so their clock latency is zero. The slice pins are reached from
-the spine only through the slice abstract's closed M1 to M6, which detailed routing has not yet tried.
+from a placed slice without a clock tree, so their clock latency is zero.
