@@ -26,15 +26,15 @@ Top-level ports (gsr_top)
    * - ``test_mode``
      - in
      - 1
-     - 1 bypasses the reset synchronizer, so that ``rst_n`` controls reset directly; 0 in functional use
+     - 1 bypasses the reset synchronizer, so that ``rst_n`` controls reset directly, 0 in functional use
    * - ``scan_en``
      - in
      - 1
-     - 1 shifts the scan chains and opens every clock gate; 0 in functional use
+     - 1 shifts the scan chains and opens every clock gate, 0 in functional use
    * - ``scan_in``
      - in
      - 12
-     - chain inputs; bits 2n and 2n+1 enter slice n, bits 8 to 11 the top's own chains
+     - chain inputs, bits 2n and 2n+1 for slice n and bits 8 to 11 for the top's own chains
    * - ``scan_out``
      - out
      - 12
@@ -46,7 +46,7 @@ Top-level ports (gsr_top)
    * - ``emitN_ready``
      - out
      - 1
-     - the subsystem takes the beat; from a register
+     - the subsystem takes the beat, from a register
    * - ``emitN_data``
      - in
      - 256
@@ -54,19 +54,19 @@ Top-level ports (gsr_top)
    * - ``emitN_cut``
      - in
      - 1
-     - last vertex of a strip; the invocation continues
+     - last vertex of a strip whose invocation continues
    * - ``emitN_end``
      - in
      - 1
-     - last beat of the invocation; it ends the strip as well
+     - last beat of the invocation, which ends the strip as well
    * - ``emitN_empty``
      - in
      - 1
-     - the beat carries no vertex; only with ``emitN_end``, for an invocation without output
+     - the beat carries no vertex, only with ``emitN_end`` for an invocation without output
    * - ``rast_valid``
      - out
      - 1
-     - one vertex to the rasterizer; uses one credit
+     - one vertex to the rasterizer, using one credit
    * - ``rast_data``
      - out
      - 256
@@ -109,7 +109,7 @@ Top-level ports (gsr_top)
    * - ``cmd_ready``
      - out
      - 1
-     - the command decoder takes the word; from a register
+     - the command decoder takes the word, from a register
    * - ``cmd_data``
      - in
      - 64
@@ -127,47 +127,54 @@ Top-level ports (gsr_top)
      - 64
      - status word
 
-Every output comes from a register, and every valid and ready output is further gated by its port's enable
-(see `Reset`_). Inputs are captured in registers before any logic other than the enable gating.
+Every output comes from a register, and every valid and ready output is further gated by its port's enable (see
+`Reset`_). Inputs are captured in registers before any logic other than the enable gating and the handshake with a
+registered ready.
 
 Emit ports
 ----------
 
 Each shader group sends the beats of its invocations in dispatch order. A strip is the run of beats up to and including
 a beat with ``emitN_cut`` or ``emitN_end``. An invocation is the run of beats up to and including a beat with
-``emitN_end``. An invocation without output sends exactly one beat with ``emitN_end`` and ``emitN_empty``; its data is
-ignored, and it reaches neither the rasterizer nor memory. ``emitN_empty`` without ``emitN_end``, or ``emitN_cut``
-with ``emitN_end``, is a protocol error, and the beat is taken as if only ``emitN_end`` were set.
+``emitN_end``. An invocation without output sends exactly one beat with ``emitN_end`` and ``emitN_empty``. Its data is
+ignored, and it reaches neither the rasterizer nor memory.
 
-``emitN_ready`` is low:
+``emitN_empty`` without ``emitN_end``, and ``emitN_cut`` with ``emitN_end``, are protocol errors. Such a beat is taken
+as a vertex with ``emitN_end`` only. A beat with ``emitN_end`` and ``emitN_empty`` and without ``emitN_cut`` carries no
+vertex when it starts a strip, also after a cut, and is taken as a vertex with ``emitN_end`` when it continues a strip.
 
-- while the port enable is clear (during reset and one cycle after it),
-- at the first beat of an invocation whose order token has not yet been decoded from the command link,
-- while the slice's descriptor queue is full (64 strips in the slice),
+``emitN_ready`` is low in these cases:
+
+- while the port enable is clear, during reset and for seven cycles after it (five with ``test_mode`` high),
+- at the first beat of an invocation whose ``ORDER`` word the command decoder has not yet passed to the slice,
+- at the first beat of a strip while 64 strips of the slice have started and have not yet been read or skipped by
+  the merger,
 - at the first beat of a strip while neither tier can take it (the ring lacks the maximum strip length and the
   slice has no spill credit),
 - inside a spilled strip while the slice has no spill credit or its output bus is busy with ring beats.
 
-Because of the second rule a shader core may emit before the front end's token arrives, and its beats wait at the port.
-Nothing else ties the emit ports to the command link.
+Because of the second rule a shader core may emit before the front end's ``ORDER`` word arrives, and its beats wait at
+the port. Nothing else ties the emit ports to the command link. A port takes one beat per cycle while none of the
+rules holds.
 
 A strip longer than the slice's maximum strip length is closed after that many vertices and continues as a new strip.
-The rasterizer then sees ``rast_last`` at the split point, and the slice counts an overlong strip.
+The rasterizer then sees ``rast_last`` at the split point, and the slice counts the split.
 
 Rasterizer port
 ---------------
 
 The subsystem sends a beat only while it holds a credit. It holds 16 credits after reset, and ``rast_credit`` high in a
-cycle returns one. Beats arrive in API order: order tokens in command order, and within a token the invocations of its
-slice in dispatch order, each strip's vertices in emit order. ``rast_last`` marks the last vertex of every strip. No
-beat is sent for an empty invocation. While the rasterizer is disabled by a state token, beats are not sent and no
-credit is used, and the streamout copy is unaffected.
+cycle returns one. Beats arrive in API order, which is order tokens in command order, within a token the invocations of
+its slice in dispatch order, and within an invocation each strip's vertices in emit order. ``rast_last`` marks the last
+vertex of every strip. No beat is sent for an empty invocation. While the rasterizer is disabled by a state token,
+beats are not sent and no credit is used, and the streamout copy is unaffected.
 
 AXI4 master
 -----------
 
 The master uses INCR bursts of 32-byte beats (``axi_awsize`` and ``axi_arsize`` are 5, ``axi_awburst`` and
-``axi_arburst`` are 1) and never crosses a 64-byte line. It issues bursts of one or two beats.
+``axi_arburst`` are 1) and never crosses a 64-byte line. It issues bursts of one or two beats, and every write strobe
+is set.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +184,25 @@ The master uses INCR bursts of 32-byte beats (``axi_awsize`` and ``axi_arsize`` 
      - bursts
    * - spill write, slice n
      - n
-     - two beats for a full line, one beat with strobes for a strip's odd last beat
+     - two beats for a full line, one beat at the line's start for a strip's odd last vertex, whose line keeps its
+       high half unwritten
    * - readback read, slice n
      - n
-     - two beats, one line
+     - two beats, one line (``axi_arlen`` 1)
    * - streamout write
      - 4
-     - two beats where two consecutive vertices fill an aligned line, else one beat
+     - two beats when two consecutive vertices fill an aligned line and the second has reached the streamout buffer
+       when the first is sent, else one beat for each vertex
+
+Write data follows the order of the write addresses. The W data of a burst may be sent before its address, by up to
+five bursts, as AXI4 allows. The W channel sends the next burst's first beat in the cycle after the previous
+``axi_wlast`` when it has one. At most 255 writes are outstanding. Reads and writes of one slice's spill region use
+that slice's ID, so their responses return in issue order. A line of a spill region is read only after the B response
+of every write to it has arrived.
 
 The master accepts every B and R beat in the cycle it is offered (``axi_bready`` and ``axi_rready`` are high while the
 port is enabled). A response with ``resp`` other than OKAY is counted in register ``axi_errors`` and otherwise treated
-as OKAY. Write data follows the order of write addresses, and the W channel sends the next burst's first beat in the
-cycle after the previous ``axi_wlast`` when it has one. Reads and writes of one slice's spill region use that slice's
-ID, so their responses return in issue order. A line of a spill region is read only after the B response of every write
-to it has arrived.
+as OKAY.
 
 Command link
 ------------
@@ -207,11 +219,11 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
    * - 1
      - ``ORDER``
      - [57:56] slice, [11:0] invocation count (1 to 4095)
-     - order token; the slice's next invocations in that count come next in API order
+     - order token, the slice's next invocations in that count come next in API order. A count of 0 has no effect
    * - 2
      - ``SLICE_LIMIT``
      - [57:56] slice, [5:0] maximum strip length (1 to 32)
-     - slice setting, applied at the slice's next invocation in dispatch order
+     - slice setting, applied at the slice's next invocation in dispatch order. 0 and 33 to 63 are taken as 32
    * - 3
      - ``SPILL_BASE``
      - [57:56] slice, [39:6] base line address
@@ -219,27 +231,27 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
    * - 4
      - ``SPILL_SIZE``
      - [57:56] slice, [15:0] size in 64-byte lines (0, or 16 to 65535)
-     - spill region setting, applied when idle; 0 disables spilling for the slice
+     - spill region setting, applied when idle. 0 disables spilling for the slice, and 1 to 15 are taken as 16
    * - 5
      - ``SO_BASE``
      - [39:5] base beat address
-     - state token: streamout buffer base; clears the overflow state
+     - state token, streamout buffer base. Clears the overflow state and the dropped count
    * - 6
      - ``SO_SIZE``
      - [31:5] size in beats of 32 bytes
-     - state token: streamout buffer size; clears the overflow state
+     - state token, streamout buffer size. Clears the overflow state and the dropped count
    * - 7
      - ``SO_OFFSET``
      - [31:5] write offset in beats
-     - state token: streamout write offset; clears the overflow state
+     - state token, streamout write offset. Clears the overflow state and the dropped count
    * - 8
      - ``DRAW_CTRL``
      - [0] streamout enable, [1] rasterizer enable
-     - state token: draw settings; clears the overflow state
+     - state token, draw settings. Clears the overflow state
    * - 9
      - ``SO_REPORT``
      - none
-     - state token: report the dropped count and the write offset on the status link
+     - state token, report the dropped count and the write offset on the status link
    * - 10
      - ``SENSOR``
      - [0] enable, [15:8] trim, [16] report every reading
@@ -253,17 +265,22 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
      - [7:0] register address
      - send the register's value on the status link
 
-Other operations are ignored and counted in register ``cmd_errors``.
+Other operations (0 and 13 to 15) are ignored and counted in register ``cmd_errors``.
 
 State tokens enter the primitive-order queue between order tokens and take effect when the merger pops them, so they
 apply to the beats of the order tokens after them and to none before. Slice settings take effect in the slice between
 the invocations dispatched before the packet and those after it. Spill region settings are applied only when every
-queue and ring is empty and no AXI transaction is outstanding: ``cmd_ready`` stays low from the cycle the word is seen
+queue and ring is empty and no AXI transaction is outstanding. ``cmd_ready`` stays low from the cycle the word is seen
 until then. A shader core that already emits the next invocation does not block this, because the invocation's beats
-wait at the emit port for its token.
+wait at the emit port for its ``ORDER`` word.
 
-``cmd_ready`` is also low while the primitive-order queue is full (256 tokens), while a slice cannot take a setting
-(one pending setting per slice), and while the status queue is full for ``SENSOR_READ`` and ``REG_READ``.
+The command decoder takes at most one word every three cycles. It looks at the operation of the word at the port
+before it raises ``cmd_ready``, and takes the word only when what the word needs is free. A word that cannot be passed
+on therefore waits at the port with ``cmd_ready`` low, and the words behind it wait as well. An ``ORDER`` or state
+token waits while the primitive-order queue is full (256 tokens), an ``ORDER`` or ``SLICE_LIMIT`` while the slice has
+not taken its previous message (the slice takes an invocation count at most every four cycles and holds a setting
+until it applies), a spill region word until the subsystem is idle, and ``SENSOR_READ`` and ``REG_READ`` while the
+status queue has no room. The first word after reset is taken without this wait.
 
 Status link
 -----------
@@ -287,18 +304,23 @@ Status words wait in a queue of four. Bits 63 to 60 hold the kind.
      - for ``SENSOR_READ``, and for each new reading while reporting is on
    * - 3
      - ``SO_STATUS``
-     - [31:0] write offset in beats, [55:32] primitives dropped since the last streamout setting
+     - [31:0] write offset in beats, [55:32] primitives dropped since the last ``SO_BASE``, ``SO_SIZE`` or
+       ``SO_OFFSET``
      - for ``SO_REPORT``, when the merger pops it
 
-A new reading that finds the queue full is not sent; it can still be read by ``SENSOR_READ``. An ``SO_REPORT`` stops
-the merger until the queue has room. ``sts_ready`` held low therefore stops, in turn, the merger at its next
-``SO_REPORT`` and the command decoder at its next ``REG_READ`` or ``SENSOR_READ``; no status word is lost or
-reordered except readings that are not sent.
+Places in the queue are reserved for ``REG_READ`` and ``SENSOR_READ`` answers when the decoder passes the requests
+on. A reported
+reading that finds no free place beyond those is not sent, and can still be read by ``SENSOR_READ``. A reported
+reading that waits is replaced by a newer one. An ``SO_REPORT`` stops the merger until the status encoder can take
+the report. ``sts_ready`` held low therefore stops, in turn, the merger at its next ``SO_REPORT`` and the command
+decoder at its next ``REG_READ`` or ``SENSOR_READ``. No status word is lost or reordered except reported readings.
 
 Registers
 ---------
 
-Registers are read by ``REG_READ``. Counters are 32 bits, count from zero after reset and wrap.
+Registers are read by ``REG_READ``. Counters are 32 bits, count from zero after reset and wrap. A register read
+returns the value that the register held in one cycle between the transfer of the ``REG_READ`` word and the transfer of
+its ``REG`` word.
 
 .. list-table::
    :header-rows: 1
@@ -308,22 +330,22 @@ Registers are read by ``REG_READ``. Counters are 32 bits, count from zero after 
      - value
    * - 4n + 0
      - ``slice_ring_strips``
-     - strips of slice n that went to the ring
+     - strips of slice n that went to the ring, without the strips of no vertices of empty invocations
    * - 4n + 1
      - ``slice_spill_strips``
      - strips of slice n that were spilled
    * - 4n + 2
      - ``slice_overlong``
-     - strips of slice n split at the maximum strip length
+     - splits of strips of slice n at the maximum strip length
    * - 4n + 3
      - ``slice_invocations``
-     - invocations of slice n completed at its emit port
+     - invocations of slice n ended at its emit port
    * - 0x10
      - ``rast_beats``
      - beats sent to the rasterizer
    * - 0x11
      - ``so_dropped``
-     - primitives dropped by the streamout copy since the last streamout setting
+     - primitives dropped by the streamout copy since the last ``SO_BASE``, ``SO_SIZE`` or ``SO_OFFSET``
    * - 0x12
      - ``so_offset``
      - streamout write offset in beats
@@ -349,9 +371,9 @@ Streamout
 While streamout is enabled, the merger copies every vertex it sends in API order (also while the rasterizer is
 disabled) to the streamout buffer, at byte address base + 32 x offset, and advances the offset by the strip's vertex
 count when the strip closes. A strip fits if offset + count is at most the size. The copy of a strip is written as its
-vertices pass, provisionally, as far as the buffer reaches; if the closed strip does not fit, the offset stays, the
-primitive is counted as dropped, and every later strip is dropped and counted until a streamout setting or
-``DRAW_CTRL`` arrives. Bytes at or beyond the final offset are undefined. The offset and the count are reported by
+vertices pass, provisionally, as far as the buffer reaches. If the closed strip does not fit, the offset stays, the
+primitive is counted as dropped, and every later strip is dropped and counted until a state token other than
+``SO_REPORT`` takes effect. Bytes at or beyond the final offset are undefined. The offset and the count are reported by
 ``SO_REPORT`` and in registers.
 
 Spill regions
@@ -360,9 +382,21 @@ Spill regions
 Slice n's spill region is a circular buffer of ``SPILL_SIZE`` lines from ``SPILL_BASE``. A spilled strip of c vertices
 takes ceil(c / 2) lines from the region's write pointer, vertex 2k in the low half of line k and 2k+1 in the high half.
 The next spilled strip starts on a new line. A line is free again once the merger has taken its vertices from the
-readback buffer. The slice receives spill credit only while its region has a free line for each beat that credit
-covers; with ``SPILL_SIZE`` 0 a slice never spills and waits for ring space. A region holds at least 16 lines, so a
-strip of the maximum length always fits an empty region and can complete; a size from 1 to 15 is taken as 16. Memory outside the regions and the
+readback buffer.
+
+Spill credit is given against free lines of the region. Each credit reserves a line, the beat that fills a line's high
+half uses the reservation of its low half, and the region's write pointer wraps at its size. A slice is given one
+credit whenever it holds none and its region has a free line, and a slice that spills often holds up to eight. A
+region holds at least 16 lines, so a strip of the maximum length always fits an empty region and can complete. With
+``SPILL_SIZE`` 0 no new credit is given, and a slice that has used its credit waits for ring space.
+
+A slice keeps the credit that it holds over a spill region setting, and the new region counts the lines that this
+credit may take as taken. Up to eight credits never exceed a region of at least 16 lines.
+
+Open point. ``SPILL_SIZE`` 0 set while a slice holds credit leaves that credit with the slice, one beat or up to eight
+for a slice that spilled often, and the slice may still spill those beats. Their lines are written from the region's
+base, outside any region. Since every slice holds credit while its region has room, this is the usual case when
+spilling is turned off. No rule for it has been decided. Apart from this case, memory outside the regions and the
 streamout buffer is never written.
 
 Requests that meet
@@ -373,51 +407,61 @@ Requests that meet
 
    * - case
      - outcome
-   * - ring read and ring write to one bank in one cycle
-     - the read goes first; the write waits in the hold register and is written in a later cycle, and a read of the held
-       beat is served from the hold register; neither stream loses a cycle
+   * - ring read and ring write to one SRAM pair in one cycle
+     - the read goes first, and the write waits in the hold register and is written in the next cycle. The read
+       pointer reaches the held address two cycles later at the earliest, so neither stream loses a cycle
    * - spill write of a line and its readback
      - the read is issued only after that line's B response has arrived
    * - state token against beats in flight
      - the token takes effect between the beats of the order token before it and those of the order token after it
    * - slice setting against an invocation already emitting
-     - the setting applies from the first invocation dispatched after it; an invocation that started earlier keeps
-       the old setting
+     - the setting applies from the first invocation dispatched after it, and an invocation that started earlier
+       keeps the old setting
    * - spill region setting against traffic
      - applied only when the subsystem is idle
+   * - spill region setting while a slice holds spill credit
+     - the credit stays with the slice and is counted as taken in the new region (see the open point in `Spill
+       regions`_ for a size of 0)
    * - streamout and spill writes on the W channel
-     - whole bursts alternate in the order their addresses were issued, without an idle cycle between bursts; the order
-       between a spill line and a streamout burst is free
+     - whole bursts, in the order their addresses were issued, without an idle cycle between bursts. When both wait
+       they alternate, and the order between a spill line and a streamout burst is otherwise free
    * - readback reads of different slices
-     - order between slices is free; within a slice, lines are read in region order
-   * - ``REG_READ`` and an event counter in the same cycle
-     - the value read is the count before that cycle's event
+     - order between slices is free, and within a slice lines are read in region order
+   * - ``REG_READ`` of a counter while events occur
+     - the value of one cycle between the two transfers, as given in `Registers`_
 
 Reset
 -----
 
-``rst_n`` low clears, asynchronously, the enable of every port: ``emitN_ready``, ``rast_valid``, ``axi_awvalid``,
+``rst_n`` low clears, asynchronously, the enable of every port. ``emitN_ready``, ``rast_valid``, ``axi_awvalid``,
 ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``, ``cmd_ready`` and ``sts_valid`` fall in the cycle
-``rst_n`` falls. Every control register, in the top and in the slices, is reset synchronously while the synchronized
-reset is asserted. Data registers that are read only under a valid flag are not reset. After ``rst_n`` rises, the reset synchronizer releases in two cycles and the distribution pipeline
-in four more; the port enables are set one cycle after the last stage, seven cycles after the release. The minimum
-length of ``rst_n`` low is 8 cycles of ``clk``, which covers the synchronizer, the distribution pipeline and one edge
-through every clock gate, since each gate is open while its local reset is asserted.
+``rst_n`` falls, and the handshake inputs of each port are ignored while its enable is clear. Every control register,
+in the top and in the slices, is reset synchronously while the synchronized reset is asserted. Data registers that are
+read only under a valid flag are not reset.
 
-The far side of every port is reset with ``rst_n``: the shader groups' emit ports and the invocations running in them,
-the front end's command and status ports, the rasterizer's receiving port, whose credits return to 16, and the AXI
-interconnect port (``rst_n`` is its ARESETn). No response from before a reset arrives after it. The L2's memory
-contents are not reset. No port accepts a transfer while the logic behind it is in reset, and a transfer offered in the
-first cycle after the port enable is set is taken as in any other cycle.
+After ``rst_n`` rises, the reset synchronizer releases in two cycles and the distribution pipeline in four more, and
+the port enables are set one cycle after the last stage, seven cycles after the release. With ``test_mode`` high the
+synchronizer is bypassed and the enables are set five cycles after the release. The minimum length of ``rst_n`` low is
+8 cycles of ``clk``. It covers the four cycles in which the reset reaches the last distribution stage before any
+enable could be set again, and one edge through every clock gate, since each gate is open while its local reset is
+asserted.
+
+The far side of every port is reset with ``rst_n``. This includes the shader groups' emit ports and the invocations
+running in them, the front end's command and status ports, the rasterizer's receiving port, whose credits return to
+16, and the AXI interconnect port (``rst_n`` is its ARESETn). No response from before a reset arrives after it. The
+L2's memory contents are not reset. No port accepts a transfer while the logic behind it is in reset, and a transfer
+offered in the first cycle after the port enable is set is taken as in any other cycle.
 
 Settings return to their reset values: maximum strip length 32, spill regions of size 0 at base 0, streamout disabled
-with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off.
+with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off. Counters and the
+sensor reading return to 0.
 
 Slice partition ports (gsr_slice)
 ---------------------------------
 
 Every slice output comes from a register, and every slice input is captured in a register before use, so the
-partition's port budgets need no logic on either side of the boundary.
+partition's port budgets need no logic on either side of the boundary. ``emit_valid`` and ``cfg_valid`` meet only the
+slice's registered ready on the way to their registers.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +473,8 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - clock; reset from the top's distribution pipeline, synchronous, low active
+     - clock, and the reset from the top's distribution pipeline, synchronous and low active, whose last stage is a
+       register inside the slice
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -441,7 +486,8 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``emit_valid``, ``emit_ready``, ``emit_data``, ``emit_cut``, ``emit_end``, ``emit_empty``
      - in, out, in
      - 1, 1, 256, 1, 1, 1
-     - emit beats from the top's emit input register
+     - emit beats from the top's emit input register. ``emit_ready`` is high for the next cycle only when the slice's
+       two-entry input queue will be empty
    * - ``out_valid``
      - out
      - 1
@@ -461,11 +507,11 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``mrg_grant``
      - in
      - 1
-     - pulse: the merger grants this slice an order token
+     - pulse, the merger grants this slice the invocations of an order token
    * - ``mrg_count``
      - in
      - 12
-     - invocations of the granted token, with ``mrg_grant``
+     - invocations granted, read with ``mrg_grant``
    * - ``mrg_read``
      - in
      - 1
@@ -473,11 +519,11 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``mrg_skip``
      - in
      - 1
-     - pulse: the merger has taken the spilled strip at the head of the slice's read order
+     - pulse, the merger has taken the next spilled strip in the slice's read order
    * - ``desc_start``
      - out
      - 1
-     - a strip has started; ``desc_spill`` gives its tier
+     - a strip has started, and ``desc_spill`` gives its tier
    * - ``desc_spill``
      - out
      - 1
@@ -485,7 +531,7 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``desc_close``
      - out
      - 1
-     - the strip has closed; ``desc_count`` and ``desc_cut`` describe it
+     - the strip has closed, and ``desc_count`` and ``desc_cut`` describe it
    * - ``desc_count``
      - out
      - 6
@@ -493,19 +539,20 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``desc_cut``
      - out
      - 1
-     - the closed strip ended with a cut; 0 when it ended its invocation
+     - the closed strip ended with a cut or a split, 0 when it ended its invocation
    * - ``spl_credit``
      - in
      - 1
-     - pulse: one beat of spill credit from the combiner
+     - pulse, one beat of spill credit from the combiner
    * - ``cfg_valid``, ``cfg_ready``
      - in, out
      - 1
-     - an ordered configuration message from the command decoder
+     - an ordered configuration message from the command decoder. ``cfg_ready`` takes at most one message every four
+       cycles and is low while a setting is pending
    * - ``cfg_kind``
      - in
      - 1
-     - 0: ``cfg_data`` more invocations have been decoded for this slice; 1: maximum strip length ``cfg_data[5:0]``
+     - 0 for ``cfg_data`` more invocations decoded for this slice, 1 for maximum strip length ``cfg_data[5:0]``
    * - ``cfg_data``
      - in
      - 12
@@ -513,34 +560,36 @@ partition's port budgets need no logic on either side of the boundary.
    * - ``stat_sel``
      - in
      - 2
-     - counter select: ring strips, spilled strips, overlong strips, invocations
+     - counter select, 0 to 3 for ring strips, spilled strips, splits and invocations
    * - ``stat_value``
      - out
      - 32
-     - the selected counter, two cycles after ``stat_sel``
+     - two cycles after ``stat_sel``, the selected counter as it was one cycle after ``stat_sel``
    * - ``stat_idle``
      - out
      - 1
-     - ring empty, no strip open, descriptor queue empty and no spilled beat waiting
+     - input queue empty, no strip open, no strip queued, ring and hold register empty and no read in flight
 
 Order of the slice's messages
 -----------------------------
 
-The slice's read order is its descriptor order: strips in the order they started. Under a grant of k invocations the
-slice walks its read order from the first strip of the next ungranted invocation to the end of the k-th invocation.
+The slice's read order is its descriptor order, the strips in the order they started. Grants add up. A strip can be
+read once the invocations granted so far include its invocation, and a grant counts from the cycle in which
+``mrg_grant`` is captured, so an allowance on ``mrg_read`` in the same cycle can read a newly granted strip.
 
-- A ring strip at the head is read one beat for each allowance that finds an unread, written beat. The read is issued
-  in the cycle after ``mrg_read`` is captured, and the beat is on ``out_`` two cycles after the read is issued. An
+- A ring strip at the head is read one beat for each allowance that finds a written, unread beat of a granted strip.
+  The read is issued in the cycle after ``mrg_read`` and the beat is on ``out_`` three cycles after ``mrg_read``. An
   allowance that finds no such beat is dropped, and no beat comes for it.
-- A ring strip is finished when it has closed and all its beats have been read; a strip of count 0 is finished when
-  it closes. The head then moves on.
-- A spilled strip at the head is finished when ``mrg_skip`` arrives. A ``mrg_skip`` and a ``mrg_read`` in one cycle
-  are applied in that order.
-- The grant ends when the k-th invocation's last strip is finished. Allowances outside a grant are dropped.
+- A ring strip is finished when it has closed and all its beats have been read, and a strip of count 0 when it
+  closes. The head then moves on.
+- Each ``mrg_skip`` finishes the next spilled strip in read order once that strip has closed and is granted. A skip
+  that arrives earlier waits in a count. A ``mrg_skip`` and a ``mrg_read`` in one cycle are applied in that order, so
+  the allowance can read the strip behind the skipped one.
 
-``desc_start`` for a strip is sent no later than the cycle in which its first beat can be read, and ``desc_close`` no
-later than the cycle in which its last beat can be read. Both may come in one cycle. The merger keeps, for each
-slice, the strips that have started and not finished, in order, so it knows the next source before a strip ends.
+``desc_start`` for a strip comes in the cycle after its first beat is taken from the input queue, which is the first
+cycle in which that beat can be read, and ``desc_close`` likewise for its last beat. A start and a close in one cycle
+describe one strip. The merger keeps, for each slice, the strips that have started and are not yet planned, in order,
+so it knows the next source before a strip ends.
 
-Spilled beats leave on ``out_`` with ``out_spill`` high, one for each credit, in the cycles the output bus carries no
-ring beat. Ring beats have priority.
+Spilled beats leave on ``out_`` with ``out_spill`` high, one for each credit, in the cycles in which the output bus
+carries no ring beat. Ring beats have priority.
