@@ -943,6 +943,16 @@ module tb_order_path;
         measure_to = 11000;
         minimum_rate = 1000;
       end
+      "short_strips": begin
+        credit_percent = 90;
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 90, 20, 1, 0);
+        end
+        g_slice_pass_one();
+        g_slice_short_drop(40);
+        add_draw(1'b1, 1'b1, 1 << 20, 0, 300, 3, 4, 1, 4, 10, 1'b1);
+        add_draw(1'b0, 1'b1, 100, 0, 100, 2, 3, 1, 32, 10, 1'b1);
+      end
       "small_region": begin
         interleave = 1'b1;
         region_setting = 8;
@@ -1058,6 +1068,14 @@ module tb_order_path;
     g_slice[1].u_slice.pass_one = 1'b1;
     g_slice[2].u_slice.pass_one = 1'b1;
     g_slice[3].u_slice.pass_one = 1'b1;
+  endtask
+
+  // slices that may drop the first read of a strip that follows a strip of one or two beats
+  task automatic g_slice_short_drop(int percent);
+    g_slice[0].u_slice.short_drop = percent;
+    g_slice[1].u_slice.short_drop = percent;
+    g_slice[2].u_slice.short_drop = percent;
+    g_slice[3].u_slice.short_drop = percent;
   endtask
 
   int unsigned spilled_total;

@@ -39,6 +39,7 @@ module tb_order_slice #(
   bit          empty_spill = 1'b0;
   int unsigned read_delay = 0;
   bit          pass_one = 1'b0;
+  int unsigned short_drop = 0;
 
   // strips in dispatch order
   int          started = 0;
@@ -60,6 +61,7 @@ module tb_order_slice #(
   int unsigned spill_strips = 0;
   int unsigned ring_strips = 0;
   int unsigned now = 0;
+  int          last_read_length = 32;
   int          pending_strip [$];
   int unsigned pending_time [$];
 
@@ -151,8 +153,13 @@ module tb_order_slice #(
         end
       end
       advance();
+      // a strip's first read after a strip of one or two beats may find the strip not yet in place
       if (held_read) begin
-        if (head < started && under_grant(head) && !spilled[head] && reads[head] < visible[head]) begin
+        if (head < started && under_grant(head) && !spilled[head] && reads[head] < visible[head]
+            && !(reads[head] == 0 && last_read_length < 3 && $urandom_range(99) < short_drop)) begin
+          if (reads[head] == 0) begin
+            last_read_length = strip_count[SLICE][head];
+          end
           read_valid <= 1'b1;
           read_data <= vertex(SLICE, head, reads[head]);
           read_last <= reads[head] == strip_count[SLICE][head] - 1;
