@@ -274,11 +274,12 @@ applies the same rule, but the skid pair can take two beats ahead of the slice, 
 Command decoder
 ~~~~~~~~~~~~~~~
 
-The decoder holds one command word in a register and takes a word only when ``cmd_ready``, a register, is high. A word
-is consumed when every destination that it needs can take it in the same cycle. An ``ORDER`` word loads the token
-register towards the order queue and the message register of its slice together, so the token and the invocation
+The decoder captures the operation of the word waiting at the port in a register, and raises ``cmd_ready``, also a
+register, only once what that word needs is free. A word is therefore taken only when it can be passed on, and it is
+consumed in the cycle after it is taken, so a word takes three cycles. An ``ORDER`` word loads the token register
+towards the order queue and the message register of its slice in the same cycle, so the token and the invocation
 count are passed on as one. Each slice has one message register, which keeps that slice's messages in order. Unused
-fields pass unchanged in ``tok_data``.
+fields pass unchanged in ``tok_data``. A ``SPILL_SIZE`` of 1 to 15 lines is stored as 16.
 
 A spill region word is applied after four consecutive cycles in which the registered AND of the idle flags is high
 and the decoder's own token and message registers are empty. The four cycles cover idle flags whose delays differ
@@ -291,9 +292,10 @@ Primitive-order queue
 
 Token a lies in register file a[0], row a[7:1], so consecutive tokens alternate files. Three prefetch registers are
 refilled from registered counts, so the merger can pop a token every cycle. A token's row is free again when it is
-popped, so 256 tokens fit. The lookahead port reads the token ``look_index`` places behind the head of the cycle in
-which ``look_req`` is high. The request waits for a cycle in which the prefetch leaves that file free, and the
-answer comes on ``look_valid`` three cycles after the request at the earliest.
+popped, so 256 tokens fit. The prefetch and lookahead registers keep only the fields that the merger and the
+lookahead read. The lookahead port reads the token ``look_index`` places behind the head of the cycle in which
+``look_req`` is high. The request waits for a cycle in which the prefetch leaves that file free, and the answer comes
+on ``look_valid`` three cycles after the request at the earliest.
 
 Order merger
 ~~~~~~~~~~~~
@@ -542,7 +544,7 @@ addresses byte addresses divided by 64.
    * - order queue
      - merger
      - ``head_valid``, ``head_data[63:0]``
-     - the oldest token, shown until popped
+     - the oldest token, shown until popped, with bits 63:60, 57:56 and 39:0 kept and the others 0
    * - merger
      - order queue
      - ``pop``
@@ -558,7 +560,8 @@ addresses byte addresses divided by 64.
    * - order queue
      - readback buffer
      - ``look_valid``, ``look_data[63:0]``
-     - the token read, three cycles after ``look_req`` at the earliest
+     - the token read, three cycles after ``look_req`` at the earliest, with bits 63:60, 57:56 and 11:0 kept and the
+       others 0
    * - order queue
      - readback buffer
      - ``queue_count[8:0]``
