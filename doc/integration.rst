@@ -26,7 +26,8 @@ these views yet.
      - ``make place-slice``
      - ``make place-top``
    * - LEF abstract
-     - ``make views-slice``, written from the placed slice with every layer that it uses closed over its body
+     - ``make views-slice``, written from the placed slice, closed on M1 to M6 inside a 1 um margin at its edges
+       where it keeps the slice's own shapes
      - not produced
    * - Liberty at SS, TT and FF
      - ``make views-slice``, timing models written from the placed slice before its clock tree, so their clock
@@ -159,7 +160,7 @@ Metal layers
 
 In the first placement of the slice the bands start at y = 3.200 + 10.624 k um (k = 0 to 9) in the slice's own
 coordinates, with the pin edge at the top, and are 4.192 um wide. Their positions follow the slice outline. The
-slice abstract that the top uses closes the whole of M1 to M6, bands included, so the chip-level abstract of
+slice abstract that the top uses closes M1 to M6, bands included, so the chip-level abstract of
 ``gsr_top`` must open the bands again. That abstract is not produced yet.
 
 Power
@@ -195,7 +196,7 @@ Scan
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after global
 placement. There are twelve chains. Bits 2n and 2n+1 of ``scan_in`` and ``scan_out`` belong to the two chains of
 slice n, and bits 8 to 11 to the top's own four chains. In the first placements each slice chain holds 769 flops
-and each top chain 3,836 or 3,837. The reset synchronizer, the eight port enables and the sensor's valid
+and each top chain 3,825 or 3,826. The reset synchronizer, the eight port enables and the sensor's valid
 synchronizer are not scanned.
 
 .. list-table::

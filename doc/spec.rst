@@ -740,7 +740,7 @@ The slice's port budgets are derived in Slice timing budgets.
 **Top.** The first placement of the top gives a die of 431.352 x 314.010 um (run record "First placement of the
 top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
 10.152 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
-logic came to about 49,000 cells, three times its estimate. At 60 um a trial global route of the placed top overflowed
+logic came to about 45,000 cells, close to three times its estimate. At 60 um a trial global route of the placed top overflowed
 56,000 gcell edges, at 72 um 8,000 and at 84 um none. Rows stand only in the spine, since cells in the channels and
 edge strips pulled port registers below the slices, where no horizontal track is free.
 
