@@ -41,6 +41,9 @@ module gsr_emit_stage (
   logic [23:0]      credit_next;
   logic             credit_many;
   logic             credit_one;
+  logic             start_last;
+  logic             next_many;
+  logic             next_one;
   logic             boundary;
   logic             boundary_next;
   logic             start;
@@ -62,7 +65,12 @@ module gsr_emit_stage (
   assign start = accept & boundary;
   // a beat with empty but without end is taken as the end of its invocation
   assign boundary_next = accept ? (in_end | in_empty) : boundary;
-  assign credit_next = credit + {12'd0, add_count & {12{add_valid}}} - {23'd0, start};
+
+  // The count register takes each start a cycle late, so the emit input reaches no adder. The flags describe
+  // the count with every start up to this cycle taken off.
+  assign credit_next = credit + {12'd0, add_count & {12{add_valid}}} - {23'd0, start_last};
+  assign next_many = start ? ((|credit_next[23:2]) | (&credit_next[1:0])) : (|credit_next[23:1]);
+  assign next_one = start ? (credit_next == 24'd2) : (credit_next == 24'd1);
   assign credit_next_nonzero = add_valid | credit_many | (credit_one & ~start);
 
   always_ff @(posedge clk) begin
@@ -88,14 +96,16 @@ module gsr_emit_stage (
       credit <= 24'd0;
       credit_many <= 1'b0;
       credit_one <= 1'b0;
+      start_last <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       ready <= ~skid_valid_next & (~boundary_next | credit_next_nonzero);
       boundary <= boundary_next;
       credit <= credit_next;
-      credit_many <= |credit_next[23:1];
-      credit_one <= credit_next == 24'd1;
+      credit_many <= next_many;
+      credit_one <= next_one;
+      start_last <= start;
     end
   end
 
