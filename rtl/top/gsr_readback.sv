@@ -58,7 +58,6 @@ module gsr_readback #(
   logic [5:0]   next_slot [SLOTS];
   logic [63:0]  free;
 
-  logic [15:0]  region_lines [4];
   logic [15:0]  line_index [4];
   logic [16:0]  written [4];
   logic [5:0]   head [4];
@@ -155,12 +154,6 @@ module gsr_readback #(
     .quota        (quota),
     .publish      (publish)
   );
-
-  // a region of one to fifteen lines is taken as sixteen
-  for (genvar n = 0; n < 4; n++) begin : g_region
-    assign region_lines[n] = ((spill_size[n * 16 + 4 +: 12] == 12'd0) && (spill_size[n * 16 +: 4] != 4'd0))
-                           ? 16'd16 : spill_size[n * 16 +: 16];
-  end
 
   // A slice may hold lines for its planned strips and for the rest of its quota. Strips planned since the
   // published walk began are in both, so they are taken off the quota.
@@ -325,7 +318,7 @@ module gsr_readback #(
         if (spill_update) begin
           line_index[n] <= 16'd0;
         end else if (commit_here) begin
-          if (line_index[n] + 16'd1 == region_lines[n]) begin
+          if (line_index[n] + 16'd1 == spill_size[n * 16 +: 16]) begin
             line_index[n] <= 16'd0;
           end else begin
             line_index[n] <= line_index[n] + 16'd1;

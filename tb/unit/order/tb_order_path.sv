@@ -10,8 +10,7 @@ module tb_order_path;
   localparam int L2_WRITE = 50;
   localparam int REGION_LINES = 4096;
 
-  // region size given to the readback, and the size it is taken as
-  int unsigned   region_setting = REGION_LINES;
+  // region size in lines, as the decoder passes it
   int unsigned   region_lines = REGION_LINES;
 
   logic          clk = 1'b0;
@@ -955,7 +954,6 @@ module tb_order_path;
       end
       "small_region": begin
         interleave = 1'b1;
-        region_setting = 8;
         region_lines = 16;
         for (int n = 0; n < 4; n++) begin
           g_slice_knobs(n, 80, 40, 1, 0);
@@ -1085,7 +1083,7 @@ module tb_order_path;
     setup();
     for (int n = 0; n < 4; n++) begin
       spill_base[n * 34 +: 34] = region_base[n];
-      spill_size[n * 16 +: 16] = 16'(region_setting);
+      spill_size[n * 16 +: 16] = 16'(region_lines);
     end
     repeat (8) @(posedge clk);
     #0.2;
