@@ -262,8 +262,9 @@ module gsr_top (
 
   // reset and port enables
   gsr_reset_ctrl #(
-    .UNITS (UNITS),
-    .PORTS (PORTS)
+    .UNITS              (UNITS),
+    .PORTS              (PORTS),
+    .SLICE_INNER_STAGES (1)
   ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),

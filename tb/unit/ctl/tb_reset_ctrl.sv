@@ -13,8 +13,9 @@ module tb_reset_ctrl;
   logic [PORTS-1:0] port_enable;
 
   gsr_reset_ctrl #(
-    .UNITS (UNITS),
-    .PORTS (PORTS)
+    .UNITS              (UNITS),
+    .PORTS              (PORTS),
+    .SLICE_INNER_STAGES (1)
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -41,10 +42,12 @@ module tb_reset_ctrl;
     end
   endtask
 
-  // the slices use their rst_n without stages of their own
+  // each slice registers its rst_n once, as the last stage
   logic [3:0] slice_last;
 
-  assign slice_last = slice_rst_n;
+  always @(posedge clk) begin
+    slice_last <= slice_rst_n;
+  end
 
   // the registers that each reset stage resets, and whether each has been reset since rst_n last fell
   logic [UNITS+3:0] last_stage;
@@ -86,7 +89,7 @@ module tb_reset_ctrl;
   always @(posedge clk) begin
     #0.1;
     edges++;
-    if (slice_release == 0 && slice_rst_n == '1) begin
+    if (slice_release == 0 && slice_last == '1) begin
       slice_release = edges;
     end
     if (unit_release == 0 && unit_rst_n == '1) begin
@@ -126,11 +129,11 @@ module tb_reset_ctrl;
     repeat (12) @(posedge clk);
     #0.2;
     check(violations == 0, "port enabled while logic behind it was in reset, at power-up");
-    check(port_enable == '1 && slice_rst_n == '1 && unit_rst_n == '1, "released after power-up reset");
+    check(port_enable == '1 && slice_last == '1 && unit_rst_n == '1, "released after power-up reset");
 
     // release timing
     pulse(8, 0.3);
-    check(slice_release == 6, $sformatf("slice rst_n released %0d cycles after rst_n, not 6", slice_release));
+    check(slice_release == 6, $sformatf("slices released %0d cycles after rst_n, not 6", slice_release));
     check(unit_release == 6, $sformatf("top units released after %0d cycles, not 6", unit_release));
     check(enable_release == 7, $sformatf("port enables set %0d cycles after rst_n, not 7", enable_release));
     check(violations == 0, "port enabled while logic behind it was in reset");
@@ -160,7 +163,7 @@ module tb_reset_ctrl;
     // test mode bypasses the synchronizer
     test_mode = 1'b1;
     pulse(8, 0.3);
-    check(slice_release == 4, $sformatf("test mode: slice rst_n released after %0d cycles, not 4", slice_release));
+    check(slice_release == 4, $sformatf("test mode: slices released after %0d cycles, not 4", slice_release));
     check(unit_release == 4, $sformatf("test mode: units released after %0d cycles, not 4", unit_release));
     check(enable_release == 5, $sformatf("test mode: enables set after %0d cycles, not 5", enable_release));
     check(violations == 0, "test mode: port enabled while logic behind it was in reset");
