@@ -149,7 +149,7 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = (passes[slice] == 2'd2) || (!empty && (count < 6'd3));
+      item.risky = retire && ((passes[slice] == 2'd2) || (!empty && (count < 6'd3)));
       item.invocations = granted;
     end
   end
