@@ -322,10 +322,10 @@ A ring item opens a run with a budget, the beats known to be written less the al
 found unused. A run takes in the next item when that is a close or a ring item of the same slice without a new
 grant, so the strips of one slice under one grant are read back to back. While the run is open the issuer sends
 allowances past the known beats (speculative allowances). An allowance is tracked until the beat stage has seen it
-when it is speculative, when the slice closed a strip of one or two beats in the last 31 cycles, when the run passed
-several strips without beats, or for 127 cycles after an allowance for a known beat came back unused. A run ends
-only when its budget is zero and no tracked allowance is in flight, so no allowance of a finished run can still read
-a beat.
+when it is speculative, when its run holds a strip of one or two beats or follows two strips without beats, when the
+slice closed a strip of one or two beats in the last 31 cycles, or for 127 cycles after an allowance for a known beat
+came back unused. A run ends only when its budget is zero and no tracked allowance is in flight, so no allowance of a
+finished run can still read a beat.
 
 A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback
 line status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with
