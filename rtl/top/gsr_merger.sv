@@ -120,7 +120,7 @@ module gsr_merger
     end
   end
 
-  // slices that closed strips of one or two beats lately
+  // recent strips of one or two beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 4; n++) begin

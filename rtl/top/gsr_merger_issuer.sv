@@ -112,9 +112,7 @@ module gsr_merger_issuer
                 && ((first_item.kind == ITEM_CLOSE)
                     || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
 
-  // The run reads while beats are known, and past them while it is open. An allowance past the known beats is
-  // tracked until its beat is seen, and so is every allowance where strips of one or two beats, or several strips
-  // without beats, can leave a slice's strip window behind its reads.
+  // allowances, tracked past the known beats or near short and empty strips
   assign issue_ring = ring && (positive || open) && place;
   assign tracked = issue_ring && (!positive || track_all || short_recent[slice] || (careful != 7'd0));
 
@@ -141,7 +139,7 @@ module gsr_merger_issuer
     end
   end
 
-  // a grant for invocations without beats goes out while the current item surely goes on
+  // grants of empty tokens beside the run
   assign pass = have_first && (first_item.kind == ITEM_GRANT)
               && ((ring && (open || budget_more)) || (spill_item && budget_more));
 
@@ -218,7 +216,7 @@ module gsr_merger_issuer
     end
   end
 
-  // places, tracked allowances, settings, and a spell of care after a slice dropped an allowance for a known beat
+  // places, tracked allowances, settings, care after a lost allowance
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 3'd0;
@@ -286,7 +284,7 @@ module gsr_merger_issuer
   end
 
   assign item_room = held != 3'(DEPTH);
-  // idle once every streamout slot is back, so that no copy waits in the streamout buffer
+  // idle once every streamout slot is back
   assign issuer_idle = !current && (held == 3'd0) && (in_flight == 3'd0) && !report_busy && (slots == SLOT_BITS'(SO_SLOTS));
 
 endmodule

@@ -98,8 +98,7 @@ module gsr_merger_planner
   assign last_record = !cut && (left == 12'd1);
   assign more = !last_record;
 
-  // A standing grant keeps the run open while the token's next strip is not known to be spilled or the last.
-  // An open run ends with an item of no beats before a spilled strip is taken.
+  // standing grant, open run until a spilled or last strip
   assign send_open = active && !run_open && (!present || (!closed && !spilled)) && item_room;
   assign end_run = active && run_open && present && spilled && item_room;
   assign retire = active && present && closed && !(spilled && run_open) && item_room;
@@ -194,8 +193,7 @@ module gsr_merger_planner
     end
   end
 
-  // Strips without beats that a slice may still have to pass when its next beat item comes. A slice passes one
-  // a cycle, so that two of them met together lose an allowance; beats of another slice in between give it time.
+  // empty strips a slice may still have to pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 4; n++) begin
@@ -216,8 +214,7 @@ module gsr_merger_planner
     end
   end
 
-  // State token group, held here until the beat stage applies it in beat order. A report alone carries no
-  // setting.
+  // state token group, held until applied
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_open <= 1'b0;

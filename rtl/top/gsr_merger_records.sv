@@ -22,8 +22,7 @@ module gsr_merger_records (
   output logic [6:0] first
 );
 
-  // Record of strip q in entry q mod 64, written when the strip starts and again when it closes. A lookahead
-  // read names the low four bits of q, for one of the sixteen oldest records.
+  // record of strip q in entry q mod 64
   localparam int DEPTH = 64;
 
   logic [7:0] entry [DEPTH];
@@ -90,7 +89,7 @@ module gsr_merger_records (
   assign head_cut = entry[sequence_first[5:0]][6];
   assign head_count = entry[sequence_first[5:0]][5:0];
 
-  // lookahead read
+  // lookahead read by the low four bits of q
   assign read_position = {sequence_first[5:4] + 2'(read_index < sequence_first[3:0]), read_index};
   assign read_entry = {!(newest_open && (read_position == newest)), entry[read_position]};
   assign fill = used;

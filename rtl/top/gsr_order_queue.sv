@@ -19,9 +19,7 @@ module gsr_order_queue (
   output logic [63:0] look_data
 );
 
-  // Token a lives in register file a[0], row a[7:1], so consecutive tokens alternate files. The head keeps the
-  // fields the merger reads (operation, slice, and bits 39 to 0), the lookahead those the walk reads (operation,
-  // slice, count); the other bits read as zero.
+  // token a in register file a[0], row a[7:1]
   localparam int PREFETCH = 3;
 
   logic [8:0]  write_pointer;
@@ -107,6 +105,7 @@ module gsr_order_queue (
     end
   end
 
+  // fields the merger and the lookahead read
   for (genvar b = 0; b < 2; b++) begin : g_fields
     assign fetch_word[b] = {bank_data[b][63:60], bank_data[b][57:56], bank_data[b][39:0]};
   end
