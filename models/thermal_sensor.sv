@@ -9,9 +9,9 @@ module thermal_sensor (
   output logic        conv_clk
 );
 
-  localparam realtime HALF_PERIOD = 10.0ns;
-  localparam realtime FIRST_EDGE = 3.217ns;
-  localparam realtime OUTPUT_DELAY = 2.0ns;
+  localparam realtime HALF_PERIOD = 10.0;
+  localparam realtime FIRST_EDGE = 3.217;
+  localparam realtime OUTPUT_DELAY = 2.0;
   localparam int CONVERSION_CYCLES = 64;
 
   logic       enable_captured;
