@@ -313,7 +313,10 @@ invocation. While the token's next strip is unknown, or is a ring strip still op
 starts a run of standing allowances. A closed ring strip adds its count to the run, a spilled strip ends the run and
 becomes a spill item with its count, and a token whose invocations carry no beats becomes a grant item. Consecutive
 state tokens are merged into one group, which closes at the next order token or at an ``SO_REPORT`` and travels as a
-state item. One group waits at a time. The planner also reports its position to the lookahead (``plan_``).
+state item. One group waits at a time. A group that no token follows is applied directly to the issuer and the beat
+stage, in the first cycle in which the merger has been empty for a cycle and the queue still shows no head token, so a
+lone ``DRAW_CTRL`` or a final ``SO_OFFSET`` takes effect as soon as the beats before it have left. The planner also
+reports its position to the lookahead (``plan_``).
 
 **Issuer.** The issuer works on one item at a time. The item that carries a token's grant sends ``mrg_grant`` and
 ``mrg_count`` as it is loaded, one cycle before its first allowance. A grant item goes out beside the current run.
@@ -327,11 +330,11 @@ slice closed a strip of one or two beats in the last 31 cycles, or for 127 cycle
 came back unused. A run ends only when its budget is zero and no tracked allowance is in flight, so no allowance of a
 finished run can still read a beat.
 
-A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback
-line status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with
-the strip's last request. A state item is taken together with the item behind it, and updates the issuer's own
-rasterizer and streamout enables, which decide the places. A state item with a report is taken only while
-``so_rep_ready`` is high and no earlier report is outstanding.
+A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback line
+status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with the
+strip's last request. A state item is taken together with the item behind it, and updates the issuer's own rasterizer
+and streamout enables, which decide the places, from the group that the planner holds. A state item with a report is
+taken only while ``so_rep_ready`` is high and no earlier report is outstanding.
 
 **Beat stage.** The tag of each allowance (source, tracked, expected, place flags, last spill beat, settings marker)
 passes through stages 2 to 4 and meets its beat in the cycle the beat is in the slice output register or on
@@ -343,9 +346,9 @@ strip fits, otherwise the primitive is counted as dropped and the overflow state
 state group in beat order. Unused allowances, tracked allowances seen, unexpected drops and released places are
 reported to the issuer from registers. An ``SO_REPORT`` is captured here and held until ``so_rep_ready``.
 
-``merger_idle`` is registered and high when no token is active and no state group is open, the issuer holds no item,
-no tracked allowance and no report and has every streamout slot back, the beat stage is empty and the queue shows no
-head token.
+``merger_idle`` is high while no state group is open and a register shows that in the cycle before no token was
+active and no state group waited, the issuer held no item, no tracked allowance and no report and had every
+streamout slot back, the allowance pipeline and the beat stage were empty and the queue showed no head token.
 
 Spill readback buffer
 ~~~~~~~~~~~~~~~~~~~~~

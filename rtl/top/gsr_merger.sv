@@ -92,6 +92,8 @@ module gsr_merger
   item_t       item;
   logic        settings_applied;
   settings_t   settings;
+  logic        settings_flush;
+  logic        group_waiting;
   logic        planner_idle;
 
   logic [11:0] grant_count;
@@ -191,7 +193,10 @@ module gsr_merger
     .item_push        (item_push),
     .item             (item),
     .settings_applied (settings_applied),
+    .drained          (idle),
     .settings         (settings),
+    .settings_flush   (settings_flush),
+    .group_waiting    (group_waiting),
     .plan_active      (plan_active),
     .plan_slice       (plan_slice),
     .plan_left        (plan_left),
@@ -211,6 +216,8 @@ module gsr_merger
     .item_push        (item_push),
     .item             (item),
     .item_room        (item_room),
+    .settings         (settings),
+    .settings_flush   (settings_flush),
     .rb_ready         (rb_ready),
     .rb_ready_two     (rb_ready_two),
     .rb_half          (rb_half),
@@ -251,6 +258,7 @@ module gsr_merger
     .rb_valid         (rb_valid),
     .rb_data          (rb_data),
     .settings         (settings),
+    .settings_flush   (settings_flush),
     .settings_applied (settings_applied),
     .drop             (drop),
     .tracked_done     (tracked_done),
@@ -274,6 +282,7 @@ module gsr_merger
     .output_idle      (output_idle)
   );
 
+  // every beat has left, and no token waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
@@ -282,6 +291,6 @@ module gsr_merger
     end
   end
 
-  assign merger_idle = idle;
+  assign merger_idle = idle && !group_waiting;
 
 endmodule

@@ -11,6 +11,9 @@ module gsr_merger_issuer
   input  item_t       item,
   output logic        item_room,
 
+  input  settings_t   settings,
+  input  logic        settings_flush,
+
   input  logic [3:0]  rb_ready,
   input  logic [3:0]  rb_ready_two,
   input  logic [3:0]  rb_half,
@@ -143,9 +146,10 @@ module gsr_merger_issuer
   assign pass = have_first && (first_item.kind == ITEM_GRANT)
               && ((ring && (open || budget_more)) || (spill_item && budget_more));
 
-  // state items are taken together with the item behind them, a report only when the status encoder can take it
+  // state items are taken together with the item behind them, a report only when the status encoder can take it.
+  // Only one state item waits at a time, so the planner's group holds its settings.
   assign take_state = finish && have_first && (first_item.kind == ITEM_STATE)
-                    && !(first_item.report && (report_busy || !report_ready));
+                    && !(settings.report && (report_busy || !report_ready));
   assign next_item = take_state ? second_item : first_item;
   assign next_have = take_state ? (have_second && (second_item.kind != ITEM_STATE))
                                 : (have_first && (first_item.kind != ITEM_STATE));
@@ -235,11 +239,11 @@ module gsr_merger_issuer
       end
       credits <= credits - CREDIT_BITS'(issue && rast_enable) + CREDIT_BITS'(credit_release) + CREDIT_BITS'(credit_return);
       slots <= slots - SLOT_BITS'(issue && so_enable) + SLOT_BITS'(slot_release) + SLOT_BITS'(so_free);
-      if (take_state && first_item.control) begin
-        rast_enable <= first_item.rast_enable;
-        so_enable <= first_item.so_enable;
+      if ((take_state || settings_flush) && settings.control) begin
+        rast_enable <= settings.rast_enable;
+        so_enable <= settings.so_enable;
       end
-      if (take_state && first_item.report) begin
+      if (take_state && settings.report) begin
         report_busy <= 1'b1;
       end else if (report_done) begin
         report_busy <= 1'b0;

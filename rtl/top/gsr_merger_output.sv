@@ -14,6 +14,7 @@ module gsr_merger_output
   input  logic [255:0]  rb_data,
 
   input  settings_t     settings,
+  input  logic          settings_flush,
   output logic          settings_applied,
 
   output logic          drop,
@@ -124,7 +125,7 @@ module gsr_merger_output
     end
   end
 
-  assign apply = stage[4].marker;
+  assign apply = stage[4].marker || settings_flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,8 +266,8 @@ module gsr_merger_output
   assign rast_beats = beats_sent;
   assign so_dropped = dropped;
   assign so_offset = {5'd0, offset};
-  assign output_idle = !stage[2].valid && !stage[3].valid && !stage[4].valid
-                     && !stage[2].marker && !stage[3].marker && !stage[4].marker
+  assign output_idle = !tag.valid && !stage[2].valid && !stage[3].valid && !stage[4].valid
+                     && !tag.marker && !stage[2].marker && !stage[3].marker && !stage[4].marker
                      && !select_rast && !rast_valid && !so_valid && !report_valid;
 
 endmodule

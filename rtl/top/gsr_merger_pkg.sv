@@ -18,10 +18,6 @@ package gsr_merger_pkg;
     logic        grant;
     logic        risky;
     logic [11:0] invocations;
-    logic        control;
-    logic        so_enable;
-    logic        rast_enable;
-    logic        report;
   } item_t;
 
   // merged state tokens, applied in order at the beat stage

@@ -21,7 +21,10 @@ module gsr_merger_planner
   output item_t            item,
 
   input  logic             settings_applied,
+  input  logic             drained,
   output settings_t        settings,
+  output logic             settings_flush,
+  output logic             group_waiting,
 
   output logic             plan_active,
   output logic [1:0]       plan_slice,
@@ -51,6 +54,7 @@ module gsr_merger_planner
   logic        group_pending;
   logic        group_close;
   logic        group_field;
+  logic        flush;
 
   logic        present;
   logic        closed;
@@ -86,6 +90,9 @@ module gsr_merger_planner
   assign token_start = !active && head_valid && is_order && !group_open;
   assign token_pop = token_start || group_field || (group_close && is_report)
                    || (!active && head_valid && !is_order && !is_field && !is_report);
+
+  // a group that no token follows is applied once every beat before it has left
+  assign flush = group_open && drained && !head_valid;
 
   // head record of the token's slice
   assign present = record_present[slice];
@@ -138,10 +145,6 @@ module gsr_merger_planner
     item = '0;
     if (group_close) begin
       item.kind = ITEM_STATE;
-      item.control = group_open && group.control;
-      item.so_enable = group.so_enable;
-      item.rast_enable = group.rast_enable;
-      item.report = is_report;
     end else begin
       item.kind = emit_kind;
       item.slice = slice;
@@ -220,7 +223,7 @@ module gsr_merger_planner
       group_open <= 1'b0;
       group_pending <= 1'b0;
     end else begin
-      if (group_close) begin
+      if (group_close || flush) begin
         group_open <= 1'b0;
       end else if (group_field) begin
         group_open <= 1'b1;
@@ -267,6 +270,8 @@ module gsr_merger_planner
   end
 
   assign settings = group;
+  assign settings_flush = flush;
+  assign group_waiting = group_open;
   assign pop = token_pop;
   assign grant_index = popped;
   assign record_take = {4{retire}} & (4'b0001 << slice);
@@ -276,6 +281,6 @@ module gsr_merger_planner
   assign plan_spill = retire && spilled && (count != 6'd0);
   assign plan_spill_slice = slice;
   assign plan_spill_lines = 5'((7'(count) + 7'd1) >> 1);
-  assign planner_idle = !active && !group_open && !group_pending;
+  assign planner_idle = !active && !group_pending;
 
 endmodule

@@ -141,6 +141,13 @@ module tb_order_path;
   int unsigned   expected_dropped;
   int unsigned   token_next = 0;
 
+  // tokens are sent up to the limit, and each phase ends at a token index
+  int unsigned   token_limit = 32'hffffffff;
+  int unsigned   phase_end [$];
+  int unsigned   offset_after [$];
+  int unsigned   dropped_after [$];
+  int unsigned   rast_after [$];
+
   // order queue, merger and readback
   gsr_order_queue u_order_queue (
     .clk         (clk),
@@ -465,6 +472,9 @@ module tb_order_path;
         default: begin
         end
       endcase
+      offset_after.push_back(offset);
+      dropped_after.push_back(dropped);
+      rast_after.push_back(expected_rast.size());
     end
     expected_offset = offset;
     expected_dropped = dropped;
@@ -479,7 +489,7 @@ module tb_order_path;
 
   always @(negedge clk) begin
     #0.2;
-    tok_valid = rst_n && (token_next < tokens.size());
+    tok_valid = rst_n && (token_next < tokens.size()) && (token_next < token_limit);
     if (token_next < tokens.size()) begin
       tok_data = tokens[token_next];
     end
@@ -1011,6 +1021,28 @@ module tb_order_path;
         end
         add_draw(1'b1, 1'b1, 6000, 0, 300, 3, 3, 1, 32, 5, 1'b1);
       end
+      "lone_state": begin
+        credit_percent = 80;
+        so_percent = 70;
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 70, 25, 1, 1);
+        end
+        add_draw(1'b1, 1'b1, 2000, 3, 40, 3, 3, 1, 32, 5, 1'b0);
+        tokens.push_back({4'd8, 58'd0, 1'b0, 1'b1});
+        phase_end.push_back(tokens.size());
+        tokens.push_back({4'd7, 28'd0, 27'(17 + $urandom_range(40)), 5'd0});
+        phase_end.push_back(tokens.size());
+        add_orders(30, 3, 3, 1, 32, 5);
+        tokens.push_back({4'd7, 28'd0, 27'(300 + $urandom_range(40)), 5'd0});
+        tokens.push_back({4'd8, 58'd0, 1'b1, 1'b0});
+        phase_end.push_back(tokens.size());
+        add_draw(1'b1, 1'b1, 100, 0, 30, 2, 3, 1, 32, 5, 1'b0);
+        phase_end.push_back(tokens.size());
+        tokens.push_back({4'd8, 58'd0, 1'b1, 1'b1});
+        phase_end.push_back(tokens.size());
+        add_orders(20, 2, 3, 1, 32, 5);
+        tokens.push_back({4'd9, 60'd0});
+      end
       "cut_through", "cut_stalls": begin
         if (test == "cut_stalls") begin
           credit_latency = 40;
@@ -1128,6 +1160,39 @@ module tb_order_path;
       end
       $finish;
     end
+
+    // phases that end without an order token: idle once the beats before the last token have left, with the
+    // token's settings shown in the registers
+    foreach (phase_end[p]) begin
+      int unsigned last;
+      int unsigned waited;
+      last = phase_end[p] - 1;
+      token_limit = phase_end[p];
+      waited = 0;
+      while (token_next < token_limit || rast_seen < rast_after[last] || so_held > 0 || credit_owed > 0
+             || !queue_empty) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100000) begin
+          break;
+        end
+      end
+      waited = 0;
+      while (!merger_idle && waited < 64) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(merger_idle, $sformatf("phase %0d: merger not idle %0d cycles after its beats left", p, waited));
+      if (!merger_idle) begin
+        break;
+      end
+      #0.2;
+      check(so_offset == offset_after[last] && so_dropped == dropped_after[last],
+            $sformatf("phase %0d: so_offset %0d so_dropped %0d, expected %0d and %0d", p, so_offset, so_dropped,
+                      offset_after[last], dropped_after[last]));
+      repeat ($urandom_range(30)) @(posedge clk);
+    end
+    token_limit = 32'hffffffff;
 
     // run until every beat has left and the path is idle
     while (expected_rast.size() > 0 || token_next < tokens.size() || !merger_idle || !queue_empty
