@@ -387,7 +387,9 @@ readback buffer.
 Spill credit is given against free lines of the region. Each credit reserves a line, the beat that fills a line's high
 half uses the reservation of its low half, and the region's write pointer wraps at its size. A slice is given one
 credit whenever it holds none and its region has a free line, and a slice that spills often holds up to eight. A
-region holds at least 16 lines, so a strip of the maximum length always fits an empty region and can complete. With
+slice that holds no credit while its open spilled strip has filled only the low half of a line is given the credit
+for the high half even when every line is taken, because that beat needs no new line. A region holds at least 16
+lines, so a strip of the maximum length always fits an empty region and can complete. With
 ``SPILL_SIZE`` 0 no new credit is given, and a slice that has used its credit waits for ring space.
 
 A slice keeps the credit that it holds over a spill region setting, and the new region counts the lines that this

@@ -405,6 +405,9 @@ Safety comes from the credit rules.
 - A credit reserves one of the slice's 16 buffer lines and one line of its spill region. A beat that fills the high
   half of a line returns the reservation, a burst's last beat taken by the master frees the buffer line, and
   ``line_free`` frees the region line.
+- A slice with an open line and no credit outstanding sends that line's high half next. Its credit is given even
+  when every region line is reserved, reserves no region line, and its beat returns none. A strip that fills its
+  region needs this beat to close, and its lines are freed only after it closes.
 
 The credit loop is six cycles with the slice's three cycles from ``spl_credit`` to the beat on ``out_``. A credit
 sent in cycle c reaches ``out_`` in c+3 and the input register in c+4, frees the count at the end of c+4, and a new

@@ -81,6 +81,9 @@ module gsr_spill_combiner #(
   logic [SLICES-1:0] cap_ok;
   logic [SLICES-1:0] held_ok;
   logic [SLICES-1:0] free_ok;
+  logic [SLICES-1:0] completing;
+  logic [SLICES-1:0] reserving;
+  logic [SLICES-1:0] unreserved_high;
   logic [1:0]        free_step [SLICES];
   logic [SLICES-1:0] release_line;
 
@@ -657,8 +660,13 @@ module gsr_spill_combiner #(
       cap_ok[n] = (lead[n] & topup[n]) ? (owed[n] < 4'(LEAD_CREDITS) - {3'd0, spl_credit[n]}) :
                   ((owed[n] == 4'd0) & ~spl_credit[n] & ~in_valid[n]);
       held_ok[n] = (held[n] < 5'(LINES - 1)) | ((held[n] == 5'(LINES - 1)) & ~spl_credit[n]);
-      free_ok[n] = (region_free[n] != 16'd0) & ~(spl_credit[n] & (region_free[n] == 16'd1));
-      credit_next[n] = ~updating & cap_ok[n] & held_ok[n] & free_ok[n];
+      free_ok[n] = (region_free[n] != 16'd0) & ~(reserving[n] & (region_free[n] == 16'd1));
+      // the next beat of a slice with an open line and no credit outstanding fills that line's high half, so its
+      // credit reserves no region line and the beat returns none. A strip that fills its region needs this beat to
+      // close, and only its close can free a line.
+      completing[n] = open[n] & (owed[n] == 4'd0) & ~spl_credit[n] & ~in_valid[n] & ~own[n] &
+                      (region_size[n] != 16'd0);
+      credit_next[n] = ~updating & cap_ok[n] & held_ok[n] & (free_ok[n] | completing[n]);
     end
   end
 
@@ -669,11 +677,15 @@ module gsr_spill_combiner #(
     if (!rst_n) begin
       update_delayed <= 1'b0;
       spl_credit <= 4'd0;
+      reserving <= 4'd0;
+      unreserved_high <= 4'd0;
       lead <= 4'd0;
       promote_rr <= 2'd0;
     end else begin
       update_delayed <= spill_update;
       spl_credit <= credit_next;
+      reserving <= credit_next & ~completing;
+      unreserved_high <= (unreserved_high & ~done_high) | (credit_next & completing);
       lead <= (lead & ~demote) | promote;
       if (promote != 4'd0) begin
         promote_rr <= promote_pick[1:0] + 2'd1;
@@ -684,7 +696,7 @@ module gsr_spill_combiner #(
   for (genvar n = 0; n < SLICES; n++) begin : g_count
     logic [15:0] outstanding;
 
-    assign free_step[n] = {1'b0, done_high[n]} + {1'b0, line_free[n]};
+    assign free_step[n] = {1'b0, done_high[n] & ~unreserved_high[n]} + {1'b0, line_free[n]};
     assign outstanding = {12'd0, owed[n]} + {15'd0, spl_credit[n]};
 
     // a slice keeps its credit over a region setting, so the new region starts with those lines taken
@@ -694,7 +706,7 @@ module gsr_spill_combiner #(
       end else if (spill_update | update_delayed) begin
         region_free[n] <= (region_size[n] > outstanding) ? (region_size[n] - outstanding) : 16'd0;
       end else begin
-        region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, spl_credit[n]};
+        region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, reserving[n]};
       end
     end
 

@@ -42,6 +42,10 @@ mutant buffer_unchecked gsr_spill_combiner.sv "s/held_ok\[n\] = (held\[n\] < 5'(
 mutant lone_pair gsr_streamout_buffer.sv "s/(count >= 4'd2) & slot_pair/(count >= 4'd1) \& slot_pair/"
 mutant done_routing gsr_axi_master.sv "s/assign spill_done\[n\] = b_valid \& (b_id == 4'(n));/assign spill_done[n] = b_valid \& (b_id == 4'(3 - n));/"
 mutant queue_macro gsr_spill_combiner.sv 's/data_q <= ram_rdata\[m\];/data_q <= ram_rdata[0];/'
+mutant no_completing gsr_spill_combiner.sv "s/completing\[n\] = open\[n\] \& /completing[n] = 1'b0 \& open[n] \& /"
+mutant early_completing gsr_spill_combiner.sv "s/completing\[n\] = open\[n\] \& (owed\[n\] == 4'd0) \& /completing[n] = open[n] \& /"
+mutant high_returned gsr_spill_combiner.sv "s/{1'b0, done_high\[n\] \& ~unreserved_high\[n\]}/{1'b0, done_high[n]}/"
+mutant high_reserved gsr_spill_combiner.sv "s/reserving <= credit_next \& ~completing;/reserving <= credit_next;/"
 mutant no_absorb gsr_spill_combiner.sv 's/ov_owner <= absorb;/ov_owner <= 4'"'"'d0;/'
 mutant error_count gsr_axi_master.sv "s/r_valid & (r_resp != 2'b00)/r_valid \& (r_resp == 2'b11)/"
 

@@ -248,6 +248,7 @@ module tb_axi_path;
   int           read_pct = 100;
   int           warmup = 0;
   int           read_ahead = 64;
+  bit           free_after_close = 1'b0;
 
   // results
   int unsigned  passed = 0;
@@ -268,6 +269,8 @@ module tb_axi_path;
   int unsigned  lead_pairs = 0;
   int unsigned  idle_w_checked = 0;
   int unsigned  so_pairs = 0;
+  int unsigned  strips_closed [4] = '{0, 0, 0, 0};
+  int unsigned  completing_credits = 0;
 
   // slice models
   int           credit [4];
@@ -282,6 +285,8 @@ module tb_axi_path;
   bit           line_open [4];
   line_t        line_cur [4];
   longint       line_count [4];
+  longint       closed_lines [4];
+  longint       freed_lines [4];
   int           allocated [4];
   line_t        expect_w [4][$];
   line_t        expect_read [4][$];
@@ -357,6 +362,8 @@ module tb_axi_path;
       region_base[n] = spill_base[n*34 +: 34];
       region_size[n] = int'(spill_size[n*16 +: 16]);
       line_count[n] = 0;
+      closed_lines[n] = 0;
+      freed_lines[n] = 0;
       line_open[n] = 1'b0;
       spill_b[n] = 0;
       reads_issued[n] = 0;
@@ -414,22 +421,56 @@ module tb_axi_path;
       expect_read[n].push_back(line_cur[n]);
       line_open[n] = 1'b0;
     end
+    if (b.last) begin
+      closed_lines[n] = line_count[n];
+      strips_closed[n]++;
+    end
   endtask
+
+  // new lines that the credited beats may open; a beat beyond the known strips counts as a new line
+  function automatic int lines_needed(input int n);
+    bit open;
+    int count;
+    int beats;
+    open = line_open[n];
+    count = 0;
+    beats = credit[n] + int'(credit_q[n]);
+    for (int i = 0; i < pipe[n].size() + beats; i++) begin
+      bit known;
+      bit last;
+      known = 1'b1;
+      last = 1'b1;
+      if (i < pipe[n].size()) begin
+        last = pipe[n][i].last;
+      end else if (i - pipe[n].size() < todo[n].size()) begin
+        last = todo[n][i - pipe[n].size()].last;
+      end else begin
+        known = 1'b0;
+      end
+      if (open && known) begin
+        open = 1'b0;
+      end else begin
+        count++;
+        open = ~last;
+      end
+    end
+    return count;
+  endfunction
 
   task automatic slice_models();
     for (int n = 0; n < 4; n++) begin
-      int held_credit;
+      int needed;
       // credit input register; credit is kept over a region setting
       credit[n] += int'(credit_q[n]);
       credit_q[n] = spl_credit[n];
 
-      // spill credit never exceeds the free region lines
-      held_credit = credit[n] + int'(credit_q[n]) + pipe[n].size();
+      // the credited beats never need more lines than the region has free
+      needed = lines_needed(n);
       if (rst_n && !spill_update && region_size[n] > 0) begin
-        check(allocated[n] + held_credit <= region_size[n],
-              $sformatf("slice %0d holds %0d credits with %0d of %0d lines in use", n, held_credit, allocated[n],
+        check(allocated[n] + needed <= region_size[n],
+              $sformatf("slice %0d credit may take %0d lines with %0d of %0d lines in use", n, needed, allocated[n],
               region_size[n]));
-        if (region_size[n] > 0 && allocated[n] + held_credit == region_size[n] && todo[n].size() > 0) begin
+        if (allocated[n] + needed == region_size[n] && todo[n].size() > 0) begin
           region_full_cycles++;
         end
       end
@@ -538,10 +579,12 @@ module tb_axi_path;
     // line free pulses
     for (int n = 0; n < 4; n++) begin
       line_free[n] = 1'b0;
-      if (free_due[n].size() > 0 && free_due[n][0] <= cycle) begin
+      if (free_due[n].size() > 0 && free_due[n][0] <= cycle &&
+          (!free_after_close || freed_lines[n] < closed_lines[n])) begin
         line_free[n] = 1'b1;
         void'(free_due[n].pop_front());
         allocated[n]--;
+        freed_lines[n]++;
       end
     end
 
@@ -809,6 +852,9 @@ module tb_axi_path;
     if ((u_combiner.lead_beat & (u_combiner.lead_beat - 4'd1)) != 4'd0) begin
       lead_pairs++;
     end
+    if ((u_combiner.credit_next & u_combiner.completing & ~u_combiner.free_ok) != 4'd0) begin
+      completing_credits++;
+    end
     check(u_streamout.count <= 4'd8, "streamout buffer overrun");
 
     // a write data beat in every cycle after one in which a burst was ready
@@ -927,6 +973,8 @@ module tb_axi_path;
       credit[n] = 0;
       credit_q[n] = 0;
       allocated[n] = 0;
+      closed_lines[n] = 0;
+      freed_lines[n] = 0;
       strip_serial[n] = 0;
       r_last_due[n] = 0;
       rx_beat[n] = 0;
@@ -981,6 +1029,43 @@ module tb_axi_path;
     measure("four slices", 3000, spill_rate, total_rate);
     check(spill_rate >= 0.8, $sformatf("four slices spill %0.3f beats per cycle", spill_rate));
     drain();
+
+    // regions of sixteen lines whose lines are freed only once their strip has closed, as the merger does; a
+    // strip of 32 vertices fills such a region, so the beat that completes its last line must get credit
+    for (int n = 0; n < 4; n++) begin
+      set_region(n, 34'h180000 + 34'(n) * 34'h100, 16);
+    end
+    update_regions();
+    free_after_close = 1'b1;
+    strip_min = 32;
+    strip_max = 32;
+    short_pct = 0;
+    spill_on[0] = 1'b1;
+    begin
+      int unsigned closed_before [4];
+      int unsigned closed [4];
+      closed_before = strips_closed;
+      run(3000);
+      closed[0] = strips_closed[0] - closed_before[0];
+      $display("full strips in a full region: %0d", closed[0]);
+      check(closed[0] >= 4, $sformatf("slice 0 closed %0d full strips in a full region", closed[0]));
+      strip_min = 24;
+      short_pct = 20;
+      for (int n = 0; n < 4; n++) begin
+        spill_on[n] = 1'b1;
+      end
+      closed_before = strips_closed;
+      run(4000);
+      for (int n = 0; n < 4; n++) begin
+        closed[n] = strips_closed[n] - closed_before[n];
+      end
+      $display("long strips in full regions: %0d %0d %0d %0d", closed[0], closed[1], closed[2], closed[3]);
+      for (int n = 0; n < 4; n++) begin
+        check(closed[n] >= 4, $sformatf("slice %0d closed %0d strips in a full region", n, closed[n]));
+      end
+    end
+    drain();
+    free_after_close = 1'b0;
 
     // small regions that wrap and fill, with stalls everywhere
     for (int n = 0; n < 4; n++) begin
@@ -1046,8 +1131,10 @@ module tb_axi_path;
     $display("streamout pairs %0d, overflow moves %0d, lead pairs %0d, interleaved read beats %0d, errors %0d",
              so_pairs, absorbed, lead_pairs, interleaved, errors_sent);
     $display("cycles with a burst ready checked for idle write data %0d", idle_w_checked);
+    $display("credits for the high half of a line in a full region %0d", completing_credits);
     check(wraps > 0 && region_full_cycles > 0 && one_beat_lines > 0 && so_pairs > 0, "a case was not reached");
     check(absorbed > 0 && interleaved > 0 && errors_sent > 0, "a case was not reached");
+    check(completing_credits > 0, "a case was not reached");
     $display("axi_path: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
