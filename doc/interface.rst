@@ -397,7 +397,8 @@ credit may take as taken. Up to eight credits never exceed a region of at least 
 
 Open point. ``SPILL_SIZE`` 0 set while a slice holds credit leaves that credit with the slice, one beat or up to eight
 for a slice that spilled often, and the slice may still spill those beats. Their lines are written from the region's
-base, outside any region. Since every slice holds credit while its region has room, this is the usual case when
+base, outside any region, and no further credit is given, so a spilled strip that needs more beats than the slice
+kept never closes. Since every slice holds credit while its region has room, this is the usual case when
 spilling is turned off. No rule for it has been decided. Apart from this case, memory outside the regions and the
 streamout buffer is never written.
 

@@ -417,7 +417,8 @@ takes up to five cycles from credit to beat still spills at one beat per cycle.
 On ``spill_update`` and in the cycle after it no credit is sent, and every region address returns to its base. A
 slice keeps the credit that it holds over a region setting, and the combiner keeps counting it, so the new region
 starts with those lines taken. A slice holds at most eight credits and a region at least 16 lines, so the credit
-never exceeds a region of non-zero size. A region of size 0 set while a slice holds credit is an open point of the
+never exceeds a region of non-zero size. A region of size 0 gives no credit at all, and its count, which the kept
+credit takes below zero, is not used. A region of size 0 set while a slice holds credit is an open point of the
 interface reference ("Spill regions"). ``spill_idle`` ignores credit held by a slice, since every slice holds credit
 while its region has room.
 

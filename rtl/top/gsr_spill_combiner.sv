@@ -664,9 +664,8 @@ module gsr_spill_combiner #(
       // the next beat of a slice with an open line and no credit outstanding fills that line's high half, so its
       // credit reserves no region line and the beat returns none. A strip that fills its region needs this beat to
       // close, and only its close can free a line.
-      completing[n] = open[n] & (owed[n] == 4'd0) & ~spl_credit[n] & ~in_valid[n] & ~own[n] &
-                      (region_size[n] != 16'd0);
-      credit_next[n] = ~updating & cap_ok[n] & held_ok[n] & (free_ok[n] | completing[n]);
+      completing[n] = open[n] & (owed[n] == 4'd0) & ~spl_credit[n] & ~in_valid[n] & ~own[n];
+      credit_next[n] = ~updating & (region_size[n] != 16'd0) & cap_ok[n] & held_ok[n] & (free_ok[n] | completing[n]);
     end
   end
 
@@ -699,12 +698,13 @@ module gsr_spill_combiner #(
     assign free_step[n] = {1'b0, done_high[n] & ~unreserved_high[n]} + {1'b0, line_free[n]};
     assign outstanding = {12'd0, owed[n]} + {15'd0, spl_credit[n]};
 
-    // a slice keeps its credit over a region setting, so the new region starts with those lines taken
+    // a slice keeps its credit over a region setting, so the new region starts with those lines taken. A region of
+    // size 0 gives no credit whatever its count, which wraps below zero while the kept credit is spent.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         region_free[n] <= 16'd0;
       end else if (spill_update | update_delayed) begin
-        region_free[n] <= (region_size[n] > outstanding) ? (region_size[n] - outstanding) : 16'd0;
+        region_free[n] <= region_size[n] - outstanding;
       end else begin
         region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, reserving[n]};
       end

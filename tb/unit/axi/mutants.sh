@@ -46,6 +46,7 @@ mutant no_completing gsr_spill_combiner.sv "s/completing\[n\] = open\[n\] \& /co
 mutant early_completing gsr_spill_combiner.sv "s/completing\[n\] = open\[n\] \& (owed\[n\] == 4'd0) \& /completing[n] = open[n] \& /"
 mutant high_returned gsr_spill_combiner.sv "s/{1'b0, done_high\[n\] \& ~unreserved_high\[n\]}/{1'b0, done_high[n]}/"
 mutant high_reserved gsr_spill_combiner.sv "s/reserving <= credit_next \& ~completing;/reserving <= credit_next;/"
+mutant size_zero_credit gsr_spill_combiner.sv "s/credit_next\[n\] = ~updating \& (region_size\[n\] != 16'd0) \& /credit_next[n] = ~updating \& /"
 mutant no_absorb gsr_spill_combiner.sv 's/ov_owner <= absorb;/ov_owner <= 4'"'"'d0;/'
 mutant error_count gsr_axi_master.sv "s/r_valid & (r_resp != 2'b00)/r_valid \& (r_resp == 2'b11)/"
 

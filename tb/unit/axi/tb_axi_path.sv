@@ -374,12 +374,14 @@ module tb_axi_path;
 
   // new strip for a spilling slice
   task automatic new_strip(input int n);
-    int length;
     if ($urandom_range(99) < short_pct) begin
-      length = pick(1, 3);
+      push_strip(n, pick(1, 3));
     end else begin
-      length = pick(strip_min, strip_max);
+      push_strip(n, pick(strip_min, strip_max));
     end
+  endtask
+
+  task automatic push_strip(input int n, input int length);
     for (int i = 0; i < length; i++) begin
       spill_beat_t b;
       b.data = random_beat();
@@ -397,8 +399,8 @@ module tb_axi_path;
   task automatic reference_beat(input int n, input spill_beat_t b);
     if (!line_open[n]) begin
       longint index;
-      index = line_count[n] % region_size[n];
-      if (line_count[n] >= region_size[n]) begin
+      index = (region_size[n] == 0) ? line_count[n] : line_count[n] % region_size[n];
+      if (region_size[n] > 0 && line_count[n] >= region_size[n]) begin
         wraps++;
       end
       line_cur[n].addr = {region_base[n] + 34'(index), 1'b0};
@@ -1000,6 +1002,29 @@ module tb_axi_path;
     measure("one slice", 2000, spill_rate, total_rate);
     check(spill_rate >= 0.97, $sformatf("one slice spills %0.3f beats per cycle", spill_rate));
     drain();
+
+    // a region of size zero gets no new credit. The lead slice spends the credit it kept in one strip, written from
+    // the base, and the lines of that strip give it none when they are freed
+    set_region(0, 34'h400000, 0);
+    update_regions();
+    begin
+      int kept;
+      int seen;
+      kept = credit[0] + int'(credit_q[0]);
+      $display("credit kept over a region of size zero: %0d", kept);
+      check(kept >= 2, "slice 0 kept too little credit for the size zero case");
+      push_strip(0, kept);
+      seen = 0;
+      for (int i = 0; i < 1000; i++) begin
+        @(posedge clk);
+        seen += int'(spl_credit[0]);
+      end
+      check(seen == 0, $sformatf("%0d credits for a slice without a spill region", seen));
+      check(todo[0].size() == 0 && pipe[0].size() == 0, "slice 0 did not spend its credit");
+    end
+    drain();
+    set_region(0, 34'h100000, 1024);
+    update_regions();
 
     // spill and streamout together fill the write channel
     spill_on[0] = 1'b1;
