@@ -145,3 +145,8 @@ ci-bench:
 	signoff run signoff/gsr_top.toml --only lock,design,bench --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
 ci: ci-bench ci-flow
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
