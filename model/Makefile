@@ -94,7 +94,7 @@ pipeline_promise:
 
 pipeline_state_token:
 	$(CHECK) pipeline_state_token $(PIPELINE) "lost cycle at a source switch" \
-	  's/^  STATE_TOKEN_COSTS_CYCLE: true;/  STATE_TOKEN_COSTS_CYCLE: false;/'
+	  's/^  STATE_TOKEN_WITH_NEXT: true;/  STATE_TOKEN_WITH_NEXT: false;/'
 
 pipeline_settings:
 	$(CHECK) pipeline_settings $(PIPELINE) "setting of another token" \

@@ -18,7 +18,7 @@ const
   RELEASE_UNUSED: true;
   WAIT_FOR_UNCERTAIN: true;
   PROMISE_ONLY_CERTAIN: true;
-  STATE_TOKEN_COSTS_CYCLE: true;
+  STATE_TOKEN_WITH_NEXT: true;
   SETTINGS_TRAVEL: true;
   SKIP_WITH_LAST_REQUEST: true;
   SKIP_AFTER_GRANT: true;
@@ -410,16 +410,19 @@ begin
 end;
 
 function next_known(): boolean;
+var
+  i: 0..SCRIPT;
 begin
   if !places() then
     return false;
   end;
   if !merger.granted then
-    if head < script_length then
-      if script[head].op = ORDER then
-        return source_ready(script[head].slice, 0, script[head].count);
+    i := head;
+    while i < script_length do
+      if script[i].op = ORDER then
+        return source_ready(script[i].slice, 0, script[i].count);
       end;
-      return !STATE_TOKEN_COSTS_CYCLE;
+      i := i + 1;
     end;
     return false;
   end;
@@ -451,6 +454,7 @@ var
   skipped: boolean;
   closed: boolean;
   finished: boolean;
+  popped: boolean;
 begin
   merger.out.valid := false;
   undefine merger.out.readback;
@@ -469,14 +473,17 @@ begin
   promise := merger.switch_due & next_known() | literal_promise();
   merger.switch_due := false;
 
-  -- token pop, one queue read a cycle
-  if !merger.granted & head < script_length then
-    if script[head].op = DRAW_CTRL then
-      merger.raster := script[head].raster;
-      merger.stream := script[head].stream;
-      head := head + 1;
-      progress := true;
-    else
+  -- token pop, state tokens taken together with the order token behind them
+  popped := false;
+  while !merger.granted & head < script_length & script[head].op = DRAW_CTRL & (STATE_TOKEN_WITH_NEXT | !popped) do
+    merger.raster := script[head].raster;
+    merger.stream := script[head].stream;
+    head := head + 1;
+    popped := true;
+    progress := true;
+  end;
+  if !merger.granted & head < script_length & (STATE_TOKEN_WITH_NEXT | !popped) then
+    if script[head].op = ORDER then
       merger.granted := true;
       merger.slice := script[head].slice;
       merger.left := script[head].count;
