@@ -256,19 +256,19 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        start a new strip at once. A merger table as deep as the descriptor queue then overflows. The message model
        passes with one more record for each allowance in flight, the pipeline model with one more record
      - ``messages_table``, ``pipeline_table``
-     - Open. The merger holds 64 records per slice in entry q mod 64 ("Order merger"), and the slice gates at 64
-       strips not yet read or skipped. The record of strip q must be planned before strip q+64 starts, in every
-       case. Test case 1
+     - Open. The merger holds 64 records per slice in entry q mod 64 (specification, "Order merger"), and the
+       slice gates at 64 strips not yet read or skipped. The record of strip q must be planned before strip q+64
+       starts, in every case. Test case 1
    * - F2
      - Spill credit must reserve a combiner buffer line as well as a region line, or a stalled W channel overflows the
        combiner
      - ``messages_combiner``
-     - Adopted ("Spill write combiner")
+     - Adopted (specification, "Spill write combiner")
    * - F3
      - A credit for every beat against free lines deadlocks when the last free line holds the low half of an open
        strip. The beat that fills a high half needs no new line and must be credited
      - ``messages_half_line``
-     - Adopted ("Spill regions")
+     - Adopted (interface reference, "Spill regions")
    * - F4
      - Credit kept over a spill region setting of size 0 writes outside every region. The model passes when the
        slices' credit and the combiner's count are cleared with the setting, which is safe because the subsystem is
@@ -286,7 +286,7 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        strip as covered only when no uncertain allowance to that slice is in flight, or it counts a beat twice and
        reads past the strip
      - ``messages_uncertain``, ``pipeline_uncertain``
-     - Adopted as tracked allowances ("Order merger")
+     - Adopted as tracked allowances (specification, "Order merger")
    * - F7
      - As a consequence of F6, a strip that closes while uncertain allowances are in flight costs up to three cycles
        at the next source switch. The promise of no lost cycle holds only when the merger knew the strip's end before
@@ -297,7 +297,7 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
      - A two-beat streamout burst started before its second vertex has arrived holds the W channel, while that vertex
        may be a spilled beat whose line needs the W channel. A two-beat burst is offered only with both beats held
      - ``messages_streamout_pair``
-     - Adopted ("AXI4 master", streamout write)
+     - Adopted (interface reference, "AXI4 master")
    * - F9
      - ``desc_close`` may reach the merger's decision at most two cycles before the slice can read the strip's last
        beat, or an allowance counted as certain finds no beat
@@ -307,12 +307,12 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
    * - F10
      - Places of an allowance that finds no beat must be returned, or the credits run out and the merger stops
      - ``pipeline_release``
-     - Adopted ("Read allowances and places")
+     - Adopted (specification, "Read allowances and places")
    * - F11
      - Rasterizer and streamout enables travel with each allowance, since beats of the token before a ``DRAW_CTRL``
        are still in flight when it is taken
      - ``pipeline_settings``
-     - Adopted (settings marker in the beat stage)
+     - Adopted (specification, "Order merger", settings marker of the beat stage)
    * - F12
      - A ``SLICE_LIMIT`` waits until every invocation dispatched before it has ended, and an ``ORDER`` for that slice
        waits behind it. A front end that dispatches the second invocation of an ``ORDER`` of two only after the
@@ -325,7 +325,7 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
      - A state token taken in a cycle of its own costs a cycle at the switch. It is taken together with the order
        token behind it
      - ``pipeline_state_token``
-     - Adopted (state item taken with the item behind it)
+     - Adopted (specification, "Order merger", state item taken with the item behind it)
    * - F14
      - ``mrg_skip`` held for the next allowance to its slice never comes when the grant ends with the spilled strip
        and the next token goes to another slice, and the slice's grant stands when it is granted again. The skip goes
@@ -336,7 +336,7 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
      - A grant and a skip in one cycle, when a token starts with an empty spilled strip, must be applied grant first,
        then skip, then read
      - ``pipeline_grant_order``
-     - Covered by cumulative grants and the skip count ("Order of the slice's messages")
+     - Covered by cumulative grants and the skip count (interface reference, "Order of the slice's messages")
 
 Decisions that the models rest on, without a variant of their own:
 

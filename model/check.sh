@@ -7,6 +7,11 @@ model=$3
 expect=$4
 shift 4
 
+if ! command -v "${RUMUR:-rumur}" > /dev/null; then
+  echo "$name: rumur not found (Debian package rumur)"
+  exit 1
+fi
+
 mkdir -p "$out"
 source="$out/$name.m"
 log="$out/$name.log"
