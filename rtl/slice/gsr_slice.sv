@@ -59,20 +59,22 @@ module gsr_slice #(
   logic         invocation_ready;
   logic [5:0]   max_length;
   logic [5:0]   limit_minus_one;
+  logic [21:0]  started_index;
 
   // ring write control
   logic         ring_write;
   logic [9:0]   write_address;
   logic         spill_beat;
   logic         beat_close;
-  logic         strip_start;
+  logic         entry_start;
+  logic [21:0]  start_index;
   logic         start_spill;
-  logic         strip_close;
+  logic         entry_close;
+  logic         close_needs_stage;
   logic [5:0]   close_count;
-  logic         close_cut;
   logic         strip_open;
   logic         open_spill;
-  logic [9:0]   open_start;
+  logic [21:0]  open_index;
   logic [5:0]   open_count;
   logic         invocation_start;
   logic         invocation_open;
@@ -86,15 +88,18 @@ module gsr_slice #(
   logic [1:0]   window_valid;
   logic [1:0]   window_spill;
   logic [1:0]   window_closed;
-  logic [1:0]   window_cut;
+  logic [1:0]   window_granted;
   logic [1:0]   window_readable;
   logic [1:0]   window_one_left;
+  logic         start_direct;
+  logic         outside_stays;
   logic         descriptor_room;
   logic         queue_empty;
   logic         read_fire;
   logic         read_next;
   logic         read_last;
-  logic         retire;
+  logic         retire_head;
+  logic         retire_next;
   logic [9:0]   read_address;
 
   // ring and output
@@ -154,6 +159,7 @@ module gsr_slice #(
     .invocation_start (invocation_start),
     .invocation_open  (invocation_open),
     .invocation_ready (invocation_ready),
+    .started_index    (started_index),
     .max_length       (max_length),
     .limit_minus_one  (limit_minus_one)
   );
@@ -172,19 +178,23 @@ module gsr_slice #(
     .ring_beat_next    (ring_beat_next),
     .read_fire         (read_fire),
     .credit_pulse      (credit_pulse),
+    .started_index     (started_index),
+    .start_direct      (start_direct),
+    .outside_stays     (outside_stays),
     .pop               (pop),
     .ring_write        (ring_write),
     .write_address     (write_address),
     .spill_beat        (spill_beat),
     .beat_close        (beat_close),
-    .strip_start       (strip_start),
+    .entry_start       (entry_start),
+    .start_index       (start_index),
     .start_spill       (start_spill),
-    .strip_close       (strip_close),
+    .entry_close       (entry_close),
+    .close_needs_stage (close_needs_stage),
     .close_count       (close_count),
-    .close_cut         (close_cut),
     .strip_open        (strip_open),
     .open_spill        (open_spill),
-    .open_start        (open_start),
+    .open_index        (open_index),
     .open_count        (open_count),
     .invocation_start  (invocation_start),
     .invocation_open   (invocation_open),
@@ -200,51 +210,58 @@ module gsr_slice #(
     .event_invocation  (event_invocation)
   );
 
+
   gsr_slice_desc_queue u_desc_queue (
     .clk             (clk),
     .rst_n           (rst_n_stage),
-    .strip_start     (strip_start),
+    .entry_start     (entry_start),
     .start_spill     (start_spill),
-    .strip_close     (strip_close),
+    .start_index     (start_index),
+    .entry_close       (entry_close),
+    .close_needs_stage (close_needs_stage),
     .close_count     (close_count),
-    .close_cut       (close_cut),
     .ring_write      (ring_write),
-    .write_address   (write_address),
     .open_spill      (open_spill),
-    .open_start      (open_start),
+    .open_index      (open_index),
     .open_count      (open_count),
+    .grant_request   (grant_request),
+    .grant_count     (grant_count),
     .read_fire       (read_fire),
     .read_next       (read_next),
-    .retire          (retire),
+    .retire_head     (retire_head),
+    .retire_next     (retire_next),
     .head_valid      (window_valid),
     .head_spill      (window_spill),
     .head_closed     (window_closed),
-    .head_cut        (window_cut),
+    .head_granted    (window_granted),
     .head_readable   (window_readable),
     .head_one_left   (window_one_left),
+    .start_direct    (start_direct),
+    .outside_stays   (outside_stays),
     .descriptor_room (descriptor_room),
     .queue_empty     (queue_empty)
   );
+
 
   gsr_slice_read u_read (
     .clk           (clk),
     .rst_n         (rst_n_stage),
     .read_request  (read_request),
     .skip_request  (skip_request),
-    .grant_request (grant_request),
-    .grant_count   (grant_count),
     .head_valid    (window_valid),
     .head_spill    (window_spill),
     .head_closed   (window_closed),
-    .head_cut      (window_cut[0]),
+    .head_granted  (window_granted),
     .head_readable (window_readable),
     .head_one_left (window_one_left),
     .read_fire     (read_fire),
     .read_next     (read_next),
     .read_last     (read_last),
-    .retire        (retire),
+    .retire_head   (retire_head),
+    .retire_next   (retire_next),
     .read_address  (read_address)
   );
+
 
   gsr_slice_ring #(
     .RING_BANKS (RING_BANKS)

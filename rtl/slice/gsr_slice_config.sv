@@ -8,6 +8,7 @@ module gsr_slice_config (
   input  logic        invocation_start,
   input  logic        invocation_open,
   output logic        invocation_ready,
+  output logic [21:0] started_index,
   output logic [5:0]  max_length,
   output logic [5:0]  limit_minus_one
 );
@@ -91,6 +92,7 @@ module gsr_slice_config (
     .value_plus_one (started_plus_one)
   );
 
+  assign started_index = started[21:0];
   assign ready_after_start = (decoded != started_plus_one);
   assign ready_without_start = (decoded != started);
 

@@ -1,62 +1,73 @@
 module gsr_slice_desc_queue (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       strip_start,
-  input  logic       start_spill,
-  input  logic       strip_close,
-  input  logic [5:0] close_count,
-  input  logic       close_cut,
-  input  logic       ring_write,
-  input  logic [9:0] write_address,
-  input  logic       open_spill,
-  input  logic [9:0] open_start,
-  input  logic [5:0] open_count,
-  input  logic       read_fire,
-  input  logic       read_next,
-  input  logic       retire,
-  output logic [1:0] head_valid,
-  output logic [1:0] head_spill,
-  output logic [1:0] head_closed,
-  output logic [1:0] head_cut,
-  output logic [1:0] head_readable,
-  output logic [1:0] head_one_left,
-  output logic       descriptor_room,
-  output logic       queue_empty
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        entry_start,
+  input  logic        start_spill,
+  input  logic [21:0] start_index,
+  input  logic        entry_close,
+  input  logic        close_needs_stage,
+  input  logic [5:0]  close_count,
+  input  logic        ring_write,
+  input  logic        open_spill,
+  input  logic [21:0] open_index,
+  input  logic [5:0]  open_count,
+  input  logic        grant_request,
+  input  logic [11:0] grant_count,
+  input  logic        read_fire,
+  input  logic        read_next,
+  input  logic        retire_head,
+  input  logic        retire_next,
+  output logic [1:0]  head_valid,
+  output logic [1:0]  head_spill,
+  output logic [1:0]  head_closed,
+  output logic [1:0]  head_granted,
+  output logic [1:0]  head_readable,
+  output logic [1:0]  head_one_left,
+  output logic        start_direct,
+  output logic        outside_stays,
+  output logic        descriptor_room,
+  output logic        queue_empty
 );
 
-  // window of the three oldest strips, slot 0 at the head of the read order
-  logic [2:0]  window_valid;
-  logic [2:0]  window_spill;
-  logic [2:0]  window_closed;
-  logic [2:0]  window_cut;
-  logic [5:0]  window_avail [3];
+  // window of the four oldest strips, slot 0 at the head of the read order. Each strip keeps the
+  // distance of its invocation index from the granted total, and is granted while that is negative.
+  logic [3:0]  window_valid;
+  logic [3:0]  window_spill;
+  logic [3:0]  window_closed;
+  logic [5:0]  window_avail [4];
+  logic [21:0] window_distance [4];
 
-  logic [3:0]  updated_valid;
-  logic [3:0]  updated_spill;
-  logic [3:0]  updated_closed;
-  logic [3:0]  updated_cut;
-  logic [5:0]  updated_avail [4];
-  logic [2:0]  open_slot;
-  logic [2:0]  grow_slot;
-  logic [2:0]  drain_slot;
+  logic [5:0]  updated_valid;
+  logic [5:0]  updated_spill;
+  logic [5:0]  updated_closed;
+  logic [5:0]  updated_avail [6];
+  logic [21:0] updated_distance [6];
+  logic [3:0]  open_slot;
+  logic [3:0]  grow_slot;
+  logic [3:0]  drain_slot;
+
+  // invocations granted so far, modulo 2^22
+  logic [21:0] granted_total;
+  logic [21:0] grant_step;
 
   // strip indices: next to start, window head, next to enter the window, next to be stored
   logic [6:0]  tail_index;
   logic [6:0]  head_index;
   logic [6:0]  fill_index;
   logic [6:0]  store_index;
-  logic [1:0]  window_count;
+  logic [2:0]  window_count;
   logic        read_in_flight;
+  logic [1:0]  retire_count;
 
   // open strip outside the window, and a closed strip waiting for the memory
   logic        outside_open;
   logic        staged_valid;
   logic        staged_spill;
-  logic        staged_cut;
   logic [5:0]  staged_count;
-  logic [9:0]  staged_start;
+  logic [21:0] staged_index;
 
   logic        window_has_room;
+  logic [2:0]  insert_slot;
   logic        all_in_window;
   logic        nothing_stored;
   logic        insert_new;
@@ -67,13 +78,15 @@ module gsr_slice_desc_queue (
   logic        stage_load;
   logic        staged_write;
   logic        read_issue;
-  logic        existing_close;
-  logic        existing_write;
-  logic        load;
-  logic        load_spill;
-  logic        load_closed;
-  logic        load_cut;
-  logic [5:0]  load_avail;
+  logic        read_wanted;
+  logic        stage_due;
+  logic        land_spill;
+  logic [5:0]  land_avail;
+  logic [21:0] land_index;
+  logic        insert_spill;
+  logic        insert_closed;
+  logic [5:0]  insert_avail;
+  logic [21:0] insert_index;
   logic        memory_enable;
   logic        memory_write;
   logic [5:0]  memory_address;
@@ -82,29 +95,47 @@ module gsr_slice_desc_queue (
   logic [6:0]  queued;
   logic        room_next;
 
-  assign window_has_room = (window_count != 2'd3);
+  // a strip that bypasses the memory goes in behind the one arriving from it
+  assign insert_slot = window_count + {2'd0, read_in_flight};
+  assign window_has_room = (insert_slot < 3'd4);
   assign all_in_window = (fill_index == tail_index);
   assign nothing_stored = (fill_index == store_index);
+  assign grant_step = grant_request ? {10'd0, grant_count} : 22'd0;
+
+  // memory reads come first, so the window does not wait behind a staged write, except in the cycle in which
+  // a closing strip needs the stage; the emit input is never held for the memory
+  assign read_wanted = ~nothing_stored & window_has_room;
+  assign stage_due = staged_valid & ~insert_staged & close_needs_stage;
+  assign read_issue = read_wanted & ~stage_due;
 
   // where the strip at the window's fill index comes from
   assign land = read_in_flight;
-  assign insert_new = strip_start & all_in_window & ~read_in_flight & window_has_room;
-  assign insert_staged = staged_valid & nothing_stored & ~read_in_flight & window_has_room;
-  assign insert_outside = outside_open & ~staged_valid & nothing_stored & ~read_in_flight & window_has_room;
+  assign insert_new = entry_start & all_in_window & window_has_room;
+  assign insert_staged = staged_valid & nothing_stored & window_has_room;
+  assign insert_outside = outside_open & ~staged_valid & nothing_stored & window_has_room;
   assign insert_any = insert_new | insert_staged | insert_outside;
-
-  // the staged strip is written in the cycle after it closes unless it enters the window
-  assign staged_write = staged_valid & ~insert_staged;
-  assign read_issue = ~nothing_stored & ~staged_valid & ((window_count < 2'd2) | ((window_count == 2'd2) & ~read_in_flight));
+  assign staged_write = staged_valid & ~insert_staged & ~read_issue;
 
   // a strip that closes outside the window goes to the stage
-  assign stage_load = strip_close & ((strip_start & ~insert_new) | (~strip_start & outside_open & ~insert_outside));
+  assign start_direct = all_in_window & window_has_room;
+  assign outside_stays = outside_open & ~insert_outside;
+  assign stage_load = entry_close & ((entry_start & ~insert_new) | (~entry_start & outside_stays));
 
-  // descriptor memory, one access a cycle
+  // descriptor memory, one access a cycle: a ring strip as 0, count less one and invocation index; a spilled
+  // strip as 1 and 0, an empty strip as 1 and 1, since the read side needs no count for either
   assign memory_enable = staged_write | read_issue;
   assign memory_write = staged_write;
   assign memory_address = staged_write ? store_index[5:0] : fill_index[5:0];
-  assign memory_write_data = {10'd0, staged_spill, staged_cut, staged_count, staged_start};
+
+  always_comb begin
+    memory_write_data = {1'b0, staged_count[4:0] - 5'd1, staged_index};
+    if (staged_spill) begin
+      memory_write_data = {1'b1, 5'd0, staged_index};
+    end
+    if (staged_count == 6'd0) begin
+      memory_write_data = {1'b1, 5'd1, staged_index};
+    end
+  end
 
   gsr_ram_64x28 u_desc (
     .clk   (clk),
@@ -115,51 +146,41 @@ module gsr_slice_desc_queue (
     .rdata (memory_read_data)
   );
 
-  // entry that enters the window this cycle
+  // entries that enter the window this cycle
+  assign land_spill = memory_read_data[27] & ~memory_read_data[22];
+  assign land_avail = memory_read_data[27] ? 6'd0 : {1'b0, memory_read_data[26:22]} + 6'd1;
+  assign land_index = memory_read_data[21:0];
+
   always_comb begin
-    load = land | insert_any;
-    load_spill = 1'b0;
-    load_closed = 1'b1;
-    load_cut = 1'b0;
-    load_avail = '0;
-    if (land) begin
-      load_spill = memory_read_data[17];
-      load_cut = memory_read_data[16];
-      load_avail = memory_read_data[15:10];
-    end
-    if (insert_staged) begin
-      load_spill = staged_spill;
-      load_cut = staged_cut;
-      load_avail = staged_count;
-    end
+    insert_spill = staged_spill;
+    insert_closed = 1'b1;
+    insert_avail = staged_count;
+    insert_index = staged_index;
     if (insert_outside) begin
-      load_spill = open_spill;
-      load_closed = strip_close;
-      load_cut = close_cut;
-      load_avail = open_count + {5'd0, ring_write};
+      insert_spill = open_spill;
+      insert_closed = entry_close;
+      insert_avail = open_count + {5'd0, ring_write};
+      insert_index = open_index;
     end
     if (insert_new) begin
-      load_spill = start_spill;
-      load_closed = strip_close;
-      load_cut = close_cut;
-      load_avail = {5'd0, ring_write};
+      insert_spill = start_spill;
+      insert_closed = entry_close;
+      insert_avail = {5'd0, ring_write};
+      insert_index = start_index;
     end
   end
 
-  // beats and closes of the open strip while it sits in the window
-  assign existing_close = strip_close & ~strip_start;
-  assign existing_write = ring_write & ~strip_start;
-
+  // beats and closes of the open strip while it sits in the window, reads, grants, then the load
   always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
+    for (int slot = 0; slot < 4; slot++) begin
       open_slot[slot] = window_valid[slot] & ~window_closed[slot];
-      grow_slot[slot] = open_slot[slot] & existing_write;
+      grow_slot[slot] = open_slot[slot] & ring_write & ~entry_start;
       drain_slot[slot] = read_fire & (read_next ? (slot == 1) : (slot == 0));
       updated_valid[slot] = window_valid[slot];
       updated_spill[slot] = window_spill[slot];
-      updated_closed[slot] = window_closed[slot] | (open_slot[slot] & existing_close);
-      updated_cut[slot] = (open_slot[slot] & existing_close) ? close_cut : window_cut[slot];
+      updated_closed[slot] = window_closed[slot] | (open_slot[slot] & entry_close & ~entry_start);
       updated_avail[slot] = window_avail[slot];
+      updated_distance[slot] = window_distance[slot] - grant_step;
       if (grow_slot[slot] & ~drain_slot[slot]) begin
         updated_avail[slot] = window_avail[slot] + 6'd1;
       end
@@ -167,41 +188,53 @@ module gsr_slice_desc_queue (
         updated_avail[slot] = window_avail[slot] - 6'd1;
       end
     end
-    updated_valid[3] = 1'b0;
-    updated_spill[3] = 1'b0;
-    updated_closed[3] = 1'b0;
-    updated_cut[3] = 1'b0;
-    updated_avail[3] = '0;
-    if (load) begin
+    for (int slot = 4; slot < 6; slot++) begin
+      updated_valid[slot] = 1'b0;
+      updated_spill[slot] = 1'b0;
+      updated_closed[slot] = 1'b0;
+      updated_avail[slot] = '0;
+      updated_distance[slot] = '0;
+    end
+    if (land) begin
       updated_valid[window_count] = 1'b1;
-      updated_spill[window_count] = load_spill;
-      updated_closed[window_count] = load_closed;
-      updated_cut[window_count] = load_cut;
-      updated_avail[window_count] = load_avail;
+      updated_spill[window_count] = land_spill;
+      updated_closed[window_count] = 1'b1;
+      updated_avail[window_count] = land_avail;
+      updated_distance[window_count] = land_index - granted_total - grant_step;
+    end
+    if (insert_any) begin
+      updated_valid[insert_slot] = 1'b1;
+      updated_spill[insert_slot] = insert_spill;
+      updated_closed[insert_slot] = insert_closed;
+      updated_avail[insert_slot] = insert_avail;
+      updated_distance[insert_slot] = insert_index - granted_total - grant_step;
     end
   end
+
+  // up to two strips leave the window in a cycle: a skipped head and the next strip's last beat
+  assign retire_count = {1'b0, retire_head} + {1'b0, retire_next};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= '0;
       window_spill <= '0;
       window_closed <= '0;
-      window_cut <= '0;
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < 4; slot++) begin
         window_avail[slot] <= '0;
+        window_distance[slot] <= '0;
       end
     end else begin
-      for (int slot = 0; slot < 3; slot++) begin
-        window_valid[slot] <= retire ? updated_valid[slot + 1] : updated_valid[slot];
-        window_spill[slot] <= retire ? updated_spill[slot + 1] : updated_spill[slot];
-        window_closed[slot] <= retire ? updated_closed[slot + 1] : updated_closed[slot];
-        window_cut[slot] <= retire ? updated_cut[slot + 1] : updated_cut[slot];
-        window_avail[slot] <= retire ? updated_avail[slot + 1] : updated_avail[slot];
+      for (int slot = 0; slot < 4; slot++) begin
+        window_valid[slot] <= updated_valid[slot + int'(retire_count)];
+        window_spill[slot] <= updated_spill[slot + int'(retire_count)];
+        window_closed[slot] <= updated_closed[slot + int'(retire_count)];
+        window_avail[slot] <= updated_avail[slot + int'(retire_count)];
+        window_distance[slot] <= updated_distance[slot + int'(retire_count)];
       end
     end
   end
 
-  // indices
+  // indices and grants
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_index <= '0;
@@ -210,13 +243,15 @@ module gsr_slice_desc_queue (
       store_index <= '0;
       window_count <= '0;
       read_in_flight <= 1'b0;
+      granted_total <= '0;
     end else begin
-      tail_index <= tail_index + {6'd0, strip_start};
-      head_index <= head_index + {6'd0, retire};
+      tail_index <= tail_index + {6'd0, entry_start};
+      head_index <= head_index + {5'd0, retire_count};
       fill_index <= fill_index + {6'd0, insert_any | read_issue};
       store_index <= store_index + {6'd0, insert_any | staged_write};
-      window_count <= window_count + {1'b0, load} - {1'b0, retire};
+      window_count <= window_count + {2'd0, land} + {2'd0, insert_any} - {1'b0, retire_count};
       read_in_flight <= read_issue;
+      granted_total <= granted_total + grant_step;
     end
   end
 
@@ -226,11 +261,11 @@ module gsr_slice_desc_queue (
       staged_valid <= 1'b0;
       outside_open <= 1'b0;
     end else begin
-      staged_valid <= stage_load;
-      if (strip_start & ~insert_new & ~strip_close) begin
+      staged_valid <= (staged_valid & ~insert_staged & ~staged_write) | stage_load;
+      if (entry_start & ~insert_new & ~entry_close) begin
         outside_open <= 1'b1;
       end
-      if (insert_outside | (outside_open & strip_close)) begin
+      if (insert_outside | (outside_open & entry_close)) begin
         outside_open <= 1'b0;
       end
     end
@@ -239,14 +274,12 @@ module gsr_slice_desc_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_spill <= 1'b0;
-      staged_cut <= 1'b0;
       staged_count <= '0;
-      staged_start <= '0;
+      staged_index <= '0;
     end else if (stage_load) begin
-      staged_spill <= strip_start ? start_spill : open_spill;
-      staged_cut <= close_cut;
+      staged_spill <= entry_start ? start_spill : open_spill;
       staged_count <= close_count;
-      staged_start <= strip_start ? write_address : open_start;
+      staged_index <= entry_start ? start_index : open_index;
     end
   end
 
@@ -255,10 +288,10 @@ module gsr_slice_desc_queue (
 
   always_comb begin
     room_next = (queued <= 7'd63);
-    if (strip_start & ~retire) begin
+    if (entry_start & (retire_count == 2'd0)) begin
       room_next = (queued <= 7'd62);
     end
-    if (retire & ~strip_start) begin
+    if (~entry_start & (retire_count != 2'd0)) begin
       room_next = 1'b1;
     end
   end
@@ -269,17 +302,17 @@ module gsr_slice_desc_queue (
       queue_empty <= 1'b1;
     end else begin
       descriptor_room <= room_next;
-      queue_empty <= (tail_index + {6'd0, strip_start} == head_index + {6'd0, retire});
+      queue_empty <= (tail_index + {6'd0, entry_start} == head_index + {5'd0, retire_count});
     end
   end
 
-  // head view for the read control
+  // head view for the read control; a grant captured now counts at once
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       head_valid[slot] = window_valid[slot];
       head_spill[slot] = window_spill[slot];
       head_closed[slot] = window_closed[slot];
-      head_cut[slot] = window_cut[slot];
+      head_granted[slot] = window_distance[slot][21] | (grant_request & (window_distance[slot][21:12] == 10'd0) & (window_distance[slot][11:0] < grant_count));
       head_readable[slot] = (window_avail[slot] != 6'd0);
       head_one_left[slot] = (window_avail[slot] == 6'd1);
     end

@@ -1,43 +1,47 @@
 module gsr_slice_write (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       head_valid,
-  input  logic       head_cut,
-  input  logic       head_end,
-  input  logic       head_empty,
-  input  logic       invocation_ready,
-  input  logic [5:0] max_length,
-  input  logic [5:0] limit_minus_one,
-  input  logic       descriptor_room,
-  input  logic       ring_beat_next,
-  input  logic       read_fire,
-  input  logic       credit_pulse,
-  output logic       pop,
-  output logic       ring_write,
-  output logic [9:0] write_address,
-  output logic       spill_beat,
-  output logic       beat_close,
-  output logic       strip_start,
-  output logic       start_spill,
-  output logic       strip_close,
-  output logic [5:0] close_count,
-  output logic       close_cut,
-  output logic       strip_open,
-  output logic       open_spill,
-  output logic [9:0] open_start,
-  output logic [5:0] open_count,
-  output logic       invocation_start,
-  output logic       invocation_open,
-  output logic       ring_empty,
-  output logic       desc_start,
-  output logic       desc_spill,
-  output logic       desc_close,
-  output logic [5:0] desc_count,
-  output logic       desc_cut,
-  output logic       event_ring_strip,
-  output logic       event_spill_strip,
-  output logic       event_overlong,
-  output logic       event_invocation
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        head_valid,
+  input  logic        head_cut,
+  input  logic        head_end,
+  input  logic        head_empty,
+  input  logic        invocation_ready,
+  input  logic [5:0]  max_length,
+  input  logic [5:0]  limit_minus_one,
+  input  logic        descriptor_room,
+  input  logic        ring_beat_next,
+  input  logic        read_fire,
+  input  logic        credit_pulse,
+  input  logic [21:0] started_index,
+  input  logic        start_direct,
+  input  logic        outside_stays,
+  output logic        pop,
+  output logic        ring_write,
+  output logic [9:0]  write_address,
+  output logic        spill_beat,
+  output logic        beat_close,
+  output logic        entry_start,
+  output logic [21:0] start_index,
+  output logic        start_spill,
+  output logic        entry_close,
+  output logic        close_needs_stage,
+  output logic [5:0]  close_count,
+  output logic        strip_open,
+  output logic        open_spill,
+  output logic [21:0] open_index,
+  output logic [5:0]  open_count,
+  output logic        invocation_start,
+  output logic        invocation_open,
+  output logic        ring_empty,
+  output logic        desc_start,
+  output logic        desc_spill,
+  output logic        desc_close,
+  output logic [5:0]  desc_count,
+  output logic        desc_cut,
+  output logic        event_ring_strip,
+  output logic        event_spill_strip,
+  output logic        event_overlong,
+  output logic        event_invocation
 );
 
   logic        beat_end;
@@ -53,6 +57,9 @@ module gsr_slice_write (
   logic        spill_allowed;
   logic        length_reached;
   logic        split;
+  logic        strip_start;
+  logic        strip_close;
+  logic        close_cut;
   logic [10:0] free_space;
   logic [10:0] free_space_next;
   logic        ring_room;
@@ -80,6 +87,9 @@ module gsr_slice_write (
   assign spill_tier = first_beat ? new_spill : open_spill;
   assign spill_allowed = credit_available & ~ring_beat_next;
 
+  // a strip closing outside the descriptor window takes the stage, whose old content is written in this cycle
+  assign close_needs_stage = head_valid & beat_close & (first_beat ? ~start_direct : outside_stays);
+
   assign pop = head_valid & (~first_beat | start_allowed) & (~spill_tier | spill_allowed);
 
   // framing
@@ -94,6 +104,10 @@ module gsr_slice_write (
   assign strip_start = pop & first_beat;
   assign start_spill = spill_tier;
   assign strip_close = pop & beat_close;
+
+  assign entry_start = strip_start;
+  assign entry_close = strip_close;
+  assign start_index = invocation_open ? open_index : started_index;
   assign invocation_start = pop & ~invocation_open;
 
   always_ff @(posedge clk) begin
@@ -101,7 +115,7 @@ module gsr_slice_write (
       strip_open <= 1'b0;
       invocation_open <= 1'b0;
       open_spill <= 1'b0;
-      open_start <= '0;
+      open_index <= '0;
       open_count <= '0;
       write_address <= '0;
     end else begin
@@ -112,7 +126,9 @@ module gsr_slice_write (
       end
       if (strip_start) begin
         open_spill <= spill_tier;
-        open_start <= write_address;
+      end
+      if (invocation_start) begin
+        open_index <= started_index;
       end
       if (ring_write) begin
         write_address <= write_address + 10'd1;

@@ -102,7 +102,7 @@ module tb_gsr_slice;
   int          credit_percent;
   int          credit_start;
   int          skip_delay_max;
-  int          grant_early;     // grant the next token while one is still open
+  int          grant_early;     // 0 after the last token finished, 1 while one is open, 2 at once
   int          grant_start;
   bit          check_timing;
   bit          check_ready;
@@ -148,6 +148,8 @@ module tb_gsr_slice;
   int credits_given;
   int last_progress;
   int last_ring_cycle;
+  int first_ring_cycle;
+  int rate;
   int merger_head;
   int granted;
   int finished;
@@ -156,6 +158,8 @@ module tb_gsr_slice;
   int skip_ready_cycle;
   int hold_conflicts;
   int hold_pairs;
+  int double_retires;
+  int early_skips;
   int timing_checked;
   int gap_count;
   int cfg_wait;
@@ -289,6 +293,7 @@ module tb_gsr_slice;
     credits_given = 0;
     last_progress = cycle;
     last_ring_cycle = -1;
+    first_ring_cycle = -1;
     merger_head = 0;
     granted = 0;
     finished = 0;
@@ -297,6 +302,8 @@ module tb_gsr_slice;
     skip_ready_cycle = -1;
     hold_conflicts = 0;
     hold_pairs = 0;
+    double_retires = 0;
+    early_skips = 0;
     timing_checked = 0;
     gap_count = 0;
     offer_pending = 1'b0;
@@ -417,7 +424,9 @@ module tb_gsr_slice;
     grant = 1'b0;
     if ((token_next < token_count.size()) & (cycle >= grant_start)) begin
       previous = (token_next == 0) ? 0 : token_count[token_next - 1];
-      if (grant_early == 1) begin
+      if (grant_early == 2) begin
+        grant = (cycle > last_grant_cycle + 1);
+      end else if (grant_early == 1) begin
         grant = (finished >= granted - previous) & (cycle > last_grant_cycle + 1);
       end else begin
         grant = (finished == granted) & (cycle > last_grant_cycle + 1) & ($urandom_range(3) == 0);
@@ -546,6 +555,9 @@ module tb_gsr_slice;
         end
         strip_received[strip]++;
         ring_beats++;
+        if (first_ring_cycle < 0) begin
+          first_ring_cycle = cycle;
+        end
         last_ring_cycle = cycle;
         last_progress = cycle;
       end
@@ -590,6 +602,12 @@ module tb_gsr_slice;
     if (dut.u_ring.hold_valid & dut.u_ring.write_valid) begin
       hold_pairs++;
     end
+    if (dut.retire_next) begin
+      double_retires++;
+    end
+    if (dut.u_read.skip_count != 0) begin
+      early_skips++;
+    end
   endtask
 
   task automatic reset_slice(int cycles);
@@ -628,8 +646,8 @@ module tb_gsr_slice;
       fail($sformatf("%s did not finish: %0d of %0d beats sent, %0d of %0d strips taken", name, emit_next, beat_vertex.size(), merger_head, strip_first.size()));
     end
     check_counters(name);
-    $display("%s: RING_BANKS %0d, %0d beats in, %0d ring and %0d spilled beats out, %0d strips, %0d held beats, %0d cycles writing the held and a new beat, %0d timed beats, %0d cycles",
-      name, RING_BANKS, beat_vertex.size(), ring_beats, spill_beats, strip_first.size(), hold_conflicts, hold_pairs, timing_checked, stop - start);
+    $display("%s: RING_BANKS %0d, %0d beats in, %0d ring and %0d spilled beats out, %0d strips, %0d held beats, %0d cycles writing the held and a new beat, %0d timed beats, %0d double retires, %0d cycles with a skip waiting, %0d cycles",
+      name, RING_BANKS, beat_vertex.size(), ring_beats, spill_beats, strip_first.size(), hold_conflicts, hold_pairs, timing_checked, double_retires, early_skips, stop - start);
   endtask
 
   task automatic read_counter(int select, output int value);
@@ -705,22 +723,33 @@ module tb_gsr_slice;
     run_until_done("stream", 40000);
   endtask
 
-  task automatic backlog_test(string name, int mode, int length_min, int length_max);
+  task automatic backlog_test(string name, int mode, int length_min, int length_max, int limit = 32, int empty_percent = 0);
     clear_reference();
     default_settings();
     reset_slice(8);
     clear_progress();
-    check_timing = 1'b1;
-    check_ready = 1'b1;
+    // one-beat strips closing while a backlog refills the window share the descriptor memory (two accesses
+    // a strip), and each empty strip after the first of a run takes a cycle, so those cases are held to a
+    // rate instead of the exact cycle
+    check_timing = (limit != 1) & (empty_percent == 0);
+    check_ready = (limit == 32) & (empty_percent == 0);
     credit_percent = 0;
     emit_mode = mode;
     emit_hold_until = cycle + 20;
     allow_start = cycle + 600;
     grant_start = allow_start;
+    grant_early = (empty_percent > 0) ? 2 : 1;
     for (int token = 0; token < 16; token++) begin
-      add_token(32, 1'b0, 4, 2, length_min, length_max, 0);
+      add_token(limit, (limit != 32) & (token == 0), 4, 2, length_min, length_max, empty_percent);
     end
     run_until_done(name, 40000);
+    if (~check_timing) begin
+      rate = (1000 * ring_beats) / (last_ring_cycle - first_ring_cycle + 1);
+      $display("%s: %0d beats per 1000 cycles from the first ring beat", name, rate);
+      if ((mode == 0) & (rate < 500)) begin
+        fail($sformatf("%s: %0d beats per 1000 cycles", name, rate));
+      end
+    end
   endtask
 
   task automatic spill_test();
@@ -772,6 +801,43 @@ module tb_gsr_slice;
     run_until_done("empty runs", 20000);
     if (spill_beats == 0) begin
       fail("empty runs: nothing was spilled");
+    end
+  endtask
+
+  // a ring left with ten free beats, then spilled strips under limit 32 alternate with one-beat ring strips
+  // under limit 1, so a skip and the last beat of the next strip are taken in one cycle
+  task automatic alternate_test();
+    clear_reference();
+    default_settings();
+    reset_slice(8);
+    clear_progress();
+    credit_percent = 100;
+    skip_delay_max = 0;
+    emit_hold_until = cycle + 20;
+    allow_start = cycle + 1600;
+    grant_start = allow_start;
+    grant_early = 2;
+    add_count(31);
+    for (int index = 0; index < 31; index++) begin
+      add_invocation(current_limit, 1, 32, 32, 0);
+    end
+    add_count(1);
+    add_invocation(current_limit, 1, 22, 22, 0);
+    for (int pair = 0; pair < 10; pair++) begin
+      cfg_kind_list.push_back(1);
+      cfg_data_list.push_back(32);
+      current_limit = 32;
+      add_count(1);
+      add_invocation(current_limit, 1, 3, 3, 0);
+      cfg_kind_list.push_back(1);
+      cfg_data_list.push_back(1);
+      current_limit = 1;
+      add_count(1);
+      add_invocation(current_limit, 1, 1, 1, 0);
+    end
+    run_until_done("alternate", 20000);
+    if ((spill_beats != 30) | (double_retires == 0)) begin
+      fail($sformatf("alternate: %0d spilled beats, %0d double retires", spill_beats, double_retires));
     end
   endtask
 
@@ -829,7 +895,7 @@ module tb_gsr_slice;
     credit_start = cycle + $urandom_range(200);
     allow_start = cycle + $urandom_range(2000);
     skip_delay_max = $urandom_range(20);
-    grant_early = $urandom_range(1);
+    grant_early = $urandom_range(2);
     cfg_delay_max = $urandom_range(30);
     // odd runs hold allowances back over long strips, so the ring fills and strips spill
     if (index % 2 == 1) begin
@@ -902,9 +968,13 @@ module tb_gsr_slice;
     backlog_test("backlog", 0, 2, 32);
     backlog_test("one in four", 1, 1, 9);
     backlog_test("one in four long", 1, 2, 32);
+    backlog_test("backlog of single beats", 0, 1, 12, 1);
+    backlog_test("backlog with empty invocations", 0, 1, 20, 32, 40);
+    backlog_test("one in four with empty invocations", 1, 1, 9, 32, 40);
     spill_test();
     empty_run_test();
     full_queue_test();
+    alternate_test();
     config_test();
     reset_test();
     for (int index = 0; index < runs; index++) begin
