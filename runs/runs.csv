@@ -12,3 +12,8 @@ top_spine60_t60,gsr_top,placement,-163.9,-4185.6,-7.7,55934,,,top_first_placemen
 top_spine72_t72,gsr_top,placement,-11.5,-37.9,1.9,8173,,,top_first_placement.rst
 top_spine84_t84,gsr_top,placement,-58.0,-346.3,8.9,2,,,top_first_placement.rst
 top_placement,gsr_top,placement,-14.2,-17.1,1.3,0,,108282,top_first_placement.rst
+trial_synthesis_rb4,gsr_slice,synthesis,5.0,,,,,12137,trial_netlist.rst
+trial_synthesis_rb2,gsr_slice,synthesis,25.0,,,,,12136,trial_netlist.rst
+trial_synthesis,gsr_top,synthesis,-2.0,,,,,14468,trial_netlist.rst
+trial_placement,gsr_slice,placement,18.8,0.0,-7.7,,,12726,trial_netlist.rst
+trial_placement,gsr_top,placement,22.7,0.0,0.9,,,109463,trial_netlist.rst
