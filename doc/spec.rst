@@ -162,12 +162,15 @@ Every input is captured in a register before use. The valid inputs ``emit_valid`
 slice's own registered ready on the way. ``rst_n`` is registered once inside the slice, and this register is the last
 stage of the reset distribution.
 
-**Emit input.** A two-entry queue stands behind a registered ``emit_ready``, which is high for the next cycle only if
-the queue will be empty after this cycle. A beat in flight therefore always finds a place. The queue streams one beat
-per cycle, and after a stall one cycle passes without a transfer.
+**Emit input.** A two-entry queue stands behind a registered ``emit_ready``. Ready is set for the next cycle only
+when every beat that the queue holds at the start of this cycle leaves in it, so the queue holds at most the beat
+taken in this cycle and the second entry is free for a beat in flight. The queue streams one beat per cycle, and after
+a stall one cycle passes without a transfer. The two entries are loaded through clock gates.
 
-**Configuration.** An invocation count message is added to the decoded-invocation count (24 bits) one byte a cycle
-over three cycles, so ``cfg_ready`` accepts at most one message every four cycles. The first beat of an invocation is
+**Configuration.** An invocation count message is added to the decoded-invocation count (24 bits) 8 bits a cycle
+over three cycles, and the old value stays visible until the sum is complete. ``cfg_ready`` is a register that is low
+in the cycle after a transfer and while the message is added, so it accepts a count message at most every four
+cycles. The first beat of an invocation is
 taken only while the decoded count exceeds the count of invocations started. A ``SLICE_LIMIT`` setting waits in the
 pending register with ``cfg_ready`` low, and is applied once no decoded invocation is waiting or open. The decoded
 count is frozen while the setting waits, so this is the moment at which every invocation dispatched before it has
@@ -186,30 +189,66 @@ the first cycle in which that beat can be read.
 **Ring banks.** The eight SRAMs form four pairs of 256 bits. With ``RING_BANKS`` = 4 pair P is bank P and holds beat
 address a in pair a[1:0], entry a[9:2]. With ``RING_BANKS`` = 2 beat address a lies in pair {a[9], a[0]}, entry
 a[8:1]. Instance names do not change with the bank count. The read goes first. A write that meets the read in its pair
-waits in the one-beat hold register and is written in the next cycle. Because both pointers are sequential, the next
-read lies in another pair and the read pointer reaches the held address two cycles later at the earliest, so a held
-beat is never read from the hold register and the hold register has no read path. At two banks a read and a write to
+waits in the one-beat hold register, which is loaded through a clock gate, and is written in the next cycle together
+with the next beat when one comes. Because both pointers are sequential, a beat that meets the read is at least two
+addresses ahead of it, the next read lies in another pair, and the read pointer reaches the held address two cycles
+later at the earliest. The held beat is therefore always in its SRAM before it is read, the hold register never serves
+a read, and it has no read path. At two banks a read and a write to
 one bank but different pairs both proceed. The first synthesis placed both counts at the same outline (run record
 "First synthesis and the ring bank count").
 
-**Descriptor queue.** Strips are kept in start order, at most 64 in the slice, in a window of registers for the oldest
-strips and the 64x28 SRAM for the rest. A strip enters the window at its start when nothing older waits outside it,
-so a strip is read while it is still being written. A strip that closes outside the window passes through a staging
-register into the SRAM, and the window refills from the SRAM. The SRAM takes one access a cycle. With strips of one
-beat, a backlog and new strips closing in the same cycles, the SRAM would need more than one access a cycle and the
-read side loses cycles. Strips of two beats or more keep one beat per cycle.
+**Descriptor queue.** Strips are kept in start order, at most 64 in the slice, in a window of four registers for the
+oldest strips and the 64x28 SRAM for the rest. A strip enters the window at its start when nothing older waits outside
+it, so a strip is read while it is still being written. Otherwise it stays outside while open, and at its close passes
+through a staging register into the SRAM. The window refills from the SRAM one strip a cycle, read one cycle ahead,
+and a staged or open strip enters directly behind a strip arriving from the SRAM. The SRAM takes one access a cycle.
+Reads go before the staged write, except in the cycle in which a closing strip needs the staging register, so the emit
+input never waits for the SRAM. The slice does not keep the start pointer or the cut flag, since sequential reads need
+neither. The SRAM word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - bit 27
+     - bits 26:22
+     - bits 21:0
+   * - ring strip
+     - 0
+     - count minus one
+     - invocation index
+   * - spilled strip
+     - 1
+     - 0
+     - invocation index
+   * - empty invocation
+     - 1
+     - 1
+     - invocation index
+
+The invocation index is the count of invocations started before the strip's invocation, modulo 2^22.
 
 **Ring read control.** An allowance reads the next beat of the head strip when that strip is a ring strip of a
 granted invocation and holds a written, unread beat. Otherwise the allowance is dropped. Grants are cumulative. The
-slice adds up the invocations granted, and a strip is granted while its invocation lies within that total, counted
-from the cycle in which the grant is captured. A granted, closed, spilled strip at the head is passed over in the same
-cycle when a skip is available, and the allowance of that cycle reads the strip behind it. Skips are counted (6 bits)
-and matched to spilled strips in read order, since the merger may skip a spilled strip before the slice reaches it.
+slice keeps the granted total (22 bits), and each window entry the difference between its invocation index and that
+total. A strip is granted while its invocation index is below the total, including a grant captured in the same cycle,
+so any number of grants may be outstanding. A granted, closed head strip that is empty, or spilled with a skip
+available, is passed over in the same cycle, and the allowance of that cycle reads the strip behind it. When that read
+is the last beat of its strip, both strips leave the window. Skips are counted (6 bits) and matched to spilled strips
+in read order, since the merger may skip a spilled strip before the slice reaches it.
+
+Two cases lose read cycles. Strips of one beat that close while a backlog refills the window need two SRAM accesses
+each, so the read side falls to about half a beat per cycle (0.53 in the slice's own bench), while strips of two beats
+or more keep one beat per cycle. In a run of k empty strips every strip after the first costs one cycle, k-1 in all.
+The merger allows for both by tracking the allowances of runs near such strips (`Order merger`_, issuer).
 
 **Output stage.** A read issued in cycle x owns the output register at the end of x+1. Spilled beats take the cycles
 that ring reads leave free. The output data register is loaded through a clock gate.
 
-**Counters.** Each counter event is registered and then counted, so an event of cycle x is in the counter from x+2.
+**Counters.** Each counter is built from 8-bit groups, each with a registered flag that it holds all ones, so the carry
+into a group is an AND of flags. The count of invocations started, which the configuration compares with the decoded
+count, is built the same way. Each counter event is registered and then counted, so an event of cycle x is in the
+counter from x+2.
 ``stat_value`` shows, two cycles after ``stat_sel``, the counter selected one cycle after ``stat_sel``. Empty
 invocations count in no strip counter.
 
