@@ -346,6 +346,22 @@ The merger consists of four strip record stores, the planner, a four-entry item 
 starts and again when it closes, with its tier, cut flag and count. The planner takes the oldest record. The lookahead
 of the readback buffer reads any of the sixteen oldest.
 
+Record q must be taken before the start of strip q+64 is written into its entry. The slice starts strip q+64 only
+after strip q has left it, and for an allowance on ``mrg_read`` in cycle T that reads the last beat of strip q, the
+start of strip q+64 is written into the store at the end of T+4 at the earliest. Strip q leaves the slice in one of
+three ways:
+
+- A spilled strip leaves at its skip, which goes out with its last readback request, after the planner took the record.
+- A ring strip whose last beat is read by an allowance for a known beat leaves after the planner took the record, since
+  the count of known beats comes from it.
+- A ring strip whose last beat is read by a speculative allowance, and an empty strip passed behind it, close in the
+  slice's ``desc_`` no later than T. The record shows the close from T+3, and because the run that reads the strip is
+  open and takes in one item a cycle, the item queue has room and the planner takes the record in T+3 or T+4.
+
+Every strip that the slice passes over without an allowance belongs to a token whose grant the issuer has sent, and
+the planner sends a token's grant only with its first item, after every empty record before it, or with the last
+record of a token of empty invocations. The bench's case of 64 outstanding strips of one beat checks the margin.
+
 **Planner.** The planner pops tokens and turns each order token into work items for the issuer. An order token
 activates its slice with its invocation count, and the planner walks that slice's records until the token's last
 invocation. While the token's next strip is unknown, or is a ring strip still open, it sends an open ring item that
@@ -368,6 +384,12 @@ when it is speculative, when its run holds a strip of one or two beats or follow
 slice closed a strip of one or two beats in the last 31 cycles, or for 127 cycles after an allowance for a known beat
 came back unused. A run ends only when its budget is zero and no tracked allowance is in flight, so no allowance of a
 finished run can still read a beat.
+
+The switch to the next source costs no cycle when the merger knew the strip's end before it sent the allowances that
+complete the strip. A strip that closes while tracked allowances of unknown outcome are in flight can cost up to
+three cycles at the next source switch, because the run waits until the beat stage has seen them. The empty
+invocations of a token, and an empty spilled strip, cost one cycle each. The rates of the specification are measured
+by the bench with these costs included.
 
 A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback line
 status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with the
