@@ -107,6 +107,22 @@ behaviour are given in the interface reference, "Reset".
 
 No clock tree has been built, so the insertion delay of ``clk`` at either level is not known yet.
 
+Front end
+---------
+
+The front end dispatches each invocation to its shader group and sends the ``ORDER`` words in the same order on the
+command link. A ``SLICE_LIMIT`` word is taken only once every invocation dispatched to its slice before it has ended,
+and a spill region word only once the subsystem is idle. While such a word waits, ``cmd_ready`` is low, and every
+later word waits behind it. The front end must therefore dispatch invocations without waiting on ``cmd_ready``. In
+particular, an invocation whose ``ORDER`` word is already sent, or lies behind the waiting word, is dispatched and run
+to its end regardless of the command link. A front end that holds the second invocation of an ``ORDER`` of two until
+the link takes its next word deadlocks when that word is a ``SLICE_LIMIT`` for the same slice, since the setting waits
+for the invocation.
+
+The shader groups may emit before the ``ORDER`` word of an invocation arrives, and their beats wait at the emit port
+(interface reference, "Emit ports"). A slice setting applies to every invocation whose ``ORDER`` word follows it,
+including one whose beats already wait.
+
 Port timing budgets
 -------------------
 

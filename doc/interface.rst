@@ -197,8 +197,9 @@ is set.
 Write data follows the order of the write addresses. The W data of a burst may be sent before its address, by up to
 five bursts, as AXI4 allows. The W channel sends the next burst's first beat in the cycle after the previous
 ``axi_wlast`` when it has one. At most 255 writes are outstanding. Reads and writes of one slice's spill region use
-that slice's ID, so their responses return in issue order. A line of a spill region is read only after the B response
-of every write to it has arrived.
+that slice's ID. AXI keeps the writes of one ID in order and the reads of one ID in order, but does not order a read
+against a write. A line of a spill region is read only after the B response of every write to it has arrived, and this
+rule alone keeps the data read back right.
 
 The master accepts every B and R beat in the cycle it is offered (``axi_bready`` and ``axi_rready`` are high while the
 port is enabled). A response with ``resp`` other than OKAY is counted in register ``axi_errors`` and otherwise treated
@@ -489,8 +490,8 @@ slice's registered ready on the way to their registers.
    * - ``emit_valid``, ``emit_ready``, ``emit_data``, ``emit_cut``, ``emit_end``, ``emit_empty``
      - in, out, in
      - 1, 1, 256, 1, 1, 1
-     - emit beats from the top's emit input register. ``emit_ready`` is high for the next cycle only when the slice's
-       two-entry input queue will be empty
+     - emit beats from the top's emit input register. ``emit_ready`` is high for the next cycle only when every beat
+       that the slice's two-entry input queue holds at the start of this cycle leaves in it
    * - ``out_valid``
      - out
      - 1
