@@ -69,14 +69,14 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
        cycles, giving about 0.65 beat per cycle.
      - high
      - A lookahead assigns the 32 shared lines to spilled strips at least 128 beats of merger work ahead.
-     - ``workload`` (spilled rate)
+     - ``workload`` and ``workload_so`` (spilled rate)
    * - R9
      - The sensor's ground was shared with the core beside about 26 mW of SRAMs, and the IR split gave the slice 1% and
        the top 2%.
      - high
      - ``VDD_TS`` and ``VSS`` bumps over the sensor with their own straps; drop plus rise at its pins within 1%; core
        split 0.5% in the slice and 2.5% in the top.
-     - the top's IR run (not yet run)
+     - the top's IR run, not run yet
    * - R10
      - A circular streamout buffer of 128 beats is overwritten by a draw of 150 vertices, with nothing reported.
      - medium
