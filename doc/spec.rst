@@ -360,7 +360,8 @@ three ways:
 
 Every strip that the slice passes over without an allowance belongs to a token whose grant the issuer has sent, and
 the planner sends a token's grant only with its first item, after every empty record before it, or with the last
-record of a token of empty invocations. The bench's case of 64 outstanding strips of one beat checks the margin.
+record of a token of empty invocations. The margin is checked with 64 outstanding strips of one beat (Protocol
+models, "Test cases", case 1).
 
 **Planner.** The planner pops tokens and turns each order token into work items for the issuer. An order token
 activates its slice with its invocation count, and the planner walks that slice's records until the token's last
