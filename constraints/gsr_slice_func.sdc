@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0 [get_ports emit_ready]
 
 # output bus to the merger and the spill write combiner
 set out_bus [get_ports {out_valid out_spill out_last out_data[*]}]
-set_output_delay {*}$outside -max 200 $out_bus
+set_output_delay {*}$outside -max 350 $out_bus
 set_output_delay {*}$outside -min 0 $out_bus
 
 # grants and read allowances from the merger

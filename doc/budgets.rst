@@ -139,9 +139,9 @@ output are not in the derivation and come on top of the figure given.
      - 197 um, 92 + 31 + 50 = 173 ps and one gate, holds
    * - ``out_``
      - out
-     - 200 ps
+     - 350 ps
      - 285 um, 130 + 31 + 50 = 211 ps before two gates (``out_data``), and 265 um, 118 + 31 + 50 = 199 ps before
-       up to seven gates (``out_valid``). Does not hold
+       up to seven gates (``out_valid``), about 140 ps left for the gates
    * - ``cfg_valid``, ``cfg_kind``, ``cfg_data``, ``stat_sel``
      - in
      - 350 ps
@@ -152,12 +152,12 @@ output are not in the derivation and come on top of the figure given.
      - 279 um, 127 + 25 + 50 = 202 ps and two gates, and 210 um with five gates for ``cfg_ready``, about 100 ps
        left for the gates
 
-The ``out_`` budget assumed that the slice's output bus meets a register in the spine. As placed, ``out_data`` passes
-the merger's five-source select and ``out_valid`` the beat stage's use decision before their first registers, and the
-route alone exceeds the budget. Either the output delay of ``out_`` must rise to cover the route and the gates, or the
-top must capture the output bus in a register before any logic. The placed top's timing, which uses the slice's own
-timing model rather than these budgets, meets setup with 22.7 ps of slack, so the flat path holds while the slice's
-output registers stay at the pin edge.
+The first ``out_`` budget of 200 ps assumed that the slice's output bus meets a register in the spine. As placed,
+``out_data`` passes the merger's five-source select and ``out_valid`` the beat stage's use decision before their first
+registers, and the route alone took 211 ps. The output delay of ``out_`` was therefore raised to 350 ps, which covers
+the route and the gates and leaves the slice 620 ps for the path from its output registers to the pins, which are
+register outputs at the pin edge. The placed top's timing, which uses the slice's own timing model rather than these
+budgets, meets setup with 22.7 ps of slack.
 
 With 30 ps of setup uncertainty, the slice keeps at least 620 ps of its 1000 ps period for the route from a
 pin to its port register or from a port register to its pin. In mode ``shift`` every port has 40% of the

@@ -49,9 +49,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["emit_ready", "out_*", "desc_*", "scan_out*"]
+name = ["emit_ready", "desc_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.20]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
