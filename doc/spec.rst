@@ -795,8 +795,8 @@ valid synchronizer are not scanned.
 Floorplan
 ---------
 
-**Slice.** The first placement of the slice gives an outline of 206.280 x 110.700 um (1.86:1) at 55.0% utilization
-(run record "First placement of the slice"). At 54% and 1.8:1 the synthesized area would give 203 um, narrower than
+**Slice.** The placement of the trial netlist gives an outline of 206.280 x 112.320 um (1.84:1) at 54.9% utilization
+(run record "Trial netlist: bank count and placement of both levels"). At 54% and 1.8:1 the synthesized area would give 203 um, narrower than
 the row of four SRAM pairs around 18 um channels, so the ring row sets the width and the utilization the height. The
 eight ring SRAMs stand along the far edge as four bank pairs, one macro mirrored (MY) and one not, with their pin
 edges facing the bank channel. The descriptor SRAM sits at the foot of the 25.7 um pin-edge strip, midway along the
@@ -806,8 +806,8 @@ beyond the clock pin, and the output bus is at the other end, which lies nearest
 M6 tracks (640 of 1,730) free across its whole length for the chip. Its supply pins are M6 straps between the bands.
 The slice's port budgets are derived in Slice timing budgets.
 
-**Top.** The first placement of the top gives a die of 431.352 x 314.010 um (run record "First placement of the
-top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
+**Top.** The placement of the trial netlist gives a die of 431.352 x 317.250 um (run record "Trial netlist: bank count
+and placement of both levels"; the spine was chosen in "First placement of the top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
 10.152 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
 logic came to about 45,000 cells, close to three times its estimate. At 60 um a trial global route of the placed top overflowed
 56,000 gcell edges, at 72 um 8,000 and at 84 um none. Rows stand only in the spine, since cells in the channels and
@@ -820,32 +820,33 @@ edge strips pulled port registers below the slices, where no horizontal track is
      - lower-left corner (um)
      - orientation
    * - ``u_slice0`` (north-west)
-     - 4.320, 198.990
+     - 4.320, 200.610
      - MX
    * - ``u_slice1`` (south-west)
      - 4.320, 4.320
      - R0
    * - ``u_slice2`` (north-east)
-     - 220.752, 198.990
+     - 220.752, 200.610
      - R180
    * - ``u_slice3`` (south-east)
      - 220.752, 4.320
      - MY
    * - ``u_sensor``
-     - 205.632, 144.720
+     - 205.632, 146.880
      - R0
    * - combiner SRAMs
-     - 234.252 and 280.476, 133.920
+     - 234.252 and 280.476, 136.080
      - MY, R0
    * - readback SRAMs
-     - 318.060 and 364.284, 133.920
+     - 318.060 and 364.284, 136.080
      - MY, R0
    * - order queue register files
-     - 401.868 and 421.038, 140.400
+     - 401.868 and 421.038, 142.560
      - MY, R0
 
 Every slice's pin edge faces the spine, and every output bus ends near the centre. The sensor sits at the die centre
 in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its body. The SRAM pairs stand east of the
 sensor, each pair facing a channel of its own logic, with the combiner beside the sensor and the order queue at the
-east end beside the merger. The top routes signals on M2 to M7, over the slices on M7 alone. M8 and M9 carry power
+east end. The placer puts the merger's slice-facing registers just west of the sensor (x 148 to 200 um) and the
+command decoder and status encoder at x 90 to 165 um, nearer the centre than planned. The top routes signals on M2 to M7, over the slices on M7 alone. M8 and M9 carry power
 only. Pin sides, supplies and bumps are given in the integration notes.
