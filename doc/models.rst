@@ -256,9 +256,10 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        start a new strip at once. A merger table as deep as the descriptor queue then overflows. The message model
        passes with one more record for each allowance in flight, the pipeline model with one more record
      - ``messages_table``, ``pipeline_table``
-     - Open. The merger holds 64 records per slice in entry q mod 64 (specification, "Order merger"), and the
-       slice gates at 64 strips not yet read or skipped. The record of strip q must be planned before strip q+64
-       starts, in every case. Test case 1
+     - Stated. The specification ("Order merger") keeps 64 records per slice in entry q mod 64 and argues from
+       the RTL's timing that record q is taken before the start of strip q+64 is written, with one cycle of margin
+       for a speculative read. That argument rests on reading the RTL; no model or bench run checks it yet. Test
+       case 1
    * - F2
      - Spill credit must reserve a combiner buffer line as well as a region line, or a stalled W channel overflows the
        combiner
@@ -279,8 +280,8 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
      - A line read before its B response can return old data, since the L2 orders a read and a write of one ID in
        no particular way
      - ``messages_read_after_b``
-     - Adopted. The interface reference still says that reads and writes of one ID return in issue order, which AXI
-       does not give between the read and write channels, and should say that the B rule alone keeps the data right
+     - Adopted. The interface reference ("AXI4 master") says that AXI orders neither channel against the other and
+       that the read-after-B rule alone keeps the data right
    * - F6
      - An allowance sent while its strip was open (uncertain) can be used or dropped. The merger may count a closed
        strip as covered only when no uncertain allowance to that slice is in flight, or it counts a beat twice and
@@ -292,7 +293,8 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        at the next source switch. The promise of no lost cycle holds only when the merger knew the strip's end before
        it sent the allowances that complete it
      - ``pipeline_promise``
-     - The specification no longer states the promise. The bench measures the rates. Test case 2
+     - Stated. The specification ("Order merger") gives the promise only where the merger knew the strip's end
+       first, and up to three lost cycles otherwise. The bench measures the rates. Test case 2
    * - F8
      - A two-beat streamout burst started before its second vertex has arrived holds the W channel, while that vertex
        may be a spilled beat whose line needs the W channel. A two-beat burst is offered only with both beats held
@@ -319,8 +321,8 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        command link takes its next word then deadlocks. The front end must dispatch without waiting on
        ``cmd_ready``. Found by reasoning, and the model holds every invocation dispatched from the start
      - none
-     - The interface reference says that nothing else ties the emit ports to the command link. The integration notes
-       should state the front end's side. Test case 10
+     - Stated. The interface reference says that nothing else ties the emit ports to the command link, and the
+       integration notes ("Front end") give the front end's side. Test case 10
    * - F13
      - A state token taken in a cycle of its own costs a cycle at the switch. It is taken together with the order
        token behind it
