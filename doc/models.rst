@@ -280,7 +280,7 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
      - A line read before its B response can return old data, since the L2 orders a read and a write of one ID in
        no particular way
      - ``messages_read_after_b``
-     - Adopted. The interface reference ("AXI4 master") says that AXI orders neither channel against the other and
+     - Adopted. The interface reference ("AXI4 master") says that AXI orders no read of an ID against its writes and
        that the read-after-B rule alone keeps the data right
    * - F6
      - An allowance sent while its strip was open (uncertain) can be used or dropped. The merger may count a closed
