@@ -204,7 +204,7 @@ proc source_of_net {net} {
     }
     if {$driver eq ""} { return {none {}} }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return [list inst $inst] }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} { return [list inst $inst] }
     set net "NULL"
     foreach other [$inst getITerms] {
       if {[$other isInputSignal]} { set net [$other getNet] }

@@ -29,10 +29,11 @@ set sensor [lindex [instances_of thermal_sensor 1] 0]
 set rams [instances_of fakeram7_64x256 4]
 set queues [instances_of fakeregfile_128x64 2]
 
-# grids: placement sites and rows, M5 and M6 pin tracks, and the sensor's own placement grid
+# grids: placement sites and rows, M7 tracks for the slice pins, and the sensor's own placement grid
 set site_width 0.054
 set row_height 0.270
-set block_grid 0.432
+set m7_offset 0.016
+set m7_pitch 0.064
 set sensor_x_grid 0.432
 set sensor_y_grid 2.160
 
@@ -48,8 +49,12 @@ set channel_plan 10.0
 set channel_limit 12.0
 set edge 4.32
 set spine [snap $spine_plan $row_height]
-set west_x $edge
-set east_x [snap_up [expr {$west_x + $slice_width + $channel_plan}] $block_grid]
+
+# the slice pins stand on M7 tracks of the slice's own frame, so the west slices (R0, MX) start on the
+# track grid and the east slices (MY, R180), which mirror x, end twice the track offset past it
+set west_x [snap_up $edge $m7_pitch]
+set mirror [expr {$slice_width - 2 * $m7_offset}]
+set east_x [expr {[snap_up [expr {$west_x + $slice_width + $channel_plan + $mirror}] $m7_pitch] - $mirror}]
 set channel [expr {$east_x - $west_x - $slice_width}]
 if {$channel > $channel_limit} {
   utl::error FLW 52 [format "channel of %.3f um is wider than %.1f um" $channel $channel_limit]
