@@ -50,7 +50,7 @@ typical corner only, so every timing figure that includes an SRAM is an estimate
 Outline and pins
 ----------------
 
-The placement of the trial netlist gives an outline of 431.352 x 317.250 um. All signal pins are on the die edges, on
+The placement with the final slice pins gives an outline of 431.244 x 317.250 um. All signal pins are on the die edges, on
 M7 at the north and south edges and on M6 at the east and west edges.
 
 .. list-table::

@@ -806,9 +806,9 @@ beyond the clock pin, and the output bus is at the other end, which lies nearest
 M6 tracks (640 of 1,730) free across its whole length for the chip. Its supply pins are M6 straps between the bands.
 The slice's port budgets are derived in Slice timing budgets.
 
-**Top.** The placement of the trial netlist gives a die of 431.352 x 317.250 um (run record "Trial netlist: bank count
-and placement of both levels"; the spine was chosen in "First placement of the top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
-10.152 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
+**Top.** The placement with the final slice pins gives a die of 431.244 x 317.250 um (run record "Slice pin access";
+the spine was chosen in "First placement of the top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
+10.000 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
 logic came to about 45,000 cells, close to three times its estimate. At 60 um a trial global route of the placed top overflowed
 56,000 gcell edges, at 72 um 8,000 and at 84 um none. Rows stand only in the spine, since cells in the channels and
 edge strips pulled port registers below the slices, where no horizontal track is free.
@@ -820,16 +820,16 @@ edge strips pulled port registers below the slices, where no horizontal track is
      - lower-left corner (um)
      - orientation
    * - ``u_slice0`` (north-west)
-     - 4.320, 200.610
+     - 4.352, 200.610
      - MX
    * - ``u_slice1`` (south-west)
-     - 4.320, 4.320
+     - 4.352, 4.320
      - R0
    * - ``u_slice2`` (north-east)
-     - 220.752, 200.610
+     - 220.632, 200.610
      - R180
    * - ``u_slice3`` (south-east)
-     - 220.752, 4.320
+     - 220.632, 4.320
      - MY
    * - ``u_sensor``
      - 205.632, 146.880
