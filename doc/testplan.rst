@@ -66,7 +66,10 @@ whose first spill line appears must appear whole, in its region, in order.
    * - AXI writes, ID 4
      - Each beat lies at base + 32 x offset of its vertex, and only vertices of a fitting strip or of a dropped strip
        up to the buffer's end are written, each at most once. Every vertex of a fitting strip arrives, and at the end
-       of a run the buffer holds them.
+       of a run the buffer holds them. Two vertices of a fitting strip that fill an aligned line go as one two-beat
+       burst when the second reached the rasterizer at least four cycles before the W beat two ahead of the first
+       was transferred. The copy reaches the streamout buffer before its beat reaches the rasterizer, and the
+       master, which holds at most two W beats, cannot have taken the first vertex from the buffer earlier.
    * - AXI protocol
      - Size 32 bytes, INCR, one or two beats, never across a 64-byte line, ``wlast`` on the last beat, W in AW order,
        payload stable until ready, ``bready`` and ``rready`` high when a response is offered.
@@ -138,7 +141,8 @@ Runs
      - R1, C1, C2
    * - ``stalls``
      - Random rasterizer and W, AW, AR stalls, and stalls in mid-strip on each slice and on readback strips, alternately
-       of rasterizer credits and of W, with streamout on and strips spilled.
+       of rasterizer credits and of W, with streamout on and strips spilled. Streamout lines must be held whole in
+       the buffer behind the stalled W channel, and each such line goes as one burst.
      - R4
    * - ``so_overflow``
      - A draw that overflows its buffer, a strip that fits exactly, a cut-through strip forwarded before its length is

@@ -45,6 +45,7 @@ module gsr_l2_model
     beat_t data;
     logic [31:0] strobe;
     logic last;
+    longint unsigned two_before;
   } write_beat_t;
 
   typedef struct {
@@ -64,6 +65,9 @@ module gsr_l2_model
   logic [31:0] burst_strobe[2];
   int response_serial = 0;
   int w_hold_left;
+  longint unsigned w_cycle_last;
+  longint unsigned w_cycle_before;
+  longint unsigned burst_two_before;
 
   // handshake stability
   logic aw_waiting;
@@ -136,7 +140,7 @@ module gsr_l2_model
     if (burst.id < 4'd4)
       model.on_spill_burst(int'(burst.id), burst.address, burst.length, burst_data, burst_strobe);
     else if (burst.id == 4'd4)
-      model.on_so_burst(burst.address, burst.length, burst_data, burst_strobe);
+      model.on_so_burst(burst.address, burst.length, burst_data, burst_strobe, burst_two_before);
     response.id = burst.id;
     response.address = burst.address;
     response.due = cycle + L2_WRITE_CYCLES;
@@ -154,6 +158,8 @@ module gsr_l2_model
       memory_write((burst.address >> 5) + longint'(burst_beats), beat.data, beat.strobe);
       if (burst.id < 4'd4 && burst.length == 1 && burst_beats == 0)
         trigger(TRIGGER_W_SPILL_FIRST);
+      if (burst_beats == 0)
+        burst_two_before = beat.two_before;
       if (burst_beats < 2) begin
         burst_data[burst_beats] = beat.data;
         burst_strobe[burst_beats] = beat.strobe;
@@ -179,6 +185,8 @@ module gsr_l2_model
     w_waiting = 0;
     ar_waiting = 0;
     w_hold_left = 0;
+    w_cycle_last = 0;
+    w_cycle_before = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -217,6 +225,9 @@ module gsr_l2_model
         beat.data = wdata;
         beat.strobe = wstrb;
         beat.last = wlast;
+        beat.two_before = w_cycle_before;
+        w_cycle_before = w_cycle_last;
+        w_cycle_last = cycle;
         w_queue.push_back(beat);
         l2_w_beats++;
         trigger(wlast ? TRIGGER_W_LAST : TRIGGER_W_FIRST);

@@ -30,6 +30,8 @@ package gsr_ref_model_pkg;
     longint unsigned address;
     bit required;
     bit written;
+    longint serial;
+    longint unsigned rast_cycle;
   } so_copy_t;
 
   typedef struct {
@@ -42,6 +44,9 @@ package gsr_ref_model_pkg;
     int kind;
     int address;
   } decoder_status_t;
+
+  // cycles from a vertex at the rasterizer port back to its streamout copy in the buffer, with a margin
+  localparam int SO_PAIR_MARGIN = 4;
 
   localparam int LINE_FREE = 0;
   localparam int LINE_WRITING = 1;
@@ -74,6 +79,9 @@ package gsr_ref_model_pkg;
     int so_dropped_after_draw;
     int so_dropped_before_draw;
     so_copy_t so_copy[longint unsigned];
+    longint unsigned so_sequence_key[longint];
+    longint so_sequence;
+    int so_pairs_due;
     int so_required_pending;
     longint so_memory_expect[longint unsigned];
     so_status_t so_status_expect[$];
@@ -139,6 +147,9 @@ package gsr_ref_model_pkg;
       so_dropped_after_draw = 0;
       so_dropped_before_draw = 0;
       so_copy.delete();
+      so_sequence_key.delete();
+      so_sequence = 0;
+      so_pairs_due = 0;
       so_required_pending = 0;
       so_memory_expect.delete();
       so_status_expect.delete();
@@ -329,7 +340,11 @@ package gsr_ref_model_pkg;
           copy.address = address;
           copy.required = fits;
           copy.written = 0;
+          copy.serial = so_sequence;
+          copy.rast_cycle = 0;
           so_copy[64'(id)] = copy;
+          so_sequence_key[so_sequence] = 64'(id);
+          so_sequence++;
           if (fits) begin
             so_required_pending++;
             so_memory_expect[address >> 5] = longint'(64'(id));
@@ -436,6 +451,8 @@ package gsr_ref_model_pkg;
         bench_error($sformatf("rasterizer beat %s has rast_last %0b, expected %0b", vertex_name(expected.id), last,
                               expected.last));
       rast_received++;
+      if (so_copy.exists(64'(expected.id)))
+        so_copy[64'(expected.id)].rast_cycle = cycle;
       if (locate(expected.id, piece, position, count))
         spilled = piece_spilled[expected.id.slice].exists(piece);
       if (spilled)
@@ -571,8 +588,36 @@ package gsr_ref_model_pkg;
         line_state[s][line] = LINE_FREE;
     endfunction
 
+    // a streamout burst at a line's start goes as two beats once the vertex of the line's high half is held
+    function void so_pair_check(longint unsigned address, int length, beat_t data, longint unsigned sent_after);
+      vertex_id_t id;
+      vertex_id_t next_id;
+      longint unsigned key;
+      longint unsigned next_key;
+      if (address[5:0] != 0 || !vertex_decode(data, id) || !so_copy.exists(64'(id)))
+        return;
+      key = 64'(id);
+      if (!so_copy[key].required || !so_sequence_key.exists(so_copy[key].serial + 1))
+        return;
+      next_key = so_sequence_key[so_copy[key].serial + 1];
+      next_id = vertex_id_t'(next_key);
+      if (!so_copy[next_key].required || so_copy[next_key].address != address + 32 || next_id.epoch != id.epoch ||
+          next_id.slice != id.slice || next_id.invocation != id.invocation || next_id.strip != id.strip)
+        return;
+      if (so_copy[next_key].rast_cycle == 0 || so_copy[next_key].rast_cycle + SO_PAIR_MARGIN > sent_after)
+        return;
+      if (length == 0)
+        bench_error($sformatf("streamout %s sent alone at %h, %0d cycles after %s, which completes the line, was held",
+                              vertex_name(id), address, sent_after - so_copy[next_key].rast_cycle,
+                              vertex_name(next_id)));
+      so_pairs_due++;
+    endfunction
+
     // streamout burst
-    function void on_so_burst(longint unsigned address, int length, beat_t data[2], logic [31:0] strobe[2]);
+    function void on_so_burst(longint unsigned address, int length, beat_t data[2], logic [31:0] strobe[2],
+                              longint unsigned sent_after);
+      if (sent_after > 0)
+        so_pair_check(address, length, data[0], sent_after);
       for (int b = 0; b <= length; b++) begin
         vertex_id_t id;
         longint unsigned key;

@@ -634,6 +634,10 @@ module gsr_tests
       else
         bench_note($sformatf("mid-strip stalls on %s: %0d credit, %0d W", source, stall_fired[c], w_hold_fired[c]));
     end
+    if (model.so_pairs_due == 0)
+      bench_error("no streamout line was held whole in the buffer behind a stalled W channel");
+    else
+      bench_note($sformatf("%0d streamout lines held whole in the buffer, each sent as one burst", model.so_pairs_due));
     model.check_so_memory();
     check_registers();
   endtask
