@@ -152,7 +152,10 @@ Runs
      - R10, C4
    * - ``spill_full``
      - Regions of 16 and 40 lines that fill and wrap, one asked for 8 lines and taken as 16, and one slice without a
-       region.
+       region. Random traffic with rasterizer stalls comes first. Then, with the rasterizer held, each slice with a
+       region fills its ring with strips of 30 and spills the strips behind them until its region is full, and the
+       rest is written as lines come free. This repeats, at most three times, until every region has taken more line
+       writes than it has lines.
      - spill credit at a full region
    * - ``status``
      - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported

@@ -726,6 +726,41 @@ module gsr_tests
     check_registers();
   endtask
 
+  // rings filled while the rasterizer is held, so that the strips behind them fill each region and wrap it
+  task automatic fill_regions(bit every);
+    int lengths[$];
+    bit wanted;
+    longint mark;
+    longint unsigned still;
+    wanted = 0;
+    lengths = {30};
+    rast_hold = 1;
+    for (int s = 0; s < SLICES; s++)
+      if (model.spill_size[s] > 0 && (every || model.spill_lines_slice[s] <= model.spill_size[s])) begin
+        int strips;
+        strips = RING_BEATS / 30 + model.spill_size[s] / 15 + 2;
+        repeat (strips)
+          void'(fixed_invocation(s, lengths));
+        send(cmd_order(s, strips));
+        wanted = 1;
+      end
+    mark = -1;
+    still = cycle;
+    while (wanted && cycle - still < 100) begin
+      longint progress;
+      @(posedge clk);
+      progress = model.spill_lines_written;
+      for (int s = 0; s < SLICES; s++)
+        progress += emit_beats[s];
+      if (progress != mark) begin
+        mark = progress;
+        still = cycle;
+      end
+    end
+    rast_hold = 0;
+    drain("regions filled behind full rings");
+  endtask
+
   // small regions that fill and wrap, one asked for 8 lines and given 16, one slice without a region
   task automatic run_spill_full();
     int lines[SLICES];
@@ -743,6 +778,8 @@ module gsr_tests
     feeding = 0;
     rast_stall_percent = 0;
     drain("full regions");
+    for (int round = 0; round < 3; round++)
+      fill_regions(round == 0);
     for (int s = 0; s < SLICES - 1; s++)
       if (model.spill_lines_slice[s] <= model.spill_size[s])
         bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, model.spill_size[s],
