@@ -137,7 +137,12 @@ Runs
      - Eight draws sent back to back with different strip limits (1 to 32), streamout enables, buffers, offsets and
        raster enables, strips longer than the limit, emit protocol errors and unknown operations. Then a
        ``SLICE_LIMIT`` behind a full order queue while slice 1 offers the next invocation, and a spill region change
-       waiting for idle while slice 2 offers the next invocation.
+       waiting for idle while slice 2 offers the next invocation. Then ``ORDER`` tokens of 300, 256, 511 and 4095
+       invocations, so that the decoded counts pass 256 and slice 1 passes 4096, followed by short tokens on every
+       slice. Then 600 tokens of one or two invocations with cut strips and half of them empty, half of the tokens
+       for slice 0, which emits at 30%, so that its strips are read as they arrive and grants follow each other
+       back to back. Last, after the traffic, a lone ``DRAW_CTRL``, a ``SPILL_SIZE`` that must be taken, ``idle``
+       read as 0xff, a lone ``SO_OFFSET``, and ``so_offset`` and ``idle`` read 32 cycles after it.
      - R1, C1, C2
    * - ``stalls``
      - Random rasterizer and W, AW, AR stalls, and stalls in mid-strip on each slice and on readback strips, alternately

@@ -498,7 +498,75 @@ module gsr_tests
     set_emit(EMIT_FULL, 100);
     draws_limit_behind_full_queue();
     draws_region_behind_emitting();
+    draws_large_counts();
+    draws_grant_edges();
+    draws_lone_state_tokens();
     check_registers();
+  endtask
+
+  // order tokens of 256 to 4095 invocations, and decoded counts that pass 256 and 4096 in one slice
+  task automatic draws_large_counts();
+    int counts[SLICES];
+    int empty_percent[SLICES];
+    counts = '{300, 4095, 511, 256};
+    empty_percent = '{10, 85, 30, 10};
+    foreach (counts[s]) begin
+      set_shape(1, 6, 3, empty_percent[s], 0, 1);
+      repeat (counts[s])
+        void'(new_invocation(s));
+    end
+    send(cmd_order(0, counts[0]));
+    send(cmd_order(3, counts[3]));
+    send(cmd_order(2, counts[2]));
+    send(cmd_order(1, counts[1]));
+    set_shape(1, 8, 3, 10, 0, 2);
+    traffic_tokens(16);
+    drain("large order tokens");
+    for (int s = 0; s < SLICES; s++)
+      bench_note($sformatf("slice %0d: %0d invocations dispatched", s, model.dispatched[s]));
+  endtask
+
+  // tokens of one or two invocations with cut strips and empty invocations, half of them back to back for slice 0,
+  // whose shader group emits slowly, so that its strips are read as they arrive under standing allowances
+  task automatic draws_grant_edges();
+    set_shape(1, 6, 4, 50, 0, 2);
+    emit_mode[0] = EMIT_RANDOM;
+    emit_percent[0] = 30;
+    for (int t = 0; t < 600; t++) begin
+      int s;
+      int count;
+      s = rand_percent(50) ? 0 : rand_range(1, SLICES - 1);
+      count = rand_range(1, 2);
+      repeat (count)
+        void'(new_invocation(s));
+      send(cmd_order(s, count));
+    end
+    drain("tokens read as their strips arrive");
+    emit_mode[0] = EMIT_FULL;
+    emit_percent[0] = 100;
+  endtask
+
+  // a state token that no order token follows must not hold the merger busy
+  task automatic draws_lone_state_tokens();
+    int addresses[$];
+    logic [31:0] values[$];
+    send(cmd_draw_ctrl(1, 1));
+    send(cmd_spill_size(3, 64));
+    addresses = {REG_IDLE};
+    read_registers(addresses, values);
+    if (values.size() == 1 && values[0] != 32'hFF)
+      bench_error($sformatf("idle reads %h after a lone DRAW_CTRL and a spill region word, expected 000000ff",
+                            values[0]));
+    send(cmd_so_offset(77));
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(32);
+    addresses = {REG_SO_OFFSET, REG_IDLE};
+    read_registers(addresses, values);
+    if (values.size() == 2 && values[0] != 77)
+      bench_error($sformatf("so_offset reads %0d after a lone SO_OFFSET of 77", values[0]));
+    if (values.size() == 2 && values[1] != 32'hFF)
+      bench_error($sformatf("idle reads %h after a lone SO_OFFSET, expected 000000ff", values[1]));
   endtask
 
   // a raised strip limit waits behind a full order queue while slice 1 already offers the invocation after it
