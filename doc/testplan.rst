@@ -87,6 +87,8 @@ whose first spill line appears must appear whole, in its region, in order.
    * - command link
      - A spill region word is taken only with no AXI transaction outstanding, no streamout copy pending, every
        dispatched invocation ended and every earlier beat at the rasterizer within four cycles.
+   * - rates
+     - A run fails when a spilled rate that it measures falls below the goal of 750 beats per 1000 cycles.
    * - reset
      - Every port valid and ready is low at each edge while ``rst_n`` is low and, with ``test_mode`` low, in the first
        seven cycles after the release. A command word offered from the release is then taken in the eighth cycle. No
@@ -102,6 +104,19 @@ and the spilled rate with regions of 256 lines. With strip lengths spread evenly
 queue holds few spilled strips beside a full ring, so the spilled phase draws half of its strips (a third with
 streamout on, which also carries the streamout copies on W) from 24 to 32 vertices, to bring the spilled share near
 30%. Each invocation of the workload goes to another slice than the one before.
+
+The workload runs close with a lookahead phase, in which the readback buffer can keep the rate only if the lookahead
+hands out the shared lines ahead of the merger. With the rasterizer held, slices 2 and 3 fill their rings with one
+token of 32 strips of 32 vertices each and then spill twelve strips of 32, while slices 0 and 1 hold short ring
+strips of 6 to 12 vertices. In API order the full rings come first, and then nine to twelve short strips, alternately
+of slices 0 and 1, stand before each spilled strip, alternately of slices 2 and 3. That is about a quarter of the
+beats spilled and a new slice for every invocation. The rate is taken from the first beat after the full rings to the
+last, every spilled strip must have been spilled, and the run fails below 750. A spilled strip needs 16 lines, twice
+the lines reserved for its slice, and the few short strips that the planner holds ahead of the merger take less than
+the 100 cycles of a read, so the other eight lines must come on the lookahead's quota. Seeds 1 to 6 measure between
+790 and 900. With ring strips of 3 to 8 vertices
+(``+look_ring_min=3 +look_ring_max=8 +look_gap_min=14 +look_gap_max=20``) the phase measures 732 at seed 1, below the
+goal, and each spilled strip waits about 70 cycles at its seventeenth vertex.
 
 ``latency_cycles`` counts clock edges from the edge at which the emit port transfer happens (the emit input
 register captures the beat) to the edge at which the rasterizer output register captures it, which is one edge before
@@ -120,8 +135,8 @@ Runs
      - what it checks
      - covers
    * - ``workload``
-     - Sustained traffic, streamout off: rate with nothing spilled, then rate and share with about a quarter spilled.
-       Its activity is the power workload.
+     - Sustained traffic, streamout off: rate with nothing spilled, then rate and share with about a quarter spilled,
+       then the lookahead phase. Its activity is the power workload.
      - R2, R7, R8, unspilled and spilled figures
    * - ``workload_so``
      - The same with streamout on into one large buffer, checked beat by beat and in memory.

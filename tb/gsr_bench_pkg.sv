@@ -8,6 +8,7 @@ package gsr_bench_pkg;
   localparam int L2_WRITE_CYCLES = 50;
   localparam int RESET_MIN_CYCLES = 8;
   localparam int PORT_ENABLE_CYCLES = 7;
+  localparam int SPILLED_RATE_GOAL = 750;
 
   typedef logic [255:0] beat_t;
 

@@ -402,12 +402,103 @@ module gsr_tests
     measure(spilled_warmup, window, spilled_rate, spilled_share);
     feeding = 0;
     drain("spilled phase");
+    if (spilled_rate < SPILLED_RATE_GOAL)
+      bench_error($sformatf("spilled phase runs at %0.1f beats per 1000 cycles, below the goal of %0d", spilled_rate,
+                            SPILLED_RATE_GOAL));
+    workload_lookahead();
     if (streamout)
       model.check_so_memory();
     check_registers();
     figure("unspilled_beats_per_kcycle", unspilled_rate);
     figure("spilled_beats_per_kcycle", spilled_rate);
     figure("spilled_share_pct", spilled_share);
+  endtask
+
+  // long spilled strips between short ring strips, which only the readback lookahead fetches in time
+  task automatic workload_lookahead();
+    int lengths[$];
+    int spills;
+    int ring_min;
+    int ring_max;
+    int gap_min;
+    int gap_max;
+    int ring_slice;
+    bit emitted;
+    longint first_beat;
+    longint last_beat;
+    longint spilled;
+    longint unsigned first_cycle;
+    longint unsigned start;
+    real rate;
+    if (!$value$plusargs("look_spills=%d", spills))
+      spills = 12;
+    if (!$value$plusargs("look_ring_min=%d", ring_min))
+      ring_min = 6;
+    if (!$value$plusargs("look_ring_max=%d", ring_max))
+      ring_max = 12;
+    if (!$value$plusargs("look_gap_min=%d", gap_min))
+      gap_min = 9;
+    if (!$value$plusargs("look_gap_max=%d", gap_max))
+      gap_max = 12;
+
+    // full rings in slices 2 and 3 ahead of everything, so their later strips spill
+    rast_hold = 1;
+    first_beat = rast_total + longint'(model.rast_expect.size()) + 2 * RING_BEATS;
+    lengths = {32};
+    for (int s = 2; s < SLICES; s++) begin
+      repeat (RING_BEATS / 32)
+        void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, RING_BEATS / 32));
+    end
+
+    // short ring strips of slices 0 and 1 between spilled strips of 32, a new slice for every invocation
+    ring_slice = 0;
+    for (int k = 0; k < spills; k++) begin
+      repeat (rand_range(gap_min, gap_max)) begin
+        lengths = {rand_range(ring_min, ring_max)};
+        void'(fixed_invocation(ring_slice, lengths));
+        send(cmd_order(ring_slice, 1));
+        ring_slice = 1 - ring_slice;
+      end
+      lengths = {32};
+      void'(fixed_invocation(2 + k % 2, lengths));
+      send(cmd_order(2 + k % 2, 1));
+    end
+
+    // every strip of slices 2 and 3 written, spilled lines included, before the rasterizer takes beats again
+    start = cycle;
+    emitted = 0;
+    while (!emitted && cycle - start < 2500) begin
+      @(posedge clk);
+      emitted = cmd_queue.size() == 0 && l2_outstanding == 0;
+      for (int s = 2; s < SLICES; s++)
+        if (model.ended_invocations[s] != model.invocations[s].size())
+          emitted = 0;
+    end
+    if (!emitted)
+      bench_error("lookahead phase: strips not all written while the rasterizer was held");
+    wait_cycles(50);
+    last_beat = rast_total + longint'(model.rast_expect.size());
+    rast_hold = 0;
+
+    // rate from the first beat after the full rings to the last
+    while (rast_total < first_beat)
+      @(posedge clk);
+    first_cycle = cycle;
+    spilled = rast_spilled;
+    while (rast_total < last_beat)
+      @(posedge clk);
+    spilled = rast_spilled - spilled;
+    rate = real'(last_beat - first_beat) * 1000.0 / real'(cycle - first_cycle);
+    bench_note($sformatf("lookahead phase: %0d beats in %0d cycles (%0.1f per 1000), %0d spilled (%0.1f%%)",
+                         last_beat - first_beat, cycle - first_cycle, rate, spilled,
+                         real'(spilled) * 100.0 / real'(last_beat - first_beat)));
+    if (spilled != 32 * spills)
+      bench_error($sformatf("lookahead phase: %0d spilled beats, expected %0d", spilled, 32 * spills));
+    if (rate < SPILLED_RATE_GOAL)
+      bench_error($sformatf("lookahead phase runs at %0.1f beats per 1000 cycles, below the goal of %0d", rate,
+                            SPILLED_RATE_GOAL));
+    drain("lookahead phase");
   endtask
 
   // uncontended beats on each slice under a standing grant
