@@ -156,8 +156,12 @@ Runs
        invocations, so that the decoded counts pass 256 and slice 1 passes 4096, followed by short tokens on every
        slice. Then 600 tokens of one or two invocations with cut strips and half of them empty, half of the tokens
        for slice 0, which emits at 30%, so that its strips are read as they arrive and grants follow each other
-       back to back. Last, after the traffic, a lone ``DRAW_CTRL``, a ``SPILL_SIZE`` that must be taken, ``idle``
-       read as 0xff, a lone ``SO_OFFSET``, and ``so_offset`` and ``idle`` read 32 cycles after it.
+       back to back. Then a ``SLICE_LIMIT`` of 4 on every slice while a strip of 30 is emitted one vertex in eight
+       cycles and one more invocation is dispatched, and again while the rings are full with the rasterizer held
+       and the invocation dispatched before the limit waits to start a strip of 30. Both keep the length 32, and
+       the invocation after the limit is split at 4. Last, after the traffic, a lone ``DRAW_CTRL``, a
+       ``SPILL_SIZE`` that must be taken, ``idle`` read as 0xff, a lone ``SO_OFFSET``, and ``so_offset`` and
+       ``idle`` read 32 cycles after it.
      - R1, C1, C2
    * - ``stalls``
      - Random rasterizer and W, AW, AR stalls, and stalls in mid-strip on each slice and on readback strips, alternately

@@ -591,6 +591,8 @@ module gsr_tests
     draws_region_behind_emitting();
     draws_large_counts();
     draws_grant_edges();
+    draws_limit_during_strip();
+    draws_limit_at_full_ring();
     draws_lone_state_tokens();
     check_registers();
   endtask
@@ -635,6 +637,64 @@ module gsr_tests
     drain("tokens read as their strips arrive");
     emit_mode[0] = EMIT_FULL;
     emit_percent[0] = 100;
+  endtask
+
+  // a strip limit that arrives while every slice emits a long strip slowly, with one more invocation dispatched
+  // before the limit, applies only from the invocation dispatched after it
+  task automatic draws_limit_during_strip();
+    int lengths[$];
+    for (int s = 0; s < SLICES; s++) begin
+      emit_slow_vertex[s] = 8;
+      lengths = {30};
+      void'(fixed_invocation(s, lengths));
+      lengths = {12, 9};
+      void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, 2));
+    end
+    for (int s = 0; s < SLICES; s++)
+      send(cmd_slice_limit(s, 4));
+    lengths = {10};
+    for (int s = 0; s < SLICES; s++) begin
+      void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, 1));
+    end
+    drain("strip limit behind an emitting strip");
+    for (int s = 0; s < SLICES; s++) begin
+      emit_slow_vertex[s] = 0;
+      send(cmd_slice_limit(s, 32));
+    end
+  endtask
+
+  // a strip of 30 dispatched before a limit of 4 waits at a ring with fewer than 32 beats free, since the limit in
+  // force for it stays 32 while the new one waits
+  task automatic draws_limit_at_full_ring();
+    int lengths[$];
+    rast_hold = 1;
+    lengths = {30};
+    for (int s = 0; s < SLICES; s++) begin
+      repeat (RING_BEATS / 30 + 1)
+        void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, RING_BEATS / 30 + 1));
+    end
+    wait_cycles(RING_BEATS + 100);
+    for (int s = 0; s < SLICES; s++) begin
+      emit_mode[s] = EMIT_HOLD;
+      void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, 1));
+      send(cmd_slice_limit(s, 4));
+    end
+    wait_cycles(100);
+    set_emit(EMIT_FULL, 100);
+    wait_cycles(100);
+    lengths = {10};
+    for (int s = 0; s < SLICES; s++) begin
+      void'(fixed_invocation(s, lengths));
+      send(cmd_order(s, 1));
+    end
+    rast_hold = 0;
+    drain("strip limit at a full ring");
+    for (int s = 0; s < SLICES; s++)
+      send(cmd_slice_limit(s, 32));
   endtask
 
   // a state token that no order token follows must not hold the merger busy
