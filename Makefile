@@ -137,12 +137,12 @@ early-top: $(TOP_DIR)/1_synth.v
 ci-flow: place-slice eq-slice check-slice early-slice early-top
 include flow/top.mk
 
-# the test command that CI runs: bench, design and lock checks of both levels, then the flow
+# the test command that CI runs: bench, mutation, design and lock checks of both levels, then the flow
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-bench
 ci-bench:
-	signoff run signoff/gsr_slice.toml --only lock,design,bench --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
-	signoff run signoff/gsr_top.toml --only lock,design,bench --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/gsr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
 ci: ci-bench ci-flow
 
