@@ -35,15 +35,25 @@ module gsr_readback_lookahead #(
   typedef enum logic [2:0] {
     WALK_START,
     WALK_TOKEN,
-    WALK_ASK,
-    WALK_WAIT,
     WALK_READ,
     WALK_USE,
     WALK_PUBLISH
   } walk_t;
 
   walk_t       state;
-  logic [7:0]  position;
+  logic [7:0]  fetch;
+  logic        waiting;
+  logic        walking;
+  logic        ask;
+  logic        take;
+  logic        store;
+  logic [1:0]  stored;
+  logic [1:0]  stored_next;
+  logic        write_side;
+  logic        read_side;
+  logic        token_order [2];
+  logic [1:0]  token_slice [2];
+  logic [11:0] token_count [2];
   logic [1:0]  slice;
   logic [11:0] left;
   logic [6:0]  pointer [4];
@@ -57,6 +67,7 @@ module gsr_readback_lookahead #(
   logic        beyond;
   logic        is_order;
   logic [11:0] order_count;
+  logic        exhausted;
   logic        entry_closed;
   logic        entry_spill;
   logic        entry_cut;
@@ -71,11 +82,12 @@ module gsr_readback_lookahead #(
   logic [6:0]  held [4];
 
   // token position relative to the queue head, and record position relative to the record head
-  assign distance = position - grant_index;
+  assign distance = fetch - grant_index;
+  assign exhausted = 9'(distance) >= queue_count;
   assign relative = pointer[slice] - record_first[slice * 7 +: 7];
   assign beyond = (relative >= record_fill[slice * 7 +: 7]) || (relative >= 7'(READABLE));
 
-  assign is_order = look_data[63:60] == 4'd1;
+  assign is_order = (look_data[63:60] == 4'd1) && (look_data[11:0] != 12'd0);
   assign order_count = look_data[11:0];
 
   assign entry_closed = entry[8];
@@ -101,10 +113,45 @@ module gsr_readback_lookahead #(
     pool_next = 7'(8'(pool) + demand_new - demand_old);
   end
 
+  // tokens read ahead of the walk
+  assign walking = (state != WALK_START) && (state != WALK_PUBLISH);
+  assign take = (state == WALK_TOKEN) && (stored != 2'd0);
+  assign store = look_valid && walking;
+  assign stored_next = stored + 2'(store) - 2'(take);
+  assign ask = walking && (!waiting || look_valid) && (stored_next <= 2'd1) && !exhausted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      stored <= 2'd0;
+      write_side <= 1'b0;
+      read_side <= 1'b0;
+    end else begin
+      waiting <= ask || (waiting && !look_valid);
+      if (state == WALK_START) begin
+        stored <= 2'd0;
+        write_side <= 1'b0;
+        read_side <= 1'b0;
+      end else begin
+        stored <= stored_next;
+        write_side <= write_side ^ store;
+        read_side <= read_side ^ take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      token_order[write_side] <= is_order;
+      token_slice[write_side] <= look_data[57:56];
+      token_count[write_side] <= order_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WALK_START;
-      position <= 8'd0;
+      fetch <= 8'd0;
       slice <= 2'd0;
       left <= 12'd0;
       beats <= 10'd0;
@@ -116,7 +163,7 @@ module gsr_readback_lookahead #(
     end else begin
       case (state)
         WALK_START: begin
-          position <= grant_index;
+          fetch <= grant_index;
           slice <= plan_slice;
           left <= plan_left;
           beats <= 10'd0;
@@ -125,31 +172,20 @@ module gsr_readback_lookahead #(
             pointer[n] <= record_first[n * 7 +: 7];
             lines[n] <= 6'd0;
           end
-          state <= plan_active ? WALK_READ : WALK_TOKEN;
-        end
-
-        WALK_TOKEN: begin
-          if (9'(distance) >= queue_count) begin
-            state <= WALK_PUBLISH;
-          end else begin
-            state <= WALK_ASK;
+          if (!waiting) begin
+            state <= plan_active ? WALK_READ : WALK_TOKEN;
           end
         end
 
-        WALK_ASK: begin
-          state <= WALK_WAIT;
-        end
-
-        WALK_WAIT: begin
-          if (look_valid) begin
-            position <= position + 8'd1;
-            if (is_order && order_count != 12'd0) begin
-              slice <= look_data[57:56];
-              left <= order_count;
+        WALK_TOKEN: begin
+          if (take) begin
+            if (token_order[read_side]) begin
+              slice <= token_slice[read_side];
+              left <= token_count[read_side];
               state <= WALK_READ;
-            end else begin
-              state <= WALK_TOKEN;
             end
+          end else if (!waiting && exhausted) begin
+            state <= WALK_PUBLISH;
           end
         end
 
@@ -191,6 +227,9 @@ module gsr_readback_lookahead #(
           state <= WALK_START;
         end
       endcase
+      if (ask) begin
+        fetch <= fetch + 8'd1;
+      end
     end
   end
 
@@ -202,7 +241,7 @@ module gsr_readback_lookahead #(
 
   // a token found in the queue stays there until popped, and the queue adds its head position back
   assign publish = state == WALK_PUBLISH;
-  assign look_req = state == WALK_ASK;
+  assign look_req = ask;
   assign look_index = distance;
   assign record_slice = slice;
   assign record_index = pointer[slice][3:0];

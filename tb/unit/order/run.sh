@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work="$root/build/order/unit"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 seeds="${SEEDS:-1 2 3}"
-tests="${TESTS:-stub basic unspilled unspilled_so empties short_strips spilled small_region spilled_so stalls so_overflow cut_through cut_stalls same_slice lone_state reset}"
+tests="${TESTS:-stub basic unspilled unspilled_so empties short_strips spilled small_region spilled_so stalls so_overflow cut_through cut_stalls same_slice lone_state look_short reset}"
 status=0
 
 mkdir -p "$work"

@@ -852,12 +852,12 @@ module tb_order_path;
   always @(posedge clk) begin
     if (cycle >= measure_from && cycle < measure_to) begin
       walk_cycles++;
-      if (u_readback.u_lookahead.state == 3'd6) begin
+      if (u_readback.u_lookahead.state == u_readback.u_lookahead.WALK_PUBLISH) begin
         walks++;
         walk_beats += u_readback.u_lookahead.beats;
       end
-      if (u_readback.u_lookahead.state == 3'd1 && 9'(u_readback.u_lookahead.distance) >= queue_count) walk_by_queue++;
-      if (u_readback.u_lookahead.state == 3'd4 && u_readback.u_lookahead.beyond) walk_by_record++;
+      if (u_readback.u_lookahead.state == u_readback.u_lookahead.WALK_TOKEN && !u_readback.u_lookahead.waiting && u_readback.u_lookahead.exhausted) walk_by_queue++;
+      if (u_readback.u_lookahead.state == u_readback.u_lookahead.WALK_READ && u_readback.u_lookahead.beyond) walk_by_record++;
     end
   end
 
@@ -1042,6 +1042,24 @@ module tb_order_path;
         phase_end.push_back(tokens.size());
         add_orders(20, 2, 3, 1, 32, 5);
         tokens.push_back({4'd9, 60'd0});
+      end
+      "look_short": begin
+        // short ring strips between spilled strips of 32
+        for (int n = 0; n < 4; n++) begin
+          g_slice_knobs(n, 100, n >= 2 ? 100 : 0, n >= 2, 0);
+        end
+        add_draw(1'b0, 1'b1, 100, 0, 0, 1, 1, 1, 1, 0, 1'b0);
+        for (int k = 0; k < 120; k++) begin
+          for (int r = $urandom_range(20, 14); r > 0; r--) begin
+            add_invocation(r % 2, 1, 3, 8, 0);
+            tokens.push_back(word(4'd1, r % 2, 56'd1));
+          end
+          add_invocation(2 + k % 2, 1, 32, 32, 0);
+          tokens.push_back(word(4'd1, 2 + k % 2, 56'd1));
+        end
+        measure_from = 3000;
+        measure_to = 11000;
+        minimum_rate = 750;
       end
       "cut_through", "cut_stalls": begin
         if (test == "cut_stalls") begin
