@@ -432,7 +432,11 @@ the high beat, or with the low beat when ``rb_last`` ends the strip, and ``line_
 records (the sixteen oldest of each slice), up to 256 beats of merger work, and adds up the spilled lines of each
 slice. The shared lines are handed out in merger order and never oversubscribed, because the walk stops before the
 32 shared lines would be exceeded. When the walk stops, the sums become the slices' quotas. A slice may hold lines for
-its planned strips plus its quota, less the lines of strips planned since the walk began.
+its planned strips plus its quota, less the lines of strips planned since the walk began. The walk reads tokens
+ahead of itself, with one request to the order queue in flight and two tokens held, so it takes a token every three
+cycles. A walk that took a token every seven cycles covered only about 80 beats while the planner popped a token of
+one short invocation every nine cycles, and the spilled rate then fell to 720 to 755 beats per 1000 cycles with ring
+strips of 3 to 8 vertices between spilled strips of 32; with the read-ahead that case gives 887 to 989.
 
 **Sizes.** A read takes 100 cycles in the L2 of the bench, and a spilled strip of up to 32 vertices needs 16 lines.
 The eight reserved lines of a slice let the line that the merger needs next always be fetched, so the buffer never
