@@ -19,3 +19,5 @@ trial_placement,gsr_slice,placement,18.8,0.0,-7.7,,,12726,trial_netlist.rst
 trial_placement,gsr_top,placement,22.7,0.0,0.9,,,109463,trial_netlist.rst
 slice_pin_access,gsr_slice,placement,20.6,0.0,-7.9,,,12736,slice_pin_access.rst
 slice_pin_access,gsr_top,placement,15.1,0.0,1.9,2,,109477,slice_pin_access.rst
+placement_8ca5458,gsr_slice,placement,18.5,0.0,-7.7,,,12733,placement_8ca5458.rst
+placement_8ca5458,gsr_top,placement,47.6,0.0,1.6,1,,109566,placement_8ca5458.rst
