@@ -594,7 +594,26 @@ module gsr_tests
     draws_limit_during_strip();
     draws_limit_at_full_ring();
     draws_lone_state_tokens();
+    draws_switch_between_tokens();
     check_registers();
+  endtask
+
+  // rasterizer off with streamout on, and back, directly between order tokens whose beats are in flight
+  task automatic draws_switch_between_tokens();
+    send(cmd_draw_ctrl(0, 1));
+    send(cmd_so_base(SO_BUFFER + 64'd8000000));
+    send(cmd_so_size(SO_LARGE));
+    send(cmd_so_offset(0));
+    set_shape(3, 32, 3, 5, 0, 2);
+    for (int round = 0; round < 3; round++) begin
+      traffic_tokens(4);
+      send(cmd_draw_ctrl(1, 0));
+      traffic_tokens(round + 1);
+      send(cmd_draw_ctrl(0, 1));
+    end
+    traffic_tokens(2);
+    drain("draw settings between order tokens");
+    model.check_so_memory();
   endtask
 
   // order tokens of 256 to 4095 invocations, and decoded counts that pass 256 and 4096 in one slice
