@@ -206,11 +206,11 @@ package gsr_ref_model_pkg;
         end
         OP_SLICE_LIMIT: slice_limit[s] = int'(word[5:0]);
         OP_SPILL_BASE: begin
-          region_setting(s);
+          region_settings();
           spill_base[s] = 64'(word[39:6]);
         end
         OP_SPILL_SIZE: begin
-          region_setting(s);
+          region_settings();
           spill_size[s] = int'(word[15:0]);
           if (spill_size[s] > 0 && spill_size[s] < 16)
             spill_size[s] = 16;
@@ -276,6 +276,12 @@ package gsr_ref_model_pkg;
         if (line_state[s][line] != LINE_FREE)
           bench_error($sformatf("spill region of slice %0d changed with line %0d not read back", s, line));
       clear_region(s);
+    endfunction
+
+    // every region address returns to its base at a spill region setting
+    function void region_settings();
+      for (int s = 0; s < SLICES; s++)
+        region_setting(s);
     endfunction
 
     // the next invocation of slice s enters API order

@@ -595,6 +595,7 @@ module gsr_tests
     draws_limit_at_full_ring();
     draws_lone_state_tokens();
     draws_switch_between_tokens();
+    draws_spilled_grant_ends();
     check_registers();
   endtask
 
@@ -614,6 +615,65 @@ module gsr_tests
     traffic_tokens(2);
     drain("draw settings between order tokens");
     model.check_so_memory();
+  endtask
+
+  // grants that end with a spilled strip, followed by the same slice and by another, and tokens of one empty
+  // invocation between tokens of one slice
+  task automatic draws_spilled_grant_ends();
+    int lengths[$];
+    int empty[$];
+    int spilled_before;
+    bit emitted;
+    longint unsigned start;
+    spilled_before = model.spilled_pieces[0];
+    rast_hold = 1;
+    lengths = {32};
+    repeat (RING_BEATS / 32)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, RING_BEATS / 32));
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {20};
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {5};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {32};
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {4};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    void'(fixed_invocation(0, empty));
+    send(cmd_order(0, 1));
+    lengths = {12};
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lengths = {6};
+    void'(fixed_invocation(3, lengths));
+    send(cmd_order(3, 1));
+    void'(fixed_invocation(3, empty));
+    send(cmd_order(3, 1));
+    void'(fixed_invocation(3, lengths));
+    send(cmd_order(3, 1));
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    void'(fixed_invocation(2, empty));
+    send(cmd_order(2, 1));
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    start = cycle;
+    emitted = 0;
+    while (!emitted && cycle - start < 2500) begin
+      @(posedge clk);
+      emitted = model.ended_invocations[0] == model.invocations[0].size();
+    end
+    rast_hold = 0;
+    drain("grants that end with a spilled strip");
+    if (model.spilled_pieces[0] - spilled_before < 3)
+      bench_error($sformatf("%0d strips of slice 0 spilled behind its full ring, expected at least 3",
+                            model.spilled_pieces[0] - spilled_before));
   endtask
 
   // order tokens of 256 to 4095 invocations, and decoded counts that pass 256 and 4096 in one slice
