@@ -932,12 +932,42 @@ module gsr_tests
       else
         bench_note($sformatf("mid-strip stalls on %s: %0d credit, %0d W", source, stall_fired[c], w_hold_fired[c]));
     end
+    send(cmd_draw_ctrl(0, 1));
+    stalls_descriptor_window(1);
+    stalls_descriptor_window(2);
     if (model.so_pairs_due == 0)
       bench_error("no streamout line was held whole in the buffer behind a stalled W channel");
     else
       bench_note($sformatf("%0d streamout lines held whole in the buffer, each sent as one burst", model.so_pairs_due));
     model.check_so_memory();
     check_registers();
+  endtask
+
+  // 64 strips of slice 0 outstanding, then read under standing allowances while new strips start behind each read
+  task automatic stalls_descriptor_window(int length);
+    int lengths[$];
+    longint emitted;
+    longint delivered;
+    longint held;
+    repeat (200)
+      lengths.push_back(length);
+    rast_hold = 1;
+    emitted = emit_beats[0];
+    delivered = rast_total;
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    wait_cycles(300);
+    emitted = emit_beats[0] - emitted;
+    delivered = rast_total - delivered;
+    held = emitted - delivered - 64 * length;
+    if (held < 0 || held > 4)
+      bench_error($sformatf("slice 0 took %0d beats of strips of %0d with %0d delivered, expected 64 strips held",
+                            emitted, length, delivered));
+    rast_stall_percent = 20;
+    rast_stall_cycles = 6;
+    rast_hold = 0;
+    drain("64 strips outstanding");
+    rast_stall_percent = 0;
   endtask
 
   // streamout buffer overflow, a strip that fits exactly, and a cut-through strip that does not fit
