@@ -935,6 +935,7 @@ module gsr_tests
     send(cmd_draw_ctrl(0, 1));
     stalls_descriptor_window(1);
     stalls_descriptor_window(2);
+    stalls_w_held();
     if (model.so_pairs_due == 0)
       bench_error("no streamout line was held whole in the buffer behind a stalled W channel");
     else
@@ -968,6 +969,28 @@ module gsr_tests
     rast_hold = 0;
     drain("64 strips outstanding");
     rast_stall_percent = 0;
+  endtask
+
+  // W channel held for 2000 cycles while slice 0 spills strips of 32 behind its full ring
+  task automatic stalls_w_held();
+    int lengths[$];
+    longint ring_end;
+    longint spilled;
+    rast_hold = 1;
+    lengths = {32};
+    repeat (RING_BEATS / 32 + 8)
+      void'(fixed_invocation(0, lengths));
+    ring_end = emit_beats[0] + RING_BEATS;
+    send(cmd_order(0, RING_BEATS / 32 + 8));
+    axi_w_hold_cycles = 2000;
+    wait_cycles(1950);
+    spilled = emit_beats[0] - ring_end;
+    if (spilled < 32 || spilled > 40)
+      bench_error($sformatf("slice 0 spilled %0d beats behind a held W channel, expected the 16 buffer lines",
+                            spilled));
+    wait_cycles(100);
+    rast_hold = 0;
+    drain("W channel held while spilling");
   endtask
 
   // streamout buffer overflow, a strip that fits exactly, and a cut-through strip that does not fit
