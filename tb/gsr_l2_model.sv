@@ -53,6 +53,7 @@ module gsr_l2_model
     longint unsigned address;
     longint unsigned due;
     logic [1:0] response;
+    bit delayed;
   } response_t;
 
   burst_t aw_queue[$];
@@ -129,6 +130,7 @@ module gsr_l2_model
     read.address = 64'(araddr);
     read.due = cycle + L2_READ_CYCLES;
     read.response = 2'b00;
+    read.delayed = 0;
     r_queue.push_back(read);
     l2_reads++;
   endfunction
@@ -145,6 +147,17 @@ module gsr_l2_model
     response.address = burst.address;
     response.due = cycle + L2_WRITE_CYCLES;
     response.response = next_response();
+    response.delayed = 0;
+    if (l2_b_delay_cycles > 0 && int'(burst.id) == l2_b_delay_id) begin
+      if (l2_b_delay_skip > 0)
+        l2_b_delay_skip--;
+      else begin
+        response.due += longint'(l2_b_delay_cycles);
+        response.delayed = 1;
+        l2_b_delay_cycles = 0;
+        l2_b_delay_pending = 1;
+      end
+    end
     b_queue.push_back(response);
     l2_writes++;
   endfunction
@@ -187,6 +200,7 @@ module gsr_l2_model
     w_hold_left = 0;
     w_cycle_last = 0;
     w_cycle_before = 0;
+    l2_b_delay_pending = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -243,6 +257,8 @@ module gsr_l2_model
             axi_errors_injected++;
           if (response.id < 4'd4)
             model.on_spill_response(int'(response.id), response.address);
+          if (response.delayed)
+            l2_b_delay_pending = 0;
         end
       end
       if (arvalid && arready)
@@ -257,6 +273,8 @@ module gsr_l2_model
           trigger(TRIGGER_R_LAST);
           read = r_queue.pop_front();
           model.on_readback_done(int'(read.id), read.address);
+          if (l2_b_delay_pending && int'(read.id) == l2_b_delay_id)
+            l2_reads_past_b++;
           r_beat = 0;
         end
         else begin

@@ -936,6 +936,7 @@ module gsr_tests
     stalls_descriptor_window(1);
     stalls_descriptor_window(2);
     stalls_w_held();
+    stalls_late_b();
     if (model.so_pairs_due == 0)
       bench_error("no streamout line was held whole in the buffer behind a stalled W channel");
     else
@@ -991,6 +992,41 @@ module gsr_tests
     wait_cycles(100);
     rast_hold = 0;
     drain("W channel held while spilling");
+  endtask
+
+  // the B response of a spill line delayed by 1000 cycles while the merger waits for that line
+  task automatic stalls_late_b();
+    int lengths[$];
+    longint ring_end;
+    longint line_beat;
+    longint at_response;
+    longint unsigned start;
+    rast_hold = 1;
+    lengths = {32};
+    repeat (RING_BEATS / 32 + 1)
+      void'(fixed_invocation(0, lengths));
+    ring_end = emit_beats[0] + RING_BEATS;
+    line_beat = rast_total + RING_BEATS + 2;
+    l2_b_delay_id = 0;
+    l2_b_delay_skip = 1;
+    l2_b_delay_cycles = 1000;
+    l2_reads_past_b = 0;
+    send(cmd_order(0, RING_BEATS / 32 + 1));
+    start = cycle;
+    while (emit_beats[0] < ring_end && cycle - start < 2000)
+      @(posedge clk);
+    rast_hold = 0;
+    at_response = -1;
+    while ((l2_b_delay_cycles > 0 || l2_b_delay_pending) && cycle - start < 4000)
+      @(posedge clk);
+    at_response = rast_total;
+    drain("late B response");
+    l2_b_delay_id = -1;
+    if (l2_reads_past_b == 0)
+      bench_error("no read of ID 0 answered while a B response of ID 0 was delayed");
+    if (at_response != line_beat)
+      bench_error($sformatf("delayed B response came with %0d beats at the rasterizer, expected the merger waiting at %0d",
+                            at_response, line_beat));
   endtask
 
   // streamout buffer overflow, a strip that fits exactly, and a cut-through strip that does not fit
