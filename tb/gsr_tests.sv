@@ -937,6 +937,7 @@ module gsr_tests
     stalls_descriptor_window(2);
     stalls_w_held();
     stalls_late_b();
+    stalls_even_streamout_end();
     if (model.so_pairs_due == 0)
       bench_error("no streamout line was held whole in the buffer behind a stalled W channel");
     else
@@ -992,6 +993,59 @@ module gsr_tests
     wait_cycles(100);
     rast_hold = 0;
     drain("W channel held while spilling");
+  endtask
+
+  // a draw that ends at an even streamout offset, then a spilled strip of the next draw and a spill region setting
+  task automatic stalls_even_streamout_end();
+    int lengths[$];
+    int draw;
+    int spilled;
+    vertex_id_t id;
+    longint unsigned key;
+    longint unsigned start;
+    bit single;
+    rast_hold = 1;
+    lengths = {32};
+    repeat (RING_BEATS / 32)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, RING_BEATS / 32));
+    send(cmd_so_base(SO_BUFFER + 64'd6000000));
+    send(cmd_so_size(1000));
+    send(cmd_so_offset(0));
+    send(cmd_draw_ctrl(1, 1));
+    lengths = {5};
+    draw = model.invocations[1].size();
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    send(cmd_draw_ctrl(1, 1));
+    lengths = {32};
+    spilled = model.invocations[0].size();
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    send(cmd_spill_size(3, 128));
+    axi_ar_stall_percent = 100;
+    start = cycle;
+    while (!model.invocations[0][spilled].ended && cycle - start < 3000)
+      @(posedge clk);
+    wait_cycles(100);
+    rast_hold = 0;
+    id.epoch = 8'(model.epoch);
+    id.slice = 2'd1;
+    id.invocation = 20'(draw);
+    id.strip = 12'd0;
+    id.vertex = 8'd4;
+    key = SO_BUFFER + 64'd6000000 + 4;
+    start = cycle;
+    single = 0;
+    while (!single && cycle - start < 2500) begin
+      @(posedge clk);
+      single = l2_memory.exists(key) && l2_memory[key] == vertex_data(id);
+    end
+    axi_ar_stall_percent = 0;
+    if (!single)
+      bench_error("streamout vertex at an even offset not written while the next vertex waited for its spill line");
+    drain("even streamout end before a spilled strip");
+    send(cmd_draw_ctrl(0, 1));
   endtask
 
   // the B response of a spill line delayed by 1000 cycles while the merger waits for that line
