@@ -1202,6 +1202,36 @@ module gsr_tests
     drain("regions filled behind full rings");
   endtask
 
+  // a spilled strip of 32 fills a region of 16 lines while the merger waits for another slice
+  task automatic spill_full_exact_region();
+    int lengths[$];
+    int target;
+    int lines_before;
+    longint unsigned start;
+    send(cmd_spill_size(0, 16));
+    emit_mode[1] = EMIT_HOLD;
+    lengths = {4};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {32};
+    repeat (RING_BEATS / 32)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, RING_BEATS / 32));
+    target = model.invocations[0].size();
+    void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 1));
+    lines_before = model.spill_lines_slice[0];
+    start = cycle;
+    while (!(model.invocations[0][target].ended && model.spill_lines_slice[0] - lines_before >= 16) &&
+           cycle - start < 2500)
+      @(posedge clk);
+    if (!model.invocations[0][target].ended || model.spill_lines_slice[0] - lines_before != 16)
+      bench_error($sformatf("strip of 32 in a region of 16 lines: ended %0b, %0d lines written while the merger waited",
+                            model.invocations[0][target].ended, model.spill_lines_slice[0] - lines_before));
+    emit_mode[1] = EMIT_FULL;
+    drain("strip that fills its region");
+  endtask
+
   // small regions that fill and wrap, one asked for 8 lines and given 16, one slice without a region
   task automatic run_spill_full();
     int lines[SLICES];
@@ -1221,6 +1251,7 @@ module gsr_tests
     drain("full regions");
     for (int round = 0; round < 3; round++)
       fill_regions(round == 0);
+    spill_full_exact_region();
     for (int s = 0; s < SLICES - 1; s++)
       if (model.spill_lines_slice[s] <= model.spill_size[s])
         bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, model.spill_size[s],
