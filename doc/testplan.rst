@@ -57,9 +57,9 @@ whose first spill line appears must appear whole, in its region, in order.
        that the rasterizer has not returned.
    * - AXI writes, ID 0 to 3
      - A spill line is written only while the slice's region is enabled, inside it and at its write pointer, and only
-       once its previous contents have been read back. A full line carries vertices 2k and 2k+1 of one strip, and a
-       one-beat burst only a strip's odd last vertex. Each strip starts a new line, the strips of a slice come in
-       order, and every strobe is set.
+       once its previous contents have been read back. Every region's write pointer returns to its base at each spill
+       region setting. A full line carries vertices 2k and 2k+1 of one strip, and a one-beat burst only a strip's
+       odd last vertex. Each strip starts a new line, the strips of a slice come in order, and every strobe is set.
    * - AXI reads
      - Each read fetches one line of its slice's region (ID 0 to 3, two beats) at the region's read pointer, after
        the B response of the line's write.
@@ -161,12 +161,22 @@ Runs
        and the invocation dispatched before the limit waits to start a strip of 30. Both keep the length 32, and
        the invocation after the limit is split at 4. Last, after the traffic, a lone ``DRAW_CTRL``, a
        ``SPILL_SIZE`` that must be taken, ``idle`` read as 0xff, a lone ``SO_OFFSET``, and ``so_offset`` and
-       ``idle`` read 32 cycles after it.
+       ``idle`` read 32 cycles after it. Then ``DRAW_CTRL`` turning the rasterizer off with streamout on, and back,
+       directly between order tokens whose beats are in flight. Last, behind a full ring of slice 0 with the
+       rasterizer held, tokens whose grant ends with a spilled strip, followed by a token of the same slice and by
+       one of another slice, and tokens of one empty invocation between two tokens of one slice.
      - R1, C1, C2
    * - ``stalls``
      - Random rasterizer and W, AW, AR stalls, and stalls in mid-strip on each slice and on readback strips, alternately
        of rasterizer credits and of W, with streamout on and strips spilled. Streamout lines must be held whole in
-       the buffer behind the stalled W channel, and each such line goes as one burst.
+       the buffer behind the stalled W channel, and each such line goes as one burst. Then, with streamout off, slice
+       0 holds 64 strips of one vertex, and then of two, while the rasterizer is held (no more strips are taken),
+       and they are read under random rasterizer stalls while new strips start behind each read. ``axi_wready`` is
+       held low for 2000 cycles while slice 0 spills strips of 32 behind its full ring, and it may spill only its 16
+       combiner lines. The L2 delays the B response of the second line of a spilled strip by 1000 cycles, so the
+       merger waits for that line while a read of the same ID is answered. Last, a draw ends at an even streamout
+       offset, the next draw starts with a spilled strip and a spill region setting follows. With reads held, the
+       last vertex must be written alone, and the setting is applied.
      - R4
    * - ``so_overflow``
      - A draw that overflows its buffer, a strip that fits exactly, a cut-through strip forwarded before its length is
@@ -179,7 +189,8 @@ Runs
        region. Random traffic with rasterizer stalls comes first. Then, with the rasterizer held, each slice with a
        region fills its ring with strips of 30 and spills the strips behind them until its region is full, and the
        rest is written as lines come free. This repeats, at most three times, until every region has taken more line
-       writes than it has lines.
+       writes than it has lines. Last, ``SPILL_SIZE`` 16 for slice 0 and a strip of 32 behind its full ring, which
+       fills the region, completes and arrives in order while the merger waits for slice 1.
      - spill credit at a full region
    * - ``status``
      - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported
@@ -199,3 +210,53 @@ Runs
    * - ``mixed +seed=5``
      - Random settings, emit rates, strip shapes, stalls and SLVERR responses.
      - regression
+
+Protocol model cases
+--------------------
+
+Each test case that the protocol models call for ("Protocol models", "Test cases") and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - case
+     - run
+     - coverage
+   * - 1
+     - ``stalls``
+     - 64 strips of one and of two vertices held in slice 0, then read under random rasterizer stalls
+   * - 2
+     - none
+     - Strips read as they arrive are covered by ``draws``. The gap of at most three cycles at the switch to the next
+       token's slice is not met by the design, so the case is not in the bench. A spilled strip cannot follow a ring
+       strip that is read as it arrives, since the ring then has room for the next strip
+   * - 3
+     - ``spill_full``
+     - as written
+   * - 4
+     - ``stalls``
+     - as written, with the spilled beats bounded by the 16 combiner lines
+   * - 5
+     - none
+     - Open point of the interface reference ("Spill regions"). The design stops with the strip open
+   * - 6
+     - ``stalls``
+     - the B response of the second line of a strip, so that a read of the same ID is answered before it
+   * - 7
+     - ``stalls``
+     - as written, with reads held until the last vertex is written alone
+   * - 8
+     - ``draws``
+     - as written
+   * - 9
+     - ``draws``
+     - as written
+   * - 10
+     - ``draws``
+     - The invocation dispatched before a limit keeps the old length, and the next one is split at the new length.
+       The design takes the ``ORDER`` behind the limit before the earlier invocation has started, so the wait of
+       ``cmd_ready`` is not in the bench
+   * - 11
+     - ``draws``
+     - the spill region change that waits for idle while slice 2 offers the next invocation
