@@ -387,8 +387,10 @@ came back unused. A run ends only when its budget is zero and no tracked allowan
 finished run can still read a beat.
 
 The switch to the next source costs no cycle when the merger knew the strip's end before it sent the allowances that
-complete the strip. A strip that closes while tracked allowances of unknown outcome are in flight can cost up to
-three cycles at the next source switch, because the run waits until the beat stage has seen them. The empty
+complete the strip. A strip that closes while tracked allowances of unknown outcome are in flight costs cycles at
+the next source switch, because the run waits until the beat stage has seen them. The plan allowed three; the bench
+measures 10 to 11 cycles when a strip of 10 to 17 vertices is read as it arrives and the next token's slice already
+holds its strip, and this is listed as open. The empty
 invocations of a token, and an empty spilled strip, cost one cycle each. The rates of the specification are measured
 by the bench with these costs included.
 
