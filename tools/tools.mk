@@ -11,3 +11,6 @@ EQUIVALENCE_VERSION = $(shell eqcheck --version)
 
 # equivalence of a netlist with the RTL: folder, top, netlist, synthesis stages, libraries, sources
 EQUIVALENCE_CHECK = THREADS=$(THREADS) $(TOOLS)/equivalence.sh
+
+# four-state simulation of a file list and its top: list, top, seed
+SIMULATE_FOUR_STATE = poppy sim
