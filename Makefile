@@ -150,3 +150,9 @@ ci: ci-bench ci-flow
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# the wrappers' bench in the four-state simulator, from the kit's sequential cell models where they lie
+KIT_SEQ_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: wrappers-four-state
+wrappers-four-state:
+	$(SIMULATE_FOUR_STATE) -f tests/wrappers/wrappers.f $(KIT_SEQ_MODELS) --top wrappers_tb --seed 1
