@@ -144,7 +144,7 @@ ci-bench:
 	signoff run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
 	signoff run signoff/gsr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow wrappers-four-state
 
 # protocol models, outside CI
 .PHONY: model
