@@ -214,49 +214,67 @@ Runs
 Protocol model cases
 --------------------
 
-Each test case that the protocol models call for ("Protocol models", "Test cases") and the run that covers it.
+Each test case that the protocol models call for ("Protocol models", "Test cases"), the run that covers it and its
+result today. A case that fails on the design runs only when ``+model_case`` names it, so the runs above keep
+passing, and ``tests/run_model_cases.sh`` runs every such case and fails while one fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 74
+   :widths: 8 26 10 56
 
    * - case
      - run
+     - result
      - coverage
    * - 1
      - ``stalls``
+     - pass
      - 64 strips of one and of two vertices held in slice 0, then read under random rasterizer stalls
    * - 2
-     - none
-     - Strips read as they arrive are covered by ``draws``. The gap of at most three cycles at the switch to the next
-       token's slice is not met by the design, so the case is not in the bench. A spilled strip cannot follow a ring
-       strip that is read as it arrives, since the ring then has room for the next strip
+     - ``draws +model_case=2``
+     - fails
+     - Eight ring strips of 10 to 17 vertices emitted one vertex every 3 to 10 cycles, each read as it arrives and
+       followed by a token of another slice. The bench requires at most three lost cycles at the switch and measures
+       11. A spilled strip cannot follow a ring strip that is read as it arrives, since the ring then has room for the
+       next strip
    * - 3
      - ``spill_full``
+     - pass
      - as written
    * - 4
      - ``stalls``
+     - pass
      - as written, with the spilled beats bounded by the 16 combiner lines
    * - 5
      - none
-     - Open point of the interface reference ("Spill regions"). The design stops with the strip open
+     - not run
+     - Open point of the interface reference ("Spill regions"). The case is not yet written for the bench
    * - 6
      - ``stalls``
+     - pass
      - the B response of the second line of a strip, so that a read of the same ID is answered before it
    * - 7
      - ``stalls``
+     - pass
      - as written, with reads held until the last vertex is written alone
    * - 8
      - ``draws``
+     - pass
      - as written
    * - 9
      - ``draws``
+     - pass
      - as written
    * - 10
-     - ``draws``
-     - The invocation dispatched before a limit keeps the old length, and the next one is split at the new length.
-       The design takes the ``ORDER`` behind the limit before the earlier invocation has started, so the wait of
-       ``cmd_ready`` is not in the bench
+     - ``draws +model_case=10``
+     - fails
+     - ``ORDER`` 0/2, ``SLICE_LIMIT`` 0/4 and ``ORDER`` 0/1, with the second invocation offered 1000 cycles after the
+       first ends. The case text expects ``cmd_ready`` low until that invocation ends. The interface reference
+       ("Command link") lets an ``ORDER`` wait only while the slice has not taken its previous message, and the slice
+       takes a ``SLICE_LIMIT`` into its pending register, so the bench requires the ``ORDER`` 0/1 to be taken within
+       900 cycles, which the design meets. The case also requires the shader group to offer the third invocation
+       before its ``ORDER`` word, which cannot happen once that word is taken early, and this check fails
    * - 11
      - ``draws``
+     - pass
      - the spill region change that waits for idle while slice 2 offers the next invocation

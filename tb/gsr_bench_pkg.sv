@@ -250,6 +250,8 @@ package gsr_bench_pkg;
   emit_mode_t emit_mode[SLICES] = '{EMIT_FULL, EMIT_FULL, EMIT_FULL, EMIT_FULL};
   int emit_percent[SLICES] = '{100, 100, 100, 100};
   int emit_slow_vertex[SLICES] = '{0, 0, 0, 0};
+  int emit_gap_invocation[SLICES] = '{-1, -1, -1, -1};
+  int emit_gap_cycles[SLICES] = '{0, 0, 0, 0};
 
   longint emit_beats[SLICES] = '{default: 0};
   int emit_position[SLICES] = '{default: 0};

@@ -86,6 +86,8 @@ module gsr_shader_group
           vertex++;
         if (emit_slow_vertex[SLICE] > 0)
           next_offer = cycle + longint'(emit_slow_vertex[SLICE]);
+        if (last_vertex && last_strip && invocation == emit_gap_invocation[SLICE])
+          next_offer = cycle + longint'(emit_gap_cycles[SLICE]);
       end
 
       emit_position[SLICE] = invocation;

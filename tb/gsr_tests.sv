@@ -8,6 +8,7 @@ module gsr_tests
 
   string test_name;
   int unsigned seed = 0;
+  int model_case = 0;
   longint unsigned cycle_limit = 200000;
   int watchdog_cycles = 3000;
   int drain_limit = 20000;
@@ -596,7 +597,96 @@ module gsr_tests
     draws_lone_state_tokens();
     draws_switch_between_tokens();
     draws_spilled_grant_ends();
+    case (model_case)
+      0: ;
+      2: draws_close_under_allowances();
+      10: draws_limit_behind_late_dispatch();
+      default: bench_error($sformatf("model case %0d is not a phase of draws", model_case));
+    endcase
     check_registers();
+  endtask
+
+  // a strip limit behind an ORDER of two whose second invocation starts 1000 cycles after the first ends
+  task automatic draws_limit_behind_late_dispatch();
+    int lengths[$];
+    int second;
+    int third;
+    int previous_position;
+    bit held;
+    bit offered_early;
+    longint unsigned start;
+    lengths = {3};
+    void'(fixed_invocation(0, lengths));
+    second = model.invocations[0].size();
+    lengths = {6};
+    void'(fixed_invocation(0, lengths));
+    third = model.invocations[0].size();
+    lengths = {10};
+    void'(fixed_invocation(0, lengths));
+    emit_gap_invocation[0] = second;
+    emit_gap_cycles[0] = 1000;
+    send(cmd_order(0, 2));
+    send(cmd_slice_limit(0, 4));
+    send(cmd_order(0, 1));
+    held = 0;
+    offered_early = 0;
+    previous_position = -1;
+    start = cycle;
+    while (!model.invocations[0][third].ended && cycle - start < 4000) begin
+      @(posedge clk);
+      if (cycle - start == 900 && !model.invocations[0][third].dispatched)
+        held = 1;
+      if (emit_offering[0] && emit_position[0] == third && previous_position == third &&
+          !model.invocations[0][third].dispatched)
+        offered_early = 1;
+      previous_position = emit_position[0];
+    end
+    emit_gap_invocation[0] = -1;
+    if (held)
+      bench_error("ORDER behind a SLICE_LIMIT held 900 cycles while an invocation dispatched ahead of the limit waits");
+    if (!offered_early)
+      bench_error("invocation after a waiting SLICE_LIMIT not offered before its ORDER word");
+    drain("strip limit behind a late invocation");
+    send(cmd_slice_limit(0, 32));
+  endtask
+
+  // a ring strip that closes while allowances to it are in flight, then the next token's slice, with at most three
+  // cycles lost at the switch
+  task automatic draws_close_under_allowances();
+    int lengths[$];
+    int slow;
+    longint base;
+    longint unsigned closed;
+    longint unsigned next;
+    longint unsigned start;
+    for (int round = 0; round < 8; round++) begin
+      slow = 3 + round;
+      emit_slow_vertex[0] = slow;
+      base = rast_total + longint'(model.rast_expect.size()) + 10 + round;
+      lengths = {10 + round};
+      void'(fixed_invocation(0, lengths));
+      send(cmd_order(0, 1));
+      lengths = {8};
+      void'(fixed_invocation(1 + round % 3, lengths));
+      send(cmd_order(1 + round % 3, 1));
+      closed = 0;
+      next = 0;
+      start = cycle;
+      while (next == 0 && cycle - start < 2000) begin
+        @(posedge clk);
+        if (closed == 0 && rast_total >= base)
+          closed = cycle;
+        if (rast_total > base)
+          next = cycle;
+      end
+      emit_slow_vertex[0] = 0;
+      drain("strip closed under allowances");
+      if (next == 0 || next - closed > 4)
+        bench_error($sformatf("%0d cycles lost between a strip closed under allowances and the next slice",
+                              next == 0 ? -1 : int'(next - closed) - 1));
+      else if (verbose)
+        bench_note($sformatf("%0d cycles lost at the switch", next - closed - 1));
+    end
   endtask
 
   // rasterizer off with streamout on, and back, directly between order tokens whose beats are in flight
@@ -1555,6 +1645,10 @@ module gsr_tests
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("model_case=%d", model_case))
+      model_case = 0;
+    if (model_case != 0 && test_name != "draws")
+      bench_error($sformatf("model case %0d is not a phase of %s", model_case, test_name));
     rng_seed(seed);
     verbose = $test$plusargs("verbose");
     model = new();
