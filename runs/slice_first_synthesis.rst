@@ -37,8 +37,9 @@ Decision
 --------
 
 The rule for the bank count takes the value whose slice cell count lies nearest the planned 24,000 cells.
-Both counts lie far below it, and ``RING_BANKS`` = 2 is the nearer by four cells, so 2 is the value to set
-as the RTL default. The requirements accept two to four banks and the rates hold at either count, since the
+Both counts lie far below it, and ``RING_BANKS`` = 2 is the nearer by four cells, so 2 was the value to set
+as the RTL default. The slice's read side was rewritten before the default changed, and the rule applied to
+the complete RTL kept 4 (run record "Trial netlist: bank count and placement of both levels"). The requirements accept two to four banks and the rates hold at either count, since the
 read goes first and the write waits in the hold register. The floorplan keeps the eight SRAMs as four pairs
 at both counts, and both placed with the same outline and met timing.
 
