@@ -135,7 +135,12 @@ early-top: $(TOP_DIR)/1_synth.v
 # sign-off runs of both levels (the top on its synthesized netlist until it is placed)
 .PHONY: ci-flow
 ci-flow: place-slice eq-slice check-slice early-slice early-top
+include flow/slice.mk
+include flow/views.mk
 include flow/top.mk
+include flow/flat.mk
+include checks/checks.mk
+include tests/sim.mk
 
 # the test command that CI runs: bench, mutation, design and lock checks of both levels, then the flow
 SIGNOFF_JOBS ?= 8

@@ -1,35 +1,5 @@
 # top layout around the four hardened slices; synthesis (synth-top) stands in the Makefile
 
-# slice views: abstract and timing model at each corner, from the slice's placed database
-SLICE_VIEW_STAGE ?= 6_place
-SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEW_STAGE).odb
-SLICE_VIEWS := $(TOP_DIR)/views
-corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
-
-$(SLICE_VIEWS)/views.stamp: $(SLICE_VIEW_DB) FORCE
-	$(call stamp,$(SLICE_VIEW_DB) $(SLICE_SDC) flow/top_slice_views.tcl flow/checks.tcl,$(SLICE_VIEW_STAGE) $(CELL_LIBS) $(LAYOUT_VERSION))
-
-$(SLICE_VIEWS)/slice_views.sdc: $(SLICE_VIEWS)/views.stamp
-	grep -v set_driving_cell $(SLICE_SDC) > $@
-
-# each corner in a session of its own, from the slice constraints without their driving cell, which
-# the model would otherwise count into every arc; the slow session also writes the abstract
-define slice_view
-$(SLICE_VIEWS)/gsr_slice_$(1).lib: $(SLICE_VIEWS)/slice_views.sdc
-	DB_IN=$(SLICE_VIEW_DB) CORNER=$(1) VIEWS=$(SLICE_VIEWS) VIEW_SDC=$$< PLATFORM_DIR=$(PLATFORM_DIR) \
-	  WRITE_LEF=$(3) LIB_FILES="$$(call corner_libs,$(2))" \
-	  $$(LAYOUT) flow/top_slice_views.tcl > $(SLICE_VIEWS)/$(1).log 2>&1 || { tail -20 $(SLICE_VIEWS)/$(1).log; exit 1; }
-endef
-
-$(eval $(call slice_view,ss,SS,1))
-$(eval $(call slice_view,tt,TT,0))
-$(eval $(call slice_view,ff,FF,0))
-
-$(SLICE_VIEWS)/gsr_slice.lef: $(SLICE_VIEWS)/gsr_slice_ss.lib $(SLICE_VIEWS)/gsr_slice_tt.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
-
-.PHONY: views-slice
-views-slice: $(SLICE_VIEWS)/gsr_slice.lef
-
 # layout stages of the top, with the slice as a macro
 TOP_PLACE_LIBS := $(TOP_LIBS) $(SLICE_VIEWS)/gsr_slice_ss.lib
 TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef

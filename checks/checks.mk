@@ -1,0 +1,1 @@
+# the project's own checks of the targets that the sign-off command does not measure

@@ -1,0 +1,1 @@
+# flat timing across both levels

@@ -1,0 +1,1 @@
+# slice clock tree, routing and GDS

@@ -1,0 +1,1 @@
+# gate-level scan shift and four-state reset simulations
