@@ -391,17 +391,12 @@ credit whenever it holds none and its region has a free line, and a slice that s
 slice that holds no credit while its open spilled strip has filled only the low half of a line is given the credit
 for the high half even when every line is taken, because that beat needs no new line. A region holds at least 16
 lines, so a strip of the maximum length always fits an empty region and can complete. With
-``SPILL_SIZE`` 0 no new credit is given, and a slice that has used its credit waits for ring space.
+``SPILL_SIZE`` 0 no credit is given, and a strip that the ring cannot take waits for ring space.
 
-A slice keeps the credit that it holds over a spill region setting, and the new region counts the lines that this
-credit may take as taken. Up to eight credits never exceed a region of at least 16 lines.
-
-Open point. ``SPILL_SIZE`` 0 set while a slice holds credit leaves that credit with the slice, one beat or up to eight
-for a slice that spilled often, and the slice may still spill those beats. Their lines are written from the region's
-base, outside any region, and no further credit is given, so a spilled strip that needs more beats than the slice
-kept never closes. Since every slice holds credit while its region has room, this is the usual case when
-spilling is turned off. No rule for it has been decided. Apart from this case, memory outside the regions and the
-streamout buffer is never written.
+A spill region setting takes back every credit that the slices hold, so each new region starts with all its lines
+free, and a slice whose region is set to size 0 holds no credit after the setting. The setting is applied only when
+the subsystem is idle, so no spilled strip is open then. Memory outside the regions and the streamout buffer is never
+written.
 
 Requests that meet
 ------------------
@@ -424,8 +419,7 @@ Requests that meet
    * - spill region setting against traffic
      - applied only when the subsystem is idle
    * - spill region setting while a slice holds spill credit
-     - the credit stays with the slice and is counted as taken in the new region (see the open point in `Spill
-       regions`_ for a size of 0)
+     - the slice drops the credit, and the new region starts with every line free
    * - streamout and spill writes on the W channel
      - whole bursts, in the order their addresses were issued, without an idle cycle between bursts. When both wait
        they alternate, and the order between a spill line and a streamout burst is otherwise free
@@ -548,6 +542,11 @@ slice's registered ready on the way to their registers.
      - in
      - 1
      - pulse, one beat of spill credit from the combiner
+   * - ``spl_clear``
+     - in
+     - 1
+     - pulse, drop every spill credit held, sent once at each spill region setting. A ``spl_credit`` captured in the
+       cycle before is dropped as well
    * - ``cfg_valid``, ``cfg_ready``
      - in, out
      - 1

@@ -275,7 +275,8 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        slices' credit and the combiner's count are cleared with the setting, which is safe because the subsystem is
        idle then. Rule proposed: no slice holds credit after a spill region setting that the new region did not give
      - ``messages_update``
-     - Open point of the interface reference ("Spill regions"). Test case 5
+     - Adopted. A spill region setting takes back every credit the slices hold (interface reference, "Spill
+       regions", and specification, "Spill write combiner"). Test case 5
    * - F5
      - A line read before its B response can return old data, since the L2 orders a read and a write of one ID in
        no particular way
@@ -365,7 +366,7 @@ For the top-level bench, each with its finding:
 4. (F2) ``axi_wready`` held low for 2,000 cycles while a slice with a large region spills strips of 32. Spill credit
    stops at the combiner's 16 lines and no beat is lost.
 5. (F4) ``SPILL_SIZE`` 0 set while slices hold credit, then strips that the ring cannot take. No write outside the
-   regions and the streamout buffer, and no deadlock (today the open point).
+   regions and the streamout buffer, and no deadlock.
 6. (F5) The L2 delays the B response of one spill line by 1,000 cycles while the merger waits for that line, and
    answers a later read of the same ID before that B. ``axi_ar`` for the line comes only after its B.
 7. (F8) A draw whose last vertex lands on an even streamout offset, followed by a spilled strip of the next draw and

@@ -132,7 +132,7 @@ Slice
      - function
    * - port registers
      - ``gsr_slice``
-     - ``mrg_``, ``spl_credit`` and ``rst_n`` input registers, idle flag
+     - ``mrg_``, ``spl_`` and ``rst_n`` input registers, idle flag
    * - emit input
      - ``gsr_slice_input``
      - two-entry queue behind a registered ``emit_ready``
@@ -482,13 +482,13 @@ sent in cycle c reaches ``out_`` in c+3 and the input register in c+4, frees the
 credit goes out in c+6. Eight credits keep a lead slice at one beat per cycle with two cycles to spare. A slice that
 takes up to five cycles from credit to beat still spills at one beat per cycle.
 
-On ``spill_update`` and in the cycle after it no credit is sent, and every region address returns to its base. A
-slice keeps the credit that it holds over a region setting, and the combiner keeps counting it, so the new region
-starts with those lines taken. A slice holds at most eight credits and a region at least 16 lines, so the credit
-never exceeds a region of non-zero size. A region of size 0 gives no credit at all, and its count, which the kept
-credit takes below zero, is not used. A region of size 0 set while a slice holds credit is an open point of the
-interface reference ("Spill regions"). ``spill_idle`` ignores credit held by a slice, since every slice holds credit
-while its region has room.
+On ``spill_update`` and in the cycle after it no credit is sent, and every region address returns to its base. In
+the cycle after ``spill_update`` the combiner sends ``spl_clear`` to the four slices, clears its count of credit
+outstanding, returns the buffer lines that this credit reserved, and starts each region's free count at its size.
+The last credit sent before the setting is captured by the slice one cycle before ``spl_clear``, so the slice drops
+it with the rest, and the first credit of the new region arrives two cycles after ``spl_clear``. No spilled beat is
+in flight then, because the setting waits for idle. ``spill_idle`` ignores credit held by a slice, since every slice
+holds credit while its region has room.
 
 Streamout buffer
 ~~~~~~~~~~~~~~~~
@@ -689,6 +689,10 @@ addresses byte addresses divided by 64.
      - slices
      - ``spl_credit[3:0]``
      - pulse, one beat of spill credit
+   * - combiner
+     - slices
+     - ``spl_clear``
+     - pulse to every slice in the cycle after ``spill_update``, drop all spill credit held
    * - merger
      - readback buffer
      - ``rb_req``, ``rb_slice[1:0]``, ``rb_last``

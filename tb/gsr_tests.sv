@@ -1322,6 +1322,38 @@ module gsr_tests
     drain("strip that fills its region");
   endtask
 
+  // spilling turned off while slice 0 holds the credit of its last spilled strips, then strips of 32 behind its full
+  // ring, which must wait for ring space and never spill
+  task automatic spill_full_disable_with_credit();
+    int lengths[$];
+    int spilled_before;
+    int lines_before;
+    longint beats_before;
+    bit emitted;
+    longint unsigned start;
+    send(cmd_spill_size(0, 0));
+    spilled_before = model.spilled_pieces[0];
+    lines_before = model.spill_lines_slice[0];
+    beats_before = emit_beats[0];
+    rast_hold = 1;
+    lengths = {32};
+    repeat (RING_BEATS / 32 + 3)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, RING_BEATS / 32 + 3));
+    start = cycle;
+    emitted = 0;
+    while (!emitted && cycle - start < 2500) begin
+      @(posedge clk);
+      emitted = emit_beats[0] - beats_before >= RING_BEATS + 8;
+    end
+    wait_cycles(200);
+    rast_hold = 0;
+    drain("strips of 32 behind a full ring with spilling turned off");
+    if (model.spilled_pieces[0] != spilled_before || model.spill_lines_slice[0] != lines_before)
+      bench_error($sformatf("slice 0 spilled %0d strips in %0d lines after its region size was set to 0",
+                            model.spilled_pieces[0] - spilled_before, model.spill_lines_slice[0] - lines_before));
+  endtask
+
   // small regions that fill and wrap, one asked for 8 lines and given 16, one slice without a region
   task automatic run_spill_full();
     int lines[SLICES];
@@ -1342,6 +1374,7 @@ module gsr_tests
     for (int round = 0; round < 3; round++)
       fill_regions(round == 0);
     spill_full_exact_region();
+    spill_full_disable_with_credit();
     for (int s = 0; s < SLICES - 1; s++)
       if (model.spill_lines_slice[s] <= model.spill_size[s])
         bench_error($sformatf("region of slice %0d (%0d lines) took only %0d line writes", s, model.spill_size[s],

@@ -27,6 +27,7 @@ module gsr_slice #(
   output logic [5:0]   desc_count,
   output logic         desc_cut,
   input  logic         spl_credit,
+  input  logic         spl_clear,
   input  logic         cfg_valid,
   output logic         cfg_ready,
   input  logic         cfg_kind,
@@ -45,6 +46,7 @@ module gsr_slice #(
   logic         read_request;
   logic         skip_request;
   logic         credit_pulse;
+  logic         credit_clear;
 
   // emit input
   logic         pop;
@@ -121,12 +123,14 @@ module gsr_slice #(
       read_request <= 1'b0;
       skip_request <= 1'b0;
       credit_pulse <= 1'b0;
+      credit_clear <= 1'b0;
     end else begin
       grant_request <= mrg_grant;
       grant_count <= mrg_count;
       read_request <= mrg_read;
       skip_request <= mrg_skip;
       credit_pulse <= spl_credit;
+      credit_clear <= spl_clear;
     end
   end
 
@@ -178,6 +182,7 @@ module gsr_slice #(
     .ring_beat_next    (ring_beat_next),
     .read_fire         (read_fire),
     .credit_pulse      (credit_pulse),
+    .credit_clear      (credit_clear),
     .started_index     (started_index),
     .start_direct      (start_direct),
     .outside_stays     (outside_stays),

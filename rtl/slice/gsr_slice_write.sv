@@ -12,6 +12,7 @@ module gsr_slice_write (
   input  logic        ring_beat_next,
   input  logic        read_fire,
   input  logic        credit_pulse,
+  input  logic        credit_clear,
   input  logic [21:0] started_index,
   input  logic        start_direct,
   input  logic        outside_stays,
@@ -166,7 +167,7 @@ module gsr_slice_write (
     end
   end
 
-  // spill credit
+  // spill credit, dropped at a spill region setting
   always_comb begin
     credit_next = credit;
     credit_available_next = credit_available;
@@ -177,6 +178,10 @@ module gsr_slice_write (
     if (spill_beat & ~credit_pulse) begin
       credit_next = credit - 8'd1;
       credit_available_next = (credit != 8'd1);
+    end
+    if (credit_clear) begin
+      credit_next = 8'd0;
+      credit_available_next = 1'b0;
     end
   end
 

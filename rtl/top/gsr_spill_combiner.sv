@@ -12,6 +12,7 @@ module gsr_spill_combiner #(
   input  logic [3:0]    out_last,
   input  logic [1023:0] out_data,
   output logic [3:0]    spl_credit,
+  output logic          spl_clear,
 
   input  logic [135:0]  spill_base,
   input  logic [63:0]   spill_size,
@@ -675,6 +676,7 @@ module gsr_spill_combiner #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_delayed <= 1'b0;
+      spl_clear <= 1'b0;
       spl_credit <= 4'd0;
       reserving <= 4'd0;
       unreserved_high <= 4'd0;
@@ -682,6 +684,7 @@ module gsr_spill_combiner #(
       promote_rr <= 2'd0;
     end else begin
       update_delayed <= spill_update;
+      spl_clear <= spill_update;
       spl_credit <= credit_next;
       reserving <= credit_next & ~completing;
       unreserved_high <= (unreserved_high & ~done_high) | (credit_next & completing);
@@ -693,18 +696,15 @@ module gsr_spill_combiner #(
   end
 
   for (genvar n = 0; n < SLICES; n++) begin : g_count
-    logic [15:0] outstanding;
-
     assign free_step[n] = {1'b0, done_high[n] & ~unreserved_high[n]} + {1'b0, line_free[n]};
-    assign outstanding = {12'd0, owed[n]} + {15'd0, spl_credit[n]};
 
-    // a slice keeps its credit over a region setting, so the new region starts with those lines taken. A region of
-    // size 0 gives no credit whatever its count, which wraps below zero while the kept credit is spent.
+    // a region setting takes back every credit, so the new region starts with all its lines free. spl_clear goes
+    // out one cycle after the last credit sent before the setting, so the slices drop that credit too.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         region_free[n] <= 16'd0;
       end else if (spill_update | update_delayed) begin
-        region_free[n] <= region_size[n] - outstanding;
+        region_free[n] <= region_size[n];
       end else begin
         region_free[n] <= region_free[n] + {14'd0, free_step[n]} - {15'd0, reserving[n]};
       end
@@ -722,8 +722,13 @@ module gsr_spill_combiner #(
         end else if (tenure[n] != 6'd0) begin
           tenure[n] <= tenure[n] - 6'd1;
         end
-        owed[n] <= owed[n] + {3'd0, spl_credit[n]} - {3'd0, in_fresh[n]};
-        held[n] <= held[n] + {4'd0, spl_credit[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
+        if (update_delayed) begin
+          owed[n] <= 4'd0;
+          held[n] <= held[n] - {1'b0, owed[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
+        end else begin
+          owed[n] <= owed[n] + {3'd0, spl_credit[n]} - {3'd0, in_fresh[n]};
+          held[n] <= held[n] + {4'd0, spl_credit[n]} - {4'd0, done_high[n]} - {4'd0, release_line[n]};
+        end
         if (in_fresh[n]) begin
           active[n] <= 4'(ACTIVE_CYCLES);
         end else if (active[n] != 4'd0) begin

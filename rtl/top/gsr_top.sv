@@ -134,6 +134,7 @@ module gsr_top (
   logic [23:0]      desc_count;
   logic [3:0]       desc_cut;
   logic [3:0]       spl_credit;
+  logic             spl_clear;
   logic [3:0]       cfg_valid;
   logic [3:0]       cfg_ready;
   logic [3:0]       cfg_kind;
@@ -397,6 +398,7 @@ module gsr_top (
     .desc_count (desc_count[0 +: 6]),
     .desc_cut   (desc_cut[0]),
     .spl_credit (spl_credit[0]),
+    .spl_clear  (spl_clear),
     .cfg_valid  (cfg_valid[0]),
     .cfg_ready  (cfg_ready[0]),
     .cfg_kind   (cfg_kind[0]),
@@ -433,6 +435,7 @@ module gsr_top (
     .desc_count (desc_count[6 +: 6]),
     .desc_cut   (desc_cut[1]),
     .spl_credit (spl_credit[1]),
+    .spl_clear  (spl_clear),
     .cfg_valid  (cfg_valid[1]),
     .cfg_ready  (cfg_ready[1]),
     .cfg_kind   (cfg_kind[1]),
@@ -469,6 +472,7 @@ module gsr_top (
     .desc_count (desc_count[12 +: 6]),
     .desc_cut   (desc_cut[2]),
     .spl_credit (spl_credit[2]),
+    .spl_clear  (spl_clear),
     .cfg_valid  (cfg_valid[2]),
     .cfg_ready  (cfg_ready[2]),
     .cfg_kind   (cfg_kind[2]),
@@ -505,6 +509,7 @@ module gsr_top (
     .desc_count (desc_count[18 +: 6]),
     .desc_cut   (desc_cut[3]),
     .spl_credit (spl_credit[3]),
+    .spl_clear  (spl_clear),
     .cfg_valid  (cfg_valid[3]),
     .cfg_ready  (cfg_ready[3]),
     .cfg_kind   (cfg_kind[3]),
@@ -723,6 +728,7 @@ module gsr_top (
     .out_last     (out_last),
     .out_data     (out_data),
     .spl_credit   (spl_credit),
+    .spl_clear    (spl_clear),
     .spill_base   (spill_base),
     .spill_size   (spill_size),
     .spill_update (spill_update),
