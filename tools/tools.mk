@@ -15,5 +15,5 @@ EQUIVALENCE_CHECK = THREADS=$(THREADS) $(TOOLS)/equivalence.sh
 # four-state simulation of a file list and its top: list, top, seed
 SIMULATE_FOUR_STATE = poppy sim
 
-# gate-level four-state simulation without delays, on a fixed thread count: top and files follow
-SIMULATE_GATES = $(SIMULATE_FOUR_STATE) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+# gate-level four-state simulation without delays, on a fixed thread count: bench top, then files and plusargs
+SIMULATE_GATES = $(SIMULATE_FOUR_STATE) -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1)
