@@ -15,11 +15,12 @@ CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/e
 SLICE_MODELS := models/fakeram_256x128.sv models/fakeram7_64x28.sv
 TOP_MODELS := models/fakeram7_64x256.sv models/fakeregfile_128x64.sv models/thermal_sensor_pkg.sv models/thermal_sensor.sv
 
-$(SIM)/slice_lvt_cells.v: $(SIM_SLICE_NETLIST) tests/scan/lvt_cells.py
+# low-Vt cell models, rewritten on every run because the netlists can be named on the command line
+$(SIM)/slice_lvt_cells.v: $(SIM_SLICE_NETLIST) tests/scan/lvt_cells.py FORCE
 	@mkdir -p $(SIM)
 	python3 tests/scan/lvt_cells.py $@ $(CELL_MODEL_DIR) $(SIM_SLICE_NETLIST)
 
-$(SIM)/top_lvt_cells.v: $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) tests/scan/lvt_cells.py
+$(SIM)/top_lvt_cells.v: $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) tests/scan/lvt_cells.py FORCE
 	@mkdir -p $(SIM)
 	python3 tests/scan/lvt_cells.py $@ $(CELL_MODEL_DIR) $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST)
 
@@ -79,30 +80,30 @@ reset-x-sim-top: $(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST) $(SIM)/top_lvt_cells.v
 FAULTS := $(SIM)/faults
 FAULT_SCRIPT := tests/scan/netlist_fault.py
 
-$(FAULTS)/slice_cut.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/slice_cut.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) cut $< $@
 
-$(FAULTS)/slice_swap.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/slice_swap.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) swap $< $@
 
-$(FAULTS)/top_swap.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/top_swap.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) swap $< $@
 
 # the slice's reset input tied off behind its pin
-$(FAULTS)/slice_reset.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/slice_reset.v: $(SIM_SLICE_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) tie $< $@ rst_n_stage D
 
 # the asynchronous clear of the rasterizer port's enable removed
-$(FAULTS)/top_enable.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/top_enable.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) tie $< $@ 'u_reset.g_port[4].u_enable.enable' RESETN
 
 # one slice left out of reset
-$(FAULTS)/top_slice.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT)
+$(FAULTS)/top_slice.v: $(SIM_TOP_NETLIST) $(FAULT_SCRIPT) FORCE
 	@mkdir -p $(FAULTS)
 	python3 $(FAULT_SCRIPT) tie $< $@ u_slice2 rst_n
 

@@ -55,6 +55,7 @@ module slice_reset_tb;
     .desc_count (desc_count),
     .desc_cut   (desc_cut),
     .spl_credit (1'b0),
+    .spl_clear  (1'b0),
     .cfg_valid  (1'b0),
     .cfg_ready  (cfg_ready),
     .cfg_kind   (1'bx),

@@ -17,9 +17,9 @@ for path in sorted(pathlib.Path(model_dir).glob("*.v")):
         directions = {}
         for declaration in re.finditer(r"^\s*(input|output|inout)\s+([^;]*);", body, re.M):
             for port in declaration.group(2).split(","):
-                directions[port.strip()] = declaration.group(1)
+                directions[port.split()[-1]] = declaration.group(1)
         names = [port.strip() for port in (header or "").split(",") if port.strip()]
-        ports[name] = [(port, directions.get(port)) for port in names]
+        ports.setdefault(name, [(port, directions.get(port)) for port in names])
 
 # low-Vt cells in use
 used = set()

@@ -9,7 +9,7 @@
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$]+)\s*\(")
 
 
 def blocks(lines):
