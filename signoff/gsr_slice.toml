@@ -32,6 +32,8 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["models/thermal_sensor_pkg.sv", "models/thermal_sensor.sv"]
 
 [[inserted]]
