@@ -1,1 +1,97 @@
 # the project's own checks of the targets that the sign-off command does not measure
+
+CHECK_STAGE ?= 6_final
+CHECK_SLICE_DB ?= $(SLICE)/$(CHECK_STAGE).odb
+CHECK_SLICE_DEF ?= $(SLICE)/$(CHECK_STAGE).def
+CHECK_SLICE_NETLIST ?= $(SLICE)/$(CHECK_STAGE).v
+CHECK_TOP_DB ?= $(TOP_DIR)/$(CHECK_STAGE).odb
+CHECK_TOP_DEF ?= $(TOP_DIR)/$(CHECK_STAGE).def
+CHECK_TOP_NETLIST ?= $(TOP_DIR)/$(CHECK_STAGE).v
+
+# parasitics of the top for the sensor timing: a SPEF when given, else extracted from the routed database;
+# CHECK_PARASITICS=placement lets a placed database stand in, with estimates and ideal clocks
+CHECK_TOP_SPEF ?=
+CHECK_PARASITICS ?= extracted
+CHECKS := build/checks
+
+check_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach m,$(SLICE_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) views/thermal_sensor.lef $(SLICE_VIEWS)/gsr_slice.lef
+top_corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+  $(or $(3),views/thermal_sensor_$(2).lib) $(SLICE_VIEWS)/gsr_slice_$(2).lib
+
+# check commands: output folder, then the inputs that the failure runs replace
+check_slice_power = DB_IN=$(CHECK_SLICE_DB) LIB_FILES="$(call corner_libs,TT)" SDC=$(SLICE_SDC) POWER_OUT=$(1)/slice_power.txt \
+  $(LAYOUT) checks/slice_power.tcl
+check_sensor_ir = DB_IN=$(2) LIB_FILES="$(call top_corner_libs,TT,tt)" SDC=$(TOP_SDC) SLICE_POWER=$(CHECKS)/slice_power.txt \
+  SOURCES=$(3) WORK=$(1)/ir RESULT=$(1)/sensor_ir_drop.result $(LAYOUT) checks/sensor_ir.tcl
+check_sensor_timing = DB_IN=$(CHECK_TOP_DB) LIB_FILES="$(call top_corner_libs,$(2),$(3),$(4))" CORNER=$(3) SDC=$(TOP_SDC) \
+  SPEF=$(CHECK_TOP_SPEF) PARASITICS=$(CHECK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  RESULT=$(1)/sensor_timing_$(3).result $(LAYOUT) checks/sensor_timing.tcl
+check_slvt = python3 checks/vt_share.py --def $(2) --lef $(check_lefs) --level $(3) --result $(1)/slvt_share_$(3).result
+check_utilization = python3 checks/utilization.py --def $(CHECK_SLICE_DEF) --netlist $(2) --lef $(check_lefs) \
+  --result $(1)/slice_utilization.result
+check_channels = python3 checks/channels.py --def $(2) --lef $(check_lefs) --result $(1)/slice_channels.result
+check_m6 = python3 checks/m6_reserve.py --slice-def $(2) --top-def $(3) --lef $(check_lefs) \
+  --slice-result $(1)/m6_free_tracks_gsr_slice.result --top-result $(1)/top_below_m7_over_slices.result
+check_ports = DB_IN=$(2) LEVEL=$(3) RESULT=$(1)/port_edges_$(3).result $(LAYOUT) checks/ports.tcl
+check_latency = python3 checks/latency.py --top $(2) --slice $(CHECK_SLICE_NETLIST) --lef $(check_lefs) \
+  --result $(1)/latency_cycles.result
+
+OWN_CHECKS := sensor_ir_drop sensor_timing_ss sensor_timing_ff slvt_share_gsr_slice slvt_share_gsr_top slice_utilization \
+  slice_channels m6_free_tracks_gsr_slice top_below_m7_over_slices port_edges_slice port_edges_top latency_cycles
+CHECK_SCRIPTS := $(wildcard checks/*.py checks/*.tcl)
+
+# every check runs, even after a miss, and the summary fails on any miss or on a check that did not run
+.PHONY: own-checks
+own-checks:
+	rm -rf $(CHECKS)/results && mkdir -p $(CHECKS)/results
+	-$(call check_slice_power,$(CHECKS)) > $(CHECKS)/results/slice_power.log 2>&1
+	-$(call check_sensor_ir,$(CHECKS)/results,$(CHECK_TOP_DB),signoff/gsr_top_power.toml) > $(CHECKS)/results/sensor_ir.log 2>&1
+	-$(call check_sensor_timing,$(CHECKS)/results,SS,ss) > $(CHECKS)/results/sensor_timing_ss.log 2>&1
+	-$(call check_sensor_timing,$(CHECKS)/results,FF,ff) > $(CHECKS)/results/sensor_timing_ff.log 2>&1
+	-$(call check_slvt,$(CHECKS)/results,$(CHECK_SLICE_DEF),gsr_slice) > $(CHECKS)/results/slvt_slice.log 2>&1
+	-$(call check_slvt,$(CHECKS)/results,$(CHECK_TOP_DEF),gsr_top) > $(CHECKS)/results/slvt_top.log 2>&1
+	-$(call check_utilization,$(CHECKS)/results,$(SLICE)/1_synth.v) > $(CHECKS)/results/utilization.log 2>&1
+	-$(call check_channels,$(CHECKS)/results,$(CHECK_TOP_DEF)) > $(CHECKS)/results/channels.log 2>&1
+	-$(call check_m6,$(CHECKS)/results,$(CHECK_SLICE_DEF),$(CHECK_TOP_DEF)) > $(CHECKS)/results/m6.log 2>&1
+	-$(call check_ports,$(CHECKS)/results,$(CHECK_SLICE_DB),slice) > $(CHECKS)/results/ports_slice.log 2>&1
+	-$(call check_ports,$(CHECKS)/results,$(CHECK_TOP_DB),top) > $(CHECKS)/results/ports_top.log 2>&1
+	-$(call check_latency,$(CHECKS)/results,$(CHECK_TOP_NETLIST)) > $(CHECKS)/results/latency.log 2>&1
+	python3 checks/summary.py --results $(CHECKS)/results --out $(CHECKS)/summary.txt $(OWN_CHECKS)
+
+# each check on a copy of its input with one thing broken must fail, and on the good input pass
+DAMAGED := $(CHECKS)/damaged
+
+# a run that must fail and one that must pass: label, command on the damaged input, command on the good one
+define failure_run
+	@if $(2) > $(DAMAGED)/$(1).damaged.log 2>&1; then echo "$(1): passes on its damaged input"; exit 1; fi
+	@grep -h "MISS\|FAULT\|ERROR" $(DAMAGED)/$(1).damaged.log | head -3 | sed 's/^/  damaged: /'
+	@$(3) > $(DAMAGED)/$(1).good.log 2>&1 || { echo "$(1): fails on its good input"; tail -5 $(DAMAGED)/$(1).good.log; exit 1; }
+	@echo "$(1): fails on the damaged copy and passes on the good input"
+endef
+
+.PHONY: own-checks-faults
+own-checks-faults:
+	rm -rf $(DAMAGED) && mkdir -p $(DAMAGED)/runs $(DAMAGED)/good
+	$(call check_slice_power,$(CHECKS)) > $(DAMAGED)/slice_power.log 2>&1
+	python3 checks/damage.py sources signoff/gsr_top_power.toml $(DAMAGED)/power.toml
+	$(call failure_run,sensor_ir_drop,$(call check_sensor_ir,$(DAMAGED)/runs,$(CHECK_TOP_DB),$(DAMAGED)/power.toml),$(call check_sensor_ir,$(DAMAGED)/good,$(CHECK_TOP_DB),signoff/gsr_top_power.toml))
+	python3 checks/damage.py sensor_setup views/thermal_sensor_ss.lib $(DAMAGED)/thermal_sensor_ss.lib
+	$(call failure_run,sensor_timing_ss,$(call check_sensor_timing,$(DAMAGED)/runs,SS,ss,$(DAMAGED)/thermal_sensor_ss.lib),$(call check_sensor_timing,$(DAMAGED)/good,SS,ss))
+	python3 checks/damage.py slvt $(CHECK_SLICE_DEF) $(DAMAGED)/slice_slvt.def
+	$(call failure_run,slvt_share,$(call check_slvt,$(DAMAGED)/runs,$(DAMAGED)/slice_slvt.def,gsr_slice),$(call check_slvt,$(DAMAGED)/good,$(CHECK_SLICE_DEF),gsr_slice))
+	python3 checks/damage.py netlist_cells $(SLICE)/1_synth.v $(DAMAGED)/slice_synth.v
+	$(call failure_run,slice_utilization,$(call check_utilization,$(DAMAGED)/runs,$(DAMAGED)/slice_synth.v),$(call check_utilization,$(DAMAGED)/good,$(SLICE)/1_synth.v))
+	python3 checks/damage.py channel $(CHECK_TOP_DEF) $(DAMAGED)/top_channel.def
+	$(call failure_run,slice_channels,$(call check_channels,$(DAMAGED)/runs,$(DAMAGED)/top_channel.def),$(call check_channels,$(DAMAGED)/good,$(CHECK_TOP_DEF)))
+	python3 checks/damage.py m6_wires $(CHECK_SLICE_DEF) $(DAMAGED)/slice_m6.def
+	$(call failure_run,m6_free_tracks,$(call check_m6,$(DAMAGED)/runs,$(DAMAGED)/slice_m6.def,$(CHECK_TOP_DEF)),$(call check_m6,$(DAMAGED)/good,$(CHECK_SLICE_DEF),$(CHECK_TOP_DEF)))
+	python3 checks/damage.py top_m5_wire $(CHECK_TOP_DEF) $(DAMAGED)/top_m5.def
+	$(call failure_run,top_below_m7,$(call check_m6,$(DAMAGED)/runs,$(CHECK_SLICE_DEF),$(DAMAGED)/top_m5.def),$(call check_m6,$(DAMAGED)/good,$(CHECK_SLICE_DEF),$(CHECK_TOP_DEF)))
+	DB_IN=$(CHECK_SLICE_DB) DB_OUT=$(DAMAGED)/slice_pins.odb DAMAGE=slice_clock_pin $(LAYOUT) checks/damage.tcl > $(DAMAGED)/damage_slice.log 2>&1
+	$(call failure_run,port_edges_slice,$(call check_ports,$(DAMAGED)/runs,$(DAMAGED)/slice_pins.odb,slice),$(call check_ports,$(DAMAGED)/good,$(CHECK_SLICE_DB),slice))
+	DB_IN=$(CHECK_TOP_DB) DB_OUT=$(DAMAGED)/top_pins.odb DAMAGE=top_rast_pin $(LAYOUT) checks/damage.tcl > $(DAMAGED)/damage_top.log 2>&1
+	$(call failure_run,port_edges_top,$(call check_ports,$(DAMAGED)/runs,$(DAMAGED)/top_pins.odb,top),$(call check_ports,$(DAMAGED)/good,$(CHECK_TOP_DB),top))
+	python3 checks/damage.py latency $(CHECK_TOP_NETLIST) $(DAMAGED)/top_latency.v
+	$(call failure_run,latency_cycles,$(call check_latency,$(DAMAGED)/runs,$(DAMAGED)/top_latency.v),$(call check_latency,$(DAMAGED)/good,$(CHECK_TOP_NETLIST)))
+	@echo "every own check fails on its damaged input and passes on the good one"

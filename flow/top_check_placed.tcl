@@ -132,39 +132,7 @@ foreach cell [$block getInsts] {
 }
 if {$outside} { fault "$outside cells outside the spine" }
 
-# pins: emit ports north in slice order, rasterizer east, AXI south, command and status west
-proc side_of {bterm} {
-  set box [$bterm getBBox]
-  set die [[ord::get_db_block] getDieArea]
-  if {[$box yMax] == [$die yMax]} { return north }
-  if {[$box yMin] == [$die yMin]} { return south }
-  if {[$box xMax] == [$die xMax]} { return east }
-  if {[$box xMin] == [$die xMin]} { return west }
-  return none
-}
-set sides {emit* north rast_* east axi_* south cmd_* west sts_* west}
-set emit_span {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach {pattern side} $sides {
-    if {[string match $pattern $name] && [side_of $bterm] ne $side} { fault "$name is not on the $side edge" }
-  }
-  if {[regexp {^emit(\d)_} $name -> port]} {
-    set x [um [[$bterm getBBox] xMin]]
-    if {![dict exists $emit_span $port]} { dict set emit_span $port [list $x $x] }
-    lassign [dict get $emit_span $port] low high
-    dict set emit_span $port [list [expr {min($x, $low)}] [expr {max($x, $high)}]]
-  }
-  foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
-    if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} { fault "$name has a pin above M7" }
-  }
-}
-for {set port 1} {$port < 4} {incr port} {
-  if {[lindex [dict get $emit_span $port] 0] <= [lindex [dict get $emit_span [expr {$port - 1}]] 1]} {
-    fault "emit$port does not lie east of emit[expr {$port - 1}]"
-  }
-}
+source [file join [file dirname [info script]] .. checks top_pins.tcl]
 
 # routing layers: signals up to M7, and no supply wire of the top on M1 to M6 over a slice; the M6 to M7
 # vias there land on the slices' own supply straps
