@@ -1,1 +1,91 @@
-# flat timing across both levels
+# flat timing across both levels: the top with its four slices linked as the slice's own netlist,
+# each level's parasitics on its own instances, in every mode at the slow and fast corners
+
+FLAT := build/flat
+FLAT_STAGE ?= 6_final
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# a routed stage is extracted and timed with its tree; a placed one has estimated parasitics and ideal clocks
+FLAT_ROUTED := $(if $(filter 6_final,$(FLAT_STAGE)),1,0)
+FLAT_CLOCKS ?= $(if $(filter 1,$(FLAT_ROUTED)),propagated,ideal)
+FLAT_PARASITICS ?= spef
+
+# netlist and parasitics of each level, written together from its database
+FLAT_LEVELS := $(FLAT)/$(FLAT_STAGE)
+FLAT_SLICE_NETLIST ?= $(FLAT_LEVELS)/gsr_slice.v
+FLAT_SLICE_SPEF ?= $(FLAT_LEVELS)/gsr_slice.spef
+FLAT_TOP_NETLIST ?= $(FLAT_LEVELS)/gsr_top.v
+FLAT_TOP_SPEF ?= $(FLAT_LEVELS)/gsr_top.spef
+
+flat_extract_env = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(FLAT_ROUTED)
+
+# the databases are hashed, never made from here, so that timing leaves the layout stages alone
+$(FLAT_LEVELS)/gsr_slice.stamp: FORCE
+	$(call stamp,$(SLICE)/$(FLAT_STAGE).odb flow/flat_extract.tcl,$(FLAT_ROUTED) $(LAYOUT_VERSION))
+
+$(FLAT_LEVELS)/gsr_slice.v $(FLAT_LEVELS)/gsr_slice.spef &: $(FLAT_LEVELS)/gsr_slice.stamp
+	$(flat_extract_env) LIB_FILES="$(SLICE_LIBS)" DB_IN=$(SLICE)/$(FLAT_STAGE).odb NETLIST_OUT=$(FLAT_LEVELS)/gsr_slice.v \
+	  SPEF_OUT=$(FLAT_LEVELS)/gsr_slice.spef \
+	  $(LAYOUT) flow/flat_extract.tcl > $(FLAT_LEVELS)/gsr_slice.log 2>&1 || { tail -20 $(FLAT_LEVELS)/gsr_slice.log; exit 1; }
+
+$(FLAT_LEVELS)/gsr_top.stamp: FORCE
+	$(call stamp,$(TOP_DIR)/$(FLAT_STAGE).odb flow/flat_extract.tcl,$(FLAT_ROUTED) $(LAYOUT_VERSION))
+
+$(FLAT_LEVELS)/gsr_top.v $(FLAT_LEVELS)/gsr_top.spef &: $(FLAT_LEVELS)/gsr_top.stamp
+	$(flat_extract_env) LIB_FILES="$(TOP_PLACE_LIBS)" DB_IN=$(TOP_DIR)/$(FLAT_STAGE).odb NETLIST_OUT=$(FLAT_LEVELS)/gsr_top.v \
+	  SPEF_OUT=$(FLAT_LEVELS)/gsr_top.spef \
+	  $(LAYOUT) flow/flat_extract.tcl > $(FLAT_LEVELS)/gsr_top.log 2>&1 || { tail -20 $(FLAT_LEVELS)/gsr_top.log; exit 1; }
+
+# every cell, memory and sensor view at one corner
+flat_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+  views/thermal_sensor_$(2).lib
+
+flat_parasitics = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1))
+flat_slice_parasitics = $(call flat_parasitics,- $(FLAT_SLICE_SPEF))
+flat_top_parasitics = $(call flat_parasitics,- $(FLAT_TOP_SPEF) $(foreach i,$(FLAT_SLICES),$(i) $(FLAT_SLICE_SPEF)))
+flat_slice_inputs = $(FLAT_SLICE_NETLIST) $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_SLICE_SPEF))
+flat_inputs = $(flat_slice_inputs) $(FLAT_TOP_NETLIST) $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF))
+
+# one session for each mode and corner: the slice alone first, for its inside hold, then the flat top
+define flat_session
+$(FLAT)/slice_$(1)_$(2)/session.stamp: $(flat_slice_inputs) FORCE
+	$$(call stamp,$(flat_slice_inputs) constraints/gsr_slice_$(1).sdc flow/flat_timing.tcl,$(FLAT_STAGE) $(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
+
+$(FLAT)/slice_$(1)_$(2)/internal_hold.txt: $(FLAT)/slice_$(1)_$(2)/session.stamp
+	TOP=gsr_slice INSTANCES= MODE=$(1) CORNER=$(2) LIB_FILES="$$(call flat_libs,$(3),$(2))" \
+	  NETLISTS="$(FLAT_SLICE_NETLIST)" PARASITICS="$$(flat_slice_parasitics)" SDC=constraints/gsr_slice_$(1).sdc \
+	  CLOCKS=$(FLAT_CLOCKS) TYPICAL_ONLY_CELLS= BUDGET_SDC= ALONE_HOLD= REPORTS=$(FLAT)/slice_$(1)_$(2) \
+	  $$(LAYOUT) flow/flat_timing.tcl > $(FLAT)/slice_$(1)_$(2)/log.txt 2>&1 || { tail -20 $(FLAT)/slice_$(1)_$(2)/log.txt; exit 1; }
+
+$(FLAT)/$(1)_$(2)/session.stamp: $(flat_inputs) FORCE
+	$$(call stamp,$(flat_inputs) constraints/gsr_top_$(1).sdc constraints/gsr_slice_$(1).sdc flow/flat_timing.tcl,$(FLAT_STAGE) $(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
+
+$(FLAT)/$(1)_$(2)/slice_summary.txt: $(FLAT)/$(1)_$(2)/session.stamp $(FLAT)/slice_$(1)_$(2)/internal_hold.txt
+	TOP=gsr_top INSTANCES="$(FLAT_SLICES)" MODE=$(1) CORNER=$(2) LIB_FILES="$$(call flat_libs,$(3),$(2))" \
+	  NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" PARASITICS="$$(flat_top_parasitics)" \
+	  SDC=constraints/gsr_top_$(1).sdc CLOCKS=$(FLAT_CLOCKS) TYPICAL_ONLY_CELLS="$(SLICE_MACROS)" \
+	  BUDGET_SDC=constraints/gsr_slice_$(1).sdc ALONE_HOLD=$(FLAT)/slice_$(1)_$(2)/internal_hold.txt REPORTS=$(FLAT)/$(1)_$(2) \
+	  $$(LAYOUT) flow/flat_timing.tcl > $(FLAT)/$(1)_$(2)/log.txt 2>&1 || { tail -20 $(FLAT)/$(1)_$(2)/log.txt; exit 1; }
+endef
+
+$(foreach m,$(FLAT_MODES),$(eval $(call flat_session,$(m),ss,SS)))
+$(foreach m,$(FLAT_MODES),$(eval $(call flat_session,$(m),ff,FF)))
+
+FLAT_SESSIONS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
+
+$(FLAT)/summary.txt: $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/slice_summary.txt)
+	{ echo "flat timing of gsr_top at $(FLAT_STAGE), parasitics $(if $(filter none,$(FLAT_PARASITICS)),none,$(if $(filter 1,$(FLAT_ROUTED)),extracted,estimated from placement)), clocks $(FLAT_CLOCKS), times in ps"; \
+	  echo; \
+	  printf "%-6s %-6s %9s %10s %6s %9s %10s %6s\n" mode corner WNS TNS failing hold hold_TNS failing; \
+	  cat $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/design.txt); \
+	  echo; \
+	  echo "slice pins: worst flat slack of the paths that cross them, the least margin to the slice budgets (setup, hold) with its port group, and hold inside the slice, flat and alone"; \
+	  echo; \
+	  printf "%-6s %-6s %-9s %9s %9s %9s %9s %9s %-10s %9s %-10s %9s %5s %9s %5s\n" mode corner instance in_setup in_hold out_setup out_hold budget ports hold_bud ports inside failing alone failing; \
+	  cat $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/slice_summary.txt); } > $@
+	cat $@
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/summary.txt
