@@ -65,27 +65,26 @@ class Lef:
                 continue
             inside = stack[-1] if stack else None
             if block:
-                if True:
-                    stack.append(keyword)
-                    if "NONDEFAULTRULE" in stack[:-1] or "VIARULE" in stack[:-1]:
-                        continue
-                    if keyword == "MACRO":
-                        macro = {"name": tokens[1], "class": "", "size": (0.0, 0.0), "pins": {}, "obstructions": []}
-                        self.macros[tokens[1]] = macro
-                    elif keyword == "PIN" and macro is not None:
-                        pin = {"name": tokens[1], "direction": "", "use": "SIGNAL", "shapes": []}
-                        macro["pins"][tokens[1]] = pin
-                    elif keyword == "LAYER" and inside is None:
-                        layer = {"name": tokens[1], "type": "", "width": 0.0, "spacing": 0.0, "direction": "",
-                                 "pitch": 0.0}
-                        self.layers[tokens[1]] = layer
-                        self.layer_order.append(tokens[1])
-                    elif keyword == "VIA" and inside is None:
-                        via = {"name": tokens[1], "shapes": []}
-                        self.vias[tokens[1]] = via
-                    elif keyword == "SITE":
-                        self.site = tokens[1]
+                stack.append(keyword)
+                if "NONDEFAULTRULE" in stack[:-1] or "VIARULE" in stack[:-1]:
                     continue
+                if keyword == "MACRO":
+                    macro = {"name": tokens[1], "class": "", "size": (0.0, 0.0), "pins": {}, "obstructions": []}
+                    self.macros[tokens[1]] = macro
+                elif keyword == "PIN" and macro is not None:
+                    pin = {"name": tokens[1], "direction": "", "use": "SIGNAL", "shapes": []}
+                    macro["pins"][tokens[1]] = pin
+                elif keyword == "LAYER" and inside is None:
+                    layer = {"name": tokens[1], "type": "", "width": 0.0, "spacing": 0.0, "direction": "",
+                             "pitch": 0.0}
+                    self.layers[tokens[1]] = layer
+                    self.layer_order.append(tokens[1])
+                elif keyword == "VIA" and inside is None:
+                    via = {"name": tokens[1], "shapes": []}
+                    self.vias[tokens[1]] = via
+                elif keyword == "SITE":
+                    self.site = tokens[1]
+                continue
             if inside == "MACRO" and macro is not None:
                 if keyword == "CLASS":
                     macro["class"] = " ".join(tokens[1:])

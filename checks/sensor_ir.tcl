@@ -4,6 +4,12 @@ foreach file $::env(LIB_FILES) {
 }
 read_sdc $::env(SDC)
 set limit_pct 1.0
+proc read_file {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
 
 # supply from the first cell library's nominal voltage
 set handle [open [lindex $::env(LIB_FILES) 0] rb]
@@ -21,7 +27,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # powers: cells at the timer's default activity, macros at the specification's IR power, and each
 # slice at its own total from the slice database
 set macro_mw {fakeram7_64x256 5.0 fakeregfile_128x64 3.0 thermal_sensor 0.5}
-set slice_power [string trim [read [open $::env(SLICE_POWER)]]]
+set slice_power [string trim [read_file $::env(SLICE_POWER)]]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_mw $master]} {
@@ -32,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # sources: the points under each bump, as the sign-off configuration lists them
-set text [read [open $::env(SOURCES)]]
+set text [read_file $::env(SOURCES)]
 set work $::env(WORK)
 file mkdir $work
 set figures {}
@@ -53,7 +59,7 @@ foreach {net volts} [list VDD_TS $supply VSS 0.0] {
 
   # the sensor's own pins on the net
   set worst ""
-  foreach line [split [read [open $work/$net.voltage.csv]] \n] {
+  foreach line [split [read_file $work/$net.voltage.csv] \n] {
     set fields [split $line ,]
     if {[lindex $fields 0] ne "u_sensor"} continue
     set drop [expr {abs($volts - [lindex $fields 5])}]
