@@ -91,3 +91,10 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the slice alone at its ports: emit protocol errors, read timing at desc_start and at a grant, skips that wait,
+# and counters past the carry into their third byte
+[[extra_bench]]
+top = "gsr_slice_cases_tb"
+files = ["tb/cov/gsr_slice_cases_tb.sv"]
+plusargs = ["+test=framing", "+test=timing", "+test=skips", "+test=counters"]
