@@ -375,10 +375,11 @@ For the top-level bench, each with its finding:
    whose beats are in flight. Credits, ``rast_beats`` and the streamout memory match the tokens.
 9. (F14, F15) A token whose grant ends with a spilled strip, followed by a token of the same slice, and a token of
    one empty invocation between two tokens of one slice.
-10. (F12) ``ORDER`` 0/2, the first invocation emitting, ``SLICE_LIMIT`` for slice 0, then ``ORDER`` 0/1, with the
-    second invocation of the first token dispatched 1,000 cycles later. ``cmd_ready`` stays low until that invocation
-    ends, and the third invocation runs with the new length. A shader group that offers the third invocation before
-    its ``ORDER`` word gets the new length as well.
+10. (F12) ``ORDER`` 0/2, the first invocation emitting, ``SLICE_LIMIT`` for slice 0, then ``ORDER`` 0/1 twice, with
+    the second invocation of the first token offered 1,000 cycles after the first ends. The slice holds the setting in
+    its pending register, so the first ``ORDER`` 0/1 is taken before that invocation starts, as the interface
+    reference ("Command link") states. The second waits with ``cmd_ready`` low until that invocation has ended and
+    the setting has applied. Both later invocations run with the new length.
 11. (deadlock, script 2 of the message model) ``SPILL_SIZE`` while invocations of earlier tokens still emit and a
     shader group already offers the invocation of the next token. The setting is applied only once the subsystem is
     idle, and the next invocation then runs.

@@ -606,15 +606,19 @@ module gsr_tests
     check_registers();
   endtask
 
-  // a strip limit behind an ORDER of two whose second invocation starts 1000 cycles after the first ends
+  // a strip limit behind an ORDER of two whose second invocation starts 1000 cycles after the first ends. The slice
+  // takes the limit into its pending register, so the ORDER behind it is taken at once, while a further ORDER of the
+  // slice waits until the limit applies after the second invocation
   task automatic draws_limit_behind_late_dispatch();
     int lengths[$];
     int second;
     int third;
-    int previous_position;
-    bit held;
-    bit offered_early;
+    int fourth;
     longint unsigned start;
+    longint unsigned second_started;
+    longint unsigned second_ended;
+    longint unsigned third_taken;
+    longint unsigned fourth_taken;
     lengths = {3};
     void'(fixed_invocation(0, lengths));
     second = model.invocations[0].size();
@@ -623,29 +627,37 @@ module gsr_tests
     third = model.invocations[0].size();
     lengths = {10};
     void'(fixed_invocation(0, lengths));
+    fourth = model.invocations[0].size();
+    void'(fixed_invocation(0, lengths));
     emit_gap_invocation[0] = second;
     emit_gap_cycles[0] = 1000;
     send(cmd_order(0, 2));
     send(cmd_slice_limit(0, 4));
     send(cmd_order(0, 1));
-    held = 0;
-    offered_early = 0;
-    previous_position = -1;
+    send(cmd_order(0, 1));
+    second_started = 0;
+    second_ended = 0;
+    third_taken = 0;
+    fourth_taken = 0;
     start = cycle;
-    while (!model.invocations[0][third].ended && cycle - start < 4000) begin
+    while (!model.invocations[0][fourth].ended && cycle - start < 4000) begin
       @(posedge clk);
-      if (cycle - start == 900 && !model.invocations[0][third].dispatched)
-        held = 1;
-      if (emit_offering[0] && emit_position[0] == third && previous_position == third &&
-          !model.invocations[0][third].dispatched)
-        offered_early = 1;
-      previous_position = emit_position[0];
+      if (second_started == 0 && model.invocations[0][second].started)
+        second_started = cycle;
+      if (second_ended == 0 && model.invocations[0][second].ended)
+        second_ended = cycle;
+      if (third_taken == 0 && model.invocations[0][third].dispatched)
+        third_taken = cycle;
+      if (fourth_taken == 0 && model.invocations[0][fourth].dispatched)
+        fourth_taken = cycle;
     end
     emit_gap_invocation[0] = -1;
-    if (held)
-      bench_error("ORDER behind a SLICE_LIMIT held 900 cycles while an invocation dispatched ahead of the limit waits");
-    if (!offered_early)
-      bench_error("invocation after a waiting SLICE_LIMIT not offered before its ORDER word");
+    if (third_taken == 0 || second_started == 0 || third_taken >= second_started)
+      bench_error($sformatf("ORDER behind a SLICE_LIMIT taken at cycle %0d, the late invocation started at %0d",
+                            third_taken, second_started));
+    if (fourth_taken == 0 || second_ended == 0 || fourth_taken <= second_ended)
+      bench_error($sformatf("second ORDER behind a SLICE_LIMIT taken at cycle %0d, the late invocation ended at %0d",
+                            fourth_taken, second_ended));
     drain("strip limit behind a late invocation");
     send(cmd_slice_limit(0, 32));
   endtask
