@@ -387,11 +387,18 @@ came back unused. A run ends only when its budget is zero and no tracked allowan
 finished run can still read a beat.
 
 The switch to the next source costs no cycle when the merger knew the strip's end before it sent the allowances that
-complete the strip. A strip that closes while tracked allowances of unknown outcome are in flight costs cycles at
-the next source switch, because the run waits until the beat stage has seen them. The plan allowed three; the bench
-measures 10 to 11 cycles when a strip of 10 to 17 vertices is read as it arrives and the next token's slice already
-holds its strip, and this is listed as open. The empty
-invocations of a token, and an empty spilled strip, cost one cycle each. The rates of the specification are measured
+complete the strip. A strip that is read as it arrives costs 11 cycles at the switch, against the three that the plan
+allowed, and this is listed as open. Let the allowance that reads the strip's last beat be on ``mrg_read`` in cycle
+T. The slice sends ``desc_close`` in T+1, and the close reaches the issuer through the capture register, the record
+store, the planner and the item queue in T+4, with the next token's first item two cycles later. Until then the run
+sends a tracked allowance in every cycle, and it ends only when the last of these has come back from the beat stage,
+in T+10. The first allowance to the next slice is on ``mrg_read`` in T+12, 11 cycles after the cycle in which it
+would follow the last beat without a gap. The wait for the tracked allowances is not needed, because once the strip
+is closed and the budget equals minus the tracked allowances in flight, every one of them must come back unused.
+Ending the run at that point gave 7 cycles in a trial with every bench run passing. The remaining cycles come from
+the path of ``desc_close`` to the issuer and the planner's step to the next token, which only a change of the record
+store and the planner can shorten. Neither change has been made, since the first alone does not reach three. The
+empty invocations of a token, and an empty spilled strip, cost one cycle each. The rates of the specification are measured
 by the bench with these costs included.
 
 A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback line
