@@ -43,9 +43,9 @@ set desc_out [get_ports {desc_start desc_spill desc_close desc_count[*] desc_cut
 set_output_delay {*}$outside -max 200 $desc_out
 set_output_delay {*}$outside -min 0 $desc_out
 
-# spill credit from the combiner
-set_input_delay {*}$outside -max 250 [get_ports spl_credit]
-set_input_delay {*}$outside -min 0 [get_ports spl_credit]
+# spill credit and its clear from the combiner
+set_input_delay {*}$outside -max 250 [get_ports {spl_credit spl_clear}]
+set_input_delay {*}$outside -min 0 [get_ports {spl_credit spl_clear}]
 
 # configuration from the command decoder at the west end
 set cfg_in [get_ports {cfg_valid cfg_kind cfg_data[*]}]

@@ -22,7 +22,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port at 40% of the shift period
-set timed_in [get_ports {rst_n scan_in[*] emit_valid emit_data[*] emit_cut emit_end emit_empty mrg_* spl_credit cfg_valid cfg_kind cfg_data[*] stat_sel[*]}]
+set timed_in [get_ports {rst_n scan_in[*] emit_valid emit_data[*] emit_cut emit_end emit_empty mrg_* spl_credit spl_clear cfg_valid cfg_kind cfg_data[*] stat_sel[*]}]
 set_input_delay {*}$outside -max 4000 $timed_in
 set_input_delay {*}$outside -min 0 $timed_in
 set_output_delay {*}$outside -max 4000 [all_outputs]

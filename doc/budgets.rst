@@ -36,7 +36,7 @@ output pin and its register, the length is summed over the placed cells of the p
      - merger issuer, x 158 to 194 um, west of the sensor
      - 219 um (``mrg_count`` to ``u_slice2``)
      - 0
-   * - ``spl_credit``
+   * - ``spl_credit``, ``spl_clear``
      - combiner, x 198 um
      - 165 um (``u_slice3``)
      - 0
@@ -125,7 +125,7 @@ output are not in the derivation and come on top of the figure given.
      - budget
      - placed route, derivation figure
    * - ``emit_valid``, ``emit_data``, ``emit_cut``, ``emit_end``, ``emit_empty``, ``mrg_``, ``spl_credit``,
-       ``rst_n``, ``scan_in``
+       ``spl_clear``, ``rst_n``, ``scan_in``
      - in
      - 250 ps
      - 219 um, 179 + 50 = 229 ps, holds

@@ -61,7 +61,7 @@ proc place_run {bterms x direction pitch} {
 
 set emit [ports {emit_data* emit_valid emit_cut emit_end emit_empty emit_ready}]
 set control [ports {cfg_data* cfg_kind cfg_valid cfg_ready stat_sel* stat_value* stat_idle rst_n test_mode scan_en scan_in* scan_out*}]
-set merger [ports {mrg_grant mrg_count* mrg_read mrg_skip desc_start desc_spill desc_close desc_count* desc_cut spl_credit}]
+set merger [ports {mrg_grant mrg_count* mrg_read mrg_skip desc_start desc_spill desc_close desc_count* desc_cut spl_credit spl_clear}]
 set output [ports {out_valid out_spill out_last out_data*}]
 set middle [expr {$width / 2.0}]
 set used [expr {[llength $emit] * $emit_pitch + ([llength $control] + [llength $merger] + [llength $output] + 1) * $pin_pitch}]

@@ -3,7 +3,8 @@ design = "designs/gsr_slice.json"
 
 [files]
 synth = "build/flow/gsr_slice/1_synth.v"
-def = "build/flow/gsr_slice/6_place.def"
+def = "build/flow/gsr_slice/6_final.def"
+gds = "build/flow/gsr_slice/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,7 +45,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 
 # port budgets, derived in the budgets reference from the top floorplan
 [[timing.port]]
-name = ["emit_valid", "emit_data*", "emit_cut", "emit_end", "emit_empty", "mrg_*", "spl_credit", "rst_n", "scan_in*"]
+name = ["emit_valid", "emit_data*", "emit_cut", "emit_end", "emit_empty", "mrg_*", "spl_credit", "spl_clear", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
