@@ -99,3 +99,10 @@ load_ff = 10.0
 top = "gsr_slice_cases_tb"
 files = ["tb/cov/gsr_slice_cases_tb.sv"]
 plusargs = ["+test=framing", "+test=timing", "+test=skips", "+test=counters"]
+
+# the slice's reset arrives synchronized from the top's reset control, so the slice has no synchronizer for the
+# test mode to bypass; the port stands in its interface so that every copy is wired alike
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice takes its reset already synchronized from the top, so it has no reset synchronizer for test_mode to bypass"
