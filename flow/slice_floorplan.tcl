@@ -121,7 +121,10 @@ foreach strap $::m6_straps {
 if {$desc_strap eq ""} {
   utl::error FLW 13 "no M6 strap crosses the pin-edge strip"
 }
-set desc_y [expr {$row_height * round(($desc_strap + $strap_pair / 2.0 - $desc_height / 2.0) / $row_height)}]
+# on a row edge and with its M4 pins on M4 tracks, which line up every eight rows, because off the tracks
+# the router finds no access point on any of its pins
+set desc_grid [expr {8 * $row_height}]
+set desc_y [expr {$desc_grid * round(($desc_strap + $strap_pair / 2.0 - $desc_height / 2.0) / $desc_grid)}]
 place_macro -macro_name [$descriptor getName] -location "$desc_x $desc_y" -orientation R0 -exact
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -138,3 +141,12 @@ for {set pair 0} {$pair <= 4} {incr pair} {
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 6
+
+# the bank channels hold only the wires of the SRAM pins. Logic placed there (the read multiplexer beside
+# the read pins, input and descriptor registers) drew the read data of all four banks across the SRAMs on
+# M6 alone, and global routing overflowed. From the pin-edge strip each bank's pins run up its channel.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set from [um [[[lindex $ring [expr {2 * $pair}]] getBBox] xMax]]
+  set to [um [[[lindex $ring [expr {2 * $pair + 1}]] getBBox] xMin]]
+  create_blockage -region "$from 0 $to [expr {$ram_height + $halo}]" -soft
+}
