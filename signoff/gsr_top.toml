@@ -61,3 +61,9 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# a spilled strip behind short tokens while the merger waits: the lookahead must hand its slice the shared lines
+[[extra_bench]]
+top = "gsr_top_cases_tb"
+files = ["tb/cov/gsr_top_cases_tb.sv"]
+plusargs = ["+test=lookahead", "+test=lookahead +slice=2"]
