@@ -67,6 +67,7 @@ module tb_gsr_slice;
     .desc_count (desc_count),
     .desc_cut   (desc_cut),
     .spl_credit (spl_credit),
+    .spl_clear  (1'b0),
     .cfg_valid  (cfg_valid),
     .cfg_ready  (cfg_ready),
     .cfg_kind   (cfg_kind),
