@@ -146,8 +146,8 @@ include tests/sim.mk
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-bench
 ci-bench:
-	signoff run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
-	signoff run signoff/gsr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/gsr_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
 ci: ci-bench ci-flow wrappers-four-state
 

@@ -278,3 +278,83 @@ passing, and ``tests/run_model_cases.sh`` runs every such case and fails while o
      - ``draws``
      - pass
      - the spill region change that waits for idle while slice 2 offers the next invocation
+
+Benches of one level
+--------------------
+
+Two more benches drive one level from its ports alone and count in the sign-off command's coverage and mutant checks
+beside ``gsr_tb``. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a cycle limit and a watchdog, and lasts
+well under a second. Both run in the four-state simulator as well. ``gsr_top_cases_tb`` needs registers started at 0
+there, because the combiner's burst headers are data registers without reset and select ``head_full`` by an unknown
+index, so ``axi_awvalid`` and ``axi_wvalid`` are unknown from the first cycle after reset in four states.
+
+``gsr_slice_cases_tb`` drives ``gsr_slice`` as the merger, the combiner and the command decoder would, and checks
+every ``desc_`` message, every beat on ``out_`` against its vertex and ``out_last``, every ring beat against an
+allowance three cycles before it, every spilled beat against the credit sent, and the four counters at quiet points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``test=framing``
+     - The emit protocol errors at a strip's start and inside a strip: cut with end, also with empty, and empty
+       without end, each taken as a vertex with end, and end with empty closing a strip as its last vertex.
+   * - ``test=timing``
+     - With a standing grant and an allowance in every cycle, the first beat of each strip is on ``out_`` two cycles
+       after its ``desc_start``, since that is the first cycle in which its read can be issued, or in the cycle after
+       the beat before it. Strips of one to 32 vertices, also several in one invocation. Then a grant of 1, 2, 3,
+       1024, 2048, 2049 and 4095 invocations and an allowance in one cycle read the head strip, or the strip behind an
+       empty invocation at the head, three cycles later.
+   * - ``test=skips``
+     - A full ring that nothing reads, 20 spilled strips of one vertex behind it, and their 20 skips sent before the
+       ring strips ahead of them are read. After the reads the slice passes every spilled strip and reads the ring
+       strip behind them.
+   * - ``test=counters``
+     - Maximum strip length 1 and 17 blocks of 4095 invocations of two vertices, so that the ring strip, split and
+       invocation counters pass 16,384 and 65,536. All four counters are read after every block.
+
+``gsr_top_cases_tb`` drives ``gsr_top`` with its own command, emit, rasterizer and L2 models. It checks every
+rasterizer beat against the expected stream in API order and the AXI bursts' form, and counts the reads of each
+ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``test=lookahead`` (slice 3), ``test=lookahead +slice=2``
+     - The slice fills its ring under a held rasterizer and spills one strip of 32 vertices behind 14 tokens of
+       slices 0 and 1. The L2 answers that slice's writes after 3000 cycles. The merger reads the full ring and
+       stops on its credits inside the token of slice 0, and the spilled strip stays 8 to 14 tokens behind the
+       planner's token throughout. No line may be read before its B response. The lookahead's quota must then let all 16 lines be read
+       while the merger waits, the last within 20 cycles of the last B response, since a slot is picked every cycle
+       for a slice with a written line and room in its share. Last, the rasterizer is released and the stream is
+       checked to its end.
+
+Coverage and mutants
+--------------------
+
+All benches together reach 99.9% of the RTL's lines and 99.3% of its branches at the top level, and every line and
+branch of the slice. The mutant draws of the sign-off command are caught 30 of 30 and 18 of 20 (control) at the top
+level, and 29 of 30 and 20 of 20 at the slice level. The three survivors below change nothing that an input can make
+visible at a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``gsr_slice_config``, bit 2 of ``sum_low`` inverted on every cycle out of reset
+     - ``sum_low`` is loaded by a count message and read two cycles later, when the decoded count is completed, so
+       the bit is inverted twice before every read and the decoded count is always right.
+   * - ``gsr_merger_output``, ``stage[2].marker`` left out of ``output_idle``
+     - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
+       for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
+       register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
+   * - ``gsr_merger_planner``, ``run_open`` not cleared at a token's start
+     - Every token's last record clears ``run_open`` (the closing item, the last ring item and a spilled strip all
+       end the run), and a token of count 0 does not set it, so it is already clear at every start.
