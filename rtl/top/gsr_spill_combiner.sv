@@ -174,7 +174,7 @@ module gsr_spill_combiner #(
   logic [1:0]        allocate;
   logic              line_room;
   logic              header_two [4];
-  logic              header_swap [4];
+  logic [3:0]        header_swap;
   logic [1:0]        header_slice [4];
   logic [33:0]       header_addr [4];
   logic [1:0]        header_write;
@@ -539,9 +539,17 @@ module gsr_spill_combiner #(
   always_ff @(posedge clk) begin
     if (allocate != 2'b00) begin
       header_two[header_write] <= cand_two;
-      header_swap[header_write] <= cand_swap;
       header_slice[header_write] <= cand_slice;
       header_addr[header_write] <= region_addr[cand_slice];
+    end
+  end
+
+  // the beat's macro select reads the macro order of a header place from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_swap <= 4'b0000;
+    end else if (allocate != 2'b00) begin
+      header_swap[header_write] <= cand_swap;
     end
   end
 
