@@ -117,3 +117,23 @@ sim-faults: $(addprefix $(FAULTS)/,slice_cut.v slice_swap.v top_swap.v slice_res
 	$(call simulate_fault,top_enable,top_reset_tb,$(top_reset) $(FAULTS)/top_enable.v $(top_cells),+test_mode=0)
 	$(call simulate_fault,top_slice,top_reset_tb,$(top_reset) $(FAULTS)/top_slice.v $(top_cells),+test_mode=0)
 	@echo "every scan and reset simulation failed on its damaged netlist"
+
+# the top-level bench on the RTL in the four-state simulator, every run of the design description,
+# with the macro models and the kit's clock-gate cell; a run passes with its BENCH PASS line
+BENCH_FOUR_STATE := $(SIM)/bench_four_state
+BENCH_MODELS := $(SLICE_MODELS) $(TOP_MODELS)
+
+$(BENCH_FOUR_STATE)/files.f: designs/gsr_top.json FORCE
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, os; d = json.load(open("$<")); print("\n".join(os.path.abspath(f) for f in "$(BENCH_MODELS)".split() + d["files"] + d["bench"]["files"]))' > $@
+
+.PHONY: bench-four-state
+bench-four-state: $(BENCH_FOUR_STATE)/files.f
+	@python3 -c 'import json; [print(r) for r in json.load(open("designs/gsr_top.json"))["bench"]["plusargs"]]' > $(BENCH_FOUR_STATE)/runs.txt
+	@n=0; fails=0; while read -r run; do n=$$((n + 1)); \
+	  seed=$$(echo "$$run" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  $(SIMULATE_FOUR_STATE) -f $< $(KIT_SEQ_MODELS) --top gsr_tb --seed $${seed:-1} $$run > $(BENCH_FOUR_STATE)/run$$n.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_FOUR_STATE)/run$$n.log; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run ($(BENCH_FOUR_STATE)/run$$n.log)"; fails=$$((fails + 1)); fi; \
+	  done < $(BENCH_FOUR_STATE)/runs.txt; \
+	  echo "$$n runs, $$fails failed"; test $$n -gt 0 -a $$fails -eq 0
