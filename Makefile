@@ -141,6 +141,7 @@ include flow/top.mk
 include flow/flat.mk
 include checks/checks.mk
 include tests/sim.mk
+include flow/release.mk
 
 # the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the flow,
 # the bench in the four-state simulator, and the scan shift and reset simulations of the placed slice
