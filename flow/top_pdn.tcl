@@ -85,6 +85,69 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
 pdngen
 foreach obstruction $keep_off { odb::dbObstruction_destroy $obstruction }
 
+# a slice pin under an M7 strap has no way in: the strap is cut from just inside the slice to a few um
+# into the spine, so that the pin's M7 track takes a via and a wire down to the spine's layers
+set m7 [$tech findLayer M7]
+set reach [expr {round(3.0 * $dbu)}]
+set inside [expr {round(0.5 * $dbu)}]
+set clearance [expr {round(0.1 * $dbu)}]
+set windows {}
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set slice [$block findInst $name]
+  set body [$slice getBBox]
+  set transform [$slice getTransform]
+  set spine_below [expr {[$body yMin] > [[$block getDieArea] yMax] / 2}]
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pin [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $pin
+        if {$spine_below} {
+          lappend windows [list [expr {[$pin xMin] - $clearance}] [expr {[$pin xMax] + $clearance}] \
+            [expr {[$body yMin] - $reach}] [expr {[$body yMin] + $inside}]]
+        } else {
+          lappend windows [list [expr {[$pin xMin] - $clearance}] [expr {[$pin xMax] + $clearance}] \
+            [expr {[$body yMax] - $inside}] [expr {[$body yMax] + $reach}]]
+        }
+      }
+    }
+  }
+}
+set cut_straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7} continue
+      } elseif {[$box getTechLayer] ne $m7} {
+        continue
+      }
+      set gaps {}
+      foreach window $windows {
+        lassign $window x0 x1 y0 y1
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[lsearch -exact $gaps [list $y0 $y1]] < 0} { lappend gaps [list $y0 $y1] }
+      }
+      if {![llength $gaps]} continue
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType] [$box isVia]]
+      odb::dbSBox_destroy $box
+      lassign $shape x0 y0 x1 y1 type is_via
+      if {$is_via} continue
+      incr cut_straps
+      set from $y0
+      foreach gap [lsort -integer -index 0 $gaps] {
+        lassign $gap low high
+        if {$low > $from} { odb::dbSBox_create $swire $m7 $x0 $from $x1 $low $type }
+        set from [expr {max($from, $high)}]
+      }
+      if {$from < $y1} { odb::dbSBox_create $swire $m7 $x0 $from $x1 $y1 $type }
+    }
+  }
+}
+puts "$cut_straps M7 straps cut over slice pins"
+
 # the VDD_TS straps end at the sensor grid's edge
 set keep_low [expr {[$sensor_box yMin] - round(1.0 * $dbu)}]
 set keep_high [expr {[$sensor_box yMax] + round(1.0 * $dbu)}]
