@@ -3,9 +3,13 @@ source [file join [file dirname [info script]] checks.tcl]
 # one corner a session, so that no view takes another corner's delays
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(DB_IN)
-read_constraints $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# routed parasitics, and port delays from the registers' mean clock arrival as at sign-off
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 set corner [string tolower $::env(CORNER)]
 write_timing_model -library_name gsr_slice_$corner -cell_name gsr_slice $::env(VIEWS)/gsr_slice_$corner.lib

@@ -1,5 +1,5 @@
-# slice views: abstract and timing model at each corner, from the slice's placed database
-SLICE_VIEW_STAGE ?= 6_place
+# slice views: abstract and timing model at each corner, from the slice's routed database
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEWS := $(TOP_DIR)/views
 corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
