@@ -27,3 +27,9 @@ $(SLICE_VIEWS)/gsr_slice.lef: $(SLICE_VIEWS)/gsr_slice_ss.lib $(SLICE_VIEWS)/gsr
 
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)/gsr_slice.lef
+
+# the abstract against the slice's GDS: outline, pin shapes and labels
+.PHONY: check-slice-abstract
+check-slice-abstract: $(SLICE_VIEWS)/gsr_slice.lef $(SLICE)/6_final.gds
+	$(PYTHON_EXE) flow/abstract_check.py --lef $(SLICE_VIEWS)/gsr_slice.lef --gds $(SLICE)/6_final.gds --cell gsr_slice \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
