@@ -75,3 +75,58 @@ $(TOP_DIR)/check_placed.log: $(TOP_DIR)/6_place.odb flow/top_check_placed.tcl
 
 .PHONY: check-top
 check-top: $(TOP_DIR)/check_placed.log
+
+# clock tree, routing and GDS: both corners in each session, so that repairs see setup at the slow corner
+# and hold at both
+TOP_FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+  views/thermal_sensor_ff.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
+top_route_env = $(top_layout_env) SLOW_LIB_FILES="$(TOP_PLACE_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)"
+
+# stage: name, steps, input database, clock tree built (0 or 1), DEF to write
+define top_route_stage
+$(TOP_DIR)/$(1).stamp: $(3) FORCE
+	$$(call stamp,$(3) $(TOP_PLACE_LIBS) $(TOP_FAST_LIBS) $(foreach s,checks top_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_route_env) $(2) $$(LAYOUT_VERSION))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	$$(top_route_env) STEPS="$(2)" DB_IN=$(3) DB_OUT=$$@ DEF_OUT=$(5) CLOCK_TREE_BUILT=$(4) REPORTS=$(TOP_DIR)/reports \
+	  $$(LAYOUT) flow/top_stage.tcl > $(TOP_DIR)/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
+$(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
+$(eval $(call top_route_stage,6_final,top_route,$(TOP_DIR)/8_global_route.odb,1,$(TOP_DIR)/6_final.def))
+
+$(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb
+
+# extracted timing of the routed top, from the written database
+$(TOP_DIR)/final_report.log: $(TOP_DIR)/6_final.odb flow/top_final_report.tcl
+	$(top_route_env) DB_IN=$< SPEF_OUT=$(TOP_DIR)/6_final.spef REPORTS=$(TOP_DIR)/reports \
+	  $(LAYOUT) flow/top_final_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep -A3 "^slow:\|^fast:\|^final timing" $@.new
+	mv $@.new $@
+
+# GDS with the cells' layouts and the slices' own GDS; the kit's memories and the sensor stay black boxes
+TOP_GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_GDS := $(SLICE)/6_final.gds
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/top_gds.py
+	$(PYTHON_EXE) flow/top_gds.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt $@ --lef $(TOP_PLACE_LEFS) \
+	  --gds $(TOP_GDS_CELLS) --block gsr_slice=$(SLICE_GDS) --black-box 'fake*' thermal_sensor > $(TOP_DIR)/gds.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/gds.log
+
+.PHONY: cts-top route-top gds-top final-report-top
+cts-top: $(TOP_DIR)/7_cts.odb
+route-top: $(TOP_DIR)/6_final.def
+final-report-top: $(TOP_DIR)/final_report.log
+gds-top: $(TOP_DIR)/6_final.gds
+
+# the routed top holds to M7 alone over the slices
+$(TOP_DIR)/check_routed.log: $(TOP_DIR)/6_final.def flow/top_check_routed.py
+	$(PYTHON_EXE) flow/top_check_routed.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_PLACE_LEFS) > $@.new 2>&1 || \
+	  { grep -v "No mapping\|DEF UNITS" $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+.PHONY: check-top-routed
+check-top-routed: $(TOP_DIR)/check_routed.log

@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+
+# SRAM clock pins come off the clock net for the tree and go back on a leaf of the register tree, since
+# the tree builder otherwise puts them on a macro tree of their own, clocked well apart from their logic
+set ram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram7_64x256 fakeregfile_128x64}} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    lappend ram_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "[llength $ram_pins] SRAM clock pins taken off the tree"
+
+# the tree is priced and routed on M5 to M7, whose resistance is low and alike, so that routing keeps
+# the balance that the estimate had
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# leaves aim at 60 ps of slew, the limit at the typical corner, and low-threshold buffers keep the tree
+# short; each slice clock pin is balanced earlier by the insertion delay of the slice's timing view
+set tree_buffers [lmap size {4 6f 8 12f 16f 24} { set name BUFx${size}_ASAP7_75t_L }]
+clock_tree_synthesis -buf_list $tree_buffers -max_slew 60 -sink_clustering_size 32
+set_propagated_clock [all_clocks]
+
+# each SRAM gets a copy of the nearest leaf buffer of the ungated tree, on that buffer's input net, so
+# that the macro is clocked with the leaf's registers and their leaf keeps its load; leaves are the nets
+# reached from the pin's own net through buffers alone that clock registers
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {[[$load getMTerm] getSigType] eq "CLOCK" && ![$inst isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set ram_nets [dict create]
+foreach entry $ram_pins {
+  lassign $entry iterm root
+  set ram [$iterm getInst]
+  if {![dict exists $ram_nets [$ram getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    set leaf NULL
+    set best_distance 1e12
+    foreach net [register_leaves $root] {
+      set box [[driver_of $net] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set leaf [driver_of $net]
+      }
+    }
+    set index [dict size $ram_nets]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_ram_$index]
+    set net [odb::dbNet_create $block clknet_ram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set box [$leaf getBBox]
+    $buffer setLocation [expr {($x + [$box xMin]) / 2}] [expr {($y + [$box yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set ram_nets [$ram getName] $net
+    puts [format "%s clocked by a copy of %s, %.1f um away" [$ram getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
+  }
+  $iterm connect [dict get $ram_nets [$ram getName]]
+}
+global_connect
+detailed_placement
+
+# constraints again with the tree in place, so that port delays count from the mean register arrival
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# setup at the slow corner and hold at both
+hold_margin_at_rams
+repair_timing -setup -setup_margin 20
+repair_hold 0
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
