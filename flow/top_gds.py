@@ -84,9 +84,8 @@ def main():
     for name in missing:
         print(f"black box {name}")
 
-    # the routed vias are in the stream
-    vias = sum(top.shapes(index).size() for index in layout.layer_indexes()
-               if re.fullmatch(r"V\d", layout.get_info(index).name or ""))
+    # the routed vias are in the stream, as via cells placed in the top
+    vias = sum(1 for instance in top.each_inst() if instance.cell.name.startswith("VIA"))
     if not vias:
         sys.exit("the stream holds no via")
 
