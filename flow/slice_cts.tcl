@@ -75,9 +75,8 @@ foreach entry $rams {
   foreach iterm [[$driver getInst] getITerms] {
     if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
   }
-  set name ram_clock_$count
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $master ram_clock_buffer_$count]
+  set net [odb::dbNet_create $block ram_clock_$count]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} { $iterm connect $parent }
