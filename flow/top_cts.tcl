@@ -1,5 +1,43 @@
 set block [ord::get_db_block]
 
+# a buffer at each port that switches, kept through the repairs, which take out buffers where they can
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set added 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr kept
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added
+}
+global_connect
+detailed_placement
+puts "port buffers: $kept kept, $added added"
+
 # SRAM clock pins come off the clock net for the tree and go back on a leaf of the register tree, since
 # the tree builder otherwise puts them on a macro tree of their own, clocked well apart from their logic
 set ram_pins {}
@@ -24,9 +62,10 @@ set tree_buffers [lmap size {4 6f 8 12f 16f 24} { set name BUFx${size}_ASAP7_75t
 clock_tree_synthesis -buf_list $tree_buffers -max_slew 60 -sink_clustering_size 32
 set_propagated_clock [all_clocks]
 
-# each SRAM gets a copy of the nearest leaf buffer of the ungated tree, on that buffer's input net, so
-# that the macro is clocked with the leaf's registers and their leaf keeps its load; leaves are the nets
-# reached from the pin's own net through buffers alone that clock registers
+# each SRAM gets a buffer of its own beside the nearest leaf buffer of the ungated tree, on that buffer's
+# input net, so that the macro is clocked with the leaf's registers and their leaf keeps its load; it is
+# sized for the macro's 25 fF clock pins. Leaves are the nets reached from the pin's own net through
+# buffers alone that clock registers
 proc register_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -55,6 +94,7 @@ proc driver_of {net} {
   return NULL
 }
 set ram_nets [dict create]
+set ram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $ram_pins {
   lassign $entry iterm root
   set ram [$iterm getInst]
@@ -71,7 +111,7 @@ foreach entry $ram_pins {
       }
     }
     set index [dict size $ram_nets]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_ram_$index]
+    set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
     set net [odb::dbNet_create $block clknet_ram_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
@@ -80,7 +120,7 @@ foreach entry $ram_pins {
     $buffer setLocation [expr {($x + [$box xMin]) / 2}] [expr {($y + [$box yMin]) / 2}]
     $buffer setPlacementStatus PLACED
     dict set ram_nets [$ram getName] $net
-    puts [format "%s clocked by a copy of %s, %.1f um away" [$ram getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
+    puts [format "%s clocked beside %s, %.1f um away" [$ram getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
   }
   $iterm connect [dict get $ram_nets [$ram getName]]
 }

@@ -9,7 +9,7 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 # branches of the tree further apart than extraction does, so hold is repaired 10 ps short of it
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_hold -10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
