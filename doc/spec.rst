@@ -77,10 +77,10 @@ Pipeline and latency
      - slice, at its pin edge
    * - 2
      - ring read issued for the beat
-     - slice bank channel
+     - slice, pin-edge strip
    * - 3
      - ring SRAM output
-     - slice bank channel
+     - slice, ring row
    * - 4
      - slice output register (``out_``)
      - slice, at its pin edge
@@ -804,31 +804,116 @@ synchronized valid strobe and the reading, which is held between strobes. Both a
 3 ns, the 2 ns launch and one ``clk`` period.
 
 Clock gates are the kit's ICG cell behind ``gsr_clock_gate``, which is open while its local reset is asserted and
-while ``scan_en`` is high. Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by
-placement after global placement, in two chains in each slice and four in the top. Mode ``shift`` holds ``scan_en``
-and ``test_mode`` at 1, and mode ``func`` holds both at 0. The reset synchronizer, the port enables and the sensor's
-valid synchronizer are not scanned.
+while ``scan_en`` is high. At every corner the registers on port paths of each level must lie within 5% of the period
+or 30 ps of the registers' mean clock arrival, since the port budgets count from that mean. Each level's final timing
+report prints the mean arrival and the farthest port register (``make route-report-slice``, ``make
+final-report-top``).
+
+**Slice tree.** The tree (``make cts-slice``) is built for the registers alone, priced on M5, with a skew target of
+30 ps and the non-default rule on the upper half of its levels. The clock pins of the nine SRAMs are taken off the
+net before the tree is built, because the tree builder would otherwise put them on a macro tree of their own, clocked
+well ahead of the registers. Each SRAM then hangs on the register tree. A copy of the buffer that drives the register
+leaf nearest to the SRAM's clock pin is fed from that buffer's input net and placed 1.5 um off the macro's edge at the
+pin, so the SRAM is clocked with the registers' latency. These buffers (``ram_clock_buffer_N``) and their nets
+(``ram_clock_N``) take different names, because a cell and a net of one name stopped the sign-off netlist reader. A
+buffer stands at every port. With the tree in place the constraints are read again, so that port delays count from
+the mean register arrival, and setup and hold are repaired at the slow and fast corners with a setup margin of 10 ps
+and a hold margin of 20 ps.
+
+**Top tree.** One tree (``make cts-top``) clocks the top's registers and clock gates, the six SRAMs, the sensor's
+``clk`` pin and the four slice clock pins. It is priced and routed on M5 to M7, whose resistances are low and alike,
+so routing keeps the balance of the estimate. Its leaves aim at 60 ps of slew, the limit at the typical corner, with
+at most 32 sinks each and low-threshold buffers (``BUFx4`` to ``BUFx24``). The slice's timing view carries the
+insertion delay of the slice's own tree as its clock tree path, and the tree builder balances each slice clock pin
+earlier by that delay, so the slice registers are clocked with the top's. The eight clock pins of the six SRAMs leave
+the net before the tree is built. Afterwards each SRAM gets a ``BUFx12f`` of its own (``clkbuf_ram_N``) on the input
+net of the nearest leaf buffer of the ungated tree, placed between that leaf and the macro. The SRAM is thus clocked
+with the leaf's registers, the leaf keeps its load, and the larger buffer drives the macro's 25 fF clock pins. Every
+port that switches has a ``BUFx4`` buffer that the repairs keep. Setup is repaired at the slow corner with a margin of
+20 ps and hold at both corners with the kit's delay cells. The SRAM inputs keep 50 ps more hold margin than the
+registers, because all their pins lie on one edge and the wires to them lengthen in routing.
+
+**Scan.** Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after global
+placement, in two chains in each slice and four in the top's own logic. Mode ``shift`` holds ``scan_en`` and
+``test_mode`` at 1, and mode ``func`` holds both at 0. The reset synchronizer, the port enables and the sensor's valid
+synchronizer are not scanned. The SDFH flop has only an inverting output (``QN``), and each flop's ``QN`` feeds the
+next scan input, so a chain of odd length shifts out the complement of what it took in. The lengths below are those
+of the stitch logs of the slice and the top (``make place-slice``, ``make place-top``). The slice netlist holds 1,659
+scan flops and the top's own logic 15,202.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain at the top
+     - ``scan_in``, ``scan_out`` bit
+     - flops
+     - output
+   * - slice n, chain 0
+     - 2n
+     - 830, in ``u_sliceN``
+     - true
+   * - slice n, chain 1
+     - 2n+1
+     - 829, in ``u_sliceN``
+     - inverted
+   * - top chain 8
+     - 8
+     - 3,800
+     - true
+   * - top chain 9
+     - 9
+     - 3,801
+     - inverted
+   * - top chain 10
+     - 10
+     - 3,800
+     - true
+   * - top chain 11
+     - 11
+     - 3,801
+     - inverted
 
 Floorplan
 ---------
 
 **Slice.** The placement of the trial netlist gives an outline of 206.280 x 112.320 um (1.84:1) at 54.9% utilization
-(run record "Trial netlist: bank count and placement of both levels"). At 54% and 1.8:1 the synthesized area would give 203 um, narrower than
-the row of four SRAM pairs around 18 um channels, so the ring row sets the width and the utilization the height. The
-eight ring SRAMs stand along the far edge as four bank pairs, one macro mirrored (MY) and one not, with their pin
-edges facing the bank channel. The descriptor SRAM sits at the foot of the 25.7 um pin-edge strip, midway along the
-slice, on a supply strap. All signal pins are on M6 on the pin edge. The emit port is at one end, the
-configuration, counter, reset and scan pins lie between it and the clock pin in the middle, the merger's pins lie
-beyond the clock pin, and the output bus is at the other end, which lies nearest the spine centre. The slice routes on M2 to M6 and leaves 10 bands of 64
-M6 tracks (640 of 1,730) free across its whole length for the chip. Its supply pins are M6 straps between the bands.
-The slice's port budgets are derived in Slice timing budgets.
+(run record "Trial netlist: bank count and placement of both levels"). At 54% and 1.8:1 the synthesized area would
+give 203 um, narrower than the row of four SRAM pairs around 18 um channels, so the ring row sets the width and the
+utilization the height. The eight ring SRAMs stand along the far edge as four bank pairs, one macro mirrored (MY) and
+one not, with their pin edges facing the pair's bank channel. The 28.3 um strip between the ring row and the pin edge
+holds the rest of the logic and the descriptor SRAM. That SRAM sits 4 um east of the middle of the slice, as near as
+the row grid allows to the centre of the first M6 supply strap pair above the ring row. Its lower edge lies on a
+multiple of eight rows (95.040 um in the slice's floorplan log), because the M4 tracks line up with the rows only
+every eight rows, and off the tracks the router found no access point on any of the macro's M4 pins.
+
+The architecture places each bank's logic in its bank channel. The slice departs from this. Soft placement blockages
+cover the four bank channels, so the read multiplexer, the input registers and the descriptor registers are placed in
+the pin-edge strip, and each bank's pins run up its channel from there. With that logic in the channels, the read
+data of all four banks crossed the SRAMs on M6 alone, and global routing overflowed where the channels meet the
+strip. With the blockages the final congestion report of the slice's global route (``make global-route-slice``) shows
+no overflow on any layer. The blockages bind global placement only, and the routed DEF of ``make route-slice`` still
+has 93 cells in the channels, eight of them the SRAM clock buffers.
+
+All signal pins are on M6 on the pin edge. The emit port is at one end, the configuration, counter, reset and scan
+pins lie between it and the clock pin in the middle, the merger's pins lie beyond the clock pin, and the output bus is
+at the other end, which lies nearest the spine centre. The slice routes signals and its clock on M2 to M6 and leaves
+10 bands of 64 M6 tracks (640 of the 1,755 tracks in the slice's floorplan log) free across its whole length for the
+chip. The slice's port budgets are derived in Slice timing budgets.
+
+The slice's grid has rails on M1 and M2, upright M5 straps 0.12 um wide at a pitch of 2.16 um, and M6 strap pairs
+between the bands, which are the supply pins. The SRAMs' supply pins run across the macros on M4 and are met by M5
+straps over each macro at the same pitch, with a 0.5 um halo. A signal pin takes its via from M5, so an M5 supply
+strap that covers every M5 track of a pin leaves the pin no way in but along its own M6 track, where detailed routing
+broke the end-of-line rules. Such straps end 0.48 um below the pin edge, below the top two rails, which keep their vias
+at the other straps (91 straps in the log of ``make global-route-slice``).
 
 **Top.** The placement with the final slice pins gives a die of 431.244 x 317.250 um (run record "Slice pin access";
-the spine was chosen in "First placement of the top"). The slices sit in two rows around a horizontal spine of 83.97 um, two on each side, with a plain channel of
-10.000 um between the two slices of a row. The spine is 84 um rather than the planned 60 um because the top's own
-logic came to about 45,000 cells, close to three times its estimate. At 60 um a trial global route of the placed top overflowed
-56,000 gcell edges, at 72 um 8,000 and at 84 um none. Rows stand only in the spine, since cells in the channels and
-edge strips pulled port registers below the slices, where no horizontal track is free.
+the spine was chosen in "First placement of the top"). The slices sit in two rows around a horizontal spine of
+83.97 um, two on each side, with a plain channel of 10.000 um between the two slices of a row. The spine is 84 um
+rather than the planned 60 um because the top's own logic came to about 45,000 cells, close to three times its
+estimate. At 60 um a trial global route of the placed top overflowed 56,000 gcell edges, at 72 um 8,000 and at 84 um
+none. Rows stand only in the spine, since cells in the channels and edge strips pulled port registers below the
+slices, where no horizontal track is free.
 
 .. list-table::
    :header-rows: 1
@@ -865,5 +950,52 @@ Every slice's pin edge faces the spine, and every output bus ends near the centr
 in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its body. The SRAM pairs stand east of the
 sensor, each pair facing a channel of its own logic, with the combiner beside the sensor and the order queue at the
 east end. The placer puts the merger's slice-facing registers just west of the sensor (x 148 to 200 um) and the
-command decoder and status encoder at x 90 to 165 um, nearer the centre than planned. The top routes signals on M2 to M7, over the slices on M7 alone. M8 and M9 carry power
-only. Pin sides, supplies and bumps are given in the integration notes.
+command decoder and status encoder at x 90 to 165 um, nearer the centre than planned. The top routes signals on M2 to
+M7, its clock on M5 to M7, and over the slices on M7 alone. M8 and M9 carry power only.
+
+The top's M7 supply straps run across the slices and meet the slices' M6 straps. A slice pin under an M7 strap has no
+way in, so each strap that covers a slice pin is cut from 0.5 um inside the slice to 3 um into the spine, and the
+pin's M7 track then takes a via and a wire down to the spine's layers (68 straps cut in the log of ``make
+floorplan-top``). Pin sides, supplies and bumps are given in the integration notes.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the revision that adds this section. From then on an RTL change needs a reason taken from a
+report, a review finding or a failing test. The reason is named in the change's commit message and in the table of
+changes after the freeze below.
+
+The last changes before the freeze, with their reasons, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - change
+     - modules
+     - reason
+   * - The macro order of each header place of the spill combiner is reset.
+     - ``gsr_spill_combiner``
+     - The four-state simulation of the top bench stopped the ``spill_full`` run on its watchdog with the AXI write
+       valids unknown after reset, because the beat's macro select reads the header order from reset on.
+   * - Slice input ``spl_clear``. A spill region setting takes back every credit that the slices hold.
+     - ``gsr_slice``, ``gsr_slice_write``, ``gsr_spill_combiner``, ``gsr_top``
+     - Protocol model finding F4 (test case 5). A slice that held credit when ``SPILL_SIZE`` 0 was applied could start
+       a spilled strip that no later credit could finish, with its lines written outside every region.
+   * - The readback lookahead reads order tokens ahead of its walk, one token every three cycles instead of seven.
+     - ``gsr_readback_lookahead``
+     - The spilled rate fell to 720 to 755 beats per 1000 cycles, below the goal of 750, with short ring strips
+       between spilled strips of 32 vertices.
+   * - The slice's descriptor window holds four strips and reads the descriptor SRAM one strip ahead, and grants go
+       by invocation index.
+     - ``gsr_slice`` and its read, write, configuration and descriptor queue modules
+     - After short strips an allowance could find the head strip missing although its beats were written.
+   * - The combiner gives no credit to a spill region of size 0.
+     - ``gsr_spill_combiner``
+     - A slice that kept credit over a setting of size 0 went on spilling from the region base without bound.
+   * - The combiner gives the credit for the beat that completes a held half line.
+     - ``gsr_spill_combiner``
+     - ``spill_full`` stopped on its watchdog at seeds 1 and 5 when an open strip held the low half of the last line of
+       a full 16-line region.
+
+Changes after the freeze are listed here with their reasons. None has been made.
