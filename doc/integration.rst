@@ -8,13 +8,13 @@ protocols are given in the interface reference, and the structure and floorplan 
 Views
 -----
 
-The flow has reached placement at both levels (run records "First placement of the slice" and "First placement of the
-top"). Clock tree synthesis, routing, extraction and the GDS merge have not been run at either level, so the block has
-no SPEF and no GDS yet, and ``gsr_top`` has no abstract or timing model of its own. The Makefile has no targets for
-these views yet.
+Both levels are built through clock tree synthesis, routing and fill to GDS (``make route-slice``, ``make gds-slice``,
+``make route-top``, ``make gds-top``). The table gives each view and the target that writes it. ``gsr_top`` has no
+abstract and no timing model of its own.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 41 41
 
    * - view
      - ``gsr_slice``
@@ -22,26 +22,42 @@ these views yet.
    * - synthesized netlist
      - ``make synth-slice``
      - ``make synth-top``, with the slices as black boxes
-   * - placed netlist and DEF
+   * - placed database, DEF and netlist
      - ``make place-slice``
      - ``make place-top``
+   * - routed database and DEF
+     - ``make route-slice`` (``6_final.odb``, ``6_final.def``), with its netlist ``6_final.v``
+     - ``make route-top`` (``6_final.odb``, ``6_final.def``)
+   * - netlist and SPEF
+     - ``make flat-timing`` writes both from the routed database, with extracted parasitics, to ``build/flat/6_final/``
+     - the same, for the top's own nets. Each slice instance takes the slice's SPEF
    * - LEF abstract
-     - ``make views-slice``, written from the placed slice, closed on M1 to M6 inside a 1 um margin at its edges
-       where it keeps the slice's own shapes
+     - ``make views-slice``, from the routed slice. M1 to M6 are closed over the body but for a 1 um margin at the
+       edges, where the slice's own shapes stay so that the top can reach its pins. ``make check-slice-abstract``
+       holds outline, pin shapes and labels to the slice's GDS
      - not produced
    * - Liberty at SS, TT and FF
-     - ``make views-slice``, timing models written from the placed slice before its clock tree, so their clock
-       latency is zero
+     - ``make views-slice``, from the routed slice with extracted parasitics and a propagated clock, each corner in a
+       session of its own. The constraints are the slice's without ``set_driving_cell``, which the model would
+       otherwise count into every arc. Each view carries the slice's insertion delay as the clock tree path of
+       ``clk``
      - not produced
    * - SDC
      - ``constraints/gsr_slice_func.sdc``, ``constraints/gsr_slice_shift.sdc``
      - ``constraints/gsr_top_func.sdc``, ``constraints/gsr_top_shift.sdc``
-   * - SPEF
-     - not produced
-     - not produced
    * - GDS
-     - not produced
-     - not produced
+     - ``make gds-slice``, the routed DEF streamed with the cell layouts and the SRAMs as empty cells of their LEF
+       names
+     - ``make gds-top``, the routed DEF streamed with the cell layouts and the slice's own GDS under its four
+       instances. The kit's memories and the sensor are black boxes
+   * - hand-off folder
+     - ``make handoff-slice`` fills ``build/handoff/gsr_slice`` with the GDS, the abstract, the three Liberty views,
+       the netlist, the SPEF and both SDC files
+     - ``make handoff-top`` fills ``build/handoff/gsr_top`` with the GDS, the netlist, the SPEF and both SDC files,
+       and no abstract or Liberty view
+
+``make handoff`` runs both. ``make flat-timing`` also times the top with the four slices linked as their netlist (Flat
+timing).
 
 The thermal sensor's abstract, its Liberty at SS, TT and FF and its behavioural model are written by the project and
 kept in ``views/`` and ``models/`` (Sensor views and macro models). The SRAM views are the kit's and exist at the
@@ -105,7 +121,9 @@ Clocks and resets
 the shader groups' emit ports with the invocations running in them. The L2's memory is not reset. Reset timing and
 behaviour are given in the interface reference, "Reset".
 
-No clock tree has been built, so the insertion delay of ``clk`` at either level is not known yet.
+Both levels have clock trees (specification, "Clocks and test"). The top's tree balances each slice clock pin by the
+slice's insertion delay. The insertion delay of ``clk`` at each level is printed by its final timing report (``make
+route-report-slice``, ``make final-report-top``), and sign-off records it.
 
 Front end
 ---------
@@ -163,21 +181,26 @@ Metal layers
    * - layers
      - use
    * - M1 to M6 over a slice
-     - the slice's own routing and its M6 supply straps, except the bands kept free for the chip
+     - the slice's rails on M1 and M2, its signals and clock on M2 to M6, its M5 straps and its M6 supply straps,
+       except the bands kept free for the chip
    * - M6 bands over a slice
-     - kept free for the chip's buses, 10 bands of 64 tracks (640 of the 1,730 M6 tracks, 37%) with one guard
+     - kept free for the chip's buses, 10 bands of 64 tracks (640 of the 1,755 M6 tracks, 36%) with one guard
        track on either side, across the slice's whole length
    * - M1 to M7 in the spine and channels
-     - the top's signals, with M5 and M6 supply straps where the top has cells
+     - the top's rails on M1 and M2, its signals on M2 to M7 and its clock on M5 to M7, with M5 and M6 supply straps
+       where the top has cells
    * - M7 over a slice
-     - the top's signals across the slices and its supply straps, which meet the slices' M6 supply straps
+     - the top's signals across the slices and its supply straps, which meet the slices' M6 supply straps and are
+       cut back where they would cover a slice pin
    * - M8, M9
      - power only, the supply mesh and the bump straps
 
-In the first placement of the slice the bands start at y = 3.200 + 10.624 k um (k = 0 to 9) in the slice's own
-coordinates, with the pin edge at the top, and are 4.192 um wide. Their positions follow the slice outline. The
-slice abstract that the top uses closes M1 to M6, bands included, so the chip-level abstract of
-``gsr_top`` must open the bands again. That abstract is not produced yet.
+In the routed slice (``make route-slice``) the bands start at y = 3.264 + 10.816 k um (k = 0 to 9) in the slice's own
+coordinates, with the pin edge at the top, and are 4.192 um wide. Their positions follow the slice outline. The top
+must keep to M7 alone over the slices. ``make check-top-routed`` and the project's own check
+``top_below_m7_over_slices`` fail on a wire or via of the top below M7 there, other than a via's landing on a slice
+pin. The slice abstract that the top uses closes M1 to M6, bands included, so an abstract of ``gsr_top`` for the chip
+must open the bands again. No such abstract is produced.
 
 Power
 -----
@@ -186,8 +209,9 @@ The block has three supply nets. ``VDD`` and ``VSS`` feed the core. ``VDD_TS`` f
 reference drifts with that supply. Bumps stand on a 50 um pitch for each rail, with ``VSS`` columns midway between
 ``VDD`` columns and half a pitch apart in y, and each bump stands on two M9 straps of its net. One ``VDD_TS`` bump
 and one ``VSS`` bump stand over the sensor, which sits at the die centre. The ``VDD_TS`` straps reach no further than
-the sensor. The grid of the first placement has 48 ``VDD``, 63 ``VSS`` and 1 ``VDD_TS`` bumps, and
-``signoff/gsr_top_power.toml`` holds the source points under each of them.
+the sensor. The top's floorplan (``make floorplan-top``) places 48 ``VDD``, 63 ``VSS`` and 1 ``VDD_TS`` bumps and
+writes three source points on each of the two straps under every bump (288, 378 and 6 points).
+``signoff/gsr_top_power.toml`` holds these points, and ``make check-power-top`` fails when they differ from the grid.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add.
 
@@ -203,16 +227,39 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
    * - sensor pins, ``VDD_TS`` drop and ``VSS`` rise together
      - 1% of the supply, planned as 0.5% each
 
-The analysis uses 4 mW for each 256x128 SRAM, 5 mW for each 64x256, 3 mW for each 128x64 register file, 1 mW for
-each 64x28 and 0.5 mW for the sensor. No IR analysis has been run at either level yet.
+Each analysis is static and at the typical corner. The macros draw fixed powers, 4 mW for each 256x128 SRAM, 1 mW for
+each 64x28, 5 mW for each 64x256, 3 mW for each 128x64 register file and 0.5 mW for the sensor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - analysis
+     - supply
+     - cell power
+   * - slice, in its sign-off run
+     - the slice's M6 supply pins
+     - activity of the top bench's workload run in ``u_slice0``
+   * - top, in its sign-off run
+     - the source points under the bumps
+     - activity of the top bench's workload run, each slice at the power of its own sign-off run
+   * - sensor pins, ``make own-checks``
+     - the source points under the ``VDD_TS`` and ``VSS`` bumps
+     - the timer's default activity, each slice at its total from the same estimate on the slice database
+
+The platform gives M8 and M9 no resistance, so the sensor check takes their resistance from the extraction rules.
+The drop figures are given with the sign-off results.
 
 Scan
 ----
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after global
 placement. There are twelve chains. Bits 2n and 2n+1 of ``scan_in`` and ``scan_out`` belong to the two chains of
-slice n, and bits 8 to 11 to the top's own four chains. In the first placements each slice chain holds 769 flops
-and each top chain 3,825 or 3,826. The reset synchronizer, the eight port enables and the sensor's valid
+slice n, and bits 8 to 11 to the top's own four chains. The stitch logs of the slice and the top (``make
+place-slice``, ``make place-top``) give 830 flops in each slice's chain 0 and 829 in its chain 1, and 3,800, 3,801,
+3,800 and 3,801 in the top's chains 8 to 11. The routed slice netlist holds the same 1,659 scan flops. Every flop's
+scan output is its inverting ``QN``, so the chains of odd length (each slice's chain 1 and the top's chains 9 and 11)
+shift out the complement of their input. The reset synchronizer, the eight port enables and the sensor's valid
 synchronizer are not scanned.
 
 .. list-table::

@@ -189,8 +189,9 @@ Runs
        region. Random traffic with rasterizer stalls comes first. Then, with the rasterizer held, each slice with a
        region fills its ring with strips of 30 and spills the strips behind them until its region is full, and the
        rest is written as lines come free. This repeats, at most three times, until every region has taken more line
-       writes than it has lines. Last, ``SPILL_SIZE`` 16 for slice 0 and a strip of 32 behind its full ring, which
-       fills the region, completes and arrives in order while the merger waits for slice 1.
+       writes than it has lines. Then ``SPILL_SIZE`` 16 for slice 0 and a strip of 32 behind its full ring, which
+       fills the region, completes and arrives in order while the merger waits for slice 1. Last, ``SPILL_SIZE`` 0
+       for slice 0 while it holds spill credit, and strips of 32 behind its full ring, which must not spill.
      - spill credit at a full region
    * - ``status``
      - ``sts_ready`` held low for long stretches while ``SO_REPORT``, ``REG_READ``, ``SENSOR_READ`` and reported
@@ -215,8 +216,9 @@ Protocol model cases
 --------------------
 
 Each test case that the protocol models call for ("Protocol models", "Test cases"), the run that covers it and its
-result today. A case that fails on the design runs only when ``+model_case`` names it, so the runs above keep
-passing, and ``tests/run_model_cases.sh`` runs every such case and fails while one fails.
+result today. Cases 2 and 10 are phases of ``draws`` that run only when ``+model_case`` names them, so the runs above
+keep passing while case 2 fails. ``tests/run_model_cases.sh`` runs both and fails while either fails, so it fails on
+case 2. That miss stands in the pending list under ``gsr_top-switch-after-cut-through``.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +248,11 @@ passing, and ``tests/run_model_cases.sh`` runs every such case and fails while o
      - pass
      - as written, with the spilled beats bounded by the 16 combiner lines
    * - 5
-     - none
-     - not run
-     - Open point of the interface reference ("Spill regions"). The case is not yet written for the bench
+     - ``spill_full``
+     - pass
+     - ``SPILL_SIZE`` 0 for slice 0 while it holds the credit of its last spilled strips, then strips of 32 behind its
+       full ring, which must wait for ring space. The run fails when slice 0 spills a strip or writes a line after the
+       setting
    * - 6
      - ``stalls``
      - pass
@@ -267,13 +271,11 @@ passing, and ``tests/run_model_cases.sh`` runs every such case and fails while o
      - as written
    * - 10
      - ``draws +model_case=10``
-     - fails
-     - ``ORDER`` 0/2, ``SLICE_LIMIT`` 0/4 and ``ORDER`` 0/1, with the second invocation offered 1000 cycles after the
-       first ends. The case text expects ``cmd_ready`` low until that invocation ends. The interface reference
-       ("Command link") lets an ``ORDER`` wait only while the slice has not taken its previous message, and the slice
-       takes a ``SLICE_LIMIT`` into its pending register, so the bench requires the ``ORDER`` 0/1 to be taken within
-       900 cycles, which the design meets. The case also requires the shader group to offer the third invocation
-       before its ``ORDER`` word, which cannot happen once that word is taken early, and this check fails
+     - pass
+     - ``ORDER`` 0/2, ``SLICE_LIMIT`` 0/4 and ``ORDER`` 0/1 twice, with the second invocation of the first token
+       offered 1000 cycles after the first ends. The slice takes the setting into its pending register, so the first
+       ``ORDER`` 0/1 must be taken before the late invocation starts, and the second only after it has ended. The
+       model checks both later invocations at the new length
    * - 11
      - ``draws``
      - pass
@@ -284,9 +286,9 @@ Benches of one level
 
 Two more benches drive one level from its ports alone and count in the sign-off command's coverage and mutant checks
 beside ``gsr_tb``. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a cycle limit and a watchdog, and lasts
-well under a second. Both run in the four-state simulator as well. ``gsr_top_cases_tb`` needs registers started at 0
-there, because the combiner's burst headers are data registers without reset and select ``head_full`` by an unknown
-index, so ``axi_awvalid`` and ``axi_wvalid`` are unknown from the first cycle after reset in four states.
+well under a second. Both ran in the four-state simulator as well, ``gsr_top_cases_tb`` only with registers started
+at 0, because the combiner selected its burst headers by a macro order without reset. That order now has a reset
+(specification, "RTL freeze"), and a run of ``gsr_top_cases_tb`` from an unknown start is not yet recorded.
 
 ``gsr_slice_cases_tb`` drives ``gsr_slice`` as the merger, the combiner and the command decoder would, and checks
 every ``desc_`` message, every beat on ``out_`` against its vertex and ``out_last``, every ring beat against an
@@ -358,3 +360,129 @@ visible at a port.
    * - ``gsr_merger_planner``, ``run_open`` not cleared at a token's start
      - Every token's last record clears ``run_open`` (the closing item, the last ring item and a spilled strip all
        end the run), and a token of count 0 does not set it, so it is already clear at every start.
+
+Four-state simulation of the bench
+----------------------------------
+
+``make bench-four-state`` builds ``gsr_tb`` from the RTL with the macro models and the kit's sequential cell models
+(clock gates included) in the four-state simulator, where every register starts unknown, and runs all twelve runs of
+the design description with their seeds. A run passes on exit status 0 with its ``BENCH PASS`` line, and the target
+fails when any run fails. All twelve runs pass since the spill combiner's header order was given a reset. Before that
+change most runs failed with the AXI write valids unknown after reset. CI runs this target.
+
+Gate-level simulations
+----------------------
+
+The scan and reset simulations run each level's latest netlist (the routed one when it exists, else the placed one)
+in the four-state simulator, with the kit's cell models and without delays. The top's runs link the four slices as
+the slice's netlist. A run passes on exit status 0 with its ``SCAN PASS`` or ``RESET PASS`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - what it checks
+   * - ``make scan-sim-slice``, ``make scan-sim-top``
+     - With ``scan_en`` and ``test_mode`` high, each chain shifts a pseudo-random pattern of its own. A chain's length
+       is found where a 32-bit window of its pattern comes out, true or inverted, and the inversion must match the
+       parity of the length. The next 64 bits must then follow. The lengths must add up to the scan flops of the
+       netlist (the top's own plus four times the slice's), and every chain must pass within that count plus 96
+       shifts. The lengths are printed (specification, "Clocks and test").
+   * - ``make reset-x-sim-slice``
+     - From an unknown state, a reset of the minimum 8 cycles. None of the slice's ten control outputs (``emit_ready``,
+       ``out_valid``, ``out_spill``, ``out_last``, the four ``desc_`` flags, ``cfg_ready``, ``stat_idle``) may be
+       unknown in the 32 cycles after it, ``out_valid``, ``desc_start`` and ``desc_close`` must stay low with no
+       traffic, and ``stat_idle`` must be high at the end.
+   * - ``make reset-x-sim-top``
+     - The same at the top with ``test_mode`` 0 and 1, over its 14 control outputs. Every handshake output is low in
+       the cycle ``rst_n`` falls and while it is low, no valid rises with no traffic, and ``cmd_ready``,
+       ``axi_bready`` and ``axi_rready`` rise at the seventh edge after the release (the fifth with ``test_mode``
+       high).
+
+``make sim-faults`` runs the same benches on damaged copies of the netlists, and each must end on its check's own
+``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - damaged copy
+     - check that fails
+   * - slice, scan input of a mid-chain flop tied low
+     - slice scan shift
+   * - slice, scan inputs of two flops of one chain exchanged, which leaves two flops out of the chain
+     - slice scan shift
+   * - top, the same exchange in one of its own chains
+     - top scan shift
+   * - slice, the data input of its ``rst_n`` register tied high
+     - slice reset
+   * - top, the asynchronous clear of the rasterizer port's enable tied off
+     - top reset
+   * - top, ``rst_n`` of ``u_slice2`` tied high
+     - top reset
+
+Layout checks of the project
+----------------------------
+
+``make own-checks`` measures the targets that the sign-off command does not, on the routed databases, DEFs and
+netlists of both levels (``CHECK_STAGE`` selects another stage). Every check runs even after a miss, and
+``build/checks/summary.txt`` lists each figure, limit and verdict. The summary fails on any miss and on a check that
+did not run or left an unreadable result. ``make own-checks-faults`` runs each check on a copy of its input with one
+thing broken, where it must fail, and on the good input, where it must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 14 30
+
+   * - check
+     - measures
+     - limit
+     - damaged input that it fails on
+   * - ``sensor_ir_drop``
+     - static ``VDD_TS`` drop plus ``VSS`` rise at the sensor's pins, fed at the bump source points
+     - 1.0% of the supply
+     - ``VSS`` fed from its first source point alone, under a bump at the die's corner
+   * - ``sensor_timing_ss``, ``sensor_timing_ff``
+     - setup and hold at the sensor's ``enable`` and ``trim`` pins, and the 13 endpoints of the ``ts_clk`` crossing
+       against their maximum delay, on extracted parasitics
+     - slack 0
+     - the sensor's slow view with a setup time of 950 ps instead of 150 ps
+   * - ``slvt_share_gsr_slice``, ``slvt_share_gsr_top``
+     - share of SLVT cells among the standard cells of each level, without fill, decap and tap cells
+     - 35%
+     - the slice DEF with two cells in five changed to SLVT
+   * - ``slice_utilization``
+     - synthesized cells and macros over the routed slice's core
+     - 54 +- 1%
+     - the synthesized netlist with every cell doubled
+   * - ``slice_channels``
+     - plain channel between the two slices of each row, which must face each other
+     - 12 um
+     - the top DEF with the east slices moved 5 um east
+   * - ``m6_free_tracks_gsr_slice``
+     - M6 tracks of the slice free of every M6 shape over its whole width
+     - a third of the tracks
+     - the slice DEF with an M6 wire along every track
+   * - ``top_below_m7_over_slices``
+     - shapes of the top on M1 to M6 over a slice body, other than the M6 landing of a via on a slice pin
+     - 0
+     - the top DEF with one M5 wire across ``u_slice0``
+   * - ``port_edges_slice``
+     - every signal pin on M6 on the track nearest the pin edge with a via from M5 and M7, the clock in the middle,
+       the output bus at the east end, the pin groups in order, the supply pins M6 straps alone
+     - 0 faults
+     - the slice with its clock pin moved to the west end
+   * - ``port_edges_top``
+     - emit ports north in slice order, rasterizer east, AXI south, command and status west, no pin above M7, every
+       slice's output bus nearest the spine centre
+     - 0 faults
+     - the top with ``rast_valid`` moved to the west edge
+   * - ``latency_cycles``
+     - register stages from the emit input registers to the rasterizer output register, across the netlists of both
+       levels, with a ring SRAM's data counted as two stages
+     - 11
+     - the top netlist with six registers added in front of every rasterizer data register
+
+Each check was seen to fail on its damaged input and pass on the good one when it was added, on the placed databases.
+The figures on the routed design are given with the sign-off results.
