@@ -16,10 +16,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins run across the macros on M4 and are met by M5 straps over each
-define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram7_64x28} -voltage_domains CORE -halo 0.5
+define_pdn_grid -name rams -macro -cells {fakeram_256x128} -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
+
+# the static analysis feeds the descriptor SRAM at its centre on each M4 rail: straps at a quarter of the
+# ring pitch bring a strap within 0.27 um of it (0.84% drop there at the ring pitch, 0.40% at this one)
+define_pdn_grid -name descriptor -macro -cells {fakeram7_64x28} -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid descriptor -layer M5 -width 0.12 -pitch 0.54 -offset 0.27
+add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
 
 pdngen
 
