@@ -902,7 +902,9 @@ chip. The slice's port budgets are derived in Slice timing budgets.
 
 The slice's grid has rails on M1 and M2, upright M5 straps 0.12 um wide at a pitch of 2.16 um, and M6 strap pairs
 between the bands, which are the supply pins. The SRAMs' supply pins run across the macros on M4 and are met by M5
-straps over each macro at the same pitch, with a 0.5 um halo. A signal pin takes its via from M5, so an M5 supply
+straps over each ring SRAM at the same pitch, with a 0.5 um halo. The descriptor SRAM has straps of its own at
+0.54 um, a quarter of that pitch. The static IR analysis feeds that macro's current in at its centre on each M4 rail,
+and at the ring pitch the drop there was 0.84%, against the slice's limit of 0.5%. A signal pin takes its via from M5, so an M5 supply
 strap that covers every M5 track of a pin leaves the pin no way in but along its own M6 track, where detailed routing
 broke the end-of-line rules. Such straps end 0.48 um below the pin edge, below the top two rails, which keep their vias
 at the other straps (91 straps in the log of ``make global-route-slice``).
