@@ -33,7 +33,8 @@ SRAMs' pitch, in a grid of their own.
      - 0.384%
      - 0.399%
 
-The limit is 0.5%. The worst node of the other logic lies at 0.27%.
+The limit is 0.5%. Away from the descriptor SRAM the worst nodes are 0.33% (``VDD``) and 0.22% (``VSS``), both
+in the top row beside the pin edge, above the last M6 strap pair.
 
 Excerpts
 --------
