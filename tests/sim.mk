@@ -2,11 +2,11 @@
 
 SIM := build/sim
 
-# the latest netlist of each level, unless named
-SIM_STAGES ?= 6_place 6_final
-latest_netlist = $(or $(lastword $(wildcard $(foreach stage,$(SIM_STAGES),$(1)/$(stage).v))),$(1)/$(firstword $(SIM_STAGES)).v)
-SIM_SLICE_NETLIST ?= $(call latest_netlist,$(SLICE))
-SIM_TOP_NETLIST ?= $(call latest_netlist,$(TOP_DIR))
+# each level's routed netlist, unless named; the top's is written from its routed database with the
+# flat timing's parasitics. A netlist chosen by what happened to be built gave prerequisites from one
+# stage and cell models from another on a clean checkout
+SIM_SLICE_NETLIST ?= $(SLICE)/6_final.v
+SIM_TOP_NETLIST ?= $(FLAT)/6_final/gsr_top.v
 
 # the kit's cell models where they lie; its dff.v repeats the sequential cells, and empty.v holds the
 # physical cells
