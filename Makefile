@@ -80,7 +80,10 @@ $(eval $(call layout_stage,4_global_place,global_place,$(SLICE)/3_scan.odb))
 $(eval $(call layout_stage,5_stitch,scan_stitch,$(SLICE)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,place report write_netlist,$(SLICE)/5_stitch.odb))
 
+# files that a stage writes beside its database have a recipe, so that make reads their new dates
+# and remakes what follows; without one it kept the old date, and a GDS stayed older than its DEF
 $(SLICE)/6_place.def $(SLICE)/6_place.v: $(SLICE)/6_place.odb
+	@test -f $@
 
 .PHONY: synth-slice place-slice
 synth-slice: $(SLICE)/1_synth.v

@@ -26,6 +26,7 @@ $(eval $(call route_stage,6_3_detail_route,slice_detail_route,$(SLICE)/6_2_globa
 $(eval $(call route_stage,6_final,slice_fill,$(SLICE)/6_3_detail_route.odb,1))
 
 $(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb
+	@test -f $@
 
 # timing of the final database on extracted parasitics, one corner a session as sign-off reads it
 define route_report

@@ -28,6 +28,7 @@ $(eval $(call top_stage,5_stitch,top_scan_stitch,$(TOP_DIR)/4_global_place.odb))
 $(eval $(call top_stage,6_place,top_place report write_netlist,$(TOP_DIR)/5_stitch.odb))
 
 $(TOP_DIR)/6_place.def $(TOP_DIR)/6_place.v: $(TOP_DIR)/6_place.odb
+	@test -f $@
 
 .PHONY: floorplan-top place-top early-top-placed
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -97,6 +98,7 @@ $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.o
 $(eval $(call top_route_stage,6_final,top_route,$(TOP_DIR)/8_global_route.odb,1,$(TOP_DIR)/6_final.def))
 
 $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb
+	@test -f $@
 
 # extracted timing of the routed top, from the written database
 $(TOP_DIR)/final_report.log: $(TOP_DIR)/6_final.odb flow/top_final_report.tcl

@@ -24,6 +24,7 @@ $(eval $(call slice_view,tt,TT,0))
 $(eval $(call slice_view,ff,FF,0))
 
 $(SLICE_VIEWS)/gsr_slice.lef: $(SLICE_VIEWS)/gsr_slice_ss.lib $(SLICE_VIEWS)/gsr_slice_tt.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
+	@test -f $@
 
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)/gsr_slice.lef
