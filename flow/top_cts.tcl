@@ -38,6 +38,32 @@ global_connect
 detailed_placement
 puts "port buffers: $kept kept, $added added"
 
+# in mode shift the test mode takes the reset straight from rst_n, and the port enables, which clear at
+# once from the pin, missed removal by up to 20 ps; mode func, which the repairs see, leaves hold on rst_n
+# untimed, so each enable's clear gets a delay cell here
+set reset_delay [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match {u_reset.g_port*.u_enable.enable*} [$inst getName]]} continue
+  set clear [$inst findITerm RESETN]
+  if {$clear eq "NULL"} continue
+  set index [regsub -all {[^0-9]} [lindex [split [$inst getName] .] 1] ""]
+  set delay [odb::dbInst_create $block $reset_delay port_clear_delay_$index]
+  set net [odb::dbNet_create $block port_clear_$index]
+  [$delay findITerm A] connect [$clear getNet]
+  $clear disconnect
+  $clear connect $net
+  [$delay findITerm Y] connect $net
+  lassign [$clear getAvgXY] found x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+}
+if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] port_clear_delay_*]] != 8} {
+  utl::error FLW 10 "expected a clear delay for each of the eight port enables"
+}
+global_connect
+detailed_placement
+
 # SRAM clock pins come off the clock net for the tree and go back on a leaf of the register tree, since
 # the tree builder otherwise puts them on a macro tree of their own, clocked well apart from their logic
 set ram_pins {}
@@ -65,7 +91,8 @@ set_propagated_clock [all_clocks]
 # each SRAM gets a buffer of its own beside the nearest leaf buffer of the ungated tree, on that buffer's
 # input net, so that the macro is clocked with the leaf's registers and their leaf keeps its load; it is
 # sized for the macro's 25 fF clock pins. Leaves are the nets reached from the pin's own net through
-# buffers alone that clock registers
+# buffers alone that clock flops; a net that feeds clock gates only stands a level or two higher in the
+# tree, and the combiner SRAM hung there was clocked 105 ps ahead of its registers, 60 ps short of setup
 proc register_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -79,7 +106,7 @@ proc register_leaves {root} {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend nets $output }
-      } elseif {[[$load getMTerm] getSigType] eq "CLOCK" && ![$inst isBlock]} {
+      } elseif {[[$load getMTerm] getSigType] eq "CLOCK" && ![$inst isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
         incr registers
       }
     }
@@ -134,6 +161,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at both
 hold_margin_at_rams
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
 repair_hold 0
 detailed_placement

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] checks.tcl]
 
-# the SRAM inputs keep 50 ps more hold than the registers, since their pins all lie on one edge and the
-# wires to them lengthen in routing
+# the SRAM inputs keep 10 ps more hold than the registers, whose wires may be shortened by detailed
+# routing; 50 ps more put delay cells of 100 ps on the combiner's write data, its setup-critical paths,
+# for hold that the SRAM's own 50 ps check already covers
 proc hold_margin_at_rams {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -10,7 +11,7 @@ proc hold_margin_at_rams {} {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
     }
   }
-  set_clock_uncertainty -hold 60 $pins
+  set_clock_uncertainty -hold 20 $pins
 }
 
 # hold repair with the kit's delay cells, several buffers' worth each, which other repairs must not take
