@@ -4,7 +4,9 @@
 TOP_PLACE_LIBS := $(TOP_LIBS) $(SLICE_VIEWS)/gsr_slice_ss.lib
 TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef
 TOP_SCAN_CHAINS := 8 9 10 11
-TOP_PLACE_DENSITY ?= 0.85
+# the spine's rows are half full; at a target density of 0.85 the placer packed the logic east of the
+# centre and left the west end empty, and detailed routing kept 3,800 violations round the combiner
+TOP_PLACE_DENSITY ?= 0.65
 
 top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLACE_LEFS)" DONT_USE="$(DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
@@ -37,16 +39,21 @@ place-top: $(TOP_DIR)/6_place.odb
 early-top-placed: $(TOP_DIR)/6_place.def check-power-top
 	signoff run signoff/gsr_top.toml --early $< --out build/signoff/gsr_top.early -j $(THREADS)
 
-# layout pictures for the documents
-doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png: $(TOP_DIR)/6_place.def $(SLICE)/6_place.def flow/top_image.tcl
+# layout pictures for the documents: level, stage, view
+define layout_image
+doc/images/$(1)_$(3).png: $(2).def flow/top_image.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/6_place.def LEF_FILES="$(TOP_PLACE_LEFS)" IMAGE=doc/images/gsr_top_placed.png \
-	  openroad -no_splash -no_init -gui flow/top_image.tcl > $(TOP_DIR)/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/6_place.def LEF_FILES="$(SLICE_LEFS)" IMAGE=doc/images/gsr_slice_placed.png \
-	  openroad -no_splash -no_init -gui flow/top_image.tcl > $(SLICE)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(2).def LEF_FILES="$(4)" VIEW=$(3) IMAGE=$$@ \
+	  openroad -no_splash -no_init -gui flow/top_image.tcl > $(2)_image.log 2>&1
+endef
+
+$(eval $(call layout_image,gsr_top,$(TOP_DIR)/6_place,placed,$(TOP_PLACE_LEFS)))
+$(eval $(call layout_image,gsr_slice,$(SLICE)/6_place,placed,$(SLICE_LEFS)))
+$(eval $(call layout_image,gsr_top,$(TOP_DIR)/6_final,routed,$(TOP_PLACE_LEFS)))
+$(eval $(call layout_image,gsr_slice,$(SLICE)/6_final,routed,$(SLICE_LEFS)))
 
 .PHONY: images
-images: doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png
+images: doc/images/gsr_top_placed.png doc/images/gsr_slice_placed.png doc/images/gsr_top_routed.png doc/images/gsr_slice_routed.png
 
 # trial global route of the placed top, for congestion
 $(TOP_DIR)/route_trial.log: $(TOP_DIR)/6_place.odb flow/top_route_trial.tcl
@@ -97,7 +104,7 @@ $(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
 $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
 $(eval $(call top_route_stage,6_final,top_route,$(TOP_DIR)/8_global_route.odb,1,$(TOP_DIR)/6_final.def))
 
-$(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 	@test -f $@
 
 # extracted timing of the routed top, from the written database

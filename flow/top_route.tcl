@@ -16,3 +16,6 @@ check_placement -verbose
 
 # no antenna rules in the kit's technology file, so this holds only what the LEF states
 check_antennas -report_file $reports/antenna.rpt
+
+# the routed netlist, without taps and fillers, for the gate-level simulations and the project's checks
+write_verilog -remove_cells {TAPCELL* FILLER*} [file rootname $::env(DB_OUT)].v

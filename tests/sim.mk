@@ -2,11 +2,10 @@
 
 SIM := build/sim
 
-# each level's routed netlist, unless named; the top's is written from its routed database with the
-# flat timing's parasitics. A netlist chosen by what happened to be built gave prerequisites from one
-# stage and cell models from another on a clean checkout
+# each level's routed netlist, unless named. A netlist chosen by what happened to be built gave
+# prerequisites from one stage and cell models from another on a clean checkout
 SIM_SLICE_NETLIST ?= $(SLICE)/6_final.v
-SIM_TOP_NETLIST ?= $(FLAT)/6_final/gsr_top.v
+SIM_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 
 # the kit's cell models where they lie; its dff.v repeats the sequential cells, and empty.v holds the
 # physical cells
