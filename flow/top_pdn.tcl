@@ -36,7 +36,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -nets {VDD VSS}
+# M8 carries each slice's current across to the bump columns, 50 um apart, so it takes straps as close
+# as its spacing rule lets 1.6 um straps stand (1.0 um); at a pitch of 12.5 um the drop at the slices
+# was 6.3% against 2.5%
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0 -nets {VDD VSS}
 foreach {net offset} [list VSS $vss_offset VDD $vdd_offset] {
   foreach side {0 1} {
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
