@@ -1,9 +1,11 @@
 include = ["signoff/gsr_top.limits.toml", "signoff/gsr_top_power.toml"]
 design = "designs/gsr_top.json"
+patience = 2
 
 [files]
 synth = "build/flow/gsr_top/1_synth.v"
-def = "build/flow/gsr_top/6_place.def"
+def = "build/flow/gsr_top/6_final.def"
+gds = "build/flow/gsr_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,10 +15,11 @@ sdc = ["constraints/gsr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gsr_top_shift.sdc"]
 
-# the slice's abstract and timing views, written from its placed database
+# the slice's abstract and timing views, written from its routed database, and its own GDS
 [[macro]]
 name = "gsr_slice"
 lef = "build/flow/gsr_top/views/gsr_slice.lef"
+gds = "build/flow/gsr_slice/6_final.gds"
 lib = { slow = "build/flow/gsr_top/views/gsr_slice_ss.lib", typical = "build/flow/gsr_top/views/gsr_slice_tt.lib", fast = "build/flow/gsr_top/views/gsr_slice_ff.lib" }
 
 [[macro]]
@@ -67,3 +70,33 @@ load_ff = 10.0
 top = "gsr_top_cases_tb"
 files = ["tb/cov/gsr_top_cases_tb.sv"]
 plusargs = ["+test=lookahead", "+test=lookahead +slice=2"]
+
+# the reset pin: a two-stage synchronizer releases the top's reset tree, and the port enables clear at
+# once and are set only by the released tree, several cycles after the synchronizer lets go
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.first_stage", "u_reset.u_sync.second_stage"]
+modes = ["func"]
+reason = "reset synchronizer: asserted from the pin, released on clk after two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.g_port[*].u_enable.enable"]
+modes = ["func"]
+reason = "each port enable is cleared by the pin and loads only the released reset tree, which is low from before the pin rises until five clk edges after the synchronizer output, so D equals the cleared value when the pin is released; the bench checks every port idle while the reset is asserted and for seven cycles after it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.first"]
+modes = ["func"]
+reason = "the synchronizer's test-mode bypass (scan takes the reset from the pin) is the only path from the pin to this register's data, and mode func holds test_mode at 0, so the register sees the synchronizer's second stage alone"
+
+# AXI fields that the protocol fixes for this master: 32-byte INCR beats, two-beat reads of one 64-byte
+# line, read IDs 0 to 3
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arid[2]", "axi_arid[3]", "axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_awsize*", "axi_awburst*"]
+reason = "every read fetches one aligned 64-byte line as two 32-byte INCR beats with an ID of 0 to 3, and every write beat is 32 bytes INCR, so these fields are fixed by the interface (interface reference, AXI4 master)"
