@@ -24,7 +24,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "read from $::env(SPEF)"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # nets that touch another (router violations of the top, listed as sign-off misses) are extracted as drawn
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
   set spef [file rootname $::env(RESULT)].spef
   write_spef $spef
   read_spef $spef

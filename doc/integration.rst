@@ -27,7 +27,7 @@ abstract and no timing model of its own.
      - ``make place-top``
    * - routed database and DEF
      - ``make route-slice`` (``6_final.odb``, ``6_final.def``), with its netlist ``6_final.v``
-     - ``make route-top`` (``6_final.odb``, ``6_final.def``)
+     - ``make route-top`` (``6_final.odb``, ``6_final.def``), with its netlist ``6_final.v``
    * - netlist and SPEF
      - ``make flat-timing`` writes both from the routed database, with extracted parasitics, to ``build/flat/6_final/``
      - the same, for the top's own nets. Each slice instance takes the slice's SPEF
