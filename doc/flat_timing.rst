@@ -69,6 +69,142 @@ every slice pin with its slack and margins (``slice_ports.txt``), and the worst 
 Results
 -------
 
+Routed databases built at commit c863497: the slice of its sign-off run (runs record "Sign-off of the routed slice") and
+the top of its first full sign-off run (runs record "First sign-off of the routed top"), extracted, with propagated
+clocks (``make flat-timing``). The top's extraction keeps the nets that its router left touching another net as
+they are drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - WNS (ps)
+     - TNS (ps)
+     - failing setup
+     - worst hold (ps)
+     - failing hold
+   * - ``func``
+     - SS
+     - -39.9
+     - -220.8
+     - 18
+     - -11.9
+     - 5
+   * - ``func``
+     - FF
+     - 171.7
+     - 0
+     - 0
+     - -23.0
+     - 144
+   * - ``shift``
+     - SS
+     - 726.0
+     - 0
+     - 0
+     - -11.9
+     - 5
+   * - ``shift``
+     - FF
+     - 814.2
+     - 0
+     - 0
+     - -23.0
+     - 144
+
+Every failing path lies in the top. The setup misses are the combiner's writes into its SRAMs, as in the top's
+sign-off run (-33.5 ps there). The hold misses are inputs of the top, worst ``axi_rdata[46]`` into ``u_axi.r_data``
+(-23.0 ps at FF, against -10.2 ps in the top's sign-off run, which extracts and times the top alone). Inside each
+slice hold is 51.2 ps at SS and 9.3 ps at FF, flat and alone alike, in every copy.
+
+Every path that crosses a slice pin meets setup and hold in all four copies: at SS at least 31.5 ps of setup
+(``u_slice3`` outputs) and 104.9 ps of hold, at FF 284.7 ps and 27.8 ps. The slice budgets do not hold in the
+routed contexts. The worst margin of each port group over the four copies, in ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - setup margin (ps)
+     - worst copy and pin
+     - hold margin (ps)
+   * - ``emit_`` in
+     - 250
+     - -78.9
+     - ``u_slice3`` ``emit_data[71]``
+     - 81.8
+   * - ``emit_ready``
+     - 200
+     - -210.8
+     - ``u_slice3``
+     - 10.9
+   * - ``mrg_``
+     - 250
+     - -382.4
+     - ``u_slice3`` ``mrg_count[4]``
+     - 116.5
+   * - ``spl_``
+     - 250
+     - -274.5
+     - ``u_slice3`` ``spl_credit``
+     - 186.5
+   * - ``desc_``
+     - 200
+     - -312.5
+     - ``u_slice3`` ``desc_start``
+     - -45.4
+   * - ``out_``
+     - 350
+     - -231.3
+     - ``u_slice3`` ``out_spill``
+     - -73.7
+   * - ``cfg_`` in
+     - 350
+     - 7.5
+     - ``u_slice3`` ``cfg_valid``
+     - 85.6
+   * - ``cfg_ready``
+     - 300
+     - -234.9
+     - ``u_slice3``
+     - 12.9
+   * - ``stat_sel``
+     - 350
+     - -285.5
+     - ``u_slice2`` ``stat_sel[0]``
+     - 114.3
+   * - ``stat_value``, ``stat_idle``
+     - 300
+     - -303.4
+     - ``u_slice3`` ``stat_value[26]``
+     - -26.0
+   * - ``rst_n``
+     - 250
+     - 47.8
+     - ``u_slice2``
+     - 88.5
+   * - ``scan_in``
+     - 250
+     - -399.6
+     - ``u_slice1`` ``scan_in[0]``
+     - 67.7
+   * - ``scan_out``
+     - 200
+     - -429.5
+     - ``u_slice2`` ``scan_out[1]``
+     - 49.4
+
+A negative setup margin means that the top takes longer outside the slice than the slice's constraints allow, while
+the flat slack stays positive because the slice's paths behind its port registers are short. The negative hold
+margins (``desc_``, ``out_``, ``stat_value``) mean that the top's wire and logic after a slice output are shorter than
+the hold the slice's constraints assume; flat hold there is positive. The slice's one set of constraints therefore
+does not describe the four contexts, and is open (see Open).
+
+The placed run, for comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Placed databases of commit 8ca5458 (run record "Placement at 8ca5458"), parasitics estimated from placement, ideal
 clocks. These figures foretell the routed run only roughly: the clock trees, hold repair and extraction are missing.
 
@@ -201,8 +337,9 @@ the period outside, so nothing remains for the route between them.
 Open
 ----
 
-- The routed run (``6_final``) with extracted parasitics and propagated clocks has not been made yet.
-- The placed top exceeds the slice budgets of most groups at SS, by up to 314 ps outside the scan ports, while the
-  flat slack stays positive because the slice's own paths to and from its port registers are short. Either the
-  budgets are raised to what the top needs, or the top's port logic moves closer to the slices.
+- Setup misses of up to 39.9 ps at SS on the combiner's SRAM writes, and hold misses of up to 23.0 ps at FF on the
+  top's inputs (144 endpoints), all in the top.
+- The routed top exceeds the slice budgets of most port groups at SS, by up to 430 ps at the scan ports and 382 ps
+  at ``mrg_``, and three output groups fall below their hold budgets by up to 74 ps. Either the budgets are set to
+  what the top needs, or the top's port logic moves nearer the slices.
 - The budgets of ``scan_in`` and ``scan_out`` do not fit the top's scan port delays in either mode.

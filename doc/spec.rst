@@ -953,7 +953,15 @@ in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its b
 sensor, each pair facing a channel of its own logic, with the combiner beside the sensor and the order queue at the
 east end. The placer puts the merger's slice-facing registers just west of the sensor (x 148 to 200 um) and the
 command decoder and status encoder at x 90 to 165 um, nearer the centre than planned. The top routes signals on M2 to
-M7, its clock on M5 to M7, and over the slices on M7 alone. M8 and M9 carry power only.
+M7, its clock on M5 to M7, and over the slices on M7 alone, which blockages on M1 to M6 over each slice enforce but
+for the outer 0.3 um of M6 at the slice pins. M8 and M9 carry power only. The top is placed at a target density of
+0.65, since its rows are about half full and a target of 0.85 packed the logic round the combiner and left the west
+end of the spine empty. The channel between the two combiner SRAMs (12.96 um, about 1,040 pins) is still more than
+detailed routing can fill (run record "First sign-off of the routed top").
+
+The top's grid has M5 and M6 straps where the top has cells, M5 straps over its SRAMs at a 2.16 um pitch, M7 strap
+pairs at a 10.8 um pitch, M8 strap pairs at a 5.2 um pitch (1.6 um straps 1.0 um apart, as the spacing rule allows)
+and M9 straps under the bumps. M8 carries the slices' current across to the bump columns.
 
 The top's M7 supply straps run across the slices and meet the slices' M6 straps. A slice pin under an M7 strap has no
 way in, so each strap that covers a slice pin is cut from 0.5 um inside the slice to 3 um into the spine, and the
