@@ -373,8 +373,8 @@ change most runs failed with the AXI write valids unknown after reset. CI runs t
 Gate-level simulations
 ----------------------
 
-The scan and reset simulations run each level's latest netlist (the routed one when it exists, else the placed one)
-in the four-state simulator, with the kit's cell models and without delays. The top's runs link the four slices as
+The scan and reset simulations run each level's routed netlist (``6_final.v``, or one named in ``SIM_SLICE_NETLIST``
+and ``SIM_TOP_NETLIST``) in the four-state simulator, with the kit's cell models and without delays. The top's runs link the four slices as
 the slice's netlist. A run passes on exit status 0 with its ``SCAN PASS`` or ``RESET PASS`` line.
 
 .. list-table::
