@@ -827,11 +827,14 @@ at most 32 sinks each and low-threshold buffers (``BUFx4`` to ``BUFx24``). The s
 insertion delay of the slice's own tree as its clock tree path, and the tree builder balances each slice clock pin
 earlier by that delay, so the slice registers are clocked with the top's. The eight clock pins of the six SRAMs leave
 the net before the tree is built. Afterwards each SRAM gets a ``BUFx12f`` of its own (``clkbuf_ram_N``) on the input
-net of the nearest leaf buffer of the ungated tree, placed between that leaf and the macro. The SRAM is thus clocked
-with the leaf's registers, the leaf keeps its load, and the larger buffer drives the macro's 25 fF clock pins. Every
-port that switches has a ``BUFx4`` buffer that the repairs keep. Setup is repaired at the slow corner with a margin of
-20 ps and hold at both corners with the kit's delay cells. The SRAM inputs keep 50 ps more hold margin than the
-registers, because all their pins lie on one edge and the wires to them lengthen in routing.
+net of the nearest leaf buffer of the ungated tree that clocks flops (a buffer that feeds clock gates only stands
+higher in the tree), placed between that leaf and the macro. The SRAM is thus clocked with the leaf's registers, the
+leaf keeps its load, and the larger buffer drives the macro's 25 fF clock pins. Every port that switches has a
+``BUFx4`` buffer that the repairs keep, and each of the eight port enables has an ``HB3xp67`` delay cell on its clear,
+for removal in mode ``shift``, where the reset comes straight from ``rst_n``. Slews are repaired on every net, the
+nets of case-analysis ports included, setup at the slow corner with a margin of 20 ps, and hold at both corners with
+the kit's delay cells, 10 ps past the routed estimate. The SRAM inputs keep 10 ps more hold margin than the
+registers, on top of the SRAM's own 50 ps hold check.
 
 **Scan.** Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after global
 placement, in two chains in each slice and four in the top's own logic. Mode ``shift`` holds ``scan_en`` and
