@@ -248,7 +248,22 @@ each 64x28, 5 mW for each 64x256, 3 mW for each 128x64 register file and 0.5 mW 
      - the timer's default activity, each slice at its total from the same estimate on the slice database
 
 The platform gives M8 and M9 no resistance, so the sensor check takes their resistance from the extraction rules.
-The drop figures are given with the sign-off results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - result
+     - run
+   * - slice
+     - 0.384% on ``VDD``, 0.399% on ``VSS``, both at the descriptor SRAM (limit 0.5%)
+     - run record "Sign-off of the routed slice"
+   * - top
+     - 3.91% on ``VDD``, 3.07% on ``VSS``, both at a slice (limit 2.5%, missed)
+     - run record "First sign-off of the routed top"
+   * - sensor pins
+     - ``VDD_TS`` 0.041% and ``VSS`` 0.193%, together 0.234% (limit 1%)
+     - ``make own-checks`` on the routed top of that record
 
 Scan
 ----
