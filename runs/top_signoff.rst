@@ -8,8 +8,14 @@ run record "Sign-off of the routed slice", and the full sign-off run of ``gsr_to
   SIGNOFF FAIL gsr_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, parasitics, slack, electrical;
   not applicable: frozen, antenna, rebuilt, faults, record
 
-The run wrote its figures to ``runs/signoff.csv``. Its verdict is FAIL and not OPEN because ``drc``, which it
-reached last, was not yet in ``signoff/pending``; every failing check stands there now with its figure.
+The run wrote its figures to ``runs/signoff.csv``. Its verdict was FAIL and not OPEN because ``drc``, which it
+reached last, was not yet in ``signoff/pending``. With every failing check listed there, a second full run on the
+same layout (``signoff run signoff/gsr_top.toml -j 5``) ended::
+
+  SIGNOFF OPEN gsr_top (not signed off): 23 passed; open: routing, ir, drc, lvs, parasitics, slack, electrical;
+  not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures, ``record`` among the passes (19 of 19 figures within 2% of ``runs/signoff.csv``).
 
 Layout
 ------
