@@ -3,8 +3,10 @@
 SYNTHESIZE = gatesyn $(TOOLS)/synth.tcl
 SYNTHESIS_VERSION = $(shell gatesyn --version)
 
-LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
-LAYOUT_VERSION = $(shell laypnr -version)
+# the layout tool's own commands beyond OpenROAD's, as procedures that the flow's scripts source
+LAYOUT_PROCS := $(TOOLS)/layout.tcl
+LAYOUT = LAYOUT_PROCS=$(LAYOUT_PROCS) laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT_VERSION = $(shell laypnr -version) $(shell sha256sum $(LAYOUT_PROCS))
 
 EQUIVALENCE = eqcheck
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
