@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 read_db $::env(DB_IN)
 foreach file $::env(LIB_FILES) {
   read_liberty $file
@@ -25,7 +26,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   # nets that touch another (router violations of the top, listed as sign-off misses) are extracted as drawn
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  extract_past_open_nets -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(RESULT)].spef
   write_spef $spef
   read_spef $spef

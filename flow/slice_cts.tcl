@@ -105,7 +105,7 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_design_all_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

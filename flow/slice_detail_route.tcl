@@ -3,7 +3,7 @@ file mkdir $reports
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
-detailed_route -check_only -output_drc $reports/route_drc_check.rpt
+check_routed_rules -output_drc $reports/route_drc_check.rpt
 set file [open $reports/route_drc_check.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file

@@ -6,7 +6,7 @@ pin_access
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+repair_design_all_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
 
 # slow and fast corners in one session, so that hold is repaired at both

@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] load.tcl]
 
 foreach step $::env(STEPS) {

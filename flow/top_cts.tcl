@@ -161,7 +161,8 @@ estimate_parasitics -placement
 
 # setup at the slow corner and hold at both
 hold_margin_at_rams
-repair_design -case_ports -slew_margin 10 -cap_margin 10
+hold_margin_at_inputs
+repair_design_all_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
 repair_hold 0
 detailed_placement

@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
 
 define_corners slow fast
@@ -12,7 +13,7 @@ set reports $::env(REPORTS)
 file mkdir $reports
 
 # parasitics of the routed wires, after the database and DEF are written
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_past_open_nets -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
 read_spef $::env(SPEF_OUT)
 

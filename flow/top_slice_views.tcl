@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
 
 # one corner a session, so that no view takes another corner's delays
@@ -6,7 +7,7 @@ read_db $::env(DB_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # routed parasitics, and port delays from the registers' mean clock arrival as at sign-off
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -17,5 +18,5 @@ write_timing_model -library_name gsr_slice_$corner -cell_name gsr_slice $::env(V
 # the slice's layers are closed over its body but for a 1 um margin at its edges, which keeps its real
 # shapes so that the top can reach its pins; a body closed to the edge left no access point on any pin
 if {$::env(WRITE_LEF)} {
-  write_abstract_lef -edge_detail 1.0 $::env(VIEWS)/gsr_slice.lef
+  write_partition_abstract 1.0 $::env(VIEWS)/gsr_slice.lef
 }
