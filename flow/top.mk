@@ -23,7 +23,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	  $$(LAYOUT) flow/stage.tcl > $(TOP_DIR)/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_stage,2_floorplan,top_floorplan top_pins top_pdn,$(TOP_DIR)/1_synth.v))
+$(eval $(call top_stage,2_floorplan,top_floorplan top_pdn top_pins,$(TOP_DIR)/1_synth.v))
 $(eval $(call top_stage,3_scan,scan_swap,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,top_scan_stitch,$(TOP_DIR)/4_global_place.odb))
@@ -102,7 +102,8 @@ endef
 
 $(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
 $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
-$(eval $(call top_route_stage,6_final,top_route,$(TOP_DIR)/8_global_route.odb,1,$(TOP_DIR)/6_final.def))
+$(eval $(call top_route_stage,6_route,top_route,$(TOP_DIR)/8_global_route.odb,1,))
+$(eval $(call top_route_stage,6_final,top_eco,$(TOP_DIR)/6_route.odb,1,$(TOP_DIR)/6_final.def))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 	@test -f $@

@@ -109,7 +109,8 @@ foreach cell [$block getInsts] {
 }
 if {$near} { fault "$near cells within the sensor halo" }
 
-# top SRAMs in the spine east of the sensor, every pin edge facing a channel of its pair
+# top SRAMs in the spine: the combiner and the readback buffer east of the sensor, the order queue west
+# of it
 set rams {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] in {fakeram7_64x256 fakeregfile_128x64}} { lappend rams $macro }
@@ -117,9 +118,12 @@ foreach macro [$block getInsts] {
 if {[llength $rams] != 6} { fault "[llength $rams] top SRAMs, not 6" }
 foreach ram $rams {
   set box [$ram getBBox]
-  if {[$box xMin] < [$body xMax] || [um [$box yMin]] < $spine_low || [um [$box yMax]] > $spine_high} {
-    fault "[$ram getName] is not in the spine east of the sensor"
+  set west [string match "u_order.*" [$ram getName]]
+  if {[um [$box yMin]] < $spine_low || [um [$box yMax]] > $spine_high} {
+    fault "[$ram getName] is not in the spine"
   }
+  if {$west && [$box xMax] > [$body xMin]} { fault "[$ram getName] is not west of the sensor" }
+  if {!$west && [$box xMin] < [$body xMax]} { fault "[$ram getName] is not east of the sensor" }
   if {![$ram isFixed]} { fault "[$ram getName] is not fixed" }
 }
 

@@ -125,37 +125,90 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
   }
 }
 
-# top SRAMs east and south-east of the sensor, each pair facing a channel of its own logic: the order
-# queue beside the merger, then the readback buffer, then the combiner; pins are on the west edge
-# in R0, so the western macro of a pair is mirrored
+# top SRAMs: each pair faces a channel of its own logic, and pins are on the west edge in R0, so the
+# western macro of a pair is mirrored. The east slices' output buses come down into the spine between the
+# sensor and x = 285 um, and the west slices' between x = 142 um and the sensor, where the merger and the
+# combiner's input registers belong. The combiner and the readback buffer stand flush with the east end,
+# which leaves 32 um of logic east of the sensor, the combiner with the wider channel since its SRAM
+# writes gather the four slices' lines; the order queue stands west of the west slices' buses, on the way
+# from the command decoder. With every pair east of the sensor, the east slices' buses landed on the
+# combiner SRAMs and the order queue's channel met the rasterizer's bus at the east end, and detailed
+# routing left 1,735 violations there (runs record "First sign-off of the routed top").
 set ram_halo 1.0
 set pair_gap 4.32
+set east_margin 2.0
+# the SRAM pins are M4 squares at the pin edge, a few tens of nm from the ends of the macro's M4 supply
+# rails; the router reaches each from an M5 track, and a via on a track that falls over the pin's inner
+# side breaks M4 spacing to the rail end. Each macro is moved by less than a track so that an M5 track
+# stands 15 nm outside its pin edge: the via then overlaps the pin and keeps clear of the rails. The
+# mirrored order-queue register file, its pins on tracks inside the edge, left 377 M4 spacing violations
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_first [um [lindex [$m5_grid getGridX] 0]]
+set m5_pitch [um [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set via_reach 0.015
+proc on_m5_track {value} {
+  expr {$::m5_first + $::m5_pitch * round(($value - $::m5_first) / $::m5_pitch)}
+}
 proc place_pair {pair x y channel} {
   set left [lindex $pair 0]
   set right [lindex $pair 1]
   set master_width [um [[$left getMaster] getWidth]]
-  set x [snap $x $::site_width]
-  set right_x [snap [expr {$x + $master_width + $channel}] $::site_width]
+  set x [expr {[on_m5_track [expr {$x + $master_width + $::via_reach}]] - $::via_reach - $master_width}]
+  set right_x [expr {[on_m5_track [expr {$x + $master_width + $channel - $::via_reach}]] + $::via_reach}]
   place_macro -macro_name [$left getName] -location "$x $y" -orientation MY -exact
   place_macro -macro_name [$right getName] -location "$right_x $y" -orientation R0 -exact
   $left setPlacementStatus FIRM
   $right setPlacementStatus FIRM
   return [um [[$right getBBox] xMax]]
 }
-set queue_channel 10.8
-set ram_channel 12.96
+proc pair_width {pair channel} {
+  set master_width [um [[[lindex $pair 0] getMaster] getWidth]]
+  expr {2 * $master_width + $channel}
+}
+set queue_channel 12.96
+set combiner_channel 17.28
+set readback_channel 12.96
 set queue_height [um [[[lindex $queues 0] getMaster] getHeight]]
 set ram_height [um [[[lindex $rams 0] getMaster] getHeight]]
-set x [expr {$sensor_x + $sensor_width + $sensor_halo + $pair_gap}]
 set ram_y [snap [expr {$centre_y - $ram_height / 2.0}] $sensor_y_grid]
+set queue_y [snap [expr {$centre_y - $queue_height / 2.0}] $sensor_y_grid]
 set readback [lmap name {u_readback.u_readback_ram_low.u_macro u_readback.u_readback_ram_high.u_macro} { instance $name }]
 set combiner [lmap name {u_combiner.u_combiner_ram0.u_macro u_combiner.u_combiner_ram1.u_macro} { instance $name }]
-set x [place_pair $combiner $x $ram_y $ram_channel]
-set x [place_pair $readback [expr {$x + $pair_gap}] $ram_y $ram_channel]
-set x [place_pair $queues [expr {$x + $pair_gap}] [snap [expr {$centre_y - $queue_height / 2.0}] $sensor_y_grid] $queue_channel]
+
+# output bus landings of the slices in the top's frame
+proc bus_landing {slice prefix} {
+  set low 1e9
+  set high -1e9
+  set transform [$slice getTransform]
+  foreach iterm [$slice getITerms] {
+    if {![string match "${prefix}*" [[$iterm getMTerm] getName]]} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pin [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $pin
+        set low [expr {min($low, [um [$pin xMin]])}]
+        set high [expr {max($high, [um [$pin xMax]])}]
+      }
+    }
+  }
+  return [list $low $high]
+}
+lassign [bus_landing [instance u_slice0] out_] west_bus_low west_bus_high
+lassign [bus_landing [instance u_slice2] out_] east_bus_low east_bus_high
+puts [format "slice output buses land at x %.2f to %.2f um and %.2f to %.2f um" $west_bus_low $west_bus_high $east_bus_low $east_bus_high]
+
+set east_end [expr {$width - $east_margin}]
+set readback_x [expr {$east_end - [pair_width $readback $readback_channel]}]
+set combiner_x [expr {$readback_x - $pair_gap - [pair_width $combiner $combiner_channel]}]
+puts [format "combiner SRAMs from x %.2f um, %.2f um of logic between the sensor halo and them" \
+  $combiner_x [expr {$combiner_x - $sensor_x - $sensor_width - $sensor_halo}]]
+place_pair $combiner $combiner_x $ram_y $combiner_channel
+set x [place_pair $readback [expr {$readback_x}] $ram_y $readback_channel]
 if {$x > $width - 1.0} {
   utl::error FLW 53 [format "the top SRAMs end at x %.2f, past the die" $x]
 }
+set queue_x [expr {$west_bus_low - $pair_gap - [pair_width $queues $queue_channel]}]
+place_pair $queues $queue_x $queue_y $queue_channel
 fail_on_illegal_macros
 
 # cells of the top lie only in the spine: the channels between the slices stay plain, and the edge

@@ -35,7 +35,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+# M7 straps stand in VDD and VSS pairs, with a pair at the centre of each slice: sign-off's static
+# analysis feeds a slice's current in at the centre of its M6 supply straps, and with the pairs 5.4 um
+# apart that current ran 2.9 um along the slice's M6 to the nearest M7 strap, half of the 3.9% drop at the
+# slices. The slices' centres lie 216.28 um apart, 20 pitches and 0.28 um, so the pair is set between
+# them: 0.26 um and 0.54 um from the centre of each slice, VDD west of VSS.
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch 10.8
+set slice_box [[$block findInst u_slice0] getBBox]
+set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0}]
+set vdd_m7 [expr {[um $slice_centre] - ($m7_width + $m7_spacing) / 2.0 + 0.14}]
+set m7_offset [expr {$vdd_m7 - $m7_pitch * floor($vdd_m7 / $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
 # M8 carries each slice's current across to the bump columns, 50 um apart, so it takes straps as close
 # as its spacing rule lets 1.6 um straps stand (1.0 um); at a pitch of 12.5 um the drop at the slices
 # was 6.3% against 2.5%
@@ -71,8 +83,10 @@ add_pdn_connect -grid rams -layers {M5 M6}
 # sensor: M8 straps of both nets across its M5 stripes, with via stacks down to them and up to the
 # M9 straps above; the core's M5 to M8 stay off its body
 define_pdn_grid -name sensor -macro -instances {^u_sensor$} -voltage_domains CORE -halo 1.0
-add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.6 -nets {VDD_TS VSS}
-add_pdn_connect -grid sensor -layers {M5 M8}
+# straps of 0.6 um: the stack's M6 and M7 pieces are as tall as the M8 strap is wide, and M6 may be
+# at most 0.64 um tall (M6.W.2); the stack's cuts stand 45 nm apart as the deck asks (V5 to V7)
+add_pdn_stripe -grid sensor -layer M8 -width 0.6 -spacing 0.7 -pitch 2.6 -offset 0.6 -nets {VDD_TS VSS}
+add_pdn_connect -grid sensor -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
 # the slice abstract keeps the edges of each slice open for its pins, so the core grid is kept off the

@@ -14,6 +14,11 @@ set m6_offset 0.016
 set m6_pitch 0.064
 set dense_pitch 0.128
 set loose_pitch 0.192
+# emit ports two tracks apart over their slice's emit column and 8 um beyond each end of it, since the
+# tracks that they skip take a quarter of it. On every free track, or spread over the slice's width, their
+# wires jammed where they turn at the slice's pin edge (301 and 2,296 router violations against 156)
+set emit_pitch 0.128
+set emit_margin 8.0
 
 # ports in bit order within each named group
 proc ports {patterns} {
@@ -36,26 +41,91 @@ proc ports {patterns} {
 
 proc on_track {value offset pitch} { expr {$offset + $pitch * round(($value - $offset) / $pitch)} }
 
-# a run of pins along one edge, centred on a point, one pitch apart on the edge's layer
+# tracks that a port's wire can't take. North and south: the M7 track over the middle of each slice pin
+# on the pin edges that the wire crosses, whose connection leaves the pin on M7, and those under the M7
+# supply straps;
+# over a slice the wire has only M7, so a port on such a track met a slice pin's connection or had no way
+# in (204 M7 shorts at the pin edges in the first layout with the M6 windows). East and west: the M6
+# tracks under the M6 supply straps that reach the die edge, where the rasterizer's pins met them
+proc track_index {x offset pitch} { expr {round(($x - $offset) / $pitch)} }
+proc tracks_over {low high clearance offset pitch} {
+  set first [expr {int(ceil(($low - $clearance - $offset) / $pitch))}]
+  set last [expr {int(floor(($high + $clearance - $offset) / $pitch))}]
+  set tracks {}
+  for {set track $first} {$track <= $last} {incr track} { lappend tracks $track }
+  return $tracks
+}
+foreach side {north south east west} { set blocked($side) [dict create] }
+set die_middle [expr {[$die yMax] / 2}]
+set pin_clearance -0.016
+foreach slice [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} { $block findInst $name }] {
+  set side [expr {[[$slice getBBox] yMin] > $die_middle ? "north" : "south"}]
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    foreach track [tracks_over [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $pin_clearance $m7_offset $m7_pitch] {
+      dict set blocked($side) $track 1
+    }
+  }
+}
+set strap_clearance 0.05
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$layer eq "M7"} {
+        foreach track [tracks_over $x0 $x1 $strap_clearance $m7_offset $m7_pitch] {
+          if {[$box yMax] > $die_middle} { dict set blocked(north) $track 1 }
+          if {[$box yMin] < $die_middle} { dict set blocked(south) $track 1 }
+        }
+      } elseif {$layer eq "M6"} {
+        foreach track [tracks_over $y0 $y1 $strap_clearance $m6_offset $m6_pitch] {
+          if {$x1 > $width - 1.0} { dict set blocked(east) $track 1 }
+          if {$x0 < 1.0} { dict set blocked(west) $track 1 }
+        }
+      }
+    }
+  }
+}
+
+# a run of pins along one edge, centred on a point, one pitch apart on the edge's layer; a pin that would
+# stand on a blocked track moves on to the next free one, and the pins after it with it
 proc place_run {bterms edge centre pitch} {
   upvar #0 width width height height pin_depth depth pin_width thin
   set first [expr {$centre - $pitch * ([llength $bterms] - 1) / 2.0}]
   set index 0
+  set shift 0
+  set vertical [expr {$edge in {north south}}]
+  set offset [expr {$vertical ? $::m7_offset : $::m6_offset}]
+  set track_pitch [expr {$vertical ? $::m7_pitch : $::m6_pitch}]
+  set base [track_index $first $offset $track_pitch]
+  set stride [expr {max(1, round($pitch / $track_pitch))}]
   foreach bterm $bterms {
-    set along [expr {$first + $index * $pitch}]
-    switch $edge {
-      north { set x [on_track $along $::m7_offset $::m7_pitch]; set location "$x [expr {$height - $depth / 2}]" }
-      south { set x [on_track $along $::m7_offset $::m7_pitch]; set location "$x [expr {$depth / 2}]" }
-      east { set y [on_track $along $::m6_offset $::m6_pitch]; set location "[expr {$width - $depth / 2}] $y" }
-      west { set y [on_track $along $::m6_offset $::m6_pitch]; set location "[expr {$depth / 2}] $y" }
+    set track [expr {$base + $index * $stride + $shift}]
+    while {[dict exists $::blocked($edge) $track]} {
+      incr track
+      incr shift
     }
-    if {$edge in {north south}} {
+    set position [expr {$offset + $track * $track_pitch}]
+    switch $edge {
+      north { set location "$position [expr {$height - $depth / 2}]" }
+      south { set location "$position [expr {$depth / 2}]" }
+      east { set location "[expr {$width - $depth / 2}] $position" }
+      west { set location "[expr {$depth / 2}] $position" }
+    }
+    if {$vertical} {
       place_pin -pin_name [$bterm getName] -layer M7 -location $location -pin_size "$thin $depth"
     } else {
       place_pin -pin_name [$bterm getName] -layer M6 -location $location -pin_size "$depth $thin"
     }
     incr index
   }
+  return $shift
 }
 
 # the spine from the slices' pin edges
@@ -84,8 +154,8 @@ for {set port 0} {$port < 4} {incr port} {
     lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $name]
   }
   set pins [lsort -real -index 0 $pins]
-  set low [lindex $pins 0 0]
-  set high [lindex $pins end 0]
+  set low [expr {max([lindex $pins 0 0] - $emit_margin, 1.0)}]
+  set high [expr {min([lindex $pins end 0] + $emit_margin, $width - 1.0)}]
   set key [format %.3f $low]
   dict lappend columns $key [list $port $low $high [lmap pin $pins { regsub {^emit_} [lindex $pin 1] emit${port}_ }]]
 }
@@ -95,10 +165,11 @@ dict for {key sharing} $columns {
   foreach entry [lsort -integer -index 0 $sharing] {
     lassign $entry port low high names
     set bterms [lmap name $names { $block findBTerm $name }]
-    if {[expr {[llength $bterms] * $dense_pitch}] > $share} {
-      utl::error FLW 61 "emit$port needs more than its $share um of the north edge"
+    set start [expr {$low + $index * $share}]
+    set shift [place_run $bterms north [expr {$start + $emit_pitch * ([llength $bterms] - 1) / 2.0}] $emit_pitch]
+    if {[llength $bterms] * $emit_pitch + $shift * $m7_pitch > $share} {
+      utl::error FLW 61 [format "emit%d needs more than its %.1f um of the north edge: %d pins and %d blocked tracks skipped" $port $share [llength $bterms] $shift]
     }
-    place_run $bterms north [expr {$low + ($index + 0.5) * $share}] $dense_pitch
     incr index
   }
 }
@@ -120,8 +191,8 @@ if {[llength $west] * $loose_pitch > $spine_high - $spine_low} {
 }
 place_run $west west $spine_centre $loose_pitch
 set east [ports {rast_valid rast_last rast_credit rast_data*}]
-place_run $east east $spine_centre $dense_pitch
-place_run [scan_ports {4 5 6 7 10 11}] east [expr {$spine_centre + $dense_pitch * ([llength $east] + 12) / 2.0 + 1.0}] $dense_pitch
+set shift [place_run $east east $spine_centre $dense_pitch]
+place_run [scan_ports {4 5 6 7 10 11}] east [expr {$spine_centre + $dense_pitch * ([llength $east] + 12) / 2.0 + 1.0 + $shift * $m6_pitch}] $dense_pitch
 
 # clock at the foot of the south channel, which leads it to the centre of the spine
 set slice1 [[$block findInst u_slice1] getBBox]

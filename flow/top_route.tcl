@@ -5,6 +5,10 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -congestion_report_file $reports/congestion_final.rpt -allow_congestion
 # the router ends early where its count of violations falls slowly; the time limit lets it start anew
+detailed_route -output_drc $reports/route_drc_first.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+  -droute_time_limit 1200
+# a second call goes on from the first call's wires; the first left 179 violations where the emit and AXI
+# buses turn at the slices' pin edges
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
   -droute_time_limit 1200
 

@@ -1,3 +1,4 @@
+source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
 
 # the SRAM inputs keep 10 ps more hold than the registers, whose wires may be shortened by detailed
@@ -12,6 +13,59 @@ proc hold_margin_at_rams {} {
     }
   }
   set_clock_uncertainty -hold 20 $pins
+}
+
+# registers that capture an interface input keep 20 ps more hold than the others: its input delay counts from
+# the registers' mean clock arrival, so a register on a late leaf has only its wire from the pin, and the
+# routed AXI read data missed hold at FF by 10 ps where the routed estimate had left 10 ps in hand
+proc input_capture_clock_pins {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {![regexp {^(emit[0-9]_|rast_|axi_|cmd_)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net ne "NULL"} { lappend front $net }
+  }
+  # through buffers and inverters alone, at most eight deep, to registers whose input is the port itself;
+  # a register behind logic keeps the common margin, since a margin there pads its other paths too (the
+  # AXI write data register, whose load enable comes from axi_wready, took 380 ps of delay cells on its
+  # setup-critical data path)
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set clock_iterm ""
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "CLOCK"} { set clock_iterm $other }
+        }
+        if {$clock_iterm ne ""} {
+          if {[[$inst getMaster] isBlock]} continue
+          dict set found [$inst getName] [[$clock_iterm getMTerm] getName]
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  set pins {}
+  dict for {name pin} $found { lappend pins [get_pins $name/$pin] }
+  return $pins
+}
+proc hold_margin_at_inputs {} {
+  set pins [input_capture_clock_pins]
+  puts "[llength $pins] registers capture top inputs"
+  set_clock_uncertainty -hold 30 $pins
 }
 
 # hold repair with the kit's delay cells, several buffers' worth each, which other repairs must not take
@@ -36,6 +90,7 @@ if {$::env(CLOCK_TREE_BUILT)} {
 read_constraints $::env(FLOW_SDC)
 if {$::env(CLOCK_TREE_BUILT)} {
   hold_margin_at_rams
+  hold_margin_at_inputs
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

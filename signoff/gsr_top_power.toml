@@ -1,5 +1,5 @@
 # source points on the M9 straps under each bump, written by flow/top_pdn.tcl
 [power]
-sources.VDD = [["M9", 42.384, 29.200], ["M9", 42.384, 31.600], ["M9", 42.384, 34.000], ["M9", 46.384, 29.200], ["M9", 46.384, 31.600], ["M9", 46.384, 34.000], ["M9", 42.384, 79.200], ["M9", 42.384, 81.600], ["M9", 42.384, 84.000], ["M9", 46.384, 79.200], ["M9", 46.384, 81.600], ["M9", 46.384, 84.000], ["M9", 42.384, 129.200], ["M9", 42.384, 131.600], ["M9", 42.384, 134.000], ["M9", 46.384, 129.200], ["M9", 46.384, 131.600], ["M9", 46.384, 134.000], ["M9", 42.384, 179.200], ["M9", 42.384, 181.600], ["M9", 42.384, 184.000], ["M9", 46.384, 179.200], ["M9", 46.384, 181.600], ["M9", 46.384, 184.000], ["M9", 42.384, 229.200], ["M9", 42.384, 231.600], ["M9", 42.384, 234.000], ["M9", 46.384, 229.200], ["M9", 46.384, 231.600], ["M9", 46.384, 234.000], ["M9", 42.384, 279.200], ["M9", 42.384, 281.600], ["M9", 42.384, 284.000], ["M9", 46.384, 279.200], ["M9", 46.384, 281.600], ["M9", 46.384, 284.000], ["M9", 92.384, 29.200], ["M9", 92.384, 31.600], ["M9", 92.384, 34.000], ["M9", 96.384, 29.200], ["M9", 96.384, 31.600], ["M9", 96.384, 34.000], ["M9", 92.384, 79.200], ["M9", 92.384, 81.600], ["M9", 92.384, 84.000], ["M9", 96.384, 79.200], ["M9", 96.384, 81.600], ["M9", 96.384, 84.000], ["M9", 92.384, 129.200], ["M9", 92.384, 131.600], ["M9", 92.384, 134.000], ["M9", 96.384, 129.200], ["M9", 96.384, 131.600], ["M9", 96.384, 134.000], ["M9", 92.384, 179.200], ["M9", 92.384, 181.600], ["M9", 92.384, 184.000], ["M9", 96.384, 179.200], ["M9", 96.384, 181.600], ["M9", 96.384, 184.000], ["M9", 92.384, 229.200], ["M9", 92.384, 231.600], ["M9", 92.384, 234.000], ["M9", 96.384, 229.200], ["M9", 96.384, 231.600], ["M9", 96.384, 234.000], ["M9", 92.384, 279.200], ["M9", 92.384, 281.600], ["M9", 92.384, 284.000], ["M9", 96.384, 279.200], ["M9", 96.384, 281.600], ["M9", 96.384, 284.000], ["M9", 142.384, 29.200], ["M9", 142.384, 31.600], ["M9", 142.384, 34.000], ["M9", 146.384, 29.200], ["M9", 146.384, 31.600], ["M9", 146.384, 34.000], ["M9", 142.384, 79.200], ["M9", 142.384, 81.600], ["M9", 142.384, 84.000], ["M9", 146.384, 79.200], ["M9", 146.384, 81.600], ["M9", 146.384, 84.000], ["M9", 142.384, 129.200], ["M9", 142.384, 131.600], ["M9", 142.384, 134.000], ["M9", 146.384, 129.200], ["M9", 146.384, 131.600], ["M9", 146.384, 134.000], ["M9", 142.384, 179.200], ["M9", 142.384, 181.600], ["M9", 142.384, 184.000], ["M9", 146.384, 179.200], ["M9", 146.384, 181.600], ["M9", 146.384, 184.000], ["M9", 142.384, 229.200], ["M9", 142.384, 231.600], ["M9", 142.384, 234.000], ["M9", 146.384, 229.200], ["M9", 146.384, 231.600], ["M9", 146.384, 234.000], ["M9", 142.384, 279.200], ["M9", 142.384, 281.600], ["M9", 142.384, 284.000], ["M9", 146.384, 279.200], ["M9", 146.384, 281.600], ["M9", 146.384, 284.000], ["M9", 192.384, 29.200], ["M9", 192.384, 31.600], ["M9", 192.384, 34.000], ["M9", 196.384, 29.200], ["M9", 196.384, 31.600], ["M9", 196.384, 34.000], ["M9", 192.384, 79.200], ["M9", 192.384, 81.600], ["M9", 192.384, 84.000], ["M9", 196.384, 79.200], ["M9", 196.384, 81.600], ["M9", 196.384, 84.000], ["M9", 192.384, 129.200], ["M9", 192.384, 131.600], ["M9", 192.384, 134.000], ["M9", 196.384, 129.200], ["M9", 196.384, 131.600], ["M9", 196.384, 134.000], ["M9", 192.384, 179.200], ["M9", 192.384, 181.600], ["M9", 192.384, 184.000], ["M9", 196.384, 179.200], ["M9", 196.384, 181.600], ["M9", 196.384, 184.000], ["M9", 192.384, 229.200], ["M9", 192.384, 231.600], ["M9", 192.384, 234.000], ["M9", 196.384, 229.200], ["M9", 196.384, 231.600], ["M9", 196.384, 234.000], ["M9", 192.384, 279.200], ["M9", 192.384, 281.600], ["M9", 192.384, 284.000], ["M9", 196.384, 279.200], ["M9", 196.384, 281.600], ["M9", 196.384, 284.000], ["M9", 242.384, 29.200], ["M9", 242.384, 31.600], ["M9", 242.384, 34.000], ["M9", 246.384, 29.200], ["M9", 246.384, 31.600], ["M9", 246.384, 34.000], ["M9", 242.384, 79.200], ["M9", 242.384, 81.600], ["M9", 242.384, 84.000], ["M9", 246.384, 79.200], ["M9", 246.384, 81.600], ["M9", 246.384, 84.000], ["M9", 242.384, 129.200], ["M9", 242.384, 131.600], ["M9", 242.384, 134.000], ["M9", 246.384, 129.200], ["M9", 246.384, 131.600], ["M9", 246.384, 134.000], ["M9", 242.384, 179.200], ["M9", 242.384, 181.600], ["M9", 242.384, 184.000], ["M9", 246.384, 179.200], ["M9", 246.384, 181.600], ["M9", 246.384, 184.000], ["M9", 242.384, 229.200], ["M9", 242.384, 231.600], ["M9", 242.384, 234.000], ["M9", 246.384, 229.200], ["M9", 246.384, 231.600], ["M9", 246.384, 234.000], ["M9", 242.384, 279.200], ["M9", 242.384, 281.600], ["M9", 242.384, 284.000], ["M9", 246.384, 279.200], ["M9", 246.384, 281.600], ["M9", 246.384, 284.000], ["M9", 292.384, 29.200], ["M9", 292.384, 31.600], ["M9", 292.384, 34.000], ["M9", 296.384, 29.200], ["M9", 296.384, 31.600], ["M9", 296.384, 34.000], ["M9", 292.384, 79.200], ["M9", 292.384, 81.600], ["M9", 292.384, 84.000], ["M9", 296.384, 79.200], ["M9", 296.384, 81.600], ["M9", 296.384, 84.000], ["M9", 292.384, 129.200], ["M9", 292.384, 131.600], ["M9", 292.384, 134.000], ["M9", 296.384, 129.200], ["M9", 296.384, 131.600], ["M9", 296.384, 134.000], ["M9", 292.384, 179.200], ["M9", 292.384, 181.600], ["M9", 292.384, 184.000], ["M9", 296.384, 179.200], ["M9", 296.384, 181.600], ["M9", 296.384, 184.000], ["M9", 292.384, 229.200], ["M9", 292.384, 231.600], ["M9", 292.384, 234.000], ["M9", 296.384, 229.200], ["M9", 296.384, 231.600], ["M9", 296.384, 234.000], ["M9", 292.384, 279.200], ["M9", 292.384, 281.600], ["M9", 292.384, 284.000], ["M9", 296.384, 279.200], ["M9", 296.384, 281.600], ["M9", 296.384, 284.000], ["M9", 342.384, 29.200], ["M9", 342.384, 31.600], ["M9", 342.384, 34.000], ["M9", 346.384, 29.200], ["M9", 346.384, 31.600], ["M9", 346.384, 34.000], ["M9", 342.384, 79.200], ["M9", 342.384, 81.600], ["M9", 342.384, 84.000], ["M9", 346.384, 79.200], ["M9", 346.384, 81.600], ["M9", 346.384, 84.000], ["M9", 342.384, 129.200], ["M9", 342.384, 131.600], ["M9", 342.384, 134.000], ["M9", 346.384, 129.200], ["M9", 346.384, 131.600], ["M9", 346.384, 134.000], ["M9", 342.384, 179.200], ["M9", 342.384, 181.600], ["M9", 342.384, 184.000], ["M9", 346.384, 179.200], ["M9", 346.384, 181.600], ["M9", 346.384, 184.000], ["M9", 342.384, 229.200], ["M9", 342.384, 231.600], ["M9", 342.384, 234.000], ["M9", 346.384, 229.200], ["M9", 346.384, 231.600], ["M9", 346.384, 234.000], ["M9", 342.384, 279.200], ["M9", 342.384, 281.600], ["M9", 342.384, 284.000], ["M9", 346.384, 279.200], ["M9", 346.384, 281.600], ["M9", 346.384, 284.000], ["M9", 392.384, 29.200], ["M9", 392.384, 31.600], ["M9", 392.384, 34.000], ["M9", 396.384, 29.200], ["M9", 396.384, 31.600], ["M9", 396.384, 34.000], ["M9", 392.384, 79.200], ["M9", 392.384, 81.600], ["M9", 392.384, 84.000], ["M9", 396.384, 79.200], ["M9", 396.384, 81.600], ["M9", 396.384, 84.000], ["M9", 392.384, 129.200], ["M9", 392.384, 131.600], ["M9", 392.384, 134.000], ["M9", 396.384, 129.200], ["M9", 396.384, 131.600], ["M9", 396.384, 134.000], ["M9", 392.384, 179.200], ["M9", 392.384, 181.600], ["M9", 392.384, 184.000], ["M9", 396.384, 179.200], ["M9", 396.384, 181.600], ["M9", 396.384, 184.000], ["M9", 392.384, 229.200], ["M9", 392.384, 231.600], ["M9", 392.384, 234.000], ["M9", 396.384, 229.200], ["M9", 396.384, 231.600], ["M9", 396.384, 234.000], ["M9", 392.384, 279.200], ["M9", 392.384, 281.600], ["M9", 392.384, 284.000], ["M9", 396.384, 279.200], ["M9", 396.384, 281.600], ["M9", 396.384, 284.000]]
-sources.VSS = [["M9", 17.384, 4.200], ["M9", 17.384, 6.600], ["M9", 17.384, 9.000], ["M9", 21.384, 4.200], ["M9", 21.384, 6.600], ["M9", 21.384, 9.000], ["M9", 17.384, 54.200], ["M9", 17.384, 56.600], ["M9", 17.384, 59.000], ["M9", 21.384, 54.200], ["M9", 21.384, 56.600], ["M9", 21.384, 59.000], ["M9", 17.384, 104.200], ["M9", 17.384, 106.600], ["M9", 17.384, 109.000], ["M9", 21.384, 104.200], ["M9", 21.384, 106.600], ["M9", 21.384, 109.000], ["M9", 17.384, 154.200], ["M9", 17.384, 156.600], ["M9", 17.384, 159.000], ["M9", 21.384, 154.200], ["M9", 21.384, 156.600], ["M9", 21.384, 159.000], ["M9", 17.384, 204.200], ["M9", 17.384, 206.600], ["M9", 17.384, 209.000], ["M9", 21.384, 204.200], ["M9", 21.384, 206.600], ["M9", 21.384, 209.000], ["M9", 17.384, 254.200], ["M9", 17.384, 256.600], ["M9", 17.384, 259.000], ["M9", 21.384, 254.200], ["M9", 21.384, 256.600], ["M9", 21.384, 259.000], ["M9", 17.384, 304.200], ["M9", 17.384, 306.600], ["M9", 17.384, 309.000], ["M9", 21.384, 304.200], ["M9", 21.384, 306.600], ["M9", 21.384, 309.000], ["M9", 67.384, 4.200], ["M9", 67.384, 6.600], ["M9", 67.384, 9.000], ["M9", 71.384, 4.200], ["M9", 71.384, 6.600], ["M9", 71.384, 9.000], ["M9", 67.384, 54.200], ["M9", 67.384, 56.600], ["M9", 67.384, 59.000], ["M9", 71.384, 54.200], ["M9", 71.384, 56.600], ["M9", 71.384, 59.000], ["M9", 67.384, 104.200], ["M9", 67.384, 106.600], ["M9", 67.384, 109.000], ["M9", 71.384, 104.200], ["M9", 71.384, 106.600], ["M9", 71.384, 109.000], ["M9", 67.384, 154.200], ["M9", 67.384, 156.600], ["M9", 67.384, 159.000], ["M9", 71.384, 154.200], ["M9", 71.384, 156.600], ["M9", 71.384, 159.000], ["M9", 67.384, 204.200], ["M9", 67.384, 206.600], ["M9", 67.384, 209.000], ["M9", 71.384, 204.200], ["M9", 71.384, 206.600], ["M9", 71.384, 209.000], ["M9", 67.384, 254.200], ["M9", 67.384, 256.600], ["M9", 67.384, 259.000], ["M9", 71.384, 254.200], ["M9", 71.384, 256.600], ["M9", 71.384, 259.000], ["M9", 67.384, 304.200], ["M9", 67.384, 306.600], ["M9", 67.384, 309.000], ["M9", 71.384, 304.200], ["M9", 71.384, 306.600], ["M9", 71.384, 309.000], ["M9", 117.384, 4.200], ["M9", 117.384, 6.600], ["M9", 117.384, 9.000], ["M9", 121.384, 4.200], ["M9", 121.384, 6.600], ["M9", 121.384, 9.000], ["M9", 117.384, 54.200], ["M9", 117.384, 56.600], ["M9", 117.384, 59.000], ["M9", 121.384, 54.200], ["M9", 121.384, 56.600], ["M9", 121.384, 59.000], ["M9", 117.384, 104.200], ["M9", 117.384, 106.600], ["M9", 117.384, 109.000], ["M9", 121.384, 104.200], ["M9", 121.384, 106.600], ["M9", 121.384, 109.000], ["M9", 117.384, 154.200], ["M9", 117.384, 156.600], ["M9", 117.384, 159.000], ["M9", 121.384, 154.200], ["M9", 121.384, 156.600], ["M9", 121.384, 159.000], ["M9", 117.384, 204.200], ["M9", 117.384, 206.600], ["M9", 117.384, 209.000], ["M9", 121.384, 204.200], ["M9", 121.384, 206.600], ["M9", 121.384, 209.000], ["M9", 117.384, 254.200], ["M9", 117.384, 256.600], ["M9", 117.384, 259.000], ["M9", 121.384, 254.200], ["M9", 121.384, 256.600], ["M9", 121.384, 259.000], ["M9", 117.384, 304.200], ["M9", 117.384, 306.600], ["M9", 117.384, 309.000], ["M9", 121.384, 304.200], ["M9", 121.384, 306.600], ["M9", 121.384, 309.000], ["M9", 167.384, 4.200], ["M9", 167.384, 6.600], ["M9", 167.384, 9.000], ["M9", 171.384, 4.200], ["M9", 171.384, 6.600], ["M9", 171.384, 9.000], ["M9", 167.384, 54.200], ["M9", 167.384, 56.600], ["M9", 167.384, 59.000], ["M9", 171.384, 54.200], ["M9", 171.384, 56.600], ["M9", 171.384, 59.000], ["M9", 167.384, 104.200], ["M9", 167.384, 106.600], ["M9", 167.384, 109.000], ["M9", 171.384, 104.200], ["M9", 171.384, 106.600], ["M9", 171.384, 109.000], ["M9", 167.384, 154.200], ["M9", 167.384, 156.600], ["M9", 167.384, 159.000], ["M9", 171.384, 154.200], ["M9", 171.384, 156.600], ["M9", 171.384, 159.000], ["M9", 167.384, 204.200], ["M9", 167.384, 206.600], ["M9", 167.384, 209.000], ["M9", 171.384, 204.200], ["M9", 171.384, 206.600], ["M9", 171.384, 209.000], ["M9", 167.384, 254.200], ["M9", 167.384, 256.600], ["M9", 167.384, 259.000], ["M9", 171.384, 254.200], ["M9", 171.384, 256.600], ["M9", 171.384, 259.000], ["M9", 167.384, 304.200], ["M9", 167.384, 306.600], ["M9", 167.384, 309.000], ["M9", 171.384, 304.200], ["M9", 171.384, 306.600], ["M9", 171.384, 309.000], ["M9", 217.384, 4.200], ["M9", 217.384, 6.600], ["M9", 217.384, 9.000], ["M9", 221.384, 4.200], ["M9", 221.384, 6.600], ["M9", 221.384, 9.000], ["M9", 217.384, 54.200], ["M9", 217.384, 56.600], ["M9", 217.384, 59.000], ["M9", 221.384, 54.200], ["M9", 221.384, 56.600], ["M9", 221.384, 59.000], ["M9", 217.384, 104.200], ["M9", 217.384, 106.600], ["M9", 217.384, 109.000], ["M9", 221.384, 104.200], ["M9", 221.384, 106.600], ["M9", 221.384, 109.000], ["M9", 217.384, 154.200], ["M9", 217.384, 156.600], ["M9", 217.384, 159.000], ["M9", 221.384, 154.200], ["M9", 221.384, 156.600], ["M9", 221.384, 159.000], ["M9", 217.384, 204.200], ["M9", 217.384, 206.600], ["M9", 217.384, 209.000], ["M9", 221.384, 204.200], ["M9", 221.384, 206.600], ["M9", 221.384, 209.000], ["M9", 217.384, 254.200], ["M9", 217.384, 256.600], ["M9", 217.384, 259.000], ["M9", 221.384, 254.200], ["M9", 221.384, 256.600], ["M9", 221.384, 259.000], ["M9", 217.384, 304.200], ["M9", 217.384, 306.600], ["M9", 217.384, 309.000], ["M9", 221.384, 304.200], ["M9", 221.384, 306.600], ["M9", 221.384, 309.000], ["M9", 267.384, 4.200], ["M9", 267.384, 6.600], ["M9", 267.384, 9.000], ["M9", 271.384, 4.200], ["M9", 271.384, 6.600], ["M9", 271.384, 9.000], ["M9", 267.384, 54.200], ["M9", 267.384, 56.600], ["M9", 267.384, 59.000], ["M9", 271.384, 54.200], ["M9", 271.384, 56.600], ["M9", 271.384, 59.000], ["M9", 267.384, 104.200], ["M9", 267.384, 106.600], ["M9", 267.384, 109.000], ["M9", 271.384, 104.200], ["M9", 271.384, 106.600], ["M9", 271.384, 109.000], ["M9", 267.384, 154.200], ["M9", 267.384, 156.600], ["M9", 267.384, 159.000], ["M9", 271.384, 154.200], ["M9", 271.384, 156.600], ["M9", 271.384, 159.000], ["M9", 267.384, 204.200], ["M9", 267.384, 206.600], ["M9", 267.384, 209.000], ["M9", 271.384, 204.200], ["M9", 271.384, 206.600], ["M9", 271.384, 209.000], ["M9", 267.384, 254.200], ["M9", 267.384, 256.600], ["M9", 267.384, 259.000], ["M9", 271.384, 254.200], ["M9", 271.384, 256.600], ["M9", 271.384, 259.000], ["M9", 267.384, 304.200], ["M9", 267.384, 306.600], ["M9", 267.384, 309.000], ["M9", 271.384, 304.200], ["M9", 271.384, 306.600], ["M9", 271.384, 309.000], ["M9", 317.384, 4.200], ["M9", 317.384, 6.600], ["M9", 317.384, 9.000], ["M9", 321.384, 4.200], ["M9", 321.384, 6.600], ["M9", 321.384, 9.000], ["M9", 317.384, 54.200], ["M9", 317.384, 56.600], ["M9", 317.384, 59.000], ["M9", 321.384, 54.200], ["M9", 321.384, 56.600], ["M9", 321.384, 59.000], ["M9", 317.384, 104.200], ["M9", 317.384, 106.600], ["M9", 317.384, 109.000], ["M9", 321.384, 104.200], ["M9", 321.384, 106.600], ["M9", 321.384, 109.000], ["M9", 317.384, 154.200], ["M9", 317.384, 156.600], ["M9", 317.384, 159.000], ["M9", 321.384, 154.200], ["M9", 321.384, 156.600], ["M9", 321.384, 159.000], ["M9", 317.384, 204.200], ["M9", 317.384, 206.600], ["M9", 317.384, 209.000], ["M9", 321.384, 204.200], ["M9", 321.384, 206.600], ["M9", 321.384, 209.000], ["M9", 317.384, 254.200], ["M9", 317.384, 256.600], ["M9", 317.384, 259.000], ["M9", 321.384, 254.200], ["M9", 321.384, 256.600], ["M9", 321.384, 259.000], ["M9", 317.384, 304.200], ["M9", 317.384, 306.600], ["M9", 317.384, 309.000], ["M9", 321.384, 304.200], ["M9", 321.384, 306.600], ["M9", 321.384, 309.000], ["M9", 367.384, 4.200], ["M9", 367.384, 6.600], ["M9", 367.384, 9.000], ["M9", 371.384, 4.200], ["M9", 371.384, 6.600], ["M9", 371.384, 9.000], ["M9", 367.384, 54.200], ["M9", 367.384, 56.600], ["M9", 367.384, 59.000], ["M9", 371.384, 54.200], ["M9", 371.384, 56.600], ["M9", 371.384, 59.000], ["M9", 367.384, 104.200], ["M9", 367.384, 106.600], ["M9", 367.384, 109.000], ["M9", 371.384, 104.200], ["M9", 371.384, 106.600], ["M9", 371.384, 109.000], ["M9", 367.384, 154.200], ["M9", 367.384, 156.600], ["M9", 367.384, 159.000], ["M9", 371.384, 154.200], ["M9", 371.384, 156.600], ["M9", 371.384, 159.000], ["M9", 367.384, 204.200], ["M9", 367.384, 206.600], ["M9", 367.384, 209.000], ["M9", 371.384, 204.200], ["M9", 371.384, 206.600], ["M9", 371.384, 209.000], ["M9", 367.384, 254.200], ["M9", 367.384, 256.600], ["M9", 367.384, 259.000], ["M9", 371.384, 254.200], ["M9", 371.384, 256.600], ["M9", 371.384, 259.000], ["M9", 367.384, 304.200], ["M9", 367.384, 306.600], ["M9", 367.384, 309.000], ["M9", 371.384, 304.200], ["M9", 371.384, 306.600], ["M9", 371.384, 309.000], ["M9", 417.384, 4.200], ["M9", 417.384, 6.600], ["M9", 417.384, 9.000], ["M9", 421.384, 4.200], ["M9", 421.384, 6.600], ["M9", 421.384, 9.000], ["M9", 417.384, 54.200], ["M9", 417.384, 56.600], ["M9", 417.384, 59.000], ["M9", 421.384, 54.200], ["M9", 421.384, 56.600], ["M9", 421.384, 59.000], ["M9", 417.384, 104.200], ["M9", 417.384, 106.600], ["M9", 417.384, 109.000], ["M9", 421.384, 104.200], ["M9", 421.384, 106.600], ["M9", 421.384, 109.000], ["M9", 417.384, 154.200], ["M9", 417.384, 156.600], ["M9", 417.384, 159.000], ["M9", 421.384, 154.200], ["M9", 421.384, 156.600], ["M9", 421.384, 159.000], ["M9", 417.384, 204.200], ["M9", 417.384, 206.600], ["M9", 417.384, 209.000], ["M9", 421.384, 204.200], ["M9", 421.384, 206.600], ["M9", 421.384, 209.000], ["M9", 417.384, 254.200], ["M9", 417.384, 256.600], ["M9", 417.384, 259.000], ["M9", 421.384, 254.200], ["M9", 421.384, 256.600], ["M9", 421.384, 259.000], ["M9", 417.384, 304.200], ["M9", 417.384, 306.600], ["M9", 417.384, 309.000], ["M9", 421.384, 304.200], ["M9", 421.384, 306.600], ["M9", 421.384, 309.000]]
-sources.VDD_TS = [["M9", 208.584, 154.200], ["M9", 208.584, 156.600], ["M9", 208.584, 159.000], ["M9", 212.584, 154.200], ["M9", 212.584, 156.600], ["M9", 212.584, 159.000]]
+sources.VDD = [["M9", 42.384, 31.360], ["M9", 42.384, 33.760], ["M9", 42.384, 36.160], ["M9", 46.384, 31.360], ["M9", 46.384, 33.760], ["M9", 46.384, 36.160], ["M9", 42.384, 81.360], ["M9", 42.384, 83.760], ["M9", 42.384, 86.160], ["M9", 46.384, 81.360], ["M9", 46.384, 83.760], ["M9", 46.384, 86.160], ["M9", 42.384, 131.360], ["M9", 42.384, 133.760], ["M9", 42.384, 136.160], ["M9", 46.384, 131.360], ["M9", 46.384, 133.760], ["M9", 46.384, 136.160], ["M9", 42.384, 181.360], ["M9", 42.384, 183.760], ["M9", 42.384, 186.160], ["M9", 46.384, 181.360], ["M9", 46.384, 183.760], ["M9", 46.384, 186.160], ["M9", 42.384, 231.360], ["M9", 42.384, 233.760], ["M9", 42.384, 236.160], ["M9", 46.384, 231.360], ["M9", 46.384, 233.760], ["M9", 46.384, 236.160], ["M9", 42.384, 281.360], ["M9", 42.384, 283.760], ["M9", 42.384, 286.160], ["M9", 46.384, 281.360], ["M9", 46.384, 283.760], ["M9", 46.384, 286.160], ["M9", 92.384, 31.360], ["M9", 92.384, 33.760], ["M9", 92.384, 36.160], ["M9", 96.384, 31.360], ["M9", 96.384, 33.760], ["M9", 96.384, 36.160], ["M9", 92.384, 81.360], ["M9", 92.384, 83.760], ["M9", 92.384, 86.160], ["M9", 96.384, 81.360], ["M9", 96.384, 83.760], ["M9", 96.384, 86.160], ["M9", 92.384, 131.360], ["M9", 92.384, 133.760], ["M9", 92.384, 136.160], ["M9", 96.384, 131.360], ["M9", 96.384, 133.760], ["M9", 96.384, 136.160], ["M9", 92.384, 181.360], ["M9", 92.384, 183.760], ["M9", 92.384, 186.160], ["M9", 96.384, 181.360], ["M9", 96.384, 183.760], ["M9", 96.384, 186.160], ["M9", 92.384, 231.360], ["M9", 92.384, 233.760], ["M9", 92.384, 236.160], ["M9", 96.384, 231.360], ["M9", 96.384, 233.760], ["M9", 96.384, 236.160], ["M9", 92.384, 281.360], ["M9", 92.384, 283.760], ["M9", 92.384, 286.160], ["M9", 96.384, 281.360], ["M9", 96.384, 283.760], ["M9", 96.384, 286.160], ["M9", 142.384, 31.360], ["M9", 142.384, 33.760], ["M9", 142.384, 36.160], ["M9", 146.384, 31.360], ["M9", 146.384, 33.760], ["M9", 146.384, 36.160], ["M9", 142.384, 81.360], ["M9", 142.384, 83.760], ["M9", 142.384, 86.160], ["M9", 146.384, 81.360], ["M9", 146.384, 83.760], ["M9", 146.384, 86.160], ["M9", 142.384, 131.360], ["M9", 142.384, 133.760], ["M9", 142.384, 136.160], ["M9", 146.384, 131.360], ["M9", 146.384, 133.760], ["M9", 146.384, 136.160], ["M9", 142.384, 181.360], ["M9", 142.384, 183.760], ["M9", 142.384, 186.160], ["M9", 146.384, 181.360], ["M9", 146.384, 183.760], ["M9", 146.384, 186.160], ["M9", 142.384, 231.360], ["M9", 142.384, 233.760], ["M9", 142.384, 236.160], ["M9", 146.384, 231.360], ["M9", 146.384, 233.760], ["M9", 146.384, 236.160], ["M9", 142.384, 281.360], ["M9", 142.384, 283.760], ["M9", 142.384, 286.160], ["M9", 146.384, 281.360], ["M9", 146.384, 283.760], ["M9", 146.384, 286.160], ["M9", 192.384, 31.360], ["M9", 192.384, 33.760], ["M9", 192.384, 36.160], ["M9", 196.384, 31.360], ["M9", 196.384, 33.760], ["M9", 196.384, 36.160], ["M9", 192.384, 81.360], ["M9", 192.384, 83.760], ["M9", 192.384, 86.160], ["M9", 196.384, 81.360], ["M9", 196.384, 83.760], ["M9", 196.384, 86.160], ["M9", 192.384, 131.360], ["M9", 192.384, 133.760], ["M9", 192.384, 136.160], ["M9", 196.384, 131.360], ["M9", 196.384, 133.760], ["M9", 196.384, 136.160], ["M9", 192.384, 181.360], ["M9", 192.384, 183.760], ["M9", 192.384, 186.160], ["M9", 196.384, 181.360], ["M9", 196.384, 183.760], ["M9", 196.384, 186.160], ["M9", 192.384, 231.360], ["M9", 192.384, 233.760], ["M9", 192.384, 236.160], ["M9", 196.384, 231.360], ["M9", 196.384, 233.760], ["M9", 196.384, 236.160], ["M9", 192.384, 281.360], ["M9", 192.384, 283.760], ["M9", 192.384, 286.160], ["M9", 196.384, 281.360], ["M9", 196.384, 283.760], ["M9", 196.384, 286.160], ["M9", 242.384, 31.360], ["M9", 242.384, 33.760], ["M9", 242.384, 36.160], ["M9", 246.384, 31.360], ["M9", 246.384, 33.760], ["M9", 246.384, 36.160], ["M9", 242.384, 81.360], ["M9", 242.384, 83.760], ["M9", 242.384, 86.160], ["M9", 246.384, 81.360], ["M9", 246.384, 83.760], ["M9", 246.384, 86.160], ["M9", 242.384, 131.360], ["M9", 242.384, 133.760], ["M9", 242.384, 136.160], ["M9", 246.384, 131.360], ["M9", 246.384, 133.760], ["M9", 246.384, 136.160], ["M9", 242.384, 181.360], ["M9", 242.384, 183.760], ["M9", 242.384, 186.160], ["M9", 246.384, 181.360], ["M9", 246.384, 183.760], ["M9", 246.384, 186.160], ["M9", 242.384, 231.360], ["M9", 242.384, 233.760], ["M9", 242.384, 236.160], ["M9", 246.384, 231.360], ["M9", 246.384, 233.760], ["M9", 246.384, 236.160], ["M9", 242.384, 281.360], ["M9", 242.384, 283.760], ["M9", 242.384, 286.160], ["M9", 246.384, 281.360], ["M9", 246.384, 283.760], ["M9", 246.384, 286.160], ["M9", 292.384, 31.360], ["M9", 292.384, 33.760], ["M9", 292.384, 36.160], ["M9", 296.384, 31.360], ["M9", 296.384, 33.760], ["M9", 296.384, 36.160], ["M9", 292.384, 81.360], ["M9", 292.384, 83.760], ["M9", 292.384, 86.160], ["M9", 296.384, 81.360], ["M9", 296.384, 83.760], ["M9", 296.384, 86.160], ["M9", 292.384, 131.360], ["M9", 292.384, 133.760], ["M9", 292.384, 136.160], ["M9", 296.384, 131.360], ["M9", 296.384, 133.760], ["M9", 296.384, 136.160], ["M9", 292.384, 181.360], ["M9", 292.384, 183.760], ["M9", 292.384, 186.160], ["M9", 296.384, 181.360], ["M9", 296.384, 183.760], ["M9", 296.384, 186.160], ["M9", 292.384, 231.360], ["M9", 292.384, 233.760], ["M9", 292.384, 236.160], ["M9", 296.384, 231.360], ["M9", 296.384, 233.760], ["M9", 296.384, 236.160], ["M9", 292.384, 281.360], ["M9", 292.384, 283.760], ["M9", 292.384, 286.160], ["M9", 296.384, 281.360], ["M9", 296.384, 283.760], ["M9", 296.384, 286.160], ["M9", 342.384, 31.360], ["M9", 342.384, 33.760], ["M9", 342.384, 36.160], ["M9", 346.384, 31.360], ["M9", 346.384, 33.760], ["M9", 346.384, 36.160], ["M9", 342.384, 81.360], ["M9", 342.384, 83.760], ["M9", 342.384, 86.160], ["M9", 346.384, 81.360], ["M9", 346.384, 83.760], ["M9", 346.384, 86.160], ["M9", 342.384, 131.360], ["M9", 342.384, 133.760], ["M9", 342.384, 136.160], ["M9", 346.384, 131.360], ["M9", 346.384, 133.760], ["M9", 346.384, 136.160], ["M9", 342.384, 181.360], ["M9", 342.384, 183.760], ["M9", 342.384, 186.160], ["M9", 346.384, 181.360], ["M9", 346.384, 183.760], ["M9", 346.384, 186.160], ["M9", 342.384, 231.360], ["M9", 342.384, 233.760], ["M9", 342.384, 236.160], ["M9", 346.384, 231.360], ["M9", 346.384, 233.760], ["M9", 346.384, 236.160], ["M9", 342.384, 281.360], ["M9", 342.384, 283.760], ["M9", 342.384, 286.160], ["M9", 346.384, 281.360], ["M9", 346.384, 283.760], ["M9", 346.384, 286.160], ["M9", 392.384, 31.360], ["M9", 392.384, 33.760], ["M9", 392.384, 36.160], ["M9", 396.384, 31.360], ["M9", 396.384, 33.760], ["M9", 396.384, 36.160], ["M9", 392.384, 81.360], ["M9", 392.384, 83.760], ["M9", 392.384, 86.160], ["M9", 396.384, 81.360], ["M9", 396.384, 83.760], ["M9", 396.384, 86.160], ["M9", 392.384, 131.360], ["M9", 392.384, 133.760], ["M9", 392.384, 136.160], ["M9", 396.384, 131.360], ["M9", 396.384, 133.760], ["M9", 396.384, 136.160], ["M9", 392.384, 181.360], ["M9", 392.384, 183.760], ["M9", 392.384, 186.160], ["M9", 396.384, 181.360], ["M9", 396.384, 183.760], ["M9", 396.384, 186.160], ["M9", 392.384, 231.360], ["M9", 392.384, 233.760], ["M9", 392.384, 236.160], ["M9", 396.384, 231.360], ["M9", 396.384, 233.760], ["M9", 396.384, 236.160], ["M9", 392.384, 281.360], ["M9", 392.384, 283.760], ["M9", 392.384, 286.160], ["M9", 396.384, 281.360], ["M9", 396.384, 283.760], ["M9", 396.384, 286.160]]
+sources.VSS = [["M9", 17.384, 6.360], ["M9", 17.384, 8.760], ["M9", 17.384, 11.160], ["M9", 21.384, 6.360], ["M9", 21.384, 8.760], ["M9", 21.384, 11.160], ["M9", 17.384, 56.360], ["M9", 17.384, 58.760], ["M9", 17.384, 61.160], ["M9", 21.384, 56.360], ["M9", 21.384, 58.760], ["M9", 21.384, 61.160], ["M9", 17.384, 106.360], ["M9", 17.384, 108.760], ["M9", 17.384, 111.160], ["M9", 21.384, 106.360], ["M9", 21.384, 108.760], ["M9", 21.384, 111.160], ["M9", 17.384, 156.360], ["M9", 17.384, 158.760], ["M9", 17.384, 161.160], ["M9", 21.384, 156.360], ["M9", 21.384, 158.760], ["M9", 21.384, 161.160], ["M9", 17.384, 206.360], ["M9", 17.384, 208.760], ["M9", 17.384, 211.160], ["M9", 21.384, 206.360], ["M9", 21.384, 208.760], ["M9", 21.384, 211.160], ["M9", 17.384, 256.360], ["M9", 17.384, 258.760], ["M9", 17.384, 261.160], ["M9", 21.384, 256.360], ["M9", 21.384, 258.760], ["M9", 21.384, 261.160], ["M9", 17.384, 306.360], ["M9", 17.384, 308.760], ["M9", 17.384, 311.160], ["M9", 21.384, 306.360], ["M9", 21.384, 308.760], ["M9", 21.384, 311.160], ["M9", 67.384, 6.360], ["M9", 67.384, 8.760], ["M9", 67.384, 11.160], ["M9", 71.384, 6.360], ["M9", 71.384, 8.760], ["M9", 71.384, 11.160], ["M9", 67.384, 56.360], ["M9", 67.384, 58.760], ["M9", 67.384, 61.160], ["M9", 71.384, 56.360], ["M9", 71.384, 58.760], ["M9", 71.384, 61.160], ["M9", 67.384, 106.360], ["M9", 67.384, 108.760], ["M9", 67.384, 111.160], ["M9", 71.384, 106.360], ["M9", 71.384, 108.760], ["M9", 71.384, 111.160], ["M9", 67.384, 156.360], ["M9", 67.384, 158.760], ["M9", 67.384, 161.160], ["M9", 71.384, 156.360], ["M9", 71.384, 158.760], ["M9", 71.384, 161.160], ["M9", 67.384, 206.360], ["M9", 67.384, 208.760], ["M9", 67.384, 211.160], ["M9", 71.384, 206.360], ["M9", 71.384, 208.760], ["M9", 71.384, 211.160], ["M9", 67.384, 256.360], ["M9", 67.384, 258.760], ["M9", 67.384, 261.160], ["M9", 71.384, 256.360], ["M9", 71.384, 258.760], ["M9", 71.384, 261.160], ["M9", 67.384, 306.360], ["M9", 67.384, 308.760], ["M9", 67.384, 311.160], ["M9", 71.384, 306.360], ["M9", 71.384, 308.760], ["M9", 71.384, 311.160], ["M9", 117.384, 6.360], ["M9", 117.384, 8.760], ["M9", 117.384, 11.160], ["M9", 121.384, 6.360], ["M9", 121.384, 8.760], ["M9", 121.384, 11.160], ["M9", 117.384, 56.360], ["M9", 117.384, 58.760], ["M9", 117.384, 61.160], ["M9", 121.384, 56.360], ["M9", 121.384, 58.760], ["M9", 121.384, 61.160], ["M9", 117.384, 106.360], ["M9", 117.384, 108.760], ["M9", 117.384, 111.160], ["M9", 121.384, 106.360], ["M9", 121.384, 108.760], ["M9", 121.384, 111.160], ["M9", 117.384, 156.360], ["M9", 117.384, 158.760], ["M9", 117.384, 161.160], ["M9", 121.384, 156.360], ["M9", 121.384, 158.760], ["M9", 121.384, 161.160], ["M9", 117.384, 206.360], ["M9", 117.384, 208.760], ["M9", 117.384, 211.160], ["M9", 121.384, 206.360], ["M9", 121.384, 208.760], ["M9", 121.384, 211.160], ["M9", 117.384, 256.360], ["M9", 117.384, 258.760], ["M9", 117.384, 261.160], ["M9", 121.384, 256.360], ["M9", 121.384, 258.760], ["M9", 121.384, 261.160], ["M9", 117.384, 306.360], ["M9", 117.384, 308.760], ["M9", 117.384, 311.160], ["M9", 121.384, 306.360], ["M9", 121.384, 308.760], ["M9", 121.384, 311.160], ["M9", 167.384, 6.360], ["M9", 167.384, 8.760], ["M9", 167.384, 11.160], ["M9", 171.384, 6.360], ["M9", 171.384, 8.760], ["M9", 171.384, 11.160], ["M9", 167.384, 56.360], ["M9", 167.384, 58.760], ["M9", 167.384, 61.160], ["M9", 171.384, 56.360], ["M9", 171.384, 58.760], ["M9", 171.384, 61.160], ["M9", 167.384, 106.360], ["M9", 167.384, 108.760], ["M9", 167.384, 111.160], ["M9", 171.384, 106.360], ["M9", 171.384, 108.760], ["M9", 171.384, 111.160], ["M9", 167.384, 156.360], ["M9", 167.384, 158.760], ["M9", 167.384, 161.160], ["M9", 171.384, 156.360], ["M9", 171.384, 158.760], ["M9", 171.384, 161.160], ["M9", 167.384, 206.360], ["M9", 167.384, 208.760], ["M9", 167.384, 211.160], ["M9", 171.384, 206.360], ["M9", 171.384, 208.760], ["M9", 171.384, 211.160], ["M9", 167.384, 256.360], ["M9", 167.384, 258.760], ["M9", 167.384, 261.160], ["M9", 171.384, 256.360], ["M9", 171.384, 258.760], ["M9", 171.384, 261.160], ["M9", 167.384, 306.360], ["M9", 167.384, 308.760], ["M9", 167.384, 311.160], ["M9", 171.384, 306.360], ["M9", 171.384, 308.760], ["M9", 171.384, 311.160], ["M9", 217.384, 6.360], ["M9", 217.384, 8.760], ["M9", 217.384, 11.160], ["M9", 221.384, 6.360], ["M9", 221.384, 8.760], ["M9", 221.384, 11.160], ["M9", 217.384, 56.360], ["M9", 217.384, 58.760], ["M9", 217.384, 61.160], ["M9", 221.384, 56.360], ["M9", 221.384, 58.760], ["M9", 221.384, 61.160], ["M9", 217.384, 106.360], ["M9", 217.384, 108.760], ["M9", 217.384, 111.160], ["M9", 221.384, 106.360], ["M9", 221.384, 108.760], ["M9", 221.384, 111.160], ["M9", 217.384, 156.360], ["M9", 217.384, 158.760], ["M9", 217.384, 161.160], ["M9", 221.384, 156.360], ["M9", 221.384, 158.760], ["M9", 221.384, 161.160], ["M9", 217.384, 206.360], ["M9", 217.384, 208.760], ["M9", 217.384, 211.160], ["M9", 221.384, 206.360], ["M9", 221.384, 208.760], ["M9", 221.384, 211.160], ["M9", 217.384, 256.360], ["M9", 217.384, 258.760], ["M9", 217.384, 261.160], ["M9", 221.384, 256.360], ["M9", 221.384, 258.760], ["M9", 221.384, 261.160], ["M9", 217.384, 306.360], ["M9", 217.384, 308.760], ["M9", 217.384, 311.160], ["M9", 221.384, 306.360], ["M9", 221.384, 308.760], ["M9", 221.384, 311.160], ["M9", 267.384, 6.360], ["M9", 267.384, 8.760], ["M9", 267.384, 11.160], ["M9", 271.384, 6.360], ["M9", 271.384, 8.760], ["M9", 271.384, 11.160], ["M9", 267.384, 56.360], ["M9", 267.384, 58.760], ["M9", 267.384, 61.160], ["M9", 271.384, 56.360], ["M9", 271.384, 58.760], ["M9", 271.384, 61.160], ["M9", 267.384, 106.360], ["M9", 267.384, 108.760], ["M9", 267.384, 111.160], ["M9", 271.384, 106.360], ["M9", 271.384, 108.760], ["M9", 271.384, 111.160], ["M9", 267.384, 156.360], ["M9", 267.384, 158.760], ["M9", 267.384, 161.160], ["M9", 271.384, 156.360], ["M9", 271.384, 158.760], ["M9", 271.384, 161.160], ["M9", 267.384, 206.360], ["M9", 267.384, 208.760], ["M9", 267.384, 211.160], ["M9", 271.384, 206.360], ["M9", 271.384, 208.760], ["M9", 271.384, 211.160], ["M9", 267.384, 256.360], ["M9", 267.384, 258.760], ["M9", 267.384, 261.160], ["M9", 271.384, 256.360], ["M9", 271.384, 258.760], ["M9", 271.384, 261.160], ["M9", 267.384, 306.360], ["M9", 267.384, 308.760], ["M9", 267.384, 311.160], ["M9", 271.384, 306.360], ["M9", 271.384, 308.760], ["M9", 271.384, 311.160], ["M9", 317.384, 6.360], ["M9", 317.384, 8.760], ["M9", 317.384, 11.160], ["M9", 321.384, 6.360], ["M9", 321.384, 8.760], ["M9", 321.384, 11.160], ["M9", 317.384, 56.360], ["M9", 317.384, 58.760], ["M9", 317.384, 61.160], ["M9", 321.384, 56.360], ["M9", 321.384, 58.760], ["M9", 321.384, 61.160], ["M9", 317.384, 106.360], ["M9", 317.384, 108.760], ["M9", 317.384, 111.160], ["M9", 321.384, 106.360], ["M9", 321.384, 108.760], ["M9", 321.384, 111.160], ["M9", 317.384, 156.360], ["M9", 317.384, 158.760], ["M9", 317.384, 161.160], ["M9", 321.384, 156.360], ["M9", 321.384, 158.760], ["M9", 321.384, 161.160], ["M9", 317.384, 206.360], ["M9", 317.384, 208.760], ["M9", 317.384, 211.160], ["M9", 321.384, 206.360], ["M9", 321.384, 208.760], ["M9", 321.384, 211.160], ["M9", 317.384, 256.360], ["M9", 317.384, 258.760], ["M9", 317.384, 261.160], ["M9", 321.384, 256.360], ["M9", 321.384, 258.760], ["M9", 321.384, 261.160], ["M9", 317.384, 306.360], ["M9", 317.384, 308.760], ["M9", 317.384, 311.160], ["M9", 321.384, 306.360], ["M9", 321.384, 308.760], ["M9", 321.384, 311.160], ["M9", 367.384, 6.360], ["M9", 367.384, 8.760], ["M9", 367.384, 11.160], ["M9", 371.384, 6.360], ["M9", 371.384, 8.760], ["M9", 371.384, 11.160], ["M9", 367.384, 56.360], ["M9", 367.384, 58.760], ["M9", 367.384, 61.160], ["M9", 371.384, 56.360], ["M9", 371.384, 58.760], ["M9", 371.384, 61.160], ["M9", 367.384, 106.360], ["M9", 367.384, 108.760], ["M9", 367.384, 111.160], ["M9", 371.384, 106.360], ["M9", 371.384, 108.760], ["M9", 371.384, 111.160], ["M9", 367.384, 156.360], ["M9", 367.384, 158.760], ["M9", 367.384, 161.160], ["M9", 371.384, 156.360], ["M9", 371.384, 158.760], ["M9", 371.384, 161.160], ["M9", 367.384, 206.360], ["M9", 367.384, 208.760], ["M9", 367.384, 211.160], ["M9", 371.384, 206.360], ["M9", 371.384, 208.760], ["M9", 371.384, 211.160], ["M9", 367.384, 256.360], ["M9", 367.384, 258.760], ["M9", 367.384, 261.160], ["M9", 371.384, 256.360], ["M9", 371.384, 258.760], ["M9", 371.384, 261.160], ["M9", 367.384, 306.360], ["M9", 367.384, 308.760], ["M9", 367.384, 311.160], ["M9", 371.384, 306.360], ["M9", 371.384, 308.760], ["M9", 371.384, 311.160], ["M9", 417.384, 6.360], ["M9", 417.384, 8.760], ["M9", 417.384, 11.160], ["M9", 421.384, 6.360], ["M9", 421.384, 8.760], ["M9", 421.384, 11.160], ["M9", 417.384, 56.360], ["M9", 417.384, 58.760], ["M9", 417.384, 61.160], ["M9", 421.384, 56.360], ["M9", 421.384, 58.760], ["M9", 421.384, 61.160], ["M9", 417.384, 106.360], ["M9", 417.384, 108.760], ["M9", 417.384, 111.160], ["M9", 421.384, 106.360], ["M9", 421.384, 108.760], ["M9", 421.384, 111.160], ["M9", 417.384, 156.360], ["M9", 417.384, 158.760], ["M9", 417.384, 161.160], ["M9", 421.384, 156.360], ["M9", 421.384, 158.760], ["M9", 421.384, 161.160], ["M9", 417.384, 206.360], ["M9", 417.384, 208.760], ["M9", 417.384, 211.160], ["M9", 421.384, 206.360], ["M9", 421.384, 208.760], ["M9", 421.384, 211.160], ["M9", 417.384, 256.360], ["M9", 417.384, 258.760], ["M9", 417.384, 261.160], ["M9", 421.384, 256.360], ["M9", 421.384, 258.760], ["M9", 421.384, 261.160], ["M9", 417.384, 306.360], ["M9", 417.384, 308.760], ["M9", 417.384, 311.160], ["M9", 421.384, 306.360], ["M9", 421.384, 308.760], ["M9", 421.384, 311.160]]
+sources.VDD_TS = [["M9", 208.584, 156.360], ["M9", 208.584, 158.760], ["M9", 208.584, 161.160], ["M9", 212.584, 156.360], ["M9", 212.584, 158.760], ["M9", 212.584, 161.160]]
