@@ -69,10 +69,9 @@ every slice pin with its slack and margins (``slice_ports.txt``), and the worst 
 Results
 -------
 
-Routed databases built at commit c863497: the slice of its sign-off run (runs record "Sign-off of the routed slice") and
-the top of its first full sign-off run (runs record "First sign-off of the routed top"), extracted, with propagated
-clocks (``make flat-timing``). The top's extraction keeps the nets that its router left touching another net as
-they are drawn.
+Routed databases of the layouts in the run records "Sign-off of the routed slice" and "Second layout of the top",
+extracted, with propagated clocks (``make flat-timing``). The top's extraction keeps the nets that its router left
+touching another net as they are drawn.
 
 .. list-table::
    :header-rows: 1
@@ -86,41 +85,42 @@ they are drawn.
      - failing hold
    * - ``func``
      - SS
-     - -39.9
-     - -220.8
-     - 18
-     - -11.9
-     - 5
+     - -95.7
+     - -1175.8
+     - 65
+     - 25.8
+     - 0
    * - ``func``
      - FF
-     - 171.7
+     - 196.8
      - 0
      - 0
-     - -23.0
-     - 144
+     - 8.3
+     - 0
    * - ``shift``
      - SS
-     - 726.0
+     - 654.0
      - 0
      - 0
-     - -11.9
-     - 5
+     - 12.9
+     - 0
    * - ``shift``
      - FF
-     - 814.2
+     - 782.5
      - 0
      - 0
-     - -23.0
-     - 144
+     - -8.5
+     - 2
 
-Every failing path lies in the top. The setup misses are the combiner's writes into its SRAMs, as in the top's
-sign-off run (-33.5 ps there). The hold misses are inputs of the top, worst ``axi_rdata[46]`` into ``u_axi.r_data``
-(-23.0 ps at FF, against -10.2 ps in the top's sign-off run, which extracts and times the top alone). Inside each
-slice hold is 51.2 ps at SS and 9.3 ps at FF, flat and alone alike, in every copy.
+The setup misses are the combiner's writes into its SRAMs, as in the top's sign-off run (-80.7 ps there). The two
+hold misses are in ``shift`` at FF; the worst is ``rst_n`` into the reset synchronizer's first stage, whose reset
+test mode takes straight from the pin (-8.5 ps here, -1.8 ps in the top's sign-off run, which times the slices by their views).
+Inside each slice hold is 51.2 ps at SS and 9.3 ps at FF, flat and alone alike, in every copy.
 
-Every path that crosses a slice pin meets setup and hold in all four copies: at SS at least 31.5 ps of setup
-(``u_slice3`` outputs) and 104.9 ps of hold, at FF 284.7 ps and 27.8 ps. The slice budgets do not hold in the
-routed contexts. The worst margin of each port group over the four copies, in ``func`` at SS:
+Of the paths that cross a slice pin, the worst through an output of ``u_slice3`` misses setup by 9.5 ps at SS, and
+all others meet it: at SS at least 123.8 ps of setup on inputs and 82.0 ps of hold, at FF 293.7 ps
+and 29.9 ps. The slice budgets do not hold in the routed contexts. The worst margin of each port group over the four
+copies, in ``func`` at SS:
 
 .. list-table::
    :header-rows: 1
@@ -132,75 +132,75 @@ routed contexts. The worst margin of each port group over the four copies, in ``
      - hold margin (ps)
    * - ``emit_`` in
      - 250
-     - -78.9
-     - ``u_slice3`` ``emit_data[71]``
-     - 81.8
+     - -96.5
+     - ``u_slice3`` ``emit_valid``
+     - 105.6
    * - ``emit_ready``
      - 200
-     - -210.8
+     - -227.1
      - ``u_slice3``
-     - 10.9
+     - 14.5
    * - ``mrg_``
      - 250
-     - -382.4
-     - ``u_slice3`` ``mrg_count[4]``
-     - 116.5
+     - -400.5
+     - ``u_slice2`` ``mrg_count[4]``
+     - 121.2
    * - ``spl_``
      - 250
-     - -274.5
+     - -316.3
      - ``u_slice3`` ``spl_credit``
-     - 186.5
+     - 170.4
    * - ``desc_``
      - 200
-     - -312.5
-     - ``u_slice3`` ``desc_start``
-     - -45.4
+     - -159.1
+     - ``u_slice3`` ``desc_spill``
+     - -64.0
    * - ``out_``
      - 350
-     - -231.3
+     - -381.6
      - ``u_slice3`` ``out_spill``
-     - -73.7
+     - -75.7
    * - ``cfg_`` in
      - 350
-     - 7.5
+     - -155.8
      - ``u_slice3`` ``cfg_valid``
-     - 85.6
+     - 101.0
    * - ``cfg_ready``
      - 300
-     - -234.9
+     - -282.5
      - ``u_slice3``
-     - 12.9
+     - 5.3
    * - ``stat_sel``
      - 350
-     - -285.5
+     - -224.0
      - ``u_slice2`` ``stat_sel[0]``
-     - 114.3
+     - 148.9
    * - ``stat_value``, ``stat_idle``
      - 300
-     - -303.4
-     - ``u_slice3`` ``stat_value[26]``
-     - -26.0
+     - -334.6
+     - ``u_slice3`` ``stat_value[3]``
+     - -45.7
    * - ``rst_n``
      - 250
-     - 47.8
-     - ``u_slice2``
-     - 88.5
+     - 37.9
+     - ``u_slice3``
+     - 115.0
    * - ``scan_in``
      - 250
-     - -399.6
+     - -387.4
      - ``u_slice1`` ``scan_in[0]``
-     - 67.7
+     - 84.8
    * - ``scan_out``
      - 200
-     - -429.5
-     - ``u_slice2`` ``scan_out[1]``
-     - 49.4
+     - -389.2
+     - ``u_slice0`` ``scan_out[1]``
+     - 40.4
 
 A negative setup margin means that the top takes longer outside the slice than the slice's constraints allow, while
 the flat slack stays positive because the slice's paths behind its port registers are short. The negative hold
-margins (``desc_``, ``out_``, ``stat_value``) mean that the top's wire and logic after a slice output are shorter than
-the hold the slice's constraints assume; flat hold there is positive. The slice's one set of constraints therefore
-does not describe the four contexts, and is open (see Open).
+margins mean that the top's wire and logic after a slice output are shorter than the hold the slice's constraints
+assume; flat hold there is positive. The slice's one set of constraints therefore does not describe the four
+contexts, and is open (see Open).
 
 The placed run, for comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,9 +337,10 @@ the period outside, so nothing remains for the route between them.
 Open
 ----
 
-- Setup misses of up to 39.9 ps at SS on the combiner's SRAM writes, and hold misses of up to 23.0 ps at FF on the
-  top's inputs (144 endpoints), all in the top.
-- The routed top exceeds the slice budgets of most port groups at SS, by up to 430 ps at the scan ports and 382 ps
-  at ``mrg_``, and three output groups fall below their hold budgets by up to 74 ps. Either the budgets are set to
-  what the top needs, or the top's port logic moves nearer the slices.
+- Setup misses of up to 95.7 ps at SS on the combiner's SRAM writes (65 endpoints), and in ``shift`` at FF a hold
+  miss of 8.5 ps on ``rst_n`` into the reset synchronizer, all in the top; one path through an output of
+  ``u_slice3`` misses setup by 9.5 ps at SS.
+- The routed top exceeds the slice budgets of most port groups at SS, by up to 400 ps (``mrg_count[4]`` of ``u_slice2``), and
+  output groups fall below their hold budgets by up to 76 ps. Either the budgets are set to what the top needs, or
+  the top's port logic moves nearer the slices.
 - The budgets of ``scan_in`` and ``scan_out`` do not fit the top's scan port delays in either mode.

@@ -942,28 +942,36 @@ slices, where no horizontal track is free.
      - 205.632, 146.880
      - R0
    * - combiner SRAMs
-     - 234.252 and 280.476, 136.080
+     - 261.707 and 312.219, 136.080
      - MY, R0
    * - readback SRAMs
-     - 318.060 and 364.284, 136.080
+     - 349.787 and 395.979, 136.080
      - MY, R0
    * - order queue register files
-     - 401.868 and 421.038, 142.560
+     - 108.565 and 129.867, 142.560
      - MY, R0
 
 Every slice's pin edge faces the spine, and every output bus ends near the centre. The sensor sits at the die centre
-in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its body. The SRAM pairs stand east of the
-sensor, each pair facing a channel of its own logic, with the combiner beside the sensor and the order queue at the
-east end. The placer puts the merger's slice-facing registers just west of the sensor (x 148 to 200 um) and the
-command decoder and status encoder at x 90 to 165 um, nearer the centre than planned. The top routes signals on M2 to
-M7, its clock on M5 to M7, and over the slices on M7 alone, which blockages on M1 to M6 over each slice enforce but
-for the outer 0.3 um of M6 at the slice pins. M8 and M9 carry power only. The top is placed at a target density of
-0.65, since its rows are about half full and a target of 0.85 packed the logic round the combiner and left the west
-end of the spine empty. The channel between the two combiner SRAMs (12.96 um, about 1,040 pins) is still more than
-detailed routing can fill (run record "First sign-off of the routed top").
+in the spine, with a 4 um placement halo, and the top blocks M1 to M4 over its body. Each SRAM pair faces a channel of
+its own logic. The east slices' output buses come down into the spine between the sensor and x = 289 um and the west
+slices' between x = 142 um and the sensor. The combiner and readback pairs stand flush with the east end of the spine,
+which leaves 32 um of logic between the sensor's halo and the combiner for the merger and the combiner's input
+registers; the combiner's channel is 17.28 um and the readback's 12.96 um. The order queue stands west of the west
+slices' buses (channel 12.96 um), on the way from the command decoder; this departs from the plan, which put it east
+of the sensor, because with all three pairs east of the sensor the east slices' buses landed on the combiner SRAMs and
+the order queue's channel met the rasterizer's bus at the east end (run record "Second layout of the top"). Each SRAM
+is moved by less than an M5 track so that a track stands 15 nm outside its pin edge, where the via to each pin clears
+the macro's M4 supply rails. The top routes signals on M2 to M7, its clock on M5 to M7, and over the slices on M7
+alone, which blockages on M1 to M6 over each slice enforce; M6 is open only in a window round each slice pin. M8 and
+M9 carry power only. The top is placed at a target density of 0.65, since its rows are about half full and a target
+of 0.85 packed the logic round the combiner and left the west end of the spine empty. North and south ports stand on
+M7 tracks that are free over the slices they cross (not over the middle of a slice pin, nor under an M7 supply strap),
+east and west ports on M6 tracks clear of the M6 straps; the emit ports of a slice column take its emit pins' span and
+8 um beyond each end.
 
-The top's grid has M5 and M6 straps where the top has cells, M5 straps over its SRAMs at a 2.16 um pitch, M7 strap
-pairs at a 10.8 um pitch, M8 strap pairs at a 5.2 um pitch (1.6 um straps 1.0 um apart, as the spacing rule allows)
+The top's grid has M5 and M6 straps where the top has cells, M5 straps over its SRAMs at a 2.16 um pitch, M7 straps
+in VDD and VSS pairs 0.256 um apart at a 10.8 um pitch with a pair at the centre of each slice, where the static
+analysis feeds a slice's current into its M6 straps, M8 strap pairs at a 5.2 um pitch (1.6 um straps 1.0 um apart, as the spacing rule allows)
 and M9 straps under the bumps. M8 carries the slices' current across to the bump columns.
 
 The top's M7 supply straps run across the slices and meet the slices' M6 straps. A slice pin under an M7 strap has no

@@ -21,3 +21,5 @@ slice_pin_access,gsr_slice,placement,20.6,0.0,-7.9,,,12736,slice_pin_access.rst
 slice_pin_access,gsr_top,placement,15.1,0.0,1.9,2,,109477,slice_pin_access.rst
 placement_8ca5458,gsr_slice,placement,18.5,0.0,-7.7,,,12733,placement_8ca5458.rst
 placement_8ca5458,gsr_top,placement,47.6,0.0,1.6,1,,109566,placement_8ca5458.rst
+top_second_layout_route,gsr_top,route,-135.9,-674.4,-8.6,0,163,,top_second_layout.rst
+top_second_layout_eco,gsr_top,route,-95.7,-1221.4,8.3,0,162,,top_second_layout.rst
