@@ -62,3 +62,9 @@ Excerpts
 
 Not judged by this run: flat timing across the levels and the slice's timing views against its layout (see
 the flat timing reference), and the project's own layout checks, which ``make own-checks`` runs.
+
+The slice was rebuilt from the layout scripts after their tool-specific options moved into procedures of the tools
+folder; its DEF is the same file, byte for byte, and its GDS was streamed again. A full run on that GDS
+(``signoff run signoff/gsr_slice.toml -j 10``) ended ``SIGNOFF PASS gsr_slice: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults``, with ``record`` passing against ``runs/signoff.csv`` (run record "Second
+layout of the top").
