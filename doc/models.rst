@@ -295,8 +295,9 @@ Each finding was a counterexample of a model, or of a variant that breaks the ru
        it sent the allowances that complete it
      - ``pipeline_promise``
      - Stated. The specification ("Order merger") gives the promise only where the merger knew the strip's end
-       first. The design loses 11 cycles otherwise, not three, and the specification gives the cause. The bench
-       measures the rates. Test case 2
+       first. The design loses three cycles when the strip ends its token and the next token goes to another
+       slice, and up to 11 otherwise, and the specification gives the cause. The bench measures the rates. Test
+       case 2
    * - F8
      - A two-beat streamout burst started before its second vertex has arrived holds the W channel, while that vertex
        may be a spilled beat whose line needs the W channel. A two-beat burst is offered only with both beats held

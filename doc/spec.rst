@@ -356,7 +356,8 @@ three ways:
   the count of known beats comes from it.
 - A ring strip whose last beat is read by a speculative allowance, and an empty strip passed behind it, close in the
   slice's ``desc_`` no later than T. The record shows the close from T+3, and because the run that reads the strip is
-  open and takes in one item a cycle, the item queue has room and the planner takes the record in T+3 or T+4.
+  open and takes in one item a cycle, the item queue has room and the planner takes the record in T+3 or T+4, or
+  in T+2 when the run ends on the captured close.
 
 Every strip that the slice passes over without an allowance belongs to a token whose grant the issuer has sent, and
 the planner sends a token's grant only with its first item, after every empty record before it, or with the last
@@ -387,19 +388,37 @@ came back unused. A run ends only when its budget is zero and no tracked allowan
 finished run can still read a beat.
 
 The switch to the next source costs no cycle when the merger knew the strip's end before it sent the allowances that
-complete the strip. A strip that is read as it arrives costs 11 cycles at the switch, against the three that the plan
-allowed, and this is listed as open. Let the allowance that reads the strip's last beat be on ``mrg_read`` in cycle
-T. The slice sends ``desc_close`` in T+1, and the close reaches the issuer through the capture register, the record
-store, the planner and the item queue in T+4, with the next token's first item two cycles later. Until then the run
-sends a tracked allowance in every cycle, and it ends only when the last of these has come back from the beat stage,
-in T+10. The first allowance to the next slice is on ``mrg_read`` in T+12, 11 cycles after the cycle in which it
-would follow the last beat without a gap. The wait for the tracked allowances is not needed, because once the strip
-is closed and the budget equals minus the tracked allowances in flight, every one of them must come back unused.
-Ending the run at that point gave 7 cycles in a trial with every bench run passing. The remaining cycles come from
-the path of ``desc_close`` to the issuer and the planner's step to the next token, which only a change of the record
-store and the planner can shorten. Neither change has been made, since the first alone does not reach three. The
-empty invocations of a token, and an empty spilled strip, cost one cycle each. The rates of the specification are measured
-by the bench with these costs included.
+complete the strip. A strip that is read as it arrives and ends its token costs three cycles at the switch to the next
+token's slice. Let the allowance that reads the strip's last beat be on ``mrg_read`` in cycle T. The slice sends
+``desc_close`` in T+1 and the merger captures it in T+2. In that cycle the issuer ends the run on the captured close
+and loads the next token's first item directly from the planner, so the grant is on ``mrg_grant`` in T+3 and the
+first allowance to the next slice on ``mrg_read`` in T+4. The run ends on the captured close when all of these hold:
+
+- the planner is on the token's last invocation and waits on its head strip, an open ring strip, and the captured
+  close ends that invocation (``desc_cut`` low) with three beats or more;
+- the head of the order queue is an order token of another slice, with no state token open before it;
+- the issuer holds no queued item, its run is open, and the run tracks no allowance for a short or empty strip or
+  after an unused known beat;
+- one of the run's speculative allowances has come back unused, and the run has sent an allowance in every cycle
+  since that allowance.
+
+The unused allowance shows that the slice held no readable, unread beat in its read cycle. After it each cycle makes
+at most one more beat readable, and the allowance of that cycle reads it, so the allowance that reads the last beat
+has been sent by T. The run's later allowances find no beat, because the token's grant ends with the strip and the
+next grant goes to another slice. They stay counted as tracked allowances in flight, so the next run ends only after
+they have come back, and their drops, which return in the five cycles after the switch, are not added to the next
+run's budget. In the same cycle the planner takes the closed record, pops the next token and carries on with it as
+with a token whose first strip was unknown when its open item was sent. The beats of the next slice's first strip are
+then read under tracked allowances until its close item reaches the issuer.
+
+In every other case the run ends on the close item. The close reaches the issuer through the capture register, the
+record store, the planner and the item queue in T+4, with the next token's first item two cycles later. The run ends
+when the last tracked allowance has come back from the beat stage in T+10, and the first allowance to the next slice
+is on ``mrg_read`` in T+12, 11 cycles late. A strip read as it arrives that is followed by a spilled strip, by a token
+of the same slice or by a state token, or whose run tracks allowances for short or empty strips, therefore still costs
+up to 11 cycles at the switch. The empty invocations of a token, and an empty spilled strip, cost one cycle each. The
+rates of the specification are measured by the bench with these costs included. Protocol model test case 2 measures
+three lost cycles at each of its eight switches (``tests/run_model_cases.sh``, ``+model_case=2``).
 
 A spill item sends one readback request a cycle while the line status allows it and a place is free. The readback line
 status is registered, and the issuer adds its own request of the current cycle to it. ``mrg_skip`` goes out with the
@@ -1019,4 +1038,18 @@ The last changes before the freeze, with their reasons, were:
      - ``spill_full`` stopped on its watchdog at seeds 1 and 5 when an open strip held the low half of the last line of
        a full 16-line region.
 
-Changes after the freeze are listed here with their reasons. None has been made.
+Changes after the freeze, with their reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - change
+     - modules
+     - reason
+   * - A ring run that is read as its last strip arrives ends on the captured ``desc_close`` when the allowances
+       since an unused one show the strip covered, and the next token's first item is loaded from the planner in
+       the same cycle (`Order merger`_, issuer).
+     - ``gsr_merger``, ``gsr_merger_issuer``, ``gsr_merger_planner``, ``gsr_merger_records``
+     - Protocol model test case 2 (``tests/run_model_cases.sh``, ``draws +model_case=2``) failed with 11 cycles lost
+       at the switch to the next token's slice, against at most three. It measures three.

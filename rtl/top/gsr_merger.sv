@@ -78,6 +78,7 @@ module gsr_merger
   logic        credit_return;
   logic [3:0]  short_recent;
   logic [4:0]  short_timer [4];
+  logic [3:0]  ending;
 
   logic [3:0]  record_present;
   logic [3:0]  record_closed;
@@ -85,6 +86,8 @@ module gsr_merger
   logic [3:0]  record_cut;
   logic [23:0] record_count;
   logic [3:0]  record_take;
+  logic [3:0]  record_take_open;
+  logic [3:0]  record_open_ring;
   logic [8:0]  entry [4];
 
   logic        item_room;
@@ -95,6 +98,10 @@ module gsr_merger
   logic        settings_flush;
   logic        group_waiting;
   logic        planner_idle;
+  logic        switch_ready;
+  logic [1:0]  switch_slice;
+  item_t       switch_item;
+  logic        switch_taken;
 
   logic [11:0] grant_count;
   slot_tag_t   tag;
@@ -143,6 +150,11 @@ module gsr_merger
     assign short_recent[n] = short_timer[n] != 5'd0;
   end
 
+  // captured closes of strips of three beats or more that end their invocation
+  for (genvar n = 0; n < 4; n++) begin : g_ending
+    assign ending[n] = close[n] && !cut[n] && (count[n * 6 +: 6] > 6'd2);
+  end
+
   always_ff @(posedge clk) begin
     spill <= desc_spill;
     count <= desc_count;
@@ -161,11 +173,13 @@ module gsr_merger
       .count        (count[n * 6 +: 6]),
       .cut          (cut[n]),
       .take         (record_take[n]),
+      .take_open    (record_take_open[n]),
       .head_present (record_present[n]),
       .head_closed  (record_closed[n]),
       .head_spill   (record_spill[n]),
       .head_cut     (record_cut[n]),
       .head_count   (record_count[n * 6 +: 6]),
+      .head_open_ring (record_open_ring[n]),
       .read_index   (record_index),
       .read_entry   (entry[n]),
       .fill         (record_fill[n * 7 +: 7]),
@@ -189,9 +203,16 @@ module gsr_merger
     .record_cut       (record_cut),
     .record_count     (record_count),
     .record_take      (record_take),
+    .record_take_open (record_take_open),
+    .record_open_ring (record_open_ring),
     .item_room        (item_room),
     .item_push        (item_push),
     .item             (item),
+    .ending           (ending),
+    .switch_ready     (switch_ready),
+    .switch_slice     (switch_slice),
+    .switch_item      (switch_item),
+    .switch_taken     (switch_taken),
     .settings_applied (settings_applied),
     .drained          (idle),
     .settings         (settings),
@@ -216,6 +237,10 @@ module gsr_merger
     .item_push        (item_push),
     .item             (item),
     .item_room        (item_room),
+    .switch_ready     (switch_ready),
+    .switch_slice     (switch_slice),
+    .switch_item      (switch_item),
+    .switch_taken     (switch_taken),
     .settings         (settings),
     .settings_flush   (settings_flush),
     .rb_ready         (rb_ready),

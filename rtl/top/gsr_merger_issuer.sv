@@ -11,6 +11,11 @@ module gsr_merger_issuer
   input  item_t       item,
   output logic        item_room,
 
+  input  logic        switch_ready,
+  input  logic [1:0]  switch_slice,
+  input  item_t       switch_item,
+  output logic        switch_taken,
+
   input  settings_t   settings,
   input  logic        settings_flush,
 
@@ -97,6 +102,13 @@ module gsr_merger_issuer
   logic        grant_now;
   logic signed [7:0] budget_step;
 
+  // cut-through switch
+  logic [2:0]  streak;
+  logic        caught;
+  logic        anchor;
+  logic [2:0]  settle;
+  logic        switch_now;
+
   assign first_item = items[read_pointer];
   assign second_item = items[read_pointer + 2'd1];
   assign have_first = held != 3'd0;
@@ -127,6 +139,14 @@ module gsr_merger_issuer
   assign issue_spill = spill_item && spill_ready && place;
   assign issue = issue_ring || issue_spill;
   assign skip_now = (current && (kind == ITEM_SKIP)) || (issue_spill && budget_one);
+
+  // A run of allowances in every cycle that saw one dropped has read each later beat in the cycle it could be read,
+  // so the slice's close shows that the strip is covered and the rest of the run's allowances find no beat. The
+  // run then ends on the captured close without waiting for them, and their drops are not counted.
+  assign anchor = drop && !surprise && (streak >= 3'd5);
+  assign switch_now = switch_ready && ring && open && (held == 3'd0) && caught && (slice == switch_slice)
+                    && !track_all && !short_recent[slice] && (careful == 7'd0) && !surprise;
+  assign switch_taken = switch_now;
 
   // a ring run ends only when no allowance of it can still come back unused
   always_comb begin
@@ -184,7 +204,7 @@ module gsr_merger_issuer
     if (issue) begin
       budget_step = budget_step - 8'sd1;
     end
-    if (ring && drop) begin
+    if (ring && drop && (settle == 3'd0)) begin
       budget_step = budget_step + 8'sd1;
     end
     if (extend) begin
@@ -201,10 +221,16 @@ module gsr_merger_issuer
       open <= 1'b0;
       track_all <= 1'b0;
     end else begin
-      if (finish) begin
-        current <= load;
+      if (finish || switch_now) begin
+        current <= load || switch_now;
       end
-      if (load) begin
+      if (switch_now) begin
+        kind <= ITEM_RING;
+        slice <= switch_item.slice;
+        budget <= 8'sd0;
+        open <= 1'b1;
+        track_all <= 1'b0;
+      end else if (load) begin
         kind <= next_item.kind;
         slice <= next_item.slice;
         budget <= $signed({2'b00, next_item.count});
@@ -216,6 +242,27 @@ module gsr_merger_issuer
           open <= first_item.open;
           track_all <= track_all || first_item.risky;
         end
+      end
+    end
+  end
+
+  // allowances in every cycle since a drop, and the drops still due from a run ended on its close
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      streak <= 3'd0;
+      caught <= 1'b0;
+      settle <= 3'd0;
+    end else begin
+      if (load || switch_now || !issue_ring) begin
+        streak <= 3'd0;
+      end else if (streak != 3'd7) begin
+        streak <= streak + 3'd1;
+      end
+      caught <= !load && !switch_now && issue_ring && (caught || anchor);
+      if (switch_now) begin
+        settle <= 3'd5;
+      end else if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
       end
     end
   end
@@ -260,7 +307,11 @@ module gsr_merger_issuer
       rb_req <= 1'b0;
       tag <= '0;
     end else begin
-      mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : (pass ? (4'b0001 << first_item.slice) : 4'd0);
+      if (switch_now) begin
+        mrg_grant <= 4'b0001 << switch_item.slice;
+      end else begin
+        mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : (pass ? (4'b0001 << first_item.slice) : 4'd0);
+      end
       mrg_read <= issue_ring ? (4'b0001 << slice) : 4'd0;
       mrg_skip <= skip_now ? (4'b0001 << slice) : 4'd0;
       rb_req <= issue_spill;
@@ -276,7 +327,9 @@ module gsr_merger_issuer
   end
 
   always_ff @(posedge clk) begin
-    if (grant_now) begin
+    if (switch_now) begin
+      mrg_count <= switch_item.invocations;
+    end else if (grant_now) begin
       mrg_count <= next_item.invocations;
     end else if (pass) begin
       mrg_count <= first_item.invocations;

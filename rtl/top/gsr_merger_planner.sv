@@ -15,10 +15,18 @@ module gsr_merger_planner
   input  logic [3:0]       record_cut,
   input  logic [23:0]      record_count,
   output logic [3:0]       record_take,
+  output logic [3:0]       record_take_open,
+  input  logic [3:0]       record_open_ring,
 
   input  logic             item_room,
   output logic             item_push,
   output item_t            item,
+
+  input  logic [3:0]       ending,
+  output logic             switch_ready,
+  output logic [1:0]       switch_slice,
+  output item_t            switch_item,
+  input  logic             switch_taken,
 
   input  logic             settings_applied,
   input  logic             drained,
@@ -74,6 +82,7 @@ module gsr_merger_planner
 
   logic        token_pop;
   logic        token_start;
+  logic [1:0]  next_slice;
 
   // token decode
   assign op = head_data[63:60];
@@ -88,7 +97,7 @@ module gsr_merger_planner
                      && item_room && !group_pending;
   assign group_field = !active && head_valid && is_field && (group_open || !group_pending);
   assign token_start = !active && head_valid && is_order && !group_open;
-  assign token_pop = token_start || group_field || (group_close && is_report)
+  assign token_pop = token_start || switch_taken || group_field || (group_close && is_report)
                    || (!active && head_valid && !is_order && !is_field && !is_report);
 
   // a group that no token follows is applied once every beat before it has left
@@ -109,6 +118,21 @@ module gsr_merger_planner
   assign send_open = active && !run_open && (!present || (!closed && !spilled)) && item_room;
   assign end_run = active && run_open && present && spilled && item_room;
   assign retire = active && present && closed && !(spilled && run_open) && item_room;
+
+  // the token's last strip ends in the capture register, and the next order token can be granted at once
+  assign next_slice = head_data[57:56];
+  assign switch_ready = active && run_open && (left == 12'd1) && record_open_ring[slice] && ending[slice]
+                      && head_valid && is_order && !group_open && (order_count != 12'd0) && (next_slice != slice);
+  assign switch_slice = slice;
+
+  always_comb begin
+    switch_item = '0;
+    switch_item.kind = ITEM_RING;
+    switch_item.slice = next_slice;
+    switch_item.open = 1'b1;
+    switch_item.grant = 1'b1;
+    switch_item.invocations = order_count;
+  end
 
   // what a retired record sends
   always_comb begin
@@ -172,7 +196,13 @@ module gsr_merger_planner
       if (token_pop) begin
         popped <= popped + 8'd1;
       end
-      if (token_start) begin
+      if (switch_taken) begin
+        slice <= next_slice;
+        left <= order_count;
+        granted <= order_count;
+        grant_pending <= 1'b0;
+        run_open <= 1'b1;
+      end else if (token_start) begin
         active <= order_count != 12'd0;
         slice <= head_data[57:56];
         left <= order_count;
@@ -204,7 +234,9 @@ module gsr_merger_planner
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (retire && (slice == 2'(n))) begin
+        if (switch_taken) begin
+          passes[n] <= 2'd0;
+        end else if (retire && (slice == 2'(n))) begin
           if (!empty) begin
             passes[n] <= 2'd0;
           end else if (!spilled && (passes[n] != 2'd2)) begin
@@ -275,6 +307,7 @@ module gsr_merger_planner
   assign pop = token_pop;
   assign grant_index = popped;
   assign record_take = {4{retire}} & (4'b0001 << slice);
+  assign record_take_open = {4{switch_taken}} & (4'b0001 << slice);
   assign plan_active = active;
   assign plan_slice = slice;
   assign plan_left = left;

@@ -10,11 +10,13 @@ module gsr_merger_records (
   input  logic       cut,
 
   input  logic       take,
+  input  logic       take_open,
   output logic       head_present,
   output logic       head_closed,
   output logic       head_spill,
   output logic       head_cut,
   output logic [5:0] head_count,
+  output logic       head_open_ring,
 
   input  logic [3:0] read_index,
   output logic [8:0] read_entry,
@@ -51,8 +53,13 @@ module gsr_merger_records (
       newest_open <= 1'b0;
       open_spill <= 1'b0;
     end else begin
-      used <= used + 7'(start) - 7'(take);
-      sequence_first <= sequence_first + 7'(take);
+      // the open head strip is taken in the cycle its close is written, so it is the only record
+      if (take_open) begin
+        used <= 7'(start);
+      end else begin
+        used <= used + 7'(start) - 7'(take);
+      end
+      sequence_first <= sequence_first + 7'(take || take_open);
       if (start) begin
         tail <= tail + 6'd1;
         newest <= tail;
@@ -88,6 +95,7 @@ module gsr_merger_records (
   assign head_spill = entry[sequence_first[5:0]][7];
   assign head_cut = entry[sequence_first[5:0]][6];
   assign head_count = entry[sequence_first[5:0]][5:0];
+  assign head_open_ring = (used == 7'd1) && newest_open && !open_spill;
 
   // lookahead read by the low four bits of q
   assign read_position = {sequence_first[5:4] + 2'(read_index < sequence_first[3:0]), read_index};
