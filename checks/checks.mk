@@ -36,9 +36,31 @@ check_m6 = python3 checks/m6_reserve.py --slice-def $(2) --top-def $(3) --lef $(
 check_ports = DB_IN=$(2) LEVEL=$(3) RESULT=$(1)/port_edges_$(3).result $(LAYOUT) checks/ports.tcl
 check_latency = python3 checks/latency.py --top $(2) --slice $(CHECK_SLICE_NETLIST) --lef $(check_lefs) \
   --result $(1)/latency_cycles.result
+check_outline = python3 checks/outline.py --def $(2) --result $(1)/slice_outline.result
+check_keepout = python3 checks/sensor_keepout.py --def $(2) --lef $(check_lefs) --result $(1)/sensor_keepout.result
+check_scan = python3 checks/scan_chains.py --top $(2) --slice $(3) --lef $(check_lefs) --top-exclude $(foreach p,$(TOP_SCAN_EXCLUDE),'$(p)') \
+  $(if $(SLICE_SCAN_EXCLUDE),--slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)')) --result $(1)/scan_chains.result
+check_scan_slice = python3 checks/scan_chains.py --slice $(2) --lef $(check_lefs) \
+  $(if $(SLICE_SCAN_EXCLUDE),--slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)')) --result $(1)/scan_chains_gsr_slice.result
+check_ir_shares = python3 checks/ir_shares.py --slice-report $(2) --top-report $(3) --result $(1)/ir_shares.result
+
+# sign-off's reports of the static drop, one a level
+CHECK_SLICE_REPORT ?= build/signoff/gsr_slice/report.json
+CHECK_TOP_REPORT ?= build/signoff/gsr_top/report.json
+
+# netlists and parasitics of both levels for the clock arrival at the slice copies, written from the databases
+# alone, and the arrival at one corner: output folder, corner, corner of the cell views, top netlist, slice netlist
+CHECK_FLAT := $(CHECKS)/flat
+check_routed = $(if $(filter 6_final,$(CHECK_STAGE)),1,0)
+check_extract = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(check_routed) LIB_FILES="$(3)" DB_IN=$(2) \
+  NETLIST_OUT=$(CHECK_FLAT)/$(1).v SPEF_OUT=$(CHECK_FLAT)/$(1).spef $(LAYOUT) flow/flat_extract.tcl
+check_port_clock = LIB_FILES="$(call flat_libs,$(3),$(2))" CORNER=$(2) LIMIT_PS=50 SDC=constraints/gsr_top_func.sdc \
+  TOP_NETLIST=$(4) SLICE_NETLIST=$(5) TOP_SPEF=$(CHECK_FLAT)/gsr_top.spef \
+  SLICE_SPEF=$(CHECK_FLAT)/gsr_slice.spef RESULT=$(1)/port_clock_arrival_$(2).result $(LAYOUT) checks/port_clock_arrival.tcl
 
 OWN_CHECKS := sensor_ir_drop sensor_timing_ss sensor_timing_ff slvt_share_gsr_slice slvt_share_gsr_top slice_utilization \
-  slice_channels m6_free_tracks_gsr_slice top_below_m7_over_slices port_edges_slice port_edges_top latency_cycles
+  slice_outline slice_channels m6_free_tracks_gsr_slice top_below_m7_over_slices port_edges_slice port_edges_top \
+  sensor_keepout ir_shares port_clock_arrival_ss port_clock_arrival_ff scan_chains latency_cycles
 CHECK_SCRIPTS := $(wildcard checks/*.py checks/*.tcl)
 
 # every check runs, even after a miss, and the summary fails on any miss or on a check that did not run
@@ -57,6 +79,15 @@ own-checks:
 	-$(call check_ports,$(CHECKS)/results,$(CHECK_SLICE_DB),slice) > $(CHECKS)/results/ports_slice.log 2>&1
 	-$(call check_ports,$(CHECKS)/results,$(CHECK_TOP_DB),top) > $(CHECKS)/results/ports_top.log 2>&1
 	-$(call check_latency,$(CHECKS)/results,$(CHECK_TOP_NETLIST)) > $(CHECKS)/results/latency.log 2>&1
+	-$(call check_outline,$(CHECKS)/results,$(CHECK_SLICE_DEF)) > $(CHECKS)/results/outline.log 2>&1
+	-$(call check_keepout,$(CHECKS)/results,$(CHECK_TOP_DEF)) > $(CHECKS)/results/keepout.log 2>&1
+	-$(call check_scan,$(CHECKS)/results,$(CHECK_TOP_NETLIST),$(CHECK_SLICE_NETLIST)) > $(CHECKS)/results/scan.log 2>&1
+	-$(call check_ir_shares,$(CHECKS)/results,$(CHECK_SLICE_REPORT),$(CHECK_TOP_REPORT)) > $(CHECKS)/results/ir_shares.log 2>&1
+	rm -rf $(CHECK_FLAT) && mkdir -p $(CHECK_FLAT)
+	-$(call check_extract,gsr_slice,$(CHECK_SLICE_DB),$(SLICE_LIBS)) > $(CHECK_FLAT)/gsr_slice.log 2>&1
+	-$(call check_extract,gsr_top,$(CHECK_TOP_DB),$(TOP_PLACE_LIBS)) > $(CHECK_FLAT)/gsr_top.log 2>&1
+	-$(call check_port_clock,$(CHECKS)/results,ss,SS,$(CHECK_FLAT)/gsr_top.v,$(CHECK_FLAT)/gsr_slice.v) > $(CHECKS)/results/port_clock_ss.log 2>&1
+	-$(call check_port_clock,$(CHECKS)/results,ff,FF,$(CHECK_FLAT)/gsr_top.v,$(CHECK_FLAT)/gsr_slice.v) > $(CHECKS)/results/port_clock_ff.log 2>&1
 	python3 checks/summary.py --results $(CHECKS)/results --out $(CHECKS)/summary.txt $(OWN_CHECKS)
 
 # each check on a copy of its input with one thing broken must fail, and on the good input pass
@@ -94,4 +125,36 @@ own-checks-faults:
 	$(call failure_run,port_edges_top,$(call check_ports,$(DAMAGED)/runs,$(DAMAGED)/top_pins.odb,top),$(call check_ports,$(DAMAGED)/good,$(CHECK_TOP_DB),top))
 	python3 checks/damage.py latency $(CHECK_TOP_NETLIST) $(DAMAGED)/top_latency.v
 	$(call failure_run,latency_cycles,$(call check_latency,$(DAMAGED)/runs,$(DAMAGED)/top_latency.v),$(call check_latency,$(DAMAGED)/good,$(CHECK_TOP_NETLIST)))
+	python3 checks/damage.py outline $(CHECK_SLICE_DEF) $(DAMAGED)/slice_outline.def
+	$(call failure_run,slice_outline,$(call check_outline,$(DAMAGED)/runs,$(DAMAGED)/slice_outline.def),$(call check_outline,$(DAMAGED)/good,$(CHECK_SLICE_DEF)))
+	python3 checks/damage.py sensor_wire $(CHECK_TOP_DEF) $(DAMAGED)/top_sensor.def
+	$(call failure_run,sensor_keepout,$(call check_keepout,$(DAMAGED)/runs,$(DAMAGED)/top_sensor.def),$(call check_keepout,$(DAMAGED)/good,$(CHECK_TOP_DEF)))
+	python3 checks/damage.py scan_break $(CHECK_SLICE_NETLIST) $(DAMAGED)/slice_scan.v
+	$(call failure_run,scan_chains,$(call check_scan,$(DAMAGED)/runs,$(CHECK_TOP_NETLIST),$(DAMAGED)/slice_scan.v),$(call check_scan,$(DAMAGED)/good,$(CHECK_TOP_NETLIST),$(CHECK_SLICE_NETLIST)))
+	test -f $(CHECK_FLAT)/gsr_top.v || { echo "run make own-checks first, for the netlists and parasitics in $(CHECK_FLAT)"; exit 1; }
+	python3 checks/damage.py port_register_clock $(CHECK_FLAT)/gsr_slice.v $(DAMAGED)/slice_clock.v
+	$(call failure_run,port_clock_arrival,$(call check_port_clock,$(DAMAGED)/runs,ff,FF,$(CHECK_FLAT)/gsr_top.v,$(DAMAGED)/slice_clock.v),$(call check_port_clock,$(DAMAGED)/good,ff,FF,$(CHECK_FLAT)/gsr_top.v,$(CHECK_FLAT)/gsr_slice.v))
+	python3 checks/damage.py ir_report $(CHECK_SLICE_REPORT) $(DAMAGED)/slice_report.json
+	$(call failure_run,ir_shares,$(call check_ir_shares,$(DAMAGED)/runs,$(DAMAGED)/slice_report.json,$(CHECK_TOP_REPORT)),$(call check_ir_shares,$(DAMAGED)/good,$(CHECK_SLICE_REPORT),$(CHECK_TOP_REPORT)))
 	@echo "every own check fails on its damaged input and passes on the good one"
+
+# the checks of the slice alone that read its placed database, DEF and netlist, fast enough for every landing
+SLICE_CHECK_STAGE ?= 6_place
+.PHONY: own-checks-slice
+own-checks-slice: CHECK_SLICE_DEF = $(SLICE)/$(SLICE_CHECK_STAGE).def
+own-checks-slice: check_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+own-checks-slice:
+	rm -rf $(CHECKS)/slice && mkdir -p $(CHECKS)/slice
+	-$(call check_outline,$(CHECKS)/slice,$(SLICE)/$(SLICE_CHECK_STAGE).def) > $(CHECKS)/slice/outline.log 2>&1
+	-$(call check_utilization,$(CHECKS)/slice,$(SLICE)/1_synth.v) > $(CHECKS)/slice/utilization.log 2>&1
+	-$(call check_slvt,$(CHECKS)/slice,$(SLICE)/$(SLICE_CHECK_STAGE).def,gsr_slice) > $(CHECKS)/slice/slvt.log 2>&1
+	-$(call check_ports,$(CHECKS)/slice,$(SLICE)/$(SLICE_CHECK_STAGE).odb,slice) > $(CHECKS)/slice/ports.log 2>&1
+	-$(call check_scan_slice,$(CHECKS)/slice,$(SLICE)/$(SLICE_CHECK_STAGE).v) > $(CHECKS)/slice/scan.log 2>&1
+	python3 checks/summary.py --results $(CHECKS)/slice --out $(CHECKS)/slice/summary.txt slice_outline slice_utilization \
+	  slvt_share_gsr_slice port_edges_slice scan_chains_gsr_slice
+
+# cells and registers per unit of both levels, for the specification
+.PHONY: unit-cells
+unit-cells:
+	python3 checks/unit_cells.py --top $(TOP_DIR)/1_synth.v --slice $(SLICE)/1_synth.v --lef $(check_lefs) --out checks/unit_cells.rst

@@ -5,7 +5,8 @@ import sys
 parser = argparse.ArgumentParser(description="copies of layout and netlist files with one thing broken, for the "
                                              "checks' own failure runs")
 parser.add_argument("kind", choices=["slvt", "channel", "m6_wires", "top_m5_wire", "netlist_cells", "latency",
-                                     "sources", "sensor_setup"])
+                                     "sources", "sensor_setup", "outline", "sensor_wire", "scan_break", "slice_clock",
+                                     "port_register_clock", "ir_report"])
 parser.add_argument("source")
 parser.add_argument("copy")
 arguments = parser.parse_args()
@@ -96,6 +97,61 @@ elif arguments.kind == "sensor_setup":
                           r"\g<1>0.950", text)
     if not count:
         sys.exit("no setup constraint found")
+
+elif arguments.kind == "outline":
+    # the die a quarter wider
+    def widen(match):
+        return f"DIEAREA ( {match.group(1)} {match.group(2)} ) ( {int(int(match.group(3)) * 1.25)} {match.group(4)} )"
+    text = re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", widen, text, count=1)
+elif arguments.kind == "sensor_wire":
+    # one M3 signal wire across the middle of the sensor
+    match = re.search(r"- u_sensor thermal_sensor \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(match.group(1)), int(match.group(2))
+    scale = units(text)
+    text = append_net(text, [f"- damage_m3 + ROUTED M3 ( {x + int(10 * scale)} {y - int(1 * scale)} ) "
+                             f"( * {y + int(25 * scale)} ) ;"])
+elif arguments.kind == "scan_break":
+    # the scan input of the hundredth scan flop tied low
+    flops = list(re.finditer(r"SDFHx\d_ASAP7_75t_\w+\s+\S+\s*\([^;]*?\.SI\(([^)]*)\)", text))
+    if len(flops) < 100:
+        sys.exit("fewer than 100 scan flops found")
+    match = flops[99]
+    text = text[:match.start(1)] + "1'b0" + text[match.end(1):]
+elif arguments.kind == "slice_clock":
+    # the clock pin of u_slice2 behind six delay cells
+    start = text.index("gsr_slice u_slice2 (")
+    end = text.index(";", start)
+    match = re.compile(r"\.clk\(([^)]*)\)").search(text, start, end)
+    if not match:
+        sys.exit("no clock connection of u_slice2 found")
+    previous = match.group(1).strip()
+    cells = []
+    for stage in range(6):
+        name = f"damage_clock_{stage}"
+        cells.append(f" wire {name};\n HB4xp67_ASAP7_75t_R {name}_cell (.A({previous}), .Y({name}));")
+        previous = name
+    text = text[:match.start(1)] + previous + text[match.end(1):]
+    end = text.index("endmodule", text.index("module gsr_top"))
+    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
+elif arguments.kind == "port_register_clock":
+    # the clock pin of one output register of the slice behind six delay cells
+    match = re.compile(r"\\u_output\.out_data\[0\]\S*\s+\(([^;]*?)\.CLK\(([^)]*)\)", re.S).search(text)
+    if not match:
+        sys.exit("no clock connection of the slice's out_data[0] register found")
+    previous = match.group(2).strip()
+    cells = []
+    for stage in range(6):
+        name = f"damage_clock_{stage}"
+        cells.append(f" wire {name};\n HB4xp67_ASAP7_75t_R {name}_cell (.A({previous}), .Y({name}));")
+        previous = name
+    text = text[:match.start(2)] + previous + text[match.end(2):]
+    end = text.index("endmodule", text.index("module gsr_slice"))
+    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
+elif arguments.kind == "ir_report":
+    # the report's VDD drop four times as high
+    def raise_drop(match):
+        return f"{match.group(1)}{4 * float(match.group(2)):.5f} %"
+    text = re.sub(r'("name": "drop/VDD",\s*"status": "\w+",\s*"text": ")([0-9.]+) %', raise_drop, text, count=1)
 
 if text == open(arguments.source).read():
     sys.exit(f"{arguments.kind}: the copy of {arguments.source} would be unchanged")

@@ -40,6 +40,23 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   utl::error FLW 120 "$::env(DB_IN) has no routing to extract"
 }
 
+# the sensor's view must hold the statement's 150 ps setup and 40 ps hold on enable and trim
+set view [lsearch -inline -glob $::env(LIB_FILES) *thermal_sensor*]
+if {$view eq ""} {
+  fault "no view of the sensor among the libraries"
+} else {
+  set text [read [set handle [open $view]]]
+  close $handle
+  set pattern {timing_type : KIND;\s*rise_constraint \(scalar\) \{\s*values \("([0-9.]+)"\);\s*\}\s*fall_constraint \(scalar\) \{\s*values \("([0-9.]+)"\)}
+  foreach {kind target} {setup_rising 0.150 hold_rising 0.040} {
+    set values [regexp -all -inline [string map [list KIND $kind] $pattern] $text]
+    if {[llength $values] != 6} { fault "[expr {[llength $values] / 3}] $kind constraints in $view, not 2" }
+    foreach {all rise fall} $values {
+      if {$rise != $target || $fall != $target} { fault "$kind constraint $rise, $fall ns in $view, not $target" }
+    }
+  }
+}
+
 # enable and trim at the sensor pins against its own setup and hold
 set pins [get_pins {u_sensor/enable u_sensor/trim[*]}]
 if {[llength $pins] != 9} { fault "[llength $pins] of the 9 sensor input pins found" }
