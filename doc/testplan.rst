@@ -90,9 +90,11 @@ whose first spill line appears must appear whole, in its region, in order.
    * - rates
      - A run fails when a spilled rate that it measures falls below the goal of 750 beats per 1000 cycles.
    * - reset
-     - Every port valid and ready is low at each edge while ``rst_n`` is low and, with ``test_mode`` low, in the first
-       seven cycles after the release. A command word offered from the release is then taken in the eighth cycle. No
-       beat of an invocation from before the reset arrives after it.
+     - Every port valid and ready is low at each edge while ``rst_n`` is low and in the first seven cycles after the
+       release (five with ``test_mode`` high). In the next cycle ``axi_bready`` and ``axi_rready`` are high and a
+       command word offered from the release is taken. The first beat of the first ``ORDER`` word's slice, offered
+       from the release, is taken no later after that word than in quiet operation. No beat of an invocation from
+       before the reset arrives after it.
 
 Figures
 -------
@@ -199,26 +201,88 @@ Runs
      - status order, no loss
    * - ``sensor``
      - Readings with trim, a temperature change, clamping, reporting on and off, a reading dropped at a full status
-       queue, no readings while disabled. Then resets are placed cycle by cycle across the crossing of one reading.
+       queue, no readings while disabled. Then a reset of 8 to 10 cycles is asserted in each of the 24 cycles before
+       a reading reaches the status link, and no reading may be counted after it. The reading is then taken again
+       and must arrive whole.
      - sensor, reset across the crossing
    * - ``reset +seed=3 +verilator+rand+reset+2``
      - From a random start state, reset alone in mid-traffic at each beat of AXI bursts (AW, both W beats, B, AR, both
        R beats, a stalled W), of emit strips (first, second, cut, end and empty beats) and of command words (order,
        slice setting, state token, a word waiting, a spill region word waiting for idle), at the minimum length of 8
-       cycles and longer. Every restart offers its first command and emit beats from the release. Last, traffic with
-       ``test_mode`` high, the reset synchronizer bypassed.
+       cycles and longer. Then nine of these points with ``test_mode`` high, the reset synchronizer bypassed. Then, in
+       each mode, a reset of 8 cycles in mid-traffic is asserted again for 8 cycles after each edge of its release.
+       Every restart offers its first command and emit beats from the release, and the traffic after each group
+       drains and is checked in memory and in the registers.
      - R5, R6, C3
    * - ``mixed +seed=5``
      - Random settings, emit rates, strip shapes, stalls and SLVERR responses.
      - regression
 
+Reset cases
+-----------
+
+The design has one reset input, ``rst_n``, released through the synchronizer with ``test_mode`` low and directly with
+``test_mode`` high. The sensor's conversion clock has no reset of its own. ``rst_n`` resets the ``clk`` domain alone
+while the conversion clock runs on, and it clears the sensor's enable, which stops a conversion at the sensor's next
+conversion clock edge. The far side of every port is reset with ``rst_n`` in the bench, as the interface reference
+requires. Each case below is a phase of a sign-off run, which passes on the design. Each new check was seen to fail
+once on the bad input given, in a build of the bench changed for that run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - case
+     - run
+     - checked
+     - bad input and the first error it gave
+   * - each reset alone in mid-traffic
+     - ``reset``, at 20 points with ``test_mode`` low and 9 with it high
+     - port idle while ``rst_n`` is low and for 7 cycles after (5 in test mode), every beat against the model,
+       no beat from before the reset after it, memory and registers after the traffic drains
+     - ``rst_n`` low for 3 cycles: "a port valid or ready is high 2 cycles after reset release"
+   * - an access in the first cycle after each reset ends
+     - ``reset``, after every release in both modes
+     - the command word offered from the release is taken in the eighth cycle (sixth in test mode),
+       ``axi_bready`` and ``axi_rready`` are high in it, and the first emit beat of the first ``ORDER`` word is taken
+       no later than the slowest of four dispatches measured in quiet operation (4 to 5 cycles after the word)
+     - ``test_mode`` held opposite to the bench's expectation: "first command word after reset taken 6 cycles after
+       release, expected 8" and "axi_bready or axi_rready low 6 cycles after reset release". The quiet reference
+       set to the fastest dispatch: "first beat of slice 1 after reset taken 5 cycles after its ORDER word, 4 in
+       quiet operation"
+   * - minimum length, alone
+     - ``reset``, the first reset of every run and every second point, at 8 cycles
+     - as above
+     - as above, a reset of 3 cycles
+   * - minimum length, together
+     - ``reset``, two resets of 8 cycles in one release, the second asserted after 1 to 7 edges of the first's
+       release (1 to 5 in test mode)
+     - as above, with the port enables held clear through both
+     - the second reset shortened to 2 cycles: "a port valid or ready is high 3 cycles after reset release"
+   * - from a random start state
+     - ``reset +verilator+rand+reset+2`` in the sign-off runs (seed 3). ``tests/run_bench.sh`` adds seeds 11 to 13,
+       each with the first reset synchronized and in test mode (``+start_test_mode``)
+     - the first reset, of 8 cycles, starts from random register and memory contents, then as above
+     - as above
+   * - in each cycle of a transfer between ``clk`` and the conversion clock
+     - ``sensor``, a reset asserted 1 to 24 cycles before a reading reaches the status link. These span the status
+       queue, the capture, the two synchronizer stages, the strobe at the sensor's pin and the conversion clock edge
+       before it
+     - no reading is counted after the reset, because no conversion ends after the enable is cleared and a strobe
+       that is high when the reset ends is not taken. The next reading arrives whole, with a count of 1
+     - a count of 1 expected: "reset 1 cycles before a reading arrived: 0 readings counted after it"
+
+The ``reset`` run and the ``sensor`` run also pass in the four-state simulator from an unknown start
+(``make bench-four-state``), and the ``reset`` run passes there from two random two-state starts of ``gsr_top``
+(seeds 5 and 6).
+
 Protocol model cases
 --------------------
 
 Each test case that the protocol models call for ("Protocol models", "Test cases"), the run that covers it and its
-result today. Cases 2 and 10 are phases of ``draws`` that run only when ``+model_case`` names them, so the runs above
-keep passing while case 2 fails. ``tests/run_model_cases.sh`` runs both and fails while either fails, so it fails on
-case 2. That miss stands in the pending list under ``gsr_top-switch-after-cut-through``.
+result today. Cases 2 and 10 are phases of ``draws`` that run only when ``+model_case`` names them.
+``tests/run_model_cases.sh`` runs both and fails when either fails. Both pass on the merger that ends a ring run on
+the captured ``desc_close``.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +298,10 @@ case 2. That miss stands in the pending list under ``gsr_top-switch-after-cut-th
      - 64 strips of one and of two vertices held in slice 0, then read under random rasterizer stalls
    * - 2
      - ``draws +model_case=2``
-     - fails
+     - pass
      - Eight ring strips of 10 to 17 vertices emitted one vertex every 3 to 10 cycles, each read as it arrives and
-       followed by a token of another slice. The bench requires at most three lost cycles at the switch and measures
-       11. A spilled strip cannot follow a ring strip that is read as it arrives, since the ring then has room for the
-       next strip
+       followed by a token of another slice. The bench requires at most three lost cycles at the switch. A spilled
+       strip cannot follow a ring strip that is read as it arrives, since the ring then has room for the next strip
    * - 3
      - ``spill_full``
      - pass
@@ -339,27 +402,42 @@ ID.
 Coverage and mutants
 --------------------
 
-All benches together reach 99.9% of the RTL's lines and 99.3% of its branches at the top level, and every line and
-branch of the slice. The mutant draws of the sign-off command are caught 30 of 30 and 18 of 20 (control) at the top
-level, and 29 of 30 and 20 of 20 at the slice level. The three survivors below change nothing that an input can make
-visible at a port.
+The figures below are from ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on each level's
+configuration, with the reset cases above in the bench and the merger that ends a ring run on the captured
+``desc_close``. All benches together reach 99.9% of the RTL's lines and 99.3% of its branches at the top level, and
+every line and branch of the slice. The mutant draws are caught 29 of 30 and 18 of 20 (control) at the top level, and
+29 of 30 and 20 of 20 at the slice level, where 12 draws that change only a RAM's idle pins, unused reads or scan mode
+were set aside by the command and drawn again. The design's own bench alone catches 27 of 30 and 18 of 20 at the top
+level and 26 of 30 and 16 of 20 at the slice level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 14 56
 
    * - mutant
-     - reason
-   * - ``gsr_slice_config``, bit 2 of ``sum_low`` inverted on every cycle out of reset
+     - level, draw
+     - reason, or the test that it still needs
+   * - ``gsr_slice_config``, bit 2 of the value loaded into ``sum_low`` inverted on every cycle out of reset
+     - slice, 28
      - ``sum_low`` is loaded by a count message and read two cycles later, when the decoded count is completed, so
-       the bit is inverted twice before every read and the decoded count is always right.
+       the bit is inverted twice before every read. The slice's ``cfg_ready`` stays low for at least three cycles
+       after a message, so no input can load it again in between, and the decoded count is always right.
    * - ``gsr_merger_output``, ``stage[2].marker`` left out of ``output_idle``
+     - top, 92
      - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
        for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
        register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
-   * - ``gsr_merger_planner``, ``run_open`` not cleared at a token's start
-     - Every token's last record clears ``run_open`` (the closing item, the last ring item and a spilled strip all
-       end the run), and a token of count 0 does not set it, so it is already clear at every start.
+   * - ``gsr_merger_issuer``, ``track_all`` not loaded from the next item's risk flag at a load
+     - top, 9
+     - open: ``track_all`` then keeps the value of the item before. No run fails with it, and a test that makes
+       the difference visible is still needed.
+   * - ``gsr_readback_lookahead``, the condition that ends the walk at an open entry or a full shared pool inverted
+     - top, 109
+     - open: the lookahead phase of ``workload`` and the ``lookahead`` runs of ``gsr_top_cases_tb`` still pass with
+       it, and a test that makes the difference visible is still needed.
+
+Before the merger change the top's draw held ``gsr_merger_planner``, ``run_open`` not cleared at a token's start,
+in place of the last two. Every token's last record cleared ``run_open``, so it was clear at every start.
 
 Four-state simulation of the bench
 ----------------------------------

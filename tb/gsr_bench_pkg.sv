@@ -8,6 +8,7 @@ package gsr_bench_pkg;
   localparam int L2_WRITE_CYCLES = 50;
   localparam int RESET_MIN_CYCLES = 8;
   localparam int PORT_ENABLE_CYCLES = 7;
+  localparam int PORT_ENABLE_CYCLES_TEST = 5;
   localparam int SPILLED_RATE_GOAL = 750;
 
   typedef logic [255:0] beat_t;
@@ -351,5 +352,18 @@ package gsr_bench_pkg;
   bit in_reset = 0;
   bit first_cmd_pending = 0;
   bit bench_test_mode = 0;
+
+  // cycles from the release to the edge that sets the port enables
+  function automatic int enable_cycles();
+    return bench_test_mode ? PORT_ENABLE_CYCLES_TEST : PORT_ENABLE_CYCLES;
+  endfunction
+
+  // first ORDER word after a reset and the first beat of its slice
+  bit first_order_pending = 0;
+  int first_order_slice = -1;
+  longint unsigned first_order_cycle = 0;
+  int dispatch_cycles = -1;
+  int dispatch_reference = -1;
+  int dispatch_checked = 0;
 
 endpackage

@@ -96,7 +96,7 @@ module gsr_front_end
     else begin
 
       // command word taken
-      if (cmd_valid && !cmd_ready && cycle >= release_cycle + PORT_ENABLE_CYCLES) begin
+      if (cmd_valid && !cmd_ready && cycle >= release_cycle + enable_cycles()) begin
         trigger(TRIGGER_CMD_OFFERED);
         if (cmd_data[63:60] == OP_SPILL_BASE || cmd_data[63:60] == OP_SPILL_SIZE)
           trigger(TRIGGER_SPILL_WAITING);
@@ -106,9 +106,14 @@ module gsr_front_end
         word = cmd_queue.pop_front();
         if (first_cmd_pending) begin
           first_cmd_pending = 0;
-          if (!bench_test_mode && cycle != release_cycle + PORT_ENABLE_CYCLES)
+          if (cycle != release_cycle + enable_cycles())
             bench_error($sformatf("first command word after reset taken %0d cycles after release, expected %0d",
-                                  cycle - release_cycle + 1, PORT_ENABLE_CYCLES + 1));
+                                  cycle - release_cycle + 1, enable_cycles() + 1));
+        end
+        if (first_order_pending && word[63:60] == OP_ORDER && word[11:0] != 0) begin
+          first_order_pending = 0;
+          first_order_slice = int'(word[57:56]);
+          first_order_cycle = cycle;
         end
         if (word[63:60] == OP_SPILL_BASE || word[63:60] == OP_SPILL_SIZE) begin
           if (verbose)

@@ -61,6 +61,18 @@ module gsr_shader_group
           emit_cycle[64'(id)] = cycle;
         end
         model.on_emit(SLICE, invocation, strip == 0 && vertex == 0, last_vertex && last_strip);
+
+        // the first beat after a reset, offered since the release, is taken no later than in quiet operation
+        if (first_order_slice == SLICE) begin
+          first_order_slice = -1;
+          dispatch_cycles = int'(cycle - first_order_cycle);
+          if (dispatch_reference >= 0) begin
+            dispatch_checked++;
+            if (dispatch_cycles > dispatch_reference)
+              bench_error($sformatf("first beat of slice %0d after reset taken %0d cycles after its ORDER word, %0d %s",
+                                    SLICE, dispatch_cycles, dispatch_reference, "in quiet operation"));
+          end
+        end
         if (record.empty)
           trigger(TRIGGER_EMIT_EMPTY);
         else if (last_vertex && last_strip)

@@ -237,8 +237,12 @@ module gsr_tb;
   always @(posedge clk) begin
     if (ports_live && !rst_n && port_active())
       bench_error("a port valid or ready is high while rst_n is low");
-    if (ports_live && rst_n && !bench_test_mode && cycle < release_cycle + PORT_ENABLE_CYCLES && port_active())
+    if (ports_live && rst_n && cycle < release_cycle + enable_cycles() && port_active())
       bench_error($sformatf("a port valid or ready is high %0d cycles after reset release", cycle - release_cycle + 1));
+
+    // responses are taken from the first enabled cycle
+    if (ports_live && rst_n && cycle == release_cycle + enable_cycles() && !(axi_bready && axi_rready))
+      bench_error($sformatf("axi_bready or axi_rready low %0d cycles after reset release", enable_cycles() + 1));
   end
 
 endmodule

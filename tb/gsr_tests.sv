@@ -140,6 +140,11 @@ module gsr_tests
     reading_words_since_reset = 0;
     axi_errors_injected = 0;
     first_cmd_pending = 0;
+    if (first_order_slice >= 0 && dispatch_reference >= 0 && cycle - first_order_cycle > longint'(dispatch_reference))
+      bench_error($sformatf("first beat of slice %0d after reset not taken %0d cycles after its ORDER word",
+                            first_order_slice, cycle - first_order_cycle));
+    first_order_pending = 0;
+    first_order_slice = -1;
   endtask
 
   task automatic reset_release(int length);
@@ -149,6 +154,7 @@ module gsr_tests
     in_reset = 0;
     release_cycle = cycle + 1;
     first_cmd_pending = cmd_queue.size() > 0;
+    first_order_pending = 1;
   endtask
 
   // first reset from whatever state the simulator started in
@@ -159,6 +165,7 @@ module gsr_tests
     wait_cycles(3);
     quarter();
     reset_assert();
+    bench_test_mode = $test$plusargs("start_test_mode");
     send(cmd_reg_read(REG_IDLE));
     reset_release(RESET_MIN_CYCLES);
     wait_registers(1, values);
@@ -1467,7 +1474,7 @@ module gsr_tests
     int conversion;
     int arrival;
     if (!$value$plusargs("steps=%d", steps))
-      steps = 10;
+      steps = 24;
     start_run();
     thermal_sensor_pkg::temperature_code = 1600;
     sensor_expect = {1605};
@@ -1562,6 +1569,22 @@ module gsr_tests
         wait_cycles(40);
         if (last_reading_count > 1)
           bench_error($sformatf("%0d readings counted right after a reset", last_reading_count));
+
+        // the reset disables the sensor, so a reading still crossing is either stopped or its strobe is high when
+        // the reset ends, and none may be counted
+        sensor_read(reading, count);
+        if (count != 0)
+          bench_error($sformatf("reset %0d cycles before a reading arrived: %0d readings counted after it", step,
+                                count));
+
+        // the next reading crosses whole
+        send(cmd_sensor(1, 0, 1));
+        wait_readings(1);
+        if (last_reading_count != 1)
+          bench_error($sformatf("first reading after a reset %0d cycles before arrival counts %0d", step,
+                                last_reading_count));
+        send(cmd_sensor(0, 0, 0));
+        wait_cycles(3 * conversion);
       end
     end
     sensor_read(reading, count);
@@ -1582,14 +1605,42 @@ module gsr_tests
       send(cmd_spill_size(rand_range(0, 3), 48));
   endtask
 
-  task automatic run_reset();
-    trigger_t kinds[$];
+  // emit dispatch in quiet operation, at four phases of the order word, the reference for the first beat after
+  // each reset
+  task automatic measure_dispatch();
+    int fastest;
+    fastest = 1000;
+    for (int gap = 20; gap < 24; gap++) begin
+      void'(fixed_invocation(0, '{3}));
+      wait_cycles(gap);
+      dispatch_cycles = -1;
+      first_order_pending = 1;
+      send(cmd_order(0, 1));
+      drain("dispatch reference");
+      first_order_pending = 0;
+      if (dispatch_cycles < 0)
+        bench_error("no beat taken after its ORDER word in quiet operation");
+      if (dispatch_cycles > dispatch_reference)
+        dispatch_reference = dispatch_cycles;
+      if (dispatch_cycles < fastest)
+        fastest = dispatch_cycles;
+    end
+    bench_note($sformatf("first beat taken %0d to %0d cycles after its ORDER word", fastest, dispatch_reference));
+  endtask
+
+  task automatic traffic_after_resets(string what);
+    rast_hold = 0;
+    feeding = 1;
+    wait_cycles(1000);
+    feeding = 0;
+    drain(what);
+    model.check_so_memory();
+    check_registers();
+  endtask
+
+  // reset in mid-traffic at each given point, released with test_mode as given
+  task automatic reset_cases(bit mode, trigger_t kinds[$]);
     int length;
-    kinds = {TRIGGER_CMD_ORDER, TRIGGER_AW_STREAMOUT, TRIGGER_W_FIRST, TRIGGER_W_LAST, TRIGGER_B, TRIGGER_EMIT_FIRST,
-             TRIGGER_EMIT_SECOND, TRIGGER_EMIT_CUT, TRIGGER_EMIT_END, TRIGGER_EMIT_EMPTY, TRIGGER_CMD_LIMIT,
-             TRIGGER_CMD_STATE, TRIGGER_CMD_OFFERED, TRIGGER_W_STALLED, TRIGGER_SPILL_WAITING, TRIGGER_AW_SPILL,
-             TRIGGER_W_SPILL_FIRST, TRIGGER_AR, TRIGGER_R_FIRST, TRIGGER_R_LAST};
-    start_run();
     reset_setup(kinds[0]);
     foreach (kinds[i]) begin
       longint unsigned deadline;
@@ -1604,33 +1655,76 @@ module gsr_tests
         bench_error($sformatf("reset case %s not reached", kinds[i].name()));
       quarter();
       reset_assert();
+      bench_test_mode = mode;
       trigger_kind = TRIGGER_NONE;
       axi_w_stall_percent = 0;
       length = (i % 2) == 0 ? RESET_MIN_CYCLES : rand_range(RESET_MIN_CYCLES + 1, 40);
-      bench_note($sformatf("reset at %s for %0d cycles", kinds[i].name(), length));
+      bench_note($sformatf("reset at %s for %0d cycles, test_mode %0d", kinds[i].name(), length, mode));
       reset_setup(i + 1 < kinds.size() ? kinds[i + 1] : TRIGGER_NONE);
       reset_release(length);
     end
-    rast_hold = 0;
-    feeding = 1;
-    wait_cycles(1500);
-    feeding = 0;
-    drain("traffic after the last reset");
-    model.check_so_memory();
-    check_registers();
+  endtask
 
-    // reset controlled from rst_n with the synchronizer bypassed
-    quarter();
-    reset_assert();
-    bench_test_mode = 1;
-    reset_setup(TRIGGER_NONE);
-    reset_release(RESET_MIN_CYCLES);
-    feeding = 1;
-    wait_cycles(1000);
-    feeding = 0;
-    drain("traffic in test mode");
-    model.check_so_memory();
-    check_registers();
+  // a minimum-length reset in mid-traffic, asserted again for the minimum length after each edge of its release
+  task automatic resets_in_release(bit mode);
+    int edges;
+    edges = mode ? PORT_ENABLE_CYCLES_TEST : PORT_ENABLE_CYCLES;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      feeding = 1;
+      wait_cycles(rand_range(150, 400));
+      quarter();
+      reset_assert();
+      bench_test_mode = mode;
+      reset_setup(TRIGGER_NONE);
+      reset_release(RESET_MIN_CYCLES);
+      wait_cycles(edge_count);
+      quarter();
+      reset_assert();
+      bench_note($sformatf("reset again %0d edges after a release, test_mode %0d", edge_count, mode));
+      reset_setup(TRIGGER_NONE);
+      reset_release(RESET_MIN_CYCLES);
+    end
+  endtask
+
+  task automatic run_reset();
+    trigger_t kinds[$];
+    trigger_t test_kinds[$];
+    trigger_t command_kinds[$];
+    int resets;
+    kinds = {TRIGGER_CMD_ORDER, TRIGGER_AW_STREAMOUT, TRIGGER_W_FIRST, TRIGGER_W_LAST, TRIGGER_B, TRIGGER_EMIT_FIRST,
+             TRIGGER_EMIT_SECOND, TRIGGER_EMIT_CUT, TRIGGER_EMIT_END, TRIGGER_EMIT_EMPTY, TRIGGER_CMD_LIMIT,
+             TRIGGER_CMD_STATE, TRIGGER_CMD_OFFERED, TRIGGER_W_STALLED, TRIGGER_SPILL_WAITING, TRIGGER_AW_SPILL,
+             TRIGGER_W_SPILL_FIRST, TRIGGER_AR, TRIGGER_R_FIRST, TRIGGER_R_LAST};
+    test_kinds = {TRIGGER_CMD_ORDER, TRIGGER_W_FIRST, TRIGGER_B, TRIGGER_EMIT_SECOND, TRIGGER_EMIT_END,
+                  TRIGGER_CMD_LIMIT, TRIGGER_SPILL_WAITING, TRIGGER_AW_SPILL, TRIGGER_R_FIRST};
+    start_run();
+    measure_dispatch();
+
+    // synchronized release, then the synchronizer bypassed
+    reset_cases(0, kinds);
+    traffic_after_resets("traffic after the resets");
+    reset_cases(1, test_kinds);
+    traffic_after_resets("traffic after the resets in test mode");
+
+    // two minimum-length resets in one release
+    resets_in_release(0);
+    traffic_after_resets("traffic after resets in a release");
+    resets_in_release(1);
+    traffic_after_resets("traffic after resets in a release in test mode");
+
+    // a reset placed at a command word comes before the first ORDER's beat
+    command_kinds = {TRIGGER_CMD_ORDER, TRIGGER_CMD_LIMIT, TRIGGER_CMD_STATE, TRIGGER_CMD_OFFERED,
+                     TRIGGER_SPILL_WAITING};
+    resets = PORT_ENABLE_CYCLES + PORT_ENABLE_CYCLES_TEST;
+    foreach (kinds[i])
+      if (!(kinds[i] inside {command_kinds}))
+        resets++;
+    foreach (test_kinds[i])
+      if (!(test_kinds[i] inside {command_kinds}))
+        resets++;
+    bench_note($sformatf("first beat timed after %0d resets", dispatch_checked));
+    if (dispatch_checked < resets)
+      bench_error($sformatf("first beat timed after %0d resets, expected at least %0d", dispatch_checked, resets));
   endtask
 
   // random settings, rates and stalls

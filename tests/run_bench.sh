@@ -39,13 +39,19 @@ with open(out + "/runs.txt", "w") as handle:
     handle.write("\n".join(plusargs) + "\n")
 EOF
 
+# the reset run from more random start states, its first reset synchronized and bypassed
+for seed in 11 12 13; do
+  echo "+test=reset +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed"
+  echo "+test=reset +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed +start_test_mode"
+done >> "$out/runs.txt"
+
 if [ ! -f "$kit_cells" ]; then
   echo "kit cell models not found at $kit_cells"
   exit 1
 fi
 
 # build
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
     --build-jobs "$threads" --top-module gsr_tb --Mdir "$out/obj" -o gsr_tb \
     -f "$out/sources.f" "$kit_cells" > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
