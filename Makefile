@@ -145,6 +145,7 @@ include flow/flat.mk
 include checks/checks.mk
 include tests/sim.mk
 include flow/release.mk
+include flow/handoff.mk
 
 # the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the flow,
 # the bench in the four-state simulator, and the scan shift and reset simulations of the placed slice
@@ -154,7 +155,7 @@ ci-bench:
 	signoff run signoff/gsr_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
 	signoff run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
-ci: ci-bench ci-flow wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
+ci: ci-bench ci-flow own-checks-slice wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
 
 # protocol models, outside CI
 .PHONY: model

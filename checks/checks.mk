@@ -144,7 +144,7 @@ SLICE_CHECK_STAGE ?= 6_place
 own-checks-slice: CHECK_SLICE_DEF = $(SLICE)/$(SLICE_CHECK_STAGE).def
 own-checks-slice: check_lefs = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-own-checks-slice:
+own-checks-slice: $(SLICE)/$(SLICE_CHECK_STAGE).odb $(SLICE)/1_synth.v
 	rm -rf $(CHECKS)/slice && mkdir -p $(CHECKS)/slice
 	-$(call check_outline,$(CHECKS)/slice,$(SLICE)/$(SLICE_CHECK_STAGE).def) > $(CHECKS)/slice/outline.log 2>&1
 	-$(call check_utilization,$(CHECKS)/slice,$(SLICE)/1_synth.v) > $(CHECKS)/slice/utilization.log 2>&1

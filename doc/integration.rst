@@ -9,8 +9,7 @@ Views
 -----
 
 Both levels are built through clock tree synthesis, routing and fill to GDS (``make route-slice``, ``make gds-slice``,
-``make route-top``, ``make gds-top``). The table gives each view and the target that writes it. ``gsr_top`` has no
-abstract and no timing model of its own.
+``make route-top``, ``make gds-top``). The working views of each stage stay in ``build/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -28,40 +27,147 @@ abstract and no timing model of its own.
    * - routed database and DEF
      - ``make route-slice`` (``6_final.odb``, ``6_final.def``), with its netlist ``6_final.v``
      - ``make route-top`` (``6_final.odb``, ``6_final.def``), with its netlist ``6_final.v``
-   * - netlist and SPEF
-     - ``make flat-timing`` writes both from the routed database, with extracted parasitics, to ``build/flat/6_final/``
-     - the same, for the top's own nets. Each slice instance takes the slice's SPEF
-   * - LEF abstract
-     - ``make views-slice``, from the routed slice. M1 to M6 are closed over the body but for a 1 um margin at the
-       edges, where the slice's own shapes stay so that the top can reach its pins. ``make check-slice-abstract``
-       holds outline, pin shapes and labels to the slice's GDS
-     - not produced
-   * - Liberty at SS, TT and FF
-     - ``make views-slice``, from the routed slice with extracted parasitics and a propagated clock, each corner in a
-       session of its own. The constraints are the slice's without ``set_driving_cell``, which the model would
-       otherwise count into every arc. Each view carries the slice's insertion delay as the clock tree path of
-       ``clk``
-     - not produced
-   * - SDC
-     - ``constraints/gsr_slice_func.sdc``, ``constraints/gsr_slice_shift.sdc``
-     - ``constraints/gsr_top_func.sdc``, ``constraints/gsr_top_shift.sdc``
+   * - abstract and Liberty that the top is built with
+     - ``make views-slice``, from the routed slice, with M1 to M6 closed over the body and the M6 bands included
+     - none
+
+Hand-off views
+--------------
+
+``make handoff`` gathers what chip integration takes into one folder a level, ``build/handoff/gsr_slice`` and
+``build/handoff/gsr_top``, and the sensor's views into ``build/handoff/thermal_sensor``. Every view is written from
+the routed database of its level (``6_final``). Each folder holds a ``MANIFEST`` that lists every file with its SHA-256
+checksum, the make target that wrote it and the file it was taken from, and the manifest fails when the folder holds a
+file that it does not list. Every text view begins with a comment line that says it was generated (or copied) and by
+which target. The GDS has no comment line, so its manifest entry alone names its target. A view whose inputs have not
+changed is not written again, and a layout stage is only built when it is missing or out of date. No file of
+``build/`` is committed. ``make handoff`` is run without ``-j`` from a clean checkout, because the extraction that it
+shares with flat timing hashes the routed databases but does not build them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - view
+     - ``gsr_slice``
+     - ``gsr_top``
+     - target
    * - GDS
-     - ``make gds-slice``, the routed DEF streamed with the cell layouts and the SRAMs as empty cells of their LEF
-       names
-     - ``make gds-top``, the routed DEF streamed with the cell layouts and the slice's own GDS under its four
-       instances. The kit's memories and the sensor are black boxes
-   * - hand-off folder
-     - ``make handoff-slice`` fills ``build/handoff/gsr_slice`` with the GDS, the abstract, the three Liberty views,
-       the netlist, the SPEF and both SDC files
-     - ``make handoff-top`` fills ``build/handoff/gsr_top`` with the GDS, the netlist, the SPEF and both SDC files,
-       and no abstract or Liberty view
+     - ``gsr_slice.gds``, the routed DEF streamed with the cell layouts, the SRAMs as empty cells of their LEF names
+     - ``gsr_top.gds``, the same with the slice's GDS under its four instances, and the kit's memories and the sensor
+       as empty cells
+     - ``gds-slice``, ``gds-top``
+   * - abstract
+     - ``gsr_slice.lef``, the abstract that the top is built with, its M6 bands opened
+     - ``gsr_top.lef``
+     - ``handoff-slice``, ``views-top``
+   * - Liberty
+     - ``gsr_slice_ss.lib``, ``gsr_slice_tt.lib``, ``gsr_slice_ff.lib``
+     - ``gsr_top_ss.lib``, ``gsr_top_tt.lib``, ``gsr_top_ff.lib``
+     - ``views-slice``, ``views-top``
+   * - netlist
+     - ``gsr_slice.v``
+     - ``gsr_top.v``, with the slices as instances of ``gsr_slice``
+     - ``parasitics-slice``, ``parasitics-top``
+   * - SPEF
+     - ``gsr_slice.spef``
+     - ``gsr_top.spef``, the top's own nets
+     - ``parasitics-slice``, ``parasitics-top``
+   * - SDC
+     - ``gsr_slice_func.sdc``, ``gsr_slice_shift.sdc``
+     - ``gsr_top_func.sdc``, ``gsr_top_shift.sdc``
+     - ``handoff-slice``, ``handoff-top``
 
-``make handoff`` runs both. ``make flat-timing`` also times the top with the four slices linked as their netlist (Flat
-timing).
+Abstracts
+~~~~~~~~~
 
-The thermal sensor's abstract, its Liberty at SS, TT and FF and its behavioural model are written by the project and
-kept in ``views/`` and ``models/`` (Sensor views and macro models). The SRAM views are the kit's and exist at the
-typical corner only, so every timing figure that includes an SRAM is an estimate.
+Both abstracts are ``CLASS BLOCK`` macros with the outline of their die, 206.28 x 112.32 um for ``gsr_slice`` and
+431.244 x 317.25 um for ``gsr_top``. Every layer that the level draws on is closed over its body, except within 1 um of
+its edges, where the level's own shapes stay so that a router can reach the pins. The signal pins are the routed pins.
+The slice's supply pins are its M6 straps, 12 for ``VDD`` and 12 for ``VSS``. The top's supply pins are its M9 bump
+straps for ``VDD`` and ``VSS``, with the pieces of their rails and straps that reach the edge margin, and two M9 straps
+over the sensor for ``VDD_TS``. The 2,117 pins of the four interfaces lie on the edges that the specification gives:
+``emit0_`` to ``emit3_`` on the north edge in slice order, ``rast_`` on the east edge, ``axi_`` on the south edge, and
+``cmd_`` and ``sts_`` on the west edge. The other pins are placed as Outline and pins gives.
+
+Each slice keeps 10 bands of 64 M6 tracks, with a guard track on either side, free across its whole width (Metal
+layers). The abstract that the top is built with closes them, because the top itself may not route below M7 over a
+slice. The hand-off copy of the slice abstract opens them again: ``make handoff-slice`` takes the slice's M6
+obstructions from its routed database and cuts them out of the M6 obstruction of that abstract. ``gsr_top.lef`` is
+written by the same procedure of the layout tool with the same 1 um margin, and the 40 bands of the four slices are cut
+out of its M6 obstruction, each following its slice's position and orientation. The rest of M6 stays closed.
+
+Note that the bands are open over the slices alone. In the routed top, its M6 supply straps cross every band in the 4.3
+um margins at the west and east die edges and in the channel between the slices of a row, and M7 over the whole top is
+the top's own. A chip bus therefore cannot reach a band yet. The top's floorplan must keep the bands free from die edge
+to die edge, and take its channel and margin straps out of them, before the chip can use them.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds one cell at one corner (library ``gsr_slice_ss``, ``gsr_top_ff`` and so on) and is written in a
+session of its own, because with several corners loaded the fast view takes the slow clock-to-output. The session
+reads the routed database, the extracted parasitics and the constraints of mode ``func`` without ``set_driving_cell``,
+which the model would otherwise count into every arc, and it propagates the clock, so that the port delays count from
+the mean clock arrival at the port registers as at sign-off. The slice is extracted in its own session. The top reads
+the SPEF that is handed off beside it, and its slices at the same corner's view, so the top's model takes the slices'
+ports as their own views give them. Each view carries the level's insertion delay as the clock tree path of ``clk``
+(for ``gsr_top`` at the smallest input slew, 404 ps at SS, 304 ps at TT and 248 ps at FF). Paths through the SRAMs use the kit's typical views at
+every corner, so their arcs are estimates.
+
+The views model mode ``func`` only. Mode ``shift`` has no timing view and is timed on the netlist and SPEF with
+``gsr_top_shift.sdc``. The model leaves out exceptions with ``-to`` or ``-through``, which in ``gsr_top`` are only the
+bound from ``ts_clk`` to ``clk`` inside the block and touch no port.
+
+Netlists, parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist and SPEF of each level are those that flat timing uses, written together from the routed database
+(``flow/flat_extract.tcl``) without tap, filler and decap cells. The top's extraction keeps the nets of its remaining
+router shorts as drawn (sign-off misses). ``gsr_top.spef`` holds the top's own nets, and each slice instance takes
+``gsr_slice.spef`` under its instance path. The SDC files are the committed constraints of each mode with the final
+port budgets. They source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which gives each port delay from
+the mean clock arrival at the port registers, so a chip flow without that helper must replace ``[at_mean_arrival
+clk]`` with ``-clock clk`` and the block's latency.
+
+Thermal sensor
+~~~~~~~~~~~~~~
+
+``make handoff-sensor`` copies the sensor's abstract, its Liberty at SS, TT and FF and its behavioural model
+(``thermal_sensor.sv`` with the package ``thermal_sensor_pkg.sv``) into ``build/handoff/thermal_sensor``. They are
+written by the project from the sensor statement (LUARCA-GSR requirements, Hard IP), and each copy says so in its first
+line. No characterization or layout data stands behind them, so every figure is an estimate (Sensor views and macro
+models). ``gsr_top.gds`` holds the sensor as an empty cell of its LEF name, so the analog team's layout must be merged
+in by the chip.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result of the first ``make handoff`` run, on the levels routed after the run record "Second layout of the top"
+   * - ``make check-slice-handoff-abstract``: ``gsr_slice.lef`` against ``gsr_slice.gds``
+     - outline, 628 pin shapes and 607 labels equal, and all 1,449,803 metal shapes of the GDS under an
+       obstruction or a pin, so the bands are free, 0 faults
+   * - ``make check-top-abstract``: ``gsr_top.lef`` against ``gsr_top.gds``, slices included
+     - outline, 3,473 pin shapes and 2,156 labels equal, all 14,101,913 metal shapes under an obstruction or a pin,
+       and the pin edges and emit order above, 0 faults
+   * - ``make check-top-abstract-damaged``: the same check on three damaged copies of ``gsr_top.lef``, kept under
+       ``build/handoff/work``
+     - each fails: ``rast_valid`` moved 2 um along the east edge (its pin shape and label), an outline 1 um wider (the
+       outline, and no ``rast_`` pin on the east edge), and the M6 obstructions removed (69,654 M6 shapes uncovered)
+   * - views read back by hand, once: every LEF with the kit's technology LEF, every Liberty file, and the slice's
+       netlist with its SPEF, in the timer
+     - all read; the pins of each abstract and of its Liberty views are the same; 12 drivers of the slice have no
+       parasitics, each an output that drives nothing
+
+``make check-slice-abstract`` still holds the abstract that the top is built with to the slice's GDS (outline, pin
+shapes and labels). Not checked: the Liberty views against flat timing of the netlist and SPEF, a trial placement and
+route of ``gsr_top`` in a chip from its abstract, and the GDS against the abstract by LVS. The TT views are not judged
+by sign-off, which times SS and FF.
 
 Outline and pins
 ----------------
@@ -199,8 +305,8 @@ In the routed slice (``make route-slice``) the bands start at y = 3.264 + 10.816
 coordinates, with the pin edge at the top, and are 4.192 um wide. Their positions follow the slice outline. The top
 must keep to M7 alone over the slices. ``make check-top-routed`` and the project's own check
 ``top_below_m7_over_slices`` fail on a wire or via of the top below M7 there, other than a via's landing on a slice
-pin. The slice abstract that the top uses closes M1 to M6, bands included, so an abstract of ``gsr_top`` for the chip
-must open the bands again. No such abstract is produced.
+pin. The slice abstract that the top uses closes M1 to M6, bands included. The hand-off abstracts open the bands again
+(Hand-off views).
 
 Power
 -----
