@@ -1,7 +1,11 @@
 # top layout around the four hardened slices; synthesis (synth-top) stands in the Makefile
 
-# layout stages of the top, with the slice as a macro
-TOP_PLACE_LIBS := $(TOP_LIBS) $(SLICE_VIEWS)/gsr_slice_ss.lib
+# layout stages of the top, with the slice as a macro whose pins stand at their budgets, so that the top's
+# repairs keep within its share of each slice path; repaired against the slice's own short delays, the
+# routed top used up to 400 ps more than the budgets allowed (reference "Flat timing")
+TOP_SLICE_SLOW := $(SLICE_VIEWS)/gsr_slice_budget_ss.lib
+TOP_SLICE_FAST := $(SLICE_VIEWS)/gsr_slice_budget_ff.lib
+TOP_PLACE_LIBS := $(TOP_LIBS) $(TOP_SLICE_SLOW)
 TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef
 TOP_SCAN_CHAINS := 8 9 10 11
 # the spine's rows are half full; at a target density of 0.85 the placer packed the logic east of the
@@ -14,8 +18,8 @@ top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLAC
 
 # stage: name, steps, input
 define top_stage
-$(TOP_DIR)/$(1).stamp: $(3) $(SLICE_VIEWS)/gsr_slice.lef FORCE
-	$$(call stamp,$(3) $(SLICE_VIEWS)/gsr_slice.lef $(SLICE_VIEWS)/gsr_slice_ss.lib $(foreach s,load checks stage scan $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $$(LAYOUT_VERSION))
+$(TOP_DIR)/$(1).stamp: $(3) $(SLICE_VIEWS)/gsr_slice.lef $(TOP_SLICE_SLOW) FORCE
+	$$(call stamp,$(3) $(SLICE_VIEWS)/gsr_slice.lef $(TOP_SLICE_SLOW) $(foreach s,load checks stage scan $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $$(LAYOUT_VERSION))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	$$(top_layout_env) STEPS="$(2)" $(if $(filter %.v,$(3)),NETLIST=$(3),DB_IN=$(3)) DB_OUT=$$@ \
@@ -87,12 +91,12 @@ check-top: $(TOP_DIR)/check_placed.log
 # clock tree, routing and GDS: both corners in each session, so that repairs see setup at the slow corner
 # and hold at both
 TOP_FAST_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
-  views/thermal_sensor_ff.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
+  views/thermal_sensor_ff.lib $(TOP_SLICE_FAST)
 top_route_env = $(top_layout_env) SLOW_LIB_FILES="$(TOP_PLACE_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 
 # stage: name, steps, input database, clock tree built (0 or 1), DEF to write
 define top_route_stage
-$(TOP_DIR)/$(1).stamp: $(3) FORCE
+$(TOP_DIR)/$(1).stamp: $(3) $(TOP_SLICE_FAST) FORCE
 	$$(call stamp,$(3) $(TOP_PLACE_LIBS) $(TOP_FAST_LIBS) $(foreach s,checks top_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_route_env) $(2) $$(LAYOUT_VERSION))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp

@@ -23,6 +23,25 @@ $(eval $(call slice_view,ss,SS,1))
 $(eval $(call slice_view,tt,TT,0))
 $(eval $(call slice_view,ff,FF,0))
 
+# budget views: the slice's own view of a corner with every budgeted port at its budget from the slice
+# constraints, counted from the mean clock arrival that the view's session measured
+define slice_budget_view
+$(SLICE_VIEWS)/gsr_slice_$(1).arrival: $(SLICE_VIEWS)/gsr_slice_$(1).lib
+	@test -f $$@
+
+$(SLICE_VIEWS)/budget_$(1).stamp: $(SLICE_VIEWS)/gsr_slice_$(1).lib $(SLICE_VIEWS)/gsr_slice_$(1).arrival FORCE
+	$$(call stamp,$(SLICE_VIEWS)/gsr_slice_$(1).lib $(SLICE_VIEWS)/gsr_slice_$(1).arrival $(SLICE_SDC) flow/slice_budget_view.py,$(1))
+
+$(SLICE_VIEWS)/gsr_slice_budget_$(1).lib: $(SLICE_VIEWS)/budget_$(1).stamp
+	$(PYTHON_EXE) flow/slice_budget_view.py --model $(SLICE_VIEWS)/gsr_slice_$(1).lib --constraints $(SLICE_SDC) \
+	  --arrival $(SLICE_VIEWS)/gsr_slice_$(1).arrival --library gsr_slice_budget_$(1) --out $$@
+endef
+
+$(foreach corner,ss tt ff,$(eval $(call slice_budget_view,$(corner))))
+
+.PHONY: budget-views-slice
+budget-views-slice: $(foreach corner,ss tt ff,$(SLICE_VIEWS)/gsr_slice_budget_$(corner).lib)
+
 $(SLICE_VIEWS)/gsr_slice.lef: $(SLICE_VIEWS)/gsr_slice_ss.lib $(SLICE_VIEWS)/gsr_slice_tt.lib $(SLICE_VIEWS)/gsr_slice_ff.lib
 	@test -f $@
 

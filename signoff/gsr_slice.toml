@@ -44,40 +44,91 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
 # port budgets, derived in the budgets reference from the top floorplan
+# port budgets of the slice constraints (reference "Slice timing budgets"): the part of each path outside
+# the slice, counted from the mean clock arrival at its registers
 [[timing.port]]
-name = ["emit_valid", "emit_data*", "emit_cut", "emit_end", "emit_empty", "mrg_*", "spl_credit", "spl_clear", "rst_n", "scan_in*"]
+name = ["emit_valid", "emit_data*", "emit_cut", "emit_end", "emit_empty"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["emit_ready", "desc_*", "scan_out*"]
+name = ["mrg_*"]
 modes = ["func"]
-output_ns = [0.0, 0.20]
+input_ns = [0.0, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["out_*"]
+name = ["stat_sel*", "rst_n"]
 modes = ["func"]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.74]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["cfg_valid", "cfg_kind", "cfg_data*", "stat_sel*"]
+name = ["spl_credit", "spl_clear", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.73]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["cfg_ready", "stat_value*", "stat_idle"]
+name = ["cfg_valid", "cfg_kind", "cfg_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.30]
+input_ns = [0.0, 0.61]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = ["emit_ready"]
+modes = ["func"]
+output_ns = [-0.02, 0.69]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["out_data*"]
+modes = ["func"]
+output_ns = [-0.03, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["out_valid", "out_spill", "out_last"]
+modes = ["func"]
+output_ns = [-0.03, 0.74]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+output_ns = [-0.045, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["cfg_ready"]
+modes = ["func"]
+output_ns = [-0.03, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["stat_value*", "stat_idle"]
+modes = ["func"]
+output_ns = [-0.04, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.67]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15.0
 
 [[timing.port]]
 name = ["*"]
