@@ -280,7 +280,7 @@ Protocol model cases
 --------------------
 
 Each test case that the protocol models call for ("Protocol models", "Test cases"), the run that covers it and its
-result today. Cases 2 and 10 are phases of ``draws`` that run only when ``+model_case`` names them.
+result today. Case 2 is a phase of every ``draws`` run, and case 10 runs only when ``+model_case`` names it.
 ``tests/run_model_cases.sh`` runs both and fails when either fails. Both pass on the merger that ends a ring run on
 the captured ``desc_close``.
 
@@ -390,10 +390,10 @@ ID.
 
    * - run
      - what it checks
-   * - ``test=lookahead`` (slice 3), ``test=lookahead +slice=2``
+   * - ``test=lookahead`` (slice 3), ``test=lookahead +slice=2``, ``+slice=1``, ``+slice=0``
      - The slice fills its ring under a held rasterizer and spills one strip of 32 vertices behind 14 tokens of
-       slices 0 and 1. The L2 answers that slice's writes after 3000 cycles. The merger reads the full ring and
-       stops on its credits inside the token of slice 0, and the spilled strip stays 8 to 14 tokens behind the
+       the two lowest other slices. The L2 answers that slice's writes after 3000 cycles. The merger reads the full ring and
+       stops on its credits inside the first of those tokens, and the spilled strip stays 8 to 14 tokens behind the
        planner's token throughout. No line may be read before its B response. The lookahead's quota must then let all 16 lines be read
        while the merger waits, the last within 20 cycles of the last B response, since a slot is picked every cycle
        for a slice with a written line and room in its share. Last, the rasterizer is released and the stream is
@@ -405,9 +405,9 @@ Coverage and mutants
 The figures below are from ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on each level's
 configuration, with the reset cases above in the bench and the merger that ends a ring run on the captured
 ``desc_close``. All benches together reach 99.9% of the RTL's lines and 99.3% of its branches at the top level, and
-every line and branch of the slice. The mutant draws are caught 29 of 30 and 18 of 20 (control) at the top level, and
+every line and branch of the slice. The mutant draws are caught 30 of 30 and 19 of 20 (control) at the top level, and
 29 of 30 and 20 of 20 at the slice level, where 12 draws that change only a RAM's idle pins, unused reads or scan mode
-were set aside by the command and drawn again. The design's own bench alone catches 27 of 30 and 18 of 20 at the top
+were set aside by the command and drawn again. The design's own bench alone catches 28 of 30 and 18 of 20 at the top
 level and 26 of 30 and 16 of 20 at the slice level.
 
 .. list-table::
@@ -427,14 +427,21 @@ level and 26 of 30 and 16 of 20 at the slice level.
      - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
        for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
        register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
-   * - ``gsr_merger_issuer``, ``track_all`` not loaded from the next item's risk flag at a load
+   * - ``gsr_merger_issuer``, ``load`` stuck at 0 where it loads ``track_all``
      - top, 9
-     - open: ``track_all`` then keeps the value of the item before. No run fails with it, and a test that makes
-       the difference visible is still needed.
-   * - ``gsr_readback_lookahead``, the condition that ends the walk at an open entry or a full shared pool inverted
+     - Caught by ``test=draws`` in the top's mutant check. Every ``draws`` run now ends with the phase of protocol
+       model test case 2, a strip closed under allowances. With the mutant, ``track_all`` is cleared only by a
+       switch, which it blocks itself, so it stays set once a run is extended by a risky item and the merger never
+       ends a run on the captured ``desc_close``. Each of the eight switches then loses 11 cycles against the 3
+       allowed.
+   * - ``gsr_readback_lookahead``, the walk's end condition inverted in the logic of ``published``, which in the
+       netlist inverts the publish step's match in the write enable of slice 1's quota alone
      - top, 109
-     - open: the lookahead phase of ``workload`` and the ``lookahead`` runs of ``gsr_top_cases_tb`` still pass with
-       it, and a test that makes the difference visible is still needed.
+     - Caught by ``test=lookahead +slice=1`` of ``gsr_top_cases_tb`` in the top's mutant check. Slice 1's quota is
+       then written in every walk state but the publish step, so it follows the walk's partial count and is 0 from
+       each walk's start until the walk reaches the spilled strip. The last of that slice's lines is read 67 cycles
+       after its B response, against 20. The runs on slices 2 and 3 cannot see it, so the lookahead runs now
+       spill on each of the four slices.
 
 Before the merger change the top's draw held ``gsr_merger_planner``, ``run_open`` not cleared at a token's start,
 in place of the last two. Every token's last record cleared ``run_open``, so it was clear at every start.

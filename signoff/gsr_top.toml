@@ -65,11 +65,12 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# a spilled strip behind short tokens while the merger waits: the lookahead must hand its slice the shared lines
+# a spilled strip behind short tokens while the merger waits: the lookahead must hand its slice the shared lines.
+# Each slice keeps its own quota register, so every slice takes the spilled strip in one run.
 [[extra_bench]]
 top = "gsr_top_cases_tb"
 files = ["tb/cov/gsr_top_cases_tb.sv"]
-plusargs = ["+test=lookahead", "+test=lookahead +slice=2"]
+plusargs = ["+test=lookahead", "+test=lookahead +slice=2", "+test=lookahead +slice=1", "+test=lookahead +slice=0"]
 
 # the reset pin: a two-stage synchronizer releases the top's reset tree, and the port enables clear at
 # once and are set only by the released tree, several cycles after the synchronizer lets go

@@ -604,9 +604,10 @@ module gsr_tests
     draws_lone_state_tokens();
     draws_switch_between_tokens();
     draws_spilled_grant_ends();
+    draws_close_under_allowances();
+    // case 2 is the phase above, which every draws run has
     case (model_case)
-      0: ;
-      2: draws_close_under_allowances();
+      0, 2: ;
       10: draws_limit_behind_late_dispatch();
       default: bench_error($sformatf("model case %0d is not a phase of draws", model_case));
     endcase

@@ -476,12 +476,16 @@ module gsr_top_cases_tb;
     int held_at;
     int last_response;
     int slice;
+    int long_slice;
+    int short_slice;
     if (!$value$plusargs("gap=%d", gap)) begin
       gap = 13;
     end
     if (!$value$plusargs("slice=%d", slice)) begin
       slice = 3;
     end
+    long_slice = (slice == 0) ? 1 : 0;
+    short_slice = (slice <= 1) ? 2 : 1;
     reset_top();
     spill_region(slice, SPILL_BASE, 256);
     b_delay[slice] = 3000;
@@ -491,16 +495,16 @@ module gsr_top_cases_tb;
     lengths = {32};
     order_many(slice, 32, lengths);
     lengths = {30};
-    order(0, lengths);
+    order(long_slice, lengths);
     for (int index = 0; index < gap; index++) begin
       lengths = {4};
-      order(1, lengths);
+      order(short_slice, lengths);
     end
     lengths = {32};
     order(slice, lengths);
     wait_for("spill bursts", 3000, 16, 1, slice);
 
-    // the merger reads the full ring and stops inside the strip of slice 0 on its credits
+    // the merger reads the full ring and stops inside the long strip on its credits
     credit_allowance = 32 * 32 + 4;
     wait_for("beats of the full ring", 4000, 32 * 32 + 4 + 16, 0);
     held_at = cycle;
