@@ -12,14 +12,16 @@ set via67_reach 0.027
 set via56_reach 0.023
 
 # pins: signal pins along M6 on its track nearest the pin edge, each holding the M6 enclosure of a via from
-# an M7 track above and from an M5 track below; the clock in the middle, the output bus at the east end
+# an M7 track above and from an M5 track below; the merger's pins at the east end, the output bus beside
+# them, and at least 76 um without pins between the emit pins and the clock, where the top's ports cross
 proc track_inside {low high offset pitch reach} {
   set track [expr {$offset + $pitch * ceil(($low + $reach - $offset) / $pitch - 1e-6)}]
   expr {$track + $reach <= $high + 1e-6}
 }
 set edge_track [expr {$m6_offset + $m6_pitch * floor(($height - $m6_offset - $m6_width / 2.0) / $m6_pitch + 1e-6)}]
-set out_west $width
+set merger_west $width
 set other_east 0.0
+set crossing_min 76.0
 set spans {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -53,11 +55,8 @@ foreach bterm [$block getBTerms] {
     fault [format "$name from x %.3f to %.3f holds no via from an M5 track" $low $high]
   }
   lappend spans [list $low $high $name]
-  if {$name eq "clk" && abs($x - $width / 2.0) > 1.0} {
-    fault "the clock pin at x $x is not in the middle"
-  }
-  if {[string match out_* $name]} {
-    set out_west [expr {min($out_west, $x)}]
+  if {[regexp {^(mrg_|desc_|spl_)} $name]} {
+    set merger_west [expr {min($merger_west, $x)}]
   } else {
     set other_east [expr {max($other_east, $x)}]
   }
@@ -73,13 +72,13 @@ foreach span [lsort -real -index 0 $spans] {
   }
   set east_end $high
 }
-puts [format "pins: %d signal pins along M6 at y %.3f, pitch %.3f um" [llength $spans] $edge_track [expr {4 * $m7_pitch}]]
-if {$out_west < $other_east} {
-  fault "the output bus is not at the east end of the pin edge"
+puts [format "pins: %d signal pins along M6 at y %.3f, pitch %.3f um" [llength $spans] $edge_track [expr {3 * $m7_pitch}]]
+if {$merger_west < $other_east} {
+  fault "the merger's pins are not at the east end of the pin edge"
 }
 
-# order along the pin edge: emit port, control pins, clock, merger pins, output bus
-set groups {emit {emit_*} control {cfg_* stat_* rst_n test_mode scan_*} clock {clk} merger {mrg_* desc_* spl_*} output {out_*}}
+# order along the pin edge: emit port, clock, control pins, output bus, merger pins
+set groups {emit {emit_*} clock {clk} control {cfg_* stat_* rst_n test_mode scan_*} output {out_*} merger {mrg_* desc_* spl_*}}
 set extent {}
 foreach span $spans {
   lassign $span low high name
@@ -107,4 +106,13 @@ foreach group [dict keys $groups] {
     fault "the $group pins do not follow the $previous pins along the pin edge"
   }
   set previous $group
+}
+
+# the stretch where the top's ports cross the slice
+if {[dict exists $extent emit] && [dict exists $extent clock]} {
+  set crossing [expr {[lindex [dict get $extent clock] 0] - [lindex [dict get $extent emit] 1]}]
+  puts [format "%.3f um without pins between the emit pins and the clock" $crossing]
+  if {$crossing < $crossing_min} {
+    fault [format "only %.3f um without pins between the emit pins and the clock, less than %.1f um" $crossing $crossing_min]
+  }
 }

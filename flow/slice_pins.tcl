@@ -1,7 +1,8 @@
-# signal pins on the pin edge: emit port at the far end, the clock in the middle, the output bus at the end
-# that lies nearest the spine centre. Each pin is a short M6 wire along the layer on the track nearest the
-# edge, centred on an M7 track, so that the top lands a via on it from M7 and the slice reaches it from M5.
-# Pins drawn across M6 got no access point at the top.
+# signal pins on the pin edge: the emit port at the far end, then a stretch without pins where the top's
+# ports cross the slice on M7, then the clock, the configuration, counter, reset and scan pins, the output
+# bus and, at the end nearest the spine centre, the merger's pins. Each pin is a short M6 wire along the
+# layer on the track nearest the edge, centred on an M7 track, so that the top lands a via on it from M7
+# and the slice reaches it from M5. Pins drawn across M6 got no access point at the top.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
@@ -10,8 +11,16 @@ set m6_pitch 0.064
 set m6_width 0.032
 set m7_offset 0.016
 set m7_pitch 0.064
-set pin_pitch [expr {4 * $m7_pitch}]
-set emit_pitch [expr {5 * $m7_pitch}]
+# pins three M7 tracks apart leave 82 um without pins for the top's ports; at four tracks the 46 um left
+# put the 522 emit ports of a column on 522 of its 615 free tracks, and detailed routing of the top
+# started with 50,646 violations
+set pin_pitch [expr {3 * $m7_pitch}]
+# an M5 strap of the slice's grid (0.12 um at a 2.16 um pitch) between two pins left both without an
+# access point, so a pin that would stand beside one moves on by a track
+set m5_strap_pitch 2.16
+set m5_strap_offset 1.08
+set group_gap [expr {2 * $pin_pitch}]
+set crossing_min 76.0
 set pin_length [expr {2 * $m7_pitch}]
 set pin_track [expr {$m6_offset + $m6_pitch * floor(($height - $m6_offset - $m6_width / 2.0) / $m6_pitch + 1e-6)}]
 
@@ -49,10 +58,18 @@ proc on_m7_track {x} {
   expr {$offset + $pitch * round(($x - $offset) / $pitch)}
 }
 
+proc beside_strap {x} {
+  upvar #0 m5_strap_pitch pitch m5_strap_offset offset
+  set strap [expr {$offset + $pitch * round(($x - $offset) / $pitch)}]
+  set distance [expr {abs($strap - $x)}]
+  expr {$distance > 0.062 && $distance < 0.13}
+}
+
 # a run of pins from the M7 track nearest x, one pitch apart
 proc place_run {bterms x direction pitch} {
   set x [on_m7_track $x]
   foreach bterm $bterms {
+    while {[beside_strap $x]} { set x [expr {$x + $direction * $::m7_pitch}] }
     place_edge_pin $bterm $x
     set x [expr {$x + $direction * $pitch}]
   }
@@ -63,24 +80,21 @@ set emit [ports {emit_data* emit_valid emit_cut emit_end emit_empty emit_ready}]
 set control [ports {cfg_data* cfg_kind cfg_valid cfg_ready stat_sel* stat_value* stat_idle rst_n test_mode scan_en scan_in* scan_out*}]
 set merger [ports {mrg_grant mrg_count* mrg_read mrg_skip desc_start desc_spill desc_close desc_count* desc_cut spl_credit spl_clear}]
 set output [ports {out_valid out_spill out_last out_data*}]
-set middle [expr {$width / 2.0}]
-set used [expr {[llength $emit] * $emit_pitch + ([llength $control] + [llength $merger] + [llength $output] + 1) * $pin_pitch}]
-if {$used > $width - 4.0} {
-  utl::error FLW 21 "pins need $used um of the $width um pin edge"
-}
 
-set middle [on_m7_track $middle]
-place_edge_pin [lindex [ports clk] 0] $middle
-place_run [lreverse $control] [expr {$middle - $pin_pitch}] -1 $pin_pitch
-
-# the emit pins stand one track further apart, so that the top's emit ports of the two slices in a
-# column fit above them
-set emit_end [place_run $emit 2.0 1 $emit_pitch]
-if {$emit_end > $middle - ([llength $control] + 1) * $pin_pitch} {
-  utl::error FLW 23 "emit pins run into the control pins"
+# the top's emit ports of both slices in a column, or its AXI ports, cross the slice in the stretch
+# between the emit pins and the clock; with those ports above the emit pins, their wires and the pins'
+# connections met on the same M7 tracks where both turn into the spine (143 shorts)
+set emit_end [place_run $emit 2.0 1 $pin_pitch]
+set next [place_run [lreverse $merger] [expr {$width - 2.0}] -1 $pin_pitch]
+set next [place_run [lreverse $output] [expr {$next - $group_gap + $pin_pitch}] -1 $pin_pitch]
+set next [place_run [lreverse $control] [expr {$next - $group_gap + $pin_pitch}] -1 $pin_pitch]
+set clock_x [expr {$next - $group_gap + $pin_pitch}]
+place_edge_pin [lindex [ports clk] 0] [on_m7_track $clock_x]
+set crossing [expr {$clock_x - $group_gap - $emit_end}]
+puts [format "emit pins end at %.3f um, clock at %.3f um: %.3f um without pins between them" $emit_end $clock_x $crossing]
+if {$crossing < $crossing_min} {
+  utl::error FLW 21 [format "the stretch without pins is %.3f um, less than %.1f um" $crossing $crossing_min]
 }
-place_run $merger [expr {$middle + $pin_pitch}] 1 $pin_pitch
-place_run [lreverse $output] [expr {$width - 2.0}] -1 $pin_pitch
 
 set unplaced [lmap bterm [$block getBTerms] { if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} { $bterm getName } else continue }]
 if {[llength $unplaced]} {

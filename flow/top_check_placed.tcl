@@ -109,8 +109,20 @@ foreach cell [$block getInsts] {
 }
 if {$near} { fault "$near cells within the sensor halo" }
 
-# top SRAMs in the spine: the combiner and the readback buffer east of the sensor, the order queue west
-# of it
+# top SRAMs in the spine and clear of the slices' output buses: the order queue and the combiner west of
+# the west slices' buses, the readback buffer east of the east slices'
+proc bus_span {name} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [[inst $name] getITerms] {
+    if {![string match out_* [[$iterm getMTerm] getName]]} continue
+    set low [expr {min($low, [um [[$iterm getBBox] xMin]])}]
+    set high [expr {max($high, [um [[$iterm getBBox] xMax]])}]
+  }
+  return [list $low $high]
+}
+set west_bus [bus_span u_slice0]
+set east_bus [bus_span u_slice2]
 set rams {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] in {fakeram7_64x256 fakeregfile_128x64}} { lappend rams $macro }
@@ -118,12 +130,12 @@ foreach macro [$block getInsts] {
 if {[llength $rams] != 6} { fault "[llength $rams] top SRAMs, not 6" }
 foreach ram $rams {
   set box [$ram getBBox]
-  set west [string match "u_order.*" [$ram getName]]
+  set west [regexp {^u_(order|combiner)\.} [$ram getName]]
   if {[um [$box yMin]] < $spine_low || [um [$box yMax]] > $spine_high} {
     fault "[$ram getName] is not in the spine"
   }
-  if {$west && [$box xMax] > [$body xMin]} { fault "[$ram getName] is not west of the sensor" }
-  if {!$west && [$box xMin] < [$body xMax]} { fault "[$ram getName] is not east of the sensor" }
+  if {$west && [um [$box xMax]] > [lindex $west_bus 0]} { fault "[$ram getName] is not west of the west slices' output buses" }
+  if {!$west && [um [$box xMin]] < [lindex $east_bus 1]} { fault "[$ram getName] is not east of the east slices' output buses" }
   if {![$ram isFixed]} { fault "[$ram getName] is not fixed" }
 }
 

@@ -39,16 +39,23 @@ detailed_placement
 puts "port buffers: $kept kept, $added added"
 
 # in mode shift the test mode takes the reset straight from rst_n, and the port enables, which clear at
-# once from the pin, missed removal by up to 20 ps; mode func, which the repairs see, leaves hold on rst_n
-# untimed, so each enable's clear gets a delay cell here
+# once from the pin, missed removal by up to 20 ps, the synchronizer's first stage by 1.8 ps; mode func,
+# which the repairs see, leaves hold on rst_n untimed, so each of these clears gets a delay cell here
 set reset_delay [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+set delays 0
 foreach inst [$block getInsts] {
-  if {![string match {u_reset.g_port*.u_enable.enable*} [$inst getName]]} continue
+  set name [$inst getName]
+  if {[regexp {^u_reset\.g_port\\?\[(\d+)\\?\]\.u_enable\.enable} $name -> index]} {
+    set label port_clear_$index
+  } elseif {[regexp {^u_reset\.u_sync\.(first|second)_stage} $name -> stage]} {
+    set label sync_clear_$stage
+  } else {
+    continue
+  }
   set clear [$inst findITerm RESETN]
   if {$clear eq "NULL"} continue
-  set index [regsub -all {[^0-9]} [lindex [split [$inst getName] .] 1] ""]
-  set delay [odb::dbInst_create $block $reset_delay port_clear_delay_$index]
-  set net [odb::dbNet_create $block port_clear_$index]
+  set delay [odb::dbInst_create $block $reset_delay ${label}_delay]
+  set net [odb::dbNet_create $block $label]
   [$delay findITerm A] connect [$clear getNet]
   $clear disconnect
   $clear connect $net
@@ -57,9 +64,10 @@ foreach inst [$block getInsts] {
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
   $delay setDoNotTouch 1
+  incr delays
 }
-if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] port_clear_delay_*]] != 8} {
-  utl::error FLW 10 "expected a clear delay for each of the eight port enables"
+if {$delays != 10} {
+  utl::error FLW 10 "expected a clear delay for each of the eight port enables and the two synchronizer stages, found $delays"
 }
 global_connect
 detailed_placement

@@ -125,15 +125,23 @@ foreach layer_name {M1 M2 M3 M4 M5 M6} {
   }
 }
 
+# M6 stays free beside the slices too, in the channel and the edge strips, where the chip continues the
+# slices' M6 bands past the top
+set m6 [$tech findLayer M6]
+foreach {low high} [list 0 $west_x [expr {$west_x + $slice_width}] $east_x [expr {$east_x + $slice_width}] $width] {
+  odb::dbObstruction_create $block $m6 [dbu $low] 0 [dbu $high] [dbu $spine_low]
+  odb::dbObstruction_create $block $m6 [dbu $low] [dbu $spine_high] [dbu $high] [dbu $height]
+}
+
 # top SRAMs: each pair faces a channel of its own logic, and pins are on the west edge in R0, so the
-# western macro of a pair is mirrored. The east slices' output buses come down into the spine between the
-# sensor and x = 285 um, and the west slices' between x = 142 um and the sensor, where the merger and the
-# combiner's input registers belong. The combiner and the readback buffer stand flush with the east end,
-# which leaves 32 um of logic east of the sensor, the combiner with the wider channel since its SRAM
-# writes gather the four slices' lines; the order queue stands west of the west slices' buses, on the way
-# from the command decoder. With every pair east of the sensor, the east slices' buses landed on the
-# combiner SRAMs and the order queue's channel met the rasterizer's bus at the east end, and detailed
-# routing left 1,735 violations there (runs record "First sign-off of the routed top").
+# western macro of a pair is mirrored. The slices' output buses and the merger's pins land on either side
+# of the sensor, where the merger and the combiner's input registers belong, so the SRAMs stand beyond the
+# buses: the combiner at the west end, below the AXI write channel's crossing, the readback buffer east of
+# the east slices' buses, below the read channel's, and the order queue, the smallest, between the combiner
+# and the west buses. With the combiner there instead, the logic west of the buses had only the strips
+# above and below its SRAMs, and detailed routing began with 45,000 violations round them. With the combiner and the readback buffer east of the sensor, the
+# east slices' buses and merger pins faced SRAMs and their routes ran past the sensor to the merger
+# (runs record "Second layout of the top").
 set ram_halo 1.0
 set pair_gap 4.32
 set east_margin 2.0
@@ -197,18 +205,19 @@ lassign [bus_landing [instance u_slice0] out_] west_bus_low west_bus_high
 lassign [bus_landing [instance u_slice2] out_] east_bus_low east_bus_high
 puts [format "slice output buses land at x %.2f to %.2f um and %.2f to %.2f um" $west_bus_low $west_bus_high $east_bus_low $east_bus_high]
 
-set east_end [expr {$width - $east_margin}]
-set readback_x [expr {$east_end - [pair_width $readback $readback_channel]}]
-set combiner_x [expr {$readback_x - $pair_gap - [pair_width $combiner $combiner_channel]}]
-puts [format "combiner SRAMs from x %.2f um, %.2f um of logic between the sensor halo and them" \
-  $combiner_x [expr {$combiner_x - $sensor_x - $sensor_width - $sensor_halo}]]
-place_pair $combiner $combiner_x $ram_y $combiner_channel
-set x [place_pair $readback [expr {$readback_x}] $ram_y $readback_channel]
-if {$x > $width - 1.0} {
-  utl::error FLW 53 [format "the top SRAMs end at x %.2f, past the die" $x]
-}
+set combiner_x [expr {$west_x + $pair_gap}]
 set queue_x [expr {$west_bus_low - $pair_gap - [pair_width $queues $queue_channel]}]
+set readback_x [expr {$east_bus_high + $pair_gap}]
+puts [format "combiner from x %.2f um, order queue from x %.2f um, readback buffer from x %.2f um" $combiner_x $queue_x $readback_x]
+if {$queue_x < $combiner_x + [pair_width $combiner $combiner_channel] + $pair_gap} {
+  utl::error FLW 53 [format "the order queue at x %.2f runs into the combiner SRAMs" $queue_x]
+}
 place_pair $queues $queue_x $queue_y $queue_channel
+place_pair $combiner $combiner_x $ram_y $combiner_channel
+set x [place_pair $readback $readback_x $ram_y $readback_channel]
+if {$x > $width - $east_margin} {
+  utl::error FLW 54 [format "the readback SRAMs end at x %.2f, past the spine" $x]
+}
 fail_on_illegal_macros
 
 # cells of the top lie only in the spine: the channels between the slices stay plain, and the edge

@@ -99,6 +99,16 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
     lappend keep_off [odb::dbObstruction_create $block [$tech findLayer $layer_name] [$body xMin] [$body yMin] [$body xMax] [$body yMax]]
   }
 }
+# nor do M5 and M6 run in the channel and the edge strips beside the slices, which hold no cells and where
+# M6 straps would cross the slices' M6 bands that the chip continues past the top's edges; the spine's
+# outer rails, which straddle its edges, keep their vias
+set rail_margin [expr {round(0.1 * $dbu)}]
+set spine_low [expr {[[[$block findInst u_slice1] getBBox] yMax] - $rail_margin}]
+set spine_high [expr {[[[$block findInst u_slice0] getBBox] yMin] + $rail_margin}]
+foreach layer_name {M5 M6} {
+  lappend keep_off [odb::dbObstruction_create $block [$tech findLayer $layer_name] [$die xMin] [$die yMin] [$die xMax] $spine_low]
+  lappend keep_off [odb::dbObstruction_create $block [$tech findLayer $layer_name] [$die xMin] $spine_high [$die xMax] [$die yMax]]
+}
 pdngen
 foreach obstruction $keep_off { odb::dbObstruction_destroy $obstruction }
 

@@ -1,6 +1,6 @@
-# ports on the die edges: emit ports north above the slices' emit columns, rasterizer east and command,
-# status, reset and scan west in the spine, AXI south beside the south channel, the clock at the foot of
-# that channel; north and south pins on M7 tracks, east and west pins on M6 tracks
+# ports on the die edges: emit ports north and AXI south, each over the stretch of a slice's pin edge that
+# has no pins, rasterizer east and command, status, reset and scan west in the spine, the clock at the foot
+# of the south channel; north and south pins on M7 tracks, east and west pins on M6 tracks
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -14,11 +14,8 @@ set m6_offset 0.016
 set m6_pitch 0.064
 set dense_pitch 0.128
 set loose_pitch 0.192
-# emit ports two tracks apart over their slice's emit column and 8 um beyond each end of it, since the
-# tracks that they skip take a quarter of it. On every free track, or spread over the slice's width, their
-# wires jammed where they turn at the slice's pin edge (301 and 2,296 router violations against 156)
-set emit_pitch 0.128
-set emit_margin 8.0
+# ports that cross a slice keep this far from the nearest slice pin
+set crossing_margin 0.5
 
 # ports in bit order within each named group
 proc ports {patterns} {
@@ -68,7 +65,8 @@ foreach slice [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} { $block findInst
     }
   }
 }
-set strap_clearance 0.05
+# a track's wire keeps the M6 and M7 spacing of 0.072 um to a strap's edge
+set strap_clearance 0.088
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -141,37 +139,75 @@ foreach slice [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} { $block findInst
 }
 set spine_centre [expr {($spine_low + $spine_high) / 2.0}]
 
-# emit ports: each above its slice's emit pins, in the order of those pins; the two slices of one column
-# share it, the lower-numbered port on the west half
-set columns {}
-for {set port 0} {$port < 4} {incr port} {
-  set slice [$block findInst u_slice$port]
-  set pins {}
+# the stretch of a slice's pin edge between its emit pins and its clock pin, where no slice pin stands
+proc crossing {slice} {
+  set emit_low 1e9
+  set emit_high -1e9
+  foreach iterm [$slice getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    set low [expr {[$box xMin] / double($::dbu)}]
+    set high [expr {[$box xMax] / double($::dbu)}]
+    if {$name eq "clk"} { set clock [list $low $high] }
+    if {[string match emit_* $name]} {
+      set emit_low [expr {min($emit_low, $low)}]
+      set emit_high [expr {max($emit_high, $high)}]
+    }
+  }
+  if {[lindex $clock 0] > $emit_high} {
+    return [list [expr {$emit_high + $::crossing_margin}] [expr {[lindex $clock 0] - $::crossing_margin}]]
+  }
+  return [list [expr {[lindex $clock 1] + $::crossing_margin}] [expr {$emit_low - $::crossing_margin}]]
+}
+
+# ports spread evenly over the free tracks of a stretch, in the order given, west to east
+proc place_spread {bterms edge low high} {
+  upvar #0 width width height height pin_depth depth pin_width thin
+  set free {}
+  foreach track [tracks_over $low $high [expr {-$::m7_pitch / 2.0}] $::m7_offset $::m7_pitch] {
+    if {![dict exists $::blocked($edge) $track]} { lappend free $track }
+  }
+  set count [llength $bterms]
+  if {$count > [llength $free]} {
+    utl::error FLW 61 [format "%d ports need more than the %d free tracks from x %.2f to %.2f um" $count [llength $free] $low $high]
+  }
+  set index 0
+  foreach bterm $bterms {
+    set track [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
+    set position [expr {$::m7_offset + $track * $::m7_pitch}]
+    set y [expr {$edge eq "north" ? $height - $depth / 2 : $depth / 2}]
+    place_pin -pin_name [$bterm getName] -layer M7 -location "$position $y" -pin_size "$thin $depth"
+    incr index
+  }
+  puts [format "%d ports on %d free tracks from x %.2f to %.2f um on the %s edge" $count [llength $free] $low $high $edge]
+}
+
+# emit ports: the two slices of a column share the north slice's stretch, the lower-numbered port on the
+# west. Each port's valid, cut, end, empty and ready stand at the end of its group nearest its slice's emit
+# pins, where the emit stage's clock gates are: at the far end, emit1_valid ran about 290 um to the gate's
+# enable, whose clock comes early, and missed setup by 57 ps after the clock tree. The data follow in the
+# order of the slice's emit pins.
+proc emit_ports {port pins_west} {
+  set slice [[ord::get_db_block] findInst u_slice$port]
+  set data {}
+  set control {}
   foreach iterm [$slice getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![string match emit_* $name]} continue
     set box [$iterm getBBox]
-    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $name]
+    set entry [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $name]
+    if {[string match emit_data* $name]} { lappend data $entry } else { lappend control $entry }
   }
-  set pins [lsort -real -index 0 $pins]
-  set low [expr {max([lindex $pins 0 0] - $emit_margin, 1.0)}]
-  set high [expr {min([lindex $pins end 0] + $emit_margin, $width - 1.0)}]
-  set key [format %.3f $low]
-  dict lappend columns $key [list $port $low $high [lmap pin $pins { regsub {^emit_} [lindex $pin 1] emit${port}_ }]]
+  set names [lmap pin [lsort -real -index 0 $data] { lindex $pin 1 }]
+  set control_names [lmap pin [lsort -real -index 0 $control] { lindex $pin 1 }]
+  set names [expr {$pins_west ? [concat $control_names $names] : [concat $names $control_names]}]
+  lmap name $names { [ord::get_db_block] findBTerm [regsub {^emit_} $name emit${port}_] }
 }
-dict for {key sharing} $columns {
-  set share [expr {([lindex $sharing 0 2] - [lindex $sharing 0 1]) / [llength $sharing]}]
-  set index 0
-  foreach entry [lsort -integer -index 0 $sharing] {
-    lassign $entry port low high names
-    set bterms [lmap name $names { $block findBTerm $name }]
-    set start [expr {$low + $index * $share}]
-    set shift [place_run $bterms north [expr {$start + $emit_pitch * ([llength $bterms] - 1) / 2.0}] $emit_pitch]
-    if {[llength $bterms] * $emit_pitch + $shift * $m7_pitch > $share} {
-      utl::error FLW 61 [format "emit%d needs more than its %.1f um of the north edge: %d pins and %d blocked tracks skipped" $port $share [llength $bterms] $shift]
-    }
-    incr index
-  }
+foreach {first second} {0 1 2 3} {
+  set stretch [crossing [$block findInst u_slice$first]]
+  set emit_x [[[$block findInst u_slice$first] findITerm emit_valid] getBBox]
+  set pins_west [expr {[$emit_x xMin] / double($dbu) < [lindex $stretch 0]}]
+  place_spread [concat [emit_ports $first $pins_west] [emit_ports $second $pins_west]] north {*}$stretch
 }
 
 # command and status links, reset and test at the west end of the spine, with the scan ports of the west
@@ -200,13 +236,13 @@ set slice3 [[$block findInst u_slice3] getBBox]
 set channel_centre [expr {([$slice1 xMax] + [$slice3 xMin]) / 2.0 / $dbu}]
 place_run [ports clk] south $channel_centre $dense_pitch
 
-# AXI4 channels by group, from the east side of the south channel over the south-east slice
-set axi [ports {axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awvalid axi_awready
-  axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_wready axi_bid* axi_bresp* axi_bvalid axi_bready
-  axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arvalid axi_arready
-  axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid axi_rready}]
-set axi_start [expr {double([$slice3 xMin]) / $dbu + 2.0}]
-place_run $axi south [expr {$axi_start + $dense_pitch * ([llength $axi] - 1) / 2.0}] $dense_pitch
+# AXI4: the write address, write and response channels cross the south-west slice to the combiner and
+# the streamout buffer, the read channels the south-east slice to the readback buffer
+place_spread [ports {axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awvalid axi_awready
+  axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_wready axi_bid* axi_bresp* axi_bvalid axi_bready}] \
+  south {*}[crossing [$block findInst u_slice1]]
+place_spread [ports {axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arvalid axi_arready
+  axi_rid* axi_rdata* axi_rresp* axi_rlast axi_rvalid axi_rready}] south {*}[crossing [$block findInst u_slice3]]
 
 set unplaced [lmap bterm [$block getBTerms] { if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} { $bterm getName } else continue }]
 if {[llength $unplaced]} {
