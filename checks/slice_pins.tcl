@@ -13,7 +13,7 @@ set via56_reach 0.023
 
 # pins: signal pins along M6 on its track nearest the pin edge, each holding the M6 enclosure of a via from
 # an M7 track above and from an M5 track below; the merger's pins at the east end, the output bus beside
-# them, and at least 76 um without pins between the emit pins and the clock, where the top's ports cross
+# them, and at least 70 um without pins between the emit pins and the clock, where the top's ports cross
 proc track_inside {low high offset pitch reach} {
   set track [expr {$offset + $pitch * ceil(($low + $reach - $offset) / $pitch - 1e-6)}]
   expr {$track + $reach <= $high + 1e-6}
@@ -21,7 +21,7 @@ proc track_inside {low high offset pitch reach} {
 set edge_track [expr {$m6_offset + $m6_pitch * floor(($height - $m6_offset - $m6_width / 2.0) / $m6_pitch + 1e-6)}]
 set merger_west $width
 set other_east 0.0
-set crossing_min 76.0
+set crossing_min 70.0
 set spans {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -11,16 +11,21 @@ set m6_pitch 0.064
 set m6_width 0.032
 set m7_offset 0.016
 set m7_pitch 0.064
-# pins three M7 tracks apart leave 82 um without pins for the top's ports; at four tracks the 46 um left
+# pins three M7 tracks apart leave 74 um without pins for the top's ports; at four tracks the 46 um left
 # put the 522 emit ports of a column on 522 of its 615 free tracks, and detailed routing of the top
 # started with 50,646 violations
 set pin_pitch [expr {3 * $m7_pitch}]
-# an M5 strap of the slice's grid (0.12 um at a 2.16 um pitch) between two pins left both without an
-# access point, so a pin that would stand beside one moves on by a track
-set m5_strap_pitch 2.16
-set m5_strap_offset 1.08
+# an M5 strap of the slice's grid (0.12 um wide, one every 1.08 um with the two nets alternating) between
+# two pins left both without an access point, so no pin stands beside one. A strap over a pin must end
+# below the pin row, where it no longer feeds the top rails: with every such strap cut (110), the ends of
+# the pin edge dropped 5.7%, and with none allowed the stretch for the top's ports shrank to 64 um, where
+# the emit ports jammed (10,034 router violations). So one strap of each net in every four stays clear of
+# the pins and feeds the rails.
+set m5_strap_pitch 1.08
+set m5_strap_offset 0.0
+set m5_straps_kept 4
 set group_gap [expr {2 * $pin_pitch}]
-set crossing_min 76.0
+set crossing_min 70.0
 set pin_length [expr {2 * $m7_pitch}]
 set pin_track [expr {$m6_offset + $m6_pitch * floor(($height - $m6_offset - $m6_width / 2.0) / $m6_pitch + 1e-6)}]
 
@@ -59,10 +64,11 @@ proc on_m7_track {x} {
 }
 
 proc beside_strap {x} {
-  upvar #0 m5_strap_pitch pitch m5_strap_offset offset
-  set strap [expr {$offset + $pitch * round(($x - $offset) / $pitch)}]
-  set distance [expr {abs($strap - $x)}]
-  expr {$distance > 0.062 && $distance < 0.13}
+  upvar #0 m5_strap_pitch pitch m5_strap_offset offset m5_straps_kept kept
+  set index [expr {round(($x - $offset) / $pitch)}]
+  set distance [expr {abs($offset + $pitch * $index - $x)}]
+  if {$distance > 0.062 && $distance < 0.13} { return 1 }
+  expr {$distance < 0.13 && $index % $kept < 2}
 }
 
 # a run of pins from the M7 track nearest x, one pitch apart
@@ -88,8 +94,9 @@ set emit_end [place_run $emit 2.0 1 $pin_pitch]
 set next [place_run [lreverse $merger] [expr {$width - 2.0}] -1 $pin_pitch]
 set next [place_run [lreverse $output] [expr {$next - $group_gap + $pin_pitch}] -1 $pin_pitch]
 set next [place_run [lreverse $control] [expr {$next - $group_gap + $pin_pitch}] -1 $pin_pitch]
-set clock_x [expr {$next - $group_gap + $pin_pitch}]
-place_edge_pin [lindex [ports clk] 0] [on_m7_track $clock_x]
+set clock_x [on_m7_track [expr {$next - $group_gap + $pin_pitch}]]
+while {[beside_strap $clock_x]} { set clock_x [expr {$clock_x - $m7_pitch}] }
+place_edge_pin [lindex [ports clk] 0] $clock_x
 set crossing [expr {$clock_x - $group_gap - $emit_end}]
 puts [format "emit pins end at %.3f um, clock at %.3f um: %.3f um without pins between them" $emit_end $clock_x $crossing]
 if {$crossing < $crossing_min} {

@@ -8,9 +8,11 @@ TOP_SLICE_FAST := $(SLICE_VIEWS)/gsr_slice_budget_ff.lib
 TOP_PLACE_LIBS := $(TOP_LIBS) $(TOP_SLICE_SLOW)
 TOP_PLACE_LEFS := $(TOP_LEFS) $(SLICE_VIEWS)/gsr_slice.lef
 TOP_SCAN_CHAINS := 8 9 10 11
-# the spine's rows are half full; at a target density of 0.85 the placer packed the logic east of the
-# centre and left the west end empty, and detailed routing kept 3,800 violations round the combiner
-TOP_PLACE_DENSITY ?= 0.65
+# at a target density of 0.85 the placer packed the logic east of the centre and left the west end empty,
+# and detailed routing kept 3,800 violations round the combiner; at 0.65 it packed the west half round the
+# combiner SRAMs and the emit crossing, where the router's first pass found 47,000 violations, against
+# 16,700 at 0.55
+TOP_PLACE_DENSITY ?= 0.55
 
 top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLACE_LEFS)" DONT_USE="$(DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \

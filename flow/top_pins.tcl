@@ -183,32 +183,22 @@ proc place_spread {bterms edge low high} {
 }
 
 # emit ports: the two slices of a column share the north slice's stretch, the lower-numbered port on the
-# west. Each port's valid, cut, end, empty and ready stand at the end of its group nearest its slice's emit
-# pins, where the emit stage's clock gates are: at the far end, emit1_valid ran about 290 um to the gate's
-# enable, whose clock comes early, and missed setup by 57 ps after the clock tree. The data follow in the
-# order of the slice's emit pins.
-proc emit_ports {port pins_west} {
+# west, each in the order of its slice's emit pins. With each port's valid, cut, end, empty and ready moved
+# to the end of its group nearest the emit pins, the emit stages' control logic gathered where all the
+# column's wires turn into the spine, and global routing found 239 gcell edges short there
+proc emit_ports {port} {
   set slice [[ord::get_db_block] findInst u_slice$port]
-  set data {}
-  set control {}
+  set pins {}
   foreach iterm [$slice getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![string match emit_* $name]} continue
     set box [$iterm getBBox]
-    set entry [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $name]
-    if {[string match emit_data* $name]} { lappend data $entry } else { lappend control $entry }
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0}] $name]
   }
-  set names [lmap pin [lsort -real -index 0 $data] { lindex $pin 1 }]
-  set control_names [lmap pin [lsort -real -index 0 $control] { lindex $pin 1 }]
-  set names [expr {$pins_west ? [concat $control_names $names] : [concat $names $control_names]}]
-  lmap name $names { [ord::get_db_block] findBTerm [regsub {^emit_} $name emit${port}_] }
+  lmap pin [lsort -real -index 0 $pins] { [ord::get_db_block] findBTerm [regsub {^emit_} [lindex $pin 1] emit${port}_] }
 }
-foreach {first second} {0 1 2 3} {
-  set stretch [crossing [$block findInst u_slice$first]]
-  set emit_x [[[$block findInst u_slice$first] findITerm emit_valid] getBBox]
-  set pins_west [expr {[$emit_x xMin] / double($dbu) < [lindex $stretch 0]}]
-  place_spread [concat [emit_ports $first $pins_west] [emit_ports $second $pins_west]] north {*}$stretch
-}
+place_spread [concat [emit_ports 0] [emit_ports 1]] north {*}[crossing [$block findInst u_slice0]]
+place_spread [concat [emit_ports 2] [emit_ports 3]] north {*}[crossing [$block findInst u_slice2]]
 
 # command and status links, reset and test at the west end of the spine, with the scan ports of the west
 # slices and of the top's first two chains; the east slices and the other two chains have theirs at the

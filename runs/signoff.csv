@@ -3,18 +3,18 @@ gsr_slice,bench_latency_cycles,6
 gsr_slice,bench_spilled_beats_per_kcycle,987
 gsr_slice,bench_spilled_share_pct,25.5
 gsr_slice,bench_unspilled_beats_per_kcycle,1000
-gsr_slice,cell_area_um2,1560.51
+gsr_slice,cell_area_um2,1626.15
 gsr_slice,core_area_um2,23169.4
 gsr_slice,die_area_um2,23169.4
 gsr_slice,excepted_endpoints,0
 gsr_slice,exceptions,4
-gsr_slice,hold_slack_ns,0.008183
+gsr_slice,hold_slack_ns,0.012916
 gsr_slice,period_ns,1
-gsr_slice,power_mw,61.2485
-gsr_slice,setup_slack_ns,0.061109
-gsr_slice,synth_cells,7185
+gsr_slice,power_mw,61.3909
+gsr_slice,setup_slack_ns,0.049938
+gsr_slice,synth_cells,7165
 gsr_slice,timed_endpoints,9536
-gsr_slice,wire_length_um,313893
+gsr_slice,wire_length_um,323820
 gsr_top,bench_latency_cycles,6
 gsr_top,bench_spilled_beats_per_kcycle,987
 gsr_top,bench_spilled_share_pct,25.5
