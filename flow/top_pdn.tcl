@@ -112,6 +112,38 @@ foreach layer_name {M5 M6} {
 pdngen
 foreach obstruction $keep_off { odb::dbObstruction_destroy $obstruction }
 
+# the slices' M6 supply straps of a row stand at the same heights, and pieces across the channel join them
+# into straps from slice to slice; without them the analysis dropped 2.83% at u_slice2 against 2.16% when
+# the grid's own M6 straps crossed the channel, at every height and through the chip's M6 bands
+set m6 [$tech findLayer M6]
+set joined 0
+foreach {west east} {u_slice0 u_slice2 u_slice1 u_slice3} {
+  set west_inst [$block findInst $west]
+  set east_inst [$block findInst $east]
+  set left [[$west_inst getBBox] xMax]
+  set right [[$east_inst getBBox] xMin]
+  foreach iterm [$west_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set transform [$west_inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m6} continue
+        set box [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $box
+        if {[$box xMax] < $left} continue
+        set swire [lindex [$net getSWires] 0]
+        odb::dbSBox_create $swire $m6 $left [$box yMin] $right [$box yMax] STRIPE
+        incr joined
+      }
+    }
+  }
+}
+puts "$joined slice M6 supply straps joined across the channel"
+if {$joined == 0} {
+  utl::error FLW 35 "no slice M6 supply strap reaches the channel"
+}
+
 # a slice pin under an M7 strap has no way in: the strap is cut from just inside the slice to a few um
 # into the spine, so that the pin's M7 track takes a via and a wire down to the spine's layers
 set m7 [$tech findLayer M7]
