@@ -19,9 +19,6 @@ set_timing_derate -late 1.05
 # the SRAM and register file views exist at the typical corner only, so they get twice the derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
-# the slice's timing view already holds the slice's own derate
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells */gsr_slice]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells */gsr_slice]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
