@@ -115,3 +115,68 @@ run or flow run that covers it. Bench runs are named by their ``+test`` argument
      - An open strip is written provisionally within the buffer's bounds; the offset advances only when it closes
        and fits; bytes beyond the final offset are undefined.
      - ``so_overflow`` (cut-through strip)
+
+Review of the floorplan as built
+--------------------------------
+
+The floorplan was changed from the plan's after the second layout of the top (specification, "Floorplan"): the slice
+pins gained a stretch without pins where the top's ports cross, the merger's pins moved to the end nearest the spine
+centre, and the SRAM pairs moved beyond the slices' output buses. A reviewer who had no part in the change read the
+requirements, the specification, the budgets reference, the integration notes, the floorplan scripts and a placed
+trial of the new floorplan, and reported the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Each emit port's valid, cut, end and empty stood at the far end of its group from the slice's emit pins, so
+       ``emit1_valid`` ran about 290 um to the enable of the emit stage's clock gate, whose clock arrives early; the
+       trial missed setup there by 57 ps after the clock tree and 38 ps after global routing.
+     - high
+     - The control bits of each emit port stand at the end of its group nearest the slice's emit pins.
+     - top timing at each stage and sign-off slack (run record "Closure layouts")
+   * - F2
+     - The slice budgets were derived from the second layout of the top, whose emit ports, output buses and SRAMs
+       stood elsewhere; on that layout the budget view already missed setup at ``out_`` by 14.3 ps and hold by up to
+       115 ps, and the new placement lengthens the routes to the combiner's credit registers and the status encoder.
+     - high
+     - The top is repaired against the budget view, and flat timing of the closure layouts gives every port group's
+       margin in all four copies; a group that misses stands in the pending list.
+     - ``make flat-timing`` (run record "Closure layouts")
+   * - F3
+     - The top's M6 supply straps and signal routing could cross the slices' M6 bands in the 10 um channel and the
+       edge strips, so no chip bus could reach a band.
+     - high
+     - M5 and M6 straps and M6 routing are kept out of the channel and the edge strips. The top's hand-off abstract
+       still opens the bands over the slice bodies only.
+     - the routed top's DEF; the abstract's bands remain open (integration notes)
+   * - F4
+     - The integration notes gave the top's static drop from an earlier grid, above its 2.5% share.
+     - medium
+     - The top's IR analysis runs on the closure layout's grid and the figure is recorded.
+     - sign-off ``ir`` of the top (run record "Closure layouts")
+   * - F5
+     - The ``VDD_TS`` bump stands 8.8 um from a ``VSS`` bump, leaving 1.6 um between 7.2 um pads, where every other
+       pair of bumps is at least 35 um apart.
+     - medium
+     - Not fixed: moving ``VDD_TS`` to a site of the 50 um bump grid takes a site from a core rail near the centre and
+       needs the core and sensor IR analyses again. Listed as open in the README.
+     - none yet
+   * - F6
+     - Port tracks were kept 0.05 um from a strap's edge by centre, so 13 edge pins on M6 and 28 port tracks on M7
+       stood closer than the 0.072 um spacing to a supply strap.
+     - low
+     - Port tracks keep 0.088 um from a strap's edge to the track's centre.
+     - detailed routing of the closure layout (run record "Closure layouts")
+   * - F7
+     - The integration notes' pin table, the number of cut straps and the rows' fill in the specification described
+       earlier layouts; the east emit ports run in reverse bit order without a note.
+     - low
+     - The documents are updated from the closure layout's logs and DEF.
+     - the documents

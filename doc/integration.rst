@@ -97,10 +97,11 @@ obstructions from its routed database and cuts them out of the M6 obstruction of
 written by the same procedure of the layout tool with the same 1 um margin, and the 40 bands of the four slices are cut
 out of its M6 obstruction, each following its slice's position and orientation. The rest of M6 stays closed.
 
-Note that the bands are open over the slices alone. In the routed top, its M6 supply straps cross every band in the 4.3
-um margins at the west and east die edges and in the channel between the slices of a row, and M7 over the whole top is
-the top's own. A chip bus therefore cannot reach a band yet. The top's floorplan must keep the bands free from die edge
-to die edge, and take its channel and margin straps out of them, before the chip can use them.
+The top keeps its M5 and M6 grid straps and its M6 routing out of the 10 um channel between the slices of a row and
+the 4.3 um edge strips beyond them. The only M6 there are the pieces that join the slices' own M6 supply straps across
+the channel, at the straps' heights, which lie between the bands; the two slices of a row hold their bands at the same
+heights. ``gsr_top.lef`` still opens the bands over the slice bodies only, so the abstract does not yet show a chip bus
+the way through the channel and the edge strips. M7 over the whole top is the top's own.
 
 Timing views
 ~~~~~~~~~~~~
@@ -172,7 +173,7 @@ by sign-off, which times SS and FF.
 Outline and pins
 ----------------
 
-The placement with the final slice pins gives an outline of 431.244 x 317.250 um. All signal pins are on the die edges, on
+The outline is 431.244 x 317.250 um. All signal pins are on the die edges, on
 M7 at the north and south edges and on M6 at the east and west edges.
 
 .. list-table::
@@ -180,17 +181,21 @@ M7 at the north and south edges and on M6 at the east and west edges.
 
    * - ports
      - edge
-     - position in the first placement of the top
-   * - ``emit0_`` to ``emit3_``
+     - position in the closure layout (run record "Closure layouts"), um
+   * - ``emit0_``, ``emit1_``, ``emit2_``, ``emit3_``
      - north
-     - in slice order, ``emit0_`` and ``emit1_`` from 6.4 to 81.1 um, ``emit2_`` and ``emit3_`` from 350.3 to
-       425.0 um
+     - in slice order from 61.7 to 99.1, 99.2 to 135.1, 296.1 to 332.0 and 332.2 to 369.6, each in the order of its
+       slice's emit pins, so ``emit0_data`` and ``emit1_data`` rise in bit order from west to east and ``emit2_data``
+       and ``emit3_data`` from east to west, with the control bits after bit 255
    * - ``rast_``
      - east
-     - centred on the spine
-   * - ``axi_``
+     - 142.1 to 180.6, centred on the spine
+   * - ``axi_aw``, ``axi_w``, ``axi_b``
      - south
-     - from 222.7 to 310.0 um
+     - 61.8 to 135.1, over the south-west slice
+   * - ``axi_ar``, ``axi_r``
+     - south
+     - 296.2 to 369.5, over the south-east slice
    * - ``clk``
      - south
      - at the foot of the channel between the south slices

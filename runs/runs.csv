@@ -23,3 +23,13 @@ placement_8ca5458,gsr_slice,placement,18.5,0.0,-7.7,,,12733,placement_8ca5458.rs
 placement_8ca5458,gsr_top,placement,47.6,0.0,1.6,1,,109566,placement_8ca5458.rst
 top_second_layout_route,gsr_top,route,-135.9,-674.4,-8.6,0,163,,top_second_layout.rst
 top_second_layout_eco,gsr_top,route,-95.7,-1221.4,8.3,0,162,,top_second_layout.rst
+closure_pins_4_tracks,gsr_top,route,,,,,24187,,closure_layouts.rst
+closure_combiner_beside_buses,gsr_top,route,,,,,47440,,closure_layouts.rst
+closure_combiner_west_end,gsr_top,route,,,,0,12,,closure_layouts.rst
+closure_density_065,gsr_top,route,,,,,10034,,closure_layouts.rst
+closure_slice,gsr_slice,signoff,49.9,0.0,12.9,0,0,23169,closure_layouts.rst
+closure_top_route,gsr_top,route,-117.3,,-7.1,0,145,,closure_layouts.rst
+closure_top_eco_29b6a0e,gsr_top,route,-71.5,,8.9,0,1073,,closure_layouts.rst
+closure_top_eco_0cdab99,gsr_top,route,,,8.9,0,834,,closure_layouts.rst
+closure_top_signoff,gsr_top,signoff,-82.8,-2449,,0,,136812,closure_layouts.rst
+closure_flat,gsr_top,flat,-101.1,-447.7,11.1,,,,closure_layouts.rst
