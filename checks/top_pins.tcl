@@ -36,7 +36,7 @@ for {set port 1} {$port < 4} {incr port} {
   }
 }
 
-# every slice's output bus ends nearest the centre of the spine
+# every slice's merger pins and output bus stand nearest the centre of the spine, the merger's pins nearest
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set slice [$block findInst $name]
@@ -45,16 +45,25 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
     continue
   }
   set output_far 0
+  set merger_far 0
+  set merger_near [$die dx]
+  set output_near [$die dx]
   set other_near [$die dx]
   foreach iterm [$slice getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set box [$iterm getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre)}]
-    if {[string match out_* [[$iterm getMTerm] getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match out_* $pin]} {
       set output_far [expr {max($output_far, $distance)}]
+      set output_near [expr {min($output_near, $distance)}]
+    } elseif {[regexp {^(mrg_|desc_|spl_)} $pin]} {
+      set merger_far [expr {max($merger_far, $distance)}]
+      set merger_near [expr {min($merger_near, $distance)}]
     } else {
       set other_near [expr {min($other_near, $distance)}]
     }
   }
-  if {$output_far >= $other_near} { fault "the output bus of $name does not end nearest the spine centre" }
+  if {$merger_far >= $output_near} { fault "the merger pins of $name do not stand nearest the spine centre" }
+  if {$output_far >= $other_near} { fault "the output bus of $name does not follow the merger pins towards the spine centre" }
 }
