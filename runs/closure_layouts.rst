@@ -215,3 +215,15 @@ Excerpts of the report:
             fail derate/func: gsr_slice -early, gsr_slice -late: under 5%
     PASS  power        3 of 3 items passed
             note: each gsr_slice counts with the 61.39 mW of its own run
+
+Own checks and simulations
+--------------------------
+
+On the closure layouts, before the top's sign-off report existed: ``make own-checks`` passed 16 of 18. The top's pin
+check failed on all four slices because it still held the output bus, not the merger's pins, nearest the spine
+centre; the check follows the floorplan since and passes on this layout. ``ir_shares`` did not run, having no report
+of the top's run; with the figures above the ``VDD`` shares come to 0.38% + 2.83% = 3.21% against 3%. The other
+checks pass: the sensor's pins drop 0.224% (1%), its pin timing has +577.5 ps setup and +101.2 ps hold at SS and
++702.5 / +20.9 ps at FF, each copy's port registers lie at most 28.5 ps from the copy's mean arrival at SS (50 ps),
+12 scan chains hold 21,845 flops, and the latency is 6 cycles. ``make scan-sim-top reset-x-sim-top`` passed: a shift
+through all 12 chains, and no control output unknown after a reset of 8 cycles in either test mode.
