@@ -193,9 +193,12 @@ once its ``ir`` had failed at the same 2.8284%.
    * - sdc
      - passed
      - failed: the derate of 1.0 on the slice's view, taken out of the constraints after the run
+   * - drc
+     - 1 marker (V6 spacing)
+     - 149 markers in 9 rules, most at x 115 to 150 um round the order queue's register files
    * - levels, power, bench, mutants, crossings, equiv, clocks, gatesim
      - levels failed, the rest passed
-     - see the verdict line below
+     - all passed
 
 Excerpts of the report:
 
@@ -215,6 +218,12 @@ Excerpts of the report:
             fail derate/func: gsr_slice -early, gsr_slice -late: under 5%
     PASS  power        3 of 3 items passed
             note: each gsr_slice counts with the 61.39 mW of its own run
+    OPEN  drc          3 of 12 items passed
+    SIGNOFF FAIL gsr_top (not signed off): 21 passed; failed: ir, parasitics, sdc; open: routing, drc, lvs, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 94 minutes at ``-j 5``, 5,638 s of it until DRC ended. The power figure that the run records for the top is
+310.99 mW on the workload at TT, the four slices' 245.6 mW included.
 
 Own checks and simulations
 --------------------------
