@@ -236,3 +236,6 @@ checks pass: the sensor's pins drop 0.224% (1%), its pin timing has +577.5 ps se
 +702.5 / +20.9 ps at FF, each copy's port registers lie at most 28.5 ps from the copy's mean arrival at SS (50 ps),
 12 scan chains hold 21,845 flops, and the latency is 6 cycles. ``make scan-sim-top reset-x-sim-top`` passed: a shift
 through all 12 chains, and no control output unknown after a reset of 8 cycles in either test mode.
+
+After the top's sign-off run, ``make own-checks`` passed 17 of 18, the top's pin check included; ``ir_shares`` missed
+with ``VDD`` at 0.384% + 2.828% = 3.213% and ``VSS`` at 0.399% + 2.280% = 2.680%, against 0.5% + 2.5% = 3%.
