@@ -13,6 +13,19 @@ arguments = parser.parse_args()
 text = open(arguments.source).read()
 
 
+def delay_clock(text, match, group, module):
+    """the clock net of a match group behind six delay cells added to the module"""
+    previous = match.group(group).strip()
+    cells = []
+    for stage in range(6):
+        name = f"damage_clock_{stage}"
+        cells.append(f" wire {name};\n HB4xp67_ASAP7_75t_R {name}_cell (.A({previous}), .Y({name}));")
+        previous = name
+    text = text[:match.start(group)] + previous + text[match.end(group):]
+    end = text.index("endmodule", text.index(f"module {module}"))
+    return text[:end] + "\n".join(cells) + "\n" + text[end:]
+
+
 def units(text):
     return float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
@@ -124,29 +137,13 @@ elif arguments.kind == "slice_clock":
     match = re.compile(r"\.clk\(([^)]*)\)").search(text, start, end)
     if not match:
         sys.exit("no clock connection of u_slice2 found")
-    previous = match.group(1).strip()
-    cells = []
-    for stage in range(6):
-        name = f"damage_clock_{stage}"
-        cells.append(f" wire {name};\n HB4xp67_ASAP7_75t_R {name}_cell (.A({previous}), .Y({name}));")
-        previous = name
-    text = text[:match.start(1)] + previous + text[match.end(1):]
-    end = text.index("endmodule", text.index("module gsr_top"))
-    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
+    text = delay_clock(text, match, 1, "gsr_top")
 elif arguments.kind == "port_register_clock":
     # the clock pin of one output register of the slice behind six delay cells
     match = re.compile(r"\\u_output\.out_data\[0\]\S*\s+\(([^;]*?)\.CLK\(([^)]*)\)", re.S).search(text)
     if not match:
         sys.exit("no clock connection of the slice's out_data[0] register found")
-    previous = match.group(2).strip()
-    cells = []
-    for stage in range(6):
-        name = f"damage_clock_{stage}"
-        cells.append(f" wire {name};\n HB4xp67_ASAP7_75t_R {name}_cell (.A({previous}), .Y({name}));")
-        previous = name
-    text = text[:match.start(2)] + previous + text[match.end(2):]
-    end = text.index("endmodule", text.index("module gsr_slice"))
-    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
+    text = delay_clock(text, match, 2, "gsr_slice")
 elif arguments.kind == "ir_report":
     # the report's VDD drop four times as high
     def raise_drop(match):
