@@ -318,10 +318,12 @@ Power
 
 The block has three supply nets. ``VDD`` and ``VSS`` feed the core. ``VDD_TS`` feeds the thermal sensor alone, and its
 reference drifts with that supply. Bumps stand on a 50 um pitch for each rail, with ``VSS`` columns midway between
-``VDD`` columns and half a pitch apart in y, and each bump stands on two M9 straps of its net. One ``VDD_TS`` bump
-and one ``VSS`` bump stand over the sensor, which sits at the die centre. The ``VDD_TS`` straps reach no further than
-the sensor. The top's floorplan (``make floorplan-top``) places 48 ``VDD``, 63 ``VSS`` and 1 ``VDD_TS`` bumps and
-writes three source points on each of the two straps under every bump (288, 378 and 6 points).
+``VDD`` columns and half a pitch apart in y. A core bump is 14.4 um wide and stands on four 1.6 um M9 straps of its
+net, 4 um apart. One ``VDD_TS`` bump and one ``VSS`` bump stand over the sensor, which sits at the die centre. The
+``VDD_TS`` bump is 7.2 um wide on two straps over the sensor's west half, and the ``VSS`` column runs 8.4 um east of
+the sensor's centre, so that its straps keep 3.2 um from the ``VDD_TS`` straps. The ``VDD_TS`` straps reach no
+further than the sensor. The top's floorplan (``make floorplan-top``) places 48 ``VDD``, 56 ``VSS`` and 1 ``VDD_TS``
+bumps and writes five source points on each strap under every bump (960, 1,120 and 10 points).
 ``signoff/gsr_top_power.toml`` holds these points, and ``make check-power-top`` fails when they differ from the grid.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add.

@@ -10,7 +10,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TS
 
 # bumps: each rail on a 50 um square pitch, VSS columns midway between VDD columns and half a pitch
-# apart in y, with a VSS column through the sensor; each bump stands on a pair of M9 straps of its net
+# apart in y, with a VSS column through the sensor's east half; each bump stands on four M9 straps of its
+# net. M9 has 0.4 ohm a square, and with two straps under 7.2 um bumps the drop at the slices' centres was
+# 2.83% against the top's 2.5%; four straps under 14.4 um bumps gave 2.30%. The VDD_TS bump keeps 7.2 um
+# and two straps, since it shares the sensor's width with the VSS bump
 set sensor [$block findInst u_sensor]
 set sensor_box [$sensor getBBox]
 set centre_x [expr {([um [$sensor_box xMin]] + [um [$sensor_box xMax]]) / 2.0}]
@@ -19,14 +22,16 @@ set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
 set bump_pitch 50.0
-set bump_size 7.2
+set bump_size 14.4
+set sensor_bump_size 7.2
 set m9_width 1.6
 set m9_pair 4.0
-set vss_column [expr {$centre_x + 4.4}]
+set m9_band {-1.5 -0.5 0.5 1.5}
+set vss_column [expr {$centre_x + 8.4}]
 set vdd_ts_column [expr {$centre_x - 4.4}]
 proc first_position {position pitch} { expr {$position - $pitch * floor($position / $pitch)} }
-set vss_offset [first_position [expr {$vss_column - $m9_pair / 2.0 - $m9_width / 2.0}] $bump_pitch]
-set vdd_offset [first_position [expr {$vss_column + $bump_pitch / 2.0 - $m9_pair / 2.0 - $m9_width / 2.0}] $bump_pitch]
+set vss_offset [first_position [expr {$vss_column - $m9_width / 2.0}] $bump_pitch]
+set vdd_offset [first_position [expr {$vss_column + $bump_pitch / 2.0 - $m9_width / 2.0}] $bump_pitch]
 
 # core grid: rails, M5 and M6 straps where the top has cells, M7 over everything (it meets the slices'
 # M6 supply straps), then the M8 and M9 mesh
@@ -53,9 +58,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 # was 6.3% against 2.5%
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0 -nets {VDD VSS}
 foreach {net offset} [list VSS $vss_offset VDD $vdd_offset] {
-  foreach side {0 1} {
+  foreach strap $m9_band {
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
-      -offset [expr {$offset + $side * $m9_pair}]
+      -offset [first_position [expr {$offset + $strap * $m9_pair}] $bump_pitch]
   }
 }
 # the sensor's own supply: a pair of straps over its west half, cut back to the sensor below
@@ -254,22 +259,24 @@ for {set column [expr {int(ceil((0 - $vss_column) / ($bump_pitch / 2)))}]} \
       {$centre_y + $phase + $row * $bump_pitch < $height} {incr row} {
     set y [expr {$centre_y + $phase + $row * $bump_pitch}]
     if {$x - $bump_size / 2 < 0 || $x + $bump_size / 2 > $width || $y - $bump_size / 2 < 0 || $y + $bump_size / 2 > $height} continue
-    lappend bumps [list $net $x $y]
+    lappend bumps [list $net $x $y $bump_size]
   }
 }
-lappend bumps [list VDD_TS $vdd_ts_column $centre_y]
+lappend bumps [list VDD_TS $vdd_ts_column $centre_y $sensor_bump_size]
 set reports $::env(REPORTS)
 file mkdir $reports
 set table [open $reports/bumps.txt w]
 foreach bump $bumps {
-  lassign $bump net x y
-  set straps [straps_under $net $x $y [expr {$bump_size / 2}]]
-  if {[llength $straps] != 2} {
+  lassign $bump net x y size
+  set straps [straps_under $net $x $y [expr {$size / 2}]]
+  set expected [expr {$size == $bump_size ? [llength $m9_band] : 2}]
+  if {[llength $straps] != $expected} {
     utl::error FLW 70 [format "bump %s at %.2f %.2f stands on %d straps of its net" $net $x $y [llength $straps]]
   }
-  puts $table [format "%-6s %8.3f %8.3f" $net $x $y]
+  puts $table [format "%-6s %8.3f %8.3f %5.1f" $net $x $y $size]
+  set reach [expr {$size / 2 - $m9_width / 2}]
   foreach strap $straps {
-    foreach dy {-2.4 0.0 2.4} {
+    foreach dy [list [expr {-$reach}] [expr {-$reach / 2}] 0.0 [expr {$reach / 2}] $reach] {
       dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
     }
   }
