@@ -11,8 +11,8 @@ TOP_SCAN_CHAINS := 8 9 10 11
 # at a target density of 0.85 the placer packed the logic east of the centre and left the west end empty,
 # and detailed routing kept 3,800 violations round the combiner; at 0.65 it packed the west half round the
 # combiner SRAMs and the emit crossing, where the router's first pass found 47,000 violations, against
-# 16,700 at 0.55
-TOP_PLACE_DENSITY ?= 0.55
+# 16,700 at 0.55; at 0.45 the routed top missed setup by 48 ps before its ECO, against 165 ps at 0.55
+TOP_PLACE_DENSITY ?= 0.45
 
 top_layout_env = TOP=gsr_top LIB_FILES="$(TOP_PLACE_LIBS)" LEF_FILES="$(TOP_PLACE_LEFS)" DONT_USE="$(DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_SDC=$(TOP_SDC) SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
