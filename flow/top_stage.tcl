@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] checks.tcl]
 # the SRAM inputs keep 10 ps more hold than the registers, whose wires may be shortened by detailed
 # routing; 50 ps more put delay cells of 100 ps on the combiner's write data, its setup-critical paths,
 # for hold that the SRAM's own 50 ps check already covers
-proc hold_margin_at_rams {} {
+proc hold_margin_at_rams {{margin 10}} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni {fakeram7_64x256 fakeregfile_128x64}} continue
@@ -12,7 +12,7 @@ proc hold_margin_at_rams {} {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
     }
   }
-  set_clock_uncertainty -hold 20 $pins
+  set_clock_uncertainty -hold $margin $pins
 }
 
 # registers that capture an interface input keep 20 ps more hold than the others: its input delay counts from
@@ -62,18 +62,18 @@ proc input_capture_clock_pins {} {
   dict for {name pin} $found { lappend pins [get_pins $name/$pin] }
   return $pins
 }
-proc hold_margin_at_inputs {} {
+proc hold_margin_at_inputs {{margin 10}} {
   set pins [input_capture_clock_pins]
   puts "[llength $pins] registers capture top inputs"
-  set_clock_uncertainty -hold 30 $pins
+  set_clock_uncertainty -hold $margin $pins
 }
 
 # hold repair with the kit's delay cells, several buffers' worth each, which other repairs must not take
 # for their slow edges
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $delay_cells
 }
 
