@@ -63,6 +63,49 @@ foreach inst [$block getInsts] {
   puts "[$inst getName]: M6 open in [llength $merged] windows round [llength $spans] pins"
 }
 
+# over a slice, M7 is open only where the ports cross it and along its pin edge, and M6 is closed in the strip
+# between the slice and the die's edge beside the crossing: with both open, emit bits ran along that strip and
+# down M7 tracks that end on slice pins, and left 38 shorts there
+set die [$block getDieArea]
+set m7 [$tech findLayer M7]
+set m6 [$tech findLayer M6]
+set clear [$block micronsToDbu 0.5]
+set pin_edge_depth [$block micronsToDbu 1.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gsr_slice"} { continue }
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] > [$die yMax] / 2}]
+  set low [$box xMax]
+  set high [$box xMin]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin [$bpin getBoxes] {
+        if {[$pin xMin] < [$box xMin] || [$pin xMax] > [$box xMax]} continue
+        if {$north ? [$pin yMin] < [$box yMax] : [$pin yMax] > [$box yMin]} continue
+        set low [expr {min($low, [$pin xMin])}]
+        set high [expr {max($high, [$pin xMax])}]
+      }
+    }
+  }
+  if {$low > $high} { utl::error FLW 81 "no port crosses [$inst getName]" }
+  if {$north} {
+    set inner [expr {[$box yMin] + $pin_edge_depth}]
+    set outer [$die yMax]
+    set strip_low [$box yMax]
+    set strip_high [$die yMax]
+  } else {
+    set inner [expr {[$box yMax] - $pin_edge_depth}]
+    set outer [$die yMin]
+    set strip_low [$die yMin]
+    set strip_high [$box yMin]
+  }
+  foreach {from to} [list [$box xMin] [expr {$low - $clear}] [expr {$high + $clear}] [$box xMax]] {
+    odb::dbObstruction_create $block $m7 $from [expr {min($inner, $outer)}] $to [expr {max($inner, $outer)}]
+    odb::dbObstruction_create $block $m6 $from $strip_low $to $strip_high
+  }
+  puts [format "%s: M7 open from x %.2f to %.2f um" [$inst getName] [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
+}
+
 # signals on M2 to M7, M7 alone over the slices
 set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
