@@ -80,10 +80,16 @@ define_pdn_grid -name slices -macro -cells {^gsr_slice$} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: supply pins on M4 across each macro, met by M5 straps over it
-define_pdn_grid -name rams -macro -cells {^fakeram7_64x256$ ^fakeregfile_128x64$} -voltage_domains CORE -halo 1.0
+define_pdn_grid -name rams -macro -cells {^fakeram7_64x256$} -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -pitch 2.16 -offset 1.08 -nets {VDD VSS}
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
+# the register files are 8.36 um wide, and a seventh strap stood 0.8 um from the pin edge of the mirrored
+# bank, whose M4 pins then kept 82 routing violations among the strap's vias; three pairs leave 1.88 um
+define_pdn_grid -name register_files -macro -cells {^fakeregfile_128x64$} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -pitch 2.16 -offset 1.08 -number_of_straps 3 -nets {VDD VSS}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 # sensor: M8 straps of both nets across its M5 stripes, with via stacks down to them and up to the
 # M9 straps above; the core's M5 to M8 stay off its body
