@@ -109,7 +109,8 @@ endef
 $(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
 $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
 $(eval $(call top_route_stage,6_route,top_route,$(TOP_DIR)/8_global_route.odb,1,))
-$(eval $(call top_route_stage,6_final,top_eco,$(TOP_DIR)/6_route.odb,1,$(TOP_DIR)/6_final.def))
+$(eval $(call top_route_stage,6_eco,eco_procs top_eco,$(TOP_DIR)/6_route.odb,1,))
+$(eval $(call top_route_stage,6_final,eco_procs top_eco_wires,$(TOP_DIR)/6_eco.odb,1,$(TOP_DIR)/6_final.def))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 	@test -f $@

@@ -1,9 +1,10 @@
 source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
 
-# the SRAM inputs keep 10 ps more hold than the registers, whose wires may be shortened by detailed
-# routing; 50 ps more put delay cells of 100 ps on the combiner's write data, its setup-critical paths,
-# for hold that the SRAM's own 50 ps check already covers
+# hold uncertainty at the SRAMs' clock pins and at the registers that capture top inputs. These took 20 and
+# 30 ps before routing, for wires that detailed routing might shorten, and the repairs then padded 2,449
+# ends with 8,617 delay cells; they now keep the common 10 ps, and the ECO mends on extracted wires what
+# misses. 50 ps at the SRAMs put delay cells of 100 ps on the combiner's write data, its setup-critical paths
 proc hold_margin_at_rams {{margin 10}} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -15,9 +16,8 @@ proc hold_margin_at_rams {{margin 10}} {
   set_clock_uncertainty -hold $margin $pins
 }
 
-# registers that capture an interface input keep 20 ps more hold than the others: its input delay counts from
-# the registers' mean clock arrival, so a register on a late leaf has only its wire from the pin, and the
-# routed AXI read data missed hold at FF by 10 ps where the routed estimate had left 10 ps in hand
+# the registers whose input is a top input port, through buffers and inverters alone: their input delay
+# counts from the registers' mean clock arrival, so a register on a late leaf has only its wire from the pin
 proc input_capture_clock_pins {} {
   set block [ord::get_db_block]
   set found [dict create]
