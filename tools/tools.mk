@@ -8,6 +8,9 @@ LAYOUT_PROCS := $(TOOLS)/layout.tcl
 LAYOUT = LAYOUT_PROCS=$(LAYOUT_PROCS) laypnr -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION = $(shell laypnr -version) $(shell sha256sum $(LAYOUT_PROCS))
 
+# the layout tool's timing queries beyond OpenSTA's, for the stages that time one corner alone
+LAYOUT_TIMING_PROCS := $(TOOLS)/layout_timing.tcl
+
 EQUIVALENCE = eqcheck
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
 
