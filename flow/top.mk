@@ -120,8 +120,8 @@ $(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
 $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
 $(eval $(call top_route_stage,6_route,top_route,$(TOP_DIR)/8_global_route.odb,1,))
 $(eval $(call top_route_stage,6_eco,eco_procs top_eco,$(TOP_DIR)/6_route.odb,1,))
-$(eval $(call top_corner_stage,6_setup,eco_procs top_eco_setup,$(TOP_DIR)/6_eco.odb,slow,$(TOP_PLACE_LIBS),))
-$(eval $(call top_corner_stage,6_final,eco_procs top_eco_hold,$(TOP_DIR)/6_setup.odb,fast,$(TOP_FAST_LIBS),$(TOP_DIR)/6_final.def))
+$(eval $(call top_corner_stage,6_setup,eco_procs near_inputs top_eco_setup,$(TOP_DIR)/6_eco.odb,slow,$(TOP_PLACE_LIBS),))
+$(eval $(call top_corner_stage,6_final,eco_procs near_inputs top_eco_hold,$(TOP_DIR)/6_setup.odb,fast,$(TOP_FAST_LIBS),$(TOP_DIR)/6_final.def))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 	@test -f $@

@@ -5,20 +5,7 @@ file mkdir $reports
 
 read_routed_parasitics
 
-# registers a few cells behind an input port keep 20 ps more hold: sign-off counts the port delays from a
-# register 19 ps earlier than this session does, so an input bit that met hold by 1 ps here missed by 16 ps there
-set clock_pins {}
-foreach pin [fanout_endpoints [all_inputs -no_clocks] 3] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-  set inst [$iterm getInst]
-  foreach other [$inst getITerms] {
-    if {[[$other getMTerm] getSigType] eq "CLOCK"} { lappend clock_pins [get_pins [$inst getName]/[[$other getMTerm] getName]] }
-  }
-}
-set clock_pins [lsort -unique $clock_pins]
-puts "[llength $clock_pins] registers near input ports"
-set_clock_uncertainty -hold 30 $clock_pins
+set_clock_uncertainty -hold 30 [clock_pins_near_inputs]
 report_eco "before the hold repair"
 set before [net_signatures]
 global_route -start_incremental

@@ -2,6 +2,23 @@
 # outline and pins, so no wire changes. Clock gates, which the repairs may not take otherwise, may change too
 set block [ord::get_db_block]
 read_routed_parasitics
+set near_inputs [clock_pins_near_inputs]
+set_clock_uncertainty -setup 50 $near_inputs
+
+# clock gates whose enable comes within six cells of an input port take their LVT twin, whose enable setup is
+# 17 ps shorter: sign-off read an emit valid into its skid buffer's gate 12 ps late where this session read
+# it over 20 ps early
+set gates_swapped 0
+foreach pin [fanout_endpoints [all_inputs -no_clocks] 6] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![regsub {^(ICGx[0-9a-z]+)_ASAP7_75t_R$} $master {\1_ASAP7_75t_L} twin]} continue
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+  incr gates_swapped
+}
+puts "$gates_swapped clock gates near input ports take their faster twin"
 report_eco "before the swaps"
 set gates [get_lib_cells */ICGx*_ASAP7_75t_*]
 unset_dont_use $gates
