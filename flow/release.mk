@@ -10,15 +10,16 @@ signoff-top: signoff-slice gds-top views-slice check-power-top
 	signoff run signoff/gsr_top.toml -j $(SIGNOFF_JOBS)
 
 # the release run: both sign-off runs, then the project's own checks and simulations, all of them even where
-# one fails, so that the run records every verdict; the exit status is 1 if any failed
+# one fails, so that the run records every verdict; the exit status is 1 if any failed. Both runs write their
+# figures to runs/signoff.csv, which the release's record then commits
 SIGNOFF_FAILED := build/signoff/failed.txt
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-slice eq-slice-final route-report-slice
-	signoff run signoff/gsr_slice.toml -j $(SIGNOFF_JOBS) || echo "gsr_slice sign-off" >> $(SIGNOFF_FAILED)
+	signoff run signoff/gsr_slice.toml -j $(SIGNOFF_JOBS) --record || echo "gsr_slice sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-top views-slice check-power-top
-	signoff run signoff/gsr_top.toml -j $(SIGNOFF_JOBS) || echo "gsr_top sign-off" >> $(SIGNOFF_FAILED)
+	signoff run signoff/gsr_top.toml -j $(SIGNOFF_JOBS) --record || echo "gsr_top sign-off" >> $(SIGNOFF_FAILED)
 	for target in own-checks flat-timing scan-sim reset-x-sim bench-four-state; do \
 	  $(MAKE) -k $$target || echo "$$target" >> $(SIGNOFF_FAILED); \
 	done
