@@ -165,8 +165,10 @@ trial of the new floorplan, and reported the cases below.
      - The ``VDD_TS`` bump stands 8.8 um from a ``VSS`` bump, leaving 1.6 um between 7.2 um pads, where every other
        pair of bumps is at least 35 um apart.
      - medium
-     - Not fixed: moving ``VDD_TS`` to a site of the 50 um bump grid takes a site from a core rail near the centre and
-       needs the core and sensor IR analyses again. Listed as open in the README.
+     - Not fixed. The release grid moved the ``VSS`` column 4 um east and made core bumps 14.4 um wide, so the two
+       bumps over the sensor now stand 12.8 um apart with 2.0 um between their pads. Moving ``VDD_TS`` to a site of
+       the 50 um bump grid takes a site from a core rail near the centre and needs the core and sensor IR analyses
+       again. Listed as open in the README.
      - none yet
    * - F6
      - Port tracks were kept 0.05 um from a strap's edge by centre, so 13 edge pins on M6 and 28 port tracks on M7
