@@ -33,3 +33,13 @@ closure_top_eco_29b6a0e,gsr_top,route,-71.5,,8.9,0,1073,,closure_layouts.rst
 closure_top_eco_0cdab99,gsr_top,route,,,8.9,0,834,,closure_layouts.rst
 closure_top_signoff,gsr_top,signoff,-82.8,-2449,,0,,136812,closure_layouts.rst
 closure_flat,gsr_top,flat,-101.1,-447.7,11.1,,,,closure_layouts.rst
+release_closure_flow_rebuilt,gsr_top,route,-145.6,,-9.3,,3613,,release_layouts.rst
+release_eco_margins,gsr_top,route,-145.6,,2.0,,3961,,release_layouts.rst
+release_common_hold_margin,gsr_top,route,-165.3,,3.8,,3868,,release_layouts.rst
+release_density_045,gsr_top,route,-48.2,,-1.0,,68,,release_layouts.rst
+release_density_045_changed_nets,gsr_top,route,-48.2,,-1.0,,1304,,release_layouts.rst
+release_second_round,gsr_top,route,-20.9,,-5.1,,416,,release_layouts.rst
+release_crossing_margin_6,gsr_top,route,,,,,337,,release_layouts.rst
+release_m7_closed_outside_crossing,gsr_top,route,-44.9,,-0.5,,113,,release_layouts.rst
+release_layout,gsr_top,route,-84.3,,2.5,,0,,release_layouts.rst
+release_candidate_signoff,gsr_top,signoff,-10.9,,,,0,136812,release_layouts.rst
