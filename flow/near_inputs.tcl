@@ -1,10 +1,13 @@
-# clock pins of the registers and clock gates a few cells behind an input port. Sign-off counts the port delays
-# from a register 19 ps away from the one that these sessions take, so these paths keep 20 ps more margin: an
-# input bit that met hold by 1 ps here missed by 16 ps there, and an emit valid that met setup missed by 12 ps
-proc clock_pins_near_inputs {} {
+# clock pins of the registers and clock gates up to the given number of cells behind an input port, buffers and
+# hold delays included. Sign-off and flat timing count the port delays from other registers than these sessions
+# do, so these paths keep more margin: in the one-corner sessions on the release layout the reference stood 23 ps
+# earlier at SS than sign-off's, and at FF 4 ps earlier than sign-off's and 5.5 ps later than flat timing's.
+# For setup three cells left out emit bits behind two buffers and a mux, which then missed at sign-off by 4 ps;
+# for hold six cells put delay cells on 2,400 emit paths and cost one of them 34 ps of setup at sign-off
+proc clock_pins_near_inputs {{levels 3}} {
   set block [ord::get_db_block]
   set clock_pins {}
-  foreach pin [fanout_endpoints [all_inputs -no_clocks] 3] {
+  foreach pin [fanout_endpoints [all_inputs -no_clocks] $levels] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
     set inst [$iterm getInst]

@@ -1,9 +1,32 @@
-# last setup and slew misses at the slow corner, by threshold voltage alone: a cell's faster twin has the same
-# outline and pins, so no wire changes. Clock gates, which the repairs may not take otherwise, may change too
+# last setup and slew misses at the slow corner: first by threshold voltage alone, since a cell's faster twin
+# has the same outline and pins, then by sizes and buffers, whose nets alone are routed again. Clock gates,
+# which the repairs may not take otherwise, may change too
 set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
 read_routed_parasitics
-set near_inputs [clock_pins_near_inputs]
-set_clock_uncertainty -setup 50 $near_inputs
+
+# nets and their pins with the threshold voltage left out of each cell's name, since a twin swap moves no pin
+proc footprints {} {
+  set footprints [dict create]
+  dict for {name pins} [net_signatures] { dict set footprints $name [regsub -all {_ASAP7_75t_[RL]\M} $pins {}] }
+  return $footprints
+}
+set before [footprints]
+global_route -start_incremental
+
+# paths from input ports keep 35 ps more setup margin. On the release layout, sign-off's port reference register
+# was clocked 23 ps later at SS than the one this session takes, and its delay of the long port nets over the
+# slices came out 10 ps longer: an emit bit that met setup by 20.8 ps here missed by 10.9 ps there
+# Clock gates are left out: their enables, which take the LVT gates below, read 27 ps apart but had 6 ps to spare
+# at sign-off, and at 65 ps they stalled the repair
+set near_inputs [clock_pins_near_inputs 6]
+set near_registers [lmap pin $near_inputs {
+  if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+  set pin
+}]
+puts "[llength $near_registers] registers near input ports keep the setup margin"
+set_clock_uncertainty -setup 65 $near_registers
 
 # clock gates whose enable comes within six cells of an input port take their LVT twin, whose enable setup is
 # 17 ps shorter: sign-off read an emit valid into its skid buffer's gate 12 ps late where this session read
@@ -25,6 +48,13 @@ unset_dont_use $gates
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_cell_moves -skip_placing_again
 set_dont_use $gates
 report_eco "after the swaps"
+
+# what threshold voltage leaves: the combiner's SRAM write data, whose last mux stands 100 um from the SRAM
+# pins, missed by 16.5 ps after the swaps. Sizes and buffers only, no move of a standing cell and no change
+# of the clock tree; 5 ps in hand, since flat timing's extraction read those paths 2 ps slower than this one
+repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_last_gasp
+detailed_placement
+report_eco "after sizes and buffers"
 
 # drivers of nets whose slew comes within 2% of its limit take their faster twin. Sign-off holds the nets of
 # case-analysis ports to the limit too, and read 0.3204 ns on scan enables that this session, with scan_en
@@ -52,3 +82,15 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
 }
 puts "$swapped drivers of slow edges take their faster twin"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# the nets whose pins changed or moved are routed again from their new guides
+set changed 0
+dict for {name pins} [footprints] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "$changed nets changed or moved: their wires are routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt
+route_signals $reports/route_drc_setup.rpt
