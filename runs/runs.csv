@@ -43,3 +43,6 @@ release_crossing_margin_6,gsr_top,route,,,,,337,,release_layouts.rst
 release_m7_closed_outside_crossing,gsr_top,route,-44.9,,-0.5,,113,,release_layouts.rst
 release_layout,gsr_top,route,-84.3,,2.5,,0,,release_layouts.rst
 release_candidate_signoff,gsr_top,signoff,-10.9,,,,0,136812,release_layouts.rst
+release_1_1_trial1,gsr_top,eco,-4.06,,2.01,,0,,release_1_1.rst
+release_1_1_trial3,gsr_top,eco,-33.99,,1.93,,0,,release_1_1.rst
+release_1_1_trial4,gsr_top,eco,1.48,,1.93,,0,,release_1_1.rst
