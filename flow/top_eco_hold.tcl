@@ -9,6 +9,34 @@ set_clock_uncertainty -hold 30 [clock_pins_near_inputs]
 report_eco "before the hold repair"
 set before [net_signatures]
 global_route -start_incremental
+
+# clock leaves whose wires the router lengthened while it routed other nets: sign-off read 60.4 ps of clock-pin
+# slew at TT (limit 60) on a leaf that read 58.2 ps here at FF, so a leaf whose pins reach 56 ps at FF takes the
+# next size of its driver, ahead of the hold repair, which then sees its new arrival
+set next_size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_leaves {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[get_property $pin slew_max_rise] < 56} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [lsearch -exact $slow_leaves $net] >= 0} continue
+  lappend slow_leaves $net
+}
+set upsized 0
+foreach net $slow_leaves {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $next_size $master]} { utl::warn FLW 84 "clock leaf [$net getName] has the driver $master, which takes no next size here"; continue }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+    $inst setDoNotTouch $kept
+    incr upsized
+  }
+}
+puts "[llength $slow_leaves] clock leaves with 56 ps of slew at FF, $upsized drivers a size up"
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -hold_missed_only -skip_placing_again
@@ -48,7 +76,24 @@ while {[llength $nets]} {
   }
 }
 puts "clear delays of $clears port enables a size up, $slowed buffers on rst_n take their slower twin"
+
+# registers, clock gates and clock buffers stay where they stand while the new cells are legalized, so that no
+# clock net needs routing again because one of its pins moved
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} { set clocked 1; break }
+  }
+  if {!$clocked} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+puts "[llength $held] clocked cells held in place"
 set changed 0
 dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
