@@ -46,3 +46,4 @@ release_candidate_signoff,gsr_top,signoff,-10.9,,,,0,136812,release_layouts.rst
 release_1_1_trial1,gsr_top,eco,-4.06,,2.01,,0,,release_1_1.rst
 release_1_1_trial3,gsr_top,eco,-33.99,,1.93,,0,,release_1_1.rst
 release_1_1_trial4,gsr_top,eco,1.48,,1.93,,0,,release_1_1.rst
+release_1_2_signoff,gsr_top,signoff,2.51,,1.93,,0,136812,release_1_2.rst
