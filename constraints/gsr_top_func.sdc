@@ -24,7 +24,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# port delays count from the register nearest the mean clock arrival of the top's own registers, timed with the
+# layout's parasitics at the session's corner (specification, Clocks and test). A session that also holds other
+# registers, such as flat timing with the slices' netlists, names the register that the top alone gives
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # emit ports from the shader groups
 set emit_in [get_ports {emit*_valid emit*_data[*] emit*_cut emit*_end emit*_empty}]

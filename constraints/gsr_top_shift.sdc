@@ -24,7 +24,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# port delays count from the register nearest the mean clock arrival of the top's own registers, timed with the
+# layout's parasitics at the session's corner (specification, Clocks and test). A session that also holds other
+# registers, such as flat timing with the slices' netlists, names the register that the top alone gives
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # every port at 40% of the shift period
 set timed_in [get_ports {rst_n scan_in[*] emit*_valid emit*_data[*] emit*_cut emit*_end emit*_empty rast_credit axi_awready axi_wready axi_bid[*] axi_bresp[*] axi_bvalid axi_arready axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid cmd_valid cmd_data[*] sts_ready}]
