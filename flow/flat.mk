@@ -42,6 +42,28 @@ $(FLAT_LEVELS)/gsr_top.v $(FLAT_LEVELS)/gsr_top.spef &: $(FLAT_LEVELS)/gsr_top.s
 flat_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS) $(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
   views/thermal_sensor_$(2).lib
 
+# the top alone at one corner, with the slice as its timing view, names the register from which its port delays
+# count, so that the flat sessions, which also see the slices' registers, take the same one
+flat_reference_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
+  views/thermal_sensor_$(2).lib $(SLICE_VIEWS)/gsr_slice_$(2).lib
+flat_reference_inputs = $(TOP_DIR)/$(FLAT_STAGE).odb $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF)) \
+  constraints/gsr_top_func.sdc flow/flat_reference.tcl
+
+define flat_reference
+$(FLAT_LEVELS)/port_reference_$(1).stamp: $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF)) FORCE
+	$$(call stamp,$(flat_reference_inputs) $$(call flat_reference_libs,$(2),$(1)),$(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
+
+$(FLAT_LEVELS)/port_reference_$(1).txt: $(FLAT_LEVELS)/port_reference_$(1).stamp
+	CORNER=$(1) LIB_FILES="$$(call flat_reference_libs,$(2),$(1))" DB_IN=$(TOP_DIR)/$(FLAT_STAGE).odb \
+	  PARASITICS=$$(call flat_parasitics,$(FLAT_TOP_SPEF)) SDC=constraints/gsr_top_func.sdc CLOCKS=$(FLAT_CLOCKS) \
+	  REFERENCE_OUT=$$@ $$(LAYOUT) flow/flat_reference.tcl > $(FLAT_LEVELS)/port_reference_$(1).log 2>&1 || \
+	  { tail -20 $(FLAT_LEVELS)/port_reference_$(1).log; exit 1; }
+	grep "^port reference" $(FLAT_LEVELS)/port_reference_$(1).log
+endef
+
+$(eval $(call flat_reference,ss,SS))
+$(eval $(call flat_reference,ff,FF))
+
 flat_parasitics = $(if $(filter none,$(FLAT_PARASITICS)),none,$(1))
 flat_slice_parasitics = $(call flat_parasitics,- $(FLAT_SLICE_SPEF))
 flat_top_parasitics = $(call flat_parasitics,- $(FLAT_TOP_SPEF) $(foreach i,$(FLAT_SLICES),$(i) $(FLAT_SLICE_SPEF)))
@@ -56,17 +78,18 @@ $(FLAT)/slice_$(1)_$(2)/session.stamp: $(flat_slice_inputs) FORCE
 $(FLAT)/slice_$(1)_$(2)/internal_hold.txt: $(FLAT)/slice_$(1)_$(2)/session.stamp
 	TOP=gsr_slice INSTANCES= MODE=$(1) CORNER=$(2) LIB_FILES="$$(call flat_libs,$(3),$(2))" \
 	  NETLISTS="$(FLAT_SLICE_NETLIST)" PARASITICS="$$(flat_slice_parasitics)" SDC=constraints/gsr_slice_$(1).sdc \
-	  CLOCKS=$(FLAT_CLOCKS) TYPICAL_ONLY_CELLS= BUDGET_SDC= ALONE_HOLD= REPORTS=$(FLAT)/slice_$(1)_$(2) \
+	  CLOCKS=$(FLAT_CLOCKS) TYPICAL_ONLY_CELLS= BUDGET_SDC= ALONE_HOLD= REFERENCE= REPORTS=$(FLAT)/slice_$(1)_$(2) \
 	  $$(LAYOUT) flow/flat_timing.tcl > $(FLAT)/slice_$(1)_$(2)/log.txt 2>&1 || { tail -20 $(FLAT)/slice_$(1)_$(2)/log.txt; exit 1; }
 
-$(FLAT)/$(1)_$(2)/session.stamp: $(flat_inputs) FORCE
-	$$(call stamp,$(flat_inputs) constraints/gsr_top_$(1).sdc constraints/gsr_slice_$(1).sdc flow/flat_timing.tcl,$(FLAT_STAGE) $(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
+$(FLAT)/$(1)_$(2)/session.stamp: $(flat_inputs) $(FLAT_LEVELS)/port_reference_$(2).txt FORCE
+	$$(call stamp,$(flat_inputs) $(FLAT_LEVELS)/port_reference_$(2).txt constraints/gsr_top_$(1).sdc constraints/gsr_slice_$(1).sdc flow/flat_timing.tcl,$(FLAT_STAGE) $(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
 
 $(FLAT)/$(1)_$(2)/slice_summary.txt: $(FLAT)/$(1)_$(2)/session.stamp $(FLAT)/slice_$(1)_$(2)/internal_hold.txt
 	TOP=gsr_top INSTANCES="$(FLAT_SLICES)" MODE=$(1) CORNER=$(2) LIB_FILES="$$(call flat_libs,$(3),$(2))" \
 	  NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" PARASITICS="$$(flat_top_parasitics)" \
 	  SDC=constraints/gsr_top_$(1).sdc CLOCKS=$(FLAT_CLOCKS) TYPICAL_ONLY_CELLS="$(SLICE_MACROS)" \
-	  BUDGET_SDC=constraints/gsr_slice_$(1).sdc ALONE_HOLD=$(FLAT)/slice_$(1)_$(2)/internal_hold.txt REPORTS=$(FLAT)/$(1)_$(2) \
+	  BUDGET_SDC=constraints/gsr_slice_$(1).sdc ALONE_HOLD=$(FLAT)/slice_$(1)_$(2)/internal_hold.txt \
+	  REFERENCE=$(FLAT_LEVELS)/port_reference_$(2).txt REPORTS=$(FLAT)/$(1)_$(2) \
 	  $$(LAYOUT) flow/flat_timing.tcl > $(FLAT)/$(1)_$(2)/log.txt 2>&1 || { tail -20 $(FLAT)/$(1)_$(2)/log.txt; exit 1; }
 endef
 

@@ -7,7 +7,7 @@ set instances $::env(INSTANCES)
 set label "$::env(MODE) $::env(CORNER)"
 
 # inputs
-set inputs [concat $::env(LIB_FILES) $::env(NETLISTS) $::env(SDC) $::env(BUDGET_SDC) $::env(ALONE_HOLD)]
+set inputs [concat $::env(LIB_FILES) $::env(NETLISTS) $::env(SDC) $::env(BUDGET_SDC) $::env(ALONE_HOLD) $::env(REFERENCE)]
 if {$::env(PARASITICS) ne "none"} {
   foreach {path spef} $::env(PARASITICS) { lappend inputs $spef }
 }
@@ -87,6 +87,19 @@ if {$parasitics ne "none"} {
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# the top's port delays count from the register that the top alone chose, since the mean arrival
+# here would also take in the slices' registers
+if {$::env(REFERENCE) ne ""} {
+  set file [open $::env(REFERENCE)]
+  set reference [string trim [read $file]]
+  close $file
+  if {$reference ne ""} {
+    set ::port_reference_pin $reference
+  } elseif {$::env(CLOCKS) eq "propagated"} {
+    utl::error FLW 23 "$::env(REFERENCE) names no reference pin, although the clocks are propagated"
+  }
+}
 read_constraints $::env(SDC)
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -107,10 +120,28 @@ if {$parasitics ne "none"} {
   }
 }
 
+# clock arrival at a register's clock pin, early and late
+proc register_arrival {pin} {
+  with_output_to_variable text { report_arrival $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
+
 # the timer's first update warns of the unannotated nets that were let pass above, which the check
 # below would take for a fault
 worst_slack -max
 fail_unless_constrained
+
+# port reference
+if {[info exists ::port_reference_pin]} {
+  set arrival [register_arrival [get_pins $::port_reference_pin]]
+  if {![llength $arrival]} {
+    utl::error FLW 24 "no clock arrival at the port reference $::port_reference_pin"
+  }
+  puts [format "%s port reference %s, clock arrival %.1f ps early, %.1f ps late" $label $::port_reference_pin {*}$arrival]
+}
 
 # whole design
 set wns [worst_slack -max]
@@ -234,9 +265,9 @@ proc mean_arrival {instance} {
     if {![string match $instance/* [get_full_name $pin]]} continue
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-    with_output_to_variable text { report_arrival $pin }
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2.0}]
+    set arrival [register_arrival $pin]
+    if {[llength $arrival]} {
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrival] / 2.0}]
       incr count
     }
   }
