@@ -110,5 +110,11 @@ $(FLAT)/summary.txt: $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/slice_summary.txt
 	  cat $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/slice_summary.txt); } > $@
 	cat $@
 
+# every slack, budget margin and hold inside the slices at least 0: summary, output
+FLAT_CHECK := $(FLAT)/check.txt
+flat_check = python3 checks/flat_timing.py --summary $(1) --sessions $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)) \
+  --instances $(FLAT_SLICES) --out $(2)
+
 .PHONY: flat-timing
 flat-timing: $(FLAT)/summary.txt
+	$(call flat_check,$(FLAT)/summary.txt,$(FLAT_CHECK))
