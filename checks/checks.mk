@@ -136,6 +136,9 @@ own-checks-faults:
 	$(call failure_run,port_clock_arrival,$(call check_port_clock,$(DAMAGED)/runs,ff,FF,$(CHECK_FLAT)/gsr_top.v,$(DAMAGED)/slice_clock.v),$(call check_port_clock,$(DAMAGED)/good,ff,FF,$(CHECK_FLAT)/gsr_top.v,$(CHECK_FLAT)/gsr_slice.v))
 	python3 checks/damage.py ir_report $(CHECK_SLICE_REPORT) $(DAMAGED)/slice_report.json
 	$(call failure_run,ir_shares,$(call check_ir_shares,$(DAMAGED)/runs,$(DAMAGED)/slice_report.json,$(CHECK_TOP_REPORT)),$(call check_ir_shares,$(DAMAGED)/good,$(CHECK_SLICE_REPORT),$(CHECK_TOP_REPORT)))
+	test -f $(FLAT)/summary.txt || { echo "run make flat-timing first, for its summary in $(FLAT)"; exit 1; }
+	python3 checks/damage.py flat_hold $(FLAT)/summary.txt $(DAMAGED)/flat_summary.txt
+	$(call failure_run,flat_timing,$(call flat_check,$(DAMAGED)/flat_summary.txt,$(DAMAGED)/runs/flat_timing.txt),$(call flat_check,$(FLAT)/summary.txt,$(DAMAGED)/good/flat_timing.txt))
 	@echo "every own check fails on its damaged input and passes on the good one"
 
 # the checks of the slice alone that read its placed database, DEF and netlist, fast enough for every landing

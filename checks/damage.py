@@ -6,7 +6,7 @@ parser = argparse.ArgumentParser(description="copies of layout and netlist files
                                              "checks' own failure runs")
 parser.add_argument("kind", choices=["slvt", "channel", "m6_wires", "top_m5_wire", "netlist_cells", "latency",
                                      "sources", "sensor_setup", "outline", "sensor_wire", "scan_break", "slice_clock",
-                                     "port_register_clock", "ir_report"])
+                                     "port_register_clock", "ir_report", "flat_hold"])
 parser.add_argument("source")
 parser.add_argument("copy")
 arguments = parser.parse_args()
@@ -149,6 +149,20 @@ elif arguments.kind == "ir_report":
     def raise_drop(match):
         return f"{match.group(1)}{4 * float(match.group(2)):.5f} %"
     text = re.sub(r'("name": "drop/VDD",\s*"status": "\w+",\s*"text": ")([0-9.]+) %', raise_drop, text, count=1)
+elif arguments.kind == "flat_hold":
+    # the hold slack of the first session at the fast corner 1 ps below 0
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 8 and fields[1] == "ff":
+            mode, corner, wns, tns, failing, hold, hold_tns, hold_failing = fields
+            hold = -abs(float(hold)) - 1.0
+            lines[index] = f"{mode:<6} {corner:<6} {float(wns):9.1f} {float(tns):10.1f} {int(failing):6d} {hold:9.1f} " \
+                f"{min(float(hold_tns), hold):10.1f} {max(int(hold_failing), 1):6d}"
+            break
+    else:
+        sys.exit("no line of the whole design at the fast corner found")
+    text = "\n".join(lines)
 
 if text == open(arguments.source).read():
     sys.exit(f"{arguments.kind}: the copy of {arguments.source} would be unchanged")

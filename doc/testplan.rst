@@ -568,6 +568,11 @@ thing broken, where it must fail, and on the good input, where it must pass.
        levels, with a ring SRAM's data counted as two stages
      - 11
      - the top netlist with six registers added in front of every rasterizer data register
+   * - ``flat_timing``
+     - setup and hold slack of the flat top in both modes at both corners, the margins of every slice copy to the
+       slice budgets, and hold inside each copy, from the summary of ``make flat-timing``
+     - 0 ps
+     - the summary with the hold slack of ``func`` at FF 1 ps below 0
 
 Each check was seen to fail on its damaged input and pass on the good one when it was added, on the placed databases.
 The figures on the routed design are given with the sign-off results.
