@@ -14,6 +14,15 @@ ports and leaf pins. The slice's memories have only a typical view, and the top'
 own memories, so the flat run adds the slice constraints' 10% derate on ``fakeram_256x128`` and ``fakeram7_64x28``.
 Every figure that passes through a memory rests on these typical views and is an estimate.
 
+The top's port delays count from the register nearest the mean clock arrival of the top's own registers
+(specification, "Clocks and test"), and a flat session would take the slices' registers into that mean. A session of
+the top alone at each corner, with the slice's timing view and the top's parasitics, therefore writes the register
+that the constraints of mode ``func`` choose to ``build/flat/STAGE/port_reference_CORNER.txt``, and both flat sessions
+of that corner name it in ``::port_reference_pin`` and print it with its clock arrival. ``make flat-timing`` exits
+with an error when a slack, a margin to the slice budgets or the hold inside a slice copy is negative, or when a
+session's file or a line of the summary is missing or cannot be read, and lists each miss with its session, figure
+and worst path or port group in ``build/flat/check.txt``.
+
 Inputs
 ------
 
