@@ -6,27 +6,39 @@ HANDOFF_WORK := $(HANDOFF)/work
 VIEW_CORNERS := ss tt ff
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# the routed layouts, and the slice views that the top was built with, are taken as they stand: hashed
+# and never made here, so that a hand-off never runs a layout stage again. A stage's stamp also hashes the
+# constraints, and any later edit of them would otherwise rebuild the signed-off top from synthesis
+TOP_VIEW_DB := $(TOP_DIR)/6_final.odb
+HANDOFF_LAYOUTS := $(SLICE_VIEW_DB) $(SLICE)/6_final.gds $(SLICE_VIEWS)/gsr_slice.lef \
+  $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib) $(TOP_VIEW_DB) $(TOP_DIR)/6_final.gds
+LAYOUTS_STAMP := $(HANDOFF_WORK)/layouts.stamp
+
+$(LAYOUTS_STAMP): FORCE
+	@for file in $(HANDOFF_LAYOUTS); do \
+	  test -f $$file || { echo "$$file is missing; make gds-slice gds-top builds the layouts"; exit 1; }; done
+	$(call stamp,$(HANDOFF_LAYOUTS),)
+
 # slice abstract for the chip: the one that the top was built with, its M6 bands opened again
 SLICE_HANDOFF_VIEWS := $(HANDOFF_WORK)/gsr_slice
 
-$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef $(SLICE_HANDOFF_VIEWS)/bands.txt &: $(SLICE_VIEWS)/gsr_slice.lef $(SLICE_VIEW_DB) \
+$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef $(SLICE_HANDOFF_VIEWS)/bands.txt &: $(LAYOUTS_STAMP) \
   flow/handoff_views.tcl flow/checks.tcl $(LAYOUT_PROCS)
 	mkdir -p $(SLICE_HANDOFF_VIEWS)
-	LIB_FILES= DB_IN=$(SLICE_VIEW_DB) ABSTRACT_IN=$< ABSTRACT_OUT=$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
+	LIB_FILES= DB_IN=$(SLICE_VIEW_DB) ABSTRACT_IN=$(SLICE_VIEWS)/gsr_slice.lef ABSTRACT_OUT=$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
 	  BANDS_OUT=$(SLICE_HANDOFF_VIEWS)/bands.txt \
 	  $(LAYOUT) flow/handoff_views.tcl > $(SLICE_HANDOFF_VIEWS)/abstract.log 2>&1 || { tail -20 $(SLICE_HANDOFF_VIEWS)/abstract.log; exit 1; }
 
 # top views from the routed top and the parasitics that flat timing extracts from it, each corner in a
 # session of its own with the slices at that corner's view; the constraints drop set_driving_cell, which
 # the model would count into every arc
-TOP_VIEW_DB := $(TOP_DIR)/6_final.odb
 TOP_VIEWS := $(HANDOFF_WORK)/gsr_top
 top_view_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
   views/thermal_sensor_$(2).lib $(SLICE_VIEWS)/gsr_slice_$(2).lib
 TOP_VIEW_INPUTS := $(TOP_VIEW_DB) $(FLAT_LEVELS)/gsr_top.spef \
   $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib views/thermal_sensor_$(c).lib) $(SLICE_HANDOFF_VIEWS)/bands.txt
 
-$(TOP_VIEWS)/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+$(TOP_VIEWS)/views.stamp: $(LAYOUTS_STAMP) $(FLAT_LEVELS)/gsr_top.spef $(SLICE_HANDOFF_VIEWS)/bands.txt FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS) $(TOP_SDC) flow/handoff_views.tcl flow/checks.tcl,$(CELL_LIBS) $(LAYOUT_VERSION))
 
 $(TOP_VIEWS)/views.sdc: $(TOP_VIEWS)/views.stamp
@@ -53,8 +65,7 @@ views-top: $(TOP_VIEWS)/gsr_top.lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/gsr
 parasitics-slice: $(FLAT_LEVELS)/gsr_slice.spef
 parasitics-top: $(FLAT_LEVELS)/gsr_top.spef
 
-# folder contents as file:target:source; the layout databases come first, since the extraction for
-# flat timing hashes them but never makes them
+# folder contents as file:target:source
 HANDOFF_SLICE := gsr_slice.gds:gds-slice:$(SLICE)/6_final.gds \
   gsr_slice.lef:handoff-slice:$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
   $(foreach c,$(VIEW_CORNERS),gsr_slice_$(c).lib:views-slice:$(SLICE_VIEWS)/gsr_slice_$(c).lib) \
@@ -79,10 +90,12 @@ SENSOR_STATEMENT := written from the sensor statement (LUARCA-GSR requirements, 
 handoff_comment = $(if $(filter %.lef %.sdc,$(1)),# $(2),$(if $(filter %.lib,$(1)),/* $(2) */,// $(2)))
 handoff_origin = $(if $(filter constraints/% views/% models/%,$(3)),copied,generated) by make $(2) from $(3)
 
+handoff_source = $(if $(filter $(HANDOFF_LAYOUTS),$(1)),$(LAYOUTS_STAMP),$(1))
+
 define handoff_copy
-$(HANDOFF)/$(1)/$(call handoff_field,$(2),1): $(call handoff_field,$(2),3)
+$(HANDOFF)/$(1)/$(call handoff_field,$(2),1): $(call handoff_source,$(call handoff_field,$(2),3))
 	@mkdir -p $$(@D)
-	$(if $(filter %.gds,$(call handoff_field,$(2),1)),cp $$< $$@,{ echo '$$(call handoff_comment,$$@,$(if $(3),$$($(3)) ,)$$(call handoff_origin,$$@,$(call handoff_field,$(2),2),$$<))'; cat $$<; } > $$@)
+	$(if $(filter %.gds,$(call handoff_field,$(2),1)),cp $(call handoff_field,$(2),3) $$@,{ echo '$$(call handoff_comment,$$@,$(if $(3),$$($(3)) ,)$$(call handoff_origin,$$@,$(call handoff_field,$(2),2),$(call handoff_field,$(2),3)))'; cat $(call handoff_field,$(2),3); } > $$@)
 endef
 
 $(foreach entry,$(HANDOFF_SLICE),$(eval $(call handoff_copy,gsr_slice,$(entry),)))
