@@ -60,6 +60,46 @@ $(eval $(call top_view,ff,FF,0))
 $(TOP_VIEWS)/gsr_top.lef: $(TOP_VIEWS)/gsr_top_ss.lib
 	@test -f $@
 
+# the top's Liberty views against a timing session of the routed top at each corner, with the parasitics
+# and constraints of the views but with the driving cell and load that the constraints give, for a few
+# ports of every interface
+LIBERTY_INPUTS := emit0_valid emit3_data[255] axi_rdata[0] cmd_valid
+LIBERTY_OUTPUTS := rast_valid rast_data[0] axi_awvalid
+LIBERTY_WORK := $(HANDOFF_WORK)/liberty
+
+# the constraints' derate, early and late, which a chip's timer applies to the model's delay arcs as to
+# those of any cell; the tolerance in ps and percent of the session's time is derived in the integration notes
+LIBERTY_DERATE := 0.95 1.05
+LIBERTY_TOLERANCE := 3 0.5
+
+define liberty_session
+$(LIBERTY_WORK)/session_$(1).txt: $(LAYOUTS_STAMP) $(FLAT_LEVELS)/gsr_top.spef $(TOP_SDC) flow/liberty_session.tcl flow/checks.tcl
+	@mkdir -p $$(@D)
+	DB_IN=$(TOP_VIEW_DB) SPEF_IN=$(FLAT_LEVELS)/gsr_top.spef SDC=$(TOP_SDC) CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$$(call top_view_libs,$(2),$(1))" INPUT_PORTS='$(LIBERTY_INPUTS)' OUTPUT_PORTS='$(LIBERTY_OUTPUTS)' \
+	  FIGURES_OUT=$$@.new $$(LAYOUT) flow/liberty_session.tcl > $(LIBERTY_WORK)/session_$(1).log 2>&1 \
+	  || { tail -20 $(LIBERTY_WORK)/session_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call liberty_session,ss,SS))
+$(eval $(call liberty_session,tt,TT))
+$(eval $(call liberty_session,ff,FF))
+
+liberty_check = $(PYTHON_EXE) flow/liberty_check.py --cell gsr_top $(foreach c,$(VIEW_CORNERS),--corner $(1)/gsr_top_$(c).lib \
+  $(LIBERTY_WORK)/session_$(c).txt) --inputs $(foreach p,$(LIBERTY_INPUTS),'$(p)') --outputs $(foreach p,$(LIBERTY_OUTPUTS),'$(p)') \
+  --derate $(LIBERTY_DERATE) --tolerance $(LIBERTY_TOLERANCE) --log $(2)
+LIBERTY_CHECK_INPUTS := $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/gsr_top/gsr_top_$(c).lib $(LIBERTY_WORK)/session_$(c).txt) \
+  flow/liberty_check.py
+
+$(LIBERTY_WORK)/liberty_check.log: $(LIBERTY_CHECK_INPUTS)
+	$(call liberty_check,$(HANDOFF)/gsr_top,$@.new) > /dev/null || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: check-top-liberty
+check-top-liberty: $(LIBERTY_WORK)/liberty_check.log
+
 .PHONY: views-top parasitics-slice parasitics-top
 views-top: $(TOP_VIEWS)/gsr_top.lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/gsr_top_$(c).lib)
 parasitics-slice: $(FLAT_LEVELS)/gsr_slice.spef
@@ -174,6 +214,6 @@ check-top-abstract-damaged: $(HANDOFF)/gsr_top/gsr_top.lef $(HANDOFF)/gsr_top/gs
 
 .PHONY: handoff handoff-slice handoff-top handoff-sensor
 handoff-slice: $(HANDOFF)/gsr_slice/MANIFEST $(HANDOFF_WORK)/gsr_slice/abstract_check.log
-handoff-top: $(HANDOFF)/gsr_top/MANIFEST $(HANDOFF_WORK)/gsr_top/abstract_check.log
+handoff-top: $(HANDOFF)/gsr_top/MANIFEST $(HANDOFF_WORK)/gsr_top/abstract_check.log $(LIBERTY_WORK)/liberty_check.log
 handoff-sensor: $(HANDOFF)/thermal_sensor/MANIFEST
 handoff: handoff-slice handoff-top handoff-sensor
