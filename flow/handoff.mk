@@ -100,6 +100,26 @@ $(LIBERTY_WORK)/liberty_check.log: $(LIBERTY_CHECK_INPUTS)
 .PHONY: check-top-liberty
 check-top-liberty: $(LIBERTY_WORK)/liberty_check.log
 
+# the check on a copy of the views whose SS clock-to-output table of rast_valid (latest times, the
+# group without an sdf_cond) is scaled by 1.02, which must fail
+DAMAGED_LIBERTY := $(LIBERTY_WORK)/damaged
+
+.PHONY: check-top-liberty-damaged
+check-top-liberty-damaged: $(LIBERTY_CHECK_INPUTS)
+	mkdir -p $(DAMAGED_LIBERTY)
+	cp $(HANDOFF)/gsr_top/gsr_top_tt.lib $(HANDOFF)/gsr_top/gsr_top_ff.lib $(DAMAGED_LIBERTY)
+	awk -v factor=1.02 '/^    pin\(/ { pin = /"rast_valid"/ } pin && /timing\(\)/ { early = 0 } pin && /sdf_cond/ { early = 1 } \
+	  pin && !early && !done && /cell_rise\(/ { table = 1 } \
+	  table && /"/ { line = $$0; $$0 = ""; \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) * factor); \
+	      line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = $$0 line; if (/\);/) { table = 0; done = 1 } } 1' $(HANDOFF)/gsr_top/gsr_top_ss.lib > $(DAMAGED_LIBERTY)/gsr_top_ss.lib
+	cmp -s $(HANDOFF)/gsr_top/gsr_top_ss.lib $(DAMAGED_LIBERTY)/gsr_top_ss.lib && { echo "the damaged copy equals the view"; exit 1; } || true
+	$(call liberty_check,$(DAMAGED_LIBERTY),$(DAMAGED_LIBERTY)/liberty_check.log) > /dev/null; echo $$? > $(DAMAGED_LIBERTY)/status
+	@if [ "$$(cat $(DAMAGED_LIBERTY)/status)" != 1 ] || ! grep -q "^rast_valid *ss *delay_max_rise .* miss$$" $(DAMAGED_LIBERTY)/liberty_check.log; then \
+	  echo "the check does not fail on the damaged view"; cat $(DAMAGED_LIBERTY)/liberty_check.log; exit 1; fi
+	@echo "scaled rast_valid table: fails as it must"; grep "miss$$\|^fault" $(DAMAGED_LIBERTY)/liberty_check.log | sed 's/^/  /'
+
 .PHONY: views-top parasitics-slice parasitics-top
 views-top: $(TOP_VIEWS)/gsr_top.lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/gsr_top_$(c).lib)
 parasitics-slice: $(FLAT_LEVELS)/gsr_slice.spef
