@@ -61,15 +61,16 @@ $(TOP_VIEWS)/gsr_top.lef: $(TOP_VIEWS)/gsr_top_ss.lib
 	@test -f $@
 
 # the top's Liberty views against a timing session of the routed top at each corner, with the parasitics
-# and constraints of the views but with the driving cell and load that the constraints give, for a few
-# ports of every interface
+# of the views and the whole constraints, driving cell included, for a few ports of every interface
 LIBERTY_INPUTS := emit0_valid emit3_data[255] axi_rdata[0] cmd_valid
 LIBERTY_OUTPUTS := rast_valid rast_data[0] axi_awvalid
 LIBERTY_WORK := $(HANDOFF_WORK)/liberty
 
 # the constraints' derate, early and late, which a chip's timer applies to the model's delay arcs as to
-# those of any cell; the tolerance in ps and percent of the session's time is derived in the integration notes
+# those of any cell
 LIBERTY_DERATE := 0.95 1.05
+
+# ps plus percent of the session's time, as the integration notes give it
 LIBERTY_TOLERANCE := 3 0.5
 
 define liberty_session
