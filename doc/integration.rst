@@ -38,11 +38,20 @@ Hand-off views
 ``build/handoff/gsr_top``, and the sensor's views into ``build/handoff/thermal_sensor``. Every view is written from
 the routed database of its level (``6_final``). Each folder holds a ``MANIFEST`` that lists every file with its SHA-256
 checksum, the make target that wrote it and the file it was taken from, and the manifest fails when the folder holds a
-file that it does not list. Every text view begins with a comment line that says it was generated (or copied) and by
-which target. The GDS has no comment line, so its manifest entry alone names its target. A view whose inputs have not
-changed is not written again, and a layout stage is only built when it is missing or out of date. No file of
-``build/`` is committed. ``make handoff`` is run without ``-j`` from a clean checkout, because the extraction that it
-shares with flat timing hashes the routed databases but does not build them.
+file that it does not list. The manifest's second line names the commit of the checkout that ran ``make handoff`` and
+whether its working tree was clean (``# commit`` and the full hash, then ``clean`` or ``with uncommitted changes``).
+Every text view begins with a comment line that says it was generated (or copied) and by which target. The GDS has no
+comment line, so its manifest entry alone names its target. A view whose inputs have not changed is not written again.
+No file of ``build/`` is committed.
+
+The hand-off takes the routed databases and GDS of both levels, and the slice views that the top was built with, as
+they stand in ``build/flow``. It hashes them but never builds them, and it stops when one is missing, so the layouts
+are built first (``make gds-slice gds-top``, or ``make signoff``). Every layout stage hashes the constraints among its
+inputs, and without this rule any later edit of the constraints would rebuild the signed-off top from synthesis before
+its views were written. The layouts therefore need not come from the manifest's commit. The GDS checksums in the
+manifest identify them, and the run record of a release names the commit that built them (release 1.2, commit
+306c70e). The netlists and SPEF come from the extraction that flat timing uses, which ``make handoff`` runs again only
+when a routed database has changed.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +122,17 @@ which the model would otherwise count into every arc, and it propagates the cloc
 the mean clock arrival at the port registers as at sign-off. The slice is extracted in its own session. The top reads
 the SPEF that is handed off beside it, and its slices at the same corner's view, so the top's model takes the slices'
 ports as their own views give them. Each view carries the level's insertion delay as the clock tree path of ``clk``
-(for ``gsr_top`` at the smallest input slew, 404 ps at SS, 304 ps at TT and 248 ps at FF). Paths through the SRAMs use the kit's typical views at
-every corner, so their arcs are estimates.
+(for ``gsr_top`` at the smallest input slew, 414 ps at SS, 317 ps at TT and 269 ps at FF to the latest register).
+Paths through the SRAMs use the kit's typical views at every corner, so their arcs are estimates.
+
+The setup and hold arcs of an input count from the clock edge at ``clk`` and hold the derate of the paths inside the
+block, but not the clock uncertainty, which the chip applies to its own clock. The clock-to-output arcs hold delays
+without derate, because a chip's timer derates them as it derates the delay of any cell. Their latest times stand in a
+``rising_edge`` group of their own and the earliest in one with an ``sdf_cond``. The capacitance of an output pin is the
+wire of its port net inside the block (2.17 fF on ``rast_valid``), and its tables are indexed by that capacitance plus
+the chip's load, which is the sum that a timer forms. The 26 AXI outputs that the design ties to constants (the low six
+bits of ``axi_araddr``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_awsize``, ``axi_awburst`` and the top two
+bits of ``axi_arid``) have no arc, and neither have ``scan_en`` and ``test_mode``, which the constraints hold constant.
 
 The views model mode ``func`` only. Mode ``shift`` has no timing view and is timed on the netlist and SPEF with
 ``gsr_top_shift.sdc``. The model leaves out exceptions with ``-to`` or ``-through``, which in ``gsr_top`` are only the
@@ -141,6 +159,81 @@ line. No characterization or layout data stands behind them, so every figure is 
 models). ``gsr_top.gds`` holds the sensor as an empty cell of its LEF name, so the analog team's layout must be merged
 in by the chip.
 
+Liberty check
+~~~~~~~~~~~~~
+
+``make check-top-liberty``, which ``make handoff`` runs, holds each corner's ``gsr_top`` view to a timing session of the
+routed top at that corner (``flow/liberty_session.tcl``). The session reads the database, SPEF and slice views of the
+view's session, and then the whole constraints of mode ``func``, with ``set_driving_cell`` (``BUFx4_ASAP7_75t_R``) and
+``set_load`` (10 fF). It reads the parasitics before the constraints, as sign-off does, because the constraints take
+the port reference register from the clock arrivals at read time. It reads them once more after the constraints,
+because a load set after the parasitics is timed wrongly until they are read again. For each port and edge it takes the
+worst path and forms the figure that the model's arc stands for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - arcs and ports
+     - figure of the session
+     - value of the model
+   * - setup and hold, inputs ``emit0_valid``, ``emit3_data[255]``, ``axi_rdata[0]``, ``cmd_valid``
+     - the latest (setup) or earliest (hold) arrival at the port that meets the check, against the arrival at the
+       ``clk`` port in the capture clock path, without the clock uncertainty
+     - ``rise_constraint`` or ``fall_constraint`` of the ``setup_rising`` or ``hold_rising`` group, at the slews of the
+       ``clk`` port and of the port
+   * - clock to output, latest and earliest, outputs ``rast_valid``, ``rast_data[0]``, ``axi_awvalid``
+     - the arrival at the port less the arrival at the ``clk`` port in the launch clock path
+     - ``cell_rise`` or ``cell_fall`` of the ``rising_edge`` group, at the slew of the ``clk`` port and a load of 10 fF
+       plus the pin's capacitance, times the constraints' derate (1.05 latest, 0.95 earliest)
+
+``flow/liberty_check.py`` reads the three Liberty files of ``build/handoff/gsr_top``, interpolates each table linearly
+between its index points (beyond them along the outer pair, as a timer does) and writes one line per arc to
+``build/handoff/work/liberty/liberty_check.log``: port, corner, arc, model value, session value, difference and
+verdict. It fails on a difference above the tolerance, on a Liberty library whose name does not end in the session's
+corner, and on a port, arc, table or figure that it can't find or read.
+
+The tolerance is 3 ps plus 0.5% of the session's figure. It has to pass what a boundary model can't hold and fail on a
+wrong view. On the release 1.2 layouts the model and the session differ by at most 2.74 ps, on the falling edge of
+``axi_rdata[0]`` at SS, where the model's setup is 2.74 ps larger and its hold 2.74 ps smaller than the session's. The
+differences do not grow with the size of the arc, which points to the ports rather than to the tables: a model pin is a
+lumped capacitance that the view's session drives from an ideal source, while the check's session drives the extracted
+port nets, that of ``clk`` included, from the driving cell. The 3 ps cover this. The 0.5% allows for the interpolation
+between the index points, whose error grows with the arc, and comes to 3.8 ps on the 770 ps clock-to-output of
+``rast_valid`` at SS.
+
+What a wrong view shows lies above the tolerance: a clock uncertainty left in the arcs (10 or 30 ps), the derate left
+in or out of the clock-to-output arcs (16 to 37 ps), a view of the neighbouring corner (at least 7 ps on all arcs but
+one, besides its library name), or a table scaled by 2% (14.65 ps on ``rast_valid`` at SS, ``make
+check-top-liberty-damaged``). Note that the model's hold at the input ports is up to 2.74 ps smaller than the
+session's, so a chip that times hold on the model alone is optimistic there by as much.
+
+The model's value less the session's, over the 84 arcs of the release 1.2 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - clock to output, latest
+     - clock to output, earliest
+   * - SS
+     - -0.66 to +2.74 ps
+     - -2.74 to +0.32 ps
+     - -0.87 to -0.15 ps
+     - -1.72 to -1.30 ps
+   * - TT
+     - -0.98 to +2.52 ps
+     - -2.54 to +0.59 ps
+     - -0.88 to -0.51 ps
+     - -1.47 to -1.12 ps
+   * - FF
+     - -0.70 to +1.44 ps
+     - -1.61 to +0.33 ps
+     - -1.23 to -0.94 ps
+     - -1.63 to -1.35 ps
+
 Checks
 ~~~~~~
 
@@ -149,26 +242,33 @@ Checks
    :widths: 30 70
 
    * - check
-     - result of the first ``make handoff`` run, on the levels routed after the run record "Second layout of the top"
+     - result of ``make handoff`` on the release 1.2 layouts
    * - ``make check-slice-handoff-abstract``: ``gsr_slice.lef`` against ``gsr_slice.gds``
-     - outline, 628 pin shapes and 607 labels equal, and all 1,449,803 metal shapes of the GDS under an
+     - outline, 628 pin shapes and 607 labels equal, and all 1,474,971 metal shapes of the GDS under an
        obstruction or a pin, so the bands are free, 0 faults
    * - ``make check-top-abstract``: ``gsr_top.lef`` against ``gsr_top.gds``, slices included
-     - outline, 3,473 pin shapes and 2,156 labels equal, all 14,101,913 metal shapes under an obstruction or a pin,
+     - outline, 3,737 pin shapes and 2,156 labels equal, all 15,197,262 metal shapes under an obstruction or a pin,
        and the pin edges and emit order above, 0 faults
    * - ``make check-top-abstract-damaged``: the same check on three damaged copies of ``gsr_top.lef``, kept under
        ``build/handoff/work``
      - each fails: ``rast_valid`` moved 2 um along the east edge (its pin shape and label), an outline 1 um wider (the
-       outline, and no ``rast_`` pin on the east edge), and the M6 obstructions removed (69,654 M6 shapes uncovered)
-   * - views read back by hand, once: every LEF with the kit's technology LEF, every Liberty file, and the slice's
-       netlist with its SPEF, in the timer
-     - all read; the pins of each abstract and of its Liberty views are the same; 12 drivers of the slice have no
-       parasitics, each an output that drives nothing
+       outline, and no ``rast_`` pin on the east edge alone), and the M6 obstructions removed (110,369 M6 shapes
+       uncovered)
+   * - ``make check-top-liberty``: the top's Liberty views against timing sessions of the routed top
+     - 84 arcs at SS, TT and FF, at most 2.74 ps apart, 0 faults
+   * - ``make check-top-liberty-damaged``: the same check with the latest clock-to-output table of ``rast_valid`` at
+       SS scaled by 1.02
+     - fails on that arc, 14.65 ps against 6.84 ps allowed
+   * - views read back by hand: every LEF with the kit's technology LEF, every Liberty file, and each level's netlist
+       with its SPEF, in the timer
+     - all read; the pins of each abstract and of its Liberty views are the same (605 for ``gsr_slice``, 2,145 for
+       ``gsr_top``, 24 for the sensor); 45 drivers of the slice and 68 of the top have no parasitics, each an output
+       that drives nothing
 
 ``make check-slice-abstract`` still holds the abstract that the top is built with to the slice's GDS (outline, pin
-shapes and labels). Not checked: the Liberty views against flat timing of the netlist and SPEF, a trial placement and
-route of ``gsr_top`` in a chip from its abstract, and the GDS against the abstract by LVS. The TT views are not judged
-by sign-off, which times SS and FF.
+shapes and labels). Not checked: the slice's Liberty views against a timing session, the top's views against flat
+timing of both netlists and SPEF files, a trial placement and route of ``gsr_top`` in a chip from its abstract, and the
+GDS against the abstract by LVS. Sign-off times SS and FF only, so the TT views are held by the Liberty check alone.
 
 Outline and pins
 ----------------
