@@ -5,6 +5,35 @@ LUARCA-GSR is handed to chip integration as the hard block ``gsr_top``, which ho
 partition ``gsr_slice``. The GPU places one ``gsr_top`` in each of its eight processing clusters. Ports, packets and
 protocols are given in the interface reference, and the structure and floorplan in the specification.
 
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - deliverable
+     - make target
+     - files
+   * - timing budgets per slice port
+     - ``handoff-slice``, ``budget-views-slice``
+     - ``build/handoff/gsr_slice/gsr_slice_func.sdc``, ``gsr_slice_shift.sdc``, and the budget timing views
+       ``build/flow/gsr_top/views/gsr_slice_budget_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - slice abstract
+     - ``handoff-slice``
+     - ``build/handoff/gsr_slice/gsr_slice.lef``
+   * - sensor views
+     - ``handoff-sensor``
+     - ``build/handoff/thermal_sensor/thermal_sensor.lef``, ``thermal_sensor_ss.lib``, ``thermal_sensor_tt.lib``,
+       ``thermal_sensor_ff.lib``, ``thermal_sensor.sv``, ``thermal_sensor_pkg.sv``
+   * - top-level GDS with four slice instances
+     - ``gds-top``, copied by ``handoff-top``
+     - ``build/flow/gsr_top/6_final.gds``, ``build/handoff/gsr_top/gsr_top.gds``
+   * - flat timing with extracted parasitics across both levels
+     - ``flat-timing``
+     - ``build/flat/summary.txt`` and the reports of each mode and corner in ``build/flat/func_ss`` and its
+       neighbours, from the netlists and SPEF in ``build/flat/6_final``
+
 Views
 -----
 
