@@ -6,27 +6,39 @@ HANDOFF_WORK := $(HANDOFF)/work
 VIEW_CORNERS := ss tt ff
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# the routed layouts, and the slice views that the top was built with, are taken as they stand: hashed
+# and never made here, so that a hand-off never runs a layout stage again. A stage's stamp also hashes the
+# constraints, and any later edit of them would otherwise rebuild the signed-off top from synthesis
+TOP_VIEW_DB := $(TOP_DIR)/6_final.odb
+HANDOFF_LAYOUTS := $(SLICE_VIEW_DB) $(SLICE)/6_final.gds $(SLICE_VIEWS)/gsr_slice.lef \
+  $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib) $(TOP_VIEW_DB) $(TOP_DIR)/6_final.gds
+LAYOUTS_STAMP := $(HANDOFF_WORK)/layouts.stamp
+
+$(LAYOUTS_STAMP): FORCE
+	@for file in $(HANDOFF_LAYOUTS); do \
+	  test -f $$file || { echo "$$file is missing; make gds-slice gds-top builds the layouts"; exit 1; }; done
+	$(call stamp,$(HANDOFF_LAYOUTS),)
+
 # slice abstract for the chip: the one that the top was built with, its M6 bands opened again
 SLICE_HANDOFF_VIEWS := $(HANDOFF_WORK)/gsr_slice
 
-$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef $(SLICE_HANDOFF_VIEWS)/bands.txt &: $(SLICE_VIEWS)/gsr_slice.lef $(SLICE_VIEW_DB) \
+$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef $(SLICE_HANDOFF_VIEWS)/bands.txt &: $(LAYOUTS_STAMP) \
   flow/handoff_views.tcl flow/checks.tcl $(LAYOUT_PROCS)
 	mkdir -p $(SLICE_HANDOFF_VIEWS)
-	LIB_FILES= DB_IN=$(SLICE_VIEW_DB) ABSTRACT_IN=$< ABSTRACT_OUT=$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
+	LIB_FILES= DB_IN=$(SLICE_VIEW_DB) ABSTRACT_IN=$(SLICE_VIEWS)/gsr_slice.lef ABSTRACT_OUT=$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
 	  BANDS_OUT=$(SLICE_HANDOFF_VIEWS)/bands.txt \
 	  $(LAYOUT) flow/handoff_views.tcl > $(SLICE_HANDOFF_VIEWS)/abstract.log 2>&1 || { tail -20 $(SLICE_HANDOFF_VIEWS)/abstract.log; exit 1; }
 
 # top views from the routed top and the parasitics that flat timing extracts from it, each corner in a
 # session of its own with the slices at that corner's view; the constraints drop set_driving_cell, which
 # the model would count into every arc
-TOP_VIEW_DB := $(TOP_DIR)/6_final.odb
 TOP_VIEWS := $(HANDOFF_WORK)/gsr_top
 top_view_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
   views/thermal_sensor_$(2).lib $(SLICE_VIEWS)/gsr_slice_$(2).lib
 TOP_VIEW_INPUTS := $(TOP_VIEW_DB) $(FLAT_LEVELS)/gsr_top.spef \
   $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib views/thermal_sensor_$(c).lib) $(SLICE_HANDOFF_VIEWS)/bands.txt
 
-$(TOP_VIEWS)/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+$(TOP_VIEWS)/views.stamp: $(LAYOUTS_STAMP) $(FLAT_LEVELS)/gsr_top.spef $(SLICE_HANDOFF_VIEWS)/bands.txt FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS) $(TOP_SDC) flow/handoff_views.tcl flow/checks.tcl,$(CELL_LIBS) $(LAYOUT_VERSION))
 
 $(TOP_VIEWS)/views.sdc: $(TOP_VIEWS)/views.stamp
@@ -48,13 +60,73 @@ $(eval $(call top_view,ff,FF,0))
 $(TOP_VIEWS)/gsr_top.lef: $(TOP_VIEWS)/gsr_top_ss.lib
 	@test -f $@
 
+# the top's Liberty views against a timing session of the routed top at each corner, with the parasitics
+# of the views and the whole constraints, driving cell included, for a few ports of every interface
+LIBERTY_INPUTS := emit0_valid emit3_data[255] axi_rdata[0] cmd_valid
+LIBERTY_OUTPUTS := rast_valid rast_data[0] axi_awvalid
+LIBERTY_WORK := $(HANDOFF_WORK)/liberty
+
+# the constraints' derate, early and late, which a chip's timer applies to the model's delay arcs as to
+# those of any cell
+LIBERTY_DERATE := 0.95 1.05
+
+# ps plus percent of the session's time, as the integration notes give it
+LIBERTY_TOLERANCE := 3 0.5
+
+define liberty_session
+$(LIBERTY_WORK)/session_$(1).txt: $(LAYOUTS_STAMP) $(FLAT_LEVELS)/gsr_top.spef $(TOP_SDC) flow/liberty_session.tcl flow/checks.tcl
+	@mkdir -p $$(@D)
+	DB_IN=$(TOP_VIEW_DB) SPEF_IN=$(FLAT_LEVELS)/gsr_top.spef SDC=$(TOP_SDC) CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES="$$(call top_view_libs,$(2),$(1))" INPUT_PORTS='$(LIBERTY_INPUTS)' OUTPUT_PORTS='$(LIBERTY_OUTPUTS)' \
+	  FIGURES_OUT=$$@.new $$(LAYOUT) flow/liberty_session.tcl > $(LIBERTY_WORK)/session_$(1).log 2>&1 \
+	  || { tail -20 $(LIBERTY_WORK)/session_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call liberty_session,ss,SS))
+$(eval $(call liberty_session,tt,TT))
+$(eval $(call liberty_session,ff,FF))
+
+liberty_check = $(PYTHON_EXE) flow/liberty_check.py --cell gsr_top $(foreach c,$(VIEW_CORNERS),--corner $(1)/gsr_top_$(c).lib \
+  $(LIBERTY_WORK)/session_$(c).txt) --inputs $(foreach p,$(LIBERTY_INPUTS),'$(p)') --outputs $(foreach p,$(LIBERTY_OUTPUTS),'$(p)') \
+  --derate $(LIBERTY_DERATE) --tolerance $(LIBERTY_TOLERANCE) --log $(2)
+LIBERTY_CHECK_INPUTS := $(foreach c,$(VIEW_CORNERS),$(HANDOFF)/gsr_top/gsr_top_$(c).lib $(LIBERTY_WORK)/session_$(c).txt) \
+  flow/liberty_check.py
+
+$(LIBERTY_WORK)/liberty_check.log: $(LIBERTY_CHECK_INPUTS)
+	$(call liberty_check,$(HANDOFF)/gsr_top,$@.new) > /dev/null || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: check-top-liberty
+check-top-liberty: $(LIBERTY_WORK)/liberty_check.log
+
+# the check on a copy of the views whose SS clock-to-output table of rast_valid (latest times, the
+# group without an sdf_cond) is scaled by 1.02, which must fail
+DAMAGED_LIBERTY := $(LIBERTY_WORK)/damaged
+
+.PHONY: check-top-liberty-damaged
+check-top-liberty-damaged: $(LIBERTY_CHECK_INPUTS)
+	mkdir -p $(DAMAGED_LIBERTY)
+	cp $(HANDOFF)/gsr_top/gsr_top_tt.lib $(HANDOFF)/gsr_top/gsr_top_ff.lib $(DAMAGED_LIBERTY)
+	awk -v factor=1.02 '/^    pin\(/ { pin = /"rast_valid"/ } pin && /timing\(\)/ { early = 0 } pin && /sdf_cond/ { early = 1 } \
+	  pin && !early && !done && /cell_rise\(/ { table = 1 } \
+	  table && /"/ { line = $$0; $$0 = ""; \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) * factor); \
+	      line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = $$0 line; if (/\);/) { table = 0; done = 1 } } 1' $(HANDOFF)/gsr_top/gsr_top_ss.lib > $(DAMAGED_LIBERTY)/gsr_top_ss.lib
+	cmp -s $(HANDOFF)/gsr_top/gsr_top_ss.lib $(DAMAGED_LIBERTY)/gsr_top_ss.lib && { echo "the damaged copy equals the view"; exit 1; } || true
+	$(call liberty_check,$(DAMAGED_LIBERTY),$(DAMAGED_LIBERTY)/liberty_check.log) > /dev/null; echo $$? > $(DAMAGED_LIBERTY)/status
+	@if [ "$$(cat $(DAMAGED_LIBERTY)/status)" != 1 ] || ! grep -q "^rast_valid *ss *delay_max_rise .* miss$$" $(DAMAGED_LIBERTY)/liberty_check.log; then \
+	  echo "the check does not fail on the damaged view"; cat $(DAMAGED_LIBERTY)/liberty_check.log; exit 1; fi
+	@echo "scaled rast_valid table: fails as it must"; grep "miss$$\|^fault" $(DAMAGED_LIBERTY)/liberty_check.log | sed 's/^/  /'
+
 .PHONY: views-top parasitics-slice parasitics-top
 views-top: $(TOP_VIEWS)/gsr_top.lef $(foreach c,$(VIEW_CORNERS),$(TOP_VIEWS)/gsr_top_$(c).lib)
 parasitics-slice: $(FLAT_LEVELS)/gsr_slice.spef
 parasitics-top: $(FLAT_LEVELS)/gsr_top.spef
 
-# folder contents as file:target:source; the layout databases come first, since the extraction for
-# flat timing hashes them but never makes them
+# folder contents as file:target:source
 HANDOFF_SLICE := gsr_slice.gds:gds-slice:$(SLICE)/6_final.gds \
   gsr_slice.lef:handoff-slice:$(SLICE_HANDOFF_VIEWS)/gsr_slice.lef \
   $(foreach c,$(VIEW_CORNERS),gsr_slice_$(c).lib:views-slice:$(SLICE_VIEWS)/gsr_slice_$(c).lib) \
@@ -79,20 +151,33 @@ SENSOR_STATEMENT := written from the sensor statement (LUARCA-GSR requirements, 
 handoff_comment = $(if $(filter %.lef %.sdc,$(1)),# $(2),$(if $(filter %.lib,$(1)),/* $(2) */,// $(2)))
 handoff_origin = $(if $(filter constraints/% views/% models/%,$(3)),copied,generated) by make $(2) from $(3)
 
+handoff_source = $(if $(filter $(HANDOFF_LAYOUTS),$(1)),$(LAYOUTS_STAMP),$(1))
+
 define handoff_copy
-$(HANDOFF)/$(1)/$(call handoff_field,$(2),1): $(call handoff_field,$(2),3)
+$(HANDOFF)/$(1)/$(call handoff_field,$(2),1): $(call handoff_source,$(call handoff_field,$(2),3))
 	@mkdir -p $$(@D)
-	$(if $(filter %.gds,$(call handoff_field,$(2),1)),cp $$< $$@,{ echo '$$(call handoff_comment,$$@,$(if $(3),$$($(3)) ,)$$(call handoff_origin,$$@,$(call handoff_field,$(2),2),$$<))'; cat $$<; } > $$@)
+	$(if $(filter %.gds,$(call handoff_field,$(2),1)),cp $(call handoff_field,$(2),3) $$@,{ echo '$$(call handoff_comment,$$@,$(if $(3),$$($(3)) ,)$$(call handoff_origin,$$@,$(call handoff_field,$(2),2),$(call handoff_field,$(2),3)))'; cat $(call handoff_field,$(2),3); } > $$@)
 endef
 
 $(foreach entry,$(HANDOFF_SLICE),$(eval $(call handoff_copy,gsr_slice,$(entry),)))
 $(foreach entry,$(HANDOFF_TOP),$(eval $(call handoff_copy,gsr_top,$(entry),)))
 $(foreach entry,$(HANDOFF_SENSOR),$(eval $(call handoff_copy,thermal_sensor,$(entry),SENSOR_STATEMENT)))
 
+# the commit of the checkout that makes the hand-off, and whether its working tree was clean, rewritten
+# only when either changes
+HANDOFF_COMMIT := $(HANDOFF_WORK)/commit.txt
+
+$(HANDOFF_COMMIT): FORCE
+	@mkdir -p $(@D)
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && \
+	  echo "# commit $$commit, $$(if [ -z "$$changes" ]; then echo clean; else echo 'with uncommitted changes'; fi)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the manifest fails on a file in the folder that it does not list
 define handoff_manifest
-$(HANDOFF)/$(1)/MANIFEST: $(call handoff_files,$(1),$(2))
+$(HANDOFF)/$(1)/MANIFEST: $(call handoff_files,$(1),$(2)) $(HANDOFF_COMMIT)
 	{ echo "# generated by make handoff-$(3): file, sha256, make target, source"; \
+	  cat $(HANDOFF_COMMIT); \
 	  $(foreach entry,$(2),printf '%s %s %s %s\n' $(call handoff_field,$(entry),1) \
 	    $$$$(sha256sum < $(HANDOFF)/$(1)/$(call handoff_field,$(entry),1) | cut -c1-64) \
 	    $(call handoff_field,$(entry),2) $(call handoff_field,$(entry),3);) } > $$@.new
@@ -150,6 +235,6 @@ check-top-abstract-damaged: $(HANDOFF)/gsr_top/gsr_top.lef $(HANDOFF)/gsr_top/gs
 
 .PHONY: handoff handoff-slice handoff-top handoff-sensor
 handoff-slice: $(HANDOFF)/gsr_slice/MANIFEST $(HANDOFF_WORK)/gsr_slice/abstract_check.log
-handoff-top: $(HANDOFF)/gsr_top/MANIFEST $(HANDOFF_WORK)/gsr_top/abstract_check.log
+handoff-top: $(HANDOFF)/gsr_top/MANIFEST $(HANDOFF_WORK)/gsr_top/abstract_check.log $(LIBERTY_WORK)/liberty_check.log
 handoff-sensor: $(HANDOFF)/thermal_sensor/MANIFEST
 handoff: handoff-slice handoff-top handoff-sensor
