@@ -67,3 +67,14 @@ proc fail_on_open_supplies {} {
     utl::error FLW 4 "$open supply pins unconnected"
   }
 }
+
+# the checks that every stage passes, then its database
+proc finish_stage {} {
+  fail_unless_constrained
+  fail_on_illegal_macros
+  fail_on_open_supplies
+  write_db $::env(DB_OUT)
+  if {[info exists ::env(DEF_OUT)] && $::env(DEF_OUT) ne ""} {
+    write_def $::env(DEF_OUT)
+  }
+}

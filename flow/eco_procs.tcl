@@ -1,11 +1,3 @@
-# parasitics of the routed wires, for the repairs that follow
-proc read_routed_parasitics {} {
-  set spef [file rootname $::env(DB_IN)].spef
-  extract_past_open_nets -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
 # each signal net's pins and their places, to find the nets that the repairs touch
 proc net_signatures {} {
   set signatures [dict create]
@@ -55,4 +47,49 @@ proc repair_on_wires {slew_margin setup_margin hold_margin} {
 
 proc route_signals {report} {
   detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -droute_time_limit 1200
+}
+
+# the nets whose pins changed or moved lose their wires and are routed again from new guides
+proc route_changed_nets {before after congestion_report drc_report} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "$changed nets changed or moved: their wires are routed again"
+  global_route -end_incremental -congestion_report_file $congestion_report
+  route_signals $drc_report
+
+  # the router can leave a changed net shorted at a macro pin (an order register file's M4 pin, to VSS); such
+  # nets lose their wires once more and are routed from new guides
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [violating_nets $drc_report]
+    if {![llength $nets]} break
+    puts "round $round: [llength $nets] nets with routing violations are routed again"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $congestion_report
+    route_signals $drc_report
+  }
+}
+
+# signal nets named in a detailed-route violation report
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $nets $net] >= 0} continue
+    lappend nets $net
+  }
+  return $nets
 }

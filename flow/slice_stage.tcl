@@ -23,11 +23,4 @@ foreach step $::env(STEPS) {
   source [file join [file dirname [info script]] $step.tcl]
 }
 
-fail_unless_constrained
-fail_on_illegal_macros
-fail_on_open_supplies
-
-write_db $::env(DB_OUT)
-if {$::env(DEF_OUT) ne ""} {
-  write_def $::env(DEF_OUT)
-}
+finish_stage

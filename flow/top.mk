@@ -99,7 +99,7 @@ top_route_env = $(top_layout_env) SLOW_LIB_FILES="$(TOP_PLACE_LIBS)" FAST_LIB_FI
 # stage: name, steps, input database, clock tree built (0 or 1), DEF to write
 define top_route_stage
 $(TOP_DIR)/$(1).stamp: $(3) $(TOP_SLICE_FAST) FORCE
-	$$(call stamp,$(3) $(TOP_PLACE_LIBS) $(TOP_FAST_LIBS) $(foreach s,checks top_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_route_env) $(2) $$(LAYOUT_VERSION))
+	$$(call stamp,$(3) $(TOP_PLACE_LIBS) $(TOP_FAST_LIBS) $(foreach s,checks parasitics top_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_route_env) $(2) $$(LAYOUT_VERSION))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	$$(top_route_env) STEPS="$(2)" DB_IN=$(3) DB_OUT=$$@ DEF_OUT=$(5) CLOCK_TREE_BUILT=$(4) REPORTS=$(TOP_DIR)/reports \
@@ -109,7 +109,7 @@ endef
 # stage at one corner alone, as sign-off times it: name, steps, input database, corner, views, DEF to write
 define top_corner_stage
 $(TOP_DIR)/$(1).stamp: $(3) $(TOP_SLICE_FAST) FORCE
-	$$(call stamp,$(3) $(5) $(LAYOUT_TIMING_PROCS) $(foreach s,checks top_corner_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $(4) $$(LAYOUT_VERSION))
+	$$(call stamp,$(3) $(5) $(LAYOUT_TIMING_PROCS) $(foreach s,checks parasitics top_corner_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $(4) $$(LAYOUT_VERSION))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	$$(top_layout_env) LIB_FILES="$(5)" LAYOUT_TIMING_PROCS=$(LAYOUT_TIMING_PROCS) CORNER=$(4) STEPS="$(2)" DB_IN=$(3) DB_OUT=$$@ DEF_OUT=$(6) REPORTS=$(TOP_DIR)/reports \
@@ -120,8 +120,8 @@ $(eval $(call top_route_stage,7_cts,top_cts,$(TOP_DIR)/6_place.odb,0,))
 $(eval $(call top_route_stage,8_global_route,top_global_route,$(TOP_DIR)/7_cts.odb,1,))
 $(eval $(call top_route_stage,6_route,top_route,$(TOP_DIR)/8_global_route.odb,1,))
 $(eval $(call top_route_stage,6_eco,eco_procs top_eco,$(TOP_DIR)/6_route.odb,1,))
-$(eval $(call top_corner_stage,6_setup,eco_procs near_inputs top_eco_setup,$(TOP_DIR)/6_eco.odb,slow,$(TOP_PLACE_LIBS),))
-$(eval $(call top_corner_stage,6_final,eco_procs near_inputs top_eco_hold,$(TOP_DIR)/6_setup.odb,fast,$(TOP_FAST_LIBS),$(TOP_DIR)/6_final.def))
+$(eval $(call top_corner_stage,6_setup,eco_procs top_eco_setup,$(TOP_DIR)/6_eco.odb,slow,$(TOP_PLACE_LIBS),))
+$(eval $(call top_corner_stage,6_final,eco_procs top_eco_hold,$(TOP_DIR)/6_setup.odb,fast,$(TOP_FAST_LIBS),$(TOP_DIR)/6_final.def))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 	@test -f $@

@@ -3,9 +3,6 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-read_routed_parasitics
-
-set_clock_uncertainty -hold 30 [clock_pins_near_inputs]
 report_eco "before the hold repair"
 set before [net_signatures]
 global_route -start_incremental
@@ -94,16 +91,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "[llength $held] clocked cells held in place"
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "$changed nets changed or moved: their wires are routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
-route_signals $reports/route_drc_final.rpt
+route_changed_nets $before [net_signatures] $reports/congestion_hold.rpt $reports/route_drc_final.rpt
 
 filler_placement [concat {*}[lmap vt {R L} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect

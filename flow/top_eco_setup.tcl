@@ -4,7 +4,6 @@
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
-read_routed_parasitics
 
 # nets and their pins with the threshold voltage left out of each cell's name, since a twin swap moves no pin
 proc footprints {} {
@@ -15,33 +14,18 @@ proc footprints {} {
 set before [footprints]
 global_route -start_incremental
 
-# paths from input ports keep 35 ps more setup margin. On the release layout, sign-off's port reference register
-# was clocked 23 ps later at SS than the one this session takes, and its delay of the long port nets over the
-# slices came out 10 ps longer: an emit bit that met setup by 20.8 ps here missed by 10.9 ps there
-# Clock gates are left out: their enables, which take the LVT gates below, read 27 ps apart but had 6 ps to spare
-# at sign-off, and at 65 ps they stalled the repair
-set near_inputs [clock_pins_near_inputs 6]
-set near_registers [lmap pin $near_inputs {
-  if {[string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
-  set pin
-}]
-puts "[llength $near_registers] registers near input ports keep the setup margin"
-set_clock_uncertainty -setup 65 $near_registers
-
-# clock gates whose enable comes within six cells of an input port take their LVT twin, whose enable setup is
-# 17 ps shorter: sign-off read an emit valid into its skid buffer's gate 12 ps late where this session read
-# it over 20 ps early
+# clock gates whose enable has less than 10 ps of setup slack take their LVT twin, whose enable setup is 15 ps
+# shorter at SS. The swaps below change only the cells on the path, and the repair stalled on an RVT gate whose
+# enable met setup here by 0.1 ps and missed it at sign-off by 3.4 ps
 set gates_swapped 0
-foreach pin [fanout_endpoints [all_inputs -no_clocks] 6] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} continue
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {![regsub {^(ICGx[0-9a-z]+)_ASAP7_75t_R$} $master {\1_ASAP7_75t_L} twin]} continue
+foreach inst [$block getInsts] {
+  if {![regsub {^(ICGx[0-9a-z]+)_ASAP7_75t_R$} [[$inst getMaster] getName] {\1_ASAP7_75t_L} twin]} continue
+  if {[get_property [get_pins [$inst getName]/ENA] slack_max] >= 10} continue
   $inst swapMaster [[ord::get_db] findMaster $twin]
   incr gates_swapped
 }
-puts "$gates_swapped clock gates near input ports take their faster twin"
+puts "$gates_swapped clock gates with less than 10 ps of enable slack take their LVT twin"
+
 report_eco "before the swaps"
 set gates [get_lib_cells */ICGx*_ASAP7_75t_*]
 unset_dont_use $gates
@@ -83,14 +67,4 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
 puts "$swapped drivers of slow edges take their faster twin"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# the nets whose pins changed or moved are routed again from their new guides
-set changed 0
-dict for {name pins} [footprints] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "$changed nets changed or moved: their wires are routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt
-route_signals $reports/route_drc_setup.rpt
+route_changed_nets $before [footprints] $reports/congestion_setup.rpt $reports/route_drc_setup.rpt

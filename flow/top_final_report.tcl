@@ -5,16 +5,17 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(DB_IN)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# parasitics of the routed wires, after the database and DEF are written
+# parasitics of the routed wires ahead of the constraints, which take the port reference register from them
 extract_past_open_nets -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
+read_spef $::env(SPEF_OUT)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
 read_spef $::env(SPEF_OUT)
 
 foreach corner {slow fast} {

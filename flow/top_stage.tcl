@@ -1,5 +1,6 @@
 source $::env(LAYOUT_PROCS)
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # hold uncertainty at the SRAMs' clock pins and at the registers that capture top inputs. These took 20 and
 # 30 ps before routing, for wires that detailed routing might shorten, and the repairs then padded 2,449
@@ -83,7 +84,10 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $::env(DB_IN)
 
-# behind the tree the constraints count port delays from the registers' mean clock arrival
+# behind the tree the constraints count port delays from the registers' mean clock arrival. These stages read
+# them ahead of any wires, so that their reference register stands about 24 ps ahead of sign-off's at SS. With the
+# wires estimated first, the repairs of the tree and global-route stages rebuilt the emit enables into their clock
+# gates, and after the ECO stages those missed setup by 36.7 ps at sign-off's reference
 if {$::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
@@ -100,11 +104,4 @@ foreach step $::env(STEPS) {
   if {[file exists $step]} { source $step } else { source [file join [file dirname [info script]] $step.tcl] }
 }
 
-fail_unless_constrained
-fail_on_illegal_macros
-fail_on_open_supplies
-
-write_db $::env(DB_OUT)
-if {$::env(DEF_OUT) ne ""} {
-  write_def $::env(DEF_OUT)
-}
+finish_stage
