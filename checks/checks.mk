@@ -54,7 +54,10 @@ CHECK_FLAT := $(CHECKS)/flat
 check_routed = $(if $(filter 6_final,$(CHECK_STAGE)),1,0)
 check_extract = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED=$(check_routed) LIB_FILES="$(3)" DB_IN=$(2) \
   NETLIST_OUT=$(CHECK_FLAT)/$(1).v SPEF_OUT=$(CHECK_FLAT)/$(1).spef $(LAYOUT) flow/flat_extract.tcl
-check_port_clock = LIB_FILES="$(call flat_libs,$(3),$(2))" CORNER=$(2) LIMIT_PS=50 SDC=constraints/gsr_top_func.sdc \
+
+# the specification allows 5% of the period or 30 ps, and the check holds the stricter 30 ps that the kit applies
+PORT_CLOCK_LIMIT_PS := 30
+check_port_clock = LIB_FILES="$(call flat_libs,$(3),$(2))" CORNER=$(2) LIMIT_PS=$(PORT_CLOCK_LIMIT_PS) SDC=constraints/gsr_top_func.sdc \
   TOP_NETLIST=$(4) SLICE_NETLIST=$(5) TOP_SPEF=$(CHECK_FLAT)/gsr_top.spef \
   SLICE_SPEF=$(CHECK_FLAT)/gsr_slice.spef RESULT=$(1)/port_clock_arrival_$(2).result $(LAYOUT) checks/port_clock_arrival.tcl
 

@@ -568,6 +568,11 @@ thing broken, where it must fail, and on the good input, where it must pass.
        levels, with a ring SRAM's data counted as two stages
      - 11
      - the top netlist with six registers added in front of every rasterizer data register
+   * - ``port_clock_arrival_ss``, ``port_clock_arrival_ff``
+     - clock arrival at the port registers of each slice copy against the copy's mean register arrival, on the
+       extracted netlists of both levels
+     - 30 ps
+     - the slice netlist with six delay cells in the clock of the ``out_data[0]`` register (fails at FF)
 
 Each check was seen to fail on its damaged input and pass on the good one when it was added, on the placed databases.
 The figures on the routed design are given with the sign-off results.
