@@ -162,14 +162,22 @@ trial of the new floorplan, and reported the cases below.
      - The top's IR analysis runs on the closure layout's grid and the figure is recorded.
      - sign-off ``ir`` of the top (run record "Closure layouts")
    * - F5
-     - The ``VDD_TS`` bump stands 8.8 um from a ``VSS`` bump, leaving 1.6 um between 7.2 um pads, where every other
-       pair of bumps is at least 35 um apart.
+     - The ``VDD_TS`` bump stands 12.8 um from a ``VSS`` bump, with 2.0 um between their 7.2 um and 14.4 um pads,
+       where the core bumps stand 35.4 um apart with about 15 um between pads. (Before the release grid the pair stood
+       8.8 um apart with 1.6 um between 7.2 um pads.)
      - medium
-     - Not fixed. The release grid moved the ``VSS`` column 4 um east and made core bumps 14.4 um wide, so the two
-       bumps over the sensor now stand 12.8 um apart with 2.0 um between their pads. Moving ``VDD_TS`` to a site of
-       the 50 um bump grid takes a site from a core rail near the centre and needs the core and sensor IR analyses
-       again. Listed as open in the README.
-     - none yet
+     - Stands, with reason. The plan puts a ``VDD_TS`` bump and a ``VSS`` bump directly over the sensor, each
+       reaching its pins through its own M9 and M8 straps. The sensor is 20.304 um wide, so two bump centres over it
+       stand at most 20.3 um apart, and pads of 7.2 and 14.4 um cannot keep the core bumps' spacing there. The
+       requirements state no bump pitch or pad spacing. The kit's LEF has a ``Pad`` layer above M9 that asks 2.0 um
+       between pads, and 3.0 um only where a pad of 12 um or more runs beside another for 12 um or more. These two
+       pads run beside each other for 7.2 um, so the pair meets the rule at exactly 2.0 um. The kit's DRC deck checks
+       no pad spacing, and the block draws no pads. Under the pads the nearest ``VDD_TS`` and ``VSS`` M9 straps stand
+       3.2 um apart, where 1.6 um straps need 1.0 um, and the top's sign-off DRC passes. The ``VDD_TS`` bump could
+       move at most 2.15 um further west and stay over the sensor, which would need the sensor IR analysis again, so
+       it is kept. The least pad gap is stated for chip integration in the integration notes (Power).
+     - bump table of ``make floorplan-top`` (``reports/bumps.txt``), the top's sign-off ``drc``, own check
+       ``sensor_ir_drop`` (0.122%)
    * - F6
      - Port tracks were kept 0.05 um from a strap's edge by centre, so 13 edge pins on M6 and 28 port tracks on M7
        stood closer than the 0.072 um spacing to a supply strap.

@@ -326,6 +326,12 @@ further than the sensor. The top's floorplan (``make floorplan-top``) places 48 
 bumps and writes five source points on each strap under every bump (960, 1,120 and 10 points).
 ``signoff/gsr_top_power.toml`` holds these points, and ``make check-power-top`` fails when they differ from the grid.
 
+The floorplan also writes the bump table, ``build/flow/gsr_top/reports/bumps.txt``, with each bump's net, centre and
+pad width. Its least gap between pads is 2.0 um, between the ``VDD_TS`` bump at (211.384, 158.760) and the ``VSS`` bump
+at (224.184, 158.760), whose centres stand 12.8 um apart. This is the least pad spacing of the kit's LEF, and the chip's
+bump rules must allow it (design review F5). Every other pair keeps at least 14.2 um between pads, and two core bumps
+at least 14.9 um.
+
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add.
 
 .. list-table::
