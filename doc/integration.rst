@@ -78,8 +78,8 @@ they stand in ``build/flow``. It hashes them but never builds them, and it stops
 are built first (``make gds-slice gds-top``, or ``make signoff``). Every layout stage hashes the constraints among its
 inputs, and without this rule any later edit of the constraints would rebuild the signed-off top from synthesis before
 its views were written. The layouts therefore need not come from the manifest's commit. The GDS checksums in the
-manifest identify them, and the run record of a release names the commit that built them (release 1.2, commit
-306c70e). The netlists and SPEF come from the extraction that flat timing uses, which ``make handoff`` runs again only
+manifest identify them, and the run record of a release names the commit that built them (release 1.3, commit
+2d18dd4). The netlists and SPEF come from the extraction that flat timing uses, which ``make handoff`` runs again only
 when a routed database has changed.
 
 .. list-table::
@@ -293,6 +293,11 @@ Checks
      - all read; the pins of each abstract and of its Liberty views are the same (605 for ``gsr_slice``, 2,145 for
        ``gsr_top``, 24 for the sensor); 45 drivers of the slice and 68 of the top have no parasitics, each an output
        that drives nothing
+
+The table gives the results on release 1.2's layouts, where the checks were written. On the release 1.3 layouts
+``make handoff`` passed again (run record "Release 1.3"): the slice abstract as above, the top's with 15,173,655
+metal shapes, and the Liberty check with 84 arcs at most 2.75 ps apart (setup of ``axi_rdata[0]`` at SS), 0 faults.
+The damaged copies and the readback by hand were not run again on them.
 
 ``make check-slice-abstract`` still holds the abstract that the top is built with to the slice's GDS (outline, pin
 shapes and labels). Not checked: the slice's Liberty views against a timing session, the top's views against flat

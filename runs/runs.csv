@@ -47,3 +47,9 @@ release_1_1_trial1,gsr_top,eco,-4.06,,2.01,,0,,release_1_1.rst
 release_1_1_trial3,gsr_top,eco,-33.99,,1.93,,0,,release_1_1.rst
 release_1_1_trial4,gsr_top,eco,1.48,,1.93,,0,,release_1_1.rst
 release_1_2_signoff,gsr_top,signoff,2.51,,1.93,,0,136812,release_1_2.rst
+release_1_3_trial1,gsr_top,eco,-53.96,,1.17,,31,,release_1_3.rst
+release_1_3_trial2,gsr_top,eco,-36.72,,1.50,,217,,release_1_3.rst
+release_1_3_trial3,gsr_top,eco,-3.39,,1.87,,0,,release_1_3.rst
+release_1_3_trial4,gsr_top,eco,5.67,,1.95,,3,,release_1_3.rst
+release_1_3_trial5,gsr_top,eco,5.66,,1.94,,0,,release_1_3.rst
+release_1_3_signoff,gsr_top,signoff,6.74,,2.06,,0,136812,release_1_3.rst

@@ -1,0 +1,199 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 2d18dd4. Against release 1.2 it changes how the top's ECO stages choose the register that
+the port delays count from, drops the margins that stood for the gap, and makes flat timing fail on a miss. The
+RTL, the slice and the stages of the top before its ECO are those of release 1.2, and so are their databases up to
+the routed top (``6_route``); the first ECO stage's route departs by 12 um of wire (Repeatability). The hand-off
+views were built and checked on the release layouts for the first time.
+
+Release 1.2's run missed flat timing
+------------------------------------
+
+Release 1.2's run printed "every sign-off run, own check and simulation passed", yet flat timing missed hold by
+1.2 ps at FF on two ``emit0`` bits in both modes, since ``make flat-timing`` did not fail on a negative slack. That
+run is therefore not a sign-off of the design as the specification defines it. ``make flat-timing`` now fails on
+any negative slack, margin to a slice budget or hold inside a slice copy, and on a missing or unreadable summary
+line, and ``make signoff`` lists it among what failed with each miss.
+
+One port reference
+------------------
+
+The top's constraints take the port reference from ``at_mean_arrival``, which picks the register nearest the mean
+clock arrival as the timer sees it when the constraints are read. Sign-off reads its extracted parasitics first.
+The flow's sessions read the constraints first, with no wires, and flat timing's sessions also counted the slices'
+registers. On release 1.2's routed top, in the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - SS register and arrival
+     - FF register and arrival
+   * - constraints read before the wires (flow up to release 1.2)
+     - ``u_merger.g_records[0].u_records.newest[4]``, 367.04 ps
+     - ``u_merger.u_output.size[23]``, 227.94 ps
+   * - wires extracted first
+     - ``u_axi.axi_awaddr[31]``, 391.58 ps (mean 391.58)
+     - ``u_status.result[63]``, 231.67 ps (mean 231.66)
+   * - sign-off's register, same extraction
+     - ``u_emit1.skid_word[177]``, 391.22 ps
+     - ``u_axi.w_beat[282]``, 230.97 ps
+
+The flow's reference thus stood 24.5 ps ahead of the mean at SS and 3.7 ps at FF, which the ECO stages had
+answered with 35 ps more setup margin and 20 ps more hold margin near the input ports. Flat timing's stood 9.3 ps
+ahead at FF and 13.5 ps at SS.
+
+The ECO stages at SS and FF now extract the routed wires before they read the constraints, so their reference is
+sign-off's, and flat timing's sessions name the register that a session of the routed top alone chooses at their
+corner (``build/flat/6_final/port_reference_ss.txt`` and ``_ff.txt``). On release 1.2's layout that moved flat hold
+at FF from -1.2 ps on two ``emit0`` bits (reference 206.8 ps early edge) to +3.4 ps, the ``emit0`` bits to +7.4 and
++7.7 ps (reference 215.5 ps). The worst flat hold is then a register-to-register path of the AXI master.
+
+Trials
+------
+
+Each trial ran the two ECO stages and was timed in the exploratory sign-off-like session of "Release 1.1", which
+matched sign-off to 0.01 ps on release 1.2 (setup +2.51 ps, hold +1.93 ps there too). Setup is ``func`` at SS, hold
+the worst of both modes at FF and of ``func`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - start
+     - change
+     - setup
+     - hold FF
+     - hold SS
+   * - 1
+     - whole top rebuilt
+     - every session behind the tree reads its wires (estimated or extracted) before the constraints; no near-input
+       margins
+     - -53.96 ps (``u_emit3.u_main_gate`` enable), 31 router violations left
+     - +1.17 ps
+     - not timed
+   * - 2
+     - trial 1's first ECO database
+     - the SS stage takes each clock gate whose enable misses setup to its LVT twin
+     - -36.72 ps (same gate), 217 router violations left
+     - +1.50 ps
+     - +19.65 ps
+   * - 3
+     - release 1.2's first ECO database
+     - as trial 2
+     - -3.39 ps (``u_emit1.u_skid_gate``, RVT, +0.1 ps in the flow)
+     - +1.87 ps
+     - +14.12 ps
+   * - 4
+     - as trial 3
+     - gates with less than 10 ps of enable slack take their LVT twin
+     - +5.67 ps (``u_emit2.u_skid_gate``)
+     - +1.95 ps
+     - +17.50 ps, 3 router violations left
+   * - 5
+     - as trial 3
+     - trial 4, and nets left with violations are routed once more
+     - +5.66 ps
+     - +1.94 ps
+     - +17.51 ps, router clean
+
+In trial 1 the repairs of the tree and global-route stages, which now timed the emit ports' enables into their clock
+gates against the later reference (-72.1 ps at global route in the flow's session, against -32.7 ps before), rebuilt them into longer chains. The
+path from ``emit3_valid`` to its main gate took seven cells (171 ps) where release 1.2 had three (108 ps), and the
+gate is clocked 191 ps ahead of the reference register, near the root of the tree, so the SS stage could not
+recover it. The stages before the ECO keep reading the constraints first; their reference stands about 24 ps ahead
+of sign-off's at SS and gives their input paths that much setup margin, which the specification states.
+
+Trial 3 stalled on an RVT gate whose enable met setup by 0.1 ps in the flow and missed by 3.4 ps in the sign-off-like
+session; the gates with less than 10 ps are now taken to LVT. The router left 3 violations on one changed net in
+trial 4, a short to ``VSS`` at an M4 pin of an order register file; routed once more from new guides, it was clean.
+
+The release run
+---------------
+
+The release run is ``make signoff SIGNOFF_JOBS=12`` in a clean clone of commit 2d18dd4 whose ``build/`` was a new,
+empty folder, at the default 4 layout threads, followed by ``make handoff`` on the same build. It started at 22:25:59
+and the sign-off part ended at 00:05:31 UTC (99.5 minutes) with exit status 0 and the line "every sign-off run, own
+check and simulation passed"; ``make handoff`` ended at 00:09:47 with exit status 0. Both sign-off runs wrote their
+figures to ``runs/signoff.csv``, which therefore stood modified in the clone when ``make handoff`` ran, and the
+manifests say "with uncommitted changes" for that file alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+   * - ``signoff run signoff/gsr_slice.toml --record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``signoff run signoff/gsr_top.toml --record``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``make own-checks``
+     - 18 of 18 checks pass
+   * - ``make flat-timing``
+     - "flat timing met in 4 sessions: setup, hold, the slice budgets of 4 copies and hold inside them"
+   * - ``make scan-sim``
+     - SCAN PASS on both levels (top: 21,845 flops in 12 chains)
+   * - ``make reset-x-sim``, ``make bench-four-state``
+     - RESET PASS (slice, top with ``test_mode`` 0 and 1), bench passes
+   * - ``make handoff``
+     - three manifests; abstract checks 0 faults on both levels; Liberty check "84 arcs checked, 0 faults"
+
+Figures of the top from its run: setup +6.74 ps at SS in ``func`` (+115.9 ps at TT); hold +2.06 ps at FF in both
+modes, +18.54 ps at SS and +12.56 ps at TT; removal and recovery met; clock-pin slew at most 54.8 ps at TT (limit
+60); router and sign-off routing clean, LVS, parasitics, electrical, DRC and IR pass; static drop 2.33% on ``VDD``,
+1.93% on ``VSS`` and 0.07% on ``VDD_TS`` with each slice at 61.39 mW; power 311.03 mW; cell area 11,416 um2; wire
+length 1.349 m; 80,889 placed cells. The slice's figures equal release 1.2's (setup +49.9 ps, hold +12.9 ps, 61.39
+mW), and so does its database.
+
+The port reference registers of the run, with the mean arrival that sign-off records (``clock_arrival`` figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sign-off
+     - flat timing (top alone, flow's extraction)
+   * - SS
+     - ``u_emit1.add_count[6]``, mean 392.42 ps
+     - ``u_merger.u_output.rast_data[111]``, 364.3 and 421.0 ps early and late (392.65)
+   * - FF
+     - ``u_status.result[56]``, mean 233.27 ps
+     - ``u_combiner.g_queue[1].g_place[1].data_q[131]``, 216.4 and 247.7 ps (232.05)
+
+Flat timing (``build/flat/summary.txt``):
+
+::
+
+   mode   corner       WNS        TNS failing      hold   hold_TNS failing
+   func   ss           6.5        0.0      0      17.2        0.0      0
+   func   ff         186.7        0.0      0       3.4        0.0      0
+   shift  ss         745.1        0.0      0      17.2        0.0      0
+   shift  ff         821.3        0.0      0       3.4        0.0      0
+
+Every port group of every slice copy meets its budgets (least margins 43.3 ps setup at SS and 47.0 ps hold at FF), and
+hold inside each copy is met flat (14.6 ps at FF). Own checks (``build/checks/summary.txt``): IR shares 0.384 + 2.334
+= 2.718% on ``VDD`` and 0.399 + 1.931 = 2.331% on ``VSS`` (3%); port clock arrival in each slice copy at most 28.5 ps
+at SS and 12.4 ps at FF from the copy's mean, against 30 ps.
+
+Hand-off (``build/handoff``): the manifests name commit 2d18dd4. ``gsr_top.gds`` has the SHA-256 ``ea2eb0a5...``,
+``gsr_top.lef`` ``dd030269...``, ``gsr_top_ss.lib`` ``c9673740...``. The abstract checks read 3,737 outline and pin
+shapes and 2,156 labels of the top and 628 shapes and 607 labels of the slice, 0 faults. The Liberty check compared
+84 arcs of seven ports at SS, TT and FF with timing sessions of the routed top; the largest difference was 2.75 ps
+(``axi_rdata[0]`` setup at SS), against the tolerance of 3 ps plus 0.5%.
+
+Repeatability
+-------------
+
+A clean build of the previous commit (711f58f) earlier in the same session, at 4 threads, gave every stage
+database of both levels byte for byte equal to release 1.2's working build (stamps and databases compared, the top's
+``6_final.odb`` SHA-256 ``378e3c07...`` in both). So the working build of release 1.2 held what its commit builds on
+this machine. In the release run of 1.3, every database up to the top's ``6_route`` again equals release 1.2's, and
+``6_eco`` is the first that departs: the repairs before its fresh detailed route logged the same changes, the router
+reported the same count of violations after every iteration, yet its wires came out 12 um longer (1,350,666 against
+1,350,654 um). The run had other jobs beside it (CI and a simulation), and the router's progress at fixed wall-clock
+times differed; a dependence of that route on the machine's load is suspected and not proven. The trials 3 to 5
+above started from release 1.2's ``6_eco`` database, and the release run's own figures differ from trial 5 by about
+1 ps (setup +6.74 against +5.66 ps). The figures of this record and of the README come from the clean clone.
+
+Not run in the release: the protocol models. The sign-off-like session of the trials is outside the repository.
