@@ -78,9 +78,9 @@ every slice pin with its slack and margins (``slice_ports.txt``), and the worst 
 Results
 -------
 
-Routed databases of the closure layouts (run record "Closure layouts", commit 0cdab99 for the top and 29b6a0e for the
-slice), extracted, with propagated clocks (``make flat-timing``). The top's extraction keeps the nets that its router
-left touching another net as they are drawn.
+Routed databases of release 1.3 (run record "Release 1.3", commit 2d18dd4), extracted, with propagated clocks
+(``make flat-timing`` in the release run). The top's port delays count from the register that the top alone chooses
+at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -94,39 +94,36 @@ left touching another net as they are drawn.
      - failing hold
    * - ``func``
      - SS
-     - -101.1
-     - -447.7
-     - 15
-     - 30.6
+     - 6.5
+     - 0
+     - 0
+     - 17.2
      - 0
    * - ``func``
      - FF
-     - 130.6
+     - 186.7
      - 0
      - 0
-     - 11.1
+     - 3.4
      - 0
    * - ``shift``
      - SS
-     - 673.6
+     - 745.1
      - 0
      - 0
-     - 30.6
+     - 17.2
      - 0
    * - ``shift``
      - FF
-     - 788.0
+     - 821.3
      - 0
      - 0
-     - 11.1
+     - 3.4
      - 0
 
-The setup misses are the combiner's writes into its SRAMs inside the top, as in the top's sign-off run. Hold is met
-everywhere, ``rst_n`` into the reset synchronizer included. Inside each slice hold is 30.6 ps at SS and 14.6 ps at FF,
-flat and alone alike, in every copy.
-
-Every port group of every copy meets its budget (reference "Slice timing budgets") in both modes at both corners. The
-least margins over the port groups of each copy:
+Inside each slice hold is 30.6 ps at SS and 14.6 ps at FF, flat and alone alike, in every copy. Every port group of
+every copy meets its budget (reference "Slice timing budgets") in both modes at both corners. The least margins over
+the port groups of each copy:
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +132,20 @@ least margins over the port groups of each copy:
      - setup margin to the budgets (ps), ``u_slice0`` / ``1`` / ``2`` / ``3``
      - hold margin to the budgets (ps), ``u_slice0`` / ``1`` / ``2`` / ``3``
    * - ``func``, SS
-     - 12.2 (``scan_in``) / 18.5 / 38.4 / 45.4 (``scan_out``)
-     - 67.9 / 71.5 / 89.7 (``desc_``) / 75.6 (``emit_ready``)
+     - 43.3 / 44.1 / 44.4 / 45.6 (``scan_out``)
+     - 74.8 (``stat_``) / 78.6 / 83.9 / 87.5 (``out_``)
    * - ``func``, FF
-     - 103.7 / 95.9 / 129.1 / 127.3 (``scan_out``)
-     - 48.7 / 50.8 (``desc_``) / 44.5 / 48.6 (``emit_`` in)
+     - 121.4 / 116.1 / 134.2 / 134.4 (``scan_out``)
+     - 54.1 (``scan_out``) / 55.4 (``out_``) / 51.5 (``scan_out``) / 47.0 (``emit_`` in)
    * - ``shift``, SS
-     - 732.2 / 764.8 / 763.8 / 792.0 (``scan_in``)
+     - 799.2 / 783.1 / 772.8 / 794.0 (``scan_in``)
      - as in ``func``
    * - ``shift``, FF
-     - 840.8 / 859.0 / 866.6 / 877.2 (``scan_in``)
+     - 878.1 / 872.4 / 862.6 / 879.0 (``scan_in``)
      - as in ``func``
 
-The worst flat slack of the paths that cross a slice pin is +75.6 ps at SS (``u_slice0`` inputs), so no path across the
-boundary misses. The second layout of the top, repaired against the slice's own timing view, exceeded the budgets by up
-to 400.5 ps at ``mrg_`` and 381.6 ps at ``out_``; the closure layout was repaired against the budget views.
+Up to release 1.2 the flat sessions took their port reference from the registers of both levels, 9.3 ps ahead of
+sign-off's at FF, and hold missed by 1.2 ps on two ``emit0`` bits. The closure layouts (run record "Closure layouts")
+missed setup by 101.1 ps at the combiner's SRAM writes, and their second layout of the top, repaired against the
+slice's own timing view, exceeded the budgets by up to 400.5 ps at ``mrg_``; the top has since been repaired against
+the budget views.
