@@ -172,6 +172,11 @@ Flat timing (``build/flat/summary.txt``):
    shift  ss         745.1        0.0      0      17.2        0.0      0
    shift  ff         821.3        0.0      0       3.4        0.0      0
 
+The worst flat paths: setup +6.5 ps at SS from ``u_combiner.in_valid[2]`` into the combiner's first SRAM, hold
++3.4 ps at FF from ``u_axi.w_skid_beat[60]`` to ``u_streamout.g_slot[5].data_q[11]``. The ``emit0`` bits that missed
+in release 1.2 (-1.2 and -1.0 ps on ``emit0_data[252]`` and ``emit0_data[4]``) read +4.8 ps on ``emit0_data[4]``, the
+worst ``emit0`` input being ``emit0_data[84]`` at +4.7 ps; ``emit0_data[252]`` is not among the ten worst hold paths.
+
 Every port group of every slice copy meets its budgets (least margins 43.3 ps setup at SS and 47.0 ps hold at FF), and
 hold inside each copy is met flat (14.6 ps at FF). Own checks (``build/checks/summary.txt``): IR shares 0.384 + 2.334
 = 2.718% on ``VDD`` and 0.399 + 1.931 = 2.331% on ``VSS`` (3%); port clock arrival in each slice copy at most 28.5 ps
