@@ -245,7 +245,11 @@ this machine. In the release run of 1.3, every database up to the top's ``6_rout
 ``6_eco`` is the first that departs: the repairs before its fresh detailed route logged the same changes, the router
 reported the same count of violations after every iteration, yet its wires came out 12 um longer (1,350,666 against
 1,350,654 um). The run had other jobs beside it (CI and a simulation), and the router's progress at fixed wall-clock
-times differed; a dependence of that route on the machine's load is suspected and not proven. The trials 3 to 5
+times differed. Run again afterwards from the release run's ``6_route`` database with the commit's files, on a
+quieter machine, ``6_eco`` came out byte for byte equal to release 1.2's (1,350,654 um). The route of that stage
+therefore depends on the machine's load, most likely through the router's wall-clock limit
+(``-droute_time_limit``), and a rebuild repeats exactly only where nothing else runs beside it. An unloaded rebuild
+of commit 2d18dd4 would thus give trial 5's ECO stages from that database. The trials 3 to 5
 above started from release 1.2's ``6_eco`` database, and the release run's own figures differ from trial 5 by about
 1 ps (setup +6.74 against +5.66 ps). The figures of this record and of the README come from the clean clone.
 
