@@ -266,7 +266,8 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
      - [7:0] register address
      - send the register's value on the status link
 
-Other operations (0 and 13 to 15) are ignored and counted in register ``cmd_errors``.
+Other operations (0 and 13 to 15) are ignored and counted in register ``cmd_errors``. The temperature alert ECO gives
+operation 13 a meaning (`Temperature alert (ECO on release 1.3)`_).
 
 State tokens enter the primitive-order queue between order tokens and take effect when the merger pops them, so they
 apply to the beats of the order tokens after them and to none before. Slice settings take effect in the slice between
@@ -315,6 +316,7 @@ reading that finds no free place beyond those is not sent, and can still be read
 reading that waits is replaced by a newer one. An ``SO_REPORT`` stops the merger until the status encoder can take
 the report. ``sts_ready`` held low therefore stops, in turn, the merger at its next ``SO_REPORT`` and the command
 decoder at its next ``REG_READ`` or ``SENSOR_READ``. No status word is lost or reordered except reported readings.
+The temperature alert ECO keeps one place of the queue for its own status word.
 
 Registers
 ---------
@@ -364,7 +366,7 @@ its ``REG`` word.
      - [0] order queue empty, [1] merger idle, [5:2] slice n idle, [6] spill path idle, [7] no AXI transaction
        outstanding
 
-Other addresses read as zero.
+Other addresses read as zero. The temperature alert ECO adds register 0x17.
 
 Streamout
 ---------
@@ -596,3 +598,105 @@ so it knows the next source before a strip ends.
 
 Spilled beats leave on ``out_`` with ``out_spill`` high, one for each credit, in the cycles in which the output bus
 carries no ring beat. Ring beats have priority.
+
+Temperature alert (ECO on release 1.3)
+--------------------------------------
+
+The temperature alert is a functional ECO on release 1.3. Release 1.3 itself does not have it. There, operation 13 is
+an unknown operation, register 0x17 reads as zero and no status word of kind 4 is sent. The ECO is built from the
+release's RTL with the patches in ``eco/`` (specification, "Temperature alert (ECO on release 1.3)"). The other
+sections of this reference hold for the ECO as well, except where this section says otherwise.
+
+The alert compares every reading that the sensor interface captures with a threshold. While the alert is enabled, a
+reading at or above the threshold sets the alert, and the reading that sets it sends one ``ALERT`` status word. A
+reading below the threshold clears the alert, and so does every ``SENSOR_LIMIT`` word, so that the next reading at or
+above the threshold sends again. The readings are those that ``SENSOR_READ`` and ``READING`` words return, with the
+sensor's trim applied. While the sensor is disabled no reading is captured, and the alert stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - fields
+     - effect
+   * - 13
+     - ``SENSOR_LIMIT``
+     - [11:0] threshold, [16] alert enable
+     - alert settings, applied at once as the ``SENSOR`` settings are. Clears the alert
+
+A ``SENSOR_LIMIT`` word waits for nothing at the port, as a ``SENSOR`` word does. Operation 13 is not counted in
+``cmd_errors``, and operations 0, 14 and 15 are still ignored and counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - fields
+     - sent
+   * - 4
+     - ``ALERT``
+     - [11:0] reading, [31:16] number of readings captured since reset
+     - for the reading that sets the alert
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - value
+   * - 0x17
+     - ``sensor_alert``
+     - [11:0] threshold, [16] alert enable, [17] alert set
+
+Status queue with the alert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One of the four places of the status queue is kept for an ``ALERT`` word. ``REG``, ``READING`` and ``SO_STATUS``
+words share the other three under the rules of `Status link`_, applied to three places instead of four. The decoder
+passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved, and an
+``SO_STATUS`` word or a reported reading enters only while one of the three is free beyond the reservations. An
+``ALERT`` word therefore never waits for a place, also while ``sts_ready`` is low and the three places are taken by
+answers and reported readings. It enters the queue two cycles after its reading is captured, or three cycles when an
+answer enters in the second, and it is never dropped.
+
+Status words leave in the order in which they enter the queue. An ``ALERT`` word that enters in the same cycle as an
+``SO_STATUS`` word or a reported reading goes first. The ``ALERT`` word of a reading therefore comes before that
+reading's reported ``READING`` word, and it follows that:
+
+- a ``REG`` word of ``sensor_alert`` that shows the alert set comes after the ``ALERT`` word of that alert,
+- the words that carry a reading count (``READING``, ``ALERT``, and ``REG`` words of ``sensor_reading``) never carry a
+  smaller count than a word before them.
+
+At most one ``ALERT`` word is in the queue. While one is there, from its reading's capture until its transfer on the
+status link, a reading at or above the threshold does not set the alert. A reading below the threshold still clears
+it, and a ``SENSOR_LIMIT`` word still applies at once. The first reading at or above the threshold after the transfer
+sets the alert if it is clear and sends its own ``ALERT`` word. ``sts_ready`` held low therefore holds back one
+``ALERT`` word at most, and a reading that would have set the alert meanwhile is signalled by the first such reading
+after the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a reading captured close to a ``SENSOR_LIMIT`` word
+     - a reading captured up to the cycle in which the word is transferred is compared with the old settings, and
+       the alert that it may set is cleared by the word. A reading captured later is compared with the new settings
+   * - an ``ALERT`` word and an ``SO_STATUS`` word or a reported reading ready in one cycle
+     - the ``ALERT`` word enters first, and the other word one cycle later if its place is still free
+   * - an ``ALERT`` word and an answer ready in one cycle
+     - the answer enters first into its reserved place, and the ``ALERT`` word in the next cycle
+   * - a reading at or above the threshold while an ``ALERT`` word is in the queue
+     - the alert is not set, and no word is sent
+   * - ``REG_READ`` of ``sensor_alert`` while a reading is captured
+     - the value of one cycle between the two transfers, as given in `Registers`_
+
+Reset with the alert
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the alert and empties the status queue, so an ``ALERT`` word still in the queue is lost with the
+other words, as the front end's status port is reset as well. The threshold returns to 0xFFF and the alert is
+disabled. A ``SENSOR_LIMIT`` word offered in the first cycle after the port enable is set is taken in that cycle, as
+every first word after a reset is, and applies at once.
