@@ -1,0 +1,67 @@
+# temperature alert, an ECO on release 1.3 (specification, "Temperature alert (ECO on release 1.3)"). The
+# release's rtl/ and tb/ stay as they are; the patches below apply to a copy in build/eco/src
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_TOP := $(ECO)/gsr_top
+ECO_DESIGN := $(ECO_SRC)/gsr_top.json
+ECO_PATCHES := eco/sensor_alert_rtl.patch
+ECO_RUNS :=
+
+# copy and patches; a hunk that needs an offset or fuzz means that the release has moved under the patch, so
+# it fails as a rejected hunk does
+$(ECO_SRC)/applied: $(ECO_PATCHES) eco/eco_design.py designs/gsr_top.json $(shell find rtl tb -type f)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  log=$(ECO_SRC)/$$(basename $$patch .patch).log; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch > $$log 2>&1 \
+	    || { cat $$log; echo "$$patch does not apply"; exit 1; }; \
+	  if grep -E -i "offset|fuzz|reject|fail" $$log; then echo "$$patch does not apply exactly"; exit 1; fi; \
+	done
+	python3 eco/eco_design.py designs/gsr_top.json $(ECO_SRC) $(ECO_DESIGN) $(ECO_RUNS)
+	touch $@
+
+.PHONY: eco eco-src eco-synth eco-cells
+eco-src: $(ECO_SRC)/applied
+
+# the patched top, synthesized with the release top's script and settings as the reference for the layout ECO
+eco_rtl = $(call design_files,$(ECO_DESIGN))
+
+$(ECO_TOP)/1_synth.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(eco_rtl) $(TOP_SDC) $(TOOLS)/synth.tcl views/thermal_sensor_ss.lib views/thermal_sensor.lef,$(top_env) $(SYNTHESIS_VERSION))
+
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
+	rm -rf $(ECO_TOP)/synth && mkdir -p $(ECO_TOP)/synth
+	$(top_env) SYNTH_DIR=$(ECO_TOP)/synth RTL_FILES="$(eco_rtl)" SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_PARAMETERS= SYNTH_BLACKBOXES=gsr_slice RESET_INPUTS=rst_n \
+	  $(SYNTHESIZE) > $(ECO_TOP)/synth/log.txt 2>&1 || { tail -20 $(ECO_TOP)/synth/log.txt; exit 1; }
+	cp $(ECO_TOP)/synth/synth.v $@
+
+eco-synth: $(ECO_TOP)/1_synth.v
+
+# the two changed units also alone, release and patched, because a flat synthesis of the whole top moves far
+# more cells than the ECO adds: unit, version, RTL folder, prerequisite
+ECO_UNITS := gsr_cmd_decoder gsr_status_encoder
+ECO_UNIT_SDC := eco/unit_clock.sdc
+
+define eco_unit
+$(ECO)/units/$(1)_$(2)/synth.v: $(4) $(ECO_UNIT_SDC) $(TOOLS)/synth.tcl
+	rm -rf $(ECO)/units/$(1)_$(2) && mkdir -p $(ECO)/units/$(1)_$(2)
+	TOP=$(1) LIB_FILES="$(CELL_LIBS)" LEF_FILES="$(CELL_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+	  SYNTH_DIR=$(ECO)/units/$(1)_$(2) RTL_FILES="$(3)/common/gsr_clock_gate.sv $(3)/top/$(1).sv" \
+	  SYNTH_SDC=$(ECO_UNIT_SDC) SYNTH_PARAMETERS= SYNTH_BLACKBOXES= RESET_INPUTS=rst_n \
+	  $(SYNTHESIZE) > $(ECO)/units/$(1)_$(2)/log.txt 2>&1 || { tail -20 $(ECO)/units/$(1)_$(2)/log.txt; exit 1; }
+endef
+
+$(foreach unit,$(ECO_UNITS),$(eval $(call eco_unit,$(unit),release,rtl,rtl/top/$(unit).sv)))
+$(foreach unit,$(ECO_UNITS),$(eval $(call eco_unit,$(unit),eco,$(ECO_SRC)/rtl,$(ECO_SRC)/applied)))
+
+# cells and flops that the ECO adds, in the whole top and in each changed unit
+eco-cells: $(ECO_TOP)/1_synth.v $(TOP_DIR)/1_synth.v eco/netlist_cells.py \
+  $(foreach unit,$(ECO_UNITS),$(ECO)/units/$(unit)_release/synth.v $(ECO)/units/$(unit)_eco/synth.v)
+	{ echo gsr_top; python3 eco/netlist_cells.py gsr_top $(TOP_DIR)/1_synth.v $(ECO_TOP)/1_synth.v; \
+	  for unit in $(ECO_UNITS); do echo; echo $$unit; python3 eco/netlist_cells.py $$unit \
+	    $(ECO)/units/$${unit}_release/synth.v $(ECO)/units/$${unit}_eco/synth.v; done; } | tee $(ECO)/cells.txt
+
+eco: eco-cells
