@@ -571,3 +571,85 @@ thing broken, where it must fail, and on the good input, where it must pass.
 
 Each check was seen to fail on its damaged input and pass on the good one when it was added, on the placed databases.
 The figures on the routed design are given with the sign-off results.
+
+Temperature alert (ECO on release 1.3)
+--------------------------------------
+
+The temperature alert is an ECO on release 1.3 (interface reference, "Temperature alert (ECO on release 1.3)").
+Release 1.3's bench is unchanged and passes on the release RTL. The ECO's bench is the release's bench with the patch
+``eco/sensor_alert_tb.patch`` applied to a copy, and ``make eco-bench`` runs it on the patched RTL with every run of
+the release and the run ``alert``.
+
+The patched reference model follows the alert in reading order, from ``ALERT`` words and reported readings. An
+``ALERT`` word must carry a reading at or above the threshold of an enabled alert, one must come for every such
+reading that finds the alert clear, and none may come while the alert is set. A ``REG`` word of ``sensor_alert``
+must show the threshold and enable in force at its ``REG_READ``, and may show the alert set only after the model has
+seen the ``ALERT`` word of that alert. The reading counts of ``READING``, ``ALERT`` and ``sensor_reading`` words
+never fall, and operation 13 is no longer counted in ``cmd_errors``. The model accepts either outcome where the
+alert's state cannot be known from the port: after a reading that it has not seen (a reported reading that was
+dropped, or reporting off), and for a word that arrives within 20 cycles of a ``SENSOR_LIMIT`` word or of the
+previous ``ALERT`` word, plus the cycles in which ``sts_ready`` was low since then, because its reading may have been
+captured before them. The exact check resumes at the next reading below the threshold or the next ``ALERT`` word.
+The run ``alert`` checks the cases that the model leaves open by their exact outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - phase of ``alert``
+     - what it checks
+   * - reset values
+     - ``sensor_alert`` reads 0x00000FFF after the first reset.
+   * - crossing
+     - Readings of 1500 under a threshold of 2000 send nothing. A reading of 2000 sends one ``ALERT`` word with that
+       reading, three more readings send none, and the register shows the alert set.
+   * - re-arming
+     - A reading of 1999 clears the alert and a reading of 2500 sends again. A ``SENSOR_LIMIT`` word clears the
+       alert at once, and the next reading sends again. With the alert disabled, three readings send nothing.
+   * - thresholds 0 and 0xFFF
+     - At threshold 0 a reading of 0 sends and later ones do not. At 0xFFF readings of 4094 send nothing and 4095
+       sends.
+   * - operation 13
+     - Operation 13 with no fields disables the alert with threshold 0, and ``cmd_errors`` rises by 3 for
+       operations 13, 0, 14 and 15.
+   * - full queue
+     - ``sts_ready`` is held low for five reading periods. A reported reading and two ``REG`` answers take the three
+       places, the crossing's ``ALERT`` word takes the fourth, its reported reading and the later ones are dropped,
+       and a ``SENSOR_READ`` waits at the port. A reading below then clears the alert and the next one above sends
+       nothing, as the word still waits. After ``sts_ready`` rises exactly these words arrive: ``READING``, ``REG``,
+       ``REG``, ``ALERT`` (the next reading), ``READING`` (the answer, three readings later), and with the next
+       reading ``ALERT`` and ``READING``.
+   * - alert at the head
+     - The same with the ``ALERT`` word alone at the head of the queue: ``ALERT``, ``READING`` of the crossing,
+       ``READING`` of the reading below, and the first reading above after the transfer sends again.
+   * - ``SENSOR_LIMIT`` at a capture
+     - With the alert set, a ``SENSOR_LIMIT`` word is transferred in each cycle from two cycles after a capture to
+       four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer
+       cycle, taken three cycles before the word arrives (two to enter the queue and one from the queue register).
+       The run fails unless transfers in the cycle of a capture and in the cycle before it were both seen.
+   * - reset in mid-alert
+     - A reset while the alert is set and its ``ALERT`` word waits behind a low ``sts_ready``. The word never arrives
+       and ``sensor_alert`` reads 0x00000FFF.
+   * - first cycle after reset
+     - A ``SENSOR_LIMIT`` word offered from the release is taken in the first cycle after the port enable is set,
+       and the first reading after reset sends an ``ALERT`` word with count 1.
+   * - reset before arrival
+     - Resets of 8 to 10 cycles asserted 1 to 12 cycles before an ``ALERT`` word arrives, which spans the queue
+       register, the queue write, the raise, the capture and the synchronizer. No ``ALERT`` word arrives after
+       them, ``sensor_alert`` reads 0x00000FFF, and the next reading sends an ``ALERT`` word with count 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - runs
+     - result
+   * - release
+     - release 1.3
+     - 18
+     - 18 passed
+   * - patched
+     - patched
+     - 19 (the release's 18 and ``alert``)
+     - 19 passed

@@ -5,8 +5,8 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/gsr_top
 ECO_DESIGN := $(ECO_SRC)/gsr_top.json
-ECO_PATCHES := eco/sensor_alert_rtl.patch
-ECO_RUNS :=
+ECO_PATCHES := eco/sensor_alert_rtl.patch eco/sensor_alert_tb.patch
+ECO_RUNS := +test=alert
 
 # copy and patches; a hunk that needs an offset or fuzz means that the release has moved under the patch, so
 # it fails as a rejected hunk does
@@ -22,7 +22,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) eco/eco_design.py designs/gsr_top.json $(shel
 	python3 eco/eco_design.py designs/gsr_top.json $(ECO_SRC) $(ECO_DESIGN) $(ECO_RUNS)
 	touch $@
 
-.PHONY: eco eco-src eco-synth eco-cells
+.PHONY: eco eco-src eco-synth eco-bench eco-cells
 eco-src: $(ECO_SRC)/applied
 
 # the patched top, synthesized with the release top's script and settings as the reference for the layout ECO
@@ -64,4 +64,9 @@ eco-cells: $(ECO_TOP)/1_synth.v $(TOP_DIR)/1_synth.v eco/netlist_cells.py \
 	  for unit in $(ECO_UNITS); do echo; echo $$unit; python3 eco/netlist_cells.py $$unit \
 	    $(ECO)/units/$${unit}_release/synth.v $(ECO)/units/$${unit}_eco/synth.v; done; } | tee $(ECO)/cells.txt
 
-eco: eco-cells
+# the top-level bench on the patched copy: the release's runs and the ECO's own; ECO_BENCH_ONLY picks runs by name
+ECO_BENCH_ONLY ?=
+eco-bench: $(ECO_SRC)/applied
+	DESIGN=$(ECO_DESIGN) BENCH_OUT=$(CURDIR)/$(ECO)/bench tests/run_bench.sh $(ECO_BENCH_ONLY)
+
+eco: eco-bench eco-cells
