@@ -655,11 +655,12 @@ Status queue with the alert
 
 One of the four places of the status queue is kept for an ``ALERT`` word. ``REG``, ``READING`` and ``SO_STATUS``
 words share the other three under the rules of `Status link`_, applied to three places instead of four. The decoder
-passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved, and an
-``SO_STATUS`` word or a reported reading enters only while one of the three is free beyond the reservations. An
-``ALERT`` word therefore never waits for a place, also while ``sts_ready`` is low and the three places are taken by
-answers and reported readings. It enters the queue two cycles after its reading is captured, or three cycles when an
-answer enters in the second, and it is never dropped.
+passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved. An
+``SO_STATUS`` word or a reported reading enters only when at most two of the three are occupied or reserved after
+it, counting a request that the decoder passes on in the same cycle, so these words alone take two places at most
+and an answer can always have the third. An ``ALERT`` word therefore never waits for a place, also while
+``sts_ready`` is low and the three places are taken by answers and reported readings. It enters the queue two cycles
+after its reading is captured, or three cycles when an answer enters in the second, and it is never dropped.
 
 Status words leave in the order in which they enter the queue. An ``ALERT`` word that enters in the same cycle as an
 ``SO_STATUS`` word or a reported reading goes first. The ``ALERT`` word of a reading therefore comes before that
