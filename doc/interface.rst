@@ -625,8 +625,8 @@ sensor's trim applied. While the sensor is disabled no reading is captured, and 
      - [11:0] threshold, [16] alert enable
      - alert settings, applied at once as the ``SENSOR`` settings are. Clears the alert
 
-A ``SENSOR_LIMIT`` word waits for nothing at the port, as a ``SENSOR`` word does. Operation 13 is not counted in
-``cmd_errors``, and operations 0, 14 and 15 are still ignored and counted.
+A ``SENSOR_LIMIT`` word needs nothing to be free, so the decoder takes it as soon as it takes a ``SENSOR`` word.
+Operation 13 is not counted in ``cmd_errors``, and operations 0, 14 and 15 are still ignored and counted.
 
 .. list-table::
    :header-rows: 1
@@ -674,8 +674,8 @@ At most one ``ALERT`` word is in the queue. While one is there, from its reading
 status link, a reading at or above the threshold does not set the alert. A reading below the threshold still clears
 it, and a ``SENSOR_LIMIT`` word still applies at once. The first reading at or above the threshold after the transfer
 sets the alert if it is clear and sends its own ``ALERT`` word. ``sts_ready`` held low therefore holds back one
-``ALERT`` word at most, and a reading that would have set the alert meanwhile is signalled by the first such reading
-after the transfer.
+``ALERT`` word at most. A crossing while that word waits is signalled only by the first reading at or above the
+threshold after the transfer, and only if the alert is clear then.
 
 .. list-table::
    :header-rows: 1
