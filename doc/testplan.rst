@@ -653,3 +653,29 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
      - patched
      - 19 (the release's 18 and ``alert``)
      - 19 passed
+
+``make eco-mutants`` (``eco/mutants.py``) mutates the lines that the RTL patch adds, one change to one line at a
+time: an operator swapped, an inversion dropped, a term of an OR dropped, a comparison or constant moved by one, a
+field taken one bit off, or a register held at its value. Each mutant is built into the patched bench and run on
+``alert``, then ``status`` and ``draws`` until one fails. The first case leaves the RTL patch out, and the patched
+bench fails on the release's RTL at its first check of ``sensor_alert``.
+
+The first check drew 73 mutants, and three survived: both mutants of the reset value of ``limit_update``, and
+``alert_held`` cleared by any word leaving the queue while the ``ALERT`` word stands at its head. The phases
+"alert at the head" and "``SENSOR_LIMIT`` at a capture" were added then, the second together with the mutant that
+drops ``alert_update`` from the raise. The last check drew 74 mutants, and ``alert`` kills 70 of them and ``status``
+two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant
+     - reason
+   * - ``gsr_cmd_decoder``, ``limit_update`` reset to 1 instead of 0
+     - ``limit_update`` only clears the alert and lets a reading raise it in the same cycle. The status encoder is in
+       reset in the same cycles, so its alert is clear, and the sensor is disabled after reset, so no reading comes
+       in the first cycle after it. No port can see the difference.
+   * - ``gsr_cmd_decoder``, ``limit_update`` held during reset
+     - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where it
+       clears an alert that is already clear.

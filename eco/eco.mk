@@ -22,7 +22,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) eco/eco_design.py designs/gsr_top.json $(shel
 	python3 eco/eco_design.py designs/gsr_top.json $(ECO_SRC) $(ECO_DESIGN) $(ECO_RUNS)
 	touch $@
 
-.PHONY: eco eco-src eco-synth eco-bench eco-cells
+.PHONY: eco eco-src eco-synth eco-bench eco-cells eco-mutants
 eco-src: $(ECO_SRC)/applied
 
 # the patched top, synthesized with the release top's script and settings as the reference for the layout ECO
@@ -68,5 +68,9 @@ eco-cells: $(ECO_TOP)/1_synth.v $(TOP_DIR)/1_synth.v eco/netlist_cells.py \
 ECO_BENCH_ONLY ?=
 eco-bench: $(ECO_SRC)/applied
 	DESIGN=$(ECO_DESIGN) BENCH_OUT=$(CURDIR)/$(ECO)/bench tests/run_bench.sh $(ECO_BENCH_ONLY)
+
+# single-line mutants of the lines that the RTL patch adds, on the runs that reach them (about 75 minutes)
+eco-mutants: $(ECO_SRC)/applied
+	THREADS=$(THREADS) python3 eco/mutants.py $(ECO_SRC) $(ECO)/mutants
 
 eco: eco-bench eco-cells
