@@ -455,15 +455,15 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    longint unsigned capture;
 +    longint unsigned transfer;
 +    longint unsigned alert_capture;
-+    int lead;
++    int advance;
 +    bit seen[int];
 +    string covered;
 +    send(cmd_sensor_limit(3000, 1));
 +    set_temperature(3500);
 +    wait_alerts(1);
 +    capture = model.alert_word_cycle - ALERT_PORT_CYCLES;
-+    for (lead = -3; lead <= 3; lead++) begin
-+      wait_until(capture + longint'(period - lead - 4));
++    for (advance = -3; advance <= 3; advance++) begin
++      wait_until(capture + longint'(period - advance - 4));
 +      send(cmd_sensor_limit(3000, 1));
 +      wait_alerts(1);
 +      transfer = model.alert_limit_cycle;
