@@ -102,22 +102,27 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
  
    logic        request;
    logic [3:0]  stage_valid;
-@@ -58,6 +63,14 @@
+@@ -58,6 +63,19 @@
    logic [63:0] so_word;
    logic        reading_pending;
  
 +  logic        hit;
++  logic        qualify;
 +  logic        raise;
++  logic        defer;
++  logic        alert_sent;
++  logic        resend;
 +  logic        alert;
 +  logic        alert_pending;
 +  logic        alert_held;
++  logic        alert_deferred;
 +  logic        head_alert;
 +  logic [63:0] alert_word;
 +
    logic [63:0] entry [4];
    logic        head_valid;
    logic [2:0]  count;
-@@ -68,6 +81,7 @@
+@@ -68,6 +86,7 @@
    logic        write_result;
    logic        write_so;
    logic        write_reading;
@@ -125,15 +130,15 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
    logic        write;
    logic [63:0] write_word;
    logic [2:0]  count_next;
-@@ -106,6 +120,7 @@
+@@ -106,6 +125,7 @@
    assign slice_value = stat_value[stage_address[2][3:2] * 32 +: 32];
    assign reading_value = {reading_count, 4'd0, reading};
    assign reading_word = {KIND_READING, 28'd0, reading_value};
-+  assign alert_word = {KIND_ALERT, 28'd0, reading_value};
++  assign alert_word = {KIND_ALERT, 28'd0, reading_count, 3'd0, alert_deferred, reading};
  
    always_comb begin
      case (stage_address[2])
-@@ -116,6 +131,7 @@
+@@ -116,6 +136,7 @@
        8'h14: register_value = cmd_errors;
        8'h15: register_value = reading_value;
        8'h16: register_value = {24'd0, axi_idle, spill_idle, stat_idle, merger_idle, queue_empty};
@@ -141,24 +146,32 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
        default: register_value = 32'd0;
      endcase
      if (stage_address[2][7:4] == 4'd0) begin
-@@ -152,17 +168,40 @@
+@@ -152,17 +173,48 @@
      so_word <= {KIND_SO_STATUS, 4'd0, so_rep_dropped, so_rep_offset};
    end
  
 -  // queue writes: results were reserved by sts_room, the others need a free place beyond it
 +  // temperature alert: one alert word at a time, so that its own place in the queue is always free
 +  assign hit = alert_enable & (reading >= alert_threshold);
-+  assign raise = reading_new & hit & ~alert_held & (~alert | alert_update);
++  assign qualify = reading_new & hit & (~alert | alert_update);
++  assign raise = qualify & ~alert_held;
++  assign defer = qualify & alert_held;
++  assign alert_sent = dequeue & head_alert;
++  assign resend = alert_sent & (alert_deferred | defer);
 +
++  // A crossing while a word is held is remembered and sent as one more word once the held one has left. The flag
++  // stays set until that word is written, so that the word carries it in bit 12.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      alert <= 1'b0;
 +      alert_pending <= 1'b0;
 +      alert_held <= 1'b0;
++      alert_deferred <= 1'b0;
 +    end else begin
-+      alert <= raise | (alert & ~alert_update & ~(reading_new & ~hit));
-+      alert_pending <= raise | (alert_pending & ~write_alert);
-+      alert_held <= raise | (alert_held & ~(dequeue & head_alert));
++      alert <= qualify | (alert & ~alert_update & ~(reading_new & ~hit));
++      alert_pending <= raise | resend | (alert_pending & ~write_alert);
++      alert_held <= raise | resend | (alert_held & ~alert_sent);
++      alert_deferred <= defer | (alert_deferred & ~write_alert);
 +    end
 +  end
 +
@@ -187,7 +200,7 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
      end else if (write_so) begin
        write_word = so_word;
      end else begin
-@@ -171,7 +210,7 @@
+@@ -171,7 +223,7 @@
    end
  
    assign count_next = count - {2'd0, dequeue} + {2'd0, write};

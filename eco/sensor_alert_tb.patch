@@ -89,7 +89,7 @@ diff -ruN a/tb/gsr_front_end.sv b/tb/gsr_front_end.sv
 +        else begin
 +          if (!model.sensor_report && cycle - model.sensor_report_off_cycle > 32)
 +            bench_error("READING word with no SENSOR_READ pending and reporting off");
-+          model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 0);
++          model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 0, 0);
 +        end
          check_reading(word[11:0], int'(word[31:16]), "READING word");
 +        last_reading_word_cycle = cycle;
@@ -102,9 +102,9 @@ diff -ruN a/tb/gsr_front_end.sv b/tb/gsr_front_end.sv
        end
 +      KIND_ALERT: begin
 +        check_reading(word[11:0], int'(word[31:16]), "ALERT word");
-+        if (word[59:32] != 0 || word[15:12] != 0)
++        if (word[59:32] != 0 || word[15:13] != 0)
 +          bench_error($sformatf("ALERT word %h has bits set outside its fields", word));
-+        model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 1);
++        model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 1, word[12]);
 +      end
        default: bench_error($sformatf("status word %h of unknown kind", word));
      endcase
@@ -183,7 +183,7 @@ diff -ruN a/tb/gsr_ref_model.sv b/tb/gsr_ref_model.sv
      endfunction
  
      function void clear_region(int s);
-@@ -251,18 +291,98 @@
+@@ -251,18 +291,114 @@
            decoder_status_t entry;
            entry.kind = KIND_READING;
            entry.address = 0;
@@ -225,14 +225,30 @@ diff -ruN a/tb/gsr_ref_model.sv b/tb/gsr_ref_model.sv
 +      end
 +    endfunction
 +
-+    // a reading shown by an ALERT word or a reported reading, the latter once per reading
-+    function void on_alert_reading(int reading, int count, bit alert_word);
++    // a reading shown by an ALERT word or a reported reading, the latter once per reading. A deferred ALERT word
++    // reports a crossing while the word before it waited, and carries the reading when it was written.
++    function void on_alert_reading(int reading, int count, bit alert_word, bit deferred);
 +      bit near_limit;
 +      bit near_alert;
 +      bit hit;
 +      bit hit_before;
 +      if (!alert_word && count <= alert_event_count)
 +        return;
++      if (deferred) begin
++        if (!alert_word_seen || count <= alert_last_count)
++          bench_error($sformatf("deferred ALERT word for reading %0d follows no ALERT word of an earlier reading",
++                                count));
++        alert_words++;
++        alert_last_reading = reading;
++        alert_last_count = count;
++        alert_set = alert_enable && reading >= alert_threshold;
++        alert_sure = 0;
++        alert_word_cycle = cycle;
++        alert_word_lows = 0;
++        if (count > alert_event_count)
++          alert_event_count = count;
++        return;
++      end
 +      if (alert_word && count <= alert_event_count)
 +        bench_error($sformatf("ALERT word for reading %0d after a word of reading %0d", count, alert_event_count));
 +      near_limit = alert_limits > 0 && cycle - alert_limit_cycle < longint'(STATUS_WAIT_MARGIN + alert_limit_lows);
@@ -296,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,374 @@
+@@ -1592,6 +1594,390 @@
      check_registers();
    endtask
  
@@ -350,6 +366,11 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    thermal_sensor_pkg::temperature_code = code;
 +  endfunction
 +
++  function automatic void check_deferred_flag(int index, bit deferred);
++    if (index < status_log.size() && status_log[index].word[12] != deferred)
++      bench_error($sformatf("status word %0d is %h, expected bit 12 %0d", index, status_log[index].word, deferred));
++  endfunction
++
 +  function automatic void check_status_entry(int index, int kind, int reading, int count);
 +    logic [63:0] word;
 +    if (index >= status_log.size()) begin
@@ -389,13 +410,14 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    wait_until(start + 3 * longint'(period) + 600);
 +    set_temperature(2000);
 +
-+    // a reading below clears the alert while its word waits, and the next one above finds that word queued
++    // a reading below clears the alert while its word waits, and the next one above sets it again, which sends a
++    // deferred word as soon as the held one has left
 +    wait_until(start + 4 * longint'(period) + 600);
 +    set_temperature(3500);
 +    wait_until(start + 5 * longint'(period) + 640);
 +    sts_hold = 0;
 +
-+    // the first reading above after the word has left sends again
++    // the reading after the transfer finds the alert set
 +    wait_until(start + 6 * longint'(period) + 200);
 +    watchdog_cycles = watchdog;
 +    if (status_log.size() != 7)
@@ -405,14 +427,17 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    check_status_entry(1, KIND_REG, -1, -1);
 +    check_status_entry(2, KIND_REG, -1, -1);
 +    check_status_entry(3, KIND_ALERT, 3500, first + 1);
-+    check_status_entry(4, KIND_READING, 3500, first + 4);
-+    check_status_entry(5, KIND_ALERT, 3500, first + 5);
++    check_deferred_flag(3, 0);
++    check_status_entry(4, KIND_ALERT, 3500, first + 4);
++    check_deferred_flag(4, 1);
++    check_status_entry(5, KIND_READING, 3500, first + 4);
 +    check_status_entry(6, KIND_READING, 3500, first + 5);
 +    reg_values.delete();
 +  endtask
 +
-+  // the ALERT word alone at the head of the queue while sts_ready is low
-+  task automatic alert_at_head(int period);
++  // the ALERT word alone at the head of the queue while sts_ready is low, and with fall set a reading below after
++  // the crossing that the deferred word reports
++  task automatic alert_at_head(int period, bit fall);
 +    longint unsigned start;
 +    int first;
 +    int watchdog;
@@ -433,17 +458,23 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    set_temperature(2000);
 +    wait_until(start + 2 * longint'(period) + 600);
 +    set_temperature(3500);
-+    wait_until(start + 3 * longint'(period) + 640);
++    if (fall) begin
++      wait_until(start + 3 * longint'(period) + 600);
++      set_temperature(2000);
++    end
++    wait_until(start + (3 + fall) * longint'(period) + 640);
 +    sts_hold = 0;
-+    wait_until(start + 4 * longint'(period) + 200);
++    wait_until(start + (4 + fall) * longint'(period) + 200);
 +    watchdog_cycles = watchdog;
 +    if (status_log.size() != 5)
 +      bench_error($sformatf("%0d status words after the link was held, expected 5", status_log.size()));
 +    check_status_entry(0, KIND_ALERT, 3500, first + 1);
++    check_deferred_flag(0, 0);
 +    check_status_entry(1, KIND_READING, 3500, first + 1);
 +    check_status_entry(2, KIND_READING, 2000, first + 2);
-+    check_status_entry(3, KIND_ALERT, 3500, first + 4);
-+    check_status_entry(4, KIND_READING, 3500, first + 4);
++    check_status_entry(3, KIND_ALERT, fall ? 2000 : 3500, first + 3 + fall);
++    check_deferred_flag(3, 1);
++    check_status_entry(4, KIND_READING, fall ? 2000 : 3500, first + 4 + fall);
 +  endtask
 +
 +  // SENSOR_LIMIT words transferred in the cycles around a capture, with the alert set: the first reading captured
@@ -661,7 +692,8 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +
 +    wait_readings(1);
 +    alert_full_queue(period);
-+    alert_at_head(period);
++    alert_at_head(period, 0);
++    alert_at_head(period, 1);
 +    alert_limit_edges(period);
 +    wait_readings(1);
 +    alert_resets(period, steps);
@@ -671,7 +703,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2182,7 @@
+@@ -1812,6 +2198,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
