@@ -450,7 +450,9 @@ The far side of every port is reset with ``rst_n``. This includes the shader gro
 running in them, the front end's command and status ports, the rasterizer's receiving port, whose credits return to
 16, and the AXI interconnect port (``rst_n`` is its ARESETn). No response from before a reset arrives after it. The
 L2's memory contents are not reset. No port accepts a transfer while the logic behind it is in reset, and a transfer
-offered in the first cycle after the port enable is set is taken as in any other cycle.
+offered in the first cycle after the port enable is set is taken. ``cmd_ready`` is high in that cycle, so the first
+word after a reset is taken without the check of its operation, because everything that a word can need is free
+after a reset.
 
 Settings return to their reset values: maximum strip length 32, spill regions of size 0 at base 0, streamout disabled
 with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off. Counters and the
@@ -610,7 +612,8 @@ sections of this reference hold for the ECO as well, except where this section s
 The alert compares every reading that the sensor interface captures with a threshold. While the alert is enabled, a
 reading at or above the threshold sets the alert, and the reading that sets it sends one ``ALERT`` status word. A
 reading below the threshold clears the alert, and so does every ``SENSOR_LIMIT`` word, so that the next reading at or
-above the threshold sends again. The readings are those that ``SENSOR_READ`` and ``READING`` words return, with the
+above the threshold sends again. Every crossing is reported, and crossings while an ``ALERT`` word waits on the
+status link are reported together by one more word (`Status queue with the alert`_). The readings are those that ``SENSOR_READ`` and ``READING`` words return, with the
 sensor's trim applied. While the sensor is disabled no reading is captured, and the alert stays as it is.
 
 .. list-table::
@@ -623,9 +626,13 @@ sensor's trim applied. While the sensor is disabled no reading is captured, and 
    * - 13
      - ``SENSOR_LIMIT``
      - [11:0] threshold, [16] alert enable
-     - alert settings, applied at once as the ``SENSOR`` settings are. Clears the alert
+     - alert settings, applied when the word is taken, as the ``SENSOR`` settings are. Clears the alert
 
-A ``SENSOR_LIMIT`` word needs nothing to be free, so the decoder takes it as soon as it takes a ``SENSOR`` word.
+A ``SENSOR_LIMIT`` word needs nothing to be free, so the decoder takes it as soon as it takes a ``SENSOR`` word. Like
+every command word it waits at the port behind an earlier word that waits for a status place or for idle
+(`Command link`_), and readings are compared with the old settings until it is taken. An ``ALERT`` word raised
+before the ``SENSOR_LIMIT`` word is taken is still sent, even when its reading is below the new threshold or the
+alert is now disabled, and the front end can tell it from the settings that it wrote last.
 Operation 13 is not counted in ``cmd_errors``, and operations 0, 14 and 15 are still ignored and counted.
 
 .. list-table::
@@ -637,8 +644,9 @@ Operation 13 is not counted in ``cmd_errors``, and operations 0, 14 and 15 are s
      - sent
    * - 4
      - ``ALERT``
-     - [11:0] reading, [31:16] number of readings captured since reset
-     - for the reading that sets the alert
+     - [11:0] reading, [12] deferred, [31:16] number of readings captured since reset
+     - for the reading that sets the alert, and with [12] set after a held ``ALERT`` word when the alert was set
+       while that word waited
 
 .. list-table::
    :header-rows: 1
@@ -662,20 +670,56 @@ and an answer can always have the third. An ``ALERT`` word therefore never waits
 ``sts_ready`` is low and the three places are taken by answers and reported readings. It enters the queue two cycles
 after its reading is captured, or three cycles when an answer enters in the second, and it is never dropped.
 
+A reading is captured in the cycle in which the sensor interface loads it, and it is compared with the threshold in
+the next cycle. The cycles of an ``ALERT`` word that finds the queue empty and ``sts_ready`` high are these, with the
+capture in cycle c and a ``SENSOR_LIMIT`` word transferred in cycle T:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - event
+   * - c
+     - the reading is captured
+   * - c + 1
+     - the reading is compared, and a hit sets the alert
+   * - c + 2
+     - the ``ALERT`` word is written into the queue, or in c + 3 when an answer is written in c + 2
+   * - c + 3
+     - the word is on ``sts_data`` with ``sts_valid`` high
+   * - T
+     - the ``SENSOR_LIMIT`` word is transferred, and a reading captured in T or earlier is compared with the old
+       settings
+   * - T + 1
+     - the word is taken, and a reading captured in T + 1 or later is compared with the new settings
+   * - T + 2
+     - the new settings show in ``sensor_alert``, and the alert is cleared unless the reading compared in that
+       cycle sets it
+
 Status words leave in the order in which they enter the queue. An ``ALERT`` word that enters in the same cycle as an
 ``SO_STATUS`` word or a reported reading goes first. The ``ALERT`` word of a reading therefore comes before that
 reading's reported ``READING`` word, and it follows that:
 
-- a ``REG`` word of ``sensor_alert`` that shows the alert set comes after the ``ALERT`` word of that alert,
+- a ``REG`` word of ``sensor_alert`` that shows the alert set comes after the ``ALERT`` word of that alert, or, for an
+  alert set while an ``ALERT`` word was held, after the held word,
 - the words that carry a reading count (``READING``, ``ALERT``, and ``REG`` words of ``sensor_reading``) never carry a
-  smaller count than a word before them.
+  smaller count than a word before them, counted modulo 65,536. The count is 16 bits wide and wraps, unlike
+  the 32-bit counters of `Registers`_.
 
-At most one ``ALERT`` word is in the queue. While one is there, from its reading's capture until its transfer on the
-status link, a reading at or above the threshold does not set the alert. A reading below the threshold still clears
-it, and a ``SENSOR_LIMIT`` word still applies at once. The first reading at or above the threshold after the transfer
-sets the alert if it is clear and sends its own ``ALERT`` word. ``sts_ready`` held low therefore holds back one
-``ALERT`` word at most. A crossing while that word waits is signalled only by the first reading at or above the
-threshold after the transfer, and only if the alert is clear then.
+An ``SO_STATUS`` word that waits in the encoder's holding register for a place is not yet in the queue, so an
+``ALERT`` word raised later can leave before it. ``REG`` words carry values sampled after their request, so an
+``ALERT`` word that comes before a ``REG`` word agrees with it.
+
+At most one ``ALERT`` word is in the queue. A word is held from the cycle after its reading's capture until its
+transfer on the status link. While it is held the alert still follows every reading and every ``SENSOR_LIMIT`` word,
+and ``sensor_alert`` shows it, but a reading that sets the alert sends no word at once. The crossing is remembered
+instead, and in the cycle in which the held word is transferred one more ``ALERT`` word is raised, with [12] set. It
+enters the queue one or two cycles later and carries the reading and count of that cycle, which can lie below the
+threshold when the temperature has fallen again since the crossing. Any number of crossings during one hold give one
+such word, and it is sent also when a ``SENSOR_LIMIT`` word has changed the settings since the crossing. A reading
+compared in the cycle of the transfer counts as one during the hold. ``sts_ready`` held low therefore holds back one
+``ALERT`` word in the queue and one remembered crossing.
 
 .. list-table::
    :header-rows: 1
@@ -684,13 +728,15 @@ threshold after the transfer, and only if the alert is clear then.
      - outcome
    * - a reading captured close to a ``SENSOR_LIMIT`` word
      - a reading captured up to the cycle in which the word is transferred is compared with the old settings, and
-       the alert that it may set is cleared by the word. A reading captured later is compared with the new settings
+       the alert that it may set is cleared by the word, while its ``ALERT`` word is still sent. A reading captured
+       later is compared with the new settings
    * - an ``ALERT`` word and an ``SO_STATUS`` word or a reported reading ready in one cycle
      - the ``ALERT`` word enters first, and the other word one cycle later if its place is still free
    * - an ``ALERT`` word and an answer ready in one cycle
      - the answer enters first into its reserved place, and the ``ALERT`` word in the next cycle
-   * - a reading at or above the threshold while an ``ALERT`` word is in the queue
-     - the alert is not set, and no word is sent
+   * - a reading at or above the threshold while an ``ALERT`` word is held
+     - the alert is set if it was clear or was cleared by a ``SENSOR_LIMIT`` word, and one ``ALERT`` word with
+       [12] set follows the held word
    * - ``REG_READ`` of ``sensor_alert`` while a reading is captured
      - the value of one cycle between the two transfers, as given in `Registers`_
 
@@ -699,5 +745,5 @@ Reset with the alert
 
 ``rst_n`` clears the alert and empties the status queue, so an ``ALERT`` word still in the queue is lost with the
 other words, as the front end's status port is reset as well. The threshold returns to 0xFFF and the alert is
-disabled. A ``SENSOR_LIMIT`` word offered in the first cycle after the port enable is set is taken in that cycle, as
-every first word after a reset is, and applies at once.
+disabled, and a remembered crossing is forgotten. A ``SENSOR_LIMIT`` word offered in the first cycle after the port
+enable is set is taken in that cycle, as every first word after a reset is (`Reset`_).
