@@ -666,7 +666,10 @@ words share the other three under the rules of `Status link`_, applied to three 
 passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved. An
 ``SO_STATUS`` word or a reported reading enters only when at most two of the three are occupied or reserved after
 it, counting a request that the decoder passes on in the same cycle, so these words alone take two places at most
-and an answer can always have the third. An ``ALERT`` word therefore never waits for a place, also while
+and an answer can always have the third. While an ``SO_STATUS`` word waits for a place, the decoder passes no
+``REG_READ`` or ``SENSOR_READ`` on, and the word enters as soon as at most two places are occupied or reserved. It
+therefore cannot be kept out by register reads offered back to back, and with ``sts_ready`` high it waits only until
+the answers already requested have left. An ``ALERT`` word therefore never waits for a place, also while
 ``sts_ready`` is low and the three places are taken by answers and reported readings. It enters the queue two cycles
 after its reading is captured, or three cycles when an answer enters in the second, and it is never dropped.
 

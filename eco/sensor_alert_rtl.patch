@@ -102,10 +102,12 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
  
    logic        request;
    logic [3:0]  stage_valid;
-@@ -58,6 +63,19 @@
+@@ -57,6 +62,20 @@
+   logic        so_ready;
    logic [63:0] so_word;
    logic        reading_pending;
- 
++  logic        so_wait;
++
 +  logic        hit;
 +  logic        qualify;
 +  logic        raise;
@@ -118,11 +120,10 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
 +  logic        alert_deferred;
 +  logic        head_alert;
 +  logic [63:0] alert_word;
-+
+ 
    logic [63:0] entry [4];
    logic        head_valid;
-   logic [2:0]  count;
-@@ -68,6 +86,7 @@
+@@ -68,6 +87,7 @@
    logic        write_result;
    logic        write_so;
    logic        write_reading;
@@ -130,7 +131,7 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
    logic        write;
    logic [63:0] write_word;
    logic [2:0]  count_next;
-@@ -106,6 +125,7 @@
+@@ -106,6 +126,7 @@
    assign slice_value = stat_value[stage_address[2][3:2] * 32 +: 32];
    assign reading_value = {reading_count, 4'd0, reading};
    assign reading_word = {KIND_READING, 28'd0, reading_value};
@@ -138,7 +139,7 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
  
    always_comb begin
      case (stage_address[2])
-@@ -116,6 +136,7 @@
+@@ -116,6 +137,7 @@
        8'h14: register_value = cmd_errors;
        8'h15: register_value = reading_value;
        8'h16: register_value = {24'd0, axi_idle, spill_idle, stat_idle, merger_idle, queue_empty};
@@ -146,7 +147,7 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
        default: register_value = 32'd0;
      endcase
      if (stage_address[2][7:4] == 4'd0) begin
-@@ -152,17 +173,48 @@
+@@ -152,17 +174,52 @@
      so_word <= {KIND_SO_STATUS, 4'd0, so_rep_dropped, so_rep_offset};
    end
  
@@ -179,6 +180,10 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
 +  // free place beyond the reservations among the other three
    assign dequeue = head_valid & sts_ready;
 -  assign space_ok = ({1'b0, reserved} + {3'd0, request} + {3'd0, room}) <= 4'd3;
++
++  // While an SO_STATUS word waits, sts_room is held low, so that register reads passed on back to back cannot keep
++  // every shared place reserved and the word finds one once the answers have left.
++  assign so_wait = (so_held & ~write_so) | (so_rep_valid & so_ready);
 +  assign head_alert = entry[0][63:60] == KIND_ALERT;
 +  assign space_ok = ({1'b0, reserved} + {3'd0, request} + {3'd0, room}) <= 4'd2;
    assign write_result = stage_valid[3];
@@ -200,7 +205,7 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
      end else if (write_so) begin
        write_word = so_word;
      end else begin
-@@ -171,7 +223,7 @@
+@@ -171,7 +228,7 @@
    end
  
    assign count_next = count - {2'd0, dequeue} + {2'd0, write};
@@ -209,6 +214,20 @@ diff -ruN a/rtl/top/gsr_status_encoder.sv b/rtl/top/gsr_status_encoder.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
+@@ -185,10 +242,10 @@
+     end else begin
+       count <= count_next;
+       reserved <= reserved_next;
+-      room <= reserved_next <= 3'd2;
++      room <= (reserved_next <= 3'd2) & ~so_wait;
+       head_valid <= count_next != 3'd0;
+-      so_held <= (so_held & ~write_so) | (so_rep_valid & so_ready);
+-      so_ready <= ~((so_held & ~write_so) | (so_rep_valid & so_ready));
++      so_held <= so_wait;
++      so_ready <= ~so_wait;
+       // the word takes the newest reading, and a reading that finds no free place is not sent
+       if (write_reading) begin
+         reading_pending <= 1'b0;
 diff -ruN a/rtl/top/gsr_top.sv b/rtl/top/gsr_top.sv
 --- a/rtl/top/gsr_top.sv
 +++ b/rtl/top/gsr_top.sv

@@ -312,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,390 @@
+@@ -1592,6 +1594,413 @@
      check_registers();
    endtask
  
@@ -475,6 +475,28 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    check_status_entry(3, KIND_ALERT, fall ? 2000 : 3500, first + 3 + fall);
 +    check_deferred_flag(3, 1);
 +    check_status_entry(4, KIND_READING, fall ? 2000 : 3500, first + 4 + fall);
++  endtask
++
++  // an SO_STATUS word while REG_READ words are offered back to back must still find a place
++  task automatic alert_register_polling();
++    int reads;
++    longint unsigned start;
++    reads = 300;
++    send(cmd_simple(OP_SO_REPORT));
++    repeat (reads)
++      send(cmd_reg_read(REG_IDLE));
++    start = cycle;
++    while (model.so_status_expect.size() == 0 && cycle - start < 100)
++      @(posedge clk);
++    while (model.so_status_expect.size() != 0 && cmd_queue.size() > 0)
++      @(posedge clk);
++    if (model.so_status_expect.size() != 0)
++      bench_error($sformatf("SO_STATUS word still waiting after %0d back-to-back register reads", reads));
++    else if (cycle - start > 100)
++      bench_error($sformatf("SO_STATUS word arrived %0d cycles after its SO_REPORT", cycle - start));
++    while (cmd_queue.size() > 0 || model.decoder_status_expect.size() != 0)
++      @(posedge clk);
++    reg_values.delete();
 +  endtask
 +
 +  // SENSOR_LIMIT words transferred in the cycles around a capture, with the alert set: the first reading captured
@@ -694,6 +716,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    alert_full_queue(period);
 +    alert_at_head(period, 0);
 +    alert_at_head(period, 1);
++    alert_register_polling();
 +    alert_limit_edges(period);
 +    wait_readings(1);
 +    alert_resets(period, steps);
@@ -703,7 +726,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2198,7 @@
+@@ -1812,6 +2221,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
