@@ -589,7 +589,9 @@ never fall, and operation 13 is no longer counted in ``cmd_errors``. The model a
 alert's state cannot be known from the port: after a reading that it has not seen (a reported reading that was
 dropped, or reporting off), and for a word that arrives within 20 cycles of a ``SENSOR_LIMIT`` word or of the
 previous ``ALERT`` word, plus the cycles in which ``sts_ready`` was low since then, because its reading may have been
-captured before them. The exact check resumes at the next reading below the threshold or the next ``ALERT`` word.
+captured before them. The exact check resumes at the next reading below the threshold or the next ``ALERT`` word. A deferred
+``ALERT`` word (bit 12 set) must follow an ``ALERT`` word of an earlier reading and may carry any reading, and the
+model takes the alert as unknown after it.
 The run ``alert`` checks the cases that the model leaves open by their exact outcome.
 
 .. list-table::
@@ -615,13 +617,23 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
    * - full queue
      - ``sts_ready`` is held low for five reading periods. A reported reading and two ``REG`` answers take the three
        places, the crossing's ``ALERT`` word takes the fourth, its reported reading and the later ones are dropped,
-       and a ``SENSOR_READ`` waits at the port. A reading below then clears the alert and the next one above sends
-       nothing, as the word still waits. After ``sts_ready`` rises exactly these words arrive: ``READING``, ``REG``,
-       ``REG``, ``ALERT`` (the next reading), ``READING`` (the answer, three readings later), and with the next
-       reading ``ALERT`` and ``READING``.
+       and a ``SENSOR_READ`` waits at the port. A reading below then clears the alert and the next one above sets it
+       again while the word waits. After ``sts_ready`` rises exactly these words arrive: ``READING``, ``REG``,
+       ``REG``, ``ALERT`` (the crossing, bit 12 clear), ``ALERT`` (the latest reading, bit 12 set), ``READING`` (the
+       answer), and with the next reading only ``READING``, as the alert is set.
    * - alert at the head
      - The same with the ``ALERT`` word alone at the head of the queue: ``ALERT``, ``READING`` of the crossing,
-       ``READING`` of the reading below, and the first reading above after the transfer sends again.
+       ``READING`` of the reading below, and the deferred ``ALERT`` word with bit 12 set for the reading above,
+       which was dropped as a reported reading. A second pass adds a reading below before the transfer, and the
+       deferred word then carries that reading, below the threshold.
+   * - register polling
+     - An ``SO_REPORT`` word followed by 300 ``REG_READ`` words of ``idle`` back to back. The ``SO_STATUS`` word
+       must arrive within 100 cycles and before the last read is taken. The phase fails on the RTL patch without
+       the hold of ``sts_room``.
+   * - disabled while held
+     - A crossing's ``ALERT`` word waits behind a low ``sts_ready`` while a ``SENSOR_LIMIT`` word disables the
+       alert. The word still arrives, without bit 12, and ``sensor_alert`` then shows the alert disabled and
+       clear.
    * - ``SENSOR_LIMIT`` at a capture
      - With the alert set, a ``SENSOR_LIMIT`` word is transferred in each cycle from two cycles after a capture to
        four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer
@@ -679,3 +691,6 @@ two.
    * - ``gsr_cmd_decoder``, ``limit_update`` held during reset
      - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where it
        clears an alert that is already clear.
+
+These mutation figures were taken before ``alert_deferred`` and the hold of ``sts_room`` for a waiting ``SO_STATUS``
+word were added to the RTL patch. The mutation check has not been run on their lines yet.

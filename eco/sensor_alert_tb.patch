@@ -312,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,413 @@
+@@ -1592,6 +1594,441 @@
      check_registers();
    endtask
  
@@ -475,6 +475,33 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    check_status_entry(3, KIND_ALERT, fall ? 2000 : 3500, first + 3 + fall);
 +    check_deferred_flag(3, 1);
 +    check_status_entry(4, KIND_READING, fall ? 2000 : 3500, first + 4 + fall);
++  endtask
++
++  // a SENSOR_LIMIT word that disables the alert while its ALERT word is held; the word is still sent
++  task automatic alert_disabled_while_held(int period);
++    longint unsigned start;
++    int first;
++    int watchdog;
++    watchdog = watchdog_cycles;
++    watchdog_cycles = 10 * period;
++    send(cmd_sensor_limit(3000, 1));
++    set_temperature(2000);
++    wait_readings(2);
++    start = last_reading_word_cycle;
++    first = last_reading_word_count;
++    status_log.delete();
++    wait_cycles(100);
++    sts_hold = 1;
++    set_temperature(3500);
++    wait_until(start + longint'(period) + 600);
++    send(cmd_sensor_limit(3000, 0));
++    wait_until(start + longint'(period) + 700);
++    sts_hold = 0;
++    wait_until(start + longint'(period) + 800);
++    watchdog_cycles = watchdog;
++    check_status_entry(0, KIND_ALERT, 3500, first + 1);
++    check_deferred_flag(0, 0);
++    expect_alert_register(alert_value(3000, 0, 0), "after a disable while the ALERT word was held");
 +  endtask
 +
 +  // an SO_STATUS word while REG_READ words are offered back to back must still find a place
@@ -717,6 +744,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    alert_at_head(period, 0);
 +    alert_at_head(period, 1);
 +    alert_register_polling();
++    alert_disabled_while_held(period);
 +    alert_limit_edges(period);
 +    wait_readings(1);
 +    alert_resets(period, steps);
@@ -726,7 +754,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2221,7 @@
+@@ -1812,6 +2249,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
