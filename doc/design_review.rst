@@ -182,3 +182,106 @@ trial of the new floorplan, and reported the cases below.
      - low
      - The documents are updated from the closure layout's logs and DEF.
      - the documents
+
+Review of the temperature alert ECO
+-----------------------------------
+
+The interface reference and the specification section "Temperature alert (ECO on release 1.3)" were reviewed by
+reading alone when the ECO was first described, against the requirements and the specification's sections on the
+status encoder and the command decoder, without the RTL or the testbench. The findings were then checked against the
+two wording fixes of the interface reference that followed, and each row gives the state after the fixes below. A
+finding whose fix or test is still missing says "open" with the reason. Phases of the run ``alert`` are named as in
+the test plan, "Temperature alert (ECO on release 1.3)".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Threshold 0x800, alert enabled, ``sts_ready`` low. A reading of 0x900 queues an ``ALERT`` word, 0x700 clears
+       the alert, 0x900 comes while the word is held and sets nothing, and 0x700 follows. No later reading reaches
+       the threshold, so the second crossing is never reported and ``sensor_alert`` reads the alert clear after it.
+     - high
+     - Fixed. The alert follows every reading also while a word is held, a crossing in that time sets
+       ``alert_deferred``, and one more ``ALERT`` word with bit 12 set is raised when the held word leaves. It
+       carries the reading of its write cycle, and the queue still holds one ``ALERT`` word at most.
+     - ``alert`` (full queue, alert at the head, and alert at the head with a reading below before the transfer),
+       which fail on the RTL patch without the fix
+   * - A2
+     - Two ``REG`` answers queued with ``sts_ready`` low and a reported reading ready. The interface let the reading
+       take the third shared place and the specification dropped it, so a bench written from the interface failed
+       on the specified design.
+     - medium
+     - Fixed by the first wording fix of the interface reference, which states the specification's rule: at most two
+       shared places occupied or reserved after the word, counting a request passed on in that cycle. While an ``SO_STATUS`` word waits,
+       ``sts_room`` is now held low (A3), and the word may then take the third place.
+     - ``alert`` (alert at the head, full queue)
+   * - A3
+     - ``REG_READ`` words offered back to back keep one request passed on every three cycles, and each answer is
+       counted for five cycles, so the shared places stay reserved and an ``SO_STATUS`` word never enters. The merger
+       stops at its ``SO_REPORT``.
+     - medium
+     - Fixed. While an ``SO_STATUS`` word waits, ``sts_room`` is held low, so no further read is passed on and the
+       word enters once the answers have left. Reported readings are still dropped while the polling lasts, as a
+       reading that finds no place always is. Open: the bound in cycles and the cycle table that proves it are not
+       yet in the specification.
+     - ``alert`` (register polling), which fails on the RTL patch without the fix
+   * - A4
+     - A disabling ``SENSOR_LIMIT`` word is transferred in cycle T and a reading of 0x900 is compared in T + 1. The
+       interface did not say whether "captured" meant the cycle of the capture or of the comparison, so the word
+       sent for that reading followed from the specification only. The case of a hit in the cycle in which the held
+       word leaves was open as well.
+     - medium
+     - Fixed in the interface reference with a cycle table: capture in c, comparison in c + 1, write in c + 2 and
+       the link in c + 3, and a ``SENSOR_LIMIT`` word transferred in T applies to readings captured from T + 1. A
+       hit compared in the cycle in which the held word leaves counts as one during the hold and gives the deferred
+       word.
+     - ``alert`` (``SENSOR_LIMIT`` at a capture). Open: the bench does not yet place a capture cycle by cycle
+       around the transfer of a held word
+   * - A5
+     - An ``SO_STATUS`` word waits in the holding register while two answers fill the queue, and a later crossing's
+       ``ALERT`` word leaves before it, although the ``SO_REPORT`` took effect before the reading.
+     - low
+     - Stands as designed. The interface reference now states that a word in the holding register is not yet in the
+       queue, so a later ``ALERT`` word can pass it, and that ``REG`` words carry values sampled after their request.
+     - open: no run places the two words in this order, and the reference model accepts either order
+   * - A6
+     - After 65,536 readings a ``READING`` word with count 0xFFFF is followed by an ``ALERT`` word with count 0, which
+       broke the stated rule that counts never fall.
+     - low
+     - Fixed in the interface reference: the count is 16 bits, wraps, and never falls modulo 65,536. No RTL change.
+     - open: a wrap needs 65,536 readings, about 2.6 ms of simulated time at the sensor's fastest rate, which no
+       run spends
+   * - A7
+     - The rule that an ``ALERT`` word comes before its own reading's ``READING`` word rested on the cycle in which a
+       reported reading is first ready, which was not stated.
+     - low
+     - Fixed in the specification: a reported reading is first offered in the cycle after ``reading_new``, in which
+       the ``ALERT`` word is written ahead of it.
+     - ``alert`` (alert at the head), and the reference model's count order
+   * - A8
+     - The interface, its command link section and the decoder section gave three accounts of ``cmd_ready`` in the
+       first cycle of the port enable.
+     - low
+     - Fixed in both documents: ``cmd_ready`` is set by reset, so the first word after a reset is taken in that
+       cycle without the check of its operation, because everything a word can need is free. No RTL change.
+     - ``alert`` (first cycle after reset), ``reset``
+   * - A9
+     - An ``ALERT`` word queued before a disabling ``SENSOR_LIMIT`` word still arrives after it, with a reading
+       below the new threshold, which the interface only implied.
+     - low
+     - Fixed in the interface reference: a word raised before the ``SENSOR_LIMIT`` word is taken is always sent,
+       and the front end tells it from the settings that it wrote last. No RTL change.
+     - ``alert`` (``SENSOR_LIMIT`` at a capture, disabled while held)
+   * - A10
+     - A ``SENSOR_LIMIT`` word behind a ``REG_READ`` that waits for a status place waits as long as ``sts_ready``
+       stays low, while the alert section said that it applied at once.
+     - low
+     - Fixed in the interface reference: the settings apply when the word is taken, and the word can wait behind
+       earlier words. No RTL change.
+     - open: no run holds a ``SENSOR_LIMIT`` word behind a waiting ``REG_READ``

@@ -663,15 +663,17 @@ Status queue with the alert
 
 One of the four places of the status queue is kept for an ``ALERT`` word. ``REG``, ``READING`` and ``SO_STATUS``
 words share the other three under the rules of `Status link`_, applied to three places instead of four. The decoder
-passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved. An
-``SO_STATUS`` word or a reported reading enters only when at most two of the three are occupied or reserved after
-it, counting a request that the decoder passes on in the same cycle, so these words alone take two places at most
-and an answer can always have the third. While an ``SO_STATUS`` word waits for a place, the decoder passes no
-``REG_READ`` or ``SENSOR_READ`` on, and the word enters as soon as at most two places are occupied or reserved. It
-therefore cannot be kept out by register reads offered back to back, and with ``sts_ready`` high it waits only until
-the answers already requested have left. An ``ALERT`` word therefore never waits for a place, also while
-``sts_ready`` is low and the three places are taken by answers and reported readings. It enters the queue two cycles
-after its reading is captured, or three cycles when an answer enters in the second, and it is never dropped.
+passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved and no
+``SO_STATUS`` word waits for a place. An ``SO_STATUS`` word or a reported reading enters only when at most two of the
+three are occupied or reserved after it, counting a request that the decoder passes on in the same cycle, so these
+words alone take two places at most and an answer can have the third. The one exception is an ``SO_STATUS`` word
+that waits. Because no request is passed on while it waits, it enters as soon as the three places are not all
+occupied or reserved, and it can take the third. Register reads offered back to back therefore cannot keep it out,
+and with ``sts_ready`` high it waits only until the answers already requested have left.
+
+An ``ALERT`` word never waits for a place, also while ``sts_ready`` is low and the three places are taken by answers,
+reported readings and an ``SO_STATUS`` word. It enters the queue two cycles after its reading is captured, or three
+cycles when an answer enters in the second, and it is never dropped.
 
 A reading is captured in the cycle in which the sensor interface loads it, and it is compared with the threshold in
 the next cycle. The cycles of an ``ALERT`` word that finds the queue empty and ``sts_ready`` high are these, with the
