@@ -284,4 +284,4 @@ the test plan, "Temperature alert (ECO on release 1.3)".
      - low
      - Fixed in the interface reference: the settings apply when the word is taken, and the word can wait behind
        earlier words. No RTL change.
-     - open: no run holds a ``SENSOR_LIMIT`` word behind a waiting ``REG_READ``
+     - ``alert`` (``SENSOR_LIMIT`` behind a read)

@@ -634,6 +634,11 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
      - A crossing's ``ALERT`` word waits behind a low ``sts_ready`` while a ``SENSOR_LIMIT`` word disables the
        alert. The word still arrives, without bit 12, and ``sensor_alert`` then shows the alert disabled and
        clear.
+   * - ``SENSOR_LIMIT`` behind a read
+     - With ``sts_ready`` low, three ``REG`` answers take the shared places, a fourth ``REG_READ`` waits at the
+       port, and a ``SENSOR_LIMIT`` word that enables the alert waits behind it through two readings above the
+       threshold. The word must not be taken before ``sts_ready`` rises, and the only ``ALERT`` word must come for
+       the first reading after it is taken.
    * - ``SENSOR_LIMIT`` at a capture
      - With the alert set, a ``SENSOR_LIMIT`` word is transferred in each cycle from two cycles after a capture to
        four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer

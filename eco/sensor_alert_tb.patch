@@ -312,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,441 @@
+@@ -1592,6 +1594,478 @@
      check_registers();
    endtask
  
@@ -502,6 +502,42 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    check_status_entry(0, KIND_ALERT, 3500, first + 1);
 +    check_deferred_flag(0, 0);
 +    expect_alert_register(alert_value(3000, 0, 0), "after a disable while the ALERT word was held");
++  endtask
++
++  // a SENSOR_LIMIT word behind a REG_READ that waits for a status place is taken only after it, and readings
++  // captured in the meantime are compared with the old settings
++  task automatic alert_limit_behind_read(int period);
++    longint unsigned start;
++    int first;
++    int limits;
++    int alerts;
++    int watchdog;
++    watchdog = watchdog_cycles;
++    watchdog_cycles = 10 * period;
++    send(cmd_sensor_limit(3000, 0));
++    set_temperature(3500);
++    wait_readings(2);
++    start = last_reading_word_cycle;
++    first = last_reading_word_count;
++    limits = model.alert_limits;
++    alerts = model.alert_words;
++    sts_hold = 1;
++    repeat (4)
++      send(cmd_reg_read(REG_RAST_BEATS));
++    send(cmd_sensor_limit(3000, 1));
++    wait_until(start + 2 * longint'(period) + 300);
++    if (model.alert_limits != limits)
++      bench_error("SENSOR_LIMIT word taken while a REG_READ before it waited for a place");
++    sts_hold = 0;
++    wait_until(start + 3 * longint'(period) + 300);
++    watchdog_cycles = watchdog;
++    if (model.alert_words != alerts + 1)
++      bench_error($sformatf("%0d ALERT words after the SENSOR_LIMIT word was taken, expected 1",
++                            model.alert_words - alerts));
++    else if (model.alert_last_count != first + 3)
++      bench_error($sformatf("ALERT word for reading %0d, expected the first after the SENSOR_LIMIT word, %0d",
++                            model.alert_last_count, first + 3));
++    reg_values.delete();
 +  endtask
 +
 +  // an SO_STATUS word while REG_READ words are offered back to back must still find a place
@@ -745,6 +781,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    alert_at_head(period, 1);
 +    alert_register_polling();
 +    alert_disabled_while_held(period);
++    alert_limit_behind_read(period);
 +    alert_limit_edges(period);
 +    wait_readings(1);
 +    alert_resets(period, steps);
@@ -754,7 +791,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2249,7 @@
+@@ -1812,6 +2286,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
