@@ -74,3 +74,38 @@ eco-mutants: $(ECO_SRC)/applied
 	THREADS=$(THREADS) python3 eco/mutants.py $(ECO_SRC) $(ECO)/mutants
 
 eco: eco-bench eco-cells
+
+# layout ECO on the release's routed top: the gate-level patch, then setup at SS and hold at FF on the new cells
+ECO_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/thermal_sensor_ss.lib $(TOP_SLICE_SLOW)
+
+$(ECO_TOP)/patch.json: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(ECO_TOP)/1_synth.v eco/eco_patch.py
+	python3 eco/eco_patch.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(ECO_TOP)/1_synth.v $@.new \
+	  --lib $(ECO_LIBS) > $(ECO_TOP)/patch.log 2>&1 || { cat $(ECO_TOP)/patch.log; exit 1; }
+	mv $@.new.tcl.txt $(ECO_TOP)/patch.tcl.txt
+	mv $@.new $@
+	cat $(ECO_TOP)/patch.log
+
+# a copy of the release's routed top, so that the stages' files beside their input stay out of the release
+$(ECO_TOP)/6_release.odb: $(TOP_DIR)/6_final.odb
+	cp $< $@
+
+# stage at one corner: name, steps, input database, corner, views, DEF to write
+define eco_stage
+$(ECO_TOP)/$(1).stamp: $(3) $(ECO_TOP)/patch.json FORCE
+	$$(call stamp,$(3) $(ECO_TOP)/patch.json $(5) $(LAYOUT_TIMING_PROCS) $(foreach s,checks parasitics top_corner_stage $(2),flow/$(s).tcl) $(TOP_SDC),$$(top_layout_env) $(2) $(4) $$(LAYOUT_VERSION))
+
+$(ECO_TOP)/$(1).odb: $(ECO_TOP)/$(1).stamp
+	$$(top_layout_env) LIB_FILES="$(5)" LAYOUT_TIMING_PROCS=$(LAYOUT_TIMING_PROCS) CORNER=$(4) STEPS="$(2)" DB_IN=$(3) DB_OUT=$$@ \
+	  DEF_OUT=$(6) REPORTS=$(ECO_TOP)/reports PATCH=$(ECO_TOP)/patch.tcl.txt FILL_OUT=$(ECO_TOP)/release_fill.txt \
+	  $$(LAYOUT) flow/top_corner_stage.tcl > $(ECO_TOP)/$(1).log 2>&1 || { tail -20 $(ECO_TOP)/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,7_patch,eco_procs eco_patch,$(ECO_TOP)/6_release.odb,slow,$(TOP_PLACE_LIBS),))
+$(eval $(call eco_stage,8_setup,eco_procs eco_standing eco_setup,$(ECO_TOP)/7_patch.odb,slow,$(TOP_PLACE_LIBS),))
+$(eval $(call eco_stage,9_final,eco_procs eco_standing eco_final,$(ECO_TOP)/8_setup.odb,fast,$(TOP_FAST_LIBS),$(ECO_TOP)/9_final.def))
+
+$(ECO_TOP)/9_final.def $(ECO_TOP)/9_final.v: $(ECO_TOP)/9_final.odb
+	@test -f $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_TOP)/9_final.def

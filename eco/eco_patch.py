@@ -1,0 +1,588 @@
+#!/usr/bin/env python3
+"""Gate-level patch of a functional ECO: the cells to add to a routed netlist, the pins to connect again and the
+cells left without loads, so that the routed netlist computes what a new synthesized netlist computes.
+
+usage: eco_patch.py ROUTED.v ROUTED.def NEW.v PATCH.json --lib LIB... [--scan-master CELL]
+
+Both netlists are simulated from the same random register states, inputs and macro outputs (bit-parallel, in
+several densities), with scan enable held at 0. A register, output port, macro pin or clock gate whose input
+differs is a changed end. Its new cone is copied from the new netlist down to nets that already exist in the
+routed netlist with the same values (or their complement, through one inverter); the rest of the old cone is
+left without loads and removed. The match rests on simulation alone, so the patched netlist must then be proved
+equal to the new one."""
+import argparse
+import gzip
+import json
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+CHUNK = WIDTH // 4
+
+
+def words(name):
+    # a quarter each at densities 1/2, 1/2, 1/8 and 7/8, so that wide decodes and wide ORs both toggle
+    rng = random.Random(name)
+    value = 0
+    for density in range(4):
+        a, b, c = (rng.getrandbits(CHUNK) for _ in range(3))
+        part = [a, b ^ c, a & b & c, a | b | c][density]
+        value |= part << (density * CHUNK)
+    return value
+
+
+# cell library
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.kind = "logic"
+        self.state_pins = {}
+
+    def evaluate(self, pin, values):
+        return self.outputs[pin](values) & MASK
+
+
+def compile_function(text):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
+    return eval(f"lambda v: {expression}")
+
+
+def read_liberty(path, cells):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as file:
+        text = file.read()
+    for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+        name = match.group(1)
+        if name in cells:
+            continue
+        depth, position = 1, match.end()
+        while depth:
+            nxt = re.compile(r"[{}]").search(text, position)
+            depth += 1 if text[nxt.start()] == "{" else -1
+            position = nxt.end()
+        body = text[match.end():position]
+        cell = Cell(name)
+        if re.search(r"\bff\s*\(|\blatch\s*\(", body):
+            cell.kind = "register"
+        if "clock_gating_integrated_cell" in body:
+            cell.kind = "clock_gate"
+        for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
+            start = pin.end()
+            depth, position = 1, start
+            while depth:
+                nxt = re.compile(r"[{}]").search(body, position)
+                depth += 1 if body[nxt.start()] == "{" else -1
+                position = nxt.end()
+            pin_body = body[start:position]
+            if pin.group(1) == "pin" and re.search(r"\bbus\s*\(", body[:pin.start()][-2000:]) and False:
+                continue
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+            if not direction:
+                continue
+            pin_name = pin.group(2)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+            if direction.group(1) == "output":
+                if cell.kind == "logic" and function:
+                    cell.outputs[pin_name] = compile_function(function.group(1))
+                else:
+                    cell.outputs[pin_name] = None
+                    if cell.kind == "register" and function:
+                        cell.state_pins[pin_name] = "N" in function.group(1) or "!" in function.group(1)
+            elif direction.group(1) == "input":
+                cell.inputs.append(pin_name)
+        if cell.kind == "logic" and (not cell.outputs or any(f is None for f in cell.outputs.values())):
+            cell.kind = "macro"
+        cells[name] = cell
+
+
+# netlists
+
+class Netlist:
+    def __init__(self, path):
+        self.instances = {}
+        self.inputs = []
+        self.outputs = []
+        self.aliases = {}
+        with open(path) as file:
+            text = re.sub(r"//[^\n]*", "", re.sub(r"/\*.*?\*/", "", file.read(), flags=re.S))
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement or statement.startswith(("module", "endmodule", "wire")):
+                if statement.startswith("endmodule"):
+                    continue
+                if statement.startswith("module"):
+                    continue
+                if statement.startswith("wire") or not statement:
+                    continue
+            if statement.startswith("endmodule"):
+                statement = statement[len("endmodule"):].strip()
+                if not statement:
+                    continue
+            if statement.startswith(("input", "output")):
+                direction, rest = statement.split(None, 1)
+                width = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest)
+                names = self.inputs if direction == "input" else self.outputs
+                if width:
+                    high, low, name = int(width.group(1)), int(width.group(2)), width.group(3).strip()
+                    names.extend(f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1))
+                else:
+                    names.append(net_name(rest))
+                continue
+            if statement.startswith("assign"):
+                left, right = statement[len("assign"):].split("=")
+                self.aliases[net_name(left)] = net_name(right)
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match:
+                sys.exit(f"unparsed statement in {path}: {statement[:200]}")
+            cell, name, body = match.groups()
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+                connection = pin.group(2).strip()
+                if not connection:
+                    continue
+                if connection.startswith("{"):
+                    parts = [p.strip() for p in connection[1:-1].split(",")]
+                    for index, part in enumerate(parts):
+                        pins[f"{pin.group(1)}[{len(parts) - 1 - index}]"] = net_name(part)
+                else:
+                    pins[pin.group(1)] = net_name(connection)
+            self.instances[name.lstrip("\\")] = (cell, pins)
+
+    def resolve(self, net):
+        while net in self.aliases:
+            net = self.aliases[net]
+        return net
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        text = text[1:]
+    return text.strip()
+
+
+def register_name(instance):
+    return instance.split("$")[0]
+
+
+class Model:
+    """values of every net of one netlist, with registers, inputs and macro outputs as shared random words"""
+
+    def __init__(self, netlist, cells, held):
+        self.netlist = netlist
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.values = {}
+        for name, (cell_name, pins) in netlist.instances.items():
+            cell = cells.get(cell_name)
+            if cell is None:
+                sys.exit(f"no Liberty view of {cell_name} ({name})")
+            for pin, net in pins.items():
+                net = netlist.resolve(net)
+                base = pin.split("[")[0]
+                if pin in cell.outputs or base in cell.outputs:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in netlist.inputs:
+            net = netlist.resolve(port)
+            self.values[net] = held.get(port, words("port:" + port)) if port not in held else held[port]
+        self.values["1'b0"] = 0
+        self.values["1'b1"] = MASK
+
+    def value(self, net):
+        net = self.netlist.resolve(net)
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            if top not in self.driver:
+                sys.exit(f"net {top} has no driver")
+            name, pin = self.driver[top]
+            cell_name, pins = self.netlist.instances[name]
+            cell = self.cells[cell_name]
+            if cell.kind == "register":
+                state = words("register:" + register_name(name))
+                self.values[top] = (~state & MASK) if cell.state_pins.get(pin) else state
+                stack.pop()
+                continue
+            if cell.kind in ("macro", "clock_gate"):
+                self.values[top] = words(f"{cell.kind}:{name}/{pin}")
+                stack.pop()
+                continue
+            missing = [self.netlist.resolve(pins[p]) for p in cell.inputs
+                       if p in pins and self.netlist.resolve(pins[p]) not in self.values]
+            if missing:
+                if len(stack) > 200000:
+                    sys.exit("combinational loop")
+                stack.extend(missing)
+                continue
+            inputs = {p: self.values[self.netlist.resolve(pins[p])] if p in pins else 0 for p in cell.inputs}
+            self.values[top] = cell.evaluate(pin, inputs)
+            stack.pop()
+        return self.values[net]
+
+
+def read_places(path):
+    places = {}
+    with open(path) as file:
+        text = file.read()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section, re.M):
+        places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed")
+    parser.add_argument("routed_def")
+    parser.add_argument("new")
+    parser.add_argument("patch")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_R")
+    parser.add_argument("--prefix", default="alert_eco_")
+    arguments = parser.parse_args()
+
+    cells = {}
+    for path in arguments.lib:
+        read_liberty(path, cells)
+    routed = Netlist(arguments.routed)
+    new = Netlist(arguments.new)
+    places = read_places(arguments.routed_def)
+    held = {"scan_en": 0}
+    old_model = Model(routed, cells, held)
+    new_model = Model(new, cells, held)
+
+    old_registers = {register_name(n): n for n, (c, _) in routed.instances.items() if cells[c].kind == "register"}
+    new_registers = {register_name(n): n for n, (c, _) in new.instances.items() if cells[c].kind == "register"}
+    missing = sorted(set(old_registers) - set(new_registers))
+    if missing:
+        sys.exit(f"registers of the routed netlist missing from the new one: {missing[:10]}")
+
+    # values of every routed net, for the cut
+    by_value = defaultdict(list)
+    for net in old_model.driver:
+        value = old_model.value(net)
+        if value in (0, MASK):
+            continue
+        name, _ = old_model.driver[net]
+        if cells[routed.instances[name][0]].kind == "clock_gate":
+            continue
+        by_value[value].append(net)
+    for port in routed.inputs:
+        net = routed.resolve(port)
+        if old_model.values[net] not in (0, MASK):
+            by_value[old_model.values[net]].append(net)
+
+    def place_of_net(net):
+        if net in old_model.driver:
+            return places.get(old_model.driver[net][0])
+        return None
+
+    # changed ends: (routed instance or port, pin, new net)
+    ends = []
+    compared = 0
+    for register, new_name in sorted(new_registers.items()):
+        cell_name, pins = new.instances[new_name]
+        if register not in old_registers:
+            continue
+        old_name = old_registers[register]
+        old_pins = routed.instances[old_name][1]
+        for pin in cells[cell_name].inputs:
+            if pin in ("CLK", "SE", "SI") or pin not in pins:
+                continue
+            compared += 1
+            if new_model.value(pins[pin]) != old_model.value(old_pins[pin]):
+                ends.append((old_name, pin, pins[pin]))
+    for name, (cell_name, pins) in new.instances.items():
+        cell = cells[cell_name]
+        if cell.kind not in ("macro", "clock_gate"):
+            continue
+        if name not in routed.instances:
+            sys.exit(f"macro or clock gate {name} is not in the routed netlist")
+        old_pins = routed.instances[name][1]
+        for pin, net in pins.items():
+            base = pin.split("[")[0]
+            if pin in cell.outputs or base in cell.outputs or pin in ("CLK", "clk", "SE"):
+                continue
+            if pin not in old_pins:
+                sys.exit(f"{name}/{pin} is not connected in the routed netlist")
+            compared += 1
+            if new_model.value(net) != old_model.value(old_pins[pin]):
+                ends.append((name, pin, net))
+    output_changes = []
+    for port in new.outputs:
+        compared += 1
+        if port.startswith("scan_out"):
+            continue
+        if new_model.value(new.resolve(port)) != old_model.value(routed.resolve(port)):
+            output_changes.append(port)
+    print(f"{compared} ends compared, {len(ends)} changed, {len(output_changes)} output ports changed")
+    if output_changes:
+        sys.exit(f"output ports changed, which this patch does not handle: {output_changes}")
+
+    # new registers
+    created = {}
+    new_nets = []
+    count = [0]
+
+    def fresh_net():
+        count[0] += 1
+        name = f"{arguments.prefix}net_{count[0]}"
+        new_nets.append(name)
+        return name
+
+    added = []
+    register_outputs = {}
+    for register, new_name in sorted(new_registers.items()):
+        if register in old_registers:
+            continue
+        cell_name, pins = new.instances[new_name]
+        connections = {}
+        for pin, net in pins.items():
+            if pin in cells[cell_name].outputs:
+                out = fresh_net()
+                connections[pin] = out
+                register_outputs[new.resolve(net)] = out
+        added.append({"name": new_name, "master": arguments.scan_master, "pins": connections,
+                      "register": True, "new_pins": pins})
+
+    realized = {}
+
+    def realize(net, target):
+        net = new.resolve(net)
+        if net in realized:
+            return realized[net]
+        if net in register_outputs:
+            realized[net] = register_outputs[net]
+            return realized[net]
+        value = new_model.value(net)
+        if value not in (0, MASK):
+            candidates = by_value.get(value)
+            if candidates:
+                best = min(candidates, key=lambda n: distance(place_of_net(n), target))
+                realized[net] = best
+                return best
+            candidates = by_value.get(~value & MASK)
+            if candidates:
+                best = min(candidates, key=lambda n: distance(place_of_net(n), target))
+                out = fresh_net()
+                added.append({"name": f"{arguments.prefix}inv_{count[0]}", "master": "INVx1_ASAP7_75t_R",
+                              "pins": {"A": best, "Y": out}})
+                realized[net] = out
+                return out
+        if net not in new_model.driver:
+            sys.exit(f"new net {net} has no driver and no match")
+        name, pin = new_model.driver[net]
+        cell_name, pins = new.instances[name]
+        if cells[cell_name].kind != "logic":
+            sys.exit(f"new net {net} comes from {cell_name} {name}, which has no match in the routed netlist")
+        out = fresh_net()
+        realized[net] = out
+        connections = {pin: out}
+        entry = {"name": f"{arguments.prefix}{len(added)}", "master": cell_name, "pins": connections}
+        added.append(entry)
+        for input_pin in cells[cell_name].inputs:
+            if input_pin in pins:
+                connections[input_pin] = realize(pins[input_pin], target)
+        return out
+
+    rewired = []
+    for instance, pin, net in ends:
+        target = places.get(instance)
+        rewired.append({"instance": instance, "pin": pin, "net": realize(net, target)})
+    unit_places = defaultdict(list)
+    for register, old_name in old_registers.items():
+        if old_name in places:
+            unit_places[register.rsplit(".", 1)[0]].append(places[old_name])
+    for entry in added:
+        if entry.get("register"):
+            points = unit_places[entry["name"].rsplit(".", 1)[0]]
+            target = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+            entry["target"] = target
+            for pin, net in entry["new_pins"].items():
+                if pin not in ("CLK",) and pin not in entry["pins"]:
+                    entry["pins"][pin] = realize(net, target)
+    print(f"{len(added)} cells added, {len(rewired)} pins connected again")
+
+    # clock and scan of the new registers: the clock leaf and scan enable of the nearest scanned register on the
+    # same clock root, and a place in its chain right behind it
+    roots = {}
+
+    def clock_root(model, netlist, net):
+        net = netlist.resolve(net)
+        path = []
+        while net in model.driver and net not in roots:
+            path.append(net)
+            name, pin = model.driver[net]
+            cell = cells[netlist.instances[name][0]]
+            if cell.kind != "logic" or len(cell.inputs) != 1:
+                root = name
+                break
+            net = netlist.resolve(netlist.instances[name][1][cell.inputs[0]])
+        else:
+            root = roots.get(net, net)
+        if model is old_model:
+            for item in path:
+                roots[item] = root
+        return root
+
+    def scan_successor(net):
+        # the SI pin that a register's output reaches, through buffers on the scan path
+        frontier = [net]
+        for _ in range(12):
+            following = []
+            for net in frontier:
+                for name, pin in old_model.loads.get(net, []):
+                    if pin == "SI":
+                        return net, name
+                    cell_name, pins = routed.instances[name]
+                    if cell_name.startswith(("BUF", "HB")):
+                        following.append(routed.resolve(pins["Y"]))
+            frontier = following
+        return None
+
+    scanned = [n for n, (c, pins) in routed.instances.items() if cells[c].kind == "register" and "SI" in pins]
+    behind = defaultdict(list)
+    for entry in added:
+        if not entry.get("register"):
+            continue
+        new_clock = new.instances[entry["name"]][1]["CLK"]
+        root = clock_root(new_model, new, new_clock)
+        choices = sorted((n for n in scanned if clock_root(old_model, routed, routed.instances[n][1]["CLK"]) == root),
+                         key=lambda n: distance(places.get(n), entry["target"]))
+        for choice in choices:
+            pins = routed.instances[choice][1]
+            qn = [v for k, v in pins.items() if k in cells[routed.instances[choice][0]].outputs][0]
+            successor = scan_successor(routed.resolve(qn))
+            if successor:
+                break
+        else:
+            sys.exit(f"no scanned register on the clock of {entry['name']}")
+        entry["pins"]["CLK"] = routed.resolve(pins["CLK"])
+        entry["pins"]["SE"] = routed.resolve(pins["SE"])
+        behind[(successor, choice)].append(entry)
+    for ((si_net, next_register), choice), entries in behind.items():
+        net = si_net
+        for entry in entries:
+            entry["pins"]["SI"] = net
+            net = entry["pins"]["QN"]
+        rewired.append({"instance": next_register, "pin": "SI", "net": net})
+        print(f"{len(entries)} new registers join the scan chain behind {choice}, ahead of {next_register}")
+
+    # loads of the routed netlist after the rewiring, to find the cells left without any
+    loads = defaultdict(int)
+    for name, (cell_name, pins) in routed.instances.items():
+        for pin, net in pins.items():
+            if pin in cells[cell_name].inputs or pin.split("[")[0] in cells[cell_name].inputs:
+                loads[routed.resolve(net)] += 1
+    for port in routed.outputs:
+        loads[routed.resolve(port)] += 1
+    for item in rewired:
+        old_net = routed.resolve(routed.instances[item["instance"]][1][item["pin"]])
+        loads[old_net] -= 1
+        loads[item["net"]] += 1
+    for entry in added:
+        for pin, net in entry["pins"].items():
+            if pin in cells[entry["master"]].inputs:
+                loads[net] += 1
+    removed = []
+    queue = [n for n, (c, _) in routed.instances.items() if cells[c].kind == "logic"]
+    removed_set = set()
+    while queue:
+        name = queue.pop()
+        if name in removed_set:
+            continue
+        cell_name, pins = routed.instances[name]
+        outputs = [routed.resolve(net) for pin, net in pins.items() if pin in cells[cell_name].outputs]
+        if not outputs or any(loads[net] > 0 for net in outputs):
+            continue
+        removed_set.add(name)
+        removed.append(name)
+        for pin, net in pins.items():
+            if pin in cells[cell_name].inputs:
+                net = routed.resolve(net)
+                loads[net] -= 1
+                if loads[net] == 0 and net in old_model.driver:
+                    queue.append(old_model.driver[net][0])
+    print(f"{len(removed)} cells without loads removed")
+
+    # places: new cells start at the mean of the places of the cells they connect to
+    positions = {}
+    net_places = defaultdict(list)
+    for name, (cell_name, pins) in routed.instances.items():
+        if name in removed_set or name not in places:
+            continue
+        for pin, net in pins.items():
+            net_places[routed.resolve(net)].append(places[name])
+    for item in rewired:
+        net_places[item["net"]].append(places[item["instance"]])
+    for _ in range(20):
+        for entry in added:
+            points = [p for net in entry["pins"].values() for p in net_places.get(net, [])[:20]]
+            if points:
+                positions[entry["name"]] = (sum(p[0] for p in points) // len(points),
+                                            sum(p[1] for p in points) // len(points))
+        net_places_new = defaultdict(list)
+        for entry in added:
+            if entry["name"] in positions:
+                for net in entry["pins"].values():
+                    if net in new_nets:
+                        net_places_new[net].append(positions[entry["name"]])
+        for net, points in net_places_new.items():
+            net_places[net] = [p for p in net_places[net] if p not in points] + points
+    for entry in added:
+        entry["place"] = positions.get(entry["name"]) or entry.get("target")
+        if entry["place"] is None:
+            sys.exit(f"no place for {entry['name']}")
+        entry.pop("target", None)
+        entry.pop("new_pins", None)
+
+    patch = {"cells": added, "nets": new_nets, "rewired": rewired, "removed": removed,
+             "ends": [f"{i}/{p}" for i, p, _ in ends]}
+    with open(arguments.patch, "w") as file:
+        json.dump(patch, file, indent=1)
+
+    # the same as Tcl lists, one item a line, for the layout session
+    def braced(text):
+        if any(c in str(text) for c in "{}\\ "):
+            sys.exit(f"name {text} does not fit a Tcl list")
+        return "{" + str(text) + "}"
+
+    with open(arguments.patch + ".tcl.txt", "w") as file:
+        for net in new_nets:
+            file.write(f"net {braced(net)}\n")
+        for entry in added:
+            pins = " ".join(f"{braced(p)} {braced(n)}" for p, n in entry["pins"].items())
+            file.write(f"cell {braced(entry['name'])} {entry['master']} {entry['place'][0]} {entry['place'][1]} {{{pins}}}\n")
+        for item in rewired:
+            file.write(f"rewire {braced(item['instance'])} {item['pin']} {braced(item['net'])}\n")
+        for name in removed:
+            file.write(f"remove {braced(name)}\n")
+
+
+def distance(a, b):
+    if b is None:
+        return 0
+    if a is None:
+        return 1 << 40
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+if __name__ == "__main__":
+    main()
