@@ -78,10 +78,16 @@ eco: eco-bench eco-cells
 # layout ECO on the release's routed top: the gate-level patch, then setup at SS and hold at FF on the new cells
 ECO_LIBS := $(CELL_LIBS) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) views/thermal_sensor_ss.lib $(TOP_SLICE_SLOW)
 
+# sts_ready comes 450 ps into the cycle and reaches every queue entry through the count, while the entries'
+# clock gates take the clock about 130 ps early; the synthesized cones left it ten cells deep, and the repairs
+# ended 355 ps short at the gates' enables
+ECO_LATE_INPUT := sts_ready
+
 $(ECO_TOP)/patch.json: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(ECO_TOP)/1_synth.v eco/eco_patch.py
 	python3 eco/eco_patch.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(ECO_TOP)/1_synth.v $@.new \
-	  --lib $(ECO_LIBS) > $(ECO_TOP)/patch.log 2>&1 || { cat $(ECO_TOP)/patch.log; exit 1; }
+	  --late $(ECO_LATE_INPUT) --lib $(ECO_LIBS) > $(ECO_TOP)/patch.log 2>&1 || { cat $(ECO_TOP)/patch.log; exit 1; }
 	mv $@.new.tcl.txt $(ECO_TOP)/patch.tcl.txt
+	mv $@.new.frozen.toml $(ECO_TOP)/frozen_except.toml
 	mv $@.new $@
 	cat $(ECO_TOP)/patch.log
 

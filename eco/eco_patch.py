@@ -12,6 +12,7 @@ left without loads and removed. The match rests on simulation alone, so the patc
 equal to the new one."""
 import argparse
 import gzip
+import itertools
 import json
 import random
 import re
@@ -19,6 +20,10 @@ import sys
 from collections import defaultdict
 
 WIDTH = 4096
+
+# nets that the late input reaches are split where they fan out this far, so that the cones above them are
+# copied once
+SPLIT_FANOUT = 4
 MASK = (1 << WIDTH) - 1
 CHUNK = WIDTH // 4
 
@@ -43,6 +48,7 @@ class Cell:
         self.outputs = {}
         self.kind = "logic"
         self.state_pins = {}
+        self.area = 0.0
 
     def evaluate(self, pin, values):
         return self.outputs[pin](values) & MASK
@@ -69,6 +75,8 @@ def read_liberty(path, cells):
             position = nxt.end()
         body = text[match.end():position]
         cell = Cell(name)
+        area = re.search(r"\barea\s*:\s*([0-9.]+)", body)
+        cell.area = float(area.group(1)) if area else 0.0
         if re.search(r"\bff\s*\(|\blatch\s*\(", body):
             cell.kind = "register"
         if "clock_gating_integrated_cell" in body:
@@ -256,6 +264,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--prefix", default="alert_eco_")
+    parser.add_argument("--late", help="input port that ends reach through their cones late: each such end becomes a "
+                        "choice on that port between its two cofactor cones")
     arguments = parser.parse_args()
 
     cells = {}
@@ -275,24 +285,75 @@ def main():
         sys.exit(f"registers of the routed netlist missing from the new one: {missing[:10]}")
 
     # values of every routed net, for the cut
-    by_value = defaultdict(list)
-    for net in old_model.driver:
-        value = old_model.value(net)
-        if value in (0, MASK):
-            continue
-        name, _ = old_model.driver[net]
-        if cells[routed.instances[name][0]].kind == "clock_gate":
-            continue
-        by_value[value].append(net)
-    for port in routed.inputs:
-        net = routed.resolve(port)
-        if old_model.values[net] not in (0, MASK):
-            by_value[old_model.values[net]].append(net)
+    def values_index(model, reached=()):
+        index = defaultdict(list)
+        for net in model.driver:
+            value = model.value(net)
+            if value in (0, MASK) or net in reached:
+                continue
+            name, _ = model.driver[net]
+            if cells[routed.instances[name][0]].kind == "clock_gate":
+                continue
+            index[value].append(net)
+        for port in routed.inputs:
+            net = routed.resolve(port)
+            if model.values[net] not in (0, MASK):
+                index[model.values[net]].append(net)
+        return index
+
+    by_value = values_index(old_model)
+    contexts = {None: (new_model, by_value)}
+    if arguments.late:
+        # a cofactor cone takes no routed net that the late input reaches, or the input would still pass
+        # through it
+        sides = {}
+        for side, value in ((0, 0), (1, MASK)):
+            fixed = dict(held, **{arguments.late: value})
+            sides[side] = (Model(new, cells, fixed), Model(routed, cells, fixed))
+        reached = {net for net in old_model.driver if sides[0][1].value(net) != sides[1][1].value(net)}
+        reached.update(routed.resolve(p) for p in routed.inputs if p == arguments.late)
+        for side, (new_side, old_side) in sides.items():
+            contexts[side] = (new_side, values_index(old_side, reached))
 
     def place_of_net(net):
         if net in old_model.driver:
             return places.get(old_model.driver[net][0])
         return None
+
+    # cells between a net and its registers or inputs, buffers included, as a measure of its arrival
+    levels = {}
+
+    def level(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in levels:
+                stack.pop()
+                continue
+            if top not in old_model.driver:
+                levels[top] = 0
+                stack.pop()
+                continue
+            name, _ = old_model.driver[top]
+            cell_name, pins = routed.instances[name]
+            cell = cells[cell_name]
+            if cell.kind != "logic":
+                levels[top] = 0
+                stack.pop()
+                continue
+            inputs = [routed.resolve(pins[p]) for p in cell.inputs if p in pins]
+            missing = [n for n in inputs if n not in levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            levels[top] = 1 + max((levels[n] for n in inputs), default=0)
+            stack.pop()
+        return levels[net]
+
+    # of the nets that carry a value, the one with the fewest cells behind it, and a cell level for every
+    # 25 um from the end that it feeds
+    def best_match(candidates, target):
+        return min(candidates, key=lambda n: (level(n) + distance(place_of_net(n), target) / 25000, n))
 
     # changed ends: (routed instance or port, pin, new net)
     ends = []
@@ -363,49 +424,151 @@ def main():
                       "register": True, "new_pins": pins})
 
     realized = {}
+    constants = {0: "1'b0", MASK: "1'b1"}
 
-    def realize(net, target):
+    def new_cell(master, pins, base="cell"):
+        entry = {"name": f"{arguments.prefix}{base}_{len(added)}", "master": master, "pins": pins}
+        added.append(entry)
+        return entry
+
+    def inverter(net):
+        out = fresh_net()
+        new_cell("INVx1_ASAP7_75t_R", {"A": net, "Y": out}, "inv")
+        return out
+
+    def realize(net, target, side=None):
         net = new.resolve(net)
-        if net in realized:
-            return realized[net]
+        key = (side, net)
+        if key in realized:
+            return realized[key]
         if net in register_outputs:
-            realized[net] = register_outputs[net]
-            return realized[net]
-        value = new_model.value(net)
+            realized[key] = register_outputs[net]
+            return realized[key]
+        model, index = contexts[side]
+        value = model.value(net)
+        if side is None and arguments.late and len(model.loads.get(net, [])) >= SPLIT_FANOUT and depends_late(net):
+            realized[key] = choice(net, target, net)
+            return realized[key]
+        if side is not None and value in constants:
+            realized[key] = constants[value]
+            return realized[key]
         if value not in (0, MASK):
-            candidates = by_value.get(value)
+            candidates = index.get(value)
             if candidates:
-                best = min(candidates, key=lambda n: distance(place_of_net(n), target))
-                realized[net] = best
-                return best
-            candidates = by_value.get(~value & MASK)
+                realized[key] = best_match(candidates, target)
+                return realized[key]
+            candidates = index.get(~value & MASK)
             if candidates:
-                best = min(candidates, key=lambda n: distance(place_of_net(n), target))
-                out = fresh_net()
-                added.append({"name": f"{arguments.prefix}inv_{count[0]}", "master": "INVx1_ASAP7_75t_R",
-                              "pins": {"A": best, "Y": out}})
-                realized[net] = out
-                return out
-        if net not in new_model.driver:
+                realized[key] = inverter(best_match(candidates, target))
+                return realized[key]
+        if net not in model.driver:
             sys.exit(f"new net {net} has no driver and no match")
-        name, pin = new_model.driver[net]
+        name, pin = model.driver[net]
         cell_name, pins = new.instances[name]
         if cells[cell_name].kind != "logic":
             sys.exit(f"new net {net} comes from {cell_name} {name}, which has no match in the routed netlist")
+        inputs = {p: realize(pins[p], target, side) for p in cells[cell_name].inputs if p in pins}
+        if any(n in constants.values() for n in inputs.values()):
+            realized[key] = reduced(cells[cell_name].outputs[pin], cells[cell_name].inputs, inputs, cell_name, pin)
+            return realized[key]
         out = fresh_net()
-        realized[net] = out
-        connections = {pin: out}
-        entry = {"name": f"{arguments.prefix}{len(added)}", "master": cell_name, "pins": connections}
-        added.append(entry)
-        for input_pin in cells[cell_name].inputs:
-            if input_pin in pins:
-                connections[input_pin] = realize(pins[input_pin], target)
+        realized[key] = out
+        new_cell(cell_name, dict(inputs, **{pin: out}))
+        return out
+
+    # a gate with constant inputs becomes one of its inputs, an inverter or a smaller cell of the same function
+    library = {}
+    for cell in cells.values():
+        if cell.kind != "logic" or len(cell.outputs) != 1 or not cell.name.endswith("_ASAP7_75t_R"):
+            continue
+        if re.search(r"xp|x\d+p|^(TIE|BUF|HB|INV|FA|HA)", cell.name) or not 2 <= len(cell.inputs) <= 5:
+            continue
+        function = next(iter(cell.outputs.values()))
+        size = len(cell.inputs)
+        variables = truth_variables(size)
+        for order in itertools.permutations(range(size)):
+            table = function({p: variables[order[j]] for j, p in enumerate(cell.inputs)}) & ((1 << (1 << size)) - 1)
+            key = (size, table)
+            if key not in library or library[key][0].area > cell.area:
+                library[key] = (cell, order)
+
+    def reduced(function, pin_names, inputs, cell_name, out_pin):
+        free = [p for p in pin_names if inputs.get(p) not in constants.values()]
+        size = len(free)
+        variables = truth_variables(size)
+        full = (1 << (1 << size)) - 1
+        values = {p: (0 if inputs.get(p, "1'b0") == "1'b0" else full) for p in pin_names}
+        values.update({p: variables[i] for i, p in enumerate(free)})
+        table = function(values) & full
+        if table in (0, full):
+            return constants[0 if table == 0 else MASK]
+        for i, p in enumerate(free):
+            if table == variables[i]:
+                return inputs[p]
+            if table == ~variables[i] & full:
+                return inverter(inputs[p])
+        match = library.get((size, table))
+        if match:
+            cell, order = match
+            out = fresh_net()
+            pins = {p: inputs[free[order[j]]] for j, p in enumerate(cell.inputs)}
+            pins[next(iter(cell.outputs))] = out
+            new_cell(cell.name, pins, "reduced")
+            return out
+        out = fresh_net()
+        pins = {out_pin: out}
+        for p in pin_names:
+            if inputs.get(p) in constants.values():
+                tie = fresh_net()
+                new_cell("TIEHIx1_ASAP7_75t_R" if inputs[p] == "1'b1" else "TIELOx1_ASAP7_75t_R",
+                         {"H" if inputs[p] == "1'b1" else "L": tie}, "tie")
+                pins[p] = tie
+            else:
+                pins[p] = inputs[p]
+        new_cell(cell_name, pins)
+        return out
+
+    # an end that the late input reaches: that input chooses between the end's two cofactor cones, so that it
+    # passes one gate alone
+    late_inverters = {}
+    split_ends = [0]
+
+    def depends_late(net):
+        return net != new.resolve(arguments.late) and contexts[0][0].value(net) != contexts[1][0].value(net)
+
+    def realize_end(net, target, group):
+        return realize(net, target)
+
+    def choice(net, target, group):
+        split_ends[0] += 1
+        late = realize(new.resolve(arguments.late), target)
+        high = realize(net, target, 1)
+        low = realize(net, target, 0)
+        if high == low:
+            return high
+        if low in constants.values() or high in constants.values():
+            out = fresh_net()
+            if low == "1'b0":
+                new_cell("AND2x2_ASAP7_75t_R", {"A": late, "B": high, "Y": out}, "choice")
+            elif high == "1'b1":
+                new_cell("OR2x2_ASAP7_75t_R", {"A": late, "B": low, "Y": out}, "choice")
+            elif high == "1'b0":
+                new_cell("AND2x2_ASAP7_75t_R", {"A": inverter(late), "B": low, "Y": out}, "choice")
+            else:
+                new_cell("OR2x2_ASAP7_75t_R", {"A": inverter(late), "B": high, "Y": out}, "choice")
+            return out
+        if group not in late_inverters:
+            late_inverters[group] = inverter(late)
+        out = fresh_net()
+        new_cell("AO22x1_ASAP7_75t_R", {"A1": late, "A2": high, "B1": late_inverters[group], "B2": low, "Y": out},
+                 "choice")
         return out
 
     rewired = []
     for instance, pin, net in ends:
         target = places.get(instance)
-        rewired.append({"instance": instance, "pin": pin, "net": realize(net, target)})
+        group = instance.split(".stored")[0]
+        rewired.append({"instance": instance, "pin": pin, "net": realize_end(net, target, group)})
     unit_places = defaultdict(list)
     for register, old_name in old_registers.items():
         if old_name in places:
@@ -417,8 +580,9 @@ def main():
             entry["target"] = target
             for pin, net in entry["new_pins"].items():
                 if pin not in ("CLK",) and pin not in entry["pins"]:
-                    entry["pins"][pin] = realize(net, target)
-    print(f"{len(added)} cells added, {len(rewired)} pins connected again")
+                    entry["pins"][pin] = realize_end(net, target, entry["name"])
+    print(f"{len(added)} cells added, {len(rewired)} pins connected again, {split_ends[0]} nets split on "
+          f"{arguments.late}")
 
     # clock and scan of the new registers: the clock leaf and scan enable of the nearest scanned register on the
     # same clock root, and a place in its chain right behind it
@@ -522,30 +686,42 @@ def main():
                     queue.append(old_model.driver[net][0])
     print(f"{len(removed)} cells without loads removed")
 
-    # places: new cells start at the mean of the places of the cells they connect to
-    positions = {}
-    net_places = defaultdict(list)
-    for name, (cell_name, pins) in routed.instances.items():
-        if name in removed_set or name not in places:
-            continue
-        for pin, net in pins.items():
-            net_places[routed.resolve(net)].append(places[name])
+    # places: each new cell starts at the median of the ends that it feeds, so that a cone gathers beside its
+    # registers and only the wires from its leaves are long. At the mean of the cells on its nets, cones
+    # between the decoder and the queue zigzagged over 120 um, with seven buffers on one path
+    drivers = {}
+    for entry in added:
+        for pin, net in entry["pins"].items():
+            if pin in cells[entry["master"]].outputs:
+                drivers[net] = entry
+    reached = defaultdict(list)
+
+    def mark(net, place, seen):
+        entry = drivers.get(net)
+        if entry is None or entry["name"] in seen:
+            return
+        seen.add(entry["name"])
+        reached[entry["name"]].append(place)
+        if entry.get("register"):
+            return
+        for pin, input_net in entry["pins"].items():
+            if pin in cells[entry["master"]].inputs:
+                mark(input_net, place, seen)
+
     for item in rewired:
-        net_places[item["net"]].append(places[item["instance"]])
-    for _ in range(20):
-        for entry in added:
-            points = [p for net in entry["pins"].values() for p in net_places.get(net, [])[:20]]
-            if points:
-                positions[entry["name"]] = (sum(p[0] for p in points) // len(points),
-                                            sum(p[1] for p in points) // len(points))
-        net_places_new = defaultdict(list)
-        for entry in added:
-            if entry["name"] in positions:
-                for net in entry["pins"].values():
-                    if net in new_nets:
-                        net_places_new[net].append(positions[entry["name"]])
-        for net, points in net_places_new.items():
-            net_places[net] = [p for p in net_places[net] if p not in points] + points
+        if item["pin"] != "SI":
+            mark(item["net"], places[item["instance"]], set())
+    for entry in added:
+        if entry.get("register"):
+            reached[entry["name"]].append(entry["target"])
+            for pin, net in entry["pins"].items():
+                if pin in ("D",):
+                    mark(net, entry["target"], {entry["name"]})
+    positions = {}
+    for name, points in reached.items():
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        positions[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
     for entry in added:
         entry["place"] = positions.get(entry["name"]) or entry.get("target")
         if entry["place"] is None:
@@ -557,6 +733,13 @@ def main():
              "ends": [f"{i}/{p}" for i, p, _ in ends]}
     with open(arguments.patch, "w") as file:
         json.dump(patch, file, indent=1)
+
+    # what the frozen check must pass over, for the sign-off configuration to include
+    with open(arguments.patch + ".frozen.toml", "w") as file:
+        file.write("# written by eco/eco_patch.py from the patch\n[frozen]\nexcept = [\n")
+        for name in removed + [e["name"] for e in added if e.get("register")]:
+            file.write(f'  "{name}",\n')
+        file.write("]\n")
 
     # the same as Tcl lists, one item a line, for the layout session
     def braced(text):
@@ -574,6 +757,11 @@ def main():
             file.write(f"rewire {braced(item['instance'])} {item['pin']} {braced(item['net'])}\n")
         for name in removed:
             file.write(f"remove {braced(name)}\n")
+
+
+def truth_variables(size):
+    rows = 1 << size
+    return [sum(1 << row for row in range(rows) if row >> i & 1) for i in range(size)]
 
 
 def distance(a, b):

@@ -4,6 +4,10 @@ set before [net_signatures]
 global_route -start_incremental
 hold_standing
 repair_design_all_ports -slew_margin 5 -cap_margin 10
+# the patch's cones come from a synthesis that saw no clock tree: the entry gates' enables, whose gates take
+# the clock 133 ps ahead of the queue's registers, missed by 366 ps when the repair stopped at its default
+# trade of area for slack; the release's placement stage had rebuilt that logic for the gates
+set_opt_config -area_per_period 30
 repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again
 release_standing
 legalize_new_cells

@@ -10,22 +10,45 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set standing {}
+set standing_names [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $patch_cells [$inst getName]]} { lappend standing $inst }
+  if {[dict exists $patch_cells [$inst getName]]} continue
+  lappend standing $inst
+  dict set standing_names [$inst getName] 1
 }
 
-# dont_touch while the repairs run, so that no standing cell changes size, and locked while the new
-# cells are legalized
+# dont_touch and locked while the repairs run, so that no standing cell changes size or place and no net
+# among standing cells alone takes a buffer. Without the nets, the slew repair put 1,800 buffers into 1,669
+# nets all over the top, and dont_touch alone left it free to shift standing neighbours of its buffers
 proc hold_standing {} {
   set ::kept_untouched {}
+  set ::held_nets {}
+  set ::locked {}
   foreach inst $::standing {
     if {[$inst isDoNotTouch]} { lappend ::kept_untouched $inst }
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
+    }
   }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::standing_names [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+    if {$touched} continue
+    $net setDoNotTouch 1
+    lappend ::held_nets $net
+  }
+  puts "[llength $::standing] standing cells and [llength $::held_nets] nets among them alone are held"
 }
 proc release_standing {} {
   foreach inst $::standing { $inst setDoNotTouch 0 }
+  foreach inst $::locked { $inst setPlacementStatus PLACED }
   foreach inst $::kept_untouched { $inst setDoNotTouch 1 }
+  foreach net $::held_nets { $net setDoNotTouch 0 }
 }
 proc legalize_new_cells {} {
   set held {}
