@@ -19,23 +19,31 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+CHUNK = 2048
+WIDTH = 8 * CHUNK
+MASK = (1 << WIDTH) - 1
 
 # nets that the late input reaches are split where they fan out this far, so that the cones above them are
 # copied once
 SPLIT_FANOUT = 4
-MASK = (1 << WIDTH) - 1
-CHUNK = WIDTH // 4
 
 
 def words(name):
-    # a quarter each at densities 1/2, 1/2, 1/8 and 7/8, so that wide decodes and wide ORs both toggle
+    # half the patterns at density 1/2, then 1/8 and 7/8, so that wide decodes and wide ORs both toggle, and two
+    # chunks in which every bit of a bus takes its bus's value, alone and with one bit in eight flipped, so that
+    # counters carry through all their bits. With density 1/2 alone, two ends whose new logic differs only in
+    # such cases went unpatched
     rng = random.Random(name)
+    bus = random.Random(re.sub(r"\[\d+\]$", "", name))
+    parts = [rng.getrandbits(CHUNK) for _ in range(4)]
+    a, b, c = (rng.getrandbits(CHUNK) for _ in range(3))
+    parts += [a & b & c, a | b | c]
+    shared = bus.getrandbits(CHUNK)
+    a, b, c = (rng.getrandbits(CHUNK) for _ in range(3))
+    parts += [shared, bus.getrandbits(CHUNK) ^ (a & b & c)]
     value = 0
-    for density in range(4):
-        a, b, c = (rng.getrandbits(CHUNK) for _ in range(3))
-        part = [a, b ^ c, a & b & c, a | b | c][density]
-        value |= part << (density * CHUNK)
+    for index, part in enumerate(parts):
+        value |= part << (index * CHUNK)
     return value
 
 
