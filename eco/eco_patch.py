@@ -26,6 +26,7 @@ MASK = (1 << WIDTH) - 1
 # nets that the late input reaches are split where they fan out this far, so that the cones above them are
 # copied once
 SPLIT_FANOUT = 4
+SPLIT_DEPTH = 3
 
 
 def words(name):
@@ -544,7 +545,33 @@ def main():
     def depends_late(net):
         return net != new.resolve(arguments.late) and contexts[0][0].value(net) != contexts[1][0].value(net)
 
+    # cells from the late input to a net in the new netlist, counted from the last split
+    late_depths = {}
+
+    def late_depth(net):
+        net = new.resolve(net)
+        if net in late_depths:
+            return late_depths[net]
+        late_depths[net] = 0
+        if net == new.resolve(arguments.late):
+            return 0
+        if net not in new_model.driver or not depends_late(net):
+            return 0
+        name, _ = new_model.driver[net]
+        cell_name, pins = new.instances[name]
+        if cells[cell_name].kind != "logic":
+            return 0
+        if len(new_model.loads.get(net, [])) >= SPLIT_FANOUT:
+            late_depths[net] = 1
+        else:
+            late_depths[net] = 1 + max(late_depth(pins[p]) for p in cells[cell_name].inputs if p in pins)
+        return late_depths[net]
+
+    # an end that the late input still reaches through more than this many cells is split itself
     def realize_end(net, target, group):
+        net = new.resolve(net)
+        if arguments.late and depends_late(net) and late_depth(net) > SPLIT_DEPTH and (None, net) not in realized:
+            realized[(None, net)] = choice(net, target, group)
         return realize(net, target)
 
     def choice(net, target, group):
