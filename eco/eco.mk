@@ -87,6 +87,7 @@ $(ECO_TOP)/patch.json: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(ECO_TOP)/1_
 
 # a copy of the release's routed top, so that the stages' files beside their input stay out of the release
 $(ECO_TOP)/6_release.odb: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(@D)
 	cp $< $@
 
 # stage at one corner: name, steps, input database, corner, views, DEF to write
