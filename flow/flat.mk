@@ -14,6 +14,7 @@ FLAT_PARASITICS ?= spef
 
 # netlist and parasitics of each level, written together from its database
 FLAT_LEVELS := $(FLAT)/$(FLAT_STAGE)
+FLAT_TOP_DB ?= $(TOP_DIR)/$(FLAT_STAGE).odb
 FLAT_SLICE_NETLIST ?= $(FLAT_LEVELS)/gsr_slice.v
 FLAT_SLICE_SPEF ?= $(FLAT_LEVELS)/gsr_slice.spef
 FLAT_TOP_NETLIST ?= $(FLAT_LEVELS)/gsr_top.v
@@ -31,10 +32,10 @@ $(FLAT_LEVELS)/gsr_slice.v $(FLAT_LEVELS)/gsr_slice.spef &: $(FLAT_LEVELS)/gsr_s
 	  $(LAYOUT) flow/flat_extract.tcl > $(FLAT_LEVELS)/gsr_slice.log 2>&1 || { tail -20 $(FLAT_LEVELS)/gsr_slice.log; exit 1; }
 
 $(FLAT_LEVELS)/gsr_top.stamp: FORCE
-	$(call stamp,$(TOP_DIR)/$(FLAT_STAGE).odb flow/flat_extract.tcl,$(FLAT_ROUTED) $(LAYOUT_VERSION))
+	$(call stamp,$(FLAT_TOP_DB) flow/flat_extract.tcl,$(FLAT_ROUTED) $(LAYOUT_VERSION))
 
 $(FLAT_LEVELS)/gsr_top.v $(FLAT_LEVELS)/gsr_top.spef &: $(FLAT_LEVELS)/gsr_top.stamp
-	$(flat_extract_env) LIB_FILES="$(TOP_PLACE_LIBS)" DB_IN=$(TOP_DIR)/$(FLAT_STAGE).odb NETLIST_OUT=$(FLAT_LEVELS)/gsr_top.v \
+	$(flat_extract_env) LIB_FILES="$(TOP_PLACE_LIBS)" DB_IN=$(FLAT_TOP_DB) NETLIST_OUT=$(FLAT_LEVELS)/gsr_top.v \
 	  SPEF_OUT=$(FLAT_LEVELS)/gsr_top.spef \
 	  $(LAYOUT) flow/flat_extract.tcl > $(FLAT_LEVELS)/gsr_top.log 2>&1 || { tail -20 $(FLAT_LEVELS)/gsr_top.log; exit 1; }
 
@@ -46,7 +47,7 @@ flat_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(SLICE_MACROS) $(TOP_
 # count, so that the flat sessions, which also see the slices' registers, take the same one
 flat_reference_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) \
   views/thermal_sensor_$(2).lib $(SLICE_VIEWS)/gsr_slice_$(2).lib
-flat_reference_inputs = $(TOP_DIR)/$(FLAT_STAGE).odb $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF)) \
+flat_reference_inputs = $(FLAT_TOP_DB) $(if $(filter none,$(FLAT_PARASITICS)),,$(FLAT_TOP_SPEF)) \
   constraints/gsr_top_func.sdc flow/flat_reference.tcl
 
 define flat_reference
@@ -54,7 +55,7 @@ $(FLAT_LEVELS)/port_reference_$(1).stamp: $(if $(filter none,$(FLAT_PARASITICS))
 	$$(call stamp,$(flat_reference_inputs) $$(call flat_reference_libs,$(2),$(1)),$(FLAT_CLOCKS) $(FLAT_PARASITICS) $$(LAYOUT_VERSION))
 
 $(FLAT_LEVELS)/port_reference_$(1).txt: $(FLAT_LEVELS)/port_reference_$(1).stamp
-	CORNER=$(1) LIB_FILES="$$(call flat_reference_libs,$(2),$(1))" DB_IN=$(TOP_DIR)/$(FLAT_STAGE).odb \
+	CORNER=$(1) LIB_FILES="$$(call flat_reference_libs,$(2),$(1))" DB_IN=$(FLAT_TOP_DB) \
 	  PARASITICS=$$(call flat_parasitics,$(FLAT_TOP_SPEF)) SDC=constraints/gsr_top_func.sdc CLOCKS=$(FLAT_CLOCKS) \
 	  REFERENCE_OUT=$$@ $$(LAYOUT) flow/flat_reference.tcl > $(FLAT_LEVELS)/port_reference_$(1).log 2>&1 || \
 	  { tail -20 $(FLAT_LEVELS)/port_reference_$(1).log; exit 1; }
@@ -99,7 +100,7 @@ $(foreach m,$(FLAT_MODES),$(eval $(call flat_session,$(m),ff,FF)))
 FLAT_SESSIONS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
 
 $(FLAT)/summary.txt: $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/slice_summary.txt)
-	{ echo "flat timing of gsr_top at $(FLAT_STAGE), parasitics $(if $(filter none,$(FLAT_PARASITICS)),none,$(if $(filter 1,$(FLAT_ROUTED)),extracted,estimated from placement)), clocks $(FLAT_CLOCKS), times in ps"; \
+	{ echo "flat timing of gsr_top at $(basename $(notdir $(FLAT_TOP_DB))), parasitics $(if $(filter none,$(FLAT_PARASITICS)),none,$(if $(filter 1,$(FLAT_ROUTED)),extracted,estimated from placement)), clocks $(FLAT_CLOCKS), times in ps"; \
 	  echo; \
 	  printf "%-6s %-6s %9s %10s %6s %9s %10s %6s\n" mode corner WNS TNS failing hold hold_TNS failing; \
 	  cat $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s)/design.txt); \

@@ -10,8 +10,10 @@ LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # and never made here, so that a hand-off never runs a layout stage again. A stage's stamp also hashes the
 # constraints, and any later edit of them would otherwise rebuild the signed-off top from synthesis
 TOP_VIEW_DB := $(TOP_DIR)/6_final.odb
+TOP_VIEW_GDS := $(TOP_DIR)/6_final.gds
+TOP_GDS_TARGET := gds-top
 HANDOFF_LAYOUTS := $(SLICE_VIEW_DB) $(SLICE)/6_final.gds $(SLICE_VIEWS)/gsr_slice.lef \
-  $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib) $(TOP_VIEW_DB) $(TOP_DIR)/6_final.gds
+  $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/gsr_slice_$(c).lib) $(TOP_VIEW_DB) $(TOP_VIEW_GDS)
 LAYOUTS_STAMP := $(HANDOFF_WORK)/layouts.stamp
 
 $(LAYOUTS_STAMP): FORCE
@@ -133,7 +135,7 @@ HANDOFF_SLICE := gsr_slice.gds:gds-slice:$(SLICE)/6_final.gds \
   gsr_slice.v:parasitics-slice:$(FLAT_LEVELS)/gsr_slice.v gsr_slice.spef:parasitics-slice:$(FLAT_LEVELS)/gsr_slice.spef \
   $(foreach m,func shift,gsr_slice_$(m).sdc:handoff-slice:constraints/gsr_slice_$(m).sdc)
 
-HANDOFF_TOP := gsr_top.gds:gds-top:$(TOP_DIR)/6_final.gds \
+HANDOFF_TOP := gsr_top.gds:$(TOP_GDS_TARGET):$(TOP_VIEW_GDS) \
   gsr_top.lef:views-top:$(TOP_VIEWS)/gsr_top.lef \
   $(foreach c,$(VIEW_CORNERS),gsr_top_$(c).lib:views-top:$(TOP_VIEWS)/gsr_top_$(c).lib) \
   gsr_top.v:parasitics-top:$(FLAT_LEVELS)/gsr_top.v gsr_top.spef:parasitics-top:$(FLAT_LEVELS)/gsr_top.spef \

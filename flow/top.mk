@@ -149,11 +149,16 @@ $(TOP_DIR)/final_report.log: $(TOP_DIR)/6_final.odb flow/top_final_report.tcl
 TOP_GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_GDS := $(SLICE)/6_final.gds
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_GDS) flow/top_gds.py
-	$(PYTHON_EXE) flow/top_gds.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt $@ --lef $(TOP_PLACE_LEFS) \
-	  --gds $(TOP_GDS_CELLS) --block gsr_slice=$(SLICE_GDS) --black-box 'fake*' thermal_sensor > $(TOP_DIR)/gds.log 2>&1 || \
-	  { tail -20 $(TOP_DIR)/gds.log; exit 1; }
-	tail -1 $(TOP_DIR)/gds.log
+# routed DEF, GDS, log
+define top_gds
+$(2): $(1) $(SLICE_GDS) flow/top_gds.py
+	$$(PYTHON_EXE) flow/top_gds.py $$< $$(PLATFORM_DIR)/KLayout/asap7.lyt $$@ --lef $$(TOP_PLACE_LEFS) \
+	  --gds $$(TOP_GDS_CELLS) --block gsr_slice=$$(SLICE_GDS) --black-box 'fake*' thermal_sensor > $(3) 2>&1 || \
+	  { tail -20 $(3); exit 1; }
+	tail -1 $(3)
+endef
+
+$(eval $(call top_gds,$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.gds,$(TOP_DIR)/gds.log))
 
 .PHONY: cts-top route-top gds-top final-report-top
 cts-top: $(TOP_DIR)/7_cts.odb
