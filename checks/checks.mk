@@ -8,6 +8,10 @@ CHECK_TOP_DB ?= $(TOP_DIR)/$(CHECK_STAGE).odb
 CHECK_TOP_DEF ?= $(TOP_DIR)/$(CHECK_STAGE).def
 CHECK_TOP_NETLIST ?= $(TOP_DIR)/$(CHECK_STAGE).v
 
+# for an ECO's top: the release's netlist and the scan flops that the ECO adds to its chains
+CHECK_SCAN_RELEASE ?=
+CHECK_SCAN_ADDED ?= 0
+
 # parasitics of the top for the sensor timing: a SPEF when given, else extracted from the routed database;
 # CHECK_PARASITICS=placement lets a placed database stand in, with estimates and ideal clocks
 CHECK_TOP_SPEF ?=
@@ -39,7 +43,8 @@ check_latency = python3 checks/latency.py --top $(2) --slice $(CHECK_SLICE_NETLI
 check_outline = python3 checks/outline.py --def $(2) --result $(1)/slice_outline.result
 check_keepout = python3 checks/sensor_keepout.py --def $(2) --lef $(check_lefs) --result $(1)/sensor_keepout.result
 check_scan = python3 checks/scan_chains.py --top $(2) --slice $(3) --lef $(check_lefs) --top-exclude $(foreach p,$(TOP_SCAN_EXCLUDE),'$(p)') \
-  $(if $(SLICE_SCAN_EXCLUDE),--slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)')) --result $(1)/scan_chains.result
+  $(if $(SLICE_SCAN_EXCLUDE),--slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)')) \
+  $(if $(CHECK_SCAN_RELEASE),--release-top $(CHECK_SCAN_RELEASE) --added $(CHECK_SCAN_ADDED)) --result $(1)/scan_chains.result
 check_scan_slice = python3 checks/scan_chains.py --slice $(2) --lef $(check_lefs) \
   $(if $(SLICE_SCAN_EXCLUDE),--slice-exclude $(foreach p,$(SLICE_SCAN_EXCLUDE),'$(p)')) --result $(1)/scan_chains_gsr_slice.result
 check_ir_shares = python3 checks/ir_shares.py --slice-report $(2) --top-report $(3) --result $(1)/ir_shares.result

@@ -14,6 +14,8 @@ parser.add_argument("--slice", required=True, help="netlist of gsr_slice")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
 parser.add_argument("--top-exclude", nargs="*", default=[], help="top flops that stay out of the chains")
 parser.add_argument("--slice-exclude", nargs="*", default=[], help="slice flops that stay out of the chains")
+parser.add_argument("--release-top", help="the release's netlist of gsr_top, when --top is an ECO on it")
+parser.add_argument("--added", type=int, default=0, help="scan flops that the ECO adds to the top's chains")
 parser.add_argument("--result", required=True)
 arguments = parser.parse_args()
 
@@ -150,6 +152,7 @@ if "scan_in" not in widths or "scan_out" not in widths:
 msb, lsb = widths["scan_in"]
 chains = {}
 on_chain = set()
+chain_of = {}
 for index in range(min(msb, lsb), max(msb, lsb) + 1):
     port = f"scan_in[{index}]"
     if port not in starts:
@@ -168,19 +171,36 @@ for index in range(min(msb, lsb), max(msb, lsb) + 1):
         fault(f"chain {index} runs through {' and '.join(sorted(levels))}")
     chains[index] = (levels.pop(), len(members))
     on_chain.update(members)
+    chain_of.update((member, index) for member in members)
 if len(on_chain) != len(flops):
     fault(f"{len(flops) - len(on_chain)} of {len(flops)} scan flops are on no chain")
+
+# an ECO joins its new flops to the chains beside standing ones and leaves the release's chains as they were,
+# so exactly its own flops are new, none is gone, and the balance is that of the release's flops
+added = set()
+if arguments.release_top:
+    release_flops = {name for master, name, _ in read_module(arguments.release_top)[2] if SCAN_FLOP.match(master)}
+    top_flops = {name for name in flops if "/" not in name}
+    added = top_flops - release_flops
+    if len(added) != arguments.added:
+        fault(f"{len(added)} scan flops of the top are not in the release, against {arguments.added} that the ECO adds")
+    if release_flops - top_flops:
+        fault(f"{len(release_flops - top_flops)} scan flops of the release are gone, first {sorted(release_flops - top_flops)[0]}")
 
 # balance within each level's chains
 groups = collections.defaultdict(list)
 for index, (level, length) in sorted(chains.items()):
-    groups[level].append(length)
-    print(f"chain {index}: {length} flops in {level}")
+    new = sum(chain_of.get(name) == index for name in added)
+    groups[level].append(length - new)
+    print(f"chain {index}: {length} flops in {level}" + (f", {new} of them added by the ECO" if new else ""))
 for level, lengths in groups.items():
     if max(lengths) - min(lengths) > 1:
         fault(f"the chains of {level} are not balanced: {' '.join(map(str, lengths))}")
 
 described = " ".join(f"{level} {'/'.join(map(str, lengths))}" for level, lengths in sorted(groups.items()))
 figure = f"{len(chains)} chains, {len(on_chain)} of {len(flops)} scan flops ({described}), {len(faults)} faults"
+if arguments.release_top:
+    figure = f"{len(chains)} chains, {len(on_chain)} of {len(flops)} scan flops, {len(added)} added by the ECO " \
+             f"(release's flops {described}), {len(faults)} faults"
 check = "scan_chains" if arguments.top else "scan_chains_gsr_slice"
 sys.exit(result.write(arguments.result, check, figure, "0 faults", not faults))
