@@ -110,3 +110,40 @@ $(ECO_TOP)/9_final.def $(ECO_TOP)/9_final.v: $(ECO_TOP)/9_final.odb
 
 .PHONY: eco-layout
 eco-layout: $(ECO_TOP)/9_final.def
+
+# the changed top through the release's own scripts, every result in a folder of its own under build/eco
+$(eval $(call top_gds,$(ECO_TOP)/9_final.def,$(ECO_TOP)/9_final.gds,$(ECO_TOP)/gds.log))
+
+# sign-off's folder for the configuration's name
+ECO_SIGNOFF := build/signoff/gsr_top-eco
+ECO_FLAT := $(ECO)/flat
+
+# the ECO's 18 registers (specification, "Temperature alert (ECO on release 1.3)") join the chains behind the
+# nearest scanned register of their clock, so the release's chains keep their order and grow by these alone
+ECO_SCAN_ADDED := 18
+
+eco_checks = CHECKS=$(ECO)/checks CHECK_TOP_DB=$(ECO_TOP)/9_final.odb CHECK_TOP_DEF=$(ECO_TOP)/9_final.def \
+  CHECK_TOP_NETLIST=$(ECO_TOP)/9_final.v CHECK_TOP_REPORT=$(ECO_SIGNOFF)/report.json \
+  CHECK_SCAN_RELEASE=$(TOP_DIR)/6_final.v CHECK_SCAN_ADDED=$(ECO_SCAN_ADDED)
+eco_flat = FLAT=$(ECO_FLAT) FLAT_TOP_DB=$(ECO_TOP)/9_final.odb
+eco_sim = SIM=$(ECO)/sim SIM_TOP_NETLIST=$(ECO_TOP)/9_final.v
+eco_handoff = $(eco_flat) HANDOFF=$(ECO)/handoff TOP_VIEW_DB=$(ECO_TOP)/9_final.odb TOP_VIEW_GDS=$(ECO_TOP)/9_final.gds \
+  TOP_GDS_TARGET=eco-gds
+
+.PHONY: eco-gds eco-own-checks eco-flat-timing eco-scan-sim eco-reset-x-sim eco-handoff
+eco-gds: $(ECO_TOP)/9_final.gds
+
+eco-own-checks:
+	$(MAKE) own-checks $(eco_checks)
+
+eco-flat-timing:
+	$(MAKE) flat-timing $(eco_flat)
+
+eco-scan-sim:
+	$(MAKE) scan-sim-top $(eco_sim)
+
+eco-reset-x-sim:
+	$(MAKE) reset-x-sim-top $(eco_sim)
+
+eco-handoff:
+	$(MAKE) handoff-top $(eco_handoff)
