@@ -12,7 +12,10 @@ signoff-top: signoff-slice gds-top views-slice check-power-top
 # the release run: both sign-off runs, then the project's own checks and simulations, all of them even where
 # one fails, so that the run records every verdict; the exit status is 1 if any failed. Both runs write their
 # figures to runs/signoff.csv, which the release's record then commits. A failed flat timing is followed by what
-# its check found missing, and its old check is removed first so that a session that stops is not taken for a pass
+# its check found missing, and its old check is removed first so that a session that stops is not taken for a pass.
+# The temperature alert ECO follows on the release's routed top: its layout and GDS, its own sign-off run, and the
+# same checks and simulations on the changed top. If the ECO does not build, the steps that need its layout are
+# listed as not run
 SIGNOFF_FAILED := build/signoff/failed.txt
 signoff:
 	mkdir -p build/signoff
@@ -27,5 +30,17 @@ signoff:
 	    { grep -h "^MISS\|^FAULT" $(FLAT_CHECK) 2>/dev/null || echo "flat timing stopped before its check"; } | \
 	    sed 's/^/  /' >> $(SIGNOFF_FAILED); }; \
 	done
+	rm -f $(ECO_FLAT)/check.txt
+	if $(MAKE) eco-layout eco-gds; then \
+	  signoff run signoff/gsr_top_eco.toml -j $(SIGNOFF_JOBS) --record || echo "gsr_top-eco sign-off" >> $(SIGNOFF_FAILED); \
+	  for target in eco-own-checks eco-flat-timing eco-scan-sim eco-reset-x-sim; do \
+	    $(MAKE) -k $$target || { echo "$$target" >> $(SIGNOFF_FAILED); [ $$target != eco-flat-timing ] || \
+	      { grep -h "^MISS\|^FAULT" $(ECO_FLAT)/check.txt 2>/dev/null || echo "flat timing stopped before its check"; } | \
+	      sed 's/^/  /' >> $(SIGNOFF_FAILED); }; \
+	  done; \
+	else \
+	  echo "eco-layout, so the ECO's sign-off, own checks, flat timing and simulations did not run" >> $(SIGNOFF_FAILED); \
+	fi
+	$(MAKE) -k eco-bench || echo "eco-bench" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "every sign-off run, own check and simulation passed"
