@@ -53,3 +53,5 @@ release_1_3_trial3,gsr_top,eco,-3.39,,1.87,,0,,release_1_3.rst
 release_1_3_trial4,gsr_top,eco,5.67,,1.95,,3,,release_1_3.rst
 release_1_3_trial5,gsr_top,eco,5.66,,1.94,,0,,release_1_3.rst
 release_1_3_signoff,gsr_top,signoff,6.74,,2.06,,0,136812,release_1_3.rst
+eco_checks_384636d,gsr_top,eco,-266.8,-34411.0,3.6,,,,eco_checks.rst
+eco_checks_a292a14,gsr_top,eco,-10.1,-10.1,3.1,,0,,eco_checks.rst
