@@ -16,6 +16,27 @@ start = "build/flow/gsr_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the cells that it leaves without loads, and its 18 new registers join the clock tree; the patch stage lists both by name"
 
+# the ECO's own targets, derived in the specification ("Temperature alert (ECO on release 1.3)", Layout ECO)
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "cells_removed"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gsr_top_func.sdc"]
