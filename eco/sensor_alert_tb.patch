@@ -312,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,478 @@
+@@ -1592,6 +1594,510 @@
      check_registers();
    endtask
  
@@ -382,6 +382,30 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +        (count >= 0 && int'(word[31:16]) != count))
 +      bench_error($sformatf("status word %0d is %h, expected kind %0d with reading %0d, count %0d", index, word,
 +                            kind, reading, count));
++  endfunction
++
++  // The ALERT word of a crossing, whole: its count is one above the last READING word before it, and the crossing's
++  // own READING word follows it.
++  function automatic void check_crossing_word(int from, int reading);
++    int index;
++    int previous;
++    int count;
++    logic [63:0] expected;
++    index = from;
++    while (index < status_log.size() && status_log[index].kind != KIND_ALERT)
++      index++;
++    previous = index - 1;
++    while (previous >= 0 && status_log[previous].kind != KIND_READING)
++      previous--;
++    if (index >= status_log.size() || previous < 0) begin
++      bench_error("no ALERT word after a READING word at the crossing");
++      return;
++    end
++    count = int'(status_log[previous].word[31:16]) + 1;
++    expected = {KIND_ALERT, 28'd0, 16'(count), 3'd0, 1'b0, 12'(reading)};
++    if (status_log[index].word != expected)
++      bench_error($sformatf("ALERT word of the crossing is %h, expected %h", status_log[index].word, expected));
++    check_status_entry(index + 1, KIND_READING, reading, count);
 +  endfunction
 +
 +  // the other three places hold a reported reading and two answers while sts_ready is low
@@ -687,9 +711,13 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    longint unsigned arrival;
 +    logic [31:0] values[$];
 +    logic [31:0] errors_before;
++    logic [31:0] errors_expected;
++    int operations[$];
++    int logged;
 +    int addresses[$];
 +    if (!$value$plusargs("steps=%d", steps))
 +      steps = 12;
++    operations = {13, 0, 14, 15};
 +    start_run();
 +    expect_alert_register(alert_value(12'hFFF, 0, 0), "after reset");
 +
@@ -707,12 +735,14 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    expect_alert_register(alert_value(2000, 1, 0), "below the threshold");
 +
 +    // a reading at the threshold sends one word, and the readings after it none
++    logged = status_log.size();
 +    set_temperature(2000);
 +    wait_alerts(1);
 +    check_alert_word(2000, "at the threshold");
 +    alerts = model.alert_words;
 +    wait_readings(3);
 +    check_no_alert(alerts, "while the alert was set");
++    check_crossing_word(logged, 2000);
 +    expect_alert_register(alert_value(2000, 1, 1), "at the threshold");
 +
 +    // a reading below clears the alert, and the next crossing sends again
@@ -761,19 +791,21 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    check_alert_word(4095, "at threshold 4095");
 +    expect_alert_register(alert_value(12'hFFF, 1, 1), "at 4095");
 +
-+    // operation 13 is SENSOR_LIMIT and no longer an error, while 0, 14 and 15 still are
++    // operation 13 is SENSOR_LIMIT and no longer an error, while 0, 14 and 15 still are, each read after its word
 +    addresses = {REG_CMD_ERRORS};
 +    read_registers(addresses, values);
-+    send(cmd_simple(4'd13));
-+    send(cmd_simple(4'd0));
-+    send(cmd_simple(4'd14));
-+    send(cmd_simple(4'd15));
-+    expect_alert_register(alert_value(0, 0, 0), "after operation 13 with no fields");
 +    errors_before = values.size() == 1 ? values[0] : 0;
-+    read_registers(addresses, values);
-+    if (values.size() == 1 && values[0] != errors_before + 3)
-+      bench_error($sformatf("cmd_errors rose from %0d to %0d for operations 13, 0, 14 and 15, expected by 3",
-+                            errors_before, values[0]));
++    foreach (operations[i]) begin
++      send(cmd_simple(4'(operations[i])));
++      if (operations[i] == 13)
++        expect_alert_register(alert_value(0, 0, 0), "after operation 13 with no fields");
++      read_registers(addresses, values);
++      errors_expected = errors_before + (operations[i] == 13 ? 0 : 1);
++      if (values.size() == 1 && values[0] != errors_expected)
++        bench_error($sformatf("cmd_errors reads %0d after operation %0d, expected %0d", values[0], operations[i],
++                              errors_expected));
++      errors_before = errors_expected;
++    end
 +
 +    wait_readings(1);
 +    alert_full_queue(period);
@@ -791,7 +823,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2286,7 @@
+@@ -1812,6 +2318,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
