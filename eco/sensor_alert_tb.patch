@@ -312,7 +312,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
        if (values[i] != 0)
          bench_error($sformatf("register %h reads %h, expected 0", addresses[i], values[i]));
      bench_note($sformatf("registers: rast_beats %0d, so_dropped %0d, so_offset %0d, axi_errors %0d, cmd_errors %0d",
-@@ -1592,6 +1594,510 @@
+@@ -1592,6 +1594,635 @@
      check_registers();
    endtask
  
@@ -621,20 +621,91 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +      bench_error("no SENSOR_LIMIT transferred in the cycle of a capture and in the cycle before it");
 +  endtask
 +
++  // The held ALERT word is transferred in the cycles around the comparison of a reading that crosses again. A
++  // comparison up to the transfer cycle counts as one during the hold and gives a word with bit 12 set, and a later
++  // one raises a word of its own with bit 12 clear. Either way exactly one ALERT word follows for that reading.
++  task automatic alert_held_leaves_at_compare(int period);
++    longint unsigned capture;
++    longint unsigned compare;
++    int offset;
++    int index;
++    int count;
++    int watchdog;
++    bit seen[int];
++    string covered;
++    watchdog = watchdog_cycles;
++    watchdog_cycles = 10 * period;
++    send(cmd_sensor_limit(3000, 1));
++    set_temperature(3500);
++    wait_alerts(1);
++    capture = model.alert_word_cycle - ALERT_PORT_CYCLES;
++    for (int shift = -5; shift <= 1; shift++) begin
++
++      // below, then a crossing held at the head, below again, and the crossing under test
++      wait_until(capture + longint'(period / 2));
++      set_temperature(2000);
++      wait_until(capture + longint'(period + period / 2));
++      status_log.delete();
++      sts_hold = 1;
++      set_temperature(3500);
++      wait_until(capture + longint'(2 * period + period / 2));
++      set_temperature(2000);
++      wait_until(capture + longint'(3 * period + period / 2));
++      set_temperature(3500);
++      capture += longint'(4 * period);
++      compare = capture + 1;
++      wait_until(longint'(compare) + shift);
++      quarter();
++      sts_hold = 0;
++      wait_until(capture + longint'(period / 2));
++
++      // the held word, then one ALERT word for the crossing under test
++      if (status_log.size() == 0 || status_log[0].kind != KIND_ALERT) begin
++        bench_error("the held ALERT word is not the first status word after the link was held");
++        continue;
++      end
++      offset = int'(longint'(status_log[0].cycle) - longint'(compare));
++      seen[offset] = 1;
++      count = int'(status_log[0].word[31:16]) + 2;
++      index = 1;
++      while (index < status_log.size() && status_log[index].kind != KIND_ALERT)
++        index++;
++      check_status_entry(index, KIND_ALERT, 3500, count);
++      check_deferred_flag(index, offset >= 0);
++      for (int i = index + 1; i < status_log.size(); i++)
++        if (status_log[i].kind == KIND_ALERT)
++          bench_error($sformatf("ALERT word %h after the one for reading %0d", status_log[i].word, count));
++    end
++    watchdog_cycles = watchdog;
++    foreach (seen[difference])
++      covered = {covered, $sformatf(" %0d", difference)};
++    bench_note($sformatf("held ALERT word transferred this many cycles after a comparison:%s", covered));
++    if (!seen.exists(-1) || !seen.exists(0) || !seen.exists(1))
++      bench_error("the held ALERT word was not transferred in the cycle before, of and after a comparison");
++  endtask
++
 +  // resets in mid-alert, a SENSOR_LIMIT word first after reset, and resets placed cycle by cycle before an
 +  // ALERT word arrives
 +  task automatic alert_resets(int period, int steps);
 +    int conversion;
 +    int arrival;
 +    longint unsigned aligned;
++    longint unsigned start;
 +    logic [31:0] values[$];
 +
++    // The alert is set, its word waits behind a low sts_ready, and a later crossing is remembered. The first
++    // ALERT word after the reset must have bit 12 clear.
 +    send(cmd_sensor_limit(3000, 1));
 +    set_temperature(2000);
 +    wait_readings(2);
++    start = last_reading_word_cycle;
 +    set_temperature(3500);
 +    sts_hold = 1;
-+    wait_until(last_reading_word_cycle + longint'(period) + 200);
++    wait_until(start + longint'(period) + 600);
++    set_temperature(2000);
++    wait_until(start + longint'(2 * period) + 600);
++    set_temperature(3500);
++    wait_until(start + longint'(3 * period) + 200);
 +    quarter();
 +    reset_assert();
 +    sts_hold = 0;
@@ -657,8 +728,12 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +      bench_error($sformatf("ALERT word for reading %0d, the first after reset", model.alert_last_count));
 +    expect_alert_register(alert_value(2400, 1, 1), "after a SENSOR_LIMIT first after reset");
 +
++    // Step 0 measures the arrival for every later step, so it starts from a stopped sensor as they do. A reset
++    // shorter than a conversion clock period can leave a running conversion counting.
 +    conversion = int'(20.0 / period_ns + 0.5);
 +    arrival = 0;
++    send(cmd_sensor(0, 0, 0));
++    wait_cycles(3 * conversion);
 +    for (int step = 0; step <= steps; step++) begin
 +      wait_cycles(1);
 +      while ((cycle + 1) % conversion != 0)
@@ -704,6 +779,53 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    end
 +  endtask
 +
++  // Resets placed cycle by cycle before the arrival of a crossing's ALERT word, from a capture measured in the same
++  // run of the sensor, so that one of them lands on the word's raise or queue write. No ALERT word may arrive after
++  // any of them.
++  task automatic alert_reset_at_write(int period);
++    longint unsigned capture;
++    int arrived;
++    int lost;
++    int words;
++    logic [31:0] values[$];
++    arrived = 0;
++    lost = 0;
++    for (int early = -2; early <= 12; early++) begin
++      quarter();
++      reset_assert();
++      thermal_sensor_pkg::temperature_code = 3500;
++      sensor_expect = {3500};
++      send(cmd_sensor_limit(3000, 1));
++      send(cmd_sensor(1, 0, 1));
++      reset_release(RESET_MIN_CYCLES);
++      wait_alerts(1);
++      capture = model.alert_word_cycle - ALERT_PORT_CYCLES;
++      wait_until(capture + longint'(period / 2));
++      send(cmd_sensor_limit(3000, 1));
++      wait_until(capture + longint'(period + ALERT_PORT_CYCLES - early));
++      quarter();
++      words = model.alert_words;
++      reset_assert();
++      if (words > 1)
++        arrived++;
++      else
++        lost++;
++      sensor_expect = {3500};
++      send(cmd_reg_read(REG_SENSOR_ALERT));
++      reset_release(RESET_MIN_CYCLES);
++      wait_registers(1, values);
++      if (values.size() == 1 && values[0] != alert_value(12'hFFF, 0, 0))
++        bench_error($sformatf("sensor_alert reads %h after a reset %0d cycles before an ALERT word", values[0],
++                              early));
++      wait_cycles(40);
++      if (model.alert_words != 0)
++        bench_error($sformatf("ALERT word after a reset %0d cycles before its arrival", early));
++    end
++    bench_note($sformatf("resets at a crossing: %0d after its ALERT word arrived, %0d before", arrived, lost));
++    if (arrived == 0 || lost < 10)
++      bench_error("the resets at a crossing did not span its arrival and the ten cycles before it");
++  endtask
++
 +  task automatic run_alert();
 +    int alerts;
 +    int steps;
@@ -717,6 +839,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    int addresses[$];
 +    if (!$value$plusargs("steps=%d", steps))
 +      steps = 12;
++    cycle_limit = 250000;
 +    operations = {13, 0, 14, 15};
 +    start_run();
 +    expect_alert_register(alert_value(12'hFFF, 0, 0), "after reset");
@@ -815,15 +938,17 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    alert_disabled_while_held(period);
 +    alert_limit_behind_read(period);
 +    alert_limit_edges(period);
++    alert_held_leaves_at_compare(period);
 +    wait_readings(1);
 +    alert_resets(period, steps);
++    alert_reset_at_write(period);
 +    check_registers();
 +  endtask
 +
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2318,7 @@
+@@ -1812,6 +2443,7 @@
        "spill_full": run_spill_full();
        "status": run_status();
        "sensor": run_sensor();
