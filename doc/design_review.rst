@@ -249,8 +249,8 @@ the test plan, "Temperature alert (ECO on release 1.3)".
        the link in c + 3, and a ``SENSOR_LIMIT`` word transferred in T applies to readings captured from T + 1. A
        hit compared in the cycle in which the held word leaves counts as one during the hold and gives the deferred
        word.
-     - ``alert`` (``SENSOR_LIMIT`` at a capture). Open: the bench does not yet place a capture cycle by cycle
-       around the transfer of a held word
+     - ``alert`` (``SENSOR_LIMIT`` at a capture, and held word at a comparison, which transfers the held word from
+       three cycles before to three cycles after the comparison of a reading that crosses again)
    * - A5
      - An ``SO_STATUS`` word waits in the holding register while two answers fill the queue, and a later crossing's
        ``ALERT`` word leaves before it, although the ``SO_REPORT`` took effect before the reading.

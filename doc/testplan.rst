@@ -613,8 +613,10 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
    * - reset values
      - ``sensor_alert`` reads 0x00000FFF after the first reset.
    * - crossing
-     - Readings of 1500 under a threshold of 2000 send nothing. A reading of 2000 sends one ``ALERT`` word with that
-       reading, three more readings send none, and the register shows the alert set.
+     - Readings of 1500 under a threshold of 2000 send nothing. A reading of 2000 sends one ``ALERT`` word, three
+       more readings send none, and the register shows the alert set. The word is compared whole: kind 4, the
+       reading 2000, bit 12 clear, a count one above the last ``READING`` word before it and every other bit zero,
+       and the crossing's own ``READING`` word with the same count follows it.
    * - re-arming
      - A reading of 1999 clears the alert and a reading of 2500 sends again. A ``SENSOR_LIMIT`` word clears the
        alert at once, and the next reading sends again. With the alert disabled, three readings send nothing.
@@ -622,8 +624,8 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
      - At threshold 0 a reading of 0 sends and later ones do not. At 0xFFF readings of 4094 send nothing and 4095
        sends.
    * - operation 13
-     - Operation 13 with no fields disables the alert with threshold 0, and ``cmd_errors`` rises by 3 for
-       operations 13, 0, 14 and 15.
+     - Operation 13 with no fields disables the alert with threshold 0. ``cmd_errors`` is read after each of the
+       operations 13, 0, 14 and 15, and must stay the same after 13 and rise by one after each of the others.
    * - full queue
      - ``sts_ready`` is held low for five reading periods. A reported reading and two ``REG`` answers take the three
        places, the crossing's ``ALERT`` word takes the fourth, its reported reading and the later ones are dropped,
@@ -654,16 +656,32 @@ The run ``alert`` checks the cases that the model leaves open by their exact out
        four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer
        cycle, taken three cycles before the word arrives (two to enter the queue and one from the queue register).
        The run fails unless transfers in the cycle of a capture and in the cycle before it were both seen.
+   * - held word at a comparison
+     - A crossing's ``ALERT`` word waits at the queue head, a reading below clears the alert, and ``sts_ready``
+       rises so that the held word is transferred from three cycles before to three cycles after the comparison of
+       the next reading above. Exactly one ``ALERT`` word must follow, with that reading and its count, and bit 12
+       set when the comparison came in the transfer cycle or earlier and clear when it came later. The run fails
+       unless transfers one cycle before, in and one cycle after a comparison were all seen.
    * - reset in mid-alert
-     - A reset while the alert is set and its ``ALERT`` word waits behind a low ``sts_ready``. The word never arrives
-       and ``sensor_alert`` reads 0x00000FFF.
+     - A reset while the alert is set, its ``ALERT`` word waits behind a low ``sts_ready`` and a later crossing is
+       remembered. The word never arrives, ``sensor_alert`` reads 0x00000FFF, and the first ``ALERT`` word after the
+       reset, in the next phase, must have bit 12 clear.
    * - first cycle after reset
      - A ``SENSOR_LIMIT`` word offered from the release is taken in the first cycle after the port enable is set,
        and the first reading after reset sends an ``ALERT`` word with count 1.
    * - reset before arrival
-     - Resets of 8 to 10 cycles asserted 1 to 12 cycles before an ``ALERT`` word arrives, which spans the queue
-       register, the queue write, the raise, the capture and the synchronizer. No ``ALERT`` word arrives after
-       them, ``sensor_alert`` reads 0x00000FFF, and the next reading sends an ``ALERT`` word with count 1.
+     - Resets of 8 to 10 cycles asserted 1 to 12 cycles before an ``ALERT`` word arrives. No ``ALERT`` word
+       arrives after them, ``sensor_alert`` reads 0x00000FFF, and the next reading sends an ``ALERT`` word with
+       count 1. The arrival is measured once, from a sensor stopped for three conversion clock periods as in every
+       later step, because a reset of 8 cycles can leave a running conversion counting. The arrivals of the later
+       steps still differ by a few cycles, so the sweep misses some cycles between the capture and the queue
+       register, and the next phase covers them.
+   * - reset at the queue write
+     - Fifteen resets, each placed from 2 cycles after to 12 cycles before the arrival of a crossing's ``ALERT``
+       word, from a capture measured in the same run of the sensor after a reset and a ``SENSOR_LIMIT`` word that
+       clears the alert. No ``ALERT`` word may arrive after any of them, and ``sensor_alert`` reads 0x00000FFF. The
+       run fails unless at least one reset came after the word and ten before it. The phase raises the run's cycle
+       limit from 200,000 to 250,000.
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +708,56 @@ bench fails on the release's RTL at its first check of ``sensor_alert``.
 The first check drew 73 mutants, and three survived: both mutants of the reset value of ``limit_update``, and
 ``alert_held`` cleared by any word leaving the queue while the ``ALERT`` word stands at its head. The phases
 "alert at the head" and "``SENSOR_LIMIT`` at a capture" were added then, the second together with the mutant that
-drops ``alert_update`` from the raise. The last check drew 74 mutants, and ``alert`` kills 70 of them and ``status``
-two.
+drops ``alert_update`` from the raise. A later check drew 74 mutants, and ``alert`` killed 70 of them and ``status``
+two. Both were taken before ``alert_deferred`` and the hold of ``sts_room`` for a waiting ``SO_STATUS`` word were
+added to the RTL patch.
+
+With both fixes the RTL patch gives 96 mutants, numbered as ``eco/mutants.py`` prints them. Both runs below were made
+on 2026-12-25 with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - command
+     - bench
+     - killed
+     - survived
+   * - ``make eco-mutants THREADS=4``, from 02:06 to 03:30 UTC
+     - before the phase changes below
+     - 91 of 96 (``alert`` 90, ``status`` 1)
+     - m09, m10, m33, m37, m41
+   * - ``MUTANTS=0,9,10,33,37,41 make eco-mutants THREADS=4``, from 03:50 to 03:56 UTC
+     - with "held word at a comparison", the remembered crossing and the stopped sensor
+     - m33, m41, and the RTL patch left out
+     - m09, m10, m37
+   * - ``MUTANTS=0,9,10,33,37,41 make eco-mutants THREADS=4``, from 04:29 to 04:37 UTC
+     - current, with "reset at the queue write" added
+     - m33, m37, m41, and the RTL patch left out
+     - m09, m10
+
+The three survivors that a test could tell from the design were killed by these changes to ``alert``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - killed by
+   * - m33, ``resend`` without ``defer``, so a hit compared in the cycle in which the held word leaves sends nothing
+     - the new phase "held word at a comparison", where the word for that reading is missing
+   * - m37, ``alert_pending`` held during reset, so a word raised just before a reset is written after it
+     - the new phase "reset at the queue write", with the reset 6 cycles before the arrival. "Reset before
+       arrival" was meant to catch it, but its step 0 had measured the arrival from a running conversion, 1,244
+       cycles after the release against 1,291 from a stopped sensor, so every reset of its sweep came 48 to 59
+       cycles before the word. With the sensor stopped first, the later steps still reach the word's raise and
+       write only in some of them, because their arrivals differ by a few cycles from step to step, and m37
+       survived the rerun of the survivors. A sweep placed from a capture in the same run of the sensor kills it.
+   * - m41, ``alert_deferred`` held during reset, so a remembered crossing outlives the reset
+     - "reset in mid-alert", which now remembers a crossing before the reset, so the first ``ALERT`` word after it
+       carries bit 12
+
+The two survivors left are equivalent to the design:
 
 .. list-table::
    :header-rows: 1
@@ -699,13 +765,15 @@ two.
 
    * - surviving mutant
      - reason
-   * - ``gsr_cmd_decoder``, ``limit_update`` reset to 1 instead of 0
-     - ``limit_update`` only clears the alert and lets a reading raise it in the same cycle. The status encoder is in
-       reset in the same cycles, so its alert is clear, and the sensor is disabled after reset, so no reading comes
-       in the first cycle after it. No port can see the difference.
-   * - ``gsr_cmd_decoder``, ``limit_update`` held during reset
-     - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where it
-       clears an alert that is already clear.
+   * - m09, ``gsr_cmd_decoder``, ``limit_update`` reset to 1 instead of 0
+     - ``alert_update`` feeds only ``qualify``, through ``~alert | alert_update``, and the next value of ``alert``,
+       through ``alert & ~alert_update``. The decoder and the status encoder take their resets from copies of one
+       reset stage, so they leave reset in the same cycle, and in the first cycle after it ``alert`` is 0. Both
+       terms then have the same value whatever ``alert_update`` is, and no other register reads it, so no input
+       sequence can tell the mutant from the design.
+   * - m10, ``gsr_cmd_decoder``, ``limit_update`` held during reset
+     - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where
+       ``alert`` is 0.
 
-These mutation figures were taken before ``alert_deferred`` and the hold of ``sts_room`` for a waiting ``SO_STATUS``
-word were added to the RTL patch. The mutation check has not been run on their lines yet.
+The full check has not yet been run on the current bench, so the outcome of the other 90 mutants is that of the
+bench before these changes.
