@@ -6,7 +6,7 @@ ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/gsr_top
 ECO_DESIGN := $(ECO_SRC)/gsr_top.json
 ECO_PATCHES := eco/sensor_alert_rtl.patch eco/sensor_alert_tb.patch
-ECO_RUNS := +test=alert
+ECO_RUNS :=
 
 # copy and patches; a hunk that needs an offset or fuzz means that the release has moved under the patch, so
 # it fails as a rejected hunk does

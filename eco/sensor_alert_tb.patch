@@ -948,10 +948,16 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
    // reset alone at each beat of AXI bursts, emit strips and command words
    task automatic reset_setup(trigger_t kind);
      int lines[SLICES];
-@@ -1812,6 +2443,7 @@
+@@ -1811,7 +2442,12 @@
+       "so_overflow": run_so_overflow();
        "spill_full": run_spill_full();
        "status": run_status();
-       "sensor": run_sensor();
+-      "sensor": run_sensor();
++      // the sensor run goes on with the alert, so that the bench keeps its twelve runs
++      "sensor": begin
++        run_sensor();
++        run_alert();
++      end
 +      "alert": run_alert();
        "reset": run_reset();
        "mixed": run_mixed();
