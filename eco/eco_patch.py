@@ -611,16 +611,12 @@ def main():
     for entry in added:
         if entry.get("register"):
             points = unit_places[entry["name"].rsplit(".", 1)[0]]
-            target = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
-            entry["target"] = target
-            for pin, net in entry["new_pins"].items():
-                if pin not in ("CLK",) and pin not in entry["pins"]:
-                    entry["pins"][pin] = realize_end(net, target, entry["name"])
-    print(f"{len(added)} cells added, {len(rewired)} pins connected again, {split_ends[0]} nets split on "
-          f"{arguments.late}")
+            entry["target"] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
-    # clock and scan of the new registers: the clock leaf and scan enable of the nearest scanned register on the
-    # same clock root, and a place in its chain right behind it
+    # clock and scan of the new registers: the clock leaf and scan enable of the nearest scanned register of the
+    # same unit on the same clock root, and a place in its chain right behind it. A leaf takes two new registers
+    # at most: with all 14 of the decoder's on one leaf of the combiner, that leaf came later and the combiner's
+    # SRAM writes missed setup by 15 ps in flat timing
     roots = {}
 
     def clock_root(model, netlist, net):
@@ -658,31 +654,46 @@ def main():
 
     scanned = [n for n, (c, pins) in routed.instances.items() if cells[c].kind == "register" and "SI" in pins]
     behind = defaultdict(list)
+    leaf_loads = defaultdict(int)
     for entry in added:
         if not entry.get("register"):
             continue
         new_clock = new.instances[entry["name"]][1]["CLK"]
         root = clock_root(new_model, new, new_clock)
-        choices = sorted((n for n in scanned if clock_root(old_model, routed, routed.instances[n][1]["CLK"]) == root),
-                         key=lambda n: distance(places.get(n), entry["target"]))
-        for choice in choices:
-            pins = routed.instances[choice][1]
-            qn = [v for k, v in pins.items() if k in cells[routed.instances[choice][0]].outputs][0]
+        unit = entry["name"].rsplit(".", 1)[0] + "."
+        neighbours = sorted((n for n in scanned if clock_root(old_model, routed, routed.instances[n][1]["CLK"]) == root),
+                         key=lambda n: (not n.startswith(unit), distance(places.get(n), entry["target"])))
+        for neighbour in neighbours:
+            pins = routed.instances[neighbour][1]
+            if leaf_loads[routed.resolve(pins["CLK"])] >= 2:
+                continue
+            qn = [v for k, v in pins.items() if k in cells[routed.instances[neighbour][0]].outputs][0]
             successor = scan_successor(routed.resolve(qn))
             if successor:
                 break
         else:
             sys.exit(f"no scanned register on the clock of {entry['name']}")
         entry["pins"]["CLK"] = routed.resolve(pins["CLK"])
+        leaf_loads[entry["pins"]["CLK"]] += 1
+        entry["target"] = places[neighbour]
         entry["pins"]["SE"] = routed.resolve(pins["SE"])
-        behind[(successor, choice)].append(entry)
-    for ((si_net, next_register), choice), entries in behind.items():
+        behind[(successor, neighbour)].append(entry)
+    for ((si_net, next_register), neighbour), entries in behind.items():
         net = si_net
         for entry in entries:
             entry["pins"]["SI"] = net
             net = entry["pins"]["QN"]
         rewired.append({"instance": next_register, "pin": "SI", "net": net})
-        print(f"{len(entries)} new registers join the scan chain behind {choice}, ahead of {next_register}")
+        print(f"{len(entries)} new registers join the scan chain behind {neighbour}, ahead of {next_register}")
+
+    for entry in added:
+        if entry.get("register"):
+            for pin, net in entry["new_pins"].items():
+                if pin not in ("CLK",) and pin not in entry["pins"]:
+                    entry["pins"][pin] = realize_end(net, entry["target"], entry["name"])
+    print(f"{len(added)} cells added, {len(rewired)} pins connected again, {split_ends[0]} nets split on "
+          f"{arguments.late}")
+
 
     # loads of the routed netlist after the rewiring, to find the cells left without any
     loads = defaultdict(int)
