@@ -839,7 +839,7 @@ diff -ruN a/tb/gsr_tests.sv b/tb/gsr_tests.sv
 +    int addresses[$];
 +    if (!$value$plusargs("steps=%d", steps))
 +      steps = 12;
-+    cycle_limit = 250000;
++    cycle_limit = cycle + 250000;
 +    operations = {13, 0, 14, 15};
 +    start_run();
 +    expect_alert_register(alert_value(12'hFFF, 0, 0), "after reset");
