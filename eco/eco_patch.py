@@ -477,7 +477,9 @@ def main():
         if cells[cell_name].kind != "logic":
             sys.exit(f"new net {net} comes from {cell_name} {name}, which has no match in the routed netlist")
         inputs = {p: realize(pins[p], target, side) for p in cells[cell_name].inputs if p in pins}
-        if any(n in constants.values() for n in inputs.values()):
+        # a gate with a constant input, or with one net on two of its pins, which the router left joined at one
+        # pin alone, becomes a smaller gate
+        if any(n in constants.values() for n in inputs.values()) or len(set(inputs.values())) < len(inputs):
             realized[key] = reduced(cells[cell_name].outputs[pin], cells[cell_name].inputs, inputs, cell_name, pin)
             return realized[key]
         out = fresh_net()
@@ -502,25 +504,29 @@ def main():
                 library[key] = (cell, order)
 
     def reduced(function, pin_names, inputs, cell_name, out_pin):
-        free = [p for p in pin_names if inputs.get(p) not in constants.values()]
+        # one variable for each distinct net, so that a net on two pins of the gate counts once
+        free = []
+        for p in pin_names:
+            if inputs.get(p) not in constants.values() and inputs[p] not in free:
+                free.append(inputs[p])
         size = len(free)
         variables = truth_variables(size)
         full = (1 << (1 << size)) - 1
         values = {p: (0 if inputs.get(p, "1'b0") == "1'b0" else full) for p in pin_names}
-        values.update({p: variables[i] for i, p in enumerate(free)})
+        values.update({p: variables[free.index(inputs[p])] for p in pin_names if inputs.get(p) in free})
         table = function(values) & full
         if table in (0, full):
             return constants[0 if table == 0 else MASK]
-        for i, p in enumerate(free):
+        for i, net in enumerate(free):
             if table == variables[i]:
-                return inputs[p]
+                return net
             if table == ~variables[i] & full:
-                return inverter(inputs[p])
+                return inverter(net)
         match = library.get((size, table))
         if match:
             cell, order = match
             out = fresh_net()
-            pins = {p: inputs[free[order[j]]] for j, p in enumerate(cell.inputs)}
+            pins = {p: free[order[j]] for j, p in enumerate(cell.inputs)}
             pins[next(iter(cell.outputs))] = out
             new_cell(cell.name, pins, "reduced")
             return out
@@ -695,6 +701,22 @@ def main():
           f"{arguments.late}")
 
 
+    # new cells whose cones a reduced gate no longer reads
+    while True:
+        read = {item["net"] for item in rewired}
+        for entry in added:
+            read.update(net for pin, net in entry["pins"].items() if pin in cells[entry["master"]].inputs)
+        unread = [entry for entry in added if not entry.get("register") and not any(
+            net in read for pin, net in entry["pins"].items() if pin in cells[entry["master"]].outputs)]
+        if not unread:
+            break
+        for entry in unread:
+            added.remove(entry)
+            for pin, net in entry["pins"].items():
+                if pin in cells[entry["master"]].outputs:
+                    new_nets.remove(net)
+        print(f"{len(unread)} new cells that nothing reads are left out")
+
     # loads of the routed netlist after the rewiring, to find the cells left without any
     loads = defaultdict(int)
     for name, (cell_name, pins) in routed.instances.items():
@@ -785,6 +807,9 @@ def main():
         file.write("# written by eco/eco_patch.py from the patch\n[frozen]\nexcept = [\n")
         for name in removed + [e["name"] for e in added if e.get("register")]:
             file.write(f'  "{name}",\n')
+            if "[" in name:
+                escaped = name.replace("[", "\\\\[").replace("]", "\\\\]")
+                file.write(f'  "{escaped}",\n')
         file.write("]\n")
 
     # the same as Tcl lists, one item a line, for the layout session

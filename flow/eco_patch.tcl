@@ -44,7 +44,9 @@ foreach item $patch_cell {
   lassign $item name master_name x y pins
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 92 "no cell $master_name" }
-  set inst [odb::dbInst_create $block $master $name]
+  # brackets escaped, as the netlist reader stores the release's registers; unescaped, the timer found no
+  # instance behind the new registers' pins and left their nets without parasitics
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} { utl::error FLW 93 "cannot add $name" }
   $inst setOrient R0
   $inst setLocation $x $y
