@@ -619,10 +619,11 @@ def main():
             points = unit_places[entry["name"].rsplit(".", 1)[0]]
             entry["target"] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
-    # clock and scan of the new registers: the clock leaf and scan enable of the nearest scanned register of the
-    # same unit on the same clock root, and a place in its chain right behind it. A leaf takes two new registers
-    # at most: with all 14 of the decoder's on one leaf of the combiner, that leaf came later and the combiner's
-    # SRAM writes missed setup by 15 ps in flat timing
+    # clock and scan of the new registers: the scan enable and chain place of the nearest scanned register of the
+    # same unit on the same clock root, and a clock buffer of their own beside them, of the same cell as that
+    # register's leaf driver and fed from the same net. With all 14 of the decoder's on one leaf of the combiner,
+    # the combiner's SRAM writes missed setup by 15 ps in flat timing; with two on each of nine leaves, paths from
+    # the decoder's registers came 10 ps later and missed by 3.5 ps
     roots = {}
 
     def clock_root(model, netlist, net):
@@ -660,7 +661,7 @@ def main():
 
     scanned = [n for n, (c, pins) in routed.instances.items() if cells[c].kind == "register" and "SI" in pins]
     behind = defaultdict(list)
-    leaf_loads = defaultdict(int)
+    leaf_loads = defaultdict(list)
     for entry in added:
         if not entry.get("register"):
             continue
@@ -671,16 +672,19 @@ def main():
                          key=lambda n: (not n.startswith(unit), distance(places.get(n), entry["target"])))
         for neighbour in neighbours:
             pins = routed.instances[neighbour][1]
-            if leaf_loads[routed.resolve(pins["CLK"])] >= 2:
-                continue
             qn = [v for k, v in pins.items() if k in cells[routed.instances[neighbour][0]].outputs][0]
             successor = scan_successor(routed.resolve(qn))
             if successor:
                 break
         else:
             sys.exit(f"no scanned register on the clock of {entry['name']}")
-        entry["pins"]["CLK"] = routed.resolve(pins["CLK"])
-        leaf_loads[entry["pins"]["CLK"]] += 1
+        leaf = routed.resolve(pins["CLK"])
+        driver = old_model.driver.get(leaf)
+        if driver and routed.instances[driver[0]][0].startswith("BUF"):
+            leaf_cell, leaf_pins = routed.instances[driver[0]]
+            leaf_loads[(routed.resolve(leaf_pins["A"]), leaf_cell)].append(entry)
+        else:
+            entry["pins"]["CLK"] = leaf
         entry["target"] = places[neighbour]
         entry["pins"]["SE"] = routed.resolve(pins["SE"])
         behind[(successor, neighbour)].append(entry)
@@ -691,6 +695,15 @@ def main():
             net = entry["pins"]["QN"]
         rewired.append({"instance": next_register, "pin": "SI", "net": net})
         print(f"{len(entries)} new registers join the scan chain behind {neighbour}, ahead of {next_register}")
+    for (parent, leaf_cell), entries in leaf_loads.items():
+        out = fresh_net()
+        buffer = new_cell(leaf_cell, {"A": parent, "Y": out}, "clock")
+        buffer["clock"] = True
+        buffer["target"] = (sum(e["target"][0] for e in entries) // len(entries),
+                            sum(e["target"][1] for e in entries) // len(entries))
+        for entry in entries:
+            entry["pins"]["CLK"] = out
+        print(f"{len(entries)} new registers take a new clock buffer {leaf_cell} beside them")
 
     for entry in added:
         if entry.get("register"):
@@ -805,7 +818,7 @@ def main():
     # what the frozen check must pass over, for the sign-off configuration to include
     with open(arguments.patch + ".frozen.toml", "w") as file:
         file.write("# written by eco/eco_patch.py from the patch\n[frozen]\nexcept = [\n")
-        for name in removed + [e["name"] for e in added if e.get("register")]:
+        for name in removed + [e["name"] for e in added if e.get("register") or e.get("clock")]:
             file.write(f'  "{name}",\n')
             if "[" in name:
                 escaped = name.replace("[", "\\\\[").replace("]", "\\\\]")

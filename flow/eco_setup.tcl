@@ -3,7 +3,9 @@ report_eco "before the setup repair"
 set before [net_signatures]
 global_route -start_incremental
 hold_standing
+hold_standing_nets
 repair_design_all_ports -slew_margin 5 -cap_margin 10
+release_standing_nets
 # the patch's cones come from a synthesis that saw no clock tree: the entry gates' enables, whose gates take
 # the clock 133 ps ahead of the queue's registers, missed by 366 ps when the repair stopped at its default
 # trade of area for slack; the release's placement stage had rebuilt that logic for the gates

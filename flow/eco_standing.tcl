@@ -17,12 +17,10 @@ foreach inst [$block getInsts] {
   dict set standing_names [$inst getName] 1
 }
 
-# dont_touch and locked while the repairs run, so that no standing cell changes size or place and no net
-# among standing cells alone takes a buffer. Without the nets, the slew repair put 1,800 buffers into 1,669
-# nets all over the top, and dont_touch alone left it free to shift standing neighbours of its buffers
+# dont_touch and locked while the repairs run, so that no standing cell changes size or place; dont_touch alone
+# left the repairs free to shift standing neighbours of their buffers
 proc hold_standing {} {
   set ::kept_untouched {}
-  set ::held_nets {}
   set ::locked {}
   foreach inst $::standing {
     if {[$inst isDoNotTouch]} { lappend ::kept_untouched $inst }
@@ -32,6 +30,17 @@ proc hold_standing {} {
       lappend ::locked $inst
     }
   }
+}
+proc release_standing {} {
+  foreach inst $::standing { $inst setDoNotTouch 0 }
+  foreach inst $::kept_untouched { $inst setDoNotTouch 1 }
+  foreach inst $::locked { $inst setPlacementStatus PLACED }
+}
+
+# nets among standing cells alone are held while the slew repair runs, which otherwise put 1,800 buffers into
+# 1,669 nets all over the top; setup and hold repair, which work on failing paths alone, may buffer them
+proc hold_standing_nets {} {
+  set ::held_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
     set touched 0
@@ -42,12 +51,9 @@ proc hold_standing {} {
     $net setDoNotTouch 1
     lappend ::held_nets $net
   }
-  puts "[llength $::standing] standing cells and [llength $::held_nets] nets among them alone are held"
+  puts "[llength $::standing] standing cells, [llength $::held_nets] nets among them alone held"
 }
-proc release_standing {} {
-  foreach inst $::standing { $inst setDoNotTouch 0 }
-  foreach inst $::locked { $inst setPlacementStatus PLACED }
-  foreach inst $::kept_untouched { $inst setDoNotTouch 1 }
+proc release_standing_nets {} {
   foreach net $::held_nets { $net setDoNotTouch 0 }
 }
 proc legalize_new_cells {} {
