@@ -14,7 +14,7 @@ gds = "build/eco/gsr_top/9_final.gds"
 [frozen]
 start = "build/flow/gsr_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch removes the cells that it leaves without loads, and its 18 new registers join the clock tree; the patch stage lists both by name"
+reason = "the patch removes the cells that it leaves without loads, and its 18 new registers and their two clock buffers join the clock tree; the patch stage lists them by name"
 
 # the ECO's own targets, derived in the specification ("Temperature alert (ECO on release 1.3)", Layout ECO)
 [[goal]]
