@@ -55,3 +55,8 @@ release_1_3_trial5,gsr_top,eco,5.66,,1.94,,0,,release_1_3.rst
 release_1_3_signoff,gsr_top,signoff,6.74,,2.06,,0,136812,release_1_3.rst
 eco_checks_384636d,gsr_top,eco,-266.8,-34411.0,3.6,,,,eco_checks.rst
 eco_checks_a292a14,gsr_top,eco,-10.1,-10.1,3.1,,0,,eco_checks.rst
+eco_alert_trial2,gsr_top,eco,-355.3,-32068.7,0.8,,,,eco_alert_layout.rst
+eco_alert_trial4,gsr_top,eco,-92.1,-933.5,-0.4,,,,eco_alert_layout.rst
+eco_alert_trial6,gsr_top,eco,4.89,,2.06,,0,,eco_alert_layout.rst
+eco_alert_trial7,gsr_top,eco,-3.47,,-1.04,,,,eco_alert_layout.rst
+release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst

@@ -19,16 +19,16 @@ gsr_top,bench_latency_cycles,6
 gsr_top,bench_spilled_beats_per_kcycle,987
 gsr_top,bench_spilled_share_pct,25.5
 gsr_top,bench_unspilled_beats_per_kcycle,1000
-gsr_top,cell_area_um2,11416.1
+gsr_top,cell_area_um2,11415.9
 gsr_top,core_area_um2,36211.6
 gsr_top,die_area_um2,136812
 gsr_top,excepted_endpoints,76
 gsr_top,exceptions,10
-gsr_top,hold_slack_ns,0.00206
+gsr_top,hold_slack_ns,0.001945
 gsr_top,max_delays_ns,4
 gsr_top,period_ns,1
-gsr_top,power_mw,311.033
-gsr_top,setup_slack_ns,0.006739
+gsr_top,power_mw,311.036
+gsr_top,setup_slack_ns,0.005656
 gsr_top,synth_cells,45263
 gsr_top,timed_endpoints,67619
-gsr_top,wire_length_um,1.34938e+06
+gsr_top,wire_length_um,1.34928e+06
