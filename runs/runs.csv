@@ -60,3 +60,4 @@ eco_alert_trial4,gsr_top,eco,-92.1,-933.5,-0.4,,,,eco_alert_layout.rst
 eco_alert_trial6,gsr_top,eco,4.89,,2.06,,0,,eco_alert_layout.rst
 eco_alert_trial7,gsr_top,eco,-3.47,,-1.04,,,,eco_alert_layout.rst
 release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
+release_1_4_eco_signoff,gsr_top,signoff,5.22,,1.63,,0,136812,release_1_4.rst

@@ -1,0 +1,116 @@
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with the temperature alert, added as an ECO on release 1.3's routed top (specification,
+"Temperature alert (ECO on release 1.3)"). The RTL, bench, scripts and databases of release 1.3 are unchanged, and
+the ECO's RTL and bench changes are the two patches in ``eco/``.
+
+The run
+-------
+
+The release was rebuilt in a clean clone of commit c1cc7a4 with a new, empty ``build/``: ``make signoff
+SIGNOFF_JOBS=6``, 04:07 to 06:27 UTC, exit 0. The commits after c1cc7a4 change only ``eco/``, the ECO's stages, the
+make rules that run the release's checks on the changed top, and documents; the rules of the release expand to the
+same commands and stamps. The ECO then ran in a clone of commit 5bf7ef8 on the same ``build/``, with its
+files dated before the release's results so that make took the release as built: ``make eco-layout eco-gds``,
+05:35 to 05:54 UTC, then ``make signoff-eco SIGNOFF_JOBS=6`` and ``make eco-handoff``. The release's part of the run and
+the ECO's are therefore two make calls, not one ``make signoff``.
+
+Release part
+------------
+
+The release rebuilt from nothing passed as release 1.3 did: both sign-off runs gave SIGNOFF PASS, the own checks
+passed 18 of 18, flat timing was met, and the scan, reset and four-state simulations passed ("every sign-off run,
+own check and simulation passed"). The slice repeated release 1.3's figures. The top came out a little different,
+as the record of release 1.3 found for a machine with other jobs beside the run (here the ECO's trials and a
+second sign-off run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4's rebuild
+   * - ``gsr_slice`` setup, hold, power
+     - +49.9 ps, +12.9 ps, 61.39 mW
+     - +49.9 ps, +12.9 ps, 61.39 mW
+   * - ``gsr_top`` setup at SS, hold at FF
+     - +6.74 ps, +2.06 ps
+     - +5.66 ps, +1.95 ps
+   * - ``gsr_top`` cells, wire, power, IR ``VDD``
+     - 80,889, 1.349 m, 311.03 mW, 2.33%
+     - 80,888, 1.349 m, 311.04 mW, 2.33%
+   * - flat setup at SS, hold at FF, least budget margins
+     - +6.5 ps, +3.4 ps, 43.3 ps and 47.0 ps
+     - +4.4 ps, +3.5 ps, 42.2 ps and 47.0 ps
+
+ECO part
+--------
+
+The patch of this build is the one of trial 8 in run record "Temperature alert ECO: layout trials", computed from
+the rebuilt top: 317 changed ends (256 queue entry bits, the 32 error counter bits, 14 register read result bits, the
+four entry gates' enables and 11 control registers), 735 cells (715 gates, 18 registers and 2 clock buffers), 319
+pins connected again, 17 nets split on ``sts_ready`` and 767 cells removed. The setup stage added 662 slew buffers
+and 247 setup buffers and made 148 resizes of new cells, the hold stage 4 delay cells; 528,657 of the release's fill
+cells stood where they were and 5,947 gave way to new cells.
+
+The changed top's sign-off run (``signoff run signoff/gsr_top_eco.toml -j 8 --record`` within ``make
+signoff-eco``, 06:00 to 07:14 UTC) ended::
+
+   FAIL  clocks       8 of 10 items passed, 3475 s
+           fail slew/func/TT: 71.006 ps (at most 60), u_decoder.threshold[8]$_SDFFE_PP1P_/CLK; 16 of 15239 pins over
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF FAIL gsr_top-eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+Equivalence with the patched synthesis, the RTL check, the frozen check, timing in every mode and corner, routing,
+DRC, LVS, IR drop and power all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4's rebuilt top
+     - changed top
+   * - setup at SS, hold at FF, hold at SS
+     - +5.66 ps, +1.95 ps, +17.5 ps
+     - +5.22 ps, +1.63 ps, +18.3 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 54.4 ps
+     - 71.0 ps (fails, 16 pins)
+   * - IR drop ``VDD``, ``VSS``, ``VDD_TS``
+     - 2.33%, 1.93%, 0.07%
+     - 2.33%, 1.93%, 0.07%
+   * - power on the workload, TT
+     - 311.04 mW
+     - 311.12 mW
+   * - placed cells, cell area, wire
+     - 80,888, 11,416 um2, 1.349 m
+     - 81,769, 11,510 um2, 1.373 m
+   * - frozen figures (goal)
+     - 
+     - 1,648 cells added (2,000), 767 removed (800), 0 moved (0), 0 resized (0), 6,669 nets routed again (8,000)
+   * - flat setup at SS, hold at FF, least budget margins
+     - +4.4 ps, +3.5 ps, 42.2 ps and 47.0 ps
+     - +4.5 ps, +3.2 ps, 22.1 ps and 32.1 ps
+
+``make signoff-eco`` then ran the changed top's own checks (18 of 18 pass, the scan check counting 18 flops added by
+the ECO), flat timing (met in all four sessions), the scan shift simulation (21,863 flops in 12 chains) and the reset
+simulation (14 control outputs), all passing, and the patched bench. ``make eco-handoff`` built the changed top's
+views: its abstract held to its GDS with 0 faults, and its Liberty to timing sessions, 84 arcs with 0 faults.
+
+The slew miss
+-------------
+
+The 16 pins over 60 ps are the clock pins of new registers. The patch gives each group of new registers a clock
+buffer of its neighbour's leaf driver cell, fed from the net that feeds that leaf, and puts it at the place of the
+neighbour, the scanned register behind which the group joins its chain. The registers themselves start at the median
+of the ends that they feed. The decoder's 14 registers stand at about (115, 189) um and their ``BUFx8_ASAP7_75t_L``
+at (168, 169) um, so the clock net runs some 55 um out to them. The buffer must stand at its registers' centre; the
+slew then falls to that of a leaf. That change needs a new ECO run and sign-off, which did not fit this run, and
+the miss stands in ``signoff/pending``.
+
+The slice budget margins fell from 42.2 ps to 22.1 ps for setup (``u_slice0`` scan output group) and from 47.0 ps
+to 32.1 ps for hold, because the ECO's setup and hold repairs may buffer standing nets on failing paths; both stay
+met.
+
+
