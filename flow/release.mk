@@ -31,11 +31,11 @@ signoff:
 	    { grep -h "^MISS\|^FAULT" $(FLAT_CHECK) 2>/dev/null || echo "flat timing stopped before its check"; } | \
 	    sed 's/^/  /' >> $(SIGNOFF_FAILED); }; \
 	done
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-eco || true
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "every sign-off run, own check and simulation passed"
 
-# the ECO's part of the release run, which adds its misses to the same list
+# the ECO's part of the release run, which adds its misses to the same list and, run alone, fails on any in it
 .PHONY: signoff-eco
 signoff-eco:
 	mkdir -p build/signoff
@@ -52,3 +52,4 @@ signoff-eco:
 	@if grep -qx eco-layout $(SIGNOFF_FAILED) 2>/dev/null; then \
 	  echo "  so the ECO's sign-off, own checks, flat timing and simulations did not run" >> $(SIGNOFF_FAILED); fi
 	$(MAKE) -k eco-bench || echo "eco-bench" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi

@@ -95,7 +95,9 @@ DRC, LVS, IR drop and power all passed.
 
 ``make signoff-eco`` then ran the changed top's own checks (18 of 18 pass, the scan check counting 18 flops added by
 the ECO), flat timing (met in all four sessions), the scan shift simulation (21,863 flops in 12 chains) and the reset
-simulation (14 control outputs), all passing, and the patched bench. ``make eco-handoff`` built the changed top's
+simulation (14 control outputs), all passing, and the patched bench (18 runs, 0 failed). Its failed list then held
+``gsr_top-eco sign-off`` alone, yet ``make signoff-eco`` ended with exit status 0, because the target did not test
+the list; it now fails on any entry in it, and ``make signoff`` still lists every failure at its end. ``make eco-handoff`` built the changed top's
 views: its abstract held to its GDS with 0 faults, and its Liberty to timing sessions, 84 arcs with 0 faults.
 
 The slew miss
