@@ -660,6 +660,15 @@ def main():
         return None
 
     scanned = [n for n, (c, pins) in routed.instances.items() if cells[c].kind == "register" and "SI" in pins]
+    # the leaf drivers of each clock root, as (input net, cell, place), among which a new clock buffer takes its feed
+    leaf_drivers = defaultdict(set)
+    for name in scanned:
+        clock = routed.instances[name][1]["CLK"]
+        driver = old_model.driver.get(routed.resolve(clock))
+        if driver and routed.instances[driver[0]][0].startswith("BUF") and driver[0] in places:
+            driver_cell, driver_pins = routed.instances[driver[0]]
+            leaf_drivers[clock_root(old_model, routed, clock)].add(
+                (routed.resolve(driver_pins["A"]), driver_cell, places[driver[0]]))
     behind = defaultdict(list)
     leaf_loads = defaultdict(list)
     for entry in added:
@@ -682,7 +691,7 @@ def main():
         driver = old_model.driver.get(leaf)
         if driver and routed.instances[driver[0]][0].startswith("BUF"):
             leaf_cell, leaf_pins = routed.instances[driver[0]]
-            leaf_loads[(routed.resolve(leaf_pins["A"]), leaf_cell)].append(entry)
+            leaf_loads[(routed.resolve(leaf_pins["A"]), leaf_cell, root)].append(entry)
         else:
             entry["pins"]["CLK"] = leaf
         entry["target"] = places[neighbour]
@@ -695,15 +704,18 @@ def main():
             net = entry["pins"]["QN"]
         rewired.append({"instance": next_register, "pin": "SI", "net": net})
         print(f"{len(entries)} new registers join the scan chain behind {neighbour}, ahead of {next_register}")
-    for (parent, leaf_cell), entries in leaf_loads.items():
+    for (parent, leaf_cell, root), entries in leaf_loads.items():
         out = fresh_net()
         buffer = new_cell(leaf_cell, {"A": parent, "Y": out}, "clock")
         buffer["clock"] = True
         buffer["target"] = (sum(e["target"][0] for e in entries) // len(entries),
                             sum(e["target"][1] for e in entries) // len(entries))
+        # its place and feed are settled once the registers have theirs, below
+        buffer["drives"] = [e["name"] for e in entries]
+        buffer["root"] = root
         for entry in entries:
             entry["pins"]["CLK"] = out
-        print(f"{len(entries)} new registers take a new clock buffer {leaf_cell} beside them")
+        print(f"{len(entries)} new registers take a new clock buffer {leaf_cell}")
 
     for entry in added:
         if entry.get("register"):
@@ -803,12 +815,28 @@ def main():
         xs = sorted(p[0] for p in points)
         ys = sorted(p[1] for p in points)
         positions[name] = (xs[len(xs) // 2], ys[len(ys) // 2])
+    # a new clock buffer stands at the centre of its registers, and is fed from the input net of the standing leaf
+    # driver of the same root that is nearest to it. At the scan neighbour's place, 55 um from the registers that
+    # had moved to their ends, its 14 loads saw 71 ps of slew at TT
+    for entry in added:
+        if entry.get("clock"):
+            points = [positions[name] for name in entry["drives"]]
+            centre = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+            candidates = leaf_drivers.get(entry["root"])
+            if not candidates:
+                sys.exit(f"no standing leaf driver on the clock root {entry['root']}")
+            parent, _, feed = min(candidates, key=lambda c: (distance(c[2], centre), c[0]))
+            entry["pins"]["A"] = parent
+            positions[entry["name"]] = centre
+            spread = max(distance(p, centre) for p in points)
+            print(f"clock buffer {entry['name']} at ({centre[0]}, {centre[1]}), registers within {spread / 1000:.1f} um, "
+                  f"fed from {parent} whose leaf driver stands {distance(feed, centre) / 1000:.1f} um away")
     for entry in added:
         entry["place"] = positions.get(entry["name"]) or entry.get("target")
         if entry["place"] is None:
             sys.exit(f"no place for {entry['name']}")
-        entry.pop("target", None)
-        entry.pop("new_pins", None)
+        for key in ("target", "new_pins", "drives", "root"):
+            entry.pop(key, None)
 
     patch = {"cells": added, "nets": new_nets, "rewired": rewired, "removed": removed,
              "ends": [f"{i}/{p}" for i, p, _ in ends]}

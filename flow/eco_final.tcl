@@ -1,11 +1,18 @@
-# hold at FF on the patched top with delay cells on new and standing nets alike, then the release's fill
-# back wherever no new cell stands, and the gaps filled
+# hold at FF on the patched top, first with delay cells on nets that touch a new cell alone, then on any net
+# for what is left; then the release's fill back wherever no new cell stands, and the gaps filled. This session
+# sees FF alone, so the repair cannot weigh setup at SS: free on every net, it put a 117 ps delay cell on the
+# port net of sts_ready, ahead of all its paths, for four status registers 32 ps short, and setup at SS then
+# missed by 57 ps at the entries' clock gates and the alert's registers
 report_eco "before the hold repair"
 set before [net_signatures]
 global_route -start_incremental
 hold_standing
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
+hold_standing_nets
+repair_timing -hold -hold_margin 3 -hold_missed_only -skip_placing_again
+release_standing_nets
+report_eco "after the hold repair on the new cells' nets"
 repair_timing -hold -hold_margin 3 -hold_missed_only -skip_placing_again
 set_dont_use $delay_cells
 release_standing
