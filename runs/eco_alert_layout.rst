@@ -47,7 +47,24 @@ from trial 5 on, in sessions that time the DEF as sign-off does (func at SS and 
      - a new clock buffer for each group of new registers, fed from the net of the neighbour's leaf driver; setup
        and hold repair free to buffer standing nets on failing paths
      - sign-off's timing +5.2 ps at SS, hold +1.6 ps at FF and +18.3 ps at SS, shift met
-     - the build of release 1.4 (run record "Release 1.4")
+     - the ECO of release 1.4's first build; its sign-off failed on clock-pin slew alone, 71.0 ps at TT on 16 new
+       register pins, whose buffer stood at the scan neighbour's place, 55 um away
+   * - 9
+     - each group's clock buffer at the centre of its registers, fed from the nearest standing leaf driver's input
+       net of the same root
+     - -0.4 ps in the stage; sign-off's slack check -56.9 ps at SS (``sts_ready`` to ``u_status.alert_pending``),
+       27 ends
+     - the FF hold repair had put a 117 ps delay cell (``HB4xp67``) on the port net of ``sts_ready``, ahead of every
+       path from the port, for four status registers 32 ps short at FF; that session sees FF alone
+   * - 10
+     - the same patch; the FF hold repair first on nets that touch a new cell, then on any net
+     - -0.4 ps in the stage; sign-off's slack and clocks checks: setup +4.03 ps at SS, hold +1.91 ps at FF, clock-pin
+       slew 55.07 ps at TT
+     - the four delay cells went on new nets; the build of release 1.4 (run record "Release 1.4")
+
+Trials 9 and 10 ran on a copy of the build of release 1.4 (run record "Release 1.4", commit c1cc7a4), with ``signoff
+run signoff/gsr_top_eco.toml --only clocks,slack`` in a folder of its own for each. Trial 10's clocks check failed on
+one item only, the pending row of the slew miss under which nothing failed any more; the row was then removed.
 
 Trial 2's worst path, in the stage's session, went from the port through the copied count to the gate::
 

@@ -61,3 +61,5 @@ eco_alert_trial6,gsr_top,eco,4.89,,2.06,,0,,eco_alert_layout.rst
 eco_alert_trial7,gsr_top,eco,-3.47,,-1.04,,,,eco_alert_layout.rst
 release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
 release_1_4_eco_signoff,gsr_top,signoff,5.22,,1.63,,0,136812,release_1_4.rst
+eco_alert_trial9,gsr_top,eco,-56.9,,,,,,eco_alert_layout.rst
+eco_alert_trial10,gsr_top,eco,4.03,,1.91,,,,eco_alert_layout.rst
