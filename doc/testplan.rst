@@ -712,8 +712,8 @@ drops ``alert_update`` from the raise. A later check drew 74 mutants, and ``aler
 two. Both were taken before ``alert_deferred`` and the hold of ``sts_room`` for a waiting ``SO_STATUS`` word were
 added to the RTL patch.
 
-With both fixes the RTL patch gives 96 mutants, numbered as ``eco/mutants.py`` prints them. Both runs below were made
-on 2026-12-25 with four threads.
+With both fixes the RTL patch gives 96 mutants, numbered as ``eco/mutants.py`` prints them. The runs below were made
+on 2026-12-25 with four threads, the last on the final bench in a clean worktree of commit d8c78ff.
 
 .. list-table::
    :header-rows: 1
@@ -732,8 +732,12 @@ on 2026-12-25 with four threads.
      - m33, m41, and the RTL patch left out
      - m09, m10, m37
    * - ``MUTANTS=0,9,10,33,37,41 make eco-mutants THREADS=4``, from 04:29 to 04:37 UTC
-     - current, with "reset at the queue write" added
+     - with "reset at the queue write" added
      - m33, m37, m41, and the RTL patch left out
+     - m09, m10
+   * - ``make eco-mutants THREADS=4``, from 09:16 to 11:04 UTC
+     - final (commit d8c78ff)
+     - 94 of 96 (``alert`` 93, ``status`` 1), and the RTL patch left out
      - m09, m10
 
 The three survivors that a test could tell from the design were killed by these changes to ``alert``:
@@ -775,5 +779,4 @@ The two survivors left are equivalent to the design:
      - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where
        ``alert`` is 0.
 
-The full check has not yet been run on the current bench, so the outcome of the other 90 mutants is that of the
-bench before these changes.
+The full check on the final bench killed every mutant but these two.
