@@ -59,7 +59,10 @@ eco_alert_trial2,gsr_top,eco,-355.3,-32068.7,0.8,,,,eco_alert_layout.rst
 eco_alert_trial4,gsr_top,eco,-92.1,-933.5,-0.4,,,,eco_alert_layout.rst
 eco_alert_trial6,gsr_top,eco,4.89,,2.06,,0,,eco_alert_layout.rst
 eco_alert_trial7,gsr_top,eco,-3.47,,-1.04,,,,eco_alert_layout.rst
-release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
-release_1_4_eco_signoff,gsr_top,signoff,5.22,,1.63,,0,136812,release_1_4.rst
+release_1_4_first_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
+release_1_4_first_eco_signoff,gsr_top,signoff,5.22,,1.63,,0,136812,release_1_4.rst
 eco_alert_trial9,gsr_top,eco,-56.9,,,,,,eco_alert_layout.rst
 eco_alert_trial10,gsr_top,eco,4.03,,1.91,,,,eco_alert_layout.rst
+release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
+release_1_4_eco_signoff,gsr_top,signoff,4.03,,1.91,,0,136812,release_1_4.rst
+release_1_4_eco_flat,gsr_top,flat,-10.1,-10.1,3.4,,,,release_1_4.rst

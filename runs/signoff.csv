@@ -36,16 +36,16 @@ gsr_top-eco,bench_latency_cycles,6
 gsr_top-eco,bench_spilled_beats_per_kcycle,987
 gsr_top-eco,bench_spilled_share_pct,25.5
 gsr_top-eco,bench_unspilled_beats_per_kcycle,1000
-gsr_top-eco,cell_area_um2,11510.5
+gsr_top-eco,cell_area_um2,11509.3
 gsr_top-eco,core_area_um2,36211.6
 gsr_top-eco,die_area_um2,136812
 gsr_top-eco,excepted_endpoints,76
 gsr_top-eco,exceptions,10
-gsr_top-eco,hold_slack_ns,0.001634
+gsr_top-eco,hold_slack_ns,0.001908
 gsr_top-eco,max_delays_ns,4
 gsr_top-eco,period_ns,1
-gsr_top-eco,power_mw,311.12
-gsr_top-eco,setup_slack_ns,0.005222
+gsr_top-eco,power_mw,311.118
+gsr_top-eco,setup_slack_ns,0.004034
 gsr_top-eco,synth_cells,44402
 gsr_top-eco,timed_endpoints,67691
-gsr_top-eco,wire_length_um,1.37255e+06
+gsr_top-eco,wire_length_um,1.37269e+06
