@@ -60,11 +60,18 @@ from trial 5 on, in sessions that time the DEF as sign-off does (func at SS and 
      - the same patch; the FF hold repair first on nets that touch a new cell, then on any net
      - -0.4 ps in the stage; sign-off's slack and clocks checks: setup +4.03 ps at SS, hold +1.91 ps at FF, clock-pin
        slew 55.07 ps at TT
-     - the four delay cells went on new nets; the build of release 1.4 (run record "Release 1.4")
+     - the four delay cells went on new nets; the build of release 1.4 (run record "Release 1.4"), whose flat
+       timing then missed setup at SS by 10.1 ps at one entry gate enable
+   * - 11
+     - the same patch; the setup stage's repair to a margin of 25 ps in place of 5
+     - -12.3 ps in the stage, with 394 setup buffers in place of 228; flat timing -8.0 ps at SS,
+       ``reading_request`` to ``u_status.room``, 2 ends
+     - a wider margin moves the flat miss to another end of the same cone and does not clear it; not taken
 
-Trials 9 and 10 ran on a copy of the build of release 1.4 (run record "Release 1.4", commit c1cc7a4), with ``signoff
+Trials 9 to 11 ran on a copy of the build of release 1.4 (run record "Release 1.4", commit c1cc7a4), with ``signoff
 run signoff/gsr_top_eco.toml --only clocks,slack`` in a folder of its own for each. Trial 10's clocks check failed on
 one item only, the pending row of the slew miss under which nothing failed any more; the row was then removed.
+Trial 11 ran the ECO's layout and flat timing (``make eco-layout eco-flat-timing``) alone.
 
 Trial 2's worst path, in the stage's session, went from the port through the copied count to the gate::
 

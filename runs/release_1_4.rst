@@ -124,9 +124,10 @@ same clocks (425.3 ps and 424.4 ps at the launch register, 289.0 ps and 290.0 ps
 reads about a tenth more wire capacitance on the path's long nets (11.9 fF against 10.4 fF behind
 ``load_slew56954``, 13.3 fF against 12.0 fF behind ``load_slew56955``), so its 22 stages arrive 22.5 ps later. The
 ECO's setup stage repairs to a margin of 5 ps in the flow's own extraction, which leaves less than this path needs
-in flat timing. The release's top has no such path: its flat setup is 1.3 ps under its sign-off setup. A larger
-setup margin in the ECO's setup stage, or its repair against the flat session's extraction, is the fix; it needs a
-new ECO layout, sign-off and flat timing run, which is the next step.
+in flat timing. On the release's top, flat setup came out 1.3 ps under sign-off's. A wider setup
+margin in the ECO's setup stage moved the miss to another end of the same cone (trial 11 of run record "Temperature
+alert ECO: layout trials", -8.0 ps). The setup repair against the flat session's extraction, then a new ECO layout,
+sign-off and flat timing run, is the next step.
 
 Release 1.4's first build
 --------------------------

@@ -66,3 +66,4 @@ eco_alert_trial10,gsr_top,eco,4.03,,1.91,,,,eco_alert_layout.rst
 release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
 release_1_4_eco_signoff,gsr_top,signoff,4.03,,1.91,,0,136812,release_1_4.rst
 release_1_4_eco_flat,gsr_top,flat,-10.1,-10.1,3.4,,,,release_1_4.rst
+eco_alert_trial11,gsr_top,flat,-8.0,-9.7,3.2,,,,eco_alert_layout.rst
