@@ -123,11 +123,12 @@ at 1218.8 ps and meets by 13.4 ps falling and by 12.7 ps rising. Both sessions s
 same clocks (425.3 ps and 424.4 ps at the launch register, 289.0 ps and 290.0 ps at the gate); the flat session
 reads about a tenth more wire capacitance on the path's long nets (11.9 fF against 10.4 fF behind
 ``load_slew56954``, 13.3 fF against 12.0 fF behind ``load_slew56955``), so its 22 stages arrive 22.5 ps later. The
-ECO's setup stage repairs to a margin of 5 ps in the flow's own extraction, which leaves less than this path needs
-in flat timing. On the release's top, flat setup came out 1.3 ps under sign-off's. A wider setup
-margin in the ECO's setup stage moved the miss to another end of the same cone (trial 11 of run record "Temperature
-alert ECO: layout trials", -8.0 ps). The setup repair against the flat session's extraction, then a new ECO layout,
-sign-off and flat timing run, is the next step.
+four slew buffers on the path are the setup stage's own: it times the nets that its repairs change by the resizer's
+estimate, not by extraction, and its report ended at -0.4 ps worst at SS. Those long nets, once routed and extracted
+as flat timing extracts them, are the probable cause of the miss. On the release's top, flat setup came out
+1.3 ps under sign-off's. A wider setup margin in the ECO's setup stage moved the miss to another end of the same
+cone (trial 11 of run record "Temperature alert ECO: layout trials", -8.0 ps). A setup repair on extracted wires at
+the end of the ECO's stages, then a new ECO layout, sign-off and flat timing run, is the next step.
 
 Release 1.4's first build
 --------------------------
