@@ -117,18 +117,19 @@ status queue's count to the enable of entry 2's clock gate::
    u_status.g_entry[2].u_entry_gate.u_cell/ENA  1241.3   required 1231.2 (capture clock 289.0, setup 47.6 ps)
    slack -10.1 ps
 
-The same path, timed in a session set up as sign-off's (the changed top's DEF, its own extraction and sign-off's
-Liberty copies, whose worst slacks came out equal to sign-off's: +4.03 ps setup at SS, +1.91 ps hold at FF), arrives
-at 1218.8 ps and meets by 13.4 ps falling and by 12.7 ps rising. Both sessions see the same cells and nearly the
-same clocks (425.3 ps and 424.4 ps at the launch register, 289.0 ps and 290.0 ps at the gate); the flat session
-reads about a tenth more wire capacitance on the path's long nets (11.9 fF against 10.4 fF behind
-``load_slew56954``, 13.3 fF against 12.0 fF behind ``load_slew56955``), so its 22 stages arrive 22.5 ps later. The
-four slew buffers on the path are the setup stage's own: it times the nets that its repairs change by the resizer's
-estimate, not by extraction, and its report ended at -0.4 ps worst at SS. Those long nets, once routed and extracted
-as flat timing extracts them, are the probable cause of the miss. On the release's top, flat setup came out
-1.3 ps under sign-off's. A wider setup margin in the ECO's setup stage moved the miss to another end of the same
-cone (trial 11 of run record "Temperature alert ECO: layout trials", -8.0 ps). A setup repair on extracted wires at
-the end of the ECO's stages, then a new ECO layout, sign-off and flat timing run, is the next step.
+The same path, timed in a session set up as sign-off's (a diagnostic script kept outside the repository, which reads
+the changed top's DEF, extracts it itself and reads sign-off's Liberty copies, whose worst slacks came out equal to
+sign-off's: +4.03 ps setup at SS, +1.91 ps hold at FF), arrives at 1218.8 ps and meets by 13.4 ps falling and by
+12.7 ps rising. Both sessions see the same cells and nearly the same clocks (425.3 ps and 424.4 ps at the launch
+register, 289.0 ps and 290.0 ps at the gate); the flat session reads about a tenth more wire capacitance on the
+path's long nets (11.9 fF against 10.4 fF behind ``load_slew56954``, 13.3 fF against 12.0 fF behind
+``load_slew56955``), so its 22 stages arrive 22.5 ps later. The four slew buffers on the path are the setup stage's
+own: it times the nets that its repairs change by the resizer's estimate, not by extraction, and its report ended at
+-0.4 ps worst at SS. Those long nets, once routed and extracted as flat timing extracts them, are the probable cause
+of the miss. On the release's top, flat setup came out 1.3 ps under sign-off's. A wider setup margin in the ECO's
+setup stage moved the miss to another end of the same cone (trial 11 of run record "Temperature alert ECO: layout
+trials", -8.0 ps). A setup repair on extracted wires at the end of the ECO's stages, then a new ECO layout, sign-off
+and flat timing run, is the next step.
 
 Release 1.4's first build
 --------------------------
