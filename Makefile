@@ -146,7 +146,6 @@ include checks/checks.mk
 include tests/sim.mk
 include flow/release.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the flow,
 # the bench in the four-state simulator, and the scan shift and reset simulations of the placed slice

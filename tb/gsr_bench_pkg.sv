@@ -26,11 +26,13 @@ package gsr_bench_pkg;
   localparam logic [3:0] OP_SENSOR = 4'd10;
   localparam logic [3:0] OP_SENSOR_READ = 4'd11;
   localparam logic [3:0] OP_REG_READ = 4'd12;
+  localparam logic [3:0] OP_SENSOR_LIMIT = 4'd13;
 
   // status kinds
   localparam logic [3:0] KIND_REG = 4'd1;
   localparam logic [3:0] KIND_READING = 4'd2;
   localparam logic [3:0] KIND_SO_STATUS = 4'd3;
+  localparam logic [3:0] KIND_ALERT = 4'd4;
 
   // register addresses
   localparam int REG_RING_STRIPS = 0;
@@ -44,6 +46,7 @@ package gsr_bench_pkg;
   localparam int REG_CMD_ERRORS = 8'h14;
   localparam int REG_SENSOR_READING = 8'h15;
   localparam int REG_IDLE = 8'h16;
+  localparam int REG_SENSOR_ALERT = 8'h17;
 
   // command words
   function automatic logic [63:0] cmd_order(int slice, int count);
@@ -129,6 +132,15 @@ package gsr_bench_pkg;
     word[0] = enable;
     word[15:8] = 8'(trim);
     word[16] = report;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] cmd_sensor_limit(int threshold, bit enable);
+    logic [63:0] word;
+    word = '0;
+    word[63:60] = OP_SENSOR_LIMIT;
+    word[11:0] = 12'(threshold);
+    word[16] = enable;
     return word;
   endfunction
 
@@ -300,6 +312,15 @@ package gsr_bench_pkg;
   bit reading_gap = 0;
   int sensor_expect[$];
   longint status_words = 0;
+
+  // every status word in arrival order, for runs that check the order across kinds
+  typedef struct {
+    int kind;
+    logic [63:0] word;
+    longint unsigned cycle;
+  } status_entry_t;
+  status_entry_t status_log[$];
+  longint unsigned last_reading_word_cycle = 0;
 
   // rasterizer side
   longint rast_total = 0;

@@ -34,7 +34,12 @@ module gsr_front_end
 
   function automatic void status_word(logic [63:0] word);
     decoder_status_t head;
+    status_entry_t logged;
     status_words++;
+    logged.kind = int'(word[63:60]);
+    logged.word = word;
+    logged.cycle = cycle;
+    status_log.push_back(logged);
     case (word[63:60])
       KIND_REG: begin
         reg_value_t entry;
@@ -50,6 +55,8 @@ module gsr_front_end
         end
         if (entry.address == REG_SENSOR_READING)
           check_reading(word[11:0], int'(word[31:16]), "sensor_reading register");
+        if (entry.address == REG_SENSOR_ALERT && head.kind == KIND_REG && head.address == entry.address)
+          model.check_alert_register(entry.value, head);
         if (entry.address == REG_RAST_BEATS && longint'(entry.value) > model.rast_received)
           bench_error($sformatf("rast_beats reads %0d with %0d beats received", entry.value, model.rast_received));
         if (entry.address < 16 && entry.address % 4 == REG_INVOCATIONS &&
@@ -61,9 +68,13 @@ module gsr_front_end
       KIND_READING: begin
         if (model.decoder_status_expect.size() > 0 && model.decoder_status_expect[0].kind == KIND_READING)
           void'(model.decoder_status_expect.pop_front());
-        else if (!model.sensor_report && cycle - model.sensor_report_off_cycle > 32)
-          bench_error("READING word with no SENSOR_READ pending and reporting off");
+        else begin
+          if (!model.sensor_report && cycle - model.sensor_report_off_cycle > 32)
+            bench_error("READING word with no SENSOR_READ pending and reporting off");
+          model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 0, 0);
+        end
         check_reading(word[11:0], int'(word[31:16]), "READING word");
+        last_reading_word_cycle = cycle;
         if (int'(word[31:16]) > last_reading_word_count + 1)
           reading_gap = 1;
         last_reading_word_count = int'(word[31:16]);
@@ -81,6 +92,12 @@ module gsr_front_end
             bench_error($sformatf("SO_STATUS offset %0d dropped %0d, expected offset %0d dropped %0d", word[31:0],
                                   word[55:32], expected.offset, expected.dropped_after_draw));
         end
+      end
+      KIND_ALERT: begin
+        check_reading(word[11:0], int'(word[31:16]), "ALERT word");
+        if (word[59:32] != 0 || word[15:13] != 0)
+          bench_error($sformatf("ALERT word %h has bits set outside its fields", word));
+        model.on_alert_reading(int'(word[11:0]), int'(word[31:16]), 1, word[12]);
       end
       default: bench_error($sformatf("status word %h of unknown kind", word));
     endcase
@@ -150,6 +167,7 @@ module gsr_front_end
       sts_waiting_data = sts_data;
       if (sts_valid && sts_ready)
         status_word(sts_data);
+      model.status_cycle(sts_ready);
       sts_ready <= !sts_hold && !rand_percent(sts_stall_percent);
 
       // next command word, held until taken

@@ -43,7 +43,12 @@ package gsr_ref_model_pkg;
   typedef struct {
     int kind;
     int address;
+    int alert_settings;
+    int alert_limits;
   } decoder_status_t;
+
+  // a status word can wait this long plus the cycles in which sts_ready was low before it arrives
+  localparam int STATUS_WAIT_MARGIN = 20;
 
   // cycles from a vertex at the rasterizer port back to its streamout copy in the buffer, with a margin
   localparam int SO_PAIR_MARGIN = 4;
@@ -113,6 +118,25 @@ package gsr_ref_model_pkg;
     bit sensor_report;
     longint sensor_report_off_cycle;
 
+    // temperature alert, followed in reading order from ALERT words and reported readings. The state is sure while
+    // every reading has been seen and none came close to a SENSOR_LIMIT word or to the previous ALERT word.
+    int alert_threshold;
+    bit alert_enable;
+    int alert_threshold_before;
+    bit alert_enable_before;
+    bit alert_set;
+    bit alert_sure;
+    int alert_event_count;
+    int alert_limits;
+    longint unsigned alert_limit_cycle;
+    int alert_limit_lows;
+    bit alert_word_seen;
+    longint unsigned alert_word_cycle;
+    int alert_word_lows;
+    int alert_words;
+    int alert_last_reading;
+    int alert_last_count;
+
     function new();
       epoch = 0;
       reset();
@@ -159,6 +183,22 @@ package gsr_ref_model_pkg;
       sensor_trim = 0;
       sensor_report = 0;
       sensor_report_off_cycle = 0;
+      alert_threshold = 12'hFFF;
+      alert_enable = 0;
+      alert_threshold_before = 12'hFFF;
+      alert_enable_before = 0;
+      alert_set = 0;
+      alert_sure = 1;
+      alert_event_count = 0;
+      alert_limits = 0;
+      alert_limit_cycle = 0;
+      alert_limit_lows = 0;
+      alert_word_seen = 0;
+      alert_word_cycle = 0;
+      alert_word_lows = 0;
+      alert_words = 0;
+      alert_last_reading = -1;
+      alert_last_count = -1;
     endfunction
 
     function void clear_region(int s);
@@ -251,16 +291,112 @@ package gsr_ref_model_pkg;
           decoder_status_t entry;
           entry.kind = KIND_READING;
           entry.address = 0;
+          entry.alert_settings = alert_settings();
+          entry.alert_limits = alert_limits;
           decoder_status_expect.push_back(entry);
         end
         OP_REG_READ: begin
           decoder_status_t entry;
           entry.kind = KIND_REG;
           entry.address = int'(word[7:0]);
+          entry.alert_settings = alert_settings();
+          entry.alert_limits = alert_limits;
           decoder_status_expect.push_back(entry);
+        end
+        OP_SENSOR_LIMIT: begin
+          alert_threshold_before = alert_threshold;
+          alert_enable_before = alert_enable;
+          alert_threshold = int'(word[11:0]);
+          alert_enable = word[16];
+          alert_set = 0;
+          alert_limits++;
+          alert_limit_cycle = cycle;
+          alert_limit_lows = 0;
         end
         default: cmd_errors++;
       endcase
+    endfunction
+
+    // threshold and enable as register sensor_alert shows them
+    function int alert_settings();
+      return (int'(alert_enable) << 16) | alert_threshold;
+    endfunction
+
+    function void status_cycle(bit ready);
+      if (!ready) begin
+        alert_limit_lows++;
+        alert_word_lows++;
+      end
+    endfunction
+
+    // a reading shown by an ALERT word or a reported reading, the latter once per reading. A deferred ALERT word
+    // reports a crossing while the word before it waited, and carries the reading when it was written.
+    function void on_alert_reading(int reading, int count, bit alert_word, bit deferred);
+      bit near_limit;
+      bit near_alert;
+      bit hit;
+      bit hit_before;
+      if (!alert_word && count <= alert_event_count)
+        return;
+      if (deferred) begin
+        if (!alert_word_seen || count <= alert_last_count)
+          bench_error($sformatf("deferred ALERT word for reading %0d follows no ALERT word of an earlier reading",
+                                count));
+        alert_words++;
+        alert_last_reading = reading;
+        alert_last_count = count;
+        alert_set = alert_enable && reading >= alert_threshold;
+        alert_sure = 0;
+        alert_word_cycle = cycle;
+        alert_word_lows = 0;
+        if (count > alert_event_count)
+          alert_event_count = count;
+        return;
+      end
+      if (alert_word && count <= alert_event_count)
+        bench_error($sformatf("ALERT word for reading %0d after a word of reading %0d", count, alert_event_count));
+      near_limit = alert_limits > 0 && cycle - alert_limit_cycle < longint'(STATUS_WAIT_MARGIN + alert_limit_lows);
+      near_alert = alert_word_seen && cycle - alert_word_cycle < longint'(STATUS_WAIT_MARGIN + alert_word_lows);
+      hit = alert_enable && reading >= alert_threshold;
+      hit_before = alert_enable_before && reading >= alert_threshold_before;
+      if (count != alert_event_count + 1 || near_limit || near_alert)
+        alert_sure = 0;
+      if (alert_word) begin
+        alert_words++;
+        alert_last_reading = reading;
+        alert_last_count = count;
+        if (!hit && !(near_limit && hit_before))
+          bench_error($sformatf("ALERT word for reading %0d (%0d), threshold %0d, alert %s", count, reading,
+                                alert_threshold, alert_enable ? "enabled" : "disabled"));
+        else if (alert_sure && alert_set)
+          bench_error($sformatf("ALERT word for reading %0d (%0d) with the alert already set", count, reading));
+        alert_set = hit;
+        alert_sure = !near_limit;
+        alert_word_seen = 1;
+        alert_word_cycle = cycle;
+        alert_word_lows = 0;
+      end
+      else begin
+        if (alert_sure && hit && !alert_set)
+          bench_error($sformatf("reading %0d (%0d) at or above threshold %0d sent no ALERT word", count, reading,
+                                alert_threshold));
+        if (!hit && !near_limit) begin
+          alert_set = 0;
+          alert_sure = 1;
+        end
+      end
+      alert_event_count = count;
+    endfunction
+
+    // register sensor_alert, with the settings at its REG_READ
+    function void check_alert_register(logic [31:0] value, decoder_status_t request);
+      if (int'(value & 32'h0001_0FFF) != request.alert_settings || (value & 32'hFFFC_F000) != 0)
+        bench_error($sformatf("sensor_alert reads %h, expected settings %h", value, request.alert_settings));
+      if (value[17] && !value[16])
+        bench_error($sformatf("sensor_alert reads %h, an alert set while disabled", value));
+      if (value[17] && request.alert_limits == alert_limits && alert_sure && !alert_set)
+        bench_error($sformatf("sensor_alert reads %h with the alert clear since reading %0d", value,
+                              alert_event_count));
     endfunction
 
     function void so_setting();

@@ -24,6 +24,10 @@ module gsr_cmd_decoder (
   output logic [7:0]   sensor_trim,
   output logic         sensor_report,
 
+  output logic [11:0]  alert_threshold,
+  output logic         alert_enable,
+  output logic         alert_update,
+
   output logic         reg_rd_valid,
   output logic [7:0]   reg_rd_addr,
   output logic         reading_rd_valid,
@@ -47,6 +51,7 @@ module gsr_cmd_decoder (
   localparam logic [3:0] OP_SENSOR = 4'd10;
   localparam logic [3:0] OP_SENSOR_READ = 4'd11;
   localparam logic [3:0] OP_REG_READ = 4'd12;
+  localparam logic [3:0] OP_SENSOR_LIMIT = 4'd13;
 
   // spill region settings wait for this many cycles of idle flags, to cover their differing delays
   localparam logic [2:0] IDLE_CYCLES = 3'd4;
@@ -75,6 +80,7 @@ module gsr_cmd_decoder (
   logic        is_sensor;
   logic        is_sensor_read;
   logic        is_reg_read;
+  logic        is_sensor_limit;
   logic        is_unknown;
   logic        need_token;
   logic        need_message;
@@ -116,6 +122,9 @@ module gsr_cmd_decoder (
   logic [7:0]  register_address;
   logic        reading_request;
   logic [31:0] errors;
+  logic [11:0] threshold;
+  logic        limit_enable;
+  logic        limit_update;
 
   // decode of the held word
   assign op = word[63:60];
@@ -128,7 +137,8 @@ module gsr_cmd_decoder (
   assign is_sensor = op == OP_SENSOR;
   assign is_sensor_read = op == OP_SENSOR_READ;
   assign is_reg_read = op == OP_REG_READ;
-  assign is_unknown = (op == 4'd0) || (op > OP_REG_READ);
+  assign is_sensor_limit = op == OP_SENSOR_LIMIT;
+  assign is_unknown = (op == 4'd0) || (op > OP_SENSOR_LIMIT);
 
   assign need_token = is_order | is_state;
   assign need_message = is_order | is_limit;
@@ -337,6 +347,21 @@ module gsr_cmd_decoder (
     end
   end
 
+  // temperature alert settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      threshold <= 12'hFFF;
+      limit_enable <= 1'b0;
+      limit_update <= 1'b0;
+    end else begin
+      if (consume && is_sensor_limit) begin
+        threshold <= word[11:0];
+        limit_enable <= word[16];
+      end
+      limit_update <= consume & is_sensor_limit;
+    end
+  end
+
   assign cmd_ready = ready;
   assign tok_valid = token_valid;
   assign tok_data = token_word;
@@ -344,6 +369,9 @@ module gsr_cmd_decoder (
   assign sensor_enable = enable;
   assign sensor_trim = trim;
   assign sensor_report = report;
+  assign alert_threshold = threshold;
+  assign alert_enable = limit_enable;
+  assign alert_update = limit_update;
   assign reg_rd_valid = register_request;
   assign reg_rd_addr = register_address;
   assign reading_rd_valid = reading_request;

@@ -34,12 +34,17 @@ module gsr_status_encoder (
   input  logic [11:0]  reading,
   input  logic [15:0]  reading_count,
   input  logic         reading_new,
-  input  logic         sensor_report
+  input  logic         sensor_report,
+
+  input  logic [11:0]  alert_threshold,
+  input  logic         alert_enable,
+  input  logic         alert_update
 );
 
   localparam logic [3:0] KIND_REG = 4'd1;
   localparam logic [3:0] KIND_READING = 4'd2;
   localparam logic [3:0] KIND_SO_STATUS = 4'd3;
+  localparam logic [3:0] KIND_ALERT = 4'd4;
 
   logic        request;
   logic [3:0]  stage_valid;
@@ -57,6 +62,20 @@ module gsr_status_encoder (
   logic        so_ready;
   logic [63:0] so_word;
   logic        reading_pending;
+  logic        so_wait;
+
+  logic        hit;
+  logic        qualify;
+  logic        raise;
+  logic        defer;
+  logic        alert_sent;
+  logic        resend;
+  logic        alert;
+  logic        alert_pending;
+  logic        alert_held;
+  logic        alert_deferred;
+  logic        head_alert;
+  logic [63:0] alert_word;
 
   logic [63:0] entry [4];
   logic        head_valid;
@@ -68,6 +87,7 @@ module gsr_status_encoder (
   logic        write_result;
   logic        write_so;
   logic        write_reading;
+  logic        write_alert;
   logic        write;
   logic [63:0] write_word;
   logic [2:0]  count_next;
@@ -106,6 +126,7 @@ module gsr_status_encoder (
   assign slice_value = stat_value[stage_address[2][3:2] * 32 +: 32];
   assign reading_value = {reading_count, 4'd0, reading};
   assign reading_word = {KIND_READING, 28'd0, reading_value};
+  assign alert_word = {KIND_ALERT, 28'd0, reading_count, 3'd0, alert_deferred, reading};
 
   always_comb begin
     case (stage_address[2])
@@ -116,6 +137,7 @@ module gsr_status_encoder (
       8'h14: register_value = cmd_errors;
       8'h15: register_value = reading_value;
       8'h16: register_value = {24'd0, axi_idle, spill_idle, stat_idle, merger_idle, queue_empty};
+      8'h17: register_value = {14'd0, alert, alert_enable, 4'd0, alert_threshold};
       default: register_value = 32'd0;
     endcase
     if (stage_address[2][7:4] == 4'd0) begin
@@ -152,17 +174,52 @@ module gsr_status_encoder (
     so_word <= {KIND_SO_STATUS, 4'd0, so_rep_dropped, so_rep_offset};
   end
 
-  // queue writes: results were reserved by sts_room, the others need a free place beyond it
-  assign dequeue = head_valid & sts_ready;
-  assign space_ok = ({1'b0, reserved} + {3'd0, request} + {3'd0, room}) <= 4'd3;
-  assign write_result = stage_valid[3];
-  assign write_so = so_held & space_ok & ~write_result;
-  assign write_reading = reading_pending & space_ok & ~write_result & ~write_so;
-  assign write = write_result | write_so | write_reading;
+  // temperature alert: one alert word at a time, so that its own place in the queue is always free
+  assign hit = alert_enable & (reading >= alert_threshold);
+  assign qualify = reading_new & hit & (~alert | alert_update);
+  assign raise = qualify & ~alert_held;
+  assign defer = qualify & alert_held;
+  assign alert_sent = dequeue & head_alert;
+  assign resend = alert_sent & (alert_deferred | defer);
 
+  // A crossing while a word is held is remembered and sent as one more word once the held one has left. The flag
+  // stays set until that word is written, so that the word carries it in bit 12.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alert <= 1'b0;
+      alert_pending <= 1'b0;
+      alert_held <= 1'b0;
+      alert_deferred <= 1'b0;
+    end else begin
+      alert <= qualify | (alert & ~alert_update & ~(reading_new & ~hit));
+      alert_pending <= raise | resend | (alert_pending & ~write_alert);
+      alert_held <= raise | resend | (alert_held & ~alert_sent);
+      alert_deferred <= defer | (alert_deferred & ~write_alert);
+    end
+  end
+
+  // queue writes: results were reserved by sts_room, an alert word has the fourth place, and the others need a
+  // free place beyond the reservations among the other three
+  assign dequeue = head_valid & sts_ready;
+
+  // While an SO_STATUS word waits, sts_room is held low, so that register reads passed on back to back cannot keep
+  // every shared place reserved and the word finds one once the answers have left.
+  assign so_wait = (so_held & ~write_so) | (so_rep_valid & so_ready);
+  assign head_alert = entry[0][63:60] == KIND_ALERT;
+  assign space_ok = ({1'b0, reserved} + {3'd0, request} + {3'd0, room}) <= 4'd2;
+  assign write_result = stage_valid[3];
+  assign write_alert = alert_pending & ~write_result;
+  assign write_so = so_held & space_ok & ~write_result & ~write_alert;
+  assign write_reading = reading_pending & space_ok & ~write_result & ~write_alert & ~write_so;
+  assign write = write_result | write_alert | write_so | write_reading;
+
+  // The alert word takes the reading register when it is written, one or two cycles after the raise. The next
+  // capture is at least 39 cycles away, since the strobe must fall and rise again on the conversion clock.
   always_comb begin
     if (write_result) begin
       write_word = result;
+    end else if (write_alert) begin
+      write_word = alert_word;
     end else if (write_so) begin
       write_word = so_word;
     end else begin
@@ -171,7 +228,7 @@ module gsr_status_encoder (
   end
 
   assign count_next = count - {2'd0, dequeue} + {2'd0, write};
-  assign reserved_next = reserved + {2'd0, request} - {2'd0, dequeue} + {2'd0, write_so | write_reading};
+  assign reserved_next = reserved + {2'd0, request} - {2'd0, dequeue & ~head_alert} + {2'd0, write_so | write_reading};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,10 +242,10 @@ module gsr_status_encoder (
     end else begin
       count <= count_next;
       reserved <= reserved_next;
-      room <= reserved_next <= 3'd2;
+      room <= (reserved_next <= 3'd2) & ~so_wait;
       head_valid <= count_next != 3'd0;
-      so_held <= (so_held & ~write_so) | (so_rep_valid & so_ready);
-      so_ready <= ~((so_held & ~write_so) | (so_rep_valid & so_ready));
+      so_held <= so_wait;
+      so_ready <= ~so_wait;
       // the word takes the newest reading, and a reading that finds no free place is not sent
       if (write_reading) begin
         reading_pending <= 1'b0;

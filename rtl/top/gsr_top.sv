@@ -154,6 +154,9 @@ module gsr_top (
   logic             sensor_enable;
   logic [7:0]       sensor_trim;
   logic             sensor_report;
+  logic [11:0]      alert_threshold;
+  logic             alert_enable;
+  logic             alert_update;
   logic             reg_rd_valid;
   logic [7:0]       reg_rd_addr;
   logic             reading_rd_valid;
@@ -542,6 +545,9 @@ module gsr_top (
     .sensor_enable    (sensor_enable),
     .sensor_trim      (sensor_trim),
     .sensor_report    (sensor_report),
+    .alert_threshold  (alert_threshold),
+    .alert_enable     (alert_enable),
+    .alert_update     (alert_update),
     .reg_rd_valid     (reg_rd_valid),
     .reg_rd_addr      (reg_rd_addr),
     .reading_rd_valid (reading_rd_valid),
@@ -587,7 +593,10 @@ module gsr_top (
     .reading          (reading),
     .reading_count    (reading_count),
     .reading_new      (reading_new),
-    .sensor_report    (sensor_report)
+    .sensor_report    (sensor_report),
+    .alert_threshold  (alert_threshold),
+    .alert_enable     (alert_enable),
+    .alert_update     (alert_update)
   );
 
   // primitive-order queue
