@@ -374,13 +374,16 @@ Front end
 ---------
 
 The front end dispatches each invocation to its shader group and sends the ``ORDER`` words in the same order on the
-command link. A ``SLICE_LIMIT`` word is taken only once every invocation dispatched to its slice before it has ended,
-and a spill region word only once the subsystem is idle. While such a word waits, ``cmd_ready`` is low, and every
-later word waits behind it. The front end must therefore dispatch invocations without waiting on ``cmd_ready``. In
-particular, an invocation whose ``ORDER`` word is already sent, or lies behind the waiting word, is dispatched and run
-to its end regardless of the command link. A front end that holds the second invocation of an ``ORDER`` of two until
-the link takes its next word deadlocks when that word is a ``SLICE_LIMIT`` for the same slice, since the setting waits
-for the invocation.
+command link. A ``SLICE_LIMIT`` word is taken once its slice has taken its previous message, and the slice holds the
+setting until every invocation dispatched to it before the word has ended. Until then the slice takes no further
+message, so the next ``ORDER`` or ``SLICE_LIMIT`` word for that slice waits in the command decoder and the one after
+it waits at the port. A spill region word waits at the port until the subsystem is idle. While a word waits at the
+port, ``cmd_ready`` is low, and every later word waits behind it. The front end must therefore dispatch invocations
+without waiting on ``cmd_ready``. In particular, an invocation whose ``ORDER`` word is already sent, or lies behind the
+waiting word, is dispatched and run to its end regardless of the command link. For example, after an ``ORDER`` of two
+invocations, a ``SLICE_LIMIT`` and an ``ORDER`` for the same slice, a further ``ORDER`` for that slice waits at the
+port until the second of the two invocations has ended. A front end that holds that invocation until the link takes
+the further word deadlocks.
 
 The shader groups may emit before the ``ORDER`` word of an invocation arrives, and their beats wait at the emit port
 (interface reference, "Emit ports"). A slice setting applies to every invocation whose ``ORDER`` word follows it,

@@ -2,8 +2,9 @@ Interface
 =========
 
 LUARCA-GSR has one clock, ``clk``, and one reset, ``rst_n``. Every port is sampled or launched on the rising edge of
-``clk``. A transfer on a valid/ready port takes place in a cycle in which both are high. Widths are in bits, and a
-beat is 256 bits (32 bytes). Byte addresses are 40 bits.
+``clk``. A transfer on a valid/ready port takes place in a cycle in which both are high. A valid input, once high,
+stays high with its data unchanged until the transfer, and the data is free while valid is low. Widths are in bits, and
+a beat is 256 bits (32 bytes). Byte addresses are 40 bits.
 
 Top-level ports (gsr_top)
 -------------------------
@@ -18,7 +19,7 @@ Top-level ports (gsr_top)
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+     - core clock, any frequency from 100 MHz to 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -131,6 +132,10 @@ Every output comes from a register, and every valid and ready output is further 
 `Reset`_). Inputs are captured in registers before any logic other than the enable gating and the handshake with a
 registered ready.
 
+The lowest frequency of ``clk`` is set by the sensor crossing alone, because the sensor's valid strobe of one 20 ns
+conversion clock period must meet a ``clk`` edge with setup and hold, and the reading is captured up to three cycles
+after the strobe rises, before the next conversion can change it 40 ns after that rise.
+
 Emit ports
 ----------
 
@@ -143,22 +148,32 @@ ignored, and it reaches neither the rasterizer nor memory.
 as a vertex with ``emitN_end`` only. A beat with ``emitN_end`` and ``emitN_empty`` and without ``emitN_cut`` carries no
 vertex when it starts a strip, also after a cut, and is taken as a vertex with ``emitN_end`` when it continues a strip.
 
-``emitN_ready`` is low in these cases:
+A beat is held in these cases:
 
 - while the port enable is clear, during reset and for seven cycles after it (five with ``test_mode`` high),
 - at the first beat of an invocation whose ``ORDER`` word the command decoder has not yet passed to the slice,
-- at the first beat of a strip while 64 strips of the slice have started and have not yet been read or skipped by
-  the merger,
+- at the first beat of a strip while 64 strips of the slice, strips of count 0 included, have started and are not
+  yet finished in its read order (`Order of the slice's messages`_),
 - at the first beat of a strip while neither tier can take it (the ring lacks the maximum strip length and the
   slice has no spill credit),
 - inside a spilled strip while the slice has no spill credit or its output bus is busy with ring beats.
 
+The first two rules act at the port, where ``emitN_ready`` is low while they hold. The last three, on 64 strips, on
+the tiers and inside a spilled strip, act on the beat at the head of the slice's input queue. A port can therefore take
+up to four more beats, the held beat and three behind it, which wait in the emit input register and the slice's input
+queue.
+
 Because of the second rule a shader core may emit before the front end's ``ORDER`` word arrives, and its beats wait at
 the port. Nothing else ties the emit ports to the command link. A port takes one beat per cycle while none of the
-rules holds.
+rules holds. After an ``ORDER`` word that an invocation's first beat waited for, the port can lose two cycles after the
+invocation's fourth beat, because the slice adds the invocation a few cycles after the emit input register has
+counted it, and the first beat waits at the head of the slice's input queue until then.
 
-A strip longer than the slice's maximum strip length is closed after that many vertices and continues as a new strip.
-The rasterizer then sees ``rast_last`` at the split point, and the slice counts the split.
+A strip that reaches the slice's maximum strip length is closed at that vertex, so the next beat starts a new strip.
+The rasterizer sees ``rast_last`` at that vertex, and when the vertex has neither ``emitN_cut`` nor ``emitN_end`` the
+slice counts a split in ``slice_overlong``. For example, with a maximum length of 4, an invocation of twelve vertices
+and a last beat with ``emitN_end`` and ``emitN_empty`` gives the rasterizer three strips of four vertices, the last
+beat closes a strip of count 0, and ``slice_overlong`` reads 3.
 
 Rasterizer port
 ---------------
@@ -276,18 +291,20 @@ queue and ring is empty and no AXI transaction is outstanding. ``cmd_ready`` sta
 until then. A shader core that already emits the next invocation does not block this, because the invocation's beats
 wait at the emit port for its ``ORDER`` word.
 
-The command decoder takes at most one word every three cycles. It looks at the operation of the word at the port
-before it raises ``cmd_ready``, and takes the word only when what the word needs is free. A word that cannot be passed
-on therefore waits at the port with ``cmd_ready`` low, and the words behind it wait as well. An ``ORDER`` or state
-token waits while the primitive-order queue is full (256 tokens), an ``ORDER`` or ``SLICE_LIMIT`` while the slice has
-not taken its previous message (the slice takes an invocation count at most every four cycles and holds a setting
-until it applies), a spill region word until the subsystem is idle, and ``SENSOR_READ`` and ``REG_READ`` while the
-status queue has no room. The first word after reset is taken without this wait.
+The command decoder takes at most one word every three cycles. It looks at the operation of the word at the port before
+it raises ``cmd_ready``, and takes the word only when what the word needs is free. A word that cannot be passed on
+therefore waits at the port with ``cmd_ready`` low, and the words behind it wait as well. An ``ORDER`` or state token
+waits while the primitive-order queue is full (256 tokens) and the decoder already holds one more, an ``ORDER`` or
+``SLICE_LIMIT`` while the slice has not taken its previous message (the slice takes an invocation count at most every
+four cycles and holds a setting until it applies), a spill region word until the subsystem is idle, and ``SENSOR_READ``
+and ``REG_READ`` while the status queue has no room. The first word after reset is taken without this wait. A
+``REG_READ`` or ``SENSOR_READ`` word that directly follows another can be taken before the place of that one is counted,
+and it then waits in the decoder with ``cmd_ready`` low until the status queue has room.
 
 Status link
 -----------
 
-Status words wait in a queue of four. Bits 63 to 60 hold the kind.
+Status words wait in a queue of four. Bits 63 to 60 hold the kind, and bits not listed are zero.
 
 .. list-table::
    :header-rows: 1
@@ -310,13 +327,13 @@ Status words wait in a queue of four. Bits 63 to 60 hold the kind.
        ``SO_OFFSET``
      - for ``SO_REPORT``, when the merger pops it
 
-Places in the queue are reserved for ``REG_READ`` and ``SENSOR_READ`` answers when the decoder passes the requests
-on. A reported
-reading that finds no free place beyond those is not sent, and can still be read by ``SENSOR_READ``. A reported
-reading that waits is replaced by a newer one. An ``SO_REPORT`` stops the merger until the status encoder can take
-the report. ``sts_ready`` held low therefore stops, in turn, the merger at its next ``SO_REPORT`` and the command
-decoder at its next ``REG_READ`` or ``SENSOR_READ``. No status word is lost or reordered except reported readings.
-The temperature alert ECO keeps one place of the queue for its own status word.
+Places in the queue are reserved for ``REG_READ`` and ``SENSOR_READ`` answers when the decoder passes the requests on. A
+reported reading that finds no free place beyond those is not sent, and can still be read by ``SENSOR_READ``. A reported
+reading that waits to enter the queue is replaced by a newer one, and a word in the queue never changes. An
+``SO_REPORT`` stops the merger until the status encoder can take the report. ``sts_ready`` held low therefore stops, in
+turn, the merger at its next ``SO_REPORT`` and the command decoder at its next ``REG_READ`` or ``SENSOR_READ``. No
+status word is lost or reordered except reported readings. The temperature alert ECO keeps one place of the queue for
+its own status word.
 
 Registers
 ---------
@@ -333,7 +350,7 @@ its ``REG`` word.
      - value
    * - 4n + 0
      - ``slice_ring_strips``
-     - strips of slice n that went to the ring, without the strips of no vertices of empty invocations
+     - strips of slice n with at least one vertex that went to the ring
    * - 4n + 1
      - ``slice_spill_strips``
      - strips of slice n that were spilled
@@ -366,7 +383,7 @@ its ``REG`` word.
      - [0] order queue empty, [1] merger idle, [5:2] slice n idle, [6] spill path idle, [7] no AXI transaction
        outstanding
 
-Other addresses read as zero. The temperature alert ECO adds register 0x17.
+Other addresses, and bits not listed, read as zero. The temperature alert ECO adds register 0x17.
 
 Streamout
 ---------
@@ -376,8 +393,8 @@ disabled) to the streamout buffer, at byte address base + 32 x offset, and advan
 count when the strip closes. A strip fits if offset + count is at most the size. The copy of a strip is written as its
 vertices pass, provisionally, as far as the buffer reaches. If the closed strip does not fit, the offset stays, the
 primitive is counted as dropped, and every later strip is dropped and counted until a state token other than
-``SO_REPORT`` takes effect. Bytes at or beyond the final offset are undefined. The offset and the count are reported by
-``SO_REPORT`` and in registers.
+``SO_REPORT`` takes effect. Strips without vertices are never counted as dropped. Bytes at or beyond the final offset
+are undefined. The offset and the count are reported by ``SO_REPORT`` and in registers.
 
 Spill regions
 -------------
@@ -450,9 +467,9 @@ The far side of every port is reset with ``rst_n``. This includes the shader gro
 running in them, the front end's command and status ports, the rasterizer's receiving port, whose credits return to
 16, and the AXI interconnect port (``rst_n`` is its ARESETn). No response from before a reset arrives after it. The
 L2's memory contents are not reset. No port accepts a transfer while the logic behind it is in reset, and a transfer
-offered in the first cycle after the port enable is set is taken. ``cmd_ready`` is high in that cycle, so the first
-word after a reset is taken without the check of its operation, because everything that a word can need is free
-after a reset.
+offered in the first cycle after the port enable is set is taken, except the first beat of an invocation at an emit
+port, which waits for its ``ORDER`` word. ``cmd_ready`` is high in that cycle, so the first word after a reset is
+taken without the check of its operation, because everything that a word can need is free after a reset.
 
 Settings return to their reset values: maximum strip length 32, spill regions of size 0 at base 0, streamout disabled
 with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off. Counters and the
@@ -587,8 +604,8 @@ read once the invocations granted so far include its invocation, and a grant cou
 - A ring strip at the head is read one beat for each allowance that finds a written, unread beat of a granted strip.
   The read is issued in the cycle after ``mrg_read`` and the beat is on ``out_`` three cycles after ``mrg_read``. An
   allowance that finds no such beat is dropped, and no beat comes for it.
-- A ring strip is finished when it has closed and all its beats have been read, and a strip of count 0 when it
-  closes. The head then moves on.
+- A ring strip is finished when it has closed and all its beats have been read, and a strip of count 0 when it is
+  closed and granted at the head. The head then moves on.
 - Each ``mrg_skip`` finishes the next spilled strip in read order once that strip has closed and is granted. A skip
   that arrives earlier waits in a count. A ``mrg_skip`` and a ``mrg_read`` in one cycle are applied in that order, so
   the allowance can read the strip behind the skipped one.
