@@ -280,9 +280,12 @@ The front end sends 64-bit words. Bits 63 to 60 hold the operation. Fields not l
      - ``REG_READ``
      - [7:0] register address
      - send the register's value on the status link
+   * - 13
+     - ``SENSOR_LIMIT``
+     - [11:0] threshold, [16] alert enable
+     - temperature alert settings, applied at once. Clears the alert (`Temperature alert`_)
 
-Other operations (0 and 13 to 15) are ignored and counted in register ``cmd_errors``. The temperature alert ECO gives
-operation 13 a meaning (`Temperature alert (ECO on release 1.3)`_).
+Other operations (0, 14 and 15) are ignored and counted in register ``cmd_errors``.
 
 State tokens enter the primitive-order queue between order tokens and take effect when the merger pops them, so they
 apply to the beats of the order tokens after them and to none before. Slice settings take effect in the slice between
@@ -326,14 +329,28 @@ Status words wait in a queue of four. Bits 63 to 60 hold the kind, and bits not 
      - [31:0] write offset in beats, [55:32] primitives dropped since the last ``SO_BASE``, ``SO_SIZE`` or
        ``SO_OFFSET``
      - for ``SO_REPORT``, when the merger pops it
+   * - 4
+     - ``ALERT``
+     - [11:0] reading, [12] deferred, [31:16] number of readings captured since reset
+     - for the reading that sets the temperature alert, and with [12] set after a held ``ALERT`` word when the alert
+       was set while that word waited (`Temperature alert`_)
 
-Places in the queue are reserved for ``REG_READ`` and ``SENSOR_READ`` answers when the decoder passes the requests on. A
-reported reading that finds no free place beyond those is not sent, and can still be read by ``SENSOR_READ``. A reported
-reading that waits to enter the queue is replaced by a newer one, and a word in the queue never changes. An
-``SO_REPORT`` stops the merger until the status encoder can take the report. ``sts_ready`` held low therefore stops, in
-turn, the merger at its next ``SO_REPORT`` and the command decoder at its next ``REG_READ`` or ``SENSOR_READ``. No
-status word is lost or reordered except reported readings. The temperature alert ECO keeps one place of the queue for
-its own status word.
+One of the four places is kept for an ``ALERT`` word, and ``REG``, ``READING`` and ``SO_STATUS`` words share the other
+three. Places among the three are reserved for ``REG_READ`` and ``SENSOR_READ`` answers when the decoder passes the
+requests on. The decoder passes a request on while at most two of the three places are occupied or reserved and no
+``SO_STATUS`` word waits for a place. An ``SO_STATUS`` word or a reported reading enters only when at most two of the
+three are occupied or reserved after it, counting a request that the decoder passes on in the same cycle, so these
+words alone take two places at most and an answer can have the third. The one exception is an ``SO_STATUS`` word
+that waits. Because no request is passed on while it waits, it enters as soon as the three places are not all
+occupied or reserved, and it can take the third. Register reads offered back to back therefore cannot keep it out,
+and with ``sts_ready`` high it waits only until the answers already requested have left.
+
+A reported reading that finds no free place beyond the reserved ones is not sent, and can still be read by
+``SENSOR_READ``. A reported reading that waits to enter the queue is replaced by a newer one, and a word in the queue
+never changes. An ``SO_REPORT`` stops the merger until the status encoder can take the report. ``sts_ready`` held low
+therefore stops, in turn, the merger at its next ``SO_REPORT`` and the command decoder at its next ``REG_READ`` or
+``SENSOR_READ``. No status word is lost or reordered except reported readings. An ``ALERT`` word never waits for a
+place, also while ``sts_ready`` is low and the three shared places are taken, and it is never dropped.
 
 Registers
 ---------
@@ -382,8 +399,11 @@ its ``REG`` word.
      - ``idle``
      - [0] order queue empty, [1] merger idle, [5:2] slice n idle, [6] spill path idle, [7] no AXI transaction
        outstanding
+   * - 0x17
+     - ``sensor_alert``
+     - [11:0] alert threshold, [16] alert enable, [17] alert set
 
-Other addresses, and bits not listed, read as zero. The temperature alert ECO adds register 0x17.
+Other addresses, and bits not listed, read as zero.
 
 Streamout
 ---------
@@ -416,6 +436,93 @@ A spill region setting takes back every credit that the slices hold, so each new
 free, and a slice whose region is set to size 0 holds no credit after the setting. The setting is applied only when
 the subsystem is idle, so no spilled strip is open then. Memory outside the regions and the streamout buffer is never
 written.
+
+Temperature alert
+-----------------
+
+The status encoder compares every reading that the sensor interface captures with the alert threshold. While the
+alert is enabled, a reading at or above the threshold sets the alert, and the reading that sets it sends one
+``ALERT`` word. A reading below the threshold clears the alert, and so does every ``SENSOR_LIMIT`` word, so that the
+next reading at or above the threshold sends again. Crossings while an ``ALERT`` word waits on the status link are
+reported together by one more word. The readings are those that ``SENSOR_READ`` and ``READING`` words return, with
+the sensor's trim applied. While the sensor is disabled no reading is captured, and the alert stays as it is.
+
+A ``SENSOR_LIMIT`` word needs nothing to be free, so the decoder takes it without a wait of its own, as it takes a
+``SENSOR`` word. Like every command word it waits at the port behind an earlier word that waits for a status place
+or for idle (`Command link`_), and readings are compared with the old settings until it is taken. An ``ALERT`` word
+raised before the ``SENSOR_LIMIT`` word is taken is still sent, even when its reading is below the new threshold or
+the alert is now disabled, and the front end can tell it from the settings that it wrote last.
+
+A reading is captured in the cycle in which the sensor interface loads it, and it is compared with the threshold in
+the next cycle. The ``ALERT`` word takes the place kept for it in the status queue (`Status link`_). The cycles of an
+``ALERT`` word that finds the queue empty and ``sts_ready`` high are these, with the capture in cycle c and a
+``SENSOR_LIMIT`` word transferred in cycle T:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - event
+   * - c
+     - the reading is captured
+   * - c + 1
+     - the reading is compared, and a hit sets the alert
+   * - c + 2
+     - the ``ALERT`` word is written into the queue, or in c + 3 when an answer is written in c + 2
+   * - c + 3
+     - the word is on ``sts_data`` with ``sts_valid`` high
+   * - T
+     - the ``SENSOR_LIMIT`` word is transferred, and a reading captured in T or earlier is compared with the old
+       settings
+   * - T + 1
+     - the decoder applies the word, and a reading captured in T + 1 or later is compared with the new settings
+   * - T + 2
+     - the new settings show in ``sensor_alert``, and the alert is cleared unless the reading compared in that
+       cycle sets it
+
+Status words leave in the order in which they enter the queue. An ``ALERT`` word that enters in the same cycle as an
+``SO_STATUS`` word or a reported reading goes first. The ``ALERT`` word of a reading therefore comes before that
+reading's reported ``READING`` word, and it follows that:
+
+- a ``REG`` word of ``sensor_alert`` that shows the alert set comes after the ``ALERT`` word of that alert, or, for an
+  alert set while an ``ALERT`` word was held, after the held word,
+- the words that carry a reading count (``READING``, ``ALERT``, and ``REG`` words of ``sensor_reading``) never carry a
+  smaller count than a word before them, counted modulo 65,536. The count is 16 bits wide and wraps, unlike
+  the 32-bit counters of `Registers`_.
+
+An ``SO_STATUS`` word that waits in the encoder's holding register for a place is not yet in the queue, so an
+``ALERT`` word raised later can leave before it. ``REG`` words carry values sampled after their request, so an
+``ALERT`` word that comes before a ``REG`` word agrees with it.
+
+At most one ``ALERT`` word is in the queue. A word is held from the cycle after its reading's capture until its
+transfer on the status link. While it is held the alert still follows every reading and every ``SENSOR_LIMIT`` word,
+and ``sensor_alert`` shows it, but a reading that sets the alert sends no word at once. The crossing is remembered
+instead, and in the cycle in which the held word is transferred one more ``ALERT`` word is raised, with [12] set. It
+enters the queue one or two cycles later and carries the reading and count of that cycle, which can lie below the
+threshold when the temperature has fallen again since the crossing. Any number of crossings during one hold give one
+such word, and it is sent also when a ``SENSOR_LIMIT`` word has changed the settings since the crossing. A reading
+compared in the cycle of the transfer counts as one during the hold. ``sts_ready`` held low therefore holds back one
+``ALERT`` word in the queue and one remembered crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a reading captured close to a ``SENSOR_LIMIT`` word
+     - a reading captured up to the cycle in which the word is transferred is compared with the old settings, and
+       the alert that it may set is cleared by the word, while its ``ALERT`` word is still sent. A reading captured
+       later is compared with the new settings
+   * - an ``ALERT`` word and an ``SO_STATUS`` word or a reported reading ready in one cycle
+     - the ``ALERT`` word enters first, and the other word one cycle later if its place is still free
+   * - an ``ALERT`` word and an answer ready in one cycle
+     - the answer enters first into its reserved place, and the ``ALERT`` word in the next cycle
+   * - a reading at or above the threshold while an ``ALERT`` word is held
+     - the alert is set if it was clear or was cleared by a ``SENSOR_LIMIT`` word, and one ``ALERT`` word with
+       [12] set follows the held word
+   * - ``REG_READ`` of ``sensor_alert`` while a reading is captured
+     - the value of one cycle between the two transfers, as given in `Registers`_
 
 Requests that meet
 ------------------
@@ -472,8 +579,10 @@ port, which waits for its ``ORDER`` word. ``cmd_ready`` is high in that cycle, s
 taken without the check of its operation, because everything that a word can need is free after a reset.
 
 Settings return to their reset values: maximum strip length 32, spill regions of size 0 at base 0, streamout disabled
-with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off. Counters and the
-sensor reading return to 0.
+with base, size and offset 0, rasterizer enabled, sensor disabled with trim 0 and reporting off, and the temperature
+alert disabled with threshold 0xFFF. Counters and the sensor reading return to 0. The alert and a remembered crossing
+are cleared, and the words in the status queue, an ``ALERT`` word included, are lost, as the front end's status port
+is reset as well.
 
 Slice partition ports (gsr_slice)
 ---------------------------------
@@ -617,155 +726,3 @@ so it knows the next source before a strip ends.
 
 Spilled beats leave on ``out_`` with ``out_spill`` high, one for each credit, in the cycles in which the output bus
 carries no ring beat. Ring beats have priority.
-
-Temperature alert (ECO on release 1.3)
---------------------------------------
-
-The temperature alert is a functional ECO on release 1.3. Release 1.3 itself does not have it. There, operation 13 is
-an unknown operation, register 0x17 reads as zero and no status word of kind 4 is sent. The ECO is built from the
-release's RTL with the patches in ``eco/`` (specification, "Temperature alert (ECO on release 1.3)"). The other
-sections of this reference hold for the ECO as well, except where this section says otherwise.
-
-The alert compares every reading that the sensor interface captures with a threshold. While the alert is enabled, a
-reading at or above the threshold sets the alert, and the reading that sets it sends one ``ALERT`` status word. A
-reading below the threshold clears the alert, and so does every ``SENSOR_LIMIT`` word, so that the next reading at or
-above the threshold sends again. Every crossing is reported, and crossings while an ``ALERT`` word waits on the
-status link are reported together by one more word (`Status queue with the alert`_). The readings are those that ``SENSOR_READ`` and ``READING`` words return, with the
-sensor's trim applied. While the sensor is disabled no reading is captured, and the alert stays as it is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - op
-     - name
-     - fields
-     - effect
-   * - 13
-     - ``SENSOR_LIMIT``
-     - [11:0] threshold, [16] alert enable
-     - alert settings, applied when the word is taken, as the ``SENSOR`` settings are. Clears the alert
-
-A ``SENSOR_LIMIT`` word needs nothing to be free, so the decoder takes it as soon as it takes a ``SENSOR`` word. Like
-every command word it waits at the port behind an earlier word that waits for a status place or for idle
-(`Command link`_), and readings are compared with the old settings until it is taken. An ``ALERT`` word raised
-before the ``SENSOR_LIMIT`` word is taken is still sent, even when its reading is below the new threshold or the
-alert is now disabled, and the front end can tell it from the settings that it wrote last.
-Operation 13 is not counted in ``cmd_errors``, and operations 0, 14 and 15 are still ignored and counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - name
-     - fields
-     - sent
-   * - 4
-     - ``ALERT``
-     - [11:0] reading, [12] deferred, [31:16] number of readings captured since reset
-     - for the reading that sets the alert, and with [12] set after a held ``ALERT`` word when the alert was set
-       while that word waited
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - value
-   * - 0x17
-     - ``sensor_alert``
-     - [11:0] threshold, [16] alert enable, [17] alert set
-
-Status queue with the alert
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-One of the four places of the status queue is kept for an ``ALERT`` word. ``REG``, ``READING`` and ``SO_STATUS``
-words share the other three under the rules of `Status link`_, applied to three places instead of four. The decoder
-passes a ``REG_READ`` or ``SENSOR_READ`` on while at most two of the three places are occupied or reserved and no
-``SO_STATUS`` word waits for a place. An ``SO_STATUS`` word or a reported reading enters only when at most two of the
-three are occupied or reserved after it, counting a request that the decoder passes on in the same cycle, so these
-words alone take two places at most and an answer can have the third. The one exception is an ``SO_STATUS`` word
-that waits. Because no request is passed on while it waits, it enters as soon as the three places are not all
-occupied or reserved, and it can take the third. Register reads offered back to back therefore cannot keep it out,
-and with ``sts_ready`` high it waits only until the answers already requested have left.
-
-An ``ALERT`` word never waits for a place, also while ``sts_ready`` is low and the three places are taken by answers,
-reported readings and an ``SO_STATUS`` word. It enters the queue two cycles after its reading is captured, or three
-cycles when an answer enters in the second, and it is never dropped.
-
-A reading is captured in the cycle in which the sensor interface loads it, and it is compared with the threshold in
-the next cycle. The cycles of an ``ALERT`` word that finds the queue empty and ``sts_ready`` high are these, with the
-capture in cycle c and a ``SENSOR_LIMIT`` word transferred in cycle T:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - cycle
-     - event
-   * - c
-     - the reading is captured
-   * - c + 1
-     - the reading is compared, and a hit sets the alert
-   * - c + 2
-     - the ``ALERT`` word is written into the queue, or in c + 3 when an answer is written in c + 2
-   * - c + 3
-     - the word is on ``sts_data`` with ``sts_valid`` high
-   * - T
-     - the ``SENSOR_LIMIT`` word is transferred, and a reading captured in T or earlier is compared with the old
-       settings
-   * - T + 1
-     - the word is taken, and a reading captured in T + 1 or later is compared with the new settings
-   * - T + 2
-     - the new settings show in ``sensor_alert``, and the alert is cleared unless the reading compared in that
-       cycle sets it
-
-Status words leave in the order in which they enter the queue. An ``ALERT`` word that enters in the same cycle as an
-``SO_STATUS`` word or a reported reading goes first. The ``ALERT`` word of a reading therefore comes before that
-reading's reported ``READING`` word, and it follows that:
-
-- a ``REG`` word of ``sensor_alert`` that shows the alert set comes after the ``ALERT`` word of that alert, or, for an
-  alert set while an ``ALERT`` word was held, after the held word,
-- the words that carry a reading count (``READING``, ``ALERT``, and ``REG`` words of ``sensor_reading``) never carry a
-  smaller count than a word before them, counted modulo 65,536. The count is 16 bits wide and wraps, unlike
-  the 32-bit counters of `Registers`_.
-
-An ``SO_STATUS`` word that waits in the encoder's holding register for a place is not yet in the queue, so an
-``ALERT`` word raised later can leave before it. ``REG`` words carry values sampled after their request, so an
-``ALERT`` word that comes before a ``REG`` word agrees with it.
-
-At most one ``ALERT`` word is in the queue. A word is held from the cycle after its reading's capture until its
-transfer on the status link. While it is held the alert still follows every reading and every ``SENSOR_LIMIT`` word,
-and ``sensor_alert`` shows it, but a reading that sets the alert sends no word at once. The crossing is remembered
-instead, and in the cycle in which the held word is transferred one more ``ALERT`` word is raised, with [12] set. It
-enters the queue one or two cycles later and carries the reading and count of that cycle, which can lie below the
-threshold when the temperature has fallen again since the crossing. Any number of crossings during one hold give one
-such word, and it is sent also when a ``SENSOR_LIMIT`` word has changed the settings since the crossing. A reading
-compared in the cycle of the transfer counts as one during the hold. ``sts_ready`` held low therefore holds back one
-``ALERT`` word in the queue and one remembered crossing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - outcome
-   * - a reading captured close to a ``SENSOR_LIMIT`` word
-     - a reading captured up to the cycle in which the word is transferred is compared with the old settings, and
-       the alert that it may set is cleared by the word, while its ``ALERT`` word is still sent. A reading captured
-       later is compared with the new settings
-   * - an ``ALERT`` word and an ``SO_STATUS`` word or a reported reading ready in one cycle
-     - the ``ALERT`` word enters first, and the other word one cycle later if its place is still free
-   * - an ``ALERT`` word and an answer ready in one cycle
-     - the answer enters first into its reserved place, and the ``ALERT`` word in the next cycle
-   * - a reading at or above the threshold while an ``ALERT`` word is held
-     - the alert is set if it was clear or was cleared by a ``SENSOR_LIMIT`` word, and one ``ALERT`` word with
-       [12] set follows the held word
-   * - ``REG_READ`` of ``sensor_alert`` while a reading is captured
-     - the value of one cycle between the two transfers, as given in `Registers`_
-
-Reset with the alert
-~~~~~~~~~~~~~~~~~~~~
-
-``rst_n`` clears the alert and empties the status queue, so an ``ALERT`` word still in the queue is lost with the
-other words, as the front end's status port is reset as well. The threshold returns to 0xFFF and the alert is
-disabled, and a remembered crossing is forgotten. A ``SENSOR_LIMIT`` word offered in the first cycle after the port
-enable is set is taken in that cycle, as every first word after a reset is (`Reset`_).

@@ -76,11 +76,13 @@ whose first spill line appears must appear whole, in its region, in order.
    * - status link
      - ``REG`` and ``READING`` answers come in command order, and ``SO_STATUS`` words in API order with the expected
        offset and dropped count. Readings equal the sensor's conversion of the set temperature and trim, their count
-       never falls, and no ``READING`` word comes unasked with reporting off. A word stays until ``sts_ready``.
+       never falls, and no ``READING`` word comes unasked with reporting off. ``ALERT`` words are checked as in
+       `Temperature alert`_. A word stays until ``sts_ready``.
    * - registers
      - Read when the subsystem is quiet: invocations, overlong strips, ring and spilled strips (their sum equals the
        slice's strips, and the spilled count matches the strips seen in its region), ``rast_beats``, ``so_dropped``,
-       ``so_offset``, ``axi_errors``, ``cmd_errors``, ``idle`` (0xff) and unused addresses (0). ``rast_beats`` and
+       ``so_offset``, ``axi_errors``, ``cmd_errors``, ``idle`` (0xff), the threshold and enable in ``sensor_alert``
+       and unused addresses (0). ``rast_beats`` and
        ``slice_invocations`` never run ahead of what has been seen when read in traffic.
    * - emit ports
      - The first beat of an invocation is never taken before its ``ORDER`` word.
@@ -152,7 +154,8 @@ Runs
      - R2, unspilled figure
    * - ``draws``
      - Eight draws sent back to back with different strip limits (1 to 32), streamout enables, buffers, offsets and
-       raster enables, strips longer than the limit, emit protocol errors and unknown operations. Then a
+       raster enables, strips longer than the limit, emit protocol errors, unknown operations (0, 14 and 15) and a
+       ``SENSOR_LIMIT`` word without fields. Then a
        ``SLICE_LIMIT`` behind a full order queue while slice 1 offers the next invocation, and a spill region change
        waiting for idle while slice 2 offers the next invocation. Then ``ORDER`` tokens of 300, 256, 511 and 4095
        invocations, so that the decoded counts pass 256 and slice 1 passes 4096, followed by short tokens on every
@@ -203,8 +206,8 @@ Runs
      - Readings with trim, a temperature change, clamping, reporting on and off, a reading dropped at a full status
        queue, no readings while disabled. Then a reset of 8 to 10 cycles is asserted in each of the 24 cycles before
        a reading reaches the status link, and no reading may be counted after it. The reading is then taken again
-       and must arrive whole.
-     - sensor, reset across the crossing
+       and must arrive whole. The run goes on with the alert phases (`Temperature alert`_).
+     - sensor, reset across the crossing, temperature alert
    * - ``reset +seed=3 +verilator+rand+reset+2``
      - From a random start state, reset alone in mid-traffic at each beat of AXI bursts (AW, both W beats, B, AR, both
        R beats, a stalled W), of emit strips (first, second, cut, end and empty beats) and of command words (order,
@@ -275,6 +278,113 @@ once on the bad input given, in a build of the bench changed for that run alone.
 The ``reset`` run and the ``sensor`` run also pass in the four-state simulator from an unknown start
 (``make bench-four-state``), and the ``reset`` run passes there from two random two-state starts of ``gsr_top``
 (seeds 5 and 6).
+
+Temperature alert
+-----------------
+
+The reference model follows the temperature alert in every run, in reading order, from ``ALERT`` words and reported
+readings. An ``ALERT`` word must carry a reading at or above the threshold of an enabled alert, one must come for
+every such reading that finds the alert clear, and none may come while the alert is set. A ``REG`` word of
+``sensor_alert`` must show the threshold and enable in force at its ``REG_READ``, and may show the alert set only
+after the model has seen the ``ALERT`` word of that alert. The reading counts of ``READING``, ``ALERT`` and
+``sensor_reading`` words never fall. The model accepts either outcome where the alert's state cannot be known from
+the port: after a reading that it has not seen (a reported reading that was dropped, or reporting off), and for a
+word that arrives within 20 cycles of a ``SENSOR_LIMIT`` word or of the previous ``ALERT`` word, plus the cycles in
+which ``sts_ready`` was low since then, because its reading may have been captured before them. The exact check
+resumes at the next reading below the threshold or the next ``ALERT`` word. A deferred ``ALERT`` word (bit 12 set)
+must follow an ``ALERT`` word of an earlier reading and may carry any reading, and the model takes the alert as
+unknown after it.
+
+The alert phases (``alert``) check the cases that the model leaves open by their exact outcome. The ``sensor`` run
+goes on with them after its own phases, and ``+test=alert`` runs them alone. They have a cycle limit of 250,000 of
+their own, counted from their start. The ``status`` run keeps the alert disabled, and its answers, reports and
+reported readings share the three places of the status queue that are not kept for an ``ALERT`` word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - phase of ``alert``
+     - what it checks
+   * - reset values
+     - ``sensor_alert`` reads 0x00000FFF after the reset with which the phases start.
+   * - crossing
+     - Readings of 1500 under a threshold of 2000 send nothing. A reading of 2000 sends one ``ALERT`` word, three
+       more readings send none, and the register shows the alert set. The word is compared whole: kind 4, the
+       reading 2000, bit 12 clear, a count one above the last ``READING`` word before it and every other bit zero,
+       and the crossing's own ``READING`` word with the same count follows it.
+   * - re-arming
+     - A reading of 1999 clears the alert and a reading of 2500 sends again. A ``SENSOR_LIMIT`` word clears the
+       alert at once, and the next reading sends again. With the alert disabled, three readings send nothing.
+   * - thresholds 0 and 0xFFF
+     - At threshold 0 a reading of 0 sends and later ones do not. At 0xFFF readings of 4094 send nothing and 4095
+       sends.
+   * - operation 13
+     - Operation 13 with no fields disables the alert with threshold 0. ``cmd_errors`` is read after each of the
+       operations 13, 0, 14 and 15, and must stay the same after 13 and rise by one after each of the others.
+   * - full queue
+     - ``sts_ready`` is held low for five reading periods. A reported reading and two ``REG`` answers take the three
+       places, the crossing's ``ALERT`` word takes the fourth, its reported reading and the later ones are dropped,
+       and a ``SENSOR_READ`` waits at the port. A reading below then clears the alert and the next one above sets it
+       again while the word waits. After ``sts_ready`` rises exactly these words arrive: ``READING``, ``REG``,
+       ``REG``, ``ALERT`` (the crossing, bit 12 clear), ``ALERT`` (the latest reading, bit 12 set), ``READING`` (the
+       answer), and with the next reading only ``READING``, as the alert is set.
+   * - alert at the head
+     - The same with the ``ALERT`` word alone at the head of the queue: ``ALERT``, ``READING`` of the crossing,
+       ``READING`` of the reading below, and the deferred ``ALERT`` word with bit 12 set for the reading above,
+       which was dropped as a reported reading. A second pass adds a reading below before the transfer, and the
+       deferred word then carries that reading, below the threshold.
+   * - register polling
+     - An ``SO_REPORT`` word followed by 300 ``REG_READ`` words of ``idle`` back to back. The ``SO_STATUS`` word
+       must arrive within 100 cycles and before the last read is taken, which needs ``sts_room`` held low while
+       the word waits.
+   * - disabled while held
+     - A crossing's ``ALERT`` word waits behind a low ``sts_ready`` while a ``SENSOR_LIMIT`` word disables the
+       alert. The word still arrives, without bit 12, and ``sensor_alert`` then shows the alert disabled and
+       clear.
+   * - ``SENSOR_LIMIT`` behind a read
+     - With ``sts_ready`` low, three ``REG`` answers take the shared places, a fourth ``REG_READ`` waits at the
+       port, and a ``SENSOR_LIMIT`` word that enables the alert waits behind it through two readings above the
+       threshold. The word must not be taken before ``sts_ready`` rises, and the only ``ALERT`` word must come for
+       the first reading after it is taken.
+   * - ``SENSOR_LIMIT`` at a capture
+     - With the alert set, a ``SENSOR_LIMIT`` word is transferred in each cycle from two cycles after a capture to
+       four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer
+       cycle, taken three cycles before the word arrives (two to enter the queue and one from the queue register).
+       The run fails unless transfers in the cycle of a capture and in the cycle before it were both seen.
+   * - held word at a comparison
+     - A crossing's ``ALERT`` word waits at the queue head, a reading below clears the alert, and ``sts_ready``
+       rises so that the held word is transferred from three cycles before to three cycles after the comparison of
+       the next reading above. Exactly one ``ALERT`` word must follow, with that reading and its count, and bit 12
+       set when the comparison came in the transfer cycle or earlier and clear when it came later. The run fails
+       unless transfers one cycle before, in and one cycle after a comparison were all seen.
+   * - reset in mid-alert
+     - A reset while the alert is set, its ``ALERT`` word waits behind a low ``sts_ready`` and a later crossing is
+       remembered. The word never arrives, ``sensor_alert`` reads 0x00000FFF, and the first ``ALERT`` word after the
+       reset, in the next phase, must have bit 12 clear.
+   * - first cycle after reset
+     - A ``SENSOR_LIMIT`` word offered from the release is taken in the first cycle after the port enable is set,
+       and the first reading after reset sends an ``ALERT`` word with count 1.
+   * - reset before arrival
+     - Resets of 8 to 10 cycles asserted 1 to 12 cycles before an ``ALERT`` word arrives. No ``ALERT`` word
+       arrives after them, ``sensor_alert`` reads 0x00000FFF, and the next reading sends an ``ALERT`` word with
+       count 1. The arrival is measured once, from a sensor stopped for three conversion clock periods as in every
+       later step, because a reset of 8 cycles can leave a running conversion counting. The arrivals of the later
+       steps still differ by a few cycles, so the sweep misses some cycles between the capture and the queue
+       register, and the next phase covers them.
+   * - reset at the queue write
+     - Fifteen resets, each placed from 2 cycles after to 12 cycles before the arrival of a crossing's ``ALERT``
+       word, from a capture measured in the same run of the sensor after a reset and a ``SENSOR_LIMIT`` word that
+       clears the alert. No ``ALERT`` word may arrive after any of them, and ``sensor_alert`` reads 0x00000FFF. The
+       run fails unless at least one reset came after the word and ten before it.
+
+Every run of ``tests/run_bench.sh``, the twelve runs of the design description and the six further ``reset``
+starts, passes on the RTL with the alert, and the twelve pass in the four-state simulator (``make
+bench-four-state``).
+
+The ECO's own checks for release 1.4, its frozen-design checks and a mutant run of the alert's lines on the patched
+bench, ran at commit d8c78ff, where 94 of the 96 mutants were killed and the two survivors are equivalent to the
+design.
 
 Protocol model cases
 --------------------
@@ -408,7 +518,9 @@ configuration, with the reset cases above in the bench and the merger that ends 
 every line and branch of the slice. The mutant draws are caught 30 of 30 and 19 of 20 (control) at the top level, and
 29 of 30 and 20 of 20 at the slice level, where 12 draws that change only a RAM's idle pins, unused reads or scan mode
 were set aside by the command and drawn again. The design's own bench alone catches 28 of 30 and 18 of 20 at the top
-level and 26 of 30 and 16 of 20 at the slice level.
+level and 26 of 30 and 16 of 20 at the slice level. The top's mutants are drawn from every RTL file of its
+configuration, the alert's logic in the command decoder and the status encoder included. The figures above were taken
+on the RTL without the alert, and the check on the RTL with it is not yet recorded.
 
 .. list-table::
    :header-rows: 1
@@ -581,202 +693,3 @@ thing broken, where it must fail, and on the good input, where it must pass.
 
 Each check was seen to fail on its damaged input and pass on the good one when it was added, on the placed databases.
 The figures on the routed design are given with the sign-off results.
-
-Temperature alert (ECO on release 1.3)
---------------------------------------
-
-The temperature alert is an ECO on release 1.3 (interface reference, "Temperature alert (ECO on release 1.3)").
-Release 1.3's bench is unchanged and passes on the release RTL. The ECO's bench is the release's bench with the patch
-``eco/sensor_alert_tb.patch`` applied to a copy, and ``make eco-bench`` runs it on the patched RTL with every run of
-the release and the run ``alert``.
-
-The patched reference model follows the alert in reading order, from ``ALERT`` words and reported readings. An
-``ALERT`` word must carry a reading at or above the threshold of an enabled alert, one must come for every such
-reading that finds the alert clear, and none may come while the alert is set. A ``REG`` word of ``sensor_alert``
-must show the threshold and enable in force at its ``REG_READ``, and may show the alert set only after the model has
-seen the ``ALERT`` word of that alert. The reading counts of ``READING``, ``ALERT`` and ``sensor_reading`` words
-never fall, and operation 13 is no longer counted in ``cmd_errors``. The model accepts either outcome where the
-alert's state cannot be known from the port: after a reading that it has not seen (a reported reading that was
-dropped, or reporting off), and for a word that arrives within 20 cycles of a ``SENSOR_LIMIT`` word or of the
-previous ``ALERT`` word, plus the cycles in which ``sts_ready`` was low since then, because its reading may have been
-captured before them. The exact check resumes at the next reading below the threshold or the next ``ALERT`` word. A deferred
-``ALERT`` word (bit 12 set) must follow an ``ALERT`` word of an earlier reading and may carry any reading, and the
-model takes the alert as unknown after it.
-The run ``alert`` checks the cases that the model leaves open by their exact outcome.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - phase of ``alert``
-     - what it checks
-   * - reset values
-     - ``sensor_alert`` reads 0x00000FFF after the first reset.
-   * - crossing
-     - Readings of 1500 under a threshold of 2000 send nothing. A reading of 2000 sends one ``ALERT`` word, three
-       more readings send none, and the register shows the alert set. The word is compared whole: kind 4, the
-       reading 2000, bit 12 clear, a count one above the last ``READING`` word before it and every other bit zero,
-       and the crossing's own ``READING`` word with the same count follows it.
-   * - re-arming
-     - A reading of 1999 clears the alert and a reading of 2500 sends again. A ``SENSOR_LIMIT`` word clears the
-       alert at once, and the next reading sends again. With the alert disabled, three readings send nothing.
-   * - thresholds 0 and 0xFFF
-     - At threshold 0 a reading of 0 sends and later ones do not. At 0xFFF readings of 4094 send nothing and 4095
-       sends.
-   * - operation 13
-     - Operation 13 with no fields disables the alert with threshold 0. ``cmd_errors`` is read after each of the
-       operations 13, 0, 14 and 15, and must stay the same after 13 and rise by one after each of the others.
-   * - full queue
-     - ``sts_ready`` is held low for five reading periods. A reported reading and two ``REG`` answers take the three
-       places, the crossing's ``ALERT`` word takes the fourth, its reported reading and the later ones are dropped,
-       and a ``SENSOR_READ`` waits at the port. A reading below then clears the alert and the next one above sets it
-       again while the word waits. After ``sts_ready`` rises exactly these words arrive: ``READING``, ``REG``,
-       ``REG``, ``ALERT`` (the crossing, bit 12 clear), ``ALERT`` (the latest reading, bit 12 set), ``READING`` (the
-       answer), and with the next reading only ``READING``, as the alert is set.
-   * - alert at the head
-     - The same with the ``ALERT`` word alone at the head of the queue: ``ALERT``, ``READING`` of the crossing,
-       ``READING`` of the reading below, and the deferred ``ALERT`` word with bit 12 set for the reading above,
-       which was dropped as a reported reading. A second pass adds a reading below before the transfer, and the
-       deferred word then carries that reading, below the threshold.
-   * - register polling
-     - An ``SO_REPORT`` word followed by 300 ``REG_READ`` words of ``idle`` back to back. The ``SO_STATUS`` word
-       must arrive within 100 cycles and before the last read is taken. The phase fails on the RTL patch without
-       the hold of ``sts_room``.
-   * - disabled while held
-     - A crossing's ``ALERT`` word waits behind a low ``sts_ready`` while a ``SENSOR_LIMIT`` word disables the
-       alert. The word still arrives, without bit 12, and ``sensor_alert`` then shows the alert disabled and
-       clear.
-   * - ``SENSOR_LIMIT`` behind a read
-     - With ``sts_ready`` low, three ``REG`` answers take the shared places, a fourth ``REG_READ`` waits at the
-       port, and a ``SENSOR_LIMIT`` word that enables the alert waits behind it through two readings above the
-       threshold. The word must not be taken before ``sts_ready`` rises, and the only ``ALERT`` word must come for
-       the first reading after it is taken.
-   * - ``SENSOR_LIMIT`` at a capture
-     - With the alert set, a ``SENSOR_LIMIT`` word is transferred in each cycle from two cycles after a capture to
-       four cycles before it. The next ``ALERT`` word must come for the first reading captured after the transfer
-       cycle, taken three cycles before the word arrives (two to enter the queue and one from the queue register).
-       The run fails unless transfers in the cycle of a capture and in the cycle before it were both seen.
-   * - held word at a comparison
-     - A crossing's ``ALERT`` word waits at the queue head, a reading below clears the alert, and ``sts_ready``
-       rises so that the held word is transferred from three cycles before to three cycles after the comparison of
-       the next reading above. Exactly one ``ALERT`` word must follow, with that reading and its count, and bit 12
-       set when the comparison came in the transfer cycle or earlier and clear when it came later. The run fails
-       unless transfers one cycle before, in and one cycle after a comparison were all seen.
-   * - reset in mid-alert
-     - A reset while the alert is set, its ``ALERT`` word waits behind a low ``sts_ready`` and a later crossing is
-       remembered. The word never arrives, ``sensor_alert`` reads 0x00000FFF, and the first ``ALERT`` word after the
-       reset, in the next phase, must have bit 12 clear.
-   * - first cycle after reset
-     - A ``SENSOR_LIMIT`` word offered from the release is taken in the first cycle after the port enable is set,
-       and the first reading after reset sends an ``ALERT`` word with count 1.
-   * - reset before arrival
-     - Resets of 8 to 10 cycles asserted 1 to 12 cycles before an ``ALERT`` word arrives. No ``ALERT`` word
-       arrives after them, ``sensor_alert`` reads 0x00000FFF, and the next reading sends an ``ALERT`` word with
-       count 1. The arrival is measured once, from a sensor stopped for three conversion clock periods as in every
-       later step, because a reset of 8 cycles can leave a running conversion counting. The arrivals of the later
-       steps still differ by a few cycles, so the sweep misses some cycles between the capture and the queue
-       register, and the next phase covers them.
-   * - reset at the queue write
-     - Fifteen resets, each placed from 2 cycles after to 12 cycles before the arrival of a crossing's ``ALERT``
-       word, from a capture measured in the same run of the sensor after a reset and a ``SENSOR_LIMIT`` word that
-       clears the alert. No ``ALERT`` word may arrive after any of them, and ``sensor_alert`` reads 0x00000FFF. The
-       run fails unless at least one reset came after the word and ten before it. The phase raises the run's cycle
-       limit from 200,000 to 250,000.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bench
-     - RTL
-     - runs
-     - result
-   * - release
-     - release 1.3
-     - 18
-     - 18 passed
-   * - patched
-     - patched
-     - 19 (the release's 18 and ``alert``)
-     - 19 passed
-
-``make eco-mutants`` (``eco/mutants.py``) mutates the lines that the RTL patch adds, one change to one line at a
-time: an operator swapped, an inversion dropped, a term of an OR dropped, a comparison or constant moved by one, a
-field taken one bit off, or a register held at its value. Each mutant is built into the patched bench and run on
-``alert``, then ``status`` and ``draws`` until one fails. The first case leaves the RTL patch out, and the patched
-bench fails on the release's RTL at its first check of ``sensor_alert``.
-
-The first check drew 73 mutants, and three survived: both mutants of the reset value of ``limit_update``, and
-``alert_held`` cleared by any word leaving the queue while the ``ALERT`` word stands at its head. The phases
-"alert at the head" and "``SENSOR_LIMIT`` at a capture" were added then, the second together with the mutant that
-drops ``alert_update`` from the raise. A later check drew 74 mutants, and ``alert`` killed 70 of them and ``status``
-two. Both were taken before ``alert_deferred`` and the hold of ``sts_room`` for a waiting ``SO_STATUS`` word were
-added to the RTL patch.
-
-With both fixes the RTL patch gives 96 mutants, numbered as ``eco/mutants.py`` prints them. The runs below were made
-on 2026-12-25 with four threads, the last on the final bench in a clean worktree of commit d8c78ff.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 12 36
-
-   * - command
-     - bench
-     - killed
-     - survived
-   * - ``make eco-mutants THREADS=4``, from 02:06 to 03:30 UTC
-     - before the phase changes below
-     - 91 of 96 (``alert`` 90, ``status`` 1)
-     - m09, m10, m33, m37, m41
-   * - ``MUTANTS=0,9,10,33,37,41 make eco-mutants THREADS=4``, from 03:50 to 03:56 UTC
-     - with "held word at a comparison", the remembered crossing and the stopped sensor
-     - m33, m41, and the RTL patch left out
-     - m09, m10, m37
-   * - ``MUTANTS=0,9,10,33,37,41 make eco-mutants THREADS=4``, from 04:29 to 04:37 UTC
-     - with "reset at the queue write" added
-     - m33, m37, m41, and the RTL patch left out
-     - m09, m10
-   * - ``make eco-mutants THREADS=4``, from 09:16 to 11:04 UTC
-     - final (commit d8c78ff)
-     - 94 of 96 (``alert`` 93, ``status`` 1), and the RTL patch left out
-     - m09, m10
-
-The three survivors that a test could tell from the design were killed by these changes to ``alert``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - mutant
-     - killed by
-   * - m33, ``resend`` without ``defer``, so a hit compared in the cycle in which the held word leaves sends nothing
-     - the new phase "held word at a comparison", where the word for that reading is missing
-   * - m37, ``alert_pending`` held during reset, so a word raised just before a reset is written after it
-     - the new phase "reset at the queue write", with the reset 6 cycles before the arrival. "Reset before
-       arrival" was meant to catch it, but its step 0 had measured the arrival from a running conversion, 1,244
-       cycles after the release against 1,291 from a stopped sensor, so every reset of its sweep came 48 to 59
-       cycles before the word. With the sensor stopped first, the later steps still reach the word's raise and
-       write only in some of them, because their arrivals differ by a few cycles from step to step, and m37
-       survived the rerun of the survivors. A sweep placed from a capture in the same run of the sensor kills it.
-   * - m41, ``alert_deferred`` held during reset, so a remembered crossing outlives the reset
-     - "reset in mid-alert", which now remembers a crossing before the reset, so the first ``ALERT`` word after it
-       carries bit 12
-
-The two survivors left are equivalent to the design:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - surviving mutant
-     - reason
-   * - m09, ``gsr_cmd_decoder``, ``limit_update`` reset to 1 instead of 0
-     - ``alert_update`` feeds only ``qualify``, through ``~alert | alert_update``, and the next value of ``alert``,
-       through ``alert & ~alert_update``. The decoder and the status encoder take their resets from copies of one
-       reset stage, so they leave reset in the same cycle, and in the first cycle after it ``alert`` is 0. Both
-       terms then have the same value whatever ``alert_update`` is, and no other register reads it, so no input
-       sequence can tell the mutant from the design.
-   * - m10, ``gsr_cmd_decoder``, ``limit_update`` held during reset
-     - The same: a pulse held through reset reaches the encoder only in the first cycle after the reset, where
-       ``alert`` is 0.
-
-The full check on the final bench killed every mutant but these two.
