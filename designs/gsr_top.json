@@ -77,7 +77,9 @@
       "+test=status",
       "+test=sensor",
       "+test=reset +seed=3 +verilator+rand+reset+2",
-      "+test=mixed +seed=5"
+      "+test=mixed +seed=5",
+      "+test=empty_runs",
+      "+test=token_rate"
     ]
   },
   "spec": "doc/spec.rst",

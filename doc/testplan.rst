@@ -19,13 +19,14 @@ Bench models
      - behaviour
    * - shader groups (four)
      - Emit the invocations of their slice in dispatch order: strips of 1 to 48 vertices as a run needs (3 to 32 in
-       the workload), cuts, invocation ends, empty invocations and the two emit protocol errors. Each group offers
-       its next invocation at once, before its ``ORDER`` word, at full rate, at a random rate, in the one-in-four
-       pattern (slice n offers when the cycle number is n modulo 4) or not at all. Vertex data encodes epoch, slice,
+       the workload), cuts, invocation ends, empty invocations, a last strip closed by a cut and followed by a beat
+       with end and empty, and the two emit protocol errors. Each group offers its next invocation at once, before
+       its ``ORDER`` word, at full rate, at a random rate, in the one-in-four pattern (slice n offers when the cycle
+       number is n modulo 4), from given cycles, or not at all. Vertex data encodes epoch, slice,
        invocation, strip and vertex, with the other 192 bits a hash of these, so every beat is identified and checked.
    * - front end
-     - Sends command words in order and holds each until ``cmd_ready``. The status sink takes words at once, at
-       random, or holds ``sts_ready`` low.
+     - Sends command words in order, each at once or from a given cycle, and holds each until ``cmd_ready``. The
+       status sink takes words at once, at random, or holds ``sts_ready`` low.
    * - rasterizer
      - Counts 16 credits after reset, takes every beat into a queue and returns one credit for each beat it consumes,
        one a cycle, unless told to stall.
@@ -217,6 +218,30 @@ Runs
    * - ``mixed +seed=5``
      - Random settings, emit rates, strip shapes, stalls and SLVERR responses.
      - regression
+   * - ``empty_runs``
+     - Strips without vertices in a row in one slice's read order, between a strip of 16 read as it is written and a
+       strip of 16 that ends its token, with a token of another slice next. First, from reset, slice 2 takes
+       ``ORDER`` 2/1, 2/4 and 0/1 at cycles 16, 20 and 23 and emits a strip of 5 in cycles 21 to 25, a strip of 16
+       in 28 to 43, empty invocations in 44 and 45 and a strip of 16 in 46 to 61, and slice 0 offers a strip of 5
+       from cycle 27 (cycle n is the nth rising edge, with ``rst_n`` low for the first eight). The phase fails when
+       a command word or a beat of slice 2 is taken in another cycle. The same on slices 0, 1 and 3. Then, at full
+       rate with the last strip held back 0 to 3 cycles, on every slice: the same pattern, the empty invocations
+       split over two tokens of two, and a strip closed by a cut and a beat with end and empty followed by one empty
+       invocation. Last, a spilled strip of 16 behind a full ring, an empty invocation and a ring strip of 16,
+       released when the rasterizer has 4 to 16 beats beyond the full ring, so that it is read after waiting in the
+       ring in some phases and as it is written in others, and the run fails unless both are seen. Each phase starts
+       from a reset with its own limit of 20 errors, waits at most 500 cycles for the rest of its beats, and reads
+       ``idle`` as 0xff.
+     - order merger, end of a run read as it arrives
+   * - ``token_rate``
+     - With the rasterizer returning no credit, 63 tokens of one invocation of 16 strips of two vertices each for
+       slice 1, until it holds 64 strips. Then every credit is returned in the cycle after its beat, and the rate from
+       the first beat after the 16 sent on the first credits to the last must reach 990 per 1000 cycles. The same
+       with the tokens dealt to slices 0 to 3 in turn, and under one ``ORDER`` 1/63. With strips of one vertex the
+       rate with a token per invocation may fall at most 5 per 1000 cycles below the rate under one token, which is
+       the slice's own rate for such strips. One lost cycle at each token switch gives 970 with strips of two and
+       about 16 below with strips of one. The rates are printed.
+     - order merger, token switches on one slice
 
 Reset cases
 -----------
@@ -450,9 +475,10 @@ Four-state simulation of the bench
 ----------------------------------
 
 ``make bench-four-state`` builds ``gsr_tb`` from the RTL with the macro models and the kit's sequential cell models
-(clock gates included) in the four-state simulator, where every register starts unknown, and runs all twelve runs of
-the design description with their seeds. A run passes on exit status 0 with its ``BENCH PASS`` line, and the target
-fails when any run fails. All twelve runs pass since the spill combiner's header order was given a reset. Before that
+(clock gates included) in the four-state simulator, where every register starts unknown, and runs every run of the
+design description with its seed. A run passes on exit status 0 with its ``BENCH PASS`` line, and the target fails
+when any run fails. The twelve runs before ``empty_runs`` and ``token_rate`` pass since the spill combiner's header
+order was given a reset. Before that
 change most runs failed with the AXI write valids unknown after reset. CI runs this target.
 
 Gate-level simulations

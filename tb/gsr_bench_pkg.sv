@@ -266,6 +266,10 @@ package gsr_bench_pkg;
   int emit_gap_invocation[SLICES] = '{-1, -1, -1, -1};
   int emit_gap_cycles[SLICES] = '{0, 0, 0, 0};
 
+  // cycles from which each next beat or command word may be offered, for runs that place transfers on given edges
+  longint unsigned emit_offer_cycle[SLICES][$];
+  longint unsigned cmd_offer_cycle[$];
+
   longint emit_beats[SLICES] = '{default: 0};
   int emit_position[SLICES] = '{default: 0};
   bit emit_offering[SLICES] = '{default: 0};

@@ -121,6 +121,8 @@ module gsr_front_end
       if (cmd_valid && cmd_ready) begin
         logic [63:0] word;
         word = cmd_queue.pop_front();
+        if (cmd_offer_cycle.size() > 0)
+          void'(cmd_offer_cycle.pop_front());
         if (first_cmd_pending) begin
           first_cmd_pending = 0;
           if (cycle != release_cycle + enable_cycles())
@@ -172,7 +174,7 @@ module gsr_front_end
 
       // next command word, held until taken
       if (!cmd_valid || cmd_ready) begin
-        if (cmd_queue.size() > 0) begin
+        if (cmd_queue.size() > 0 && (cmd_offer_cycle.size() == 0 || cycle >= cmd_offer_cycle[0])) begin
           cmd_valid <= 1;
           cmd_data <= cmd_queue[0];
         end

@@ -22,6 +22,8 @@ module gsr_shader_group
   function automatic bit pace_allows();
     if (cycle < next_offer)
       return 0;
+    if (emit_offer_cycle[SLICE].size() > 0 && cycle < emit_offer_cycle[SLICE][0])
+      return 0;
     case (emit_mode[SLICE])
       EMIT_HOLD: return 0;
       EMIT_RANDOM: return rand_percent(emit_percent[SLICE]);
@@ -48,10 +50,14 @@ module gsr_shader_group
         gsr_invocation record;
         bit last_vertex;
         bit last_strip;
+        bit trailer;
+        bit ends;
         record = model.invocations[SLICE][invocation];
-        last_vertex = record.empty || vertex == record.strip_length[strip] - 1;
+        trailer = !record.empty && record.end_kind == 3 && vertex == record.strip_length[strip];
+        last_vertex = record.empty || trailer || vertex == record.strip_length[strip] - 1;
         last_strip = record.empty || strip == record.strip_length.size() - 1;
-        if (record_emit_cycles && !record.empty) begin
+        ends = last_vertex && last_strip && (record.end_kind != 3 || trailer);
+        if (record_emit_cycles && !record.empty && !trailer) begin
           vertex_id_t id;
           id.epoch = 8'(model.epoch);
           id.slice = 2'(SLICE);
@@ -60,7 +66,7 @@ module gsr_shader_group
           id.vertex = 8'(vertex);
           emit_cycle[64'(id)] = cycle;
         end
-        model.on_emit(SLICE, invocation, strip == 0 && vertex == 0, last_vertex && last_strip);
+        model.on_emit(SLICE, invocation, strip == 0 && vertex == 0, ends);
 
         // the first beat after a reset, offered since the release, is taken no later than in quiet operation
         if (first_order_slice == SLICE) begin
@@ -73,9 +79,9 @@ module gsr_shader_group
                                     SLICE, dispatch_cycles, dispatch_reference, "in quiet operation"));
           end
         end
-        if (record.empty)
+        if (record.empty || trailer)
           trigger(TRIGGER_EMIT_EMPTY);
-        else if (last_vertex && last_strip)
+        else if (ends)
           trigger(TRIGGER_EMIT_END);
         else if (last_vertex)
           trigger(TRIGGER_EMIT_CUT);
@@ -83,14 +89,16 @@ module gsr_shader_group
           trigger(TRIGGER_EMIT_FIRST);
         else if (vertex == 1)
           trigger(TRIGGER_EMIT_SECOND);
-        if (!record.empty)
+        if (!record.empty && !trailer)
           emit_beats[SLICE]++;
-        if (last_vertex && last_strip) begin
+        if (emit_offer_cycle[SLICE].size() > 0)
+          void'(emit_offer_cycle[SLICE].pop_front());
+        if (ends) begin
           invocation++;
           strip = 0;
           vertex = 0;
         end
-        else if (last_vertex) begin
+        else if (last_vertex && !last_strip) begin
           strip++;
           vertex = 0;
         end
@@ -98,7 +106,7 @@ module gsr_shader_group
           vertex++;
         if (emit_slow_vertex[SLICE] > 0)
           next_offer = cycle + longint'(emit_slow_vertex[SLICE]);
-        if (last_vertex && last_strip && invocation == emit_gap_invocation[SLICE])
+        if (ends && invocation == emit_gap_invocation[SLICE])
           next_offer = cycle + longint'(emit_gap_cycles[SLICE]);
       end
 
@@ -113,7 +121,8 @@ module gsr_shader_group
           bit last_strip;
           record = model.invocations[SLICE][invocation];
           valid <= 1;
-          if (record.empty) begin
+          // end kind 3 closes the last strip with a cut and ends the invocation with an end-and-empty beat
+          if (record.empty || (record.end_kind == 3 && vertex == record.strip_length[strip])) begin
             data <= {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
             cut <= 0;
             emit_end <= 1;
@@ -128,8 +137,8 @@ module gsr_shader_group
             last_vertex = vertex == record.strip_length[strip] - 1;
             last_strip = strip == record.strip_length.size() - 1;
             data <= vertex_data(id);
-            cut <= last_vertex && (!last_strip || record.end_kind == 1);
-            emit_end <= last_vertex && last_strip && record.end_kind != 2;
+            cut <= last_vertex && (!last_strip || record.end_kind == 1 || record.end_kind == 3);
+            emit_end <= last_vertex && last_strip && record.end_kind != 2 && record.end_kind != 3;
             empty <= last_vertex && last_strip && record.end_kind == 2;
           end
         end

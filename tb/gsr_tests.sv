@@ -134,6 +134,9 @@ module gsr_tests
     feeding = 0;
     model.reset();
     cmd_queue.delete();
+    cmd_offer_cycle.delete();
+    for (int s = 0; s < SLICES; s++)
+      emit_offer_cycle[s].delete();
     reg_values.delete();
     last_reading_count = 0;
     last_reading_word_count = 0;
@@ -2411,6 +2414,404 @@ module gsr_tests
     check_registers();
   endtask
 
+  // phases that start from a reset of eight edges, each with its own error limit, so that one run shows every phase
+  // that fails
+  string phase_name = "";
+  int phase_errors = 0;
+  longint unsigned phase_base = 0;
+  string phases_failed[$];
+
+  task automatic phase_begin(string what);
+    phase_name = what;
+    phase_errors = errors;
+    error_limit = errors + 20;
+    bench_note($sformatf("phase %s", what));
+    quarter();
+    reset_assert();
+    set_emit(EMIT_FULL, 100);
+    rast_hold = 0;
+    record_emit_cycles = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      emit_gap_invocation[s] = -1;
+      emit_gap_cycles[s] = 0;
+      latency_worst[s] = 0;
+    end
+  endtask
+
+  // the first edge after phase_begin is edge 1 of the phase, and rst_n rises just after edge 8
+  task automatic phase_release();
+    @(posedge clk);
+    phase_base = cycle;
+    reset_release(RESET_MIN_CYCLES - 1);
+  endtask
+
+  // beats and words on their ports from the given edges of the phase, each driven after the edge before
+  function automatic void schedule_beats(int s, int first, int last);
+    for (int n = first; n <= last; n++)
+      emit_offer_cycle[s].push_back(phase_base + longint'(n) - 2);
+  endfunction
+
+  function automatic void schedule_words(int edges[$]);
+    foreach (edges[i])
+      cmd_offer_cycle.push_back(phase_base + longint'(edges[i]) - 2);
+  endfunction
+
+  task automatic phase_end();
+    int addresses[$];
+    logic [31:0] values[$];
+    addresses = {REG_IDLE};
+    read_registers(addresses, values);
+    if (values.size() == 1 && values[0] != 32'hFF)
+      bench_error($sformatf("%s: idle reads %h after the drain, expected 000000ff", phase_name, values[0]));
+    if (errors > phase_errors)
+      phases_failed.push_back(phase_name);
+  endtask
+
+  function automatic void phase_summary();
+    if (phases_failed.size() == 0)
+      return;
+    bench_note($sformatf("%0d phases failed:", phases_failed.size()));
+    foreach (phases_failed[i])
+      bench_note($sformatf("  %s", phases_failed[i]));
+  endfunction
+
+  // edges as runs, for example "21-25 28-43"
+  function automatic string edge_runs(int edges[$]);
+    string text;
+    int i;
+    int j;
+    text = "";
+    i = 0;
+    while (i < edges.size()) begin
+      j = i;
+      while (j + 1 < edges.size() && edges[j + 1] == edges[j] + 1)
+        j++;
+      if (text != "")
+        text = {text, " "};
+      text = {text, j > i ? $sformatf("%0d-%0d", edges[i], edges[j]) : $sformatf("%0d", edges[i])};
+      i = j + 1;
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic void expect_edges(string what, int edges[$], string expected);
+    if (edge_runs(edges) != expected)
+      bench_error($sformatf("%s: %s at edges %s, expected %s, so the phase misses its timing", phase_name, what,
+                            edge_runs(edges), expected));
+  endfunction
+
+  // slice s reads a strip of 16 as it is written, then two strips without vertices and a strip of 16 that ends its
+  // token, with slice other's token next. Variant 0 has two empty invocations in one token, variant 1 the same over
+  // two tokens, and variant 2 a cut and an end-and-empty beat followed by one empty invocation. The gap holds back
+  // the last strip.
+  task automatic empty_run_phase(int variant, int s, int other, int gap, bit timed);
+    string names[3];
+    int lengths[$];
+    int empty[$];
+    int commands[$];
+    int vertex_edges[SLICES][$];
+    int end_edges[SLICES][$];
+    longint words;
+    longint beats[SLICES];
+    int ended[SLICES];
+    names = '{"two empty invocations", "two empty invocations over two tokens", "cut, end-and-empty beat and empty invocation"};
+    phase_begin($sformatf("%s, slice %0d then slice %0d, %s", names[variant], s, other,
+                          timed ? "on set cycles" : $sformatf("at full rate, last strip %0d cycles late", gap)));
+    lengths = {5};
+    void'(fixed_invocation(s, lengths));
+    send(cmd_order(s, 1));
+    lengths = {16};
+    case (variant)
+      0: begin
+        void'(fixed_invocation(s, lengths));
+        void'(fixed_invocation(s, empty));
+        void'(fixed_invocation(s, empty));
+        void'(fixed_invocation(s, lengths));
+        send(cmd_order(s, 4));
+      end
+      1: begin
+        void'(fixed_invocation(s, lengths));
+        void'(fixed_invocation(s, empty));
+        send(cmd_order(s, 2));
+        void'(fixed_invocation(s, empty));
+        void'(fixed_invocation(s, lengths));
+        send(cmd_order(s, 2));
+      end
+      default: begin
+        void'(model.add_invocation(s, lengths, 3));
+        void'(fixed_invocation(s, empty));
+        void'(fixed_invocation(s, lengths));
+        send(cmd_order(s, 3));
+      end
+    endcase
+    emit_gap_invocation[s] = model.invocations[s].size() - 1;
+    emit_gap_cycles[s] = gap;
+    lengths = {5};
+    void'(fixed_invocation(other, lengths));
+    send(cmd_order(other, 1));
+    phase_release();
+    // the decoder takes a word three edges after it first sees it, so the second word comes one edge late. The
+    // other slice's strip is offered from edge 27 and taken as its dispatch allows
+    if (timed) begin
+      schedule_words('{10, 18, 21});
+      schedule_beats(s, 21, 25);
+      schedule_beats(s, 28, 61);
+      schedule_beats(other, 27, 31);
+    end
+
+    // transfers by edge until the stimulus is taken
+    words = cmd_words;
+    for (int k = 0; k < SLICES; k++) begin
+      beats[k] = emit_beats[k];
+      ended[k] = model.ended_invocations[k];
+    end
+    for (int edge_number = RESET_MIN_CYCLES + 1; edge_number <= 64 + gap; edge_number++) begin
+      @(posedge clk);
+      quarter();
+      if (cmd_words != words)
+        commands.push_back(edge_number);
+      words = cmd_words;
+      for (int k = 0; k < SLICES; k++) begin
+        if (emit_beats[k] != beats[k])
+          vertex_edges[k].push_back(edge_number);
+        if (model.ended_invocations[k] != ended[k])
+          end_edges[k].push_back(edge_number);
+        beats[k] = emit_beats[k];
+        ended[k] = model.ended_invocations[k];
+      end
+    end
+    bench_note($sformatf("commands at edges %s, slice %0d vertices %s and ends %s, slice %0d vertices %s and ends %s",
+                         edge_runs(commands), s, edge_runs(vertex_edges[s]), edge_runs(end_edges[s]), other,
+                         edge_runs(vertex_edges[other]), edge_runs(end_edges[other])));
+    if (timed) begin
+      expect_edges("command words taken", commands, "16 20 23");
+      expect_edges($sformatf("slice %0d vertices taken", s), vertex_edges[s], "21-25 28-43 46-61");
+      expect_edges($sformatf("slice %0d invocations ended", s), end_edges[s], "25 43-45 61");
+    end
+
+    // a strip left unread holds its slice busy, so the wait is bounded
+    drain_limit = 500;
+    drain(phase_name);
+    drain_limit = 20000;
+    phase_end();
+  endtask
+
+  // a spilled strip of 16 behind a full ring, an empty invocation and a ring strip of 16 that ends the token, with
+  // slice other's token next. The ring strip waits at the port until the rasterizer has the given number of beats
+  // beyond the full ring, so it goes to the ring, and its worst latency shows whether it waited there
+  task automatic empty_run_spilled(int s, int other, int release_beat, output int latency);
+    int lengths[$];
+    int empty[$];
+    int spilled;
+    longint base;
+    longint unsigned start;
+    phase_begin($sformatf("skipped spilled strip and empty invocation, slice %0d then slice %0d, last strip at beat %0d",
+                          s, other, release_beat));
+    rast_hold = 1;
+    send(cmd_spill_base(s, region_line(s)));
+    send(cmd_spill_size(s, 64));
+    lengths = {32};
+    repeat (RING_BEATS / 32)
+      void'(fixed_invocation(s, lengths));
+    send(cmd_order(s, RING_BEATS / 32));
+    spilled = model.invocations[s].size();
+    lengths = {16};
+    void'(fixed_invocation(s, lengths));
+    void'(fixed_invocation(s, empty));
+    void'(fixed_invocation(s, lengths));
+    send(cmd_order(s, 3));
+    lengths = {5};
+    void'(fixed_invocation(other, lengths));
+    send(cmd_order(other, 1));
+    phase_release();
+    base = rast_total;
+
+    // the last strip is held once the spilled one has ended, while the empty invocation's beat is already offered
+    start = cycle;
+    while (model.ended_invocations[s] <= spilled && cycle - start < 3000) begin
+      @(posedge clk);
+      quarter();
+    end
+    emit_mode[s] = EMIT_HOLD;
+    while (model.ended_invocations[s] <= spilled + 1 && cycle - start < 3000) begin
+      @(posedge clk);
+      quarter();
+    end
+    if (model.ended_invocations[s] != spilled + 2)
+      bench_error($sformatf("%s: the spilled strip and the empty invocation were not taken", phase_name));
+    rast_hold = 0;
+    while (rast_total - base < RING_BEATS + release_beat && cycle - start < 5000) begin
+      @(posedge clk);
+      quarter();
+    end
+    record_emit_cycles = 1;
+    emit_mode[s] = EMIT_FULL;
+    drain_limit = 500;
+    drain(phase_name);
+    drain_limit = 20000;
+    if (!model.piece_spilled[s].exists(RING_BEATS / 32) || model.piece_spilled[s].exists(RING_BEATS / 32 + 1))
+      bench_error($sformatf("%s: the strip behind the full ring must spill and the last strip must not", phase_name));
+    latency = latency_worst[s];
+    bench_note($sformatf("worst latency %0d cycles on the last strip", latency));
+    phase_end();
+  endtask
+
+  localparam int UNCONTENDED_LATENCY = 6;
+
+  task automatic run_empty_runs();
+    int release_first;
+    int release_last;
+    int latency;
+    int read_late;
+    int read_at_once;
+    if (!$value$plusargs("release_first=%d", release_first))
+      release_first = 4;
+    if (!$value$plusargs("release_last=%d", release_last))
+      release_last = 16;
+
+    // slice 2 on set cycles, then the other slices
+    empty_run_phase(0, 2, 0, 0, 1);
+    empty_run_phase(0, 0, 2, 0, 1);
+    empty_run_phase(0, 1, 3, 0, 1);
+    empty_run_phase(0, 3, 1, 0, 1);
+
+    // the variants on every slice, with the last strip up to three cycles late
+    for (int variant = 0; variant < 3; variant++)
+      for (int s = 0; s < SLICES; s++)
+        for (int gap = 0; gap < 4; gap++)
+          empty_run_phase(variant, s, (s + 2) % SLICES, gap, 0);
+
+    // the last strip released from before to after the merger passes the spilled and empty strips
+    read_late = 0;
+    read_at_once = 0;
+    for (int release_beat = release_first; release_beat <= release_last; release_beat++) begin
+      empty_run_spilled(2, 0, release_beat, latency);
+      if (latency > UNCONTENDED_LATENCY)
+        read_late++;
+      else
+        read_at_once++;
+    end
+    if (read_late == 0 || read_at_once == 0)
+      bench_error($sformatf("last strip behind a spilled strip read as written in %0d phases and later in %0d, %s",
+                            read_at_once, read_late, "expected both"));
+    phase_summary();
+  endtask
+
+  // tokens for 63 invocations of 16 strips each, held in the slices while the rasterizer returns no credit, then
+  // read with every credit returned in the cycle after its beat. The rate runs from the first beat after the release
+  // to the last
+  task automatic token_rate_phase(string what, int length, bit dealt, bit single, output real rate);
+    int lengths[$];
+    int total;
+    longint base;
+    longint emit_base[SLICES];
+    longint emitted;
+    longint last_emitted;
+    longint unsigned quiet_since;
+    longint unsigned first;
+    longint unsigned start;
+    phase_begin(what);
+    rast_hold = 1;
+    repeat (16)
+      lengths.push_back(length);
+    for (int t = 0; t < 63; t++) begin
+      int s;
+      s = dealt ? t % SLICES : 1;
+      void'(fixed_invocation(s, lengths));
+      if (!single)
+        send(cmd_order(s, 1));
+    end
+    if (single)
+      send(cmd_order(1, 63));
+    total = 63 * 16 * length;
+    phase_release();
+    base = rast_total;
+    for (int s = 0; s < SLICES; s++)
+      emit_base[s] = emit_beats[s];
+
+    // every word taken and every emit port stopped
+    start = cycle;
+    last_emitted = -1;
+    quiet_since = cycle;
+    while (cycle - start < 3000 && cycle - quiet_since < 100) begin
+      @(posedge clk);
+      emitted = 0;
+      for (int s = 0; s < SLICES; s++)
+        emitted += emit_beats[s] - emit_base[s];
+      if (emitted != last_emitted || cmd_queue.size() > 0)
+        quiet_since = cycle;
+      last_emitted = emitted;
+    end
+
+    // each slice that has invocations holds 64 strips, so the merger reads a backlog
+    if (rast_total - base != RAST_CREDITS)
+      bench_error($sformatf("%s: %0d beats sent on the first credits, expected %0d", what, rast_total - base,
+                            RAST_CREDITS));
+    for (int s = 0; s < SLICES; s++) begin
+      longint held;
+      if (model.invocations[s].size() == 0)
+        continue;
+      held = emit_beats[s] - emit_base[s] - (s == (dealt ? 0 : 1) ? RAST_CREDITS : 0);
+      if (held < 64 * length || held > 64 * length + 4)
+        bench_error($sformatf("%s: slice %0d holds %0d beats, expected 64 strips of %0d", what, s, held, length));
+      else if (s == (dealt ? 0 : 1))
+        bench_note($sformatf("%s: slice %0d holds %0d beats at the release", what, s, held));
+    end
+
+    rast_hold = 0;
+    start = cycle;
+    while (rast_total - base <= RAST_CREDITS && cycle - start < 1000) begin
+      @(posedge clk);
+      quarter();
+    end
+    first = cycle;
+    while (rast_total - base < total && cycle - start < 20000) begin
+      @(posedge clk);
+      quarter();
+    end
+    if (rast_total - base != total)
+      bench_error($sformatf("%s: %0d of %0d beats arrived", what, rast_total - base, total));
+    rate = real'(total - RAST_CREDITS) * 1000.0 / real'(cycle - first + 1);
+    bench_note($sformatf("%s: %0d beats in %0d cycles after the first %0d, %0.1f per 1000 cycles", what,
+                         total - RAST_CREDITS, cycle - first + 1, RAST_CREDITS, rate));
+    drain(what);
+    phase_end();
+  endtask
+
+  // one lost cycle at each of the 62 token switches gives 970 with strips of two, and the margin for strips of one
+  // is about 18 cycles of the run, a third of a cycle at each switch
+  localparam int TOKEN_RATE_GOAL = 990;
+  localparam real SHORT_RATE_MARGIN = 5.0;
+
+  task automatic run_token_rate();
+    real per_invocation;
+    real dealt;
+    real single;
+    real short_per_invocation;
+    real short_single;
+
+    // strips of two at one beat per cycle
+    token_rate_phase("strips of two, a token per invocation", 2, 0, 0, per_invocation);
+    token_rate_phase("strips of two, tokens dealt to the slices in turn", 2, 1, 0, dealt);
+    token_rate_phase("strips of two, one token", 2, 0, 1, single);
+    if (per_invocation < TOKEN_RATE_GOAL)
+      bench_error($sformatf("strips of two with a token per invocation run at %0.1f, below %0d", per_invocation,
+                            TOKEN_RATE_GOAL));
+    if (dealt < TOKEN_RATE_GOAL)
+      bench_error($sformatf("strips of two with tokens dealt in turn run at %0.1f, below %0d", dealt,
+                            TOKEN_RATE_GOAL));
+    if (single < TOKEN_RATE_GOAL)
+      bench_error($sformatf("strips of two under one token run at %0.1f, below %0d", single, TOKEN_RATE_GOAL));
+
+    // strips of one at the slice's own read rate, whatever the tokens
+    token_rate_phase("strips of one, one token", 1, 0, 1, short_single);
+    token_rate_phase("strips of one, a token per invocation", 1, 0, 0, short_per_invocation);
+    if (short_per_invocation < short_single - SHORT_RATE_MARGIN)
+      bench_error($sformatf("strips of one with a token per invocation run at %0.1f, more than %0.1f below %0.1f %s",
+                            short_per_invocation, SHORT_RATE_MARGIN, short_single, "under one token"));
+    phase_summary();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2442,7 +2843,7 @@ module gsr_tests
       "so_overflow": run_so_overflow();
       "spill_full": run_spill_full();
       "status": run_status();
-      // the sensor run goes on with the alert, so that the bench keeps its twelve runs
+      // the sensor run goes on with the alert, so that the alert adds no run of its own
       "sensor": begin
         run_sensor();
         run_alert();
@@ -2450,6 +2851,8 @@ module gsr_tests
       "alert": run_alert();
       "reset": run_reset();
       "mixed": run_mixed();
+      "empty_runs": run_empty_runs();
+      "token_rate": run_token_rate();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
