@@ -534,6 +534,15 @@ ID.
        for a slice with a written line and room in its share. Last, the rasterizer is released and the stream is
        checked to its end.
 
+The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
+are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
+case but two: ``cut_through`` and ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4.
+Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
+close message, while the slice's read control can read a beat in the cycle after its write, with the close message
+(specification, "Slice"). The run end on the captured close, added after the freeze, rests on that order, so under
+the model it ends runs with beats unread. With ``read_delay`` 0 both cases pass at every seed. The cases stay as they
+are, listed here, until the model follows the slice.
+
 Coverage and mutants
 --------------------
 

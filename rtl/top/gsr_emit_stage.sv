@@ -51,12 +51,13 @@ module gsr_emit_stage (
 
   assign in_word = {in_empty, in_end, in_cut, in_data};
 
-  // handshake
+  // handshake. The clock gates open whenever their register may take a beat, so that no port reaches a gate's
+  // enable; a register loaded without a beat keeps its valid flag low
   assign accept = in_valid & ready;
   assign pop = main_valid & out_ready;
   assign main_free = ~main_valid | pop;
-  assign main_load = main_free & (skid_valid | accept);
-  assign skid_load = accept & ~main_free;
+  assign main_load = main_free;
+  assign skid_load = ~main_free & ~skid_valid;
   assign main_valid_next = ~main_free | skid_valid | accept;
   assign skid_valid_next = ~main_free & (skid_valid | accept);
 

@@ -129,7 +129,7 @@ module gsr_merger
     end
   end
 
-  // recent strips of one or two beats
+  // recent strips of one beat, whose descriptor writes and reads hold back the slice's window refill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 4; n++) begin
@@ -137,7 +137,7 @@ module gsr_merger
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (close[n] && (count[n * 6 +: 6] != 6'd0) && (count[n * 6 +: 6] < 6'd3)) begin
+        if (close[n] && (count[n * 6 +: 6] == 6'd1)) begin
           short_timer[n] <= 5'd31;
         end else if (short_timer[n] != 5'd0) begin
           short_timer[n] <= short_timer[n] - 5'd1;

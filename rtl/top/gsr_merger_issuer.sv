@@ -79,6 +79,7 @@ module gsr_merger_issuer
   logic        ring;
   logic        spill_item;
   logic        extend;
+  logic        extend_grant;
   logic        pass;
   logic        place;
   logic        positive;
@@ -123,9 +124,12 @@ module gsr_merger_issuer
   assign budget_more = !budget[7] && (budget > 8'sd1);
   assign place = (!rast_enable || (credits != '0)) && (!so_enable || (slots != '0));
 
+  // the next token of the same slice joins a run whose strips are all known, and its grant goes out beside the
+  // run; the slice reads its strips in order, so an allowance found unused stays in the run's budget
   assign extend = ring && have_first && (budget < 8'sd64)
                 && ((first_item.kind == ITEM_CLOSE)
-                    || ((first_item.kind == ITEM_RING) && !first_item.grant && (first_item.slice == slice)));
+                    || ((first_item.kind == ITEM_RING) && (first_item.slice == slice) && (!first_item.grant || !open)));
+  assign extend_grant = extend && first_item.grant;
 
   // allowances, tracked past the known beats or near short and empty strips
   assign issue_ring = ring && (positive || open) && place;
@@ -253,12 +257,12 @@ module gsr_merger_issuer
       caught <= 1'b0;
       settle <= 3'd0;
     end else begin
-      if (load || switch_now || !issue_ring) begin
+      if (load || switch_now || extend_grant || !issue_ring) begin
         streak <= 3'd0;
       end else if (streak != 3'd7) begin
         streak <= streak + 3'd1;
       end
-      caught <= !load && !switch_now && issue_ring && (caught || anchor);
+      caught <= !load && !switch_now && !extend_grant && issue_ring && (caught || anchor);
       if (switch_now) begin
         settle <= 3'd5;
       end else if (settle != 3'd0) begin
@@ -310,7 +314,7 @@ module gsr_merger_issuer
       if (switch_now) begin
         mrg_grant <= 4'b0001 << switch_item.slice;
       end else begin
-        mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : (pass ? (4'b0001 << first_item.slice) : 4'd0);
+        mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : ((pass || extend_grant) ? (4'b0001 << first_item.slice) : 4'd0);
       end
       mrg_read <= issue_ring ? (4'b0001 << slice) : 4'd0;
       mrg_skip <= skip_now ? (4'b0001 << slice) : 4'd0;
@@ -331,7 +335,7 @@ module gsr_merger_issuer
       mrg_count <= switch_item.invocations;
     end else if (grant_now) begin
       mrg_count <= next_item.invocations;
-    end else if (pass) begin
+    end else if (pass || extend_grant) begin
       mrg_count <= first_item.invocations;
     end
     if (issue_spill) begin

@@ -119,9 +119,13 @@ module gsr_merger_planner
   assign end_run = active && run_open && present && spilled && item_room;
   assign retire = active && present && closed && !(spilled && run_open) && item_room;
 
-  // the token's last strip ends in the capture register, and the next order token can be granted at once
+  // the token's last strip ends in the capture register, and the next order token can be granted at once. The
+  // strip before it in the slice must hold vertices: a slice that passes over a strip without vertices or a
+  // skipped spilled strip drops an allowance when the strip behind is a strip without vertices, although
+  // the strip after that may hold readable beats, so no dropped allowance then shows the slice read up
   assign next_slice = head_data[57:56];
   assign switch_ready = active && run_open && (left == 12'd1) && record_open_ring[slice] && ending[slice]
+                      && (passes[slice] == 2'd0)
                       && head_valid && is_order && !group_open && (order_count != 12'd0) && (next_slice != slice);
   assign switch_slice = slice;
 
@@ -175,7 +179,7 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = retire && ((passes[slice] == 2'd2) || (!empty && (count < 6'd3)));
+      item.risky = retire && ((passes[slice] == 2'd2) || (count == 6'd1));
       item.invocations = granted;
     end
   end
