@@ -39,6 +39,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -hold_missed_only -skip_placing_again
 set_dont_use $delay_cells
 
+# hold at the SRAM inputs, whose views exist at the typical corner alone
+set ram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && !is_clock"]
+set ram_path [lindex [find_timing_paths -path_delay min -to $ram_inputs -group_path_count 1] 0]
+puts "SRAM inputs: hold slack [format %.1f [get_property $ram_path slack]] ps at FF"
+
 # removal at the port enables, which take their clear straight from rst_n in shift and are not timed so in
 # this session: sign-off missed it by 0.8 ps at FF and flat timing by 7.7 ps. Each clear delay takes the next
 # size, 8 ps longer at FF, and the buffers from the port to the delays their RVT twin; recovery at SS kept

@@ -213,6 +213,21 @@ if {$queue_x < $combiner_x + [pair_width $combiner $combiner_channel] + $pair_ga
   utl::error FLW 53 [format "the order queue at x %.2f runs into the combiner SRAMs" $queue_x]
 }
 place_pair $queues $queue_x $queue_y $queue_channel
+
+# a register file's M4 is open only 0.1 um into its pin edge, and its pins stand 24 nm from the ends of its M4
+# supply rails there, so a via on the M5 track 33 nm inside the pin edge reaches a rail end with its M4 cover;
+# the router left such shorts at wmask and waddr pins after the temperature alert joined the top. M5 over that
+# track is closed along each register file's pin edge, and the track outside the edge stays open
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach queue $queues {
+  set box [$queue getBBox]
+  if {[$queue getOrient] eq "MY"} {
+    set closed [list [expr {[um [$box xMax]] - 0.056}] [expr {[um [$box xMax]] - 0.030}]]
+  } else {
+    set closed [list [expr {[um [$box xMin]] + 0.030}] [expr {[um [$box xMin]] + 0.056}]]
+  }
+  odb::dbObstruction_create $block $m5 [dbu [lindex $closed 0]] [$box yMin] [dbu [lindex $closed 1]] [$box yMax]
+}
 place_pair $combiner $combiner_x $ram_y $combiner_channel
 set x [place_pair $readback $readback_x $ram_y $readback_channel]
 if {$x > $width - $east_margin} {
