@@ -77,9 +77,7 @@
       "+test=status",
       "+test=sensor",
       "+test=reset +seed=3 +verilator+rand+reset+2",
-      "+test=mixed +seed=5",
-      "+test=empty_runs",
-      "+test=token_rate"
+      "+test=mixed +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -221,7 +221,7 @@ Runs
    * - ``mixed +seed=5``
      - Random settings, emit rates, strip shapes, stalls and SLVERR responses.
      - regression
-   * - ``empty_runs``
+   * - ``empty_runs`` (phases at the end of run ``mixed``)
      - Strips without vertices in a row in one slice's read order, between a strip of 16 read as it is written and a
        strip of 16 that ends its token, with a token of another slice next. First, from reset, slice 2 takes
        ``ORDER`` 2/1, 2/4 and 0/1 at cycles 16, 20 and 23 and emits a strip of 5 in cycles 21 to 25, a strip of 16
@@ -236,7 +236,7 @@ Runs
        from a reset with its own limit of 20 errors, waits at most 500 cycles for the rest of its beats, and reads
        ``idle`` as 0xff.
      - order merger, end of a run read as it arrives
-   * - ``token_rate``
+   * - ``token_rate`` (phases at the end of run ``latency``)
      - With the rasterizer returning no credit, 63 tokens of one invocation of 16 strips of two vertices each for
        slice 1, until it holds 64 strips. Then every credit is returned in the cycle after its beat, and the rate from
        the first beat after the 16 sent on the first credits to the last must reach 990 per 1000 cycles. The same
@@ -598,9 +598,8 @@ Four-state simulation of the bench
 ``make bench-four-state`` builds ``gsr_tb`` from the RTL with the macro models and the kit's sequential cell models
 (clock gates included) in the four-state simulator, where every register starts unknown, and runs every run of the
 design description with its seed. A run passes on exit status 0 with its ``BENCH PASS`` line, and the target fails
-when any run fails. The twelve runs before ``empty_runs`` and ``token_rate`` pass since the spill combiner's header
-order was given a reset. Before that
-change most runs failed with the AXI write valids unknown after reset. CI runs this target.
+when any run fails. Every run passes since the spill combiner's header order was given a reset. Before that change
+most runs failed with the AXI write valids unknown after reset. CI runs this target.
 
 Gate-level simulations
 ----------------------

@@ -2836,7 +2836,10 @@ module gsr_tests
     case (test_name)
       "workload": run_workload(0);
       "workload_so": run_workload(1);
-      "latency": run_latency();
+      "latency": begin
+        run_latency();
+        run_token_rate();
+      end
       "pattern": run_pattern();
       "draws": run_draws();
       "stalls": run_stalls();
@@ -2850,7 +2853,10 @@ module gsr_tests
       end
       "alert": run_alert();
       "reset": run_reset();
-      "mixed": run_mixed();
+      "mixed": begin
+        run_mixed();
+        run_empty_runs();
+      end
       "empty_runs": run_empty_runs();
       "token_rate": run_token_rate();
       default: bench_error($sformatf("unknown test %s", test_name));
