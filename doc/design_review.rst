@@ -191,15 +191,15 @@ trial of the new floorplan, and reported the cases below.
      - The documents are updated from the closure layout's logs and DEF.
      - the documents
 
-Review of the temperature alert ECO
------------------------------------
+Review of the temperature alert
+-------------------------------
 
-The interface reference and the specification section "Temperature alert (ECO on release 1.3)" were reviewed by
-reading alone when the ECO was first described, against the requirements and the specification's sections on the
-status encoder and the command decoder, without the RTL or the testbench. The findings were then checked against the
-two wording fixes of the interface reference that followed, and each row gives the state after the fixes below. A
-finding whose fix or test is still missing says "open" with the reason. Phases of the run ``alert`` are named as in
-the test plan, "Temperature alert (ECO on release 1.3)".
+The temperature alert of the interface reference and of the specification (both "Temperature alert") was reviewed by
+reading alone when it was first described, as the ECO of release 1.4, against the requirements and the
+specification's sections on the status encoder and the command decoder, without the RTL or the testbench. The
+findings were then checked against the two wording fixes of the interface reference that followed, and each row gives
+the state after the fixes below. A finding whose fix or test is still missing says "open" with the reason. Phases of
+the run ``alert`` are named as in the test plan, "Temperature alert".
 
 .. list-table::
    :header-rows: 1
@@ -219,15 +219,15 @@ the test plan, "Temperature alert (ECO on release 1.3)".
        ``alert_deferred``, and one more ``ALERT`` word with bit 12 set is raised when the held word leaves. It
        carries the reading of its write cycle, and the queue still holds one ``ALERT`` word at most.
      - ``alert`` (full queue, alert at the head, and alert at the head with a reading below before the transfer),
-       which fail on the RTL patch without the fix
+       which failed on the alert's RTL before the fix, in the ECO of release 1.4
    * - A2
      - Two ``REG`` answers queued with ``sts_ready`` low and a reported reading ready. The interface let the reading
        take the third shared place and the specification dropped it, so a bench written from the interface failed
        on the specified design.
      - medium
-     - Fixed by the first wording fix of the interface reference, which states the specification's rule: at most two
-       shared places occupied or reserved after the word, counting a request passed on in that cycle. While an ``SO_STATUS`` word waits,
-       ``sts_room`` is now held low (A3), and the word may then take the third place.
+     - Fixed by the first wording fix of the interface reference, which states the specification's rule that at most
+       two shared places are occupied or reserved after the word, counting a request passed on in that cycle. While an
+       ``SO_STATUS`` word waits, ``sts_room`` is held low (A3), and the word may then take the third place.
      - ``alert`` (alert at the head, full queue)
    * - A3
      - ``REG_READ`` words offered back to back keep one request passed on every three cycles, and each answer is
@@ -238,7 +238,7 @@ the test plan, "Temperature alert (ECO on release 1.3)".
        word enters once the answers have left. Reported readings are still dropped while the polling lasts, as a
        reading that finds no place always is. Open: the bound in cycles and the cycle table that proves it are not
        yet in the specification.
-     - ``alert`` (register polling), which fails on the RTL patch without the fix
+     - ``alert`` (register polling), which failed on the alert's RTL before the fix, in the ECO of release 1.4
    * - A4
      - A disabling ``SENSOR_LIMIT`` word is transferred in cycle T and a reading of 0x900 is compared in T + 1. The
        interface did not say whether "captured" meant the cycle of the capture or of the comparison, so the word

@@ -1,5 +1,5 @@
-# temperature alert, an ECO on release 1.3 (specification, "Temperature alert (ECO on release 1.3)"). The
-# release's rtl/ and tb/ stay as they are; the patches below apply to a copy in build/eco/src
+# temperature alert, an ECO on release 1.3 (specification at commit d8c78ff, "Temperature alert (ECO on release
+# 1.3)"). The release's rtl/ and tb/ stay as they are; the patches below apply to a copy in build/eco/src
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
@@ -140,8 +140,8 @@ $(eval $(call top_gds,$(ECO_TOP)/9_final.def,$(ECO_TOP)/9_final.gds,$(ECO_TOP)/g
 ECO_SIGNOFF := build/signoff/gsr_top-eco
 ECO_FLAT := $(ECO)/flat
 
-# the ECO's 18 registers (specification, "Temperature alert (ECO on release 1.3)") join the chains behind the
-# nearest scanned register of their clock, so the release's chains keep their order and grow by these alone
+# the ECO's 18 registers (specification at commit d8c78ff, "Temperature alert (ECO on release 1.3)") join the chains
+# behind the nearest scanned register of their clock, so the release's chains keep their order and grow by these alone
 ECO_SCAN_ADDED := 18
 
 eco_checks = CHECKS=$(ECO)/checks CHECK_TOP_DB=$(ECO_TOP)/9_final.odb CHECK_TOP_DEF=$(ECO_TOP)/9_final.def \

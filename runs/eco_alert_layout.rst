@@ -1,10 +1,11 @@
 Temperature alert ECO: layout trials
 ====================================
 
-The layout ECO of the temperature alert (specification, "Temperature alert (ECO on release 1.3)", Layout ECO) was
-built up on a copy of release 1.3's build, four threads a stage, with the patched synthesis of the release's script
-and settings. Each trial ran the stages from the patch on, and timing was read in the stages' own sessions and, for
-from trial 5 on, in sessions that time the DEF as sign-off does (func at SS and FF, shift at SS and FF).
+The layout ECO of the temperature alert (specification at commit d8c78ff, "Temperature alert (ECO on release 1.3)",
+Layout ECO) was built up on a copy of release 1.3's build, four threads a stage, with the patched synthesis of the
+release's script and settings. Each trial ran the stages from the patch on, and timing was read in the stages' own
+sessions and, for from trial 5 on, in sessions that time the DEF as sign-off does (func at SS and FF, shift at SS and
+FF).
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,10 @@
 Release 1.4
 ===========
 
-Release 1.4 is release 1.3 with the temperature alert, added as an ECO on release 1.3's routed top (specification,
-"Temperature alert (ECO on release 1.3)"). The RTL, bench, scripts and databases of release 1.3 are unchanged, and
-the ECO's RTL and bench changes are the two patches in ``eco/``. Release 1.4 is commit d8c78ff; the commits after it
-change documents and the picture rule alone.
+Release 1.4 is release 1.3 with the temperature alert, added as an ECO on release 1.3's routed top (specification at
+commit d8c78ff, "Temperature alert (ECO on release 1.3)"). The RTL, bench, scripts and databases of release 1.3 are
+unchanged, and the ECO's RTL and bench changes are the two patches in ``eco/``. Release 1.4 is commit d8c78ff; the
+commits after it change documents and the picture rule alone.
 
 The run
 -------
@@ -234,7 +234,7 @@ eco-handoff`` built the changed top's views: its abstract held to its GDS with 0
 sessions, 84 arcs with 0 faults.
 
 First build: the slew miss
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 16 pins over 60 ps are the clock pins of new registers. The patch gives each group of new registers a clock
 buffer of its neighbour's leaf driver cell, fed from the net that feeds that leaf, and puts it at the place of the

@@ -16,7 +16,8 @@ start = "build/flow/gsr_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the cells that it leaves without loads, and its 18 new registers and their two clock buffers join the clock tree; the patch stage lists them by name"
 
-# the ECO's own targets, derived in the specification ("Temperature alert (ECO on release 1.3)", Layout ECO)
+# the ECO's own targets, derived in the specification at commit d8c78ff ("Temperature alert (ECO on release 1.3)",
+# Layout ECO)
 [[goal]]
 figure = "cells_added"
 max = 2000
