@@ -21,6 +21,9 @@ module tb_cmd_decoder;
   logic         sensor_enable;
   logic [7:0]   sensor_trim;
   logic         sensor_report;
+  logic [11:0]  alert_threshold;
+  logic         alert_enable;
+  logic         alert_update;
   logic         reg_rd_valid;
   logic [7:0]   reg_rd_addr;
   logic         reading_rd_valid;
@@ -52,6 +55,9 @@ module tb_cmd_decoder;
     .sensor_enable    (sensor_enable),
     .sensor_trim      (sensor_trim),
     .sensor_report    (sensor_report),
+    .alert_threshold  (alert_threshold),
+    .alert_enable     (alert_enable),
+    .alert_update     (alert_update),
     .reg_rd_valid     (reg_rd_valid),
     .reg_rd_addr      (reg_rd_addr),
     .reading_rd_valid (reading_rd_valid),
@@ -87,7 +93,14 @@ module tb_cmd_decoder;
   logic [63:0]  expected_spill [$];
   logic [8:0]   expected_request [$];
   logic [9:0]   expected_sensor [$];
+  logic [12:0]  expected_limit [$];
+  int unsigned  limit_due [$];
   int unsigned  expected_errors = 0;
+  int unsigned  errors_due = 0;
+  logic [3:0]   errors_operation = 4'd0;
+  int unsigned  words_by_operation [16] = '{default: 0};
+  logic [11:0]  model_threshold = 12'hfff;
+  logic         model_alert_enable = 1'b0;
   logic [33:0]  model_base [4];
   logic [15:0]  model_size [4];
   logic         spill_waiting = 1'b0;
@@ -133,6 +146,23 @@ module tb_cmd_decoder;
     end
   end
 
+  function automatic int unsigned pick_choice(input int unsigned first, input int unsigned second,
+                                              input int unsigned third);
+    case ($urandom_range(2))
+      0: return first;
+      1: return second;
+      default: return third;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] unknown_operation();
+    case ($urandom_range(2))
+      0: return 4'd0;
+      1: return 4'd14;
+      default: return 4'd15;
+    endcase
+  endfunction
+
   function automatic logic [63:0] make_word();
     logic [63:0] word;
     int unsigned choice;
@@ -142,11 +172,13 @@ module tb_cmd_decoder;
       word[57:56] = 2'($urandom);
       word[39:0] = {8'($urandom_range(255)), 32'($urandom)};
     end
-    choice = $urandom_range(19 + 2 * spill_weight);
+    choice = $urandom_range(20 + 2 * spill_weight);
     if (word_mix == 1) begin
-      choice = ($urandom_range(2) == 0) ? 13 : 16 + $urandom_range(1);
+      choice = pick_choice(13, 16, 18);
     end else if (word_mix == 2) begin
       choice = 0;
+    end else if (word_mix == 3) begin
+      choice = pick_choice(13, 17, 18);
     end
     if (choice < 6) begin
       word[63:60] = 4'd1;
@@ -162,8 +194,10 @@ module tb_cmd_decoder;
     end else if (choice < 17) begin
       word[63:60] = 4'd12;
     end else if (choice < 18) begin
-      word[63:60] = ($urandom_range(1) == 0) ? 4'd0 : 4'($urandom_range(15, 13));
-    end else if (choice < 20) begin
+      word[63:60] = unknown_operation();
+    end else if (choice < 19) begin
+      word[63:60] = 4'd13;
+    end else if (choice < 21) begin
       word[63:60] = 4'd1;
       word[11:0] = 12'($urandom_range(4095, 1));
     end else begin
@@ -181,6 +215,7 @@ module tb_cmd_decoder;
     logic [1:0] slice;
     op = word[63:60];
     slice = word[57:56];
+    words_by_operation[op]++;
     case (op)
       4'd1: begin
         expected_token.push_back(word);
@@ -195,8 +230,14 @@ module tb_cmd_decoder;
       4'd10: expected_sensor.push_back({word[16], word[15:8], word[0]});
       4'd11: expected_request.push_back({1'b0, 8'd0});
       4'd12: expected_request.push_back({1'b1, word[7:0]});
+      4'd13: begin
+        expected_limit.push_back({word[16], word[11:0]});
+        limit_due.push_back(cycle + 2);
+      end
       default: expected_errors++;
     endcase
+    errors_due = cycle + 2;
+    errors_operation = op;
   endtask
 
   // monitor, on the values before each rising edge
@@ -313,7 +354,25 @@ module tb_cmd_decoder;
         sensor_last = {sensor_report, sensor_trim, sensor_enable};
       end
 
-      check(cmd_errors == expected_errors || cmd_errors + 1 == expected_errors, "cmd_errors");
+      // alert settings are consumed in the cycle after the transfer and shown in the next one
+      if (limit_due.size() > 0 && limit_due[0] == cycle) begin
+        check(alert_update, "no alert_update two cycles after a SENSOR_LIMIT transfer");
+        {model_alert_enable, model_threshold} = expected_limit.pop_front();
+        void'(limit_due.pop_front());
+      end else begin
+        check(!alert_update, "alert_update without a SENSOR_LIMIT transfer two cycles before");
+      end
+      check({alert_enable, alert_threshold} == {model_alert_enable, model_threshold},
+            $sformatf("alert enable %0d threshold %03x, expected %0d %03x", alert_enable, alert_threshold,
+                      model_alert_enable, model_threshold));
+
+      // operations 0, 14 and 15 are counted when consumed, SENSOR_LIMIT and the others never
+      check(cmd_errors == expected_errors || cmd_errors + 1 == expected_errors,
+            $sformatf("cmd_errors %0d, expected %0d", cmd_errors, expected_errors));
+      if (errors_due == cycle) begin
+        check(cmd_errors == expected_errors, $sformatf("cmd_errors %0d after operation %0d, expected %0d", cmd_errors,
+              errors_operation, expected_errors));
+      end
     end
 
     // idle flags seen and the cycle's world state
@@ -393,6 +452,7 @@ module tb_cmd_decoder;
     @(negedge clk);
     check(cmd_ready && !tok_valid && cfg_valid == 4'd0 && !spill_update, "state after reset");
     check({sensor_report, sensor_trim, sensor_enable} == 10'd0 && cmd_errors == 32'd0, "settings after reset");
+    check(alert_threshold == 12'hfff && !alert_enable && !alert_update, "alert settings after reset");
 
     // every destination free and the units idle: each word is seen at the port before it is taken, one word
     // every three cycles
@@ -421,6 +481,26 @@ module tb_cmd_decoder;
           words_sent - start_sent, cycle - start_cycle));
     word_mix = 0;
     words_limit = words_sent;
+    repeat (100) @(negedge clk);
+
+    // SENSOR, SENSOR_LIMIT and unknown operations need nothing free, so they keep the rate with every
+    // destination blocked
+    token_percent = 0;
+    message_percent = 0;
+    room_percent = 0;
+    word_mix = 3;
+    words_limit = 100000;
+    repeat (20) @(negedge clk);
+    start_sent = words_sent;
+    start_cycle = cycle;
+    repeat (600) @(negedge clk);
+    check(words_sent - start_sent == (cycle - start_cycle) / 3, $sformatf("blocked rate of %0d words in %0d cycles",
+          words_sent - start_sent, cycle - start_cycle));
+    word_mix = 0;
+    words_limit = words_sent;
+    token_percent = 100;
+    message_percent = 100;
+    room_percent = 100;
     repeat (100) @(negedge clk);
 
     // random back-pressure everywhere
@@ -460,9 +540,17 @@ module tb_cmd_decoder;
     check(expected_spill.size() == 0, "spill updates missing");
     check(expected_request.size() == 0, "status requests missing");
     check(cmd_errors == expected_errors, "final cmd_errors");
+    for (int op = 0; op < 16; op++) begin
+      if (op inside {0, 13, 14, 15}) begin
+        check(words_by_operation[op] > 0, $sformatf("no word of operation %0d sent", op));
+      end
+    end
     check(small_sizes > 0, "no spill size below 16 lines applied");
     $display("cmd_decoder: %0d words, %0d tokens, %0d slice messages, %0d spill updates (%0d below 16 lines), %0d status requests",
              words_sent, tokens_seen, messages_seen, spills_seen, small_sizes, requests_seen);
+    $display("cmd_decoder: %0d SENSOR_LIMIT words, %0d of operations 0, 14 and 15, %0d cmd_errors",
+             words_by_operation[13], words_by_operation[0] + words_by_operation[14] + words_by_operation[15],
+             cmd_errors);
     $display("cmd_decoder: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
