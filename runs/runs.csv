@@ -67,3 +67,16 @@ release_1_4_release_signoff,gsr_top,signoff,5.66,,1.95,,0,136812,release_1_4.rst
 release_1_4_eco_signoff,gsr_top,signoff,4.03,,1.91,,0,136812,release_1_4.rst
 release_1_4_eco_flat,gsr_top,flat,-10.1,-10.1,3.4,,,,release_1_4.rst
 eco_alert_trial11,gsr_top,flat,-8.0,-9.7,3.2,,,,eco_alert_layout.rst
+release_1_5_trial_base,gsr_top,6_setup,5.1,,,,,,release_1_5.rst
+release_1_5_trial_1,gsr_top,final,-11.1,-11.1,2.3,,9,,release_1_5.rst
+release_1_5_trial_2,gsr_top,final,-26.5,-138.9,3.4,,6,,release_1_5.rst
+release_1_5_trial_3,gsr_top,final,-13.7,-22.0,2.4,,9,,release_1_5.rst
+release_1_5_trial_3_signoff,gsr_top,signoff,-4.9,-6.8,1.8,,,,release_1_5.rst
+release_1_5_trial_A,gsr_top,final,-17.9,-90.9,2.7,,0,,release_1_5.rst
+release_1_5_trial_B,gsr_top,final,-18.0,-86.3,2.7,,0,,release_1_5.rst
+release_1_5_trial_C,gsr_top,final,3.3,0.0,-3.3,,0,,release_1_5.rst
+release_1_5_trial_C_signoff,gsr_top,signoff,7.16,,4.48,,,,release_1_5.rst
+release_1_5_trial_D,gsr_top,final,5.4,0.0,3.2,,0,,release_1_5.rst
+release_1_5_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_5.rst
+release_1_5_top_signoff,gsr_top,signoff,1.0,,1.81,,0,11364,release_1_5.rst
+release_1_5_flat,gsr_top,flat,5.4,0.0,3.2,,,,release_1_5.rst
