@@ -532,7 +532,10 @@ ID.
        planner's token throughout. No line may be read before its B response. The lookahead's quota must then let all 16 lines be read
        while the merger waits, the last within 20 cycles of the last B response, since a slot is picked every cycle
        for a slice with a written line and room in its share. Last, the rasterizer is released and the stream is
-       checked to its end.
+       checked to its end. Each run then resets the top and repeats the case with the strip's last vertex held
+       back until the merger waits, so the strip closes while its token is the last in the order queue. The walk
+       has then read every queued token and must publish the quota without a further token, under the same count
+       of 16 reads and the same bound.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
@@ -546,15 +549,17 @@ are, listed here, until the model follows the slice.
 Coverage and mutants
 --------------------
 
-The figures below are from ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on each level's
-configuration, with the reset cases above in the bench and the merger that ends a ring run on the captured
-``desc_close``. All benches together reach 99.9% of the RTL's lines and 99.3% of its branches at the top level, and
-every line and branch of the slice. The mutant draws are caught 30 of 30 and 19 of 20 (control) at the top level, and
-29 of 30 and 20 of 20 at the slice level, where 12 draws that change only a RAM's idle pins, unused reads or scan mode
-were set aside by the command and drawn again. The design's own bench alone catches 28 of 30 and 18 of 20 at the top
-level and 26 of 30 and 16 of 20 at the slice level. The top's mutants are drawn from every RTL file of its
-configuration, the alert's logic in the command decoder and the status encoder included. The figures above were taken
-on the RTL without the alert, and the check on the RTL with it is not yet recorded.
+The top level's figures below are from ``signoff run`` with ``--only design,bench,coverage,mutants`` on its
+configuration, on the RTL with the alert and with both phases of the lookahead runs. All benches together reach 99.9%
+of the RTL's lines (1,784 of 1,786) and 99.4% of its branches (769 of 774), and the design's own bench alone reaches
+the same figures. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's own bench alone
+catches 28 of 30 and 17 of 20. The top's mutants are drawn from every RTL file of its configuration, the alert's
+logic in the command decoder and the status encoder included.
+
+The slice level's figures are from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``, with the reset
+cases above in the bench. All benches reach every line and branch of the slice. The mutant draws are caught 29 of 30
+and 20 of 20 (control), where 12 draws that change only a RAM's idle pins, unused reads or scan mode were set aside by
+the command and drawn again, and the design's own bench alone catches 26 of 30 and 16 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +578,17 @@ on the RTL without the alert, and the check on the RTL with it is not yet record
      - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
        for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
        register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
+   * - ``gsr_readback_lookahead``, ``!waiting`` inverted where the walk's token step ends the walk at the last
+       token in the queue
+     - top, 97
+     - Caught by the second phase of every ``test=lookahead`` run of ``gsr_top_cases_tb``. A walk that has read
+       every token in the queue then waits in its token step for a further token and never publishes, so the
+       quota keeps the count of the last walk, which stopped at the open spilled strip. Only the eight reserved
+       lines are read, 8 of 16 by the last B response, where the design reads the last line 5 cycles after that
+       response. The first phase cannot see the mutant, because while the merger reads the ring a walk that stops
+       on its 256-beat window at the spilled strip publishes that strip's lines before the queue runs dry.
    * - ``gsr_merger_issuer``, ``load`` stuck at 0 where it loads ``track_all``
-     - top, 9
+     - top, 9 on the RTL without the alert
      - Caught by ``test=draws`` in the top's mutant check. Every ``draws`` run now ends with the phase of protocol
        model test case 2, a strip closed under allowances. With the mutant, ``track_all`` is cleared only by a
        switch, which it blocks itself, so it stays set once a run is extended by a risky item and the merger never

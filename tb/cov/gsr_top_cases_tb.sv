@@ -426,6 +426,21 @@ module gsr_top_cases_tb;
       b_delay[id] = B_DELAY;
     end
     cmd_ready_before = 1'b0;
+    aw_queue.delete();
+    w_queue.delete();
+    w_last_queue.delete();
+    b_queue.delete();
+    r_queue.delete();
+    r_beat = 0;
+    memory.delete();
+    for (int id = 0; id < 16; id++) begin
+      ar_count[id] = 0;
+      ar_cycles[id].delete();
+      aw_count[id] = 0;
+      b_count[id] = 0;
+      b_cycles[id].delete();
+    end
+    rast_received = 0;
     wait_cycles(10);
     rst_n = 1'b1;
     credits_owed = 0;
@@ -470,7 +485,9 @@ module gsr_top_cases_tb;
   // A spilled strip stands behind many short tokens while the merger is held a few tokens ahead of it. Only the
   // lookahead, walking the order queue past the planner, gives its slice the shared lines beyond the eight
   // reserved ones, so all its lines must be read while the merger waits, each as soon as its B response is in.
-  task automatic run_lookahead();
+  // With late_close the strip's last vertex is held back until the merger waits, so the strip closes when its token
+  // is the last in the order queue, and the walk must still hand out its lines with no token behind it.
+  task automatic run_lookahead(bit late_close);
     int lengths[$];
     int gap;
     int held_at;
@@ -478,6 +495,7 @@ module gsr_top_cases_tb;
     int slice;
     int long_slice;
     int short_slice;
+    beat_t last_vertex;
     if (!$value$plusargs("gap=%d", gap)) begin
       gap = 13;
     end
@@ -502,7 +520,10 @@ module gsr_top_cases_tb;
     end
     lengths = {32};
     order(slice, lengths);
-    wait_for("spill bursts", 3000, 16, 1, slice);
+    if (late_close) begin
+      last_vertex = emit_queue[slice].pop_back();
+    end
+    wait_for("spill bursts", 3000, late_close ? 15 : 16, 1, slice);
 
     // the merger reads the full ring and stops inside the long strip on its credits
     credit_allowance = 32 * 32 + 4;
@@ -511,6 +532,10 @@ module gsr_top_cases_tb;
     if (b_count[slice] != 0 || ar_count[slice] != 0) begin
       fail($sformatf("%0d B responses and %0d reads of slice %0d before the merger waits", b_count[slice],
                      ar_count[slice], slice));
+    end
+    if (late_close) begin
+      emit_queue[slice].push_back(last_vertex);
+      wait_for("last spill burst", 200, 16, 1, slice);
     end
 
     // the B responses arrive while the merger waits
@@ -521,8 +546,8 @@ module gsr_top_cases_tb;
              cycle, held_at, slice, b_cycles[slice][0], last_response, ar_count[slice],
              (ar_count[slice] > 0) ? ar_cycles[slice][$] : -1);
     if (ar_count[slice] != 16) begin
-      fail($sformatf("%0d of the 16 lines of the spilled strip read while the merger waits %0d tokens ahead of it",
-                     ar_count[slice], gap + 1));
+      fail($sformatf("%0d of the 16 lines of the spilled strip read while the merger waits %0d tokens ahead of it%s",
+                     ar_count[slice], gap + 1, late_close ? ", the strip closed with no token behind it" : ""));
     end else if (ar_cycles[slice][$] > last_response + 20) begin
       fail($sformatf("last line read at cycle %0d, %0d cycles after its B response, with the slice's quota standing",
                      ar_cycles[slice][$], ar_cycles[slice][$] - last_response));
@@ -561,7 +586,10 @@ module gsr_top_cases_tb;
       test_name = "lookahead";
     end
     case (test_name)
-      "lookahead": run_lookahead();
+      "lookahead": begin
+        run_lookahead(1'b0);
+        run_lookahead(1'b1);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
