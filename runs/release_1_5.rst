@@ -178,6 +178,14 @@ to 3 with this RTL.
 Strips of one vertex stay at the slice's own rate, 517.2 beats per 1000 cycles against one beat per cycle. That miss
 stands in the pending list with its cause.
 
+After the run
+-------------
+
+Sign-off's mutant check of the top, on the RTL with the alert, left survivor 97 (the lookahead's walk not ending at
+the last queued token). Each lookahead run of the top's cases bench now adds a phase in which the spilled strip
+closes while its token is the last in the order queue, which catches it (test plan, "Coverage and mutants"). That
+bench, and the control unit benches that now follow the alert, changed after commit 7c528d9. CI passed on them.
+
 What was not run
 ----------------
 
