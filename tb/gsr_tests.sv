@@ -2656,18 +2656,143 @@ module gsr_tests
     phase_end();
   endtask
 
+  // tokens of short strips each followed by an empty invocation, taken as fast as the ports allow. The strips are
+  // read as they arrive, so a run's allowances find the strip's next beat not yet written while the slice passes
+  // over the empty strips; every vertex must still arrive, in token order
+  task automatic strip_empty_phase(int length, int tokens, int pairs, int first, int second);
+    int lengths[$];
+    int empty[$];
+    phase_begin($sformatf("%0d tokens of %0d strips of %0d, each followed by an empty invocation, slices %0d and %0d in turn",
+                          tokens, pairs, length, first, second));
+    lengths.push_back(length);
+    for (int t = 0; t < tokens; t++) begin
+      int s;
+      s = (t % 2 == 0) ? first : second;
+      repeat (pairs) begin
+        void'(fixed_invocation(s, lengths));
+        void'(fixed_invocation(s, empty));
+      end
+      send(cmd_order(s, 2 * pairs));
+    end
+    phase_release();
+    drain_limit = 500;
+    drain(phase_name);
+    drain_limit = 20000;
+    phase_end();
+  endtask
+
+  // a backlog of strips read while the same slice takes a stream of empty invocations or strips of one, whose
+  // closes compete with the window refill for the descriptor SRAM; the next token is on another slice
+  task automatic strip_backlog_writes(int length, int strips, int written, bit ones, int delay);
+    int lengths[$];
+    int empty[$];
+    int one[$];
+    int backlog;
+    longint unsigned start;
+    phase_begin($sformatf("backlog of %0d strips of %0d read while %0d %s arrive, the port reopened %0d cycles after the rasterizer",
+                          strips, length, written, ones ? "strips of one" : "empty invocations", delay));
+    rast_hold = 1;
+    lengths.push_back(length);
+    one.push_back(1);
+    repeat (strips)
+      void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, strips));
+    repeat (written)
+      void'(fixed_invocation(1, ones ? one : empty));
+    send(cmd_order(1, written));
+    lengths = {5};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    backlog = model.ended_invocations[1] + strips;
+    phase_release();
+
+    // the port stops after the backlog, and reopens as the rasterizer starts to take it
+    start = cycle;
+    while (model.ended_invocations[1] < backlog && cycle - start < 3000) begin
+      @(posedge clk);
+      quarter();
+    end
+    emit_mode[1] = EMIT_HOLD;
+    repeat (20) @(posedge clk);
+    quarter();
+    rast_hold = 0;
+    repeat (delay) @(posedge clk);
+    quarter();
+    emit_mode[1] = EMIT_FULL;
+    drain_limit = 1000;
+    drain(phase_name);
+    drain_limit = 20000;
+
+    // the slice passes the empty strips one a cycle after the last is taken
+    wait_cycles(written);
+    phase_end();
+  endtask
+
+  // random tokens of one to three invocations of one to five strips of two, most followed by an empty invocation,
+  // on the slices in turn or all on one slice
+  task automatic strip_empty_random(int tokens, bit one_slice);
+    int empty[$];
+    phase_begin($sformatf("%0d random tokens of strips of two and empty invocations, %s", tokens,
+                          one_slice ? "all on slice 1" : "slices in turn"));
+    for (int t = 0; t < tokens; t++) begin
+      int s;
+      int count;
+      s = one_slice ? 1 : t % SLICES;
+      count = 0;
+      repeat (rand_range(1, 3)) begin
+        int lengths[$];
+        repeat (rand_range(1, 5))
+          lengths.push_back(2);
+        void'(fixed_invocation(s, lengths));
+        count++;
+        if (rand_percent(75)) begin
+          void'(fixed_invocation(s, empty));
+          count++;
+        end
+      end
+      send(cmd_order(s, count));
+    end
+    phase_release();
+    drain_limit = 2000;
+    drain(phase_name);
+    drain_limit = 20000;
+    phase_end();
+  endtask
+
   localparam int UNCONTENDED_LATENCY = 6;
 
   task automatic run_empty_runs();
+    int backlog_lengths[$] = '{2, 3, 6};
+    int backlog_first;
+    int backlog_step;
     int release_first;
     int release_last;
     int latency;
     int read_late;
     int read_at_once;
+    if (!$value$plusargs("backlog_first=%d", backlog_first))
+      backlog_first = 0;
+    if (!$value$plusargs("backlog_step=%d", backlog_step))
+      backlog_step = 16;
     if (!$value$plusargs("release_first=%d", release_first))
       release_first = 4;
     if (!$value$plusargs("release_last=%d", release_last))
       release_last = 16;
+
+    // short strips next to empty invocations, read as they arrive
+    strip_empty_phase(2, 7, 3, 2, 1);
+    strip_empty_phase(3, 9, 4, 2, 1);
+    strip_empty_phase(2, 8, 3, 0, 3);
+    strip_empty_phase(2, 6, 3, 1, 1);
+    foreach (backlog_lengths[i])
+      for (int delay = backlog_first; delay <= 2 * backlog_lengths[i] * 40; delay += backlog_step * backlog_lengths[i]) begin
+        strip_backlog_writes(backlog_lengths[i], 40, 40, 0, delay);
+        strip_backlog_writes(backlog_lengths[i], 40, 40, 1, delay);
+      end
+    for (int k = 0; k < 4; k++) begin
+      strip_empty_random(24, 0);
+      strip_empty_random(24, 1);
+    end
 
     // slice 2 on set cycles, then the other slices
     empty_run_phase(0, 2, 0, 0, 1);

@@ -78,6 +78,8 @@ module gsr_merger
   logic        credit_return;
   logic [3:0]  short_recent;
   logic [4:0]  short_timer [4];
+  logic [3:0]  pressure [4];
+  logic [3:0]  pressure_next [4];
   logic [3:0]  ending;
 
   logic [3:0]  record_present;
@@ -129,15 +131,31 @@ module gsr_merger
     end
   end
 
-  // recent strips of one beat, whose descriptor writes and reads hold back the slice's window refill
+  // recent strips of one beat, and closes coming faster than one in two cycles. Each close that the slice
+  // stages takes a descriptor SRAM cycle from the window refill, so a burst of them can leave the window empty
+  // behind the strip being read. The pressure count rises by two at each close and falls by one a cycle
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      pressure_next[n] = pressure[n];
+      if (close[n] && (pressure[n] < 4'd14)) begin
+        pressure_next[n] = pressure[n] + 4'd2;
+      end
+      if (pressure_next[n] != 4'd0) begin
+        pressure_next[n] = pressure_next[n] - 4'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 4; n++) begin
         short_timer[n] <= 5'd0;
+        pressure[n] <= 4'd0;
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (close[n] && (count[n * 6 +: 6] == 6'd1)) begin
+        pressure[n] <= pressure_next[n];
+        if ((close[n] && (count[n * 6 +: 6] == 6'd1)) || (pressure_next[n] >= 4'd4)) begin
           short_timer[n] <= 5'd31;
         end else if (short_timer[n] != 5'd0) begin
           short_timer[n] <= short_timer[n] - 5'd1;

@@ -56,6 +56,7 @@ module gsr_merger_planner
   logic        run_open;
   logic [7:0]  popped;
   logic [1:0]  passes [4];
+  logic [3:0]  passed;
 
   settings_t   group;
   logic        group_open;
@@ -179,7 +180,7 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = retire && ((passes[slice] == 2'd2) || (count == 6'd1));
+      item.risky = retire && ((passes[slice] == 2'd2) || (passed[slice] && (count < 6'd4)) || (count < 6'd2));
       item.invocations = granted;
     end
   end
@@ -250,6 +251,18 @@ module gsr_merger_planner
           passes[n] <= 2'd0;
         end
       end
+    end
+  end
+
+  // a strip read right after one that the slice passes over, empty or spilled, can find the slice's window
+  // not yet refilled from the descriptor SRAM, so its allowances are tracked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= 4'd0;
+    end else if (switch_taken) begin
+      passed[slice] <= 1'b0;
+    end else if (retire) begin
+      passed[slice] <= empty || spilled;
     end
   end
 
