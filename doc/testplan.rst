@@ -230,11 +230,23 @@ Runs
        a command word or a beat of slice 2 is taken in another cycle. The same on slices 0, 1 and 3. Then, at full
        rate with the last strip held back 0 to 3 cycles, on every slice: the same pattern, the empty invocations
        split over two tokens of two, and a strip closed by a cut and a beat with end and empty followed by one empty
-       invocation. Last, a spilled strip of 16 behind a full ring, an empty invocation and a ring strip of 16,
+       invocation. Then short strips next to empty invocations, read as they arrive: seven tokens of three strips of
+       two vertices, each followed by an empty invocation, on slices 2 and 1 in turn from reset, the case of the
+       change after the freeze that these phases answer; nine such tokens of four strips of three on slices 2 and 1;
+       eight tokens on slices 0 and 3; six on slice 1 alone; and, four times each, 24 random tokens of one to three
+       invocations of one to five strips of two, three in four followed by an empty invocation, on the slices in
+       turn and all on slice 1. Then a backlog of 40 strips of 2, 3 or 6 vertices on slice 1, held while the
+       rasterizer returns no credit, read while the same port takes 40 empty invocations or 40 strips of one, the
+       port reopened 0 to 80 strip lengths after the rasterizer in steps of 16, with a token of slice 2 next.
+       Last, a spilled strip of 16 behind a full ring, an empty invocation and a ring strip of 16,
        released when the rasterizer has 4 to 16 beats beyond the full ring, so that it is read after waiting in the
        ring in some phases and as it is written in others, and the run fails unless both are seen. Each phase starts
-       from a reset with its own limit of 20 errors, waits at most 500 cycles for the rest of its beats, and reads
-       ``idle`` as 0xff.
+       from a reset with its own limit of 20 errors, waits at most 500 cycles for the rest of its beats (1,000 and
+       2,000 for the backlog and random phases), and reads ``idle`` as 0xff. On the RTL of release 1.5 the first of
+       the short-strip phases loses the last vertex of slice 2's second token and reads ``idle`` as 0xe4. The
+       backlog phases pass on that RTL and on this one without the rule on the close rate, under which a bench probe
+       outside the repository counted six untracked allowances dropped in each backlog phase with empty
+       invocations, all while their run was still open, so no phase shows a vertex lost for want of that rule.
      - order merger, end of a run read as it arrives
    * - ``token_rate`` (phases at the end of run ``latency``)
      - With the rasterizer returning no credit, 63 tokens of one invocation of 16 strips of two vertices each for
