@@ -527,9 +527,9 @@ Scan
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and stitched by placement after global
 placement. There are twelve chains. Bits 2n and 2n+1 of ``scan_in`` and ``scan_out`` belong to the two chains of
 slice n, and bits 8 to 11 to the top's own four chains. The stitch logs of the slice and the top (``make
-place-slice``, ``make place-top``) give 830 flops in each slice's chain 0 and 829 in its chain 1, and 3,806, 3,807,
-3,807 and 3,807 in the top's chains 8 to 11. The routed slice netlist holds the same 1,659 scan flops. Every flop's
-scan output is its inverting ``QN``, so the chains of odd length (each slice's chain 1 and the top's chains 9 to 11)
+place-slice``, ``make place-top``) give 830 flops in each slice's chain 0 and 829 in its chain 1, and 3,811, 3,812,
+3,812 and 3,812 in the top's chains 8 to 11. The routed slice netlist holds the same 1,659 scan flops. Every flop's
+scan output is its inverting ``QN``, so the chains of odd length (each slice's chain 1 and the top's chain 8)
 shift out the complement of their input. The reset synchronizer, the eight port enables and the sensor's valid
 synchronizer are not scanned.
 

@@ -551,7 +551,14 @@ ID.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
-case but two: ``cut_through`` and ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4.
+case but three. ``empties`` (tokens of one invocation, 8% of them empty, strips of 3 to 32 vertices) fails at seed 1:
+its lowest window of 1000 cycles carries 994 beats against 1000. Run by hand at seeds 1 to 10, it fails at four of
+them with lowest windows of 988 to 994, and passes at every seed on the RTL of release 1.5. The rules added after the
+freeze for strips behind a strip that the slice passes over, and for fast closes, make such a run track its
+allowances, and a tracked run that ends at a switch to another slice waits about six cycles for the last of them.
+The bench's slice model never starves its window, so here the wait buys nothing, but the merger cannot tell that
+slice apart from the real one. Of the lost windows at seeds 1, 7, 8 and 10, three go with the strip rule and one with
+the close rule. ``cut_through`` and ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4.
 Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
 close message, while the slice's read control can read a beat in the cycle after its write, with the close message
 (specification, "Slice"). The run end on the captured close, added after the freeze, rests on that order, so under

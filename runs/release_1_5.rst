@@ -189,53 +189,6 @@ bench, and the control unit benches that now follow the alert, changed after com
 What was not run
 ----------------
 
-NOT_A clean clone of commit 7c528d9 with a new, empty ``build/`` ran ``make signoff`` (four threads a layout stage,
-``-j 8`` for each sign-off run) from 00:12 to 01:27 UTC on 2026-12-26, in one make call: both levels from the RTL to
-GDS, both sign-off runs, the own checks, flat timing and the simulations. It ended with exit status 0 and "every
-sign-off run, own check and simulation passed". The top's layout repeated trial D below to the last figure (the
-setup stage's +5.0 ps, the last stage's 15.2 ps at the SRAM inputs).
-
-::
-
-   SIGNOFF PASS gsr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  clocks       10 of 10 items passed, 2379 s
-   PASS  slack        45 of 45 items passed, 620 s
-   figures: ... cell_area_um2=11363.9 ... power_mw=311.43 period_ns=1 setup_slack_ns=0.001004 hold_slack_ns=0.001811
-   SIGNOFF PASS gsr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   18 of 18 checks pass
-   flat timing met in 4 sessions: setup, hold, the slice budgets of 4 copies and hold inside them
-   SCAN 21863 flops in 12 chains, 21863 scan flops in the netlist, 3903 shifts
-   RESET 14 control outputs checked over 32 cycles after a reset of 8 cycles, test_mode 0
-   12 runs, 0 failed
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.4's top (commit d8c78ff)
-     - release 1.5's top
-   * - setup at SS, hold at FF, hold at SS
-     - +5.66 ps, +1.95 ps, +17.5 ps
-     - +1.00 ps (``emit2_data[149]`` to its main register), +1.81 ps, +14.5 ps
-   * - clock-pin slew at TT, port register skew at SS (limits 60 ps, 50 ps)
-     - 54.4 ps, not recorded
-     - 46.2 ps, 34.0 ps
-   * - IR drop ``VDD``, ``VSS``, ``VDD_TS``
-     - 2.33%, 1.93%, 0.07%
-     - 2.33%, 1.93%, 0.07%
-   * - power on the workload, TT
-     - 311.04 mW
-     - 311.43 mW
-   * - synthesized cells, placed cells, cell area, wire
-     - 45,263, 80,888, 11,416 um2, 1.349 m
-     - 44,945, 80,038, 11,364 um2, 1.282 m
-   * - own checks; flat setup at SS, hold at FF, least budget margins
-     - 18 of 18; +4.4 ps, +3.5 ps, 42.2 ps and 47.0 ps
-     - 18 of 18; +5.4 ps, +3.2 ps, 56.0 ps and 40.5 ps
-   * - scan chains of the top
-     - 3,800, 3,801, 3,800, 3,801
-     - 3,806, 3,807, 3,807, 3,807
-
-The slice repeated release 1.4's figures (SIGNOFF PASS, +49.9 ps setup, +12.9 ps hold, IR 0.40%), with 61.40 mW
-against 61.39 mW of power. The top's setup slack of +1.0 ps at sign-off lies on the emit data inputs, whose hold at
-FF takes delay cells on the same paths; flat timing reads +5.4 ps at SS.
+The ECO's scripts and its sign-off configuration (``signoff/gsr_top_eco.toml``) were not run, since the release no
+longer builds them; they run at commit d8c78ff. The order path unit bench runs by hand, outside the release run (test
+plan, "Benches of one level"). No second machine rebuilt the release.

@@ -80,3 +80,6 @@ release_1_5_trial_D,gsr_top,final,5.4,0.0,3.2,,0,,release_1_5.rst
 release_1_5_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_5.rst
 release_1_5_top_signoff,gsr_top,signoff,1.0,,1.81,,0,11364,release_1_5.rst
 release_1_5_flat,gsr_top,flat,5.4,0.0,3.2,,,,release_1_5.rst
+release_1_6_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_6.rst
+release_1_6_top_signoff,gsr_top,signoff,7.59,,5.21,,0,11427,release_1_6.rst
+release_1_6_flat,gsr_top,flat,6.1,0.0,5.5,,,,release_1_6.rst
