@@ -94,8 +94,9 @@ The fix
        517.2
    * - bench probe outside the repository: untracked allowances that came back unused
      - 
-     - none in any run, nor in ``empty_runs`` at seeds 1 to 6; six per backlog phase with empty invocations without
-       the rule on the close rate, all while their run was open
+     - none in any run, nor in ``empty_runs`` at seeds 1 to 6, ``mixed`` at seeds 1 to 12, and ``workload``,
+       ``workload_so``, ``draws``, ``stalls`` and ``spill_full`` at seeds 2 and 3, all of which pass; six per
+       backlog phase with empty invocations without the rule on the close rate, all while their run was open
    * - order path unit bench, ``empties``, seeds 1 to 10
      - 1000 in every window
      - lowest window 988 to 994 at seeds 1, 7, 8 and 10 (test plan, "Benches of one level")
