@@ -104,8 +104,8 @@ The fix
 Protocol model test cases 2 and 10 (``draws +model_case=2`` and ``+model_case=10``, as ``tests/run_model_cases.sh``
 runs them) pass on this RTL. Sign-off's coverage and mutant checks of the top on this RTL give 99.9% of lines (1,800 of 1,802), 99.4% of branches
 (777 of 782), and 30 of 30 and 19 of 20 (control) mutants caught, 28 and 17 by the design's own bench alone; the
-survivor is 92, as before. CI passed at commit e888700, which adds the documents, in a clean clone with an empty
-HOME (exit status 0, 04:51 to 05:09 UTC).
+survivor is 92, as before. CI passed at commit e888700, which adds the documents, and at 170c531, which adds this
+record, each in a clean clone with an empty HOME (exit status 0, 04:51 to 05:09 and 06:01 to 06:18 UTC).
 
 What was not run
 ----------------
