@@ -2822,16 +2822,17 @@ module gsr_tests
     phase_summary();
   endtask
 
-  // tokens for 63 invocations of 16 strips each, held in the slices while the rasterizer returns no credit, then
-  // read with every credit returned in the cycle after its beat. The rate runs from the first beat after the release
-  // to the last
-  task automatic token_rate_phase(string what, int length, bit dealt, bit single, output real rate);
+  // tokens for invocations of 16 strips each, held in the slices while the rasterizer returns no credit, then read
+  // with every credit returned in the cycle after its beat. The rate runs from the first beat after the release to
+  // the last. Invocations that the slices can't hold wait in the emit ports and the command link
+  task automatic token_rate_phase(string what, int invocations, int length, bit dealt, bit single, output real rate);
     int lengths[$];
     int total;
     longint base;
     longint emit_base[SLICES];
     longint emitted;
     longint last_emitted;
+    int last_queued;
     longint unsigned quiet_since;
     longint unsigned first;
     longint unsigned start;
@@ -2839,7 +2840,7 @@ module gsr_tests
     rast_hold = 1;
     repeat (16)
       lengths.push_back(length);
-    for (int t = 0; t < 63; t++) begin
+    for (int t = 0; t < invocations; t++) begin
       int s;
       s = dealt ? t % SLICES : 1;
       void'(fixed_invocation(s, lengths));
@@ -2847,8 +2848,8 @@ module gsr_tests
         send(cmd_order(s, 1));
     end
     if (single)
-      send(cmd_order(1, 63));
-    total = 63 * 16 * length;
+      send(cmd_order(1, invocations));
+    total = invocations * 16 * length;
     phase_release();
     base = rast_total;
     for (int s = 0; s < SLICES; s++)
@@ -2857,15 +2858,17 @@ module gsr_tests
     // every word taken and every emit port stopped
     start = cycle;
     last_emitted = -1;
+    last_queued = -1;
     quiet_since = cycle;
     while (cycle - start < 3000 && cycle - quiet_since < 100) begin
       @(posedge clk);
       emitted = 0;
       for (int s = 0; s < SLICES; s++)
         emitted += emit_beats[s] - emit_base[s];
-      if (emitted != last_emitted || cmd_queue.size() > 0)
+      if (emitted != last_emitted || cmd_queue.size() != last_queued)
         quiet_since = cycle;
       last_emitted = emitted;
+      last_queued = cmd_queue.size();
     end
 
     // each slice that has invocations holds 64 strips, so the merger reads a backlog
@@ -2890,7 +2893,7 @@ module gsr_tests
       quarter();
     end
     first = cycle;
-    while (rast_total - base < total && cycle - start < 20000) begin
+    while (rast_total - base < total && cycle - start < 4 * total + 4000) begin
       @(posedge clk);
       quarter();
     end
@@ -2908,17 +2911,24 @@ module gsr_tests
   localparam int TOKEN_RATE_GOAL = 990;
   localparam real SHORT_RATE_MARGIN = 5.0;
 
+  // two cycles a beat in the slice, and at most one lost cycle at each switch between tokens of 16 beats
+  localparam real SHORT_RATE_FLOOR = 1000.0 * 16.0 / 33.0;
+  localparam int SUSTAINED_INVOCATIONS = 2000;
+
   task automatic run_token_rate();
     real per_invocation;
     real dealt;
     real single;
     real short_per_invocation;
     real short_single;
+    real sustained;
+    real sustained_dealt;
+    cycle_limit = cycle + 250000;
 
     // strips of two at one beat per cycle
-    token_rate_phase("strips of two, a token per invocation", 2, 0, 0, per_invocation);
-    token_rate_phase("strips of two, tokens dealt to the slices in turn", 2, 1, 0, dealt);
-    token_rate_phase("strips of two, one token", 2, 0, 1, single);
+    token_rate_phase("strips of two, a token per invocation", 63, 2, 0, 0, per_invocation);
+    token_rate_phase("strips of two, tokens dealt to the slices in turn", 63, 2, 1, 0, dealt);
+    token_rate_phase("strips of two, one token", 63, 2, 0, 1, single);
     if (per_invocation < TOKEN_RATE_GOAL)
       bench_error($sformatf("strips of two with a token per invocation run at %0.1f, below %0d", per_invocation,
                             TOKEN_RATE_GOAL));
@@ -2929,11 +2939,22 @@ module gsr_tests
       bench_error($sformatf("strips of two under one token run at %0.1f, below %0d", single, TOKEN_RATE_GOAL));
 
     // strips of one at the slice's own read rate, whatever the tokens
-    token_rate_phase("strips of one, one token", 1, 0, 1, short_single);
-    token_rate_phase("strips of one, a token per invocation", 1, 0, 0, short_per_invocation);
+    token_rate_phase("strips of one, one token", 63, 1, 0, 1, short_single);
+    token_rate_phase("strips of one, a token per invocation", 63, 1, 0, 0, short_per_invocation);
     if (short_per_invocation < short_single - SHORT_RATE_MARGIN)
       bench_error($sformatf("strips of one with a token per invocation run at %0.1f, more than %0.1f below %0.1f %s",
                             short_per_invocation, SHORT_RATE_MARGIN, short_single, "under one token"));
+
+    // strips of one in a sustained stream
+    token_rate_phase("strips of one, a token per invocation, sustained", SUSTAINED_INVOCATIONS, 1, 0, 0, sustained);
+    token_rate_phase("strips of one, tokens dealt to the slices in turn, sustained", SUSTAINED_INVOCATIONS, 1, 1, 0,
+                     sustained_dealt);
+    if (sustained < SHORT_RATE_FLOOR)
+      bench_error($sformatf("sustained strips of one with a token per invocation run at %0.1f, below %0.1f", sustained,
+                            SHORT_RATE_FLOOR));
+    if (sustained_dealt < SHORT_RATE_FLOOR)
+      bench_error($sformatf("sustained strips of one with tokens dealt in turn run at %0.1f, below %0.1f",
+                            sustained_dealt, SHORT_RATE_FLOOR));
     phase_summary();
   endtask
 
