@@ -255,7 +255,11 @@ Runs
        with the tokens dealt to slices 0 to 3 in turn, and under one ``ORDER`` 1/63. With strips of one vertex the
        rate with a token per invocation may fall at most 5 per 1000 cycles below the rate under one token, which is
        the slice's own rate for such strips. One lost cycle at each token switch gives 970 with strips of two and
-       about 16 below with strips of one. The rates are printed.
+       about 16 below with strips of one. Then two sustained streams of 2000 invocations of 16 strips of one vertex,
+       with a token each, on slice 1 and dealt to the slices in turn. The invocations that the slices can't hold wait
+       in the emit ports and on the command link. Each stream must reach 16/33 of a beat per cycle (484.8 per 1000
+       cycles), two cycles a beat and at most one lost cycle at each token switch. The floor holds the slice's present
+       rate and lies below the rate target, which both streams miss. The rates are printed.
      - order merger, token switches on one slice
 
 Reset cases
