@@ -88,7 +88,7 @@ The fix
    * - top bench run ``mixed``, first short-strip phase of ``empty_runs``
      - vertex 1 of slice 2's second token's third strip lost, ``idle`` 0xe4 after the drain
      - passes, as do the run's 113 phases
-   * - top bench, all 19 runs of ``tests/run_bench.sh``
+   * - top bench, all 18 runs of ``tests/run_bench.sh``
      - 
      - pass; unspilled 1000.0, spilled 986.8 and 799.4, latency 6, ``token_rate`` 1000.0 / 1000.0 / 1000.0 and
        517.2
