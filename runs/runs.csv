@@ -83,3 +83,6 @@ release_1_5_flat,gsr_top,flat,5.4,0.0,3.2,,,,release_1_5.rst
 release_1_6_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_6.rst
 release_1_6_top_signoff,gsr_top,signoff,7.59,,5.21,,0,11427,release_1_6.rst
 release_1_6_flat,gsr_top,flat,6.1,0.0,5.5,,,,release_1_6.rst
+release_1_7_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_7.rst
+release_1_7_top_signoff,gsr_top,signoff,7.59,,5.21,,0,11427,release_1_7.rst
+release_1_7_flat,gsr_top,flat,6.1,0.0,5.5,,,,release_1_7.rst
