@@ -159,9 +159,9 @@ sets its own time scale (1 ns / 1 ps).
 ends every 64 ``conv_clk`` cycles, the first 64 cycles after ``enable`` is seen. At the end of a conversion ``reading``
 takes its new value and ``valid`` rises, both 2.0 ns after the rising edge of ``conv_clk``. ``valid`` stays high for one
 ``conv_clk`` period, and ``reading`` holds until the next conversion ends. The count restarts at each ``conv_clk`` edge
-that finds the captured ``enable`` low; ``valid`` is low after such an edge and ``reading`` holds. An ``enable`` that is
-low for less than one ``conv_clk`` period may meet no such edge and then leaves the schedule running. Both outputs are 0
-from time zero.
+that finds the captured ``enable`` low, and ``valid`` falls there while ``reading`` holds. An ``enable`` that is low for
+less than one ``conv_clk`` period may meet no such edge, and the schedule then runs on. Both outputs are 0 from time
+zero.
 
 The reading is ``thermal_sensor_pkg::temperature_code`` plus ``trim`` taken as a two's complement offset, limited to 0
 to 4095. The code is 1600 unless the testbench assigns the package variable, which it can do at any time. The next
