@@ -67,8 +67,8 @@ of 30 and 19 of 20 (control), survivor 92, as before. The bench run ``latency`` 
 the top's gate-level stage took 1632 s against 1686 s at release 1.6.
 
 ``tests/run_bench.sh`` ran its 18 runs at commit 3f2f03d in ``build/`` of the working tree (06:51 to 07:19 UTC), all
-passing, and ``tests/run_model_cases.sh`` followed (07:19 to 07:41 UTC), protocol model cases 2 and 10 passing. CI passed at commit 3f2f03d in a clean clone with an empty HOME
-(exit status 0, 06:51 to 07:10 UTC). ``make handoff`` and ``make images`` ran in the release clone after the run (08:06 to 08:10 UTC): both abstracts held
+passing, and ``tests/run_model_cases.sh`` followed (07:19 to 07:41 UTC), protocol model cases 2 and 10 passing. CI passed at commits 3f2f03d and 9315545 in clean clones with an
+empty HOME (exit status 0, 06:51 to 07:10 and 08:10 to 08:25 UTC). ``make handoff`` and ``make images`` ran in the release clone after the run (08:06 to 08:10 UTC): both abstracts held
 to their GDS with 0 faults, the top's Liberty views to timing sessions with 84 arcs and 0 faults, and the pictures
 came out the same as release 1.6's to the byte.
 
