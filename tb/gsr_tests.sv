@@ -2729,20 +2729,23 @@ module gsr_tests
   endtask
 
   // random tokens of one to three invocations of one to five strips of two, most followed by an empty invocation,
-  // on the slices in turn or all on one slice
-  task automatic strip_empty_random(int tokens, bit one_slice);
+  // on the slices in turn, all on slice 1, or on random slices with strips of two or three
+  typedef enum int {SLICES_IN_TURN, ONE_SLICE, RANDOM_SLICES} token_slices_t;
+
+  task automatic strip_empty_random(int tokens, token_slices_t where);
     int empty[$];
-    phase_begin($sformatf("%0d random tokens of strips of two and empty invocations, %s", tokens,
-                          one_slice ? "all on slice 1" : "slices in turn"));
+    phase_begin($sformatf("%0d random tokens of strips of %s and empty invocations, %s", tokens,
+                          where == RANDOM_SLICES ? "two or three" : "two",
+                          where == ONE_SLICE ? "all on slice 1" : (where == SLICES_IN_TURN ? "slices in turn" : "random slices")));
     for (int t = 0; t < tokens; t++) begin
       int s;
       int count;
-      s = one_slice ? 1 : t % SLICES;
+      s = where == ONE_SLICE ? 1 : (where == SLICES_IN_TURN ? t % SLICES : rand_range(0, SLICES - 1));
       count = 0;
       repeat (rand_range(1, 3)) begin
         int lengths[$];
         repeat (rand_range(1, 5))
-          lengths.push_back(2);
+          lengths.push_back(where == RANDOM_SLICES ? rand_range(2, 3) : 2);
         void'(fixed_invocation(s, lengths));
         count++;
         if (rand_percent(75)) begin
@@ -2790,8 +2793,9 @@ module gsr_tests
         strip_backlog_writes(backlog_lengths[i], 40, 40, 1, delay);
       end
     for (int k = 0; k < 4; k++) begin
-      strip_empty_random(24, 0);
-      strip_empty_random(24, 1);
+      strip_empty_random(24, SLICES_IN_TURN);
+      strip_empty_random(24, ONE_SLICE);
+      strip_empty_random(24, RANDOM_SLICES);
     end
 
     // slice 2 on set cycles, then the other slices
@@ -2822,40 +2826,13 @@ module gsr_tests
     phase_summary();
   endtask
 
-  // tokens for invocations of 16 strips each, held in the slices while the rasterizer returns no credit, then read
-  // with every credit returned in the cycle after its beat. The rate runs from the first beat after the release to
-  // the last. Invocations that the slices can't hold wait in the emit ports and the command link
-  task automatic token_rate_phase(string what, int invocations, int length, bit dealt, bit single, output real rate);
-    int lengths[$];
-    int total;
-    longint base;
-    longint emit_base[SLICES];
+  // every command word taken and every emit port stopped while the rasterizer returns no credit
+  task automatic backlog_settle(longint emit_base[SLICES]);
     longint emitted;
     longint last_emitted;
     int last_queued;
     longint unsigned quiet_since;
-    longint unsigned first;
     longint unsigned start;
-    phase_begin(what);
-    rast_hold = 1;
-    repeat (16)
-      lengths.push_back(length);
-    for (int t = 0; t < invocations; t++) begin
-      int s;
-      s = dealt ? t % SLICES : 1;
-      void'(fixed_invocation(s, lengths));
-      if (!single)
-        send(cmd_order(s, 1));
-    end
-    if (single)
-      send(cmd_order(1, invocations));
-    total = invocations * 16 * length;
-    phase_release();
-    base = rast_total;
-    for (int s = 0; s < SLICES; s++)
-      emit_base[s] = emit_beats[s];
-
-    // every word taken and every emit port stopped
     start = cycle;
     last_emitted = -1;
     last_queued = -1;
@@ -2870,22 +2847,16 @@ module gsr_tests
       last_emitted = emitted;
       last_queued = cmd_queue.size();
     end
+  endtask
 
-    // each slice that has invocations holds 64 strips, so the merger reads a backlog
+  // the rasterizer returns every credit in the cycle after its beat from now on; the rate runs from the first beat
+  // after the first credits to the last
+  task automatic backlog_rate(string what, longint base, int total, output real rate);
+    longint unsigned first;
+    longint unsigned start;
     if (rast_total - base != RAST_CREDITS)
       bench_error($sformatf("%s: %0d beats sent on the first credits, expected %0d", what, rast_total - base,
                             RAST_CREDITS));
-    for (int s = 0; s < SLICES; s++) begin
-      longint held;
-      if (model.invocations[s].size() == 0)
-        continue;
-      held = emit_beats[s] - emit_base[s] - (s == (dealt ? 0 : 1) ? RAST_CREDITS : 0);
-      if (held < 64 * length || held > 64 * length + 4)
-        bench_error($sformatf("%s: slice %0d holds %0d beats, expected 64 strips of %0d", what, s, held, length));
-      else if (s == (dealt ? 0 : 1))
-        bench_note($sformatf("%s: slice %0d holds %0d beats at the release", what, s, held));
-    end
-
     rast_hold = 0;
     start = cycle;
     while (rast_total - base <= RAST_CREDITS && cycle - start < 1000) begin
@@ -2906,6 +2877,112 @@ module gsr_tests
     phase_end();
   endtask
 
+  // tokens for invocations of 16 strips each, held in the slices while the rasterizer returns no credit, then read.
+  // Invocations that the slices can't hold wait in the emit ports and the command link
+  task automatic token_rate_phase(string what, int invocations, int length, bit dealt, bit single, output real rate);
+    int lengths[$];
+    int total;
+    longint base;
+    longint emit_base[SLICES];
+    phase_begin(what);
+    rast_hold = 1;
+    repeat (16)
+      lengths.push_back(length);
+    for (int t = 0; t < invocations; t++) begin
+      int s;
+      s = dealt ? t % SLICES : 1;
+      void'(fixed_invocation(s, lengths));
+      if (!single)
+        send(cmd_order(s, 1));
+    end
+    if (single)
+      send(cmd_order(1, invocations));
+    total = invocations * 16 * length;
+    phase_release();
+    base = rast_total;
+    for (int s = 0; s < SLICES; s++)
+      emit_base[s] = emit_beats[s];
+    backlog_settle(emit_base);
+
+    // each slice that has invocations holds 64 strips, so the merger reads a backlog
+    for (int s = 0; s < SLICES; s++) begin
+      longint held;
+      if (model.invocations[s].size() == 0)
+        continue;
+      held = emit_beats[s] - emit_base[s] - (s == (dealt ? 0 : 1) ? RAST_CREDITS : 0);
+      if (held < 64 * length || held > 64 * length + 4)
+        bench_error($sformatf("%s: slice %0d holds %0d beats, expected 64 strips of %0d", what, s, held, length));
+      else if (s == (dealt ? 0 : 1))
+        bench_note($sformatf("%s: slice %0d holds %0d beats at the release", what, s, held));
+    end
+    backlog_rate(what, base, total, rate);
+  endtask
+
+  // tokens of a strip and an empty invocation each, dealt to the slices in turn and all held in the slices before
+  // the rasterizer takes them. Every strip is closed long before its allowances go out, so no switch between the
+  // slices costs a cycle
+  task automatic strip_empty_rate_phase(string what, int tokens, int length, output real rate);
+    int lengths[$];
+    int empty[$];
+    int total;
+    longint base;
+    longint emit_base[SLICES];
+    longint emitted;
+    phase_begin(what);
+    rast_hold = 1;
+    lengths.push_back(length);
+    for (int t = 0; t < tokens; t++) begin
+      void'(fixed_invocation(t % SLICES, lengths));
+      void'(fixed_invocation(t % SLICES, empty));
+      send(cmd_order(t % SLICES, 2));
+    end
+    total = tokens * length;
+    phase_release();
+    base = rast_total;
+    for (int s = 0; s < SLICES; s++)
+      emit_base[s] = emit_beats[s];
+    backlog_settle(emit_base);
+    emitted = 0;
+    for (int s = 0; s < SLICES; s++)
+      emitted += emit_beats[s] - emit_base[s];
+    if (emitted != total || cmd_queue.size() != 0)
+      bench_error($sformatf("%s: %0d of %0d beats written and %0d words left at the release, expected all held", what,
+                            emitted, total, cmd_queue.size()));
+    backlog_rate(what, base, total, rate);
+  endtask
+
+  // random tokens of one to three invocations, each on another slice than the token before: one to four strips of 2
+  // to 32 vertices an invocation, and the given share of empty invocations. A backlog is held and then read, while
+  // the invocations that the slices could not hold arrive
+  task automatic random_rate_phase(string what, int tokens, int empty_percent, output real rate);
+    int total;
+    longint base;
+    longint emit_base[SLICES];
+    phase_begin(what);
+    rast_hold = 1;
+    set_shape(2, 32, 4, empty_percent, 0, 3);
+    total = 0;
+    repeat (tokens) begin
+      int s;
+      int count;
+      s = next_slice();
+      count = rand_range(1, 3);
+      repeat (count) begin
+        gsr_invocation record;
+        record = new_invocation(s);
+        total += record.vertices;
+      end
+      send(cmd_order(s, count));
+    end
+    set_shape(3, 32, 3, 5, 0, 1);
+    phase_release();
+    base = rast_total;
+    for (int s = 0; s < SLICES; s++)
+      emit_base[s] = emit_beats[s];
+    backlog_settle(emit_base);
+    backlog_rate(what, base, total, rate);
+  endtask
+
   // one lost cycle at each of the 62 token switches gives 970 with strips of two, and the margin for strips of one
   // is about 18 cycles of the run, a third of a cycle at each switch
   localparam int TOKEN_RATE_GOAL = 990;
@@ -2914,6 +2991,10 @@ module gsr_tests
   // two cycles a beat in the slice, and at most one lost cycle at each switch between tokens of 16 beats
   localparam real SHORT_RATE_FLOOR = 1000.0 * 16.0 / 33.0;
   localparam int SUSTAINED_INVOCATIONS = 2000;
+  // a random workload may lose about six cycles once, at the release, when the run waiting there began before its
+  // strip closed and so tracks its allowances
+  localparam int RANDOM_RATE_TOKENS = 160;
+  localparam int RANDOM_RATE_GOAL = 998;
 
   task automatic run_token_rate();
     real per_invocation;
@@ -2923,7 +3004,10 @@ module gsr_tests
     real short_single;
     real sustained;
     real sustained_dealt;
-    cycle_limit = cycle + 250000;
+    real four_empty;
+    real two_empty;
+    real random_empty;
+    cycle_limit = cycle + 300000;
 
     // strips of two at one beat per cycle
     token_rate_phase("strips of two, a token per invocation", 63, 2, 0, 0, per_invocation);
@@ -2937,6 +3021,21 @@ module gsr_tests
                             TOKEN_RATE_GOAL));
     if (single < TOKEN_RATE_GOAL)
       bench_error($sformatf("strips of two under one token run at %0.1f, below %0d", single, TOKEN_RATE_GOAL));
+
+    // strips of two and four with an empty invocation, and random workloads with empty invocations, at one beat per
+    // cycle across the switches between slices
+    strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, four_empty);
+    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices in turn", 128, 2, two_empty);
+    random_rate_phase("random tokens on random slices, 8% empty invocations", RANDOM_RATE_TOKENS, 8, random_empty);
+    if (four_empty < TOKEN_RATE_GOAL)
+      bench_error($sformatf("a strip of four and an empty invocation per token run at %0.1f, below %0d", four_empty,
+                            TOKEN_RATE_GOAL));
+    if (two_empty < TOKEN_RATE_GOAL)
+      bench_error($sformatf("a strip of two and an empty invocation per token run at %0.1f, below %0d", two_empty,
+                            TOKEN_RATE_GOAL));
+    if (random_empty < RANDOM_RATE_GOAL)
+      bench_error($sformatf("random tokens with 8%% empty invocations run at %0.1f, below %0d", random_empty,
+                            RANDOM_RATE_GOAL));
 
     // strips of one at the slice's own read rate, whatever the tokens
     token_rate_phase("strips of one, one token", 63, 1, 0, 1, short_single);

@@ -110,6 +110,13 @@ module gsr_merger_issuer
   logic [2:0]  settle;
   logic        switch_now;
 
+  // cycles since the last allowance or skip to each slice
+  logic [2:0]  rest [4];
+  logic        rested;
+  logic        rested_run;
+  logic        join_risky;
+  logic        known;
+
   assign first_item = items[read_pointer];
   assign second_item = items[read_pointer + 2'd1];
   assign have_first = held != 3'd0;
@@ -131,9 +138,12 @@ module gsr_merger_issuer
                     || ((first_item.kind == ITEM_RING) && (first_item.slice == slice) && (!first_item.grant || !open)));
   assign extend_grant = extend && first_item.grant;
 
-  // allowances, tracked past the known beats or near short and empty strips
+  // allowances, tracked past the known beats or near short and empty strips. A strip that joins the run in the
+  // cycle of an allowance counts for that allowance already
   assign issue_ring = ring && (positive || open) && place;
-  assign tracked = issue_ring && (!positive || track_all || short_recent[slice] || (careful != 7'd0));
+  assign join_risky = extend && (first_item.risky || (first_item.after_pass && !rested_run));
+  assign known = positive || (extend && budget_zero && (first_item.count != 6'd0));
+  assign tracked = issue_ring && (!known || track_all || join_risky || short_recent[slice] || (careful != 7'd0));
 
   // readback line status lags by the request now on rb_req, which is this issuer's own
   assign spill_requested = rb_req && (rb_slice == slice);
@@ -202,6 +212,29 @@ module gsr_merger_issuer
     end
   end
 
+  // A strip that a run reads first, after five cycles without an allowance or skip to its slice, finds the slice's
+  // window refilled: the strip behind a single strip that the slice passes over is then read like a strip of four
+  // beats behind it, and its allowances are not tracked for that reason. The strip is read first when it is loaded,
+  // or joins a run that has no known beat left to read
+  assign rested = rest[next_item.slice] >= 3'd5;
+  assign rested_run = (rest[slice] >= 3'd5) && budget_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        rest[n] <= 3'd0;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if ((issue_ring || skip_now) && (slice == 2'(n))) begin
+          rest[n] <= 3'd0;
+        end else if (rest[n] != 3'd7) begin
+          rest[n] <= rest[n] + 3'd1;
+        end
+      end
+    end
+  end
+
   // current item and run budget
   always_comb begin
     budget_step = budget;
@@ -239,12 +272,12 @@ module gsr_merger_issuer
         slice <= next_item.slice;
         budget <= $signed({2'b00, next_item.count});
         open <= next_item.open;
-        track_all <= next_item.risky;
+        track_all <= next_item.risky || (next_item.after_pass && !rested);
       end else begin
         budget <= budget_step;
         if (extend) begin
           open <= first_item.open;
-          track_all <= track_all || first_item.risky;
+          track_all <= track_all || join_risky;
         end
       end
     end
@@ -322,7 +355,7 @@ module gsr_merger_issuer
       tag.valid <= issue;
       tag.source <= issue_spill ? 5'b10000 : (issue_ring ? (5'b00001 << slice) : 5'd0);
       tag.tracked <= tracked;
-      tag.expected <= issue_ring && positive;
+      tag.expected <= issue_ring && known;
       tag.credit <= issue && rast_enable;
       tag.slot <= issue && so_enable;
       tag.spill_last <= issue_spill && budget_one;

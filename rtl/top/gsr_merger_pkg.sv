@@ -17,6 +17,7 @@ package gsr_merger_pkg;
     logic        open;
     logic        grant;
     logic        risky;
+    logic        after_pass;
     logic [11:0] invocations;
   } item_t;
 

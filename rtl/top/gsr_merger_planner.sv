@@ -56,7 +56,7 @@ module gsr_merger_planner
   logic        run_open;
   logic [7:0]  popped;
   logic [1:0]  passes [4];
-  logic [3:0]  passed;
+  logic [1:0]  behind [4];
 
   settings_t   group;
   logic        group_open;
@@ -97,7 +97,8 @@ module gsr_merger_planner
                      && ((is_order && group_open) || is_report)
                      && item_room && !group_pending;
   assign group_field = !active && head_valid && is_field && (group_open || !group_pending);
-  assign token_start = !active && head_valid && is_order && !group_open;
+  // the next order token starts in the cycle in which the token before retires its last record
+  assign token_start = (!active || (retire && last_record)) && head_valid && is_order && !group_open;
   assign token_pop = token_start || switch_taken || group_field || (group_close && is_report)
                    || (!active && head_valid && !is_order && !is_field && !is_report);
 
@@ -180,7 +181,8 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = retire && ((passes[slice] == 2'd2) || (passed[slice] && (count < 6'd4)) || (count < 6'd2));
+      item.risky = retire && ((passes[slice] == 2'd2) || ((behind[slice] == 2'd2) && (count < 6'd4)) || (count == 6'd1));
+      item.after_pass = retire && (behind[slice] == 2'd1) && (count > 6'd1) && (count < 6'd4);
       item.invocations = granted;
     end
   end
@@ -254,15 +256,21 @@ module gsr_merger_planner
     end
   end
 
-  // a strip read right after one that the slice passes over, empty or spilled, can find the slice's window
-  // not yet refilled from the descriptor SRAM, so its allowances are tracked
+  // strips that the slice passes over (empty or spilled) since its last strip read from the ring, up to two. A strip
+  // read right after them can find the slice's window not yet refilled from the descriptor SRAM
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      passed <= 4'd0;
+      for (int n = 0; n < 4; n++) begin
+        behind[n] <= 2'd0;
+      end
     end else if (switch_taken) begin
-      passed[slice] <= 1'b0;
+      behind[slice] <= 2'd0;
     end else if (retire) begin
-      passed[slice] <= empty || spilled;
+      if (!empty && !spilled) begin
+        behind[slice] <= 2'd0;
+      end else if (behind[slice] != 2'd2) begin
+        behind[slice] <= behind[slice] + 2'd1;
+      end
     end
   end
 
