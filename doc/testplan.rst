@@ -235,7 +235,7 @@ Runs
        change after the freeze that these phases answer; nine such tokens of four strips of three on slices 2 and 1;
        eight tokens on slices 0 and 3; six on slice 1 alone; and, four times each, 24 random tokens of one to three
        invocations of one to five strips of two, three in four followed by an empty invocation, on the slices in
-       turn and all on slice 1. Then a backlog of 40 strips of 2, 3 or 6 vertices on slice 1, held while the
+       turn and all on slice 1, and the same with strips of two or three vertices on random slices. Then a backlog of 40 strips of 2, 3 or 6 vertices on slice 1, held while the
        rasterizer returns no credit, read while the same port takes 40 empty invocations or 40 strips of one, the
        port reopened 0 to 80 strip lengths after the rasterizer in steps of 16, with a token of slice 2 next.
        Last, a spilled strip of 16 behind a full ring, an empty invocation and a ring strip of 16,
@@ -259,8 +259,13 @@ Runs
        with a token each, on slice 1 and dealt to the slices in turn. The invocations that the slices can't hold wait
        in the emit ports and on the command link. Each stream must reach 16/33 of a beat per cycle (484.8 per 1000
        cycles), two cycles a beat and at most one lost cycle at each token switch. The floor holds the slice's present
-       rate and lies below the rate target, which both streams miss. The rates are printed.
-     - order merger, token switches on one slice
+       rate and lies below the rate target, which both streams miss. Between the strips of two and of one, 128 tokens
+       of a strip of four vertices and an empty invocation each, dealt to the slices in turn and all held in the
+       slices before the release, must reach 990; the same with strips of two vertices; and 160 random tokens of one
+       to three invocations, each on another slice than the token before, with one to four strips of 2 to 32
+       vertices an invocation and 8% empty invocations, held as far as the slices can hold them, must reach 998. On
+       the RTL of release 1.7 these give 401.9, 251.6 and 994.7. The rates are printed.
+     - order merger, token switches on one slice and between slices
 
 Reset cases
 -----------
@@ -555,15 +560,13 @@ ID.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
-case but three. ``empties`` (tokens of one invocation, 8% of them empty, strips of 3 to 32 vertices) fails at seed 1:
-its lowest window of 1000 cycles carries 994 beats against 1000. Run by hand at seeds 1 to 10, it fails at four of
-them with lowest windows of 988 to 994, and passes at every seed on the RTL of release 1.5. The rules added after the
-freeze for strips behind a strip that the slice passes over, and for fast closes, make such a run track its
-allowances, and a tracked run that ends at a switch to another slice waits about six cycles for the last of them.
-The bench's slice model never starves its window, so here the wait buys nothing, but the merger cannot tell that
-slice apart from the real one. Of the lost windows at seeds 1, 7, 8 and 10, three go with the strip rule and one with
-the close rule. ``cut_through`` and ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4.
-Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
+case but two. Run by hand at seeds 1 to 10, ``empties`` (tokens of one invocation, 8% of them empty, strips of 3 to 32
+vertices) passes at nine seeds and fails at seed 10, whose lowest window of 1000 cycles carries 994 beats against 1000;
+that window was not traced to its cause. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
+does on the RTL of release 1.7: its slice model drops four in ten first reads after a strip of one or two beats, and
+the merger leaves the allowances of a strip behind a strip of two beats untracked, since the slice reads such strips
+one beat a cycle (specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and
+``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4. Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
 close message, while the slice's read control can read a beat in the cycle after its write, with the close message
 (specification, "Slice"). The run end on the captured close, added after the freeze, rests on that order, so under
 the model it ends runs with beats unread. With ``read_delay`` 0 both cases pass at every seed. The cases stay as they
