@@ -561,8 +561,9 @@ ID.
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
 case but two. Run by hand at seeds 1 to 10, ``empties`` (tokens of one invocation, 8% of them empty, strips of 3 to 32
-vertices) passes at nine seeds and fails at seed 10, whose lowest window of 1000 cycles carries 994 beats against 1000;
-that window was not traced to its cause. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
+vertices) passes at nine seeds and fails at seed 10, whose lowest window of 1000 cycles carries 994 beats against 1000.
+There slice 3 closes a strip and three empty invocations in four cycles in a row, the close-rate rule tracks the
+allowances of the run that reads them, and the switch after it waits five cycles for the last of them. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
 does on the RTL of release 1.7: its slice model drops four in ten first reads after a strip of one or two beats, and
 the merger leaves the allowances of a strip behind a strip of two beats untracked, since the slice reads such strips
 one beat a cycle (specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and
@@ -575,17 +576,16 @@ are, listed here, until the model follows the slice.
 Coverage and mutants
 --------------------
 
-The top level's figures below are from ``signoff run`` with ``--only design,bench,coverage,mutants`` on its
-configuration, on the RTL with the alert and with both phases of the lookahead runs. All benches together reach 99.9%
-of the RTL's lines (1,784 of 1,786) and 99.4% of its branches (769 of 774), and the design's own bench alone reaches
-the same figures. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's own bench alone
-catches 28 of 30 and 17 of 20. The top's mutants are drawn from every RTL file of its configuration, the alert's
+The top level's figures below are from its sign-off run of release 1.8 (run record "Release 1.8"). All benches
+together reach 99.9% of the RTL's lines (1,815 of 1,817) and 99.4% of its branches (785 of 790), and the design's own
+bench alone reaches the same figures. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's
+own bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its configuration, the alert's
 logic in the command decoder and the status encoder included.
 
-The slice level's figures are from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``, with the reset
-cases above in the bench. All benches reach every line and branch of the slice. The mutant draws are caught 29 of 30
-and 20 of 20 (control), where 12 draws that change only a RAM's idle pins, unused reads or scan mode were set aside by
-the command and drawn again, and the design's own bench alone catches 26 of 30 and 16 of 20.
+The slice level's figures are from its sign-off run of release 1.8, with the reset cases above in the bench. All
+benches reach every line and branch of the slice. The mutant draws are caught 29 of 30 and 20 of 20 (control), where
+12 draws that change only a RAM's idle pins, unused reads or scan mode were set aside by the command and drawn again,
+and the design's own bench alone catches 26 of 30 and 17 of 20.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 name,figure,value
 gsr_slice,bench_latency_cycles,6
-gsr_slice,bench_spilled_beats_per_kcycle,986.8
-gsr_slice,bench_spilled_share_pct,25.5
+gsr_slice,bench_spilled_beats_per_kcycle,990.6
+gsr_slice,bench_spilled_share_pct,26.5
 gsr_slice,bench_unspilled_beats_per_kcycle,1000
 gsr_slice,cell_area_um2,1626.15
 gsr_slice,core_area_um2,23169.4
@@ -10,28 +10,28 @@ gsr_slice,excepted_endpoints,0
 gsr_slice,exceptions,4
 gsr_slice,hold_slack_ns,0.012916
 gsr_slice,period_ns,1
-gsr_slice,power_mw,61.3967
+gsr_slice,power_mw,61.369
 gsr_slice,setup_slack_ns,0.049938
 gsr_slice,synth_cells,7165
 gsr_slice,timed_endpoints,9536
 gsr_slice,wire_length_um,323820
 gsr_top,bench_latency_cycles,6
-gsr_top,bench_spilled_beats_per_kcycle,986.8
-gsr_top,bench_spilled_share_pct,25.5
+gsr_top,bench_spilled_beats_per_kcycle,990.6
+gsr_top,bench_spilled_share_pct,26.5
 gsr_top,bench_unspilled_beats_per_kcycle,1000
-gsr_top,cell_area_um2,11426.8
+gsr_top,cell_area_um2,11205.2
 gsr_top,core_area_um2,36211.6
 gsr_top,die_area_um2,136812
 gsr_top,excepted_endpoints,76
 gsr_top,exceptions,10
-gsr_top,hold_slack_ns,0.00521
+gsr_top,hold_slack_ns,0.003563
 gsr_top,max_delays_ns,4
 gsr_top,period_ns,1
-gsr_top,power_mw,311.046
-gsr_top,setup_slack_ns,0.007591
-gsr_top,synth_cells,45314
-gsr_top,timed_endpoints,67771
-gsr_top,wire_length_um,1.27022e+06
+gsr_top,power_mw,310.968
+gsr_top,setup_slack_ns,0.016087
+gsr_top,synth_cells,45438
+gsr_top,timed_endpoints,67851
+gsr_top,wire_length_um,1.27386e+06
 gsr_top-eco,bench_latency_cycles,6
 gsr_top-eco,bench_spilled_beats_per_kcycle,987
 gsr_top-eco,bench_spilled_share_pct,25.5
