@@ -2918,10 +2918,10 @@ module gsr_tests
     backlog_rate(what, base, total, rate);
   endtask
 
-  // tokens of a strip and an empty invocation each, dealt to the slices in turn and all held in the slices before
-  // the rasterizer takes them. Every strip is closed long before its allowances go out, so no switch between the
-  // slices costs a cycle
-  task automatic strip_empty_rate_phase(string what, int tokens, int length, output real rate);
+  // tokens of a strip and an empty invocation each, dealt to the first slices in turn and all held in the slices
+  // before the rasterizer takes them. Every strip is closed long before its allowances go out, so no switch between
+  // the slices costs a cycle
+  task automatic strip_empty_rate_phase(string what, int tokens, int length, int ways, output real rate);
     int lengths[$];
     int empty[$];
     int total;
@@ -2932,9 +2932,9 @@ module gsr_tests
     rast_hold = 1;
     lengths.push_back(length);
     for (int t = 0; t < tokens; t++) begin
-      void'(fixed_invocation(t % SLICES, lengths));
-      void'(fixed_invocation(t % SLICES, empty));
-      send(cmd_order(t % SLICES, 2));
+      void'(fixed_invocation(t % ways, lengths));
+      void'(fixed_invocation(t % ways, empty));
+      send(cmd_order(t % ways, 2));
     end
     total = tokens * length;
     phase_release();
@@ -3006,6 +3006,7 @@ module gsr_tests
     real sustained_dealt;
     real four_empty;
     real two_empty;
+    real two_empty_pair;
     real random_empty;
     cycle_limit = cycle + 300000;
 
@@ -3024,8 +3025,12 @@ module gsr_tests
 
     // strips of two and four with an empty invocation, and random workloads with empty invocations, at one beat per
     // cycle across the switches between slices
-    strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, four_empty);
-    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices in turn", 128, 2, two_empty);
+    strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, SLICES,
+                           four_empty);
+    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices in turn", 128, 2, SLICES,
+                           two_empty);
+    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices 0 and 1 in turn", 64, 2, 2,
+                           two_empty_pair);
     random_rate_phase("random tokens on random slices, 8% empty invocations", RANDOM_RATE_TOKENS, 8, random_empty);
     if (four_empty < TOKEN_RATE_GOAL)
       bench_error($sformatf("a strip of four and an empty invocation per token run at %0.1f, below %0d", four_empty,
@@ -3033,6 +3038,9 @@ module gsr_tests
     if (two_empty < TOKEN_RATE_GOAL)
       bench_error($sformatf("a strip of two and an empty invocation per token run at %0.1f, below %0d", two_empty,
                             TOKEN_RATE_GOAL));
+    if (two_empty_pair < TOKEN_RATE_GOAL)
+      bench_error($sformatf("a strip of two and an empty invocation per token on two slices run at %0.1f, below %0d",
+                            two_empty_pair, TOKEN_RATE_GOAL));
     if (random_empty < RANDOM_RATE_GOAL)
       bench_error($sformatf("random tokens with 8%% empty invocations run at %0.1f, below %0d", random_empty,
                             RANDOM_RATE_GOAL));

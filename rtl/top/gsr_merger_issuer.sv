@@ -110,8 +110,9 @@ module gsr_merger_issuer
   logic [2:0]  settle;
   logic        switch_now;
 
-  // cycles since the last allowance or skip to each slice
+  // cycles since the last allowance or skip to each slice, and whether the last allowance to it went untracked
   logic [2:0]  rest [4];
+  logic [3:0]  calm;
   logic        rested;
   logic        rested_run;
   logic        join_risky;
@@ -212,15 +213,18 @@ module gsr_merger_issuer
     end
   end
 
-  // A strip that a run reads first, after five cycles without an allowance or skip to its slice, finds the slice's
-  // window refilled: the strip behind a single strip that the slice passes over is then read like a strip of four
-  // beats behind it, and its allowances are not tracked for that reason. The strip is read first when it is loaded,
-  // or joins a run that has no known beat left to read
-  assign rested = rest[next_item.slice] >= 3'd5;
-  assign rested_run = (rest[slice] >= 3'd5) && budget_zero;
+  // A strip that a run reads first finds the slice's window holding it when its first allowance follows five cycles
+  // without an allowance or skip to its slice, or two such cycles after an untracked allowance: the strip behind a
+  // single strip that the slice passes over is then read no sooner than a strip of four beats behind it in a run
+  // without tracked allowances, and its allowances are not tracked for that reason. The strip is read first when it
+  // is loaded, with its first allowance in the next cycle at the earliest, or joins a run that has no known beat left
+  // to read, with an allowance in the same cycle
+  assign rested = (rest[next_item.slice] >= 3'd4) || (calm[next_item.slice] && (rest[next_item.slice] >= 3'd1));
+  assign rested_run = budget_zero && ((rest[slice] >= 3'd5) || (calm[slice] && (rest[slice] >= 3'd2)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      calm <= 4'd0;
       for (int n = 0; n < 4; n++) begin
         rest[n] <= 3'd0;
       end
@@ -228,6 +232,7 @@ module gsr_merger_issuer
       for (int n = 0; n < 4; n++) begin
         if ((issue_ring || skip_now) && (slice == 2'(n))) begin
           rest[n] <= 3'd0;
+          calm[n] <= issue_ring && !tracked && !skip_now;
         end else if (rest[n] != 3'd7) begin
           rest[n] <= rest[n] + 3'd1;
         end
