@@ -3007,7 +3007,10 @@ module gsr_tests
     real four_empty;
     real two_empty;
     real two_empty_pair;
+    real three_empty;
+    real five_empty;
     real random_empty;
+    real random_few_empty;
     cycle_limit = cycle + 300000;
 
     // strips of two at one beat per cycle
@@ -3023,7 +3026,7 @@ module gsr_tests
     if (single < TOKEN_RATE_GOAL)
       bench_error($sformatf("strips of two under one token run at %0.1f, below %0d", single, TOKEN_RATE_GOAL));
 
-    // strips of two and four with an empty invocation, and random workloads with empty invocations, at one beat per
+    // strips of two to five with an empty invocation, and random workloads with empty invocations, at one beat per
     // cycle across the switches between slices
     strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, SLICES,
                            four_empty);
@@ -3031,7 +3034,13 @@ module gsr_tests
                            two_empty);
     strip_empty_rate_phase("a strip of two and an empty invocation per token, slices 0 and 1 in turn", 64, 2, 2,
                            two_empty_pair);
+    strip_empty_rate_phase("a strip of three and an empty invocation per token, slices in turn", 128, 3, SLICES,
+                           three_empty);
+    strip_empty_rate_phase("a strip of five and an empty invocation per token, slices in turn", 128, 5, SLICES,
+                           five_empty);
     random_rate_phase("random tokens on random slices, 8% empty invocations", RANDOM_RATE_TOKENS, 8, random_empty);
+    random_rate_phase("random tokens on random slices, 5% empty invocations", RANDOM_RATE_TOKENS, 5,
+                      random_few_empty);
     if (four_empty < TOKEN_RATE_GOAL)
       bench_error($sformatf("a strip of four and an empty invocation per token run at %0.1f, below %0d", four_empty,
                             TOKEN_RATE_GOAL));
@@ -3041,6 +3050,15 @@ module gsr_tests
     if (two_empty_pair < TOKEN_RATE_GOAL)
       bench_error($sformatf("a strip of two and an empty invocation per token on two slices run at %0.1f, below %0d",
                             two_empty_pair, TOKEN_RATE_GOAL));
+    if (three_empty < TOKEN_RATE_GOAL)
+      bench_error($sformatf("a strip of three and an empty invocation per token run at %0.1f, below %0d", three_empty,
+                            TOKEN_RATE_GOAL));
+    if (five_empty < TOKEN_RATE_GOAL)
+      bench_error($sformatf("a strip of five and an empty invocation per token run at %0.1f, below %0d", five_empty,
+                            TOKEN_RATE_GOAL));
+    if (random_few_empty < RANDOM_RATE_GOAL)
+      bench_error($sformatf("random tokens with 5%% empty invocations run at %0.1f, below %0d", random_few_empty,
+                            RANDOM_RATE_GOAL));
     if (random_empty < RANDOM_RATE_GOAL)
       bench_error($sformatf("random tokens with 8%% empty invocations run at %0.1f, below %0d", random_empty,
                             RANDOM_RATE_GOAL));
