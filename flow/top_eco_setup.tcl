@@ -34,9 +34,11 @@ set_dont_use $gates
 report_eco "after the swaps"
 
 # what threshold voltage leaves: the combiner's SRAM write data, whose last mux stands 100 um from the SRAM
-# pins, missed by 16.5 ps after the swaps. Sizes and buffers only, no move of a standing cell and no change
-# of the clock tree; 5 ps in hand, since flat timing's extraction read those paths 2 ps slower than this one
-repair_timing -setup -setup_margin 5 -skip_cell_moves -skip_placing_again -skip_last_gasp
+# pins, missed by 16.5 ps after the swaps (79 ps in the layout of release 1.8). Sizes and buffers only, no
+# move of a standing cell and no change of the clock tree; 10 ps in hand, since flat timing read the write
+# data 6.7 ps slower than this session did (wd_in[120]: +4.9 ps here, -1.8 ps flat) and sign-off read an
+# emit port's register 3.7 ps slower
+repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_placing_again -skip_last_gasp
 detailed_placement
 report_eco "after sizes and buffers"
 
