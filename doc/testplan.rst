@@ -261,10 +261,12 @@ Runs
        cycles), two cycles a beat and at most one lost cycle at each token switch. The floor holds the slice's present
        rate and lies below the rate target, which both streams miss. Between the strips of two and of one, 128 tokens
        of a strip of four vertices and an empty invocation each, dealt to the slices in turn and all held in the
-       slices before the release, must reach 990; the same with strips of two vertices; and 160 random tokens of one
-       to three invocations, each on another slice than the token before, with one to four strips of 2 to 32
-       vertices an invocation and 8% empty invocations, held as far as the slices can hold them, must reach 998. On
-       the RTL of release 1.7 these give 401.9, 251.6 and 994.7. The rates are printed.
+       slices before the release, must reach 990; the same with strips of two vertices, with 64 such tokens on
+       slices 0 and 1 in turn, and with strips of three and of five vertices; and 160 random tokens of one to three
+       invocations, each on another slice than the token before, with one to four strips of 2 to 32 vertices an
+       invocation and 8% empty invocations, held as far as the slices can hold them, must reach 998, and the same
+       with 5% empty invocations. On the RTL of release 1.7 these give 401.9, 251.6, 253.4, 334.5, 456.1, 991.6 and
+       997.7. The rates are printed.
      - order merger, token switches on one slice and between slices
 
 Reset cases
@@ -577,15 +579,15 @@ Coverage and mutants
 --------------------
 
 The top level's figures below are from its sign-off run of release 1.8 (run record "Release 1.8"). All benches
-together reach 99.9% of the RTL's lines (1,815 of 1,817) and 99.4% of its branches (785 of 790), and the design's own
-bench alone reaches the same figures. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's
-own bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its configuration, the alert's
-logic in the command decoder and the status encoder included.
+together reach 99.9% of the RTL's lines (1,817 of 1,819) and 99.4% of its branches (785 of 790), and the design's own
+bench alone reaches the same percentages. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the
+design's own bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its
+configuration, the alert's logic in the command decoder and the status encoder included.
 
 The slice level's figures are from its sign-off run of release 1.8, with the reset cases above in the bench. All
 benches reach every line and branch of the slice. The mutant draws are caught 29 of 30 and 20 of 20 (control), where
-12 draws that change only a RAM's idle pins, unused reads or scan mode were set aside by the command and drawn again,
-and the design's own bench alone catches 26 of 30 and 17 of 20.
+one draw that inverts an address bit at the descriptor SRAM's pin was set aside by the command, and the design's own
+bench alone catches 26 of 30 and 17 of 20.
 
 .. list-table::
    :header-rows: 1

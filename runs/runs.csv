@@ -86,6 +86,11 @@ release_1_6_flat,gsr_top,flat,6.1,0.0,5.5,,,,release_1_6.rst
 release_1_7_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_7.rst
 release_1_7_top_signoff,gsr_top,signoff,7.59,,5.21,,0,11427,release_1_7.rst
 release_1_7_flat,gsr_top,flat,6.1,0.0,5.5,,,,release_1_7.rst
+release_1_8_first_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_8.rst
+release_1_8_first_top_signoff,gsr_top,signoff,16.09,,3.56,,0,11205,release_1_8.rst
+release_1_8_first_flat,gsr_top,flat,6.2,0.0,3.1,,,,release_1_8.rst
+release_1_8_second_top_signoff,gsr_top,signoff,1.25,,5.39,,0,11479,release_1_8.rst
+release_1_8_second_flat,gsr_top,flat,-1.8,-1.8,4.0,,,,release_1_8.rst
 release_1_8_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_8.rst
-release_1_8_top_signoff,gsr_top,signoff,16.09,,3.56,,0,11205,release_1_8.rst
-release_1_8_flat,gsr_top,flat,6.2,0.0,3.1,,,,release_1_8.rst
+release_1_8_top_signoff,gsr_top,signoff,12.52,,5.22,,0,11481,release_1_8.rst
+release_1_8_flat,gsr_top,flat,10.9,0.0,4.0,,,,release_1_8.rst

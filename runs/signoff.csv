@@ -19,19 +19,19 @@ gsr_top,bench_latency_cycles,6
 gsr_top,bench_spilled_beats_per_kcycle,990.6
 gsr_top,bench_spilled_share_pct,26.5
 gsr_top,bench_unspilled_beats_per_kcycle,1000
-gsr_top,cell_area_um2,11205.2
+gsr_top,cell_area_um2,11480.8
 gsr_top,core_area_um2,36211.6
 gsr_top,die_area_um2,136812
 gsr_top,excepted_endpoints,76
 gsr_top,exceptions,10
-gsr_top,hold_slack_ns,0.003563
+gsr_top,hold_slack_ns,0.005216
 gsr_top,max_delays_ns,4
 gsr_top,period_ns,1
-gsr_top,power_mw,310.968
-gsr_top,setup_slack_ns,0.016087
-gsr_top,synth_cells,45438
-gsr_top,timed_endpoints,67851
-gsr_top,wire_length_um,1.27386e+06
+gsr_top,power_mw,311.154
+gsr_top,setup_slack_ns,0.012523
+gsr_top,synth_cells,45472
+gsr_top,timed_endpoints,67867
+gsr_top,wire_length_um,1.29048e+06
 gsr_top-eco,bench_latency_cycles,6
 gsr_top-eco,bench_spilled_beats_per_kcycle,987
 gsr_top-eco,bench_spilled_share_pct,25.5
