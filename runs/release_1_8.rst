@@ -200,6 +200,14 @@ and the cause was not traced. The first run's layout at 63b5001 met the toleranc
 pictures were rendered anew, and the slice's two came out the same as release 1.7's to the byte. ``make unit-cells``
 rewrote the cell counts per unit in ``checks/unit_cells.rst`` and the specification from the release netlists.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 34bf14d, with an empty ``HOME``, ran from 16:48 to 17:05 UTC on 2026-12-26
+and ended with exit status 0 after every step of ``make ci`` (README, "Using the repository"), among them the
+wrappers (12,076 checks passed), the top bench in the four-state simulator (12 runs, 0 failed), and the scan and
+reset simulations of the routed slice.
+
 What was not run
 ----------------
 
