@@ -147,15 +147,20 @@ include tests/sim.mk
 include flow/release.mk
 include flow/handoff.mk
 
-# the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the flow,
-# the bench in the four-state simulator, and the scan shift and reset simulations of the placed slice
+# the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the bench's
+# run of the invocation index across its wrap, the flow, the bench in the four-state simulator, and the scan shift
+# and reset simulations of the placed slice
 SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-bench
+.PHONY: ci ci-bench bench-index-wrap
 ci-bench:
 	signoff run signoff/gsr_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_slice -j $(SIGNOFF_JOBS)
 	signoff run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_gsr_top -j $(SIGNOFF_JOBS)
 
-ci: ci-bench ci-flow own-checks-slice wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
+# over eight million cycles, too long for the sign-off runs, which their mutant checks repeat
+bench-index-wrap:
+	BENCH_OUT=build/tb/index_wrap THREADS=$(THREADS) bash tests/run_bench.sh index_wrap
+
+ci: ci-bench bench-index-wrap ci-flow own-checks-slice wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
 
 # protocol models, outside CI
 .PHONY: model

@@ -185,8 +185,8 @@ package gsr_bench_pkg;
   typedef struct packed {
     logic [7:0] epoch;
     logic [1:0] slice;
-    logic [19:0] invocation;
-    logic [11:0] strip;
+    logic [23:0] invocation;
+    logic [7:0] strip;
     logic [7:0] vertex;
   } vertex_id_t;
 

@@ -226,7 +226,19 @@ package gsr_ref_model_pkg;
       foreach (lengths[j])
         record.vertices += lengths[j];
       invocations[s].push_back(record);
+      if (lengths.size() > 256 || record.index >= (1 << 24))
+        bench_error($sformatf("invocation %0d of slice %0d with %0d strips lies beyond the vertex names", record.index,
+                              s, lengths.size()));
       return record;
+    endfunction
+
+    // empty invocations in bulk: they share one record, since nothing that the bench keeps differs between them
+    function void add_empty_invocations(int s, int count);
+      gsr_invocation record;
+      int empty[$];
+      record = add_invocation(s, empty, 0);
+      repeat (count - 1)
+        invocations[s].push_back(record);
     endfunction
 
     function int undispatched(int s);
@@ -461,8 +473,8 @@ package gsr_ref_model_pkg;
       bit fits;
       id.epoch = 8'(epoch);
       id.slice = 2'(record.slice);
-      id.invocation = 20'(record.index);
-      id.strip = 12'(strip);
+      id.invocation = 24'(record.index);
+      id.strip = 8'(strip);
       if (so_enable && !so_overflow && so_offset + longint'(count) <= so_size)
         fits = 1;
       else

@@ -61,8 +61,8 @@ module gsr_shader_group
           vertex_id_t id;
           id.epoch = 8'(model.epoch);
           id.slice = 2'(SLICE);
-          id.invocation = 20'(invocation);
-          id.strip = 12'(strip);
+          id.invocation = 24'(invocation);
+          id.strip = 8'(strip);
           id.vertex = 8'(vertex);
           emit_cycle[64'(id)] = cycle;
         end
@@ -131,8 +131,8 @@ module gsr_shader_group
           else begin
             id.epoch = 8'(model.epoch);
             id.slice = 2'(SLICE);
-            id.invocation = 20'(invocation);
-            id.strip = 12'(strip);
+            id.invocation = 24'(invocation);
+            id.strip = 8'(strip);
             id.vertex = 8'(vertex);
             last_vertex = vertex == record.strip_length[strip] - 1;
             last_strip = strip == record.strip_length.size() - 1;

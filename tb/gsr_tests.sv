@@ -1146,8 +1146,8 @@ module gsr_tests
     rast_hold = 0;
     id.epoch = 8'(model.epoch);
     id.slice = 2'd1;
-    id.invocation = 20'(draw);
-    id.strip = 12'd0;
+    id.invocation = 24'(draw);
+    id.strip = 8'd0;
     id.vertex = 8'd4;
     key = SO_BUFFER + 64'd6000000 + 4;
     start = cycle;
@@ -3083,6 +3083,75 @@ module gsr_tests
     phase_summary();
   endtask
 
+  // Invocation indices past half their range and across their wrap. The slice keeps each strip's invocation index
+  // modulo 2^22 as a distance from its granted total, and a strip is granted while that distance is negative, so
+  // every stored index must follow the invocation's own count in all 22 bits. Slice WRAP_SLICE takes 2^22 - 1024
+  // invocations, in tokens of 4095 that each begin with an invocation of two strips, a cut strip of two vertices and
+  // a strip of one, and go on with empty invocations, which take the fewest cycles. Random tokens then
+  // carry its count across 2^22: invocations of up to three strips of one to eight vertices with cuts, splits at a
+  // maximum length of 4 and empty invocations, alternating with tokens of the other slices, all read against the
+  // model. A stored index that lags the count by 2^21 or more leaves a strip waiting for a grant that never comes.
+  localparam int WRAP_SLICE = 2;
+  localparam int WRAP_TOKENS = 1024;
+  localparam int WRAP_TOKEN_COUNT = 4095;
+  localparam int WRAP_AFTER = 2048;
+
+  task automatic run_index_wrap();
+    int two_strips[$];
+    longint bulk;
+    longint wrap_start;
+    int watchdog;
+    int limit;
+    int other;
+    two_strips = '{2, 1};
+    watchdog = watchdog_cycles;
+    limit = drain_limit;
+    phase_begin("invocation index across its wrap");
+    send(cmd_slice_limit(WRAP_SLICE, 4));
+    for (int t = 0; t < WRAP_TOKENS; t++) begin
+      void'(fixed_invocation(WRAP_SLICE, two_strips));
+      model.add_empty_invocations(WRAP_SLICE, WRAP_TOKEN_COUNT - 1);
+      send(cmd_order(WRAP_SLICE, WRAP_TOKEN_COUNT));
+    end
+    bulk = longint'(WRAP_TOKENS) * WRAP_TOKEN_COUNT;
+    set_shape(1, 8, 3, 10, 0, 2);
+    other = 0;
+    for (int n = 0; n < WRAP_AFTER;) begin
+      int count;
+      count = rand_range(1, 2);
+      repeat (count)
+        void'(new_invocation(WRAP_SLICE));
+      send(cmd_order(WRAP_SLICE, count));
+      n += count;
+      other = (other + 1) % SLICES == WRAP_SLICE ? (other + 2) % SLICES : (other + 1) % SLICES;
+      count = rand_range(1, 2);
+      repeat (count)
+        void'(new_invocation(other));
+      send(cmd_order(other, count));
+    end
+    set_shape(3, 32, 3, 5, 0, 1);
+    bench_note($sformatf("slice %0d: %0d invocations before the random tokens, %0d in all, wrap of the index at %0d",
+                         WRAP_SLICE, bulk, model.invocations[WRAP_SLICE].size(), 1 << 22));
+    if (model.invocations[WRAP_SLICE].size() <= (1 << 22) + 256)
+      bench_error("the random tokens do not carry the index far across its wrap");
+
+    // an empty invocation is no transfer on the watched ports, and the slice took two cycles for each here, so a
+    // token of them takes about 8200 quiet cycles
+    watchdog_cycles = 20000;
+    drain_limit = 10000000;
+    cycle_limit = cycle + 10000000;
+    wrap_start = cycle;
+    phase_release();
+    drain("invocation index across its wrap");
+    bench_note($sformatf("slice %0d ended %0d invocations in %0d cycles", WRAP_SLICE,
+                         model.ended_invocations[WRAP_SLICE], cycle - wrap_start));
+    watchdog_cycles = watchdog;
+    drain_limit = limit;
+    check_registers();
+    phase_end();
+    phase_summary();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3130,6 +3199,7 @@ module gsr_tests
       end
       "empty_runs": run_empty_runs();
       "token_rate": run_token_rate();
+      "index_wrap": run_index_wrap();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

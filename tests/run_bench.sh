@@ -45,6 +45,9 @@ for seed in 11 12 13; do
   echo "+test=reset +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed +start_test_mode"
 done >> "$out/runs.txt"
 
+# the invocation index across its wrap: over eight million cycles, so it stays outside the sign-off runs
+echo "+test=index_wrap" >> "$out/runs.txt"
+
 if [ ! -f "$kit_cells" ]; then
   echo "kit cell models not found at $kit_cells"
   exit 1
@@ -52,6 +55,7 @@ fi
 
 # build
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+    --output-split-cfuncs 1000 --output-groups "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --build-jobs "$threads" --top-module gsr_tb --Mdir "$out/obj" -o gsr_tb \
     -f "$out/sources.f" "$kit_cells" > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
