@@ -23,7 +23,8 @@ Bench models
        with end and empty, and the two emit protocol errors. Each group offers its next invocation at once, before
        its ``ORDER`` word, at full rate, at a random rate, in the one-in-four pattern (slice n offers when the cycle
        number is n modulo 4), from given cycles, or not at all. Vertex data encodes epoch, slice,
-       invocation, strip and vertex, with the other 192 bits a hash of these, so every beat is identified and checked.
+       invocation (24 bits), strip (8 bits) and vertex, with the other 192 bits a hash of these, so every beat is
+       identified and checked.
    * - front end
      - Sends command words in order, each at once or from a given cycle, and holds each until ``cmd_ready``. The
        status sink takes words at once, at random, or holds ``sts_ready`` low.
@@ -268,6 +269,22 @@ Runs
        with 5% empty invocations. On the RTL of release 1.7 these give 401.9, 251.6, 253.4, 334.5, 456.1, 991.6 and
        997.7. The rates are printed.
      - order merger, token switches on one slice and between slices
+   * - ``index_wrap`` (``tests/run_bench.sh`` and ``make bench-index-wrap``, in CI; not a sign-off run)
+     - The slice's invocation index, kept modulo 2^22, past half its range and across its wrap. Slice 2 takes 1024
+       tokens of 4095 invocations, each an invocation of a cut strip of two vertices and a strip of one, then 4094
+       empty invocations: 4,193,280 in all. Then 2048 more in random tokens of one or two invocations of up to three
+       strips of one to eight vertices, with cuts, splits at a maximum length of 4 and 10% empty invocations,
+       alternating with tokens of slices 1, 3 and 0. The index passes 2^22 in the random tokens, with strips that
+       continue an invocation and strips that start behind a backlog. Every beat is checked against the model, and
+       the registers after the drain. The run takes 8,426,902 cycles (258 s in the simulator), too long for the
+       sign-off runs, whose mutant checks repeat them. With the write unit's ``open_index`` left unloaded at an
+       invocation's start, so that every strip after an invocation's first, and a first strip that starts behind a
+       backlog, keeps index 0, the run fails at cycle 4,210,177: "watchdog: no transfer for 20000 cycles", with slice
+       2 waiting on the first strip of invocation 2,096,640, once its granted total passed 2^21. Below 2^21 a strip
+       with index 0 counts as granted. The strips that an allowance can meet before their grant are first strips
+       behind a strip read as it arrives, which enter the window at their start with the index counted then, so no
+       shorter run is known to show that fault (argued from the read order, not proved).
+     - slice, descriptor queue and grants
 
 Reset cases
 -----------
@@ -426,9 +443,9 @@ reported readings share the three places of the status queue that are not kept f
        clears the alert. No ``ALERT`` word may arrive after any of them, and ``sensor_alert`` reads 0x00000FFF. The
        run fails unless at least one reset came after the word and ten before it.
 
-Every run of ``tests/run_bench.sh``, the twelve runs of the design description and the six further ``reset``
-starts, passes on the RTL with the alert, and the twelve pass in the four-state simulator (``make
-bench-four-state``).
+Every run of ``tests/run_bench.sh``, the twelve runs of the design description, the six further ``reset``
+starts and ``index_wrap``, passes on the RTL with the alert, and the twelve pass in the four-state simulator (``make
+bench-four-state``). ``index_wrap`` runs in the two-state simulator alone.
 
 The ECO's own checks for release 1.4, its frozen-design checks and a mutant run of the alert's lines on the patched
 bench, ran at commit d8c78ff, where 94 of the 96 mutants were killed and the two survivors are equivalent to the
