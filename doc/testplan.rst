@@ -276,11 +276,13 @@ Runs
        strips of one to eight vertices, with cuts, splits at a maximum length of 4 and 10% empty invocations,
        alternating with tokens of slices 1, 3 and 0. The index passes 2^22 in the random tokens, with strips that
        continue an invocation and strips that start behind a backlog. Every beat is checked against the model, and
-       the registers after the drain. The run takes 8,426,902 cycles (258 s in the simulator), too long for the
-       sign-off runs, whose mutant checks repeat them. With the write unit's ``open_index`` left unloaded at an
-       invocation's start, so that every strip after an invocation's first, and a first strip that starts behind a
-       backlog, keeps index 0, the run fails at cycle 4,210,177: "watchdog: no transfer for 20000 cycles", with slice
-       2 waiting on the first strip of invocation 2,096,640, once its granted total passed 2^21. Below 2^21 a strip
+       the registers after the drain. The run takes 8,426,902 cycles, 307 s in ``make ci`` on a clean clone of
+       commit 27195ca, too long for the sign-off runs, whose mutant checks repeat them. With the write unit's
+       ``open_index`` left unloaded at an invocation's start (its line removed in a copy of the tree, run with
+       ``tests/run_bench.sh index_wrap``), so that every strip after an invocation's first, and a first strip that
+       starts behind a backlog, keeps index 0, the run fails at cycle 4,210,177: "watchdog: no transfer for 20000
+       cycles", with slice 2 waiting on the first strip of invocation 2,096,640, once its granted total passed
+       2^21. Below 2^21 a strip
        with index 0 counts as granted. The strips that an allowance can meet before their grant are first strips
        behind a strip read as it arrives, which enter the window at their start with the index counted then, so no
        shorter run is known to show that fault (argued from the read order, not proved).
