@@ -93,7 +93,9 @@ module gsr_slice #(
   logic [1:0]   window_granted;
   logic [1:0]   window_readable;
   logic [1:0]   window_one_left;
+  logic         window_final;
   logic         start_direct;
+  logic         empty_joins;
   logic         outside_stays;
   logic         descriptor_room;
   logic         queue_empty;
@@ -186,6 +188,7 @@ module gsr_slice #(
     .started_index     (started_index),
     .start_direct      (start_direct),
     .outside_stays     (outside_stays),
+    .empty_joins       (empty_joins),
     .pop               (pop),
     .ring_write        (ring_write),
     .write_address     (write_address),
@@ -223,6 +226,7 @@ module gsr_slice #(
     .start_spill     (start_spill),
     .start_index     (start_index),
     .entry_close       (entry_close),
+    .invocation_start  (invocation_start),
     .close_needs_stage (close_needs_stage),
     .close_count     (close_count),
     .ring_write      (ring_write),
@@ -241,7 +245,9 @@ module gsr_slice #(
     .head_granted    (window_granted),
     .head_readable   (window_readable),
     .head_one_left   (window_one_left),
+    .head_final      (window_final),
     .start_direct    (start_direct),
+    .empty_joins     (empty_joins),
     .outside_stays   (outside_stays),
     .descriptor_room (descriptor_room),
     .queue_empty     (queue_empty)
@@ -259,6 +265,7 @@ module gsr_slice #(
     .head_granted  (window_granted),
     .head_readable (window_readable),
     .head_one_left (window_one_left),
+    .head_final    (window_final),
     .read_fire     (read_fire),
     .read_next     (read_next),
     .read_last     (read_last),

@@ -5,6 +5,7 @@ module gsr_slice_desc_queue (
   input  logic        start_spill,
   input  logic [21:0] start_index,
   input  logic        entry_close,
+  input  logic        invocation_start,
   input  logic        close_needs_stage,
   input  logic [5:0]  close_count,
   input  logic        ring_write,
@@ -23,24 +24,29 @@ module gsr_slice_desc_queue (
   output logic [1:0]  head_granted,
   output logic [1:0]  head_readable,
   output logic [1:0]  head_one_left,
+  output logic        head_final,
   output logic        start_direct,
+  output logic        empty_joins,
   output logic        outside_stays,
   output logic        descriptor_room,
   output logic        queue_empty
 );
 
-  // window of the four oldest strips, slot 0 at the head of the read order. Each strip keeps the
-  // distance of its invocation index from the granted total, and is granted while that is negative.
+  // window of the four oldest entries, slot 0 at the head of the read order. An entry is a strip and up to
+  // three empty invocations that follow it. Each entry keeps the distance of its invocation index from the granted
+  // total, and is granted while that is negative.
   logic [3:0]  window_valid;
   logic [3:0]  window_spill;
   logic [3:0]  window_closed;
   logic [5:0]  window_avail [4];
+  logic [1:0]  window_extra [4];
   logic [21:0] window_distance [4];
 
   logic [5:0]  updated_valid;
   logic [5:0]  updated_spill;
   logic [5:0]  updated_closed;
   logic [5:0]  updated_avail [6];
+  logic [1:0]  updated_extra [6];
   logic [21:0] updated_distance [6];
   logic [3:0]  open_slot;
   logic [3:0]  grow_slot;
@@ -50,21 +56,40 @@ module gsr_slice_desc_queue (
   logic [21:0] granted_total;
   logic [21:0] grant_step;
 
-  // strip indices: next to start, window head, next to enter the window, next to be stored
+  // entry indices: next to start, next to enter the window, next to be stored
   logic [6:0]  tail_index;
-  logic [6:0]  head_index;
   logic [6:0]  fill_index;
   logic [6:0]  store_index;
   logic [2:0]  window_count;
   logic        read_in_flight;
-  logic [1:0]  retire_count;
 
-  // open strip outside the window, and a closed strip waiting for the memory
+  // strips started and strips that have left, for the 64-strip bound
+  logic [6:0]  strips_started;
+  logic [6:0]  strips_left;
+  logic [1:0]  strips_leaving;
+
+  // an entry's strip done while empty invocations of it remain, and the entries that leave the window
+  logic        convert_head;
+  logic        convert_next;
+  logic [1:0]  shift;
+
+  // open strip outside the window, and a closed entry waiting for the memory
   logic        outside_open;
   logic        staged_valid;
   logic        staged_spill;
   logic [5:0]  staged_count;
+  logic [1:0]  staged_extra;
   logic [21:0] staged_index;
+
+  // an empty invocation that joins the entry of the strip before it
+  logic        empty_start;
+  logic [1:0]  last_slot;
+  logic        stage_joinable;
+  logic        window_joinable;
+  logic        join_stage;
+  logic        join_window;
+  logic        empty_joined;
+  logic [1:0]  stage_extra;
 
   logic        window_has_room;
   logic [2:0]  insert_slot;
@@ -82,10 +107,12 @@ module gsr_slice_desc_queue (
   logic        stage_due;
   logic        land_spill;
   logic [5:0]  land_avail;
-  logic [21:0] land_index;
+  logic [1:0]  land_extra;
+  logic [19:0] land_distance;
   logic        insert_spill;
   logic        insert_closed;
   logic [5:0]  insert_avail;
+  logic [1:0]  insert_extra;
   logic [21:0] insert_index;
   logic        memory_enable;
   logic        memory_write;
@@ -102,38 +129,56 @@ module gsr_slice_desc_queue (
   assign nothing_stored = (fill_index == store_index);
   assign grant_step = grant_request ? {10'd0, grant_count} : 22'd0;
 
+  // an empty invocation joins the entry before it while that entry is staged or is the newest in the window, so it
+  // takes no descriptor SRAM access and no window slot. The strip before must end its invocation, which the new
+  // invocation shows, and must not be spilled, since a skip passes a spilled strip on its own.
+  assign empty_start = entry_start & entry_close & (close_count == 6'd0) & invocation_start;
+  // the window's newest entry is joined only in slot 2 or 3, which no read retires in the same cycle; with fewer
+  // entries the empty invocation enters the window as an entry of its own
+  assign last_slot = 2'(window_count - 3'd1);
+  assign stage_joinable = staged_valid & ~staged_spill & (staged_extra != 2'd3);
+  assign window_joinable = ~staged_valid & all_in_window & ~read_in_flight & (window_count >= 3'd3)
+                         & window_closed[last_slot] & ~window_spill[last_slot] & (window_extra[last_slot] != 2'd3);
+  assign empty_joins = stage_joinable | window_joinable;
+  assign join_stage = empty_start & stage_joinable;
+  assign join_window = empty_start & window_joinable;
+  assign empty_joined = join_stage | join_window;
+  assign stage_extra = staged_extra + {1'b0, join_stage};
+
   // memory reads come first, so the window does not wait behind a staged write, except in the cycle in which
   // a closing strip needs the stage; the emit input is never held for the memory
   assign read_wanted = ~nothing_stored & window_has_room;
   assign stage_due = staged_valid & ~insert_staged & close_needs_stage;
   assign read_issue = read_wanted & ~stage_due;
 
-  // where the strip at the window's fill index comes from
+  // where the entry at the window's fill index comes from
   assign land = read_in_flight;
-  assign insert_new = entry_start & all_in_window & window_has_room;
+  assign insert_new = entry_start & ~empty_joined & all_in_window & window_has_room;
   assign insert_staged = staged_valid & nothing_stored & window_has_room;
   assign insert_outside = outside_open & ~staged_valid & nothing_stored & window_has_room;
   assign insert_any = insert_new | insert_staged | insert_outside;
-  assign staged_write = staged_valid & ~insert_staged & ~read_issue;
+  // the stage is not written in the cycle an empty invocation joins it, so that the next one can join as well
+  assign staged_write = staged_valid & ~insert_staged & ~read_issue & ~join_stage;
 
   // a strip that closes outside the window goes to the stage
   assign start_direct = all_in_window & window_has_room;
   assign outside_stays = outside_open & ~insert_outside;
-  assign stage_load = entry_close & ((entry_start & ~insert_new) | (~entry_start & outside_stays));
+  assign stage_load = entry_close & ((entry_start & ~insert_new & ~empty_joined) | (~entry_start & outside_stays));
 
-  // descriptor memory, one access a cycle: a ring strip as 0, count less one and invocation index; a spilled
-  // strip as 1 and 0, an empty strip as 1 and 1, since the read side needs no count for either
+  // descriptor memory, one access a cycle: a ring strip as 0 and its count less one, a spilled strip as 1 and 0,
+  // an empty invocation as 1 and 1, then the empty invocations that follow and the low 20 bits of the invocation
+  // index. A stored entry is never 2^13 invocations or more from the granted total, so 20 bits give its distance.
   assign memory_enable = staged_write | read_issue;
   assign memory_write = staged_write;
   assign memory_address = staged_write ? store_index[5:0] : fill_index[5:0];
 
   always_comb begin
-    memory_write_data = {1'b0, staged_count[4:0] - 5'd1, staged_index};
+    memory_write_data = {1'b0, staged_count[4:0] - 5'd1, stage_extra, staged_index[19:0]};
     if (staged_spill) begin
-      memory_write_data = {1'b1, 5'd0, staged_index};
+      memory_write_data = {1'b1, 5'd0, 2'd0, staged_index[19:0]};
     end
     if (staged_count == 6'd0) begin
-      memory_write_data = {1'b1, 5'd1, staged_index};
+      memory_write_data = {1'b1, 5'd1, stage_extra, staged_index[19:0]};
     end
   end
 
@@ -149,26 +194,37 @@ module gsr_slice_desc_queue (
   // entries that enter the window this cycle
   assign land_spill = memory_read_data[27] & ~memory_read_data[22];
   assign land_avail = memory_read_data[27] ? 6'd0 : {1'b0, memory_read_data[26:22]} + 6'd1;
-  assign land_index = memory_read_data[21:0];
+  assign land_extra = memory_read_data[21:20];
+  assign land_distance = memory_read_data[19:0] - granted_total[19:0] - grant_step[19:0];
 
   always_comb begin
     insert_spill = staged_spill;
     insert_closed = 1'b1;
     insert_avail = staged_count;
+    insert_extra = stage_extra;
     insert_index = staged_index;
     if (insert_outside) begin
       insert_spill = open_spill;
       insert_closed = entry_close;
       insert_avail = open_count + {5'd0, ring_write};
+      insert_extra = 2'd0;
       insert_index = open_index;
     end
     if (insert_new) begin
       insert_spill = start_spill;
       insert_closed = entry_close;
       insert_avail = {5'd0, ring_write};
+      insert_extra = 2'd0;
       insert_index = start_index;
     end
   end
+
+  // the head entry's strip is done at its last beat, or at its pass if it is an empty invocation; while empty
+  // invocations of the entry remain, the entry stays in its slot as the next of them
+  assign convert_head = retire_head & (window_extra[0] != 2'd0);
+  assign convert_next = retire_next & (window_extra[1] != 2'd0);
+  assign shift = {1'b0, retire_head & ~convert_head} + {1'b0, retire_next & ~convert_next};
+  assign strips_leaving = {1'b0, retire_head} + {1'b0, retire_next};
 
   // beats and closes of the open strip while it sits in the window, reads, grants, then the load
   always_comb begin
@@ -180,6 +236,7 @@ module gsr_slice_desc_queue (
       updated_spill[slot] = window_spill[slot];
       updated_closed[slot] = window_closed[slot] | (open_slot[slot] & entry_close & ~entry_start);
       updated_avail[slot] = window_avail[slot];
+      updated_extra[slot] = window_extra[slot];
       updated_distance[slot] = window_distance[slot] - grant_step;
       if (grow_slot[slot] & ~drain_slot[slot]) begin
         updated_avail[slot] = window_avail[slot] + 6'd1;
@@ -188,11 +245,23 @@ module gsr_slice_desc_queue (
         updated_avail[slot] = window_avail[slot] - 6'd1;
       end
     end
+    if (convert_head) begin
+      updated_extra[0] = window_extra[0] - 2'd1;
+      updated_distance[0] = window_distance[0] - grant_step + 22'd1;
+    end
+    if (convert_next) begin
+      updated_extra[1] = window_extra[1] - 2'd1;
+      updated_distance[1] = window_distance[1] - grant_step + 22'd1;
+    end
+    if (join_window) begin
+      updated_extra[{1'b0, last_slot}] = window_extra[last_slot] + 2'd1;
+    end
     for (int slot = 4; slot < 6; slot++) begin
       updated_valid[slot] = 1'b0;
       updated_spill[slot] = 1'b0;
       updated_closed[slot] = 1'b0;
       updated_avail[slot] = '0;
+      updated_extra[slot] = '0;
       updated_distance[slot] = '0;
     end
     if (land) begin
@@ -200,20 +269,20 @@ module gsr_slice_desc_queue (
       updated_spill[window_count] = land_spill;
       updated_closed[window_count] = 1'b1;
       updated_avail[window_count] = land_avail;
-      updated_distance[window_count] = land_index - granted_total - grant_step;
+      updated_extra[window_count] = land_extra;
+      updated_distance[window_count] = {{2{land_distance[19]}}, land_distance};
     end
     if (insert_any) begin
       updated_valid[insert_slot] = 1'b1;
       updated_spill[insert_slot] = insert_spill;
       updated_closed[insert_slot] = insert_closed;
       updated_avail[insert_slot] = insert_avail;
+      updated_extra[insert_slot] = insert_extra;
       updated_distance[insert_slot] = insert_index - granted_total - grant_step;
     end
   end
 
-  // up to two strips leave the window in a cycle: a skipped head and the next strip's last beat
-  assign retire_count = {1'b0, retire_head} + {1'b0, retire_next};
-
+  // up to two entries leave the window in a cycle: a passed head and the next entry's last beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= '0;
@@ -221,15 +290,17 @@ module gsr_slice_desc_queue (
       window_closed <= '0;
       for (int slot = 0; slot < 4; slot++) begin
         window_avail[slot] <= '0;
+        window_extra[slot] <= '0;
         window_distance[slot] <= '0;
       end
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
-        window_valid[slot] <= updated_valid[slot + int'(retire_count)];
-        window_spill[slot] <= updated_spill[slot + int'(retire_count)];
-        window_closed[slot] <= updated_closed[slot + int'(retire_count)];
-        window_avail[slot] <= updated_avail[slot + int'(retire_count)];
-        window_distance[slot] <= updated_distance[slot + int'(retire_count)];
+        window_valid[slot] <= updated_valid[slot + int'(shift)];
+        window_spill[slot] <= updated_spill[slot + int'(shift)];
+        window_closed[slot] <= updated_closed[slot + int'(shift)];
+        window_avail[slot] <= updated_avail[slot + int'(shift)];
+        window_extra[slot] <= updated_extra[slot + int'(shift)];
+        window_distance[slot] <= updated_distance[slot + int'(shift)];
       end
     end
   end
@@ -238,19 +309,21 @@ module gsr_slice_desc_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_index <= '0;
-      head_index <= '0;
       fill_index <= '0;
       store_index <= '0;
       window_count <= '0;
       read_in_flight <= 1'b0;
+      strips_started <= '0;
+      strips_left <= '0;
       granted_total <= '0;
     end else begin
-      tail_index <= tail_index + {6'd0, entry_start};
-      head_index <= head_index + {5'd0, retire_count};
+      tail_index <= tail_index + {6'd0, entry_start & ~empty_joined};
       fill_index <= fill_index + {6'd0, insert_any | read_issue};
       store_index <= store_index + {6'd0, insert_any | staged_write};
-      window_count <= window_count + {2'd0, land} + {2'd0, insert_any} - {1'b0, retire_count};
+      window_count <= window_count + {2'd0, land} + {2'd0, insert_any} - {1'b0, shift};
       read_in_flight <= read_issue;
+      strips_started <= strips_started + {6'd0, entry_start};
+      strips_left <= strips_left + {5'd0, strips_leaving};
       granted_total <= granted_total + grant_step;
     end
   end
@@ -275,23 +348,27 @@ module gsr_slice_desc_queue (
     if (!rst_n) begin
       staged_spill <= 1'b0;
       staged_count <= '0;
+      staged_extra <= '0;
       staged_index <= '0;
     end else if (stage_load) begin
       staged_spill <= entry_start ? start_spill : open_spill;
       staged_count <= close_count;
+      staged_extra <= 2'd0;
       staged_index <= entry_start ? start_index : open_index;
+    end else if (join_stage) begin
+      staged_extra <= stage_extra;
     end
   end
 
   // room for a strip in the next cycle
-  assign queued = tail_index - head_index;
+  assign queued = strips_started - strips_left;
 
   always_comb begin
     room_next = (queued <= 7'd63);
-    if (entry_start & (retire_count == 2'd0)) begin
+    if (entry_start & (strips_leaving == 2'd0)) begin
       room_next = (queued <= 7'd62);
     end
-    if (~entry_start & (retire_count != 2'd0)) begin
+    if (~entry_start & (strips_leaving != 2'd0)) begin
       room_next = 1'b1;
     end
   end
@@ -302,7 +379,7 @@ module gsr_slice_desc_queue (
       queue_empty <= 1'b1;
     end else begin
       descriptor_room <= room_next;
-      queue_empty <= (tail_index + {6'd0, entry_start} == head_index + {5'd0, retire_count});
+      queue_empty <= (strips_started + {6'd0, entry_start} == strips_left + {5'd0, strips_leaving});
     end
   end
 
@@ -317,5 +394,7 @@ module gsr_slice_desc_queue (
       head_one_left[slot] = (window_avail[slot] == 6'd1);
     end
   end
+
+  assign head_final = (window_extra[0] == 2'd0);
 
 endmodule

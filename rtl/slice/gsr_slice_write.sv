@@ -16,6 +16,7 @@ module gsr_slice_write (
   input  logic [21:0] started_index,
   input  logic        start_direct,
   input  logic        outside_stays,
+  input  logic        empty_joins,
   output logic        pop,
   output logic        ring_write,
   output logic [9:0]  write_address,
@@ -88,8 +89,10 @@ module gsr_slice_write (
   assign spill_tier = first_beat ? new_spill : open_spill;
   assign spill_allowed = credit_available & ~ring_beat_next;
 
-  // a strip closing outside the descriptor window takes the stage, whose old content is written in this cycle
-  assign close_needs_stage = head_valid & beat_close & (first_beat ? ~start_direct : outside_stays);
+  // a strip closing outside the descriptor window takes the stage, whose old content is written in this cycle;
+  // an empty invocation that joins the entry before it needs no stage
+  assign close_needs_stage = head_valid & beat_close
+                           & (first_beat ? (~start_direct & ~(empty_strip & ~invocation_open & empty_joins)) : outside_stays);
 
   assign pop = head_valid & (~first_beat | start_allowed) & (~spill_tier | spill_allowed);
 

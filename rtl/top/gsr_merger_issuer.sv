@@ -115,6 +115,8 @@ module gsr_merger_issuer
   logic [3:0]  calm;
   logic        rested;
   logic        rested_run;
+  logic        rested_long;
+  logic        rested_long_run;
   logic        join_risky;
   logic        known;
 
@@ -142,7 +144,8 @@ module gsr_merger_issuer
   // allowances, tracked past the known beats or near short and empty strips. A strip that joins the run in the
   // cycle of an allowance counts for that allowance already
   assign issue_ring = ring && (positive || open) && place;
-  assign join_risky = extend && (first_item.risky || (first_item.after_pass && !rested_run));
+  assign join_risky = extend && (first_item.risky || (first_item.after_pass && !rested_run)
+                                || (first_item.after_two && !rested_long_run));
   assign known = positive || (extend && budget_zero && (first_item.count != 6'd0));
   assign tracked = issue_ring && (!known || track_all || join_risky || short_recent[slice] || (careful != 7'd0));
 
@@ -222,6 +225,10 @@ module gsr_merger_issuer
   assign rested = (rest[next_item.slice] >= 3'd4) || (calm[next_item.slice] && (rest[next_item.slice] >= 3'd1));
   assign rested_run = budget_zero && ((rest[slice] >= 3'd5) || (calm[slice] && (rest[slice] >= 3'd2)));
 
+  // behind two strips passed over, only five cycles without an allowance or skip leave the window refilled
+  assign rested_long = rest[next_item.slice] >= 3'd4;
+  assign rested_long_run = budget_zero && (rest[slice] >= 3'd5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       calm <= 4'd0;
@@ -277,7 +284,7 @@ module gsr_merger_issuer
         slice <= next_item.slice;
         budget <= $signed({2'b00, next_item.count});
         open <= next_item.open;
-        track_all <= next_item.risky || (next_item.after_pass && !rested);
+        track_all <= next_item.risky || (next_item.after_pass && !rested) || (next_item.after_two && !rested_long);
       end else begin
         budget <= budget_step;
         if (extend) begin

@@ -18,6 +18,7 @@ package gsr_merger_pkg;
     logic        grant;
     logic        risky;
     logic        after_pass;
+    logic        after_two;
     logic [11:0] invocations;
   } item_t;
 

@@ -181,8 +181,9 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = retire && ((passes[slice] == 2'd2) || ((behind[slice] == 2'd2) && (count < 6'd4)) || (count == 6'd1));
+      item.risky = retire && !empty && ((passes[slice] == 2'd2) || (count == 6'd1));
       item.after_pass = retire && (behind[slice] == 2'd1) && (count > 6'd1) && (count < 6'd4);
+      item.after_two = retire && (behind[slice] == 2'd2) && (count > 6'd1) && (count < 6'd4);
       item.invocations = granted;
     end
   end
