@@ -56,16 +56,15 @@ module gsr_slice_desc_queue (
   logic [21:0] granted_total;
   logic [21:0] grant_step;
 
-  // entry indices: next to start, next to enter the window, next to be stored
-  logic [6:0]  tail_index;
+  // entry indices: next to enter the window, next to be stored
   logic [6:0]  fill_index;
   logic [6:0]  store_index;
   logic [2:0]  window_count;
   logic        read_in_flight;
 
-  // strips started and strips that have left, for the 64-strip bound
-  logic [6:0]  strips_started;
-  logic [6:0]  strips_left;
+  // strips in the slice, for the 64-strip bound
+  logic [6:0]  queued;
+  logic [6:0]  queued_next;
   logic [1:0]  strips_leaving;
 
   // an entry's strip done while empty invocations of it remain, and the entries that leave the window
@@ -119,14 +118,14 @@ module gsr_slice_desc_queue (
   logic [5:0]  memory_address;
   logic [27:0] memory_write_data;
   logic [27:0] memory_read_data;
-  logic [6:0]  queued;
   logic        room_next;
 
   // a strip that bypasses the memory goes in behind the one arriving from it
   assign insert_slot = window_count + {2'd0, read_in_flight};
   assign window_has_room = (insert_slot < 3'd4);
-  assign all_in_window = (fill_index == tail_index);
+  // every entry started is in the window when none is stored, staged or open outside it
   assign nothing_stored = (fill_index == store_index);
+  assign all_in_window = nothing_stored & ~staged_valid & ~outside_open;
   assign grant_step = grant_request ? {10'd0, grant_count} : 22'd0;
 
   // an empty invocation joins the entry before it while that entry is staged or is the newest in the window, so it
@@ -237,7 +236,9 @@ module gsr_slice_desc_queue (
       updated_closed[slot] = window_closed[slot] | (open_slot[slot] & entry_close & ~entry_start);
       updated_avail[slot] = window_avail[slot];
       updated_extra[slot] = window_extra[slot];
-      updated_distance[slot] = window_distance[slot] - grant_step;
+      if (slot >= 2) begin
+        updated_distance[slot] = window_distance[slot] - grant_step;
+      end
       if (grow_slot[slot] & ~drain_slot[slot]) begin
         updated_avail[slot] = window_avail[slot] + 6'd1;
       end
@@ -245,13 +246,14 @@ module gsr_slice_desc_queue (
         updated_avail[slot] = window_avail[slot] - 6'd1;
       end
     end
+    // a converted entry moves on to the next invocation
+    updated_distance[0] = window_distance[0] + {21'd0, convert_head} - grant_step;
+    updated_distance[1] = window_distance[1] + {21'd0, convert_next} - grant_step;
     if (convert_head) begin
       updated_extra[0] = window_extra[0] - 2'd1;
-      updated_distance[0] = window_distance[0] - grant_step + 22'd1;
     end
     if (convert_next) begin
       updated_extra[1] = window_extra[1] - 2'd1;
-      updated_distance[1] = window_distance[1] - grant_step + 22'd1;
     end
     if (join_window) begin
       updated_extra[{1'b0, last_slot}] = window_extra[last_slot] + 2'd1;
@@ -308,22 +310,16 @@ module gsr_slice_desc_queue (
   // indices and grants
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_index <= '0;
       fill_index <= '0;
       store_index <= '0;
       window_count <= '0;
       read_in_flight <= 1'b0;
-      strips_started <= '0;
-      strips_left <= '0;
       granted_total <= '0;
     end else begin
-      tail_index <= tail_index + {6'd0, entry_start & ~empty_joined};
       fill_index <= fill_index + {6'd0, insert_any | read_issue};
       store_index <= store_index + {6'd0, insert_any | staged_write};
       window_count <= window_count + {2'd0, land} + {2'd0, insert_any} - {1'b0, shift};
       read_in_flight <= read_issue;
-      strips_started <= strips_started + {6'd0, entry_start};
-      strips_left <= strips_left + {5'd0, strips_leaving};
       granted_total <= granted_total + grant_step;
     end
   end
@@ -361,7 +357,7 @@ module gsr_slice_desc_queue (
   end
 
   // room for a strip in the next cycle
-  assign queued = strips_started - strips_left;
+  assign queued_next = queued + {6'd0, entry_start} - {5'd0, strips_leaving};
 
   always_comb begin
     room_next = (queued <= 7'd63);
@@ -375,11 +371,13 @@ module gsr_slice_desc_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      queued <= '0;
       descriptor_room <= 1'b1;
       queue_empty <= 1'b1;
     end else begin
+      queued <= queued_next;
       descriptor_room <= room_next;
-      queue_empty <= (strips_started + {6'd0, entry_start} == strips_left + {5'd0, strips_leaving});
+      queue_empty <= (queued_next == 7'd0);
     end
   end
 
