@@ -267,8 +267,20 @@ Runs
        invocations, each on another slice than the token before, with one to four strips of 2 to 32 vertices an
        invocation and 8% empty invocations, held as far as the slices can hold them, must reach 998, and the same
        with 5% empty invocations. On the RTL of release 1.7 these give 401.9, 251.6, 253.4, 334.5, 456.1, 991.6 and
-       997.7. The rates are printed.
-     - order merger, token switches on one slice and between slices
+       997.7. After them come tokens with more than one empty invocation behind their strip, dealt to the slices in
+       turn and held in the same way: 16 and 60 tokens of a strip of four vertices and three empty invocations, and 80
+       tokens of a strip of three and two empty invocations, so that at most 60 descriptors stand in a slice. Each
+       must reach 990. Then a stream of 1200 tokens of a strip of nine vertices and three empty invocations, on the
+       slices in turn with every credit returned from the start, must reach 990 from beat 17 to the last. Last before
+       the strips of one, slice 2 alone takes 400 tokens ``ORDER`` 2/8, each four strips of two vertices with an empty
+       invocation after each, once with the rasterizer returning no credit after its first 16 beats until 1000 cycles
+       into the phase, and once without that pause. The slice takes a count message at most every four cycles
+       (specification, "Slice"), and a token needs twelve port beats, so the emit port bounds the rate at two vertex
+       beats in three cycles (666.7 per 1000 cycles). The rate over the second half of the beats must reach 660, 1%
+       below that bound, to allow for the edges of the window and a stray lost cycle. The same two phases with strips
+       of one vertex are bounded at 500 and must reach 495. Each of these phases fails unless every beat of its stream
+       arrives, and one below its floor is listed with the failed phases at the end of the run. The rates are printed.
+     - order merger, token switches on one slice and between slices, one slice at its emit port's rate
    * - ``index_wrap`` (``tests/run_bench.sh`` and ``make bench-index-wrap``, in CI; not a sign-off run)
      - The slice's invocation index, kept modulo 2^22, past half its range and across its wrap. Slice 2 takes 1024
        tokens of 4095 invocations, each an invocation of a cut strip of two vertices and a strip of one, then 4094

@@ -2849,30 +2849,39 @@ module gsr_tests
     end
   endtask
 
-  // the rasterizer returns every credit in the cycle after its beat from now on; the rate runs from the first beat
-  // after the first credits to the last
-  task automatic backlog_rate(string what, longint base, int total, output real rate);
-    longint unsigned first;
+  // rate from the given beat of the phase to its last, with every beat arrived
+  task automatic span_rate(string what, longint base, int first, int total, output real rate);
+    longint unsigned first_cycle;
     longint unsigned start;
-    if (rast_total - base != RAST_CREDITS)
-      bench_error($sformatf("%s: %0d beats sent on the first credits, expected %0d", what, rast_total - base,
-                            RAST_CREDITS));
-    rast_hold = 0;
     start = cycle;
-    while (rast_total - base <= RAST_CREDITS && cycle - start < 1000) begin
+    while (rast_total - base < first && cycle - start < 4 * total + 4000) begin
       @(posedge clk);
       quarter();
     end
-    first = cycle;
+    first_cycle = cycle;
     while (rast_total - base < total && cycle - start < 4 * total + 4000) begin
       @(posedge clk);
       quarter();
     end
     if (rast_total - base != total)
       bench_error($sformatf("%s: %0d of %0d beats arrived", what, rast_total - base, total));
-    rate = real'(total - RAST_CREDITS) * 1000.0 / real'(cycle - first + 1);
+    rate = real'(total - first + 1) * 1000.0 / real'(cycle - first_cycle + 1);
     bench_note($sformatf("%s: %0d beats in %0d cycles after the first %0d, %0.1f per 1000 cycles", what,
-                         total - RAST_CREDITS, cycle - first + 1, RAST_CREDITS, rate));
+                         total - first + 1, cycle - first_cycle + 1, first - 1, rate));
+  endtask
+
+  function automatic void check_first_credits(string what, longint base);
+    if (rast_total - base != RAST_CREDITS)
+      bench_error($sformatf("%s: %0d beats sent on the first credits, expected %0d", what, rast_total - base,
+                            RAST_CREDITS));
+  endfunction
+
+  // the rasterizer returns every credit in the cycle after its beat from now on; the rate runs from the first beat
+  // after the first credits to the last
+  task automatic backlog_rate(string what, longint base, int total, output real rate);
+    check_first_credits(what, base);
+    rast_hold = 0;
+    span_rate(what, base, RAST_CREDITS + 1, total, rate);
     drain(what);
     phase_end();
   endtask
@@ -2918,25 +2927,38 @@ module gsr_tests
     backlog_rate(what, base, total, rate);
   endtask
 
-  // tokens of a strip and an empty invocation each, dealt to the first slices in turn and all held in the slices
-  // before the rasterizer takes them. Every strip is closed long before its allowances go out, so no switch between
-  // the slices costs a cycle
-  task automatic strip_empty_rate_phase(string what, int tokens, int length, int ways, output real rate);
+  // tokens of a strip and its empty invocations, repeated groups times, dealt to the listed slices in turn
+  function automatic int strip_empty_tokens(int tokens, int groups, int length, int empties, int slices[$]);
     int lengths[$];
     int empty[$];
+    lengths.push_back(length);
+    for (int t = 0; t < tokens; t++) begin
+      int s;
+      s = slices[t % slices.size()];
+      repeat (groups) begin
+        void'(fixed_invocation(s, lengths));
+        repeat (empties)
+          void'(fixed_invocation(s, empty));
+      end
+      send(cmd_order(s, groups * (1 + empties)));
+    end
+    return tokens * groups * length;
+  endfunction
+
+  // tokens of a strip and empty invocations each, dealt to the first slices in turn and all held in the slices
+  // before the rasterizer takes them. Every strip is closed long before its allowances go out, so no switch between
+  // the slices costs a cycle
+  task automatic strip_empty_rate_phase(string what, int tokens, int length, int empties, int ways, output real rate);
+    int slices[$];
     int total;
     longint base;
     longint emit_base[SLICES];
     longint emitted;
     phase_begin(what);
     rast_hold = 1;
-    lengths.push_back(length);
-    for (int t = 0; t < tokens; t++) begin
-      void'(fixed_invocation(t % ways, lengths));
-      void'(fixed_invocation(t % ways, empty));
-      send(cmd_order(t % ways, 2));
-    end
-    total = tokens * length;
+    for (int s = 0; s < ways; s++)
+      slices.push_back(s);
+    total = strip_empty_tokens(tokens, 1, length, empties, slices);
     phase_release();
     base = rast_total;
     for (int s = 0; s < SLICES; s++)
@@ -2949,6 +2971,30 @@ module gsr_tests
       bench_error($sformatf("%s: %0d of %0d beats written and %0d words left at the release, expected all held", what,
                             emitted, total, cmd_queue.size()));
     backlog_rate(what, base, total, rate);
+  endtask
+
+  // the same tokens read as they arrive, from a rasterizer that takes beats at once or, with a pause, returns no
+  // credit until that many cycles into the phase. The rate runs from beat 17 to the last, or over the second half
+  // of the beats
+  task automatic strip_empty_stream_phase(string what, int tokens, int groups, int length, int empties, int slices[$],
+                                          int pause, bit second_half, output real rate);
+    int total;
+    int first;
+    longint base;
+    phase_begin(what);
+    rast_hold = pause > 0;
+    total = strip_empty_tokens(tokens, groups, length, empties, slices);
+    first = second_half ? total / 2 + 1 : RAST_CREDITS + 1;
+    phase_release();
+    base = rast_total;
+    if (pause > 0) begin
+      wait_until(phase_base + longint'(pause));
+      check_first_credits(what, base);
+      rast_hold = 0;
+    end
+    span_rate(what, base, first, total, rate);
+    drain(what);
+    phase_end();
   endtask
 
   // random tokens of one to three invocations, each on another slice than the token before: one to four strips of 2
@@ -2996,6 +3042,23 @@ module gsr_tests
   localparam int RANDOM_RATE_TOKENS = 160;
   localparam int RANDOM_RATE_GOAL = 998;
 
+  // one slice's emit port bounds it to two vertex beats in three port beats with strips of two, and one in two with
+  // strips of one. The floors sit 1% lower, about 24 cycles of the measured half with strips of two, so that the
+  // window's edges and a stray lost cycle do not fail a sustained figure
+  localparam real PORT_RATE_MARGIN = 0.01;
+  localparam real PAIR_PORT_FLOOR = 1000.0 * 2.0 / 3.0 * (1.0 - PORT_RATE_MARGIN);
+  localparam real SINGLE_PORT_FLOOR = 500.0 * (1.0 - PORT_RATE_MARGIN);
+  localparam int RAST_PAUSE_CYCLES = 1000;
+
+  // the phase just ended against its floor, listed with the failed phases when below it
+  function automatic void rate_floor(real rate, real floor);
+    if (rate >= floor)
+      return;
+    bench_error($sformatf("%s: %0.1f beats per 1000 cycles, below %0.1f", phase_name, rate, floor));
+    if (phases_failed.size() == 0 || phases_failed[$] != phase_name)
+      phases_failed.push_back(phase_name);
+  endfunction
+
   task automatic run_token_rate();
     real per_invocation;
     real dealt;
@@ -3011,7 +3074,12 @@ module gsr_tests
     real five_empty;
     real random_empty;
     real random_few_empty;
-    cycle_limit = cycle + 300000;
+    real rate;
+    int all_slices[$];
+    int one_slice[$];
+    all_slices = '{0, 1, 2, 3};
+    one_slice = '{2};
+    cycle_limit = cycle + 400000;
 
     // strips of two at one beat per cycle
     token_rate_phase("strips of two, a token per invocation", 63, 2, 0, 0, per_invocation);
@@ -3028,15 +3096,15 @@ module gsr_tests
 
     // strips of two to five with an empty invocation, and random workloads with empty invocations, at one beat per
     // cycle across the switches between slices
-    strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, SLICES,
+    strip_empty_rate_phase("a strip of four and an empty invocation per token, slices in turn", 128, 4, 1, SLICES,
                            four_empty);
-    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices in turn", 128, 2, SLICES,
+    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices in turn", 128, 2, 1, SLICES,
                            two_empty);
-    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices 0 and 1 in turn", 64, 2, 2,
+    strip_empty_rate_phase("a strip of two and an empty invocation per token, slices 0 and 1 in turn", 64, 2, 1, 2,
                            two_empty_pair);
-    strip_empty_rate_phase("a strip of three and an empty invocation per token, slices in turn", 128, 3, SLICES,
+    strip_empty_rate_phase("a strip of three and an empty invocation per token, slices in turn", 128, 3, 1, SLICES,
                            three_empty);
-    strip_empty_rate_phase("a strip of five and an empty invocation per token, slices in turn", 128, 5, SLICES,
+    strip_empty_rate_phase("a strip of five and an empty invocation per token, slices in turn", 128, 5, 1, SLICES,
                            five_empty);
     random_rate_phase("random tokens on random slices, 8% empty invocations", RANDOM_RATE_TOKENS, 8, random_empty);
     random_rate_phase("random tokens on random slices, 5% empty invocations", RANDOM_RATE_TOKENS, 5,
@@ -3062,6 +3130,34 @@ module gsr_tests
     if (random_empty < RANDOM_RATE_GOAL)
       bench_error($sformatf("random tokens with 8%% empty invocations run at %0.1f, below %0d", random_empty,
                             RANDOM_RATE_GOAL));
+
+    // several empty invocations behind each strip, held and then read, and read as they arrive
+    strip_empty_rate_phase("a strip of four and three empty invocations per token, slices in turn, 16 tokens", 16, 4,
+                           3, SLICES, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+    strip_empty_rate_phase("a strip of four and three empty invocations per token, slices in turn, 60 tokens", 60, 4,
+                           3, SLICES, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+    strip_empty_rate_phase("a strip of three and two empty invocations per token, slices in turn, 80 tokens", 80, 3,
+                           2, SLICES, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+    strip_empty_stream_phase("a stream of a strip of nine and three empty invocations per token, slices in turn",
+                             1200, 1, 9, 3, all_slices, 0, 0, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+
+    // one slice at its emit port's rate, over the second half of the beats
+    strip_empty_stream_phase("a strip of two and an empty invocation four times per token, slice 2, rasterizer paused",
+                             400, 4, 2, 1, one_slice, RAST_PAUSE_CYCLES, 1, rate);
+    rate_floor(rate, PAIR_PORT_FLOOR);
+    strip_empty_stream_phase("a strip of two and an empty invocation four times per token, slice 2, rasterizer free",
+                             400, 4, 2, 1, one_slice, 0, 1, rate);
+    rate_floor(rate, PAIR_PORT_FLOOR);
+    strip_empty_stream_phase("a strip of one and an empty invocation four times per token, slice 2, rasterizer paused",
+                             400, 4, 1, 1, one_slice, RAST_PAUSE_CYCLES, 1, rate);
+    rate_floor(rate, SINGLE_PORT_FLOOR);
+    strip_empty_stream_phase("a strip of one and an empty invocation four times per token, slice 2, rasterizer free",
+                             400, 4, 1, 1, one_slice, 0, 1, rate);
+    rate_floor(rate, SINGLE_PORT_FLOOR);
 
     // strips of one at the slice's own read rate, whatever the tokens
     token_rate_phase("strips of one, one token", 63, 1, 0, 1, short_single);
