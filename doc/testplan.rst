@@ -458,7 +458,7 @@ reported readings share the three places of the status queue that are not kept f
        run fails unless at least one reset came after the word and ten before it.
 
 Every run of ``tests/run_bench.sh``, the twelve runs of the design description, the six further ``reset``
-starts and ``index_wrap``, passes on the RTL with the alert, and the twelve pass in the four-state simulator (``make
+starts and ``index_wrap``, passes, and the twelve pass in the four-state simulator (``make
 bench-four-state``). ``index_wrap`` runs in the two-state simulator alone.
 
 The ECO's own checks for release 1.4, its frozen-design checks and a mutant run of the alert's lines on the patched
@@ -593,10 +593,10 @@ ID.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
-case but two. Run by hand at seeds 1 to 10, ``empties`` (tokens of one invocation, 8% of them empty, strips of 3 to 32
-vertices) passes at nine seeds and fails at seed 10, whose lowest window of 1000 cycles carries 994 beats against 1000.
-There slice 3 closes a strip and three empty invocations in four cycles in a row, the close-rate rule tracks the
-allowances of the run that reads them, and the switch after it waits five cycles for the last of them. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
+case but two. Run by hand at seeds 1 to 10 on the RTL of commit b9860c3, ``empties`` (tokens of one invocation, 8% of
+them empty, strips of 3 to 32 vertices) passes at every seed with 1000 beats in its lowest window of 1000 cycles. Its
+slice model keeps every empty invocation as a descriptor of its own, which the close-rate rule of the merger no longer
+counts when the slice joins it to the strip before. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
 does on the RTL of release 1.7: its slice model drops four in ten first reads after a strip of one or two beats, and
 the merger leaves the allowances of a strip behind a strip of two beats untracked, since the slice reads such strips
 one beat a cycle (specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and

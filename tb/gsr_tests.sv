@@ -3231,8 +3231,8 @@ module gsr_tests
     if (model.invocations[WRAP_SLICE].size() <= (1 << 22) + 256)
       bench_error("the random tokens do not carry the index far across its wrap");
 
-    // an empty invocation is no transfer on the watched ports, and the slice took two cycles for each here, so a
-    // token of them takes about 8200 quiet cycles
+    // an empty invocation is no transfer on the watched ports, and the slice takes a cycle for each here, so a token
+    // of them takes about 4100 quiet cycles
     watchdog_cycles = 20000;
     drain_limit = 10000000;
     cycle_limit = cycle + 10000000;
