@@ -288,13 +288,13 @@ Runs
        strips of one to eight vertices, with cuts, splits at a maximum length of 4 and 10% empty invocations,
        alternating with tokens of slices 1, 3 and 0. The index passes 2^22 in the random tokens, with strips that
        continue an invocation and strips that start behind a backlog. Every beat is checked against the model, and
-       the registers after the drain. The run takes 8,426,902 cycles, 307 s in ``make ci`` on a clean clone of
-       commit 27195ca, too long for the sign-off runs, whose mutant checks repeat them. With the write unit's
-       ``open_index`` left unloaded at an invocation's start (its line removed in a copy of the tree, run with
-       ``tests/run_bench.sh index_wrap``), so that every strip after an invocation's first, and a first strip that
-       starts behind a backlog, keeps index 0, the run fails at cycle 4,210,177: "watchdog: no transfer for 20000
-       cycles", with slice 2 waiting on the first strip of invocation 2,096,640, once its granted total passed
-       2^21. Below 2^21 a strip
+       the registers after the drain. The run takes 4,237,644 cycles, 147 s in ``make ci`` on a clean clone of
+       commit bbccbcc, too long for the sign-off runs, whose mutant checks repeat them. With the write unit's
+       ``open_index`` left unloaded at an invocation's start (its line removed in a copy of the tree at that commit,
+       in a bench built outside the repository), so that every strip after an invocation's first, and a first strip
+       that starts behind a backlog, keeps index 0, the run fails at cycle 2,117,704: "watchdog: no transfer for
+       20000 cycles", with 2,096,708 of slice 2's invocations ended, once its granted total passed 2^21. Below 2^21
+       a strip
        with index 0 counts as granted. The strips that an allowance can meet before their grant are first strips
        behind a strip read as it arrives, which enter the window at their start with the index counted then, so no
        shorter run is known to show that fault (argued from the read order, not proved).
@@ -609,16 +609,16 @@ are, listed here, until the model follows the slice.
 Coverage and mutants
 --------------------
 
-The top level's figures below are from its sign-off run of release 1.8 (run record "Release 1.8"). All benches
-together reach 99.9% of the RTL's lines (1,817 of 1,819) and 99.4% of its branches (785 of 790), and the design's own
-bench alone reaches the same percentages. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the
-design's own bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its
+The top level's figures below are from its sign-off run of release 1.9 (run record "Release 1.9"). All benches
+together reach 99.9% of the RTL's lines (1,853 of 1,855) and 99.4% of its branches (799 of 804), and the design's own
+bench alone reaches the same percentages. The mutant draws are caught 30 of 30 and 18 of 20 (control), and the
+design's own bench alone catches 28 of 30 and 17 of 20. The top's mutants are drawn from every RTL file of its
 configuration, the alert's logic in the command decoder and the status encoder included.
 
-The slice level's figures are from its sign-off run of release 1.8, with the reset cases above in the bench. All
-benches reach every line and branch of the slice. The mutant draws are caught 29 of 30 and 20 of 20 (control), where
-one draw that inverts an address bit at the descriptor SRAM's pin was set aside by the command, and the design's own
-bench alone catches 26 of 30 and 17 of 20.
+The slice level's figures are from its sign-off run of release 1.9, with the reset cases above in the bench. All
+benches reach every line and branch of the slice (418 lines, 182 branches). The mutant draws are caught 29 of 30 and
+19 of 20 (control), where one draw that inverts an address bit at the descriptor SRAM's pin was set aside by the
+command, and the design's own bench alone catches 28 of 30 and 16 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -627,16 +627,30 @@ bench alone catches 26 of 30 and 17 of 20.
    * - mutant
      - level, draw
      - reason, or the test that it still needs
-   * - ``gsr_slice_config``, bit 2 of the value loaded into ``sum_low`` inverted on every cycle out of reset
+   * - ``gsr_slice_desc_queue``, ``~staged_valid`` stuck at 0 in the logic of ``window_joinable``
      - slice, 28
-     - ``sum_low`` is loaded by a count message and read two cycles later, when the decoded count is completed, so
-       the bit is inverted twice before every read. The slice's ``cfg_ready`` stays low for at least three cycles
-       after a message, so no input can load it again in between, and the decoded count is always right.
+     - ``window_joinable`` also needs ``all_in_window``, which is low whenever the stage holds an entry, since that
+       entry has not entered the window. The literal therefore never decides, and no input can tell the mutant from
+       the design.
+   * - ``gsr_slice_counter`` of the overlong strip counter, bit 30 of ``value_plus_one`` stuck at 0
+     - slice, 109 (control)
+     - The bit is loaded into the counter only at the count of 2^30 overlong strips, which no simulation reaches. The
+       slice bench's ``test=counters`` carries the counters past 65,536, which holds the carry between the 8-bit
+       groups that the upper groups repeat.
    * - ``gsr_merger_output``, ``stage[2].marker`` left out of ``output_idle``
-     - top, 92
+     - top, 91 (control)
      - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
        for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
        register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
+   * - ``gsr_merger_planner``, ``switch_taken`` inverted where it clears ``behind`` of the token's slice
+     - top, 92 (control)
+     - The count of strips passed over is then cleared in every cycle but a switch, so no strip of two or three beats
+       is tracked for following passed strips. No bench run shows it: a bench probe outside the repository counted
+       no untracked allowance unused with the mutant in ``mixed``, ``empty_runs``, ``draws``, ``stalls``,
+       ``workload`` and ``latency`` at seeds 1 to 8, all of which pass. Since the slice joins empty invocations to
+       the entry before them, the window lags behind a passed strip only after a skipped spilled strip or an empty
+       invocation that came after its strip's entry was written. The test it still needs reads such a strip first,
+       right after the pass, while closes that take the stage hold the window's refill back, which no phase builds.
    * - ``gsr_readback_lookahead``, ``!waiting`` inverted where the walk's token step ends the walk at the last
        token in the queue
      - top, 97
