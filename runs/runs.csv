@@ -94,3 +94,10 @@ release_1_8_second_flat,gsr_top,flat,-1.8,-1.8,4.0,,,,release_1_8.rst
 release_1_8_slice_signoff,gsr_slice,signoff,49.9,,12.9,,0,1626,release_1_8.rst
 release_1_8_top_signoff,gsr_top,signoff,12.52,,5.22,,0,11481,release_1_8.rst
 release_1_8_flat,gsr_top,flat,10.9,0.0,4.0,,,,release_1_8.rst
+release_1_9_first_slice_signoff,gsr_slice,signoff,30.4,,12.2,,0,1653,release_1_9.rst
+release_1_9_second_slice_signoff,gsr_slice,signoff,38.2,,17.2,,0,1722,release_1_9.rst
+release_1_9_second_top_signoff,gsr_top,signoff,3.24,,1.71,,0,11798,release_1_9.rst
+release_1_9_second_flat,gsr_top,flat,6.6,0.0,3.4,,,,release_1_9.rst
+release_1_9_slice_signoff,gsr_slice,signoff,38.2,,17.2,,0,1722,release_1_9.rst
+release_1_9_top_signoff,gsr_top,signoff,3.24,,1.71,,0,11798,release_1_9.rst
+release_1_9_flat,gsr_top,flat,6.6,0.0,3.4,,,,release_1_9.rst
