@@ -93,7 +93,7 @@ module gsr_slice #(
   logic [1:0]   window_granted;
   logic [1:0]   window_readable;
   logic [1:0]   window_one_left;
-  logic         window_final;
+  logic [1:0]   window_whole;
   logic         start_direct;
   logic         empty_joins;
   logic         outside_stays;
@@ -245,7 +245,7 @@ module gsr_slice #(
     .head_granted    (window_granted),
     .head_readable   (window_readable),
     .head_one_left   (window_one_left),
-    .head_final      (window_final),
+    .head_whole      (window_whole),
     .start_direct    (start_direct),
     .empty_joins     (empty_joins),
     .outside_stays   (outside_stays),
@@ -265,7 +265,7 @@ module gsr_slice #(
     .head_granted  (window_granted),
     .head_readable (window_readable),
     .head_one_left (window_one_left),
-    .head_final    (window_final),
+    .head_whole    (window_whole),
     .read_fire     (read_fire),
     .read_next     (read_next),
     .read_last     (read_last),

@@ -24,7 +24,7 @@ module gsr_slice_desc_queue (
   output logic [1:0]  head_granted,
   output logic [1:0]  head_readable,
   output logic [1:0]  head_one_left,
-  output logic        head_final,
+  output logic [1:0]  head_whole,
   output logic        start_direct,
   output logic        empty_joins,
   output logic        outside_stays,
@@ -65,11 +65,11 @@ module gsr_slice_desc_queue (
   // strips in the slice, for the 64-strip bound
   logic [6:0]  queued;
   logic [6:0]  queued_next;
-  logic [1:0]  strips_leaving;
+  logic [3:0]  strips_leaving;
+  logic [2:0]  head_leaving;
+  logic [2:0]  next_leaving;
 
-  // an entry's strip done while empty invocations of it remain, and the entries that leave the window
-  logic        convert_head;
-  logic        convert_next;
+  // entries that leave the window
   logic [1:0]  shift;
 
   // open strip outside the window, and a closed entry waiting for the memory
@@ -218,12 +218,11 @@ module gsr_slice_desc_queue (
     end
   end
 
-  // the head entry's strip is done at its last beat, or at its pass if it is an empty invocation; while empty
-  // invocations of the entry remain, the entry stays in its slot as the next of them
-  assign convert_head = retire_head & (window_extra[0] != 2'd0);
-  assign convert_next = retire_next & (window_extra[1] != 2'd0);
-  assign shift = {1'b0, retire_head & ~convert_head} + {1'b0, retire_next & ~convert_next};
-  assign strips_leaving = {1'b0, retire_head} + {1'b0, retire_next};
+  // an entry leaves with its joined empty invocations
+  assign shift = {1'b0, retire_head} + {1'b0, retire_next};
+  assign head_leaving = retire_head ? 3'd1 + {1'b0, window_extra[0]} : 3'd0;
+  assign next_leaving = retire_next ? 3'd1 + {1'b0, window_extra[1]} : 3'd0;
+  assign strips_leaving = {1'b0, head_leaving} + {1'b0, next_leaving};
 
   // beats and closes of the open strip while it sits in the window, reads, grants, then the load
   always_comb begin
@@ -236,24 +235,13 @@ module gsr_slice_desc_queue (
       updated_closed[slot] = window_closed[slot] | (open_slot[slot] & entry_close & ~entry_start);
       updated_avail[slot] = window_avail[slot];
       updated_extra[slot] = window_extra[slot];
-      if (slot >= 2) begin
-        updated_distance[slot] = window_distance[slot] - grant_step;
-      end
+      updated_distance[slot] = window_distance[slot] - grant_step;
       if (grow_slot[slot] & ~drain_slot[slot]) begin
         updated_avail[slot] = window_avail[slot] + 6'd1;
       end
       if (drain_slot[slot] & ~grow_slot[slot]) begin
         updated_avail[slot] = window_avail[slot] - 6'd1;
       end
-    end
-    // a converted entry moves on to the next invocation
-    updated_distance[0] = window_distance[0] + {21'd0, convert_head} - grant_step;
-    updated_distance[1] = window_distance[1] + {21'd0, convert_next} - grant_step;
-    if (convert_head) begin
-      updated_extra[0] = window_extra[0] - 2'd1;
-    end
-    if (convert_next) begin
-      updated_extra[1] = window_extra[1] - 2'd1;
     end
     if (join_window) begin
       updated_extra[{1'b0, last_slot}] = window_extra[last_slot] + 2'd1;
@@ -357,14 +345,14 @@ module gsr_slice_desc_queue (
   end
 
   // room for a strip in the next cycle
-  assign queued_next = queued + {6'd0, entry_start} - {5'd0, strips_leaving};
+  assign queued_next = queued + {6'd0, entry_start} - {3'd0, strips_leaving};
 
   always_comb begin
     room_next = (queued <= 7'd63);
-    if (entry_start & (strips_leaving == 2'd0)) begin
+    if (entry_start & (strips_leaving == 4'd0)) begin
       room_next = (queued <= 7'd62);
     end
-    if (~entry_start & (strips_leaving != 2'd0)) begin
+    if (~entry_start & (strips_leaving != 4'd0)) begin
       room_next = 1'b1;
     end
   end
@@ -393,6 +381,14 @@ module gsr_slice_desc_queue (
     end
   end
 
-  assign head_final = (window_extra[0] == 2'd0);
+  // the last joined empty invocation is granted by the grants already counted, so the entry can leave whole; a
+  // granted distance lies in -3..-1 only when its upper bits are all ones
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      head_whole[slot] = (window_extra[slot] == 2'd0)
+                       | (window_distance[slot][21] & (~&window_distance[slot][20:2]
+                                                       | ({1'b0, window_distance[slot][1:0]} + {1'b0, window_extra[slot]} < 3'd4)));
+    end
+  end
 
 endmodule

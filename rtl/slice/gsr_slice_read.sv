@@ -9,7 +9,7 @@ module gsr_slice_read (
   input  logic [1:0]  head_granted,
   input  logic [1:0]  head_readable,
   input  logic [1:0]  head_one_left,
-  input  logic        head_final,
+  input  logic [1:0]  head_whole,
   output logic        read_fire,
   output logic        read_next,
   output logic        read_last,
@@ -27,13 +27,15 @@ module gsr_slice_read (
   logic       target_readable;
   logic       target_granted;
 
-  // a finished head (an empty strip, or a spilled strip with a skip) is passed over in the same cycle;
-  // skips apply to spilled strips in order
+  // a finished head (an empty strip, or a spilled strip with a skip) is passed over in the same cycle, and the
+  // allowance reads the entry behind it; skips apply to spilled strips in order. An entry leaves only once its
+  // joined empty invocations are granted as well, so a read strip whose next token is not yet granted stays as an
+  // entry without beats.
   assign skip_available = skip_request | (skip_count != 6'd0);
-  assign head_done = head_valid[0] & head_closed[0] & head_granted[0] & (head_spill[0] ? skip_available : ~head_readable[0]);
+  assign head_done = head_valid[0] & head_closed[0] & head_granted[0] & head_whole[0]
+                   & (head_spill[0] ? skip_available : ~head_readable[0]);
 
-  // a head entry with empty invocations left passes one of them a cycle, and only its last lets the read through
-  assign read_next = head_done & head_final;
+  assign read_next = head_done;
   assign target_valid = read_next ? head_valid[1] : head_valid[0];
   assign target_spill = read_next ? head_spill[1] : head_spill[0];
   assign target_readable = read_next ? head_readable[1] : head_readable[0];
@@ -41,8 +43,8 @@ module gsr_slice_read (
   assign read_last = read_next ? (head_closed[1] & head_one_left[1]) : (head_closed[0] & head_one_left[0]);
 
   assign read_fire = read_request & target_valid & ~target_spill & target_readable & target_granted;
-  assign retire_head = head_done | (read_fire & read_last);
-  assign retire_next = read_next & read_fire & read_last;
+  assign retire_head = head_done | (read_fire & read_last & head_whole[0]);
+  assign retire_next = read_next & read_fire & read_last & head_whole[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -198,7 +198,7 @@ module gsr_slice_write (
     end
   end
 
-  // descriptor messages
+  // descriptor messages; the cut flag of an empty invocation tells that it joined the entry before it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_start <= 1'b0;
@@ -214,7 +214,7 @@ module gsr_slice_write (
       end
       if (strip_close) begin
         desc_count <= close_count;
-        desc_cut <= close_cut;
+        desc_cut <= close_cut | (empty_strip & ~invocation_open & empty_joins);
       end
     end
   end

@@ -81,8 +81,6 @@ module gsr_merger
   logic [3:0]  pressure [4];
   logic [3:0]  pressure_next [4];
   logic [3:0]  joined;
-  logic [1:0]  join_room [4];
-  logic [1:0]  join_room_next [4];
   logic [3:0]  ending;
 
   logic [3:0]  record_present;
@@ -104,6 +102,8 @@ module gsr_merger
   logic        group_waiting;
   logic        planner_idle;
   logic        switch_ready;
+  logic        switch_behind;
+  logic [3:0]  settled;
   logic [1:0]  switch_slice;
   item_t       switch_item;
   logic        switch_taken;
@@ -137,29 +137,11 @@ module gsr_merger
   // recent strips of one beat, and closes coming faster than one in two cycles. Each close that the slice
   // stages takes a descriptor SRAM cycle from the window refill, so a burst of them can leave the window empty
   // behind the strip being read. The pressure count rises by two at each close and falls by one a cycle.
-  // An empty invocation captured in the cycle after a close that ends its invocation, and not spilled, joins that
-  // strip's descriptor entry in the slice, up to three of them, and takes no SRAM cycle, so it does not count.
+  // An empty invocation that joined the descriptor entry before it in the slice, which its cut flag shows, takes
+  // no SRAM cycle, so it does not count.
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      joined[n] = close[n] && start[n] && !spill[n] && (count[n * 6 +: 6] == 6'd0) && (join_room[n] != 2'd0);
-      join_room_next[n] = 2'd0;
-      if (joined[n]) begin
-        join_room_next[n] = join_room[n] - 2'd1;
-      end else if (close[n] && !spill[n] && !cut[n]) begin
-        join_room_next[n] = 2'd3;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
-        join_room[n] <= 2'd0;
-      end
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        join_room[n] <= join_room_next[n];
-      end
+      joined[n] = close[n] && start[n] && (count[n * 6 +: 6] == 6'd0) && cut[n];
     end
   end
 
@@ -257,6 +239,8 @@ module gsr_merger
     .item             (item),
     .ending           (ending),
     .switch_ready     (switch_ready),
+    .switch_behind    (switch_behind),
+    .settled          (settled),
     .switch_slice     (switch_slice),
     .switch_item      (switch_item),
     .switch_taken     (switch_taken),
@@ -285,6 +269,8 @@ module gsr_merger
     .item             (item),
     .item_room        (item_room),
     .switch_ready     (switch_ready),
+    .switch_behind    (switch_behind),
+    .settled          (settled),
     .switch_slice     (switch_slice),
     .switch_item      (switch_item),
     .switch_taken     (switch_taken),

@@ -13,6 +13,8 @@ module gsr_merger_issuer
 
   input  logic        switch_ready,
   input  logic [1:0]  switch_slice,
+  input  logic        switch_behind,
+  output logic [3:0]  settled,
   input  item_t       switch_item,
   output logic        switch_taken,
 
@@ -105,18 +107,24 @@ module gsr_merger_issuer
 
   // cut-through switch
   logic [2:0]  streak;
+  logic [3:0]  known_age;
+  logic        started_rested;
   logic        caught;
   logic        anchor;
   logic [2:0]  settle;
   logic        switch_now;
 
-  // cycles since the last allowance or skip to each slice, and whether the last allowance to it went untracked
+  // cycles at rest for each slice, and whether the last allowance to it went untracked
   logic [2:0]  rest [4];
   logic [3:0]  calm;
   logic        rested;
   logic        rested_run;
   logic        rested_long;
   logic        rested_long_run;
+  logic        rested_three;
+  logic        rested_three_run;
+  logic [3:0]  grant_to;
+  logic [3:0]  empty_grant_to;
   logic        join_risky;
   logic        known;
 
@@ -145,7 +153,9 @@ module gsr_merger_issuer
   // cycle of an allowance counts for that allowance already
   assign issue_ring = ring && (positive || open) && place;
   assign join_risky = extend && (first_item.risky || (first_item.after_pass && !rested_run)
-                                || (first_item.after_two && !rested_long_run));
+                                || (first_item.after_two && !(rested_long_run && !(first_item.grant && first_item.lead_empty)))
+                                || (first_item.after_three && !(rested_three_run && !(first_item.grant && first_item.lead_empty)))
+                                || (first_item.grant && first_item.lead_empty));
   assign known = positive || (extend && budget_zero && (first_item.count != 6'd0));
   assign tracked = issue_ring && (!known || track_all || join_risky || short_recent[slice] || (careful != 7'd0));
 
@@ -161,7 +171,9 @@ module gsr_merger_issuer
   // A run of allowances in every cycle that saw one dropped has read each later beat in the cycle it could be read,
   // so the slice's close shows that the strip is covered and the rest of the run's allowances find no beat. The
   // run then ends on the captured close without waiting for them, and their drops are not counted.
-  assign anchor = drop && !surprise && (streak >= 3'd5);
+  // Entries passed over before the strip are all behind it 15 cycles after the run's last allowance for a known beat
+  // and its token's grant, or when the run started on a slice at rest and the token's grant passes none of them.
+  assign anchor = drop && !surprise && (streak >= 3'd5) && (!switch_behind || started_rested || (known_age == 4'd15));
   assign switch_now = switch_ready && ring && open && (held == 3'd0) && caught && (slice == switch_slice)
                     && !track_all && !short_recent[slice] && (careful == 7'd0) && !surprise;
   assign switch_taken = switch_now;
@@ -217,7 +229,8 @@ module gsr_merger_issuer
   end
 
   // A strip that a run reads first finds the slice's window holding it when its first allowance follows five cycles
-  // without an allowance or skip to its slice, or two such cycles after an untracked allowance: the strip behind a
+  // at rest, without an allowance, skip or grant of a token of empty invocations to its slice, or two such cycles
+  // after an untracked allowance: the strip behind a
   // single strip that the slice passes over is then read no sooner than a strip of four beats behind it in a run
   // without tracked allowances, and its allowances are not tracked for that reason. The strip is read first when it
   // is loaded, with its first allowance in the next cycle at the earliest, or joins a run that has no known beat left
@@ -225,9 +238,39 @@ module gsr_merger_issuer
   assign rested = (rest[next_item.slice] >= 3'd4) || (calm[next_item.slice] && (rest[next_item.slice] >= 3'd1));
   assign rested_run = budget_zero && ((rest[slice] >= 3'd5) || (calm[slice] && (rest[slice] >= 3'd2)));
 
-  // behind two strips passed over, only five cycles without an allowance or skip leave the window refilled
+  // behind two entries passed over, only five cycles at rest leave them passed and the window refilled, and six behind
+  // three. Entries that the strip's own grant lets the slice pass are not rested.
   assign rested_long = rest[next_item.slice] >= 3'd4;
   assign rested_long_run = budget_zero && (rest[slice] >= 3'd5);
+  assign rested_three = rest[next_item.slice] >= 3'd5;
+  assign rested_three_run = budget_zero && (rest[slice] >= 3'd6);
+
+  // slices at rest with no item of theirs held or current
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      settled[n] = (rest[n] == 3'd7) && !(current && (slice == 2'(n)));
+      for (int i = 0; i < DEPTH; i++) begin
+        if ((3'(i) < held) && (items[read_pointer + 2'(i)].slice == 2'(n))) begin
+          settled[n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // grants sent this cycle. A token of empty invocations lets its slice pass them only from its grant on, so that
+  // grant ends a rest as an allowance does; any other grant goes out with the first allowance or skip of its token.
+  assign empty_grant_to = (pass || (grant_now && (next_item.kind == ITEM_GRANT))) ? grant_to : 4'd0;
+
+  always_comb begin
+    grant_to = 4'd0;
+    if (switch_now) begin
+      grant_to = 4'b0001 << switch_item.slice;
+    end else if (grant_now) begin
+      grant_to = 4'b0001 << next_item.slice;
+    end else if (pass || extend_grant) begin
+      grant_to = 4'b0001 << first_item.slice;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,7 +282,10 @@ module gsr_merger_issuer
       for (int n = 0; n < 4; n++) begin
         if ((issue_ring || skip_now) && (slice == 2'(n))) begin
           rest[n] <= 3'd0;
-          calm[n] <= issue_ring && !tracked && !skip_now;
+          calm[n] <= issue_ring && !tracked && !skip_now && !empty_grant_to[n];
+        end else if (empty_grant_to[n]) begin
+          rest[n] <= 3'd0;
+          calm[n] <= 1'b0;
         end else if (rest[n] != 3'd7) begin
           rest[n] <= rest[n] + 3'd1;
         end
@@ -284,7 +330,9 @@ module gsr_merger_issuer
         slice <= next_item.slice;
         budget <= $signed({2'b00, next_item.count});
         open <= next_item.open;
-        track_all <= next_item.risky || (next_item.after_pass && !rested) || (next_item.after_two && !rested_long);
+        track_all <= next_item.risky || (next_item.after_pass && !rested)
+                   || (next_item.after_two && !(rested_long && !(next_item.grant && next_item.lead_empty)))
+                   || (next_item.after_three && !(rested_three && !(next_item.grant && next_item.lead_empty)));
       end else begin
         budget <= budget_step;
         if (extend) begin
@@ -299,6 +347,8 @@ module gsr_merger_issuer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streak <= 3'd0;
+      known_age <= 4'd0;
+      started_rested <= 1'b0;
       caught <= 1'b0;
       settle <= 3'd0;
     end else begin
@@ -306,6 +356,16 @@ module gsr_merger_issuer
         streak <= 3'd0;
       end else if (streak != 3'd7) begin
         streak <= streak + 3'd1;
+      end
+      if (load) begin
+        started_rested <= (rest[next_item.slice] == 3'd7) && !(next_item.grant && next_item.lead_empty);
+      end else if (switch_now || extend_grant) begin
+        started_rested <= 1'b0;
+      end
+      if (load || switch_now || extend_grant || (issue_ring && known)) begin
+        known_age <= 4'd0;
+      end else if (known_age != 4'd15) begin
+        known_age <= known_age + 4'd1;
       end
       caught <= !load && !switch_now && !extend_grant && issue_ring && (caught || anchor);
       if (switch_now) begin
@@ -356,11 +416,7 @@ module gsr_merger_issuer
       rb_req <= 1'b0;
       tag <= '0;
     end else begin
-      if (switch_now) begin
-        mrg_grant <= 4'b0001 << switch_item.slice;
-      end else begin
-        mrg_grant <= grant_now ? (4'b0001 << next_item.slice) : ((pass || extend_grant) ? (4'b0001 << first_item.slice) : 4'd0);
-      end
+      mrg_grant <= grant_to;
       mrg_read <= issue_ring ? (4'b0001 << slice) : 4'd0;
       mrg_skip <= skip_now ? (4'b0001 << slice) : 4'd0;
       rb_req <= issue_spill;

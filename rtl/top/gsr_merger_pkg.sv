@@ -19,6 +19,8 @@ package gsr_merger_pkg;
     logic        risky;
     logic        after_pass;
     logic        after_two;
+    logic        after_three;
+    logic        lead_empty;
     logic [11:0] invocations;
   } item_t;
 

@@ -24,6 +24,8 @@ module gsr_merger_planner
 
   input  logic [3:0]       ending,
   output logic             switch_ready,
+  output logic             switch_behind,
+  input  logic [3:0]       settled,
   output logic [1:0]       switch_slice,
   output item_t            switch_item,
   input  logic             switch_taken,
@@ -55,8 +57,8 @@ module gsr_merger_planner
   logic        grant_pending;
   logic        run_open;
   logic [7:0]  popped;
-  logic [1:0]  passes [4];
-  logic [1:0]  behind [4];
+  logic [6:0]  behind [4];
+  logic        token_empty;
 
   settings_t   group;
   logic        group_open;
@@ -71,6 +73,7 @@ module gsr_merger_planner
   logic        cut;
   logic [5:0]  count;
   logic        empty;
+  logic        joined;
   logic        send_open;
   logic        end_run;
   logic        retire;
@@ -109,10 +112,12 @@ module gsr_merger_planner
   assign present = record_present[slice];
   assign closed = record_closed[slice];
   assign spilled = record_spill[slice];
-  assign cut = record_cut[slice];
   assign count = record_count[slice * 6 +: 6];
 
+  // the cut flag of an empty invocation marks one that joined the slice's descriptor entry before it
   assign empty = count == 6'd0;
+  assign cut = record_cut[slice] && !empty;
+  assign joined = record_cut[slice] && empty;
   assign last_record = !cut && (left == 12'd1);
   assign more = !last_record;
 
@@ -121,15 +126,16 @@ module gsr_merger_planner
   assign end_run = active && run_open && present && spilled && item_room;
   assign retire = active && present && closed && !(spilled && run_open) && item_room;
 
-  // the token's last strip ends in the capture register, and the next order token can be granted at once. The
-  // strip before it in the slice must hold vertices: a slice that passes over a strip without vertices or a
-  // skipped spilled strip drops an allowance when the strip behind is a strip without vertices, although
-  // the strip after that may hold readable beats, so no dropped allowance then shows the slice read up
+  // the token's last strip ends in the capture register, and the next order token can be granted at once. A slice
+  // that passes over an entry without vertices or a skipped spilled strip drops an allowance when the entry behind
+  // has no vertices, although the entry after that may hold readable beats, so no dropped allowance then shows the
+  // slice read up. Up to three such entries before the strip are passed once its run is old enough.
   assign next_slice = head_data[57:56];
   assign switch_ready = active && run_open && (left == 12'd1) && record_open_ring[slice] && ending[slice]
-                      && (passes[slice] == 2'd0)
+                      && (behind[slice] < 7'd4)
                       && head_valid && is_order && !group_open && (order_count != 12'd0) && (next_slice != slice);
   assign switch_slice = slice;
+  assign switch_behind = behind[slice] != 7'd0;
 
   always_comb begin
     switch_item = '0;
@@ -181,9 +187,11 @@ module gsr_merger_planner
       item.count = (send_open || end_run) ? 6'd0 : count;
       item.open = emit_open;
       item.grant = grant_pending;
-      item.risky = retire && !empty && ((passes[slice] == 2'd2) || (count == 6'd1));
-      item.after_pass = retire && (behind[slice] == 2'd1) && (count > 6'd1) && (count < 6'd4);
-      item.after_two = retire && (behind[slice] == 2'd2) && (count > 6'd1) && (count < 6'd4);
+      item.risky = retire && !empty && ((behind[slice] > 7'd3) || (count == 6'd1));
+      item.after_pass = retire && (behind[slice] == 7'd1) && (count > 6'd1) && (count < 6'd4);
+      item.after_two = retire && !empty && (behind[slice] == 7'd2);
+      item.after_three = retire && !empty && (behind[slice] == 7'd3);
+      item.lead_empty = token_empty;
       item.invocations = granted;
     end
   end
@@ -234,44 +242,38 @@ module gsr_merger_planner
     end
   end
 
-  // empty strips a slice may still have to pass
+  // descriptor entries that the slice passes over (empty invocations that joined no entry, and spilled strips)
+  // since its last strip read from the ring. The slice passes one of them a cycle, and a strip read right after
+  // them can find its window not yet refilled from the descriptor SRAM. The slice holds at most 64, and passes one
+  // a cycle while it rests with nothing left to read in front of them and their grants sent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 4; n++) begin
-        passes[n] <= 2'd0;
+        behind[n] <= 7'd0;
       end
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (switch_taken) begin
-          passes[n] <= 2'd0;
-        end else if (retire && (slice == 2'(n))) begin
-          if (!empty) begin
-            passes[n] <= 2'd0;
-          end else if (!spilled && (passes[n] != 2'd2)) begin
-            passes[n] <= passes[n] + 2'd1;
+        if ((switch_taken || (retire && !empty && !spilled)) && (slice == 2'(n))) begin
+          behind[n] <= 7'd0;
+        end else if (retire && (slice == 2'(n)) && (spilled || !joined)) begin
+          if (behind[n] != 7'd64) begin
+            behind[n] <= behind[n] + 7'd1;
           end
-        end else if (retire && !empty && (count > 6'd2)) begin
-          passes[n] <= 2'd0;
+        end else if (settled[n] && !(active && grant_pending && (slice == 2'(n))) && (behind[n] != 7'd0)) begin
+          behind[n] <= behind[n] - 7'd1;
         end
       end
     end
   end
 
-  // strips that the slice passes over (empty or spilled) since its last strip read from the ring, up to two. A strip
-  // read right after them can find the slice's window not yet refilled from the descriptor SRAM
+  // an empty invocation of the token before its first strip, which the token's own grant lets the slice pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
-        behind[n] <= 2'd0;
-      end
-    end else if (switch_taken) begin
-      behind[slice] <= 2'd0;
-    end else if (retire) begin
-      if (!empty && !spilled) begin
-        behind[slice] <= 2'd0;
-      end else if (behind[slice] != 2'd2) begin
-        behind[slice] <= behind[slice] + 2'd1;
-      end
+      token_empty <= 1'b0;
+    end else if (switch_taken || token_start) begin
+      token_empty <= 1'b0;
+    end else if (retire && empty) begin
+      token_empty <= 1'b1;
     end
   end
 

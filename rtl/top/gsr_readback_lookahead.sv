@@ -92,7 +92,7 @@ module gsr_readback_lookahead #(
 
   assign entry_closed = entry[8];
   assign entry_spill = entry[7];
-  assign entry_cut = entry[6];
+  assign entry_cut = entry[6] && (entry[5:0] != 6'd0);
   assign entry_count = entry[5:0];
   assign entry_lines = 5'((7'(entry_count) + 7'd1) >> 1);
   assign lines_sum = 7'(lines[slice]) + 7'(entry_lines);
