@@ -667,7 +667,8 @@ slice's registered ready on the way to their registers.
    * - ``desc_cut``
      - out
      - 1
-     - the closed strip ended with a cut or a split, 0 when it ended its invocation
+     - the closed strip ended with a cut or a split, 0 when it ended its invocation. For an empty invocation
+       (``desc_count`` 0), 1 when it joined the slice's descriptor entry before it
    * - ``spl_credit``
      - in
      - 1

@@ -156,8 +156,9 @@ module gsr_slice_desc_queue (
   assign insert_staged = staged_valid & nothing_stored & window_has_room;
   assign insert_outside = outside_open & ~staged_valid & nothing_stored & window_has_room;
   assign insert_any = insert_new | insert_staged | insert_outside;
-  // the stage is not written in the cycle an empty invocation joins it, so that the next one can join as well
-  assign staged_write = staged_valid & ~insert_staged & ~read_issue & ~join_stage;
+  // the stage is written only when a closing strip needs it, so that the empty invocations behind its entry can
+  // join it however late they come
+  assign staged_write = stage_due;
 
   // a strip that closes outside the window goes to the stage
   assign start_direct = all_in_window & window_has_room;
