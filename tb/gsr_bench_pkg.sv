@@ -383,6 +383,10 @@ package gsr_bench_pkg;
     return bench_test_mode ? PORT_ENABLE_CYCLES_TEST : PORT_ENABLE_CYCLES;
   endfunction
 
+  // allowances that the merger dropped without tracking them, seen by the probe build
+  longint untracked_drops = 0;
+  int untracked_drops_shown = 0;
+
   // first ORDER word after a reset and the first beat of its slice
   bit first_order_pending = 0;
   int first_order_slice = -1;

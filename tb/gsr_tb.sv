@@ -245,4 +245,29 @@ module gsr_tb;
       bench_error($sformatf("axi_bready or axi_rready low %0d cycles after reset release", enable_cycles() + 1));
   end
 
+`ifdef GSR_MERGER_PROBE
+  // The probe reads the merger's beat stage inside dut. The sign-off bench may not reach inside the design and also
+  // runs on the netlists, so the probe is built only with GSR_MERGER_PROBE defined. An allowance that the issuer did
+  // not track must find its beat, since its run may end before the drop comes back.
+  localparam int UNTRACKED_DROPS_SHOWN = 5;
+
+  function automatic string allowance_source(logic [4:0] source);
+    for (int s = 0; s < SLICES; s++)
+      if (source[s])
+        return $sformatf("slice %0d", s);
+    return "the readback buffer";
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && dut.u_merger.u_output.stage[4].valid && !dut.u_merger.u_output.used &&
+        !dut.u_merger.u_output.stage[4].tracked) begin
+      untracked_drops++;
+      if (untracked_drops_shown < UNTRACKED_DROPS_SHOWN) begin
+        untracked_drops_shown++;
+        bench_error($sformatf("untracked allowance to %s dropped at the merger's beat stage",
+                              allowance_source(dut.u_merger.u_output.stage[4].source)));
+      end
+    end
+`endif
+
 endmodule

@@ -361,6 +361,8 @@ module gsr_tests
     finished = 1;
     bench_note($sformatf("%0d cycles, %0d rasterizer beats (%0d spilled), %0d AXI writes, %0d reads, %0d commands",
                          cycle, rast_total, rast_spilled, l2_writes, l2_reads, cmd_words));
+    if (untracked_drops > 0)
+      bench_note($sformatf("%0d untracked allowances dropped in the run", untracked_drops));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2419,12 +2421,15 @@ module gsr_tests
   string phase_name = "";
   int phase_errors = 0;
   longint unsigned phase_base = 0;
+  longint phase_drops = 0;
   string phases_failed[$];
 
   task automatic phase_begin(string what);
     phase_name = what;
     phase_errors = errors;
     error_limit = errors + 20;
+    phase_drops = untracked_drops;
+    untracked_drops_shown = 0;
     bench_note($sformatf("phase %s", what));
     quarter();
     reset_assert();
@@ -2463,6 +2468,8 @@ module gsr_tests
     read_registers(addresses, values);
     if (values.size() == 1 && values[0] != 32'hFF)
       bench_error($sformatf("%s: idle reads %h after the drain, expected 000000ff", phase_name, values[0]));
+    if (untracked_drops > phase_drops)
+      bench_note($sformatf("%s: %0d untracked allowances dropped", phase_name, untracked_drops - phase_drops));
     if (errors > phase_errors)
       phases_failed.push_back(phase_name);
   endtask
