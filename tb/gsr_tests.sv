@@ -2833,6 +2833,120 @@ module gsr_tests
     phase_summary();
   endtask
 
+  // strips followed by runs of empty invocations, on one slice and on several in turn
+  typedef enum int {CREDITS_FREE, CREDITS_HELD} credit_mode_t;
+
+  // phase limits, below the watchdog's 3000 cycles so that a hang ends the phase and not the run
+  localparam int MIX_ERRORS = 8;
+  localparam int MIX_STILL_CYCLES = 400;
+  localparam int MIX_WAIT_CYCLES = 2000;
+
+  function automatic string credit_text(credit_mode_t credits);
+    return credits == CREDITS_HELD ? "credits held" : "credits free";
+  endfunction
+
+  // every command word and emit beat taken
+  function automatic bit all_taken();
+    if (cmd_queue.size() != 0)
+      return 0;
+    for (int s = 0; s < SLICES; s++)
+      if (model.ended_invocations[s] != model.invocations[s].size())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic hold_until_taken();
+    longint unsigned start;
+    start = cycle;
+    while (!all_taken() && cycle - start < MIX_WAIT_CYCLES) begin
+      @(posedge clk);
+      quarter();
+    end
+    if (!all_taken())
+      bench_error($sformatf("%s: not every word and beat taken while the rasterizer held its credits", phase_name));
+    rast_hold = 0;
+  endtask
+
+  // A lost vertex shifts every later beat against the model, so the phase stops after a few errors and the run goes
+  // on with the next phase. A phase in which nothing moves for MIX_STILL_CYCLES hangs.
+  task automatic mix_finish();
+    longint mark;
+    longint last_mark;
+    longint unsigned still_since;
+    last_mark = -1;
+    still_since = cycle;
+    while (!quiet() && errors - phase_errors < MIX_ERRORS && cycle - still_since < MIX_STILL_CYCLES) begin
+      @(posedge clk);
+      quarter();
+      mark = rast_total + cmd_words + l2_w_beats + l2_reads;
+      for (int s = 0; s < SLICES; s++)
+        mark += emit_beats[s];
+      if (mark != last_mark)
+        still_since = cycle;
+      last_mark = mark;
+    end
+    if (errors - phase_errors >= MIX_ERRORS) begin
+      bench_note($sformatf("%s: stopped after %0d errors", phase_name, errors - phase_errors));
+      phases_failed.push_back(phase_name);
+      reset_assert();
+      return;
+    end
+    if (!quiet()) begin
+      report_pending();
+      bench_error($sformatf("%s: no transfer for %0d cycles with beats outstanding", phase_name, MIX_STILL_CYCLES));
+    end
+    wait_cycles(16);
+    phase_end();
+  endtask
+
+  // tokens of slices a and b in turn, slice a's each a strip of n vertices and k empty invocations, slice b's each a
+  // strip of m vertices
+  task automatic strip_empties_pair(int a, int n, int k, int b, int m, int pairs, credit_mode_t credits);
+    int lengths[$];
+    int empty[$];
+    phase_begin($sformatf("%0d tokens, slice %0d a strip of %0d and %0d empty invocations, slice %0d a strip of %0d, %s",
+                          2 * pairs, a, n, k, b, m, credit_text(credits)));
+    rast_hold = credits == CREDITS_HELD;
+    repeat (pairs) begin
+      lengths = {n};
+      void'(fixed_invocation(a, lengths));
+      repeat (k)
+        void'(fixed_invocation(a, empty));
+      send(cmd_order(a, k + 1));
+      lengths = {m};
+      void'(fixed_invocation(b, lengths));
+      send(cmd_order(b, 1));
+    end
+    phase_release();
+    if (credits == CREDITS_HELD)
+      hold_until_taken();
+    mix_finish();
+  endtask
+
+  // two slices in turn, with min(12, 60 / (k + 1)) tokens each, on the next pair of slices at every shape
+  task automatic strip_empties_sweep();
+    int a;
+    a = 0;
+    for (int k = 2; k <= 7; k++) begin
+      int pairs;
+      pairs = 60 / (k + 1) < 12 ? 60 / (k + 1) : 12;
+      for (int n = 2; n <= 6; n++)
+        for (int m = 1; m <= 5; m++) begin
+          strip_empties_pair(a, n, k, (a + 1) % SLICES, m, pairs, CREDITS_FREE);
+          strip_empties_pair(a, n, k, (a + 1) % SLICES, m, pairs, CREDITS_HELD);
+          a = (a + 1) % SLICES;
+        end
+    end
+  endtask
+
+  // the example of six tokens, then the sweep over two slices
+  task automatic run_empty_sweep();
+    cycle_limit = cycle + 400000;
+    strip_empties_pair(1, 4, 5, 2, 3, 3, CREDITS_FREE);
+    strip_empties_sweep();
+    phase_summary();
+  endtask
+
   // every command word taken and every emit port stopped while the rasterizer returns no credit
   task automatic backlog_settle(longint emit_base[SLICES]);
     longint emitted;
@@ -3285,7 +3399,10 @@ module gsr_tests
       end
       "pattern": run_pattern();
       "draws": run_draws();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_empty_sweep();
+      end
       "so_overflow": run_so_overflow();
       "spill_full": run_spill_full();
       "status": run_status();
@@ -3301,6 +3418,7 @@ module gsr_tests
         run_empty_runs();
       end
       "empty_runs": run_empty_runs();
+      "empty_sweep": run_empty_sweep();
       "token_rate": run_token_rate();
       "index_wrap": run_index_wrap();
       default: bench_error($sformatf("unknown test %s", test_name));
