@@ -2480,6 +2480,7 @@ module gsr_tests
     bench_note($sformatf("%0d phases failed:", phases_failed.size()));
     foreach (phases_failed[i])
       bench_note($sformatf("  %s", phases_failed[i]));
+    phases_failed.delete();
   endfunction
 
   // edges as runs, for example "21-25 28-43"
@@ -2834,15 +2835,35 @@ module gsr_tests
   endtask
 
   // strips followed by runs of empty invocations, on one slice and on several in turn
-  typedef enum int {CREDITS_FREE, CREDITS_HELD} credit_mode_t;
+  typedef enum int {CREDITS_FREE, CREDITS_HELD, CREDITS_STALLED} credit_mode_t;
+  typedef enum int {MIX_ONE_SLICE, MIX_TWO_IN_TURN, MIX_FOUR_IN_TURN, MIX_RANDOM_SLICES} mix_slices_t;
+
+  // a slice holds 64 strips, so a phase whose credits are held keeps every slice's strips and empty invocations
+  // below that, even where none joins the strip before it
+  localparam int MIX_SLICE_ENTRIES = 60;
+  localparam int MIX_TOKENS = 64;
 
   // phase limits, below the watchdog's 3000 cycles so that a hang ends the phase and not the run
   localparam int MIX_ERRORS = 8;
   localparam int MIX_STILL_CYCLES = 400;
   localparam int MIX_WAIT_CYCLES = 2000;
 
+  // rasterizer stalls
+  localparam int MIX_STALL_PERCENT = 10;
+  localparam int MIX_STALL_CYCLES = 12;
+
+  // 32 strips of 32 fill the ring, so the strips behind them spill until the merger has read it down. Both together
+  // stay within MIX_SLICE_ENTRIES while the credits are held
+  localparam int MIX_RING_STRIPS = 32;
+  localparam int MIX_SPILL_ENTRIES = 28;
+  localparam int MIX_REGION_LINES = 256;
+
   function automatic string credit_text(credit_mode_t credits);
-    return credits == CREDITS_HELD ? "credits held" : "credits free";
+    case (credits)
+      CREDITS_HELD: return "credits held";
+      CREDITS_STALLED: return "credits stalled";
+      default: return "credits free";
+    endcase
   endfunction
 
   // every command word and emit beat taken
@@ -2869,10 +2890,11 @@ module gsr_tests
 
   // A lost vertex shifts every later beat against the model, so the phase stops after a few errors and the run goes
   // on with the next phase. A phase in which nothing moves for MIX_STILL_CYCLES hangs.
-  task automatic mix_finish();
+  task automatic mix_finish(bit spill);
     longint mark;
     longint last_mark;
     longint unsigned still_since;
+    int spilled;
     last_mark = -1;
     still_since = cycle;
     while (!quiet() && errors - phase_errors < MIX_ERRORS && cycle - still_since < MIX_STILL_CYCLES) begin
@@ -2885,6 +2907,7 @@ module gsr_tests
         still_since = cycle;
       last_mark = mark;
     end
+    rast_stall_percent = 0;
     if (errors - phase_errors >= MIX_ERRORS) begin
       bench_note($sformatf("%s: stopped after %0d errors", phase_name, errors - phase_errors));
       phases_failed.push_back(phase_name);
@@ -2894,6 +2917,14 @@ module gsr_tests
     if (!quiet()) begin
       report_pending();
       bench_error($sformatf("%s: no transfer for %0d cycles with beats outstanding", phase_name, MIX_STILL_CYCLES));
+    end
+    if (spill) begin
+      spilled = 0;
+      for (int s = 0; s < SLICES; s++)
+        spilled += model.piece_spilled[s].size();
+      bench_note($sformatf("%0d strips spilled", spilled));
+      if (spilled == 0)
+        bench_error($sformatf("%s: no strip spilled behind the full ring", phase_name));
     end
     wait_cycles(16);
     phase_end();
@@ -2920,7 +2951,7 @@ module gsr_tests
     phase_release();
     if (credits == CREDITS_HELD)
       hold_until_taken();
-    mix_finish();
+    mix_finish(0);
   endtask
 
   // two slices in turn, with min(12, 60 / (k + 1)) tokens each, on the next pair of slices at every shape
@@ -2937,6 +2968,122 @@ module gsr_tests
           a = (a + 1) % SLICES;
         end
     end
+  endtask
+
+  // Random tokens, each an invocation of one strip of one to eight vertices followed by none to seven empty
+  // invocations. With spill set, slice first fills its ring while the rasterizer holds its credits, and the credits
+  // stay held until part of its mix has spilled behind the full ring.
+  task automatic strip_empties_random(int draw, mix_slices_t where, credit_mode_t credits, bit spill);
+    string where_text[4];
+    string ring_text;
+    int entries[SLICES];
+    int lengths[$];
+    int empty[$];
+    int first;
+    int second;
+    int budget;
+    int release_after;
+    bit counting;
+    int tokens;
+    where_text = '{"one slice", "two slices in turn", "four slices in turn", "random slices"};
+    ring_text = spill ? ", ring filled first" : "";
+    phase_begin($sformatf("random mix at seed %0d, %s, %s%s", draw, where_text[where], credit_text(credits),
+                          ring_text));
+    rng_seed(draw);
+    first = rand_range(0, SLICES - 1);
+    second = (first + rand_range(1, SLICES - 1)) % SLICES;
+    entries = '{default: 0};
+    rast_hold = credits == CREDITS_HELD || spill;
+    if (credits == CREDITS_STALLED) begin
+      rast_stall_percent = MIX_STALL_PERCENT;
+      rast_stall_cycles = MIX_STALL_CYCLES;
+    end
+
+    // a full ring ahead of the mix
+    release_after = 0;
+    counting = spill;
+    if (spill) begin
+      int lines[SLICES];
+      lines = '{default: MIX_REGION_LINES};
+      spill_regions(lines);
+      lengths = {32};
+      repeat (MIX_RING_STRIPS)
+        void'(fixed_invocation(first, lengths));
+      send(cmd_order(first, MIX_RING_STRIPS));
+      entries[first] = MIX_RING_STRIPS;
+      release_after = MIX_RING_STRIPS;
+    end
+
+    // with credits held, tokens until a slice would hold more than MIX_SLICE_ENTRIES
+    budget = credits == CREDITS_HELD ? MIX_SLICE_ENTRIES : MIX_SLICE_ENTRIES * MIX_TOKENS;
+    tokens = 0;
+    for (int t = 0; t < MIX_TOKENS; t++) begin
+      int s;
+      int empties;
+      case (where)
+        MIX_ONE_SLICE: s = first;
+        MIX_TWO_IN_TURN: s = t % 2 == 0 ? first : second;
+        MIX_FOUR_IN_TURN: s = (first + t) % SLICES;
+        default: s = rand_range(0, SLICES - 1);
+      endcase
+      lengths = {rand_range(1, 8)};
+      empties = rand_range(0, 7);
+      if (entries[s] + 1 + empties > budget)
+        break;
+      void'(fixed_invocation(s, lengths));
+      repeat (empties)
+        void'(fixed_invocation(s, empty));
+      send(cmd_order(s, 1 + empties));
+
+      // the credits return once up to MIX_SPILL_ENTRIES strips and empty invocations stand behind the full ring
+      if (counting && s == first) begin
+        if (entries[first] + 1 + empties <= MIX_RING_STRIPS + MIX_SPILL_ENTRIES)
+          release_after = model.invocations[first].size();
+        else
+          counting = 0;
+      end
+      entries[s] += 1 + empties;
+      tokens++;
+    end
+    bench_note($sformatf("%0d tokens, slices 0 to 3 with %0d, %0d, %0d and %0d strips and empty invocations", tokens,
+                         entries[0], entries[1], entries[2], entries[3]));
+    phase_release();
+
+    if (spill && credits != CREDITS_HELD) begin
+      longint unsigned start;
+      start = cycle;
+      while (model.ended_invocations[first] < release_after && cycle - start < MIX_WAIT_CYCLES) begin
+        @(posedge clk);
+        quarter();
+      end
+      if (model.ended_invocations[first] < release_after)
+        bench_error($sformatf("%s: slice %0d took %0d of its first %0d invocations while the rasterizer held its credits",
+                              phase_name, first, model.ended_invocations[first], release_after));
+      rast_hold = 0;
+    end
+    if (credits == CREDITS_HELD)
+      hold_until_taken();
+    mix_finish(spill);
+  endtask
+
+  // Each random mix reseeds the bench from its own seed, counted up from mix_seed, so +test=empty_mixes with the
+  // same mix_seed repeats a failing mix without the phases before it.
+  task automatic run_empty_mixes();
+    int draws;
+    int draw;
+    if (!$value$plusargs("mix_draws=%d", draws))
+      draws = 1;
+    if (!$value$plusargs("mix_seed=%d", draw))
+      draw = 1000 * seed;
+    cycle_limit = cycle + 400000;
+    repeat (draws)
+      for (int where = 0; where < 4; where++)
+        for (int credits = 0; credits < 3; credits++)
+          for (int spill = 0; spill < 2; spill++) begin
+            strip_empties_random(draw, mix_slices_t'(where), credit_mode_t'(credits), spill);
+            draw++;
+          end
+    phase_summary();
   endtask
 
   // the example of six tokens, then the sweep over two slices
@@ -3416,9 +3563,11 @@ module gsr_tests
       "mixed": begin
         run_mixed();
         run_empty_runs();
+        run_empty_mixes();
       end
       "empty_runs": run_empty_runs();
       "empty_sweep": run_empty_sweep();
+      "empty_mixes": run_empty_mixes();
       "token_rate": run_token_rate();
       "index_wrap": run_index_wrap();
       default: bench_error($sformatf("unknown test %s", test_name));
