@@ -3218,14 +3218,20 @@ module gsr_tests
   // the slices costs a cycle
   task automatic strip_empty_rate_phase(string what, int tokens, int length, int empties, int ways, output real rate);
     int slices[$];
+    for (int s = 0; s < ways; s++)
+      slices.push_back(s);
+    strip_empty_order_phase(what, tokens, length, empties, slices, rate);
+  endtask
+
+  // the same with the tokens on the listed slices in that order, repeated
+  task automatic strip_empty_order_phase(string what, int tokens, int length, int empties, int slices[$],
+                                         output real rate);
     int total;
     longint base;
     longint emit_base[SLICES];
     longint emitted;
     phase_begin(what);
     rast_hold = 1;
-    for (int s = 0; s < ways; s++)
-      slices.push_back(s);
     total = strip_empty_tokens(tokens, 1, length, empties, slices);
     phase_release();
     base = rast_total;
@@ -3345,8 +3351,16 @@ module gsr_tests
     real rate;
     int all_slices[$];
     int one_slice[$];
+    int two_slices[$];
+    int two_in_a_row[$];
+    int pair_lengths[$];
+    string numbers[5];
     all_slices = '{0, 1, 2, 3};
     one_slice = '{2};
+    two_slices = '{0, 1};
+    two_in_a_row = '{0, 0, 1, 1, 2, 2, 3, 3};
+    pair_lengths = '{2, 3, 4};
+    numbers = '{"zero", "one", "two", "three", "four"};
     cycle_limit = cycle + 400000;
 
     // strips of two at one beat per cycle
@@ -3444,6 +3458,43 @@ module gsr_tests
     if (sustained_dealt < SHORT_RATE_FLOOR)
       bench_error($sformatf("sustained strips of one with tokens dealt in turn run at %0.1f, below %0.1f",
                             sustained_dealt, SHORT_RATE_FLOOR));
+
+    // a strip of two, three or four and one empty invocation fewer per token, with each slice's tokens two in a row
+    // and on random slices, and 60 / (k + 1) tokens a slice for k empty invocations, held and then read
+    foreach (pair_lengths[i]) begin
+      int length;
+      int empties;
+      int per_slice;
+      int order[$];
+      string shape;
+      length = pair_lengths[i];
+      empties = length - 1;
+      per_slice = 60 / (empties + 1);
+      if (empties == 1)
+        shape = $sformatf("a strip of %s and an empty invocation per token", numbers[length]);
+      else
+        shape = $sformatf("a strip of %s and %s empty invocations per token", numbers[length], numbers[empties]);
+      strip_empty_order_phase({shape, ", two in a row on each slice"}, SLICES * per_slice, length, empties,
+                              two_in_a_row, rate);
+      rate_floor(rate, TOKEN_RATE_GOAL);
+      order.delete();
+      for (int s = 0; s < SLICES; s++)
+        repeat (per_slice)
+          order.push_back(s);
+      for (int j = order.size() - 1; j > 0; j--) begin
+        int k;
+        int slice_at;
+        k = rand_range(0, j);
+        slice_at = order[j];
+        order[j] = order[k];
+        order[k] = slice_at;
+      end
+      strip_empty_order_phase({shape, ", random slices"}, order.size(), length, empties, order, rate);
+      rate_floor(rate, TOKEN_RATE_GOAL);
+    end
+    strip_empty_order_phase("a strip of three and two empty invocations per token, slices 0 and 1 in turn", 30, 3, 2,
+                            two_slices, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
     phase_summary();
   endtask
 
