@@ -361,6 +361,8 @@ module gsr_tests
     finished = 1;
     bench_note($sformatf("%0d cycles, %0d rasterizer beats (%0d spilled), %0d AXI writes, %0d reads, %0d commands",
                          cycle, rast_total, rast_spilled, l2_writes, l2_reads, cmd_words));
+    if (untracked_drops > 0)
+      bench_note($sformatf("%0d untracked allowances dropped in the run", untracked_drops));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2419,12 +2421,15 @@ module gsr_tests
   string phase_name = "";
   int phase_errors = 0;
   longint unsigned phase_base = 0;
+  longint phase_drops = 0;
   string phases_failed[$];
 
   task automatic phase_begin(string what);
     phase_name = what;
     phase_errors = errors;
     error_limit = errors + 20;
+    phase_drops = untracked_drops;
+    untracked_drops_shown = 0;
     bench_note($sformatf("phase %s", what));
     quarter();
     reset_assert();
@@ -2463,6 +2468,8 @@ module gsr_tests
     read_registers(addresses, values);
     if (values.size() == 1 && values[0] != 32'hFF)
       bench_error($sformatf("%s: idle reads %h after the drain, expected 000000ff", phase_name, values[0]));
+    if (untracked_drops > phase_drops)
+      bench_note($sformatf("%s: %0d untracked allowances dropped", phase_name, untracked_drops - phase_drops));
     if (errors > phase_errors)
       phases_failed.push_back(phase_name);
   endtask
@@ -2473,6 +2480,7 @@ module gsr_tests
     bench_note($sformatf("%0d phases failed:", phases_failed.size()));
     foreach (phases_failed[i])
       bench_note($sformatf("  %s", phases_failed[i]));
+    phases_failed.delete();
   endfunction
 
   // edges as runs, for example "21-25 28-43"
@@ -2826,6 +2834,266 @@ module gsr_tests
     phase_summary();
   endtask
 
+  // strips followed by runs of empty invocations, on one slice and on several in turn
+  typedef enum int {CREDITS_FREE, CREDITS_HELD, CREDITS_STALLED} credit_mode_t;
+  typedef enum int {MIX_ONE_SLICE, MIX_TWO_IN_TURN, MIX_FOUR_IN_TURN, MIX_RANDOM_SLICES} mix_slices_t;
+
+  // a slice holds 64 strips, so a phase whose credits are held keeps every slice's strips and empty invocations
+  // below that, even where none joins the strip before it
+  localparam int MIX_SLICE_ENTRIES = 60;
+  localparam int MIX_TOKENS = 64;
+
+  // phase limits, below the watchdog's 3000 cycles so that a hang ends the phase and not the run
+  localparam int MIX_ERRORS = 8;
+  localparam int MIX_STILL_CYCLES = 400;
+  localparam int MIX_WAIT_CYCLES = 2000;
+
+  // rasterizer stalls
+  localparam int MIX_STALL_PERCENT = 10;
+  localparam int MIX_STALL_CYCLES = 12;
+
+  // 32 strips of 32 fill the ring, so the strips behind them spill until the merger has read it down. Both together
+  // stay within MIX_SLICE_ENTRIES while the credits are held
+  localparam int MIX_RING_STRIPS = 32;
+  localparam int MIX_SPILL_ENTRIES = 28;
+  localparam int MIX_REGION_LINES = 256;
+
+  function automatic string credit_text(credit_mode_t credits);
+    case (credits)
+      CREDITS_HELD: return "credits held";
+      CREDITS_STALLED: return "credits stalled";
+      default: return "credits free";
+    endcase
+  endfunction
+
+  // every command word and emit beat taken
+  function automatic bit all_taken();
+    if (cmd_queue.size() != 0)
+      return 0;
+    for (int s = 0; s < SLICES; s++)
+      if (model.ended_invocations[s] != model.invocations[s].size())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic hold_until_taken();
+    longint unsigned start;
+    start = cycle;
+    while (!all_taken() && cycle - start < MIX_WAIT_CYCLES) begin
+      @(posedge clk);
+      quarter();
+    end
+    if (!all_taken())
+      bench_error($sformatf("%s: not every word and beat taken while the rasterizer held its credits", phase_name));
+    rast_hold = 0;
+  endtask
+
+  // A lost vertex shifts every later beat against the model, so the phase stops after a few errors and the run goes
+  // on with the next phase. A phase in which nothing moves for MIX_STILL_CYCLES hangs.
+  task automatic mix_finish(bit spill);
+    longint mark;
+    longint last_mark;
+    longint unsigned still_since;
+    int spilled;
+    last_mark = -1;
+    still_since = cycle;
+    while (!quiet() && errors - phase_errors < MIX_ERRORS && cycle - still_since < MIX_STILL_CYCLES) begin
+      @(posedge clk);
+      quarter();
+      mark = rast_total + cmd_words + l2_w_beats + l2_reads;
+      for (int s = 0; s < SLICES; s++)
+        mark += emit_beats[s];
+      if (mark != last_mark)
+        still_since = cycle;
+      last_mark = mark;
+    end
+    rast_stall_percent = 0;
+    if (errors - phase_errors >= MIX_ERRORS) begin
+      bench_note($sformatf("%s: stopped after %0d errors", phase_name, errors - phase_errors));
+      phases_failed.push_back(phase_name);
+      reset_assert();
+      return;
+    end
+    if (!quiet()) begin
+      report_pending();
+      bench_error($sformatf("%s: no transfer for %0d cycles with beats outstanding", phase_name, MIX_STILL_CYCLES));
+    end
+    if (spill) begin
+      spilled = 0;
+      for (int s = 0; s < SLICES; s++)
+        spilled += model.piece_spilled[s].size();
+      bench_note($sformatf("%0d strips spilled", spilled));
+      if (spilled == 0)
+        bench_error($sformatf("%s: no strip spilled behind the full ring", phase_name));
+    end
+    wait_cycles(16);
+    phase_end();
+  endtask
+
+  // tokens of slices a and b in turn, slice a's each a strip of n vertices and k empty invocations, slice b's each a
+  // strip of m vertices
+  task automatic strip_empties_pair(int a, int n, int k, int b, int m, int pairs, credit_mode_t credits);
+    int lengths[$];
+    int empty[$];
+    phase_begin($sformatf("%0d tokens, slice %0d a strip of %0d and %0d empty invocations, slice %0d a strip of %0d, %s",
+                          2 * pairs, a, n, k, b, m, credit_text(credits)));
+    rast_hold = credits == CREDITS_HELD;
+    repeat (pairs) begin
+      lengths = {n};
+      void'(fixed_invocation(a, lengths));
+      repeat (k)
+        void'(fixed_invocation(a, empty));
+      send(cmd_order(a, k + 1));
+      lengths = {m};
+      void'(fixed_invocation(b, lengths));
+      send(cmd_order(b, 1));
+    end
+    phase_release();
+    if (credits == CREDITS_HELD)
+      hold_until_taken();
+    mix_finish(0);
+  endtask
+
+  // two slices in turn, with min(12, 60 / (k + 1)) tokens each, on the next pair of slices at every shape
+  task automatic strip_empties_sweep();
+    int a;
+    a = 0;
+    for (int k = 2; k <= 7; k++) begin
+      int pairs;
+      pairs = 60 / (k + 1) < 12 ? 60 / (k + 1) : 12;
+      for (int n = 2; n <= 6; n++)
+        for (int m = 1; m <= 5; m++) begin
+          strip_empties_pair(a, n, k, (a + 1) % SLICES, m, pairs, CREDITS_FREE);
+          strip_empties_pair(a, n, k, (a + 1) % SLICES, m, pairs, CREDITS_HELD);
+          a = (a + 1) % SLICES;
+        end
+    end
+  endtask
+
+  // Random tokens, each an invocation of one strip of one to eight vertices followed by none to seven empty
+  // invocations. With spill set, slice first fills its ring while the rasterizer holds its credits, and the credits
+  // stay held until part of its mix has spilled behind the full ring.
+  task automatic strip_empties_random(int draw, mix_slices_t where, credit_mode_t credits, bit spill);
+    string where_text[4];
+    string ring_text;
+    int entries[SLICES];
+    int lengths[$];
+    int empty[$];
+    int first;
+    int second;
+    int budget;
+    int release_after;
+    bit counting;
+    int tokens;
+    where_text = '{"one slice", "two slices in turn", "four slices in turn", "random slices"};
+    ring_text = spill ? ", ring filled first" : "";
+    phase_begin($sformatf("random mix at seed %0d, %s, %s%s", draw, where_text[where], credit_text(credits),
+                          ring_text));
+    rng_seed(draw);
+    first = rand_range(0, SLICES - 1);
+    second = (first + rand_range(1, SLICES - 1)) % SLICES;
+    entries = '{default: 0};
+    rast_hold = credits == CREDITS_HELD || spill;
+    if (credits == CREDITS_STALLED) begin
+      rast_stall_percent = MIX_STALL_PERCENT;
+      rast_stall_cycles = MIX_STALL_CYCLES;
+    end
+
+    // a full ring ahead of the mix
+    release_after = 0;
+    counting = spill;
+    if (spill) begin
+      int lines[SLICES];
+      lines = '{default: MIX_REGION_LINES};
+      spill_regions(lines);
+      lengths = {32};
+      repeat (MIX_RING_STRIPS)
+        void'(fixed_invocation(first, lengths));
+      send(cmd_order(first, MIX_RING_STRIPS));
+      entries[first] = MIX_RING_STRIPS;
+      release_after = MIX_RING_STRIPS;
+    end
+
+    // with credits held, tokens until a slice would hold more than MIX_SLICE_ENTRIES
+    budget = credits == CREDITS_HELD ? MIX_SLICE_ENTRIES : MIX_SLICE_ENTRIES * MIX_TOKENS;
+    tokens = 0;
+    for (int t = 0; t < MIX_TOKENS; t++) begin
+      int s;
+      int empties;
+      case (where)
+        MIX_ONE_SLICE: s = first;
+        MIX_TWO_IN_TURN: s = t % 2 == 0 ? first : second;
+        MIX_FOUR_IN_TURN: s = (first + t) % SLICES;
+        default: s = rand_range(0, SLICES - 1);
+      endcase
+      lengths = {rand_range(1, 8)};
+      empties = rand_range(0, 7);
+      if (entries[s] + 1 + empties > budget)
+        break;
+      void'(fixed_invocation(s, lengths));
+      repeat (empties)
+        void'(fixed_invocation(s, empty));
+      send(cmd_order(s, 1 + empties));
+
+      // the credits return once up to MIX_SPILL_ENTRIES strips and empty invocations stand behind the full ring
+      if (counting && s == first) begin
+        if (entries[first] + 1 + empties <= MIX_RING_STRIPS + MIX_SPILL_ENTRIES)
+          release_after = model.invocations[first].size();
+        else
+          counting = 0;
+      end
+      entries[s] += 1 + empties;
+      tokens++;
+    end
+    bench_note($sformatf("%0d tokens, slices 0 to 3 with %0d, %0d, %0d and %0d strips and empty invocations", tokens,
+                         entries[0], entries[1], entries[2], entries[3]));
+    phase_release();
+
+    if (spill && credits != CREDITS_HELD) begin
+      longint unsigned start;
+      start = cycle;
+      while (model.ended_invocations[first] < release_after && cycle - start < MIX_WAIT_CYCLES) begin
+        @(posedge clk);
+        quarter();
+      end
+      if (model.ended_invocations[first] < release_after)
+        bench_error($sformatf("%s: slice %0d took %0d of its first %0d invocations while the rasterizer held its credits",
+                              phase_name, first, model.ended_invocations[first], release_after));
+      rast_hold = 0;
+    end
+    if (credits == CREDITS_HELD)
+      hold_until_taken();
+    mix_finish(spill);
+  endtask
+
+  // Each random mix reseeds the bench from its own seed, counted up from mix_seed, so +test=empty_mixes with the
+  // same mix_seed repeats a failing mix without the phases before it.
+  task automatic run_empty_mixes();
+    int draws;
+    int draw;
+    if (!$value$plusargs("mix_draws=%d", draws))
+      draws = 1;
+    if (!$value$plusargs("mix_seed=%d", draw))
+      draw = 1000 * seed;
+    cycle_limit = cycle + 400000;
+    repeat (draws)
+      for (int where = 0; where < 4; where++)
+        for (int credits = 0; credits < 3; credits++)
+          for (int spill = 0; spill < 2; spill++) begin
+            strip_empties_random(draw, mix_slices_t'(where), credit_mode_t'(credits), spill);
+            draw++;
+          end
+    phase_summary();
+  endtask
+
+  // the example of six tokens, then the sweep over two slices
+  task automatic run_empty_sweep();
+    cycle_limit = cycle + 400000;
+    strip_empties_pair(1, 4, 5, 2, 3, 3, CREDITS_FREE);
+    strip_empties_sweep();
+    phase_summary();
+  endtask
+
   // every command word taken and every emit port stopped while the rasterizer returns no credit
   task automatic backlog_settle(longint emit_base[SLICES]);
     longint emitted;
@@ -2950,14 +3218,20 @@ module gsr_tests
   // the slices costs a cycle
   task automatic strip_empty_rate_phase(string what, int tokens, int length, int empties, int ways, output real rate);
     int slices[$];
+    for (int s = 0; s < ways; s++)
+      slices.push_back(s);
+    strip_empty_order_phase(what, tokens, length, empties, slices, rate);
+  endtask
+
+  // the same with the tokens on the listed slices in that order, repeated
+  task automatic strip_empty_order_phase(string what, int tokens, int length, int empties, int slices[$],
+                                         output real rate);
     int total;
     longint base;
     longint emit_base[SLICES];
     longint emitted;
     phase_begin(what);
     rast_hold = 1;
-    for (int s = 0; s < ways; s++)
-      slices.push_back(s);
     total = strip_empty_tokens(tokens, 1, length, empties, slices);
     phase_release();
     base = rast_total;
@@ -3077,8 +3351,16 @@ module gsr_tests
     real rate;
     int all_slices[$];
     int one_slice[$];
+    int two_slices[$];
+    int two_in_a_row[$];
+    int pair_lengths[$];
+    string numbers[5];
     all_slices = '{0, 1, 2, 3};
     one_slice = '{2};
+    two_slices = '{0, 1};
+    two_in_a_row = '{0, 0, 1, 1, 2, 2, 3, 3};
+    pair_lengths = '{2, 3, 4};
+    numbers = '{"zero", "one", "two", "three", "four"};
     cycle_limit = cycle + 400000;
 
     // strips of two at one beat per cycle
@@ -3176,6 +3458,43 @@ module gsr_tests
     if (sustained_dealt < SHORT_RATE_FLOOR)
       bench_error($sformatf("sustained strips of one with tokens dealt in turn run at %0.1f, below %0.1f",
                             sustained_dealt, SHORT_RATE_FLOOR));
+
+    // a strip of two, three or four and one empty invocation fewer per token, with each slice's tokens two in a row
+    // and on random slices, and 60 / (k + 1) tokens a slice for k empty invocations, held and then read
+    foreach (pair_lengths[i]) begin
+      int length;
+      int empties;
+      int per_slice;
+      int order[$];
+      string shape;
+      length = pair_lengths[i];
+      empties = length - 1;
+      per_slice = 60 / (empties + 1);
+      if (empties == 1)
+        shape = $sformatf("a strip of %s and an empty invocation per token", numbers[length]);
+      else
+        shape = $sformatf("a strip of %s and %s empty invocations per token", numbers[length], numbers[empties]);
+      strip_empty_order_phase({shape, ", two in a row on each slice"}, SLICES * per_slice, length, empties,
+                              two_in_a_row, rate);
+      rate_floor(rate, TOKEN_RATE_GOAL);
+      order.delete();
+      for (int s = 0; s < SLICES; s++)
+        repeat (per_slice)
+          order.push_back(s);
+      for (int j = order.size() - 1; j > 0; j--) begin
+        int k;
+        int slice_at;
+        k = rand_range(0, j);
+        slice_at = order[j];
+        order[j] = order[k];
+        order[k] = slice_at;
+      end
+      strip_empty_order_phase({shape, ", random slices"}, order.size(), length, empties, order, rate);
+      rate_floor(rate, TOKEN_RATE_GOAL);
+    end
+    strip_empty_order_phase("a strip of three and two empty invocations per token, slices 0 and 1 in turn", 30, 3, 2,
+                            two_slices, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
     phase_summary();
   endtask
 
@@ -3278,7 +3597,10 @@ module gsr_tests
       end
       "pattern": run_pattern();
       "draws": run_draws();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_empty_sweep();
+      end
       "so_overflow": run_so_overflow();
       "spill_full": run_spill_full();
       "status": run_status();
@@ -3292,8 +3614,11 @@ module gsr_tests
       "mixed": begin
         run_mixed();
         run_empty_runs();
+        run_empty_mixes();
       end
       "empty_runs": run_empty_runs();
+      "empty_sweep": run_empty_sweep();
+      "empty_mixes": run_empty_mixes();
       "token_rate": run_token_rate();
       "index_wrap": run_index_wrap();
       default: bench_error($sformatf("unknown test %s", test_name));
