@@ -132,11 +132,12 @@ module gsr_slice_desc_queue (
   // takes no descriptor SRAM access and no window slot. The strip before must end its invocation, which the new
   // invocation shows, and must not be spilled, since a skip passes a spilled strip on its own.
   assign empty_start = entry_start & entry_close & (close_count == 6'd0) & invocation_start;
-  // the window's newest entry is joined only in slot 2 or 3, which no read retires in the same cycle; with fewer
-  // entries the empty invocation enters the window as an entry of its own
+  // the window's newest entry is joined in slot 2 or 3, which no read retires in the same cycle, or in slot 0 or 1
+  // while it holds two unread beats or more, so that it cannot leave in this cycle either
   assign last_slot = 2'(window_count - 3'd1);
   assign stage_joinable = staged_valid & ~staged_spill & (staged_extra != 2'd3);
-  assign window_joinable = ~staged_valid & all_in_window & ~read_in_flight & (window_count >= 3'd3)
+  assign window_joinable = ~staged_valid & all_in_window & ~read_in_flight & (window_count != 3'd0)
+                         & ((window_count >= 3'd3) | (window_avail[last_slot] > 6'd1))
                          & window_closed[last_slot] & ~window_spill[last_slot] & (window_extra[last_slot] != 2'd3);
   assign empty_joins = stage_joinable | window_joinable;
   assign join_stage = empty_start & stage_joinable;
