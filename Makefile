@@ -147,9 +147,9 @@ include tests/sim.mk
 include flow/release.mk
 include flow/handoff.mk
 
-# the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, the bench's
-# run of the invocation index across its wrap, the flow, the bench in the four-state simulator, and the scan shift
-# and reset simulations of the placed slice
+# the test command that CI runs: bench, coverage, mutation, design and lock checks of both levels, every bench run
+# with the merger probe, the run of the invocation index across its wrap among them, the flow, the bench in the
+# four-state simulator, and the scan shift and reset simulations of the placed slice
 SIGNOFF_JOBS ?= 8
 .PHONY: ci ci-bench bench-index-wrap
 ci-bench:
@@ -160,7 +160,13 @@ ci-bench:
 bench-index-wrap:
 	BENCH_OUT=build/tb/index_wrap THREADS=$(THREADS) bash tests/run_bench.sh index_wrap
 
-ci: ci-bench bench-index-wrap ci-flow own-checks-slice wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
+# every bench run, index_wrap among them, with the probe that fails on an untracked allowance coming back unused;
+# sign-off can't build it, since the probe reads inside the design
+.PHONY: bench-probe
+bench-probe:
+	BENCH_OUT=build/tb/probe BENCH_DEFINES=+define+GSR_MERGER_PROBE THREADS=$(THREADS) bash tests/run_bench.sh
+
+ci: ci-bench bench-probe ci-flow own-checks-slice wrappers-four-state bench-four-state scan-sim-slice reset-x-sim-slice
 
 # protocol models, outside CI
 .PHONY: model

@@ -10,6 +10,7 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit_cells=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 design=${DESIGN:-designs/gsr_top.json}
 only=${1:-}
+defines=${BENCH_DEFINES:-}
 
 mkdir -p "$out/logs"
 cd "$root" || exit 1
@@ -45,8 +46,13 @@ for seed in 11 12 13; do
   echo "+test=reset +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed +start_test_mode"
 done >> "$out/runs.txt"
 
-# the invocation index across its wrap: over eight million cycles, so it stays outside the sign-off runs
+# the invocation index across its wrap: over four million cycles, so it stays outside the sign-off runs
 echo "+test=index_wrap" >> "$out/runs.txt"
+
+# the phases of empty invocations behind strips alone, at more seeds than the sign-off runs take
+for seed in 101 201 301; do
+  echo "+test=empty_mixes +mix_seed=$seed"
+done >> "$out/runs.txt"
 
 if [ ! -f "$kit_cells" ]; then
   echo "kit cell models not found at $kit_cells"
@@ -54,7 +60,8 @@ if [ ! -f "$kit_cells" ]; then
 fi
 
 # build
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+# shellcheck disable=SC2086
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique $defines \
     --output-split-cfuncs 1000 --output-groups "$threads" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --build-jobs "$threads" --top-module gsr_tb --Mdir "$out/obj" -o gsr_tb \
     -f "$out/sources.f" "$kit_cells" > "$out/build.log" 2>&1; then
