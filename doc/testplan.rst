@@ -93,6 +93,12 @@ whose first spill line appears must appear whole, in its region, in order.
        dispatched invocation ended and every earlier beat at the rasterizer within four cycles.
    * - rates
      - A run fails when a spilled rate that it measures falls below the goal of 750 beats per 1000 cycles.
+   * - merger probe
+     - Built with ``GSR_MERGER_PROBE`` defined (``make bench-probe``, in CI), the bench fails when an allowance that
+       the issuer left untracked comes back unused at the merger's beat stage, the case in which its run may end
+       before the drop returns. Sign-off can't build it, because its design check refuses a bench that reads inside
+       the design, and the netlists don't keep the beat stage's names. ``make bench-probe`` runs every bench run of
+       ``tests/run_bench.sh``, ``index_wrap`` and three more sets of random mixes (``empty_mixes``) among them.
    * - reset
      - Every port valid and ready is low at each edge while ``rst_n`` is low and in the first seven cycles after the
        release (five with ``test_mode`` high). In the next cycle ``axi_bready`` and ``axi_rready`` are high and a
@@ -183,8 +189,18 @@ Runs
        combiner lines. The L2 delays the B response of the second line of a spilled strip by 1000 cycles, so the
        merger waits for that line while a read of the same ID is answered. Last, a draw ends at an even streamout
        offset, the next draw starts with a spilled strip and a spill region setting follows. With reads held, the
-       last vertex must be written alone, and the setting is applied.
-     - R4
+       last vertex must be written alone, and the setting is applied. The run closes with the phases of
+       ``empty_sweep``, also a run of its own. From reset, with every far side free, the command link takes
+       ``ORDER`` 1/6 and 2/1 three times over, slice 1 emits a strip of four vertices and five empty invocations for
+       each of its tokens and slice 2 a strip of three. Then two slices in turn, slice a's tokens each a strip of
+       n = 2 to 6 vertices and k = 2 to 7 empty invocations and slice b's a strip of m = 1 to 5, 2 x min(12, 60 /
+       (k + 1)) tokens, with the credits free and held until every word and beat is taken, on the next pair of
+       slices at every shape: 301 phases in about 72,000 cycles. Each phase fails on a lost or misplaced vertex and on 400
+       cycles without a transfer while beats are outstanding. On the RTL of release 1.9 the six-token phase loses the fourth vertex of
+       slice 1's third strip, sends slice 2's strip behind the first three and hangs with ``idle`` at 0xf5, and 33
+       of the 300 sweep phases fail: 27 lose a vertex and hang, and 6 send slice a's last vertex after slice b's
+       strip.
+     - R4, order merger with runs of empty invocations
    * - ``so_overflow``
      - A draw that overflows its buffer, a strip that fits exactly, a cut-through strip forwarded before its length is
        known that does not fit (provisional copies inside the buffer only, offset kept, drop counted), the overflow
@@ -249,6 +265,18 @@ Runs
        outside the repository counted six untracked allowances dropped in each backlog phase with empty
        invocations, all while their run was still open, so no phase shows a vertex lost for want of that rule.
      - order merger, end of a run read as it arrives
+   * - ``empty_mixes`` (phases at the end of run ``mixed``)
+     - 24 random mixes, each reseeded from its own seed counted up from ``+mix_seed``: tokens of an invocation of one
+       strip of one to eight vertices followed by none to seven empty invocations, on one slice, on two and on four
+       slices in turn and on random slices, with the credits free, held until every word and beat is taken, and
+       gated (the rasterizer stalls for 1 to 12 cycles, starting in one cycle in ten), each without and with
+       spilled strips (32 strips of 32 vertices fill the first slice's ring while the credits are held, and 3 to 11
+       later strips spill). Each phase fails on a lost or misplaced vertex, on a hang (400 cycles without a transfer
+       while beats are outstanding), on a word or beat not taken
+       while the credits are held, and on a spilled phase without a spilled strip. On the RTL of release 1.9, 3 of
+       the 24 phases of ``mixed +seed=5`` lose or misplace a vertex, and over 12 sets 22 of the 72 phases with two
+       slices in turn fail, 15 of them with a hang.
+     - order merger with runs of empty invocations, spilled strips and stalls
    * - ``token_rate`` (phases at the end of run ``latency``)
      - With the rasterizer returning no credit, 63 tokens of one invocation of 16 strips of two vertices each for
        slice 1, until it holds 64 strips. Then every credit is returned in the cycle after its beat, and the rate from
@@ -278,10 +306,15 @@ Runs
        (specification, "Slice"), and a token needs twelve port beats, so the emit port bounds the rate at two vertex
        beats in three cycles (666.7 per 1000 cycles). The rate over the second half of the beats must reach 660, 1%
        below that bound, to allow for the edges of the window and a stray lost cycle. The same two phases with strips
-       of one vertex are bounded at 500 and must reach 495. Each of these phases fails unless every beat of its stream
+       of one vertex are bounded at 500 and must reach 495. Then tokens of a strip of n vertices and n-1 empty
+       invocations (2+1, 3+2 and 4+3), 60 / n tokens a slice, with each slice's tokens two in a row and on random
+       slices, and 3+2 on slices 0 and 1 in turn, held and then read, must each reach 990. On the RTL of release
+       1.9 they read 404.3, 377.1 and 449.8 two in a row, 662.7, 371.5 and 449.8 on random slices, and 606.6. Each of
+       these phases fails unless every beat of its stream
        arrives, and one below its floor is listed with the failed phases at the end of the run. The rates are printed.
      - order merger, token switches on one slice and between slices, one slice at its emit port's rate
-   * - ``index_wrap`` (``tests/run_bench.sh`` and ``make bench-index-wrap``, in CI; not a sign-off run)
+   * - ``index_wrap`` (``tests/run_bench.sh``, ``make bench-index-wrap``, and in CI with the probe by ``make
+       bench-probe``; not a sign-off run)
      - The slice's invocation index, kept modulo 2^22, past half its range and across its wrap. Slice 2 takes 1024
        tokens of 4095 invocations, each an invocation of a cut strip of two vertices and a strip of one, then 4094
        empty invocations: 4,193,280 in all. Then 2048 more in random tokens of one or two invocations of up to three
