@@ -3227,12 +3227,49 @@ module gsr_tests
   task automatic strip_empty_order_phase(string what, int tokens, int length, int empties, int slices[$],
                                          output real rate);
     int total;
-    longint base;
-    longint emit_base[SLICES];
-    longint emitted;
     phase_begin(what);
     rast_hold = 1;
     total = strip_empty_tokens(tokens, 1, length, empties, slices);
+    held_tokens_rate(what, total, rate);
+  endtask
+
+  // tokens of strips and a run of empty invocations, an invocation each, dealt to the slices in turn
+  function automatic int strips_empties_tokens(int tokens, int lengths[$], int empties);
+    int strip[$];
+    int empty[$];
+    int total;
+    total = 0;
+    for (int t = 0; t < tokens; t++) begin
+      foreach (lengths[i]) begin
+        strip = '{lengths[i]};
+        void'(fixed_invocation(t % SLICES, strip));
+        total += lengths[i];
+      end
+      repeat (empties)
+        void'(fixed_invocation(t % SLICES, empty));
+      send(cmd_order(t % SLICES, lengths.size() + empties));
+    end
+    return total;
+  endfunction
+
+  // The first strip of each token is read behind entries of empty invocations that the token before on its slice
+  // left: three join the strip before them, so four leave one entry of their own and eight leave two. The strip of
+  // 16 behind it gives the planner, which takes one record a cycle, a beat for each record.
+  task automatic passed_entry_rate_phase(string what, int tokens, int first, int empties, output real rate);
+    int total;
+    int lengths[$];
+    phase_begin(what);
+    rast_hold = 1;
+    lengths = '{first, 16};
+    total = strips_empties_tokens(tokens, lengths, empties);
+    held_tokens_rate(what, total, rate);
+  endtask
+
+  // every token of the phase held in the slices, then read at the rasterizer's full rate
+  task automatic held_tokens_rate(string what, int total, output real rate);
+    longint base;
+    longint emit_base[SLICES];
+    longint emitted;
     phase_release();
     base = rast_total;
     for (int s = 0; s < SLICES; s++)
@@ -3494,6 +3531,14 @@ module gsr_tests
     end
     strip_empty_order_phase("a strip of three and two empty invocations per token, slices 0 and 1 in turn", 30, 3, 2,
                             two_slices, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+
+    // strips read first behind one or two entries of empty invocations, after the other slices' strips
+    passed_entry_rate_phase("a strip of three, one of 16 and four empty invocations per token, slices in turn", 40, 3,
+                            4, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+    passed_entry_rate_phase("a strip of four, one of 16 and eight empty invocations per token, slices in turn", 20, 4,
+                            8, rate);
     rate_floor(rate, TOKEN_RATE_GOAL);
     phase_summary();
   endtask
