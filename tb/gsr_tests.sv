@@ -2770,6 +2770,47 @@ module gsr_tests
     phase_end();
   endtask
 
+  // Slice 2's token waits behind four strips of 32 of slice 0 while the credits are held: a strip of 8, empty
+  // invocations that leave three or four entries of their own, and a strip of two. Its first item waits second in
+  // the issuer's queue while the planner walks the empty invocations, and the strips of 4 on slice 3 in front move
+  // it to another place. The slice drops the allowances that reach the strip of two while it passes the entries, so
+  // the run must track them.
+  task automatic queued_strip_phase(int lead, int empties);
+    int lengths[$];
+    int empty[$];
+    phase_begin($sformatf("a strip of 8, %0d empty invocations and a strip of two on slice 2 behind strips of 32 on slice 0, %s of 4 on slice 3 in front",
+                          empties, lead == 0 ? "no strip" : (lead == 1 ? "one strip" : $sformatf("%0d strips", lead))));
+    rast_hold = 1;
+    lengths = {4};
+    repeat (lead)
+      void'(fixed_invocation(3, lengths));
+    if (lead > 0)
+      send(cmd_order(3, lead));
+    lengths = {32};
+    repeat (4)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 4));
+    lengths = {8};
+    void'(fixed_invocation(2, lengths));
+    repeat (empties)
+      void'(fixed_invocation(2, empty));
+    lengths = {2};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, empties + 2));
+    lengths = {4};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {3};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    phase_release();
+    hold_until_taken();
+    drain_limit = 500;
+    drain(phase_name);
+    drain_limit = 20000;
+    phase_end();
+  endtask
+
   localparam int UNCONTENDED_LATENCY = 6;
 
   task automatic run_empty_runs();
@@ -2831,6 +2872,13 @@ module gsr_tests
     if (read_late == 0 || read_at_once == 0)
       bench_error($sformatf("last strip behind a spilled strip read as written in %0d phases and later in %0d, %s",
                             read_at_once, read_late, "expected both"));
+
+    // a strip behind three and four entries of empty invocations, its token queued behind another slice's run at
+    // each place of the issuer's queue
+    queued_strip_phase(0, 12);
+    queued_strip_phase(1, 15);
+    queued_strip_phase(2, 12);
+    queued_strip_phase(4, 15);
     phase_summary();
   endtask
 
