@@ -2770,6 +2770,47 @@ module gsr_tests
     phase_end();
   endtask
 
+  // Slice 2's token waits behind four strips of 32 of slice 0 while the credits are held: a strip of 8, empty
+  // invocations that leave three or four entries of their own, and a strip of two. Its first item waits second in
+  // the issuer's queue while the planner walks the empty invocations, and the strips of 4 on slice 3 in front move
+  // it to another place. The slice drops the allowances that reach the strip of two while it passes the entries, so
+  // the run must track them.
+  task automatic queued_strip_phase(int lead, int empties);
+    int lengths[$];
+    int empty[$];
+    phase_begin($sformatf("a strip of 8, %0d empty invocations and a strip of two on slice 2 behind strips of 32 on slice 0, %s of 4 on slice 3 in front",
+                          empties, lead == 0 ? "no strip" : (lead == 1 ? "one strip" : $sformatf("%0d strips", lead))));
+    rast_hold = 1;
+    lengths = {4};
+    repeat (lead)
+      void'(fixed_invocation(3, lengths));
+    if (lead > 0)
+      send(cmd_order(3, lead));
+    lengths = {32};
+    repeat (4)
+      void'(fixed_invocation(0, lengths));
+    send(cmd_order(0, 4));
+    lengths = {8};
+    void'(fixed_invocation(2, lengths));
+    repeat (empties)
+      void'(fixed_invocation(2, empty));
+    lengths = {2};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, empties + 2));
+    lengths = {4};
+    void'(fixed_invocation(1, lengths));
+    send(cmd_order(1, 1));
+    lengths = {3};
+    void'(fixed_invocation(2, lengths));
+    send(cmd_order(2, 1));
+    phase_release();
+    hold_until_taken();
+    drain_limit = 500;
+    drain(phase_name);
+    drain_limit = 20000;
+    phase_end();
+  endtask
+
   localparam int UNCONTENDED_LATENCY = 6;
 
   task automatic run_empty_runs();
@@ -2831,6 +2872,13 @@ module gsr_tests
     if (read_late == 0 || read_at_once == 0)
       bench_error($sformatf("last strip behind a spilled strip read as written in %0d phases and later in %0d, %s",
                             read_at_once, read_late, "expected both"));
+
+    // a strip behind three and four entries of empty invocations, its token queued behind another slice's run at
+    // each place of the issuer's queue
+    queued_strip_phase(0, 12);
+    queued_strip_phase(1, 15);
+    queued_strip_phase(2, 12);
+    queued_strip_phase(4, 15);
     phase_summary();
   endtask
 
@@ -3227,12 +3275,49 @@ module gsr_tests
   task automatic strip_empty_order_phase(string what, int tokens, int length, int empties, int slices[$],
                                          output real rate);
     int total;
-    longint base;
-    longint emit_base[SLICES];
-    longint emitted;
     phase_begin(what);
     rast_hold = 1;
     total = strip_empty_tokens(tokens, 1, length, empties, slices);
+    held_tokens_rate(what, total, rate);
+  endtask
+
+  // tokens of strips and a run of empty invocations, an invocation each, dealt to the slices in turn
+  function automatic int strips_empties_tokens(int tokens, int lengths[$], int empties);
+    int strip[$];
+    int empty[$];
+    int total;
+    total = 0;
+    for (int t = 0; t < tokens; t++) begin
+      foreach (lengths[i]) begin
+        strip = '{lengths[i]};
+        void'(fixed_invocation(t % SLICES, strip));
+        total += lengths[i];
+      end
+      repeat (empties)
+        void'(fixed_invocation(t % SLICES, empty));
+      send(cmd_order(t % SLICES, lengths.size() + empties));
+    end
+    return total;
+  endfunction
+
+  // The first strip of each token is read behind entries of empty invocations that the token before on its slice
+  // left: three join the strip before them, so four leave one entry of their own and eight leave two. The strip of
+  // 16 behind it gives the planner, which takes one record a cycle, a beat for each record.
+  task automatic passed_entry_rate_phase(string what, int tokens, int first, int empties, output real rate);
+    int total;
+    int lengths[$];
+    phase_begin(what);
+    rast_hold = 1;
+    lengths = '{first, 16};
+    total = strips_empties_tokens(tokens, lengths, empties);
+    held_tokens_rate(what, total, rate);
+  endtask
+
+  // every token of the phase held in the slices, then read at the rasterizer's full rate
+  task automatic held_tokens_rate(string what, int total, output real rate);
+    longint base;
+    longint emit_base[SLICES];
+    longint emitted;
     phase_release();
     base = rast_total;
     for (int s = 0; s < SLICES; s++)
@@ -3494,6 +3579,14 @@ module gsr_tests
     end
     strip_empty_order_phase("a strip of three and two empty invocations per token, slices 0 and 1 in turn", 30, 3, 2,
                             two_slices, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+
+    // strips read first behind one or two entries of empty invocations, after the other slices' strips
+    passed_entry_rate_phase("a strip of three, one of 16 and four empty invocations per token, slices in turn", 40, 3,
+                            4, rate);
+    rate_floor(rate, TOKEN_RATE_GOAL);
+    passed_entry_rate_phase("a strip of four, one of 16 and eight empty invocations per token, slices in turn", 20, 4,
+                            8, rate);
     rate_floor(rate, TOKEN_RATE_GOAL);
     phase_summary();
   endtask
