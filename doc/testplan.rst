@@ -259,7 +259,14 @@ Runs
        released when the rasterizer has 4 to 16 beats beyond the full ring, so that it is read after waiting in the
        ring in some phases and as it is written in others, and the run fails unless both are seen. Each phase starts
        from a reset with its own limit of 20 errors, waits at most 500 cycles for the rest of its beats (1,000 and
-       2,000 for the backlog and random phases), and reads ``idle`` as 0xff. On the RTL of release 1.5 the first of
+       2,000 for the backlog and random phases), and reads ``idle`` as 0xff. Four more phases hold the credits while
+       slice 2's token of a strip of eight, 12 or 15 empty invocations and a strip of two waits in the issuer's
+       queue behind a run of four strips of 32 on slice 0, with 0, 1, 2 or 4 strips of four on slice 3 in front, so
+       that the strip of eight's item waits second in the queue at each of its four places. A token of slice 1 and
+       one more of slice 2 follow. The strip of two joins a run with known beats left, and its allowances must be
+       tracked. With ``settled`` of slice 2 blind to the queue's second place at odd read pointers, the mutant that
+       the sign-off run of commit c842a4b left alive, the phases with 2 and 4 strips in front lose the strip of
+       two's vertices behind slice 1's token and do not drain. On the RTL of release 1.5 the first of
        the short-strip phases loses the last vertex of slice 2's second token and reads ``idle`` as 0xe4. The
        backlog phases pass on that RTL and on this one without the rule on the close rate, under which a bench probe
        outside the repository counted six untracked allowances dropped in each backlog phase with empty
@@ -309,8 +316,13 @@ Runs
        of one vertex are bounded at 500 and must reach 495. Then tokens of a strip of n vertices and n-1 empty
        invocations (2+1, 3+2 and 4+3), 60 / n tokens a slice, with each slice's tokens two in a row and on random
        slices, and 3+2 on slices 0 and 1 in turn, held and then read, must each reach 990. On the RTL of release
-       1.9 they read 404.3, 377.1 and 449.8 two in a row, 662.7, 371.5 and 449.8 on random slices, and 606.6. Each of
-       these phases fails unless every beat of its stream
+       1.9 they read 404.3, 377.1 and 449.8 two in a row, 662.7, 371.5 and 449.8 on random slices, and 606.6. Last,
+       40 tokens of a strip of three vertices, a strip of 16 and four empty invocations, and 20 tokens of a strip of
+       four, a strip of 16 and eight empty invocations, dealt to the slices in turn, held and then read, must reach
+       990. The slice joins three empty invocations to the strip of 16, so each token's first strip is read behind
+       one or two entries of empty invocations left by the slice's token before, after the other slices' strips. With
+       the issuer's cycles at rest for slice 3 never counted, the mutant that the sign-off run of commit c842a4b left
+       alive, they read 939.4 and 955.2. Each of these phases fails unless every beat of its stream
        arrives, and one below its floor is listed with the failed phases at the end of the run. The rates are printed.
      - order merger, token switches on one slice and between slices, one slice at its emit port's rate
    * - ``index_wrap`` (``tests/run_bench.sh``, ``make bench-index-wrap``, and in CI with the probe by ``make
