@@ -115,7 +115,6 @@ module gsr_merger
   logic        drop;
   logic        tracked_done;
   logic        surprise;
-  logic        astray;
   logic        credit_release;
   logic        slot_release;
   logic        report_done;
@@ -287,7 +286,6 @@ module gsr_merger
     .drop             (drop),
     .tracked_done     (tracked_done),
     .surprise         (surprise),
-    .astray           (astray),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .report_ready     (so_rep_ready),
@@ -323,7 +321,6 @@ module gsr_merger
     .drop             (drop),
     .tracked_done     (tracked_done),
     .surprise         (surprise),
-    .astray           (astray),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .rast_valid       (rast_valid),
