@@ -115,6 +115,7 @@ module gsr_merger
   logic        drop;
   logic        tracked_done;
   logic        surprise;
+  logic        astray;
   logic        credit_release;
   logic        slot_release;
   logic        report_done;
@@ -286,6 +287,7 @@ module gsr_merger
     .drop             (drop),
     .tracked_done     (tracked_done),
     .surprise         (surprise),
+    .astray           (astray),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .report_ready     (so_rep_ready),
@@ -321,6 +323,7 @@ module gsr_merger
     .drop             (drop),
     .tracked_done     (tracked_done),
     .surprise         (surprise),
+    .astray           (astray),
     .credit_release   (credit_release),
     .slot_release     (slot_release),
     .rast_valid       (rast_valid),

@@ -32,6 +32,7 @@ module gsr_merger_issuer
   input  logic        drop,
   input  logic        tracked_done,
   input  logic        surprise,
+  input  logic        astray,
   input  logic        credit_release,
   input  logic        slot_release,
   input  logic        report_ready,
@@ -376,7 +377,7 @@ module gsr_merger_issuer
     end
   end
 
-  // places, tracked allowances, settings, care after a lost allowance
+  // places, tracked allowances, settings, care after an untracked allowance came back unused
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 3'd0;
@@ -388,7 +389,7 @@ module gsr_merger_issuer
       report_busy <= 1'b0;
     end else begin
       in_flight <= in_flight + 3'(tracked) - 3'(tracked_done);
-      if (surprise) begin
+      if (astray) begin
         careful <= 7'd127;
       end else if (careful != 7'd0) begin
         careful <= careful - 7'd1;

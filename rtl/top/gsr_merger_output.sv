@@ -20,6 +20,7 @@ module gsr_merger_output
   output logic          drop,
   output logic          tracked_done,
   output logic          surprise,
+  output logic          astray,
   output logic          credit_release,
   output logic          slot_release,
 
@@ -212,6 +213,7 @@ module gsr_merger_output
       drop <= 1'b0;
       tracked_done <= 1'b0;
       surprise <= 1'b0;
+      astray <= 1'b0;
       credit_release <= 1'b0;
       slot_release <= 1'b0;
     end else begin
@@ -220,6 +222,7 @@ module gsr_merger_output
       drop <= stage[4].valid && !used;
       tracked_done <= stage[4].valid && stage[4].tracked;
       surprise <= stage[4].expected && !used;
+      astray <= stage[4].expected && !stage[4].tracked && !used;
       credit_release <= stage[4].credit && !(used && rast_enable);
       slot_release <= stage[4].slot && !(used && write);
     end
