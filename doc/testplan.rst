@@ -333,9 +333,10 @@ Runs
        strips of one to eight vertices, with cuts, splits at a maximum length of 4 and 10% empty invocations,
        alternating with tokens of slices 1, 3 and 0. The index passes 2^22 in the random tokens, with strips that
        continue an invocation and strips that start behind a backlog. Every beat is checked against the model, and
-       the registers after the drain. The run takes 4,237,644 cycles, 147 s in ``make ci`` on a clean clone of
-       commit bbccbcc, too long for the sign-off runs, whose mutant checks repeat them. With the write unit's
-       ``open_index`` left unloaded at an invocation's start (its line removed in a copy of the tree at that commit,
+       the registers after the drain. The run takes 4,237,626 cycles, 98 s with the probe in ``make bench-probe`` on a
+       clean clone of commit 4e11cd7, too long for the sign-off runs, whose mutant checks repeat them. With the write
+       unit's ``open_index`` left unloaded at an invocation's start (its line removed in a copy of the tree at commit
+       bbccbcc,
        in a bench built outside the repository), so that every strip after an invocation's first, and a first strip
        that starts behind a backlog, keeps index 0, the run fails at cycle 2,117,704: "watchdog: no transfer for
        20000 cycles", with 2,096,708 of slice 2's invocations ended, once its granted total passed 2^21. Below 2^21
@@ -503,8 +504,9 @@ reported readings share the three places of the status queue that are not kept f
        run fails unless at least one reset came after the word and ten before it.
 
 Every run of ``tests/run_bench.sh``, the twelve runs of the design description, the six further ``reset``
-starts and ``index_wrap``, passes, and the twelve pass in the four-state simulator (``make
-bench-four-state``). ``index_wrap`` runs in the two-state simulator alone.
+starts, ``index_wrap`` and the three further sets of ``empty_mixes``, passes with the merger probe (``make
+bench-probe``), and the twelve pass in the four-state simulator (``make bench-four-state``). ``index_wrap`` runs in the
+two-state simulator alone.
 
 The ECO's own checks for release 1.4, its frozen-design checks and a mutant run of the alert's lines on the patched
 bench, ran at commit d8c78ff, where 94 of the 96 mutants were killed and the two survivors are equivalent to the
@@ -638,13 +640,13 @@ ID.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
-case but two. Run by hand at seeds 1 to 10 on the RTL of commit b9860c3, ``empties`` (tokens of one invocation, 8% of
-them empty, strips of 3 to 32 vertices) passes at every seed with 1000 beats in its lowest window of 1000 cycles. Its
-slice model keeps every empty invocation as a descriptor of its own, which the close-rate rule of the merger no longer
-counts when the slice joins it to the strip before. ``short_strips`` passes at nine seeds and loses a vertex at seed 5, as it
-does on the RTL of release 1.7: its slice model drops four in ten first reads after a strip of one or two beats, and
-the merger leaves the allowances of a strip behind a strip of two beats untracked, since the slice reads such strips
-one beat a cycle (specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and
+case but two. Run by hand at seeds 1 to 10 on the RTL of commit 4e11cd7, ``empties`` (tokens of one invocation, 8% of
+them empty, strips of 3 to 32 vertices) passes at nine seeds and reads 994 in its lowest window of 1000 cycles at seed
+10. Its slice model keeps every empty invocation as a descriptor of its own, so the merger counts each as an entry
+passed over and tracks the strip behind two of them. ``short_strips`` passes at eight seeds and loses a vertex at seeds
+5 and 8: its slice model drops four in ten first reads after a strip of one or two beats, and the merger leaves the
+allowances of a strip behind a strip of two beats untracked, since the slice reads such strips one beat a cycle
+(specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and
 ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4. Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
 close message, while the slice's read control can read a beat in the cycle after its write, with the close message
 (specification, "Slice"). The run end on the captured close, added after the freeze, rests on that order, so under
@@ -654,16 +656,21 @@ are, listed here, until the model follows the slice.
 Coverage and mutants
 --------------------
 
-The top level's figures below are from its sign-off run of release 1.9 (run record "Release 1.9"). All benches
-together reach 99.9% of the RTL's lines (1,853 of 1,855) and 99.4% of its branches (799 of 804), and the design's own
-bench alone reaches the same percentages. The mutant draws are caught 30 of 30 and 18 of 20 (control), and the
-design's own bench alone catches 28 of 30 and 17 of 20. The top's mutants are drawn from every RTL file of its
-configuration, the alert's logic in the command decoder and the status encoder included.
+The top level's figures below are from its sign-off run of release 1.10 (run record "Release 1.10"). All benches
+together reach 100% of the RTL's lines (1,864) and 99.4% of its branches (797 of 802), and the design's own bench
+alone reaches the same percentages. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's own
+bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its configuration, the
+alert's logic in the command decoder and the status encoder included.
 
-The slice level's figures are from its sign-off run of release 1.9, with the reset cases above in the bench. All
-benches reach every line and branch of the slice (418 lines, 182 branches). The mutant draws are caught 29 of 30 and
-19 of 20 (control), where one draw that inverts an address bit at the descriptor SRAM's pin was set aside by the
-command, and the design's own bench alone catches 28 of 30 and 16 of 20.
+The slice level's figures are from its sign-off run of release 1.10, with the reset cases above in the bench. All
+benches reach every line and branch of the slice (417 lines, 180 branches). The mutant draws are caught 30 of 30 and
+20 of 20 (control), where one draw was set aside by the command as one that changes only a RAM's idle pins, unused
+reads, the order of words or scan mode, and the design's own bench alone catches 28 of 30 and 17 of 20.
+
+The sign-off run of commit c842a4b, before the phases of the merger's rest and settled rules, left the top's draws
+18 (``settled`` of slice 2 blind to the issuer queue's second place at odd read pointers) and 93 (the cycles at rest
+of slice 3 never counted) alive, and both are caught now (`Runs`_, ``empty_runs`` and ``token_rate``). The rows
+below keep the survivors and the caught mutants that led to a test.
 
 .. list-table::
    :header-rows: 1
@@ -672,30 +679,11 @@ command, and the design's own bench alone catches 28 of 30 and 16 of 20.
    * - mutant
      - level, draw
      - reason, or the test that it still needs
-   * - ``gsr_slice_desc_queue``, ``~staged_valid`` stuck at 0 in the logic of ``window_joinable``
-     - slice, 28
-     - ``window_joinable`` also needs ``all_in_window``, which is low whenever the stage holds an entry, since that
-       entry has not entered the window. The literal therefore never decides, and no input can tell the mutant from
-       the design.
-   * - ``gsr_slice_counter`` of the overlong strip counter, bit 30 of ``value_plus_one`` stuck at 0
-     - slice, 109 (control)
-     - The bit is loaded into the counter only at the count of 2^30 overlong strips, which no simulation reaches. The
-       slice bench's ``test=counters`` carries the counters past 65,536, which holds the carry between the 8-bit
-       groups that the upper groups repeat.
    * - ``gsr_merger_output``, ``stage[2].marker`` left out of ``output_idle``
      - top, 91 (control)
      - A settings marker without an allowance can stand alone in stage 2 for one cycle, so ``merger_idle`` can rise
        for a single cycle two cycles early. The decoder waits for four idle cycles in a row, and the ``idle``
        register is read in a cycle that the interface leaves free within its window, so no port shows the pulse.
-   * - ``gsr_merger_planner``, ``switch_taken`` inverted where it clears ``behind`` of the token's slice
-     - top, 92 (control)
-     - The count of strips passed over is then cleared in every cycle but a switch, so no strip of two or three beats
-       is tracked for following passed strips. No bench run shows it: a bench probe outside the repository counted
-       no untracked allowance unused with the mutant in ``mixed``, ``empty_runs``, ``draws``, ``stalls``,
-       ``workload`` and ``latency`` at seeds 1 to 8, all of which pass. Since the slice joins empty invocations to
-       the entry before them, the window lags behind a passed strip only after a skipped spilled strip or an empty
-       invocation that came after its strip's entry was written. The test it still needs reads such a strip first,
-       right after the pass, while closes that take the stage hold the window's refill back, which no phase builds.
    * - ``gsr_readback_lookahead``, ``!waiting`` inverted where the walk's token step ends the walk at the last
        token in the queue
      - top, 97
