@@ -640,13 +640,15 @@ ID.
 
 The unit benches in ``tb/unit/`` (``run.sh`` in each folder) drive one unit or a few with behavioural neighbours and
 are run by hand, outside CI and sign-off. The order path bench (``tb/unit/order/run.sh``, seeds 1 to 3) passes every
-case but two. Run by hand at seeds 1 to 10 on the RTL of commit 4e11cd7, ``empties`` (tokens of one invocation, 8% of
+case but two. Run by hand at seeds 1 to 10 on the RTL of commit c842a4b, ``empties`` (tokens of one invocation, 8% of
 them empty, strips of 3 to 32 vertices) passes at nine seeds and reads 994 in its lowest window of 1000 cycles at seed
 10. Its slice model keeps every empty invocation as a descriptor of its own, so the merger counts each as an entry
-passed over and tracks the strip behind two of them. ``short_strips`` passes at eight seeds and loses a vertex at seeds
-5 and 8: its slice model drops four in ten first reads after a strip of one or two beats, and the merger leaves the
-allowances of a strip behind a strip of two beats untracked, since the slice reads such strips one beat a cycle
-(specification, "Slice"). Both stand as listed misses of the bench. ``cut_through`` and
+passed over and tracks the strip behind two of them. ``short_strips`` loses a vertex at every seed: its slice model
+drops four in ten first reads after a strip of one or two beats, and the merger leaves the allowances of a strip
+behind a strip of two beats untracked, since the slice reads such strips one beat a cycle (specification, "Slice").
+Its care after an unused allowance starts only after an untracked one, so the first such drop goes unguarded. With
+care after any unused allowance for a known beat, as in release 1.9 (the RTL of commit 4e11cd7), the case loses a
+vertex at seeds 5 and 8. Both stand as listed misses of the bench. ``cut_through`` and
 ``cut_stalls`` fail at every seed, with the same failures on the RTL of release 1.4. Their slice model makes a beat readable up to five cycles after it is written (``read_delay``), after the strip's
 close message, while the slice's read control can read a beat in the cycle after its write, with the close message
 (specification, "Slice"). The run end on the captured close, added after the freeze, rests on that order, so under
@@ -657,8 +659,9 @@ Coverage and mutants
 --------------------
 
 The top level's figures below are from its sign-off run of release 1.10 (run record "Release 1.10"). All benches
-together reach 100% of the RTL's lines (1,864) and 99.4% of its branches (797 of 802), and the design's own bench
-alone reaches the same percentages. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's own
+together reach 99.9% of the RTL's lines (1,864 of 1,866) and 99.3% of its branches (796 of 802), and the design's own
+bench alone reaches the same percentages. The two lines never reached set the issuer's 127 cycles of care, since no
+allowance that the issuer left untracked came back unused in any run. The mutant draws are caught 30 of 30 and 19 of 20 (control), and the design's own
 bench alone catches 28 of 30 and 18 of 20. The top's mutants are drawn from every RTL file of its configuration, the
 alert's logic in the command decoder and the status encoder included.
 
