@@ -101,3 +101,11 @@ release_1_9_second_flat,gsr_top,flat,6.6,0.0,3.4,,,,release_1_9.rst
 release_1_9_slice_signoff,gsr_slice,signoff,38.2,,17.2,,0,1722,release_1_9.rst
 release_1_9_top_signoff,gsr_top,signoff,3.24,,1.71,,0,11798,release_1_9.rst
 release_1_9_flat,gsr_top,flat,6.6,0.0,3.4,,,,release_1_9.rst
+release_1_10_early_slice_signoff,gsr_slice,signoff,34.8,,15.4,,0,1629,release_1_10.rst
+release_1_10_first_slice_signoff,gsr_slice,signoff,49.6,,11.5,,0,1603,release_1_10.rst
+release_1_10_first_top_signoff,gsr_top,signoff,23.06,,2.51,,0,11448,release_1_10.rst
+release_1_10_first_flat,gsr_top,flat,10.3,0.0,3.4,,,,release_1_10.rst
+release_1_10_trial_top_signoff,gsr_top,signoff,0.63,,2.28,,0,11234,release_1_10.rst
+release_1_10_slice_signoff,gsr_slice,signoff,49.6,,11.5,,0,1603,release_1_10.rst
+release_1_10_top_signoff,gsr_top,signoff,23.06,,2.51,,0,11448,release_1_10.rst
+release_1_10_flat,gsr_top,flat,10.3,0.0,3.4,,,,release_1_10.rst
